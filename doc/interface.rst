@@ -1,0 +1,317 @@
+.. ============================================================================
+.. interface.rst : pins, timing, packets, registers and resets
+.. ============================================================================
+
+===============================
+ribwort-rmsc interface datasheet
+===============================
+
+1 Overview
+==========
+
+ribwort-rmsc receives a 1920x1080 Quad-Bayer sensor stream with two
+interleaved exposures on a 12-bit parallel port clocked by the sensor's
+PCLK_IN, fuses the exposures into a 16-bit linear image, remosaics it to
+standard Bayer, compands it to 12 bits and sends it on a double-data-rate
+parallel port with a forwarded clock to a serializer. Configuration reaches
+the chip in-band, as packets in the sensor's vertical blanking. The chip has
+no register read path; its state is reported in a status line at the head of
+every output frame.
+
+2 Pins
+======
+
+Every signal pin is the outside pin of an IHP I/O pad. The table lists the
+signal pins.
+
+=================  ====  =====  ==============================================
+Pin                Dir   Edge   Function
+=================  ====  =====  ==============================================
+``core_clk``       in    north  CORE_CLK, 117.6 MHz core clock
+``rst_n``          in    north  CORE_CLK domain reset, active low
+``pclk_rst_n``     in    north  PCLK_IN domain reset, active low
+``pclk_in``        in    west   PCLK_IN, sensor pixel clock, 74.25 MHz
+``sen_data[11:0]`` in    west   sensor pixel
+``sen_lv``         in    west   sensor line valid
+``sen_fv``         in    west   sensor frame valid
+``oclk``           out   east   OCLK, forwarded output clock, CORE_CLK / 3
+``ser_data[11:0]`` out   east   companded Bayer pixel
+``ser_lv``         out   east   output line valid
+``ser_fv``         out   east   output frame valid
+``test_mode``      in    south  test mode, 0 in functional operation
+``scan_en``        in    south  scan shift enable, 0 in functional operation
+``scan_in[4:0]``   in    south  scan chain inputs
+``scan_out[4:0]``  out   south  scan chain outputs
+=================  ====  =====  ==============================================
+
+Core supply pads (VDD, VSS) stand on the north and south edges, I/O supply
+pads (IOVDD, IOVSS) on all four edges, with two pairs on the east edge.
+
+3 Clocks and timing
+===================
+
+3.1 Clocks
+----------
+
+The clocks below are used in functional operation.
+
+=========  ==========  ===========  ==========================================
+Clock      Period      Uncertainty  Source
+=========  ==========  ===========  ==========================================
+CORE_CLK   8.503 ns    0.25 ns      pin ``core_clk``
+PCLK_IN    13.468 ns   0.40 ns      pin ``pclk_in``, asynchronous to CORE_CLK
+OCLK       25.510 ns   0.50 ns      pin ``oclk``, CORE_CLK divided by 3
+=========  ==========  ===========  ==========================================
+
+Hold uncertainty is 0.05 ns on every clock. OCLK rises on a CORE_CLK rising
+edge and falls 1.5 CORE_CLK periods later, so its duty cycle is 50% less the
+distortion of the ``core_clk`` pad (about 0.6 ns at the slow corner and
+0.25 ns at the fast corner, which delays the falling edge).
+
+3.2 Sensor port
+---------------
+
+``sen_data``, ``sen_lv`` and ``sen_fv`` are sampled on the rising edge of
+``pclk_in``. At the pins they must be valid from 3.0 ns before to 3.0 ns after
+that edge. The chip's own data-minus-clock spread across the 14 inputs is at
+most 0.8 ns, for input edges of 1 ns (10% to 90%) or faster.
+
+3.3 Serializer port
+-------------------
+
+One pixel leaves on every OCLK edge, rising and falling. ``ser_data``,
+``ser_lv`` and ``ser_fv`` are valid from 3.5 ns before to 2.0 ns after each
+OCLK edge at the pins, into 10 pF. They change 4.25 ns (half a CORE_CLK
+period) after the OCLK edge that ends their previous slot, and the 14 outputs
+switch within 1.0 ns of each other.
+
+3.4 Scan
+--------
+
+In scan shift ``test_mode`` and ``scan_en`` are 1 and both clock pins run at
+25 MHz. OCLK then follows ``core_clk``. Chains 0 to 3 shift on CORE_CLK and
+chain 4 on PCLK_IN. ``scan_in`` is sampled on the rising edge of its chain's
+clock and ``scan_out`` changes after the rising edge, except that the
+falling-edge registers at the head of a chain sample on the falling edge.
+
+4 Sensor stream
+===============
+
+4.1 Frames and lines
+--------------------
+
+A frame starts at the first PCLK_IN cycle with ``sen_fv`` high after a cycle
+with it low (the frame-start word). Within a frame every rising edge of
+``sen_lv`` starts a line. The first ``WIN_HEIGHT`` lines of the frame are
+rows 0 to ``WIN_HEIGHT``-1, and the first ``WIN_WIDTH`` words of each line,
+counted from the word on which ``sen_lv`` rose, are its pixels 0 to
+``WIN_WIDTH``-1. Further lines and words are ignored. ``sen_lv`` and
+``sen_fv`` may rise on the same edge.
+
+The pixel array is Quad-Bayer. The 2x2 cell with its top left pixel at row
+2i, column 2j has the colour R for (i, j) both even, B for both odd, and G
+otherwise. Pixel (y, x) holds the long exposure when y + x is even and the
+short one when it is odd.
+
+The sensor timing must keep to the rules in the table.
+
+======================================  ======================================
+Rule                                    Value
+======================================  ======================================
+``WIN_WIDTH``                           16 to 1920, a multiple of 4
+``WIN_HEIGHT``                          8 to 4092, a multiple of 4
+``sen_lv`` high in a row                at least ``WIN_WIDTH`` words
+horizontal blanking                     at least 16 PCLK_IN cycles
+line period                             equal for all lines of a frame,
+                                        at most 4095 PCLK_IN cycles
+``sen_fv`` fall                         within one line period after the
+                                        start of the last line
+vertical blanking                       at least 5 line periods from the start
+                                        of the last line to the next frame
+                                        start
+======================================  ======================================
+
+A frame that breaks these rules gives unspecified pixels but never stops the
+chip: the next frame that keeps them is processed correctly.
+
+4.2 Flush rows
+--------------
+
+After the last row of a frame the chip needs four more line starts to finish
+the last output rows. They are the next four line starts of the sensor when
+the frame holds more than ``WIN_HEIGHT`` lines. Otherwise the chip makes them
+itself: it measures the line period in PCLK_IN cycles and, after ``sen_fv``
+falls, issues four flush line starts at one, two, three and four line periods
+after the start of the last line. Flush rows therefore keep the latency of
+real rows.
+
+5 Output stream
+===============
+
+Every output frame holds a status line followed by ``WIN_HEIGHT`` rows of
+``WIN_WIDTH`` pixels. The rows are standard Bayer with R at (0, 0), G at
+(0, 1) and (1, 0), and B at (1, 1). ``ser_fv`` rises with the first pixel of
+the status line and falls after the last pixel of row ``WIN_HEIGHT``-1.
+``ser_lv`` is high during the ``WIN_WIDTH`` pixels of each line and low
+between lines. ``ser_data`` is 0 while ``ser_lv`` is low. A line starts on an
+OCLK edge of either polarity.
+
+5.1 Fixed latency
+-----------------
+
+Output row r starts ``LINE_DELAY`` + 3 to ``LINE_DELAY`` + 5 CORE_CLK cycles
+after the start of input row r + 4 at the pins, where rows past the last are
+flush rows. The status line starts likewise after input row 3. With
+``LINE_DELAY`` at most 244, every output row starts at most five input line
+periods plus 250 CORE_CLK cycles after its centre input row r, and the
+offset varies by at most 2 CORE_CLK cycles (17 ns) over all rows and frames,
+within one OCLK period, at any phase between PCLK_IN and CORE_CLK.
+
+The output FIFO holds 128 pixels. A row of ``WIN_WIDTH`` pixels leaves at
+78.4 Mpixel/s while it is produced at the sensor's rate, so the reset value of
+``LINE_DELAY`` is chosen so that neither overflow nor underrun can occur at
+74.25 MHz +-200 ppm for every width up to 1920 (section 4 of the design
+specification derives it).
+
+5.2 Status line
+---------------
+
+The status line reports the frame that follows it. Its words bypass
+companding. Words not listed are 0.
+
+====  ============================================================
+Word  Content
+====  ============================================================
+0     0x5A5, status line marker
+1     frame number modulo 4096, 0 for the first frame after reset
+2     error flags: bit 0 bad signature, bit 1 bad CRC, bit 2 bad length
+3     good packets committed, saturating at 4095
+4     ``WIN_WIDTH`` in force for this frame
+5     ``WIN_HEIGHT`` in force for this frame
+6     ``HDR_RATIO`` in force for this frame
+7     ``LINE_DELAY`` in force for this frame
+8     REMOSAIC_DIRS, the number of remosaic directions built in
+====  ============================================================
+
+Words 2 and 3 count the packets whose end was read since the previous
+status line's frame start and up to this frame's start, and are then cleared.
+
+6 Configuration packets
+=======================
+
+6.1 Format
+----------
+
+A packet is one line sent in vertical blanking: ``sen_lv`` high while
+``sen_fv`` is low. It ends when ``sen_lv`` falls. Its 12-bit words are given
+in the table, where N is the number of register writes.
+
+==============  ==========================================================
+Word            Content
+==============  ==========================================================
+0               signature 0xC5A
+1               N, 1 to 8
+2 + 3k          address of write k (k = 0 to N-1)
+3 + 3k          data bits 23:12 of write k
+4 + 3k          data bits 11:0 of write k
+2 + 3N          CRC bits 15:8 in word bits 7:0, word bits 11:8 zero
+3 + 3N          CRC bits 7:0 in word bits 7:0, word bits 11:8 zero
+==============  ==========================================================
+
+The CRC is CRC-16 with the polynomial x^16 + x^12 + x^5 + 1 (0x1021),
+initial value 0xFFFF, no reflection and no final inversion. It covers words
+0 to 1 + 3N, each fed most significant bit first, 12 bits a word.
+
+6.2 Checks
+----------
+
+A packet is good when word 0 is the signature, N is 1 to 8, the line holds
+exactly 4 + 3N words, and both CRC words match, their top four bits
+included. Otherwise it is dropped whole and one error flag is set, chosen in
+this order: bad signature (word 0), bad length (N out of range, the line
+ending early or running long, or a reset of either domain during the
+packet), bad CRC. A line in vertical blanking whose first word is not the
+signature is dropped with the bad signature flag.
+
+6.3 Commit
+----------
+
+A good packet is staged whole and written to the shadow registers only after
+its CRC has been checked, one write a CORE_CLK cycle in packet order, so a
+later write to the same address wins. The commit ends at most 14 CORE_CLK
+cycles after the packet's last word enters the chip. At each frame start the
+registers in force are loaded from the shadows, unless a commit is in
+progress; in that case the whole set in force is kept and the packet takes
+effect at the next frame start. A packet that ends 24 or more PCLK_IN cycles
+before the frame-start word is therefore used by that frame, one that ends on
+the word just before it is used by the next frame, and no frame ever uses
+part of a packet. Writes to addresses not in the register map are ignored.
+
+7 Registers
+===========
+
+All registers are 24 bits wide at the packet; the bits not listed read as 0
+and are ignored on write. The table gives the map with reset values.
+
+=============  ===========  =====  =======  =====================================
+Address        Name         Bits   Reset    Function
+=============  ===========  =====  =======  =====================================
+0x000          WIN_WIDTH    11:0   1920     pixels per row; bits 1:0 ignored
+0x001          WIN_HEIGHT   11:0   1080     rows per frame; bits 1:0 ignored
+0x002          HDR_RATIO    7:0    0x80     exposure ratio, unsigned 4.4
+0x003          SAT_KNEE     11:0   3584     saturation knee
+0x004          SAT_SHIFT    2:0    4        saturation ramp shift
+0x005          MOTION_SHIFT 2:0    6        ghost weight shift
+0x006          LINE_DELAY   11:0   220      output row delay in CORE_CLK cycles
+0x010 + s      COMPAND_s    11:0   512 s    companding knee s, s = 0 to 7
+0x020 + i      NOISE_i      11:0   64+16 i  noise table entry i, i = 0 to 32
+=============  ===========  =====  =======  =====================================
+
+The processing that these registers control is given in section 3 of the
+design specification.
+
+8 Resets
+========
+
+8.1 Behaviour
+-------------
+
+Both resets assert asynchronously and release through a two-register
+synchronizer in their own domain. Each must stay low for at least 110 ns
+(eight PCLK_IN periods), which covers the other domain's synchronizer.
+
+``rst_n`` low resets the CORE_CLK domain: the registers in force and the
+shadows return to their reset values, staged packets are dropped, the output
+FIFO is emptied, and ``oclk`` and every ``ser_*`` output are held low. It also
+empties the input FIFO through a synchronizer in the PCLK_IN domain, and the
+sensor port ignores its inputs until both domains are out of reset.
+
+``pclk_rst_n`` low resets the PCLK_IN domain: capture registers, line period
+counter and flush timer. It also empties the input FIFO through a synchronizer
+in the CORE_CLK domain. The registers in force and the shadows keep their
+values. A packet in progress is dropped with the bad length flag.
+
+After either reset, alone or together, the chip drops the frame in progress.
+Output lines in progress stop within four OCLK periods with ``ser_lv`` and
+``ser_fv`` low, and the output stays idle until the status line of the first
+frame that starts after both resets have been released. A frame whose start
+word arrives in the first PCLK_IN cycle after release is processed in full.
+
+8.2 Requests that meet
+----------------------
+
+The table gives the outcome where two events meet on one resource.
+
+==============================================  ===============================
+Events                                          Outcome
+==============================================  ===============================
+two writes to one address in one packet         the later write wins
+two good packets in one blanking                both committed, in order
+good and bad packet in one blanking             good one committed, bad one
+                                                dropped and flagged
+frame start during a commit                     whole packet applies at the
+                                                next frame start
+frame start during a packet line                packet dropped, bad length
+``pclk_rst_n`` during a commit                  the commit completes
+``rst_n`` during a commit                       all registers return to reset
+==============================================  ===============================

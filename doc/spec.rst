@@ -1,0 +1,358 @@
+.. ============================================================================
+.. spec.rst : design specification of ribwort-rmsc
+.. ============================================================================
+
+===================================
+ribwort-rmsc design specification
+===================================
+
+1 Design
+========
+
+ribwort-rmsc is a companion chip in IHP SG13G2 between a 1920x1080 Quad-Bayer
+sensor running two-exposure HDR at 30 frames/s and a parallel-input
+serializer. It fuses the two exposures into a 16-bit linear image, suppresses
+motion ghosts, remosaics the result to standard Bayer and compands it to
+12 bits. The core runs at 117.6 MHz and accepts one pixel per core cycle,
+against 62.2 Mpixel/s of active video and 74.25 Mpixel/s including blanking.
+
+The chip is implemented flat as one level, ``ribwort_rmsc``, which holds the
+pad ring, ten single-port SRAM macros and all logic. There is no hardened
+partition, so flat timing is the sign-off timing and the IR-drop limit of 3%
+is not shared out. What is visible at the pins and registers is given in the
+interface datasheet.
+
+The RTL top ``ribwort_rmsc`` instantiates the pads and ``rmsc_core``. The
+table lists the units in data-flow order.
+
+=================  ===========  ==============================================
+Module             Clock        Function
+=================  ===========  ==============================================
+``rmsc_capture``   PCLK_IN      capture registers at the west pads, line
+                                period counter, flush line timer, 8-entry
+                                asynchronous FIFO
+``rmsc_config``    CORE_CLK     packet parser, CRC-16, staging, shadow and
+                                in-force registers
+``rmsc_linebuf``   CORE_CLK     raw, fused and weight row rotation, word
+                                packing, reads, border fill, windows
+``rmsc_fusion``    CORE_CLK     exposure interpolation, ratio scaling,
+                                saturation, motion, blend
+``rmsc_weight``    CORE_CLK     3x3 maximum of ghost weights
+``rmsc_remosaic``  CORE_CLK     directional interpolation to Bayer
+``rmsc_output``    CORE_CLK,    companding, status line, 128-entry output
+                   OCLK_Q       FIFO, row scheduler, DDR stage, OCLK divider
+=================  ===========  ==============================================
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+CORE_CLK comes from the north pad and clocks everything after the input FIFO.
+PCLK_IN comes from the west pad and clocks only the capture unit and the
+FIFO's write side. The two are asynchronous. The only crossings are the FIFO
+(Gray pointers through two-register synchronizers, data words read only
+behind the synchronized pointer) and the reset cross-clears. Each crossing is
+bounded by ``set_max_delay -ignore_clock_latency`` of one CORE_CLK period.
+
+The divider in ``rmsc_output`` counts CORE_CLK cycles modulo 3. Three
+registers decode the count: ``div_rise_a`` is high in cycle 0, ``div_fall_a``
+copies it on the falling edge, and ``div_rise_b`` is high in cycle 1. The OR
+of ``div_rise_a`` and ``div_fall_a`` is OCLK_DIV, high for 1.5 cycles from a
+rising edge (CORE_CLK edges 1, 4, 7). The OR of ``div_fall_a`` and
+``div_rise_b`` is OCLK_Q, the same clock half a cycle later (edges 2, 5, 8).
+Both ORs are glitch-free because their inputs overlap. OCLK_DIV drives the
+``oclk`` pad, where it becomes OCLK. The output registers run on OCLK_Q, a
+rising bank and a falling bank whose XOR drives each pad, so every output bit
+changes 4.25 ns after the OCLK edge that ends its slot. The serializer accepts
+a change between 2.0 ns and 9.255 ns after each OCLK edge at the pins, which
+leaves 2.25 ns of hold margin and 5.0 ns of setup margin for the mismatch
+between the data and OCLK paths. These registers are the only ones on CORE_CLK
+falling edges, so the ``core_clk`` pad's duty distortion (0.6 ns slow,
+0.25 ns fast) reaches only the divider's half-cycle paths, and skew is
+measured among sinks of the same edge.
+
+In test mode a clock mux, selected by ``test_mode``, replaces OCLK_DIV and
+OCLK_Q by CORE_CLK, so the output registers shift with the core chains.
+
+2.2 Resets
+----------
+
+``rst_n`` and ``pclk_rst_n`` each pass through their own synchronizer
+(``rmsc_reset_sync``), bypassed by ``test_mode``. Each also reaches the other
+domain through a second synchronizer there, which clears that side of the
+input FIFO. The minimum reset length of 110 ns covers three PCLK_IN periods
+of the foreign synchronizer and the FIFO pointers' own two stages, with
+margin.
+
+2.3 Modes
+---------
+
+The sign-off modes are ``func`` (``test_mode`` and ``scan_en`` at 0) and
+``shift`` (both at 1, both clock pins at 25 MHz). Every register is a scan
+register. Chains 0 to 3 hold CORE_CLK registers, the OCLK_Q registers
+included, and chain 4 the PCLK_IN registers. No chain ends on the first stage
+of a synchronizer, and falling-edge registers stand at the head of their
+chain. Clock gates are ``sg13g2_slgcp_1`` cells inserted by synthesis, with
+the test enable on ``scan_en``.
+
+3 Processing
+============
+
+This section defines the arithmetic exactly. The reference model
+(``model/rmsc_model.py``) implements it frame by frame, and the RTL must
+match it bit for bit. Every division is a right shift, which rounds toward
+minus infinity. W and H stand for ``WIN_WIDTH`` and ``WIN_HEIGHT``.
+
+3.1 Border fill
+---------------
+
+Windows reach two rows and columns beyond the frame. A position outside the
+frame is mapped to a pixel that has already been received and has the same
+colour and exposure. Columns map first:
+
+* column -2 is column 2 and column -1 is column 3,
+* column W is column W-4 and column W+1 is column W-3.
+
+Rows then map, using the column just found:
+
+* row -2, column x is row 2, column x,
+* row -1, column x is row 2, column x XOR 1 (the two pixels of each cell
+  swapped),
+* row H is row H-4 and row H+1 is row H-3.
+
+The two maps commute. Raw and fused windows use the same rules. Ghost weights
+outside the frame are 0.
+
+The top rows use only row 2, which arrives while the window for row 0 is
+formed, so no row is needed ahead of its arrival. The left columns use
+columns 2 and 3 of the same row, which lengthens the column lag at the start
+of a row by one pixel.
+
+3.2 Exposure interpolation and scaling
+--------------------------------------
+
+For pixel (y, x), the cell mates are h = x XOR 1 and v = y XOR 1. Both lie in
+the frame because W and H are even.
+
+* own = P(y, x)
+* other = (P(y, h) + P(v, x) + 1) >> 1
+* long = own and short = other when y + x is even, and the reverse otherwise
+* scaled = (short * ``HDR_RATIO``) >> 4, at most 65264
+
+3.3 Saturation
+--------------
+
+sat_max is the largest raw value in the 5x5 window around (y, x), after border
+fill. The saturation weight is
+
+* w_sat = 0 when sat_max < ``SAT_KNEE``,
+* w_sat = min(16, (sat_max - ``SAT_KNEE``) >> ``SAT_SHIFT``) otherwise.
+
+3.4 Ghost weight
+----------------
+
+The noise level of a long value L comes from the 33-entry table by linear
+interpolation, with i = L >> 7 and f = L & 127:
+
+* noise = N[i] + (((N[i+1] - N[i]) * f) >> 7), with a signed difference.
+
+The ghost weight G(y, x), four bits, is
+
+* G = 0 when long >= ``SAT_KNEE``,
+* G = 0 when d = abs(long - scaled) <= noise,
+* G = min(15, (d - noise) >> ``MOTION_SHIFT``) otherwise.
+
+G depends only on rows y and y XOR 1, so weight row 0 uses input rows 0 and 1
+alone and never a filled row.
+
+3.5 Weight filter and blend
+---------------------------
+
+The filtered weight Gf(y, x) is the largest G over rows y-1 to y+1 and
+columns x-1 to x+1, where positions outside the frame count as 0. In row 0
+the filter therefore uses weight rows 0 and 1 only. The motion weight is
+w_mot = 16 when Gf = 15 and Gf otherwise, and the blend weight is
+w = max(w_sat, w_mot). The fused value is
+
+* F(y, x) = (long * (16 - w) + scaled * w + 8) >> 4, 16 bits.
+
+3.6 Remosaic
+------------
+
+The output at (y, x) has the Bayer colour T given by (y & 1, x & 1): R for
+(0, 0), B for (1, 1), G otherwise. The fused pixel there has the Quad-Bayer
+colour Q given by ((y >> 1) & 1, (x >> 1) & 1). Where T = Q the output is
+F(y, x).
+
+Elsewhere the output is interpolated along one of the directions H (0, 1),
+V (1, 0), M (1, 1) and A (1, -1), of which the first REMOSAIC_DIRS are built.
+For direction (dy, dx) the sample on the plus side is the fused pixel at
+(y + k dy, x + k dx) for the smallest k in 1 and 2 whose Quad-Bayer colour is
+T, and likewise on the minus side. Colours are those of the positions before
+border fill. A direction is valid when both samples exist. It gives the
+estimate (a + b + 1) >> 1 and the gradient abs(a - b). The output is the
+estimate of the valid built direction with the smallest gradient, the first
+in the order H, V, M, A on a tie. Where no built direction is valid (only
+with REMOSAIC_DIRS = 2, at the two B and R positions) direction M is used.
+
+The table lists the sample distances (plus side, minus side) for the ten
+position classes that need interpolation, by (y mod 4, x mod 4).
+
+==========  =====  ======  ======  ======  ======
+Position    Q, T   H       V       M       A
+==========  =====  ======  ======  ======  ======
+(0, 1)      R, G   1, 2    2, 1    1, 1
+(0, 2)      G, R   2, 1
+(1, 0)      R, G   2, 1    1, 2    1, 1
+(1, 1)      R, B                   1, 2    2, 2
+(1, 3)      G, B           1, 2
+(2, 0)      G, R           2, 1
+(2, 2)      B, R                   2, 1    2, 2
+(2, 3)      B, G   1, 2    2, 1    1, 1
+(3, 1)      G, B   1, 2
+(3, 2)      B, G   2, 1    1, 2    1, 1
+==========  =====  ======  ======  ======  ======
+
+3.7 Companding
+--------------
+
+The 16-bit Bayer value v is companded by eight linear segments whose input
+breakpoints are B = 0, 512, 1024, 2048, 4096, 8192, 16384, 32768 and 65536.
+Segment s covers B[s] <= v < B[s+1] and has the shift S = 9, 9, 10, 11, 12,
+13, 14, 15. The knees K[0] to K[7] are the ``COMPAND`` registers and K[8] is
+4096. With delta = max(0, K[s+1] - K[s]), the output is
+
+* out = min(4095, K[s] + (((v - B[s]) * delta) >> S[s])).
+
+4 Pipeline
+==========
+
+4.1 Row geometry
+----------------
+
+While input row r arrives, the raw buffers hold rows r-4 to r-1 and the raw
+window is centred on row c = r-2. In the same pass the ghost weights of row
+c+1 are computed from rows c to c+2, the filter gives row c the maximum over
+weight rows c-1 (stored), c (stored) and c+1 (just computed), and row c is
+blended and written to the fused buffers. The fused buffers hold rows c-4 to
+c-1, so the fused window is centred on row c-2 = r-4, and output row r-4 is
+produced during input row r. Output row y is therefore complete one line
+period after its last input row, y+2, has arrived. After the last row, four
+flush rows complete output rows H-4 to H-1. Rows of the rotating buffers are
+kept in macro r mod 4 (raw and fused) and r mod 2 (weights), and rows past the
+frame are never written, so the filled rows H and H+1 are still in the
+buffers.
+
+4.2 Column timing
+-----------------
+
+Every word that leaves the input FIFO is a tick, whether it carries a pixel,
+blanking or a packet word. Within a row, tick j brings pixel j. The raw window
+centred on column x is complete at tick x+3, because column -1 of row 0's
+window is column 3. The fused window likewise lags three fused columns, so
+output pixel x is produced at tick x+6 plus the pipeline depth in core cycles.
+Ticks continue in the horizontal blanking (at least 16 words), which covers
+the column lag at the end of the row, and in the vertical blanking, where they
+pace the flush rows at the sensor's rate (about 495 pixels in 784 core
+cycles) so that the output FIFO fills as on a real row.
+
+4.3 Output scheduling
+---------------------
+
+Output row r starts ``LINE_DELAY`` core cycles after the line start of input
+row r+4 is read from the input FIFO, and is aligned to the next OCLK edge. The
+line start is read two to three core cycles after the sensor's edge, so the
+synchronizer adds up to one core cycle of spread and the alignment up to one
+more. Pixels leave at 78.4 Mpixel/s and are produced at 74.25 Mpixel/s, one
+every 1.584 core cycles. Let t0 be the delay from the line start to the first
+pixel written into the output FIFO. For a row of 1920 pixels the FIFO must
+hold at least 1920 (1 - 74.25/78.4) = 102 pixels when output starts, which
+needs ``LINE_DELAY`` >= t0 + 161, and may hold at most 128, which needs
+``LINE_DELAY`` <= t0 + 202. The latency rule of the interface needs
+``LINE_DELAY`` <= 244 at any line period. The reset value is set to the
+middle of that window once t0 is measured in the RTL (section 4.4).
+
+4.4 Measured pipeline figures
+-----------------------------
+
+The figures below are measured by the testbench and fixed the reset value of
+``LINE_DELAY``.
+
+============================  ======================
+Figure                        Value
+============================  ======================
+t0, line start to first       measured at integration
+output FIFO write
+============================  ======================
+
+5 Memories
+==========
+
+All ten macros are single-port IHP macros behind ``rmsc_sram_512x64`` and
+``rmsc_sram_256x32``. Each wrapper ties the BIST pins off, ties ``A_DLY`` to 1
+and registers ``A_DOUT`` in the cycle after the read, so read data is
+available two cycles after the request.
+
+============================  ================  =====================  ==========================
+Instances                     Contents          Packing                Accesses
+============================  ================  =====================  ==========================
+``u_raw0`` to ``u_raw3``      raw rows          5 pixels, 60 of 64 b   1 read, 1 write / 5 ticks
+``u_fused0`` to ``u_fused3``  fused rows        4 pixels, 64 b         1 read, 1 write / 4 ticks
+``u_weight0``, ``u_weight1``  ghost weights     8 weights, 32 b        1 read, 1 write / 8 ticks
+============================  ================  =====================  ==========================
+
+A row of 1920 pixels takes 384 raw words, 480 fused words and 240 weight
+words. A word is read ahead of its first use and written after its last
+pixel has been packed, so the single port never serves a read and a write in
+one cycle. The 512x64 macro's clock to ``A_DOUT`` is 6.42 to 6.73 ns at the
+slow corner, which with 5% derate and 0.25 ns uncertainty leaves about
+1.2 ns, of which the read register's setup takes about 0.35 ns. Each read
+register therefore stands within about 30 um of its pin with no other load,
+unpacking happens after it, and the macro's clock pin is balanced with, or
+earlier than, its read registers.
+
+6 Floorplan
+===========
+
+Data flows from west to east. The ten macros stand in four rows, each row's
+pin edge facing a logic channel, because the macros block Metal1 to Metal4
+and only Metal5 crosses them.
+
+======================  ========================================  ===========
+Region                  Contents                                  Orientation
+======================  ========================================  ===========
+row N, north core edge  ``u_raw0``, ``u_raw1``, ``u_weight0``     R0
+channel A               raw packing and read registers, raw
+                        window, fusion, weight filter
+row A2                  ``u_raw2``, ``u_raw3``, ``u_weight1``     MX
+row B1                  ``u_fused0``, ``u_fused1``                R0
+channel B               fused packing and read registers, fused
+                        window, remosaic
+row S, south core edge  ``u_fused2``, ``u_fused3``                MX
+west band               capture registers, input FIFO, parser,
+                        configuration registers
+east band               output FIFO, companding, DDR stage,
+                        OCLK divider
+======================  ========================================  ===========
+
+A vertical corridor between ``u_raw0`` and ``u_raw1``, and between the macros
+of rows A2 and B1, carries the CORE_CLK trunk from the north pad, the resets
+and the fused stream from channel A to channel B.
+
+A short edge holds 640 um of corners and pad-row offset plus 80 um a pad
+site. The east edge needs 15 serializer pads and two IOVDD/IOVSS pairs, so
+19 sites give a die about 2.16 mm high. The outline is computed at RTL freeze
+from 52% utilization of the area left free by macros and halos.
+
+The 14 sensor inputs must reach their capture registers with a data-minus-
+clock spread under 0.8 ns at the slow corner with 5% OCV. The pad passes a
+falling edge about 0.6 ns later than a rising one, so the capture registers
+stand at their own pads with equal short wires, on a capture clock tree with
+under 0.1 ns of skew.
+
+Power enters from the north and south supply pads into a core ring and a
+TopMetal1/TopMetal2 mesh, with Metal1 rails under the cells. Metal5 stripes
+in a macro grid cross each macro's VDD! pins within the bottom 38.8 um and
+its VDDARRAY! pins above 45.5 um, and VDDARRAY! joins VDD.

@@ -1,0 +1,150 @@
+.. ============================================================================
+.. design_review.rst : review findings, fixes and coverage
+.. ============================================================================
+
+==========================
+ribwort-rmsc design review
+==========================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and again in a second reading of the plan. Each
+finding below came with a failing case worked through the plan. The table
+gives the fix and the bench run, script or flow run that covers it. Bench runs
+are named by their plusargs (``test=latency,ppm=200``).
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 8 36 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A whole-cell mirror at the top edge needs input row 3 for row -1
+       while the window of row 0 is formed during row 2, so rows 0 to 2 come
+       from the previous frame or row 0 leaves a line late.
+     - medium
+     - Border pixels come only from pixels already received, with the same
+       colour and exposure (specification 3.1).
+     - ``test=borders`` against the model, with row 0's offset checked
+   * - DR-2
+     - Unpaced flush rows produce a pixel per cycle against a drain of two
+       thirds, and the output FIFO overflows about 130 cycles into each of
+       the last four rows.
+     - medium
+     - Flush rows are paced by the input FIFO's ticks at the sensor rate
+       (specification 4.2).
+     - overflow and underrun assertion in ``rmsc_output``, and the last four
+       rows of every frame against the model in every bench run
+   * - DR-3
+     - Flush rows timed in the core from one synchronized start inherit the
+       synchronizer's cycle and rounding, up to 27.8 ns of spread.
+     - medium
+     - The PCLK_IN domain issues a line-start flag for each flush row, so
+       flush rows cross the same synchronizer as real rows.
+     - ``test=latency,ppm=200`` and ``test=latency,ppm=-200``, every row's
+       offset, the last four included
+   * - DR-4
+     - With the output registers on CORE_CLK and an enable, every CORE_CLK
+       edge is a launch, so hold to the OCLK rise fails by about 2 ns.
+     - medium
+     - Output registers on OCLK_Q, with a test-mode clock mux.
+     - placed timing of ``func`` at the slow corner now, the full sign-off
+       timing and the pin-by-pin window report at the first full pass
+   * - DR-5
+     - Configuration used in the PCLK_IN domain arrives 7 PCLK_IN cycles
+       after ``sen_fv`` rises, so row 0 starts at the old width.
+     - medium
+     - The PCLK_IN domain holds no configuration; the window applies after
+       the FIFO.
+     - first frame of each ``test=latency`` run, configured in the preceding
+       blanking with ``sen_fv`` and ``sen_lv`` rising together
+   * - DR-6
+     - A good packet followed by a bad one in the same blanking has already
+       written the shadows before the CRC is known.
+     - medium
+     - Packets are bounded, staged whole and committed only after a good
+       CRC (interface 6.3).
+     - ``test=packets``, a good and a bad packet in one blanking
+   * - DR-7
+     - Metal5 stripes only within the bottom 39 um of each macro miss
+       VDDARRAY!, so all ten arrays are unpowered.
+     - high
+     - The macro grid also crosses VDDARRAY! above 45.5 um, and VDDARRAY!
+       joins VDD.
+     - power-grid stage of the flow and the placement check now; sign-off
+       macros, grid and ir at the first full pass
+   * - DR-8
+     - The ``core_clk`` pad's falling edge is 0.6 ns late at the slow
+       corner, so mixed-edge skew exceeds 0.6 ns.
+     - medium
+     - Only the divider uses falling edges; skew is measured per edge.
+     - skew and insertion-delay script at the first full pass (not yet run)
+   * - DR-9
+     - The sensor pad's rise/fall difference takes 0.64 ns of the 0.8 ns
+       input spread, and a tree with 0.2 ns of skew ends at 0.84 ns.
+     - medium
+     - Capture registers at their own pads on a balanced capture tree.
+     - placement check (capture registers at the west pads) now; the input
+       spread script at the first full pass (not yet run)
+   * - DR-10
+     - A 2.0 mm die fits only 17 pad sites on a short edge, not 19.
+     - medium
+     - A short edge is 640 um plus 80 um a site, so 19 sites give 2.16 mm.
+     - placement check in CI (pad sides and sites)
+
+2 Second reading
+================
+
+The second reading of the plan worked four more cases through it. The table
+gives the outcome of each.
+
+.. list-table:: Second-reading cases
+   :header-rows: 1
+   :widths: 8 36 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - Weight row 0 would need filled row -1, a copy of input row 2, one
+       line before row 2 arrives, so after motion row 0 blends with stale
+       weights.
+     - medium
+     - The ghost weight of a pixel uses only its own row and its cell mate's
+       row, so weight row 0 uses input rows 0 and 1, and weights outside the
+       frame count as 0 in the filter (specification 3.4 and 3.5).
+     - ``test=borders``, motion in rows 0 and 1 only, against the model
+   * - R2-2
+     - A good packet that ends just before ``sen_fv`` rises is still being
+       copied to the shadows at frame start, so the frame runs with part of
+       it.
+     - medium
+     - The frame-start load is skipped while a commit is in progress, and
+       the whole packet applies at the next frame (interface 6.3).
+     - ``test=packets``, packets on both sides of the cut-off
+   * - R2-3
+     - The 0.8 ns input spread budget leaves 0.06 ns after the pad's
+       rise/fall difference and skew, and with 5% OCV it is exceeded once
+       the pad and unshared clock delays pass 0.28 ns.
+     - medium
+     - Still open: the spread is measured with OCV derates over both data
+       transitions at the first full pass; a rising-edge delay after each
+       sensor pad is the planned fix if it fails.
+     - input spread script at the first full pass (not yet run)
+   * - R2-4
+     - The left-border rule read literally needs column 2 of the next row,
+       so a frame-based model and the line buffers differ in the first
+       columns.
+     - medium
+     - Columns are filled within the same row: -2 from 2, -1 from 3, W from
+       W-4 and W+1 from W-3 (specification 3.1).
+     - ``test=borders``, border columns unlike their neighbours, against the
+       model

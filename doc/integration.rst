@@ -1,0 +1,54 @@
+.. ============================================================================
+.. integration.rst : notes for chip and board integration
+.. ============================================================================
+
+=================================
+ribwort-rmsc integration notes
+=================================
+
+1 Package and board
+===================
+
+ribwort-rmsc is a whole die with its own pad ring, seal ring and fill. The
+sensor connects to the west edge and the serializer to the east edge, so the
+two parallel buses leave the die on opposite sides without crossing. The
+oscillator, both resets and the test pins are on the north and south edges.
+
+The serializer outputs drive 10 pF each with 30 mA pads. Two IOVDD/IOVSS pairs
+on the east edge, one next to ``oclk``, carry the current of the 15 outputs
+that can switch together. Route ``oclk`` and the 14 data and sync lines with
+matched lengths, because the interface window of the interface datasheet
+(section 3.3) is stated at the pins.
+
+2 Start-up
+==========
+
+1. Apply VDD (1.2 V) and IOVDD (3.3 V) with ``rst_n``, ``pclk_rst_n`` and
+   ``test_mode`` low.
+2. Start ``core_clk`` and ``pclk_in``, and hold both resets low for at least
+   110 ns with both clocks running.
+3. Release the resets in either order. ``oclk`` starts toggling after
+   ``rst_n`` is released.
+4. Send configuration packets in the vertical blanking before the first
+   frame. They take effect at the next frame start, as the interface
+   datasheet (section 6.3) sets out.
+
+The chip processes the first complete frame after both resets are released.
+Its output frame starts with a status line that reports the registers in
+force.
+
+3 Configuration
+===============
+
+The chip has no read path. A host confirms a configuration from the status
+line of the next output frame: words 4 to 7 hold the registers in force, and
+words 2 and 3 the error flags and the count of good packets. A packet that
+was flagged is dropped whole and can be sent again in the next blanking.
+
+4 Test
+======
+
+In scan shift ``test_mode`` and ``scan_en`` are held at 1 and both clock pins
+run at 25 MHz. ``test_mode`` bypasses the reset synchronizers and replaces
+the divided output clocks by CORE_CLK. ``test_mode`` must be 0 in functional
+operation.

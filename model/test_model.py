@@ -1,0 +1,402 @@
+# ============================================================================
+# test_model.py : self-test of the reference model
+# ============================================================================
+
+import random
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import rmsc_model as rm
+
+
+# ============================================================================
+# Stream helpers
+# ============================================================================
+
+PERIOD = 40
+
+
+def small_config(width=16, height=8):
+    cfg = rm.Config()
+    cfg.win_width = width
+    cfg.win_height = height
+    return cfg
+
+
+def random_image(height, width, seed):
+    generator = random.Random(seed)
+    return [[generator.randrange(4096) for _ in range(width)]
+            for _ in range(height)]
+
+
+def flat_image(height, width, long, short):
+    return [[short if (y + x) & 1 else long for x in range(width)]
+            for y in range(height)]
+
+
+def blank(count):
+    return [(0, 0, 0)] * count
+
+
+def packet_line(words):
+    return [(0, 1, word) for word in words]
+
+
+def frame_words(raw, period=PERIOD, lead=0, extra_lines=0, extra_words=0):
+    # fv falls after the last line's pixels, then four more line periods
+    width = len(raw[0])
+    lines = raw + [[0] * width] * extra_lines
+    words = [(1, 0, 0)] * lead
+    for y, row in enumerate(lines):
+        fv = 1 if y < len(lines) - 1 else 0
+        words += [(1, 1, v) for v in row] + [(1, 1, 0xABC)] * extra_words
+        words += [(fv, 0, 0)] * (period - width - extra_words)
+    return words + blank(4 * period)
+
+
+def rows_of(lines):
+    return [words for kind, words in lines if kind == "row"]
+
+
+def statuses_of(lines):
+    return [words for kind, words in lines if kind == "status"]
+
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+def check_crc(message):
+    crc = 0xFFFF
+    for byte in message:
+        crc = rm.crc_update(crc, byte, bits=8)
+    assert crc == 0x29B1, hex(crc)
+
+    # the same 72 bits as six 12-bit words
+    bits = int.from_bytes(message, "big")
+    words = [(bits >> (60 - 12 * k)) & 0xFFF for k in range(6)]
+    assert rm.crc16(words) == 0x29B1, hex(rm.crc16(words))
+
+
+def check_border(border):
+    for height, width in ((8, 16), (12, 20), (8, 1920)):
+        for y in range(-2, height + 2):
+            for x in range(-2, width + 2):
+                y2, x2 = border(y, x, height, width)
+                assert 0 <= y2 < height and 0 <= x2 < width, (y, x)
+                assert rm._quad_colour(y2, x2) == rm._quad_colour(y, x), (y, x)
+                assert (y2 + x2) & 1 == (y + x) & 1, (y, x)
+
+                # rows first, then columns
+                y3, x3 = rm.border_row(y, x, height)
+                assert (y3, rm.border_column(x3, width)) == (y2, x2), (y, x)
+
+                # only pixels already received
+                if 0 <= y < height:
+                    assert y2 == y, (y, x)
+                if y < 0:
+                    assert y2 == 2, (y, x)
+                if y >= height:
+                    assert y2 in (height - 4, height - 3), (y, x)
+                if 0 <= x < width and 0 <= y < height:
+                    assert x2 == x, (y, x)
+
+
+# Sample distances (plus, minus) of the remosaic table, by (y mod 4, x mod 4).
+SPEC_SAMPLES = {
+    (0, 1): {"H": (1, 2), "V": (2, 1), "M": (1, 1)},
+    (0, 2): {"H": (2, 1)},
+    (1, 0): {"H": (2, 1), "V": (1, 2), "M": (1, 1)},
+    (1, 1): {"M": (1, 2), "A": (2, 2)},
+    (1, 3): {"V": (1, 2)},
+    (2, 0): {"V": (2, 1)},
+    (2, 2): {"M": (2, 1), "A": (2, 2)},
+    (2, 3): {"H": (1, 2), "V": (2, 1), "M": (1, 1)},
+    (3, 1): {"H": (1, 2)},
+    (3, 2): {"H": (2, 1), "V": (1, 2), "M": (1, 1)},
+}
+
+
+def check_remosaic_table(table):
+    for row in range(4):
+        for column in range(4):
+            for y, x in ((row, column), (row + 8, column + 12), (row - 4, column - 4)):
+                assert rm.remosaic_samples(y, x) == table.get((row, column)), (y, x)
+
+    # two directions fall back to M at (1, 1) and (2, 2)
+    fused = [[value * 16 for value in row] for row in random_image(12, 12, 5)]
+    bayer = rm.remosaic(fused, dirs=2)
+    assert bayer[5][5] == (fused[6][6] + fused[3][3] + 1) >> 1
+    assert bayer[6][6] == (fused[8][8] + fused[5][5] + 1) >> 1
+
+
+COMPAND_KNEES = (
+    [512 * s for s in range(8)],
+    [0, 300, 900, 1500, 2200, 2900, 3500, 3900],
+    [0, 600, 500, 500, 1200, 4095, 3000, 3000],
+)
+
+
+def check_compand(breaks):
+    for knees in COMPAND_KNEES:
+        knee = knees + [4096]
+        for s in range(8):
+            assert rm.compand(breaks[s], knees) == knees[s], (knees, s)
+
+            # last code of a segment: one rounded step below the next knee
+            delta = max(0, knee[s + 1] - knee[s])
+            top = knee[s] + delta - (-(-delta >> rm.COMPAND_SHIFTS[s]))
+            assert rm.compand(breaks[s + 1] - 1, knees) == top, (knees, s)
+    assert rm.compand(65535, COMPAND_KNEES[0]) == 4095
+
+
+def check_flat(raw, value):
+    cfg = rm.Config()
+    fused, ghost = rm.fuse(raw, cfg)
+    bayer = rm.remosaic(fused)
+    assert all(v == 0 for row in ghost for v in row)
+    assert all(v == value for row in fused for v in row)
+    assert all(v == value for row in bayer for v in row)
+
+
+ROUND_TRIP_WRITES = [
+    (0x002, 0x40),
+    (0x006, 150),
+    (0x003, 3000),
+    (0x025, 20),
+    (0x7FF, 0xABCDEF),
+    (0x000, 0xFFF013),
+    (0x006, 180),
+]
+
+
+def check_round_trip(packet):
+    cfg = small_config()
+    expected = cfg.copy()
+    expected.hdr_ratio = 0x40
+    expected.sat_knee = 3000
+    expected.noise[5] = 20
+    expected.line_delay = 180
+
+    raw = random_image(8, 16, 1)
+    chip = rm.Chip(cfg=cfg)
+    lines = chip.run(blank(3) + packet_line(packet) + blank(24) + frame_words(raw))
+    assert statuses_of(lines) == [rm.status_line(expected, 0, 0, 1, 4, 16)]
+    assert rows_of(lines) == rm.process_frame(raw, expected)
+    assert chip.cfg == expected and chip.shadow == expected
+
+
+# (gap from the packet's last word to the frame start, first frame it applies to)
+COMMIT_CASES = [(100, 0), (24, 0), (23, None), (2, None), (1, 1)]
+
+
+def check_commit(cases):
+    packet = rm.make_packet([(0x002, 0x20)])
+    raw = random_image(8, 16, 2)
+    for gap, first in cases:
+        chip = rm.Chip(cfg=small_config())
+        words = (blank(5) + packet_line(packet) + blank(gap - 1)
+                 + frame_words(raw, lead=1) + frame_words(raw))
+        if first is None:
+            try:
+                chip.run(words)
+            except ValueError as error:
+                assert "commit window" in str(error)
+                continue
+            raise AssertionError("gap %d was accepted" % gap)
+
+        lines = chip.run(words)
+        statuses = statuses_of(lines)
+        for frame, status in enumerate(statuses):
+            applied = small_config()
+            if frame >= first:
+                applied.hdr_ratio = 0x20
+            assert status[6] == applied.hdr_ratio, (gap, frame)
+            rows = rows_of(lines)[8 * frame:8 * frame + 8]
+            assert rows == rm.process_frame(raw, applied), (gap, frame)
+        assert [status[3] for status in statuses] == [1, 0], gap
+
+
+def _good():
+    return rm.make_packet([(0x002, 0x10), (0x003, 100)])
+
+
+def _with(words, position, value):
+    words = list(words)
+    words[position] = value
+    return words
+
+
+def _recrc(words):
+    crc = rm.crc16(words[:-2])
+    return words[:-2] + [crc >> 8, crc & 0xFF]
+
+
+# (name, packet line, truncated by a frame start, expected flags)
+BAD_PACKETS = [
+    ("signature",       _with(_good(), 0, 0xC5B),                  False, 1),
+    ("pixel line",      [0x123] * 10,                              False, 1),
+    ("one word",        [0xC5A],                                   False, 4),
+    ("data bit",        _with(_good(), 4, _good()[4] ^ 1),         False, 2),
+    ("crc top bits",    _with(_good(), -1, _good()[-1] | 0x100),   False, 2),
+    ("count 0",         _recrc([0xC5A, 0, 0, 0]),                  False, 4),
+    ("count 9",         _recrc(_with(rm.make_packet([(1, 1)] * 8), 1, 9) + [0, 0, 0]),
+                                                                   False, 4),
+    ("ends early",      _good()[:-1],                              False, 4),
+    ("runs long",       _good() + [0],                             False, 4),
+    ("frame start",     _good(),                                   True,  4),
+    ("signature first", [0x000] + _good()[1:-1],                   True,  1),
+    ("length first",    _with(_good()[:-1], -1, 0),                False, 4),
+]
+
+
+def check_flags(cases):
+    raw = random_image(8, 16, 3)
+    for name, packet, truncated, flags in cases:
+        chip = rm.Chip(cfg=small_config())
+        words = blank(4) + packet_line(packet)
+        if truncated:
+            words += [(1, 1, 0)] + frame_words(raw, lead=1)
+        else:
+            words += blank(30) + frame_words(raw)
+        status = statuses_of(chip.run(words))[0]
+        assert (status[2], status[3]) == (flags, 0), name
+        assert chip.cfg == small_config(), name
+
+    # a good and a bad packet in one blanking
+    chip = rm.Chip(cfg=small_config())
+    words = (blank(4) + packet_line(_good()) + blank(20)
+             + packet_line(_with(_good(), 7, 99)) + blank(30))
+    status = statuses_of(chip.run(words + frame_words(raw)))[0]
+    assert (status[2], status[3], status[6]) == (2, 1, 0x10)
+
+
+def check_frames(heights):
+    cfg = small_config(64, 16)
+    chip = rm.Chip(cfg=cfg)
+    period = 100
+    images = [random_image(height, 64, 10 + k) for k, height in enumerate(heights)]
+    lines = []
+    for image in images:
+        lines += chip.run(frame_words(image, period, extra_lines=2, extra_words=3))
+
+    # a frame dropped by a PCLK_IN reset still takes a frame number
+    lines += chip.run(frame_words(images[0], period)[:5 * period])
+    chip.pclk_reset()
+    lines += chip.run(frame_words(images[0], period))
+
+    assert [status[1] for status in statuses_of(lines)] == [0, 1, 3]
+    expected = []
+    for image in images + [images[0]]:
+        expected += rm.process_frame(image, cfg)
+    assert rows_of(lines) == expected
+
+
+# ============================================================================
+# Tests
+# ============================================================================
+
+def test_crc():
+    check_crc(b"123456789")
+
+
+def test_border():
+    check_border(rm.border)
+
+
+def test_remosaic_table():
+    check_remosaic_table(SPEC_SAMPLES)
+
+
+def test_compand():
+    check_compand(rm.COMPAND_BREAKS)
+
+
+def test_flat_grey():
+    check_flat(flat_image(16, 32, 800, 100), 800)
+    check_flat(flat_image(16, 32, 4000, 500), 4000)
+
+
+def test_packet_round_trip():
+    check_round_trip(rm.make_packet(ROUND_TRIP_WRITES))
+
+
+def test_commit_window():
+    check_commit(COMMIT_CASES)
+
+
+def test_bad_packets():
+    check_flags(BAD_PACKETS)
+
+
+def test_frames():
+    check_frames([16, 16])
+
+
+# ============================================================================
+# Deliberately wrong inputs
+# ============================================================================
+
+def _mirror(y, x, height, width):
+    return (-y if y < 0 else 2 * height - 2 - y if y >= height else y,
+            -x if x < 0 else 2 * width - 2 - x if x >= width else x)
+
+
+def _bumped():
+    image = flat_image(16, 32, 800, 100)
+    image[6][8] = 801
+    return image
+
+
+def _bad_table():
+    table = dict(SPEC_SAMPLES)
+    table[0, 2] = {"H": (1, 2)}
+    return table
+
+
+# Every case below was run with `python3 model/test_model.py --bad` and its
+# check failed, by AssertionError or, for the commit window and the short
+# frame, by the model's own ValueError.
+BAD_CASES = [
+    ("crc, message 123456780",  lambda: check_crc(b"123456780")),
+    ("border, whole mirror",    lambda: check_border(_mirror)),
+    ("remosaic, (0, 2) H 1, 2", lambda: check_remosaic_table(_bad_table())),
+    ("compand, breaks - 1",     lambda: check_compand(
+        [0] + [b - 1 for b in rm.COMPAND_BREAKS[1:]])),
+    ("flat, one pixel 801",     lambda: check_flat(_bumped(), 800)),
+    ("round trip, data word",   lambda: check_round_trip(
+        _with(rm.make_packet(ROUND_TRIP_WRITES), 4, 0x41))),
+    ("commit, gap 23 as good",  lambda: check_commit([(23, 0)])),
+    ("flags, good as bad CRC",  lambda: check_flags([("good", _good(), False, 2)])),
+    ("frames, 13 rows",         lambda: check_frames([16, 13])),
+]
+
+
+def main():
+    failures = 0
+    if "--bad" in sys.argv:
+        for name, case in BAD_CASES:
+            try:
+                case()
+            except (AssertionError, ValueError) as error:
+                print("fails as it should  %-26s %s: %s"
+                      % (name, type(error).__name__, error))
+            else:
+                print("PASSES ON BAD INPUT %s" % name)
+                failures += 1
+        return failures
+
+    for name, test in sorted(globals().items()):
+        if name.startswith("test_") and callable(test):
+            try:
+                test()
+                print("pass  %s" % name)
+            except Exception as error:
+                print("FAIL  %s  %s: %s" % (name, type(error).__name__, error))
+                failures += 1
+    return failures
+
+
+if __name__ == "__main__":
+    sys.exit(1 if main() else 0)

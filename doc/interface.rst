@@ -238,8 +238,9 @@ signature is dropped with the bad signature flag.
 
 A good packet is staged whole and written to the shadow registers only after
 its CRC has been checked, one write a CORE_CLK cycle in packet order, so a
-later write to the same address wins. The commit ends at most 14 CORE_CLK
-cycles after the packet's last word enters the chip. At each frame start the
+later write to the same address wins. The commit of N writes ends at most
+7 + N CORE_CLK cycles after the PCLK_IN edge that samples the packet's last
+word, 15 cycles for the longest packet. At each frame start the
 registers in force are loaded from the shadows, unless a commit is in
 progress; in that case the whole set in force is kept and the packet takes
 effect at the next frame start. A packet that ends 24 or more PCLK_IN cycles

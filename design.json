@@ -9,35 +9,79 @@
     "rtl/rmsc_sram_512x64.sv",
     "rtl/rmsc_sram_256x32.sv",
     "rtl/rmsc_capture.sv",
+    "rtl/rmsc_crc16.sv",
     "rtl/rmsc_config.sv",
-    "rtl/rmsc_linebuf.sv",
+    "rtl/rmsc_rows.sv",
+    "rtl/rmsc_window.sv",
+    "rtl/rmsc_weight_rows.sv",
     "rtl/rmsc_weight.sv",
+    "rtl/rmsc_linebuf.sv",
     "rtl/rmsc_fusion.sv",
     "rtl/rmsc_remosaic.sv",
+    "rtl/rmsc_compand.sv",
+    "rtl/rmsc_out_fifo.sv",
     "rtl/rmsc_output.sv",
     "rtl/rmsc_core.sv",
     "rtl/ribwort_rmsc.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 8.503, "target_ns": 8.503},
-    {"port": "pclk_in", "period_ns": 13.468, "target_ns": 13.468}
+    {
+      "port": "core_clk",
+      "period_ns": 8.503,
+      "target_ns": 8.503
+    },
+    {
+      "port": "pclk_in",
+      "period_ns": 13.468,
+      "target_ns": 13.468
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "pclk_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "pclk_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "ribwort_rmsc_tb",
-    "files": ["tb/ribwort_rmsc_tb.sv"],
+    "files": [
+      "tb/ribwort_rmsc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/rmsc_model.py",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_active_mpixel_per_s", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_active_mpixel_per_s",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

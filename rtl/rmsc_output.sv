@@ -1,0 +1,393 @@
+// ============================================================================
+// rmsc_output.sv : output formatter, row scheduler, DDR port, OCLK
+// ============================================================================
+
+module rmsc_output (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            test_mode,
+  input  logic            input_ok,
+  input  logic            pix_valid,
+  input  logic [15:0]     pix,
+  input  logic            sched_status,
+  input  logic            sched_row,
+  input  logic            sched_last,
+  input  logic            frame_start,
+  input  logic [11:0]     win_width,
+  input  logic [11:0]     win_height,
+  input  logic [7:0]      hdr_ratio,
+  input  logic [11:0]     line_delay,
+  input  logic [8*12-1:0] compand_knee,
+  input  logic [11:0]     status_frame,
+  input  logic [2:0]      status_errors,
+  input  logic [11:0]     status_good,
+  input  logic [2:0]      remosaic_dirs,
+  output logic            oclk,
+  output logic [11:0]     ser_data,
+  output logic            ser_lv,
+  output logic            ser_fv
+);
+
+  // Pending starts held at once. Five cover LINE_DELAY up to 247 at the
+  // shortest line period of 32 PCLK_IN cycles (schedule pulses 49 cycles
+  // apart after the synchronizer).
+  localparam int QUEUE_DEPTH = 5;
+
+  // Cycles from the due flag to the first pixel at the pads, taken out of
+  // LINE_DELAY so that the first pixel is sampled on the first OCLK edge at
+  // least LINE_DELAY + 0.5 cycles after the schedule pulse.
+  localparam logic [12:0] START_LEAD = 13'd5;
+
+  // ==========================================================================
+  // OCLK divider
+  // ==========================================================================
+
+  logic [1:0] div_count;
+  logic       div_rise_a;
+  logic       div_fall_a;
+  logic       div_rise_b;
+  logic       oclk_div_raw;
+  logic       oclk_q_raw;
+  logic       oclk_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      div_count  <= 2'd0;
+      div_rise_a <= 1'b0;
+      div_rise_b <= 1'b0;
+    end else begin
+      div_count  <= (div_count == 2'd2) ? 2'd0 : div_count + 2'd1;
+      div_rise_a <= (div_count == 2'd2);
+      div_rise_b <= (div_count == 2'd0);
+    end
+  end
+
+  always_ff @(negedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      div_fall_a <= 1'b0;
+    end else begin
+      div_fall_a <= div_rise_a;
+    end
+  end
+
+  rmsc_clock_or u_div_or (
+    .a   (div_rise_a),
+    .b   (div_fall_a),
+    .clk (oclk_div_raw)
+  );
+
+  rmsc_clock_or u_q_or (
+    .a   (div_fall_a),
+    .b   (div_rise_b),
+    .clk (oclk_q_raw)
+  );
+
+  rmsc_clock_mux u_div_mux (
+    .func_clk  (oclk_div_raw),
+    .test_clk  (clk),
+    .test_mode (test_mode),
+    .clk       (oclk)
+  );
+
+  rmsc_clock_mux u_q_mux (
+    .func_clk  (oclk_q_raw),
+    .test_clk  (clk),
+    .test_mode (test_mode),
+    .clk       (oclk_q)
+  );
+
+  // Cycle phases of the divider
+  // Reads happen in count 1 and 2 and the DDR source register loads at the
+  // end of count 2 (rising bank) and count 0 (falling bank). The first read
+  // of a line waits for the next read phase, which aligns the line to the
+  // next OCLK edge.
+  logic read_phase;
+  logic load_phase;
+
+  assign read_phase = (div_count != 2'd0);
+  assign load_phase = (div_count != 2'd1);
+
+  // ==========================================================================
+  // Frame state and companding
+  // ==========================================================================
+
+  logic            armed;
+  logic [8*12-1:0] knee_frame;
+  logic            compand_valid;
+  logic [11:0]     compand_pixel;
+
+  // Accept rows and pixels only after a status line was scheduled
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
+    end else if (!input_ok) begin
+      armed <= 1'b0;
+    end else if (sched_status) begin
+      armed <= 1'b1;
+    end
+  end
+
+  // The knees in force change at the next frame start, which can come
+  // before the last pixels of the previous frame are companded. They are
+  // therefore taken when the status line is scheduled, between the frames'
+  // pixels.
+  always_ff @(posedge clk) begin
+    if (input_ok && sched_status) begin
+      knee_frame <= compand_knee;
+    end
+  end
+
+  rmsc_compand u_compand (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .clear     (!input_ok),
+    .in_valid  (pix_valid && armed),
+    .in_pixel  (pix),
+    .knees     (knee_frame),
+    .out_valid (compand_valid),
+    .out_pixel (compand_pixel)
+  );
+
+  // ==========================================================================
+  // Output FIFO
+  // ==========================================================================
+
+  logic        fifo_read;
+  logic [11:0] fifo_data;
+
+  rmsc_out_fifo u_fifo (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .clear      (!input_ok),
+    .write      (compand_valid),
+    .write_data (compand_pixel),
+    .read       (fifo_read),
+    .read_data  (fifo_data)
+  );
+
+  // ==========================================================================
+  // Start queue
+  // ==========================================================================
+
+  logic [12:0] cycle_stamp;
+  logic [12:0] queue_due    [QUEUE_DEPTH];
+  logic        queue_status [QUEUE_DEPTH];
+  logic        queue_last   [QUEUE_DEPTH];
+  logic [2:0]  queue_head;
+  logic [2:0]  queue_tail;
+  logic [2:0]  queue_count;
+
+  logic        push;
+  logic        start_line;
+  logic [12:0] head_slack;
+  logic        head_due;
+
+  logic        line_active;
+  logic        line_status;
+  logic        line_last;
+  logic        frame_active;
+  logic [9:0]  last_quad;
+  logic [11:0] pixel_index;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycle_stamp <= '0;
+    end else begin
+      cycle_stamp <= cycle_stamp + 13'd1;
+    end
+  end
+
+  // Due times are compared as 13-bit differences, which stay correct for any
+  // LINE_DELAY because a start waits at most 4095 cycles.
+  always_comb begin
+    push       = input_ok && (sched_status || (sched_row && armed)) && (queue_count != 3'(QUEUE_DEPTH));
+    head_slack = cycle_stamp + START_LEAD - queue_due[queue_head];
+    start_line = input_ok && head_due && !line_active;
+  end
+
+  // The due flag is registered to keep the compare off the start fanout. It
+  // lags a pop by one cycle, which the line that just started covers, and a
+  // push into an empty queue by one cycle, which only LINE_DELAY below 6
+  // can see.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_due <= 1'b0;
+    end else begin
+      head_due <= input_ok && (queue_count != 3'd0) && !head_slack[12];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      queue_due[queue_tail]    <= cycle_stamp + {1'b0, line_delay};
+      queue_status[queue_tail] <= sched_status;
+      queue_last[queue_tail]   <= sched_last && !sched_status;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_head  <= '0;
+      queue_tail  <= '0;
+      queue_count <= '0;
+    end else if (!input_ok) begin
+      queue_head  <= '0;
+      queue_tail  <= '0;
+      queue_count <= '0;
+    end else begin
+      if (push) begin
+        queue_tail <= (queue_tail == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : queue_tail + 3'd1;
+      end
+      if (start_line) begin
+        queue_head <= (queue_head == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : queue_head + 3'd1;
+      end
+      if (push && !start_line) begin
+        queue_count <= queue_count + 3'd1;
+      end else if (start_line && !push) begin
+        queue_count <= queue_count - 3'd1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Line reads
+  // ==========================================================================
+
+  logic read_slot;
+  logic line_end;
+
+  assign read_slot = line_active && read_phase;
+  assign line_end  = read_slot && (pixel_index == {last_quad, 2'b11});
+  assign fifo_read = read_slot && !line_status;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_active  <= 1'b0;
+      line_status  <= 1'b0;
+      line_last    <= 1'b0;
+      frame_active <= 1'b0;
+      last_quad    <= '0;
+      pixel_index  <= '0;
+    end else if (!input_ok) begin
+      line_active  <= 1'b0;
+      frame_active <= 1'b0;
+    end else if (start_line) begin
+      line_active <= 1'b1;
+      line_status <= queue_status[queue_head];
+      line_last   <= queue_last[queue_head];
+      pixel_index <= '0;
+      // The width is taken once a frame because the rows of the previous
+      // frame can still be pending after the next frame start.
+      if (queue_status[queue_head]) begin
+        frame_active <= 1'b1;
+        last_quad    <= win_width[11:2] - 10'd1;
+      end
+    end else if (read_slot) begin
+      pixel_index <= pixel_index + 12'd1;
+      if (line_end) begin
+        line_active <= 1'b0;
+        if (line_last) begin
+          frame_active <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Status words
+  logic [11:0] status_word;
+
+  always_comb begin
+    case (pixel_index)
+      12'd0:   status_word = 12'h5A5;
+      12'd1:   status_word = status_frame;
+      12'd2:   status_word = {9'd0, status_errors};
+      12'd3:   status_word = status_good;
+      12'd4:   status_word = win_width;
+      12'd5:   status_word = win_height;
+      12'd6:   status_word = {4'd0, hdr_ratio};
+      12'd7:   status_word = line_delay;
+      12'd8:   status_word = {9'd0, remosaic_dirs};
+      default: status_word = 12'd0;
+    endcase
+  end
+
+  // Read stage
+  logic        read_lv;
+  logic        read_fv;
+  logic        read_status;
+  logic [11:0] status_word_read;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_lv     <= 1'b0;
+      read_fv     <= 1'b0;
+      read_status <= 1'b0;
+    end else begin
+      read_lv     <= read_slot && input_ok;
+      read_fv     <= frame_active && input_ok;
+      read_status <= line_status;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_slot && line_status) begin
+      status_word_read <= status_word;
+    end
+  end
+
+  // ==========================================================================
+  // DDR stage
+  // ==========================================================================
+
+  logic [13:0] ddr_next;
+  logic [11:0] pixel_out;
+  logic [13:0] rise_bank;
+  logic [13:0] fall_bank;
+  logic [13:0] pad_word;
+
+  always_comb begin
+    if (!read_lv) begin
+      pixel_out = 12'd0;
+    end else if (read_status) begin
+      pixel_out = status_word_read;
+    end else begin
+      pixel_out = fifo_data;
+    end
+  end
+
+  // The source register loads at the CORE_CLK edge that starts count 0 or
+  // count 1 and holds over the edge that starts count 2. Each OCLK_Q edge
+  // therefore samples it half a cycle (rising bank) or one cycle (falling
+  // bank) after it changed, and never on an edge on which it changes.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ddr_next <= '0;
+    end else if (load_phase) begin
+      ddr_next <= {read_fv, read_lv, pixel_out};
+    end
+  end
+
+  // Each bank stores the new word XOR the other bank, so the XOR of both
+  // banks follows whichever bank was written last.
+  always_ff @(posedge oclk_q or negedge rst_n) begin
+    if (!rst_n) begin
+      rise_bank <= '0;
+    end else begin
+      rise_bank <= ddr_next ^ fall_bank;
+    end
+  end
+
+  always_ff @(negedge oclk_q or negedge rst_n) begin
+    if (!rst_n) begin
+      fall_bank <= '0;
+    end else begin
+      fall_bank <= ddr_next ^ rise_bank;
+    end
+  end
+
+  assign pad_word = rise_bank ^ fall_bank;
+  assign ser_fv   = pad_word[13];
+  assign ser_lv   = pad_word[12];
+  assign ser_data = pad_word[11:0];
+
+endmodule

@@ -60,7 +60,14 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency +ppm=200 +seed=1",
+      "+test=latency +ppm=-200 +seed=2",
+      "+test=packets",
+      "+test=images",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=resets +seed=3"
     ]
   },
   "spec": "doc/spec.rst",

@@ -159,10 +159,11 @@ OCLK edge of either polarity.
 5.1 Fixed latency
 -----------------
 
-Output row r starts ``LINE_DELAY`` + 3 to ``LINE_DELAY`` + 5 CORE_CLK cycles
-after the start of input row r + 4 at the pins, where rows past the last are
+The first pixel of output row r is valid at an OCLK edge ``LINE_DELAY`` + 6
+to ``LINE_DELAY`` + 9 CORE_CLK cycles after the rising edge of ``pclk_in``
+that samples the start of input row r + 4, where rows past the last are
 flush rows. The status line starts likewise after input row 3. With
-``LINE_DELAY`` at most 244, every output row starts at most five input line
+``LINE_DELAY`` at most 241, every output row starts at most five input line
 periods plus 250 CORE_CLK cycles after its centre input row r, and the
 offset varies by at most 2 CORE_CLK cycles (17 ns) over all rows and frames,
 within one OCLK period, at any phase between PCLK_IN and CORE_CLK.
@@ -295,8 +296,13 @@ values. A packet in progress is dropped with the bad length flag.
 After either reset, alone or together, the chip drops the frame in progress.
 Output lines in progress stop within four OCLK periods with ``ser_lv`` and
 ``ser_fv`` low, and the output stays idle until the status line of the first
-frame that starts after both resets have been released. A frame whose start
-word arrives in the first PCLK_IN cycle after release is processed in full.
+frame that starts after both resets have been released.
+
+The PCLK_IN domain leaves reset on the second rising edge of ``pclk_in``
+after the later of the two reset pins rises, so the sensor port accepts words
+from the third rising edge on. A frame whose start word is sampled on that
+edge or later is processed in full. A frame that started earlier is dropped,
+because its first rows were not received.
 
 8.2 Requests that meet
 ----------------------

@@ -271,21 +271,33 @@ pixel written into the output FIFO. For a row of 1920 pixels the FIFO must
 hold at least 1920 (1 - 74.25/78.4) = 102 pixels when output starts, which
 needs ``LINE_DELAY`` >= t0 + 161, and may hold at most 128, which needs
 ``LINE_DELAY`` <= t0 + 202. The latency rule of the interface needs
-``LINE_DELAY`` <= 244 at any line period. The reset value is set to the
+``LINE_DELAY`` <= 241 at any line period. The reset value is set to the
 middle of that window once t0 is measured in the RTL (section 4.4).
 
 4.4 Measured pipeline figures
 -----------------------------
 
-The figures below are measured by the testbench and fixed the reset value of
-``LINE_DELAY``.
+The figures below are measured in the RTL by the unit benches and the chip
+testbench, and fix the reset value of ``LINE_DELAY``.
 
-============================  ======================
-Figure                        Value
-============================  ======================
-t0, line start to first       measured at integration
-output FIFO write
-============================  ======================
+==============================================  ===========================
+Figure                                          Value, CORE_CLK cycles
+==============================================  ===========================
+sensor word at its PCLK_IN edge to its tick     4.6 to 5.6
+line-start tick to schedule pulse               2 (configuration stage and
+                                                line buffer)
+line-start tick to first fused window           28 to 29
+fused window to remosaic output                 4
+remosaic output to output FIFO write            5
+t0, schedule pulse to first FIFO write          36
+FIFO bounds at 1920 pixels (unit bench)         t0 + 165 <= ``LINE_DELAY``
+                                                <= t0 + 203
+pin to first output pixel, less ``LINE_DELAY``  6.1 to 8.1 (chip testbench)
+==============================================  ===========================
+
+With t0 = 36 the FIFO allows ``LINE_DELAY`` from 201 to 239, and the reset
+value of 220 is the middle of that window. The chip testbench runs 1920-pixel
+rows at this value with the FIFO's overflow and underrun assertions armed.
 
 5 Memories
 ==========

@@ -2,7 +2,9 @@
 // ribwort_rmsc.sv : chip top, pad ring and core
 // ============================================================================
 
-module ribwort_rmsc (
+module ribwort_rmsc #(
+  parameter int REMOSAIC_DIRS = 4
+) (
   input  logic        core_clk,
   input  logic        rst_n,
   input  logic        pclk_rst_n,
@@ -93,7 +95,9 @@ module ribwort_rmsc (
   (* keep *) sg13g2_IOPadIOVss u_pad_iovss_e1 ();
 
   // Core
-  rmsc_core u_core (
+  rmsc_core #(
+    .REMOSAIC_DIRS (REMOSAIC_DIRS)
+  ) u_core (
     .core_clk   (core_clk_p2c),
     .rst_n      (rst_n_p2c),
     .pclk       (pclk_p2c),

@@ -67,7 +67,8 @@
       "+test=images",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
-      "+test=resets +seed=3"
+      "+test=resets +seed=3",
+      "+test=testmode"
     ]
   },
   "spec": "doc/spec.rst",

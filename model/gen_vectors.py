@@ -292,6 +292,32 @@ def ramp_image(width, height, rng):
     return raw
 
 
+def near_knee_image(width, height, rng, knee):
+    """Dim random pixels with sparse bright ones just over the knee, dense in rows 2 and 3."""
+    raw = [[rng.randint(100, 1500) for _ in range(width)] for _ in range(height)]
+    for y in range(height):
+        step = 3 if y in (2, 3) else 7
+        for x in range(rng.randint(0, step - 1), width, step):
+            raw[y][x] = knee + rng.randint(0, 15)
+    return raw
+
+
+def near_noise_image(width, height, rng, noise):
+    """Cells whose long and short values differ by the noise level plus 1 to 14."""
+    raw = [[0] * width for _ in range(height)]
+    cells = (width // 2) * (height // 2)
+    for cy in range(height // 2):
+        for cx in range(width // 2):
+            level = ((cy * (width // 2) + cx) * 4000) // cells + rng.randint(0, 60)
+            index, fraction = level >> 7, level & 127
+            threshold = noise[index] + (((noise[index + 1] - noise[index]) * fraction) >> 7)
+            short = min(4095, level + threshold + rng.randint(1, 14))
+            for y in (2 * cy, 2 * cy + 1):
+                for x in (2 * cx, 2 * cx + 1):
+                    raw[y][x] = level if (y + x) % 2 == 0 else short
+    return raw
+
+
 # ----------------------------------------------------------------------------
 # Packets
 # ----------------------------------------------------------------------------
@@ -396,12 +422,18 @@ def run_images():
     tables = random_tables(rng)
     frames.append((random_image(width, height, rng), tables[0] + [(0x002, 0x35)]))
     frames.append((border_image(width, height, rng), tables[1] + [(0x005, 3)]))
+    # Saturation weight on every bit of the window maximum, top rows included
+    frames.append((near_knee_image(width, height, rng, 3000), [(0x003, 3000), (0x004, 0), (0x002, 0x80)]))
+    # Ghost weights one to fourteen steps over an odd-stepped noise table
+    noise = [rng.randint(0, 300) * 2 + 1 if i % 2 else rng.randint(0, 300) * 2 for i in range(33)]
+    noise_writes = [(0x020 + i, value) for i, value in enumerate(noise)]
+    frames.append((near_noise_image(width, height, rng, noise),
+                   noise_writes + [(0x002, 0x10), (0x003, 4095), (0x004, 4), (0x005, 0)]))
 
     for image, writes in frames:
+        for first in range(0, len(writes), 8):
+            run.packet(packet(writes[first:first + 8]))
         if writes:
-            run.packet(packet(writes[:8]))
-            if writes[8:]:
-                run.packet(packet(writes[8:]))
             run.idle(24)
         next_start = add_frame(run, image, period)
         run.idle_until(next_start)

@@ -302,6 +302,20 @@ def near_knee_image(width, height, rng, knee):
     return raw
 
 
+def top_bright_image(width, height, rng, knee):
+    """Dim pixels with bright ones in row 2 alone, knee + 8 to knee + 15, bit 3 of the value clear."""
+    raw = [[rng.randint(100, 1500) for _ in range(width)] for _ in range(height)]
+    for x in range(rng.randint(0, 4), width, 5):
+        raw[2][x] = ((knee + 8) & ~7) + rng.randint(0, 7)
+    return raw
+
+
+def dense_knee_image(width, height, rng, knee):
+    """Half of the pixels within 15 of the knee, so that close maxima meet in every comparator."""
+    return [[knee + rng.randint(0, 15) if rng.random() < 0.5 else rng.randint(100, 1500)
+             for _ in range(width)] for _ in range(height)]
+
+
 def near_noise_image(width, height, rng, noise):
     """Cells whose long and short values differ by the noise level plus 1 to 14."""
     raw = [[0] * width for _ in range(height)]
@@ -424,6 +438,9 @@ def run_images():
     frames.append((border_image(width, height, rng), tables[1] + [(0x005, 3)]))
     # Saturation weight on every bit of the window maximum, top rows included
     frames.append((near_knee_image(width, height, rng, 3000), [(0x003, 3000), (0x004, 0), (0x002, 0x80)]))
+    # Bright pixels in row 2 only, seen through the swapped fill of row -1
+    frames.append((top_bright_image(width, height, rng, 3000), []))
+    frames.append((dense_knee_image(width, height, rng, 3000), []))
     # Ghost weights one to fourteen steps over an odd-stepped noise table
     noise = [rng.randint(0, 300) * 2 + 1 if i % 2 else rng.randint(0, 300) * 2 for i in range(33)]
     noise_writes = [(0x020 + i, value) for i, value in enumerate(noise)]

@@ -9,7 +9,7 @@
 #   FAIL  macro_u_raw2           row A2 missed, R0 (want MX), pins face south, FIRM
 #   FAIL  keep_outs              3364 cells: {_18524_ in u_core/u_linebuf/u_raw2/u_mem} ...
 #   FAIL  halo_blockages         no blockage over u_core/u_linebuf/u_raw2/u_mem
-#   check_placement: 17 passed, 3 failed, 1 skipped
+#   check_placement: 18 passed, 3 failed, 1 skipped
 # and exited 1.
 
 source flow/open.tcl

@@ -302,18 +302,36 @@ def near_knee_image(width, height, rng, knee):
     return raw
 
 
-def top_bright_image(width, height, rng, knee):
-    """Dim pixels with bright ones in row 2 alone, knee + 8 to knee + 15, bit 3 of the value clear."""
-    raw = [[rng.randint(100, 1500) for _ in range(width)] for _ in range(height)]
-    for x in range(rng.randint(0, 4), width, 5):
-        raw[2][x] = ((knee + 8) & ~7) + rng.randint(0, 7)
+def quiet_cells(width, height, rng, long_of_cell):
+    """Cells whose scaled short value (ratio 8) differs from the long one by 1600 to 3840."""
+    raw = [[0] * width for _ in range(height)]
+    for cy in range(height // 2):
+        for cx in range(width // 2):
+            level = long_of_cell(cy, cx)
+            short = level // 8 + rng.choice((-1, 1)) * rng.randint(200, 480)
+            short = max(0, min(4095, short))
+            if abs(level - 8 * short) > 4000:
+                short = level // 8
+            for y in (2 * cy, 2 * cy + 1):
+                for x in (2 * cx, 2 * cx + 1):
+                    raw[y][x] = level if (y + x) % 2 == 0 else short
     return raw
 
 
+def top_bright_image(width, height, rng, knee):
+    """Bright cells only in cell row 1 (rows 2 and 3), knee + 8 to knee + 15, bit 3 clear."""
+    bright = ((knee + 8) & ~7)
+    columns = set(range(rng.randint(0, 2), width // 2, 3))
+    return quiet_cells(width, height, rng,
+                       lambda cy, cx: bright + rng.randint(0, 7) if cy == 1 and cx in columns
+                       else rng.randint(100, 1500))
+
+
 def dense_knee_image(width, height, rng, knee):
-    """Half of the pixels within 15 of the knee, so that close maxima meet in every comparator."""
-    return [[knee + rng.randint(0, 15) if rng.random() < 0.5 else rng.randint(100, 1500)
-             for _ in range(width)] for _ in range(height)]
+    """Half of the cells within 15 of the knee, so that close maxima meet in every comparator."""
+    return quiet_cells(width, height, rng,
+                       lambda cy, cx: knee + rng.randint(0, 15) if rng.random() < 0.5
+                       else rng.randint(100, 1500))
 
 
 def near_noise_image(width, height, rng, noise):
@@ -438,8 +456,9 @@ def run_images():
     frames.append((border_image(width, height, rng), tables[1] + [(0x005, 3)]))
     # Saturation weight on every bit of the window maximum, top rows included
     frames.append((near_knee_image(width, height, rng, 3000), [(0x003, 3000), (0x004, 0), (0x002, 0x80)]))
-    # Bright pixels in row 2 only, seen through the swapped fill of row -1
-    frames.append((top_bright_image(width, height, rng, 3000), []))
+    # Bright cells in rows 2 and 3 only, also seen through the swapped fill of row -1
+    # No ghost weights here: every noise entry at its maximum
+    frames.append((top_bright_image(width, height, rng, 3000), [(0x020 + i, 4095) for i in range(33)]))
     frames.append((dense_knee_image(width, height, rng, 3000), []))
     # Ghost weights one to fourteen steps over an odd-stepped noise table
     noise = [rng.randint(0, 300) * 2 + 1 if i % 2 else rng.randint(0, 300) * 2 for i in range(33)]

@@ -460,11 +460,13 @@ def run_images():
     # No ghost weights here: every noise entry at its maximum
     frames.append((top_bright_image(width, height, rng, 3000), [(0x020 + i, 4095) for i in range(33)]))
     frames.append((dense_knee_image(width, height, rng, 3000), []))
-    # Ghost weights one to fourteen steps over an odd-stepped noise table
+    # Ghost weights one to fourteen steps over an odd-stepped noise table, with
+    # the reset companding knees so that no segment is flat
     noise = [rng.randint(0, 300) * 2 + 1 if i % 2 else rng.randint(0, 300) * 2 for i in range(33)]
     noise_writes = [(0x020 + i, value) for i, value in enumerate(noise)]
     frames.append((near_noise_image(width, height, rng, noise),
-                   noise_writes + [(0x002, 0x10), (0x003, 4095), (0x004, 4), (0x005, 0)]))
+                   noise_writes + [(0x002, 0x10), (0x003, 4095), (0x004, 4), (0x005, 0)]
+                   + [(0x010 + s, 512 * s) for s in range(8)]))
 
     for image, writes in frames:
         for first in range(0, len(writes), 8):

@@ -1,0 +1,83 @@
+# ============================================================================
+# Makefile : ribwort-rmsc build targets
+# ============================================================================
+
+SHELL := /bin/bash
+
+# ============================================================================
+# Physical design flow
+# ============================================================================
+
+FLOW_DIR    := build/flow
+FLOW_LOGS   := $(FLOW_DIR)/logs
+NUM_CORES   ?= 8
+DESIGN_JSON := design.json
+PYTHON      ?= python3
+OPENROAD    := openroad -no_init -exit -threads $(NUM_CORES)
+
+# The RTL list is design.json's, or RTL_FILES where that file is missing
+ifneq ($(wildcard $(DESIGN_JSON)),)
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+else
+RTL_FILES ?= $(wildcard rtl/*.sv)
+endif
+
+FLOW_COMMON := flow/config.tcl flow/open.tcl
+FLOW_SDC    := constraints/func.sdc
+
+export BUILD_DIR := $(FLOW_DIR)
+export NUM_CORES
+export RTL_FILES
+
+.PHONY: synth floorplan macros pdn place check-placement place-images clean-flow
+.PHONY: FORCE
+.PRECIOUS: $(FLOW_DIR)/%.inputs
+
+synth:           $(FLOW_DIR)/1_synth.v
+floorplan:       $(FLOW_DIR)/2_floorplan.odb
+macros:          $(FLOW_DIR)/3_macro.odb
+pdn:             $(FLOW_DIR)/4_pdn.odb
+place:           $(FLOW_DIR)/5_place.odb
+
+# Stage inputs by content: a stamp changes only when a source's text or the
+# file list changes, so an untouched checkout does not rebuild.
+$(FLOW_DIR)/%.inputs: FORCE
+	@mkdir -p $(@D)
+	@{ echo "$(RTL_FILES)"; cat $(STAMP_FILES); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_DIR)/1_synth.inputs:     STAMP_FILES = $(RTL_FILES) flow/1_synth.tcl flow/config.tcl
+$(FLOW_DIR)/2_floorplan.inputs: STAMP_FILES = flow/2_floorplan.tcl $(FLOW_COMMON) $(FLOW_SDC)
+$(FLOW_DIR)/3_macro.inputs:     STAMP_FILES = flow/3_macro.tcl $(FLOW_COMMON) $(FLOW_SDC)
+$(FLOW_DIR)/4_pdn.inputs:       STAMP_FILES = flow/4_pdn.tcl $(FLOW_COMMON) $(FLOW_SDC)
+$(FLOW_DIR)/5_place.inputs:     STAMP_FILES = flow/5_place.tcl flow/report_timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
+
+$(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.inputs
+	@mkdir -p $(FLOW_LOGS)
+	yosys -c flow/1_synth.tcl > $(FLOW_LOGS)/1_synth.log 2>&1 || { tail -20 $(FLOW_LOGS)/1_synth.log; exit 1; }
+	@cat $(FLOW_DIR)/reports/1_synth_cells.txt
+
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/2_floorplan.inputs
+	@mkdir -p $(FLOW_LOGS)
+	$(OPENROAD) -log $(FLOW_LOGS)/2_floorplan.log flow/2_floorplan.tcl > /dev/null || { tail -20 $(FLOW_LOGS)/2_floorplan.log; exit 1; }
+
+$(FLOW_DIR)/3_macro.odb: $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/3_macro.inputs
+	$(OPENROAD) -log $(FLOW_LOGS)/3_macro.log flow/3_macro.tcl > /dev/null || { tail -20 $(FLOW_LOGS)/3_macro.log; exit 1; }
+
+$(FLOW_DIR)/4_pdn.odb: $(FLOW_DIR)/3_macro.odb $(FLOW_DIR)/4_pdn.inputs
+	$(OPENROAD) -log $(FLOW_LOGS)/4_pdn.log flow/4_pdn.tcl > /dev/null || { tail -20 $(FLOW_LOGS)/4_pdn.log; exit 1; }
+
+$(FLOW_DIR)/5_place.odb: $(FLOW_DIR)/4_pdn.odb $(FLOW_DIR)/5_place.inputs
+	$(OPENROAD) -log $(FLOW_LOGS)/5_place.log flow/5_place.tcl > /dev/null || { tail -20 $(FLOW_LOGS)/5_place.log; exit 1; }
+	@grep -A4 "^Summary" $(FLOW_DIR)/reports/5_place_timing.txt
+
+check-placement: $(FLOW_DIR)/5_place.odb
+	$(OPENROAD) scripts/check_placement.tcl
+
+place-images: $(FLOW_DIR)/5_place.odb
+	$(OPENROAD) -log $(FLOW_LOGS)/place_images.log flow/images.tcl > /dev/null
+	$${PYTHON_EXE:-$(PYTHON)} flow/images.py
+
+clean-flow:
+	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.v $(FLOW_DIR)/*.inputs $(FLOW_DIR)/abc.constr \
+	  $(FLOW_DIR)/reports $(FLOW_LOGS) $(FLOW_DIR)/images

@@ -1,0 +1,258 @@
+# ============================================================================
+# 5_place.tcl : boundary registers, global and detailed placement
+# ============================================================================
+
+source flow/open.tcl
+source flow/report_timing.tcl
+open_checkpoint 4_pdn
+
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# ----------------------------------------------------------------------------
+# Netlist queries
+# ----------------------------------------------------------------------------
+
+proc is_register {inst} {
+  return [[$inst getMaster] isSequential]
+}
+
+proc loads_of {iterm} {
+  set found {}
+  foreach load [[$iterm getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      lappend found [$load getInst]
+    }
+  }
+  return $found
+}
+
+proc driver_of {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return NULL
+}
+
+proc drivers_of_inputs {inst} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set driver [driver_of $iterm]
+      if {$driver ne "NULL" && $driver ni $found} {
+        lappend found $driver
+      }
+    }
+  }
+  return $found
+}
+
+# ----------------------------------------------------------------------------
+# Row packing
+# ----------------------------------------------------------------------------
+
+proc row_y_near {y direction} {
+  global core row_height
+  set y0 [dbu [$core yMin]]
+  set rows [expr {($y - $y0) / $row_height}]
+  set index [expr {$direction > 0 ? int(ceil($rows)) : int(floor($rows)) - 1}]
+  return [expr {$y0 + $index * $row_height}]
+}
+
+proc flip_for_row {y} {
+  foreach row [[ord::get_db_block] getRows] {
+    if {abs([dbu [lindex [$row getOrigin] 1]] - $y) < 0.01} {
+      return [$row getOrient]
+    }
+  }
+  error "no row at y $y"
+}
+
+# Puts each instance at its target x on the first of the given rows where it
+# fits, moving along the row past its neighbours, and fixes it there.
+proc pack_in_rows {targets rows} {
+  global site_width core
+  set x_min [dbu [$core xMin]]
+  foreach y $rows {
+    set row_end($y) $x_min
+  }
+  foreach target [lsort -real -index 1 $targets] {
+    lassign $target inst x
+    set width [dbu [[$inst getMaster] getWidth]]
+    set best ""
+    foreach y $rows {
+      set start [expr {max($x - $width / 2, $row_end($y))}]
+      set start [expr {$x_min + ceil(($start - $x_min) / $site_width) * $site_width}]
+      set shift [expr {abs($start + $width / 2 - $x)}]
+      if {$best eq "" || $shift < [lindex $best 2] - 1.0} {
+        set best [list $y $start $shift]
+      }
+    }
+    lassign $best y start
+    $inst setOrient [flip_for_row $y]
+    $inst setLocation [um $start] [um $y]
+    $inst setPlacementStatus FIRM
+    set row_end($y) [expr {$start + $width}]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Capture registers at the sensor pads
+# ----------------------------------------------------------------------------
+
+# Each capture register stands at its own pad, all at the same distance from
+# the pad row, so that the 14 data-minus-clock delays match.
+set sensor_ports {sen_data[0] sen_data[1] sen_data[2] sen_data[3] sen_data[4] sen_data[5]
+  sen_data[6] sen_data[7] sen_data[8] sen_data[9] sen_data[10] sen_data[11] sen_lv sen_fv}
+
+set capture_x [expr {[dbu [$core xMin]] + 2.0}]
+set captured 0
+foreach port $sensor_ports {
+  set pad [pad_for $port]
+  set pad_y [dbu [expr {([[$pad getBBox] yMin] + [[$pad getBBox] yMax]) / 2}]]
+  set targets {}
+  foreach load [loads_of [$pad findITerm p2c]] {
+    if {[is_register $load]} {
+      lappend targets [list $load [expr {$capture_x + [dbu [[$load getMaster] getWidth]] / 2}]]
+      incr captured
+    }
+  }
+  pack_in_rows $targets [list [row_y_near $pad_y -1] [row_y_near $pad_y 1]]
+}
+puts "Capture registers placed: $captured"
+
+# ----------------------------------------------------------------------------
+# Output stage at the serializer pads
+# ----------------------------------------------------------------------------
+
+# The pad's driver (the XOR of the two banks) and the bank registers behind it
+# stand at the pad, so that the 14 outputs switch together.
+set serializer_ports {ser_data[0] ser_data[1] ser_data[2] ser_data[3] ser_data[4] ser_data[5]
+  ser_data[6] ser_data[7] ser_data[8] ser_data[9] ser_data[10] ser_data[11] ser_lv ser_fv}
+
+set output_x [expr {[dbu [$core xMax]] - 2.0}]
+set output_cells 0
+foreach port $serializer_ports {
+  set pad [pad_for $port]
+  set pad_y [dbu [expr {([[$pad getBBox] yMin] + [[$pad getBBox] yMax]) / 2}]]
+  set driver [driver_of [$pad findITerm c2p]]
+  set stage [list $driver]
+  if {![is_register $driver]} {
+    foreach inst [drivers_of_inputs $driver] {
+      if {[is_register $inst]} {
+        lappend stage $inst
+      }
+    }
+  }
+  set targets {}
+  set x $output_x
+  foreach inst $stage {
+    set width [dbu [[$inst getMaster] getWidth]]
+    set x [expr {$x - $width}]
+    lappend targets [list $inst [expr {$x + $width / 2}]]
+    incr output_cells
+  }
+  pack_in_rows $targets [list [row_y_near $pad_y -1] [row_y_near $pad_y 1]]
+}
+puts "Output stage cells placed: $output_cells"
+
+# The divider and its clock cells stand at the oclk pad
+set oclk_pad [pad_for oclk]
+set oclk_y   [dbu [expr {([[$oclk_pad getBBox] yMin] + [[$oclk_pad getBBox] yMax]) / 2}]]
+set divider_cells {}
+foreach pattern {*/u_output/u_div_mux/u_mux */u_output/u_q_mux/u_mux
+    */u_output/u_div_or/u_or */u_output/u_q_or/u_or
+    */u_output/div_rise_a*_reg */u_output/div_fall_a*_reg */u_output/div_rise_b*_reg} {
+  foreach inst [find_insts $pattern] {
+    lappend divider_cells $inst
+  }
+}
+set targets {}
+set x $output_x
+foreach inst $divider_cells {
+  set width [dbu [[$inst getMaster] getWidth]]
+  set x [expr {$x - $width}]
+  lappend targets [list $inst [expr {$x + $width / 2}]]
+}
+pack_in_rows $targets [list [row_y_near $oclk_y -1] [row_y_near $oclk_y 1]]
+puts "Divider cells placed: [llength $divider_cells]"
+
+# ----------------------------------------------------------------------------
+# SRAM read registers at A_DOUT
+# ----------------------------------------------------------------------------
+
+# The read path leaves about 0.85 ns for wire and skew, so every rdata
+# register stands in the first rows beyond the macro's pin-side halo.
+set read_registers 0
+foreach macro [find_insts */u_mem] {
+  if {[[$macro getMaster] getName] ni $sram_masters} {
+    continue
+  }
+  set box [$macro getBBox]
+  set pins_south [expr {[$macro getOrient] eq "R0"}]
+  if {$pins_south} {
+    set edge [expr {[dbu [$box yMin]] - $halo_pin_side}]
+    set first [row_y_near [expr {$edge - $row_height}] -1]
+    set rows [list $first [expr {$first - $row_height}]]
+  } else {
+    set edge [expr {[dbu [$box yMax]] + $halo_pin_side}]
+    set first [row_y_near $edge 1]
+    set rows [list $first [expr {$first + $row_height}]]
+  }
+  set targets {}
+  foreach iterm [$macro getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    foreach load [loads_of $iterm] {
+      if {[is_register $load]} {
+        lappend targets [list $load [dbu $pin_x]]
+        incr read_registers
+      }
+    }
+  }
+  pack_in_rows $targets $rows
+}
+puts "SRAM read registers placed: $read_registers"
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+global_placement -density $place_density -timing_driven -routability_driven \
+  -pad_left $cell_padding -pad_right $cell_padding
+
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Electrical repair and detailed placement
+# ----------------------------------------------------------------------------
+
+repair_design -slew_margin 20 -cap_margin 20
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+file mkdir $build_dir/reports
+sta::redirect_file_begin $build_dir/reports/5_place_timing.txt
+report_timing_classes
+sta::redirect_file_end
+report_design_area
+
+write_checkpoint 5_place

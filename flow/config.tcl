@@ -1,0 +1,118 @@
+# ============================================================================
+# config.tcl : flow settings by stage
+# ============================================================================
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# ----------------------------------------------------------------------------
+# Design and run
+# ----------------------------------------------------------------------------
+
+set design_top  ribwort_rmsc
+set build_dir   [setting BUILD_DIR build/flow]
+set num_cores   [setting NUM_CORES 8]
+set func_sdc    [setting FUNC_SDC constraints/func.sdc]
+
+# ----------------------------------------------------------------------------
+# Kit views
+# ----------------------------------------------------------------------------
+
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit_dir      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lefs [list \
+  $platform_dir/lef/sg13g2_stdcell.lef \
+  $platform_dir/lef/sg13g2_io.lef \
+  $platform_dir/lef/bondpad_70x70.lef \
+  $platform_dir/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+  $kit_dir/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef]
+
+set sram_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+
+dict set corner_libs slow [list \
+  $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $kit_dir/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib]
+dict set corner_libs fast [list \
+  $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $kit_dir/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
+  $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib]
+set corners [setting CORNERS {slow fast}]
+
+# ----------------------------------------------------------------------------
+# 1 Synthesis
+# ----------------------------------------------------------------------------
+
+set synth_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set clock_gate_cell      sg13g2_slgcp_1
+set clock_gate_min_flops 4
+set tie_high             {sg13g2_tiehi L_HI}
+set tie_low              {sg13g2_tielo L_LO}
+set abc_driver           sg13g2_buf_4
+set abc_load_ff          6.0
+
+# ----------------------------------------------------------------------------
+# 2 Floorplan
+# ----------------------------------------------------------------------------
+
+# The short edges hold 19 pad sites: 2 x (140 ring offset + 180 corner) + 19 x 80
+set pad_offset     140.0
+set pad_depth      180.0
+set pad_pitch      80.0
+set edge_sites     19
+set die_height     [expr {2 * ($pad_offset + $pad_depth) + $edge_sites * $pad_pitch}]
+set die_width      [setting DIE_WIDTH 3000.0]
+
+# Core ring stands between the pad row and the core edge
+set core_gap       25.0
+set site_name      CoreSite
+set row_height     3.78
+set site_width     0.48
+
+set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000
+  sg13g2_Filler400 sg13g2_Filler200}
+
+set min_signal_layer Metal2
+set max_signal_layer Metal5
+
+# ----------------------------------------------------------------------------
+# 3 Macro placement
+# ----------------------------------------------------------------------------
+
+set west_band      140.0
+set clock_corridor 50.0
+set weight_gap     20.0
+set back_gap       10.0
+set halo_pin_side  4.0
+set halo_other     12.0
+set read_reach     30.0
+
+# ----------------------------------------------------------------------------
+# 4 Power grid
+# ----------------------------------------------------------------------------
+
+set ring_width      6.0
+set ring_spacing    3.0
+set ring_offset     3.0
+set mesh_width      2.2
+set mesh_pitch      75.6
+set mesh_offset     13.6
+set macro_m5_width  1.6
+set macro_m5_pitch  50.0
+set macro_m5_offset 10.0
+
+# ----------------------------------------------------------------------------
+# 5 Placement
+# ----------------------------------------------------------------------------
+
+set place_density   [setting PLACE_DENSITY 0.60]
+set target_util_pct 52.0
+set cell_padding    1

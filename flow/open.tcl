@@ -1,0 +1,82 @@
+# ============================================================================
+# open.tcl : views, checkpoints and constraints for OpenROAD stages
+# ============================================================================
+
+source flow/config.tcl
+
+set_thread_count $num_cores
+
+proc read_views {} {
+  global tech_lef cell_lefs corner_libs corners
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [dict get $corner_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc open_checkpoint {name} {
+  global build_dir func_sdc platform_dir
+  read_views
+  read_db $build_dir/$name.odb
+  read_sdc $func_sdc
+  source $platform_dir/setRC.tcl
+}
+
+proc write_checkpoint {name} {
+  global build_dir
+  write_db $build_dir/$name.odb
+}
+
+# Database names escape the hierarchy divider and brackets: match the plain
+# name, as the timer prints it.
+proc plain_name {object} {
+  return [string map {\\ ""} [$object getName]]
+}
+
+proc find_insts {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [plain_name $inst]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc find_inst {pattern} {
+  set found [find_insts $pattern]
+  if {[llength $found] != 1} {
+    error "expected one instance matching $pattern, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+
+# The pad on a chip port, or a supply pad by the rest of its name
+proc pad_for {name} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm [string map {[ \\[ ] \\]} $name]]
+  if {$port ne "NULL"} {
+    foreach iterm [[$port getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+        return $inst
+      }
+    }
+    error "no pad on port $name"
+  }
+  return [find_inst u_pad_$name]
+}
+
+proc um {value} {
+  return [ord::microns_to_dbu $value]
+}
+
+proc dbu {value} {
+  return [ord::dbu_to_microns $value]
+}

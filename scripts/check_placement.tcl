@@ -1,0 +1,493 @@
+# ============================================================================
+# check_placement.tcl : placed design against floorplan and scan targets
+# ============================================================================
+
+source flow/open.tcl
+
+set odb_file    [setting CHECK_ODB $build_dir/5_place.odb]
+set limits_file signoff/ribwort_rmsc.limits.toml
+
+set passed  0
+set failed  0
+set skipped 0
+
+proc result {status item text} {
+  global passed failed skipped
+  puts [format "%-5s %-22s %s" $status $item $text]
+  switch $status {
+    PASS { incr passed }
+    FAIL { incr failed }
+    SKIP { incr skipped }
+  }
+}
+
+proc check {item ok text} {
+  result [expr {$ok ? "PASS" : "FAIL"}] $item $text
+}
+
+if {![file exists $odb_file]} {
+  result FAIL database "$odb_file is missing"
+  puts "check_placement: $passed passed, $failed failed"
+  exit 1
+}
+
+read_views
+read_db $odb_file
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set die   [$block getDieArea]
+
+proc box_um {box} {
+  return [list [dbu [$box xMin]] [dbu [$box yMin]] [dbu [$box xMax]] [dbu [$box yMax]]]
+}
+
+proc overlap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
+# ----------------------------------------------------------------------------
+# Instances by kind
+# ----------------------------------------------------------------------------
+
+set macros {}
+set pads   {}
+set cells  {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] in $sram_masters} {
+    lappend macros $inst
+  } elseif {[$master isPad] || [$master getType] eq "COVER"} {
+    lappend pads $inst
+  } elseif {[$master isCore]} {
+    lappend cells $inst
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Outline and pad sites
+# ----------------------------------------------------------------------------
+
+lassign [box_um $die] die_x0 die_y0 die_x1 die_y1
+set expected_height [expr {2 * ($pad_offset + $pad_depth) + $edge_sites * $pad_pitch}]
+check outline [expr {abs($die_y1 - $die_y0 - $expected_height) < 0.01}] \
+  [format "die %.1f x %.1f um, short edges hold %d pad sites" \
+    [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] $edge_sites]
+
+# ----------------------------------------------------------------------------
+# Pad sides
+# ----------------------------------------------------------------------------
+
+proc pad_side {inst} {
+  global die_x0 die_y0 die_x1 die_y1 pad_offset pad_depth
+  lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+  set reach [expr {$pad_offset + $pad_depth + 1.0}]
+  if {$x0 < $die_x0 + $reach && $x1 <= $die_x0 + $reach} { return west }
+  if {$x1 > $die_x1 - $reach && $x0 >= $die_x1 - $reach} { return east }
+  if {$y1 > $die_y1 - $reach} { return north }
+  if {$y0 < $die_y0 + $reach} { return south }
+  return core
+}
+
+proc port_of_pad {inst} {
+  set iterm [$inst findITerm pad]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return ""
+  }
+  foreach port [[$iterm getNet] getBTerms] {
+    return [plain_name $port]
+  }
+  return ""
+}
+
+set side_rules {
+  sen_*      west
+  pclk_in    west
+  ser_*      east
+  oclk       east
+  core_clk   north
+  rst_n      north
+  pclk_rst_n north
+  test_mode  south
+  scan_en    south
+  scan_in*   south
+  scan_out*  south
+}
+
+set misplaced {}
+set pad_count 0
+foreach inst $pads {
+  if {![string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr pad_count
+  set side [pad_side $inst]
+  set name [plain_name $inst]
+  set port [port_of_pad $inst]
+  if {$port ne ""} {
+    set want ""
+    foreach {pattern edge} $side_rules {
+      if {[string match $pattern $port]} {
+        set want $edge
+        break
+      }
+    }
+  } else {
+    set want [dict get {n north s south w west e east} [string index [lindex [split $name _] end] 0]]
+  }
+  if {$want eq "" || $side ne $want} {
+    lappend misplaced "$name ($port) on $side, wanted $want"
+  }
+}
+check pad_sides [expr {[llength $misplaced] == 0 && $pad_count > 0}] \
+  [expr {[llength $misplaced] ? [join $misplaced "; "] : "$pad_count pads on their edges"}]
+
+# The sensor and serializer clocks stand at the centre of their edges
+foreach {port edge} {pclk_in west oclk east} {
+  foreach inst $pads {
+    if {[string match sg13g2_IOPad* [[$inst getMaster] getName]] && [port_of_pad $inst] eq $port} {
+      lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+      set offset [expr {($y0 + $y1) / 2 - ($die_y0 + $die_y1) / 2}]
+      check centre_$port [expr {abs($offset) < $pad_pitch / 2}] \
+        [format "%s pad %.1f um from the %s edge centre" $port $offset $edge]
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Macro rows and orientation
+# ----------------------------------------------------------------------------
+
+# unit        row  orientation
+set macro_plan {
+  u_raw0      N    R0
+  u_raw1      N    R0
+  u_weight0   N    R0
+  u_raw2      A2   MX
+  u_raw3      A2   MX
+  u_weight1   A2   MX
+  u_fused0    B1   R0
+  u_fused1    B1   R0
+  u_fused2    S    MX
+  u_fused3    S    MX
+}
+
+lassign [box_um $core] core_x0 core_y0 core_x1 core_y1
+proc macro_inst {unit} {
+  global macros
+  foreach inst $macros {
+    if {[string match "*/$unit/u_mem" [plain_name $inst]]} {
+      return $inst
+    }
+  }
+  return NULL
+}
+
+set large_height [dbu [[[macro_inst u_raw0] getMaster] getHeight]]
+set channel [expr {($core_y1 - $core_y0 - 4 * $large_height - $back_gap) / 2}]
+set row_top [dict create \
+  N  $core_y1 \
+  A2 [expr {$core_y1 - $large_height - $channel}] \
+  B1 [expr {$core_y1 - 2 * $large_height - $channel - $back_gap}] \
+  S  [expr {$core_y0 + $large_height}]]
+
+foreach {unit row orientation} $macro_plan {
+  set inst [macro_inst $unit]
+  if {$inst eq "NULL"} {
+    check macro_$unit 0 "no macro found"
+    continue
+  }
+  lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+  set row_ok [expr {abs($y1 - [dict get $row_top $row]) < 0.01}]
+
+  # The pins face the channel: south for R0, north for MX
+  set pin_y [dbu [lindex [[$inst findITerm A_DOUT[0]] getAvgXY] 2]]
+  set faces [expr {$pin_y < ($y0 + $y1) / 2 ? "south" : "north"}]
+  set want_face [expr {$orientation eq "R0" ? "south" : "north"}]
+  set orient [$inst getOrient]
+  set status [$inst getPlacementStatus]
+  check macro_$unit [expr {$row_ok && $orient eq $orientation && $faces eq $want_face && $status in {FIRM LOCKED FIXED}}] \
+    [format "row %s%s, %s (want %s), pins face %s, %s" $row [expr {$row_ok ? "" : " missed"}] $orient $orientation $faces $status]
+}
+
+# Corridor under the north clock pad between u_raw0 and u_raw1
+set gap [expr {[dbu [[[macro_inst u_raw1] getBBox] xMin]] - [dbu [[[macro_inst u_raw0] getBBox] xMax]]}]
+check clock_corridor [expr {$gap >= $clock_corridor - 0.01}] [format "%.1f um between u_raw0 and u_raw1" $gap]
+
+set corridor_centre [expr {([dbu [[[macro_inst u_raw1] getBBox] xMin]] + [dbu [[[macro_inst u_raw0] getBBox] xMax]]) / 2}]
+foreach inst $pads {
+  if {[string match sg13g2_IOPad* [[$inst getMaster] getName]] && [port_of_pad $inst] eq "core_clk"} {
+    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+    set offset [expr {($x0 + $x1) / 2 - $corridor_centre}]
+    check clock_pad [expr {[pad_side $inst] eq "north" && abs($offset) < $pad_pitch}] \
+      [format "core_clk pad %.1f um from the corridor centre" $offset]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Keep-outs
+# ----------------------------------------------------------------------------
+
+proc halo_box {inst} {
+  global halo_pin_side halo_other
+  lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+  set south [expr {[$inst getOrient] eq "R0" ? $halo_pin_side : $halo_other}]
+  set north [expr {[$inst getOrient] eq "R0" ? $halo_other : $halo_pin_side}]
+  return [list [expr {$x0 - $halo_other}] [expr {$y0 - $south}] [expr {$x1 + $halo_other}] [expr {$y1 + $north}]]
+}
+
+set intruders {}
+foreach inst $macros {
+  set keep [halo_box $inst]
+  foreach cell $cells {
+    if {[overlap $keep [box_um [$cell getBBox]]]} {
+      lappend intruders "[plain_name $cell] in [plain_name $inst]"
+    }
+  }
+}
+check keep_outs [expr {[llength $intruders] == 0}] \
+  [expr {[llength $intruders] ? "[llength $intruders] cells: [lrange $intruders 0 4]" : "no cell within a macro halo"}]
+
+set unblocked {}
+foreach inst $macros {
+  set keep [halo_box $inst]
+  set covered 0
+  foreach blockage [$block getBlockages] {
+    lassign [box_um [$blockage getBBox]] bx0 by0 bx1 by1
+    lassign $keep kx0 ky0 kx1 ky1
+    if {![$blockage isSoft] && $bx0 <= $kx0 + 0.01 && $by0 <= max($ky0, $core_y0) + 0.01
+        && $bx1 >= min($kx1, $core_x1) - 0.01 && $by1 >= min($ky1, $core_y1) - 0.01} {
+      set covered 1
+    }
+  }
+  if {!$covered} {
+    lappend unblocked [plain_name $inst]
+  }
+}
+check halo_blockages [expr {[llength $unblocked] == 0}] \
+  [expr {[llength $unblocked] ? "no blockage over $unblocked" : "every macro halo is blocked"}]
+
+# ----------------------------------------------------------------------------
+# SRAM read registers
+# ----------------------------------------------------------------------------
+
+set read_count 0
+set farthest 0.0
+set far_name ""
+foreach inst $macros {
+  foreach iterm [$inst getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    foreach load [[$iterm getNet] getITerms] {
+      set register [$load getInst]
+      if {![$load isInputSignal] || ![[$register getMaster] isSequential]} {
+        continue
+      }
+      lassign [$load getAvgXY] found load_x load_y
+      set distance [dbu [expr {abs($load_x - $pin_x) + abs($load_y - $pin_y)}]]
+      incr read_count
+      if {$distance > $farthest} {
+        set farthest $distance
+        set far_name [plain_name $register]
+      }
+    }
+  }
+}
+check read_registers [expr {$read_count > 0 && $farthest <= $read_reach}] \
+  [format "%d registers on A_DOUT, farthest %.1f um from its pin (%s), at most %.0f um" \
+    $read_count $farthest $far_name $read_reach]
+
+# ----------------------------------------------------------------------------
+# Utilization
+# ----------------------------------------------------------------------------
+
+set cell_area 0.0
+foreach cell $cells {
+  set master [$cell getMaster]
+  if {[string match sg13g2_fill* [$master getName]] || [string match sg13g2_decap* [$master getName]]} {
+    continue
+  }
+  set cell_area [expr {$cell_area + [dbu [$master getWidth]] * [dbu [$master getHeight]]}]
+}
+set blocked_area 0.0
+foreach inst $macros {
+  lassign [halo_box $inst] x0 y0 x1 y1
+  set x0 [expr {max($x0, $core_x0)}]
+  set y0 [expr {max($y0, $core_y0)}]
+  set x1 [expr {min($x1, $core_x1)}]
+  set y1 [expr {min($y1, $core_y1)}]
+  set blocked_area [expr {$blocked_area + ($x1 - $x0) * ($y1 - $y0)}]
+}
+set free_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0) - $blocked_area}]
+set utilization [expr {100.0 * $cell_area / $free_area}]
+set fitting_width [expr {$die_x1 - $die_x0 - ($free_area - 100.0 * $cell_area / $target_util_pct) / ($core_y1 - $core_y0)}]
+check utilization [expr {$utilization <= $target_util_pct}] \
+  [format "%.1f%% of %.0f um2 free of macros and halos (at most %.0f%%, met exactly at a die width of %.0f um)" \
+    $utilization $free_area $target_util_pct $fitting_width]
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+set top_layer ""
+set handle [open $limits_file]
+foreach line [split [read $handle] "\n"] {
+  regexp {^\s*top_layer\s*=\s*"([^"]+)"} $line -> top_layer
+}
+close $handle
+
+set tech [ord::get_db_tech]
+set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+set above {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  foreach shape [$wire getShapes] {
+    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+      lappend above [plain_name $net]
+      break
+    }
+  }
+}
+check routing_layers [expr {$max_signal_layer eq $top_layer && [llength $above] == 0}] \
+  "flow signal layers $min_signal_layer to $max_signal_layer, limit $top_layer, [llength $above] nets above it"
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+set scan_flops {}
+foreach cell $cells {
+  if {[$cell findITerm SCD] ne "NULL"} {
+    lappend scan_flops $cell
+  }
+}
+
+# Walks a clock pin back to its port through buffers, inverters, clock
+# gates and the test clock muxes, counting inversions.
+proc clock_root {iterm} {
+  set inversions 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return [list "" $inversions]
+    }
+    foreach port [$net getBTerms] {
+      return [list [plain_name $port] $inversions]
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      return [list "" $inversions]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_IOPad* $master]} {
+      return [list [port_of_pad $inst] $inversions]
+    }
+    if {[string match sg13g2_inv* $master]} {
+      incr inversions
+    }
+    set next ""
+    foreach name {CLK A1 A} {
+      set pin [$inst findITerm $name]
+      if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+        set next $pin
+        break
+      }
+    }
+    if {$next eq ""} {
+      return [list "" $inversions]
+    }
+    set iterm $next
+  }
+  return [list "" $inversions]
+}
+
+proc next_in_chain {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach other [$net getITerms] {
+    set inst [$other getInst]
+    set name [[$other getMTerm] getName]
+    if {$name eq "SCD"} {
+      return $inst
+    }
+    if {$name eq "c2p"} {
+      return $inst
+    }
+    if {[string match sg13g2_buf* [[$inst getMaster] getName]] && [$other isInputSignal]} {
+      return [next_in_chain [$inst findITerm X]]
+    }
+  }
+  return ""
+}
+
+if {[llength $scan_flops] == 0} {
+  result SKIP chains "not yet stitched: the netlist has no scan registers"
+} else {
+  set chained 0
+  for {set chain 0} {$chain < 5} {incr chain} {
+    set problems {}
+    set start ""
+    foreach iterm [[[$block findBTerm "scan_in\\\[$chain\\\]"] getNet] getITerms] {
+      if {[[$iterm getMTerm] getName] eq "pad"} {
+        set start [[$iterm getInst] findITerm p2c]
+      }
+    }
+    set domains {}
+    set seen_rising 0
+    set length 0
+    set last ""
+    set inst [next_in_chain $start]
+    while {$inst ne "" && [$inst findITerm SCD] ne "NULL" && $length <= [llength $scan_flops]} {
+      lassign [clock_root [$inst findITerm CLK]] root inversions
+      if {$root ni $domains} {
+        lappend domains $root
+      }
+      if {$inversions % 2 == 0} {
+        set seen_rising 1
+      } elseif {$seen_rising} {
+        lappend problems "falling-edge [plain_name $inst] after a rising one"
+      }
+      set last $inst
+      incr length
+      set inst [next_in_chain [$inst findITerm Q]]
+    }
+    set end_port [expr {$inst ne "" ? [port_of_pad $inst] : ""}]
+    set want_domain [expr {$chain == 4 ? "pclk_in" : "core_clk"}]
+    if {$length == 0} {
+      lappend problems "no scan register follows scan_in\[$chain\]"
+    } elseif {$end_port ne "scan_out\[$chain\]"} {
+      lappend problems "ends at '$end_port'"
+    }
+    if {$length > 0 && $domains ne [list $want_domain]} {
+      lappend problems "clocks $domains"
+    }
+    if {$last ne "" && [string match *sync_stage1* [plain_name $last]]} {
+      lappend problems "ends on a synchronizer's first stage"
+    }
+    incr chained $length
+    check chain_$chain [expr {[llength $problems] == 0}] \
+      [expr {[llength $problems] ? [join $problems "; "] : "$length registers on $want_domain"}]
+  }
+  check chains_complete [expr {$chained == [llength $scan_flops]}] \
+    "$chained of [llength $scan_flops] scan registers on a chain"
+}
+
+puts "check_placement: $passed passed, $failed failed, $skipped skipped"
+exit [expr {$failed ? 1 : 0}]

@@ -81,3 +81,30 @@ place-images: $(FLOW_DIR)/5_place.odb
 clean-flow:
 	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.v $(FLOW_DIR)/*.inputs $(FLOW_DIR)/abc.constr \
 	  $(FLOW_DIR)/reports $(FLOW_LOGS) $(FLOW_DIR)/images
+
+# ============================================================================
+# Reference model, vectors and sign-off
+# ============================================================================
+
+.PHONY: model-test vectors vectors-check signoff signoff-function
+
+model-test:
+	$(PYTHON) model/test_model.py
+
+# Bench vectors, written by the reference model
+vectors:
+	$(PYTHON) model/gen_vectors.py
+
+# The committed vectors must equal a fresh generation
+vectors-check:
+	rm -rf build/vectors && mkdir -p build/vectors
+	$(PYTHON) model/gen_vectors.py --out build/vectors > /dev/null
+	diff -r --exclude='*.tcl' tests/cases build/vectors | head -5; \
+	  diff -rq --exclude='*.tcl' tests/cases build/vectors > /dev/null
+
+signoff-function:
+	signoff run signoff/ribwort_rmsc.toml -j $(NUM_CORES) --only lock,design,bench,mutants,coverage \
+	  --out build/signoff/function
+
+signoff:
+	signoff run signoff/ribwort_rmsc.toml -j $(NUM_CORES)

@@ -42,3 +42,8 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# Output pads drive the board's 10 pF, beyond their Liberty limit of 2.6 pF
+[[timing.macro_pin]]
+name   = ["u_pad_oclk/pad", "u_pad_ser_lv/pad", "u_pad_ser_fv/pad", "g_ser_data*.u_pad/pad", "g_scan*.u_pad_out/pad"]
+reason = "board load of 10 pF on the outside pin, within the range of the pad's own delay tables"

@@ -31,7 +31,7 @@ are named by their plusargs (``test=latency,ppm=200``).
      - medium
      - Border pixels come only from pixels already received, with the same
        colour and exposure (specification 3.1).
-     - ``test=borders`` against the model, with row 0's offset checked
+     - ``test=images`` against the model, with row 0's offset checked
    * - DR-2
      - Unpaced flush rows produce a pixel per cycle against a drain of two
        thirds, and the output FIFO overflows about 130 cycles into each of
@@ -39,8 +39,9 @@ are named by their plusargs (``test=latency,ppm=200``).
      - medium
      - Flush rows are paced by the input FIFO's ticks at the sensor rate
        (specification 4.2).
-     - overflow and underrun assertion in ``rmsc_output``, and the last four
-       rows of every frame against the model in every bench run
+     - overflow and underrun assertions in ``rmsc_out_fifo``, armed in
+       every bench run, and the last four rows of every frame against the
+       model in every run
    * - DR-3
      - Flush rows timed in the core from one synchronized start inherit the
        synchronizer's cycle and rounding, up to 27.8 ns of spread.
@@ -54,8 +55,9 @@ are named by their plusargs (``test=latency,ppm=200``).
        edge is a launch, so hold to the OCLK rise fails by about 2 ns.
      - medium
      - Output registers on OCLK_Q, with a test-mode clock mux.
-     - placed timing of ``func`` at the slow corner now, the full sign-off
-       timing and the pin-by-pin window report at the first full pass
+     - placed timing of ``func`` (run placement-1), the output window
+       checked at the pins at every OCLK edge in every bench run, and the
+       sign-off timing and pin-by-pin window report at the first full pass
    * - DR-5
      - Configuration used in the PCLK_IN domain arrives 7 PCLK_IN cycles
        after ``sen_fv`` rises, so row 0 starts at the old width.
@@ -77,8 +79,9 @@ are named by their plusargs (``test=latency,ppm=200``).
      - high
      - The macro grid also crosses VDDARRAY! above 45.5 um, and VDDARRAY!
        joins VDD.
-     - power-grid stage of the flow and the placement check now; sign-off
-       macros, grid and ir at the first full pass
+     - macro grid of ``flow/4_pdn.tcl`` with ``check_power_grid`` on VDD
+       and VSS (run placement-1); sign-off macros, grid and ir at the first
+       full pass
    * - DR-8
      - The ``core_clk`` pad's falling edge is 0.6 ns late at the slow
        corner, so mixed-edge skew exceeds 0.6 ns.
@@ -90,13 +93,15 @@ are named by their plusargs (``test=latency,ppm=200``).
        input spread, and a tree with 0.2 ns of skew ends at 0.84 ns.
      - medium
      - Capture registers at their own pads on a balanced capture tree.
-     - placement check (capture registers at the west pads) now; the input
-       spread script at the first full pass (not yet run)
+     - capture registers pre-placed at their pads by ``flow/5_place.tcl``
+       (run placement-1); the input spread script at the first full pass
+       (not yet run)
    * - DR-10
      - A 2.0 mm die fits only 17 pad sites on a short edge, not 19.
      - medium
      - A short edge is 640 um plus 80 um a site, so 19 sites give 2.16 mm.
-     - placement check in CI (pad sides and sites)
+     - ``scripts/check_placement.tcl`` in CI (outline, pad sides and
+       sites)
 
 2 Second reading
 ================
@@ -121,7 +126,7 @@ gives the outcome of each.
      - The ghost weight of a pixel uses only its own row and its cell mate's
        row, so weight row 0 uses input rows 0 and 1, and weights outside the
        frame count as 0 in the filter (specification 3.4 and 3.5).
-     - ``test=borders``, motion in rows 0 and 1 only, against the model
+     - ``test=images``, motion in rows 0 and 1 only, against the model
    * - R2-2
      - A good packet that ends just before ``sen_fv`` rises is still being
        copied to the shadows at frame start, so the frame runs with part of
@@ -146,5 +151,5 @@ gives the outcome of each.
      - medium
      - Columns are filled within the same row: -2 from 2, -1 from 3, W from
        W-4 and W+1 from W-3 (specification 3.1).
-     - ``test=borders``, border columns unlike their neighbours, against the
+     - ``test=images``, border columns unlike their neighbours, against the
        model

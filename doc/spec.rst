@@ -349,9 +349,17 @@ east band               output FIFO, companding, DDR stage,
                         OCLK divider
 ======================  ========================================  ===========
 
-A vertical corridor between ``u_raw0`` and ``u_raw1``, and between the macros
-of rows A2 and B1, carries the CORE_CLK trunk from the north pad, the resets
-and the fused stream from channel A to channel B.
+A vertical corridor of 50 um between ``u_raw0`` and ``u_raw1``, and between
+the macros of rows A2 and B1, carries the CORE_CLK trunk from the north pad,
+the resets and the fused stream from channel A to channel B. The ``core_clk``
+pad stands on the north pad site over the corridor, about 240 um west of the
+centre of the edge, so that the trunk runs straight down it.
+
+The macro rows set the die width. Row N needs 2055.6 um for two 512x64
+macros, the corridor, a 20 um gap and the 256x32 macro, and the west band
+comes beside it, so the die cannot be narrower than about 2.89 mm. The first
+placement uses a die of 3.0 mm by 2.16 mm, where the synthesized logic fills
+29% of the area left free by macros and halos (run placement-1).
 
 A short edge holds 640 um of corners and pad-row offset plus 80 um a pad
 site. The east edge needs 15 serializer pads and two IOVDD/IOVSS pairs, so

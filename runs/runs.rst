@@ -1,0 +1,37 @@
+.. ============================================================================
+.. runs.rst : table of flow and sign-off runs
+.. ============================================================================
+
+===================
+ribwort-rmsc runs
+===================
+
+Every run that decided something has a row here and a record of its own.
+Slacks are at the slow corner for setup and at the slow and fast corners for
+hold, in ns. Overflow is that of global routing, DRC the router's count.
+Cell area leaves out pads and macros. A dash marks a figure that the stage
+does not reach.
+
+========================  ===========  ========  ===========  ======  ======  ========  ===  ==========
+Run                       Commit       Stage     Setup WNS    TNS     Hold    Overflow  DRC  Cell area
+                                                 (CORE_CLK)                                  (um2)
+========================  ===========  ========  ===========  ======  ======  ========  ===  ==========
+synth-1, 2 directions     9af465b      synth     --           --      --      --        --   --
+synth-1, 3 directions     9af465b      synth     --           --      --      --        --   --
+synth-1, 4 directions     9af465b      synth     --           --      --      --        --   --
+placement-1, stand-in     (build only) place     -1.618       -83.19  -0.487  --        --   --
+placement-1, core         f074f4f      place     +1.778       -14.57  -0.702  0 (trial) --   572,000
+========================  ===========  ========  ===========  ======  ======  ========  ===  ==========
+
+The records:
+
+* ``synth-1-remosaic-dirs.rst``: cell counts for REMOSAIC_DIRS 2, 3 and 4,
+  which kept the default of 4.
+* ``placement-1.rst``: the first placement of the whole chip on the designed
+  floorplan, with the worst paths by class and the pictures
+  ``placement-1-units.png`` and ``placement-1-grid.png``.
+
+In placement-1 the TNS and the worst slack of all clocks (-1.047 ns) come from
+the 14 serializer pins, which are checked against an ideal OCLK before the
+clock tree; the CORE_CLK column gives the worst register-to-register slack.
+The cell area is the placed design area less the ten macros.

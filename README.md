@@ -81,6 +81,12 @@ runs `signoff run --early` on the placed database and the placement check
 (`make check-placement`). It prints `N passed, N failed` and takes about
 2 minutes on 8 threads.
 
+The bench's checks were seen to fail on purpose: the run `+test=packets
++expect=packets_bad` compares against an expected file with one status word
+and one pixel changed and fails naming both, and the mutant run of `signoff`
+plants faults in the RTL that the bench must catch. `tb/README.md` lists every
+check, the failure that each was seen to give, and the mutants that survive.
+
 | Target | What it does |
 |---|---|
 | `make vectors` | regenerate the bench vectors from the model |

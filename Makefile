@@ -8,12 +8,13 @@ SHELL := /bin/bash
 # Physical design flow
 # ============================================================================
 
-FLOW_DIR    := build/flow
-FLOW_LOGS   := $(FLOW_DIR)/logs
-NUM_CORES   ?= 8
-DESIGN_JSON := design.json
-PYTHON      ?= python3
-OPENROAD    := openroad -no_init -exit -threads $(NUM_CORES)
+FLOW_DIR     := build/flow
+FLOW_LOGS    := $(FLOW_DIR)/logs
+NUM_CORES    ?= 8
+SCAN_REPLACE ?= 1
+DESIGN_JSON  := design.json
+PYTHON       ?= python3
+OPENROAD     := openroad -no_init -exit -threads $(NUM_CORES)
 
 # The RTL list is design.json's, or RTL_FILES where that file is missing
 ifneq ($(wildcard $(DESIGN_JSON)),)
@@ -28,6 +29,7 @@ FLOW_SDC    := constraints/func.sdc
 export BUILD_DIR := $(FLOW_DIR)
 export NUM_CORES
 export RTL_FILES
+export SCAN_REPLACE
 
 .PHONY: synth floorplan macros pdn place check-placement place-images clean-flow
 .PHONY: FORCE
@@ -39,15 +41,17 @@ macros:          $(FLOW_DIR)/3_macro.odb
 pdn:             $(FLOW_DIR)/4_pdn.odb
 place:           $(FLOW_DIR)/5_place.odb
 
-# Stage inputs by content: a stamp changes only when a source's text or the
-# file list changes, so an untouched checkout does not rebuild.
+# Stage inputs by content: a stamp changes only when a source's text, the
+# file list or a stage setting changes, so an untouched checkout does not
+# rebuild.
 $(FLOW_DIR)/%.inputs: FORCE
 	@mkdir -p $(@D)
-	@{ echo "$(RTL_FILES)"; cat $(STAMP_FILES); } | sha256sum > $@.new
+	@{ echo "$(RTL_FILES)"; printf '%s' "$(STAMP_VARS)"; cat $(STAMP_FILES); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FLOW_DIR)/1_synth.inputs:     STAMP_FILES = $(RTL_FILES) flow/1_synth.tcl flow/config.tcl
-$(FLOW_DIR)/2_floorplan.inputs: STAMP_FILES = flow/2_floorplan.tcl $(FLOW_COMMON) $(FLOW_SDC)
+$(FLOW_DIR)/2_floorplan.inputs: STAMP_FILES = flow/2_floorplan.tcl flow/scan_replace.tcl $(FLOW_COMMON) $(FLOW_SDC)
+$(FLOW_DIR)/2_floorplan.inputs: STAMP_VARS  = SCAN_REPLACE=$(SCAN_REPLACE)
 $(FLOW_DIR)/3_macro.inputs:     STAMP_FILES = flow/3_macro.tcl $(FLOW_COMMON) $(FLOW_SDC)
 $(FLOW_DIR)/4_pdn.inputs:       STAMP_FILES = flow/4_pdn.tcl $(FLOW_COMMON) $(FLOW_SDC)
 $(FLOW_DIR)/5_place.inputs:     STAMP_FILES = flow/5_place.tcl flow/report_timing.tcl $(FLOW_COMMON) $(FLOW_SDC)

@@ -114,8 +114,12 @@ set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_in*]
 
 # The scan outputs are tied off until scan insertion, and have paths only once
 # the chains end on them.
-set scan_registers [get_cells -quiet -filter "ref_name =~ sg13g2_sdf*" *]
-if {[llength $scan_registers]} {
+set scan_out_pads   [get_cells -quiet -filter "ref_name == sg13g2_IOPadOut16mA" *]
+set scan_out_inputs [get_pins -quiet -of_objects $scan_out_pads -filter "direction == input"]
+set scan_out_nets   [get_nets -quiet -of_objects $scan_out_inputs]
+set scan_out_driver [get_pins -quiet -of_objects $scan_out_nets -filter "direction == output"]
+set chain_ends      [get_cells -quiet -of_objects $scan_out_driver -filter "ref_name !~ sg13g2_tie*"]
+if {[llength $chain_ends]} {
   # In functional mode the scan outputs follow the last register of each
   # chain and nobody samples them. They are bounded like the scan inputs.
   set_max_delay $core_period -ignore_clock_latency -to [get_ports scan_out*]

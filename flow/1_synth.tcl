@@ -42,7 +42,6 @@ synth -top $design_top -run fine:check
 # the scan enable from its pad.
 clockgate -pos $clock_gate_cell GATE:CLK:GCLK -tie_lo SCE -min_net_size $clock_gate_min_flops
 
-set scan_enable_net scan_en_p2c
 yosys cd $design_top
 foreach gate [tee -q -s result.string select -list t:$clock_gate_cell] {
   set cell [string range $gate [expr {[string first / $gate] + 1}] end]

@@ -36,6 +36,19 @@ proc report_timing_classes {} {
   report_path_class "SRAM address, data and enables" -to [get_pins -of $macros -filter "direction == input"]
   report_path_class "in2reg" -from [all_inputs]
   report_path_class "reg2out" -to [all_outputs]
+
+  # OCLK stays ideal until the tree is built, while the data beside it pays
+  # the 30 mA pad. The serializer port paths are reported once more with the
+  # oclk pad's own delay at the slow corner as OCLK's source latency.
+  set oclk_pad  [plain_name [pad_for oclk]]
+  set oclk_edge [get_timing_edges -from [get_pins $oclk_pad/c2p] -to [get_pins $oclk_pad/pad]]
+  set pad_rise  [get_property $oclk_edge delay_max_rise]
+  set pad_fall  [get_property $oclk_edge delay_max_fall]
+  set_clock_latency -source -rise $pad_rise [get_clocks OCLK]
+  set_clock_latency -source -fall $pad_fall [get_clocks OCLK]
+  report_path_class [format "reg2out, serializer port, OCLK delayed by its pad (rise %.3f, fall %.3f ns)" \
+    $pad_rise $pad_fall] -to [get_ports {ser_data* ser_lv ser_fv}]
+  unset_clock_latency -source [get_clocks OCLK]
   report_path_class "PCLK_IN to CORE_CLK" -from [get_clocks PCLK_IN] -to [get_clocks CORE_CLK]
   report_path_class "CORE_CLK to PCLK_IN" -from [get_clocks CORE_CLK] -to [get_clocks PCLK_IN]
   report_path_class "CORE_CLK to OCLK_Q" -from [get_clocks CORE_CLK] -to [get_clocks OCLK_Q]

@@ -21,6 +21,7 @@ synth-1, 3 directions     9af465b      synth     --           --      --      --
 synth-1, 4 directions     9af465b      synth     --           --      --      --        --   --
 placement-1, stand-in     (build only) place     -1.618       -83.19  -0.487  --        --   --
 placement-1, core         f074f4f      place     +1.778       -14.57  -0.702  0 (trial) --   572,000
+placement-2, scan flops   see record   place     +1.410       -15.24  -0.545  --        --   722,000
 ========================  ===========  ========  ===========  ======  ======  ========  ===  ==========
 
 The records:
@@ -30,6 +31,9 @@ The records:
 * ``placement-1.rst``: the first placement of the whole chip on the designed
   floorplan, with the worst paths by class and the pictures
   ``placement-1-units.png`` and ``placement-1-grid.png``.
+* ``placement-2.rst``: the same with every rising-edge register a scan flop,
+  and the serializer ports judged with the ``oclk`` pad's delay as OCLK's
+  latency.
 
 In placement-1 the TNS and the worst slack of all clocks (-1.047 ns) come from
 the 14 serializer pins, which are checked against an ideal OCLK before the

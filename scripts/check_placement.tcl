@@ -437,8 +437,24 @@ proc next_in_chain {iterm} {
   return ""
 }
 
+# Until the chains are stitched, every SCD is held by a tie cell
+set tied 0
+foreach inst $scan_flops {
+  set net [[$inst findITerm SCD] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      incr tied
+    }
+  }
+}
+
 if {[llength $scan_flops] == 0} {
   result SKIP chains "not yet stitched: the netlist has no scan registers"
+} elseif {$tied == [llength $scan_flops]} {
+  result SKIP chains "not yet stitched: SCD of all $tied scan registers is tied"
 } else {
   set chained 0
   for {set chain 0} {$chain < 5} {incr chain} {

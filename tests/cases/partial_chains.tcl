@@ -15,6 +15,11 @@
 #   FAIL  chain_4                clocks core_clk
 #   PASS  chains_complete        7 of 7 scan registers on a chain
 #   check_placement: 24 passed, 3 failed, 0 skipped
+# and exited 1. On a database with scan flops (make place SCAN_REPLACE=1,
+# BUILD_DIR=build/flow_scan), whose own chain check skips, it printed the same
+# chain lines, then
+#   FAIL  chains_complete        7 of 6872 scan registers on a chain
+#   check_placement: 23 passed, 4 failed, 0 skipped
 # and exited 1.
 
 source flow/open.tcl

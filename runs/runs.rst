@@ -21,7 +21,7 @@ synth-1, 3 directions     9af465b      synth     --           --      --      --
 synth-1, 4 directions     9af465b      synth     --           --      --      --        --   --
 placement-1, stand-in     (build only) place     -1.618       -83.19  -0.487  --        --   --
 placement-1, core         f074f4f      place     +1.778       -14.57  -0.702  0 (trial) --   572,000
-placement-2, scan flops   see record   place     +1.410       -15.24  -0.545  --        --   722,000
+placement-2, scan flops   e5375da      place     +1.410       -15.24  -0.545  --        --   722,000
 ========================  ===========  ========  ===========  ======  ======  ========  ===  ==========
 
 The records:

@@ -261,16 +261,17 @@ cycles) so that the output FIFO fills as on a real row.
 4.3 Output scheduling
 ---------------------
 
-Output row r starts ``LINE_DELAY`` core cycles after the line start of input
-row r+4 is read from the input FIFO, and is aligned to the next OCLK edge. The
-line start is read two to three core cycles after the sensor's edge, so the
-synchronizer adds up to one core cycle of spread and the alignment up to one
-more. Pixels leave at 78.4 Mpixel/s and are produced at 74.25 Mpixel/s, one
+Output row r starts ``LINE_DELAY`` core cycles after the schedule pulse that
+the line start of input row r+4 gives, and is aligned to the next OCLK edge.
+The line start leaves the input FIFO 4.6 to 5.6 core cycles after the sensor's
+edge, so the synchronizer adds up to one core cycle of spread and the
+alignment up to one more. Pixels leave at 78.4 Mpixel/s and are produced at 74.25 Mpixel/s, one
 every 1.584 core cycles. Let t0 be the delay from the line start to the first
 pixel written into the output FIFO. For a row of 1920 pixels the FIFO must
 hold at least 1920 (1 - 74.25/78.4) = 102 pixels when output starts, which
-needs ``LINE_DELAY`` >= t0 + 161, and may hold at most 128, which needs
-``LINE_DELAY`` <= t0 + 202. The latency rule of the interface needs
+needs about ``LINE_DELAY`` >= t0 + 161, and may hold at most 128, which
+needs about ``LINE_DELAY`` <= t0 + 202. The output unit's own pipeline moves
+this window by a few cycles (section 4.4). The latency rule of the interface needs
 ``LINE_DELAY`` <= 241 at any line period. The reset value is set to the
 middle of that window once t0 is measured in the RTL (section 4.4).
 

@@ -12,6 +12,7 @@ FLOW_DIR     := build/flow
 FLOW_LOGS    := $(FLOW_DIR)/logs
 NUM_CORES    ?= 8
 SCAN_REPLACE ?= 1
+SCAN_STITCH  ?= 1
 DESIGN_JSON  := design.json
 PYTHON       ?= python3
 OPENROAD     := openroad -no_init -exit -threads $(NUM_CORES)
@@ -30,6 +31,7 @@ export BUILD_DIR := $(FLOW_DIR)
 export NUM_CORES
 export RTL_FILES
 export SCAN_REPLACE
+export SCAN_STITCH
 
 .PHONY: synth floorplan macros pdn place check-placement place-images clean-flow
 .PHONY: FORCE
@@ -54,7 +56,8 @@ $(FLOW_DIR)/2_floorplan.inputs: STAMP_FILES = flow/2_floorplan.tcl flow/scan_rep
 $(FLOW_DIR)/2_floorplan.inputs: STAMP_VARS  = SCAN_REPLACE=$(SCAN_REPLACE)
 $(FLOW_DIR)/3_macro.inputs:     STAMP_FILES = flow/3_macro.tcl $(FLOW_COMMON) $(FLOW_SDC)
 $(FLOW_DIR)/4_pdn.inputs:       STAMP_FILES = flow/4_pdn.tcl $(FLOW_COMMON) $(FLOW_SDC)
-$(FLOW_DIR)/5_place.inputs:     STAMP_FILES = flow/5_place.tcl flow/report_timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
+$(FLOW_DIR)/5_place.inputs:     STAMP_FILES = flow/5_place.tcl flow/scan_stitch.tcl flow/report_timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
+$(FLOW_DIR)/5_place.inputs:     STAMP_VARS  = SCAN_STITCH=$(SCAN_STITCH)
 
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.inputs
 	@mkdir -p $(FLOW_LOGS)

@@ -231,6 +231,14 @@ puts "SRAM read registers placed: $read_registers"
 global_placement -density $place_density -timing_driven -routability_driven \
   -pad_left $cell_padding -pad_right $cell_padding
 
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+if {$scan_replace && $scan_stitch} {
+  source flow/scan_stitch.tcl
+}
+
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -238,6 +246,10 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 
 repair_design -slew_margin 20 -cap_margin 20
+
+if {$scan_replace && $scan_stitch} {
+  remove_released_ties
+}
 
 detailed_placement
 optimize_mirroring

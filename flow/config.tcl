@@ -83,9 +83,8 @@ set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Fi
 set min_signal_layer Metal2
 set max_signal_layer Metal5
 
-# Scan flops stay out of the default flow for now. With scan flops present and
-# the scan outputs still tied, the scan_out bound in func.sdc matches no path,
-# so the exceptions check of sign-off fails.
+# Scan flops are placed from the floorplan on. SCD stays tied until the
+# chains are stitched after global placement (SCAN_STITCH).
 set scan_replace    [setting SCAN_REPLACE 1]
 set scan_enable_net scan_en_p2c
 set scan_equivalents {
@@ -127,3 +126,6 @@ set macro_m5_offset 10.0
 set place_density   [setting PLACE_DENSITY 0.60]
 set target_util_pct 52.0
 set cell_padding    1
+
+# Chains are stitched after global placement, by location
+set scan_stitch     [setting SCAN_STITCH 1]

@@ -416,11 +416,14 @@ proc clock_root {iterm} {
   return [list "" $inversions]
 }
 
+# Repair buffers on a register output also feed its functional loads, so
+# every buffered branch is searched for the next SCD or scan_out pad.
 proc next_in_chain {iterm} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {
     return ""
   }
+  set buffers {}
   foreach other [$net getITerms] {
     set inst [$other getInst]
     set name [[$other getMTerm] getName]
@@ -431,7 +434,13 @@ proc next_in_chain {iterm} {
       return $inst
     }
     if {[string match sg13g2_buf* [[$inst getMaster] getName]] && [$other isInputSignal]} {
-      return [next_in_chain [$inst findITerm X]]
+      lappend buffers $inst
+    }
+  }
+  foreach inst $buffers {
+    set found [next_in_chain [$inst findITerm X]]
+    if {$found ne ""} {
+      return $found
     }
   }
   return ""

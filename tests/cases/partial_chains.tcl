@@ -20,6 +20,12 @@
 # chain lines, then
 #   FAIL  chains_complete        7 of 6872 scan registers on a chain
 #   check_placement: 23 passed, 4 failed, 0 skipped
+# and exited 1. On the stitched database (make place FLOW_DIR=build/flow_stitch,
+# run with BUILD_DIR=build/flow_stitch), where the added chains take over
+# scan_in[0], scan_in[1] and scan_out[0], scan_out[1], scan_out[4], it printed
+#   FAIL  chain_4                clocks core_clk
+#   FAIL  chains_complete        3350 of 6872 scan registers on a chain
+#   check_placement: 25 passed, 2 failed, 0 skipped
 # and exited 1.
 
 source flow/open.tcl

@@ -22,6 +22,7 @@ synth-1, 4 directions     9af465b      synth     --           --      --      --
 placement-1, stand-in     (build only) place     -1.618       -83.19  -0.487  --        --   --
 placement-1, core         f074f4f      place     +1.778       -14.57  -0.702  0 (trial) --   572,000
 placement-2, scan flops   e5375da      place     +1.410       -15.24  -0.545  --        --   722,000
+placement-3, chains       2301775      place     +1.386       -17.46  -0.511  --        --   673,000
 ========================  ===========  ========  ===========  ======  ======  ========  ===  ==========
 
 The records:
@@ -34,6 +35,8 @@ The records:
 * ``placement-2.rst``: the same with every rising-edge register a scan flop,
   and the serializer ports judged with the ``oclk`` pad's delay as OCLK's
   latency.
+* ``placement-3.rst``: the scan chains stitched by location on the scan pads,
+  with their lengths.
 
 In placement-1 the TNS and the worst slack of all clocks (-1.047 ns) come from
 the 14 serializer pins, which are checked against an ideal OCLK before the

@@ -29,10 +29,10 @@ figure yet: the design has been placed, but not built to GDS.
 | Offset spread over rows and frames, +-200 ppm, random phase | at most one OCLK period (25.51 ns) | 16.3 to 17.0 ns | bench `test=latency,ppm=+-200`, 9af465b |
 | Output window at the pins (zero-delay RTL) | change 2.0 to 9.255 ns after each OCLK edge | every change 4.25 ns after the edge | bench, every run, ed0af77 |
 | Cells | about 32,000; at most 1.5 x 64,000 synthesized | 24,259 logic cells (25,955 with buffers and ties) | synth-1, 9af465b |
-| CORE_CLK 8.503 ns, placed, slow corner, scan flops in | setup slack no worse than -0.43 ns | +1.410 ns register to register, +1.164 ns SRAM read | placement-2, e5375da |
-| Serializer ports, placed | no negative slack | +2.832 ns with the `oclk` pad's delay as OCLK latency (-1.095 ns against an ideal OCLK) | placement-2, e5375da |
-| Hold, placed | no negative slack | -0.545 ns slow, -0.228 ns fast, at SRAM inputs before repair | placement-2, e5375da |
-| Utilization of the area free of macros and halos | 52% at RTL freeze | 36.6% at a 3.0 x 2.16 mm die, scan flops in | placement-2, e5375da |
+| CORE_CLK 8.503 ns, placed, slow corner, scan flops in | setup slack no worse than -0.43 ns | +1.386 ns register to register, +1.164 ns SRAM read, chains stitched | placement-3, 2301775 |
+| Serializer ports, placed | no negative slack | +2.211 ns with the `oclk` pad's delay as OCLK latency (-1.716 ns against an ideal OCLK) | placement-3, 2301775 |
+| Hold, placed | no negative slack | -0.511 ns slow, -0.213 ns fast, at SRAM inputs before repair | placement-3, 2301775 |
+| Utilization of the area free of macros and halos | 52% at RTL freeze | 34.1% at a 3.0 x 2.16 mm die, scan flops and chains in | placement-3, 2301775 |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 | `signoff run --only mutants` in CI, 36cd02b |
 | Coverage | 90% of lines and branches | 100% lines, 99.3% branches | `signoff run --only coverage`, e14d330 |
 | Sensor input spread, serializer switching spread, CORE_CLK skew and insertion, PCLK_IN skew, static IR drop | 0.8 ns, 1.0 ns, 0.6 ns and 3.5 ns, 0.5 ns, 3% | not measured yet | first full pass |
@@ -55,10 +55,10 @@ Closed so far:
 
 Open:
 
-* scan chain stitching (the flops are already scan flops), the clock trees, routing, GDS and the whole
+* the scan shift simulation through the chains, the clock trees, routing, GDS and the whole
   sign-off run;
 * the 52% utilization target: the macro rows fix the die at 2.89 mm or more
-  in width, where the placed logic with scan flops fills 36.6% of the free
+  in width, where the placed logic with scan chains fills 34.1% of the free
   area; the floorplan has to
   change before the outline can be fixed at RTL freeze;
 * the sensor input spread with 5% OCV, which the plan's budget may not

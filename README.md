@@ -50,8 +50,8 @@ Closed so far:
 * the whole RTL at full size, with all ten macros, and the self-checking
   testbench with nine runs, which pass on the RTL in under 10 s together;
 * constraints for the `func` and `shift` modes, and the flow from synthesis
-  through pad ring, macro rows, power grid and placement, with its check
-  script.
+  through pad ring, macro rows, power grid, scan flops, placement and scan
+  chains stitched by location, with its check script.
 
 Open:
 
@@ -79,7 +79,7 @@ generation, runs `signoff run signoff/ribwort_rmsc.toml --only
 lock,design,bench,mutants`, builds the flow through placement (`make place`),
 runs `signoff run --early` on the placed database and the placement check
 (`make check-placement`). It prints `N passed, N failed` and takes about
-2 minutes on 8 threads.
+5 minutes on 8 threads.
 
 The bench's checks were seen to fail on purpose: the run `+test=packets
 +expect=packets_bad` compares against an expected file with one status word

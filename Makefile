@@ -33,7 +33,7 @@ export RTL_FILES
 export SCAN_REPLACE
 export SCAN_STITCH
 
-.PHONY: synth floorplan macros pdn place check-placement place-images clean-flow
+.PHONY: synth floorplan macros pdn place cts hold route final check-placement place-images clean-flow
 .PHONY: FORCE
 .PRECIOUS: $(FLOW_DIR)/%.inputs
 
@@ -42,6 +42,10 @@ floorplan:       $(FLOW_DIR)/2_floorplan.odb
 macros:          $(FLOW_DIR)/3_macro.odb
 pdn:             $(FLOW_DIR)/4_pdn.odb
 place:           $(FLOW_DIR)/5_place.odb
+cts:             $(FLOW_DIR)/6_cts.odb
+hold:            $(FLOW_DIR)/6_hold.odb
+route:           $(FLOW_DIR)/7_route.odb
+final:           $(FLOW_DIR)/8_final.odb
 
 # Stage inputs by content: a stamp changes only when a source's text, the
 # file list or a stage setting changes, so an untouched checkout does not
@@ -58,6 +62,10 @@ $(FLOW_DIR)/3_macro.inputs:     STAMP_FILES = flow/3_macro.tcl $(FLOW_COMMON) $(
 $(FLOW_DIR)/4_pdn.inputs:       STAMP_FILES = flow/4_pdn.tcl $(FLOW_COMMON) $(FLOW_SDC)
 $(FLOW_DIR)/5_place.inputs:     STAMP_FILES = flow/5_place.tcl flow/scan_stitch.tcl flow/report_timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
 $(FLOW_DIR)/5_place.inputs:     STAMP_VARS  = SCAN_STITCH=$(SCAN_STITCH)
+$(FLOW_DIR)/6_cts.inputs:       STAMP_FILES = flow/6_cts.tcl flow/report_timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
+$(FLOW_DIR)/6_hold.inputs:      STAMP_FILES = flow/6_hold.tcl $(FLOW_COMMON) $(FLOW_SDC) constraints/shift.sdc
+$(FLOW_DIR)/7_route.inputs:     STAMP_FILES = flow/7_route.tcl flow/report_timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
+$(FLOW_DIR)/8_final.inputs:     STAMP_FILES = flow/8_final.tcl flow/8_final_report.tcl flow/report_timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
 
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.inputs
 	@mkdir -p $(FLOW_LOGS)
@@ -77,6 +85,31 @@ $(FLOW_DIR)/4_pdn.odb: $(FLOW_DIR)/3_macro.odb $(FLOW_DIR)/4_pdn.inputs
 $(FLOW_DIR)/5_place.odb: $(FLOW_DIR)/4_pdn.odb $(FLOW_DIR)/5_place.inputs
 	$(OPENROAD) -log $(FLOW_LOGS)/5_place.log flow/5_place.tcl > /dev/null || { tail -20 $(FLOW_LOGS)/5_place.log; exit 1; }
 	@grep -A4 "^Summary" $(FLOW_DIR)/reports/5_place_timing.txt
+
+# Setup is repaired at the slow corner alone and hold at the fast corner
+# alone, because with both loaded the divided clocks mix their latencies.
+$(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/5_place.odb $(FLOW_DIR)/6_cts.inputs
+	CORNERS=slow $(OPENROAD) -log $(FLOW_LOGS)/6_cts.log flow/6_cts.tcl > /dev/null || { tail -20 $(FLOW_LOGS)/6_cts.log; exit 1; }
+	@grep -A4 "^Summary" $(FLOW_DIR)/reports/6_cts_timing.txt
+
+$(FLOW_DIR)/6_hold_func.odb: $(FLOW_DIR)/6_cts.odb $(FLOW_DIR)/6_hold.inputs
+	CORNERS=fast HOLD_MODE=func $(OPENROAD) -log $(FLOW_LOGS)/6_hold_func.log flow/6_hold.tcl > /dev/null || { tail -20 $(FLOW_LOGS)/6_hold_func.log; exit 1; }
+	@head -3 $(FLOW_DIR)/reports/6_hold_func.txt
+
+$(FLOW_DIR)/6_hold.odb: $(FLOW_DIR)/6_hold_func.odb
+	CORNERS=fast HOLD_MODE=shift $(OPENROAD) -log $(FLOW_LOGS)/6_hold_shift.log flow/6_hold.tcl > /dev/null || { tail -20 $(FLOW_LOGS)/6_hold_shift.log; exit 1; }
+	@head -3 $(FLOW_DIR)/reports/6_hold_shift.txt
+
+$(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_hold.odb $(FLOW_DIR)/7_route.inputs
+	CORNERS=slow $(OPENROAD) -log $(FLOW_LOGS)/7_route.log flow/7_route.tcl > /dev/null || { tail -20 $(FLOW_LOGS)/7_route.log; exit 1; }
+	@grep -A4 "^Summary" $(FLOW_DIR)/reports/7_groute_timing.txt
+	@tail -3 $(FLOW_DIR)/reports/7_antennas.txt
+
+# The slow and fast reports come from sessions of their own
+$(FLOW_DIR)/8_final.odb: $(FLOW_DIR)/7_route.odb $(FLOW_DIR)/8_final.inputs
+	CORNERS=slow $(OPENROAD) -log $(FLOW_LOGS)/8_final.log flow/8_final.tcl > /dev/null || { tail -20 $(FLOW_LOGS)/8_final.log; exit 1; }
+	CORNERS=fast $(OPENROAD) -log $(FLOW_LOGS)/8_final_fast.log flow/8_final_report.tcl > /dev/null || { tail -20 $(FLOW_LOGS)/8_final_fast.log; exit 1; }
+	@grep -A4 "^Summary" $(FLOW_DIR)/reports/8_final_timing_slow.txt $(FLOW_DIR)/reports/8_final_timing_fast.txt
 
 check-placement: $(FLOW_DIR)/5_place.odb
 	$(OPENROAD) scripts/check_placement.tcl
@@ -115,3 +148,25 @@ signoff-function:
 
 signoff:
 	signoff run signoff/ribwort_rmsc.toml -j $(NUM_CORES)
+
+# ============================================================================
+# Gate-level simulation
+# ============================================================================
+
+.PHONY: scan-sim reset-sim
+
+SIM_NETLIST ?= $(FLOW_DIR)/8_final.v
+SIM_CHAINS  ?= $(FLOW_DIR)/reports/5_scan_chains.txt
+SIM_DIR     ?= build/sim
+SIM_ODB     ?=
+SIM_EDIT    ?=
+
+# SIM_ODB takes the netlist from a database in place of SIM_NETLIST, and
+# SIM_EDIT names a Tcl edit sourced on the design before the run
+SIM_ARGS = $(if $(SIM_ODB),--odb $(SIM_ODB),--netlist $(SIM_NETLIST)) $(if $(SIM_EDIT),--edit $(SIM_EDIT))
+
+scan-sim:
+	$(PYTHON) scripts/scan_shift.py $(SIM_ARGS) --chains $(SIM_CHAINS) --out $(SIM_DIR)/scan_shift
+
+reset-sim:
+	$(PYTHON) scripts/reset_x.py $(SIM_ARGS) --out $(SIM_DIR)/reset_x

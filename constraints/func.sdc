@@ -62,6 +62,13 @@ foreach clock {OCLK_DIV OCLK_Q OCLK} {
   set_clock_uncertainty -hold  0.05 [get_clocks $clock]
 }
 
+# The falling bank samples ddr_next on the CORE_CLK edge at which OCLK_Q
+# falls, and ddr_next never loads on that edge (an assertion in rmsc_output
+# checks it in every bench run). The same-edge hold check therefore guards no
+# data transition, and the next load comes one CORE_CLK period later.
+set_false_path -hold \
+  -from [get_cells $divider/ddr_next*_reg] -to [get_cells $divider/fall_bank*_reg]
+
 # ----------------------------------------------------------------------------
 # Clock tree and derates
 # ----------------------------------------------------------------------------

@@ -129,3 +129,28 @@ set cell_padding    1
 
 # Chains are stitched after global placement, by location
 set scan_stitch     [setting SCAN_STITCH 1]
+
+# ----------------------------------------------------------------------------
+# 6 Clock tree and timing repair
+# ----------------------------------------------------------------------------
+
+# Liberty's fanout limit of 8 holds on clock nets too
+set cts_root_buffer    sg13g2_buf_16
+set cts_buffers        {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size   8
+set cts_cluster_span   60
+set cts_gate_span      120
+set cts_buffer_spacing 100
+set setup_margin       0.05
+set hold_margin        0.08
+set shift_sdc          [setting SHIFT_SDC constraints/shift.sdc]
+
+# ----------------------------------------------------------------------------
+# 7 Routing
+# ----------------------------------------------------------------------------
+
+# Metal2 takes the most pin access, so it is derated the most
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode      sg13g2_antennanp
+set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_seed         [setting ROUTE_SEED 1]

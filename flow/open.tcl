@@ -20,11 +20,14 @@ proc read_views {} {
   }
 }
 
-proc open_checkpoint {name} {
+proc open_checkpoint {name {sdc ""}} {
   global build_dir func_sdc platform_dir
+  if {$sdc eq ""} {
+    set sdc $func_sdc
+  }
   read_views
   read_db $build_dir/$name.odb
-  read_sdc $func_sdc
+  read_sdc $sdc
   source $platform_dir/setRC.tcl
 }
 

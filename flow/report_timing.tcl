@@ -1,15 +1,16 @@
 # ============================================================================
-# report_timing.tcl : worst paths by class at the slow corner
+# report_timing.tcl : worst paths by class at the first corner loaded
 # ============================================================================
 
 proc report_path_class {title args} {
+  set corner [lindex $::corners 0]
   puts ""
   puts [string repeat = 78]
   puts $title
   puts [string repeat = 78]
-  report_checks -corner slow -path_delay max -group_path_count 5 -sort_by_slack \
+  report_checks -corner $corner -path_delay max -group_path_count 5 -sort_by_slack \
     -format end -digits 3 {*}$args
-  report_checks -corner slow -path_delay max -group_path_count 1 -sort_by_slack \
+  report_checks -corner $corner -path_delay max -group_path_count 1 -sort_by_slack \
     -fields {slew cap fanout} -digits 3 {*}$args
 }
 
@@ -55,7 +56,7 @@ proc report_timing_classes {} {
 
   puts ""
   puts [string repeat = 78]
-  puts "Hold, fast corner"
+  puts "Hold, [lindex $::corners end] corner"
   puts [string repeat = 78]
-  report_checks -corner fast -path_delay min -group_path_count 5 -sort_by_slack -format end -digits 3
+  report_checks -corner [lindex $::corners end] -path_delay min -group_path_count 5 -sort_by_slack -format end -digits 3
 }

@@ -367,6 +367,15 @@ module rmsc_output (
     end
   end
 
+  // The falling bank samples ddr_next on the CORE_CLK edge that ends count 1,
+  // where OCLK_Q falls. The constraints drop the hold check of that same-edge
+  // path, so ddr_next must never load on that edge.
+  always_ff @(posedge clk) begin
+    if (rst_n && !test_mode && div_rise_b && !div_fall_a) begin
+      assert (!load_phase);
+    end
+  end
+
   // Each bank stores the new word XOR the other bank, so the XOR of both
   // banks follows whichever bank was written last.
   always_ff @(posedge oclk_q or negedge rst_n) begin

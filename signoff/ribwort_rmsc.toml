@@ -8,8 +8,8 @@ patience = 4
 
 [files]
 synth = "build/flow/1_synth.v"
-odb   = "build/flow/6_final.odb"
-gds   = "build/flow/6_final.gds"
+odb   = "build/flow/8_final.odb"
+gds   = "build/flow/8_final.gds"
 
 # Modes
 [[mode]]
@@ -47,3 +47,46 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[timing.macro_pin]]
 name   = ["u_pad_oclk/pad", "u_pad_ser_lv/pad", "u_pad_ser_fv/pad", "g_ser_data*.u_pad/pad", "g_scan*.u_pad_out/pad"]
 reason = "board load of 10 pF on the outside pin, within the range of the pad's own delay tables"
+
+# Scan flops, chains and the scan output pads' drivers are added by the flow
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace the registers after synthesis and the chains are stitched after placement, so the synthesized netlist has no scan path"
+
+# Core supply pads feed the core ring through the pad ring's own rails. Each
+# source is the ring stub nearest to one core supply pad.
+[power]
+mode = "func"
+sources.VDD = [["TopMetal2", 600.00, 1857.20], ["TopMetal2", 1559.99, 1857.20], ["TopMetal2", 2439.99, 1857.20],
+               ["TopMetal2", 432.50, 303.88], ["TopMetal2", 1232.49, 303.88], ["TopMetal2", 2512.49, 303.88]]
+sources.VSS = [["TopMetal2", 626.65, 1847.20], ["TopMetal2", 1586.65, 1847.20], ["TopMetal2", 2466.65, 1847.20],
+               ["TopMetal2", 546.65, 313.88], ["TopMetal2", 1346.65, 313.88], ["TopMetal2", 2626.65, 313.88]]
+
+# Crossings between PCLK_IN and CORE_CLK
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_capture.read_gray[*]_reg", "u_core.u_capture.write_gray[*]_reg"]
+reason = "input FIFO pointers in Gray code, each bit into a two-register synchronizer of the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_capture.fifo_word[*][*]_reg"]
+to     = ["u_core.u_capture.word_data[*]_reg", "u_core.u_capture.word_fv_reg", "u_core.u_capture.word_line_start_reg", "u_core.u_capture.word_lv_reg"]
+reason = "FIFO words are written in the PCLK_IN domain and read only once the synchronized write pointer shows them, and stay unchanged until the synchronized read pointer frees them"
+
+# Resets, asserted asynchronously and released through synchronizers
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core.u_core_rst_sync.sync_stage*_reg", "u_core.u_fifo_rd_rst_sync.sync_stage*_reg", "u_core.u_fifo_wr_rst_sync.sync_stage*_reg"]
+modes  = ["func"]
+reason = "CORE_CLK reset pin, released through the core synchronizer and cross-clearing the FIFO's write side through a PCLK_IN synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["pclk_rst_n"]
+to     = ["u_core.u_fifo_rd_rst_sync.sync_stage*_reg", "u_core.u_fifo_wr_rst_sync.sync_stage*_reg"]
+modes  = ["func"]
+reason = "PCLK_IN reset pin, released through the FIFO write-side synchronizer and cross-clearing the read side through a CORE_CLK synchronizer"

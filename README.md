@@ -76,7 +76,7 @@ to a cache folder.
 The test command is `bash .ci/run`, which CI runs on a clean checkout. It
 runs the model's self-test, checks that `tests/cases/` equals a fresh
 generation, runs `signoff run signoff/ribwort_rmsc.toml --only
-lock,design,bench,mutants`, builds the flow through placement (`make place`),
+lock,design,bench,mutants,coverage`, builds the flow through placement (`make place`),
 runs `signoff run --early` on the placed database and the placement check
 (`make check-placement`). It prints `N passed, N failed` and takes about
 5 minutes on 8 threads.

@@ -33,7 +33,7 @@ export RTL_FILES
 export SCAN_REPLACE
 export SCAN_STITCH
 
-.PHONY: synth floorplan macros pdn place cts hold route final check-placement place-images clean-flow
+.PHONY: synth floorplan macros pdn place cts hold groute route final views check-placement place-images clean-flow
 .PHONY: FORCE
 .PRECIOUS: $(FLOW_DIR)/%.inputs
 
@@ -44,6 +44,7 @@ pdn:             $(FLOW_DIR)/4_pdn.odb
 place:           $(FLOW_DIR)/5_place.odb
 cts:             $(FLOW_DIR)/6_cts.odb
 hold:            $(FLOW_DIR)/6_hold.odb
+groute:          $(FLOW_DIR)/7_groute.odb
 route:           $(FLOW_DIR)/7_route.odb
 final:           $(FLOW_DIR)/8_final.odb
 
@@ -64,7 +65,8 @@ $(FLOW_DIR)/5_place.inputs:     STAMP_FILES = flow/5_place.tcl flow/scan_stitch.
 $(FLOW_DIR)/5_place.inputs:     STAMP_VARS  = SCAN_STITCH=$(SCAN_STITCH)
 $(FLOW_DIR)/6_cts.inputs:       STAMP_FILES = flow/6_cts.tcl flow/report_timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
 $(FLOW_DIR)/6_hold.inputs:      STAMP_FILES = flow/6_hold.tcl $(FLOW_COMMON) $(FLOW_SDC) constraints/shift.sdc
-$(FLOW_DIR)/7_route.inputs:     STAMP_FILES = flow/7_route.tcl flow/report_timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
+$(FLOW_DIR)/7_groute.inputs:    STAMP_FILES = flow/7_groute.tcl flow/report_timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
+$(FLOW_DIR)/7_route.inputs:     STAMP_FILES = flow/7_route.tcl $(FLOW_COMMON) $(FLOW_SDC)
 $(FLOW_DIR)/8_final.inputs:     STAMP_FILES = flow/8_final.tcl flow/8_final_report.tcl flow/report_timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
 
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.inputs
@@ -100,9 +102,12 @@ $(FLOW_DIR)/6_hold.odb: $(FLOW_DIR)/6_hold_func.odb
 	CORNERS=fast HOLD_MODE=shift $(OPENROAD) -log $(FLOW_LOGS)/6_hold_shift.log flow/6_hold.tcl > /dev/null || { tail -20 $(FLOW_LOGS)/6_hold_shift.log; exit 1; }
 	@head -3 $(FLOW_DIR)/reports/6_hold_shift.txt
 
-$(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_hold.odb $(FLOW_DIR)/7_route.inputs
-	CORNERS=slow $(OPENROAD) -log $(FLOW_LOGS)/7_route.log flow/7_route.tcl > /dev/null || { tail -20 $(FLOW_LOGS)/7_route.log; exit 1; }
+$(FLOW_DIR)/7_groute.odb: $(FLOW_DIR)/6_hold.odb $(FLOW_DIR)/7_groute.inputs
+	CORNERS=slow $(OPENROAD) -log $(FLOW_LOGS)/7_groute.log flow/7_groute.tcl > /dev/null || { tail -20 $(FLOW_LOGS)/7_groute.log; exit 1; }
 	@grep -A4 "^Summary" $(FLOW_DIR)/reports/7_groute_timing.txt
+
+$(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/7_groute.odb $(FLOW_DIR)/7_route.inputs
+	CORNERS=slow $(OPENROAD) -log $(FLOW_LOGS)/7_route.log flow/7_route.tcl > /dev/null || { tail -20 $(FLOW_LOGS)/7_route.log; exit 1; }
 	@tail -3 $(FLOW_DIR)/reports/7_antennas.txt
 
 # The slow and fast reports come from sessions of their own
@@ -110,6 +115,20 @@ $(FLOW_DIR)/8_final.odb: $(FLOW_DIR)/7_route.odb $(FLOW_DIR)/8_final.inputs
 	CORNERS=slow $(OPENROAD) -log $(FLOW_LOGS)/8_final.log flow/8_final.tcl > /dev/null || { tail -20 $(FLOW_LOGS)/8_final.log; exit 1; }
 	CORNERS=fast $(OPENROAD) -log $(FLOW_LOGS)/8_final_fast.log flow/8_final_report.tcl > /dev/null || { tail -20 $(FLOW_LOGS)/8_final_fast.log; exit 1; }
 	@grep -A4 "^Summary" $(FLOW_DIR)/reports/8_final_timing_slow.txt $(FLOW_DIR)/reports/8_final_timing_fast.txt
+
+# Hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC
+VIEWS_DIR := $(FLOW_DIR)/views
+
+views: $(FLOW_DIR)/8_final.gds
+	CORNERS=slow $(OPENROAD) -log $(FLOW_LOGS)/9_views_slow.log flow/9_views.tcl > /dev/null
+	CORNERS=fast $(OPENROAD) -log $(FLOW_LOGS)/9_views_fast.log flow/9_views.tcl > /dev/null
+	cp $(FLOW_DIR)/8_final.gds $(VIEWS_DIR)/ribwort_rmsc.gds
+	cp $(FLOW_DIR)/8_final.lef $(VIEWS_DIR)/ribwort_rmsc.lef
+	cp $(FLOW_DIR)/8_final.v $(VIEWS_DIR)/ribwort_rmsc.v
+	cp $(FLOW_DIR)/8_final.spef $(VIEWS_DIR)/ribwort_rmsc.spef
+	cp constraints/func.sdc $(VIEWS_DIR)/ribwort_rmsc_func.sdc
+	cp constraints/shift.sdc $(VIEWS_DIR)/ribwort_rmsc_shift.sdc
+	ls -l $(VIEWS_DIR)
 
 check-placement: $(FLOW_DIR)/5_place.odb
 	$(OPENROAD) scripts/check_placement.tcl
@@ -170,3 +189,22 @@ scan-sim:
 
 reset-sim:
 	$(PYTHON) scripts/reset_x.py $(SIM_ARGS) --out $(SIM_DIR)/reset_x
+
+# ============================================================================
+# Timing, area and current density checks
+# ============================================================================
+
+.PHONY: checks
+
+# An empty CHECK_SPEF estimates parasitics from placement. CHECK_IR names a
+# sign-off ir folder, by default the newest under build/signoff.
+CHECK_ODB     ?= $(FLOW_DIR)/8_final.odb
+CHECK_SPEF    ?= $(FLOW_DIR)/8_final.spef
+CHECK_IR      ?=
+CHECK_DIR     ?= build/checks
+CHECK_CASE    ?=
+CHECK_THREADS ?= 4
+
+checks:
+	CHECK_ODB=$(CHECK_ODB) CHECK_SPEF=$(CHECK_SPEF) CHECK_IR=$(CHECK_IR) CHECK_DIR=$(CHECK_DIR) \
+	  CHECK_CASE=$(CHECK_CASE) CHECK_THREADS=$(CHECK_THREADS) bash scripts/run_checks.sh

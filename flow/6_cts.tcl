@@ -39,7 +39,7 @@ estimate_parasitics -placement
 # The SDC is read again once the tree exists, so that every clock is
 # propagated before repair.
 set ::clock_tree_built 1
-read_sdc $func_sdc
+read_flow_sdc $func_sdc
 estimate_parasitics -placement
 
 file mkdir $build_dir/reports

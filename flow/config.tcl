@@ -152,5 +152,8 @@ set shift_sdc          [setting SHIFT_SDC constraints/shift.sdc]
 # Metal2 takes the most pin access, so it is derated the most
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode      sg13g2_antennanp
+# repair_antennas after global routing ran for over 50 minutes on one thread
+# without an end, so antennas are repaired after detailed routing instead
+set antenna_iterations [setting ANTENNA_ITERATIONS 0]
 set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_seed         [setting ROUTE_SEED 1]

@@ -27,8 +27,17 @@ proc open_checkpoint {name {sdc ""}} {
   }
   read_views
   read_db $build_dir/$name.odb
-  read_sdc $sdc
+  read_flow_sdc $sdc
   source $platform_dir/setRC.tcl
+}
+
+# Both modes hold scan_en constant, so repair_design would leave its net of
+# some 7,000 pins unbuffered. The flow frees it, which also times the chain
+# hops at the functional period and repairs their hold with the rest.
+proc read_flow_sdc {sdc} {
+  read_sdc $sdc
+  set scan_enable [get_ports scan_en]
+  unset_case_analysis $scan_enable
 }
 
 proc write_checkpoint {name} {

@@ -1,0 +1,45 @@
+# ============================================================================
+# 7_groute.tcl : global routing, antennas and fill cells
+# ============================================================================
+
+source flow/open.tcl
+source flow/report_timing.tcl
+
+set ::clock_tree_built 1
+open_checkpoint 6_hold
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+file mkdir $build_dir/reports
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+global_route -congestion_iterations 100 -allow_congestion \
+  -congestion_report_file $build_dir/reports/7_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+sta::redirect_file_begin $build_dir/reports/7_groute_timing.txt
+report_timing_classes
+sta::redirect_file_end
+
+# ----------------------------------------------------------------------------
+# Antennas and fill cells
+# ----------------------------------------------------------------------------
+
+if {$antenna_iterations > 0} {
+  repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin 30
+  check_placement -verbose
+}
+
+# Fill cells go in before detailed routing, so that the router sees them.
+# Decap cells break the kit's Metal1 rules and are left out.
+filler_placement $fill_cells
+global_connect
+write_checkpoint 7_groute
+

@@ -218,6 +218,7 @@ module rmsc_core #(
   rmsc_output u_output (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
+    .pin_rst_n     (rst_n),
     .test_mode     (test_mode),
     .input_ok      (fifo_rd_rst_n),
     .pix_valid     (pix_valid),

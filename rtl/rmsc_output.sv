@@ -5,6 +5,7 @@
 module rmsc_output (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            pin_rst_n,
   input  logic            test_mode,
   input  logic            input_ok,
   input  logic            pix_valid,
@@ -376,18 +377,30 @@ module rmsc_output (
     end
   end
 
+  // The banks release their reset on OCLK_Q edges, through a synchronizer of
+  // their own from the reset pin. Released from the core's synchronizer, the
+  // release would have only the half core cycle up to the next OCLK_Q edge.
+  logic bank_rst_n;
+
+  rmsc_reset_sync u_bank_rst_sync (
+    .clk        (oclk_q),
+    .rst_n      (pin_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_sync (bank_rst_n)
+  );
+
   // Each bank stores the new word XOR the other bank, so the XOR of both
   // banks follows whichever bank was written last.
-  always_ff @(posedge oclk_q or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge oclk_q or negedge bank_rst_n) begin
+    if (!bank_rst_n) begin
       rise_bank <= '0;
     end else begin
       rise_bank <= ddr_next ^ fall_bank;
     end
   end
 
-  always_ff @(negedge oclk_q or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(negedge oclk_q or negedge bank_rst_n) begin
+    if (!bank_rst_n) begin
       fall_bank <= '0;
     end else begin
       fall_bank <= ddr_next ^ rise_bank;

@@ -80,9 +80,10 @@ reason = "FIFO words are written in the PCLK_IN domain and read only once the sy
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
-to     = ["u_core.u_core_rst_sync.sync_stage*_reg", "u_core.u_fifo_rd_rst_sync.sync_stage*_reg", "u_core.u_fifo_wr_rst_sync.sync_stage*_reg"]
+to     = ["u_core.u_core_rst_sync.sync_stage*_reg", "u_core.u_fifo_rd_rst_sync.sync_stage*_reg", "u_core.u_fifo_wr_rst_sync.sync_stage*_reg",
+          "u_core.u_output.u_bank_rst_sync.sync_stage*_reg"]
 modes  = ["func"]
-reason = "CORE_CLK reset pin, released through the core synchronizer and cross-clearing the FIFO's write side through a PCLK_IN synchronizer"
+reason = "CORE_CLK reset pin, released through the core synchronizer and the output banks' OCLK_Q synchronizer, and cross-clearing the FIFO's write side through a PCLK_IN synchronizer"
 
 [[crossing]]
 scheme = "reset"

@@ -18,7 +18,7 @@ global_connect
 write_db      $build_dir/8_final.odb
 write_def     $build_dir/8_final.def
 write_verilog $build_dir/8_final.v
-write_verilog -include_pwr_use $build_dir/8_final_power.v
+write_verilog -include_pwr_gnd $build_dir/8_final_power.v
 write_abstract_lef -bloat_occupied_layers $build_dir/8_final.lef
 
 # ----------------------------------------------------------------------------

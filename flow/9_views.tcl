@@ -12,5 +12,5 @@ set corner [lindex $corners 0]
 read_spef -corner $corner $build_dir/8_final.spef
 
 file mkdir $build_dir/views
-write_timing_model -corner $corner -library_name ribwort_rmsc_$corner \
+write_timing_model -scene $corner -library_name ribwort_rmsc_$corner \
   $build_dir/views/ribwort_rmsc_$corner.lib

@@ -33,7 +33,7 @@ export RTL_FILES
 export SCAN_REPLACE
 export SCAN_STITCH
 
-.PHONY: synth floorplan macros pdn place cts hold groute route final views check-placement place-images clean-flow
+.PHONY: synth floorplan macros pdn place cts hold groute route final gds views check-placement place-images clean-flow
 .PHONY: FORCE
 .PRECIOUS: $(FLOW_DIR)/%.inputs
 
@@ -47,6 +47,7 @@ hold:            $(FLOW_DIR)/6_hold.odb
 groute:          $(FLOW_DIR)/7_groute.odb
 route:           $(FLOW_DIR)/7_route.odb
 final:           $(FLOW_DIR)/8_final.odb
+gds:             $(FLOW_DIR)/8_final.gds
 
 # Stage inputs by content: a stamp changes only when a source's text, the
 # file list or a stage setting changes, so an untouched checkout does not
@@ -63,7 +64,7 @@ $(FLOW_DIR)/3_macro.inputs:     STAMP_FILES = flow/3_macro.tcl $(FLOW_COMMON) $(
 $(FLOW_DIR)/4_pdn.inputs:       STAMP_FILES = flow/4_pdn.tcl $(FLOW_COMMON) $(FLOW_SDC)
 $(FLOW_DIR)/5_place.inputs:     STAMP_FILES = flow/5_place.tcl flow/scan_stitch.tcl flow/report_timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
 $(FLOW_DIR)/5_place.inputs:     STAMP_VARS  = SCAN_STITCH=$(SCAN_STITCH)
-$(FLOW_DIR)/6_cts.inputs:       STAMP_FILES = flow/6_cts.tcl flow/report_timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
+$(FLOW_DIR)/6_cts.inputs:       STAMP_FILES = flow/6_cts.tcl flow/clock_gates.tcl flow/clock_balance.tcl flow/report_timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
 $(FLOW_DIR)/6_hold.inputs:      STAMP_FILES = flow/6_hold.tcl $(FLOW_COMMON) $(FLOW_SDC) constraints/shift.sdc
 $(FLOW_DIR)/7_groute.inputs:    STAMP_FILES = flow/7_groute.tcl flow/report_timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
 $(FLOW_DIR)/7_route.inputs:     STAMP_FILES = flow/7_route.tcl $(FLOW_COMMON) $(FLOW_SDC)
@@ -116,6 +117,11 @@ $(FLOW_DIR)/8_final.odb: $(FLOW_DIR)/7_route.odb $(FLOW_DIR)/8_final.inputs
 	CORNERS=fast $(OPENROAD) -log $(FLOW_LOGS)/8_final_fast.log flow/8_final_report.tcl > /dev/null || { tail -20 $(FLOW_LOGS)/8_final_fast.log; exit 1; }
 	@grep -A4 "^Summary" $(FLOW_DIR)/reports/8_final_timing_slow.txt $(FLOW_DIR)/reports/8_final_timing_fast.txt
 
+# Seal ring, fill and the cells' layouts
+$(FLOW_DIR)/8_final.gds: $(FLOW_DIR)/8_final.odb flow/8_gds.sh flow/gds_fill.py flow/gds_pins.py
+	bash flow/8_gds.sh $(FLOW_DIR)/8_final.def $@ $(FLOW_DIR)/gds > $(FLOW_LOGS)/8_gds.log 2>&1 || { tail -20 $(FLOW_LOGS)/8_gds.log; exit 1; }
+	@cat $(FLOW_DIR)/gds/gds_report.txt
+
 # Hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC
 VIEWS_DIR := $(FLOW_DIR)/views
 
@@ -154,12 +160,15 @@ model-test:
 vectors:
 	$(PYTHON) model/gen_vectors.py
 
-# The committed vectors must equal a fresh generation
+# The committed vectors must equal a fresh generation. The other cases are
+# written by hand: bad inputs for the flow's checks.
+CASE_EXCLUDES := --exclude='*.tcl' --exclude='*.def' --exclude='*.json'
+
 vectors-check:
 	rm -rf build/vectors && mkdir -p build/vectors
 	$(PYTHON) model/gen_vectors.py --out build/vectors > /dev/null
-	diff -r --exclude='*.tcl' tests/cases build/vectors | head -5; \
-	  diff -rq --exclude='*.tcl' tests/cases build/vectors > /dev/null
+	diff -r $(CASE_EXCLUDES) tests/cases build/vectors | head -5; \
+	  diff -rq $(CASE_EXCLUDES) tests/cases build/vectors > /dev/null
 
 signoff-function:
 	signoff run signoff/ribwort_rmsc.toml -j $(NUM_CORES) --only lock,design,bench,mutants,coverage \
@@ -208,3 +217,45 @@ CHECK_THREADS ?= 4
 checks:
 	CHECK_ODB=$(CHECK_ODB) CHECK_SPEF=$(CHECK_SPEF) CHECK_IR=$(CHECK_IR) CHECK_DIR=$(CHECK_DIR) \
 	  CHECK_CASE=$(CHECK_CASE) CHECK_THREADS=$(CHECK_THREADS) bash scripts/run_checks.sh
+
+# ============================================================================
+# GDS
+# ============================================================================
+
+.PHONY: gds-dev gds-dev-def gds-cases
+
+GDS_DEV_DIR      := build/gds_dev
+GDS_DEV_DEF      ?= $(GDS_DEV_DIR)/5_place.def
+GDS_DEV_FULL_DRC ?= 0
+GDS_DRC_JSON     ?=
+GDS_THREADS      ?= 4
+GDS_ENV          := GDS_THREADS=$(GDS_THREADS) GDS_FULL_DRC=$(GDS_DEV_FULL_DRC) GDS_DRC_JSON=$(GDS_DRC_JSON)
+
+# The placed database is copied first, because the flow rewrites build/flow
+gds-dev-def:
+	@test -f $(FLOW_DIR)/5_place.odb || { echo "no $(FLOW_DIR)/5_place.odb: run make place"; exit 1; }
+	mkdir -p $(GDS_DEV_DIR)
+	cp $(FLOW_DIR)/5_place.odb $(GDS_DEV_DIR)/5_place.odb
+	CORNERS=slow openroad -no_init -exit -threads $(GDS_THREADS) <(echo 'source flow/open.tcl; read_views; \
+	  read_db $(GDS_DEV_DIR)/5_place.odb; write_def $(GDS_DEV_DIR)/5_place.def') > $(GDS_DEV_DIR)/write_def.log
+
+gds-dev:
+	$(GDS_ENV) flow/8_gds.sh $(GDS_DEV_DEF) $(GDS_DEV_DIR)/ribwort_rmsc.gds $(GDS_DEV_DIR)/work
+
+# Every case must fail with its own message: a cell without GDS, a die with
+# no room for fill, a pin away from its streamed shape and a raised Activ
+# density limit
+GDS_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+
+gds-cases:
+	@out=$$(flow/8_gds.sh tests/cases/gds_unknown_cell.def $(GDS_DEV_DIR)/unknown_cell/out.gds \
+	  $(GDS_DEV_DIR)/unknown_cell 2>&1); echo "$$out" | tail -3; echo "$$out" | grep -q "step stream failed"
+	@out=$$(flow/8_gds.sh tests/cases/gds_no_room.def $(GDS_DEV_DIR)/no_room/out.gds \
+	  $(GDS_DEV_DIR)/no_room 2>&1); echo "$$out" | tail -3; echo "$$out" | grep -q "step feol_fill failed"
+	@out=$$(klayout -zz -r flow/gds_pins.py -rd def=tests/cases/gds_moved_pin.def \
+	  -rd gds=$(GDS_DEV_DIR)/no_room/1_stream.gds -rd lef=$(GDS_TECH_LEF) \
+	  -rd report=$(GDS_DEV_DIR)/no_room/pins_moved.txt 2>&1); echo "$$out" | tail -3; \
+	  echo "$$out" | grep -q "pin VDD: TopMetal2 134/2 does not cover"
+	@out=$$(GDS_DRC_JSON=tests/cases/gds_drc_limits.json flow/8_gds.sh $(GDS_DEV_DEF) \
+	  $(GDS_DEV_DIR)/limits/out.gds $(GDS_DEV_DIR)/limits 2>&1); echo "$$out" | tail -4; \
+	  echo "$$out" | grep -q "step density failed" && echo "$$out" | grep -q " AFil.g$$"

@@ -91,7 +91,7 @@ abc -script $abc_script -liberty $stdcell_lib {*}$dont_use -constr $constraint_f
 # Clean up and write
 # ----------------------------------------------------------------------------
 
-splitnets -ports
+splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 insbuf -buf sg13g2_buf_1 A X

@@ -12,6 +12,13 @@ open_checkpoint 5_place
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # ----------------------------------------------------------------------------
+# Clock gates by location
+# ----------------------------------------------------------------------------
+
+source flow/clock_gates.tcl
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
 
@@ -33,6 +40,7 @@ clock_tree_synthesis \
   -apply_ndr none
 
 set_propagated_clock [all_clocks]
+source flow/clock_balance.tcl
 detailed_placement
 estimate_parasitics -placement
 

@@ -23,6 +23,19 @@ foreach {layer adjustment} $route_adjustments {
 global_route -congestion_iterations 100 -allow_congestion \
   -congestion_report_file $build_dir/reports/7_congestion.rpt -verbose
 
+# ----------------------------------------------------------------------------
+# Repair with routed wire loads
+# ----------------------------------------------------------------------------
+
+# Placement underestimates the long nets across the channels, so slew and
+# setup are repaired again on the global routes.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/7_congestion_repair.rpt
+
 estimate_parasitics -global_routing
 sta::redirect_file_begin $build_dir/reports/7_groute_timing.txt
 report_timing_classes

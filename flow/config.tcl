@@ -145,6 +145,14 @@ set setup_margin       0.05
 set hold_margin        0.08
 set shift_sdc          [setting SHIFT_SDC constraints/shift.sdc]
 
+# Clock gates are split so that each copy clocks at most this many registers
+set gate_group_size    16
+
+# Ungated branch of CORE_CLK delayed to the gated one
+set clock_balance_buffer    sg13g2_buf_8
+set clock_balance_tolerance 0.05
+set clock_balance_limit     20
+
 # ----------------------------------------------------------------------------
 # 7 Routing
 # ----------------------------------------------------------------------------
@@ -152,8 +160,6 @@ set shift_sdc          [setting SHIFT_SDC constraints/shift.sdc]
 # Metal2 takes the most pin access, so it is derated the most
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode      sg13g2_antennanp
-# repair_antennas after global routing ran for over 50 minutes on one thread
-# without an end, so antennas are repaired after detailed routing instead
-set antenna_iterations [setting ANTENNA_ITERATIONS 0]
+set antenna_iterations [setting ANTENNA_ITERATIONS 3]
 set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_seed         [setting ROUTE_SEED 1]

@@ -72,7 +72,11 @@ proc find_inst {pattern} {
 # The pad on a chip port, or a supply pad by the rest of its name
 proc pad_for {name} {
   set block [ord::get_db_block]
-  set port [$block findBTerm [string map {[ \\[ ] \\]} $name]]
+  # Bus ports keep their bit as written, split ports have it escaped
+  set port [$block findBTerm $name]
+  if {$port eq "NULL"} {
+    set port [$block findBTerm [string map {[ \\[ ] \\]} $name]]
+  }
   if {$port ne "NULL"} {
     foreach iterm [[$port getNet] getITerms] {
       set inst [$iterm getInst]

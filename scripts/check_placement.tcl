@@ -468,12 +468,7 @@ if {[llength $scan_flops] == 0} {
   set chained 0
   for {set chain 0} {$chain < 5} {incr chain} {
     set problems {}
-    set start ""
-    foreach iterm [[[$block findBTerm "scan_in\\\[$chain\\\]"] getNet] getITerms] {
-      if {[[$iterm getMTerm] getName] eq "pad"} {
-        set start [[$iterm getInst] findITerm p2c]
-      }
-    }
+    set start [[pad_for "scan_in\[$chain\]"] findITerm p2c]
     set domains {}
     set seen_rising 0
     set length 0

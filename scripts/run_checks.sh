@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run_checks.sh : timing, area and current density checks in turn
+# ============================================================================
+set -u
+cd "$(dirname "$0")/.."
+
+# An empty CHECK_SPEF means parasitics estimated from placement
+export CHECK_ODB="${CHECK_ODB:-build/flow/8_final.odb}"
+export CHECK_SPEF="${CHECK_SPEF-build/flow/8_final.spef}"
+export CHECK_DIR="${CHECK_DIR:-build/checks}"
+export CHECK_CASE="${CHECK_CASE:-}"
+ir="${CHECK_IR:-}"
+threads="${CHECK_THREADS:-4}"
+
+# open.tcl sets the thread count from NUM_CORES
+export NUM_CORES="$threads"
+
+mkdir -p "$CHECK_DIR"
+passed=0
+failed=0
+
+# Exit 2 from a timing check means figures on ideal clocks, which judge nothing
+step() {
+  local name=$1
+  shift
+  "$@" > "$CHECK_DIR/$name.log" 2>&1
+  local code=$?
+  grep -E "^(PASS|FAIL|IDEAL) " "$CHECK_DIR/$name.log" || tail -3 "$CHECK_DIR/$name.log"
+  if ((code == 0)); then
+    passed=$((passed + 1))
+    echo "--- PASS $name"
+  else
+    failed=$((failed + 1))
+    echo "--- FAIL $name (exit $code, see $CHECK_DIR/$name.log)"
+  fi
+}
+
+# The timer mixes the divided clocks' latencies when both corners share a
+# session, so each corner runs on its own.
+for corner in slow fast; do
+  for script in clock_checks port_checks; do
+    step "${script}_$corner" env CORNERS="$corner" \
+      openroad -no_init -exit -threads "$threads" "scripts/$script.tcl"
+  done
+done
+
+step utilization openroad -no_init -exit -threads "$threads" scripts/utilization.tcl
+
+step current_density "${PYTHON_EXE:-python3}" scripts/current_density.py \
+  --odb "$CHECK_ODB" --out "$CHECK_DIR" ${ir:+"$ir"}
+
+echo "checks: $passed passed, $failed failed"
+((failed == 0))

@@ -174,8 +174,16 @@ signoff-function:
 	signoff run signoff/ribwort_rmsc.toml -j $(NUM_CORES) --only lock,design,bench,mutants,coverage \
 	  --out build/signoff/function
 
-signoff:
-	signoff run signoff/ribwort_rmsc.toml -j $(NUM_CORES)
+# The whole sign-off: the flow to GDS and the views, the sign-off command, and
+# the project's own checks and simulations on the final database. Every part
+# runs, and the target fails if any of them does.
+signoff: views
+	status=0; \
+	signoff run signoff/ribwort_rmsc.toml -j $(NUM_CORES) || status=1; \
+	$(MAKE) checks CHECK_IR=build/signoff/ribwort_rmsc/ir || status=1; \
+	$(MAKE) scan-sim || status=1; \
+	$(MAKE) reset-sim || status=1; \
+	exit $$status
 
 # ============================================================================
 # Gate-level simulation

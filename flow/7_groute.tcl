@@ -29,6 +29,14 @@ global_route -congestion_iterations 100 -allow_congestion \
 
 # Placement underestimates the long nets across the channels, so slew and
 # setup are repaired again on the global routes.
+# The boundary registers were placed by hand and are FIRM: they keep their
+# size, since a larger cell would overlap its fixed neighbour.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && [[$inst getMaster] getType] eq "CORE"} {
+    $inst setDoNotTouch 1
+  }
+}
+
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20

@@ -33,7 +33,7 @@ export RTL_FILES
 export SCAN_REPLACE
 export SCAN_STITCH
 
-.PHONY: synth floorplan macros pdn place cts hold groute route final gds views check-placement place-images clean-flow
+.PHONY: synth floorplan macros pdn place cts hold groute route eco final gds views check-placement place-images clean-flow
 .PHONY: FORCE
 .PRECIOUS: $(FLOW_DIR)/%.inputs
 
@@ -46,6 +46,7 @@ cts:             $(FLOW_DIR)/6_cts.odb
 hold:            $(FLOW_DIR)/6_hold.odb
 groute:          $(FLOW_DIR)/7_groute.odb
 route:           $(FLOW_DIR)/7_route.odb
+eco:             $(FLOW_DIR)/7_eco.odb
 final:           $(FLOW_DIR)/8_final.odb
 gds:             $(FLOW_DIR)/8_final.gds
 
@@ -68,6 +69,7 @@ $(FLOW_DIR)/6_cts.inputs:       STAMP_FILES = flow/6_cts.tcl flow/clock_gates.tc
 $(FLOW_DIR)/6_hold.inputs:      STAMP_FILES = flow/6_hold.tcl $(FLOW_COMMON) $(FLOW_SDC) constraints/shift.sdc
 $(FLOW_DIR)/7_groute.inputs:    STAMP_FILES = flow/7_groute.tcl flow/report_timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
 $(FLOW_DIR)/7_route.inputs:     STAMP_FILES = flow/7_route.tcl $(FLOW_COMMON) $(FLOW_SDC)
+$(FLOW_DIR)/7_eco.inputs:       STAMP_FILES = flow/7_eco_plan.tcl flow/7_eco.tcl $(FLOW_COMMON) $(FLOW_SDC)
 $(FLOW_DIR)/8_final.inputs:     STAMP_FILES = flow/8_final.tcl flow/8_final_report.tcl flow/report_timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
 
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.inputs
@@ -95,13 +97,17 @@ $(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/5_place.odb $(FLOW_DIR)/6_cts.inputs
 	CORNERS=slow $(OPENROAD) -log $(FLOW_LOGS)/6_cts.log flow/6_cts.tcl > /dev/null || { tail -20 $(FLOW_LOGS)/6_cts.log; exit 1; }
 	@grep -A4 "^Summary" $(FLOW_DIR)/reports/6_cts_timing.txt
 
-$(FLOW_DIR)/6_hold_func.odb: $(FLOW_DIR)/6_cts.odb $(FLOW_DIR)/6_hold.inputs
-	CORNERS=fast HOLD_MODE=func $(OPENROAD) -log $(FLOW_LOGS)/6_hold_func.log flow/6_hold.tcl > /dev/null || { tail -20 $(FLOW_LOGS)/6_hold_func.log; exit 1; }
-	@head -3 $(FLOW_DIR)/reports/6_hold_func.txt
+$(FLOW_DIR)/6_hold_fast.odb: $(FLOW_DIR)/6_cts.odb $(FLOW_DIR)/6_hold.inputs
+	CORNERS=fast HOLD_MODE=func HOLD_FROM=6_cts HOLD_TO=6_hold_fast $(OPENROAD) -log $(FLOW_LOGS)/6_hold_fast.log flow/6_hold.tcl > /dev/null || { tail -20 $(FLOW_LOGS)/6_hold_fast.log; exit 1; }
+	@head -3 $(FLOW_DIR)/reports/6_hold_fast.txt
 
-$(FLOW_DIR)/6_hold.odb: $(FLOW_DIR)/6_hold_func.odb
-	CORNERS=fast HOLD_MODE=shift $(OPENROAD) -log $(FLOW_LOGS)/6_hold_shift.log flow/6_hold.tcl > /dev/null || { tail -20 $(FLOW_LOGS)/6_hold_shift.log; exit 1; }
-	@head -3 $(FLOW_DIR)/reports/6_hold_shift.txt
+$(FLOW_DIR)/6_hold_slow.odb: $(FLOW_DIR)/6_hold_fast.odb
+	CORNERS=slow HOLD_MODE=func HOLD_FROM=6_hold_fast HOLD_TO=6_hold_slow $(OPENROAD) -log $(FLOW_LOGS)/6_hold_slow.log flow/6_hold.tcl > /dev/null || { tail -20 $(FLOW_LOGS)/6_hold_slow.log; exit 1; }
+	@head -3 $(FLOW_DIR)/reports/6_hold_slow.txt
+
+$(FLOW_DIR)/6_hold.odb: $(FLOW_DIR)/6_hold_slow.odb
+	CORNERS=fast HOLD_MODE=shift HOLD_FROM=6_hold_slow HOLD_TO=6_hold $(OPENROAD) -log $(FLOW_LOGS)/6_hold_shift.log flow/6_hold.tcl > /dev/null || { tail -20 $(FLOW_LOGS)/6_hold_shift.log; exit 1; }
+	@head -3 $(FLOW_DIR)/reports/6_hold.txt
 
 $(FLOW_DIR)/7_groute.odb: $(FLOW_DIR)/6_hold.odb $(FLOW_DIR)/7_groute.inputs
 	CORNERS=slow $(OPENROAD) -log $(FLOW_LOGS)/7_groute.log flow/7_groute.tcl > /dev/null || { tail -20 $(FLOW_LOGS)/7_groute.log; exit 1; }
@@ -111,8 +117,14 @@ $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/7_groute.odb $(FLOW_DIR)/7_route.inputs
 	CORNERS=slow $(OPENROAD) -log $(FLOW_LOGS)/7_route.log flow/7_route.tcl > /dev/null || { tail -20 $(FLOW_LOGS)/7_route.log; exit 1; }
 	@tail -3 $(FLOW_DIR)/reports/7_antennas.txt
 
+$(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_route.odb $(FLOW_DIR)/7_eco.inputs
+	$(OPENROAD) -log $(FLOW_LOGS)/7_eco_plan.log flow/7_eco_plan.tcl > /dev/null || { tail -20 $(FLOW_LOGS)/7_eco_plan.log; exit 1; }
+	$(OPENROAD) -log $(FLOW_LOGS)/7_eco.log flow/7_eco.tcl > /dev/null || { tail -20 $(FLOW_LOGS)/7_eco.log; exit 1; }
+	@grep "^ECO" $(FLOW_LOGS)/7_eco_plan.log $(FLOW_LOGS)/7_eco.log
+	@tail -3 $(FLOW_DIR)/reports/7_eco_antennas.txt
+
 # The slow and fast reports come from sessions of their own
-$(FLOW_DIR)/8_final.odb: $(FLOW_DIR)/7_route.odb $(FLOW_DIR)/8_final.inputs
+$(FLOW_DIR)/8_final.odb: $(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/8_final.inputs
 	CORNERS=slow $(OPENROAD) -log $(FLOW_LOGS)/8_final.log flow/8_final.tcl > /dev/null || { tail -20 $(FLOW_LOGS)/8_final.log; exit 1; }
 	CORNERS=fast $(OPENROAD) -log $(FLOW_LOGS)/8_final_fast.log flow/8_final_report.tcl > /dev/null || { tail -20 $(FLOW_LOGS)/8_final_fast.log; exit 1; }
 	@grep -A4 "^Summary" $(FLOW_DIR)/reports/8_final_timing_slow.txt $(FLOW_DIR)/reports/8_final_timing_fast.txt

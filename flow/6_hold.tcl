@@ -1,14 +1,16 @@
 # ============================================================================
-# 6_hold.tcl : hold repair by mode at the fast corner
+# 6_hold.tcl : hold repair by mode and corner
 # ============================================================================
 
-# Run with the fast corner alone, once with the functional SDC and once with
-# the shift SDC, so that the chain hops are repaired too.
+# Each run loads one corner (CORNERS) and one mode (HOLD_MODE), between the
+# checkpoints HOLD_FROM and HOLD_TO, because with both corners loaded the
+# divided clocks mix their latencies.
 source flow/open.tcl
 source flow/report_timing.tcl
 
 set hold_mode [setting HOLD_MODE func]
-set hold_from [dict get {func 6_cts shift 6_hold_func} $hold_mode]
+set hold_from [setting HOLD_FROM 6_cts]
+set hold_to   [setting HOLD_TO 6_hold]
 set hold_sdc  [dict get [list func $func_sdc shift $shift_sdc] $hold_mode]
 
 set ::clock_tree_built 1
@@ -30,10 +32,10 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 
 file mkdir $build_dir/reports
-sta::redirect_file_begin $build_dir/reports/6_hold_$hold_mode.txt
+sta::redirect_file_begin $build_dir/reports/$hold_to.txt
 report_worst_slack -min -digits 3
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -format end -digits 3
 sta::redirect_file_end
 report_design_area
 
-write_checkpoint [dict get {func 6_hold_func shift 6_hold} $hold_mode]
+write_checkpoint $hold_to

@@ -6,7 +6,7 @@ source flow/open.tcl
 source flow/report_timing.tcl
 
 set ::clock_tree_built 1
-open_checkpoint 7_route
+open_checkpoint 7_eco
 file mkdir $build_dir/reports
 
 # ----------------------------------------------------------------------------

@@ -82,4 +82,26 @@ foreach gate $gates {
     incr copies
   }
 }
-puts "Clock gates: [llength $gates], copies added: $copies"
+# The gate's own output is weak, so each gate drives its registers through
+# a buffer beside it, which keeps the clock slew at the registers low.
+set buffer_master [[ord::get_db] findMaster $gate_buffer]
+set buffered 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_cell} {
+    continue
+  }
+  set output [$inst findITerm GCLK]
+  set gated [$output getNet]
+  set name [$inst getName]
+  set buffer [odb::dbInst_create $block $buffer_master "${name}_drive"]
+  set net [odb::dbNet_create $block "${name}_gclk"]
+  $net setSigType CLOCK
+  $output disconnect
+  $output connect $net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $gated
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  incr buffered
+}
+puts "Clock gates: [llength $gates], copies added: $copies, gate buffers: $buffered"

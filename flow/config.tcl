@@ -146,7 +146,8 @@ set hold_margin        0.08
 set shift_sdc          [setting SHIFT_SDC constraints/shift.sdc]
 
 # Clock gates are split so that each copy clocks at most this many registers
-set gate_group_size    16
+set gate_group_size    8
+set gate_buffer        sg13g2_buf_8
 
 # Ungated branch of CORE_CLK delayed to the gated one
 set clock_balance_buffer    sg13g2_buf_8
@@ -161,5 +162,9 @@ set clock_balance_limit     20
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode      sg13g2_antennanp
 set antenna_iterations [setting ANTENNA_ITERATIONS 3]
+set eco_hold_margin    0.05
+set eco_delay_cell     sg13g2_dlygate4sd3_1
+set eco_delay_per_cell {slow 0.45 fast 0.20}
+set eco_setup_reserve  0.10
 set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_seed         [setting ROUTE_SEED 1]

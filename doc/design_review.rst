@@ -57,7 +57,8 @@ are named by their plusargs (``test=latency,ppm=200``).
      - Output registers on OCLK_Q, with a test-mode clock mux.
      - placed timing of ``func`` (run placement-1), the output window
        checked at the pins at every OCLK edge in every bench run, and the
-       sign-off timing and pin-by-pin window report at the first full pass
+       pin-by-pin window report of ``scripts/port_checks.tcl`` at both
+       corners (run full-2: met on all 14 pins)
    * - DR-5
      - Configuration used in the PCLK_IN domain arrives 7 PCLK_IN cycles
        after ``sen_fv`` rises, so row 0 starts at the old width.
@@ -80,22 +81,26 @@ are named by their plusargs (``test=latency,ppm=200``).
      - The macro grid also crosses VDDARRAY! above 45.5 um, and VDDARRAY!
        joins VDD.
      - macro grid of ``flow/4_pdn.tcl`` with ``check_power_grid`` on VDD
-       and VSS (run placement-1); sign-off macros, grid and ir at the first
-       full pass
+       and VSS (run placement-1); sign-off macros, grid and ir (run full-2:
+       pass, 0.74% drop on VDD) and ``scripts/current_density.py`` (59.3% of
+       the limit)
    * - DR-8
      - The ``core_clk`` pad's falling edge is 0.6 ns late at the slow
        corner, so mixed-edge skew exceeds 0.6 ns.
      - medium
      - Only the divider uses falling edges; skew is measured per edge.
-     - skew and insertion-delay script at the first full pass (not yet run)
+     - ``scripts/clock_checks.tcl`` at both corners, each edge on its own
+       (run full-2: rising edge 2.256 ns among registers and SRAMs at the
+       slow corner, over the limit and open)
    * - DR-9
      - The sensor pad's rise/fall difference takes 0.64 ns of the 0.8 ns
        input spread, and a tree with 0.2 ns of skew ends at 0.84 ns.
      - medium
      - Capture registers at their own pads on a balanced capture tree.
      - capture registers pre-placed at their pads by ``flow/5_place.tcl``
-       (run placement-1); the input spread script at the first full pass
-       (not yet run)
+       (run placement-1); ``scripts/port_checks.tcl`` over both data
+       transitions at both corners (run full-2: capture skew 0.076 ns, spread
+       0.922 ns at the slow corner, open as R2-3)
    * - DR-10
      - A 2.0 mm die fits only 17 pad sites on a short edge, not 19.
      - medium
@@ -140,10 +145,10 @@ gives the outcome of each.
        rise/fall difference and skew, and with 5% OCV it is exceeded once
        the pad and unshared clock delays pass 0.28 ns.
      - medium
-     - Still open: the spread is measured with OCV derates over both data
-       transitions at the first full pass; a rising-edge delay after each
-       sensor pad is the planned fix if it fails.
-     - input spread script at the first full pass (not yet run)
+     - Still open: run full-2 measured 0.922 ns at the slow corner with OCV
+       over both data transitions (0.390 ns fast), so the rising-edge delay
+       after each sensor pad, the planned fix, is next.
+     - ``scripts/port_checks.tcl`` (run full-2)
    * - R2-4
      - The left-border rule read literally needs column 2 of the next row,
        so a frame-based model and the line buffers differ in the first

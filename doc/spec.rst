@@ -82,7 +82,9 @@ OCLK_Q by CORE_CLK, so the output registers shift with the core chains.
 ``rst_n`` and ``pclk_rst_n`` each pass through their own synchronizer
 (``rmsc_reset_sync``), bypassed by ``test_mode``. Each also reaches the other
 domain through a second synchronizer there, which clears that side of the
-input FIFO. The minimum reset length of 110 ns covers three PCLK_IN periods
+input FIFO. The output banks on OCLK_Q release their reset through a third
+synchronizer of ``rst_n``, clocked by OCLK_Q, because a release from the core
+synchronizer would have only the half core cycle up to the next OCLK_Q edge. The minimum reset length of 110 ns covers three PCLK_IN periods
 of the foreign synchronizer and the FIFO pointers' own two stages, with
 margin.
 
@@ -91,10 +93,10 @@ margin.
 
 The sign-off modes are ``func`` (``test_mode`` and ``scan_en`` at 0) and
 ``shift`` (both at 1, both clock pins at 25 MHz). Every register is a scan
-register. Chains 0 to 3 hold CORE_CLK registers, the OCLK_Q registers
-included, and chain 4 the PCLK_IN registers. No chain ends on the first stage
-of a synchronizer, and falling-edge registers stand at the head of their
-chain. Clock gates are ``sg13g2_slgcp_1`` cells inserted by synthesis, with
+register but the 15 on falling edges (``div_fall_a`` and ``fall_bank``),
+for which the kit has no scan flop. Chains 0 to 3 hold CORE_CLK registers,
+the OCLK_Q registers included, and chain 4 the PCLK_IN registers. No chain
+ends on the first stage of a synchronizer. Clock gates are ``sg13g2_slgcp_1`` cells inserted by synthesis, with
 the test enable on ``scan_en``.
 
 3 Processing
@@ -377,3 +379,70 @@ Power enters from the north and south supply pads into a core ring and a
 TopMetal1/TopMetal2 mesh, with Metal1 rails under the cells. Metal5 stripes
 in a macro grid cross each macro's VDD! pins within the bottom 38.8 um and
 its VDDARRAY! pins above 45.5 um, and VDDARRAY! joins VDD.
+
+7 Clock trees
+=============
+
+The tree builder makes the CORE_CLK tree from the ``core_clk`` pad, with
+clusters of at most eight sinks because the kit's cells allow a fanout of
+eight on clocks too. Two steps around it keep the registers together.
+
+Before the tree, every clock gate is split into copies that each clock at
+most eight registers, and each copy stands at the centre of its registers and
+drives them through an ``sg13g2_buf_8`` beside it (``flow/clock_gates.tcl``).
+A gate whose registers spread over the die otherwise grows a deep subtree of
+its own, which the builder does not balance against the other gates.
+
+After the tree, the branch of the ungated registers, which the builder makes
+apart from the gates and SRAMs, is delayed by a chain of buffers at its root
+until its registers' mean arrival reaches that of the gated registers
+(``flow/clock_balance.tcl``). The SRAM clock pins hang on the gate branch and
+arrive before their read registers.
+
+PCLK_IN gets its own small tree from the west pad. OCLK_Q is built from the
+output of its clock mux to the 28 bank registers at the east pads.
+
+8 Sign-off
+==========
+
+The chip is one flat level, so the sign-off command's timing is the flat
+timing of the whole chip, and the IR-drop limit of 3% is not shared out.
+Setup is repaired in a session with the slow corner alone and hold in
+sessions with one corner each, once per mode, because with both corners
+loaded the timer mixes their latencies on the divided clocks. Hold misses
+left after routing get delay cells by ECO on the routed database
+(``flow/7_eco_plan.tcl``, ``flow/7_eco.tcl``).
+
+8.1 RTL freeze
+--------------
+
+The RTL is frozen from commit ``439efc5`` on, the last change being the
+output banks' reset synchronizer that full run 1 called for. From here on an
+RTL change needs a reason from a report, a review or a failing test.
+
+8.2 Outline
+-----------
+
+The outline follows from 52% utilization of the core area left free by the
+macros and their halos. The table gives the figures it rests on, from the
+final database of full run 2.
+
+==========================================  ==================
+Figure                                      Value
+==========================================  ==================
+Standard-cell area, final                   816,895 um2
+Macros and halos                            1,392,058 um2
+Free area at 52%                            1,570,952 um2
+Core height (19 pad sites on a short edge)  1466.6 um
+Core width at 52%                           2020.3 um
+Die at 52%                                  2710.5 x 2160.0 um
+Core width that the plan's macro rows need  2207.6 um
+==========================================  ==================
+
+The outline at 52% is therefore 2.71 mm by 2.16 mm, with a core of 2020 um
+by 1467 um. The plan's rows N and A2 each hold two 512x64 macros and one
+256x32 macro and need a core of 2208 um, so they do not fit this outline.
+The floorplan must move the two 256x32 macros out of those rows before the
+outline can be built, and that change to the plan is reviewed first. Full
+runs 1 and 2 were built on the earlier die of 3.0 mm by 2.16 mm, where the
+logic fills 40.9% of the free area.

@@ -32,7 +32,9 @@ foreach item $plan {
   set inst [$iterm getInst]
   set net [$iterm getNet]
   dict set changed [$net getName] $net
-  set location [$inst getLocation]
+  # At the pin: a macro's origin can stand far from its pins
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set location [expr {$found ? [list $pin_x $pin_y] : [$inst getLocation]}]
   set upstream $net
   for {set index 0} {$index < $count} {incr index} {
     set cell [odb::dbInst_create $block $master eco_hold_$number]

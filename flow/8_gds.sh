@@ -127,14 +127,21 @@ step pins pins "$work/1_stream.gds" pins_stream.txt
 # 4 Seal ring
 # ----------------------------------------------------------------------------
 
-read -r die_width die_height < <(awk '/^DIEAREA/ {
-  printf "%.3f %.3f\n", ($7 - $3) / 1000, ($8 - $4) / 1000 }' "$def_file")
+read -r die_x die_y die_width die_height < <(awk '
+  /^UNITS DISTANCE MICRONS/ { units = $4 }
+  /^DIEAREA/ { printf "%.3f %.3f %.3f %.3f\n", $3 / units, $4 / units,
+    ($7 - $3) / units, ($8 - $4) / units }' "$def_file")
+if [[ -z ${die_height:-} ]]; then
+  echo "[ERROR] no UNITS or DIEAREA in $def_file"
+  exit 1
+fi
 
 # sealring.py hands its width to the PCell's w, which is the Y size, so the
 # die height goes in as width.
 seal() {
   PDK=ihp-sg13g2 KLAYOUT_PATH=$kit_klayout klayout -n sg13g2 -zz \
     -r "$kit_klayout/tech/scripts/sealring.py" -rd width="$die_height" -rd height="$die_width" \
+    -rd offset_x="$die_x" -rd offset_y="$die_y" \
     -rd input="$work/1_stream.gds" -rd output="$work/2_seal.gds" || return 1
   [[ -f $work/2_seal.gds ]]
 }
@@ -144,8 +151,9 @@ step seal seal
 # 5 Fill
 # ----------------------------------------------------------------------------
 
-# The kit's Activ and GatPoly fill runs for hours on this die, so only its
-# metal and top metal fill is used.
+# The kit's script fills the metals and top metals only. Its Activ and
+# GatPoly fill is too slow for a die of this size, so gds_fill.py does those
+# and replaces the kit's Metal2 and Metal3 fill with a denser one.
 metal_fill() {
   PDK=ihp-sg13g2 KLAYOUT_PATH=$kit_klayout klayout -n sg13g2 -zz \
     -r "$kit_klayout/tech/scripts/filler.py" -rd output_file="$work/3_metal_fill.gds" \
@@ -160,13 +168,37 @@ step feol_fill klayout -zz -r flow/gds_fill.py -rd input="$work/3_metal_fill.gds
 step final pins "$out_gds" pins_final.txt
 
 # ----------------------------------------------------------------------------
-# 6 Density
+# 6 Full DRC
 # ----------------------------------------------------------------------------
 
 drc=$kit_klayout/tech/drc/run_drc.py
 json_option=${drc_json:+--drc_json=$drc_json}
 
-# run_drc.py exits 1 on any marker, so the markers are read here instead
+# Markers are listed, not judged: the full deck flags routing and cells too
+full_drc() {
+  rm -rf "$work/drc"
+  "$python" "$drc" --path="$out_gds" --topcell=$design --mp="$threads" --density_thr=1 \
+    --disable_extra_rules --no_density --run_dir="$work/drc"
+  local rdb
+  rdb=$(ls "$work"/drc/*.lyrdb 2> /dev/null)
+  if [[ -z $rdb ]] || grep -q "exception" "$work"/drc/drc_run_*.log; then
+    echo "[ERROR] run_drc.py gave no result database or a table crashed"
+    return 1
+  fi
+  grep -ho "<category>[^<]\+</category>" $rdb \
+    | sed "s/<category>'\?\([^<']*\)'\?<\/category>/\1/" | sort | uniq -c | sort -rn > "$work/drc_markers.txt"
+  cat "$work/drc_markers.txt"
+}
+if [[ $full_drc == 1 ]]; then
+  step full_drc full_drc
+fi
+
+# ----------------------------------------------------------------------------
+# 7 Density
+# ----------------------------------------------------------------------------
+
+# run_drc.py exits 1 on any marker, so the markers are read here instead.
+# Rule names with a dot are quoted in the result database, others are not.
 density() {
   rm -rf "$work/density"
   "$python" "$drc" --path="$out_gds" --topcell=$design --density_only \
@@ -182,8 +214,8 @@ density() {
     echo "[ERROR] expected 10 layer lines in the density report"
     return 1
   fi
-  grep -ho "<category>'[^<]*'</category>" "$work"/density/*.lyrdb \
-    | sed "s/<category>'\(.*\)'<\/category>/\1/" | sort | uniq -c > "$work/density_markers.txt"
+  grep -ho "<category>[^<]\+</category>" "$work"/density/*.lyrdb \
+    | sed "s/<category>'\?\([^<']*\)'\?<\/category>/\1/" | sort | uniq -c > "$work/density_markers.txt"
   cat "$work/density.txt"
   if [[ -s $work/density_markers.txt ]]; then
     cat "$work/density_markers.txt"
@@ -191,29 +223,9 @@ density() {
     return 1
   fi
 }
-step density density
-
-# ----------------------------------------------------------------------------
-# 7 Full DRC
-# ----------------------------------------------------------------------------
-
-# Markers are listed, not judged: the full deck flags routing and cells too
-full_drc() {
-  rm -rf "$work/drc"
-  "$python" "$drc" --path="$out_gds" --topcell=$design --mp="$threads" --density_thr=1 \
-    --disable_extra_rules --no_density --run_dir="$work/drc"
-  local rdb
-  rdb=$(ls "$work"/drc/*.lyrdb 2> /dev/null)
-  if [[ -z $rdb ]]; then
-    echo "[ERROR] no result database from run_drc.py"
-    return 1
-  fi
-  grep -ho "<category>'[^<]*'</category>" $rdb \
-    | sed "s/<category>'\(.*\)'<\/category>/\1/" | sort | uniq -c | sort -rn > "$work/drc_markers.txt"
-  cat "$work/drc_markers.txt"
-}
-if [[ $full_drc == 1 ]]; then
-  step full_drc full_drc
+# The sign-off DRC judges density. This run serves fill work (GDS_DENSITY=1).
+if [[ ${GDS_DENSITY:-0} == 1 ]]; then
+  step density density
 fi
 
 # ----------------------------------------------------------------------------

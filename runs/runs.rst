@@ -8,7 +8,8 @@ ribwort-rmsc runs
 
 Every run that decided something has a row here and a record of its own.
 Slacks are at the slow corner for setup and at the slow and fast corners for
-hold, in ns. Overflow is that of global routing, DRC the router's count.
+hold, in ns; from full-1 on they are the sign-off command's, with extracted
+parasitics, and the hold column is the worst corner. Overflow is that of global routing, DRC the router's count.
 Cell area leaves out pads and macros. A dash marks a figure that the stage
 does not reach.
 
@@ -23,6 +24,8 @@ placement-1, stand-in     (build only) place     -1.618       -83.19  -0.487  --
 placement-1, core         f074f4f      place     +1.778       -14.57  -0.702  0 (trial) --   572,000
 placement-2, scan flops   e5375da      place     +1.410       -15.24  -0.545  --        --   722,000
 placement-3, chains       2301775      place     +1.386       -17.46  -0.511  --        --   673,000
+full-1, first GDS         b330454      GDS       -0.937       --      -0.136  --        0    825,088
+full-2, whole sign-off    03347d5      sign-off  -0.544       --      -0.879  0         0    816,895
 ========================  ===========  ========  ===========  ======  ======  ========  ===  ==========
 
 The records:
@@ -37,6 +40,11 @@ The records:
   latency.
 * ``placement-3.rst``: the scan chains stitched by location on the scan pads,
   with their lengths.
+* ``full-1.rst``: the first build through clock tree, routing and GDS, with
+  the clock tree's spread and the fixes that followed.
+* ``full-2.rst``: the second build and the first whole sign-off run, every
+  check's result by class, and the own checks; picture
+  ``full-2-route.png``.
 
 In placement-1 the TNS and the worst slack of all clocks (-1.047 ns) come from
 the 14 serializer pins, which are checked against an ideal OCLK before the

@@ -8,63 +8,80 @@ compands to 12 bits and sends the result on a double-data-rate port with a
 forwarded clock. The core runs at 117.6 MHz (8.503 ns at the slow corner,
 1.08 V, 125 C) and takes one pixel per cycle. The chip is one flat level,
 `ribwort_rmsc`, with its pad ring, ten SRAM macros and about 24,000 logic
-cells at synthesis. It is not signed off.
+cells at synthesis. It has been built to GDS and run through the whole
+sign-off once, and it is not signed off: the misses are listed below and in
+`signoff/pending`. The RTL is frozen (`doc/spec.rst`, section 8.1).
 
-<img src="runs/placement-2-units.png" width="480" alt="Placed chip: four macro rows, capture at the west pads, output at the east pads">
+<img src="runs/full-2-route.png" width="480" alt="Routed chip: four macro rows, two logic channels, pad ring">
 
-The picture is the placement with scan flops (run placement-2): the four macro rows,
-the channels with the units' registers in colour, the capture registers at
-the west pads and the output stage at the east pads.
+The picture is the routed chip of full run 2, Metal2 to Metal5: the four
+macro rows, the two channels between them, the west band with the capture
+registers and the east band with the output stage, inside the pad ring.
 
 ## Targets and results
 
-The table gives each target of the requirements against the figure measured
-so far, with the run and commit that made it. Nothing here is a sign-off
-figure yet: the design has been placed, but not built to GDS.
+The table gives each target of the requirements against the figure measured,
+with the run that made it. The runs are recorded in `runs/`. Slow and fast
+are the 1.08 V, 125 C and 1.32 V, -40 C corners.
 
-| Target | Required | Measured | Run, commit |
+| Target | Required | Measured | Run |
 |---|---|---|---|
-| Active video throughput | at least 62.2 Mpixel/s | 64.80 Mpixel/s | bench `test=workload`, 9af465b and later |
-| Row offset, output row r after its centre input row | at most 5 line periods + 250 CORE_CLK cycles | 4 line periods + `LINE_DELAY` (220) + 6.1 to 8.1 cycles | bench `test=latency`, 9af465b |
-| Offset spread over rows and frames, +-200 ppm, random phase | at most one OCLK period (25.51 ns) | 16.3 to 17.0 ns | bench `test=latency,ppm=+-200`, 9af465b |
-| Output window at the pins (zero-delay RTL) | change 2.0 to 9.255 ns after each OCLK edge | every change 4.25 ns after the edge | bench, every run, ed0af77 |
-| Cells | about 32,000; at most 1.5 x 64,000 synthesized | 24,259 logic cells (25,955 with buffers and ties) | synth-1, 9af465b |
-| CORE_CLK 8.503 ns, placed, slow corner, scan flops in | setup slack no worse than -0.43 ns | +1.386 ns register to register, +1.164 ns SRAM read, chains stitched | placement-3, 2301775 |
-| Serializer ports, placed | no negative slack | +2.211 ns with the `oclk` pad's delay as OCLK latency (-1.716 ns against an ideal OCLK) | placement-3, 2301775 |
-| Hold, placed | no negative slack | -0.511 ns slow, -0.213 ns fast, at SRAM inputs before repair | placement-3, 2301775 |
-| Utilization of the area free of macros and halos | 52% at RTL freeze | 34.1% at a 3.0 x 2.16 mm die, scan flops and chains in | placement-3, 2301775 |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 | `signoff run --only mutants` in CI, 36cd02b |
-| Coverage | 90% of lines and branches | 100% lines, 99.3% branches | `signoff run --only coverage`, e14d330 |
-| Sensor input spread, serializer switching spread, CORE_CLK skew and insertion, PCLK_IN skew, static IR drop | 0.8 ns, 1.0 ns, 0.6 ns and 3.5 ns, 0.5 ns, 3% | not measured yet | first full pass |
+| Active video throughput | at least 62.2 Mpixel/s | 64.80 Mpixel/s | bench `test=workload`, full-2 |
+| Row offset after the centre input row | at most 5 line periods + 250 CORE_CLK cycles | 4 line periods + `LINE_DELAY` (220) + 6.1 to 8.1 cycles | bench `test=latency`, 9af465b |
+| Offset spread, +-200 ppm, random phase | at most one OCLK period (25.51 ns) | 16.3 to 17.0 ns | bench `test=latency,ppm=+-200`, 9af465b |
+| Cells | about 32,000, at most 1.5 x 64,000 synthesized | 24,280 logic cells at synthesis | full-2 |
+| CORE_CLK setup, slow, extracted | slack >= 0 | -0.544 ns (10 endpoints, clock-gate enables) | full-2, sign-off |
+| Hold, every corner | slack >= 0 | -0.879 / -0.518 / -0.327 ns slow / typical / fast | full-2, sign-off |
+| Sensor window at the pins, both corners | valid 3.0 ns before to 3.0 ns after PCLK_IN | met on all 14 pins | full-2, `make checks` |
+| Serializer window at the pins, both corners | valid 3.5 ns before to 2.0 ns after each OCLK edge, 10 pF | met on all 14 pins | full-2, `make checks` |
+| CORE_CLK skew, same edge | 0.6 ns | 2.256 ns slow (registers and SRAMs), 3.391 ns with the output banks | full-2, `make checks` |
+| CORE_CLK insertion from the pad | 3.5 ns | 4.148 ns slow (5.754 ns to the output banks) | full-2, `make checks` |
+| PCLK_IN skew among capture registers | 0.5 ns | 0.076 ns slow, 0.040 ns fast | full-2, `make checks` |
+| Sensor data-minus-clock spread | 0.8 ns | 0.922 ns slow, 0.390 ns fast | full-2, `make checks` |
+| Serializer switching spread | 1.0 ns | 2.371 ns slow, 1.311 ns fast | full-2, `make checks` |
+| Utilization of the area free of macros and halos | 52% | 40.9% at 3.0 x 2.16 mm; 52% gives 2.71 x 2.16 mm | full-2, `make checks` |
+| Static IR drop | 3% per rail | 0.74% VDD, 0.67% VSS at 40.3 mW | full-2, sign-off |
+| Grid current density | within the LEF's DC limits | 59.3% of the limit at worst | full-2, `make checks` |
+| Mutants | 85% of 30, 70% of 20 in control | pass | full-2, sign-off |
+| Coverage | 90% of lines and branches | pass | full-2, sign-off |
+| LVS | clean | pass | full-2, sign-off |
+| Gate-level bench, synthesized and final netlists | every run passes | 0 of 18 in full-2 (outputs judged before reset); 16 of 18 on the same netlists with the bench fixed | full-2, sign-off and `--only gatesim` |
+| DRC, antennas | clean, no waiver | not clean (see `runs/full-2.rst`) | full-2, sign-off |
+| Scan shift through every chain | every chain | 5 chains, 0 mismatches | full-2, `make scan-sim` |
+| No control output unknown after reset | `oclk`, `ser_lv`, `ser_fv` | known from 0.2 ns after reset | full-2, `make reset-sim` |
 
 ## Status
 
-Closed so far:
+The specification, interface datasheet, integration notes and review table
+are in `doc/`, the reference model and vector generator in `model/`, the RTL
+in `rtl/` and the self-checking testbench in `tb/`. The flow in `flow/` takes
+the chip from synthesis to a sealed and filled GDS, one script per stage with
+a checkpoint each: synthesis, floorplan and pad ring, macro rows, power grid,
+placement with scan chains, clock trees, hold repair by corner and mode,
+global routing with repair and antennas, detailed routing, a hold ECO on the
+routed database, the final database with its netlist, parasitics and LEF,
+and the GDS.
 
-* the specification (`doc/spec.rst`), the interface datasheet
-  (`doc/interface.rst`), the integration notes and the review table
-  (`doc/design_review.rst`), with every finding covered by a named bench run
-  or flow run;
-* the bit-exact reference model (`model/rmsc_model.py`) and the vector
-  generator (`model/gen_vectors.py`), which writes `tests/cases/`;
-* the whole RTL at full size, with all ten macros, and the self-checking
-  testbench with nine runs, which pass on the RTL in under 10 s together;
-* constraints for the `func` and `shift` modes, and the flow from synthesis
-  through pad ring, macro rows, power grid, scan flops, placement and scan
-  chains stitched by location, with its check script.
+Open, each with its figure in `signoff/pending`:
 
-Open:
-
-* the scan shift simulation through the chains, the clock trees, routing, GDS and the whole
-  sign-off run;
-* the 52% utilization target: the macro rows fix the die at 2.89 mm or more
-  in width, where the placed logic with scan chains fills 34.1% of the free
-  area; the floorplan has to
-  change before the outline can be fixed at RTL freeze;
-* the sensor input spread with 5% OCV, which the plan's budget may not
-  close (review case R2-3 in `doc/design_review.rst`);
-* the measured figures that only the first full pass gives (skews, spreads,
-  port windows pin by pin, IR drop, current density).
+* CORE_CLK skew and insertion delay. Splitting the clock gates and delaying
+  the ungated branch (full-2) halved the skew of full-1 but it is still over
+  0.6 ns. Gate copies now drive their registers through a buffer and the
+  next run measures that.
+* Hold at every corner, setup on clock-gate enables, the electrical slew and
+  capacitance items, the clock pin slew at the typical corner, and 15 antenna
+  nets. The hold ECO and the repairs above were added after full-2.
+* The sensor input spread at the slow corner (0.922 ns against 0.8 ns,
+  review case R2-3) and the serializer switching spread.
+* The 52% utilization: the outline it gives (2.71 x 2.16 mm) cannot hold the
+  plan's macro rows, so the floorplan must change first.
+* DRC at the pad ring (metal exit length from the bond pads) and two fill
+  density windows.
+* Sign-off's `routing` item flags the chip's ports, which are the bond pads on
+  TopMetal2; this stands as a `tool:` row, and no signal wire runs above
+  Metal5.
+* The 15 falling-edge registers have no scan flop in the kit and are not on a
+  chain.
 
 ## Building and testing
 
@@ -94,4 +111,8 @@ check, the failure that each was seen to give, and the mutants that survive.
 | `make check-placement` | floorplan, macro, pad and utilization checks on the placed design |
 | `make place-images` | the placement pictures |
 | `make signoff-function` | bench, mutants and coverage through `signoff` |
-| `make signoff` | the whole sign-off run |
+| `make cts`, `hold`, `groute`, `route`, `eco`, `final`, `gds` | the later stages, to the sealed and filled GDS |
+| `make views` | the hand-off views in `build/flow/views/`: GDS, LEF, Liberty for each corner, netlist, SPEF, SDC |
+| `make checks` | the own timing, area and current-density checks on the final database |
+| `make scan-sim`, `make reset-sim` | the scan shift and four-state reset simulations on the final netlist |
+| `make signoff` | the flow to GDS, the views, the sign-off command and the own checks |

@@ -238,6 +238,8 @@ fi
   echo "GDS       $out_gds"
   echo
   cat "$work/fill.txt"
-  echo
-  cat "$work/density.txt"
+  if [[ ${GDS_DENSITY:-0} == 1 ]]; then
+    echo
+    cat "$work/density.txt"
+  fi
 } | tee -a "$report"

@@ -34,15 +34,15 @@ project's own checks after it.
 Check                          Result    Figure or first item
 =============================  ========  ==============================================================
 lock, design, size, bench      pass
-coverage                       pass      lines 100%, branches 99.3% (run by hand before, at e14d330)
-mutants                        pass      3 survivors, listed in ``tb/README.md``
+coverage                       pass      lines 100%, branches 99.3%
+mutants                        pass      86.7% of 30, 100% of 20 in control
 structure, crossings           pass      5 crossing entries
 equiv, rtl                     pass      scan compared with ``scan_en`` and ``test_mode`` at 0
 placement, macros, grid        pass
 parasitics, corners, sdc       pass
 constrained, exceptions        pass
-power                          pass      40.3 mW at the typical corner, workload run
-ir                             pass      0.74% on VDD, 0.67% on VSS, fed at the six pad stubs
+power                          pass      48.8 mW on the workload run, 24.7 mW of it in the clock tree
+ir                             pass      0.74% (8.8 mV) on VDD, 0.67% on VSS, fed at the six pad stubs
 lvs                            pass      23 items
 gatesim                        fail      0 of 18: the bench judged outputs before reset
 routing                        fail      45 ports on TopMetal2: the bond pads
@@ -50,8 +50,14 @@ antenna                        fail      15 nets over the ratio after routing
 electrical                     fail      slew 3.40 ns at ``_37267_/GATE`` (2.507), 397 fF at ``pass_centre_reg/Q`` (300)
 slack                          fail      setup -0.544 ns slow, hold -0.879 / -0.518 / -0.327 ns slow / typical / fast
 clocks                         fail      clock pin slew 504 ps at the typical corner on 45 pins (150)
-drc                            see 4
+drc                            fail      8 fill density windows, see 4
+record                         error     no ``runs/signoff.csv`` yet
 =============================  ========  ==============================================================
+
+The verdict was ``SIGNOFF FAIL ribwort_rmsc (not signed off): 22 passed;
+failed: gatesim, routing, antenna, drc, slack, clocks, electrical, record``,
+in 63 minutes on 10 threads, of which DRC took 63. The pending list was
+written after this run.
 
 The own checks (``make checks``, ``make scan-sim``, ``make reset-sim``) gave
 the figures below at the slow and fast corners, with the parasitics that
@@ -104,16 +110,22 @@ pads on TopMetal2. No signal wire runs above Metal5.
 4 DRC
 =====
 
-The run's DRC had not ended when this record was written. Its finished
-decks showed the markers below, all at the pad ring or from the fill.
+The kit's deck found 8 markers, both classes from the fill:
 
-==================  =======  ============================================
+==================  =======  ==================================================
 Rule                Markers  Where
-==================  =======  ============================================
-Pad.fR_M2 to TM2    916      exit length of metal from the bond pads
-M2Fil.h             6        Metal2 density in a window
-M3Fil.h             2        Metal3 density in a window
-==================  =======  ============================================
+==================  =======  ==================================================
+M2Fil.h             6        Metal2 with fill under 25% in an 800 um window
+M3Fil.h             2        Metal3 with fill under 25% in an 800 um window
+==================  =======  ==================================================
+
+The windows lie at the east half of the core, over the macro rows and the
+east band. A further 916 recommended markers (Pad.fR, metal exit length from
+the bond pads) lie inside the kit's pad cells where each bond pad meets its
+I/O cell, and the command does not count them.
+
+The router's wire lengths were 632 mm on Metal2, 979 mm on Metal3, 297 mm on
+Metal4, 484 mm on Metal5 and none above.
 
 5 Not checked
 =============

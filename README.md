@@ -40,13 +40,14 @@ are the 1.08 V, 125 C and 1.32 V, -40 C corners.
 | Sensor data-minus-clock spread | 0.8 ns | 0.922 ns slow, 0.390 ns fast | full-2, `make checks` |
 | Serializer switching spread | 1.0 ns | 2.371 ns slow, 1.311 ns fast | full-2, `make checks` |
 | Utilization of the area free of macros and halos | 52% | 40.9% at 3.0 x 2.16 mm; 52% gives 2.71 x 2.16 mm | full-2, `make checks` |
-| Static IR drop | 3% per rail | 0.74% VDD, 0.67% VSS at 40.3 mW | full-2, sign-off |
+| Static IR drop | 3% per rail | 0.74% VDD, 0.67% VSS at 48.8 mW | full-2, sign-off |
 | Grid current density | within the LEF's DC limits | 59.3% of the limit at worst | full-2, `make checks` |
-| Mutants | 85% of 30, 70% of 20 in control | pass | full-2, sign-off |
-| Coverage | 90% of lines and branches | pass | full-2, sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7%, 100% | full-2, sign-off |
+| Coverage | 90% of lines and branches | 100% lines, 99.3% branches | full-2, sign-off |
 | LVS | clean | pass | full-2, sign-off |
 | Gate-level bench, synthesized and final netlists | every run passes | 0 of 18 in full-2 (outputs judged before reset); 16 of 18 on the same netlists with the bench fixed | full-2, sign-off and `--only gatesim` |
-| DRC, antennas | clean, no waiver | not clean (see `runs/full-2.rst`) | full-2, sign-off |
+| DRC | clean, no waiver | 8 fill density windows (M2Fil.h, M3Fil.h) | full-2, sign-off |
+| Antennas | clean | 15 nets | full-2, sign-off |
 | Scan shift through every chain | every chain | 5 chains, 0 mismatches | full-2, `make scan-sim` |
 | No control output unknown after reset | `oclk`, `ser_lv`, `ser_fv` | known from 0.2 ns after reset | full-2, `make reset-sim` |
 
@@ -75,8 +76,7 @@ Open, each with its figure in `signoff/pending`:
   review case R2-3) and the serializer switching spread.
 * The 52% utilization: the outline it gives (2.71 x 2.16 mm) cannot hold the
   plan's macro rows, so the floorplan must change first.
-* DRC at the pad ring (metal exit length from the bond pads) and two fill
-  density windows.
+* DRC: eight 800 um windows with too little Metal2 or Metal3 fill.
 * Sign-off's `routing` item flags the chip's ports, which are the bond pads on
   TopMetal2; this stands as a `tool:` row, and no signal wire runs above
   Metal5.

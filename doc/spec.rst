@@ -425,24 +425,25 @@ RTL change needs a reason from a report, a review or a failing test.
 
 The outline follows from 52% utilization of the core area left free by the
 macros and their halos. The table gives the figures it rests on, from the
-final database of full run 2.
+final database of full run 3, which holds the clock-gate copies, their
+buffers and the hold ECO cells.
 
 ==========================================  ==================
 Figure                                      Value
 ==========================================  ==================
-Standard-cell area, final                   816,895 um2
+Standard-cell area, final                   920,070 um2
 Macros and halos                            1,392,058 um2
-Free area at 52%                            1,570,952 um2
+Free area at 52%                            1,769,365 um2
 Core height (19 pad sites on a short edge)  1466.6 um
-Core width at 52%                           2020.3 um
-Die at 52%                                  2710.5 x 2160.0 um
+Core width at 52%                           2155.6 um
+Die at 52%                                  2845.8 x 2160.0 um
 Core width that the plan's macro rows need  2207.6 um
 ==========================================  ==================
 
-The outline at 52% is therefore 2.71 mm by 2.16 mm, with a core of 2020 um
+The outline at 52% is therefore 2.85 mm by 2.16 mm, with a core of 2156 um
 by 1467 um. The plan's rows N and A2 each hold two 512x64 macros and one
-256x32 macro and need a core of 2208 um, so they do not fit this outline.
-The floorplan must move the two 256x32 macros out of those rows before the
-outline can be built, and that change to the plan is reviewed first. Full
-runs 1 and 2 were built on the earlier die of 3.0 mm by 2.16 mm, where the
-logic fills 40.9% of the free area.
+256x32 macro and need a core of 2208 um, 52 um more than this outline gives,
+so the floorplan must change before the outline can be built: moving the two
+256x32 macros out of those rows is the change proposed, and it is reviewed
+first. Full runs 1 to 3 were built on the earlier die of 3.0 mm by 2.16 mm,
+where the logic of full run 3 fills 46.1% of the free area.

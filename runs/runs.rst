@@ -26,6 +26,7 @@ placement-2, scan flops   e5375da      place     +1.410       -15.24  -0.545  --
 placement-3, chains       2301775      place     +1.386       -17.46  -0.511  --        --   673,000
 full-1, first GDS         b330454      GDS       -0.937       --      -0.136  --        0    825,088
 full-2, whole sign-off    03347d5      sign-off  -0.544       --      -0.879  0         0    816,895
+full-3, hold ECO          d9e21f7      sign-off  -0.951       --      -0.226  0         0    920,070
 ========================  ===========  ========  ===========  ======  ======  ========  ===  ==========
 
 The records:
@@ -43,8 +44,10 @@ The records:
 * ``full-1.rst``: the first build through clock tree, routing and GDS, with
   the clock tree's spread and the fixes that followed.
 * ``full-2.rst``: the second build and the first whole sign-off run, every
-  check's result by class, and the own checks; picture
-  ``full-2-route.png``.
+  check's result by class, and the own checks; pictures
+  ``full-2-route.png`` and ``full-2-units.png``.
+* ``full-3.rst``: gate copies with buffers, hold at both corners and the
+  hold ECO on the routed database, checked without DRC.
 
 In placement-1 the TNS and the worst slack of all clocks (-1.047 ns) come from
 the 14 serializer pins, which are checked against an ideal OCLK before the

@@ -9,7 +9,8 @@ forwarded clock. The core runs at 117.6 MHz (8.503 ns at the slow corner,
 1.08 V, 125 C) and takes one pixel per cycle. The chip is one flat level,
 `ribwort_rmsc`, with its pad ring, ten SRAM macros and about 24,000 logic
 cells at synthesis. It has been built to GDS and run through the whole
-sign-off once, and it is not signed off: the misses are listed below and in
+sign-off once (full run 2, with a later run, full-3, checked without DRC),
+and it is not signed off: the misses are listed below and in
 `signoff/pending`. The RTL is frozen (`doc/spec.rst`, section 8.1).
 
 <img src="runs/full-2-route.png" width="480" alt="Routed chip: four macro rows, two logic channels, pad ring">
@@ -30,26 +31,26 @@ are the 1.08 V, 125 C and 1.32 V, -40 C corners.
 | Row offset after the centre input row | at most 5 line periods + 250 CORE_CLK cycles | 4 line periods + `LINE_DELAY` (220) + 6.1 to 8.1 cycles | bench `test=latency`, 9af465b |
 | Offset spread, +-200 ppm, random phase | at most one OCLK period (25.51 ns) | 16.3 to 17.0 ns | bench `test=latency,ppm=+-200`, 9af465b |
 | Cells | about 32,000, at most 1.5 x 64,000 synthesized | 24,280 logic cells at synthesis | full-2 |
-| CORE_CLK setup, slow, extracted | slack >= 0 | -0.544 ns (10 endpoints, clock-gate enables) | full-2, sign-off |
-| Hold, every corner | slack >= 0 | -0.879 / -0.518 / -0.327 ns slow / typical / fast | full-2, sign-off |
+| CORE_CLK setup, slow, extracted | slack >= 0 | -0.951 ns, 11 endpoints (-0.544 ns in full-2) | full-3, sign-off |
+| Hold, every corner | slack >= 0 | -0.226 / -0.226 / -0.220 ns slow / typical / fast, 14 endpoints at fast (-0.879 ns slow in full-2) | full-3, sign-off |
 | Sensor window at the pins, both corners | valid 3.0 ns before to 3.0 ns after PCLK_IN | met on all 14 pins | full-2, `make checks` |
 | Serializer window at the pins, both corners | valid 3.5 ns before to 2.0 ns after each OCLK edge, 10 pF | met on all 14 pins | full-2, `make checks` |
-| CORE_CLK skew, same edge | 0.6 ns | 2.256 ns slow (registers and SRAMs), 3.391 ns with the output banks | full-2, `make checks` |
-| CORE_CLK insertion from the pad | 3.5 ns | 4.148 ns slow (5.754 ns to the output banks) | full-2, `make checks` |
-| PCLK_IN skew among capture registers | 0.5 ns | 0.076 ns slow, 0.040 ns fast | full-2, `make checks` |
-| Sensor data-minus-clock spread | 0.8 ns | 0.922 ns slow, 0.390 ns fast | full-2, `make checks` |
-| Serializer switching spread | 1.0 ns | 2.371 ns slow, 1.311 ns fast | full-2, `make checks` |
-| Utilization of the area free of macros and halos | 52% | 40.9% at 3.0 x 2.16 mm; 52% gives 2.71 x 2.16 mm | full-2, `make checks` |
+| CORE_CLK skew, same edge | 0.6 ns | 1.648 ns slow among registers and SRAMs (2.256 ns in full-2), 3.517 ns with the output banks | full-3, `make checks` |
+| CORE_CLK insertion from the pad | 3.5 ns | 3.966 ns slow (5.885 ns to the output banks) | full-3, `make checks` |
+| PCLK_IN skew among capture registers | 0.5 ns | 0.076 ns slow, 0.041 ns fast | full-3, `make checks` |
+| Sensor data-minus-clock spread | 0.8 ns | 0.923 ns slow, 0.390 ns fast | full-3, `make checks` |
+| Serializer switching spread | 1.0 ns | 2.378 ns slow, 1.322 ns fast | full-3, `make checks` |
+| Utilization of the area free of macros and halos | 52% | 46.1% at 3.0 x 2.16 mm; 52% gives 2.85 x 2.16 mm | full-3, `make checks` |
 | Static IR drop | 3% per rail | 0.74% VDD, 0.67% VSS at 48.8 mW | full-2, sign-off |
 | Grid current density | within the LEF's DC limits | 59.3% of the limit at worst | full-2, `make checks` |
 | Mutants | 85% of 30, 70% of 20 in control | 86.7%, 100% | full-2, sign-off |
 | Coverage | 90% of lines and branches | 100% lines, 99.3% branches | full-2, sign-off |
 | LVS | clean | pass | full-2, sign-off |
-| Gate-level bench, synthesized and final netlists | every run passes | 0 of 18 in full-2 (outputs judged before reset); 16 of 18 on the same netlists with the bench fixed | full-2, sign-off and `--only gatesim` |
+| Gate-level bench, synthesized and final netlists | every run passes | 18 of 18 (0 of 18 in full-2, where the bench judged outputs before reset) | full-3, sign-off |
 | DRC | clean, no waiver | 8 fill density windows (M2Fil.h, M3Fil.h) | full-2, sign-off |
-| Antennas | clean | 15 nets | full-2, sign-off |
-| Scan shift through every chain | every chain | 5 chains, 0 mismatches | full-2, `make scan-sim` |
-| No control output unknown after reset | `oclk`, `ser_lv`, `ser_fv` | known from 0.2 ns after reset | full-2, `make reset-sim` |
+| Antennas | clean | 4 nets, at ECO delay cells (15 in full-2) | full-3, sign-off |
+| Scan shift through every chain | every chain | 5 chains, 0 mismatches | full-3, `make scan-sim` |
+| No control output unknown after reset | `oclk`, `ser_lv`, `ser_fv` | known from 0.2 ns after reset | full-3, `make reset-sim` |
 
 ## Status
 
@@ -65,17 +66,18 @@ and the GDS.
 
 Open, each with its figure in `signoff/pending`:
 
-* CORE_CLK skew and insertion delay. Splitting the clock gates and delaying
-  the ungated branch (full-2) halved the skew of full-1 but it is still over
-  0.6 ns. Gate copies now drive their registers through a buffer and the
-  next run measures that.
-* Hold at every corner, setup on clock-gate enables, the electrical slew and
-  capacitance items, the clock pin slew at the typical corner, and 15 antenna
-  nets. The hold ECO and the repairs above were added after full-2.
+* CORE_CLK skew and insertion delay. Splitting the clock gates, buffering
+  each copy and delaying the ungated branch took the register skew from
+  2.95 ns (full-1) to 1.65 ns (full-3), still over 0.6 ns.
+* Setup on one path into `u_raw0/enable_reg`, hold on 14 endpoints after the
+  ECO, the electrical slew and capacitance items (among them the unbuffered
+  `test_mode` net), the clock pin slew at the typical corner on leaf nets of
+  the ungated tree, and 4 antenna nets at ECO cells.
 * The sensor input spread at the slow corner (0.922 ns against 0.8 ns,
   review case R2-3) and the serializer switching spread.
-* The 52% utilization: the outline it gives (2.71 x 2.16 mm) cannot hold the
-  plan's macro rows, so the floorplan must change first.
+* The 52% utilization: the outline it gives (2.85 x 2.16 mm) is 52 um of
+  core too narrow for the plan's macro rows, so the floorplan must change
+  first.
 * DRC: eight 800 um windows with too little Metal2 or Metal3 fill.
 * Sign-off's `routing` item flags the chip's ports, which are the bond pads on
   TopMetal2; this stands as a `tool:` row, and no signal wire runs above

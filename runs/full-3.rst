@@ -54,10 +54,23 @@ PCLK_IN capture skew                          0.076 ns          0.076 ns
 Sensor spread, slow / fast                    0.922 / 0.390 ns  0.923 / 0.390 ns
 Serializer switching spread, slow / fast      2.371 / 1.311 ns  2.378 / 1.322 ns
 Sensor and serializer windows                 met               met
+Power, workload run                           48.8 mW           58.5 mW
+Clock tree power                              24.7 mW           34.2 mW
+IR drop, VDD                                  0.74 %            0.87 %
+Grid current density, worst                   59.3 %            73.3 %
+LVS                                           pass              pass
 Cell area                                     816,895 um2       920,070 um2
 Utilization of the free area                  40.9 %            46.1 %
 Scan shift, reset check                       pass              pass
 ============================================  ================  ================
+
+The verdict of this run, with the pending list of full run 2, was ``SIGNOFF
+FAIL ribwort_rmsc (not signed off): 19 passed; failed: gatesim; open:
+routing, antenna, slack, clocks, electrical``. Gate simulation failed only on
+its pending row, under which nothing failed any more; the row is removed.
+
+The gate copies and their buffers cost 9.5 mW of clock power and 103,000 um2
+of cell area with the ECO cells.
 
 The ECO added 416 delay cells and routed 1,663 nets again, with no router
 violation. A second ECO round, tried on a copy of the ECO database, found 3

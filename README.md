@@ -41,11 +41,11 @@ are the 1.08 V, 125 C and 1.32 V, -40 C corners.
 | Sensor data-minus-clock spread | 0.8 ns | 0.923 ns slow, 0.390 ns fast | full-3, `make checks` |
 | Serializer switching spread | 1.0 ns | 2.378 ns slow, 1.322 ns fast | full-3, `make checks` |
 | Utilization of the area free of macros and halos | 52% | 46.1% at 3.0 x 2.16 mm; 52% gives 2.85 x 2.16 mm | full-3, `make checks` |
-| Static IR drop | 3% per rail | 0.74% VDD, 0.67% VSS at 48.8 mW | full-2, sign-off |
-| Grid current density | within the LEF's DC limits | 59.3% of the limit at worst | full-2, `make checks` |
+| Static IR drop | 3% per rail | 0.87% on VDD at 58.5 mW (0.74% at 48.8 mW in full-2) | full-3, sign-off |
+| Grid current density | within the LEF's DC limits | 73.3% of the limit at worst | full-3, `make checks` |
 | Mutants | 85% of 30, 70% of 20 in control | 86.7%, 100% | full-2, sign-off |
 | Coverage | 90% of lines and branches | 100% lines, 99.3% branches | full-2, sign-off |
-| LVS | clean | pass | full-2, sign-off |
+| LVS | clean | pass | full-2 and full-3, sign-off |
 | Gate-level bench, synthesized and final netlists | every run passes | 18 of 18 (0 of 18 in full-2, where the bench judged outputs before reset) | full-3, sign-off |
 | DRC | clean, no waiver | 8 fill density windows (M2Fil.h, M3Fil.h) | full-2, sign-off |
 | Antennas | clean | 4 nets, at ECO delay cells (15 in full-2) | full-3, sign-off |

@@ -33,7 +33,7 @@ export RTL_FILES
 export SCAN_REPLACE
 export SCAN_STITCH
 
-.PHONY: synth floorplan macros pdn place cts hold groute route eco final gds views check-placement place-images clean-flow
+.PHONY: synth floorplan macros pdn place cts hold groute route eco final gds views final-images check-placement place-images clean-flow
 .PHONY: FORCE
 .PRECIOUS: $(FLOW_DIR)/%.inputs
 
@@ -154,6 +154,15 @@ check-placement: $(FLOW_DIR)/5_place.odb
 place-images: $(FLOW_DIR)/5_place.odb
 	$(OPENROAD) -log $(FLOW_LOGS)/place_images.log flow/images.tcl > /dev/null
 	$${PYTHON_EXE:-$(PYTHON)} flow/images.py
+
+# Placement by unit, register clock arrivals and routed layers of the final
+# database
+final-images: $(FLOW_DIR)/8_final.odb
+	IMAGE_STAGE=8_final $(OPENROAD) -log $(FLOW_LOGS)/final_images.log flow/images.tcl > /dev/null
+	IMAGE_STAGE=8_final $${PYTHON_EXE:-$(PYTHON)} flow/images.py
+	CORNERS=slow $(OPENROAD) -log $(FLOW_LOGS)/clock_image.log flow/clock_image.tcl > /dev/null
+	IMAGE_STAGE=8_final $${PYTHON_EXE:-$(PYTHON)} flow/clock_image.py
+	$${PYTHON_EXE:-$(PYTHON)} flow/route_image.py $(FLOW_DIR)/gds/1_stream.gds $(FLOW_DIR)/images/8_final_route.png
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.v $(FLOW_DIR)/*.inputs $(FLOW_DIR)/abc.constr \

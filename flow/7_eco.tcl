@@ -25,7 +25,13 @@ global_route -start_incremental
 
 set master [[ord::get_db] findMaster $eco_delay_cell]
 set changed {}
+
+# Names go on from an earlier round's cells
 set number 0
+while {[$block findInst eco_hold_$number] ne "NULL"} {
+  incr number
+}
+set first $number
 foreach item $plan {
   lassign $item name count
   set iterm [sta::sta_to_db_pin [get_pins $name]]
@@ -54,7 +60,7 @@ foreach item $plan {
   $iterm connect $upstream
   $inst setDoNotTouch $held
 }
-puts "ECO: $number delay cells"
+puts "ECO: [expr {$number - $first}] delay cells"
 
 # A cell that moves or flips moves its pins
 foreach inst [$block getInsts] {

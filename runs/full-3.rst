@@ -84,6 +84,14 @@ parasitics) and misses by 0.951 ns after extraction on ``end_offset[2]_reg``
 to ``u_raw0/enable_reg``. The cause was not looked into: the ECO's
 legalization, or extraction against global-route estimates on that path.
 
+The picture ``full-3-clock.png`` (``make final-images``) colours each
+CORE_CLK register by its arrival at the slow corner, in steps of 0.15 ns
+from 2.55 ns: blue earliest, red latest, clock buffers black and gate copies
+purple. Channel A, next to the north clock pad, is early; channel B and the
+east band, which the trunk reaches through the corridor between the macro
+rows, arrive 0.3 to 0.6 ns later. The tree builder balances neither channel
+against the other, and that difference is now most of the skew.
+
 3 Open after this run
 =====================
 

@@ -11,7 +11,10 @@ forwarded clock. The core runs at 117.6 MHz (8.503 ns at the slow corner,
 cells at synthesis. It has been built to GDS and run through the whole
 sign-off once (full run 2, with a later run, full-3, checked without DRC),
 and it is not signed off: the misses are listed below and in
-`signoff/pending`. The RTL is frozen (`doc/spec.rst`, section 8.1).
+`signoff/pending`. The RTL is frozen (`doc/spec.rst`, section 8.1), and
+the outline that 52% utilization gives at freeze is 2.85 mm by 2.16 mm, with
+a core of 2156 um by 1467 um (section 8.2), which the plan's macro rows do
+not fit yet.
 
 <img src="runs/full-2-route.png" width="480" alt="Routed chip: four macro rows, two logic channels, pad ring">
 
@@ -68,7 +71,9 @@ Open, each with its figure in `signoff/pending`:
 
 * CORE_CLK skew and insertion delay. Splitting the clock gates, buffering
   each copy and delaying the ungated branch took the register skew from
-  2.95 ns (full-1) to 1.65 ns (full-3), still over 0.6 ns.
+  2.95 ns (full-1) to 1.65 ns (full-3), still over 0.6 ns. Most of what is
+  left is channel B arriving 0.3 to 0.6 ns after channel A
+  (`runs/full-3-clock.png`).
 * Setup on one path into `u_raw0/enable_reg`, hold on 14 endpoints after the
   ECO, the electrical slew and capacitance items (among them the unbuffered
   `test_mode` net), the clock pin slew at the typical corner on leaf nets of

@@ -105,6 +105,11 @@ against the other, and that difference is now most of the skew.
 * The four antenna nets are inputs of ECO delay cells, routed after the
   antenna repair.
 
+The kit's density deck alone (``run_drc.py --density_only``), run by hand on
+this run's GDS in 648 s, found no marker: the Metal2 and Metal3 fill that
+``flow/gds_fill.py`` now adds brought Metal2 to 37.7% and Metal3 to 50.1% of
+the die, and no 800 um window fell under 25%.
+
 4 Not checked
 =============
 

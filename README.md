@@ -83,7 +83,9 @@ Open, each with its figure in `signoff/pending`:
 * The 52% utilization: the outline it gives (2.85 x 2.16 mm) is 52 um of
   core too narrow for the plan's macro rows, so the floorplan must change
   first.
-* DRC: eight 800 um windows with too little Metal2 or Metal3 fill.
+* DRC: eight 800 um windows with too little Metal2 or Metal3 fill in
+  full-2; the fill added since left no density marker on full-3's GDS, where
+  the whole deck has not been run.
 * Sign-off's `routing` item flags the chip's ports, which are the bond pads on
   TopMetal2; this stands as a `tool:` row, and no signal wire runs above
   Metal5.

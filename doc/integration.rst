@@ -52,3 +52,26 @@ In scan shift ``test_mode`` and ``scan_en`` are held at 1 and both clock pins
 run at 25 MHz. ``test_mode`` bypasses the reset synchronizers and replaces
 the divided output clocks by CORE_CLK. ``test_mode`` must be 0 in functional
 operation.
+
+5 Hand-off views
+================
+
+``make views`` writes the views of the chip into ``build/flow/views/`` from
+the final database. The table lists them.
+
+==============================  =============================================
+File                            Contents
+==============================  =============================================
+``ribwort_rmsc.gds``            layout with seal ring and fill
+``ribwort_rmsc.lef``            abstract of the die
+``ribwort_rmsc_slow.lib``       timing model at 1.08 V, 125 C
+``ribwort_rmsc_fast.lib``       timing model at 1.32 V, -40 C
+``ribwort_rmsc.v``              final netlist
+``ribwort_rmsc.spef``           parasitics extracted from the routed layout
+``ribwort_rmsc_func.sdc``       functional-mode constraints
+``ribwort_rmsc_shift.sdc``      scan-shift constraints
+==============================  =============================================
+
+Each timing model is written in a session with its corner alone. The views
+of the current database are not signed off: ``signoff/pending`` lists what
+is open.

@@ -110,8 +110,14 @@ this run's GDS in 648 s, found no marker: the Metal2 and Metal3 fill that
 ``flow/gds_fill.py`` now adds brought Metal2 to 37.7% and Metal3 to 50.1% of
 the die, and no 800 um window fell under 25%.
 
+The kit's whole deck then ran on this GDS as a run of its own (``signoff run
+CONFIG -j 6 --only drc --out build/signoff/full3_drc``, 58 minutes) and found
+nothing: 3 of 4 items passed, the fourth being the pending row of full run 2,
+under which nothing failed any more and which is removed. The 916 Pad.fR
+markers inside the pad cells are not counted, as in full run 2.
+
 4 Not checked
 =============
 
-DRC, coverage and mutants were not run on this database, and no runs row
-was recorded.
+Coverage and mutants were not run on this database, and no runs row was
+recorded (``runs/signoff.csv``).

@@ -9,7 +9,7 @@ forwarded clock. The core runs at 117.6 MHz (8.503 ns at the slow corner,
 1.08 V, 125 C) and takes one pixel per cycle. The chip is one flat level,
 `ribwort_rmsc`, with its pad ring, ten SRAM macros and about 24,000 logic
 cells at synthesis. It has been built to GDS and run through the whole
-sign-off once (full run 2, with a later run, full-3, checked without DRC),
+sign-off once (full run 2, with a later run, full-3, checked in two parts),
 and it is not signed off: the misses are listed below and in
 `signoff/pending`. The RTL is frozen (`doc/spec.rst`, section 8.1), and
 the outline that 52% utilization gives at freeze is 2.85 mm by 2.16 mm, with
@@ -50,7 +50,7 @@ are the 1.08 V, 125 C and 1.32 V, -40 C corners.
 | Coverage | 90% of lines and branches | 100% lines, 99.3% branches | full-2, sign-off |
 | LVS | clean | pass | full-2 and full-3, sign-off |
 | Gate-level bench, synthesized and final netlists | every run passes | 18 of 18 (0 of 18 in full-2, where the bench judged outputs before reset) | full-3, sign-off |
-| DRC | clean, no waiver | 8 fill density windows (M2Fil.h, M3Fil.h) | full-2, sign-off |
+| DRC | clean, no waiver | clean (8 fill density windows in full-2) | full-3, sign-off `--only drc` |
 | Antennas | clean | 4 nets, at ECO delay cells (15 in full-2) | full-3, sign-off |
 | Scan shift through every chain | every chain | 5 chains, 0 mismatches | full-3, `make scan-sim` |
 | No control output unknown after reset | `oclk`, `ser_lv`, `ser_fv` | known from 0.2 ns after reset | full-3, `make reset-sim` |
@@ -83,9 +83,6 @@ Open, each with its figure in `signoff/pending`:
 * The 52% utilization: the outline it gives (2.85 x 2.16 mm) is 52 um of
   core too narrow for the plan's macro rows, so the floorplan must change
   first.
-* DRC: eight 800 um windows with too little Metal2 or Metal3 fill in
-  full-2; the fill added since left no density marker on full-3's GDS, where
-  the whole deck has not been run.
 * Sign-off's `routing` item flags the chip's ports, which are the bond pads on
   TopMetal2; this stands as a `tool:` row, and no signal wire runs above
   Metal5.

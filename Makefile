@@ -258,7 +258,8 @@ GDS_DEV_DEF      ?= $(GDS_DEV_DIR)/5_place.def
 GDS_DEV_FULL_DRC ?= 0
 GDS_DRC_JSON     ?=
 GDS_THREADS      ?= 4
-GDS_ENV          := GDS_THREADS=$(GDS_THREADS) GDS_FULL_DRC=$(GDS_DEV_FULL_DRC) GDS_DRC_JSON=$(GDS_DRC_JSON)
+GDS_ENV          := GDS_THREADS=$(GDS_THREADS) GDS_DENSITY=1 GDS_FULL_DRC=$(GDS_DEV_FULL_DRC) \
+                    GDS_DRC_JSON=$(GDS_DRC_JSON)
 
 # The placed database is copied first, because the flow rewrites build/flow
 gds-dev-def:
@@ -285,6 +286,6 @@ gds-cases:
 	  -rd gds=$(GDS_DEV_DIR)/no_room/1_stream.gds -rd lef=$(GDS_TECH_LEF) \
 	  -rd report=$(GDS_DEV_DIR)/no_room/pins_moved.txt 2>&1); echo "$$out" | tail -3; \
 	  echo "$$out" | grep -q "pin VDD: TopMetal2 134/2 does not cover"
-	@out=$$(GDS_DRC_JSON=tests/cases/gds_drc_limits.json flow/8_gds.sh $(GDS_DEV_DEF) \
+	@out=$$(GDS_DENSITY=1 GDS_DRC_JSON=tests/cases/gds_drc_limits.json flow/8_gds.sh $(GDS_DEV_DEF) \
 	  $(GDS_DEV_DIR)/limits/out.gds $(GDS_DEV_DIR)/limits 2>&1); echo "$$out" | tail -4; \
 	  echo "$$out" | grep -q "step density failed" && echo "$$out" | grep -q " AFil.g$$"

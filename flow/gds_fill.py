@@ -120,10 +120,11 @@ def loose_shapes(index, space):
 # ----------------------------------------------------------------------------
 
 # Fill cells never overlap, neither in one tile nor across a tile edge, so
-# every cell keeps twice its inset from the next. fill_region hands back the
-# polygons it could not use at all apart from the rest, and both go on. Each pattern is tried on
-# four grids shifted by half a pitch to reach narrow gaps. Instances of the
-# outline cells are kept out by their box grown by outline_space.
+# every cell keeps twice its inset from the next. Each pattern is tried on
+# four grids shifted by half a pitch to reach narrow gaps. fill_region hands
+# back the polygons it could not use at all apart from the rest, and both go
+# on to the next grid. Instances of the outline cells are kept out by their
+# box grown by outline_space.
 def fill_tiles(name, patterns, loose, outline_cells, outline_space):
     units = []
     for pattern, pitch, shapes in patterns:

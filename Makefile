@@ -365,6 +365,14 @@ datasheet:
 	$(PYTHON) scripts/datasheet.py --checks $(DATASHEET_CHECKS) --run "$(DATASHEET_RUN)" \
 	  --commit "$(DATASHEET_COMMIT)" --out $(DATASHEET_OUT) $(DATASHEET_ARGS)
 
+# Exit criterion 1's excerpt: windows pin by pin and the spreads' term tables
+# of both corners, from one run's port check reports, into runs/RUN-interface.txt
+.PHONY: report-excerpt
+report-excerpt:
+	@test -n "$(DATASHEET_RUN)" || { echo "report-excerpt: give DATASHEET_RUN=name"; exit 1; }
+	$(PYTHON) scripts/report_excerpt.py --checks $(DATASHEET_CHECKS) --run "$(DATASHEET_RUN)" \
+	  --commit "$(DATASHEET_COMMIT)" --out runs/$(DATASHEET_RUN)-interface.txt
+
 # The datasheet's bad inputs are cut check logs, not generated vectors
 CASE_EXCLUDES += --exclude='bad_datasheet_*'
 

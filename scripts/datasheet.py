@@ -186,6 +186,13 @@ class CheckLog:
             figures[min_max] = {"rise": rise, "fall": fall, "high": high, "duty": duty}
         return figures
 
+    def window_edges(self):
+        """Driving cell and stated edge at which the sensor window was timed."""
+        _, match = self.find(
+            rf"^Sensor window edges: driving cell (\S+) and ({NUMBER}) ns at the pins, worse slack of the two$",
+            "the sensor window's edges")
+        return match.group(1), float(match.group(2))
+
     def sensor_edge(self):
         _, match = self.find(
             rf"^Sensor inputs, data minus clock at the capture register \(ns\), ({NUMBER}) ns edges at the pins$",
@@ -249,6 +256,7 @@ def gather(logs, constraints):
             "serializer_misses": port.misses("serializer_window", serializer),
             "oclk": oclk,
             "edge": port.sensor_edge(),
+            "window_edges": port.window_edges(),
             "limited": {
                 "sensor_spread": port.limited("sensor_spread"),
                 "switch_spread_rise": port.limited("switch_spread_rise"),
@@ -276,6 +284,13 @@ def gather(logs, constraints):
     if len(edges) != 1:
         raise DatasheetError(f"the sensor spread was timed at different input edges: {sorted(edges)}")
     figures["edge"] = edges.pop()
+    window_edges = {figures["corners"][corner]["window_edges"] for corner in CORNERS}
+    if len(window_edges) != 1:
+        raise DatasheetError(f"the sensor window was timed at different input edges: {sorted(window_edges)}")
+    figures["window_edges"] = window_edges.pop()
+    if figures["window_edges"][0] != constraints["drive"]:
+        raise DatasheetError(f"the sensor window was timed with driving cell {figures['window_edges'][0]}, "
+                             f"the constraints give {constraints['drive']}")
     return figures
 
 
@@ -375,8 +390,10 @@ def write_document(figures, constraints, run, commit):
     text += paragraph("The conditions at the pins are given in the table.")
     text += simple_table([], ["Condition", "Value"], [
         ["Load on every output", load],
-        ["Driving cell on every input, for setup and hold", f"``{constraints['drive']}``"],
+        ["Sensor input edges, for setup and hold (the worse of the two)",
+         f"``{constraints['drive']}`` driving the pin, and {figures['window_edges'][1]:.1f} ns"],
         ["Sensor input edge (10% to 90%), for the spread", f"{figures['edge']:.1f} ns"],
+        ["Driving cell on the other inputs", f"``{constraints['drive']}``"],
     ], "<<")
 
     # Sensor port

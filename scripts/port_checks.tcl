@@ -344,15 +344,48 @@ proc worst_pair {entries credit_of} {
 # Interface windows at the pins
 # ----------------------------------------------------------------------------
 
+# The sensor's edge lies between the SDC's driving cell (the sharpest, worst
+# for hold) and the stated slowest edge (worst for setup), so the window is
+# timed at both and each pin keeps the worse slack. The driving cell must be
+# cleared for the stated edge, because the timer ignores an input transition
+# on a port with a driving cell.
+proc use_sensor_edge {} {
+  global sensor_ports sensor_edge_ns
+  foreach port_name $sensor_ports {
+    sta::set_drive_cell_cmd NULL NULL [get_ports $port_name] NULL 0 0 NULL \
+      [sta::parse_rise_fall_flags {}] [sta::parse_min_max_all_flags {}]
+  }
+  set_input_transition $sensor_edge_ns [get_ports $sensor_ports]
+}
+
+proc sensor_slacks {} {
+  global sensor_ports
+  set slacks [dict create]
+  foreach port_name $sensor_ports {
+    set port [get_ports $port_name]
+    dict set slacks $port_name [list [worst_slack -from $port -path_delay max] [worst_slack -from $port -path_delay min]]
+  }
+  return $slacks
+}
+
+set drive_cell [lindex [regexp -inline -line {^set_driving_cell -lib_cell (\S+) } [read [set sdc_channel [open $func_sdc]]]] 1]
+close $sdc_channel
+if {$drive_cell eq ""} {
+  error "no set_driving_cell in $func_sdc"
+}
+
 say ""
+say "Sensor window edges: driving cell $drive_cell and $sensor_edge_ns ns at the pins, worse slack of the two"
 say "Sensor window, PCLK_IN rise at pclk_in (slack, ns)"
 say [format "  %-13s %8s %8s" pin setup hold]
 figure sensor_window {
+  set sharp [sensor_slacks]
+  use_sensor_edge
+  set slow [sensor_slacks]
   set misses {}
   foreach port_name $sensor_ports {
-    set port [get_ports $port_name]
-    set setup [worst_slack -from $port -path_delay max]
-    set hold  [worst_slack -from $port -path_delay min]
+    set setup [expr {min([lindex [dict get $sharp $port_name] 0], [lindex [dict get $slow $port_name] 0])}]
+    set hold  [expr {min([lindex [dict get $sharp $port_name] 1], [lindex [dict get $slow $port_name] 1])}]
     say [format "  %-13s %8.3f %8.3f" $port_name $setup $hold]
     if {min($setup, $hold) < 0} {
       lappend misses $port_name
@@ -483,17 +516,10 @@ proc capture_credit {clock_a clock_b} {
   return [credit_at [common_pin $capture_paths($clock_a) $capture_paths($clock_b)] PCLK_IN ^]
 }
 
-# The spread holds for a stated edge at the pins, so the sensor pins take
-# that transition for this figure, after the windows above. The SDC's driving
-# cell on them is cleared first, because the timer ignores an input
-# transition on a port with a driving cell.
+# The spread holds for the stated edge at the pins
 say ""
 figure sensor_spread {
-  foreach port_name $sensor_ports {
-    sta::set_drive_cell_cmd NULL NULL [get_ports $port_name] NULL 0 0 NULL \
-      [sta::parse_rise_fall_flags {}] [sta::parse_min_max_all_flags {}]
-  }
-  set_input_transition $sensor_edge_ns [get_ports $sensor_ports]
+  use_sensor_edge
 
   say "Sensor inputs, data minus clock at the capture register (ns), $sensor_edge_ns ns edges at the pins"
   say "  data from the pin to D, clock from pclk_in to CLK, high = late data - early clock, low = early data - late clock"

@@ -87,9 +87,6 @@ Open:
   802,798 um2, which fills 45.4% of that outline; the cause of the
   difference was not broken down. As the plan states, the outline stays as
   fixed, and the figure is reported.
-* The interface datasheet's setup and hold figures at the sensor pins are
-  computed with the constraints' driving cell, not with the 1.0 ns edge at
-  which the spread is measured.
 * Thin margins: CORE_CLK skew is 0.565 ns at the slow corner against 0.6 ns,
   and the serializer's rising bank switches within 0.906 ns against 1.0 ns.
   The clock tree holds 1,651 trim buffers in front of early leaves.
@@ -97,6 +94,25 @@ Open:
   reason for each.
 * Release 1.0 (hand-off package, release notes and tag) waits for a
   `make signoff` run on the release commit.
+
+## Hand-off views
+
+`make views` builds the hand-off package from a clean checkout (it runs the
+flow to the GDS first) and collects it in `build/flow/views/`. The table
+lists each view with the stage that makes it.
+
+| View | File in `build/flow/views/` | Made by |
+|---|---|---|
+| GDS, sealed and filled | `ribwort_rmsc.gds` | `make gds` (`flow/8_gds.sh`) |
+| Abstract LEF | `ribwort_rmsc.lef` | `make final` (`flow/8_final.tcl`) |
+| Liberty, slow, typical and fast corners | `ribwort_rmsc_slow.lib`, `_typ.lib`, `_fast.lib` | `make views` (`flow/9_views.tcl`, one session for each corner, written without the constraints' driving cell) |
+| Final netlist | `ribwort_rmsc.v` | `make final` (`flow/8_final.tcl`) |
+| SPEF, slow, typical and fast corners | `ribwort_rmsc_slow.spef`, `_typ.spef`, `_fast.spef` | `make final` (`flow/extract.tcl`) |
+| SDC, functional and scan shift modes | `ribwort_rmsc_func.sdc`, `ribwort_rmsc_shift.sdc` | copies of `constraints/func.sdc` and `constraints/shift.sdc` |
+
+The pinout (`doc/pinout.rst`, `make pinout`), the interface timing data sheet
+(`doc/interface.rst` with its generated section 3.5, `make datasheet`) and the
+integration notes (`doc/integration.rst`) go with them.
 
 ## Building and testing
 

@@ -261,6 +261,13 @@ checks:
 	CHECK_ODB=$(CHECK_ODB) CHECK_SPEF=$(CHECK_SPEF) CHECK_IR=$(CHECK_IR) CHECK_DIR=$(CHECK_DIR) \
 	  CHECK_CASE=$(CHECK_CASE) CHECK_THREADS=$(CHECK_THREADS) bash scripts/run_checks.sh
 
+# Standard-cell area by kind of cell, kept out of checks and signoff
+.PHONY: cell-area
+
+cell-area:
+	CHECK_ODB=$(CHECK_ODB) CHECK_DIR=$(CHECK_DIR) CHECK_CASE=$(CHECK_CASE) NUM_CORES=$(CHECK_THREADS) \
+	  openroad -no_init -exit -threads $(CHECK_THREADS) scripts/cell_area.tcl
+
 # ============================================================================
 # GDS
 # ============================================================================

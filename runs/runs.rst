@@ -60,7 +60,10 @@ The records:
   measurement method side by side.
 * ``full-5.rst``: the fixes of full run 4's sign-off misses.
 * ``full-6.rst``: the recorded sign-off run that the README quotes, with
-  ``full-6-route.png``, ``full-6-clock.png`` and ``full-6-congestion.png``.
+  ``full-6-route.png``, ``full-6-clock.png`` and ``full-6-congestion.png``,
+  and ``full-6-interface.txt``, the excerpt of its window and spread reports.
+* ``area-breakdown.rst``: the cell area of full runs 3 and 6 by kind of cell,
+  which explains the lower utilization on the outline fixed at freeze.
 
 In placement-1 the TNS and the worst slack of all clocks (-1.047 ns) come from
 the 14 serializer pins, which are checked against an ideal OCLK before the

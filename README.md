@@ -84,9 +84,12 @@ Open:
   run 6 it passes.
 * Utilization. The outline was fixed at RTL freeze from 52% of the free area
   with full run 3's cell area (920,070 um2). Full run 6's cell area is
-  802,798 um2, which fills 45.4% of that outline; the cause of the
-  difference was not broken down. As the plan states, the outline stays as
-  fixed, and the figure is reported.
+  802,798 um2, which fills 45.4% of that outline. `runs/area-breakdown.rst`
+  splits the difference by kind of cell: registers, logic and tie cells are
+  within 520 um2 in the two runs, and the 117,000 um2 are clock buffers below
+  the clock gates (one `sg13g2_buf_2` a gate now, trees of `sg13g2_buf_16`
+  before) and hold cells. As the plan states, the outline stays as fixed, and
+  the figure is reported.
 * Thin margins: CORE_CLK skew is 0.565 ns at the slow corner against 0.6 ns,
   and the serializer's rising bank switches within 0.906 ns against 1.0 ns.
   The clock tree holds 1,651 trim buffers in front of early leaves.

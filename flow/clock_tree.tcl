@@ -315,19 +315,26 @@ proc leaf_arrivals {leaves} {
   return $arrivals
 }
 
+# A leaf's input may be several pins on one net (both data inputs of a
+# test-mode clock mux), which all move behind the buffers
 proc insert_trim {leaf count} {
   global block
-  lassign $leaf inst input output
+  lassign $leaf inst inputs output
   set master [[ord::get_db] findMaster $::clock_trim_buffer]
-  set iterm [$inst findITerm $input]
+  set iterms [lmap input $inputs {$inst findITerm $input}]
   for {set index 0} {$index < $count} {incr index} {
-    set upstream [$iterm getNet]
+    set upstream [[lindex $iterms 0] getNet]
     set name "clock_trim_[incr ::clock_trims]"
     set buffer [odb::dbInst_create $block $master $name]
     set net [odb::dbNet_create $block "${name}_net"]
     $net setSigType CLOCK
-    $iterm disconnect
-    $iterm connect $net
+    foreach iterm $iterms {
+      if {[$iterm getNet] ne $upstream} {
+        error "[$inst getName]: trimmed inputs are on different nets"
+      }
+      $iterm disconnect
+      $iterm connect $net
+    }
     [$buffer findITerm A] connect $upstream
     [$buffer findITerm X] connect $net
     $buffer setLocation {*}[$inst getLocation]
@@ -369,3 +376,39 @@ for {set round 0} {$round < 2} {incr round} {
 }
 set sorted [lsort -real [dict values [leaf_arrivals $leaves]]]
 puts [format "Leaf trim: leaves now %.3f to %.3f ns" [lindex $sorted 0] [lindex $sorted end]]
+
+# ----------------------------------------------------------------------------
+# Divider trim
+# ----------------------------------------------------------------------------
+
+# The divider's rising registers sit on a builder leaf behind their test-mode
+# mux and no leaf cell, so the trim above misses them, and they were the
+# earliest CORE_CLK sinks of the chip by 0.08 ns (full run 6). Buffers go in
+# front of both mux inputs up to the earliest trimmed leaf, and as many in
+# front of the falling registers' inverter, so that OCLK keeps its duty cycle.
+proc find_leaf_inst {pattern} {
+  global block
+  set found [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] $pattern]
+  if {[llength $found] != 1} {
+    error "divider trim: [llength $found] instances match $pattern"
+  }
+  return [$block findInst [lindex $found 0]]
+}
+
+set divider_rise [list [find_leaf_inst {*u_div_rise_mux*u_mux}] {A0 A1} X]
+set divider_fall [list [find_leaf_inst {*u_div_inv*u_inv}] {A} Y]
+set divider_pins [core_clock_pins [clock_pins_below [[[lindex $divider_rise 0] findITerm X] getNet]]]
+if {[llength $divider_pins] == 0} {
+  error "divider trim: no CORE_CLK register behind the divider's rising mux"
+}
+set divider_arrival [mean_arrival $divider_pins]
+set divider_target [lindex $sorted 0]
+set divider_count [expr {min(int(($divider_target - $divider_arrival) / $step + 0.5), $clock_trim_limit)}]
+puts [format "Divider trim: %d registers at %.3f ns, earliest leaf %.3f ns, %d buffers on each side" \
+  [llength $divider_pins] $divider_arrival $divider_target [expr {max($divider_count, 0)}]]
+if {$divider_count > 0} {
+  insert_trim $divider_rise $divider_count
+  insert_trim $divider_fall $divider_count
+  estimate_parasitics -placement
+  puts [format "Divider trim: registers now %.3f ns" [mean_arrival $divider_pins]]
+}

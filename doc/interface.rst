@@ -98,6 +98,24 @@ the rising edge of its chain's clock and ``scan_out`` changes after the rising
 edge. The registers that capture on a falling edge in functional operation
 receive the true clock in test mode, so they shift on the rising edge too.
 
+The scan pins are timed at 25 MHz (40 ns) against the rising edge of their
+chain's clock at its pin, as the table gives.
+
+==========================  ==============================================
+Pin                         Budget at the pin
+==========================  ==============================================
+``scan_in[3:0]``            settled 20 ns before and held 5 ns after each
+                            ``core_clk`` rising edge
+``scan_in[4]``              the same against ``pclk_in``
+``scan_out[3:0]``           changes 2 ns to 20 ns after each ``core_clk``
+                            rising edge, into 10 pF
+``scan_out[4]``             the same against ``pclk_in``
+==========================  ==============================================
+
+Full run 7 meets every shift-mode path at all three corners. The worst setup
+slack of the mode is +10.928 ns at the slow corner and the worst hold slack
++0.049 ns at the fast corner (sign-off command, with extracted parasitics).
+
 .. include:: interface_timing.rst
 
 4 Sensor stream

@@ -31,6 +31,7 @@ floorplan-4 trial          a35fc0d  groute    --          --      --      23    
 full-4, 52% outline        3d8ea5a  sign-off  +0.598      --      -0.011  0          0    802,961
 full-5, fixes of full-4    eeb234b  sign-off  +0.390      --      +0.062  0          0    802,522
 full-6, recorded sign-off  03942f4  sign-off  +0.417      --      +0.043  0          0    802,798
+full-7, release run        62044e9  sign-off  +0.407      --      +0.049  0          0    802,758
 =========================  =======  ========  ==========  ======  ======  =========  ===  =========
 
 The records:
@@ -62,6 +63,10 @@ The records:
 * ``full-6.rst``: the recorded sign-off run that the README quotes, with
   ``full-6-route.png``, ``full-6-clock.png`` and ``full-6-congestion.png``,
   and ``full-6-interface.txt``, the excerpt of its window and spread reports.
+* ``full-7.rst``: the release run, with the divider trim, and the figures
+  that the README and the release notes quote; ``full-7-route.png``,
+  ``full-7-clock.png``, ``full-7-congestion.png`` and
+  ``full-7-interface.txt``.
 * ``area-breakdown.rst``: the cell area of full runs 3 and 6 by kind of cell,
   which explains the lower utilization on the outline fixed at freeze.
 

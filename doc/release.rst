@@ -1,0 +1,122 @@
+.. ============================================================================
+.. release.rst : release notes of ribwort-rmsc 1.0
+.. ============================================================================
+
+================================
+ribwort-rmsc release 1.0 notes
+================================
+
+1 The chip
+==========
+
+ribwort-rmsc is a Quad-Bayer HDR fusion and remosaic companion chip in IHP
+SG13G2. It takes the two exposures of a 1920x1080 Quad-Bayer sensor at
+30 frames/s on a 12-bit parallel port clocked by the sensor (PCLK_IN,
+74.25 MHz), fuses them into a 16-bit linear image with motion-ghost
+suppression, remosaics it to standard Bayer, compands it to 12 bits and sends
+it to a serializer on a double-data-rate port with a forwarded clock (OCLK,
+39.2 MHz, 14 lines into 10 pF). The core runs at 117.6 MHz and takes one
+pixel per cycle, with a fixed latency of five input line times plus 250 core
+cycles at most. Configuration packets arrive in the sensor stream's
+blanking, and each output frame starts with a status line.
+
+The chip is one flat level, ``ribwort_rmsc``, on a die of 2845.8 x 2160 um
+with 67 pads, ten SRAM macros and 42,283 placed standard cells. Every
+register is on one of five scan chains.
+
+2 Verdict
+=========
+
+Release 1.0 was built and judged by one command from a clean checkout of
+commit ``62044e9``, full run 7 (``runs/full-7.rst``)::
+
+   make signoff NUM_CORES=8 SIGNOFF_ARGS=--record
+
+The sign-off command (version 1.6d) gave SIGNOFF OPEN: 27 checks passed and
+one item is open, ``routing:top_layer``. Every own check, the scan shift
+simulation and the four-state reset simulation passed. The open item flags
+the 45 chip ports because they are the kit's bond pads on TopMetal2. It
+stands in ``signoff/pending`` as a ``tool:`` row, and the own layer check
+finds no signal or clock wire above Metal5. Because of that row the chip is
+not signed off. SIGNOFF PASS was not reached, and the sign-off command's
+``--release`` run was not made, since it admits no open item.
+
+The tag ``v1.0`` is on the commit that adds these notes. The commits after
+``62044e9`` change only documents and records, and no build input.
+
+3 Figures
+=========
+
+The table gives the figures of full run 7 at the slow corner (1.08 V,
+125 C) and the fast corner (1.32 V, -40 C). Timing is with extracted
+parasitics and 5% on-chip variation. Sign-off figures are the command's, the
+others those of ``make checks``.
+
+==========================================  ===============  ===============  ==========
+Figure                                      Slow             Fast             Limit
+==========================================  ===============  ===============  ==========
+Setup slack, worst mode                     +0.407 ns        +2.311 ns        >= 0
+Hold slack, worst mode                      +0.145 ns        +0.049 ns        >= 0
+CORE_CLK skew                               0.484 ns         0.202 ns         0.6 ns
+CORE_CLK insertion from the pad             2.816 ns         1.216 ns         3.5 ns
+PCLK_IN skew, capture registers             0.081 ns         0.047 ns         0.5 ns
+Sensor data-minus-clock spread, 1.0 ns      0.386 ns         0.586 ns         0.8 ns
+Switching spread, rising / falling bank     0.884 / 0.847    0.644 / 0.629    1.0 ns
+                                            ns               ns
+Sensor and serializer windows               met, 28 pins     met, 28 pins     datasheet
+OCLK duty cycle at the pin, late edges      49.73%           48.71%           reported
+==========================================  ===============  ===============  ==========
+
+The typical corner (1.20 V, 25 C) has +2.165 ns of setup slack and +0.086 ns
+of hold slack. The chip-wide figures are listed below.
+
+==========================================  ==========================================
+Figure                                      Full run 7
+==========================================  ==========================================
+Throughput, workload run                    64.80 Mpixel/s (at least 62.2)
+Worst row offset, bench and final netlist   12,715.5 ns against 15,596.4 ns
+Offset spread, +-200 ppm                    16.95 ns against one OCLK period, 25.51 ns
+Power on the workload run, typical          56.4 mW, of which clock tree 32.3 mW
+Static IR drop, VDD / VSS                   0.78 / 0.68 % (3% per rail)
+Grid current density, worst                 45.9% of the LEF limit
+Utilization of the free area                45.4% on the outline fixed at freeze
+Die area                                    6,146,928 um2 (goal 6,147,000 um2)
+DRC, LVS, antennas                          clean, no waiver
+Gate-level bench, both netlists             18 of 18 runs pass
+Mutants, all / control                      86.7% / 100% (85% / 70%)
+Coverage, lines / branches                  100% / 99.3%
+Scan shift, five chains                     0 mismatches
+==========================================  ==========================================
+
+4 Hand-off views
+================
+
+``make views`` builds the views from a clean checkout into
+``build/flow/views/``: the sealed and filled GDS, the abstract LEF, Liberty
+timing models for the slow, typical and fast corners, the final netlist,
+SPEF for each corner, and the SDC of the functional and scan shift modes.
+The README lists each view with the stage that makes it. The pinout
+(``doc/pinout.rst``), the interface timing data sheet
+(``doc/interface.rst``, with section 3.5 generated from full run 7's
+reports) and the integration notes (``doc/integration.rst``) go with them.
+
+5 Open items
+============
+
+The items below are open in release 1.0.
+
+==================================  ==========================================
+Item                                Status
+==================================  ==========================================
+``routing:top_layer``               ``tool:`` row; the own layer check passes
+                                    on 42,382 nets; keeps SIGNOFF PASS and
+                                    the ``--release`` run out of reach
+Utilization                         45.4% against the 52% that fixed the
+                                    outline; the difference is clock buffers
+                                    and hold cells of full run 3
+                                    (``runs/area-breakdown.rst``)
+OCLK duty cycle                     48.71% at the fast corner, reported and
+                                    not judged
+Surviving mutants                   four of 30, listed with their reasons in
+                                    ``tb/README.md``
+==================================  ==========================================

@@ -7,23 +7,24 @@ SG13G2. It sits between a 1920x1080 two-exposure Quad-Bayer sensor at
 compands to 12 bits and sends the result on a double-data-rate port with a
 forwarded clock. The core runs at 117.6 MHz (8.503 ns at the slow corner,
 1.08 V, 125 C) and takes one pixel per cycle. The chip is one flat level,
-`ribwort_rmsc`, with its pad ring, ten SRAM macros and 24,383 logic cells at
+`ribwort_rmsc`, with its pad ring, ten SRAM macros and 24,341 logic cells at
 synthesis, on a die of 2845.8 um by 2160 um.
 
-The chip is built to a sealed and filled GDS and run through the whole
-sign-off as one command from a clean checkout (`make signoff`, full run 6,
-commit `03942f4`, with the power sources of `c9f7d87`; `runs/full-6.rst`).
-The verdict is SIGNOFF OPEN with 27 checks passed: every check of the
-`signoff` command passes but one item, `routing:top_layer`, which flags the 45 chip
-ports because they are the kit's bond pads on TopMetal2. That item stands in
-`signoff/pending` as a `tool:` row, beside the own check
-`scripts/layer_check.tcl`, which finds no signal or clock wire above Metal5.
-Every own check passes. Because of that one row the chip is not signed off
-(SIGNOFF PASS is not reached), and no release is tagged yet.
+Release 1.0 (tag `v1.0`, notes in `doc/release.rst`) was built and judged
+as one command from a clean checkout of commit `62044e9` (`make signoff`,
+full run 7, `runs/full-7.rst`). The verdict is SIGNOFF OPEN with 27 checks
+passed: every check of the `signoff` command passes but one item,
+`routing:top_layer`, which flags the 45 chip ports because they are the
+kit's bond pads on TopMetal2. That item stands in `signoff/pending` as a
+`tool:` row, beside the own check `scripts/layer_check.tcl`, which finds no
+signal or clock wire above Metal5. Every own check passes. Because of that
+one row the chip is not signed off: SIGNOFF PASS is not reached, and the
+`--release` run of the sign-off command was not made, since it admits no
+open item.
 
-<img src="runs/full-6-route.png" width="480" alt="Routed chip: macro rows, two logic channels, turned weight macros, pad ring">
+<img src="runs/full-7-route.png" width="480" alt="Routed chip: macro rows, two logic channels, turned weight macros, pad ring">
 
-The picture is the routed chip of full run 6, Metal2 to Metal5: the macro
+The picture is the routed chip of full run 7, Metal2 to Metal5: the macro
 rows with the two channels between them, the turned weight macros in the
 north-east corner, the capture stages in the west band and the output banks
 along the east pads, inside the pad ring.
@@ -37,31 +38,36 @@ are the `signoff` command's, own figures those of `make checks`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Active video throughput | at least 62.2 Mpixel/s | 64.80 Mpixel/s | bench `test=workload` in sign-off, full-6, 03942f4 |
-| Row offset after the centre input row | at most 5 line periods + 250 CORE_CLK cycles | 4 line periods + `LINE_DELAY` (220) + 6.1 to 8.1 cycles | bench `test=latency`, 9af465b; every run passes on the RTL and on the final netlist in full-6 |
-| Offset spread, +-200 ppm, random phase | at most one OCLK period (25.51 ns) | 16.3 to 17.0 ns | bench `test=latency,ppm=+-200`, 9af465b |
-| Cells | about 32,000, at most 1.5 x 64,000 synthesized | 24,341 logic cells at synthesis, 42,281 placed | sign-off, full-6, 03942f4 |
-| Die area (goal) | at most 6,147,000 um2 | 6,146,928 um2 (2845.8 x 2160 um) | sign-off, full-6, 03942f4 |
-| Setup, every corner and mode, extracted | slack >= 0 | +0.417 ns slow, +2.311 ns fast | sign-off, full-6, 03942f4 |
-| Hold, every corner and mode | slack >= 0 | +0.092 / +0.065 / +0.043 ns slow / typical / fast (worst of both modes +0.043 ns) | sign-off, full-6, 03942f4 |
-| Sensor window at the pins, both corners | valid 3.0 ns before to 3.0 ns after PCLK_IN | met on all 14 pins at both corners | `make checks`, full-6, 03942f4 |
-| Serializer window at the pins, both corners | valid 3.5 ns before to 2.0 ns after each OCLK edge, 10 pF | met on all 14 pins at both corners | `make checks`, full-6, 03942f4 |
-| CORE_CLK skew, same edge, 5% OCV | 0.6 ns | 0.565 ns slow, 0.240 ns fast | `make checks`, full-6, 03942f4 |
-| CORE_CLK insertion from the pad | 3.5 ns | 2.816 ns slow, 1.217 ns fast | `make checks`, full-6, 03942f4 |
-| PCLK_IN skew among capture registers | 0.5 ns | 0.081 ns slow, 0.047 ns fast | `make checks`, full-6, 03942f4 |
-| Sensor data-minus-clock spread, 1.0 ns edges | 0.8 ns | 0.386 ns slow, 0.586 ns fast | `make checks`, full-6, 03942f4 |
-| Serializer switching spread, per bank | 1.0 ns | 0.906 / 0.853 ns slow, 0.652 / 0.632 ns fast (rising / falling bank) | `make checks`, full-6, 03942f4 |
-| Utilization of the area free of macros and halos | 52%, which fixed the outline at RTL freeze | 45.4% on the outline fixed at freeze | `make checks`, full-6, 03942f4 |
-| Static IR drop | 3% per rail | 0.78% at 56.4 mW (clock tree 32.3 mW) | sign-off, full-6, 03942f4 |
-| Grid current density | within the LEF DC limits | 45.8% of the limit at worst | `make checks`, full-6, 03942f4 |
-| Mutants | 85% of 30, 70% of 20 in control | 86.7%, 100% | sign-off, full-6, 03942f4 |
-| Coverage | 90% of lines and branches | 100% lines, 99.3% branches | sign-off, full-6, 03942f4 |
-| LVS | clean | pass | sign-off, full-6, 03942f4 |
-| Gate-level bench, synthesized and final netlists | every run passes | 18 of 18 runs | sign-off, full-6, 03942f4 |
-| DRC | clean, no waiver | pass | sign-off, full-6, 03942f4 |
-| Antennas | clean | pass | sign-off, full-6, 03942f4 |
-| Scan shift through every chain | every chain | 5 chains, 0 mismatches | `make scan-sim`, full-6, 03942f4 |
-| No control output unknown after reset | `oclk`, `ser_lv`, `ser_fv` | known from 0.2 ns after reset | `make reset-sim`, full-6, 03942f4 |
+| Active video throughput | at least 62.2 Mpixel/s | 64.80 Mpixel/s | bench `test=workload` in sign-off, full-7, 62044e9 |
+| Row offset after the centre input row | at most 5 line periods + 250 CORE_CLK cycles | worst 12,715.5 ns against 15,596.4 ns at that row (-200 ppm), 12,711.6 ns against 15,591.1 ns (+200 ppm); least margin 2,879.4 ns | bench `test=latency` at +200 and -200 ppm, RTL and final netlist alike, sign-off of full-7, 62044e9 |
+| Offset spread, +-200 ppm, random phase | at most one OCLK period (25.51 ns) | 16.95 ns (+200 ppm), 16.35 ns (-200 ppm) | bench `test=latency`, RTL and final netlist alike, sign-off of full-7, 62044e9 |
+| Cells | about 32,000, at most 1.5 x 64,000 synthesized | 24,341 logic cells at synthesis, 42,283 placed | sign-off, full-7, 62044e9 |
+| Die area (goal) | at most 6,147,000 um2 | 6,146,928 um2 (2845.8 x 2160 um) | sign-off, full-7, 62044e9 |
+| Setup, every corner and mode, extracted | slack >= 0 | +0.407 ns slow, +2.165 ns typical, +2.311 ns fast | sign-off, full-7, 62044e9 |
+| Hold, every corner and mode | slack >= 0 | +0.145 / +0.086 / +0.049 ns slow / typical / fast (worst of both modes) | sign-off, full-7, 62044e9 |
+| Sensor window at the pins, both corners | valid 3.0 ns before to 3.0 ns after PCLK_IN | met on all 14 pins at both corners, at the driving cell's edge and at 1.0 ns | `make checks`, full-7, 62044e9 |
+| Serializer window at the pins, both corners | valid 3.5 ns before to 2.0 ns after each OCLK edge, 10 pF | met on all 14 pins at both corners | `make checks`, full-7, 62044e9 |
+| CORE_CLK skew, same edge, 5% OCV | 0.6 ns | 0.484 ns slow, 0.202 ns fast | `make checks`, full-7, 62044e9 |
+| CORE_CLK insertion from the pad | 3.5 ns | 2.816 ns slow, 1.216 ns fast | `make checks`, full-7, 62044e9 |
+| PCLK_IN skew among capture registers | 0.5 ns | 0.081 ns slow, 0.047 ns fast | `make checks`, full-7, 62044e9 |
+| Sensor data-minus-clock spread, 1.0 ns edges | 0.8 ns | 0.386 ns slow, 0.586 ns fast | `make checks`, full-7, 62044e9 |
+| Serializer switching spread, per bank | 1.0 ns | 0.884 / 0.847 ns slow, 0.644 / 0.629 ns fast (rising / falling bank) | `make checks`, full-7, 62044e9 |
+| Utilization of the area free of macros and halos | 52%, which fixed the outline at RTL freeze | 45.4% on the outline fixed at freeze | `make checks`, full-7, 62044e9 |
+| Static IR drop | 3% per rail | 0.78% VDD, 0.68% VSS at 56.4 mW (clock tree 32.3 mW) | sign-off, full-7, 62044e9 |
+| Grid current density | within the LEF DC limits | 45.9% of the limit at worst | `make checks`, full-7, 62044e9 |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7%, 100% | sign-off, full-7, 62044e9 |
+| Coverage | 90% of lines and branches | 100% lines, 99.3% branches | sign-off, full-7, 62044e9 |
+| LVS | clean | pass | sign-off, full-7, 62044e9 |
+| Gate-level bench, synthesized and final netlists | every run passes | 18 of 18 runs | sign-off, full-7, 62044e9 |
+| DRC | clean, no waiver | pass | sign-off, full-7, 62044e9 |
+| Antennas | clean | pass | sign-off, full-7, 62044e9 |
+| Scan shift through every chain | every chain | 5 chains, 0 mismatches | `make scan-sim`, full-7, 62044e9 |
+| No control output unknown after reset | `oclk`, `ser_lv`, `ser_fv` | known from 0.2 ns after reset assertion | `make reset-sim`, full-7, 62044e9 |
+
+The line period of the `latency` runs is 200 PCLK_IN cycles, so the limit
+of each row is five such periods at that run's PCLK_IN frequency plus 250
+CORE_CLK cycles. The bench prints both figures and the least margin over all
+rows (`tb/README.md`, section 1).
 
 ## Status
 
@@ -75,28 +81,32 @@ by corner and mode, global routing with repair and antennas, detailed
 routing, two ECO rounds on the routed and extracted database, the final
 database with its netlist, parasitics and LEF, and the GDS.
 
-Open:
+Closed: every target of the table above, in full run 7. Open:
 
 * `routing:top_layer` (a `tool:` row in `signoff/pending`): the sign-off
   command counts the chip ports' bond pads on TopMetal2 as signal wire above
-  Metal5. `scripts/layer_check.tcl` (`make checks`) sums routed wire by layer
-  for every signal and clock net and fails on any wire above Metal5; on full
-  run 6 it passes.
+  Metal5. It was tried again with version 1.6d on full runs 6 and 7 and still
+  flags them. `scripts/layer_check.tcl` (`make checks`) sums routed wire by
+  layer for every signal and clock net and fails on any wire above Metal5; on
+  full run 7 it passes on 42,382 nets. This row keeps the chip from SIGNOFF
+  PASS and the release from the sign-off command's `--release` run.
 * Utilization. The outline was fixed at RTL freeze from 52% of the free area
-  with full run 3's cell area (920,070 um2). Full run 6's cell area is
-  802,798 um2, which fills 45.4% of that outline. `runs/area-breakdown.rst`
-  splits the difference by kind of cell: registers, logic and tie cells are
-  within 520 um2 in the two runs, and the 117,000 um2 are clock buffers below
-  the clock gates (one `sg13g2_buf_2` a gate now, trees of `sg13g2_buf_16`
-  before) and hold cells. As the plan states, the outline stays as fixed, and
-  the figure is reported.
-* Thin margins: CORE_CLK skew is 0.565 ns at the slow corner against 0.6 ns,
-  and the serializer's rising bank switches within 0.906 ns against 1.0 ns.
-  The clock tree holds 1,651 trim buffers in front of early leaves.
+  with full run 3's cell area (920,070 um2). Full run 7's cell area is
+  802,758 um2, which fills 45.4% of that outline. `runs/area-breakdown.rst`
+  splits the difference (on full run 6, within 40 um2 of full run 7) by kind
+  of cell: registers, logic and tie cells are within 520 um2 in the two
+  runs, and the 117,000 um2 are clock buffers below the clock gates (one
+  `sg13g2_buf_2` a gate now, trees of `sg13g2_buf_16` before) and hold cells.
+  As the plan states, the outline stays as fixed, and the figure is reported.
+* Margins. The serializer's rising bank switches within 0.884 ns against
+  1.0 ns at the slow corner, and hold at the fast corner is +0.049 ns. The
+  clock tree holds 1,653 trim buffers in front of early leaves and the
+  divider.
+* The OCLK duty cycle at the pin is reported and not judged: 49.73% at the
+  slow corner and 48.71% at the fast corner, where the `oclk` pad rises into
+  10 pF 0.33 ns slower than it falls.
 * Four mutants survive the bench (86.7% of 30); `tb/README.md` gives the
-  reason for each.
-* Release 1.0 (hand-off package, release notes and tag) waits for a
-  `make signoff` run on the release commit.
+  reason for each. No test with a legal input kills any of them.
 
 ## Hand-off views
 
@@ -129,8 +139,8 @@ runs the model's self-test, checks that `tests/cases/` equals a fresh
 generation, runs `signoff run signoff/ribwort_rmsc.toml --only
 lock,design,bench,mutants,coverage`, builds the flow through placement (`make place`),
 runs `signoff run --early` on the placed database and the placement check
-(`make check-placement`). It prints `N passed, N failed` and took 5.6 and 8.0 minutes on 8 threads in
-its last two runs here (the second beside a full run).
+(`make check-placement`). It prints `N passed, N failed`. Its run at commit `62044e9` took 5.8
+minutes on 8 threads, on 6 cores beside full run 7.
 
 The bench's checks were seen to fail on purpose: the run `+test=packets
 +expect=packets_bad` compares against an expected file with one status word
@@ -138,22 +148,24 @@ and one pixel changed and fails naming both, and the mutant run of `signoff`
 plants faults in the RTL that the bench must catch. `tb/README.md` lists every
 check, the failure that each was seen to give, and the mutants that survive.
 
-The table lists the make targets, with the times that full run 6 took on 8
+The table lists the make targets, with the times that full run 7 took on 8
 threads of this machine where they were taken.
 
 | Target | What it does | Time |
 |---|---|---|
 | `make vectors` | regenerate the bench vectors from the model | seconds |
-| `make synth`, `floorplan`, `macros`, `pdn`, `place` | the flow stages, each writing a checkpoint in `build/flow/` | 5 min |
+| `make synth`, `floorplan`, `macros`, `pdn`, `place` | the flow stages, each writing a checkpoint in `build/flow/` | 3 min |
 | `make check-placement` | floorplan, macro, pad, region and utilization checks on the placed design | not timed |
 | `make place-images`, `make final-images` | placement, clock arrival and routing pictures | 37 s (final) |
 | `make congestion-map` | the global-route congestion map of a stage | 14 s |
 | `make signoff-function` | bench, mutants and coverage through `signoff` | not timed |
-| `make cts`, `hold`, `groute`, `route`, `eco`, `final`, `gds` | the later stages, to the sealed and filled GDS | 37 min |
+| `make cts`, `hold`, `groute`, `route`, `eco`, `final`, `gds` | the later stages, to the sealed and filled GDS | 26 min |
 | `make views` | the hand-off views in `build/flow/views/`: GDS, LEF, Liberty and SPEF for each corner, netlist, SDC of both modes | 1 min |
 | `make checks` | the own skew, spread, window, utilization, layer and current-density checks on the final database | not timed |
 | `make scan-sim`, `make reset-sim` | the scan shift and four-state reset simulations on the final netlist | 4 min (scan shift, full run 4) |
-| `make signoff` | the flow to GDS and the views, the sign-off command and every own check; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` | 109 min: 42 to the views, then the sign-off command (62 min of it DRC), the own checks and the simulations |
+| `make signoff` | the flow to GDS and the views, the sign-off command and every own check; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` | 84.5 min: 30 to the views, 50 for the sign-off command (DRC most of it), 5 for the own checks and the simulations |
 | `make pinout` | `doc/pinout.rst` and its pad-ring picture from the final database | 3 s |
 | `make datasheet` | section 3.5 of the interface datasheet from the own checks' reports | 1 s |
+| `make report-excerpt` | `runs/RUN-interface.txt`, the excerpt of the window and spread reports of both corners | 1 s |
+| `make cell-area` | standard-cell area by kind of cell on a database | not timed |
 | `make rc-calibrate` | `flow/layer_rc.tcl`, the layer RC fitted to extraction on a routed database | 56 s (full run 3's database) |

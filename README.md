@@ -81,7 +81,9 @@ by corner and mode, global routing with repair and antennas, detailed
 routing, two ECO rounds on the routed and extracted database, the final
 database with its netlist, parasitics and LEF, and the GDS.
 
-Closed: every target of the table above, in full run 7. Open:
+Every limit of the table above is met in full run 7. Utilization is
+reported on the outline fixed at freeze, as the second item below says.
+Open:
 
 * `routing:top_layer` (a `tool:` row in `signoff/pending`): the sign-off
   command counts the chip ports' bond pads on TopMetal2 as signal wire above

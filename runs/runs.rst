@@ -32,6 +32,7 @@ full-4, 52% outline        3d8ea5a  sign-off  +0.598      --      -0.011  0     
 full-5, fixes of full-4    eeb234b  sign-off  +0.390      --      +0.062  0          0    802,522
 full-6, recorded sign-off  03942f4  sign-off  +0.417      --      +0.043  0          0    802,798
 full-7, release run        62044e9  sign-off  +0.407      --      +0.049  0          0    802,758
+full-8, rebuild of v1.0    9f2f8a3  sign-off  +0.436      --      +0.070  0          0    802,727
 =========================  =======  ========  ==========  ======  ======  =========  ===  =========
 
 The records:
@@ -67,6 +68,9 @@ The records:
   that the README and the release notes quote; ``full-7-route.png``,
   ``full-7-clock.png``, ``full-7-congestion.png`` and
   ``full-7-interface.txt``.
+* ``full-8.rst``: the rebuild of the tag ``v1.0``, which failed ``record`` on
+  the count of excepted endpoints, and the cause (address randomization in
+  the clock tree builder).
 * ``area-breakdown.rst``: the cell area of full runs 3 and 6 by kind of cell,
   which explains the lower utilization on the outline fixed at freeze.
 

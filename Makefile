@@ -15,10 +15,7 @@ SCAN_REPLACE ?= 1
 SCAN_STITCH  ?= 1
 DESIGN_JSON  := design.json
 PYTHON       ?= python3
-# Address randomization off: the clock tree builder orders its nets by
-# address, so with it on the tree's cells are made in another order in each
-# run and every later stage differs (full runs 7 and 8, same commit)
-OPENROAD     := setarch $(shell uname -m) -R openroad -no_init -exit -threads $(NUM_CORES)
+OPENROAD     := openroad -no_init -exit -threads $(NUM_CORES)
 
 # The RTL list is design.json's, or RTL_FILES where that file is missing
 ifneq ($(wildcard $(DESIGN_JSON)),)

@@ -52,11 +52,17 @@ Timed / excepted endpoints                    35,111 / 3,779    35,113 / 3,783
 The two runs agree up to placement and part ways in the clock tree stage.
 The builder reported the leaf nets in another order (``CTS-0095`` lines of
 ``6_cts.log``), and the tree's database differed from there on, so that the
-later repairs and the ECO rounds placed other cells. The builder keeps its
-nets by address, and addresses change from run to run with address
-randomization. Two clock tree sessions on full run 7's placement with
+later repairs and the ECO rounds placed other cells. Two clock tree sessions on full run 7's placement with address
 randomization off (``setarch -R``) wrote byte-identical ``6_cts.odb`` files,
-and the flow's OpenROAD sessions now run that way (commit ``2fcd5eb``).
+but two whole runs of commit ``2fcd5eb`` with randomization off (full runs 9
+and 10, started side by side) still took the leaf nets in different orders
+and differed from the clock tree on, so that change was taken back. The
+cause of the varying order is not found, and the flow does not repeat
+exactly. Runs 9 and 10 both passed every check but ``record`` in run 9
+(the same excepted-endpoint count, 3783), with setup +0.310 / +0.447 ns,
+hold +0.032 / +0.052 ns and CORE_CLK skew 0.512 / 0.488 ns at the slow
+corner. Figures of a rebuild therefore vary by some tens of ps from full
+run 7's, and the exact endpoint count that ``record`` compares can differ.
 
 The CORE_CLK skew of the two runs differs by 0.039 ns at the slow corner,
 which is the run-to-run variation of the tree and its trims on one

@@ -119,4 +119,9 @@ OCLK duty cycle                     48.71% at the fast corner, reported and
                                     not judged
 Surviving mutants                   four of 30, listed with their reasons in
                                     ``tb/README.md``
+Repeatability                       rebuilds of the same commit differ from
+                                    the clock tree on; three rebuilds passed
+                                    every check, two failed ``record`` on the
+                                    excepted-endpoint count
+                                    (``runs/full-8.rst``)
 ==================================  ==========================================

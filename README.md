@@ -107,6 +107,13 @@ Open:
 * The OCLK duty cycle at the pin is reported and not judged: 49.73% at the
   slow corner and 48.71% at the fast corner, where the `oclk` pad rises into
   10 pF 0.33 ns slower than it falls.
+* Repeatability. The flow does not repeat exactly: the clock tree builder
+  takes its leaf nets in an order that changes from run to run, and every
+  later stage follows. Three rebuilds (full runs 8 to 10, `runs/full-8.rst`)
+  passed every check, with setup +0.310 to +0.447 ns, hold +0.032 to
+  +0.070 ns and CORE_CLK skew 0.488 to 0.523 ns at the slow corner, but two
+  of them failed `record` on the count of excepted endpoints (3783 against
+  the recorded 3779). The cause of the varying order is not found.
 * Four mutants survive the bench (86.7% of 30); `tb/README.md` gives the
   reason for each. No test with a legal input kills any of them.
 

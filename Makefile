@@ -33,6 +33,10 @@ export RTL_FILES
 export SCAN_REPLACE
 export SCAN_STITCH
 
+# Python scripts that write layout or reports walk sets of names: fix the
+# string hash so that their order is the same in every run
+export PYTHONHASHSEED := 0
+
 .PHONY: synth floorplan macros pdn place cts hold groute route eco final gds views final-images check-placement place-images clean-flow
 .PHONY: FORCE
 .PRECIOUS: $(FLOW_DIR)/%.inputs

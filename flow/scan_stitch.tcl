@@ -150,13 +150,15 @@ proc output_net {iterm name} {
 }
 
 # The per-register tie cells of SCD and the scan_out ties are removed once
-# nothing loads them.
+# nothing loads them. Nets are keyed and removed by name: keyed by handle,
+# the removal order followed the heap addresses of the session, and with it
+# the database ids that the clock tree's new cells and nets were given.
 proc release {iterm} {
   global released_nets
   set net [$iterm getNet]
   if {$net ne "NULL"} {
     $iterm disconnect
-    set released_nets($net) 1
+    set released_nets([$net getName]) $net
   }
 }
 
@@ -240,7 +242,8 @@ close $chain_report
 proc remove_released_ties {} {
   global released_nets
   set removed_ties 0
-  foreach net [array names released_nets] {
+  foreach name [lsort [array names released_nets]] {
+    set net $released_nets($name)
     set loads 0
     set ties {}
     foreach iterm [$net getITerms] {

@@ -112,9 +112,9 @@ Pin                         Budget at the pin
 ``scan_out[4]``             the same against ``pclk_in``
 ==========================  ==============================================
 
-Full run 7 meets every shift-mode path at all three corners. The worst setup
-slack of the mode is +10.928 ns at the slow corner and the worst hold slack
-+0.049 ns at the fast corner (sign-off command, with extracted parasitics).
+Full run 11 meets every shift-mode path at all three corners. The worst
+setup slack of the mode is +10.947 ns at the slow corner and the worst hold
+slack +0.068 ns at the fast corner (sign-off command, with extracted parasitics).
 
 .. include:: interface_timing.rst
 

@@ -1,13 +1,130 @@
 .. ============================================================================
-.. release.rst : release notes of ribwort-rmsc 1.0
+.. release.rst : release notes of ribwort-rmsc
 .. ============================================================================
 
-================================
-ribwort-rmsc release 1.0 notes
-================================
+=============================
+ribwort-rmsc release notes
+=============================
 
-1 The chip
-==========
+1 Release 1.0.1
+===============
+
+1.1 Changes
+-----------
+
+Release 1.0.1 makes the flow repeat exactly. Release 1.0 did not rebuild to
+itself: its rebuilds differed from the placement database on, by up to
+0.10 ns of setup slack, and two of three failed ``record``. The cause was
+the flow's own removal of the tie cells that scan stitching frees. It walked
+them in the hash order of their handles, which changes with the heap
+addresses of each session, so the clock tree's new cells and nets took the
+freed database ids in another order in every run. They are now removed in
+name order, and make fixes the Python string hash for the layout scripts
+(``runs/repeat-1.rst``). The RTL, the constraints, the floorplan and the
+structure of the clock tree are those of release 1.0.
+
+1.2 Verdict
+-----------
+
+Release 1.0.1 is the tag ``v1.0.1``. Its recorded run, full run 11, was one command from a clean checkout of commit
+``74e866c``, whose build inputs the release commit keeps unchanged::
+
+   make signoff NUM_CORES=8 SIGNOFF_ARGS=--record
+
+The sign-off command (version 1.6d) gave SIGNOFF OPEN: 27 checks passed, and
+one item is open, ``routing:top_layer``, the ``tool:`` row of release 1.0.
+Every own check, the scan shift simulation and the four-state reset
+simulation passed. The chip is not signed off, and the ``--release`` run
+was not made, since it admits no open item.
+
+Full run 12, the same command without ``--record`` from a second clean
+checkout of ``74e866c``, ran beside full run 11. The two runs wrote the same
+file at every stage of the flow and the same views, the GDS equal apart from
+its time stamps, and the sign-off command gave both the same 90 figures but
+its own simulation time. Full run 12 passed ``record`` against release 1.0's
+figures, within their tolerance.
+
+1.3 Figures
+-----------
+
+The table gives the figures of full run 11 (and of full run 12, which are
+equal) at the slow corner (1.08 V, 125 C) and the fast corner (1.32 V,
+-40 C). Timing is with extracted parasitics and 5% on-chip variation.
+
+==========================================  ===============  ===============  ==========
+Figure                                      Slow             Fast             Limit
+==========================================  ===============  ===============  ==========
+Setup slack, worst mode                     +0.259 ns        +2.311 ns        >= 0
+Hold slack, worst mode                      +0.199 ns        +0.068 ns        >= 0
+CORE_CLK skew                               0.487 ns         0.202 ns         0.6 ns
+CORE_CLK insertion from the pad             2.819 ns         1.217 ns         3.5 ns
+PCLK_IN skew, capture registers             0.081 ns         0.047 ns         0.5 ns
+Sensor data-minus-clock spread, 1.0 ns      0.386 ns         0.586 ns         0.8 ns
+Switching spread, rising / falling bank     0.889 / 0.852    0.646 / 0.631    1.0 ns
+                                            ns               ns
+Sensor and serializer windows               met, 28 pins     met, 28 pins     datasheet
+OCLK duty cycle at the pin, late edges      49.74%           48.71%           reported
+==========================================  ===============  ===============  ==========
+
+The typical corner (1.20 V, 25 C) has +2.165 ns of setup slack and +0.115 ns
+of hold slack. The chip-wide figures are listed below.
+
+==========================================  ==========================================
+Figure                                      Full run 11
+==========================================  ==========================================
+Throughput, workload run                    64.80 Mpixel/s (at least 62.2)
+Worst row offset, bench and final netlist   12,715.5 ns against 15,596.4 ns
+Offset spread, +-200 ppm                    16.95 ns against one OCLK period, 25.51 ns
+Power on the workload run, typical          56.4 mW, of which clock tree 32.3 mW
+Static IR drop, VDD / VSS                   0.78 / 0.68 % (3% per rail)
+Grid current density, worst                 45.8% of the LEF limit
+Utilization of the free area                45.5% on the outline fixed at freeze
+Placed cells, cell area                     42,327, 803,219 um2
+DRC, LVS, antennas                          clean, no waiver
+Gate-level bench, both netlists             18 of 18 runs pass
+Mutants, all / control                      86.7% / 100% (85% / 70%)
+Coverage, lines / branches                  100% / 99.3%
+Scan shift, five chains                     0 mismatches
+==========================================  ==========================================
+
+Setup slack at the slow corner is 0.148 ns less than in release 1.0's
+recorded run, and hold at the fast corner 0.019 ns more. Both lie within the
+range of release 1.0's rebuilds (setup +0.310 to +0.447 ns, hold +0.032 to
++0.070 ns), since the fixed order is one more of the orders that those runs
+drew. The worst setup path ends at a clock gate copy's enable, as in
+release 1.0.
+
+1.4 Open items
+--------------
+
+The items below are open in release 1.0.1, with full run 11's figures.
+
+==================================  ==========================================
+Item                                Status
+==================================  ==========================================
+``routing:top_layer``               ``tool:`` row; the own layer check passes
+                                    on 42,402 nets; keeps SIGNOFF PASS and
+                                    the ``--release`` run out of reach
+Utilization                         45.5% against the 52% that fixed the
+                                    outline (``runs/area-breakdown.rst``)
+OCLK duty cycle                     48.71% at the fast corner, reported and
+                                    not judged
+Margins                             rising-bank switching spread 0.889 ns
+                                    against 1.0 ns at the slow corner; 1,653
+                                    trim buffers in the clock tree
+Surviving mutants                   four of 30, listed with their reasons in
+                                    ``tb/README.md``
+Thread count                        the flow repeats at a fixed
+                                    ``NUM_CORES``; another count may place
+                                    and route differently, and the release
+                                    figures are those of 8
+==================================  ==========================================
+
+2 Release 1.0
+=============
+
+2.1 The chip
+------------
 
 ribwort-rmsc is a Quad-Bayer HDR fusion and remosaic companion chip in IHP
 SG13G2. It takes the two exposures of a 1920x1080 Quad-Bayer sensor at
@@ -24,8 +141,8 @@ The chip is one flat level, ``ribwort_rmsc``, on a die of 2845.8 x 2160 um
 with 67 pads, ten SRAM macros and 42,283 placed standard cells. Every
 register is on one of five scan chains.
 
-2 Verdict
-=========
+2.2 Verdict
+-----------
 
 Release 1.0 was built and judged by one command from a clean checkout of
 commit ``62044e9``, full run 7 (``runs/full-7.rst``)::
@@ -44,8 +161,8 @@ not signed off. SIGNOFF PASS was not reached, and the sign-off command's
 The tag ``v1.0`` is on the commit that adds these notes. The commits after
 ``62044e9`` change only documents and records, and no build input.
 
-3 Figures
-=========
+2.3 Figures
+-----------
 
 The table gives the figures of full run 7 at the slow corner (1.08 V,
 125 C) and the fast corner (1.32 V, -40 C). Timing is with extracted
@@ -88,8 +205,8 @@ Coverage, lines / branches                  100% / 99.3%
 Scan shift, five chains                     0 mismatches
 ==========================================  ==========================================
 
-4 Hand-off views
-================
+2.4 Hand-off views
+------------------
 
 ``make views`` builds the views from a clean checkout into
 ``build/flow/views/``: the sealed and filled GDS, the abstract LEF, Liberty
@@ -100,8 +217,8 @@ The README lists each view with the stage that makes it. The pinout
 (``doc/interface.rst``, with section 3.5 generated from full run 7's
 reports) and the integration notes (``doc/integration.rst``) go with them.
 
-5 Open items
-============
+2.5 Open items
+--------------
 
 The items below are open in release 1.0.
 

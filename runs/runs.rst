@@ -33,6 +33,10 @@ full-5, fixes of full-4    eeb234b  sign-off  +0.390      --      +0.062  0     
 full-6, recorded sign-off  03942f4  sign-off  +0.417      --      +0.043  0          0    802,798
 full-7, release run        62044e9  sign-off  +0.407      --      +0.049  0          0    802,758
 full-8, rebuild of v1.0    9f2f8a3  sign-off  +0.436      --      +0.070  0          0    802,727
+full-9, rebuild, setarch   2fcd5eb  sign-off  +0.310      --      +0.032  0          0    802,823
+full-10, rebuild, setarch  2fcd5eb  sign-off  +0.447      --      +0.052  0          0    803,021
+full-11, recorded, 1.0.1   74e866c  sign-off  +0.259      --      +0.068  0          0    803,219
+full-12, rebuild beside    74e866c  sign-off  +0.259      --      +0.068  0          0    803,219
 =========================  =======  ========  ==========  ======  ======  =========  ===  =========
 
 The records:
@@ -71,6 +75,12 @@ The records:
 * ``full-8.rst``: the rebuild of the tag ``v1.0``, which failed ``record`` on
   the count of excepted endpoints, and the cause (address randomization in
   the clock tree builder).
+* ``repeat-1.rst``: the first divergence of release 1.0's rebuilds (full
+  runs 7 to 10), its cause in the flow's removal of freed tie cells, the
+  fix, and full runs 11 and 12, two side-by-side rebuilds of the fixed
+  commit that are equal at every stage; full run 11 is the recorded run of
+  release 1.0.1, with ``full-11-route.png``, ``full-11-clock.png``,
+  ``full-11-congestion.png`` and ``full-11-interface.txt``.
 * ``area-breakdown.rst``: the cell area of full runs 3 and 6 by kind of cell,
   which explains the lower utilization on the outline fixed at freeze.
 

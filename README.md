@@ -10,10 +10,11 @@ forwarded clock. The core runs at 117.6 MHz (8.503 ns at the slow corner,
 `ribwort_rmsc`, with its pad ring, ten SRAM macros and 24,341 logic cells at
 synthesis, on a die of 2845.8 um by 2160 um.
 
-Release 1.0 (tag `v1.0`, notes in `doc/release.rst`) was built and judged
-as one command from a clean checkout of commit `62044e9` (`make signoff`,
-full run 7, `runs/full-7.rst`). The verdict is SIGNOFF OPEN with 27 checks
-passed: every check of the `signoff` command passes but one item,
+Release 1.0.1 (tag `v1.0.1`, notes in `doc/release.rst`) was built and
+judged as one command from a clean checkout of commit `74e866c` (`make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`, full
+run 11, `runs/repeat-1.rst`). The release commit adds only that run's
+record and documents, and no build input. The verdict is SIGNOFF OPEN with
+27 checks passed: every check of the `signoff` command passes but one item,
 `routing:top_layer`, which flags the 45 chip ports because they are the
 kit's bond pads on TopMetal2. That item stands in `signoff/pending` as a
 `tool:` row, beside the own check `scripts/layer_check.tcl`, which finds no
@@ -22,9 +23,15 @@ one row the chip is not signed off: SIGNOFF PASS is not reached, and the
 `--release` run of the sign-off command was not made, since it admits no
 open item.
 
-<img src="runs/full-7-route.png" width="480" alt="Routed chip: macro rows, two logic channels, turned weight macros, pad ring">
+The flow repeats exactly at a fixed thread count: full runs 11 and 12, two
+clean builds of `74e866c` started side by side, wrote the same database at
+every stage, the same netlist, DEF, SPEF, Liberty and LEF, and the same GDS
+apart from its time stamps, and the sign-off command gave both the same
+figures.
 
-The picture is the routed chip of full run 7, Metal2 to Metal5: the macro
+<img src="runs/full-11-route.png" width="480" alt="Routed chip: macro rows, two logic channels, turned weight macros, pad ring">
+
+The picture is the routed chip of full run 11, Metal2 to Metal5: the macro
 rows with the two channels between them, the turned weight macros in the
 north-east corner, the capture stages in the west band and the output banks
 along the east pads, inside the pad ring.
@@ -38,31 +45,31 @@ are the `signoff` command's, own figures those of `make checks`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Active video throughput | at least 62.2 Mpixel/s | 64.80 Mpixel/s | bench `test=workload` in sign-off, full-7, 62044e9 |
-| Row offset after the centre input row | at most 5 line periods + 250 CORE_CLK cycles | worst 12,715.5 ns against 15,596.4 ns at that row (-200 ppm), 12,711.6 ns against 15,591.1 ns (+200 ppm); least margin 2,879.4 ns | bench `test=latency` at +200 and -200 ppm, RTL and final netlist alike, sign-off of full-7, 62044e9 |
-| Offset spread, +-200 ppm, random phase | at most one OCLK period (25.51 ns) | 16.95 ns (+200 ppm), 16.35 ns (-200 ppm) | bench `test=latency`, RTL and final netlist alike, sign-off of full-7, 62044e9 |
-| Cells | about 32,000, at most 1.5 x 64,000 synthesized | 24,341 logic cells at synthesis, 42,283 placed | sign-off, full-7, 62044e9 |
-| Die area (goal) | at most 6,147,000 um2 | 6,146,928 um2 (2845.8 x 2160 um) | sign-off, full-7, 62044e9 |
-| Setup, every corner and mode, extracted | slack >= 0 | +0.407 ns slow, +2.165 ns typical, +2.311 ns fast | sign-off, full-7, 62044e9 |
-| Hold, every corner and mode | slack >= 0 | +0.145 / +0.086 / +0.049 ns slow / typical / fast (worst of both modes) | sign-off, full-7, 62044e9 |
-| Sensor window at the pins, both corners | valid 3.0 ns before to 3.0 ns after PCLK_IN | met on all 14 pins at both corners, at the driving cell's edge and at 1.0 ns | `make checks`, full-7, 62044e9 |
-| Serializer window at the pins, both corners | valid 3.5 ns before to 2.0 ns after each OCLK edge, 10 pF | met on all 14 pins at both corners | `make checks`, full-7, 62044e9 |
-| CORE_CLK skew, same edge, 5% OCV | 0.6 ns | 0.484 ns slow, 0.202 ns fast | `make checks`, full-7, 62044e9 |
-| CORE_CLK insertion from the pad | 3.5 ns | 2.816 ns slow, 1.216 ns fast | `make checks`, full-7, 62044e9 |
-| PCLK_IN skew among capture registers | 0.5 ns | 0.081 ns slow, 0.047 ns fast | `make checks`, full-7, 62044e9 |
-| Sensor data-minus-clock spread, 1.0 ns edges | 0.8 ns | 0.386 ns slow, 0.586 ns fast | `make checks`, full-7, 62044e9 |
-| Serializer switching spread, per bank | 1.0 ns | 0.884 / 0.847 ns slow, 0.644 / 0.629 ns fast (rising / falling bank) | `make checks`, full-7, 62044e9 |
-| Utilization of the area free of macros and halos | 52%, which fixed the outline at RTL freeze | 45.4% on the outline fixed at freeze | `make checks`, full-7, 62044e9 |
-| Static IR drop | 3% per rail | 0.78% VDD, 0.68% VSS at 56.4 mW (clock tree 32.3 mW) | sign-off, full-7, 62044e9 |
-| Grid current density | within the LEF DC limits | 45.9% of the limit at worst | `make checks`, full-7, 62044e9 |
-| Mutants | 85% of 30, 70% of 20 in control | 86.7%, 100% | sign-off, full-7, 62044e9 |
-| Coverage | 90% of lines and branches | 100% lines, 99.3% branches | sign-off, full-7, 62044e9 |
-| LVS | clean | pass | sign-off, full-7, 62044e9 |
-| Gate-level bench, synthesized and final netlists | every run passes | 18 of 18 runs | sign-off, full-7, 62044e9 |
-| DRC | clean, no waiver | pass | sign-off, full-7, 62044e9 |
-| Antennas | clean | pass | sign-off, full-7, 62044e9 |
-| Scan shift through every chain | every chain | 5 chains, 0 mismatches | `make scan-sim`, full-7, 62044e9 |
-| No control output unknown after reset | `oclk`, `ser_lv`, `ser_fv` | known from 0.2 ns after reset assertion | `make reset-sim`, full-7, 62044e9 |
+| Active video throughput | at least 62.2 Mpixel/s | 64.80 Mpixel/s | bench `test=workload` in sign-off, full-11, 74e866c |
+| Row offset after the centre input row | at most 5 line periods + 250 CORE_CLK cycles | worst 12,715.5 ns against 15,596.4 ns at that row (-200 ppm), 12,711.6 ns against 15,591.1 ns (+200 ppm); least margin 2,879.4 ns | bench `test=latency` at +200 and -200 ppm, RTL and final netlist alike, sign-off of full-11, 74e866c |
+| Offset spread, +-200 ppm, random phase | at most one OCLK period (25.51 ns) | 16.95 ns (+200 ppm), 16.35 ns (-200 ppm) | bench `test=latency`, RTL and final netlist alike, sign-off of full-11, 74e866c |
+| Cells | about 32,000, at most 1.5 x 64,000 synthesized | 24,341 logic cells at synthesis, 42,327 placed | sign-off, full-11, 74e866c |
+| Die area (goal) | at most 6,147,000 um2 | 6,146,928 um2 (2845.8 x 2160 um) | sign-off, full-11, 74e866c |
+| Setup, every corner and mode, extracted | slack >= 0 | +0.259 ns slow, +2.165 ns typical, +2.311 ns fast | sign-off, full-11, 74e866c |
+| Hold, every corner and mode | slack >= 0 | +0.199 / +0.115 / +0.068 ns slow / typical / fast (worst of both modes) | sign-off, full-11, 74e866c |
+| Sensor window at the pins, both corners | valid 3.0 ns before to 3.0 ns after PCLK_IN | met on all 14 pins at both corners, at the driving cell's edge and at 1.0 ns | `make checks`, full-11, 74e866c |
+| Serializer window at the pins, both corners | valid 3.5 ns before to 2.0 ns after each OCLK edge, 10 pF | met on all 14 pins at both corners | `make checks`, full-11, 74e866c |
+| CORE_CLK skew, same edge, 5% OCV | 0.6 ns | 0.487 ns slow, 0.202 ns fast | `make checks`, full-11, 74e866c |
+| CORE_CLK insertion from the pad | 3.5 ns | 2.819 ns slow, 1.217 ns fast | `make checks`, full-11, 74e866c |
+| PCLK_IN skew among capture registers | 0.5 ns | 0.081 ns slow, 0.047 ns fast | `make checks`, full-11, 74e866c |
+| Sensor data-minus-clock spread, 1.0 ns edges | 0.8 ns | 0.386 ns slow, 0.586 ns fast | `make checks`, full-11, 74e866c |
+| Serializer switching spread, per bank | 1.0 ns | 0.889 / 0.852 ns slow, 0.646 / 0.631 ns fast (rising / falling bank) | `make checks`, full-11, 74e866c |
+| Utilization of the area free of macros and halos | 52%, which fixed the outline at RTL freeze | 45.5% on the outline fixed at freeze | `make checks`, full-11, 74e866c |
+| Static IR drop | 3% per rail | 0.78% VDD, 0.68% VSS at 56.4 mW (clock tree 32.3 mW) | sign-off, full-11, 74e866c |
+| Grid current density | within the LEF DC limits | 45.8% of the limit at worst | `make checks`, full-11, 74e866c |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7%, 100% | sign-off, full-11, 74e866c |
+| Coverage | 90% of lines and branches | 100% lines, 99.3% branches | sign-off, full-11, 74e866c |
+| LVS | clean | pass | sign-off, full-11, 74e866c |
+| Gate-level bench, synthesized and final netlists | every run passes | 18 of 18 runs | sign-off, full-11, 74e866c |
+| DRC | clean, no waiver | pass | sign-off, full-11, 74e866c |
+| Antennas | clean | pass | sign-off, full-11, 74e866c |
+| Scan shift through every chain | every chain | 5 chains, 0 mismatches | `make scan-sim`, full-11, 74e866c |
+| No control output unknown after reset | `oclk`, `ser_lv`, `ser_fv` | known from 0.2 ns after reset assertion | `make reset-sim`, full-11, 74e866c |
 
 The line period of the `latency` runs is 200 PCLK_IN cycles, so the limit
 of each row is five such periods at that run's PCLK_IN frequency plus 250
@@ -81,39 +88,32 @@ by corner and mode, global routing with repair and antennas, detailed
 routing, two ECO rounds on the routed and extracted database, the final
 database with its netlist, parasitics and LEF, and the GDS.
 
-Every limit of the table above is met in full run 7. Utilization is
+Every limit of the table above is met in full run 11. Utilization is
 reported on the outline fixed at freeze, as the second item below says.
 Open:
 
 * `routing:top_layer` (a `tool:` row in `signoff/pending`): the sign-off
   command counts the chip ports' bond pads on TopMetal2 as signal wire above
-  Metal5. It was tried again with version 1.6d on full runs 6 and 7 and still
-  flags them. `scripts/layer_check.tcl` (`make checks`) sums routed wire by
+  Metal5. It was tried again with version 1.6d on full runs 6, 7 and 11 and
+  still flags them. `scripts/layer_check.tcl` (`make checks`) sums routed wire by
   layer for every signal and clock net and fails on any wire above Metal5; on
-  full run 7 it passes on 42,382 nets. This row keeps the chip from SIGNOFF
+  full run 11 it passes on 42,402 nets. This row keeps the chip from SIGNOFF
   PASS and the release from the sign-off command's `--release` run.
 * Utilization. The outline was fixed at RTL freeze from 52% of the free area
-  with full run 3's cell area (920,070 um2). Full run 7's cell area is
-  802,758 um2, which fills 45.4% of that outline. `runs/area-breakdown.rst`
-  splits the difference (on full run 6, within 40 um2 of full run 7) by kind
+  with full run 3's cell area (920,070 um2). Full run 11's cell area is
+  803,219 um2, which fills 45.5% of that outline. `runs/area-breakdown.rst`
+  splits the difference (on full run 6, within 500 um2 of full run 11) by kind
   of cell: registers, logic and tie cells are within 520 um2 in the two
   runs, and the 117,000 um2 are clock buffers below the clock gates (one
   `sg13g2_buf_2` a gate now, trees of `sg13g2_buf_16` before) and hold cells.
   As the plan states, the outline stays as fixed, and the figure is reported.
-* Margins. The serializer's rising bank switches within 0.884 ns against
-  1.0 ns at the slow corner, and hold at the fast corner is +0.049 ns. The
+* Margins. The serializer's rising bank switches within 0.889 ns against
+  1.0 ns at the slow corner, and hold at the fast corner is +0.068 ns. The
   clock tree holds 1,653 trim buffers in front of early leaves and the
   divider.
-* The OCLK duty cycle at the pin is reported and not judged: 49.73% at the
+* The OCLK duty cycle at the pin is reported and not judged: 49.74% at the
   slow corner and 48.71% at the fast corner, where the `oclk` pad rises into
   10 pF 0.33 ns slower than it falls.
-* Repeatability. The flow does not repeat exactly: the clock tree builder
-  takes its leaf nets in an order that changes from run to run, and every
-  later stage follows. Three rebuilds (full runs 8 to 10, `runs/full-8.rst`)
-  passed every check, with setup +0.310 to +0.447 ns, hold +0.032 to
-  +0.070 ns and CORE_CLK skew 0.488 to 0.523 ns at the slow corner, but two
-  of them failed `record` on the count of excepted endpoints (3783 against
-  the recorded 3779). The cause of the varying order is not found.
 * Four mutants survive the bench (86.7% of 30); `tb/README.md` gives the
   reason for each. No test with a legal input kills any of them.
 
@@ -157,22 +157,25 @@ and one pixel changed and fails naming both, and the mutant run of `signoff`
 plants faults in the RTL that the bench must catch. `tb/README.md` lists every
 check, the failure that each was seen to give, and the mutants that survive.
 
-The table lists the make targets, with the times that full run 7 took on 8
-threads of this machine where they were taken.
+The table lists the make targets, with the times that full run 11 took
+where they were taken. That run used `NUM_CORES=8` on a machine of 15 cores
+and 47 GB, while full run 12, the same command on another checkout, ran
+beside it, so the two shared the cores. The sign-off command's DRC takes most
+of its time and depends most on the machine.
 
 | Target | What it does | Time |
 |---|---|---|
 | `make vectors` | regenerate the bench vectors from the model | seconds |
-| `make synth`, `floorplan`, `macros`, `pdn`, `place` | the flow stages, each writing a checkpoint in `build/flow/` | 3 min |
+| `make synth`, `floorplan`, `macros`, `pdn`, `place` | the flow stages, each writing a checkpoint in `build/flow/` | 4 min |
 | `make check-placement` | floorplan, macro, pad, region and utilization checks on the placed design | not timed |
 | `make place-images`, `make final-images` | placement, clock arrival and routing pictures | 37 s (final) |
 | `make congestion-map` | the global-route congestion map of a stage | 14 s |
 | `make signoff-function` | bench, mutants and coverage through `signoff` | not timed |
-| `make cts`, `hold`, `groute`, `route`, `eco`, `final`, `gds` | the later stages, to the sealed and filled GDS | 26 min |
+| `make cts`, `hold`, `groute`, `route`, `eco`, `final`, `gds` | the later stages, to the sealed and filled GDS | 38 min |
 | `make views` | the hand-off views in `build/flow/views/`: GDS, LEF, Liberty and SPEF for each corner, netlist, SDC of both modes | 1 min |
-| `make checks` | the own skew, spread, window, utilization, layer and current-density checks on the final database | not timed |
-| `make scan-sim`, `make reset-sim` | the scan shift and four-state reset simulations on the final netlist | 4 min (scan shift, full run 4) |
-| `make signoff` | the flow to GDS and the views, the sign-off command and every own check; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` | 84.5 min: 30 to the views, 50 for the sign-off command (DRC most of it), 5 for the own checks and the simulations |
+| `make checks` | the own skew, spread, window, utilization, layer and current-density checks on the final database | 1.5 min |
+| `make scan-sim`, `make reset-sim` | the scan shift and four-state reset simulations on the final netlist | 4.5 min together |
+| `make signoff` | the flow to GDS and the views, the sign-off command and every own check; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` | 111 min: 42 to the views, 64 for the sign-off command (its DRC 64 min, beside the other checks), 6 for the own checks and the simulations |
 | `make pinout` | `doc/pinout.rst` and its pad-ring picture from the final database | 3 s |
 | `make datasheet` | section 3.5 of the interface datasheet from the own checks' reports | 1 s |
 | `make report-excerpt` | `runs/RUN-interface.txt`, the excerpt of the window and spread reports of both corners | 1 s |

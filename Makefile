@@ -272,6 +272,23 @@ cell-area:
 	CHECK_ODB=$(CHECK_ODB) CHECK_DIR=$(CHECK_DIR) CHECK_CASE=$(CHECK_CASE) NUM_CORES=$(CHECK_THREADS) \
 	  openroad -no_init -exit -threads $(CHECK_THREADS) scripts/cell_area.tcl
 
+# Clock network power by kind of cell and clock gate use, from a sign-off
+# output folder. CLOCK_POWER_INSTANCES takes the power by instance from
+# elsewhere (a bad case).
+.PHONY: clock-power
+
+CLOCK_POWER_SIGNOFF   ?= build/signoff/ribwort_rmsc
+CLOCK_POWER_OUT       ?= $(FLOW_DIR)/reports/clock_power.rst
+CLOCK_POWER_INSTANCES ?=
+CLOCK_POWER_THREADS   ?= 2
+
+clock-power:
+	$${PYTHON_EXE:-$(PYTHON)} scripts/clock_power.py --signoff $(CLOCK_POWER_SIGNOFF) --out $(CLOCK_POWER_OUT) \
+	  --threads $(CLOCK_POWER_THREADS) $(if $(CLOCK_POWER_INSTANCES),--instances $(CLOCK_POWER_INSTANCES))
+
+# The clock power script's bad input is a cut power report
+CASE_EXCLUDES += --exclude='bad_clock_power_*'
+
 # ============================================================================
 # GDS
 # ============================================================================

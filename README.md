@@ -180,4 +180,5 @@ of its time and depends most on the machine.
 | `make datasheet` | section 3.5 of the interface datasheet from the own checks' reports | 1 s |
 | `make report-excerpt` | `runs/RUN-interface.txt`, the excerpt of the window and spread reports of both corners | 1 s |
 | `make cell-area` | standard-cell area by kind of cell on a database | not timed |
+| `make clock-power` | clock network power by kind of clock cell and the clock gates' open time, from a sign-off run's power and activity reports | 7 s |
 | `make rc-calibrate` | `flow/layer_rc.tcl`, the layer RC fitted to extraction on a routed database | 56 s (full run 3's database) |

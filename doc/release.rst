@@ -26,7 +26,8 @@ structure of the clock tree are those of release 1.0.
 1.2 Verdict
 -----------
 
-Release 1.0.1 is the tag ``v1.0.1``. Its recorded run, full run 11, was one command from a clean checkout of commit
+Release 1.0.1 is the tag ``v1.0.1`` on commit ``f5f7477``. Its recorded
+run, full run 11, was one command from a clean checkout of commit
 ``74e866c``, whose build inputs the release commit keeps unchanged::
 
    make signoff NUM_CORES=8 SIGNOFF_ARGS=--record
@@ -43,6 +44,15 @@ file at every stage of the flow and the same views, the GDS equal apart from
 its time stamps, and the sign-off command gave both the same 90 figures but
 its own simulation time. Full run 12 passed ``record`` against release 1.0's
 figures, within their tolerance.
+
+Full run 13 rebuilt the release commit ``f5f7477`` itself from a clean
+checkout, with ``make signoff NUM_CORES=8`` and ``record`` comparing it with
+full run 11's figures. It gave SIGNOFF OPEN with 28 checks passed,
+``record`` among them, and only ``routing:top_layer`` open, and every own
+check and both simulations passed. Its checkpoints, views and reports are
+equal to full run 11's as in section 5 of ``runs/repeat-1.rst``. It took 102
+minutes at ``NUM_CORES=8`` on a machine of 15 cores, beside a trial run of
+the clock tree.
 
 1.3 Figures
 -----------

@@ -219,7 +219,23 @@ Each run took 110 to 111 minutes, the two sharing the machine's 15 cores:
 sign-off command (its DRC 64 minutes beside the other checks) and 6 for the
 own checks and simulations.
 
-6 Not checked
+6 Rebuild of the release
+========================
+
+Full run 13 built the release commit ``f5f7477`` (tag ``v1.0.1``, which adds
+full run 11's ``runs/signoff.csv`` and documents to ``74e866c``) from a clean
+checkout with an empty ``HOME``::
+
+   make signoff NUM_CORES=8
+
+Every checkpoint and view was equal to full run 11's (the GDS after its time
+stamps), the sign-off command's 90 figures were equal but the bench's wall
+time, and the own check reports were equal. The verdict was SIGNOFF OPEN
+with 28 checks passed, ``routing:top_layer`` open, and ``record`` passing on
+all 16 items against full run 11. The run took 102 minutes, beside a trial
+run of the clock tree on the same machine.
+
+7 Not checked
 =============
 
 Only a thread count of 8 was checked. Global placement, detailed placement
@@ -227,3 +243,4 @@ and the detailed router were seen to repeat at that count; a different
 ``NUM_CORES`` is expected to give a different, equally valid, layout, and was
 not tried. The runs were made on one machine; a different build of the tools
 may also give other results.
+

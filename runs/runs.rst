@@ -37,6 +37,7 @@ full-9, rebuild, setarch   2fcd5eb  sign-off  +0.310      --      +0.032  0     
 full-10, rebuild, setarch  2fcd5eb  sign-off  +0.447      --      +0.052  0          0    803,021
 full-11, recorded, 1.0.1   74e866c  sign-off  +0.259      --      +0.068  0          0    803,219
 full-12, rebuild beside    74e866c  sign-off  +0.259      --      +0.068  0          0    803,219
+full-13, rebuild of tag    f5f7477  sign-off  +0.259      --      +0.068  0          0    803,219
 =========================  =======  ========  ==========  ======  ======  =========  ===  =========
 
 The records:
@@ -78,7 +79,8 @@ The records:
 * ``repeat-1.rst``: the first divergence of release 1.0's rebuilds (full
   runs 7 to 10), its cause in the flow's removal of freed tie cells, the
   fix, and full runs 11 and 12, two side-by-side rebuilds of the fixed
-  commit that are equal at every stage; full run 11 is the recorded run of
+  commit that are equal at every stage, and full run 13, the rebuild of the
+  tag ``v1.0.1`` that passed ``record``; full run 11 is the recorded run of
   release 1.0.1, with ``full-11-route.png``, ``full-11-clock.png``,
   ``full-11-congestion.png`` and ``full-11-interface.txt``.
 * ``area-breakdown.rst``: the cell area of full runs 3 and 6 by kind of cell,

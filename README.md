@@ -10,8 +10,8 @@ forwarded clock. The core runs at 117.6 MHz (8.503 ns at the slow corner,
 `ribwort_rmsc`, with its pad ring, ten SRAM macros and 24,341 logic cells at
 synthesis, on a die of 2845.8 um by 2160 um.
 
-Release 1.0.1 (tag `v1.0.1`, notes in `doc/release.rst`) was built and
-judged as one command from a clean checkout of commit `74e866c` (`make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`, full
+Release 1.0.1 (tag `v1.0.1` on commit `f5f7477`, notes in
+`doc/release.rst`) was built and judged as one command from a clean checkout of commit `74e866c` (`make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`, full
 run 11, `runs/repeat-1.rst`). The release commit adds only that run's
 record and documents, and no build input. The verdict is SIGNOFF OPEN with
 27 checks passed: every check of the `signoff` command passes but one item,
@@ -27,7 +27,9 @@ The flow repeats exactly at a fixed thread count: full runs 11 and 12, two
 clean builds of `74e866c` started side by side, wrote the same database at
 every stage, the same netlist, DEF, SPEF, Liberty and LEF, and the same GDS
 apart from its time stamps, and the sign-off command gave both the same
-figures.
+figures. Full run 13, `make signoff NUM_CORES=8` from a clean checkout of
+the release commit `f5f7477`, rebuilt full run 11 file for file and passed
+`record` against it (SIGNOFF OPEN, 28 checks passed).
 
 <img src="runs/full-11-route.png" width="480" alt="Routed chip: macro rows, two logic channels, turned weight macros, pad ring">
 

@@ -38,6 +38,7 @@ full-10, rebuild, setarch  2fcd5eb  sign-off  +0.447      --      +0.052  0     
 full-11, recorded, 1.0.1   74e866c  sign-off  +0.259      --      +0.068  0          0    803,219
 full-12, rebuild beside    74e866c  sign-off  +0.259      --      +0.068  0          0    803,219
 full-13, rebuild of tag    f5f7477  sign-off  +0.259      --      +0.068  0          0    803,219
+full-14, clock tree trial  (trial)  sign-off  +0.541      --      +0.061  0          0    782,070
 =========================  =======  ========  ==========  ======  ======  =========  ===  =========
 
 The records:
@@ -83,6 +84,11 @@ The records:
   tag ``v1.0.1`` that passed ``record``; full run 11 is the recorded run of
   release 1.0.1, with ``full-11-route.png``, ``full-11-clock.png``,
   ``full-11-congestion.png`` and ``full-11-interface.txt``.
+* ``clock-power-1.rst``: the clock network power of release 1.0.1 by kind
+  of clock cell (``full-11-clock-power.rst``), trials of the tree builder's
+  settings at the clock tree stage, and full run 14, a whole run of the best
+  of them (22.93 mW of clock power against 32.33 mW), which is not in the
+  flow.
 * ``area-breakdown.rst``: the cell area of full runs 3 and 6 by kind of cell,
   which explains the lower utilization on the outline fixed at freeze.
 

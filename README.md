@@ -150,8 +150,8 @@ runs the model's self-test, checks that `tests/cases/` equals a fresh
 generation, runs `signoff run signoff/ribwort_rmsc.toml --only
 lock,design,bench,mutants,coverage`, builds the flow through placement (`make place`),
 runs `signoff run --early` on the placed database and the placement check
-(`make check-placement`). It prints `N passed, N failed`. Its run at commit `62044e9` took 5.8
-minutes on 8 threads, on 6 cores beside full run 7.
+(`make check-placement`). It prints `N passed, N failed`. Its run at commit `802902e` took 5.1
+minutes on 8 threads of a 15-core machine, beside a trial run of the flow.
 
 The bench's checks were seen to fail on purpose: the run `+test=packets
 +expect=packets_bad` compares against an expected file with one status word

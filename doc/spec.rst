@@ -426,23 +426,49 @@ branch drives one tap. Every CORE_CLK sink is assigned to the tap of its
 region, and the tree builder makes only the leaf trees below the five taps
 (``flow/clock_tree.tcl``).
 
-Below the leaf trees every register sits behind one leaf buffer
-(``sg13g2_buf_2``) for at most eight registers within 100 um. A gated
-register has its clock-gate copy in front of that buffer: each gate is split
-into copies of at most eight registers at the centre of their registers,
-because a gate over registers spread across the die grows a subtree that the
-builder does not balance (``flow/clock_gates.tcl``). The gate's own output
-would give 0.17 ns of slew at the typical corner into eight registers, more
-than the 0.15 ns that a clock pin may see, hence the buffer. Each SRAM clock
-pin has a leaf buffer of its own, so that it stands level with its read
-registers.
+The builder's leaf trees use ``sg13g2_buf_4`` and ``sg13g2_buf_8`` in
+clusters of at most eight sinks within 60 um, with buffers at most 100 um
+apart, and no dummy loads. The builder always takes the strongest buffer that
+it is offered, and an ``sg13g2_buf_16`` on a cluster of eight nearby sinks
+only adds power. Its dummy loads balance the builder's own nets, which the
+leaf trim below does by measured arrival instead.
 
-The measured mean arrival of each tap's registers is balanced by buffers in
-front of the early taps, and then every leaf whose registers arrive more than
-0.08 ns before the 90th percentile of all leaves gets up to four
-``sg13g2_buf_2`` in front of it, sized from the delay that one such buffer
-adds. The leaf trim compensates the builder's imbalance between leaf inputs
-and the extra delay of the gated leaves.
+Below the leaf trees every register sits behind one leaf cell, which clocks
+at most eight registers within 100 um. Liberty's fanout limit of eight holds
+on clock nets, so no leaf cell drives more. The table lists the cells of the
+leaf level.
+
+=======================  ======================  ================================
+Cell                     Master                  Drives
+=======================  ======================  ================================
+clock-gate copy          ``sg13g2_slgcp_1``      its buffer behind the gate
+buffer behind the gate   ``sg13g2_buf_2``        up to eight gated registers
+leaf buffer              ``sg13g2_buf_2``        up to eight ungated registers
+SRAM leaf buffer         ``sg13g2_buf_2``        one SRAM clock pin
+leaf trim                ``sg13g2_buf_1``        a leaf cell's clock input
+=======================  ======================  ================================
+
+Each RTL clock gate is split into copies of at most eight registers, placed
+at the centre of their registers, because a gate over registers spread
+across the die grows a subtree that the builder does not balance
+(``flow/clock_gates.tcl``). The copy and its buffer are the leaf cell, so
+the balance of a gated group is settled at the copy's clock input. The
+gate's own output would give 0.17 ns of slew at the typical corner into
+eight registers, more than the 0.15 ns that a clock pin may see, hence the
+buffer. A copy for sixteen registers with an ``sg13g2_buf_4`` behind it
+needs more trim buffers than it saves in copies. Each SRAM clock pin has a
+leaf buffer of its own, so that it stands level with its read registers.
+
+Balancing is done twice, each time by measured arrival at the registers
+with placement parasitics. First, the mean arrival of each tap's registers
+is balanced by ``sg13g2_buf_4`` in front of the early taps, to within
+0.03 ns of the latest tap. Then every leaf cell whose registers arrive more
+than 0.08 ns before the 90th percentile of all leaf cells gets up to four
+``sg13g2_buf_1`` in front of its clock input, the count sized from the delay
+that one such buffer adds, in two rounds. The trim compensates the builder's
+imbalance between leaf inputs and the gate's delay in gated leaves. Only
+leaf cells that measure early get a trim, and an ``sg13g2_buf_1`` adds about
+the delay of an ``sg13g2_buf_2`` there for 57% of its internal energy.
 
 The output banks hang on two spines along the east strip
 (``flow/oclk_spine.tcl``). For each bank, an ``sg13g2_buf_8`` at the

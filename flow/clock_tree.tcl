@@ -170,6 +170,8 @@ foreach clock {OCLK_DIV OCLK_Q} {
 }
 puts "Leaf tree nets: $tree_nets"
 
+# No dummy loads: the leaf trim below balances the leaves by measured
+# arrival, and the loads only added power to the builder's nets.
 estimate_parasitics -placement
 clock_tree_synthesis \
   -clk_nets [join $tree_nets " "] \
@@ -179,6 +181,7 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter $cts_cluster_span \
   -distance_between_buffers $cts_buffer_spacing \
   -repair_clock_nets \
+  -dont_use_dummy_load \
   -apply_ndr none
 
 set_propagated_clock [all_clocks]

@@ -149,9 +149,11 @@ set scan_stitch     [setting SCAN_STITCH 1]
 # 6 Clock tree and timing repair
 # ----------------------------------------------------------------------------
 
-# Liberty's fanout limit of 8 holds on clock nets too
+# Liberty's fanout limit of 8 holds on clock nets too. The builder always
+# takes the strongest buffer in its list, and sg13g2_buf_16 on its clusters of
+# eight cost 6.5 mW of clock power for 0.09 ns of insertion (runs/clock-power-1.rst).
 set cts_root_buffer    sg13g2_buf_16
-set cts_buffers        {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_buffers        {sg13g2_buf_4 sg13g2_buf_8}
 set cts_cluster_size   8
 set cts_cluster_span   60
 set cts_gate_span      120
@@ -178,8 +180,10 @@ set clock_balance_limit     12
 set spine_buffer       sg13g2_buf_8
 set spine_inset        40.0
 
-# Leaf cells early against the bulk of the registers get buffers in front
-set clock_trim_buffer    sg13g2_buf_2
+# Leaf cells early against the bulk of the registers get buffers in front.
+# sg13g2_buf_1 adds about the delay of sg13g2_buf_2 there for 57% of its
+# internal energy.
+set clock_trim_buffer    sg13g2_buf_1
 set clock_trim_quantile  0.9
 set clock_trim_tolerance 0.08
 set clock_trim_limit     4

@@ -228,3 +228,112 @@ run that covers it.
      - ``scripts/port_checks.tcl`` with 1.0 ns edges at the 14 pins (run
        full-4)
 
+
+4 Review of the release 1.1 leaf level
+======================================
+
+Section 7 of the specification was revised for release 1.1 (the builder's
+buffers, no dummy loads, ``sg13g2_buf_1`` trims) and read once against the
+requirements alone, with cell data from the kit's Liberty views. The
+reading worked cases from Liberty tables and an assumed wire load, and ran
+no timing. The table gives each finding with the fix or the reason for
+none, and the run that covers it.
+
+.. list-table:: Findings on the release 1.1 leaf level
+   :header-rows: 1
+   :widths: 8 36 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-16
+     - One ``sg13g2_buf_4`` in front of a tap adds 0.14 to 0.17 ns at the
+       slow corner, so the stated 0.03 ns tap tolerance cannot be reached,
+       and a tap mean follows its share of gated leaves.
+     - medium
+     - The text now says what the rule does: buffers are added while a tap
+       is more than 0.03 ns early, against a fixed target (the latest tap),
+       so it cannot cycle and a tap ends within one buffer's delay. The
+       remainder goes to the leaf trim, which measures each leaf cell.
+     - tap lines of the clock tree stage's log and CORE_CLK skew at both
+       corners by ``scripts/clock_checks.tcl`` (full run 15)
+   * - DR-17
+     - Leaf cells later than the 90th percentile are never corrected, so
+       their spread, the divider's mux and the gate delay of a minority of
+       gated leaves can take most of the 0.6 ns.
+     - medium
+     - None to the rule. The late tail is what the builder and the gates
+       give, it sets the skew, and the skew is measured on the finished
+       chip at both corners against 0.6 ns. The divider's registers get
+       their own trim (specification 7).
+     - CORE_CLK skew by ``scripts/clock_checks.tcl`` at both corners
+       (full run 15), leaf range in the clock tree stage's log
+   * - DR-18
+     - The section did not say what drives the output banks' spines. On
+       OCLK they would not shift in scan, and on CORE_CLK they would be
+       sinks outside the taps that neither balancing step measures.
+     - medium
+     - The text now names the source: OCLK_Q after its test-mode clock mux
+       (specification 2.1). The banks are balanced by the spine's
+       construction and measured by their own checks.
+     - scan shift simulation through every chain (``make scan-sim``);
+       sign-off port skew at the OCLK_Q registers; switching spread per
+       bank by ``scripts/port_checks.tcl`` (full run 15)
+   * - DR-19
+     - The trim count was not defined: rounding, the limit per round or in
+       all, which arrival of a leaf's registers, and whether the percentile
+       is measured again.
+     - low
+     - The text now defines them: the mean arrival, the lead divided by
+       the measured step and rounded to the nearest, at most four in a
+       round, the percentile measured again for the second round.
+     - leaf trim lines of the clock tree stage's log (full run 15)
+   * - DR-20
+     - Neither balancing step named its corner, and the gated to ungated
+       gap is 0.140, 0.086 and 0.055 ns at slow, typical and fast, so a
+       leaf may be trimmed at one corner and not at another.
+     - low
+     - Both steps measure at the slow corner, which the text now states.
+       Skew is then measured at the fast corner too.
+     - CORE_CLK skew at the fast corner by ``scripts/clock_checks.tcl``
+       and hold at the fast corner by sign-off (full run 15)
+   * - DR-21
+     - The clock pin slew limit of 0.15 ns is stated at the typical
+       corner, where a ``buf_2`` into eight pins over 100 to 200 um gives
+       0.098 to 0.138 ns, but 0.147 to 0.208 ns at the slow corner.
+     - low
+     - None. The sign-off command judges clock pin slew at the typical
+       corner against 0.15 ns, and slew at the slow and fast corners
+       against Liberty's limits in its electrical check. Leaf groups are
+       at most 100 um across.
+     - sign-off ``clocks`` slew item and ``electrical`` (full run 15)
+   * - DR-22
+     - The SRAM leaf buffer drives one pin and may be 0.14 to 0.22 ns
+       ahead of gated read registers, and the trim rule did not say
+       whether SRAM leaves are measured.
+     - low
+     - SRAM clock pins are measured sinks and their leaf buffers are leaf
+       cells of the trim, which the text now states. Their paths to the
+       read registers are timed at every corner.
+     - sign-off setup and hold at both corners (full run 15)
+   * - DR-23
+     - The divider's falling path has the inverter as well as the mux, so
+       the two OCLK edges do not pass the same cells, and the inverter's
+       0.055 to 0.070 ns (slow) is duty error.
+     - low
+     - None in the RTL, which is frozen. The text now says the falling
+       path keeps the inverter's delay. The duty cycle at the pin is
+       reported, and the serializer window is judged on both edges.
+     - OCLK duty and the window pin by pin by ``scripts/port_checks.tcl``
+       (full run 15)
+
+Four questions were left open by the reading because the section alone
+does not give the data: the pad's delay and the trunk's wire RC (the
+insertion is measured instead), the masters of the branch and tap buffers
+(given in ``flow/config.tcl``), whether chains mix PCLK_IN and CORE_CLK
+registers (they do not: specification 2.3 puts the PCLK_IN registers on
+chain 4 alone), and whether the flow's later steps leave the gate copies
+alone (the sign-off equivalence check compares the final netlist with the
+RTL).

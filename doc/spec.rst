@@ -459,30 +459,44 @@ buffer. A copy for sixteen registers with an ``sg13g2_buf_4`` behind it
 needs more trim buffers than it saves in copies. Each SRAM clock pin has a
 leaf buffer of its own, so that it stands level with its read registers.
 
-Balancing is done twice, each time by measured arrival at the registers
-with placement parasitics. First, the mean arrival of each tap's registers
-is balanced by ``sg13g2_buf_4`` in front of the early taps, to within
-0.03 ns of the latest tap. Then every leaf cell whose registers arrive more
-than 0.08 ns before the 90th percentile of all leaf cells gets up to four
-``sg13g2_buf_1`` in front of its clock input, the count sized from the delay
-that one such buffer adds, in two rounds. The trim compensates the builder's
-imbalance between leaf inputs and the gate's delay in gated leaves. Only
-leaf cells that measure early get a trim, and an ``sg13g2_buf_1`` adds about
-the delay of an ``sg13g2_buf_2`` there for 57% of its internal energy.
+Balancing is done twice, by the mean arrival of registers and SRAM clock
+pins, measured at the slow corner with placement parasitics. First, the
+taps are balanced to the latest tap's mean. An ``sg13g2_buf_4`` at a time
+goes in front of a tap while its mean is more than 0.03 ns before that
+target, so a tap ends within one buffer's delay of it (about 0.15 ns at
+the slow corner), and the leaf trim takes up the rest. Then, in two rounds, each leaf cell
+whose registers arrive more than 0.08 ns before the 90th percentile of all
+leaf cells gets ``sg13g2_buf_1`` in front of its clock input, as many as
+its lead divided by the delay of one such buffer, rounded to the nearest
+and at most four in a round. The delay of one buffer is measured on the
+earliest leaf cell, and the percentile is measured again for the second
+round. SRAM leaf buffers are leaf cells like the others. The trim
+compensates the builder's imbalance between leaf inputs and the gate's
+delay in gated leaves. Leaf cells later than the percentile are left as
+they are, so the latest leaf cell sets the skew, which is measured on the
+finished chip at both corners. An ``sg13g2_buf_1`` adds about the delay of
+an ``sg13g2_buf_2`` there for 57% of its internal energy.
 
 The output banks hang on two spines along the east strip
-(``flow/oclk_spine.tcl``). For each bank, an ``sg13g2_buf_8`` at the
-``oclk`` pad drives two taps 400 um above and below it, at the middle of the
-seven pads on each side, and each tap drives the seven bank registers of its
-half. Each bank register feeds its scan chain through a buffer of its own,
-since a chain hop to a distant register or scan-out pad slowed one output by
-up to 0.5 ns. PCLK_IN gets a tree from the west pad by the builder.
+(``flow/oclk_spine.tcl``), driven by OCLK_Q after its test-mode clock mux
+(section 2.1), so in scan shift they run on CORE_CLK. They are not CORE_CLK
+sinks of the taps and are balanced by construction, not by the two steps
+above. For each bank, an ``sg13g2_buf_8`` at the ``oclk`` pad drives two
+taps 400 um above and below it, at the middle of the seven pads on each
+side, and each tap drives the seven bank registers of its half. Each bank
+register feeds its scan chain through a buffer of its own, since a chain hop
+to a distant register or scan-out pad slowed one output by up to 0.5 ns.
+PCLK_IN gets a tree from the west pad by the builder.
 
 The divider's falling-edge register and the falling bank are rising-edge scan
 registers behind a clock inverter and a test-mode clock mux
 (``rmsc_clock_inv``, ``rmsc_clock_mux``). The divider's rising-edge registers
 pass a matching mux with both inputs on CORE_CLK, so that both OCLK edges
-leave the divider through the same cells.
+leave the divider through the same mux. The falling path keeps the
+inverter's delay, which the OCLK duty cycle reported at the pin includes.
+The divider's rising registers sit on a builder leaf with no leaf cell, so
+the same number of ``sg13g2_buf_1`` goes in front of both mux inputs and in
+front of the inverter, up to the earliest trimmed leaf cell.
 
 8 Sign-off
 ==========

@@ -1,0 +1,119 @@
+.. ============================================================================
+.. clock-power-2.rst : release 1.1 leaf level and its runs
+.. ============================================================================
+
+=====================================
+Release 1.1 clock tree and its runs
+=====================================
+
+1 Structure chosen
+==================
+
+Release 1.0.1's clock network took 32.33 mW of the chip's 56.44 mW (full
+run 11, ``runs/full-11-clock-power.rst``). Half of it was the builder's
+``sg13g2_buf_16``, and the rest mostly the per-leaf trims, the gate copies
+and the dummy loads, all ahead of the gates and so on every CORE_CLK edge.
+The trials of ``runs/clock-power-1.rst`` and those below, each at the clock
+tree stage on full run 11's placement, decided three changes to the leaf
+level. The specification's section 7 describes the result.
+
+* The builder gets ``sg13g2_buf_4`` and ``sg13g2_buf_8`` only. It takes
+  the strongest buffer it is given, and a ``buf_16`` on a cluster of eight
+  sinks within 60 um cost 6.5 mW for 0.09 ns of insertion. ``buf_4`` alone
+  missed the insertion limit (3.54 ns at the tree stage).
+* No dummy loads. They balanced the builder's own nets and took 2.2 mW,
+  and the leaf trim balances by measured arrival after them anyway.
+* Leaf trims of ``sg13g2_buf_1`` in place of ``sg13g2_buf_2``. One adds
+  0.093 ns in front of a leaf cell against 0.101 ns for a ``buf_2``, for
+  57% of its internal energy (5.8 fJ against 10.1 fJ a transition at the
+  typical corner, from the kit's Liberty).
+
+The copies of a gate stay at eight registers within 100 um with an
+``sg13g2_buf_2`` behind each. The fanout limit of eight holds on clock
+nets, so a larger copy needs a driver and a subtree behind it, and copies
+of sixteen with ``sg13g2_buf_4`` behind them (trial e4) took 1.1 mW more
+than e3 and needed 114 more trims. The balance of a gated group is
+therefore settled at the copy's clock input, where the trim stands, and a
+leaf cell gets trims only if its registers measure early.
+
+2 Trials of the trim
+====================
+
+Each trial ran ``flow/6_cts.tcl`` on full run 11's ``5_place.odb`` at 3
+threads, with the builder settings of e3 (``buf_4``/``buf_8``, no dummy
+loads). The clock power is the estimate of ``runs/clock-power-1.rst``
+(placement parasitics, typical corner, full run 11's workload activity),
+and skew and insertion are ``scripts/clock_checks.tcl`` on the stage's
+database. Trial f1 is what the flow now does. Its ``6_cts.odb`` was written
+again by commit ``f56ec74``'s flow, byte for byte.
+
+======  ==============================  ======  =====  ======  =============  =============
+Trial   Trim rule                       Clock   Trims  Trims   Skew slow /    Insertion
+                                        mW             mW      fast ns        slow / fast
+======  ==============================  ======  =====  ======  =============  =============
+e0      release 1.0.1                   33.43    1653   5.42   0.425 / 0.232  2.971 / 1.408
+e3      ``buf_2``, 0.08 ns, 90%         23.87    1608   5.24   0.482 / 0.230  3.061 / 1.414
+f1      ``buf_1``, 0.08 ns, 90%         22.46    1702   3.94   0.458 / 0.230  3.061 / 1.419
+f3      ``buf_1``, 0.10 ns, 90%         21.76    1355   3.05   0.504 / 0.237  3.061 / 1.419
+f4      ``buf_1``, 0.08 ns, 80%         20.79     873   1.89   0.513 / 0.237  3.061 / 1.404
+======  ==============================  ======  =====  ======  =============  =============
+
+A fourth trial (f2, up to six trims a leaf) wrote the same tree as f1,
+since no leaf needed more than four. The stage's log of f1:
+
+.. code-block:: text
+
+   Clock taps balanced to 2.876 ns with 6 buffers
+   Leaf trim 0: 1760 leaves, 2.540 to 3.053 ns, target 2.940 ns
+   Leaf trim 0: one sg13g2_buf_1 adds 0.093 ns
+   Leaf trim 0: 770 leaves trimmed, 1170 buffers in all
+   Leaf trim 1: 1760 leaves, 2.848 to 3.053 ns, target 2.973 ns
+   Leaf trim 1: one sg13g2_buf_1 adds 0.118 ns
+   Leaf trim 1: 529 leaves trimmed, 1700 buffers in all
+   Leaf trim: leaves now 2.877 to 3.053 ns
+
+The finer step of ``buf_1`` lowers the skew as well as the power. A wider
+tolerance (f3) or a lower percentile (f4) saves another 0.7 to 1.7 mW but
+brings the slow-corner skew to 0.50 to 0.51 ns at this stage. Full run 14
+gained 0.054 ns of skew between the tree stage and the routed chip, so f4
+would end near 0.57 ns against the limit of 0.6 ns. f1 was taken.
+
+The leaves arrive over 0.51 ns before the trim. That spread comes from
+the builder's leaf trees, which balance the leaf cells' inputs by wire
+length and not by the delay below them, and from the gate's delay in gated
+leaves. It is why 1,298 of the 1,760 leaf cells still get at least one trim
+in f1 (counted on its database). A builder that
+balances to the registers would remove most of them, and was not found in
+the installed tool.
+
+3 Balancing at the builder's leaf buffers
+=========================================
+
+The leaf cells below one builder buffer arrive close together, so moving
+the whole group by a buffer in front of the builder buffer looked cheaper
+than trimming each leaf cell. Five trials added that step ahead of the
+leaf trim, in a scratch copy of the flow, with f1's settings. A group was
+moved only if its latest leaf cell stayed below a ceiling: the latest leaf
+cell of the chip less 0.03 ns (g3 to g5), or the trim's 90th percentile
+(g6, g7). The delay of one group buffer was measured on the earliest
+group.
+
+======  ================  ======  ======  =====  =============  =============  ===============
+Trial   Group buffer,     Groups  Clock   Trims  Skew slow /    Insertion      Leaf cells after
+        ceiling           moved   mW             fast ns        slow / fast    the trim, ns
+======  ================  ======  ======  =====  =============  =============  ===============
+f1      none              0       22.46    1702  0.458 / 0.230  3.061 / 1.419  2.877 to 3.053
+g3      ``buf_2``, max    286     25.43    3034  0.627 / 0.261  3.349 / 1.515  3.037 to 3.318
+g4      ``buf_4``, max    201     25.91    3065  0.620 / 0.284  3.401 / 1.535  3.035 to 3.377
+g5      ``buf_1``, max    189     24.87    2917  0.567 / 0.246  3.301 / 1.492  3.009 to 3.272
+g6      ``buf_2``, 90%    39      23.68    2288  0.586 / 0.245  3.239 / 1.457  2.951 to 3.225
+g7      ``buf_1``, 90%    32      23.33    2141  0.639 / 0.266  3.275 / 1.470  2.943 to 3.239
+======  ================  ======  ======  =====  =============  =============  ===============
+
+Every variant moved the latest leaf cell later, by 0.17 to 0.32 ns, and
+needed more leaf trims, not fewer. One buffer in front of a builder buffer
+added 0.117 to 0.138 ns on the earliest group, and even g6's 39 groups
+raised the latest leaf cell from 3.053 to 3.225 ns. The cause was not
+isolated within this job. The step is not in the flow, and the record
+stands as the third attempt at fewer trims, after the sizes of the gate
+copies (e4) and the trim's tolerance and percentile (f3, f4).

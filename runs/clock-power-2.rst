@@ -89,14 +89,13 @@ the installed tool.
 3 Balancing at the builder's leaf buffers
 =========================================
 
-The leaf cells below one builder buffer arrive close together, so moving
-the whole group by a buffer in front of the builder buffer looked cheaper
-than trimming each leaf cell. Five trials added that step ahead of the
-leaf trim, in a scratch copy of the flow, with f1's settings. A group was
-moved only if its latest leaf cell stayed below a ceiling: the latest leaf
-cell of the chip less 0.03 ns (g3 to g5), or the trim's 90th percentile
-(g6, g7). The delay of one group buffer was measured on the earliest
-group.
+Moving every leaf cell below one builder buffer by a buffer in front of
+that builder buffer looked cheaper than trimming each leaf cell. Eight
+trials added that step ahead of the leaf trim, in a scratch copy of the
+flow, with f1's settings. A group was moved only if its latest leaf cell
+stayed below a ceiling: the latest leaf cell of the chip less a margin
+(max), or the trim's 90th percentile (90%). The delay of one group buffer
+was measured on the earliest group.
 
 ======  ================  ======  ======  =====  =============  =============  ===============
 Trial   Group buffer,     Groups  Clock   Trims  Skew slow /    Insertion      Leaf cells after
@@ -108,12 +107,26 @@ g4      ``buf_4``, max    201     25.91    3065  0.620 / 0.284  3.401 / 1.535  3
 g5      ``buf_1``, max    189     24.87    2917  0.567 / 0.246  3.301 / 1.492  3.009 to 3.272
 g6      ``buf_2``, 90%    39      23.68    2288  0.586 / 0.245  3.239 / 1.457  2.951 to 3.225
 g7      ``buf_1``, 90%    32      23.33    2141  0.639 / 0.266  3.275 / 1.470  2.943 to 3.239
+h1      ``buf_2``, 90%    28      22.32    1613  0.478 / 0.235  3.057 / 1.419  2.877 to 3.050
+h2      ``buf_1``, 90%    22      22.31    1626  0.458 / 0.230  3.061 / 1.419  2.877 to 3.053
+h3      ``buf_1``, max    41      22.42    1680  0.452 / 0.233  3.055 / 1.422  2.882 to 3.046
 ======  ================  ======  ======  =====  =============  =============  ===============
 
-Every variant moved the latest leaf cell later, by 0.17 to 0.32 ns, and
-needed more leaf trims, not fewer. One buffer in front of a builder buffer
-added 0.117 to 0.138 ns on the earliest group, and even g6's 39 groups
-raised the latest leaf cell from 3.053 to 3.225 ns. The cause was not
-isolated within this job. The step is not in the flow, and the record
-stands as the third attempt at fewer trims, after the sizes of the gate
-copies (e4) and the trim's tolerance and percentile (f3, f4).
+Trials g3 to g7 moved the latest leaf cell later by 0.17 to 0.32 ns. On
+g6's database, the latest leaf cells were gated leaves of tap ``b_west``
+with no trim of their own, below builder buffers that were never moved. The
+trial had taken any builder buffer that drives a leaf cell as a group, and
+some of those also drive other builder buffers, so a buffer in front of one
+of them delayed a whole subtree that its arrivals did not count. Trials h1
+to h3 move only builder buffers whose loads are all leaf cells.
+
+With that fault removed the step is harmless but does almost nothing. Only
+22 to 41 of the 424 builder leaf buffers have all their leaf cells early,
+and the trims fall by 22 to 89 for 0.04 to 0.15 mW. The leaf cells below
+one builder buffer spread nearly as widely as the chip's leaf cells, since
+the spread comes from each leaf cell's own delay (a gate or not, its load
+and wire) and not from the builder's branches. The balance therefore
+belongs at the leaf cell, where the flow's trim already stands. The step
+is not in the flow. Together with the sizes of the gate copies (e4) and the
+trim's tolerance and percentile (f3, f4), it is the third attempt at fewer
+trims, and f1's 1,702 trims stand.

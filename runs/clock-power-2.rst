@@ -121,12 +121,23 @@ of them delayed a whole subtree that its arrivals did not count. Trials h1
 to h3 move only builder buffers whose loads are all leaf cells.
 
 With that fault removed the step is harmless but does almost nothing. Only
-22 to 41 of the 424 builder leaf buffers have all their leaf cells early,
-and the trims fall by 22 to 89 for 0.04 to 0.15 mW. The leaf cells below
-one builder buffer spread nearly as widely as the chip's leaf cells, since
-the spread comes from each leaf cell's own delay (a gate or not, its load
-and wire) and not from the builder's branches. The balance therefore
-belongs at the leaf cell, where the flow's trim already stands. The step
-is not in the flow. Together with the sizes of the gate copies (e4) and the
-trim's tolerance and percentile (f3, f4), it is the third attempt at fewer
-trims, and f1's 1,702 trims stand.
+22 to 41 of the 424 builder leaf buffers could move, and the trims fall by
+22 to 89 for 0.04 to 0.15 mW. A group moves only by whole buffers of 0.12
+to 0.14 ns and only while its latest leaf cell stays below the ceiling,
+and on f1's database (slow corner, placement parasitics, arrivals without
+the trims) the leaf cells of one group spread with a standard deviation of
+0.034 ns about a group mean that itself varies by 0.071 ns. Few groups lie
+a whole step below the ceiling at their latest leaf cell.
+
+The same measurement splits the trims by cause. The leaf cells' inputs
+arrive over 2.378 to 2.718 ns (standard deviation 0.047 ns), which is the
+builder's imbalance. A gated leaf cell then adds 0.316 ns from its clock
+input to the mean of its registers, and an ungated leaf buffer 0.141 ns,
+so the 303 ungated leaf cells start 0.175 ns early. They carry 675 of f1's
+trims (2.2 each), and the 1,457 gated leaf cells carry 1,025 (0.7 each).
+A leaf cell for ungated registers with the delay of a gate copy would
+remove most of the first part, at a cost in cells that is about the same,
+and it was not tried in this job. The step is not in the flow. Together
+with the sizes of the gate copies (e4) and the trim's tolerance and
+percentile (f3, f4), it is the third attempt at fewer trims, and f1's
+1,702 trims stand.

@@ -6,10 +6,120 @@
 ribwort-rmsc release notes
 =============================
 
-1 Release 1.0.1
-===============
+1 Release 1.1
+=============
 
 1.1 Changes
+-----------
+
+Release 1.1 lowers the power of the clock network. In release 1.0.1 the
+CORE_CLK tree took 32.33 mW of the chip's 56.44 mW on the sign-off
+workload, half of it in the tree builder's ``sg13g2_buf_16``
+(``runs/full-11-clock-power.rst``). Three changes to the leaf level,
+decided by trials at the clock tree stage on release 1.0.1's placement
+(``runs/clock-power-1.rst``, ``runs/clock-power-2.rst``), take it to
+21.47 mW:
+
+* the builder's leaf trees use ``sg13g2_buf_4`` and ``sg13g2_buf_8`` only,
+* the builder adds no dummy loads,
+* leaf trims are ``sg13g2_buf_1`` in place of ``sg13g2_buf_2``.
+
+The specification's section 7 describes the leaf level and both balancing
+steps. It was read once more against the requirements alone, and its
+findings are DR-16 to DR-23 in the review table. They called for a clearer
+statement of the rules and no change to the structure. The RTL, the
+constraints, the floorplan, the trunk and taps and the gate copies are
+those of release 1.0.1.
+
+1.2 Verdict
+-----------
+
+Release 1.1 is the tag ``v1.1``. Its recorded run, full run 15, was one
+command from a clean checkout of commit ``f56ec74``, whose build inputs the
+release commit keeps unchanged::
+
+   make signoff NUM_CORES=8 SIGNOFF_ARGS=--record
+
+The sign-off command (version 1.6d) gave SIGNOFF OPEN: 27 checks passed, and
+one item is open, ``routing:top_layer``, the ``tool:`` row of release 1.0.
+Every own check, the scan shift simulation and the four-state reset
+simulation passed. The chip is not signed off, and the ``--release`` run
+was not made, since it admits no open item. The run took 94 minutes at
+``NUM_CORES=8`` on a machine of 15 cores.
+
+1.3 Figures
+-----------
+
+The table gives the figures of full run 15 at the slow corner (1.08 V,
+125 C) and the fast corner (1.32 V, -40 C). Timing is with extracted
+parasitics and 5% on-chip variation.
+
+==========================================  ===============  ===============  ==========
+Figure                                      Slow             Fast             Limit
+==========================================  ===============  ===============  ==========
+Setup slack, worst mode                     +0.568 ns        +2.305 ns        >= 0
+Hold slack, worst mode                      +0.144 ns        +0.057 ns        >= 0
+CORE_CLK skew                               0.522 ns         0.211 ns         0.6 ns
+CORE_CLK insertion from the pad             2.901 ns         1.220 ns         3.5 ns
+PCLK_IN skew, capture registers             0.096 ns         0.041 ns         0.5 ns
+Sensor data-minus-clock spread, 1.0 ns      0.401 ns         0.580 ns         0.8 ns
+Switching spread, rising / falling bank     0.886 / 0.852    0.645 / 0.630    1.0 ns
+                                            ns               ns
+Sensor and serializer windows               met, 28 pins     met, 28 pins     datasheet
+OCLK duty cycle at the pin, late edges      49.47%           48.66%           reported
+==========================================  ===============  ===============  ==========
+
+The typical corner (1.20 V, 25 C) has +2.163 ns of setup slack, +0.091 ns
+of hold slack and a worst clock pin slew of 0.111 ns against 0.15 ns. The
+chip-wide figures are listed below.
+
+==========================================  ==========================================
+Figure                                      Full run 15
+==========================================  ==========================================
+Clock network power, workload, typical      21.47 mW (release goal at most 24.0 mW)
+Power on the workload run, typical          45.58 mW
+Clock cells                                 5,710, 91,671 um2 (5,956 and 115,710 um2
+                                            in release 1.0.1)
+Throughput, workload run                    64.80 Mpixel/s (at least 62.2)
+Worst row offset, bench and final netlist   12,715.5 ns against 15,596.4 ns
+Offset spread, +-200 ppm                    16.95 ns against one OCLK period, 25.51 ns
+Static IR drop, VDD / VSS                   0.58 / 0.52 % (3% per rail)
+Grid current density, worst                 29.1% of the LEF limit
+Utilization of the free area                44.1% on the outline fixed at freeze
+Placed cells, cell area                     42,160, 779,780 um2
+DRC, LVS, antennas                          clean, no waiver
+Gate-level bench, both netlists             18 of 18 runs pass
+Mutants, all / control                      86.7% / 100% (85% / 70%)
+Coverage, lines / branches                  100% / 99.3%
+Scan shift, five chains                     0 mismatches
+==========================================  ==========================================
+
+The clock cells by kind are in section 4 of ``runs/clock-power-2.rst``.
+Setup at the slow corner gained 0.309 ns, because the worst path ends at a
+clock gate copy's enable and the trims in front of the copies are lighter.
+Skew at the slow corner rose by 0.035 ns and hold at the fast corner fell
+by 0.011 ns.
+
+1.4 Open items
+--------------
+
+The items below are open in release 1.1, with full run 15's figures.
+
+* ``routing:top_layer``, the ``tool:`` row: the sign-off command counts the
+  45 bond pads on TopMetal2 as signal wire. ``scripts/layer_check.tcl``
+  passes on 42,468 nets.
+* Utilization is 44.1% against the 52% that fixed the outline at freeze.
+* The OCLK duty cycle at the pin is 48.66% at the fast corner.
+* Four mutants survive the bench.
+* The tree keeps 1,702 trims (3.78 mW). Three attempts at fewer trims are
+  recorded, and a leaf cell for ungated registers with a gate copy's delay
+  was not tried.
+* Only ``NUM_CORES=8`` has been shown to repeat.
+
+2 Release 1.0.1
+===============
+
+2.1 Changes
 -----------
 
 Release 1.0.1 makes the flow repeat exactly. Release 1.0 did not rebuild to
@@ -23,7 +133,7 @@ name order, and make fixes the Python string hash for the layout scripts
 (``runs/repeat-1.rst``). The RTL, the constraints, the floorplan and the
 structure of the clock tree are those of release 1.0.
 
-1.2 Verdict
+2.2 Verdict
 -----------
 
 Release 1.0.1 is the tag ``v1.0.1`` on commit ``f5f7477``. Its recorded
@@ -54,7 +164,7 @@ equal to full run 11's as in section 5 of ``runs/repeat-1.rst``. It took 102
 minutes at ``NUM_CORES=8`` on a machine of 15 cores, beside a trial run of
 the clock tree.
 
-1.3 Figures
+2.3 Figures
 -----------
 
 The table gives the figures of full run 11 (and of full run 12, which are
@@ -104,7 +214,7 @@ range of release 1.0's rebuilds (setup +0.310 to +0.447 ns, hold +0.032 to
 drew. The worst setup path ends at a clock gate copy's enable, as in
 release 1.0.
 
-1.4 Open items
+2.4 Open items
 --------------
 
 The items below are open in release 1.0.1, with full run 11's figures.
@@ -130,10 +240,10 @@ Thread count                        the flow repeats at a fixed
                                     figures are those of 8
 ==================================  ==========================================
 
-2 Release 1.0
+3 Release 1.0
 =============
 
-2.1 The chip
+3.1 The chip
 ------------
 
 ribwort-rmsc is a Quad-Bayer HDR fusion and remosaic companion chip in IHP
@@ -151,7 +261,7 @@ The chip is one flat level, ``ribwort_rmsc``, on a die of 2845.8 x 2160 um
 with 67 pads, ten SRAM macros and 42,283 placed standard cells. Every
 register is on one of five scan chains.
 
-2.2 Verdict
+3.2 Verdict
 -----------
 
 Release 1.0 was built and judged by one command from a clean checkout of
@@ -171,7 +281,7 @@ not signed off. SIGNOFF PASS was not reached, and the sign-off command's
 The tag ``v1.0`` is on the commit that adds these notes. The commits after
 ``62044e9`` change only documents and records, and no build input.
 
-2.3 Figures
+3.3 Figures
 -----------
 
 The table gives the figures of full run 7 at the slow corner (1.08 V,
@@ -215,7 +325,7 @@ Coverage, lines / branches                  100% / 99.3%
 Scan shift, five chains                     0 mismatches
 ==========================================  ==========================================
 
-2.4 Hand-off views
+3.4 Hand-off views
 ------------------
 
 ``make views`` builds the views from a clean checkout into
@@ -227,7 +337,7 @@ The README lists each view with the stage that makes it. The pinout
 (``doc/interface.rst``, with section 3.5 generated from full run 7's
 reports) and the integration notes (``doc/integration.rst``) go with them.
 
-2.5 Open items
+3.5 Open items
 --------------
 
 The items below are open in release 1.0.

@@ -141,3 +141,105 @@ and it was not tried in this job. The step is not in the flow. Together
 with the sizes of the gate copies (e4) and the trim's tolerance and
 percentile (f3, f4), it is the third attempt at fewer trims, and f1's
 1,702 trims stand.
+
+4 Release run
+=============
+
+Full run 15 is the release run of 1.1: ``make signoff NUM_CORES=8
+SIGNOFF_ARGS=--record`` from a clean checkout of commit ``f56ec74`` with an
+empty HOME, 94 minutes (33 to the views, 56 for the sign-off command, 5 for
+the own checks and simulations). Its placement equals full run 11's byte for
+byte, and its ``6_cts.odb`` equals trial f1's, so the tree stage log is f1's:
+
+.. code-block:: text
+
+   Clock taps balanced to 2.876 ns with 6 buffers
+   Leaf trim 0: 770 leaves trimmed, 1170 buffers in all
+   Leaf trim 1: 529 leaves trimmed, 1700 buffers in all
+   Leaf trim: leaves now 2.877 to 3.053 ns
+   Divider trim: 3 registers at 2.762 ns, earliest leaf 2.877 ns, 1 buffers on each side
+
+The sign-off command gave SIGNOFF OPEN with 27 checks passed and only
+``routing:top_layer`` open, the ``tool:`` row of the bond pads. Every own
+check, the scan shift simulation and the four-state reset simulation
+passed. The clock network of the workload fell from 32.33 to 21.47 mW:
+
+.. code-block:: text
+
+   clock_power: clock network 21.471 mW, sign-off 21.471 mW; chip 45.581 mW, sign-off 45.581 mW
+   PASS  core_skew_rise         0.522 ns over 6681 clock pins, at most 0.6
+   PASS  core_insertion         2.901 ns from core_clk to u_core/u_config/compand_in_force[24]_reg/CLK, at most 3.5
+   clocks slew/func/typ_1p20V_25C pass 110.62 ps (at most 150), u_core/u_linebuf/u_fused_rows/valid_2_reg/CLK; 0 of 6882 pins over
+
+The table gives the clock cells by kind in full runs 11 and 15, from
+``runs/full-11-clock-power.rst`` and ``runs/full-15-clock-power.rst``
+(``make clock-power``, CORE_CLK and PCLK_IN together).
+
+=================================  =====  ========  =====  ========
+Kind                               Full run 11      Full run 15
+---------------------------------  ---------------  ---------------
+                                   Cells  mW        Cells  mW
+=================================  =====  ========  =====  ========
+builder buffers                      659    16.595    659     9.466
+builder dummy loads                  295     2.213      0     0.000
+leaf trim buffers                   1653     5.263   1702     3.782
+clock gate copies                   1232     3.975   1232     3.963
+buffers behind the gates            1506     1.634   1506     1.635
+leaf buffers to registers, SRAMs     303     1.580    303     1.569
+RTL clock gates                      274     0.617    274     0.614
+trunk, taps, tap delays              17     0.371     17     0.362
+OCLK divider, spine, pad buffer       17     0.082     17     0.082
+all clock cells                     5956    32.329   5710    21.471
+=================================  =====  ========  =====  ========
+
+The clock cells' area fell from 115,710 to 91,671 um2. The builder's
+buffers keep their count and positions but are now ``sg13g2_buf_8`` and
+``sg13g2_buf_4``, the dummy loads are gone, and each trim costs 2.2 uW in
+place of 3.2 uW. The table compares the chip's figures.
+
+============================================  ===============  ===============
+Figure                                        Full run 11      Full run 15
+============================================  ===============  ===============
+Clock network power, typical                  32.33 mW         21.47 mW
+Chip power, typical                           56.44 mW         45.58 mW
+Setup slack, slow / typical / fast            +0.259 / +2.165  +0.568 / +2.163
+                                              / +2.311 ns      / +2.305 ns
+Hold slack, slow / typical / fast             +0.199 / +0.115  +0.144 / +0.091
+                                              / +0.068 ns      / +0.057 ns
+CORE_CLK skew, slow / fast                    0.487 / 0.202    0.522 / 0.211
+                                              ns               ns
+CORE_CLK insertion, slow / fast               2.819 / 1.217    2.901 / 1.220
+                                              ns               ns
+Clock pin slew, worst, typical                107.4 ps         110.6 ps
+PCLK_IN capture skew, slow / fast             0.081 / 0.047    0.096 / 0.041
+                                              ns               ns
+Sensor spread, slow / fast                    0.386 / 0.586    0.401 / 0.580
+                                              ns               ns
+Switching spread, rising bank, slow / fast    0.889 / 0.646    0.886 / 0.645
+                                              ns               ns
+OCLK duty cycle at the pin, slow / fast       49.74 / 48.71%   49.47 / 48.66%
+Static IR drop, VDD / VSS                     0.78 / 0.68%     0.58 / 0.52%
+Grid current density, worst                   45.8%            29.1%
+Cell area, utilization                        803,219 um2,     779,780 um2,
+                                              45.5%            44.1%
+============================================  ===============  ===============
+
+The worst setup path still ends at a gate copy's enable
+(``u_core/u_capture/word_valid_reg`` to ``_37686__split_3/GATE``), with
+0.31 ns more slack than in full run 11, since the leaf trims in front of
+the copies are lighter. Skew at the slow corner rose by 0.035 ns to
+0.522 ns, and hold at the fast corner fell by 0.011 ns to +0.057 ns.
+``runs/full-15-clock.png`` shows the registers' clock arrivals,
+``runs/full-15-route.png`` the routed chip and
+``runs/full-15-congestion.png`` the global route (no GCell over 100%, 99th
+percentile 77.3%).
+
+5 Not done
+==========
+
+The trims remain: 1,702 ``sg13g2_buf_1`` take 3.78 mW, 17.6% of the clock
+network. Section 3 splits them by cause, and a leaf cell for the ungated
+registers with a gate copy's delay was not tried. The builder's buffers
+are now the largest kind at 9.47 mW. A weaker clustering buffer saved
+2 mW at the tree stage (trial e9) but took the skew to 0.531 ns there, and
+was not taken. Only ``NUM_CORES=8`` was run.

@@ -39,6 +39,7 @@ full-11, recorded, 1.0.1   74e866c  sign-off  +0.259      --      +0.068  0     
 full-12, rebuild beside    74e866c  sign-off  +0.259      --      +0.068  0          0    803,219
 full-13, rebuild of tag    f5f7477  sign-off  +0.259      --      +0.068  0          0    803,219
 full-14, clock tree trial  (trial)  sign-off  +0.541      --      +0.061  0          0    782,070
+full-15, recorded, 1.1     f56ec74  sign-off  +0.568      --      +0.057  0          0    779,780
 =========================  =======  ========  ==========  ======  ======  =========  ===  =========
 
 The records:
@@ -89,6 +90,12 @@ The records:
   settings at the clock tree stage, and full run 14, a whole run of the best
   of them (22.93 mW of clock power against 32.33 mW), which is not in the
   flow.
+* ``clock-power-2.rst``: the leaf trims of release 1.1 (``sg13g2_buf_1``),
+  trials of the trim rule and of group trims at the builder's buffers, and
+  full run 15, the recorded run of release 1.1 (21.47 mW of clock power),
+  with ``full-15-clock-power.rst``, ``full-15-route.png``,
+  ``full-15-clock.png``, ``full-15-congestion.png`` and
+  ``full-15-interface.txt``.
 * ``area-breakdown.rst``: the cell area of full runs 3 and 6 by kind of cell,
   which explains the lower utilization on the outline fixed at freeze.
 

@@ -34,7 +34,7 @@ those of release 1.0.1.
 1.2 Verdict
 -----------
 
-Release 1.1 is the tag ``v1.1``. Its recorded run, full run 15, was one
+Release 1.1 is the tag ``v1.1`` on commit ``1559ce6``. Its recorded run, full run 15, was one
 command from a clean checkout of commit ``f56ec74``, whose build inputs the
 release commit keeps unchanged::
 
@@ -46,6 +46,17 @@ Every own check, the scan shift simulation and the four-state reset
 simulation passed. The chip is not signed off, and the ``--release`` run
 was not made, since it admits no open item. The run took 94 minutes at
 ``NUM_CORES=8`` on a machine of 15 cores.
+
+Full run 16 rebuilt the release commit ``1559ce6`` from a clean checkout,
+with ``make signoff NUM_CORES=8`` and ``record`` comparing it with full run
+15's figures. It gave SIGNOFF OPEN with 28 checks passed, ``record`` among
+them (16 of 16 items), and only ``routing:top_layer`` open, and every own
+check and both simulations passed. Every checkpoint from ``1_synth.v`` to
+``8_final.odb``, the netlist, DEF, LEF and SPEF files are equal to full run
+15's, the GDS apart from the time stamps of its 332 date records, and the
+own check reports too. Of the sign-off command's 90 figures only the
+bench's wall time differs. It took 103 minutes, beside the project's CI run
+for its first minutes.
 
 1.3 Figures
 -----------

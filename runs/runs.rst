@@ -40,6 +40,7 @@ full-12, rebuild beside    74e866c  sign-off  +0.259      --      +0.068  0     
 full-13, rebuild of tag    f5f7477  sign-off  +0.259      --      +0.068  0          0    803,219
 full-14, clock tree trial  (trial)  sign-off  +0.541      --      +0.061  0          0    782,070
 full-15, recorded, 1.1     f56ec74  sign-off  +0.568      --      +0.057  0          0    779,780
+full-16, rebuild of tag    1559ce6  sign-off  +0.568      --      +0.057  0          0    779,780
 =========================  =======  ========  ==========  ======  ======  =========  ===  =========
 
 The records:
@@ -93,6 +94,7 @@ The records:
 * ``clock-power-2.rst``: the leaf trims of release 1.1 (``sg13g2_buf_1``),
   trials of the trim rule and of group trims at the builder's buffers, and
   full run 15, the recorded run of release 1.1 (21.47 mW of clock power),
+  and full run 16, the rebuild of the tag ``v1.1`` that passed ``record``,
   with ``full-15-clock-power.rst``, ``full-15-route.png``,
   ``full-15-clock.png``, ``full-15-congestion.png`` and
   ``full-15-interface.txt``.

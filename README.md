@@ -10,7 +10,7 @@ forwarded clock. The core runs at 117.6 MHz (8.503 ns at the slow corner,
 `ribwort_rmsc`, with its pad ring, ten SRAM macros and 24,341 logic cells at
 synthesis, on a die of 2845.8 um by 2160 um.
 
-Release 1.1 (tag `v1.1`, notes in `doc/release.rst`) lowers the clock
+Release 1.1 (tag `v1.1` on commit `1559ce6`, notes in `doc/release.rst`) lowers the clock
 network's power from 32.33 mW to 21.47 mW on the sign-off workload with
 every target still met (`runs/clock-power-2.rst`). It was built and judged
 as one command from a clean checkout of commit `f56ec74` (`make signoff
@@ -28,6 +28,9 @@ sign-off command was not made, since it admits no open item.
 The flow repeats exactly at a fixed thread count since release 1.0.1: two
 clean builds of one commit write the same database at every stage, the same
 views and the same GDS apart from its time stamps (`runs/repeat-1.rst`).
+Full run 16, `make signoff NUM_CORES=8` from a clean checkout of the release
+commit `1559ce6`, rebuilt full run 15 file for file and passed `record`
+against it (SIGNOFF OPEN, 28 checks passed).
 
 <img src="runs/full-15-route.png" width="480" alt="Routed chip: macro rows, two logic channels, turned weight macros, pad ring">
 

@@ -237,10 +237,10 @@ percentile 77.3%).
 Full run 16 rebuilt the release commit ``1559ce6`` (full run 15's
 ``runs/signoff.csv`` and documents on ``f56ec74``) with ``make signoff
 NUM_CORES=8``. It gave SIGNOFF OPEN with 28 checks passed, ``record`` among
-them with 16 of 16 items. A comparison of the two build folders by
-content found every checkpoint, the
-netlist, DEF, LEF and SPEF equal to full run 15's. The GDS files differ only
-in their 332 date records, and the own check reports are identical.
+them with 16 of 16 items. A comparison of the two build folders by content
+found every checkpoint, the netlist, DEF, LEF and SPEF equal to full run
+15's. The GDS files differ only in their 332 date records, and the own check
+reports are identical.
 
 5 Not done
 ==========

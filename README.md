@@ -158,8 +158,8 @@ runs the model's self-test, checks that `tests/cases/` equals a fresh
 generation, runs `signoff run signoff/ribwort_rmsc.toml --only
 lock,design,bench,mutants,coverage`, builds the flow through placement (`make place`),
 runs `signoff run --early` on the placed database and the placement check
-(`make check-placement`). It prints `N passed, N failed`. Its run at commit `802902e` took 5.1
-minutes on 8 threads of a 15-core machine, beside a trial run of the flow.
+(`make check-placement`). It prints `N passed, N failed`. Its run at commit `1559ce6` took 6.1
+minutes on 8 threads of a 15-core machine, beside full run 16.
 
 The bench's checks were seen to fail on purpose: the run `+test=packets
 +expect=packets_bad` compares against an expected file with one status word

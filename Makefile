@@ -265,6 +265,12 @@ checks:
 	CHECK_ODB=$(CHECK_ODB) CHECK_SPEF=$(CHECK_SPEF) CHECK_IR=$(CHECK_IR) CHECK_DIR=$(CHECK_DIR) \
 	  CHECK_CASE=$(CHECK_CASE) CHECK_THREADS=$(CHECK_THREADS) bash scripts/run_checks.sh
 
+# Supply sources for the [power] table of the sign-off configuration
+.PHONY: supply-sources
+
+supply-sources: $(FLOW_DIR)/4_pdn.odb
+	@CHECK_ODB=$(FLOW_DIR)/4_pdn.odb openroad -no_init -exit -threads 1 scripts/supply_sources.tcl | grep '^sources'
+
 # Standard-cell area by kind of cell, kept out of checks and signoff
 .PHONY: cell-area
 

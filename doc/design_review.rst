@@ -337,3 +337,102 @@ registers (they do not: specification 2.3 puts the PCLK_IN registers on
 chain 4 alone), and whether the flow's later steps leave the gate copies
 alone (the sign-off equivalence check compares the final netlist with the
 RTL).
+
+5 Review of the release 1.2 floorplan
+=====================================
+
+For release 1.2 the outline was fixed again on the released flow's cell area
+and the floorplan of section 6 was redesigned, with the weight macros in one
+column east of the macro columns. Sections 6 and 8.2 of the specification
+were read once against the requirements alone, while the figures of the
+floorplan trial were still open in 8.2. The reading recomputed the width and
+area budgets and the pad positions by hand and ran no tool. The table gives
+each finding with the fix or the reason for none, and the run that covers
+it.
+
+.. list-table:: Findings on the release 1.2 floorplan
+   :header-rows: 1
+   :widths: 8 36 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-24
+     - With full run 15's 779,780 um2 the core width for 52% is 1974.9 um,
+       but 1971.8 um was chosen, which gives 52.16%, and the trial figures
+       that would justify the choice were still open.
+     - medium
+     - Section 8.2 now gives the trial's final cell area and utilization
+       on the 1971.8 um core, and the width is kept at the trial's, so the
+       release run repeats the layout that was judged. The target is 52%
+       within one point, judged by ``scripts/utilization.tcl`` on the final
+       database.
+     - ``scripts/utilization.tcl`` (floorplan trial C2, full run 17)
+   * - DR-25
+     - The weight macros' upright TopMetal1 stripes and the core mesh's
+       TopMetal1 stripes cover the same column at different pitches, and
+       without a pitch and offset the claim that VDD crosses both supply
+       ranges of each turned macro cannot be checked.
+     - medium
+     - The power grid generator removes the core mesh within each macro
+       grid and its 2 um halo, as on releases 1.0 to 1.1. The text now
+       gives the stripes' width and pitch and says that the grid and IR
+       checks show both ranges connected.
+     - sign-off ``macros``, ``grid``, ``ir`` and ``drc``,
+       ``scripts/current_density.py`` (full run 17)
+   * - DR-26
+     - The rule counts each macro gap with 12 um halos on both sides, but
+       the A2/B1 back gap is 10 um, so either the halos overlap or the
+       channels are 338.6 um and the blocked area 22,637 um2 larger.
+     - low
+     - The halos overlap: the back edges carry no pins and the back gap
+       holds no cells. The text now says so. The blocked area is the union
+       of the macros and their halos, as ``scripts/utilization.tcl``
+       measures it.
+     - ``halo_blockages`` of ``scripts/utilization.tcl``, ``keep_outs`` of
+       ``scripts/check_placement.tcl`` (CI, full run 17)
+   * - DR-27
+     - The width table mixed the row through the weight column with
+       vertical and lower regions, its minimums summed to 1921.74 um and
+       not the stated 1921.6 um, and the corridor's 50 um was not
+       derived from its contents.
+     - low
+     - Two tables now, the row through the weight column and the other
+       regions. The sum reads 1921.7 um, and the corridor's 26 um
+       between its halos is given to the trunk and reset buffers.
+     - region lines of ``flow/3_macro.tcl`` and the region checks of
+       ``scripts/check_placement.tcl`` (CI)
+   * - DR-28
+     - A core inset of 345 um gives a core 1470 um high, while the core is
+       1466.64 um high and its insets differ per edge.
+     - low
+     - The text now gives the core box, 388 rows of 3.78 um, and each
+       edge's inset.
+     - core area in the pinout table (full run 17)
+   * - DR-29
+     - With 25 sites on the north edge no site centre falls within the
+       50 um corridor, so the ``core_clk`` pad cannot stand over it.
+     - low
+     - The pad stands on the nearest site, 36.4 um east of the corridor's
+       centre, and its wire jogs to the first trunk buffer. The placement
+       check holds the pad within one site pitch of the corridor.
+     - ``clock_pad`` of ``scripts/check_placement.tcl`` (CI), CORE_CLK
+       insertion by ``scripts/clock_checks.tcl`` (full run 17)
+   * - DR-30
+     - The east strip is a soft blockage, which keeps global placement out
+       of it, yet it must hold the banks and the divider, and the divider
+       was listed in two regions.
+     - low
+     - The banks and the divider are placed by script before global
+       placement, which the text now says. The divider is listed in the
+       east strip only.
+     - serializer windows, switching spread and OCLK duty by
+       ``scripts/port_checks.tcl`` (full run 17)
+
+The reading found nothing it could show against the vertical arrangement,
+the pin edges and orientations, the pad counts, the outline history or the
+region contents of the west band, the register gap and the corridor. It had
+no data for the rise delay's figures, which rest on the interface data
+sheet.

@@ -34,7 +34,7 @@ those of release 1.0.1.
 1.2 Verdict
 -----------
 
-Release 1.1 is the tag ``v1.1`` on commit ``1559ce6``. Its recorded run, full run 15, was one
+Release 1.1 is commit ``1559ce6``. Its recorded run, full run 15, was one
 command from a clean checkout of commit ``f56ec74``, whose build inputs the
 release commit keeps unchanged::
 
@@ -147,7 +147,7 @@ structure of the clock tree are those of release 1.0.
 2.2 Verdict
 -----------
 
-Release 1.0.1 is the tag ``v1.0.1`` on commit ``f5f7477``. Its recorded
+Release 1.0.1 is commit ``f5f7477``. Its recorded
 run, full run 11, was one command from a clean checkout of commit
 ``74e866c``, whose build inputs the release commit keeps unchanged::
 
@@ -289,7 +289,7 @@ finds no signal or clock wire above Metal5. Because of that row the chip is
 not signed off. SIGNOFF PASS was not reached, and the sign-off command's
 ``--release`` run was not made, since it admits no open item.
 
-The tag ``v1.0`` is on the commit that adds these notes. The commits after
+Release 1.0 is commit ``9f2f8a3``, which adds these notes. The commits after
 ``62044e9`` change only documents and records, and no build input.
 
 3.3 Figures

@@ -333,20 +333,19 @@ earlier than, its read registers.
 6 Floorplan
 ===========
 
-The die is 2845.8 um by 2160 um, the outline that 52% utilization gave at RTL
-freeze (section 8.2), and the core is 2155.7 um by 1466.6 um. Data flows from
-west to east along channel A, down the east end and along channel B to the
-east pads. The macros block Metal1 to Metal4 and only Metal5 crosses them, so
-each pin edge faces a logic channel. The table lists the regions from north
-to south.
+The die is 2662.1 um by 2160 um, the outline that 52% utilization gives on
+the cell area of the released flow (section 8.2). The core is 1971.84 um
+wide (4108 sites of 0.48 um) and 1466.64 um high (388 rows of 3.78 um), with
+its lower left corner at (345.12, 347.76) um. Data flows from west to east
+along channel A, down the east end and along channel B to the east pads. The
+macros block Metal1 to Metal4 and only Metal5 crosses them, so each pin edge
+faces a logic channel. The table lists the regions from north to south and
+then from west to east.
 
 ======================  ==========================================  ===========
 Region                  Contents                                    Orientation
 ======================  ==========================================  ===========
 row N, north core edge  ``u_raw0``, ``u_raw1``                      R0
-weight block, north-    ``u_weight0`` and ``u_weight1`` side by     R90, R270
-east corner             side, pin edges facing each other across
-                        the weight read registers and filter
 channel A               raw packing and read registers, raw
                         window, fusion
 row A2                  ``u_raw2``, ``u_raw3``                      MX
@@ -354,40 +353,91 @@ row B1                  ``u_fused0``, ``u_fused1``                  R0
 channel B               fused packing and read registers, fused
                         window, remosaic, output FIFO, companding
 row S, south core edge  ``u_fused2``, ``u_fused3``                  MX
-west band               capture stage at each sensor pad, input
-                        FIFO, parser, configuration registers
-east region and strip   fused write path around the A2/B1 stack,
-                        output banks and XOR at each serializer
+west band               capture stage at each sensor pad, PCLK_IN
+                        tree
+weight column, east of  ``u_weight0`` at the north core edge and    R270, R270
+rows N to B1            ``u_weight1`` below it, pin edges west
+register gap            weight read registers and filter, fused
+                        write path past the A2/B1 stack
+east region, below the  east ends of channel B and of the fused
+weight column           write path, output FIFO
+east strip              output banks and XOR at each serializer
                         pad, divider at the ``oclk`` pad
 ======================  ==========================================  ===========
 
-The region widths are computed from the core box and the macro sizes by
-``flow/3_macro.tcl``, which stops if one comes out below the minimum in the
-next table. Each gap between macros is counted with its halos inside it
-(4 um on a pin edge, 12 um elsewhere).
+The 512x64 macros are 784.48 um wide and 191.34 um high, with their pins on
+a long edge, and the 256x32 macros 416.64 um by 118.78 um. Four macro rows
+and the 10 um back gap of rows A2 and B1 leave two channels of 345.6 um. The
+back edges of rows A2 and B1 carry no pins, so their halos overlap in the
+back gap, which holds no cells. The weight column reaches 857.3 um down from
+the north core edge, 119 um below the top of row B1.
 
-==========================================  ========  ===========
-Region                                      Minimum   Built
-==========================================  ========  ===========
-west band, core edge to ``u_raw0``          100 um    100.0 um
-corridor between the macro columns          50 um     50.0 um
-gap from ``u_raw1`` to ``u_weight0``        20 um     20.0 um
-register gap between the weight macros      60 um     60.0 um
-east strip beside the weight block          40 um     107.2 um
-east region beside the A2/B1 stack          400 um    424.7 um
-==========================================  ========  ===========
+The next table gives the regions of a row through the weight column, from
+west to east, each gap between macros counted with its halos inside it
+(4 um on a pin edge, 12 um elsewhere). Each minimum follows from what the
+region must hold.
 
-The 256x32 macros are turned by 90 degrees, so their pins face each other
-across the register gap, which opens south into channel A. Their Metal4
-supply strips then lie horizontal, and their macro grid uses upright
-TopMetal1 stripes with stacked vias down to Metal4, at the pitch of the
-Metal5 grid of the other macros, which puts a VDD stripe over both the VDD!
-and the VDDARRAY! range of each macro. The strip along the east pads beside
-the weight block is kept free of logic by a soft blockage and holds the
-output banks of the pads there.
+=======================================  ========  ========  ==============================================
+Region                                   Minimum   Built     Sized by
+=======================================  ========  ========  ==============================================
+west band, core edge to ``u_raw0``       60 um     60.0 um   capture stage at the pad (31.2 um), PCLK_IN
+                                                             tree, 12 um halo
+two 512x64 macros                        1569.0    1569.0    2 x 784.48 um
+corridor between the macro columns       50 um     50.0 um   two 12 um halos, 26 um for the trunk
+                                                             buffers (12 um wide) and the reset buffers
+                                                             beside them
+register gap, east column to the         72 um     112.0 um  12 um and 4 um halos, one column of read
+weight pin edges                                             registers (16.8 um) within 30 um of the
+                                                             pins, the weight filter
+turned 256x32 macro                      118.8 um  118.8 um  macro height
+halo east of the weight macros           12 um     12.0 um
+east strip beside the weight macros      40 um     50.1 um   bank pair, XOR and pad buffer at each pad
+=======================================  ========  ========  ==============================================
+
+The minimums add up to a core of 1921.7 um. The 52% outline is 50.1 um
+wider, and 40 um of that goes to the register gap, because the east end of
+channel A holds the fusion, the weight filter and the fused write path and
+is the most crowded part of the core (runs/floorplan-5.rst). The other
+regions follow from these.
+
+=======================================  ========  ========  ==============================================
+Region                                   Minimum   Built     Sized by
+=======================================  ========  ========  ==============================================
+gap between the two weight macros        24 um     24.0 um   two 12 um halos
+east region, A2/B1 halo to core edge     230 um    280.9 um  the weight column and east strip beside it
+=======================================  ========  ========  ==============================================
+
+``flow/3_macro.tcl`` computes every region from the core box and the macro
+sizes and stops if one comes out below its minimum.
+
+Both 256x32 macros are turned R270, so their pins face west across the
+register gap, which opens north-west into channel A's east end where the
+fusion stands. ``u_weight0`` is placed against the north core edge and
+``u_weight1`` 24 um below it, so the pair reaches down into row B1's height
+and leaves the east region below it free for channel B's east end. Their
+Metal4 supply strips lie horizontal, and their macro grid uses upright
+TopMetal1 stripes 2.2 um wide at a pitch of 50 um, VDD and VSS 25 um apart,
+with stacked vias down to Metal4. The power grid generator removes the core
+mesh's TopMetal1 stripes over each macro and its 2 um grid halo, so the two
+grids do not overlap. At that pitch a VDD stripe crosses both the VDD! range
+within 38.8 um of the pin edge and the VDDARRAY! range beyond 45.5 um of each
+turned macro, as sign-off's grid and IR checks show. The strip along the east
+pads beside the weight column is a soft blockage, so global placement leaves
+it empty. The output banks of the pads there and the divider are placed into
+it by script before global placement, the divider in up to four rows at the
+``oclk`` pad.
+
+Earlier outlines placed the weight macros side by side with their pin edges
+facing each other in the north-east corner (2845.8 um die). That row needs
+2088 um of core, so at 52% of the current cell area the pair has to stand in
+one column. A column in the corridor would cut channel A, and one in the west
+band would push the capture stages away from their pads, so the column stands
+east of the macro columns, next to the fusion that writes and reads it.
 
 The corridor carries the CORE_CLK trunk and the resets. The ``core_clk`` pad
-stands on the north pad site over the corridor.
+stands on the north pad site nearest the corridor, whose centre is 36.4 um
+east of the corridor's centre on this outline, and the pad's wire jogs to
+the first trunk buffer at the corridor's centre outside the macro rows.
 
 A short edge holds 640 um of corners and pad-row offset plus 80 um a pad
 site. The east edge needs 15 serializer pads and two IOVDD/IOVSS pairs, so
@@ -419,10 +469,17 @@ CORE_CLK runs from the ``core_clk`` pad down a trunk of ``sg13g2_buf_16``
 placed by script in the corridor: one below the pad, one on the centre line
 of channel A and the root on the centre line of the A2/B1 stack, which lies
 midway between the channels. From the root, matched branch buffers stand at
-mirrored points on the centre lines of channels A and B, and a third in the
-middle of the east region. Each channel branch drives two taps mirrored about
-the corridor, a quarter of the macro rows' width to either side, and the east
-branch drives one tap. Every CORE_CLK sink is assigned to the tap of its
+mirrored points on the centre lines of channels A and B. A third branch
+buffer stands one row below channel B's and drives two repeaters along
+channel B's centre line, a third and two thirds of the way to the east
+region, and the second repeater drives the east tap in the middle of the
+east region below the weight macros. Each channel branch drives two taps
+mirrored about the corridor, a quarter of the macro rows' width to either
+side. The repeaters keep every trunk net below about 700 um: the placement
+estimate takes clock wire at the average resistance of the leaf nets, about
+three times that of the Metal4 and Metal5 wire that a long trunk net is
+routed on, and a single 1.4 mm net from the root to the east tap was timed
+0.21 ns slower before routing than after extraction. Every CORE_CLK sink is assigned to the tap of its
 region, and the tree builder makes only the leaf trees below the five taps
 (``flow/clock_tree.tcl``).
 
@@ -546,26 +603,47 @@ shows on the RTL and on the netlists.
 -----------
 
 The outline follows from 52% utilization of the core area left free by the
-macros and their halos. The table gives the figures it rests on, from the
-final database of full run 3, which holds the clock-gate copies, their
-buffers and the hold ECO cells.
+macros and their halos. At RTL freeze it was computed from the final database
+of full run 3, whose 920,070 um2 of standard cells gave a die of 2845.8 um by
+2160 um. That database still held the early flow's clock buffers below the
+gates and its hold cells. The released flow makes neither from the same RTL,
+so release 1.1 (full run 15) filled only 44.1% of that outline. The RTL stays
+frozen, and the outline is fixed again on the cell area that the released
+flow makes from it, with the floorplan of section 6.
 
-==========================================  ==================
-Figure                                      Value
-==========================================  ==================
-Standard-cell area, final                   920,070 um2
-Macros and halos                            1,392,058 um2
-Free area at 52%                            1,769,365 um2
-Core height (19 pad sites on a short edge)  1466.6 um
-Core width at 52%                           2155.6 um
-Die at 52%                                  2845.8 x 2160.0 um
-Core width that the plan's macro rows need  2207.6 um
-==========================================  ==================
+The core height is fixed by the 19 pad sites of a short edge. The core width
+then follows from the cell area and the area of the macros and halos, which
+the new floorplan gives by measurement. The table gives the figures and the
+run that gave each.
 
-The outline at 52% is therefore 2.85 mm by 2.16 mm, with a core of 2156 um
-by 1467 um. The earlier rows N and A2 each held two 512x64 macros and one
-256x32 macro and needed a core of 2208 um, so the 256x32 macros were turned
-and moved into the north-east corner (section 6). Full runs 1 to 3 were built
-on the earlier die of 3.0 mm by 2.16 mm, and full run 4 on this outline. The
-halos of the new floorplan differ from those of the computation, so its
-utilization is measured again by ``scripts/utilization.tcl``.
+=============================================  ==================  ========================
+Figure                                         Value               Run
+=============================================  ==================  ========================
+Standard-cell area, final, release 1.1         779,780 um2         full run 15
+Macros and halos, section 6 floorplan          1,396,759 um2       floorplan trial C2
+Free area at 52%                               1,499,577 um2
+Core height (19 pad sites on a short edge)     1466.6 um
+Core width at 52%                              1974.9 um
+Standard-cell area, final, core 1971.8 um      785,964 um2         floorplan trial C3
+Utilization of that trial                      52.6%               floorplan trial C3
+Core width at 52% from that trial              1982.9 um           floorplan trial C3
+Core width chosen, on the site grid            1971.8 um
+Die                                            2662.1 x 2160.0 um
+=============================================  ==================  ========================
+
+Trials C2 and C3 are the same floorplan, C3 with the repeaters of the east
+clock branch (section 7), and both were built through to the final database
+(runs/floorplan-5.rst). The trial's final database holds 6,184 um2 more
+cells than full run 15, split by kind of cell in runs/floorplan-5.rst. The
+core width is kept at the trial's own
+1971.8 um, where the trial fills 52.6%, within one point of the target, so
+that the release run repeats the layout that was judged. A core 11 um wider
+would give 52.0% on a layout that was not judged.
+
+The die is 5.75 mm2 against 6.15 mm2 before. The west and east edges keep
+their 19 pad sites, and the core stands 345.1 um inside the west and east die
+edges and 347.8 um and 345.6 um inside the south and north edges, as before.
+The north and south edges hold 25 pad sites instead of 27, and
+``flow/2_floorplan.tcl`` places their pads again, ``core_clk`` on the site
+nearest the corridor. Full runs 1 to 3 were built on a die of 3.0 mm by 2.16 mm, full runs 4 to 16
+on 2845.8 um by 2160 um, and full runs from 17 on on this outline.

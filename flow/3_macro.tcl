@@ -52,17 +52,19 @@ set row_s_top   [expr {$core_y0 + $large_height}]
 set column_0 [expr {$core_x0 + $west_band}]
 set column_1 [expr {$column_0 + $large_width + $clock_corridor}]
 
-# Turned weight macros stand side by side east of u_raw1, pin edges facing
-# across the register gap.
-set weight_0 [expr {$column_1 + $large_width + $weight_gap}]
-set weight_1 [expr {$weight_0 + $small_height + $weight_reg_gap}]
+# Turned weight macros stand one above the other east of the macro columns,
+# pin edges facing west across the register gap into channel A's east end.
+set stack_end     [expr {$column_1 + $large_width}]
+set weight_column [expr {$stack_end + $weight_gap}]
+set weight_0_top  $row_n_top
+set weight_1_top  [expr {$weight_0_top - $small_width - $weight_stack_gap}]
 
-# unit        column    top of row    orientation  pin edge
+# unit        column         top of row    orientation  pin edge
 set plan {
-  u_raw0      column_0  row_n_top     R0           south
-  u_raw1      column_1  row_n_top     R0           south
-  u_weight0   weight_0  row_n_top     R90          east
-  u_weight1   weight_1  row_n_top     R270         west
+  u_raw0      column_0       row_n_top     R0           south
+  u_raw1      column_1       row_n_top     R0           south
+  u_weight0   weight_column  weight_0_top  R270         west
+  u_weight1   weight_column  weight_1_top  R270         west
   u_raw2      column_0  row_a2_top    MX           north
   u_raw3      column_1  row_a2_top    MX           north
   u_fused0    column_0  row_b1_top    R0           south
@@ -75,17 +77,15 @@ set plan {
 # Region widths
 # ----------------------------------------------------------------------------
 
-set weight_end   [expr {$weight_1 + $small_height}]
-set stack_end    [expr {$column_1 + $large_width}]
-set weight_floor [expr {$row_n_top - $small_width}]
+set weight_end   [expr {$weight_column + $small_height}]
+set weight_floor [expr {$weight_1_top - $small_width}]
 set regions [list \
-  west_band    [expr {$column_0 - $core_x0}]                           $west_band \
-  corridor     [expr {$column_1 - $column_0 - $large_width}]           $clock_corridor \
-  weight_gap   [expr {$weight_0 - $stack_end}]                         $weight_gap \
-  register_gap [expr {$weight_1 - $weight_0 - $small_height}]          $weight_reg_gap \
-  east_strip   [expr {$core_x1 - $weight_end - $halo_other}]           $east_strip_min \
-  east_region  [expr {$core_x1 - $stack_end - $halo_other}]            $east_region_min \
-  channel_a    [expr {$weight_floor - ($row_a2_top + $halo_pin_side)}] $read_reach]
+  west_band    [expr {$column_0 - $core_x0}]                       $west_band \
+  corridor     [expr {$column_1 - $column_0 - $large_width}]       $clock_corridor \
+  register_gap [expr {$weight_column - $stack_end}]                $weight_gap_min \
+  weight_stack [expr {$weight_0_top - $small_width - $weight_1_top}]  $weight_stack_gap \
+  east_strip   [expr {$core_x1 - $weight_end - $halo_other}]       $east_strip_min \
+  east_region  [expr {$core_x1 - $stack_end - $halo_other}]        $east_region_min]
 foreach {name width minimum} $regions {
   puts [format "Region %-13s %8.2f um (at least %.2f)" $name $width $minimum]
   if {$width < $minimum - 0.005} {
@@ -168,7 +168,7 @@ foreach {bottom top} [list \
   $blockage setSoft
 }
 
-# The strip along the east pads beside the weight block is kept for the
+# The strip along the east pads beside the weight macros is kept for the
 # output banks, which are placed before global placement.
 set strip [odb::dbBlockage_create $block [um [expr {$weight_end + $halo_other}]] [um $weight_floor] \
   [um $core_x1] [um $core_y1]]

@@ -90,7 +90,8 @@ proc pack_in_rows {targets rows} {
     set best ""
     foreach y $rows {
       set start [expr {max($x - $width / 2, $row_end($y))}]
-      set start [expr {$x_min + ceil(($start - $x_min) / $site_width) * $site_width}]
+      # A start already on a site stays there despite rounding in the division
+      set start [expr {$x_min + ceil(($start - $x_min) / $site_width - 1e-6) * $site_width}]
       set shift [expr {abs($start + $width / 2 - $x)}]
       if {$best eq "" || $shift < [lindex $best 2] - 1.0} {
         set best [list $y $start $shift]
@@ -119,7 +120,7 @@ proc pack_in_columns {targets x direction} {
     }
     if {$direction > 0} {
       set start [expr {$x + $used($index)}]
-      set start [expr {$x_min + ceil(($start - $x_min) / $site_width) * $site_width}]
+      set start [expr {$x_min + ceil(($start - $x_min) / $site_width - 1e-6) * $site_width}]
       set used($index) [expr {$start + $width - $x}]
     } else {
       set start [expr {$x - $used($index) - $width}]
@@ -229,7 +230,8 @@ foreach port [concat $serializer_ports oclk] {
 
 # The pad buffer, the XOR of the two banks and the bank registers behind it
 # stand at the pad, so that the 14 outputs switch together.
-set output_x [expr {[dbu [$core xMax]] - 2.0}]
+# On the site grid, so that cells packed from it do not creep east by a site
+set output_x [expr {[dbu [$core xMin]] + floor(([dbu [$core xMax]] - 2.0 - [dbu [$core xMin]]) / $site_width) * $site_width}]
 set output_cells 0
 foreach port $serializer_ports {
   set pad [pad_for $port]
@@ -269,15 +271,27 @@ foreach pattern {*/u_output/u_div_mux/u_mux */u_output/u_q_mux/u_mux
     lappend divider_cells $inst
   }
 }
-set targets {}
+
+# The strip beside the weight macros is narrow, so the divider fills the
+# rows next to the pad one after the other, up to the strip's width.
+set below [row_y_near $oclk_y -1]
+set above [row_y_near $oclk_y 1]
+set divider_rows [list $below $above [expr {$below - $row_height}] [expr {$above + $row_height}]]
+set row_index 0
 set x $output_x
 foreach inst $divider_cells {
   set width [dbu [[$inst getMaster] getWidth]]
+  if {$output_x - ($x - $width) > $east_strip_min} {
+    incr row_index
+    set x $output_x
+  }
   set x [expr {$x - $width}]
-  lappend targets [list $inst [expr {$x + $width / 2}]]
+  lappend row_targets($row_index) [list $inst [expr {$x + $width / 2}]]
 }
-pack_in_rows $targets [list [row_y_near $oclk_y -1] [row_y_near $oclk_y 1]]
-puts "Divider cells placed: [llength $divider_cells]"
+foreach index [lsort -integer [array names row_targets]] {
+  pack_in_rows $row_targets($index) [list [lindex $divider_rows $index]]
+}
+puts "Divider cells placed: [llength $divider_cells] in [expr {$row_index + 1}] rows"
 
 # ----------------------------------------------------------------------------
 # SRAM read registers at A_DOUT

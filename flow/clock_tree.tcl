@@ -19,11 +19,16 @@ set stack_y     [dbu [expr {([[macro_box u_raw2] yMin] + [[macro_box u_fused0] y
 set channel_a_y [dbu [expr {([[macro_box u_raw0] yMin] + [[macro_box u_raw2] yMax]) / 2}]]
 set channel_b_y [dbu [expr {([[macro_box u_fused0] yMin] + [[macro_box u_fused2] yMax]) / 2}]]
 set stack_east  [dbu [[macro_box u_raw3] xMax]]
-set weight_floor [dbu [[macro_box u_weight0] yMin]]
+set weight_floor [dbu [expr {min([[macro_box u_weight0] yMin], [[macro_box u_weight1] yMin])}]]
 set core_x0     [dbu [$core xMin]]
+set core_y0     [dbu [$core yMin]]
 set core_x1     [dbu [$core xMax]]
 set core_y1     [dbu [$core yMax]]
+
+# The east tap stands in the middle of the east region below the weight
+# macros, which hold the output stage's share of the registers.
 set east_x      [expr {($stack_east + $core_x1) / 2}]
+set east_y      [expr {($weight_floor + $core_y0) / 2}]
 set tap_offset  [expr {($stack_east - $core_x0) * $tap_offset_ratio}]
 
 if {abs(($channel_a_y - $stack_y) - ($stack_y - $channel_b_y)) > 1.0} {
@@ -66,10 +71,21 @@ set trunk_top [clock_buffer clock_trunk_0 $trunk_buffer $corridor_x [expr {$core
 set trunk_mid [clock_buffer clock_trunk_1 $trunk_buffer $corridor_x $channel_a_y [output_net $trunk_top]]
 set root      [clock_buffer clock_root    $trunk_buffer $corridor_x $stack_y [output_net $trunk_mid]]
 
-# Branches at points mirrored about the root, and the east branch
+# Branches at points mirrored about the root
 set branch_a [clock_buffer clock_branch_a $trunk_buffer $corridor_x $channel_a_y [output_net $root]]
 set branch_b [clock_buffer clock_branch_b $trunk_buffer $corridor_x $channel_b_y [output_net $root]]
-set branch_e [clock_buffer clock_branch_e $trunk_buffer $east_x $stack_y [output_net $root]]
+
+# The east branch starts one row below branch_b and runs along channel B's
+# centre line through two repeaters. Driven from the root as one 1.4 mm net,
+# it was timed 0.21 ns slower at placement than after extraction, which left
+# the east tap that much early on the finished chip (runs/floorplan-5.rst).
+set branch_e [clock_buffer clock_branch_e $trunk_buffer $corridor_x [expr {$channel_b_y - $row_height}] \
+  [output_net $root]]
+set east_step [expr {($east_x - $corridor_x) / 3}]
+set east_1 [clock_buffer clock_east_1 $trunk_buffer [expr {$corridor_x + $east_step}] $channel_b_y \
+  [output_net $branch_e]]
+set east_2 [clock_buffer clock_east_2 $trunk_buffer [expr {$corridor_x + 2 * $east_step}] $channel_b_y \
+  [output_net $east_1]]
 
 # Taps mirrored about the corridor in each channel
 set tap_points [list \
@@ -77,7 +93,7 @@ set tap_points [list \
   a_east [expr {$corridor_x + $tap_offset}] $channel_a_y $branch_a \
   b_west [expr {$corridor_x - $tap_offset}] $channel_b_y $branch_b \
   b_east [expr {$corridor_x + $tap_offset}] $channel_b_y $branch_b \
-  east   $east_x $stack_y $branch_e]
+  east   $east_x $east_y $east_2]
 set taps [dict create]
 foreach {name x y branch} $tap_points {
   dict set taps $name [clock_buffer clock_tap_$name $trunk_buffer $x $y [output_net $branch]]

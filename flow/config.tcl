@@ -74,8 +74,9 @@ set pad_depth      180.0
 set pad_pitch      80.0
 set edge_sites     19
 set die_height     [expr {2 * ($pad_offset + $pad_depth) + $edge_sites * $pad_pitch}]
-# Width fixed at RTL freeze by 52% utilization of the free core area
-set die_width      [setting DIE_WIDTH 2845.8]
+# Width fixed again by 52% utilization of the free core area, on the cell
+# area of the released flow (specification 8.2)
+set die_width      [setting DIE_WIDTH 2662.1]
 
 # Core ring stands between the pad row and the core edge
 set core_gap       25.0
@@ -104,17 +105,20 @@ set scan_equivalents {
 # ----------------------------------------------------------------------------
 
 # Region widths are the plan's minimums: the macro script stops on any
-# region that comes out narrower.
-set west_band      100.0
-set clock_corridor 50.0
-set weight_gap     20.0
-set weight_reg_gap 60.0
-set east_strip_min 40.0
-set east_region_min 400.0
-set back_gap       10.0
-set halo_pin_side  4.0
-set halo_other     12.0
-set read_reach     30.0
+# region that comes out narrower. The register gap is built 40 um wider than
+# its minimum, since channel A's east end is the most crowded part of the
+# core (runs/floorplan-5.rst).
+set west_band        60.0
+set clock_corridor   50.0
+set weight_gap       112.0
+set weight_gap_min   72.0
+set weight_stack_gap 24.0
+set east_strip_min   40.0
+set east_region_min  230.0
+set back_gap         10.0
+set halo_pin_side    4.0
+set halo_other       12.0
+set read_reach       30.0
 
 # ----------------------------------------------------------------------------
 # 4 Power grid

@@ -1,5 +1,5 @@
 .. ============================================================================
-.. full-8.rst : rebuild of release 1.0 from its tag
+.. full-8.rst : rebuild of release 1.0 from its commit
 .. ============================================================================
 
 ===========
@@ -9,8 +9,8 @@ Full run 8
 1 Run
 =====
 
-Full run 8 rebuilt release 1.0 from a clean checkout of the tag ``v1.0``
-(commit ``9f2f8a3``, whose build inputs equal those of full run 7 at
+Full run 8 rebuilt release 1.0 from a clean checkout of its release commit
+``9f2f8a3``, whose build inputs equal those of full run 7 at
 ``62044e9``), with the same command and thread count but without
 ``--record``, so that the sign-off compared it with full run 7's
 ``runs/signoff.csv``::

@@ -222,7 +222,7 @@ own checks and simulations.
 6 Rebuild of the release
 ========================
 
-Full run 13 built the release commit ``f5f7477`` (tag ``v1.0.1``, which adds
+Full run 13 built the release commit ``f5f7477`` (release 1.0.1, which adds
 full run 11's ``runs/signoff.csv`` and documents to ``74e866c``) from a clean
 checkout with an empty ``HOME``::
 

@@ -32,15 +32,19 @@ full-4, 52% outline        3d8ea5a  sign-off  +0.598      --      -0.011  0     
 full-5, fixes of full-4    eeb234b  sign-off  +0.390      --      +0.062  0          0    802,522
 full-6, recorded sign-off  03942f4  sign-off  +0.417      --      +0.043  0          0    802,798
 full-7, release run        62044e9  sign-off  +0.407      --      +0.049  0          0    802,758
-full-8, rebuild of v1.0    9f2f8a3  sign-off  +0.436      --      +0.070  0          0    802,727
+full-8, rebuild of 1.0     9f2f8a3  sign-off  +0.436      --      +0.070  0          0    802,727
 full-9, rebuild, setarch   2fcd5eb  sign-off  +0.310      --      +0.032  0          0    802,823
 full-10, rebuild, setarch  2fcd5eb  sign-off  +0.447      --      +0.052  0          0    803,021
 full-11, recorded, 1.0.1   74e866c  sign-off  +0.259      --      +0.068  0          0    803,219
 full-12, rebuild beside    74e866c  sign-off  +0.259      --      +0.068  0          0    803,219
-full-13, rebuild of tag    f5f7477  sign-off  +0.259      --      +0.068  0          0    803,219
+full-13, rebuild of 1.0.1  f5f7477  sign-off  +0.259      --      +0.068  0          0    803,219
 full-14, clock tree trial  (trial)  sign-off  +0.541      --      +0.061  0          0    782,070
 full-15, recorded, 1.1     f56ec74  sign-off  +0.568      --      +0.057  0          0    779,780
-full-16, rebuild of tag    1559ce6  sign-off  +0.568      --      +0.057  0          0    779,780
+full-16, rebuild of 1.1    1559ce6  sign-off  +0.568      --      +0.057  0          0    779,780
+floorplan-5 C1, groute     (trial)  groute    +0.084      0.000   +0.059  0          --   684,245
+floorplan-5 C2, groute     (trial)  groute    -0.076      -0.076  -0.106  0          --   683,100
+floorplan-5 C2, final      (trial)  final     +0.165      0.000   +0.051  0          0    786,566
+floorplan-5 C3, final      (trial)  final     +0.040      0.000   +0.051  0          0    785,964
 =========================  =======  ========  ==========  ======  ======  =========  ===  =========
 
 The records:
@@ -76,14 +80,14 @@ The records:
   that the README and the release notes quote; ``full-7-route.png``,
   ``full-7-clock.png``, ``full-7-congestion.png`` and
   ``full-7-interface.txt``.
-* ``full-8.rst``: the rebuild of the tag ``v1.0``, which failed ``record`` on
+* ``full-8.rst``: the rebuild of release 1.0 (``9f2f8a3``), which failed ``record`` on
   the count of excepted endpoints, and the cause (address randomization in
   the clock tree builder).
 * ``repeat-1.rst``: the first divergence of release 1.0's rebuilds (full
   runs 7 to 10), its cause in the flow's removal of freed tie cells, the
   fix, and full runs 11 and 12, two side-by-side rebuilds of the fixed
   commit that are equal at every stage, and full run 13, the rebuild of the
-  tag ``v1.0.1`` that passed ``record``; full run 11 is the recorded run of
+  release commit ``f5f7477`` that passed ``record``; full run 11 is the recorded run of
   release 1.0.1, with ``full-11-route.png``, ``full-11-clock.png``,
   ``full-11-congestion.png`` and ``full-11-interface.txt``.
 * ``clock-power-1.rst``: the clock network power of release 1.0.1 by kind
@@ -91,10 +95,20 @@ The records:
   settings at the clock tree stage, and full run 14, a whole run of the best
   of them (22.93 mW of clock power against 32.33 mW), which is not in the
   flow.
+* ``floorplan-5.rst``: the outline fixed again for release 1.2, the two
+  floorplan candidates C1 and C2 judged at placement and global route (cell
+  area at placement), C2 built to the final database, where CORE_CLK skew
+  missed by 0.048 ns, and C3, C2 with repeaters on the east clock branch,
+  which the release takes. Their slacks are the flow's own, and the worst
+  setup paths of C2 and C3 are a scan hop that sign-off's functional mode
+  does not time. Pictures ``floorplan-5-c1-place.png``,
+  ``floorplan-5-c2-place.png``, ``floorplan-5-c1-congestion.png`` and
+  ``floorplan-5-c2-congestion.png``.
 * ``clock-power-2.rst``: the leaf trims of release 1.1 (``sg13g2_buf_1``),
   trials of the trim rule and of group trims at the builder's buffers, and
   full run 15, the recorded run of release 1.1 (21.47 mW of clock power),
-  and full run 16, the rebuild of the tag ``v1.1`` that passed ``record``,
+  and full run 16, the rebuild of the release commit ``1559ce6`` that
+  passed ``record``,
   with ``full-15-clock-power.rst``, ``full-15-route.png``,
   ``full-15-clock.png``, ``full-15-congestion.png`` and
   ``full-15-interface.txt``.

@@ -194,11 +194,11 @@ set macro_rows {
   u_fused3    S    east    MX           north
 }
 
-# Weight block in the north-east corner, pin edges facing across the
-# register gap
-# unit        east of     orientation  pin edge
+# Weight macros one above the other east of the macro columns, pin edges
+# facing west across the register gap
+# unit        under       orientation  pin edge
 set weight_block {
-  u_weight0   u_raw1      R90          east
+  u_weight0   core        R270         west
   u_weight1   u_weight0   R270         west
 }
 
@@ -281,20 +281,26 @@ foreach {unit row column orientation edge} $macro_rows {
       $column [expr {$column_ok ? "" : " missed"}] $state]
 }
 
-foreach {unit neighbour orientation edge} $weight_block {
+set stack_east [tcl::mathfunc::max {*}[lmap unit {u_raw1 u_raw3 u_fused1 u_fused3} {lindex [macro_box $unit] 2}]]
+foreach {unit under orientation edge} $weight_block {
   set inst [macro_inst $unit]
   if {$inst eq "NULL"} {
     check macro_$unit 0 "no macro found"
     continue
   }
   lassign [box_um [$inst getBBox]] x0 y0 x1 y1
-  set north_ok [expr {abs($y1 - $core_y1) < 0.01}]
-  set east_ok  [expr {$x0 > [lindex [macro_box $neighbour] 2]}]
+  if {$under eq "core"} {
+    set top_ok [expr {abs($y1 - $core_y1) < 0.01}]
+    set top_text [expr {$top_ok ? "at the north core edge" : "off the north core edge"}]
+  } else {
+    set top_ok [expr {$y1 < [lindex [macro_box $under] 1] && abs($x0 - [lindex [macro_box $under] 0]) < 0.01}]
+    set top_text [expr {$top_ok ? "below $under" : "not below $under"}]
+  }
+  set east_ok [expr {$x0 > $stack_east}]
   lassign [macro_state $inst $orientation $edge] state_ok state
-  check macro_$unit [expr {$north_ok && $east_ok && $state_ok}] \
-    [format "%s, %s, %s" \
-      [expr {$north_ok ? "at the north core edge" : "off the north core edge"}] \
-      [expr {$east_ok ? "east of $neighbour" : "not east of $neighbour"}] $state]
+  check macro_$unit [expr {$top_ok && $east_ok && $state_ok}] \
+    [format "%s, %s, %s" $top_text \
+      [expr {$east_ok ? "east of the macro columns" : "not east of the macro columns"}] $state]
 }
 
 # ----------------------------------------------------------------------------
@@ -370,7 +376,7 @@ foreach {unit row column orientation edge} $macro_rows {
   }
 }
 set weight_x1 {}
-foreach {unit neighbour orientation edge} $weight_block {
+foreach {unit under orientation edge} $weight_block {
   lappend weight_x1 [lindex [halo_box [macro_inst $unit]] 2]
 }
 
@@ -379,19 +385,19 @@ set weight1 [macro_box u_weight1]
 set widths [dict create \
   west_band      [expr {[tcl::mathfunc::min {*}$west_x0] - $core_x0}] \
   clock_corridor [expr {[tcl::mathfunc::min {*}$east_x0] - [tcl::mathfunc::max {*}$west_x1]}] \
-  weight_gap     [expr {[lindex $weight0 0] - [lindex [macro_box u_raw1] 2]}] \
-  register_gap   [expr {[lindex $weight1 0] - [lindex $weight0 2]}] \
+  register_gap   [expr {min([lindex $weight0 0], [lindex $weight1 0]) - $stack_east}] \
+  weight_stack   [expr {[lindex $weight0 1] - [lindex $weight1 3]}] \
   east_strip     [expr {$core_x1 - [tcl::mathfunc::max {*}$weight_x1]}] \
   east_region    [expr {$core_x1 - [tcl::mathfunc::max {*}$stack_x1]}]]
 
-# region         minimum          between
+# region         minimum           between
 set regions {
-  west_band      west_band        "core edge and west column"
-  clock_corridor clock_corridor   "west and east columns"
-  weight_gap     weight_gap       "u_raw1 and u_weight0"
-  register_gap   weight_reg_gap   "u_weight0 and u_weight1"
-  east_strip     east_strip_min   "weight block halo and core edge"
-  east_region    east_region_min  "A2/B1 halo and core edge"
+  west_band      west_band         "core edge and west column"
+  clock_corridor clock_corridor    "west and east columns"
+  register_gap   weight_gap_min    "east column and weight pin edges"
+  weight_stack   weight_stack_gap  "u_weight0 and u_weight1"
+  east_strip     east_strip_min    "weight macro halo and core edge"
+  east_region    east_region_min   "A2/B1 halo and core edge"
 }
 foreach {name minimum between} $regions {
   set width   [dict get $widths $name]
@@ -435,7 +441,7 @@ proc read_distances {inst} {
 }
 
 set row_units    [lmap {unit row column orientation edge} $macro_rows {set unit}]
-set weight_units [lmap {unit neighbour orientation edge} $weight_block {set unit}]
+set weight_units [lmap {unit under orientation edge} $weight_block {set unit}]
 foreach {item units} [list read_registers $row_units read_registers_turned $weight_units] {
   set read_count 0
   set farthest 0.0

@@ -194,7 +194,7 @@ proc kind_of {inst clock gate tap} {
   if {$master_name eq $clock_gate_cell} {
     return [expr {[regexp {_split_[0-9]+$} $name] ? "gate_copy" : "gate"}]
   }
-  if {[regexp {^clock_(trunk_[0-9]+|root|branch_[a-z]+)$} $name] && $trunk && $tap eq "-"} {
+  if {[regexp {^clock_(trunk_[0-9]+|root|branch_[a-z]+|east_[0-9]+)$} $name] && $trunk && $tap eq "-"} {
     return trunk
   }
   if {[regexp {^clock_tap_[a-z_]+$} $name] && $trunk} {

@@ -6,12 +6,13 @@
 # database is read. The hard blockage around u_raw2 is destroyed, as if the
 # macro stage had not made it.
 
-# Checked on the routed database with
-#   CHECK_ODB=build/flow/8_final.odb CHECK_CASE=tests/cases/bad_halo_missing.tcl \
-#     openroad -no_init -exit scripts/utilization.tcl
+# Checked on floorplan 5's final database with
+#   CHECK_ODB=build/fp1/8_final.odb CHECK_CASE=tests/cases/bad_halo_missing.tcl \
+#     openroad -no_init -exit -threads 4 scripts/utilization.tcl
 # the check printed
 #   PASS  macros                 10 macros, 9 hard blockages
 #   FAIL  halo_blockages         no blockage covers the halo of u_core/u_linebuf/u_raw2/u_mem
+#   utilization: 3 passed, 1 failed
 # and exited 1.
 
 set macro [find_inst */u_raw2/u_mem]

@@ -1,21 +1,19 @@
 # ============================================================================
-# bad_place_columns.tcl : macro columns moved apart, bands too narrow
+# bad_place_columns.tcl : macro columns moved apart, west band too narrow
 # ============================================================================
 
 # Bad input for scripts/check_placement.tcl. The west column is moved 10 um
 # west and the east column 30 um east, each macro with its keep-out and read
-# registers. The west band is then 90 um, the weight gap -10 um (u_raw1
-# overlaps u_weight0) and the east region 394.72 um. Made and checked with
-#   BUILD_DIR=build/fp1 CASE_DIR=build/place_dev openroad -no_init -exit tests/cases/bad_place_columns.tcl
-#   CHECK_ODB=build/place_dev/bad_place_columns.odb openroad -no_init -exit scripts/check_placement.tcl
+# registers. The west band is then 50 um. The register gap (82 um) and the
+# east region (250.88 um) stay above their minimums. Made on floorplan 5's
+# placed database and checked with
+#   BUILD_DIR=build/fp1 CASE_DIR=build/place_dev openroad -no_init -exit -threads 4 tests/cases/bad_place_columns.tcl
+#   CHECK_ODB=build/place_dev/bad_place_columns.odb openroad -no_init -exit -threads 4 scripts/check_placement.tcl
 # the check printed (the moved halos also cover cells that global placement
 # had put there)
-#   FAIL  macro_u_weight0        at the north core edge, not east of u_raw1, R90 (want R90), pins face east (want east), FIRM
-#   FAIL  keep_outs              300 cells: {_18729_ in u_core/u_linebuf/u_fused0/u_mem} ...
-#   FAIL  west_band              90.00 um between core edge and west column (at least 100.00)
-#   FAIL  weight_gap             -10.00 um between u_raw1 and u_weight0 (at least 20.00)
-#   FAIL  east_region            394.72 um between A2/B1 halo and core edge (at least 400.00)
-#   check_placement: 29 passed, 5 failed, 0 skipped
+#   FAIL  keep_outs              787 cells: {_24906_ in u_core/u_linebuf/u_fused0/u_mem} {_24918_ in u_core/u_linebuf/u_fused0/u_mem} {place23679 in u_core/u_linebuf/u_fused0/u_mem} {_29937_ in u_core/u_linebuf/u_fused0/u_mem} {_29940_ in u_core/u_linebuf/u_fused0/u_mem}
+#   FAIL  west_band              50.00 um between core edge and west column (at least 60.00)
+#   check_placement: 32 passed, 2 failed, 0 skipped
 # and exited 1.
 
 source flow/open.tcl

@@ -4,13 +4,14 @@
 
 # Bad input for scripts/check_placement.tcl. u_fused2 is moved 10 um east
 # with its keep-out and read registers, which leaves 40 um of corridor beside
-# it and takes it off the west column. Made and checked with
-#   BUILD_DIR=build/fp1 CASE_DIR=build/place_dev openroad -no_init -exit tests/cases/bad_place_corridor.tcl
-#   CHECK_ODB=build/place_dev/bad_place_corridor.odb openroad -no_init -exit scripts/check_placement.tcl
+# it and takes it off the west column. Made on floorplan 5's placed database
+# and checked with
+#   BUILD_DIR=build/fp1 CASE_DIR=build/place_dev openroad -no_init -exit -threads 4 tests/cases/bad_place_corridor.tcl
+#   CHECK_ODB=build/place_dev/bad_place_corridor.odb openroad -no_init -exit -threads 4 scripts/check_placement.tcl
 # the check printed (the moved halo also covers cells that global placement
 # had put there)
 #   FAIL  macro_u_fused2         row S, west column missed, MX (want MX), pins face north (want north), FIRM
-#   FAIL  keep_outs              11 cells: {scan_in_buffer_4 in u_core/u_linebuf/u_fused2/u_mem} ...
+#   FAIL  keep_outs              45 cells: {scan_in_buffer_4 in u_core/u_linebuf/u_fused2/u_mem} {_23899_ in u_core/u_linebuf/u_fused2/u_mem} {_29624_ in u_core/u_linebuf/u_fused2/u_mem} {_29633_ in u_core/u_linebuf/u_fused2/u_mem} {_29673_ in u_core/u_linebuf/u_fused2/u_mem}
 #   FAIL  clock_corridor         40.00 um between west and east columns (at least 50.00)
 #   check_placement: 31 passed, 3 failed, 0 skipped
 # and exited 1.

@@ -1,16 +1,17 @@
 # ============================================================================
-# bad_place_east_strip.tcl : weight block moved east, east strip 37 um
+# bad_place_east_strip.tcl : weight macros moved east, east strip 35.1 um
 # ============================================================================
 
 # Bad input for scripts/check_placement.tcl. Both weight macros are moved
-# 70 um east with their keep-outs and read registers, which leaves 37.16 um
-# between u_weight1's east halo and the core edge. Made and checked with
-#   BUILD_DIR=build/fp1 CASE_DIR=build/place_dev openroad -no_init -exit tests/cases/bad_place_east_strip.tcl
-#   CHECK_ODB=build/place_dev/bad_place_east_strip.odb openroad -no_init -exit scripts/check_placement.tcl
+# 15 um east with their keep-outs and read registers, which leaves 35.10 um
+# between their east halos and the core edge. Made on floorplan 5's placed
+# database and checked with
+#   BUILD_DIR=build/fp1 CASE_DIR=build/place_dev openroad -no_init -exit -threads 4 tests/cases/bad_place_east_strip.tcl
+#   CHECK_ODB=build/place_dev/bad_place_east_strip.odb openroad -no_init -exit -threads 4 scripts/check_placement.tcl
 # the check printed (the moved halos also cover cells that global placement
-# had put there)
-#   FAIL  keep_outs              337 cells: {_36232_ in u_core/u_linebuf/u_weight0/u_mem} ...
-#   FAIL  east_strip             37.16 um between weight block halo and core edge (at least 40.00)
+# had put in the east strip)
+#   FAIL  keep_outs              46 cells: {bank_scan_tap_13 in u_core/u_linebuf/u_weight0/u_mem} {bank_scan_tap_11 in u_core/u_linebuf/u_weight0/u_mem} {bank_scan_tap_1 in u_core/u_linebuf/u_weight0/u_mem} {bank_scan_tap_2 in u_core/u_linebuf/u_weight0/u_mem} {bank_scan_tap_12 in u_core/u_linebuf/u_weight0/u_mem}
+#   FAIL  east_strip             35.10 um between weight macro halo and core edge (at least 40.00)
 #   check_placement: 32 passed, 2 failed, 0 skipped
 # and exited 1.
 
@@ -57,8 +58,8 @@ proc move_macro {unit dx} {
   }
 }
 
-move_macro u_weight0 70.0
-move_macro u_weight1 70.0
+move_macro u_weight0 15.0
+move_macro u_weight1 15.0
 
 set case_dir [setting CASE_DIR $build_dir/cases]
 file mkdir $case_dir

@@ -1,16 +1,17 @@
 # ============================================================================
-# bad_place_register_gap.tcl : u_weight1 moved west, register gap 50 um
+# bad_place_register_gap.tcl : weight macros moved west, register gap 62 um
 # ============================================================================
 
-# Bad input for scripts/check_placement.tcl. u_weight1 is moved 10 um west
-# with its keep-out and read registers, so that the gap to u_weight0 is 50 um.
-# Made and checked with
-#   BUILD_DIR=build/fp1 CASE_DIR=build/place_dev openroad -no_init -exit tests/cases/bad_place_register_gap.tcl
-#   CHECK_ODB=build/place_dev/bad_place_register_gap.odb openroad -no_init -exit scripts/check_placement.tcl
-# the check printed (the moved halo of u_weight1 also covers cells that
-# global placement had put in the gap)
-#   FAIL  keep_outs              17 cells: {_36290_ in u_core/u_linebuf/u_weight1/u_mem} ...
-#   FAIL  register_gap           50.00 um between u_weight0 and u_weight1 (at least 60.00)
+# Bad input for scripts/check_placement.tcl. Both weight macros are moved
+# 50 um west with their keep-outs and read registers, which leaves 62 um
+# between the east macro column and their pin edges. Made on floorplan 5's
+# placed database and checked with
+#   BUILD_DIR=build/fp1 CASE_DIR=build/place_dev openroad -no_init -exit -threads 4 tests/cases/bad_place_register_gap.tcl
+#   CHECK_ODB=build/place_dev/bad_place_register_gap.odb openroad -no_init -exit -threads 4 scripts/check_placement.tcl
+# the check printed (the moved halos also cover cells that global placement
+# had put in the register gap)
+#   FAIL  keep_outs              1208 cells: {place24096 in u_core/u_linebuf/u_weight0/u_mem} {place24092 in u_core/u_linebuf/u_weight0/u_mem} {place24089 in u_core/u_linebuf/u_weight0/u_mem} {place24088 in u_core/u_linebuf/u_weight0/u_mem} {_22289_ in u_core/u_linebuf/u_weight0/u_mem}
+#   FAIL  register_gap           62.00 um between east column and weight pin edges (at least 72.00)
 #   check_placement: 32 passed, 2 failed, 0 skipped
 # and exited 1.
 
@@ -57,7 +58,8 @@ proc move_macro {unit dx} {
   }
 }
 
-move_macro u_weight1 -10.0
+move_macro u_weight0 -50.0
+move_macro u_weight1 -50.0
 
 set case_dir [setting CASE_DIR $build_dir/cases]
 file mkdir $case_dir

@@ -4,9 +4,9 @@
 
 # Bad input for scripts/check_placement.tcl. The hard blockage around the
 # turned macro u_weight1 is destroyed, as if the macro stage had not made it.
-# Made and checked with
-#   BUILD_DIR=build/fp1 CASE_DIR=build/place_dev openroad -no_init -exit tests/cases/bad_place_weight_halo.tcl
-#   CHECK_ODB=build/place_dev/bad_place_weight_halo.odb openroad -no_init -exit scripts/check_placement.tcl
+# Made on floorplan 5's placed database and checked with
+#   BUILD_DIR=build/fp1 CASE_DIR=build/place_dev openroad -no_init -exit -threads 4 tests/cases/bad_place_weight_halo.tcl
+#   CHECK_ODB=build/place_dev/bad_place_weight_halo.odb openroad -no_init -exit -threads 4 scripts/check_placement.tcl
 # the check printed
 #   FAIL  halo_blockages         no blockage over u_core/u_linebuf/u_weight1/u_mem
 #   check_placement: 33 passed, 1 failed, 0 skipped

@@ -1,20 +1,21 @@
 # ============================================================================
-# bad_place_weight_r0.tcl : u_weight0 turned R0 in place of R90
+# bad_place_weight_r0.tcl : u_weight0 turned R0 in place of R270
 # ============================================================================
 
-# Bad input for scripts/check_placement.tcl. Made and checked with
-#   BUILD_DIR=build/fp1 CASE_DIR=build/place_dev openroad -no_init -exit tests/cases/bad_place_weight_r0.tcl
-#   CHECK_ODB=build/place_dev/bad_place_weight_r0.odb openroad -no_init -exit scripts/check_placement.tcl
-# the check printed (turning the macro in place also moves its box over the
-# register gap, u_weight1 and the cells east of it)
-#   FAIL  macro_u_weight0        off the north core edge, east of u_raw1, R0 (want R90), pins face south (want east), FIRM
-#   FAIL  macro_u_weight1        at the north core edge, not east of u_weight0, R270 (want R270), pins face west (want west), FIRM
-#   FAIL  keep_outs              176 cells: {wire26377 in u_core/u_linebuf/u_weight0/u_mem} ...
+# Bad input for scripts/check_placement.tcl. u_weight0 is turned about its
+# origin, which puts the R0 box above the north core edge and 235.76 um past
+# the east core edge. The macro thus also leaves its keep-out, its halo
+# covers two tie cells west of it, and its A_DOUT pins move away from the
+# read registers. Made on floorplan 5's placed database and checked with
+#   BUILD_DIR=build/fp1 CASE_DIR=build/place_dev openroad -no_init -exit -threads 4 tests/cases/bad_place_weight_r0.tcl
+#   CHECK_ODB=build/place_dev/bad_place_weight_r0.odb openroad -no_init -exit -threads 4 scripts/check_placement.tcl
+# the check printed
+#   FAIL  macro_u_weight0        off the north core edge, east of the macro columns, R0 (want R270), pins face south (want west), FIRM
+#   FAIL  keep_outs              2 cells: {u_core/u_linebuf/u_weight0/u_mem_5349 in u_core/u_linebuf/u_weight0/u_mem} {u_core/u_linebuf/u_weight0/u_mem_11457 in u_core/u_linebuf/u_weight0/u_mem}
 #   FAIL  halo_blockages         no blockage over u_core/u_linebuf/u_weight0/u_mem
-#   FAIL  register_gap           -356.64 um between u_weight0 and u_weight1 (at least 60.00)
-#   FAIL  east_strip             -130.70 um between weight block halo and core edge (at least 40.00)
-#   FAIL  read_registers_turned  64 registers on A_DOUT of 2 macros, farthest 806.7 um from its pin (u_core/u_linebuf/u_weight0/rdata[31]_reg), at most 30 um
-#   check_placement: 27 passed, 7 failed, 0 skipped
+#   FAIL  east_strip             -247.76 um between weight macro halo and core edge (at least 40.00)
+#   FAIL  read_registers_turned  64 registers on A_DOUT of 2 macros, farthest 831.5 um from its pin (u_core/u_linebuf/u_weight0/rdata[31]_reg), at most 30 um
+#   check_placement: 29 passed, 5 failed, 0 skipped
 # and exited 1.
 
 source flow/open.tcl

@@ -634,8 +634,9 @@ Die                                            2662.1 x 2160.0 um
 Trials C2 and C3 are the same floorplan, C3 with the repeaters of the east
 clock branch (section 7), and both were built through to the final database
 (runs/floorplan-5.rst). The trial's final database holds 6,184 um2 more
-cells than full run 15, split by kind of cell in runs/floorplan-5.rst. The
-core width is kept at the trial's own
+cells than full run 15, almost all of them clock gate copies and clock
+buffers, because the gated registers spread wider on the narrower core
+(runs/floorplan-5.rst). The core width is kept at the trial's own
 1971.8 um, where the trial fills 52.6%, within one point of the target, so
 that the release run repeats the layout that was judged. A core 11 um wider
 would give 52.0% on a layout that was not judged.

@@ -180,6 +180,27 @@ Utilization (own script)                    52.6%               52.6%
 Routing violations, antenna nets            0, 0                0, 0
 ==========================================  ==================  ==================
 
+C3's final database holds 6,184 um2 more standard cells than full run 15's.
+``make cell-area`` on both final databases splits the difference by kind of
+cell. It is almost all clock cells: the clock gates are split into copies of
+at most eight registers within 100 um, and the gated registers spread wider
+on the narrower core.
+
+==================================  ==================  ==================  ==========
+Kind                                full-15             C3                  Change
+==================================  ==================  ==================  ==========
+clock gates and copies              1,506, 46,452 um2   1,603, 49,444 um2   +2,992
+clock tree buffers and inverters    4,196, 45,073 um2   4,474, 48,172 um2   +3,099
+(of which trims)                    1,702, 12,352 um2   1,832, 13,296 um2   +944
+(of which builder buffers)          659, 15,544 um2     710, 16,747 um2     +1,203
+(of which buffers behind gates)     1,506, 13,662 um2   1,603, 14,542 um2   +880
+repair buffers                      4,287, 33,349 um2   4,391, 33,795 um2   +446
+hold and ECO delay cells            518, 8,459 um2      500, 8,163 um2      -296
+antenna diodes                      277, 1,508 um2      253, 1,377 um2      -131
+registers, logic, tie, other        unchanged                               +73
+all standard cells                  42,160, 779,780     42,601, 785,964     +6,184
+==================================  ==================  ==================  ==========
+
 The flow's worst setup path at the slow corner is again the scan hop into
 ``div_fall_a_reg/SCD`` (+0.165 ns in C2, +0.040 ns in C3), which sign-off's
 functional mode does not time because ``scan_en`` is held at 0. C3 is the

@@ -6,10 +6,10 @@
 ribwort-rmsc release notes
 =============================
 
-1 Release 1.1
+2 Release 1.1
 =============
 
-1.1 Changes
+2.1 Changes
 -----------
 
 Release 1.1 lowers the power of the clock network. In release 1.0.1 the
@@ -31,7 +31,7 @@ statement of the rules and no change to the structure. The RTL, the
 constraints, the floorplan, the trunk and taps and the gate copies are
 those of release 1.0.1.
 
-1.2 Verdict
+2.2 Verdict
 -----------
 
 Release 1.1 is commit ``1559ce6``. Its recorded run, full run 15, was one
@@ -58,7 +58,7 @@ own check reports too. Of the sign-off command's 90 figures only the
 bench's wall time differs. It took 103 minutes, beside the project's CI run
 for its first minutes.
 
-1.3 Figures
+2.3 Figures
 -----------
 
 The table gives the figures of full run 15 at the slow corner (1.08 V,
@@ -111,7 +111,7 @@ clock gate copy's enable and the trims in front of the copies are lighter.
 Skew at the slow corner rose by 0.035 ns and hold at the fast corner fell
 by 0.011 ns.
 
-1.4 Open items
+2.4 Open items
 --------------
 
 The items below are open in release 1.1, with full run 15's figures.
@@ -127,10 +127,10 @@ The items below are open in release 1.1, with full run 15's figures.
   was not tried.
 * Only ``NUM_CORES=8`` has been shown to repeat.
 
-2 Release 1.0.1
+3 Release 1.0.1
 ===============
 
-2.1 Changes
+3.1 Changes
 -----------
 
 Release 1.0.1 makes the flow repeat exactly. Release 1.0 did not rebuild to
@@ -144,7 +144,7 @@ name order, and make fixes the Python string hash for the layout scripts
 (``runs/repeat-1.rst``). The RTL, the constraints, the floorplan and the
 structure of the clock tree are those of release 1.0.
 
-2.2 Verdict
+3.2 Verdict
 -----------
 
 Release 1.0.1 is commit ``f5f7477``. Its recorded
@@ -175,7 +175,7 @@ equal to full run 11's as in section 5 of ``runs/repeat-1.rst``. It took 102
 minutes at ``NUM_CORES=8`` on a machine of 15 cores, beside a trial run of
 the clock tree.
 
-2.3 Figures
+3.3 Figures
 -----------
 
 The table gives the figures of full run 11 (and of full run 12, which are
@@ -225,7 +225,7 @@ range of release 1.0's rebuilds (setup +0.310 to +0.447 ns, hold +0.032 to
 drew. The worst setup path ends at a clock gate copy's enable, as in
 release 1.0.
 
-2.4 Open items
+3.4 Open items
 --------------
 
 The items below are open in release 1.0.1, with full run 11's figures.
@@ -251,10 +251,10 @@ Thread count                        the flow repeats at a fixed
                                     figures are those of 8
 ==================================  ==========================================
 
-3 Release 1.0
+4 Release 1.0
 =============
 
-3.1 The chip
+4.1 The chip
 ------------
 
 ribwort-rmsc is a Quad-Bayer HDR fusion and remosaic companion chip in IHP
@@ -272,7 +272,7 @@ The chip is one flat level, ``ribwort_rmsc``, on a die of 2845.8 x 2160 um
 with 67 pads, ten SRAM macros and 42,283 placed standard cells. Every
 register is on one of five scan chains.
 
-3.2 Verdict
+4.2 Verdict
 -----------
 
 Release 1.0 was built and judged by one command from a clean checkout of
@@ -292,7 +292,7 @@ not signed off. SIGNOFF PASS was not reached, and the sign-off command's
 Release 1.0 is commit ``9f2f8a3``, which adds these notes. The commits after
 ``62044e9`` change only documents and records, and no build input.
 
-3.3 Figures
+4.3 Figures
 -----------
 
 The table gives the figures of full run 7 at the slow corner (1.08 V,
@@ -336,7 +336,7 @@ Coverage, lines / branches                  100% / 99.3%
 Scan shift, five chains                     0 mismatches
 ==========================================  ==========================================
 
-3.4 Hand-off views
+4.4 Hand-off views
 ------------------
 
 ``make views`` builds the views from a clean checkout into
@@ -348,7 +348,7 @@ The README lists each view with the stage that makes it. The pinout
 (``doc/interface.rst``, with section 3.5 generated from full run 7's
 reports) and the integration notes (``doc/integration.rst``) go with them.
 
-3.5 Open items
+4.5 Open items
 --------------
 
 The items below are open in release 1.0.

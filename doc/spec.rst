@@ -552,8 +552,11 @@ pass a matching mux with both inputs on CORE_CLK, so that both OCLK edges
 leave the divider through the same mux. The falling path keeps the
 inverter's delay, which the OCLK duty cycle reported at the pin includes.
 The divider's rising registers sit on a builder leaf with no leaf cell, so
-the same number of ``sg13g2_buf_1`` goes in front of both mux inputs and in
-front of the inverter, up to the earliest trimmed leaf cell.
+``sg13g2_buf_1`` buffers go in front of both inputs of their mux, up to the
+earliest trimmed leaf cell. The builder can put the inverter on another net
+than the rising mux, so the inverter gets its own buffers, up to the
+arrival at the rising mux's inputs. The divider stays on the east tap with
+the rest of the output stage.
 
 8 Sign-off
 ==========

@@ -20,6 +20,7 @@ set channel_a_y [dbu [expr {([[macro_box u_raw0] yMin] + [[macro_box u_raw2] yMa
 set channel_b_y [dbu [expr {([[macro_box u_fused0] yMin] + [[macro_box u_fused2] yMax]) / 2}]]
 set stack_east  [dbu [[macro_box u_raw3] xMax]]
 set weight_floor [dbu [expr {min([[macro_box u_weight0] yMin], [[macro_box u_weight1] yMin])}]]
+set weight_east  [dbu [expr {max([[macro_box u_weight0] xMax], [[macro_box u_weight1] xMax])}]]
 set core_x0     [dbu [$core xMin]]
 set core_y0     [dbu [$core yMin]]
 set core_x1     [dbu [$core xMax]]
@@ -103,9 +104,11 @@ foreach {name x y branch} $tap_points {
 # Sinks to taps by region
 # ----------------------------------------------------------------------------
 
+# The east strip beside the weight column holds the divider, which stays on
+# the east tap with the rest of the output stage, as on the earlier outline.
 proc tap_for {x y} {
-  global corridor_x stack_y stack_east weight_floor
-  if {$x > $stack_east && $y < $weight_floor} {
+  global corridor_x stack_y stack_east weight_floor weight_east
+  if {$x > $stack_east && ($y < $weight_floor || $x > $weight_east)} {
     return east
   }
   set side [expr {$x < $corridor_x ? "west" : "east"}]
@@ -403,8 +406,7 @@ puts [format "Leaf trim: leaves now %.3f to %.3f ns" [lindex $sorted 0] [lindex 
 # The divider's rising registers sit on a builder leaf behind their test-mode
 # mux and no leaf cell, so the trim above misses them, and they were the
 # earliest CORE_CLK sinks of the chip by 0.08 ns (full run 6). Buffers go in
-# front of both mux inputs up to the earliest trimmed leaf, and as many in
-# front of the falling registers' inverter, so that OCLK keeps its duty cycle.
+# front of both mux inputs up to the earliest trimmed leaf.
 proc find_leaf_inst {pattern} {
   global block
   set found [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] $pattern]
@@ -423,11 +425,28 @@ if {[llength $divider_pins] == 0} {
 set divider_arrival [mean_arrival $divider_pins]
 set divider_target [lindex $sorted 0]
 set divider_count [expr {min(int(($divider_target - $divider_arrival) / $step + 0.5), $clock_trim_limit)}]
-puts [format "Divider trim: %d registers at %.3f ns, earliest leaf %.3f ns, %d buffers on each side" \
+puts [format "Divider trim: %d registers at %.3f ns, earliest leaf %.3f ns, %d buffers before the rising mux" \
   [llength $divider_pins] $divider_arrival $divider_target [expr {max($divider_count, 0)}]]
 if {$divider_count > 0} {
   insert_trim $divider_rise $divider_count
-  insert_trim $divider_fall $divider_count
   estimate_parasitics -placement
   puts [format "Divider trim: registers now %.3f ns" [mean_arrival $divider_pins]]
+}
+
+# The builder can put the falling side's inverter on a net of its own. It
+# splits some taps' sinks into two trees, and in trial C3 the inverter was
+# the only sink of the second, shallow tree of its tap, which made OCLK's
+# falling edge 0.41 ns early against its rising edge (runs/floorplan-5.rst).
+# The inverter's input is therefore trimmed to the rising mux's input.
+set rise_input "[plain_name [lindex $divider_rise 0]]/A0"
+set fall_input "[plain_name [lindex $divider_fall 0]]/A"
+set fall_gap [expr {[mean_arrival [list $rise_input]] - [mean_arrival [list $fall_input]]}]
+set fall_count [expr {min(int($fall_gap / $step + 0.5), $clock_trim_limit)}]
+puts [format "Divider trim: inverter input %.3f ns before the rising mux input, %d buffers" \
+  $fall_gap [expr {max($fall_count, 0)}]]
+if {$fall_count > 0} {
+  insert_trim $divider_fall $fall_count
+  estimate_parasitics -placement
+  puts [format "Divider trim: inverter input now %.3f ns before the rising mux input" \
+    [expr {[mean_arrival [list $rise_input]] - [mean_arrival [list $fall_input]]}]]
 }

@@ -204,6 +204,46 @@ clock_tree_synthesis \
   -apply_ndr none
 
 set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Capture leaves beyond reach
+# ----------------------------------------------------------------------------
+
+# The builder's tree for PCLK_IN clusters the capture registers at their pads
+# with the input FIFO's registers, and one of its buffers drove a capture
+# register 791 um away, whose clock pin slew was 155 ps at the typical corner
+# (full run 17). A PCLK_IN clock pin farther than the reach from its
+# builder buffer gets a buffer of its own beside it.
+set capture_repeaters 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_*pclk_p2c* [$inst getName]]} {
+    continue
+  }
+  set driver_box [$inst getBBox]
+  set net [[$inst findITerm X] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load_box [[$iterm getInst] getBBox]
+    set distance [dbu [expr {abs([$load_box xMin] - [$driver_box xMin]) + abs([$load_box yMin] - [$driver_box yMin])}]]
+    if {$distance <= $capture_reach} {
+      continue
+    }
+    set name "clock_capture_[incr capture_repeaters]"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $capture_repeater] $name]
+    set local [odb::dbNet_create $block "${name}_net"]
+    $local setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $local
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $local
+    $buffer setLocation [$load_box xMin] [$load_box yMin]
+    $buffer setPlacementStatus PLACED
+    puts [format "Capture repeater %s: %s, %.0f um from %s" $name [plain_name [$iterm getInst]] $distance [$inst getName]]
+  }
+}
+puts "Capture repeaters: $capture_repeaters"
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

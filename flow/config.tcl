@@ -173,6 +173,11 @@ set gate_group_size    8
 set gate_group_span    100.0
 set clock_leaf_buffer  sg13g2_buf_2
 
+# PCLK_IN clock pins beyond this reach from their builder buffer get a
+# buffer of their own
+set capture_reach      300.0
+set capture_repeater   sg13g2_buf_4
+
 # Designed CORE_CLK trunk and branches; the builder makes the leaf trees
 set trunk_buffer       sg13g2_buf_16
 set tap_offset_ratio   0.25

@@ -208,6 +208,29 @@ floorplan and clock tree of release 1.2. The current-density script failed
 in both trials for want of a sign-off IR folder for their databases, so it
 was not judged there.
 
+The OCLK duty cycle at the pin, which the port check reports and does not
+judge, fell in C3 to 47.83% at the slow corner and 48.12% at the fast corner
+(49.47% and 48.66% in full run 15)::
+
+     OCLK_DIV source (max)          OCLK_DIV      3.557    3.146   -0.411   12.344  48.39%
+     oclk pin (max)                 OCLK          8.185    7.632   -0.553   12.202  47.83%
+
+The divider's cells now stand in the east strip beside ``u_weight1``, north
+of the east region, so the taps' region rule put them on channel B's east
+tap. The tree builder split that tap's sinks into two trees, and the
+divider's inverter was the only sink of the second, three buffers deep,
+while the rising mux hung on a leaf eight buffers deep. The equal trims in
+front of both could not correct that. ``flow/clock_tree.tcl`` now keeps the
+divider on the east tap, as on the earlier outline, and trims the
+inverter's input to the rising mux's input on its own. On C3's placement
+(trial C5) the clock tree stage then printed::
+
+   Divider trim: inverter input 0.470 ns before the rising mux input, 4 buffers
+   Divider trim: inverter input now 0.086 ns before the rising mux input
+
+Four buffers is the trim limit of a leaf. The release run takes C5's clock
+tree, and its duty cycle is given in the release notes.
+
 5 Bad inputs
 ============
 

@@ -19,11 +19,12 @@ ROOT = Path(__file__).resolve().parent.parent
 
 # Kinds in table order
 KINDS = {
-    "trunk":         "trunk, root and branch buffers",
+    "trunk":         "trunk, root, branch and repeater buffers",
     "tap":           "tap buffers",
     "delay":         "tap delay buffers",
     "builder":       "builder buffers above the gates",
     "builder_gated": "builder buffers below gate copies",
+    "capture":       "PCLK_IN capture repeaters",
     "load":          "builder dummy loads",
     "trim":          "leaf trim buffers",
     "gate":          "RTL clock gates",

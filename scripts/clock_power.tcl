@@ -216,6 +216,9 @@ proc kind_of {inst clock gate tap} {
       return gate_buffer
     }
   }
+  if {[regexp {^clock_capture_[0-9]+$} $name] && $clock eq "PCLK_IN"} {
+    return capture
+  }
   if {[string match clkbuf_* $name] && [llength $outputs]} {
     return [expr {$gate eq "-" ? "builder" : "builder_gated"}]
   }

@@ -30,17 +30,18 @@ The core runs from VDD at 1.2 V (1.08 V to 1.32 V) on six VDD/VSS pad pairs,
 three on the north edge and three on the south edge, which feed a core ring
 and a TopMetal1/TopMetal2 mesh. The I/O ring runs from IOVDD at 3.3 V on
 five IOVDD/IOVSS pairs, one on each edge and a second on the east edge
-among the serializer pads. The table gives the figures of full run 15
-(release 1.1) on the workload run (1080p30 line timing, full 1920-pixel lines) at the typical corner.
+among the serializer pads. The table gives the figures of full run 18
+(release 1.2) on the workload run (1080p30 line timing, full 1920-pixel
+lines) at the typical corner.
 
 ==========================================  ======================
-Figure                                      Full run 15
+Figure                                      Full run 18
 ==========================================  ======================
-Core and pad power                          45.6 mW
-of which the clock tree                     21.5 mW
-of which the pads                           8.5 mW
-Static IR drop, VDD / VSS                   0.58 / 0.52 %
-Grid current density, worst                 29.1% of the LEF limit
+Core and pad power                          46.8 mW
+of which the clock tree                     22.7 mW
+of which the pads                           8.4 mW
+Static IR drop, VDD / VSS                   0.53 / 0.48 %
+Grid current density, worst                 41.5% of the LEF limit
 ==========================================  ======================
 
 3 Start-up
@@ -113,9 +114,9 @@ File                            Contents
 
 Each timing model is written in a session with its corner alone, from the
 functional constraints without their driving cell, so that its arcs start at
-the pins and the board's drivers are the integrator's. The release 1.1
-views are those of full run 15. They are not signed off, because of the one open
-item below.
+the pins and the board's drivers are the integrator's. The release 1.2
+views are those of full run 18. They are not signed off, because of the one
+open item below.
 
 7 Open items
 ============
@@ -131,9 +132,11 @@ Item                                Meaning for the module
                                     runs above Metal5
 sensor edge                         the data-minus-clock spread holds for
                                     sensor edges of 1.0 ns or faster only
-OCLK duty cycle                     48.66% at the fast corner and 49.47% at
+OCLK duty cycle                     49.44% at the fast corner and 51.02% at
                                     the slow corner at the pin into 10 pF,
                                     reported and not judged; the serializer
                                     window is met at both edges
+sensor spread margin                0.719 ns against 0.8 ns at the fast
+                                    corner for 1.0 ns edges
 ==================================  ==========================================
 

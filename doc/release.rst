@@ -6,6 +6,148 @@
 ribwort-rmsc release notes
 =============================
 
+Each release is named by its commit. The repository holds no tags. The table
+lists the releases with the outline of each and the run that was recorded
+for it.
+
+=========  ===========  ======================  ===============  ===========================
+Release    Commit       Die                     Recorded run     Main change
+=========  ===========  ======================  ===============  ===========================
+1.0        ``9f2f8a3``  2845.8 x 2160 um        full run 7       first release
+1.0.1      ``f5f7477``  2845.8 x 2160 um        full run 11      flow repeats exactly
+1.1        ``1559ce6``  2845.8 x 2160 um        full run 15      clock network power
+1.2        (note 1)     2662.1 x 2160 um        full run 18      outline fixed again at 52%
+=========  ===========  ======================  ===============  ===========================
+
+Note 1: release 1.2 is the commit that adds full run 18's record and these
+notes.
+
+1 Release 1.2
+=============
+
+1.1 Changes
+-----------
+
+Release 1.2 fixes the outline again at 52% utilization of the area free of
+macros and halos. The outline of RTL freeze rested on full run 3's cell
+area, which still held the early flow's clock buffers below the gates and
+its hold cells, so release 1.1 filled only 44.1% of it. The RTL, the
+function, the constraints and the testbench are unchanged. The changes are
+in the floorplan and the clock tree, decided by the floorplan trials of
+``runs/floorplan-5.rst``:
+
+* the die is 2662.1 um by 2160 um (5.75 mm2) in place of 2845.8 um by
+  2160 um (6.15 mm2), with a core 1971.8 um wide,
+* the two weight macros stand turned R270 one above the other east of the
+  macro columns, with their pins west into a register gap of 112 um, in
+  place of side by side in the north-east corner,
+* the west band is 60 um wide in place of 100 um,
+* the east clock branch runs along channel B through two repeaters in place
+  of one 1.4 mm net from the root,
+* the divider stays on the east tap and its inverter is trimmed on its own,
+* a PCLK_IN clock pin more than 300 um from its builder buffer gets a
+  buffer of its own (``runs/full-17.rst``),
+* the divider's cells fill up to four rows at the ``oclk`` pad, and cells
+  packed by script no longer creep a site east from rounding,
+* ``scripts/utilization.tcl`` judges 52% within one point on the new
+  outline, and the sign-off configuration's supply sources are those of the
+  new pad ring (``scripts/supply_sources.tcl``).
+
+Sections 6, 7 and 8.2 of the specification describe the floorplan, the
+east branch and the outline. They were read once against the requirements
+alone, and the findings are DR-24 to DR-30 in the review table.
+
+1.2 Verdict
+-----------
+
+Release 1.2 is the commit that adds these notes. Its recorded run, full run 18, was one
+command from a clean checkout of commit ``1a45bd6``, whose build inputs the
+release commit keeps unchanged::
+
+   make signoff NUM_CORES=8 SIGNOFF_ARGS=--record
+
+The sign-off command (version 1.6d) gave SIGNOFF OPEN: 27 checks passed, and
+one item is open, ``routing:top_layer``, the ``tool:`` row of release 1.0.
+Every own check, the scan shift simulation and the four-state reset
+simulation passed. The chip is not signed off, and the ``--release`` run
+was not made, since it admits no open item. The run took 78 minutes at
+``NUM_CORES=8`` on a machine of 15 cores: 30 to the views, 45 for the
+sign-off command, most of it DRC, and 3 for the own checks and simulations.
+
+Full run 17, the same command on commit ``4622326``, failed the sign-off
+command's clock pin slew at the typical corner on one capture register
+(155 ps against 150 ps) and was stopped. ``runs/full-17.rst`` gives the
+cause and the fix that full run 18 carries.
+
+1.3 Figures
+-----------
+
+The table compares full run 18 with release 1.1's full run 15, at the slow
+corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C) where two
+figures are given. Timing is with extracted parasitics and 5% on-chip
+variation.
+
+==========================================  ====================  ====================  ==============
+Figure                                      Release 1.1,          Release 1.2,          Limit
+                                            full run 15           full run 18
+==========================================  ====================  ====================  ==============
+Die                                         2845.8 x 2160 um      2662.1 x 2160 um      6.147 mm2
+                                            (6.147 mm2)           (5.750 mm2)           at most
+Core                                        2155.7 x 1466.6 um    1971.8 x 1466.6 um
+Area free of macros and halos               1,767,246 um2         1,495,220 um2
+Utilization of that area                    44.1%                 52.5%                 52% +- 1
+Standard cells                              42,160, 779,780 um2   42,472, 785,421 um2
+Registers                                   437,036 um2           437,036 um2
+Logic and tie cells                         192,277 um2           192,272 um2
+Clock gates and copies                      46,452 um2            49,444 um2
+Clock tree buffers and inverters            45,073 um2            48,085 um2
+Repair buffers                              33,349 um2            33,851 um2
+Hold and ECO delay cells                    8,459 um2             7,789 um2
+Other buffers, inverters, antenna diodes    17,133 um2            16,943 um2
+Power, workload, typical                    45.58 mW              46.76 mW
+Clock network power                         21.47 mW              22.69 mW              24.0 mW
+Setup slack, slow / typical / fast          +0.568 / +2.163 /     +0.533 / +2.003 /     >= 0
+                                            +2.305 ns             +2.282 ns
+Hold slack, slow / typical / fast           +0.144 / +0.091 /     +0.233 / +0.131 /     >= 0
+                                            +0.057 ns             +0.063 ns
+CORE_CLK skew, slow / fast                  0.522 / 0.211 ns      0.498 / 0.202 ns      0.6 ns
+CORE_CLK insertion, slow / fast             2.901 / 1.220 ns      3.263 / 1.395 ns      3.5 ns
+PCLK_IN capture skew, slow / fast           0.096 / 0.041 ns      0.388 / 0.180 ns      0.5 ns
+Sensor spread at 1.0 ns, slow / fast        0.401 / 0.580 ns      0.692 / 0.719 ns      0.8 ns
+Switching spread, rising bank, slow / fast  0.886 / 0.645 ns      0.872 / 0.636 ns      1.0 ns
+Switching spread, falling bank              0.852 / 0.630 ns      0.848 / 0.632 ns      1.0 ns
+Sensor and serializer windows, 28 pins      met at both corners   met at both corners   datasheet
+OCLK duty at the pin, slow / fast           49.47 / 48.66%        51.02 / 49.44%        reported
+Clock pin slew, typical                     110.6 ps              148.6 ps              150 ps
+Static IR drop, VDD / VSS                   0.58 / 0.52%          0.53 / 0.48%          3%
+Grid current density, worst                 29.1%                 41.5%                 100%
+Routed wire                                 2,337,395 um          2,425,184 um
+DRC, LVS, antennas                          clean                 clean
+==========================================  ====================  ====================  ==============
+
+1.4 Open items
+--------------
+
+The items below are open in release 1.2, with full run 18's figures.
+
+* ``routing:top_layer``, the ``tool:`` row: the sign-off command counts the
+  45 bond pads on TopMetal2 as signal wire. ``scripts/layer_check.tcl``
+  passes on 42,825 nets.
+* Utilization is 52.5%, 0.5 points above 52% and within the one point of
+  the target, because the core width was kept at the trial's own.
+* Margins are thinner than in release 1.1 in three places: the clock pin
+  slew at the typical corner (148.6 ps against 150 ps), the sensor spread
+  (0.719 ns fast against 0.8 ns) and PCLK_IN capture skew (0.388 ns slow
+  against 0.5 ns). The last two come from the capture repeaters of seven
+  capture registers (``runs/full-17.rst``). A tree for the capture registers
+  that keeps them balanced, such as one repeater for every capture register,
+  was not tried.
+* CORE_CLK insertion is 3.263 ns at the slow corner against 3.5 ns.
+* The OCLK duty cycle at the pin is 51.02% at the slow corner.
+* Four mutants survive the bench.
+* The tree keeps 1,707 trims.
+* Only ``NUM_CORES=8`` has been shown to repeat a whole run.
+
 2 Release 1.1
 =============
 

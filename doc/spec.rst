@@ -543,7 +543,11 @@ taps 400 um above and below it, at the middle of the seven pads on each
 side, and each tap drives the seven bank registers of its half. Each bank
 register feeds its scan chain through a buffer of its own, since a chain hop
 to a distant register or scan-out pad slowed one output by up to 0.5 ns.
-PCLK_IN gets a tree from the west pad by the builder.
+PCLK_IN gets a tree from the west pad by the builder. The builder clusters
+the capture registers at their pads with the input FIFO's registers, so
+every PCLK_IN clock pin farther than 300 um from its builder buffer gets an
+``sg13g2_buf_4`` of its own beside it, which keeps the clock pin slew within
+150 ps at the typical corner.
 
 The divider's falling-edge register and the falling bank are rising-edge scan
 registers behind a clock inverter and a test-mode clock mux
@@ -642,7 +646,9 @@ buffers, because the gated registers spread wider on the narrower core
 (runs/floorplan-5.rst). The core width is kept at the trial's own
 1971.8 um, where the trial fills 52.6%, within one point of the target, so
 that the release run repeats the layout that was judged. A core 11 um wider
-would give 52.0% on a layout that was not judged.
+would give 52.0% on a layout that was not judged. The release run, full
+run 18, adds the PCLK_IN capture repeaters of section 7 and the divider's
+own trim, and fills 52.5% (785,421 um2 of standard cells).
 
 The die is 5.75 mm2 against 6.15 mm2 before. The west and east edges keep
 their 19 pad sites, and the core stands 345.1 um inside the west and east die

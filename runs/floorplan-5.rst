@@ -228,8 +228,20 @@ inverter's input to the rising mux's input on its own. On C3's placement
    Divider trim: inverter input 0.470 ns before the rising mux input, 4 buffers
    Divider trim: inverter input now 0.086 ns before the rising mux input
 
-Four buffers is the trim limit of a leaf. The release run takes C5's clock
-tree, and its duty cycle is given in the release notes.
+Four buffers is the trim limit of a leaf. Full run 17 built C5 from a clean
+checkout, every checkpoint equal to C5's, and missed only the clock pin slew
+of one capture register (``runs/full-17.rst``). The release run, full run
+18, adds the PCLK_IN capture repeaters, and its duty cycle is given in the
+release notes. A first start of the release run from commit ``44cb78b``
+was stopped in placement when C3's duty cycle was read.
+
+Trial C6 built the capture repeaters of ``runs/full-17.rst`` on full run
+17's placement. The trials ran at other thread counts than the full runs,
+and their databases came out equal to those of the 8-thread full runs from
+the same inputs: C2's placement at 7 threads equals full run 17's
+``5_place.odb``, C5's stages from the clock tree on at 6 threads equal full
+run 17's, and C6's at 7 threads equal full run 18's, file for file. That was
+seen on these runs only.
 
 5 Bad inputs
 ============

@@ -45,6 +45,9 @@ floorplan-5 C1, groute     (trial)  groute    +0.084      0.000   +0.059  0     
 floorplan-5 C2, groute     (trial)  groute    -0.076      -0.076  -0.106  0          --   683,100
 floorplan-5 C2, final      (trial)  final     +0.165      0.000   +0.051  0          0    786,566
 floorplan-5 C3, final      (trial)  final     +0.040      0.000   +0.051  0          0    785,964
+floorplan-5 C5, final      (trial)  final     +0.438      0.000   +0.050  0          0    784,911
+full-17, clock slew miss   4622326  sign-off  --          --      --      0          0    784,911
+full-18, recorded, 1.2     1a45bd6  sign-off  +0.533      --      +0.063  0          0    785,421
 =========================  =======  ========  ==========  ======  ======  =========  ===  =========
 
 The records:
@@ -104,6 +107,16 @@ The records:
   does not time. Pictures ``floorplan-5-c1-place.png``,
   ``floorplan-5-c2-place.png``, ``floorplan-5-c1-congestion.png`` and
   ``floorplan-5-c2-congestion.png``.
+* ``full-17.rst``: the first release run of 1.2, equal to trial C5, which
+  failed the sign-off command's clock pin slew at the typical corner on one
+  capture register (155 ps against 150 ps) and was stopped during DRC; its
+  slacks are not listed because its reports were not kept. The cause, the
+  builder's PCLK_IN clusters, and the capture repeaters that fix it.
+* ``full-18``, the recorded run of release 1.2 (SIGNOFF OPEN, only
+  ``routing:top_layer`` open), is described in ``doc/release.rst``, section
+  1, with ``full-18-route.png``, ``full-18-clock.png``,
+  ``full-18-congestion.png``, ``full-18-interface.txt`` and
+  ``full-18-clock-power.rst``.
 * ``clock-power-2.rst``: the leaf trims of release 1.1 (``sg13g2_buf_1``),
   trials of the trim rule and of group trims at the builder's buffers, and
   full run 15, the recorded run of release 1.1 (21.47 mW of clock power),

@@ -16,11 +16,8 @@ Release    Commit       Die                     Recorded run     Main change
 1.0        ``9f2f8a3``  2845.8 x 2160 um        full run 7       first release
 1.0.1      ``f5f7477``  2845.8 x 2160 um        full run 11      flow repeats exactly
 1.1        ``1559ce6``  2845.8 x 2160 um        full run 15      clock network power
-1.2        (note 1)     2662.1 x 2160 um        full run 18      outline fixed again at 52%
+1.2        ``315cd59``  2662.1 x 2160 um        full run 18      outline fixed again at 52%
 =========  ===========  ======================  ===============  ===========================
-
-Note 1: release 1.2 is the commit that adds full run 18's record and these
-notes.
 
 1 Release 1.2
 =============
@@ -60,7 +57,7 @@ alone, and the findings are DR-24 to DR-30 in the review table.
 1.2 Verdict
 -----------
 
-Release 1.2 is the commit that adds these notes. Its recorded run, full run 18, was one
+Release 1.2 is commit ``315cd59``. Its recorded run, full run 18, was one
 command from a clean checkout of commit ``1a45bd6``, whose build inputs the
 release commit keeps unchanged::
 
@@ -78,6 +75,16 @@ Full run 17, the same command on commit ``4622326``, failed the sign-off
 command's clock pin slew at the typical corner on one capture register
 (155 ps against 150 ps) and was stopped. ``runs/full-17.rst`` gives the
 cause and the fix that full run 18 carries.
+
+Full run 19 rebuilt the release commit ``315cd59`` from a clean checkout,
+with ``make signoff NUM_CORES=8`` and ``record`` comparing it with full run
+18's figures. It gave SIGNOFF OPEN with 28 checks passed, ``record`` among
+them (16 of 16 items), and only ``routing:top_layer`` open, and every own
+check and both simulations passed. Every checkpoint from ``1_synth.v`` to
+``8_final.odb``, the netlist, DEF, LEF and SPEF files are equal to full run
+18's, the GDS apart from the time stamps of its 332 date records, and the
+own check reports too. Of the sign-off command's 90 figures only the
+bench's wall time differs. It took 71 minutes.
 
 1.3 Figures
 -----------

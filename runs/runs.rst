@@ -48,6 +48,7 @@ floorplan-5 C3, final      (trial)  final     +0.040      0.000   +0.051  0     
 floorplan-5 C5, final      (trial)  final     +0.438      0.000   +0.050  0          0    784,911
 full-17, clock slew miss   4622326  sign-off  --          --      --      0          0    784,911
 full-18, recorded, 1.2     1a45bd6  sign-off  +0.533      --      +0.063  0          0    785,421
+full-19, rebuild of 1.2    315cd59  sign-off  +0.533      --      +0.063  0          0    785,421
 =========================  =======  ========  ==========  ======  ======  =========  ===  =========
 
 The records:
@@ -116,7 +117,8 @@ The records:
   ``routing:top_layer`` open), is described in ``doc/release.rst``, section
   1, with ``full-18-route.png``, ``full-18-clock.png``,
   ``full-18-congestion.png``, ``full-18-interface.txt`` and
-  ``full-18-clock-power.rst``.
+  ``full-18-clock-power.rst``. Full run 19, the rebuild of the release
+  commit ``315cd59``, equals it file for file and passed ``record``.
 * ``clock-power-2.rst``: the leaf trims of release 1.1 (``sg13g2_buf_1``),
   trials of the trim rule and of group trims at the builder's buffers, and
   full run 15, the recorded run of release 1.1 (21.47 mW of clock power),

@@ -10,7 +10,7 @@ forwarded clock. The core runs at 117.6 MHz (8.503 ns at the slow corner,
 `ribwort_rmsc`, with its pad ring, ten SRAM macros and 24,341 logic cells at
 synthesis, on a die of 2662.1 um by 2160 um.
 
-Release 1.2 (the commit that adds full run 18's record, notes in `doc/release.rst`) fixes the outline
+Release 1.2 (commit `315cd59`, notes in `doc/release.rst`) fixes the outline
 again at 52% of the area free of macros and halos, on the cell area that the
 released flow makes from the frozen RTL: the die falls from 2845.8 um to
 2662.1 um wide (6.15 to 5.75 mm2), and utilization rises from 44.1% to
@@ -28,6 +28,10 @@ that one row the chip is not signed off: SIGNOFF PASS is not reached, and
 the `--release` run of the sign-off command was not made, since it admits no
 open item.
 
+Full run 19, `make signoff NUM_CORES=8` from a clean checkout of the
+release commit `315cd59`, rebuilt full run 18 file for file and passed
+`record` against it (SIGNOFF OPEN, 28 checks passed).
+
 Each release is named by its commit; the repository holds no tags.
 
 | Release | Commit | Die | Recorded run | Main change |
@@ -35,7 +39,7 @@ Each release is named by its commit; the repository holds no tags.
 | 1.0 | `9f2f8a3` | 2845.8 x 2160 um | full run 7 | first release |
 | 1.0.1 | `f5f7477` | 2845.8 x 2160 um | full run 11 | flow repeats exactly |
 | 1.1 | `1559ce6` | 2845.8 x 2160 um | full run 15 | clock network power |
-| 1.2 | the commit that adds full run 18's record | 2662.1 x 2160 um | full run 18 | outline fixed again at 52% |
+| 1.2 | `315cd59` | 2662.1 x 2160 um | full run 18 | outline fixed again at 52% |
 
 <img src="runs/full-18-route.png" width="480" alt="Routed chip: macro rows, two logic channels, weight macro column, pad ring">
 
@@ -163,8 +167,8 @@ runs the model's self-test, checks that `tests/cases/` equals a fresh
 generation, runs `signoff run signoff/ribwort_rmsc.toml --only
 lock,design,bench,mutants,coverage`, builds the flow through placement (`make place`),
 runs `signoff run --early` on the placed database and the placement check
-(`make check-placement`). It prints `N passed, N failed`. Its run at commit `44cb78b`, the floorplan of release 1.2, took 5.5
-minutes on 8 threads of a 15-core machine.
+(`make check-placement`). It prints `N passed, N failed`. Its run at the release commit `315cd59` took 4.9 minutes on 8 threads of
+a 15-core machine, beside full run 19.
 
 The bench's checks were seen to fail on purpose: the run `+test=packets
 +expect=packets_bad` compares against an expected file with one status word

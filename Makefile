@@ -67,11 +67,11 @@ $(FLOW_DIR)/2_floorplan.inputs: STAMP_FILES = flow/2_floorplan.tcl flow/scan_rep
 $(FLOW_DIR)/2_floorplan.inputs: STAMP_VARS  = SCAN_REPLACE=$(SCAN_REPLACE)
 $(FLOW_DIR)/3_macro.inputs:     STAMP_FILES = flow/3_macro.tcl $(FLOW_COMMON) $(FLOW_SDC)
 $(FLOW_DIR)/4_pdn.inputs:       STAMP_FILES = flow/4_pdn.tcl $(FLOW_COMMON) $(FLOW_SDC)
-$(FLOW_DIR)/5_place.inputs:     STAMP_FILES = flow/5_place.tcl flow/scan_stitch.tcl flow/report_timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
+$(FLOW_DIR)/5_place.inputs:     STAMP_FILES = flow/5_place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/spare_plan.tcl flow/report_timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
 $(FLOW_DIR)/5_place.inputs:     STAMP_VARS  = SCAN_STITCH=$(SCAN_STITCH)
 $(FLOW_DIR)/6_cts.inputs:       STAMP_FILES = flow/6_cts.tcl flow/clock_gates.tcl flow/oclk_spine.tcl flow/clock_tree.tcl flow/report_timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
 $(FLOW_DIR)/6_hold.inputs:      STAMP_FILES = flow/6_hold.tcl $(FLOW_COMMON) $(FLOW_SDC) constraints/shift.sdc
-$(FLOW_DIR)/7_groute.inputs:    STAMP_FILES = flow/7_groute.tcl flow/report_timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
+$(FLOW_DIR)/7_groute.inputs:    STAMP_FILES = flow/7_groute.tcl flow/decaps.tcl flow/report_timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
 $(FLOW_DIR)/7_route.inputs:     STAMP_FILES = flow/7_route.tcl $(FLOW_COMMON) $(FLOW_SDC)
 $(FLOW_DIR)/7_eco.inputs:       STAMP_FILES = flow/7_eco_plan.tcl flow/7_eco.tcl flow/extract.tcl $(FLOW_COMMON) $(FLOW_SDC) constraints/shift.sdc
 $(FLOW_DIR)/8_final.inputs:     STAMP_FILES = flow/8_final.tcl flow/8_final_report.tcl flow/extract.tcl flow/report_timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
@@ -161,6 +161,7 @@ views: $(FLOW_DIR)/8_final.gds
 	for corner in slow typ fast; do cp $(FLOW_DIR)/8_final_$$corner.spef $(VIEWS_DIR)/ribwort_rmsc_$$corner.spef; done
 	cp constraints/func.sdc $(VIEWS_DIR)/ribwort_rmsc_func.sdc
 	cp constraints/shift.sdc $(VIEWS_DIR)/ribwort_rmsc_shift.sdc
+	SPARE_LIST=$(VIEWS_DIR)/ribwort_rmsc_spares.csv $(OPENROAD) -log $(FLOW_LOGS)/9_views_spares.log scripts/spare_list.tcl > /dev/null
 	ls -l $(VIEWS_DIR)
 
 check-placement: $(FLOW_DIR)/5_place.odb
@@ -264,6 +265,13 @@ CHECK_THREADS ?= 4
 checks:
 	CHECK_ODB=$(CHECK_ODB) CHECK_SPEF=$(CHECK_SPEF) CHECK_IR=$(CHECK_IR) CHECK_DIR=$(CHECK_DIR) \
 	  CHECK_CASE=$(CHECK_CASE) CHECK_THREADS=$(CHECK_THREADS) bash scripts/run_checks.sh
+
+# Spare groups: sites, masters, ties, dont_touch and reach
+.PHONY: check-spares
+
+check-spares:
+	CHECK_ODB=$(CHECK_ODB) CHECK_DIR=$(CHECK_DIR) CHECK_CASE=$(CHECK_CASE) NUM_CORES=$(CHECK_THREADS) \
+	  openroad -no_init -exit -threads $(CHECK_THREADS) scripts/check_spares.tcl
 
 # Supply sources for the [power] table of the sign-off configuration
 .PHONY: supply-sources

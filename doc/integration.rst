@@ -44,6 +44,21 @@ Static IR drop, VDD / VSS                   0.53 / 0.48 %
 Grid current density, worst                 41.5% of the LEF limit
 ==========================================  ======================
 
+The core holds decoupling cells at the clock leaf level and in the densest
+logic (specification, section 6.2). Their capacitance between VDD and VSS
+was simulated with ngspice on the kit's transistor netlists and device
+models at each corner (``scripts/decap_capacitance.py``, small-signal at
+10 MHz with the cell biased at the supply). The table gives the figures.
+
+==================  =======  =======  =======  ============  ============
+Cell                Slow fF  Typ fF   Fast fF  Area um2      Leakage, typ
+==================  =======  =======  =======  ============  ============
+``sg13g2_decap_4``    17.07    17.92    18.62        7.26       0.33 nA
+``sg13g2_decap_8``    33.77    35.47    36.87       12.70       0.67 nA
+==================  =======  =======  =======  ============  ============
+
+DECAP_TABLE
+
 3 Start-up
 ==========
 
@@ -75,7 +90,8 @@ was flagged is dropped whole and can be sent again in the next blanking.
 In scan shift ``test_mode`` and ``scan_en`` are held at 1 and both clock pins
 run at 25 MHz. ``test_mode`` bypasses the reset synchronizers and replaces
 the divided output clocks by CORE_CLK. ``test_mode`` must be 0 in functional
-operation. Every register is on one of five chains, as the table lists.
+operation. Every register of the design is on one of five chains, as the
+table lists. The spare registers of section 7 are on none.
 
 =====  =========  =========  ======================  ======================
 Chain  Clock      Registers  ``scan_in`` pin         ``scan_out`` pin
@@ -110,6 +126,8 @@ File                            Contents
 ``ribwort_rmsc_fast.spef``      extracted parasitics, capacitance x 0.88
 ``ribwort_rmsc_func.sdc``       functional-mode constraints
 ``ribwort_rmsc_shift.sdc``      scan-shift constraints
+``ribwort_rmsc_spares.csv``     spare cells: instance, master, place,
+                                orientation and group
 ==============================  =============================================
 
 Each timing model is written in a session with its corner alone, from the
@@ -118,7 +136,50 @@ the pins and the board's drivers are the integrator's. The release 1.2
 views are those of full run 18. They are not signed off, because of the one
 open item below.
 
-7 Open items
+7 Spare cells
+=============
+
+The die carries SPARE_GROUPS groups of spare gates and registers for a fix
+in metal alone (specification, section 6.1), listed in
+``ribwort_rmsc_spares.csv``. Every input of a spare cell is tied low through
+its group's tie cell, the registers' reset is tied high, and every output is
+open. A fix moves inputs from the tie net to their signals and joins the
+outputs in new metal and vias. The spare registers already hang on a
+CORE_CLK leaf of the clock tree, so a fix that uses one adds no clock cell.
+Its ``RESET_B`` is joined to the nearest core reset net, and it stays off
+the scan chains. Every cell of the logic regions has a group within 200 um,
+and every cell of the corridor and the east strip within 360 um.
+
+8 What the timing covers
+========================
+
+Sign-off timing is static timing with OpenSTA on parasitics extracted with
+the kit's OpenRCX rules, in the functional and scan-shift modes, at the slow
+(1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners,
+with on-chip variation derates of 0.95 and 1.05 on every cell and wire, the
+clock uncertainties of the interface datasheet and the board loads of its
+section 3.5. The following effects are not analysed, because no tool on the
+machine used computes them:
+
+* crosstalk delay: coupling capacitance is extracted, but it is timed as
+  capacitance to ground, with no change of delay from switching neighbours,
+* crosstalk noise, a glitch coupled onto a quiet net,
+* dynamic IR drop and its effect on delay, since only the static drop at the
+  workload's average power is analysed,
+* electromigration in signal wires, since only the power grid's current
+  density is judged,
+* variation beyond the flat derate (by distance, depth or statistics), and
+  ageing,
+* clock jitter beyond the stated uncertainty, and the package and board
+  beyond the stated loads and drivers.
+
+The table gives the margin that the release run left at each corner, the
+worst slack of each check over both modes. It is what remains for the
+effects above. No estimate of those effects was made.
+
+MARGIN_TABLE
+
+9 Open items
 ============
 
 The table lists what ``signoff/pending`` and the README leave open, and what

@@ -68,8 +68,28 @@ edge and falls 1.5 CORE_CLK periods later, on a CORE_CLK falling edge. The
 ``core_clk`` pad passes the falling edge about 0.6 ns later than the rising
 edge at the slow corner (0.25 ns at the fast corner), which lengthens the high
 time of OCLK by that much, less what the ``oclk`` pad's own slower rising edge
-takes back. Both OCLK edges leave the divider through the same cells. The
-duty cycle measured at the pin is given in section 3.5.
+takes back. Both OCLK edges leave the divider through the same cells.
+
+The high time of OCLK at the ``oclk`` pin is guaranteed to be 12.755 ns
+within 0.75 ns, a duty cycle of 47.06% to 52.94%, at every corner and for
+the early and the late arrival of both edges. The outputs change on the
+edges of OCLK_Q, half a CORE_CLK period (4.25 ns) after each OCLK edge, and
+those changes follow CORE_CLK, while a duty error moves only the falling
+edge of OCLK against them. The table gives what each direction may take
+from the serializer window of section 3.3.
+
+===================================  =====================================  ========
+Falling edge of OCLK                 Budget                                 Allowed
+===================================  =====================================  ========
+late, against the hold of 2.0 ns     4.25 - 2.0 - 1.0 spread - 0.5          0.75 ns
+                                     uncertainty
+early, against the setup of 3.5 ns   12.755 - 4.25 - 1.0 spread - 3.5       3.50 ns
+                                     - 0.5 uncertainty
+===================================  =====================================  ========
+
+The guarantee takes the tighter of the two on both sides. The chip's own
+port check judges it at both corners, and section 3.5 gives the measured
+duty cycle.
 
 3.2 Sensor port
 ---------------
@@ -93,7 +113,8 @@ switch within 1.0 ns of each other.
 
 In scan shift ``test_mode`` and ``scan_en`` are 1 and both clock pins run at
 25 MHz. OCLK then follows ``core_clk``. Chains 0 to 3 shift on CORE_CLK and
-chain 4 on PCLK_IN. Every register is on a chain. ``scan_in`` is sampled on
+chain 4 on PCLK_IN. Every register of the design is on a chain, and the
+unused spare registers are on none. ``scan_in`` is sampled on
 the rising edge of its chain's clock and ``scan_out`` changes after the rising
 edge. The registers that capture on a falling edge in functional operation
 receive the true clock in test mode, so they shift on the rising edge too.

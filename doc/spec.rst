@@ -462,6 +462,85 @@ in a macro grid cross the VDD! pins of each 512x64 macro within the 38.8 um
 next to its pin edge and its VDDARRAY! pins beyond 45.5 um, and VDDARRAY!
 joins VDD. The turned macros have the TopMetal1 grid described above.
 
+6.1 Spare cells
+---------------
+
+Spare gates and registers stand on the base layers, so that a functional fix
+after masks needs new metal and vias only. A spare group holds the cells in
+the table, chosen for the fixes that this logic would need: a condition
+inverted or widened by a term, a product term added to an enable, a value
+selected, a compare or parity bit, a pipeline or state bit, and a net
+driven across a channel.
+
+===================  ====================  =====  ==========================================
+Cell                 Master                Count  Typical use
+===================  ====================  =====  ==========================================
+inverter             ``sg13g2_inv_2``      2      invert a condition or an enable
+NAND2, NOR2          ``sg13g2_nand2_1``,   2, 2   add or remove a term
+                     ``sg13g2_nor2_1``
+NAND3                ``sg13g2_nand3_1``    1      three-term decode
+AOI21, OAI21         ``sg13g2_a21oi_1``,   1, 1   a term into an AND-OR enable
+                     ``sg13g2_o21ai_1``
+mux                  ``sg13g2_mux2_1``     1      select between two values
+XOR                  ``sg13g2_xor2_1``     1      compare, parity, an increment bit
+buffer               ``sg13g2_buf_8``      1      a net across a 345.6 um channel
+register             ``sg13g2_sdfrbpq_1``  2      the design's own scan register with
+                                                  asynchronous reset
+tie low, tie high    ``sg13g2_tielo``,     1, 1   the group's inputs and resets
+                     ``sg13g2_tiehi``
+===================  ====================  =====  ==========================================
+
+A group is 16 cells and 268.5 um2 in three rows of 25.4 um. Every input is
+tied low through the group's ``sg13g2_tielo`` in metal, the registers'
+``RESET_B`` high through its ``sg13g2_tiehi``, and every output is open. An
+ECO moves an input from the tie net to its new signal in metal.
+
+The groups stand on a lattice of 10 by 8 cells over the core (197.2 um by
+183.3 um, ``flow/spare_plan.tcl``). Each lattice cell gets one group in every
+piece of it that lies in the logic regions (both channels, the west band,
+the register gap and the east region) and is at least 20 um wide and high,
+at the free point nearest the piece's centroid. The corridor and the east
+strip get none. Their cells are the CORE_CLK trunk, the reset and repair
+buffers and the scripted output stage, and spare registers there stretched
+the leaf trees of the CORE_CLK taps by up to 0.26 ns at the clock tree
+stage. The layout gives 49 groups of 784 cells and 13,158 um2, 0.9% of the
+free core. Every cell of the logic regions has a group centre within 200 um
+(Manhattan, cell centre to group centre), and every cell of the corridor and
+the east strip within 360 um.
+
+The spare registers run on CORE_CLK. They join the ``core_clk`` pad net at
+placement, so the tree stage assigns them to their region's tap and gives
+them a leaf buffer like any ungated register, and an ECO that uses one needs
+no change to the clock tree. Their reset is tied inactive, and an ECO joins
+``RESET_B`` to the nearest core reset net in metal. They stay off the scan
+chains with ``SCE`` and ``SCD`` tied low, so the chains need no change
+either, and a spare register put to use is not scanned. A fix in the
+PCLK_IN domain uses the spare gates, or moves a spare register's clock pin
+to a PCLK_IN leaf net, which is a change to that tree.
+
+The groups are placed before global placement as FIRM cells, so no
+legalisation moves them. Their tie nets are dont_touch from placement on
+and the cells from the clock tree stage on, once the builder has moved the
+registers' clock pins, so no repair, hold or ECO step sizes, buffers or
+removes them. ``scripts/check_spares.tcl`` fails when a group or one of its
+cells is missing, a master differs, a cell left its group, a connection or
+the dont_touch flag is wrong, or a reach above is exceeded.
+``scripts/spare_list.tcl`` writes the list of spare cells (instance, master,
+place, orientation, group) as a hand-off view of ``make views``.
+
+6.2 Decoupling and fill
+-----------------------
+
+After global routing and antenna repair, free sites within 10 um of a cell
+that drives register clock pins, and free sites in the 20 um bins whose
+cell area lies in the densest quarter of the core, get ``sg13g2_decap_8``
+and ``sg13g2_decap_4`` (``flow/decaps.tcl``). The rest get plain filler.
+The decaps are placed before detailed routing, so the router sees their
+Metal1, and they are FIRM. The ECO stage removes only plain filler to make
+room for its cells, so the decaps stay where detailed routing saw them. The
+macro keep-outs hold no decap. The integration notes give the count, area
+and capacitance.
+
 7 Clock trees
 =============
 
@@ -543,11 +622,40 @@ taps 400 um above and below it, at the middle of the seven pads on each
 side, and each tap drives the seven bank registers of its half. Each bank
 register feeds its scan chain through a buffer of its own, since a chain hop
 to a distant register or scan-out pad slowed one output by up to 0.5 ns.
-PCLK_IN gets a tree from the west pad by the builder. The builder clusters
-the capture registers at their pads with the input FIFO's registers, so
-every PCLK_IN clock pin farther than 300 um from its builder buffer gets an
-``sg13g2_buf_4`` of its own beside it, which keeps the clock pin slew within
-150 ps at the typical corner.
+PCLK_IN reaches the fourteen capture registers through a tree of its own,
+built by script from the ``pclk_in`` pad. The capture registers stand at
+their pads along the west edge (section 6), seven south of the ``pclk_in``
+pad and seven north of it, at the sensor pads' pitch of 80 um, so each arm
+mirrors the other. The table lists the cells, all ``sg13g2_buf_8`` in the
+west band, 20 um east of the capture registers.
+
+======================  ==========================================  ==============================
+Cell                    Place                                       Drives
+======================  ==========================================  ==============================
+``clock_capture_root``  midway between the two arms' centroids,     the two arm taps, 320 um away
+                        beside the ``pclk_in`` pad                  on either side
+``clock_capture_south`` centroid of the seven southern registers    ``sen_data[5:0]``, ``sen_lv``
+``clock_capture_north`` centroid of the seven northern registers    ``sen_fv``, ``sen_data[11:6]``
+======================  ==========================================  ==============================
+
+The two root-to-tap wires are equal, and each tap drives seven registers
+spread over 480 um about itself, so the arrival at a register depends only
+on its offset from its tap, which the other arm repeats. Each arm net
+carries about 500 um of wire and seven clock pins, within the drive of an
+``sg13g2_buf_8`` at the slew limit. The capture tree adds two buffer delays
+after the pad and no builder level, so the data-minus-clock spread of the
+interface datasheet (section 3.2) is set by the pads and the rise delays,
+not by the tree. The input FIFO's write-side registers keep a builder tree
+of their own on the pad net, beside the root buffer. The capture registers
+feed only the FIFO's write side, and any hold shortfall between the two
+trees is repaired with the rest.
+
+The builder's tree used to cluster the capture registers with the FIFO's
+registers at channel A's west end, and a buffer of it drove a capture
+register 791 um away (full run 17). A repeater on every clock pin more than
+300 um from its builder buffer kept the slew limit but gave 0.388 ns of
+capture skew at the slow corner (full run 18), against 0.035 ns for the
+designed tree at the clock tree stage.
 
 The divider's falling-edge register and the falling bank are rising-edge scan
 registers behind a clock inverter and a test-mode clock mux

@@ -258,7 +258,9 @@ foreach port $serializer_ports {
 }
 puts "Output stage cells placed: $output_cells"
 
-# The divider and its clock cells stand at the oclk pad
+# The divider and its clock cells stand at the oclk pad. The counter joins
+# them: placed by its loads across the weight column, its clock pin had a
+# slew of 148.6 ps at the typical corner (full run 18).
 set oclk_pad [pad_for oclk]
 set oclk_y   [dbu [expr {([[$oclk_pad getBBox] yMin] + [[$oclk_pad getBBox] yMax]) / 2}]]
 set divider_cells [list [driver_of [$oclk_pad findITerm c2p]]]
@@ -266,7 +268,8 @@ foreach pattern {*/u_output/u_div_mux/u_mux */u_output/u_q_mux/u_mux
     */u_output/u_div_or/u_or */u_output/u_q_or/u_or
     */u_output/u_div_rise_mux/u_mux */u_output/u_div_inv/u_inv */u_output/u_div_fall_mux/u_mux
     */u_output/u_bank_inv/u_inv */u_output/u_bank_fall_mux/u_mux
-    */u_output/div_rise_a*_reg */u_output/div_fall_a*_reg */u_output/div_rise_b*_reg} {
+    */u_output/div_rise_a*_reg */u_output/div_fall_a*_reg */u_output/div_rise_b*_reg
+    */u_output/div_count*_reg} {
   foreach inst [find_insts $pattern] {
     lappend divider_cells $inst
   }
@@ -276,7 +279,8 @@ foreach pattern {*/u_output/u_div_mux/u_mux */u_output/u_q_mux/u_mux
 # rows next to the pad one after the other, up to the strip's width.
 set below [row_y_near $oclk_y -1]
 set above [row_y_near $oclk_y 1]
-set divider_rows [list $below $above [expr {$below - $row_height}] [expr {$above + $row_height}]]
+set divider_rows [list $below $above [expr {$below - $row_height}] [expr {$above + $row_height}] \
+  [expr {$below - 2 * $row_height}] [expr {$above + 2 * $row_height}]]
 set row_index 0
 set x $output_x
 foreach inst $divider_cells {
@@ -341,6 +345,12 @@ foreach macro [find_insts */u_mem] {
   }
 }
 puts "SRAM read registers placed: $read_registers"
+
+# ----------------------------------------------------------------------------
+# Spare groups
+# ----------------------------------------------------------------------------
+
+source flow/spares.tcl
 
 # ----------------------------------------------------------------------------
 # Global placement

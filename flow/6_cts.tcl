@@ -28,6 +28,13 @@ detailed_placement
 source flow/oclk_spine.tcl
 source flow/clock_tree.tcl
 detailed_placement
+
+# Spare cells are dont_touch once their registers hang on the tree
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 estimate_parasitics -placement
 
 # The SDC is read again once the tree exists, so that every clock is

@@ -73,7 +73,13 @@ puts "ECO $target: [dict size $counts] endpoints below the hold margin, [llength
 # Delay chains
 # ----------------------------------------------------------------------------
 
-remove_fillers
+# Plain filler makes room for the new cells. Decaps stay where detailed
+# routing saw them.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $fill_cells} {
+    odb::dbInst_destroy $inst
+  }
+}
 global_route -start_incremental
 
 set master [[ord::get_db] findMaster $eco_delay_cell]

@@ -81,8 +81,8 @@ if {$antenna_iterations > 0} {
   check_placement -verbose
 }
 
-# Fill cells go in before detailed routing, so that the router sees them.
-# Decap cells break the kit's Metal1 rules and are left out.
+# Decaps and fill go in before detailed routing, so that the router sees them
+source flow/decaps.tcl
 filler_placement $fill_cells
 connect_supplies
 write_checkpoint 7_groute

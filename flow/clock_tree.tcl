@@ -57,6 +57,12 @@ proc output_net {inst} {
   return [[$inst findITerm X] getNet]
 }
 
+# Bottom of the row nearest a height
+proc row_y_near {y} {
+  global core_y0 row_height
+  return [expr {$core_y0 + round(($y - $core_y0) / $row_height) * $row_height}]
+}
+
 set core_clock_net [[[pad_for core_clk] findITerm p2c] getNet]
 
 # Sinks of the pad net before the trunk takes it over
@@ -129,6 +135,49 @@ foreach iterm $sinks {
   dict incr counts $name
 }
 puts "Clock taps: $counts"
+
+# ----------------------------------------------------------------------------
+# PCLK_IN capture tree
+# ----------------------------------------------------------------------------
+
+# The fourteen capture registers stand at their pads along the west edge,
+# seven on each side of the pclk_in pad. A root buffer midway between the two
+# arms' centroids drives two matched tap buffers over equal wires, and each
+# tap drives its arm's seven registers, which mirror the other arm's about
+# the tap. The input FIFO's registers keep the builder's tree on the pad net.
+set pclk_net [[[pad_for pclk_in] findITerm p2c] getNet]
+set capture_registers [find_insts */u_capture/sen_*_q*_reg]
+if {[llength $capture_registers] != 14} {
+  error "capture tree: [llength $capture_registers] capture registers found, 14 expected"
+}
+set capture_x 0.0
+set capture_points {}
+foreach inst $capture_registers {
+  lassign [[$inst findITerm CLK] getAvgXY] found x y
+  lappend capture_points [list $inst [dbu $x] [dbu $y]]
+  set capture_x [expr {max($capture_x, [dbu $x])}]
+}
+set capture_points [lsort -real -index 2 $capture_points]
+set arms [list south [lrange $capture_points 0 6] north [lrange $capture_points 7 end]]
+set arm_y [dict create]
+foreach {arm points} $arms {
+  dict set arm_y $arm [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 2}]] / [llength $points]}]
+}
+set capture_tap_x [expr {$capture_x + $capture_tap_offset}]
+set capture_root_y [expr {([dict get $arm_y south] + [dict get $arm_y north]) / 2}]
+set capture_root [clock_buffer clock_capture_root $capture_tree_buffer $capture_tap_x \
+  [row_y_near $capture_root_y] $pclk_net]
+foreach {arm points} $arms {
+  set tap [clock_buffer clock_capture_$arm $capture_tree_buffer $capture_tap_x \
+    [row_y_near [dict get $arm_y $arm]] [output_net $capture_root]]
+  foreach point $points {
+    set iterm [[lindex $point 0] findITerm CLK]
+    $iterm disconnect
+    $iterm connect [output_net $tap]
+  }
+  puts [format "Capture tap %s: %d registers, tap at %.1f um, %.1f um from the root" $arm [llength $points] \
+    [dict get $arm_y $arm] [expr {abs([dict get $arm_y $arm] - $capture_root_y)}]]
+}
 
 # ----------------------------------------------------------------------------
 # Leaf trees
@@ -204,47 +253,6 @@ clock_tree_synthesis \
   -apply_ndr none
 
 set_propagated_clock [all_clocks]
-
-# ----------------------------------------------------------------------------
-# Capture leaves beyond reach
-# ----------------------------------------------------------------------------
-
-# The builder's tree for PCLK_IN clusters the capture registers at their pads
-# with the input FIFO's registers, and one of its buffers drove a capture
-# register 791 um away, whose clock pin slew was 155 ps at the typical corner
-# (full run 17). A PCLK_IN clock pin farther than the reach from its
-# builder buffer gets a buffer of its own beside it.
-set capture_repeaters 0
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_*pclk_p2c* [$inst getName]]} {
-    continue
-  }
-  set driver_box [$inst getBBox]
-  set net [[$inst findITerm X] getNet]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set load_box [[$iterm getInst] getBBox]
-    set distance [dbu [expr {abs([$load_box xMin] - [$driver_box xMin]) + abs([$load_box yMin] - [$driver_box yMin])}]]
-    if {$distance <= $capture_reach} {
-      continue
-    }
-    set name "clock_capture_[incr capture_repeaters]"
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $capture_repeater] $name]
-    set local [odb::dbNet_create $block "${name}_net"]
-    $local setSigType CLOCK
-    $iterm disconnect
-    $iterm connect $local
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $local
-    $buffer setLocation [$load_box xMin] [$load_box yMin]
-    $buffer setPlacementStatus PLACED
-    puts [format "Capture repeater %s: %s, %.0f um from %s" $name [plain_name [$iterm getInst]] $distance [$inst getName]]
-  }
-}
-puts "Capture repeaters: $capture_repeaters"
-estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Tap balance

@@ -149,6 +149,28 @@ set cell_padding    1
 # Chains are stitched after global placement, by location
 set scan_stitch     [setting SCAN_STITCH 1]
 
+# Spare groups on a 10 x 8 lattice over the core (specification 6.1)
+set spare_mix {
+  inv    sg13g2_inv_2      2
+  nand2  sg13g2_nand2_1    2
+  nor2   sg13g2_nor2_1     2
+  nand3  sg13g2_nand3_1    1
+  aoi21  sg13g2_a21oi_1    1
+  oai21  sg13g2_o21ai_1    1
+  mux2   sg13g2_mux2_1     1
+  xor2   sg13g2_xor2_1     1
+  buf    sg13g2_buf_8      1
+  reg    sg13g2_sdfrbpq_1  2
+}
+set spare_group_rows    3
+set spare_columns       10
+set spare_rows          8
+set spare_sample        4.0
+set spare_min_piece     20.0
+set spare_reach         200.0
+set spare_reach_blocked 360.0
+set spare_used          {}
+
 # ----------------------------------------------------------------------------
 # 6 Clock tree and timing repair
 # ----------------------------------------------------------------------------
@@ -173,10 +195,9 @@ set gate_group_size    8
 set gate_group_span    100.0
 set clock_leaf_buffer  sg13g2_buf_2
 
-# PCLK_IN clock pins beyond this reach from their builder buffer get a
-# buffer of their own
-set capture_reach      300.0
-set capture_repeater   sg13g2_buf_4
+# PCLK_IN capture tree: a root and two arm taps beside the capture registers
+set capture_tree_buffer sg13g2_buf_8
+set capture_tap_offset  20.0
 
 # Designed CORE_CLK trunk and branches; the builder makes the leaf trees
 set trunk_buffer       sg13g2_buf_16
@@ -211,6 +232,13 @@ set eco_strong_buffer  sg13g2_buf_8
 set eco_delay_per_cell {slow 0.45 fast 0.20}
 set eco_setup_reserve  0.10
 set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Decaps within reach of a clock leaf driver, or in the densest quarter of
+# the core's 20 um bins (specification 6.2)
+set decap_cells          {sg13g2_decap_8 sg13g2_decap_4}
+set decap_reach          10.0
+set decap_bin            20.0
+set decap_dense_quantile 0.75
 set route_seed         [setting ROUTE_SEED 1]
 
 # Extraction as at sign-off: the kit's OpenRCX rules, the kit's cut

@@ -58,6 +58,10 @@ foreach inst [$block getInsts] {
   if {[$inst findITerm Q] eq "NULL"} {
     continue
   }
+  # Spare registers stay off the chains with their scan pins tied
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   if {[$inst findITerm SCD] eq "NULL"} {
     incr plain_flops
     continue

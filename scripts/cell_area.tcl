@@ -5,8 +5,11 @@
 # Read-only on CHECK_ODB, report in CHECK_DIR/cell_area.txt. Standard cells
 # are the cells that utilization.tcl counts: pads, bond pads, macros, fill and
 # decap cells (CORE SPACER) and tap cells are left out, tie cells and antenna
-# diodes are counted. Each cell goes to the first kind that takes it.
+# diodes are counted. Each cell goes to the first kind that takes it. The
+# spare groups are listed as a kind of their own and left out of the total
+# that utilization.tcl judges.
 #
+#   spare cells      spare_* (flow/spares.tcl)
 #   registers        flip-flops and latches, by master
 #   clock gates      sg13g2_lgcp and sg13g2_slgcp
 #   tie cells        sg13g2_tiehi and sg13g2_tielo
@@ -133,7 +136,7 @@ set util_count 0
 set util_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isCore] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+  if {![$master isCore] || [$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match spare_* [$inst getName]]} {
     continue
   }
   incr util_count
@@ -288,6 +291,7 @@ set kinds {
   tie             "tie cells"
   antenna         "antenna diodes"
   logic           "logic"
+  spares          "spare cells"
 }
 set hold_pattern   {^(hold|eco_hold_)[0-9]+$}
 set repair_pattern {^(place|fanout|wire|load_slew|max_cap|max_length|split|rebuffer|clone|eco_drive_)[0-9]+$}
@@ -313,7 +317,9 @@ foreach inst [$block getInsts] {
     dict incr excluded [expr {$master_kind eq "fill" ? "fill and decap" : $type}]
     continue
   }
-  if {$master_kind eq "register"} {
+  if {[string match spare_* $name]} {
+    set kind spares
+  } elseif {$master_kind eq "register"} {
     set kind registers
   } elseif {$master_kind eq "gate"} {
     set kind clock_gates
@@ -374,10 +380,12 @@ foreach {kind label} $kinds {
       say [format "    %-38s %8d %12.1f" {*}$row]
     }
   }
-  incr sum_count $count($kind)
-  set sum_area [expr {$sum_area + $area($kind)}]
+  if {$kind ne "spares"} {
+    incr sum_count $count($kind)
+    set sum_area [expr {$sum_area + $area($kind)}]
+  }
 }
-say [format "  %-40s %8d %12.1f" "sum of kinds" $sum_count $sum_area]
+say [format "  %-40s %8d %12.1f" "sum of kinds but the spares" $sum_count $sum_area]
 say [format "  %-40s %8d %12.1f" "standard cells as utilization.tcl counts" $util_count $util_area]
 say ""
 say "clock nets: [dict size $clock_nets] from $sinks clock pins"
@@ -398,5 +406,5 @@ say "left out: [join [lmap {what number} $excluded {format "%s %d" $what $number
 say ""
 
 check categories [expr {$sum_count == $util_count && abs($sum_area - $util_area) < 0.01}] \
-  [format "sum of kinds %d cells, %.1f um2, utilization.tcl %d cells, %.1f um2" $sum_count $sum_area $util_count $util_area]
+  [format "sum of kinds but the spares %d cells, %.1f um2, utilization.tcl %d cells, %.1f um2" $sum_count $sum_area $util_count $util_area]
 finish

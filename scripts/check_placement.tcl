@@ -519,9 +519,16 @@ check routing_layers [expr {$max_signal_layer eq $top_layer && [llength $above] 
 # Scan chains
 # ----------------------------------------------------------------------------
 
+# Spare registers stay off the chains with their scan pins tied
 set scan_flops {}
+set spare_flops 0
 foreach cell $cells {
-  if {[$cell findITerm SCD] ne "NULL"} {
+  if {[$cell findITerm SCD] eq "NULL"} {
+    continue
+  }
+  if {[string match spare_* [$cell getName]]} {
+    incr spare_flops
+  } else {
     lappend scan_flops $cell
   }
 }
@@ -661,7 +668,7 @@ if {[llength $scan_flops] == 0} {
       [expr {[llength $problems] ? [join $problems "; "] : "$length registers on $want_domain"}]
   }
   check chains_complete [expr {$chained == [llength $scan_flops]}] \
-    "$chained of [llength $scan_flops] scan registers on a chain"
+    "$chained of [llength $scan_flops] scan registers on a chain, $spare_flops spare registers off them"
 }
 
 puts "check_placement: $passed passed, $failed failed, $skipped skipped"

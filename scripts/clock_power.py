@@ -24,7 +24,7 @@ KINDS = {
     "delay":         "tap delay buffers",
     "builder":       "builder buffers above the gates",
     "builder_gated": "builder buffers below gate copies",
-    "capture":       "PCLK_IN capture repeaters",
+    "capture":       "PCLK_IN capture tree",
     "load":          "builder dummy loads",
     "trim":          "leaf trim buffers",
     "gate":          "RTL clock gates",
@@ -32,6 +32,7 @@ KINDS = {
     "gate_buffer":   "buffers behind the gates",
     "leaf":          "leaf buffers to registers",
     "leaf_sram":     "leaf buffers to SRAMs",
+    "leaf_spare":    "leaf buffers to spare registers",
     "divider":       "OCLK divider clock cells",
     "spine":         "OCLK spine buffers",
     "pad_buffer":    "OCLK pad buffer",
@@ -86,9 +87,9 @@ def dump_cells(odb, work, threads):
 
 
 def parse_cells(path):
-    design = {"cells": {}, "gates": {}, "registers": defaultdict(list), "tied": []}
+    design = {"cells": {}, "gates": {}, "registers": defaultdict(list), "tied": [], "spares": []}
     problems = []
-    fields_of = {"cell": 10, "gate": 3, "register": 3, "tied": 2, "unreached": 2, "odd": 2, "end": 1}
+    fields_of = {"cell": 10, "gate": 3, "register": 3, "spare": 3, "tied": 2, "unreached": 2, "odd": 2, "end": 1}
     ended = False
     for number, line in enumerate(path.read_text().splitlines(), 1):
         fields = line.split("\t")
@@ -105,6 +106,8 @@ def parse_cells(path):
             design["gates"][fields[1]] = fields[2]
         elif kind == "register":
             design["registers"][fields[1]].append(fields[2])
+        elif kind == "spare":
+            design["spares"].append((fields[1], fields[2]))
         elif kind == "tied":
             design["tied"].append(fields[1])
         elif kind == "unreached":
@@ -361,6 +364,13 @@ def write_report(path, signoff, design, power, rows, clock_group, gates, differi
     by_clock = defaultdict(float)
     for (kind, clock), row in network.items():
         by_clock[clock] += row["total_w"]
+    spare_clocks = sorted({clock for _, clock in design["spares"]})
+    spare_leaves = sum(1 for cell in cells.values() if cell["kind"] == "leaf_spare")
+    lines += paragraph(
+        f"The spare groups add {len(design['spares'])} spare registers as clock sinks "
+        f"({', '.join(spare_clocks) or 'no clock'}). {spare_leaves} leaf buffers clock spare registers only, "
+        "and the other spare registers share a leaf buffer with the design's registers. Spare gates, "
+        "decap and fill cells carry no clock.")
     lines += paragraph("The clock network total splits by clock as follows.")
     lines += simple_table(["Clock", "Total mW", "Share %"],
                           [[clock, mw(by_clock[clock]), percent(by_clock[clock], total)]

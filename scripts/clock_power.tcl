@@ -150,6 +150,9 @@ foreach {clock source} $sources {
           continue
         }
         dict lappend registers_below $driver_name $name
+        if {[string match spare_* $name]} {
+          record spare $name $clock
+        }
         if {$gate ne "-"} {
           record register $gate $name
         }
@@ -207,7 +210,14 @@ proc kind_of {inst clock gate tap} {
     return trim
   }
   if {[regexp {^clock_leaf_[0-9]+$} $name] && $trunk} {
-    return [expr {[dict exists $::srams_below $name] ? "leaf_sram" : "leaf"}]
+    if {[dict exists $::srams_below $name]} {
+      return leaf_sram
+    }
+    set below [expr {[dict exists $::registers_below $name] ? [dict get $::registers_below $name] : {}}]
+    if {[llength $below] && [llength [lsearch -all -inline -not -glob $below spare_*]] == 0} {
+      return leaf_spare
+    }
+    return leaf
   }
   if {[regexp {^(_[0-9]+_(_split_[0-9]+)?)_drive$} $name -> gate_name] && $gate eq $gate_name} {
     set input [[$inst findITerm A] getNet]
@@ -216,7 +226,7 @@ proc kind_of {inst clock gate tap} {
       return gate_buffer
     }
   }
-  if {[regexp {^clock_capture_[0-9]+$} $name] && $clock eq "PCLK_IN"} {
+  if {[regexp {^clock_capture_(root|north|south)$} $name] && $clock eq "PCLK_IN"} {
     return capture
   }
   if {[string match clkbuf_* $name] && [llength $outputs]} {

@@ -173,17 +173,34 @@ class CheckLog:
         return negative
 
     def oclk(self):
-        """Period, high times, duty and edge delays of OCLK at the oclk pin."""
+        """Period, high times, duty and edge delays of OCLK at the oclk pin,
+        with the allowed range and the check's verdict."""
         _, match = self.find(
-            rf"^  OCLK at the oclk pin is high for ({NUMBER})% \(late edges\) and ({NUMBER})% "
-            rf"\(early edges\) of ({NUMBER}) ns, not judged$", "the OCLK duty line")
-        figures = {"period": float(match.group(3))}
+            rf"^  OCLK at the oclk pin, period ({NUMBER}) ns, high time ({NUMBER}) to ({NUMBER}) ns allowed "
+            rf"\(({NUMBER}) \+- ({NUMBER})\)$", "the OCLK duty range line")
+        period, shortest, longest = (float(value) for value in match.groups()[:3])
+        figures = {"period": period}
         for min_max in ("max", "min"):
             _, match = self.find(
                 rf"^  oclk pin \({min_max}\) +OCLK +({NUMBER}) +({NUMBER}) +({NUMBER}) +({NUMBER}) +({NUMBER})%$",
                 f"the oclk pin ({min_max}) line")
             rise, fall, _, high, duty = (float(value) for value in match.groups())
             figures[min_max] = {"rise": rise, "fall": fall, "high": high, "duty": duty}
+
+        index, status, text = self.status("oclk_duty")
+        match = re.match(rf"^({NUMBER})% \(late edges\) and ({NUMBER})% \(early edges\), "
+                         rf"({NUMBER})% to ({NUMBER})%$", text)
+        if not match:
+            self.fail(index, f"cannot read the duty cycles and their range from '{text}'")
+        late, early, lowest, highest = (float(value) for value in match.groups())
+        if (late, early) != (figures["max"]["duty"], figures["min"]["duty"]):
+            self.fail(index, "oclk_duty gives other duty cycles than the oclk pin lines")
+        if status == "PASS" and not all(lowest <= duty <= highest for duty in (late, early)):
+            self.fail(index, "oclk_duty passes with a duty cycle outside its range")
+        if status == "FAIL" and all(lowest < duty < highest for duty in (late, early)):
+            self.fail(index, "oclk_duty fails with both duty cycles inside its range")
+        figures["range"] = (shortest, longest, lowest, highest)
+        figures["status"] = status
         return figures
 
     def window_edges(self):
@@ -442,21 +459,39 @@ def write_document(figures, constraints, run, commit):
     text += paragraph(
         "The table gives the period, high time and edge delays of OCLK at the ``oclk`` "
         "pin, in ns. The high time is given for the latest and for the earliest arrival "
-        "of both edges, with the duty cycle in parentheses. The edge delays run from the "
-        "matching ``core_clk`` edge at its pin.")
+        "of both edges, with the duty cycle in parentheses, beside the range that section "
+        "3.1 guarantees at every corner. The edge delays run from the matching "
+        "``core_clk`` edge at its pin.")
 
-    def oclk_row(title, cell):
-        return [title] + [cell(corners[corner]["oclk"]) for corner in CORNERS]
+    ranges = {corners[corner]["oclk"]["range"] for corner in CORNERS}
+    if len(ranges) != 1:
+        raise DatasheetError(f"the OCLK high time has different ranges at the two corners: {sorted(ranges)}")
+    shortest, longest, lowest, highest = ranges.pop()
+    guaranteed = f"{shortest:.4f} to {longest:.4f} ({lowest:.2f}% to {highest:.2f}%)"
 
-    text += simple_table([], ["Figure", "Slow", "Fast"], [
+    def oclk_row(title, cell, limit=""):
+        return [title] + [cell(corners[corner]["oclk"]) for corner in CORNERS] + [limit]
+
+    text += simple_table([], ["Figure", "Slow", "Fast", "Guaranteed"], [
         oclk_row("Period", lambda oclk: ns(oclk["period"])),
-        oclk_row("High time, late edges", lambda oclk: f"{ns(oclk['max']['high'])} ({oclk['max']['duty']:.2f}%)"),
-        oclk_row("High time, early edges", lambda oclk: f"{ns(oclk['min']['high'])} ({oclk['min']['duty']:.2f}%)"),
+        oclk_row("High time, late edges",
+                 lambda oclk: f"{ns(oclk['max']['high'])} ({oclk['max']['duty']:.2f}%)", guaranteed),
+        oclk_row("High time, early edges",
+                 lambda oclk: f"{ns(oclk['min']['high'])} ({oclk['min']['duty']:.2f}%)", guaranteed),
         oclk_row("Rising edge after ``core_clk`` rising",
                  lambda oclk: f"{ns(oclk['min']['rise'])} to {ns(oclk['max']['rise'])}"),
         oclk_row("Falling edge after ``core_clk`` falling",
                  lambda oclk: f"{ns(oclk['min']['fall'])} to {ns(oclk['max']['fall'])}"),
-    ], "<>>")
+    ], "<>>>")
+    text += [""]
+    outside = [corner for corner in CORNERS if corners[corner]["oclk"]["status"] != "PASS"]
+    if outside:
+        where = "both corners" if len(outside) == len(CORNERS) else f"the {outside[0]} corner"
+        text += paragraph(f"In run {run} the high time of OCLK at {where} is outside the guaranteed range.")
+    else:
+        text += paragraph("The high time of OCLK is within the guaranteed range at both corners, "
+                          "for the late and the early edges.")
+    text.pop()
 
     # Spreads and clocks
     text += [""] + heading("3.5.4 Spreads, skew and insertion delay", "~")

@@ -11,6 +11,13 @@ set report_dir [setting CHECK_DIR build/checks]
 
 set sensor_spread_limit 0.8
 set switch_spread_limit 1.0
+set oclk_high_share     0.5
+set oclk_high_tolerance 0.75
+
+# OCLK is high for half its period, within oclk_high_tolerance ns at the pin.
+# The outputs change half a core cycle after each OCLK edge, which leaves a
+# falling edge 0.75 ns of hold margin if it comes late and 3.5 ns of setup
+# margin if early; the datasheet states the tighter of the two on both sides.
 
 # Slowest sensor edge at the pins (10% to 90%) for which the interface
 # datasheet states the sensor spread, section 3.2
@@ -577,13 +584,13 @@ figure sensor_spread {
 # OCLK duty cycle
 # ----------------------------------------------------------------------------
 
-# The interface datasheet (section 3.1) describes the duty cycle but sets no
-# limit on it, so it is reported and not judged.
 say ""
 say "OCLK duty cycle: delay of each edge from its ideal time, late and early arrivals (ns)"
 say [format "  %-30s %-10s %8s %8s %8s %8s %7s" point clock rise fall fall-rise high duty]
 figure oclk_duty {
-  set period [expr {[[get_clocks OCLK] period] * 1e9}]
+  set period   [expr {[[get_clocks OCLK] period] * 1e9}]
+  set shortest [expr {$oclk_high_share * $period - $oclk_high_tolerance}]
+  set longest  [expr {$oclk_high_share * $period + $oclk_high_tolerance}]
   foreach {label pin clock} [list \
       "core_clk pad output" [get_pins [plain_name [pad_for core_clk]]/p2c] CORE_CLK \
       "OCLK_DIV source" [get_pins u_core/u_output/u_div_or/u_or/X] OCLK_DIV \
@@ -601,12 +608,21 @@ figure oclk_duty {
       say [format "  %-30s %-10s %8.3f %8.3f %8.3f %8.3f %6.2f%%" "$label ($min_max)" $clock \
         $rise_delay $fall_delay [expr {$fall_delay - $rise_delay}] $high [expr {100.0 * $high / $clock_period}]]
       if {$clock eq "OCLK"} {
-        set duty($min_max) [expr {100.0 * $high / $period}]
+        set high_time($min_max) $high
       }
     }
   }
-  say [format "  OCLK at the oclk pin is high for %.2f%% (late edges) and %.2f%% (early edges) of %.3f ns, not judged" \
-    $duty(max) $duty(min) $period]
+  set within 1
+  foreach min_max {max min} {
+    set duty($min_max) [expr {100.0 * $high_time($min_max) / $period}]
+    if {$high_time($min_max) < $shortest || $high_time($min_max) > $longest} {
+      set within 0
+    }
+  }
+  say [format "  OCLK at the oclk pin, period %.3f ns, high time %.4f to %.4f ns allowed (%.4f +- %.2f)" \
+    $period $shortest $longest [expr {$oclk_high_share * $period}] $oclk_high_tolerance]
+  check oclk_duty $within [format "%.2f%% (late edges) and %.2f%% (early edges), %.2f%% to %.2f%%" \
+    $duty(max) $duty(min) [expr {100.0 * $shortest / $period}] [expr {100.0 * $longest / $period}]]
 }
 
 say ""

@@ -50,6 +50,8 @@ done
 
 step utilization openroad -no_init -exit -threads "$threads" scripts/utilization.tcl
 
+step spares openroad -no_init -exit -threads "$threads" scripts/check_spares.tcl
+
 step layer_check openroad -no_init -exit -threads "$threads" scripts/layer_check.tcl
 
 step current_density "${PYTHON_EXE:-python3}" scripts/current_density.py \

@@ -59,7 +59,10 @@ read_db $odb_file
 
 if {$case_file ne ""} {
   say "case: $case_file"
-  source $case_file
+  if {[catch {source $case_file} message]} {
+    check inputs 0 "case $case_file failed: $message"
+    finish
+  }
 }
 
 set block [ord::get_db_block]
@@ -112,21 +115,32 @@ proc union_area {boxes} {
 # Standard cells
 # ----------------------------------------------------------------------------
 
-# Fill and decap cells are CORE SPACER in the kit's LEF. Antenna diodes and
-# tie cells count as cells.
-set cell_area 0.0
-set cell_count 0
+# Fill and decap cells are CORE SPACER in the kit's LEF, and are left out by
+# name as well. Antenna diodes and tie cells count as cells. The spare groups
+# are counted apart, since the target is on the design's own cells.
+set cell_area   0.0
+set cell_count  0
+set spare_area  0.0
+set spare_count 0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  set master_name [$master getName]
   if {[$master getType] eq "BLOCK"} {
     lappend macros $inst
   }
-  if {![$master isCore] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+  if {![$master isCore] || [$master getType] in {CORE_SPACER CORE_WELLTAP}
+      || [string match sg13g2_decap_* $master_name] || [string match sg13g2_fill* $master_name]} {
     continue
   }
-  set cell_area [expr {$cell_area + [dbu [$master getWidth]] * [dbu [$master getHeight]]}]
-  incr cell_count
+  set area [expr {[dbu [$master getWidth]] * [dbu [$master getHeight]]}]
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spare_count
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+    incr cell_count
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -181,6 +195,7 @@ set core_area    [expr {$core_width * $core_height}]
 set blocked_area [union_area $blocked]
 set free_area    [expr {$core_area - $blocked_area}]
 set utilization  [expr {100.0 * $cell_area / $free_area}]
+set spare_util   [expr {100.0 * $spare_area / $free_area}]
 
 # The blocked area stays as it is when the core widens to the east
 set target_width [expr {($cell_area * 100.0 / $target_pct + $blocked_area) / $core_height}]
@@ -194,6 +209,10 @@ say [format "  %-34s %12.0f um2 (%.1f x %.1f um)" "core area" $core_area $core_w
 say [format "  %-34s %12.0f um2" "macros and halos" $blocked_area]
 say [format "  %-34s %12.0f um2" "free area" $free_area]
 say [format "  %-34s %12.1f %%" "utilization" $utilization]
+say [format "  %-34s %12d (not judged)" "spare cells" $spare_count]
+say [format "  %-34s %12.0f um2 (%.1f%% of the free area)" "spare area" $spare_area $spare_util]
+say [format "  %-34s %12.1f %% (%d cells, %.0f um2)" "utilization with spares" \
+  [expr {$utilization + $spare_util}] [expr {$cell_count + $spare_count}] [expr {$cell_area + $spare_area}]]
 say [format "  %-34s %12.1f um (die %.1f um)" "core width for $target_pct%" $target_width [expr {$target_width + $die_margin}]]
 say [format "  %-34s %12.1f um (die %.1f um, %.1f%%)" "narrowest core for the macros as placed" $macro_width [expr {$macro_width + $die_margin}] $macro_util]
 say ""

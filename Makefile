@@ -273,6 +273,13 @@ check-spares:
 	CHECK_ODB=$(CHECK_ODB) CHECK_DIR=$(CHECK_DIR) CHECK_CASE=$(CHECK_CASE) NUM_CORES=$(CHECK_THREADS) \
 	  openroad -no_init -exit -threads $(CHECK_THREADS) scripts/check_spares.tcl
 
+# Decap cell capacitance and leakage at the three corners, from the kit's
+# netlists and models in ngspice
+.PHONY: decap-capacitance
+
+decap-capacitance:
+	$(PYTHON) scripts/decap_capacitance.py --out build/decap
+
 # Supply sources for the [power] table of the sign-off configuration
 .PHONY: supply-sources
 

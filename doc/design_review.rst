@@ -436,3 +436,212 @@ the pin edges and orientations, the pad counts, the outline history or the
 region contents of the west band, the register gap and the corridor. It had
 no data for the rise delay's figures, which rest on the interface data
 sheet.
+
+6 Review of the release 1.3 tape-out base
+=========================================
+
+For release 1.3 the spare cells and decaps (specification 6.1 and 6.2), the
+PCLK_IN capture tree (section 7), the guaranteed OCLK duty cycle (interface
+datasheet 3.1) and the integration notes on decaps, spares and timing
+coverage were written first and read once against the requirements alone.
+The reading recomputed every derivation by hand and ran no tool. The table
+gives each finding with the fix or the reason for none, and the run or test
+that covers it.
+
+.. list-table:: Release 1.3 findings
+   :header-rows: 1
+   :widths: 8 36 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-31
+     - The duty budget says what error the serializer window tolerates, not
+       what the chip has. The ``core_clk`` pad's 0.6 ns lag of the falling
+       edge alone takes most of the 0.75 ns at the slow corner, and a 5%
+       derate on the unshared edge paths could take the rest.
+     - high
+     - The pad's lag is offset by the ``oclk`` pad's slower rising edge,
+       and both edges leave the divider through the same cells, so the
+       unshared paths are the two divider registers and the inverter. The
+       port check measures the high time at the pin for the late and the
+       early arrival of both edges, derate included, and judges it at both
+       corners. The datasheet gives the measured figures beside the range.
+     - ``oclk_duty`` of ``scripts/port_checks.tcl``, seen to fail on
+       ``bad_check_oclk_duty`` (full run 20)
+   * - DR-32
+     - The budget takes the output change at exactly 4.25 ns after each
+       edge, while data and OCLK leave through different cells and pads.
+     - medium
+     - The budget rests on the earliest change, which the datasheet's
+       section 3.5.2 gives per pin at the fast corner (4.24 ns after a
+       rising edge in full run 18), so 4.25 ns stands within 0.01 ns. The
+       window check judges every pin and edge at both corners.
+     - ``serializer_window`` of ``scripts/port_checks.tcl`` (full run 20)
+   * - DR-33
+     - One ``sg13g2_tielo`` per group drove 31 inputs against Liberty's
+       fanout limit of eight, on dont_touch nets that repair cannot mend.
+     - medium
+     - Four tie-low cells per group, eight inputs each, and the spare
+       check judges each tie net's fanout.
+     - ``connections`` of ``scripts/check_spares.tcl``, sign-off
+       ``electrical`` (full run 20)
+   * - DR-34
+     - A spare register put to use is an unscanned register, so coverage
+       drops and the existing patterns no longer fit.
+     - medium
+     - Stated: the chains do not change, the used register is not scanned,
+       and the patterns are generated again after such a fix.
+     - text only
+   * - DR-35
+     - Joining a used register's reset to the nearest core reset net may
+       take another domain's or unit's reset.
+     - medium
+     - The ECO joins it to the reset net of the logic that it fixes, and
+       the reset and timing checks run again.
+     - text only
+   * - DR-36
+     - A PCLK_IN fix that adds a pin to a capture arm breaks the balance of
+       the capture tree.
+     - medium
+     - No load may be added to the capture tree. A PCLK_IN fix uses the
+       spare gates, or a spare register moved to a leaf of the FIFO's
+       builder tree.
+     - text only
+   * - DR-37
+     - CORE_CLK insertion delay and skew have no stage-by-stage budget.
+     - medium
+     - None in the text: both are limits that the clock checks measure on
+       the finished chip at both corners, and the README gives the figures
+       of each release run.
+     - ``core_skew_rise`` and ``core_insertion`` of
+       ``scripts/clock_checks.tcl``, sign-off ``clocks`` (full run 20)
+   * - DR-38
+     - A tap can overshoot its target by up to one delay buffer less
+       0.03 ns, which the leaf trim cannot take back, and the text counted
+       the balancing steps wrong.
+     - low
+     - The wording is corrected. The overshoot is kept: the latest leaf
+       sets the skew, and the skew limit is judged on the finished chip.
+     - ``core_skew_rise`` of ``scripts/clock_checks.tcl`` (full run 20)
+   * - DR-39
+     - The corridor and the east strip get no group, though only the
+       registers were shown to harm the tree there.
+     - low
+     - Kept. The strip holds one XOR and two bank registers a pin and the
+       divider, all placed by script, and the corridor the trunk, reset and
+       repair buffers. Their cells are within 360 um of a group, and a
+       group with no register would break the one mix of the plan.
+     - ``reach_blocked`` of ``scripts/check_spares.tcl`` (full run 20)
+   * - DR-40
+     - The group had no delay cell for a hold fix and no spare clock gate,
+       and the reach was given to the nearest group only.
+     - low
+     - One ``sg13g2_dlygate4sd3_1`` per group. No clock gate, because a new
+       gated branch is a change to the clock tree. The reach stays that of
+       the nearest group, which is what a fix in one place uses.
+     - ``masters`` of ``scripts/check_spares.tcl`` (full run 20)
+   * - DR-41
+     - Nothing held the spares between placement and the tree stage, and
+       the text did not say where they enter the netlist, how equivalence
+       treats them or how an ECO releases them.
+     - low
+     - Gates, tie cells and tie nets are dont_touch from placement on, the
+       registers from the tree stage on. The text now says that they enter
+       at placement, drive nothing and so give equivalence no point, and
+       that an ECO clears the flag on the cells it uses and lists them in
+       ``spare_used``.
+     - ``dont_touch`` of ``scripts/check_spares.tcl``, sign-off ``equiv``
+       and ``structure`` (full run 20)
+   * - DR-42
+     - The decap rule leaves out the trunk, tap and spine buffers, and the
+       densest quarter was not defined.
+     - low
+     - The quarter is defined as bins at or above the 75th percentile of
+       the bins that hold cells. The twenty or so trunk and tap buffers are
+       left out on purpose, because the leaf level draws the clock's
+       current.
+     - decap counts in the integration notes (full run 20)
+   * - DR-43
+     - No criterion says how much decap is enough, and dynamic droop is not
+       analysed.
+     - medium
+     - The integration notes give the total against the capacitance that
+       the logic switches in a cycle, from the sign-off power. Dynamic
+       droop is listed among the effects that no run analysed.
+     - integration notes, sections 2 and 8 (full run 20)
+   * - DR-44
+     - The ``sg13g2_decap_8`` area looked like seven sites instead of
+       eight, its capacitance per area is higher than the smaller cell's,
+       and leakage was given at one corner only.
+     - low
+     - The areas are the LEF's (``sg13g2_decap_8`` is 3.36 um wide, seven
+       sites), and its two gate fingers give more capacitance per area. The
+       capacitance is flat from 1 to 100 MHz in the kit's model, which has
+       no gate resistance. Leakage is given at all three corners.
+     - ``scripts/decap_capacitance.py`` (``runs/decap-capacitance.txt``)
+   * - DR-45
+     - A base-layer fix has no room among FIRM decaps, and the text did not
+       say how spares and decaps count toward utilization.
+     - low
+     - Such a fix removes decaps to make room. Neither decaps, filler nor
+       spares count toward the judged 52%, and the utilization script
+       reports the spares beside it.
+     - ``scripts/utilization.tcl`` (full run 20)
+   * - DR-46
+     - The coverage list left out simultaneous switching noise, synchronizer
+       MTBF, the SRAM models' corners, capture-mode timing and reset
+       recovery and removal.
+     - medium
+     - The list now names simultaneous switching noise, MTBF and the
+       capture mode as not analysed, and says that the SRAMs are timed on
+       the kit's views at each corner and recovery and removal with the
+       rest.
+     - integration notes, section 8
+   * - DR-47
+     - No bound is given for crosstalk and ageing, for example a run with
+       coupling doubled.
+     - medium
+     - None: no such run was made, and the notes give only the margins
+       that the release run measured at each corner, without an estimate
+       of the effects.
+     - integration notes, section 8 (full run 20)
+   * - DR-48
+     - The pad power of 8.4 mW looked low against 15 outputs into 10 pF.
+     - medium
+     - The figure is the sign-off power run's, at the workload's toggle
+       rates into the constraints' loads. The notes now give the worst
+       case of every output toggling at each OCLK edge, from the load and
+       the rate.
+     - sign-off ``power`` (full run 20)
+   * - DR-49
+     - The capture tree and the FIFO's builder tree were not related, and
+       the capture skew compared a tree-stage figure with a finished-chip
+       figure.
+     - low
+     - The release notes compare finished-chip figures at both corners,
+       and give the arrival of the two trees.
+     - ``capture_skew`` of ``scripts/clock_checks.tcl``, ``sensor_spread``
+       of ``scripts/port_checks.tcl`` (full run 20)
+   * - DR-50
+     - The divider's registers have no leaf cell, against the rule that
+       every register sits behind one, and the text put the output stage on
+       the east tap though the banks hang on the spines.
+     - low
+     - The divider is named as the exception and the banks as the spines'.
+       The slew limit is stated at the typical corner.
+     - text only
+   * - DR-51
+     - Smaller points: the setup budget is 3.505 ns, not 3.50; the board
+       load is in section 3.3; the notes dropped the definition of reach;
+       "every input" did not except the reset; the group's row length was
+       unclear.
+     - low
+     - All corrected.
+     - text only
+
+The reading found nothing against the capture tree's geometry (320 um arms,
+seven registers each over 480 um), the duty range's arithmetic (12.755 ns
+high time, 0.75 ns, 47.06% to 52.94%) or the group's cell count.

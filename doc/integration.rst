@@ -142,13 +142,15 @@ open item below.
 The die carries SPARE_GROUPS groups of spare gates and registers for a fix
 in metal alone (specification, section 6.1), listed in
 ``ribwort_rmsc_spares.csv``. Every input of a spare cell is tied low through
-its group's tie cell, the registers' reset is tied high, and every output is
-open. A fix moves inputs from the tie net to their signals and joins the
-outputs in new metal and vias. The spare registers already hang on a
+one of its group's four tie-low cells, except the registers' reset, which is
+tied high, and every output is open. A fix moves inputs from their tie nets
+to their signals and joins the outputs in new metal and vias. The spare registers already hang on a
 CORE_CLK leaf of the clock tree, so a fix that uses one adds no clock cell.
-Its ``RESET_B`` is joined to the nearest core reset net, and it stays off
-the scan chains. Every cell of the logic regions has a group within 200 um,
-and every cell of the corridor and the east strip within 360 um.
+Its ``RESET_B`` is joined to the reset net of the logic that it fixes, and
+it stays off the scan chains, so it is not scanned and the test patterns
+are generated again. No load may be added to the PCLK_IN capture tree. Measured from a cell's centre to a group's centre along x
+plus y, every cell of the logic regions has a group within 200 um, and
+every cell of the corridor and the east strip within 360 um.
 
 8 What the timing covers
 ========================
@@ -158,7 +160,7 @@ the kit's OpenRCX rules, in the functional and scan-shift modes, at the slow
 (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners,
 with on-chip variation derates of 0.95 and 1.05 on every cell and wire, the
 clock uncertainties of the interface datasheet and the board loads of its
-section 3.5. The following effects are not analysed, because no tool on the
+section 3.3. The following effects are not analysed, because no tool on the
 machine used computes them:
 
 * crosstalk delay: coupling capacitance is extracted, but it is timed as
@@ -171,7 +173,16 @@ machine used computes them:
 * variation beyond the flat derate (by distance, depth or statistics), and
   ageing,
 * clock jitter beyond the stated uncertainty, and the package and board
-  beyond the stated loads and drivers.
+  beyond the stated loads and drivers,
+* simultaneous switching noise of the 15 serializer outputs on the east
+  edge's two IOVDD/IOVSS pairs,
+* the mean time between failures of the synchronizers, which are two
+  registers deep,
+* the scan capture mode (``test_mode`` at 1, ``scan_en`` at 0), since only
+  the functional and shift modes are timed.
+
+The SRAMs are timed on the kit's Liberty views of each corner, and reset
+recovery and removal with the other checks.
 
 The table gives the margin that the release run left at each corner, the
 worst slack of each check over both modes. It is what remains for the

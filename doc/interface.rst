@@ -73,23 +73,28 @@ takes back. Both OCLK edges leave the divider through the same cells.
 The high time of OCLK at the ``oclk`` pin is guaranteed to be 12.755 ns
 within 0.75 ns, a duty cycle of 47.06% to 52.94%, at every corner and for
 the early and the late arrival of both edges. The outputs change on the
-edges of OCLK_Q, half a CORE_CLK period (4.25 ns) after each OCLK edge, and
+edges of OCLK_Q, half a CORE_CLK period (4.25 ns) after each OCLK edge at
+the earliest (section 3.5.2 gives the earliest change of each pin), and
 those changes follow CORE_CLK, while a duty error moves only the falling
 edge of OCLK against them. The table gives what each direction may take
 from the serializer window of section 3.3.
 
-===================================  =====================================  ========
+===================================  =====================================  =========
 Falling edge of OCLK                 Budget                                 Allowed
-===================================  =====================================  ========
+===================================  =====================================  =========
 late, against the hold of 2.0 ns     4.25 - 2.0 - 1.0 spread - 0.5          0.75 ns
                                      uncertainty
-early, against the setup of 3.5 ns   12.755 - 4.25 - 1.0 spread - 3.5       3.50 ns
+early, against the setup of 3.5 ns   12.755 - 4.25 - 1.0 spread - 3.5       3.505 ns
                                      - 0.5 uncertainty
-===================================  =====================================  ========
+===================================  =====================================  =========
 
-The guarantee takes the tighter of the two on both sides. The chip's own
-port check judges it at both corners, and section 3.5 gives the measured
-duty cycle.
+The guarantee takes the tighter of the two on both sides. The errors that
+the chip adds are the ``core_clk`` pad's later falling edge, the ``oclk``
+pad's slower rising edge, which takes part of it back, and the two divider
+registers and the clock inverter, the only cells that the two edges do not
+share. The chip's own port check measures the high time at the pin for the
+late and the early arrival of both edges, with the on-chip variation derate,
+and judges it at both corners. Section 3.5 gives the measured figures.
 
 3.2 Sensor port
 ---------------

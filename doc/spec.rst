@@ -469,77 +469,99 @@ Spare gates and registers stand on the base layers, so that a functional fix
 after masks needs new metal and vias only. A spare group holds the cells in
 the table, chosen for the fixes that this logic would need: a condition
 inverted or widened by a term, a product term added to an enable, a value
-selected, a compare or parity bit, a pipeline or state bit, and a net
-driven across a channel.
+selected, a compare or parity bit, a pipeline or state bit, a hold fix, and
+a net driven across a channel.
 
-===================  ====================  =====  ==========================================
-Cell                 Master                Count  Typical use
-===================  ====================  =====  ==========================================
-inverter             ``sg13g2_inv_2``      2      invert a condition or an enable
-NAND2, NOR2          ``sg13g2_nand2_1``,   2, 2   add or remove a term
-                     ``sg13g2_nor2_1``
-NAND3                ``sg13g2_nand3_1``    1      three-term decode
-AOI21, OAI21         ``sg13g2_a21oi_1``,   1, 1   a term into an AND-OR enable
-                     ``sg13g2_o21ai_1``
-mux                  ``sg13g2_mux2_1``     1      select between two values
-XOR                  ``sg13g2_xor2_1``     1      compare, parity, an increment bit
-buffer               ``sg13g2_buf_8``      1      a net across a 345.6 um channel
-register             ``sg13g2_sdfrbpq_1``  2      the design's own scan register with
-                                                  asynchronous reset
-tie low, tie high    ``sg13g2_tielo``,     1, 1   the group's inputs and resets
-                     ``sg13g2_tiehi``
-===================  ====================  =====  ==========================================
+=====================  ========================  =====  ==========================================
+Cell                   Master                    Count  Typical use
+=====================  ========================  =====  ==========================================
+inverter               ``sg13g2_inv_2``          2      invert a condition or an enable
+NAND2, NOR2            ``sg13g2_nand2_1``,       2, 2   add or remove a term
+                       ``sg13g2_nor2_1``
+NAND3                  ``sg13g2_nand3_1``        1      three-term decode
+AOI21, OAI21           ``sg13g2_a21oi_1``,       1, 1   a term into an AND-OR enable
+                       ``sg13g2_o21ai_1``
+mux                    ``sg13g2_mux2_1``         1      select between two values
+XOR                    ``sg13g2_xor2_1``         1      compare, parity, an increment bit
+buffer                 ``sg13g2_buf_8``          1      a net across a 345.6 um channel
+delay cell             ``sg13g2_dlygate4sd3_1``  1      hold on a new or changed path
+register               ``sg13g2_sdfrbpq_1``      2      the design's own scan register with
+                                                        asynchronous reset
+tie low, tie high      ``sg13g2_tielo``,         4, 1   the group's inputs and the registers'
+                       ``sg13g2_tiehi``                 resets
+=====================  ========================  =====  ==========================================
 
-A group is 16 cells and 268.5 um2 in three rows of 25.4 um. Every input is
-tied low through the group's ``sg13g2_tielo`` in metal, the registers'
-``RESET_B`` high through its ``sg13g2_tiehi``, and every output is open. An
-ECO moves an input from the tie net to its new signal in metal.
+A group is 20 cells and 306.6 um2 in three rows 27.4 um long. The 32
+inputs of the gates and the registers' ``D``, ``SCD`` and ``SCE`` are tied
+low in metal through the group's four ``sg13g2_tielo``, eight inputs on
+each, because Liberty's fanout limit of eight holds on these nets too. The
+registers' ``RESET_B`` is tied high through the ``sg13g2_tiehi``, and every
+output is open. An ECO moves an input from its tie net to the new signal in
+metal. A spare clock gate is not part of the group, because a new gated
+branch is a change to the clock tree.
 
 The groups stand on a lattice of 10 by 8 cells over the core (197.2 um by
 183.3 um, ``flow/spare_plan.tcl``). Each lattice cell gets one group in every
 piece of it that lies in the logic regions (both channels, the west band,
 the register gap and the east region) and is at least 20 um wide and high,
-at the free point nearest the piece's centroid. The corridor and the east
-strip get none. Their cells are the CORE_CLK trunk, the reset and repair
-buffers and the scripted output stage, and spare registers there stretched
-the leaf trees of the CORE_CLK taps by up to 0.26 ns at the clock tree
-stage. The layout gives 49 groups of 784 cells and 13,158 um2, 0.9% of the
-free core. Every cell of the logic regions has a group centre within 200 um
-(Manhattan, cell centre to group centre), and every cell of the corridor and
-the east strip within 360 um.
+at the free point nearest the piece's centroid. The corridor, between the
+macro columns from the south to the north core edge outside the channels,
+and the east strip get none. They hold the CORE_CLK trunk, the reset and repair buffers
+and the scripted output stage and divider, and in a trial with groups there
+the spare registers stretched the leaf trees of the CORE_CLK taps, so that
+the latest leaf arrived 0.26 ns later at the clock tree stage. The layout
+gives 48 groups (the integration notes give the figures of
+the release run). Distance is measured from a cell's centre to the centre
+of the nearest group, along x plus y. Every cell of the logic regions has a
+group within 200 um, and every cell of the corridor and the east strip
+within 360 um.
 
 The spare registers run on CORE_CLK. They join the ``core_clk`` pad net at
 placement, so the tree stage assigns them to their region's tap and gives
 them a leaf buffer like any ungated register, and an ECO that uses one needs
-no change to the clock tree. Their reset is tied inactive, and an ECO joins
-``RESET_B`` to the nearest core reset net in metal. They stay off the scan
-chains with ``SCE`` and ``SCD`` tied low, so the chains need no change
-either, and a spare register put to use is not scanned. A fix in the
-PCLK_IN domain uses the spare gates, or moves a spare register's clock pin
-to a PCLK_IN leaf net, which is a change to that tree.
+no change to the clock tree. An ECO joins ``RESET_B`` to the reset net of
+the logic that it fixes, in its own domain, and the reset and timing checks
+run again. The spare registers stay off the scan chains with ``SCE`` and
+``SCD`` tied low, so the chains need no change. A spare register put to use
+is not scanned, and the test patterns are generated again after the fix. A
+fix in the PCLK_IN domain uses the spare gates, or moves a spare register's
+clock pin to a leaf net of the input FIFO's builder tree. No load may be
+added to the capture tree of section 7, whose balance rests on its two arms
+of seven registers.
 
-The groups are placed before global placement as FIRM cells, so no
-legalisation moves them. Their tie nets are dont_touch from placement on
-and the cells from the clock tree stage on, once the builder has moved the
-registers' clock pins, so no repair, hold or ECO step sizes, buffers or
-removes them. ``scripts/check_spares.tcl`` fails when a group or one of its
-cells is missing, a master differs, a cell left its group, a connection or
-the dont_touch flag is wrong, or a reach above is exceeded.
+The groups enter the netlist at placement, after synthesis, and are placed
+before global placement as FIRM cells, so no legalisation moves them. Their
+gates, tie cells and tie nets are dont_touch from placement on, and the
+registers from the clock tree stage on, once the builder has moved their
+clock pins. No repair, hold or ECO step sizes, buffers or removes them. An
+ECO clears the flag on the cells that it puts to use and names them in
+``spare_used`` (``flow/config.tcl``). The spare cells drive nothing, so the
+equivalence of the final netlist with the synthesized one has no point on
+them. ``scripts/check_spares.tcl`` fails when a group or one of its cells
+is missing, a master differs, a cell left its group, a connection, a tie
+net's fanout or the dont_touch flag is wrong, or a reach above is exceeded.
 ``scripts/spare_list.tcl`` writes the list of spare cells (instance, master,
 place, orientation, group) as a hand-off view of ``make views``.
 
 6.2 Decoupling and fill
 -----------------------
 
-After global routing and antenna repair, free sites within 10 um of a cell
-that drives register clock pins, and free sites in the 20 um bins whose
-cell area lies in the densest quarter of the core, get ``sg13g2_decap_8``
-and ``sg13g2_decap_4`` (``flow/decaps.tcl``). The rest get plain filler.
-The decaps are placed before detailed routing, so the router sees their
-Metal1, and they are FIRM. The ECO stage removes only plain filler to make
-room for its cells, so the decaps stay where detailed routing saw them. The
-macro keep-outs hold no decap. The integration notes give the count, area
-and capacitance.
+After global routing and antenna repair, decap cells (``sg13g2_decap_8``,
+then ``sg13g2_decap_4`` where that does not fit) fill the free sites within
+10 um of every cell that drives register clock pins, and the free sites of
+the 20 um bins whose cell area is at or above the 75th percentile of the
+bins that hold cells (``flow/decaps.tcl``). The first rule follows the
+leaf level, where the clock's current peaks are drawn, and the second the
+densest logic. The trunk and tap buffers, about twenty cells, are left to
+the general supply. The rest of the free sites get plain filler. The decaps
+are placed before detailed routing, so the router sees their Metal1, and
+they are FIRM. The ECO stage removes only plain filler to make room for its
+cells, so the decaps stay where detailed routing saw them, and a fix in the
+base layers would remove decaps to make room. The macro keep-outs hold no
+decap. Neither decap nor filler counts toward the 52% utilization of
+section 8.2, and neither do the spare cells. The integration notes give the
+count, area and capacitance, and the total against the capacitance that
+the logic switches each cycle. Dynamic supply droop is not analysed.
 
 7 Clock trees
 =============
@@ -570,7 +592,8 @@ only adds power. Its dummy loads balance the builder's own nets, which the
 leaf trim below does by measured arrival instead.
 
 Below the leaf trees every register sits behind one leaf cell, which clocks
-at most eight registers within 100 um. Liberty's fanout limit of eight holds
+at most eight registers within 100 um, except the divider's registers,
+which the end of this section describes. Liberty's fanout limit of eight holds
 on clock nets, so no leaf cell drives more. The table lists the cells of the
 leaf level.
 
@@ -595,12 +618,14 @@ buffer. A copy for sixteen registers with an ``sg13g2_buf_4`` behind it
 needs more trim buffers than it saves in copies. Each SRAM clock pin has a
 leaf buffer of its own, so that it stands level with its read registers.
 
-Balancing is done twice, by the mean arrival of registers and SRAM clock
-pins, measured at the slow corner with placement parasitics. First, the
-taps are balanced to the latest tap's mean. An ``sg13g2_buf_4`` at a time
-goes in front of a tap while its mean is more than 0.03 ns before that
-target, so a tap ends within one buffer's delay of it (about 0.15 ns at
-the slow corner), and the leaf trim takes up the rest. Then, in two rounds, each leaf cell
+Balancing is done in two steps, by the mean arrival of registers and SRAM
+clock pins, measured at the slow corner with placement parasitics. First,
+the taps are balanced to the latest tap's mean. An ``sg13g2_buf_4`` at a
+time goes in front of a tap while its mean is more than 0.03 ns before that
+target, so a tap ends within one buffer's delay of it (about 0.15 ns at the
+slow corner), on either side, and the leaf trim takes up what is early. A
+tap that ends late is kept, since the latest leaf sets the skew that the
+finished chip is judged on. Then, in two rounds, each leaf cell
 whose registers arrive more than 0.08 ns before the 90th percentile of all
 leaf cells gets ``sg13g2_buf_1`` in front of its clock input, as many as
 its lead divided by the delay of one such buffer, rounded to the nearest
@@ -667,8 +692,14 @@ The divider's rising registers sit on a builder leaf with no leaf cell, so
 ``sg13g2_buf_1`` buffers go in front of both inputs of their mux, up to the
 earliest trimmed leaf cell. The builder can put the inverter on another net
 than the rising mux, so the inverter gets its own buffers, up to the
-arrival at the rising mux's inputs. The divider stays on the east tap with
-the rest of the output stage.
+arrival at the rising mux's inputs. The divider stays on the east tap,
+while the output banks hang on their spines.
+
+The divider's counter (``div_count``) is placed with the divider cells at
+the ``oclk`` pad. Placed by its loads, it stood in the register gap across
+the weight column from its test-mode clock mux, and its clock pin saw
+148.6 ps of slew at the typical corner against the limit of 150 ps (full
+run 18). All clock pin slews are judged at the typical corner.
 
 8 Sign-off
 ==========

@@ -151,16 +151,17 @@ set scan_stitch     [setting SCAN_STITCH 1]
 
 # Spare groups on a 10 x 8 lattice over the core (specification 6.1)
 set spare_mix {
-  inv    sg13g2_inv_2      2
-  nand2  sg13g2_nand2_1    2
-  nor2   sg13g2_nor2_1     2
-  nand3  sg13g2_nand3_1    1
-  aoi21  sg13g2_a21oi_1    1
-  oai21  sg13g2_o21ai_1    1
-  mux2   sg13g2_mux2_1     1
-  xor2   sg13g2_xor2_1     1
-  buf    sg13g2_buf_8      1
-  reg    sg13g2_sdfrbpq_1  2
+  inv    sg13g2_inv_2          2
+  nand2  sg13g2_nand2_1        2
+  nor2   sg13g2_nor2_1         2
+  nand3  sg13g2_nand3_1        1
+  aoi21  sg13g2_a21oi_1        1
+  oai21  sg13g2_o21ai_1        1
+  mux2   sg13g2_mux2_1         1
+  xor2   sg13g2_xor2_1         1
+  buf    sg13g2_buf_8          1
+  delay  sg13g2_dlygate4sd3_1  1
+  reg    sg13g2_sdfrbpq_1      2
 }
 set spare_group_rows    3
 set spare_columns       10
@@ -170,6 +171,7 @@ set spare_min_piece     20.0
 set spare_reach         200.0
 set spare_reach_blocked 360.0
 set spare_used          {}
+set spare_tie_fanout    8
 
 # ----------------------------------------------------------------------------
 # 6 Clock tree and timing repair

@@ -10,8 +10,43 @@
 # stands at the free point nearest the piece's centroid. Used by the
 # placement stage and by the spare check, so both see the same sites.
 
-proc spare_obstacles {block} {
+# Gaps of at most 60 um between two macros of one row: the corridor
+proc spare_corridors {block} {
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macros [list [dbu [$box xMin]] [dbu [$box yMin]] [dbu [$box xMax]] [dbu [$box yMax]]]
+    }
+  }
   set boxes {}
+  foreach west $macros {
+    foreach east $macros {
+      lassign $west wx0 wy0 wx1 wy1
+      lassign $east ex0 ey0 ex1 ey1
+      if {abs($wy0 - $ey0) < 1.0 && abs($wy1 - $ey1) < 1.0 && $ex0 > $wx1 && $ex0 - $wx1 <= 60.0} {
+        lappend boxes [list $wx1 $wy0 $ex0 $wy1]
+      }
+    }
+  }
+  return $boxes
+}
+
+# Soft blockages (the corridor beside the stack, the east strip) and the
+# corridor's other pieces
+proc spare_far_zones {block} {
+  set boxes [spare_corridors $block]
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+      set box [$blockage getBBox]
+      lappend boxes [list [dbu [$box xMin]] [dbu [$box yMin]] [dbu [$box xMax]] [dbu [$box yMax]]]
+    }
+  }
+  return $boxes
+}
+
+proc spare_obstacles {block} {
+  set boxes [spare_corridors $block]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       set box [$inst getBBox]
@@ -120,4 +155,34 @@ proc spare_plan {block} {
     }
   }
   return $sites
+}
+
+# Cells of a group as {kind master} pairs: the mix, then enough tie-low cells
+# that none drives more than spare_tie_fanout inputs, then one tie-high cell
+# for the registers' resets
+proc spare_group_cells {} {
+  global spare_mix spare_tie_fanout tie_low tie_high
+  set cells {}
+  set tied 0
+  foreach {kind master_name count} $spare_mix {
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+      error "spare master $master_name is not in the database"
+    }
+    for {set index 0} {$index < $count} {incr index} {
+      lappend cells ${kind}_$index $master_name
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}
+            && [$mterm getName] ni {CLK RESET_B}} {
+          incr tied
+        }
+      }
+    }
+  }
+  set lows [expr {($tied + $spare_tie_fanout - 1) / $spare_tie_fanout}]
+  for {set index 0} {$index < $lows} {incr index} {
+    lappend cells tielo_$index [lindex $tie_low 0]
+  }
+  lappend cells tiehi [lindex $tie_high 0]
+  return $cells
 }

@@ -13,7 +13,7 @@ set row_y0 [dbu [$core yMin]]
 
 # The spare registers run on CORE_CLK from the pad net, so the tree stage
 # gives them leaves like any ungated register. Their reset is tied off, and
-# an ECO joins it to the nearest core reset net in metal.
+# an ECO joins it to the reset net of the logic it fixes.
 set spare_clock_net [[[pad_for core_clk] findITerm p2c] getNet]
 
 # ----------------------------------------------------------------------------
@@ -22,12 +22,7 @@ set spare_clock_net [[[pad_for core_clk] findITerm p2c] getNet]
 
 # Cells of a group, widest first, dealt into three rows
 set group_cells {}
-foreach {kind master_name count} $spare_mix {
-  for {set index 0} {$index < $count} {incr index} {
-    lappend group_cells [list ${kind}_$index $master_name [dbu [[$db findMaster $master_name] getWidth]]]
-  }
-}
-foreach {kind master_name} [list tielo [lindex $tie_low 0] tiehi [lindex $tie_high 0]] {
+foreach {kind master_name} [spare_group_cells] {
   lappend group_cells [list $kind $master_name [dbu [[$db findMaster $master_name] getWidth]]]
 }
 set group_cells [lsort -real -decreasing -index 2 $group_cells]
@@ -101,10 +96,11 @@ proc group_origin {x y} {
 # Groups
 # ----------------------------------------------------------------------------
 
-# Every input is tied low through the group's own tie cell, the registers'
-# reset high, and every output is left open. The tie nets are dont_touch
-# from here on, and the cells from the clock tree stage on, once the builder
-# has moved the registers' clock pins.
+# Every input but a register's clock and reset is tied low through one of the
+# group's tie-low cells, at most eight inputs each, the registers' resets
+# high, and every output is left open. The tie nets and the gates are
+# dont_touch from here on, the registers from the clock tree stage on, once
+# the builder has moved their clock pins.
 set spare_groups 0
 set spare_count 0
 file mkdir $build_dir/reports
@@ -119,8 +115,16 @@ foreach site [spare_plan $block] {
   lassign $origin ox oy
   lappend taken [list $ox $oy [expr {$ox + $group_width}] [expr {$oy + $group_height}]]
 
-  set low_net [odb::dbNet_create $block spare_${group}_low]
   set high_net [odb::dbNet_create $block spare_${group}_high]
+  set low_nets {}
+  set low_loads {}
+  foreach cell $group_cells {
+    if {[string match tielo_* [lindex $cell 0]]} {
+      lappend low_nets [odb::dbNet_create $block spare_${group}_low_[string range [lindex $cell 0] 6 end]]
+      lappend low_loads 0
+    }
+  }
+  set low_index 0
   for {set row 0} {$row < $spare_group_rows} {incr row} {
     set x $ox
     set y [expr {$oy + $row * $row_height}]
@@ -131,9 +135,9 @@ foreach site [spare_plan $block] {
         set pin [[$iterm getMTerm] getName]
         if {[$iterm getSigType] in {POWER GROUND}} {
           continue
-        } elseif {$kind eq "tielo"} {
+        } elseif {[string match tielo_* $kind]} {
           if {[$iterm isOutputSignal]} {
-            $iterm connect $low_net
+            $iterm connect [$block findNet spare_${group}_low_[string range $kind 6 end]]
           }
         } elseif {$kind eq "tiehi"} {
           if {[$iterm isOutputSignal]} {
@@ -144,18 +148,26 @@ foreach site [spare_plan $block] {
         } elseif {$pin eq "RESET_B"} {
           $iterm connect $high_net
         } elseif {[$iterm isInputSignal]} {
-          $iterm connect $low_net
+          while {[lindex $low_loads $low_index] >= $spare_tie_fanout} {
+            incr low_index
+          }
+          $iterm connect [lindex $low_nets $low_index]
+          lset low_loads $low_index [expr {[lindex $low_loads $low_index] + 1}]
         }
       }
       $inst setOrient [flip_for_row $y]
       $inst setLocation [um $x] [um $y]
       $inst setPlacementStatus FIRM
+      if {![[$inst getMaster] isSequential]} {
+        $inst setDoNotTouch 1
+      }
       set x [expr {$x + $width}]
       incr spare_count
     }
   }
-  $low_net setDoNotTouch 1
-  $high_net setDoNotTouch 1
+  foreach net [concat $low_nets [list $high_net]] {
+    $net setDoNotTouch 1
+  }
   puts $spare_report [format "%-6s %10.2f %10.2f %10.2f %10.2f %6d" $group $site_x $site_y $ox $oy [llength $group_cells]]
   incr spare_groups
 }

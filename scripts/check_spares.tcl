@@ -82,13 +82,10 @@ proc area_of {master} {
 # Cells of a group
 # ----------------------------------------------------------------------------
 
-set wanted {}
-foreach {kind master_name count} $spare_mix {
-  for {set index 0} {$index < $count} {incr index} {
-    lappend wanted ${kind}_$index $master_name
-  }
+if {[catch {spare_group_cells} wanted]} {
+  check inputs 0 $wanted
+  finish
 }
-lappend wanted tielo [lindex $tie_low 0] tiehi [lindex $tie_high 0]
 
 # Room of a group, dealt into rows widest first as the placement stage does
 set widths {}
@@ -314,11 +311,8 @@ proc tie_ok {net tie_inst} {
 set wrong {}
 set used  0
 dict for {group kinds} $found {
-  set low_net  [$block findNet spare_${group}_low]
   set high_net [$block findNet spare_${group}_high]
-  set tie_low_inst  [expr {[dict exists $kinds tielo] ? [dict get $kinds tielo] : ""}]
   set tie_high_inst [expr {[dict exists $kinds tiehi] ? [dict get $kinds tiehi] : ""}]
-  set low_ok  [tie_ok $low_net $tie_low_inst]
   set high_ok [tie_ok $high_net $tie_high_inst]
 
   dict for {kind inst} $kinds {
@@ -334,10 +328,13 @@ dict for {group kinds} $found {
       set pin [[$iterm getMTerm] getName]
       set net [$iterm getNet]
       set net_name [expr {$net eq "NULL" ? "no net" : [$net getName]}]
-      if {$kind in {tielo tiehi}} {
-        set tie_net [expr {$kind eq "tielo" ? $low_net : $high_net}]
-        if {$net eq "NULL" || $net ne $tie_net} {
-          lappend wrong "$name/$pin on $net_name, not spare_${group}_[expr {$kind eq "tielo" ? "low" : "high"}]"
+      if {[regexp {^tielo_([0-9]+)$} $kind -> index]} {
+        if {$net_name ne "spare_${group}_low_$index"} {
+          lappend wrong "$name/$pin on $net_name, not spare_${group}_low_$index"
+        }
+      } elseif {$kind eq "tiehi"} {
+        if {$net_name ne "spare_${group}_high"} {
+          lappend wrong "$name/$pin on $net_name, not spare_${group}_high"
         }
       } elseif {[$iterm isOutputSignal]} {
         if {$net ne "NULL"} {
@@ -352,8 +349,31 @@ dict for {group kinds} $found {
         if {$net eq "NULL" || $net ne $high_net || !$high_ok} {
           lappend wrong "$name/RESET_B on $net_name, not spare_${group}_high from spare_${group}_tiehi"
         }
-      } elseif {$net eq "NULL" || $net ne $low_net || !$low_ok} {
-        lappend wrong "$name/$pin on $net_name, not spare_${group}_low from spare_${group}_tielo"
+      } else {
+        set tie_inst ""
+        if {[regexp "^spare_${group}_low_(\\d+)\$" $net_name -> index] && [dict exists $kinds tielo_$index]} {
+          set tie_inst [dict get $kinds tielo_$index]
+        }
+        if {![tie_ok $net $tie_inst]} {
+          lappend wrong "$name/$pin on $net_name, not a spare_${group}_low net from its tie-low cell"
+        }
+      }
+    }
+  }
+
+  # Liberty's fanout limit holds on the tie nets too
+  dict for {kind inst} $kinds {
+    if {![regexp {^tie(lo|hi)} $kind]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} {
+        continue
+      }
+      set loads [llength [lmap load [$net getITerms] {expr {[$load isInputSignal] ? 1 : [continue]}}]]
+      if {$loads > $spare_tie_fanout} {
+        lappend wrong "[$net getName] has $loads loads, more than $spare_tie_fanout"
       }
     }
   }
@@ -378,16 +398,26 @@ foreach iterm [$clock_pad_net getITerms] {
 
 set loose_nets {}
 dict for {group kinds} $found {
-  foreach side {low high} {
-    set net [$block findNet spare_${group}_$side]
+  dict for {kind inst} $kinds {
+    if {[regexp {^tielo_([0-9]+)$} $kind -> index]} {
+      set net [$block findNet spare_${group}_low_$index]
+    } elseif {$kind eq "tiehi"} {
+      set net [$block findNet spare_${group}_high]
+    } else {
+      continue
+    }
     if {$net ne "NULL" && ![$net isDoNotTouch]} {
       lappend loose_nets [$net getName]
     }
   }
 }
+# The registers are judged once the tree has taken their clock pins
 set loose_cells {}
 dict for {group kinds} $found {
   dict for {kind inst} $kinds {
+    if {$pad_clock_pins && [[$inst getMaster] isSequential]} {
+      continue
+    }
     if {![$inst isDoNotTouch]} {
       lappend loose_cells [$inst getName]
     }
@@ -398,11 +428,11 @@ set problems {}
 if {[llength $loose_nets]} {
   lappend problems "tie nets not dont_touch ([llength $loose_nets]): [some $loose_nets]"
 }
-if {$pad_clock_pins == 0 && [llength $loose_cells]} {
+if {[llength $loose_cells]} {
   lappend problems "cells not dont_touch ([llength $loose_cells]): [some $loose_cells]"
 }
 if {$pad_clock_pins} {
-  set cell_text "cells not judged, $pad_clock_pins clock pins still on the core_clk pad net (before the clock tree)"
+  set cell_text "gates and tie cells dont_touch, registers not judged, $pad_clock_pins clock pins still on the core_clk pad net (before the clock tree)"
 } else {
   set cell_text "cells dont_touch"
 }
@@ -414,17 +444,11 @@ check dont_touch [expr {[llength $problems] == 0}] \
 # ----------------------------------------------------------------------------
 
 # Logic is every CORE cell but spares, tie cells, fill, decap and diodes.
-# Cells in the soft blockages (the corridor's trunk, reset and repair
-# buffers, the east strip's scripted output stage) have the longer reach.
+# Cells in the corridor (trunk, reset and repair buffers) and the east strip
+# (the scripted output stage) have the longer reach.
 set not_logic      [list [lindex $tie_low 0] [lindex $tie_high 0] $antenna_diode]
 set group_points   [dict values $centres]
-set blocked_boxes  {}
-foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} {
-    set box [$blockage getBBox]
-    lappend blocked_boxes [list [dbu [$box xMin]] [dbu [$box yMin]] [dbu [$box xMax]] [dbu [$box yMax]]]
-  }
-}
+set blocked_boxes  [spare_far_zones $block]
 foreach zone {logic blocked} {
   set zone_worst($zone)      0.0
   set zone_name($zone) ""

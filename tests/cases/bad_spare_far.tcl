@@ -7,12 +7,12 @@
 # beyond spare_reach are over the macros: the first sg13g2_nand2_1 of the
 # logic goes to the core point farthest from every group, on a 10 um grid,
 # where it overlaps a macro. No spare cell moves. Checked on the clock tree
-# database of the first build with spares with
+# database of spare trial S3 with
 #   CHECK_ODB=build/flow/6_cts.odb CHECK_CASE=tests/cases/bad_spare_far.tcl \
 #     openroad -no_init -exit -threads 2 scripts/check_spares.tcl
 # the check printed
-#   FAIL  reach                  1 of 34729 logic cells over 200 um from a group centre, worst 378.3 um (_18623_ at (1726.1, 1079.7))
-#   check_spares: 7 passed, 1 failed
+#   FAIL  reach                  1 of 34794 logic cells over 200 um from a group centre, worst 378.3 um (_18623_ at (1726.1, 1079.7))
+#   check_spares: 8 passed, 1 failed
 # and exited 1.
 
 set block [ord::get_db_block]

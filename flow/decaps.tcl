@@ -19,7 +19,7 @@ set row_dbu [um $row_height]
 set leaf_points {}
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
       continue
     }
     foreach load [[$iterm getNet] getITerms] {
@@ -149,6 +149,7 @@ foreach row [$block getRows] {
       }
     }
     set cursor [expr {max($cursor, $x1)}]
+    set cursor [expr {$row_x + (($cursor - $row_x + $site_dbu - 1) / $site_dbu) * $site_dbu}]
   }
 }
 puts [format "Decap cells: %d clock leaf drivers, dense bins from %.1f um2 of cells, placed %s" \

@@ -26,6 +26,8 @@ styles = {
     "arrival_5": (0xd7191c, 0xd7191c, 8),
     "buffer":    (0x000000, 0x000000, 9),
     "gate":      (0x7b3294, 0x7b3294, 10),
+    "spare":     (0x1a9641, 0x1a9641, 11),
+    "capture":   (0xe7298a, 0xe7298a, 12),
 }
 
 layout = db.Layout()

@@ -56,6 +56,30 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Spare groups, and the PCLK_IN capture tree drawn as its spine with the
+# buffers and registers enlarged
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    write_box $handle spare [$inst getBBox]
+  }
+}
+set margin [um 6]
+set capture_points {}
+foreach inst [concat [find_insts clock_capture_*] [find_insts */u_capture/sen_*_q*_reg]] {
+  set box [$inst getBBox]
+  puts $handle [format "capture %d %d %d %d" [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  lappend capture_points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+if {[llength $capture_points]} {
+  set xs [lmap point $capture_points {lindex $point 0}]
+  set ys [lmap point $capture_points {lindex $point 1}]
+  set spine_x [tcl::mathfunc::max {*}$xs]
+  set half [um 1.5]
+  puts $handle [format "capture %d %d %d %d" [expr {$spine_x - $half}] [tcl::mathfunc::min {*}$ys] \
+    [expr {$spine_x + $half}] [tcl::mathfunc::max {*}$ys]]
+}
+
 set earliest [tcl::mathfunc::min {*}[lmap item $arrivals {lindex $item 1}]]
 foreach item $arrivals {
   lassign $item inst arrival

@@ -476,9 +476,10 @@ that covers it.
        edge, while data and OCLK leave through different cells and pads.
      - medium
      - The budget rests on the earliest change, which the datasheet's
-       section 3.5.2 gives per pin at the fast corner (4.24 ns after a
-       rising edge in full run 18), so 4.25 ns stands within 0.01 ns. The
-       window check judges every pin and edge at both corners.
+       section 3.5.2 gives per pin at the fast corner (4.275 ns after a
+       rising edge and 4.325 ns after a falling edge in full run 20), so
+       4.25 ns stands. The window check judges every pin and edge at both
+       corners.
      - ``serializer_window`` of ``scripts/port_checks.tcl`` (full run 20)
    * - DR-33
      - One ``sg13g2_tielo`` per group drove 31 inputs against Liberty's

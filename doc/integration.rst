@@ -30,19 +30,25 @@ The core runs from VDD at 1.2 V (1.08 V to 1.32 V) on six VDD/VSS pad pairs,
 three on the north edge and three on the south edge, which feed a core ring
 and a TopMetal1/TopMetal2 mesh. The I/O ring runs from IOVDD at 3.3 V on
 five IOVDD/IOVSS pairs, one on each edge and a second on the east edge
-among the serializer pads. The table gives the figures of full run 18
-(release 1.2) on the workload run (1080p30 line timing, full 1920-pixel
+among the serializer pads. The table gives the figures of full run 20
+(release 1.3) on the workload run (1080p30 line timing, full 1920-pixel
 lines) at the typical corner.
 
 ==========================================  ======================
-Figure                                      Full run 18
+Figure                                      Full run 20
 ==========================================  ======================
-Core and pad power                          46.8 mW
-of which the clock tree                     22.7 mW
-of which the pads                           8.4 mW
-Static IR drop, VDD / VSS                   0.53 / 0.48 %
-Grid current density, worst                 41.5% of the LEF limit
+Core and pad power                          48.3 mW
+of which the clock tree                     23.7 mW
+of which the pads                           8.3 mW
+Static IR drop, VDD / VSS                   0.56 / 0.50 %
+Grid current density, worst                 45.1% of the LEF limit
 ==========================================  ======================
+
+The pad power is that of the workload's output activity into the 10 pF
+loads of the constraints. With every serializer output toggling at each OCLK
+edge, the loads alone would take about 64 mW from IOVDD (10 pF, 3.3 V and
+39.2 million full cycles a second on 15 pins), and about 34 mW with random
+data.
 
 The core holds decoupling cells at the clock leaf level and in the densest
 logic (specification, section 6.2). Their capacitance between VDD and VSS
@@ -50,14 +56,32 @@ was simulated with ngspice on the kit's transistor netlists and device
 models at each corner (``scripts/decap_capacitance.py``, small-signal at
 10 MHz with the cell biased at the supply). The table gives the figures.
 
-==================  =======  =======  =======  ============  ============
-Cell                Slow fF  Typ fF   Fast fF  Area um2      Leakage, typ
-==================  =======  =======  =======  ============  ============
-``sg13g2_decap_4``    17.07    17.92    18.62        7.26       0.33 nA
-``sg13g2_decap_8``    33.77    35.47    36.87       12.70       0.67 nA
-==================  =======  =======  =======  ============  ============
+==================  =======  =======  =======  ========  ===========================
+Cell                Slow fF  Typ fF   Fast fF  Area um2  Leakage, slow / typ / fast
+==================  =======  =======  =======  ========  ===========================
+``sg13g2_decap_4``    17.07    17.92    18.62      7.26  0.09 / 0.33 / 1.11 nA
+``sg13g2_decap_8``    33.77    35.47    36.87     12.70  0.19 / 0.67 / 2.26 nA
+==================  =======  =======  =======  ========  ===========================
 
-DECAP_TABLE
+The areas are those of the kit's LEF (``sg13g2_decap_8`` is seven sites
+wide and has two gate fingers, hence its higher capacitance per area). The
+kit's model gives the same capacitance from 1 MHz to 100 MHz, since it has
+no gate resistance. The table gives the decaps and filler of full run 20.
+
+==================  =======  ============  =================================
+Cell                Count    Area um2      Capacitance, slow / typ / fast
+==================  =======  ============  =================================
+``sg13g2_decap_8``   12,349       156,842  417.0 / 438.0 / 455.3 pF
+``sg13g2_decap_4``    4,021        29,183  68.6 / 72.1 / 74.9 pF
+all decaps           16,370       186,025  485.7 / 510.1 / 530.2 pF
+plain filler         61,900       499,321
+==================  =======  ============  =================================
+
+The logic switches about 236 pF a cycle, the core power of full run 20 (48.28
+less 8.33 mW of pads) over VDD squared times the CORE_CLK frequency at the
+typical corner, so the decaps hold about 2.2 times that. The capacitance of
+the idle logic's own gates and wells comes on top and was not counted.
+Dynamic supply droop was not analysed (section 8).
 
 3 Start-up
 ==========
@@ -132,14 +156,14 @@ File                            Contents
 
 Each timing model is written in a session with its corner alone, from the
 functional constraints without their driving cell, so that its arcs start at
-the pins and the board's drivers are the integrator's. The release 1.2
-views are those of full run 18. They are not signed off, because of the one
+the pins and the board's drivers are the integrator's. The release 1.3
+views are those of full run 20. They are not signed off, because of the one
 open item below.
 
 7 Spare cells
 =============
 
-The die carries SPARE_GROUPS groups of spare gates and registers for a fix
+The die carries 48 groups of spare gates and registers for a fix
 in metal alone (specification, section 6.1), listed in
 ``ribwort_rmsc_spares.csv``. Every input of a spare cell is tied low through
 one of its group's four tie-low cells, except the registers' reset, which is
@@ -188,7 +212,20 @@ The table gives the margin that the release run left at each corner, the
 worst slack of each check over both modes. It is what remains for the
 effects above. No estimate of those effects was made.
 
-MARGIN_TABLE
+==========  =====================  ================  ==================  =====================
+Corner      Setup or recovery, ns  Hold, ns          Sensor spread, ns   Switching spread, ns
+                                                     (limit 0.8)         (limit 1.0)
+==========  =====================  ================  ==================  =====================
+slow        +0.269                 +0.214            0.351               0.902
+typical     +2.046                 +0.126            not judged          not judged
+fast        +2.357                 +0.063            0.560               0.650
+==========  =====================  ================  ==================  =====================
+
+The slow corner's worst setup-type slack is the recovery of a register in
+the fused row buffer from the core reset synchronizer; the worst
+register-to-register setup slack there is +0.478 ns, at a clock gate's
+enable. The worst hold slack at the fast corner is at an SRAM's data
+input.
 
 9 Open items
 ============
@@ -204,11 +241,9 @@ Item                                Meaning for the module
                                     runs above Metal5
 sensor edge                         the data-minus-clock spread holds for
                                     sensor edges of 1.0 ns or faster only
-OCLK duty cycle                     49.44% at the fast corner and 51.02% at
-                                    the slow corner at the pin into 10 pF,
-                                    reported and not judged; the serializer
-                                    window is met at both edges
-sensor spread margin                0.719 ns against 0.8 ns at the fast
-                                    corner for 1.0 ns edges
+switching spread margin             0.902 ns against 1.0 ns for the falling
+                                    bank at the slow corner
+timing not analysed                 crosstalk, dynamic droop and the other
+                                    effects of section 8 rest on the margins
+                                    given there
 ==================================  ==========================================
-

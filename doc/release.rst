@@ -17,12 +17,150 @@ Release    Commit       Die                     Recorded run     Main change
 1.0.1      ``f5f7477``  2845.8 x 2160 um        full run 11      flow repeats exactly
 1.1        ``1559ce6``  2845.8 x 2160 um        full run 15      clock network power
 1.2        ``315cd59``  2662.1 x 2160 um        full run 18      outline fixed again at 52%
+1.3        (note 1)     2662.1 x 2160 um        full run 20      tape-out base
 =========  ===========  ======================  ===============  ===========================
 
-1 Release 1.2
+Note 1: release 1.3 is the commit that adds full run 20's record and these
+notes.
+
+1 Release 1.3
 =============
 
 1.1 Changes
+-----------
+
+Release 1.3 makes the chip a tape-out base. The RTL, the function, the
+constraints, the testbench and the outline of release 1.2 are unchanged.
+The changes are in the flow and the checks (specification 6.1, 6.2 and 7,
+interface datasheet 3.1, ``runs/tapeout-base-1.rst``):
+
+* 48 spare groups of 20 cells (gates, a delay cell, two scan registers of
+  the design's kind, four tie-low cells and one tie-high cell) stand on a
+  10 by 8 lattice over the logic regions, placed before global placement
+  and kept by every later step. Every cell of the logic regions has a group
+  within 200 um, every cell of the corridor and the east strip within
+  360 um. ``scripts/check_spares.tcl`` judges them and
+  ``scripts/spare_list.tcl`` lists them as a hand-off view,
+* decap cells fill the free sites near every cell that drives register
+  clock pins and in the densest quarter of the core, before detailed
+  routing, and the ECO keeps them,
+* the fourteen capture registers hang on a PCLK_IN tree of their own, a
+  root and two matched arm taps, in place of the builder's tree with
+  repeaters on the clock pins more than 300 um from their buffer,
+* the divider's counter stands with the divider at the ``oclk`` pad, which
+  takes the typical-corner clock pin slew from 148.6 ps to 103.4 ps,
+* the OCLK duty cycle has a guaranteed range at the pin, 47.06% to 52.94%,
+  which ``scripts/port_checks.tcl`` judges at both corners,
+* ``scripts/utilization.tcl`` counts neither decap nor filler, judges the
+  design's own cells at 52% within one point and reports the spares beside
+  them.
+
+The new text was read once against the requirements alone, and the findings
+are DR-31 to DR-51 in the review table.
+
+1.2 Verdict
+-----------
+
+Release 1.3 is the commit that adds full run 20's record. Its recorded run, full run 20, was one
+command from a clean checkout of commit ``8664e9e``, whose build inputs the
+release commit keeps unchanged (it adds the run's record, these notes and
+the clock picture's marks for the spares and the capture tree)::
+
+   make signoff NUM_CORES=8 SIGNOFF_ARGS=--record
+
+The sign-off command (version 1.6d) gave SIGNOFF OPEN: 27 checks passed, and
+one item is open, ``routing:top_layer``, the ``tool:`` row of release 1.0,
+which was tried again and still flags the 45 bond pads. Every own check
+(eight, the new spare check among them), the scan shift simulation and the
+four-state reset simulation passed. The chip is not signed off, and the
+``--release`` run was not made, since it admits no open item. The run took
+104 minutes at ``NUM_CORES=8`` on a machine of 15 cores, 58 of them in the
+sign-off command's DRC, which the 16,370 decap cells lengthened from 42
+minutes in full run 18.
+
+1.3 Figures
+-----------
+
+The table compares full run 20 with release 1.2's full run 18, at the slow
+corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C) where two figures
+are given. Timing is with extracted parasitics and 5% on-chip variation.
+
+==========================================  ====================  ====================  ==============
+Figure                                      Release 1.2,          Release 1.3,          Limit or goal
+                                            full run 18           full run 20
+==========================================  ====================  ====================  ==============
+Die                                         2662.1 x 2160 um      2662.1 x 2160 um      6.147 mm2
+Utilization, the design's own cells         52.5%                 52.8%                 52% +- 1
+Standard cells, the design's own            42,472, 785,421 um2   42,954, 790,182 um2
+Spare cells                                 none                  960 in 48 groups,
+                                                                  14,718 um2
+Utilization with the spares                 52.5%                 53.8%
+Decap cells                                 none                  16,370, 186,025 um2,
+                                                                  510 pF typical
+Clock tree buffers and trims                48,085 um2            51,273 um2
+Leaf trims                                  1,707                 2,053
+Power, workload, typical                    46.76 mW              48.28 mW
+Clock network power                         22.69 mW              23.69 mW             24.0 mW
+Setup or recovery slack, slow / typical /   +0.533 / +2.003 /     +0.269 / +2.046 /     >= 0
+fast                                        +2.282 ns             +2.357 ns
+Hold slack, slow / typical / fast           +0.233 / +0.131 /     +0.214 / +0.126 /     >= 0
+                                            +0.063 ns             +0.063 ns
+CORE_CLK skew, slow / fast                  0.498 / 0.202 ns      0.502 / 0.219 ns      0.6 ns
+CORE_CLK insertion, slow / fast             3.263 / 1.395 ns      3.164 / 1.353 ns      3.5 ns
+PCLK_IN capture skew, slow / fast           0.388 / 0.180 ns      0.044 / 0.020 ns      0.15 ns slow
+                                                                                        (goal), 0.5
+Sensor spread at 1.0 ns, slow / fast        0.692 / 0.719 ns      0.351 / 0.560 ns      0.6 ns (goal),
+                                                                                        0.8
+Switching spread, rising bank, slow / fast  0.872 / 0.636 ns      0.876 / 0.639 ns      1.0 ns
+Switching spread, falling bank              0.848 / 0.632 ns      0.902 / 0.650 ns      1.0 ns
+Sensor and serializer windows, 28 pins      met at both corners   met at both corners   datasheet
+OCLK duty at the pin, late edges, slow /    51.02 / 49.44%        51.46 / 49.55%        47.06 to
+fast                                                                                    52.94%
+Clock pin slew, typical                     148.6 ps              103.4 ps              140 ps (goal),
+                                                                                        150
+Static IR drop, VDD / VSS                   0.53 / 0.48%          0.56 / 0.50%          3%
+Grid current density, worst                 41.5%                 45.1%                 100%
+Routed wire                                 2,425,184 um          2,522,069 um
+DRC, LVS, antennas                          clean                 clean
+==========================================  ====================  ====================  ==============
+
+The design's own cells grew by 4,761 um2, most of it in clock tree buffers:
+the leaf trims rose from 1,707 to 2,053 and the builder's buffers from 738
+to 750, because the leaf cells' arrivals spread wider on the new placement
+(2.854 to 3.036 ns against 2.831 to 2.966 ns at the clock tree stage). The
+clock network power rose by 1.00 mW, of which 0.78 mW in the trims and
+0.14 mW in the 42 leaf buffers of the spare registers. The slow corner's
+worst setup-type slack is now a recovery check on the core reset tree
+(+0.269 ns), and the worst register-to-register setup slack +0.478 ns. The
+falling bank's switching spread is 0.054 ns wider at the slow corner.
+
+1.4 Open items
+--------------
+
+The items below are open in release 1.3, with full run 20's figures.
+
+* ``routing:top_layer``, the ``tool:`` row: the sign-off command counts the
+  45 bond pads on TopMetal2 as signal wire. ``scripts/layer_check.tcl``
+  passes on 43,549 nets.
+* The clock network takes 23.69 mW against the goal of 24.0 mW, 0.31 mW of
+  margin, with 2,053 leaf trims.
+* The falling bank's switching spread is 0.902 ns at the slow corner against
+  1.0 ns.
+* Utilization of the design's own cells is 52.8%, 0.8 points above 52% and
+  within the one point of the target.
+* No corridor or east-strip cell has a spare group within 200 um; they are
+  within 360 um (specification 6.1).
+* A used spare register is not scanned, and the test patterns must be
+  generated again after such a fix.
+* Crosstalk, dynamic droop and the other effects of the integration notes,
+  section 8, are not analysed.
+* Four mutants survive the bench.
+* Only ``NUM_CORES=8`` has been shown to repeat a whole run.
+
+2 Release 1.2
+=============
+
+2.1 Changes
 -----------
 
 Release 1.2 fixes the outline again at 52% utilization of the area free of
@@ -54,7 +192,7 @@ Sections 6, 7 and 8.2 of the specification describe the floorplan, the
 east branch and the outline. They were read once against the requirements
 alone, and the findings are DR-24 to DR-30 in the review table.
 
-1.2 Verdict
+2.2 Verdict
 -----------
 
 Release 1.2 is commit ``315cd59``. Its recorded run, full run 18, was one
@@ -86,7 +224,7 @@ check and both simulations passed. Every checkpoint from ``1_synth.v`` to
 own check reports too. Of the sign-off command's 90 figures only the
 bench's wall time differs. It took 71 minutes.
 
-1.3 Figures
+2.3 Figures
 -----------
 
 The table compares full run 18 with release 1.1's full run 15, at the slow
@@ -132,7 +270,7 @@ Routed wire                                 2,337,395 um          2,425,184 um
 DRC, LVS, antennas                          clean                 clean
 ==========================================  ====================  ====================  ==============
 
-1.4 Open items
+2.4 Open items
 --------------
 
 The items below are open in release 1.2, with full run 18's figures.
@@ -155,10 +293,10 @@ The items below are open in release 1.2, with full run 18's figures.
 * The tree keeps 1,707 trims.
 * Only ``NUM_CORES=8`` has been shown to repeat a whole run.
 
-2 Release 1.1
+3 Release 1.1
 =============
 
-2.1 Changes
+3.1 Changes
 -----------
 
 Release 1.1 lowers the power of the clock network. In release 1.0.1 the
@@ -180,7 +318,7 @@ statement of the rules and no change to the structure. The RTL, the
 constraints, the floorplan, the trunk and taps and the gate copies are
 those of release 1.0.1.
 
-2.2 Verdict
+3.2 Verdict
 -----------
 
 Release 1.1 is commit ``1559ce6``. Its recorded run, full run 15, was one
@@ -207,7 +345,7 @@ own check reports too. Of the sign-off command's 90 figures only the
 bench's wall time differs. It took 103 minutes, beside the project's CI run
 for its first minutes.
 
-2.3 Figures
+3.3 Figures
 -----------
 
 The table gives the figures of full run 15 at the slow corner (1.08 V,
@@ -260,7 +398,7 @@ clock gate copy's enable and the trims in front of the copies are lighter.
 Skew at the slow corner rose by 0.035 ns and hold at the fast corner fell
 by 0.011 ns.
 
-2.4 Open items
+3.4 Open items
 --------------
 
 The items below are open in release 1.1, with full run 15's figures.
@@ -276,10 +414,10 @@ The items below are open in release 1.1, with full run 15's figures.
   was not tried.
 * Only ``NUM_CORES=8`` has been shown to repeat.
 
-3 Release 1.0.1
+4 Release 1.0.1
 ===============
 
-3.1 Changes
+4.1 Changes
 -----------
 
 Release 1.0.1 makes the flow repeat exactly. Release 1.0 did not rebuild to
@@ -293,7 +431,7 @@ name order, and make fixes the Python string hash for the layout scripts
 (``runs/repeat-1.rst``). The RTL, the constraints, the floorplan and the
 structure of the clock tree are those of release 1.0.
 
-3.2 Verdict
+4.2 Verdict
 -----------
 
 Release 1.0.1 is commit ``f5f7477``. Its recorded
@@ -324,7 +462,7 @@ equal to full run 11's as in section 5 of ``runs/repeat-1.rst``. It took 102
 minutes at ``NUM_CORES=8`` on a machine of 15 cores, beside a trial run of
 the clock tree.
 
-3.3 Figures
+4.3 Figures
 -----------
 
 The table gives the figures of full run 11 (and of full run 12, which are
@@ -374,7 +512,7 @@ range of release 1.0's rebuilds (setup +0.310 to +0.447 ns, hold +0.032 to
 drew. The worst setup path ends at a clock gate copy's enable, as in
 release 1.0.
 
-3.4 Open items
+4.4 Open items
 --------------
 
 The items below are open in release 1.0.1, with full run 11's figures.
@@ -400,10 +538,10 @@ Thread count                        the flow repeats at a fixed
                                     figures are those of 8
 ==================================  ==========================================
 
-4 Release 1.0
+5 Release 1.0
 =============
 
-4.1 The chip
+5.1 The chip
 ------------
 
 ribwort-rmsc is a Quad-Bayer HDR fusion and remosaic companion chip in IHP
@@ -421,7 +559,7 @@ The chip is one flat level, ``ribwort_rmsc``, on a die of 2845.8 x 2160 um
 with 67 pads, ten SRAM macros and 42,283 placed standard cells. Every
 register is on one of five scan chains.
 
-4.2 Verdict
+5.2 Verdict
 -----------
 
 Release 1.0 was built and judged by one command from a clean checkout of
@@ -441,7 +579,7 @@ not signed off. SIGNOFF PASS was not reached, and the sign-off command's
 Release 1.0 is commit ``9f2f8a3``, which adds these notes. The commits after
 ``62044e9`` change only documents and records, and no build input.
 
-4.3 Figures
+5.3 Figures
 -----------
 
 The table gives the figures of full run 7 at the slow corner (1.08 V,
@@ -485,7 +623,7 @@ Coverage, lines / branches                  100% / 99.3%
 Scan shift, five chains                     0 mismatches
 ==========================================  ==========================================
 
-4.4 Hand-off views
+5.4 Hand-off views
 ------------------
 
 ``make views`` builds the views from a clean checkout into
@@ -497,7 +635,7 @@ The README lists each view with the stage that makes it. The pinout
 (``doc/interface.rst``, with section 3.5 generated from full run 7's
 reports) and the integration notes (``doc/integration.rst``) go with them.
 
-4.5 Open items
+5.5 Open items
 --------------
 
 The items below are open in release 1.0.

@@ -679,8 +679,11 @@ The builder's tree used to cluster the capture registers with the FIFO's
 registers at channel A's west end, and a buffer of it drove a capture
 register 791 um away (full run 17). A repeater on every clock pin more than
 300 um from its builder buffer kept the slew limit but gave 0.388 ns of
-capture skew at the slow corner (full run 18), against 0.035 ns for the
-designed tree at the clock tree stage.
+capture skew at the slow corner (full run 18). On the finished chip of full
+run 20 the designed tree gives 0.044 ns at the slow corner and 0.020 ns at
+the fast corner. There the capture registers' clock arrives between 1.534
+and 1.556 ns after the ``pclk_in`` edge at the slow corner, and that of the
+input FIFO's write-side registers between 1.352 and 2.807 ns.
 
 The divider's falling-edge register and the falling bank are rising-edge scan
 registers behind a clock inverter and a test-mode clock mux

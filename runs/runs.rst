@@ -49,6 +49,10 @@ floorplan-5 C5, final      (trial)  final     +0.438      0.000   +0.050  0     
 full-17, clock slew miss   4622326  sign-off  --          --      --      0          0    784,911
 full-18, recorded, 1.2     1a45bd6  sign-off  +0.533      --      +0.063  0          0    785,421
 full-19, rebuild of 1.2    315cd59  sign-off  +0.533      --      +0.063  0          0    785,421
+spares S1, eco_1           (trial)  eco       -0.250      --      --      0          --   --
+spares S2, eco_1           (trial)  eco       +0.460      --      --      0          --   --
+spares S3, cts             (trial)  cts       +0.035      0.000   --      --         --   --
+full-20, recorded, 1.3     8664e9e  sign-off  +0.269      --      +0.063  0          0    790,182
 =========================  =======  ========  ==========  ======  ======  =========  ===  =========
 
 The records:
@@ -115,10 +119,21 @@ The records:
   builder's PCLK_IN clusters, and the capture repeaters that fix it.
 * ``full-18``, the recorded run of release 1.2 (SIGNOFF OPEN, only
   ``routing:top_layer`` open), is described in ``doc/release.rst``, section
-  1, with ``full-18-route.png``, ``full-18-clock.png``,
+  2, with ``full-18-route.png``, ``full-18-clock.png``,
   ``full-18-congestion.png``, ``full-18-interface.txt`` and
   ``full-18-clock-power.rst``. Full run 19, the rebuild of the release
   commit ``315cd59``, equals it file for file and passed ``record``.
+* ``tapeout-base-1.rst``: trials S1 to S3 of the spare groups, decaps and
+  PCLK_IN capture tree of release 1.3, with the spare registers that
+  stretched the leaf trees in S1 and the decaps that the ECO's placement
+  check stopped in S1 and S2. The S1 and S2 slacks are those of the ECO's
+  first plan on extracted parasitics, S3's that of the clock tree stage.
+* ``full-20``, the recorded run of release 1.3 (SIGNOFF OPEN, only
+  ``routing:top_layer`` open), is described in ``doc/release.rst``, section
+  1, with ``full-20-route.png``, ``full-20-clock.png`` (spare groups and
+  capture tree marked), ``full-20-congestion.png``,
+  ``full-20-interface.txt`` and ``full-20-clock-power.rst``. Its cell area
+  is the design's own, without the 14,718 um2 of spare cells.
 * ``clock-power-2.rst``: the leaf trims of release 1.1 (``sg13g2_buf_1``),
   trials of the trim rule and of group trims at the builder's buffers, and
   full run 15, the recorded run of release 1.1 (21.47 mW of clock power),

@@ -10,27 +10,26 @@ forwarded clock. The core runs at 117.6 MHz (8.503 ns at the slow corner,
 `ribwort_rmsc`, with its pad ring, ten SRAM macros and 24,341 logic cells at
 synthesis, on a die of 2662.1 um by 2160 um.
 
-Release 1.2 (commit `315cd59`, notes in `doc/release.rst`) fixes the outline
-again at 52% of the area free of macros and halos, on the cell area that the
-released flow makes from the frozen RTL: the die falls from 2845.8 um to
-2662.1 um wide (6.15 to 5.75 mm2), and utilization rises from 44.1% to
-52.5% (`runs/floorplan-5.rst`). The weight macros now stand in one column
-east of the macro columns. It was built and judged as one command from a
-clean checkout of commit `1a45bd6` (`make signoff NUM_CORES=8
-SIGNOFF_ARGS=--record`, full run 18). The release commit adds only that
-run's record and documents, and no build input. The verdict is SIGNOFF
-OPEN with 27 checks passed: every check of the `signoff` command passes but
-one item, `routing:top_layer`, which flags the 45 chip ports because they
-are the kit's bond pads on TopMetal2. That item stands in `signoff/pending`
-as a `tool:` row, beside the own check `scripts/layer_check.tcl`, which finds
-no signal or clock wire above Metal5. Every own check passes. Because of
-that one row the chip is not signed off: SIGNOFF PASS is not reached, and
+Release 1.3 (the commit that adds full run 20's record, notes in `doc/release.rst`) is the tape-out
+base: 48 spare groups of gates and registers for fixes in metal alone, decap
+cells at the clock leaf level and in the densest logic, a designed PCLK_IN
+capture tree in place of the builder's tree and its repeaters, the divider's
+counter moved to the `oclk` pad, and a guaranteed OCLK duty range that the
+port check judges. The RTL, the function, the constraints, the testbench and
+the outline of release 1.2 are unchanged (`runs/tapeout-base-1.rst`). It
+was built and judged as one command from a clean checkout of commit
+`8664e9e` (`make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`, full run 20).
+The release commit adds only that run's record, documents and the clock
+picture's marks for the spares and the capture tree, and no build input.
+The verdict is SIGNOFF OPEN with 27 checks passed: every check of the
+`signoff` command passes but one item, `routing:top_layer`, which flags the
+45 chip ports because they are the kit's bond pads on TopMetal2. That item
+stands in `signoff/pending` as a `tool:` row, beside the own check
+`scripts/layer_check.tcl`, which finds no signal or clock wire above Metal5.
+Every own check passes, the scan shift and reset simulations too. Because
+of that one row the chip is not signed off: SIGNOFF PASS is not reached, and
 the `--release` run of the sign-off command was not made, since it admits no
 open item.
-
-Full run 19, `make signoff NUM_CORES=8` from a clean checkout of the
-release commit `315cd59`, rebuilt full run 18 file for file and passed
-`record` against it (SIGNOFF OPEN, 28 checks passed).
 
 Each release is named by its commit; the repository holds no tags.
 
@@ -40,13 +39,17 @@ Each release is named by its commit; the repository holds no tags.
 | 1.0.1 | `f5f7477` | 2845.8 x 2160 um | full run 11 | flow repeats exactly |
 | 1.1 | `1559ce6` | 2845.8 x 2160 um | full run 15 | clock network power |
 | 1.2 | `315cd59` | 2662.1 x 2160 um | full run 18 | outline fixed again at 52% |
+| 1.3 | the commit that adds full run 20's record | 2662.1 x 2160 um | full run 20 | tape-out base: spares, decaps, capture tree |
 
-<img src="runs/full-18-route.png" width="480" alt="Routed chip: macro rows, two logic channels, weight macro column, pad ring">
+<img src="runs/full-20-route.png" width="480" alt="Routed chip: macro rows, two logic channels, weight macro column, pad ring">
 
-The picture is the routed chip of full run 18, Metal2 to Metal5: the macro
+The picture is the routed chip of full run 20, Metal2 to Metal5: the macro
 rows with the two channels between them, the two turned weight macros in one
 column east of the rows, the capture stages in the west band and the output
-banks along the east pads, inside the pad ring.
+banks along the east pads, inside the pad ring. `runs/full-20-clock.png`
+shows the register clock arrivals with the spare groups (green) and the
+PCLK_IN capture tree (magenta), and `runs/full-20-congestion.png` the global
+route congestion.
 
 ## Targets and results
 
@@ -57,33 +60,36 @@ are the `signoff` command's, own figures those of `make checks`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Active video throughput | at least 62.2 Mpixel/s | 64.80 Mpixel/s | bench `test=workload` in sign-off, full-18, 1a45bd6 |
-| Row offset after the centre input row | at most 5 line periods + 250 CORE_CLK cycles | worst 12,715.5 ns against 15,596.4 ns at that row (-200 ppm), 12,711.6 ns against 15,591.1 ns (+200 ppm); least margin 2,879.4 ns | bench `test=latency` at +200 and -200 ppm, RTL and final netlist alike, sign-off of full-18, 1a45bd6 |
-| Offset spread, +-200 ppm, random phase | at most one OCLK period (25.51 ns) | 16.95 ns (+200 ppm), 16.35 ns (-200 ppm) | bench `test=latency`, RTL and final netlist alike, sign-off of full-18, 1a45bd6 |
-| Cells | about 32,000, at most 1.5 x 64,000 synthesized | 24,341 logic cells at synthesis, 42,472 placed | sign-off, full-18, 1a45bd6 |
-| Die area (goal) | at most 6,147,000 um2 | 5,750,136 um2 (2662.1 x 2160 um) | sign-off, full-18, 1a45bd6 |
-| Setup, every corner and mode, extracted | slack >= 0 | +0.533 ns slow, +2.003 ns typical, +2.282 ns fast | sign-off, full-18, 1a45bd6 |
-| Hold, every corner and mode | slack >= 0 | +0.233 / +0.131 / +0.063 ns slow / typical / fast (worst of both modes) | sign-off, full-18, 1a45bd6 |
-| Sensor window at the pins, both corners | valid 3.0 ns before to 3.0 ns after PCLK_IN | met on all 14 pins at both corners, at the driving cell's edge and at 1.0 ns | `make checks`, full-18, 1a45bd6 |
-| Serializer window at the pins, both corners | valid 3.5 ns before to 2.0 ns after each OCLK edge, 10 pF | met on all 14 pins at both corners | `make checks`, full-18, 1a45bd6 |
-| CORE_CLK skew, same edge, 5% OCV | 0.6 ns | 0.498 ns slow, 0.202 ns fast | `make checks`, full-18, 1a45bd6 |
-| CORE_CLK insertion from the pad | 3.5 ns | 3.263 ns slow, 1.395 ns fast | `make checks`, full-18, 1a45bd6 |
-| PCLK_IN skew among capture registers | 0.5 ns | 0.388 ns slow, 0.180 ns fast | `make checks`, full-18, 1a45bd6 |
-| Sensor data-minus-clock spread, 1.0 ns edges | 0.8 ns | 0.692 ns slow, 0.719 ns fast | `make checks`, full-18, 1a45bd6 |
-| Serializer switching spread, per bank | 1.0 ns | 0.872 / 0.848 ns slow, 0.636 / 0.632 ns fast (rising / falling bank) | `make checks`, full-18, 1a45bd6 |
-| Utilization of the area free of macros and halos | 52%, within one point, which fixes the outline | 52.5% (785,421 um2 of cells on 1,495,220 um2) | `make checks`, full-18, 1a45bd6 |
-| Static IR drop | 3% per rail | 0.53% VDD, 0.48% VSS at 46.8 mW | sign-off, full-18, 1a45bd6 |
-| Clock network power, sign-off workload, typical corner | at most 24.0 mW (release 1.1 goal) | 22.69 mW of 46.76 mW (21.47 mW in release 1.1); 5,999 clock cells: 738 builder buffers (10.35 mW), 1,707 leaf trims (3.74 mW), 1,329 gate copies (4.20 mW), 274 RTL gates (0.61 mW), 1,603 buffers behind the gates (1.67 mW), 301 leaf buffers (1.59 mW), 34 trunk, repeater, tap and OCLK cells (0.50 mW), 13 PCLK_IN capture repeaters (0.04 mW) | sign-off and `make clock-power`, full-18, 1a45bd6 |
-| Clock pin slew | 0.15 ns at the typical corner | 0.149 ns at worst | sign-off, full-18, 1a45bd6 |
-| Grid current density | within the LEF DC limits | 41.5% of the limit at worst | `make checks`, full-18, 1a45bd6 |
-| Mutants | 85% of 30, 70% of 20 in control | 86.7%, 100% | sign-off, full-18, 1a45bd6 |
-| Coverage | 90% of lines and branches | 100% lines, 99.3% branches | sign-off, full-18, 1a45bd6 |
-| LVS | clean | pass | sign-off, full-18, 1a45bd6 |
-| Gate-level bench, synthesized and final netlists | every run passes | 18 of 18 runs | sign-off, full-18, 1a45bd6 |
-| DRC | clean, no waiver | pass | sign-off, full-18, 1a45bd6 |
-| Antennas | clean | pass | sign-off, full-18, 1a45bd6 |
-| Scan shift through every chain | every chain | 5 chains, 0 mismatches | `make scan-sim`, full-18, 1a45bd6 |
-| No control output unknown after reset | `oclk`, `ser_lv`, `ser_fv` | known from 0.2 ns after reset assertion | `make reset-sim`, full-18, 1a45bd6 |
+| Active video throughput | at least 62.2 Mpixel/s | 64.80 Mpixel/s | bench `test=workload` in sign-off, full-20, 8664e9e |
+| Row offset after the centre input row | at most 5 line periods + 250 CORE_CLK cycles | worst 12,715.5 ns against 15,596.4 ns at that row (-200 ppm), 12,711.6 ns against 15,591.1 ns (+200 ppm); least margin 2,879.4 ns | bench `test=latency` at +200 and -200 ppm, RTL and final netlist alike, sign-off of full-20, 8664e9e |
+| Offset spread, +-200 ppm, random phase | at most one OCLK period (25.51 ns) | 16.95 ns (+200 ppm), 16.35 ns (-200 ppm) | bench `test=latency`, RTL and final netlist alike, sign-off of full-20, 8664e9e |
+| Cells | about 32,000, at most 1.5 x 64,000 synthesized | 24,341 logic cells at synthesis, 42,954 placed, and 960 spare cells | sign-off and `make checks`, full-20, 8664e9e |
+| Die area (goal) | at most 6,147,000 um2 | 5,750,136 um2 (2662.1 x 2160 um) | sign-off, full-20, 8664e9e |
+| Setup, every corner and mode, extracted | slack >= 0 | +0.269 ns slow (a recovery check; register setup +0.478 ns), +2.046 ns typical, +2.357 ns fast | sign-off, full-20, 8664e9e |
+| Hold, every corner and mode | slack >= 0 | +0.214 / +0.126 / +0.063 ns slow / typical / fast (worst of both modes) | sign-off, full-20, 8664e9e |
+| Sensor window at the pins, both corners | valid 3.0 ns before to 3.0 ns after PCLK_IN | met on all 14 pins at both corners, at the driving cell's edge and at 1.0 ns | `make checks`, full-20, 8664e9e |
+| Serializer window at the pins, both corners | valid 3.5 ns before to 2.0 ns after each OCLK edge, 10 pF | met on all 14 pins at both corners | `make checks`, full-20, 8664e9e |
+| OCLK duty cycle at the pin, both corners | 47.06% to 52.94% (interface datasheet 3.1) | 51.46 / 51.36% slow, 49.55 / 49.61% fast (late / early edges) | `make checks`, full-20, 8664e9e |
+| CORE_CLK skew, same edge, 5% OCV | 0.6 ns | 0.502 ns slow, 0.219 ns fast | `make checks`, full-20, 8664e9e |
+| CORE_CLK insertion from the pad | 3.5 ns | 3.164 ns slow, 1.353 ns fast | `make checks`, full-20, 8664e9e |
+| PCLK_IN skew among capture registers | 0.5 ns; goal 0.15 ns slow | 0.044 ns slow, 0.020 ns fast | `make checks`, full-20, 8664e9e |
+| Sensor data-minus-clock spread, 1.0 ns edges | 0.8 ns; goal 0.6 ns at both corners | 0.351 ns slow, 0.560 ns fast | `make checks`, full-20, 8664e9e |
+| Serializer switching spread, per bank | 1.0 ns | 0.876 / 0.902 ns slow, 0.639 / 0.650 ns fast (rising / falling bank) | `make checks`, full-20, 8664e9e |
+| Utilization of the area free of macros and halos | 52%, within one point, which fixes the outline; decap and filler not counted | 52.8% for the design's own cells (790,182 um2 on 1,495,220 um2); 53.8% with the 960 spare cells (14,718 um2) | `make checks`, full-20, 8664e9e |
+| Spare cells | groups over the logic regions, each logic cell within a stated distance | 48 groups of 20 cells; every logic-region cell within 186.2 um of a group (200 um stated), every corridor and east-strip cell within 350.9 um (360 um stated) | `make checks` (`scripts/check_spares.tcl`), full-20, 8664e9e |
+| Decap cells | placed before detailed routing at the clock leaves and densest logic | 16,370 cells, 186,025 um2, 510 pF at the typical corner | `flow/decaps.tcl` log and `make decap-capacitance`, full-20, 8664e9e |
+| Static IR drop | 3% per rail | 0.56% VDD, 0.50% VSS at 48.3 mW | sign-off, full-20, 8664e9e |
+| Clock network power, sign-off workload, typical corner | at most 24.0 mW (release 1.1 goal) | 23.69 mW of 48.28 mW (22.69 mW in release 1.2); 6,434 clock cells: 750 builder buffers (10.49 mW), 2,053 leaf trims (4.52 mW), 1,359 gate copies (4.20 mW), 274 RTL gates (0.61 mW), 1,633 buffers behind the gates (1.63 mW), 287 leaf buffers (1.57 mW), 42 leaf buffers of spare registers (0.14 mW), 3 PCLK_IN capture tree buffers (0.05 mW), 33 trunk, tap and OCLK cells (0.48 mW) | sign-off and `make clock-power`, full-20, 8664e9e |
+| Clock pin slew | 0.15 ns at the typical corner; goal 0.14 ns | 0.103 ns at worst | sign-off, full-20, 8664e9e |
+| Grid current density | within the LEF DC limits | 45.1% of the limit at worst | `make checks`, full-20, 8664e9e |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7%, 100% | sign-off, full-20, 8664e9e |
+| Coverage | 90% of lines and branches | 100% lines, 99.3% branches | sign-off, full-20, 8664e9e |
+| LVS | clean | pass | sign-off, full-20, 8664e9e |
+| Gate-level bench, synthesized and final netlists | every run passes | 18 of 18 runs | sign-off, full-20, 8664e9e |
+| DRC | clean, no waiver | pass | sign-off, full-20, 8664e9e |
+| Antennas | clean | pass | sign-off, full-20, 8664e9e |
+| Scan shift through every chain | every chain | 5 chains, 0 mismatches | `make scan-sim`, full-20, 8664e9e |
+| No control output unknown after reset | `oclk`, `ser_lv`, `ser_fv` | known from 0.2 ns after reset assertion | `make reset-sim`, full-20, 8664e9e |
 
 The line period of the `latency` runs is 200 PCLK_IN cycles, so the limit
 of each row is five such periods at that run's PCLK_IN frequency plus 250
@@ -102,39 +108,35 @@ by corner and mode, global routing with repair and antennas, detailed
 routing, two ECO rounds on the routed and extracted database, the final
 database with its netlist, parasitics and LEF, and the GDS.
 
-Every limit of the table above is met in full run 18. Open:
+Every limit and goal of the table above is met in full run 20. Open:
 
 * `routing:top_layer` (a `tool:` row in `signoff/pending`): the sign-off
   command counts the chip ports' bond pads on TopMetal2 as signal wire above
-  Metal5. It was tried again with version 1.6d on full runs 6, 7, 11, 15
-  and 18 and still flags them. `scripts/layer_check.tcl` (`make checks`)
+  Metal5. It was tried again with version 1.6d on full runs 6, 7, 11, 15,
+  18 and 20 and still flags them. `scripts/layer_check.tcl` (`make checks`)
   sums routed wire by layer for every signal and clock net and fails on any
-  wire above Metal5; on full run 18 it passes on 42,825 nets. This
-  row keeps the chip from SIGNOFF PASS and the release from the sign-off
+  wire above Metal5; on full run 20 it passes on 43,549 nets. This row
+  keeps the chip from SIGNOFF PASS and the release from the sign-off
   command's `--release` run.
-* Margins. The clock pin slew at the typical corner is 148.6 ps against
-  150 ps, at the divider's registers behind their test-mode mux. The sensor
-  data-minus-clock spread is 0.692 ns slow and 0.719 ns fast against 0.8 ns,
-  and PCLK_IN capture skew 0.388 ns slow against 0.5 ns, since seven of the
-  fourteen capture registers now hang on their own capture repeater
-  (`runs/full-17.rst`). CORE_CLK insertion is 3.263 ns against 3.5 ns at the
-  falling-edge divider register, and the serializer's rising bank switches
-  within 0.872 ns against 1.0 ns at the slow corner. Hold at the fast corner
-  is +0.063 ns.
-* Utilization is 52.5%, within one point of 52% but 0.5 points above it,
-  because the core width was kept at the trial's own (specification 8.2).
-* The clock tree holds 1,707 `sg13g2_buf_1` trims in front of early leaf
-  cells and the divider. Three attempts at fewer trims in release 1.1 lost
-  skew or saved almost nothing (`runs/clock-power-1.rst`,
-  `runs/clock-power-2.rst`).
-* The OCLK duty cycle at the pin is reported and not judged: 51.02% at the
-  slow corner and 49.44% at the fast corner.
+* Margins. The clock network takes 23.69 mW against the goal of 24.0 mW,
+  with 2,053 leaf trims, 346 more than in release 1.2, since the leaf cells'
+  arrivals spread wider on this placement. The falling bank switches within
+  0.902 ns against 1.0 ns at the slow corner. The slow corner's worst
+  setup-type slack is +0.269 ns, a recovery check on the core reset tree.
+  Hold at the fast corner is +0.063 ns.
+* Utilization of the design's own cells is 52.8%, within one point of 52%;
+  with the spare cells it is 53.8%. Decap and filler are not counted.
+* The corridor and the east strip hold no spare group. Their cells have one
+  within 360 um, the logic regions' cells within 200 um
+  (specification 6.1). A spare register put to use is not scanned.
+* The sign-off timing does not analyse crosstalk delay or noise, dynamic
+  supply droop, signal electromigration, variation beyond the flat derate,
+  ageing, simultaneous switching noise or synchronizer MTBF, since no tool
+  on this machine computes them. The integration notes, section 8, give the
+  margin left at each corner; no estimate of these effects was made.
 * Four mutants survive the bench (86.7% of 30); `tb/README.md` gives the
   reason for each. No test with a legal input kills any of them.
-* Only `NUM_CORES=8` has been shown to repeat a whole run. The floorplan
-  trials at 6 and 7 threads gave databases equal to those of the 8-thread
-  runs from the same inputs (`runs/floorplan-5.rst`), which was seen and not
-  relied on.
+* Only `NUM_CORES=8` has been shown to repeat a whole run.
 
 ## Hand-off views
 
@@ -150,6 +152,7 @@ lists each view with the stage that makes it.
 | Final netlist | `ribwort_rmsc.v` | `make final` (`flow/8_final.tcl`) |
 | SPEF, slow, typical and fast corners | `ribwort_rmsc_slow.spef`, `_typ.spef`, `_fast.spef` | `make final` (`flow/extract.tcl`) |
 | SDC, functional and scan shift modes | `ribwort_rmsc_func.sdc`, `ribwort_rmsc_shift.sdc` | copies of `constraints/func.sdc` and `constraints/shift.sdc` |
+| Spare cells: instance, master, place, orientation, group | `ribwort_rmsc_spares.csv` | `make views` (`scripts/spare_list.tcl`) |
 
 The pinout (`doc/pinout.rst`, `make pinout`), the interface timing data sheet
 (`doc/interface.rst` with its generated section 3.5, `make datasheet`) and the
@@ -166,9 +169,10 @@ The test command is `bash .ci/run`, which CI runs on a clean checkout. It
 runs the model's self-test, checks that `tests/cases/` equals a fresh
 generation, runs `signoff run signoff/ribwort_rmsc.toml --only
 lock,design,bench,mutants,coverage`, builds the flow through placement (`make place`),
-runs `signoff run --early` on the placed database and the placement check
-(`make check-placement`). It prints `N passed, N failed`. Its run at the release commit `315cd59` took 4.9 minutes on 8 threads of
-a 15-core machine, beside full run 19.
+runs `signoff run --early` on the placed database, the placement check
+(`make check-placement`) and the spare check on the placed design (`make
+check-spares`). It prints `N passed, N failed`. Its run at commit `8664e9e`
+took 5.7 minutes on 8 threads of a 15-core machine, beside full run 20.
 
 The bench's checks were seen to fail on purpose: the run `+test=packets
 +expect=packets_bad` compares against an expected file with one status word
@@ -176,24 +180,26 @@ and one pixel changed and fails naming both, and the mutant run of `signoff`
 plants faults in the RTL that the bench must catch. `tb/README.md` lists every
 check, the failure that each was seen to give, and the mutants that survive.
 
-The table lists the make targets, with the times that full run 18 took
+The table lists the make targets, with the times that full run 20 took
 where they were taken. That run used `NUM_CORES=8` on a machine of 15 cores
-and 47 GB, alone for most of its time. The sign-off command's DRC takes most
+and 47 GB, beside a CI run for its first six minutes and alone after that. The sign-off command's DRC takes most
 of its time and depends most on the machine.
 
 | Target | What it does | Time |
 |---|---|---|
 | `make vectors` | regenerate the bench vectors from the model | seconds |
-| `make synth`, `floorplan`, `macros`, `pdn`, `place` | the flow stages, each writing a checkpoint in `build/flow/` | 4 min |
+| `make synth`, `floorplan`, `macros`, `pdn`, `place` | the flow stages, each writing a checkpoint in `build/flow/` | 3.5 min |
 | `make check-placement` | floorplan, macro, pad, region and utilization checks on the placed design | not timed |
+| `make check-spares` | the spare groups against their plan, ties, dont_touch and reach, on `CHECK_ODB` | 20 s |
+| `make decap-capacitance` | decap cell capacitance and leakage at the three corners in ngspice, into `build/decap/` (`runs/decap-capacitance.txt`) | 1 s |
 | `make place-images`, `make final-images` | placement, clock arrival and routing pictures | not timed |
 | `make congestion-map` | the global-route congestion map of a stage | 14 s |
 | `make signoff-function` | bench, mutants and coverage through `signoff` | not timed |
-| `make cts`, `hold`, `groute`, `route`, `eco`, `final`, `gds` | the later stages, to the sealed and filled GDS | 26 min |
-| `make views` | the hand-off views in `build/flow/views/`: GDS, LEF, Liberty and SPEF for each corner, netlist, SDC of both modes | 1 min |
-| `make checks` | the own skew, spread, window, utilization, layer and current-density checks on the final database | 1.5 min |
+| `make cts`, `hold`, `groute`, `route`, `eco`, `final`, `gds` | the later stages, to the sealed and filled GDS | 37 min |
+| `make views` | the hand-off views in `build/flow/views/`: GDS, LEF, Liberty and SPEF for each corner, netlist, SDC of both modes, spare-cell list | 1 min |
+| `make checks` | the own skew, spread, window, duty, utilization, spare, layer and current-density checks on the final database | 2 min |
 | `make scan-sim`, `make reset-sim` | the scan shift and four-state reset simulations on the final netlist | 2.5 min together |
-| `make signoff` | the flow to GDS and the views, the sign-off command and every own check; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` | 78 min: 30 to the views, 45 for the sign-off command (its DRC 45 min, beside the other checks), 3 for the own checks and the simulations |
+| `make signoff` | the flow to GDS and the views, the sign-off command and every own check; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` | 104 min: 41 to the views, 58 for the sign-off command (its DRC 58 min, beside the other checks), 6 for the own checks and the simulations |
 | `make pinout` | `doc/pinout.rst` and its pad-ring picture from the final database | 3 s |
 | `make datasheet` | section 3.5 of the interface datasheet from the own checks' reports | 1 s |
 | `make report-excerpt` | `runs/RUN-interface.txt`, the excerpt of the window and spread reports of both corners | 1 s |

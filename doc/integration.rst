@@ -208,7 +208,7 @@ machine used computes them:
 The SRAMs are timed on the kit's Liberty views of each corner, and reset
 recovery and removal with the other checks.
 
-The table gives the margin that the release run left at each corner, the
+The table gives the margin that full run 20 left at each corner, the
 worst slack of each check over both modes. It is what remains for the
 effects above. No estimate of those effects was made.
 

@@ -17,11 +17,8 @@ Release    Commit       Die                     Recorded run     Main change
 1.0.1      ``f5f7477``  2845.8 x 2160 um        full run 11      flow repeats exactly
 1.1        ``1559ce6``  2845.8 x 2160 um        full run 15      clock network power
 1.2        ``315cd59``  2662.1 x 2160 um        full run 18      outline fixed again at 52%
-1.3        (note 1)     2662.1 x 2160 um        full run 20      tape-out base
+1.3        ``6c314f2``  2662.1 x 2160 um        full run 20      tape-out base
 =========  ===========  ======================  ===============  ===========================
-
-Note 1: release 1.3 is the commit that adds full run 20's record and these
-notes.
 
 1 Release 1.3
 =============
@@ -61,7 +58,7 @@ are DR-31 to DR-51 in the review table.
 1.2 Verdict
 -----------
 
-Release 1.3 is the commit that adds full run 20's record. Its recorded run, full run 20, was one
+Release 1.3 is commit ``6c314f2``. Its recorded run, full run 20, was one
 command from a clean checkout of commit ``8664e9e``, whose build inputs the
 release commit keeps unchanged (it adds the run's record, these notes and
 the clock picture's marks for the spares and the capture tree)::
@@ -77,6 +74,16 @@ four-state reset simulation passed. The chip is not signed off, and the
 104 minutes at ``NUM_CORES=8`` on a machine of 15 cores, 58 of them in the
 sign-off command's DRC, which the 16,370 decap cells lengthened from 42
 minutes in full run 18.
+
+Full run 21 rebuilt the release commit ``6c314f2`` from a clean checkout,
+with ``make signoff NUM_CORES=8`` and ``record`` comparing it with full run
+20's figures. It gave SIGNOFF OPEN with 28 checks passed, ``record`` among
+them (16 of 16 items), and only ``routing:top_layer`` open, and every own
+check and both simulations passed. Every checkpoint from ``1_synth.v`` to
+``8_final.odb``, the netlist, DEF, LEF and SPEF files are equal to full run
+20's, the GDS apart from the time stamps of its 334 date records, and the
+own check reports too. Of the sign-off command's 90 figures only the RTL
+simulation's wall time differs. It took 97 minutes.
 
 1.3 Figures
 -----------

@@ -505,16 +505,16 @@ The groups stand on a lattice of 10 by 8 cells over the core (197.2 um by
 piece of it that lies in the logic regions (both channels, the west band,
 the register gap and the east region) and is at least 20 um wide and high,
 at the free point nearest the piece's centroid. The corridor, between the
-macro columns from the south to the north core edge outside the channels,
-and the east strip get none. They hold the CORE_CLK trunk, the reset and repair buffers
-and the scripted output stage and divider, and in a trial with groups there
-the spare registers stretched the leaf trees of the CORE_CLK taps, so that
-the latest leaf arrived 0.26 ns later at the clock tree stage. The layout
-gives 48 groups (the integration notes give the figures of
-the release run). Distance is measured from a cell's centre to the centre
-of the nearest group, along x plus y. Every cell of the logic regions has a
-group within 200 um, and every cell of the corridor and the east strip
-within 360 um.
+macro columns outside the channels, and the east strip get none. They hold
+the CORE_CLK trunk, the reset and repair buffers and the scripted output
+stage and divider. In trial S1 (``runs/tapeout-base-1.rst``), which put
+groups there, the spare registers stretched the leaf trees of the CORE_CLK
+taps, and the latest leaf arrived 0.26 ns later at the clock tree stage.
+The layout gives 48 groups of 960 cells and 14,718 um2, 1.0% of the free
+core. Distance is measured from a cell's centre to the centre of the
+nearest group, along x plus y. Every cell of the logic regions has a group
+within 200 um, and every cell of the corridor and the east strip within
+360 um.
 
 The spare registers run on CORE_CLK. They join the ``core_clk`` pad net at
 placement, so the tree stage assigns them to their region's tap and gives

@@ -53,6 +53,7 @@ spares S1, eco_1           (trial)  eco       -0.250      --      --      0     
 spares S2, eco_1           (trial)  eco       +0.460      --      --      0          --   --
 spares S3, cts             (trial)  cts       +0.035      0.000   --      --         --   --
 full-20, recorded, 1.3     8664e9e  sign-off  +0.269      --      +0.063  0          0    790,182
+full-21, rebuild of 1.3    6c314f2  sign-off  +0.269      --      +0.063  0          0    790,182
 =========================  =======  ========  ==========  ======  ======  =========  ===  =========
 
 The records:
@@ -133,7 +134,9 @@ The records:
   1, with ``full-20-route.png``, ``full-20-clock.png`` (spare groups and
   capture tree marked), ``full-20-congestion.png``,
   ``full-20-interface.txt`` and ``full-20-clock-power.rst``. Its cell area
-  is the design's own, without the 14,718 um2 of spare cells.
+  is the design's own, without the 14,718 um2 of spare cells. Full run 21,
+  the rebuild of the release commit ``6c314f2``, equals it file for file
+  and passed ``record``.
 * ``clock-power-2.rst``: the leaf trims of release 1.1 (``sg13g2_buf_1``),
   trials of the trim rule and of group trims at the builder's buffers, and
   full run 15, the recorded run of release 1.1 (21.47 mW of clock power),

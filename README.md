@@ -10,7 +10,7 @@ forwarded clock. The core runs at 117.6 MHz (8.503 ns at the slow corner,
 `ribwort_rmsc`, with its pad ring, ten SRAM macros and 24,341 logic cells at
 synthesis, on a die of 2662.1 um by 2160 um.
 
-Release 1.3 (the commit that adds full run 20's record, notes in `doc/release.rst`) is the tape-out
+Release 1.3 (commit `6c314f2`, notes in `doc/release.rst`) is the tape-out
 base: 48 spare groups of gates and registers for fixes in metal alone, decap
 cells at the clock leaf level and in the densest logic, a designed PCLK_IN
 capture tree in place of the builder's tree and its repeaters, the divider's
@@ -31,6 +31,10 @@ of that one row the chip is not signed off: SIGNOFF PASS is not reached, and
 the `--release` run of the sign-off command was not made, since it admits no
 open item.
 
+Full run 21, `make signoff NUM_CORES=8` from a clean checkout of the
+release commit `6c314f2`, rebuilt full run 20 file for file and passed
+`record` against it (SIGNOFF OPEN, 28 checks passed).
+
 Each release is named by its commit; the repository holds no tags.
 
 | Release | Commit | Die | Recorded run | Main change |
@@ -39,7 +43,7 @@ Each release is named by its commit; the repository holds no tags.
 | 1.0.1 | `f5f7477` | 2845.8 x 2160 um | full run 11 | flow repeats exactly |
 | 1.1 | `1559ce6` | 2845.8 x 2160 um | full run 15 | clock network power |
 | 1.2 | `315cd59` | 2662.1 x 2160 um | full run 18 | outline fixed again at 52% |
-| 1.3 | the commit that adds full run 20's record | 2662.1 x 2160 um | full run 20 | tape-out base: spares, decaps, capture tree |
+| 1.3 | `6c314f2` | 2662.1 x 2160 um | full run 20 | tape-out base: spares, decaps, capture tree |
 
 <img src="runs/full-20-route.png" width="480" alt="Routed chip: macro rows, two logic channels, weight macro column, pad ring">
 
@@ -171,8 +175,9 @@ generation, runs `signoff run signoff/ribwort_rmsc.toml --only
 lock,design,bench,mutants,coverage`, builds the flow through placement (`make place`),
 runs `signoff run --early` on the placed database, the placement check
 (`make check-placement`) and the spare check on the placed design (`make
-check-spares`). It prints `N passed, N failed`. Its run at commit `8664e9e`
-took 5.7 minutes on 8 threads of a 15-core machine, beside full run 20.
+check-spares`). It prints `N passed, N failed`. Its run at the release
+commit `6c314f2` took 5.8 minutes on 8 threads of a 15-core machine, beside
+full run 21.
 
 The bench's checks were seen to fail on purpose: the run `+test=packets
 +expect=packets_bad` compares against an expected file with one status word

@@ -151,18 +151,127 @@ $(FLOW_DIR)/8_final.gds: $(FLOW_DIR)/8_final.odb flow/8_gds.sh flow/gds_fill.py 
 # Hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC
 VIEWS_DIR := $(FLOW_DIR)/views
 
+define write_views
+	CORNERS=slow BUILD_DIR=$(1) $(OPENROAD) -log $(1)/logs/9_views_slow.log flow/9_views.tcl > /dev/null
+	CORNERS=typ BUILD_DIR=$(1) $(OPENROAD) -log $(1)/logs/9_views_typ.log flow/9_views.tcl > /dev/null
+	CORNERS=fast BUILD_DIR=$(1) $(OPENROAD) -log $(1)/logs/9_views_fast.log flow/9_views.tcl > /dev/null
+	cp $(1)/8_final.gds $(1)/views/ribwort_rmsc.gds
+	cp $(1)/8_final.lef $(1)/views/ribwort_rmsc.lef
+	cp $(1)/8_final.v $(1)/views/ribwort_rmsc.v
+	for corner in slow typ fast; do cp $(1)/8_final_$$corner.spef $(1)/views/ribwort_rmsc_$$corner.spef; done
+	cp constraints/func.sdc $(1)/views/ribwort_rmsc_func.sdc
+	cp constraints/shift.sdc $(1)/views/ribwort_rmsc_shift.sdc
+	BUILD_DIR=$(1) SPARE_LIST=$(1)/views/ribwort_rmsc_spares.csv $(2) \
+	  $(OPENROAD) -log $(1)/logs/9_views_spares.log scripts/spare_list.tcl > /dev/null
+endef
+
 views: $(FLOW_DIR)/8_final.gds
-	CORNERS=slow $(OPENROAD) -log $(FLOW_LOGS)/9_views_slow.log flow/9_views.tcl > /dev/null
-	CORNERS=typ $(OPENROAD) -log $(FLOW_LOGS)/9_views_typ.log flow/9_views.tcl > /dev/null
-	CORNERS=fast $(OPENROAD) -log $(FLOW_LOGS)/9_views_fast.log flow/9_views.tcl > /dev/null
-	cp $(FLOW_DIR)/8_final.gds $(VIEWS_DIR)/ribwort_rmsc.gds
-	cp $(FLOW_DIR)/8_final.lef $(VIEWS_DIR)/ribwort_rmsc.lef
-	cp $(FLOW_DIR)/8_final.v $(VIEWS_DIR)/ribwort_rmsc.v
-	for corner in slow typ fast; do cp $(FLOW_DIR)/8_final_$$corner.spef $(VIEWS_DIR)/ribwort_rmsc_$$corner.spef; done
-	cp constraints/func.sdc $(VIEWS_DIR)/ribwort_rmsc_func.sdc
-	cp constraints/shift.sdc $(VIEWS_DIR)/ribwort_rmsc_shift.sdc
-	SPARE_LIST=$(VIEWS_DIR)/ribwort_rmsc_spares.csv $(OPENROAD) -log $(FLOW_LOGS)/9_views_spares.log scripts/spare_list.tcl > /dev/null
+	$(call write_views,$(FLOW_DIR))
 	ls -l $(VIEWS_DIR)
+
+# ============================================================================
+# Metal-only ECO: release 1.4 on the release 1.3 database
+# ============================================================================
+
+# The flow above builds release 1.3 from rtl/ and tb/ unchanged. Release 1.4
+# patches copies of them (eco/*.patch) and changes the routed database of 1.3
+# in metal by the change file. Its own sign-off configuration judges the
+# result against the patched RTL and the 1.3 database.
+ECO_DIR      := build/eco
+ECO_LOGS     := $(ECO_DIR)/logs
+ECO_CHANGE   := eco/commit_deferred.tcl
+ECO_PATCHES  := eco/commit_deferred_rtl.patch eco/commit_deferred_tb.patch
+ECO_RTL      := $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(RTL_FILES))
+ECO_BENCH    := tb/ribwort_rmsc_tb.sv
+
+.PHONY: eco-sources eco-synth metal-eco eco-final eco-gds eco-views eco-images gds-compare gds-layers-cases base-check
+
+eco-sources: $(ECO_DIR)/sources.done
+eco-synth:   $(ECO_DIR)/1_synth.v
+metal-eco:   $(ECO_DIR)/7_eco.odb
+eco-final:   $(ECO_DIR)/8_final.odb
+eco-gds:     $(ECO_DIR)/8_final.gds
+
+$(ECO_DIR)/%.inputs: FORCE
+	@mkdir -p $(@D)
+	@{ echo "$(RTL_FILES)"; printf '%s' "$(STAMP_VARS)"; cat $(STAMP_FILES); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_DIR)/sources.inputs: STAMP_FILES = $(RTL_FILES) $(ECO_BENCH) $(ECO_PATCHES)
+$(ECO_DIR)/1_synth.inputs: STAMP_FILES = flow/1_synth.tcl flow/config.tcl
+$(ECO_DIR)/7_eco.inputs:   STAMP_FILES = flow/metal_eco.tcl $(ECO_CHANGE) $(FLOW_COMMON) $(FLOW_SDC)
+$(ECO_DIR)/8_final.inputs: STAMP_FILES = flow/8_final.tcl flow/8_final_report.tcl flow/extract.tcl flow/report_timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
+
+# Patched copies of the RTL and the bench
+$(ECO_DIR)/sources.done: $(ECO_DIR)/sources.inputs
+	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb && mkdir -p $(ECO_DIR)/rtl $(ECO_DIR)/tb
+	cp $(RTL_FILES) $(ECO_DIR)/rtl/
+	cp $(ECO_BENCH) $(ECO_DIR)/tb/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_DIR) < $$patch || exit 1; done
+	touch $@
+
+$(ECO_DIR)/1_synth.v: $(ECO_DIR)/sources.done $(ECO_DIR)/1_synth.inputs
+	@mkdir -p $(ECO_LOGS)
+	BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL)" yosys -c flow/1_synth.tcl > $(ECO_LOGS)/1_synth.log 2>&1 \
+	  || { tail -20 $(ECO_LOGS)/1_synth.log; exit 1; }
+	@cat $(ECO_DIR)/reports/1_synth_cells.txt
+
+$(ECO_DIR)/7_eco.odb: $(FLOW_DIR)/8_final.odb $(ECO_DIR)/7_eco.inputs
+	@mkdir -p $(ECO_LOGS)
+	BUILD_DIR=$(ECO_DIR) CORNERS=slow ECO_BASE=$(FLOW_DIR)/8_final.odb ECO_CHANGE=$(ECO_CHANGE) \
+	  ECO_BASE_CHAINS=$(FLOW_DIR)/reports/5_scan_chains.txt \
+	  $(OPENROAD) -log $(ECO_LOGS)/7_eco.log flow/metal_eco.tcl > /dev/null || { tail -20 $(ECO_LOGS)/7_eco.log; exit 1; }
+	@grep -h "^ECO" $(ECO_LOGS)/7_eco.log
+
+$(ECO_DIR)/8_final.odb: $(ECO_DIR)/7_eco.odb $(ECO_DIR)/8_final.inputs
+	BUILD_DIR=$(ECO_DIR) CORNERS=slow $(OPENROAD) -log $(ECO_LOGS)/8_final.log flow/8_final.tcl > /dev/null \
+	  || { tail -20 $(ECO_LOGS)/8_final.log; exit 1; }
+	BUILD_DIR=$(ECO_DIR) CORNERS=fast $(OPENROAD) -log $(ECO_LOGS)/8_final_fast.log flow/8_final_report.tcl > /dev/null \
+	  || { tail -20 $(ECO_LOGS)/8_final_fast.log; exit 1; }
+	@grep -A4 "^Summary" $(ECO_DIR)/reports/8_final_timing_slow.txt $(ECO_DIR)/reports/8_final_timing_fast.txt
+
+$(ECO_DIR)/8_final.gds: $(ECO_DIR)/8_final.odb flow/8_gds.sh flow/gds_fill.py flow/gds_pins.py
+	bash flow/8_gds.sh $(ECO_DIR)/8_final.def $@ $(ECO_DIR)/gds > $(ECO_LOGS)/8_gds.log 2>&1 || { tail -20 $(ECO_LOGS)/8_gds.log; exit 1; }
+	@cat $(ECO_DIR)/gds/gds_report.txt
+
+# Masks: the ECO's GDS against the base's, layer by layer
+GDS_COMPARE_BASE    ?= $(FLOW_DIR)/8_final.gds
+GDS_COMPARE_CHANGED ?= $(ECO_DIR)/8_final.gds
+GDS_COMPARE_REPORT  ?= $(ECO_DIR)/views/ribwort_rmsc_masks.txt
+
+gds-compare:
+	@mkdir -p $(dir $(GDS_COMPARE_REPORT))
+	$${PYTHON_EXE:-$(PYTHON)} scripts/gds_layers.py compare --base $(GDS_COMPARE_BASE) --changed $(GDS_COMPARE_CHANGED) \
+	  --top ribwort_rmsc --report $(GDS_COMPARE_REPORT) --threads 4
+
+# A file against itself passes, and a standard cell moved one site fails on
+# base layers
+GDS_LAYERS_DIR := build/gds_layers
+
+gds-layers-cases: $(FLOW_DIR)/8_final.gds
+	@mkdir -p $(GDS_LAYERS_DIR)
+	$${PYTHON_EXE:-$(PYTHON)} tests/cases/gds_moved_cell.py $(FLOW_DIR)/8_final.gds $(GDS_LAYERS_DIR)/moved_cell.gds
+	$${PYTHON_EXE:-$(PYTHON)} scripts/gds_layers.py compare --base $(FLOW_DIR)/8_final.gds \
+	  --changed $(FLOW_DIR)/8_final.gds --top ribwort_rmsc --report $(GDS_LAYERS_DIR)/self.txt --threads 4
+	@out=$$($${PYTHON_EXE:-$(PYTHON)} scripts/gds_layers.py compare --base $(FLOW_DIR)/8_final.gds \
+	  --changed $(GDS_LAYERS_DIR)/moved_cell.gds --top ribwort_rmsc --report $(GDS_LAYERS_DIR)/moved_cell.txt \
+	  --threads 4 2>&1); status=$$?; echo "$$out" | tail -6; \
+	  test $$status -eq 1 && grep -q "^FAIL  base layer Activ.drawing 1/0" $(GDS_LAYERS_DIR)/moved_cell.txt
+
+eco-views: $(ECO_DIR)/8_final.gds $(FLOW_DIR)/8_final.gds $(ECO_DIR)/1_synth.v
+	$(call write_views,$(ECO_DIR),CHECK_ECO=$(ECO_CHANGE))
+	$(MAKE) gds-compare
+	ls -l $(ECO_DIR)/views
+
+eco-images: $(ECO_DIR)/8_final.odb
+	BUILD_DIR=$(ECO_DIR) IMAGE_STAGE=8_final $(OPENROAD) -log $(ECO_LOGS)/final_images.log flow/images.tcl > /dev/null
+	BUILD_DIR=$(ECO_DIR) IMAGE_STAGE=8_final $${PYTHON_EXE:-$(PYTHON)} flow/images.py
+	BUILD_DIR=$(ECO_DIR) CORNERS=slow $(OPENROAD) -log $(ECO_LOGS)/clock_image.log flow/clock_image.tcl > /dev/null
+	BUILD_DIR=$(ECO_DIR) IMAGE_STAGE=8_final $${PYTHON_EXE:-$(PYTHON)} flow/clock_image.py
+	$${PYTHON_EXE:-$(PYTHON)} flow/route_image.py $(ECO_DIR)/gds/1_stream.gds $(ECO_DIR)/images/8_final_route.png
+	BUILD_DIR=$(ECO_DIR) ECO_CHANGE=$(ECO_CHANGE) $(OPENROAD) -log $(ECO_LOGS)/eco_image.log flow/eco_image.tcl > /dev/null \
+	  || { tail -20 $(ECO_LOGS)/eco_image.log; exit 1; }
+	BUILD_DIR=$(ECO_DIR) $${PYTHON_EXE:-$(PYTHON)} flow/eco_image.py
 
 check-placement: $(FLOW_DIR)/5_place.odb
 	$(OPENROAD) scripts/check_placement.tcl
@@ -188,7 +297,7 @@ clean-flow:
 # Reference model, vectors and sign-off
 # ============================================================================
 
-.PHONY: model-test vectors vectors-check signoff signoff-function
+.PHONY: model-test vectors vectors-check signoff signoff-base signoff-function signoff-function-eco
 
 model-test:
 	$(PYTHON) model/test_model.py
@@ -199,7 +308,7 @@ vectors:
 
 # The committed vectors must equal a fresh generation. The other cases are
 # written by hand: bad inputs for the flow's checks.
-CASE_EXCLUDES := --exclude='*.tcl' --exclude='*.def' --exclude='*.json'
+CASE_EXCLUDES := --exclude='*.tcl' --exclude='*.def' --exclude='*.json' --exclude='*.py'
 
 vectors-check:
 	rm -rf build/vectors && mkdir -p build/vectors
@@ -211,19 +320,46 @@ signoff-function:
 	signoff run signoff/ribwort_rmsc.toml -j $(NUM_CORES) --only lock,design,bench,mutants,coverage \
 	  --out build/signoff/function
 
+signoff-function-eco: $(ECO_DIR)/sources.done
+	signoff run signoff/ribwort_rmsc_eco.toml -j $(NUM_CORES) --only lock,design,bench,mutants,coverage \
+	  --out build/signoff/function_eco
+
 # The whole sign-off: the flow to GDS and the views, the sign-off command, and
 # the project's own checks and simulations on the final database. Every part
 # runs, and the target fails if any of them does.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run
 SIGNOFF_ARGS ?=
 
-signoff: views
+# Release 1.4: the base build, held to the release 1.3 manifest, the
+# metal-only ECO on it and its own sign-off configuration
+signoff: eco-views
+	status=0; \
+	$(MAKE) base-check || status=1; \
+	signoff run signoff/ribwort_rmsc_eco.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) checks CHECK_ODB=$(ECO_DIR)/8_final.odb CHECK_SPEF=$(ECO_DIR)/8_final.spef \
+	  CHECK_IR=build/signoff/ribwort_rmsc_eco/ir CHECK_DIR=build/checks_eco CHECK_ECO=$(ECO_CHANGE) || status=1; \
+	$(MAKE) scan-sim SIM_NETLIST=$(ECO_DIR)/8_final.v SIM_CHAINS=$(ECO_DIR)/reports/5_scan_chains.txt \
+	  SIM_DIR=build/sim_eco || status=1; \
+	$(MAKE) reset-sim SIM_NETLIST=$(ECO_DIR)/8_final.v SIM_DIR=build/sim_eco || status=1; \
+	exit $$status
+
+# Release 1.3 alone, as its release commit signs it
+signoff-base: views
 	status=0; \
 	signoff run signoff/ribwort_rmsc.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) checks CHECK_IR=build/signoff/ribwort_rmsc/ir || status=1; \
 	$(MAKE) scan-sim || status=1; \
 	$(MAKE) reset-sim || status=1; \
 	exit $$status
+
+# The base build against the checksums of full run 21, release 1.3's rebuild
+BASE_MANIFEST ?= runs/base-1.3.sha256
+
+.PHONY: base-check
+base-check: $(FLOW_DIR)/8_final.gds
+	@mkdir -p build/checks_eco
+	$${PYTHON_EXE:-$(PYTHON)} scripts/base_manifest.py check --dir $(FLOW_DIR) --manifest $(BASE_MANIFEST) \
+	  --report build/checks_eco/base_manifest.txt
 
 # ============================================================================
 # Gate-level simulation
@@ -260,17 +396,18 @@ CHECK_SPEF    ?= $(FLOW_DIR)/8_final.spef
 CHECK_IR      ?=
 CHECK_DIR     ?= build/checks
 CHECK_CASE    ?=
+CHECK_ECO     ?=
 CHECK_THREADS ?= 4
 
 checks:
 	CHECK_ODB=$(CHECK_ODB) CHECK_SPEF=$(CHECK_SPEF) CHECK_IR=$(CHECK_IR) CHECK_DIR=$(CHECK_DIR) \
-	  CHECK_CASE=$(CHECK_CASE) CHECK_THREADS=$(CHECK_THREADS) bash scripts/run_checks.sh
+	  CHECK_CASE=$(CHECK_CASE) CHECK_ECO=$(CHECK_ECO) CHECK_THREADS=$(CHECK_THREADS) bash scripts/run_checks.sh
 
 # Spare groups: sites, masters, ties, dont_touch and reach
 .PHONY: check-spares
 
 check-spares:
-	CHECK_ODB=$(CHECK_ODB) CHECK_DIR=$(CHECK_DIR) CHECK_CASE=$(CHECK_CASE) NUM_CORES=$(CHECK_THREADS) \
+	CHECK_ODB=$(CHECK_ODB) CHECK_DIR=$(CHECK_DIR) CHECK_CASE=$(CHECK_CASE) CHECK_ECO=$(CHECK_ECO) NUM_CORES=$(CHECK_THREADS) \
 	  openroad -no_init -exit -threads $(CHECK_THREADS) scripts/check_spares.tcl
 
 # Decap cell capacitance and leakage at the three corners, from the kit's

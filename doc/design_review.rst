@@ -646,3 +646,172 @@ that covers it.
 The reading found nothing against the capture tree's geometry (320 um arms,
 seven registers each over 480 um), the duty range's arithmetic (12.755 ns
 high time, 0.75 ns, 47.06% to 52.94%) or the group's cell count.
+
+7 Review of the release 1.4 metal-only change
+=============================================
+
+The change was read once by a reviewer who had only the requirements and
+the new text: interface datasheet 5.2 and 6.3, and specification 6.1 and 9.
+The table gives each finding with its fix and what covers it. Trials E1 to
+E4 are in ``runs/metal-eco-1.rst``; full run 22 is the release run of 1.4.
+
+.. list-table:: Findings on release 1.4
+   :header-rows: 1
+   :widths: 8 36 8 28 20
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-52
+     - A packet ending 2 to 23 PCLK_IN cycles before the frame-start word
+       has an outcome that the text leaves to the clocks' phase, so a bench
+       cannot predict the bit there.
+     - high
+     - The band is inherited from datasheet 6.3, which bounds it, and the
+       bit now reports the outcome in that band. The model refuses packets
+       in it, so the vectors use its two edges only: the word just before
+       the frame-start word and 24 cycles before it.
+     - ``test=deferred``; cases inside the band are not tested
+   * - DR-53
+     - The mapping rests on four nets with names made by synthesis whose
+       functions are asserted. A tap carrying ``load_in_force`` in place of
+       the frame start would never set the bit during a commit.
+     - high
+     - The table names each net by a pin and says where its function was
+       read. ``equiv`` compares every register's next state with the
+       patched RTL, so a wrong tap fails it. The bench kills the mutant
+       that takes ``commit_busy`` alone.
+     - ``equiv`` and ``rtl`` (trial E2, full run 22); mutant 1 in
+       ``tb/README.md`` section 9
+   * - DR-54
+     - Taking ``good_now`` assumes that a packet ending just before the
+       frame-start word ends on the frame-start tick; if the packet result
+       were a cycle later, the bit would read 0 for a deferred packet.
+     - high
+     - Specification 9.1 gives the reason: the parser sees a packet's end
+       on the next word, which is the frame-start word. The bench runs that
+       case for N = 1, 2 and 8 at three phases and both PCLK_IN offsets.
+     - ``test=deferred`` on the RTL and both netlists (gate-level runs of
+       full run 22)
+   * - DR-55
+     - The first-frame rule after a reset contradicted the phase band, and
+       resets of either domain and packets in flight were not covered.
+     - medium
+     - The rule is stated once: ``rst_n`` clears the bit and ends a commit.
+       The PCLK_IN reset alone leaves a commit to run, which the RTL shows
+       and the text of section 8 covers.
+     - ``test=resets`` (three seeds) and the reset inside
+       ``test=deferred``
+   * - DR-56
+     - A deferred packet is counted in word 3 of the same status line,
+       which the text did not say.
+     - medium
+     - Datasheet 5.2 now says so.
+     - ``test=deferred`` compares every status word
+   * - DR-57
+     - Writes outside the map, back-to-back packets and one-write packets
+       were not covered.
+     - low
+     - Datasheet 6.3 says the bit does not depend on the addresses. The
+       one-write packet is in the vectors.
+     - ``test=deferred`` (N = 1); back-to-back packets not tested
+   * - DR-58
+     - The loads added to existing nets, the fanout against the limit of
+       eight and the slew of the 1.2 mm flag net were not given. The first
+       mapping put the scan enable on a net that already had eight loads.
+     - medium
+     - The net table gives the loads before and after. The scan enable was
+       moved to a net with six loads, and the stage now fails on a joined
+       net over eight. Slew and capacitance are judged by the sign-off
+       command's electrical check.
+     - ``flow/metal_eco.tcl``; ``electrical`` (full run 22)
+   * - DR-59
+     - Removal slack and shift-mode slacks of the new scan hops were
+       missing, and the derates used were not stated.
+     - medium
+     - Specification 9.4 gives both modes, recovery and removal, from
+       sessions with the sign-off derates, and the full figures come from
+       the sign-off command.
+     - trial E4 and ``slack`` of full run 22
+   * - DR-60
+     - The final antenna ratio and the layers of the flag net were not
+       given.
+     - medium
+     - The stage fails on any antenna violation left, and the sign-off
+       command checks antennas on the routed database.
+     - ``antenna`` (full run 22)
+   * - DR-61
+     - No list of the layers that may change, so the layer compare had no
+       criterion, and fill handling was not stated.
+     - high
+     - Specification 9.3 lists the masks that may change and the base
+       layers that must be equal, fill included, and says how each fill is
+       drawn. ``scripts/gds_layers.py`` fails on a differing base layer.
+     - ``make gds-compare`` (full run 22); bad case
+       ``tests/cases/gds_moved_cell.py``
+   * - DR-62
+     - What is checksummed, where it is kept and how a rebuild repeats
+       exactly were not defined, nor the start of ``[frozen]``.
+     - high
+     - Specification 9 defines the manifest, its source run and the thread
+       count, and names the start and the kept items.
+     - ``make base-check`` (full runs 22 and 23)
+   * - DR-63
+     - The change had no targets of its own and no limits file named.
+     - medium
+     - The sign-off configuration includes the released limits file; the
+       README gives the change's own figures (``frozen`` counts, masks,
+       chain lengths) beside every target.
+     - README; full run 22
+   * - DR-64
+     - The model change and the new vectors stand outside ``eco/``.
+     - medium
+     - Kept. The model takes the release as a setting, and the released
+       vectors come out byte for byte as before, which ``make
+       vectors-check`` judges. Test inputs stay in ``tests/cases``.
+     - ``make vectors-check`` (CI)
+   * - DR-65
+     - The procedure lacked the change file's path and keys, the net search
+       and how a second change stacks on the first.
+     - medium
+     - Specification 9.3 gives all three.
+     - text only
+   * - DR-66
+     - Claims stood as results with no run cited, and the checks that ran
+       were not listed.
+     - medium
+     - The release notes list every check of full run 22 with its result.
+       Test-pattern coverage is not measured, since no ATPG runs here.
+     - release notes, full run 22
+   * - DR-67
+     - A spare register used in the PCLK_IN domain cannot join a CORE_CLK
+       chain without a lockup latch.
+     - medium
+     - Specification 9.2 puts such a register on chain 4.
+     - text only; not exercised by release 1.4
+   * - DR-68
+     - ``scripts/gds_layers.py`` could repeat the ``frozen`` check.
+     - low
+     - It compares the masks in the GDS, fill included, which ``frozen``
+       does not see, since it compares databases.
+     - text only
+   * - DR-69
+     - A host cannot tell release 1.3 from 1.4 by the bit.
+     - low
+     - Datasheet 5.2 and the integration notes say so.
+     - text only
+   * - DR-70
+     - The datasheet paragraph repeated rules of 6.3 and strung clauses
+       together, and word 2's row still read as error flags alone.
+     - low
+     - Rewritten, the rule given once, the row renamed.
+     - text only
+   * - DR-71
+     - Smaller points: a table without an introducing sentence, "the own
+       checks", "clears the flag" beside a status flag, run history in the
+       specification.
+     - low
+     - Corrected; the trial history moved to ``runs/metal-eco-1.rst``.
+     - text only

@@ -235,7 +235,8 @@ Word  Content
 ====  ============================================================
 0     0x5A5, status line marker
 1     frame number modulo 4096, 0 for the first frame after reset
-2     error flags: bit 0 bad signature, bit 1 bad CRC, bit 2 bad length
+2     flags: bit 0 bad signature, bit 1 bad CRC, bit 2 bad length, bit 3
+      commit deferred (release 1.4 on)
 3     good packets committed, saturating at 4095
 4     ``WIN_WIDTH`` in force for this frame
 5     ``WIN_HEIGHT`` in force for this frame
@@ -246,6 +247,16 @@ Word  Content
 
 Words 2 and 3 count the packets whose end was read since the previous
 status line's frame start and up to this frame's start, and are then cleared.
+
+Bit 3 of word 2, commit deferred, is 1 when a good packet missed this frame.
+Its commit was in progress at the frame start, or began on the frame-start
+word itself, so the frame runs without it and the packet takes effect at the
+next frame start (section 6.3). The bit is 0 otherwise. It is taken at each
+frame start like bits 0 to 2, but each frame start sets or clears it anew,
+and ``rst_n`` clears it. The packet that sets it is counted in word 3 of the
+same status line. A dropped packet starts no commit and never sets it.
+Releases up to 1.3 read the bit as 0, so a host cannot tell a release 1.3
+part from a release 1.4 part by it.
 
 6 Configuration packets
 =======================
@@ -297,7 +308,10 @@ progress; in that case the whole set in force is kept and the packet takes
 effect at the next frame start. A packet that ends 24 or more PCLK_IN cycles
 before the frame-start word is therefore used by that frame, one that ends on
 the word just before it is used by the next frame, and no frame ever uses
-part of a packet. Writes to addresses not in the register map are ignored.
+part of a packet. Between the two the outcome depends on the packet's length
+and the clocks' phase, and bit 3 of status word 2 tells which way it went
+(section 5.2), whatever addresses the packet writes. Writes to addresses
+not in the register map are ignored.
 
 7 Registers
 ===========

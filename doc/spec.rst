@@ -521,9 +521,12 @@ placement, so the tree stage assigns them to their region's tap and gives
 them a leaf buffer like any ungated register, and an ECO that uses one needs
 no change to the clock tree. An ECO joins ``RESET_B`` to the reset net of
 the logic that it fixes, in its own domain, and the reset and timing checks
-run again. The spare registers stay off the scan chains with ``SCE`` and
-``SCD`` tied low, so the chains need no change. A spare register put to use
-is not scanned, and the test patterns are generated again after the fix. A
+run again. The unused spare registers stay off the scan chains with ``SCE``
+and ``SCD`` tied low. A spare register put to use joins a chain in metal
+(section 9.2): its ``SCD`` takes the scan input of a chain register nearby,
+its ``SCE`` that register's scan enable net, and its output feeds that
+register's ``SCD``. The chain grows by one, and the test patterns are
+generated again after the fix. A
 fix in the PCLK_IN domain uses the spare gates, or moves a spare register's
 clock pin to a leaf net of the input FIFO's builder tree. No load may be
 added to the capture tree of section 7, whose balance rests on its two arms
@@ -534,10 +537,10 @@ before global placement as FIRM cells, so no legalisation moves them. Their
 gates, tie cells and tie nets are dont_touch from placement on, and the
 registers from the clock tree stage on, once the builder has moved their
 clock pins. No repair, hold or ECO step sizes, buffers or removes them. An
-ECO clears the flag on the cells that it puts to use and names them in
-``spare_used`` (``flow/config.tcl``). The spare cells drive nothing, so the
-equivalence of the final netlist with the synthesized one has no point on
-them. ``scripts/check_spares.tcl`` fails when a group or one of its cells
+ECO clears ``dont_touch`` on the cells that it puts to use and names them
+in ``spare_used`` in its change file (section 9). The unused spare cells
+drive nothing, so the equivalence of the final netlist with the synthesized
+one has no point on them. ``scripts/check_spares.tcl`` fails when a group or one of its cells
 is missing, a master differs, a cell left its group, a connection, a tie
 net's fanout or the dont_touch flag is wrong, or a reach above is exceeded.
 ``scripts/spare_list.tcl`` writes the list of spare cells (instance, master,
@@ -654,14 +657,14 @@ pad and seven north of it, at the sensor pads' pitch of 80 um, so each arm
 mirrors the other. The table lists the cells, all ``sg13g2_buf_8`` in the
 west band, 20 um east of the capture registers.
 
-======================  ==========================================  ==============================
-Cell                    Place                                       Drives
-======================  ==========================================  ==============================
-``clock_capture_root``  midway between the two arms' centroids,     the two arm taps, 320 um away
-                        beside the ``pclk_in`` pad                  on either side
-``clock_capture_south`` centroid of the seven southern registers    ``sen_data[5:0]``, ``sen_lv``
-``clock_capture_north`` centroid of the seven northern registers    ``sen_fv``, ``sen_data[11:6]``
-======================  ==========================================  ==============================
+=======================  ==========================================  ==============================
+Cell                     Place                                       Drives
+=======================  ==========================================  ==============================
+``clock_capture_root``   midway between the two arms' centroids,     the two arm taps, 320 um away
+                         beside the ``pclk_in`` pad                  on either side
+``clock_capture_south``  centroid of the seven southern registers    ``sen_data[5:0]``, ``sen_lv``
+``clock_capture_north``  centroid of the seven northern registers    ``sen_fv``, ``sen_data[11:6]``
+=======================  ==========================================  ==============================
 
 The two root-to-tap wires are equal, and each tap drives seven registers
 spread over 480 um about itself, so the arrival at a register depends only
@@ -799,3 +802,162 @@ The north and south edges hold 25 pad sites instead of 27, and
 ``flow/2_floorplan.tcl`` places their pads again, ``core_clk`` on the site
 nearest the corridor. Full runs 1 to 3 were built on a die of 3.0 mm by 2.16 mm, full runs 4 to 16
 on 2845.8 um by 2160 um, and full runs from 17 on on this outline.
+
+9 Metal-only changes
+====================
+
+A change after masks keeps the base layers of the released chip and changes
+only its metal and via layers, with the spare cells of section 6.1. The
+flow builds the released database from ``rtl/`` and ``tb/`` as they are,
+and the change stands beside it in ``eco/``: patches to the RTL and the
+bench, which ``make`` applies to copies in ``build/eco``, and a change file
+that names the spare cells and the pins they join. ``flow/metal_eco.tcl``
+applies the change file to the released final database. A sign-off
+configuration of its own (``signoff/ribwort_rmsc_eco.toml``) judges the
+result against the patched RTL, with the limits of the released chip and a
+``[frozen]`` table whose start is the released final database and which
+keeps its base layers, clock tree, ports, pins, pin order and outline.
+
+The released database must come out of every release run unchanged.
+``runs/base-1.3.sha256`` holds the SHA-256 of each checkpoint of full run
+21, the rebuild of release 1.3 (``1_synth.v`` to ``8_final.odb``), of its
+DEF, netlists, LEF, SPEF and scan chain report, and a digest of every layer
+of its GDS, whose file differs from run to run only in its date records.
+``make base-check`` compares the base build with it. The flow repeats
+exactly at a fixed thread count (release 1.0.1), and every release run uses
+``NUM_CORES=8``.
+
+9.1 Release 1.4
+---------------
+
+Release 1.4 adds the commit-deferred flag to the status line (interface
+datasheet 5.2, word 2 bit 3) on the database of release 1.3. In the RTL
+(``eco/commit_deferred_rtl.patch``) a register ``status_deferred`` in
+``rmsc_config`` takes ``write_enable`` (``commit_busy`` or ``good_now``) at
+each frame start and resets to 0, and ``rmsc_output`` puts it in bit 3 of
+status word 2. A good packet whose last word comes just before the
+frame-start word ends on the frame-start tick itself, because the parser
+sees the end of a packet on the next word. Its commit then begins on the
+same edge, and the registers in force are loaded from shadows that it has
+not yet written, so ``write_enable`` and not ``commit_busy`` alone is taken.
+``frame_start_now`` is high for one tick at a time.
+
+The release 1.3 netlist holds every term that the flag needs, so the change
+is two small cones on existing nets. The table names each net by a pin on
+it, since the netlist's names are made by synthesis, with its loads before
+and after the change. The functions were read from the driver cones in the
+release 1.3 netlist. ``equiv`` compares the next state of every register of
+the changed database with the patched RTL, so a wrong tap fails it.
+
+=============================  ==========================================  ============  =====
+Net in release 1.3 (pin)       Function                                    Where (um)    Loads
+=============================  ==========================================  ============  =====
+``_35204_/Y``                  NOR of ``commit_busy`` and ``good_now``     (616, 1429)   3, 4
+``_23262_/Y``                  frame start, low true (the NAND ahead of    (580, 1414)   1, 2
+                               the buffers into ``load_in_force``)
+``_36925_/Y``                  status word select 2 (``pixel_index`` = 2)  (1849, 1342)  3, 4
+``_36920_/Y``                  status word bit 3 of release 1.3            (1816, 1334)  1, 1
+``noise_in_force[310]_reg``    ``rmsc_config`` reset                       (625, 1353)   7, 8
+``/RESET_B``
+``noise_in_force[358]_reg``    scan enable                                 (671, 1361)   6, 7
+``/SCE``
+=============================  ==========================================  ============  =====
+
+The first two lie beside the commit registers in channel A, 1.2 mm west of
+select 2 and the old bit at the output stage. The register therefore stands
+at the commit logic and its output crosses the channel once, which keeps the
+terms that decide it short. Each cell comes from the group nearest its pins,
+as the table gives.
+
+=====================  ====================  ==========================================
+Spare cell             Master                Function and pins
+=====================  ====================  ==========================================
+``spare_g29_inv_0``    ``sg13g2_inv_2``      ``write_enable`` from ``_35204_/Y``
+``spare_g29_mux2_0``   ``sg13g2_mux2_1``     next state, with ``S`` on the low-true
+                                             frame start, ``A0`` on the write enable
+                                             and ``A1`` on the register's output
+``spare_g29_reg_0``    ``sg13g2_sdfrbpq_1``  the flag, with ``RESET_B`` on the
+                                             ``rmsc_config`` reset net
+``spare_g29_buf_0``    ``sg13g2_buf_8``      drives the flag 1.2 mm east
+``spare_g35_aoi21_0``  ``sg13g2_a21oi_1``    NOR of (select 2 AND flag) with the old
+                                             bit 3
+``spare_g35_inv_0``    ``sg13g2_inv_2``      new bit 3, onto the input of the old
+                                             bit's buffer ``place23019``
+=====================  ====================  ==========================================
+
+The register runs on its own leaf buffer of the CORE_CLK tree and holds its
+value through the mux, where the synthesized RTL puts it behind the status
+registers' clock gate. The old bit 3 is 0 at select 2, so word 2 gets the
+flag there and every other word is unchanged. Group g29 keeps 16 of its 20
+cells, among them a register, an inverter, the delay cell and the ties, and
+g35 keeps 18. A long new net can break the antenna ratio at a small gate,
+as the flag's net did in trial E1 (``runs/metal-eco-1.rst``), so the stage
+mends the global routes of the touched nets with jumpers to a higher layer,
+since a diode would be a new cell.
+
+9.2 Scan
+--------
+
+The flag register joins scan chain 0 between ``noise_in_force[357]_reg``
+and ``noise_in_force[310]_reg``, 25 um and 7 um from it. Its ``SCD`` takes
+the first register's output and its output drives the second register's
+``SCD``. Its ``SCE`` joins the scan enable net of
+``noise_in_force[358]_reg``, since the second register's own net already
+carries eight loads, Liberty's fanout limit. Chain 0 grows to 1,676
+registers. ``flow/metal_eco.tcl`` writes the chain report of the change,
+which the scan shift simulation reads. The registers' clocks come from
+neighbouring leaves of the same tap.
+
+A spare register used in the PCLK_IN domain (section 6.1) joins chain 4,
+which shifts on PCLK_IN, never a CORE_CLK chain, since the groups hold no
+lockup latch.
+
+9.3 Procedure
+-------------
+
+The next metal-only change follows the same steps.
+
+1. The RTL change is a patch in ``eco/`` against ``rtl/``, which stays the
+   released RTL. The bench change is a patch against ``tb/`` that only
+   adds. The reference model takes the release as a setting, and
+   ``make vectors`` writes the new release's vectors into a folder of their
+   own under ``tests/cases`` (``release_1_4/``), so the released vectors
+   stay as they are. ``eco/design.json`` lists the patched copies and the
+   new vectors for the change's sign-off configuration.
+2. The synthesized netlist of the patched copy shows the new registers and
+   cones. The released final netlist is searched from named registers
+   outward for nets that carry the cones' inputs (the net table above came
+   from the fan-in of ``status_word_read[3]_reg/D`` and of
+   ``commit_busy_reg/D``), and the spare groups nearest them are chosen
+   from the spare list of the hand-off views. A term that exists only far
+   away is carried by a spare buffer.
+3. The change file (``eco/NAME.tcl``) sets ``spare_used`` (the spares put
+   to use), ``eco_connections`` (each pin and the net it joins, named by a
+   pin on it in the base or as new) and ``eco_scan`` (each new register,
+   the chain register it goes ahead of, and a scan enable pin). ``make
+   eco-final`` applies it. The spares leave dont_touch and their inputs
+   leave the tie nets, and the stage fails if a joined net exceeds eight
+   loads or any cell is added, removed, moved or resized.
+4. The touched nets are routed again while every other routed net is held
+   as special wiring of its own net, so that the router cannot move it.
+   The stage then puts back each held net's wire of the base, fails if one
+   differs, and fails on any routing or antenna violation left.
+5. The touched paths are timed in both modes at both corners before the
+   release run. A miss is mended with the spare delay cell or buffer, or a
+   better mapping, never in the base layers.
+6. The release run (``make signoff``) checks the base against its
+   checksums, signs the change off with ``frozen``, ``equiv`` and ``rtl``
+   among every other check of the sign-off command, compares the two GDS
+   files layer by layer (``scripts/gds_layers.py``), and runs the
+   project's own checks, the scan shift and the reset simulations on the
+   changed database.
+
+A later change starts from the final database of the one before it, which
+then becomes the base with its own checksums, and its spares stay named in
+``spare_used``. The masks that a change may touch are Metal1 to TopMetal2
+and their vias. Every layer below Metal1 (Activ, GatPoly, Cont, the
+implants and wells, and their fill) must be equal in the two GDS files,
+which ``scripts/gds_layers.py`` checks on the masks themselves, where the
+sign-off command's ``frozen`` compares the databases. The GDS stage draws
+the front-end fill from the cell outlines, which the change leaves in
+place, and draws the metal fill anew.

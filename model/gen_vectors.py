@@ -54,11 +54,12 @@ def junk(index):
 # ----------------------------------------------------------------------------
 
 class Run:
-    def __init__(self, name):
+    def __init__(self, name, release):
         self.name = name
+        self.release = release
         self.stim = []
         self.expect = []
-        self.chip = model.Chip(dirs=REMOSAIC_DIRS)
+        self.chip = self.new_chip()
         self.words = []           # model words not yet run
         self.ordinals = []        # frame ordinals started in self.words
         self.optional = {}        # ordinal -> rows that may be cut (-1 is the status line)
@@ -109,7 +110,37 @@ class Run:
             self._word(0, 1, data)
         self.idle(gap)
 
+    def packet_ending(self, words, last):
+        """A packet line whose last word is stream word `last`."""
+        self.idle_until(last - len(words) + 1)
+        for data in words:
+            self._word(0, 1, data)
+
+    def reset(self, kind, slack_words, aborted=None):
+        """Reset point: the bench drives 1 to 8 of the slack words, then resets."""
+        assert len(slack_words) >= RESET_SLACK
+        out = self.chip.run(self.words)
+        self._expect_frames(out, [o for o in self.ordinals if o != aborted])
+        self.words, self.ordinals = [], []
+        if kind == RESET_PCLK:
+            self.chip.pclk_reset()
+        else:
+            self.chip = self.new_chip()
+        self.stim.append(OP_RESET | (kind << 12) | RESET_NS)
+        for fv, lv, data in slack_words[:RESET_SLACK]:
+            self.stim.append(OP_WORD | (fv << 13) | (lv << 12) | data)
+        self.stim.append(OP_RESUME)
+        self.expect.append(EXP_RESET | self.resets)
+        self.resets += 1
+        self.fv = self.lv = 0
+        self.last_packet_end = None
+        # The port accepts words from the third PCLK_IN edge after release
+        self.idle(2)
+
     # Model
+    def new_chip(self):
+        return model.Chip(dirs=REMOSAIC_DIRS, release=self.release)
+
     def flush(self):
         out = self.chip.run(self.words) if self.words else []
         self._expect_frames(out, self.ordinals)
@@ -372,9 +403,9 @@ def random_tables(rng):
 # Runs
 # ----------------------------------------------------------------------------
 
-def run_workload():
+def run_workload(release):
     rng = random.Random(11)
-    run = Run("workload")
+    run = Run("workload", release)
     width, height, period = 1920, 8, 2200
     run.idle(40)
     run.packet(packet([(0x001, height)]))
@@ -393,9 +424,9 @@ def run_workload():
     return run
 
 
-def run_latency():
+def run_latency(release):
     rng = random.Random(22)
-    run = Run("latency")
+    run = Run("latency", release)
     width, height, period = 64, 16, 200
     run.idle(40)
     run.packet(packet(window(width, height) + [(0x002, 0x90)]))
@@ -422,9 +453,9 @@ def run_latency():
     return run
 
 
-def run_images():
+def run_images(release):
     rng = random.Random(33)
-    run = Run("images")
+    run = Run("images", release)
     width, height, period = 64, 16, 200
     run.idle(40)
     run.packet(packet(window(width, height) + [(0x002, 0x80), (0x005, 1)]))
@@ -487,9 +518,9 @@ def run_images():
     return run
 
 
-def run_packets():
+def run_packets(release):
     rng = random.Random(44)
-    run = Run("packets")
+    run = Run("packets", release)
     width, height, period = 32, 8, 160
 
     def frame(lead=0, image_width=width, image_height=height):
@@ -582,9 +613,9 @@ def run_packets():
 # Resets
 # ----------------------------------------------------------------------------
 
-def run_resets():
+def run_resets(release):
     rng = random.Random(55)
-    run = Run("resets")
+    run = Run("resets", release)
     width, height, period = 32, 8, 160
     tall_width, tall_period, tall_rows = 1920, 1936, 8
     small = window(width, height) + [(0x002, 0x60), (0x003, 3000), (0x005, 3), (0x006, 230)]
@@ -601,27 +632,6 @@ def run_resets():
         """Lines not surely out before the reset: status after input row 3, row r after r + 4."""
         return tuple(r for r in range(-1, rows) if r + 4 >= len(starts) or starts[r + 4] + drain > position)
 
-    def reset(kind, slack_words, aborted=None):
-        """Reset point: the bench drives 1 to 8 of the slack words, then resets."""
-        assert len(slack_words) >= RESET_SLACK
-        out = run.chip.run(run.words)
-        run._expect_frames(out, [o for o in run.ordinals if o != aborted])
-        run.words, run.ordinals = [], []
-        if kind == RESET_PCLK:
-            run.chip.pclk_reset()
-        else:
-            run.chip = model.Chip(dirs=REMOSAIC_DIRS)
-        run.stim.append(OP_RESET | (kind << 12) | RESET_NS)
-        for fv, lv, data in slack_words[:RESET_SLACK]:
-            run.stim.append(OP_WORD | (fv << 13) | (lv << 12) | data)
-        run.stim.append(OP_RESUME)
-        run.expect.append(EXP_RESET | run.resets)
-        run.resets += 1
-        run.fv = run.lv = 0
-        run.last_packet_end = None
-        # The port accepts words from the third PCLK_IN edge after release
-        run.idle(2)
-
     def abort_frame(kind, image, row, word):
         """Small frame aborted in row `row` at word `word`."""
         words, starts = frame_words(image, period)
@@ -633,7 +643,7 @@ def run_resets():
         run.optional[ordinal] = optional_lines(starts, position, height, small_drain)
         run._expect_frames(whole.run(words + [(0, 0, 0)] * (6 * period)), [ordinal])
         _emit(run, words[:position])
-        reset(kind, words[position:position + RESET_SLACK], aborted=ordinal)
+        run.reset(kind, words[position:position + RESET_SLACK], aborted=ordinal)
 
     def tall_frame(kind):
         """Frame at the reset window size, first rows only, aborted by a reset in input row 7."""
@@ -651,7 +661,7 @@ def run_resets():
         run.expect_frame(ordinal, [status] + [list(r) for r in rows[:4]],
                          optional_lines(starts, position, 4, tall_drain))
         _emit(run, words[:position])
-        reset(kind, words[position:position + RESET_SLACK], aborted=ordinal)
+        run.reset(kind, words[position:position + RESET_SLACK], aborted=ordinal)
 
     run.idle(40)
     run.packet(packet(small[:8]))
@@ -669,7 +679,7 @@ def run_resets():
                    (0x000, 16), (0x001, 16), (0x007, 0)]) + [0x000] * 12
     for data in line[:26]:
         run._word(0, 1, data)
-    reset(RESET_PCLK, [(0, 1, d) for d in line[26:26 + RESET_SLACK]])
+    run.reset(RESET_PCLK, [(0, 1, d) for d in line[26:26 + RESET_SLACK]])
     start = add_frame(run, small_image(), period)
     run.idle_until(start)
 
@@ -696,7 +706,7 @@ def run_resets():
     run.optional[run.frames] = (4, 5, 6, 7)
     _emit(run, words)
     run.idle_until(last_start + period + 154)
-    reset(RESET_CORE, [(0, 0, junk(i)) for i in range(RESET_SLACK)])
+    run.reset(RESET_CORE, [(0, 0, junk(i)) for i in range(RESET_SLACK)])
     run.idle(40)
     run.packet(packet(small[:8]))
     run.idle(30)
@@ -706,6 +716,81 @@ def run_resets():
     # pclk_rst_n alone in the horizontal blanking of row 3
     abort_frame(RESET_PCLK, small_image(), 3, width + 20)
     start = add_frame(run, small_image(), period)
+    run.idle_until(start + period)
+    run.flush()
+    return run
+
+
+# ----------------------------------------------------------------------------
+# Commit deferred
+# ----------------------------------------------------------------------------
+
+def run_deferred(release):
+    rng = random.Random(66)
+    run = Run("deferred", release)
+    width, height, period = 32, 8, 160
+
+    def frame(image_height=height):
+        scene = natural_scene(width, image_height, rng, peak=30000, blobs=2)
+        return add_frame(run, scene_to_raw(scene, 0x80, rng), period, lead=3)
+
+    def crc_bad(words):
+        bad = list(words)
+        bad[-1] ^= 0x01
+        return bad
+
+    # Frame 0, window set well before
+    run.idle(40)
+    run.packet(packet(window(width, height)))
+    run.idle(30)
+    start = frame()
+
+    # Frame 1, no packet
+    run.idle_until(start)
+    start = frame()
+
+    # Frames 2 and 3, eight writes ending on the word before the frame start
+    run.packet_ending(packet([(0x002, 0x50), (0x006, 190), (0x003, 3000), (0x004, 2),
+                              (0x005, 3), (0x012, 700), (0x025, 40), (0x002, 0x48)]), start - 1)
+    start = frame()
+    run.idle_until(start)
+    start = frame()
+
+    # Frames 4 and 5, one write ending on the word before the frame start
+    run.packet_ending(packet([(0x006, 170)]), start - 1)
+    start = frame()
+    run.idle_until(start)
+    start = frame()
+
+    # Frames 6 and 7, height and ratio ending on the word before the frame start
+    run.packet_ending(packet([(0x001, 12), (0x002, 0x70)]), start - 1)
+    start = frame()
+    run.idle_until(start)
+    start = frame(image_height=12)
+
+    # Frame 8, height and ratio ending 24 words before the frame start
+    run.packet_ending(packet([(0x001, height), (0x002, 0x90)]), start - 24)
+    run.idle_until(start)
+    start = frame()
+
+    # Frame 9, bad CRC ending on the word before the frame start
+    run.packet_ending(crc_bad(packet([(0x002, 0x30)])), start - 1)
+    start = frame()
+
+    # Frame 10 deferred, then rst_n once its output is out. The packet's
+    # commit ends inside frame 10 and the reset returns it to reset values.
+    run.packet_ending(packet([(0x002, 0x44), (0x006, 200)]), start - 1)
+    start = frame()
+    run.idle_until(start + 2 * period)
+    run.reset(RESET_CORE, [(0, 0, junk(i)) for i in range(RESET_SLACK)])
+
+    # Frames 11 and 12 after the reset, window set well before
+    run.idle(40)
+    run.packet(packet(window(width, height)))
+    run.idle(30)
+    start = frame()
+    run.idle_until(start)
+    start = frame()
     run.idle_until(start + period)
     run.flush()
     return run
@@ -725,28 +810,47 @@ def negative_packets(good):
     return expect
 
 
+# Vector sets by release and their folders under --out. Release 1.3's set
+# stays where its bench reads it, and later sets hold every run again.
+BASE_RUNS = {"workload": run_workload, "latency": run_latency, "images": run_images,
+             "packets": run_packets, "resets": run_resets}
+RELEASE_SETS = (
+    ("1.3", "", BASE_RUNS),
+    ("1.4", "release_1_4", dict(BASE_RUNS, deferred=run_deferred)),
+)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=os.path.join(HERE, "..", "tests", "cases"))
     parser.add_argument("runs", nargs="*")
     args = parser.parse_args()
-    os.makedirs(args.out, exist_ok=True)
 
-    builders = {"workload": run_workload, "latency": run_latency, "images": run_images,
-                "packets": run_packets, "resets": run_resets}
-    for name in args.runs or builders:
-        run = builders[name]()
-        run.write(args.out)
-        print("%-10s %7d stimulus entries, %6d expected entries, %3d frames"
-              % (name, len(run.stim), len(run.expect), run.frames))
-        if name == "packets":
-            with open(os.path.join(args.out, "packets_bad.expect.hex"), "w") as f:
-                f.write(HEADER)
-                f.write("// negative case: packets.expect.hex with status word 3 of frame 3 and\n")
-                f.write("// pixel 5 of row 2 of frame 5 changed. Run with +test=packets\n")
-                f.write("// +expect=packets_bad, the bench was seen to report both words and end\n")
-                f.write("// on BENCH FAIL.\n")
-                f.write(_pack(negative_packets(run)))
+    for name in args.runs:
+        if not any(name in builders for _, _, builders in RELEASE_SETS):
+            parser.error("no run named %s" % name)
+
+    for release, folder, builders in RELEASE_SETS:
+        out = os.path.join(args.out, folder)
+        os.makedirs(out, exist_ok=True)
+        for name in builders:
+            if args.runs and name not in args.runs:
+                continue
+            write_run(builders[name](release), out)
+
+
+def write_run(run, out):
+    run.write(out)
+    print("%-4s %-10s %7d stimulus entries, %6d expected entries, %3d frames"
+          % (run.release, run.name, len(run.stim), len(run.expect), run.frames))
+    if run.name == "packets":
+        with open(os.path.join(out, "packets_bad.expect.hex"), "w") as f:
+            f.write(HEADER)
+            f.write("// negative case: packets.expect.hex with status word 3 of frame 3 and\n")
+            f.write("// pixel 5 of row 2 of frame 5 changed. Run with +test=packets\n")
+            f.write("// +expect=packets_bad, the bench was seen to report both words and end\n")
+            f.write("// on BENCH FAIL.\n")
+            f.write(_pack(negative_packets(run)))
 
 
 if __name__ == "__main__":

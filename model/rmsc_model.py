@@ -5,6 +5,7 @@
 __all__ = [
     "REGISTERS", "REG_DEFAULTS", "REG_ADDRESS", "Config",
     "SIGNATURE", "STATUS_MARKER", "FLAG_SIGNATURE", "FLAG_CRC", "FLAG_LENGTH",
+    "FLAG_DEFERRED", "RELEASES",
     "crc_update", "crc16", "make_packet", "check_packet",
     "border_column", "border_row", "border",
     "fuse", "remosaic_samples", "remosaic", "compand", "process_frame",
@@ -16,7 +17,13 @@ STATUS_MARKER  = 0x5A5
 FLAG_SIGNATURE = 1
 FLAG_CRC       = 2
 FLAG_LENGTH    = 4
+FLAG_DEFERRED  = 8
 COMMIT_WINDOW  = 24
+
+# Releases the model can stand for, oldest first. Status word 2 bit 3
+# (commit deferred) exists from release 1.4 on and reads 0 before.
+RELEASES = ("1.3", "1.4")
+DEFERRED_FROM = "1.4"
 
 
 # ============================================================================
@@ -366,8 +373,9 @@ def process_frame(raw, cfg, dirs=4):
     return [[_compand(v, knee) for v in row] for row in remosaic(fused, dirs)]
 
 
-def status_line(cfg, frame_number, errors, good, dirs, width):
-    words = [STATUS_MARKER, frame_number % 4096, errors & 7, min(good, 4095),
+def status_line(cfg, frame_number, errors, good, dirs, width, deferred=False):
+    flags = (errors & 7) | (FLAG_DEFERRED if deferred else 0)
+    words = [STATUS_MARKER, frame_number % 4096, flags, min(good, 4095),
              cfg.win_width, cfg.win_height, cfg.hdr_ratio, cfg.line_delay, dirs]
     return (words + [0] * width)[:width]
 
@@ -395,10 +403,14 @@ class _Frame:
 
 
 class Chip:
-    def __init__(self, dirs=4, cfg=None, strict=True):
+    def __init__(self, dirs=4, cfg=None, strict=True, release=RELEASES[-1]):
         if dirs not in _PLANS:
             raise ValueError("REMOSAIC_DIRS must be 2, 3 or 4")
+        if release not in RELEASES:
+            raise ValueError("release must be one of %s" % ", ".join(RELEASES))
         self.dirs = dirs
+        self.release = release
+        self.deferred_flag = RELEASES.index(release) >= RELEASES.index(DEFERRED_FROM)
         self.cfg = cfg.copy() if cfg is not None else Config()
         self.shadow = self.cfg.copy()
         self.frame_number = 0
@@ -510,7 +522,8 @@ class Chip:
                              % (cfg.win_width, cfg.win_height, index))
 
         status = status_line(cfg, self.frame_number, self.errors, self.good,
-                             self.dirs, cfg.win_width)
+                             self.dirs, cfg.win_width,
+                             deferred=committing and self.deferred_flag)
         self.frame_number = (self.frame_number + 1) % 4096
         self.errors = 0
         self.good = 0

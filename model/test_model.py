@@ -272,6 +272,47 @@ def check_flags(cases):
     assert (status[2], status[3], status[6]) == (2, 1, 0x10)
 
 
+# Commit deferred
+EIGHT_WRITES = [(0x003, 3000), (0x004, 2), (0x005, 3), (0x011, 600), (0x022, 50),
+                (0x006, 150), (0x002, 0x30), (0x002, 0x20)]
+
+# (name, packet, gap from its last word to the frame start, word 2 of that
+# frame and of the next in release 1.4, first frame that uses the packet)
+DEFERRED_CASES = [
+    ("one write, gap 1",     rm.make_packet([(0x006, 170)]),       1,   (8, 0), 1),
+    ("eight writes, gap 1",  rm.make_packet(EIGHT_WRITES),         1,   (8, 0), 1),
+    ("eight writes, gap 24", rm.make_packet(EIGHT_WRITES),         24,  (0, 0), 0),
+    ("one write, gap 100",   rm.make_packet([(0x006, 170)]),       100, (0, 0), 0),
+    ("bad CRC, gap 1",       _with(_good(), -1, _good()[-1] ^ 1),  1,   (2, 0), None),
+]
+
+
+def check_deferred(release, cases):
+    raw = random_image(8, 16, 4)
+    for name, packet, gap, flags, first in cases:
+        chip = rm.Chip(cfg=small_config(), release=release)
+        words = (blank(5) + packet_line(packet) + blank(gap - 1)
+                 + frame_words(raw, lead=1) + frame_words(raw))
+        lines = chip.run(words)
+        statuses = statuses_of(lines)
+        assert [status[2] for status in statuses] == list(flags), (release, name)
+        for frame, status in enumerate(statuses):
+            applied = small_config()
+            if first is not None and frame >= first:
+                for address, data in rm.check_packet(packet, False)[1]:
+                    applied.write(address, data)
+            assert status[4:8] == [applied.win_width, applied.win_height,
+                                   applied.hdr_ratio, applied.line_delay], (release, name)
+            rows = rows_of(lines)[8 * frame:8 * frame + 8]
+            assert rows == rm.process_frame(raw, applied), (release, name)
+
+
+def release_1_3(cases):
+    """The cases as release 1.3 reads them, with bit 3 of word 2 always 0."""
+    return [(name, packet, gap, tuple(flag & ~rm.FLAG_DEFERRED for flag in flags), first)
+            for name, packet, gap, flags, first in cases]
+
+
 def check_frames(heights):
     cfg = small_config(64, 16)
     chip = rm.Chip(cfg=cfg)
@@ -334,6 +375,16 @@ def test_frames():
     check_frames([16, 16])
 
 
+def test_deferred_flag():
+    check_deferred("1.4", DEFERRED_CASES)
+    check_deferred("1.3", release_1_3(DEFERRED_CASES))
+    try:
+        rm.Chip(release="1.2")
+    except ValueError:
+        return
+    raise AssertionError("release 1.2 was accepted")
+
+
 # ============================================================================
 # Deliberately wrong inputs
 # ============================================================================
@@ -370,6 +421,10 @@ BAD_CASES = [
     ("commit, gap 23 as good",  lambda: check_commit([(23, 0)])),
     ("flags, good as bad CRC",  lambda: check_flags([("good", _good(), False, 2)])),
     ("frames, 13 rows",         lambda: check_frames([16, 13])),
+    ("deferred, 1.4 as 1.3",    lambda: check_deferred("1.4", release_1_3(DEFERRED_CASES))),
+    ("deferred, 1.3 as 1.4",    lambda: check_deferred("1.3", DEFERRED_CASES)),
+    ("deferred, gap 1 in time", lambda: check_deferred("1.4", [
+        (name, packet, gap, flags, 0) for name, packet, gap, flags, _ in DEFERRED_CASES[:1]])),
 ]
 
 

@@ -9,8 +9,10 @@ set odb_file   [setting CHECK_ODB $build_dir/8_final.odb]
 set case_file  [setting CHECK_CASE ""]
 set report_dir [setting CHECK_DIR build/checks]
 
-# Spares that an ECO has put to use are named in spare_used (config.tcl),
-# and only the connection rule passes them by
+# Spares that an ECO has put to use are named in spare_used, which
+# CHECK_ECO's change file sets. They are judged as used cells instead: off
+# dont_touch, off their tie nets, and driving a net.
+set eco_change [setting CHECK_ECO ""]
 
 # ----------------------------------------------------------------------------
 # Report
@@ -61,6 +63,14 @@ foreach file [list $odb_file $case_file] {
 if {[catch {read_db $odb_file} message] || [ord::get_db_block] eq "NULL"} {
   check inputs 0 "$odb_file cannot be read: $message"
   finish
+}
+
+if {$eco_change ne ""} {
+  say "change: $eco_change"
+  if {[catch {source $eco_change} message]} {
+    check inputs 0 "change $eco_change cannot be read: $message"
+    finish
+  }
 }
 
 if {$case_file ne ""} {
@@ -319,6 +329,23 @@ dict for {group kinds} $found {
     set name [$inst getName]
     if {$name in $spare_used} {
       incr used
+      if {[$inst isDoNotTouch]} {
+        lappend wrong "$name is in use but dont_touch"
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+          lappend wrong "$name/$pin is in use but on no net"
+        } elseif {[regexp "^spare_${group}_(low_\\d+|high)\$" [$net getName]]} {
+          lappend wrong "$name/$pin is in use but still on [$net getName]"
+        } elseif {[$iterm isOutputSignal] && [llength [$net getITerms]] < 2} {
+          lappend wrong "$name/$pin is in use but drives nothing"
+        }
+      }
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -379,9 +406,13 @@ dict for {group kinds} $found {
   }
 }
 
+if {$used != [llength $spare_used]} {
+  lappend wrong "spare_used names [llength $spare_used] cells, $used of them found in the groups"
+}
+
 check connections [expr {[llength $wrong] == 0}] \
   [expr {[llength $wrong] ? "wrong pins ([llength $wrong]): [some $wrong]"
-    : "inputs tied in their group, registers on the core_clk tree, outputs open, $used named in spare_used"}]
+    : "inputs tied in their group, registers on the core_clk tree, outputs open, $used in use as spare_used names"}]
 
 # ----------------------------------------------------------------------------
 # Dont-touch
@@ -415,7 +446,7 @@ dict for {group kinds} $found {
 set loose_cells {}
 dict for {group kinds} $found {
   dict for {kind inst} $kinds {
-    if {$pad_clock_pins && [[$inst getMaster] isSequential]} {
+    if {($pad_clock_pins && [[$inst getMaster] isSequential]) || [$inst getName] in $spare_used} {
       continue
     }
     if {![$inst isDoNotTouch]} {

@@ -1,0 +1,100 @@
+# ============================================================================
+# ribwort_rmsc_eco.toml : sign-off of release 1.4, a metal-only change
+# ============================================================================
+
+include = "signoff/ribwort_rmsc.limits.toml"
+design  = "eco/design.json"
+patience = 4
+
+[files]
+synth = "build/eco/1_synth.v"
+odb   = "build/eco/8_final.odb"
+gds   = "build/eco/8_final.gds"
+
+# The change joins spare cells in metal on the routed database of release 1.3
+[frozen]
+start  = "build/flow/8_final.odb"
+keep   = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
+reason = "release 1.4 adds the commit-deferred status flag in the metal and via layers of release 1.3 alone"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# Corners, with the pads' Liberty
+[[corner]]
+name      = "slow_1p08V_125C"
+role      = "slow"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name      = "typ_1p20V_25C"
+role      = "typical"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name      = "fast_1p32V_m40C"
+role      = "fast"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# Macros
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# Output pads drive the board's 10 pF, beyond their Liberty limit of 2.6 pF
+[[timing.macro_pin]]
+name   = ["u_pad_oclk/pad", "u_pad_ser_lv/pad", "u_pad_ser_fv/pad", "g_ser_data*.u_pad/pad", "g_scan*.u_pad_out/pad"]
+reason = "board load of 10 pF on the outside pin, within the range of the pad's own delay tables"
+
+# Scan flops, chains and the scan output pads' drivers are added by the flow
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace the registers after synthesis and the chains are stitched after placement, so the synthesized netlist has no scan path"
+
+# Core supply pads feed the core ring through the pad ring's own rails. Each
+# source is the middle of the ring stub nearest to one core supply pad of the
+# 2662.1 um die, as printed by scripts/supply_sources.tcl on 4_pdn.odb.
+[power]
+mode = "func"
+sources.VDD = [["TopMetal2", 591.00, 1857.20], ["TopMetal2", 1550.99, 1857.20], ["TopMetal2", 2110.99, 1857.20],
+               ["TopMetal2", 431.00, 303.88], ["TopMetal2", 1150.99, 303.88], ["TopMetal2", 2270.99, 303.88]]
+sources.VSS = [["TopMetal2", 617.65, 1847.20], ["TopMetal2", 1577.65, 1847.20], ["TopMetal2", 2137.66, 1847.20],
+               ["TopMetal2", 457.65, 313.88], ["TopMetal2", 1177.65, 313.88], ["TopMetal2", 2297.66, 313.88]]
+
+# Crossings between PCLK_IN and CORE_CLK
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_capture.read_gray[*]_reg", "u_core.u_capture.write_gray[*]_reg"]
+reason = "input FIFO pointers in Gray code, each bit into a two-register synchronizer of the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_capture.fifo_word[*][*]_reg"]
+to     = ["u_core.u_capture.word_data[*]_reg", "u_core.u_capture.word_fv_reg", "u_core.u_capture.word_line_start_reg", "u_core.u_capture.word_lv_reg"]
+reason = "FIFO words are written in the PCLK_IN domain and read only once the synchronized write pointer shows them, and stay unchanged until the synchronized read pointer frees them"
+
+# Resets, asserted asynchronously and released through synchronizers
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core.u_core_rst_sync.sync_stage*_reg", "u_core.u_fifo_rd_rst_sync.sync_stage*_reg", "u_core.u_fifo_wr_rst_sync.sync_stage*_reg",
+          "u_core.u_output.u_bank_rst_sync.sync_stage*_reg"]
+modes  = ["func"]
+reason = "CORE_CLK reset pin, released through the core synchronizer and the output banks' OCLK_Q synchronizer, and cross-clearing the FIFO's write side through a PCLK_IN synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["pclk_rst_n"]
+to     = ["u_core.u_fifo_rd_rst_sync.sync_stage*_reg", "u_core.u_fifo_wr_rst_sync.sync_stage*_reg"]
+modes  = ["func"]
+reason = "PCLK_IN reset pin, released through the FIFO write-side synchronizer and cross-clearing the read side through a CORE_CLK synchronizer"

@@ -653,7 +653,7 @@ high time, 0.75 ns, 47.06% to 52.94%) or the group's cell count.
 The change was read once by a reviewer who had only the requirements and
 the new text: interface datasheet 5.2 and 6.3, and specification 6.1 and 9.
 The table gives each finding with its fix and what covers it. Trials E1 to
-E4 are in ``runs/metal-eco-1.rst``; full run 22 is the release run of 1.4.
+E7 are in ``runs/metal-eco-1.rst``; full run 22 is the release run of 1.4.
 
 .. list-table:: Findings on release 1.4
    :header-rows: 1
@@ -734,7 +734,7 @@ E4 are in ``runs/metal-eco-1.rst``; full run 22 is the release run of 1.4.
      - Specification 9.4 gives both modes, recovery and removal, from
        sessions with the sign-off derates, and the full figures come from
        the sign-off command.
-     - trial E4 and ``slack`` of full run 22
+     - specification 9.4 and ``slack`` of full run 22
    * - DR-60
      - The final antenna ratio and the layers of the flag net were not
        given.

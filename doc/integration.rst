@@ -115,12 +115,14 @@ In scan shift ``test_mode`` and ``scan_en`` are held at 1 and both clock pins
 run at 25 MHz. ``test_mode`` bypasses the reset synchronizers and replaces
 the divided output clocks by CORE_CLK. ``test_mode`` must be 0 in functional
 operation. Every register of the design is on one of five chains, as the
-table lists. The spare registers of section 7 are on none.
+table lists for release 1.4. The spare register that release 1.4 uses is on
+chain 0, which holds 1,675 registers in release 1.3. The unused spare
+registers of section 7 are on none.
 
 =====  =========  =========  ======================  ======================
 Chain  Clock      Registers  ``scan_in`` pin         ``scan_out`` pin
 =====  =========  =========  ======================  ======================
-0      CORE_CLK   1,675      ``scan_in[0]``          ``scan_out[0]``
+0      CORE_CLK   1,676      ``scan_in[0]``          ``scan_out[0]``
 1      CORE_CLK   1,676      ``scan_in[1]``          ``scan_out[1]``
 2      CORE_CLK   1,675      ``scan_in[2]``          ``scan_out[2]``
 3      CORE_CLK   1,676      ``scan_in[3]``          ``scan_out[3]``
@@ -128,13 +130,15 @@ Chain  Clock      Registers  ``scan_in`` pin         ``scan_out`` pin
 =====  =========  =========  ======================  ======================
 
 The chains are stitched by location in each build, so their order is that of
-``build/flow/reports/5_scan_chains.txt`` of the build delivered.
+``build/flow/reports/5_scan_chains.txt`` of the build delivered, with the
+change of ``build/eco/reports/5_scan_chains.txt`` in release 1.4.
 
 6 Hand-off views
 ================
 
-``make views`` writes the views of the chip into ``build/flow/views/`` from
-the final database. The table lists them.
+``make eco-views`` writes the views of release 1.4 into ``build/eco/views/``
+from the final database of the change, and ``make views`` those of release
+1.3 into ``build/flow/views/``. The table lists them.
 
 ==============================  =============================================
 File                            Contents
@@ -151,7 +155,9 @@ File                            Contents
 ``ribwort_rmsc_func.sdc``       functional-mode constraints
 ``ribwort_rmsc_shift.sdc``      scan-shift constraints
 ``ribwort_rmsc_spares.csv``     spare cells: instance, master, place,
-                                orientation and group
+                                orientation, group and state (used or free)
+``ribwort_rmsc_masks.txt``      release 1.4 only: each GDS layer against
+                                release 1.3, and the masks that differ
 ==============================  =============================================
 
 Each timing model is written in a session with its corner alone, from the
@@ -168,13 +174,41 @@ in metal alone (specification, section 6.1), listed in
 ``ribwort_rmsc_spares.csv``. Every input of a spare cell is tied low through
 one of its group's four tie-low cells, except the registers' reset, which is
 tied high, and every output is open. A fix moves inputs from their tie nets
-to their signals and joins the outputs in new metal and vias. The spare registers already hang on a
-CORE_CLK leaf of the clock tree, so a fix that uses one adds no clock cell.
-Its ``RESET_B`` is joined to the reset net of the logic that it fixes, and
-it stays off the scan chains, so it is not scanned and the test patterns
-are generated again. No load may be added to the PCLK_IN capture tree. Measured from a cell's centre to a group's centre along x
-plus y, every cell of the logic regions has a group within 200 um, and
-every cell of the corridor and the east strip within 360 um.
+to their signals and joins the outputs in new metal and vias. The spare
+registers already hang on a CORE_CLK leaf of the clock tree, so a fix that
+uses one adds no clock cell. Its ``RESET_B`` is joined to the reset net of
+the logic that it fixes, and it joins a scan chain in metal, so the test
+patterns are generated again for the new chain length. No load may be added
+to the PCLK_IN capture tree. Measured from a cell's centre to a group's
+centre along x plus y, every cell of the logic regions has a group within
+200 um, and every cell of the corridor and the east strip within 360 um.
+The spare list of the views gives each cell's state, used or free.
+
+7.1 Release 1.4
+---------------
+
+Release 1.4 uses six spare cells of groups g29 and g35 for the
+commit-deferred flag of the status line (interface datasheet 5.2), in new
+metal and vias on the base layers of release 1.3 (specification 9). The
+table lists them, as ``ribwort_rmsc_spares.csv`` marks them used.
+
+=====================  ====================  ==============================
+Spare cell             Master                Use
+=====================  ====================  ==============================
+``spare_g29_inv_0``    ``sg13g2_inv_2``      write enable
+``spare_g29_mux2_0``   ``sg13g2_mux2_1``     flag next state
+``spare_g29_reg_0``    ``sg13g2_sdfrbpq_1``  flag register, scan chain 0
+``spare_g29_buf_0``    ``sg13g2_buf_8``      flag across channel A
+``spare_g35_aoi21_0``  ``sg13g2_a21oi_1``    flag into status word 2
+``spare_g35_inv_0``    ``sg13g2_inv_2``      status word bit 3
+=====================  ====================  ==============================
+
+The ports, pins, timing views' arcs, clock tree and placement are those of
+release 1.3, and 19 nets are routed again. ``ribwort_rmsc_masks.txt`` in
+the views lists each GDS layer of release 1.4 against release 1.3 with the
+shapes that differ, and the masks that the change needs. A host reads the
+release from the part's marking, since a release 1.4 part that defers no
+packet shows the same status line as a release 1.3 part.
 
 8 What the timing covers
 ========================

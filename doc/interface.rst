@@ -118,8 +118,22 @@ switch within 1.0 ns of each other.
 
 In scan shift ``test_mode`` and ``scan_en`` are 1 and both clock pins run at
 25 MHz. OCLK then follows ``core_clk``. Chains 0 to 3 shift on CORE_CLK and
-chain 4 on PCLK_IN. Every register of the design is on a chain, and the
-unused spare registers are on none. ``scan_in`` is sampled on
+chain 4 on PCLK_IN. Every register of the design is on a chain, the
+spare register that release 1.4 uses included, and the unused spare
+registers are on none. The table gives the chains of release 1.4. In
+release 1.3 chain 0 holds 1,675 registers.
+
+=====  =========  =========
+Chain  Clock      Registers
+=====  =========  =========
+0      CORE_CLK   1,676
+1      CORE_CLK   1,676
+2      CORE_CLK   1,675
+3      CORE_CLK   1,676
+4      PCLK_IN    180
+=====  =========  =========
+
+``scan_in`` is sampled on
 the rising edge of its chain's clock and ``scan_out`` changes after the rising
 edge. The registers that capture on a falling edge in functional operation
 receive the true clock in test mode, so they shift on the rising edge too.

@@ -18,12 +18,270 @@ Release    Commit       Die                     Recorded run     Main change
 1.1        ``1559ce6``  2845.8 x 2160 um        full run 15      clock network power
 1.2        ``315cd59``  2662.1 x 2160 um        full run 18      outline fixed again at 52%
 1.3        ``6c314f2``  2662.1 x 2160 um        full run 20      tape-out base
+1.4        (this one)   2662.1 x 2160 um        full run 22      flag in metal on 1.3
 =========  ===========  ======================  ===============  ===========================
 
-1 Release 1.3
+1 Release 1.4
 =============
 
 1.1 Changes
+-----------
+
+Release 1.4 is the first change after masks. The status line gains the
+commit-deferred flag, bit 3 of word 2 (interface datasheet 5.2 and 6.3),
+which is 1 when a good configuration packet missed the frame that the line
+reports. Nothing else in the function changes. The change is made in the
+metal and via layers alone, on the base layers of release 1.3 (specification
+9):
+
+* ``rtl/`` and ``tb/`` stay release 1.3's, so that the flow rebuilds the
+  release 1.3 database unchanged, and ``make base-check`` holds it to the
+  checksums of full run 21 (``runs/base-1.3.sha256``),
+* the RTL change (``eco/commit_deferred_rtl.patch``, a register in
+  ``rmsc_config`` and the bit in ``rmsc_output``) and the bench change
+  (``eco/commit_deferred_tb.patch``, additive) are patches that ``make``
+  applies to copies in ``build/eco``, and ``eco/design.json`` names the
+  copies for the change's own sign-off configuration
+  (``signoff/ribwort_rmsc_eco.toml``, with ``[frozen]``),
+* the change file ``eco/commit_deferred.tcl`` uses six spare cells of groups
+  g29 and g35 and names the pins that they join, and ``flow/metal_eco.tcl``
+  applies it to the routed, final database of release 1.3. It holds every
+  other net as special wiring while the touched nets are routed, so that no
+  other net moves, and mends antennas with jumpers, since a diode would be a
+  new cell,
+* the flag register joins scan chain 0 in metal, which grows to 1,676
+  registers,
+* ``scripts/gds_layers.py`` compares the GDS of the change with that of the
+  base layer by layer and lists the masks that differ, as the hand-off view
+  ``ribwort_rmsc_masks.txt``. It fails on any layer below Metal1, and on the
+  case of a standard cell moved by one site,
+* the reference model takes the release as a setting, and ``make vectors``
+  writes the release 1.4 vectors into ``tests/cases/release_1_4`` beside the
+  unchanged release 1.3 vectors,
+* ``scripts/check_spares.tcl`` judges the used spares as used (off
+  dont_touch, off their tie nets, driving a net) and the rest as before, and
+  the spare list marks each cell used or free,
+* ``make signoff`` builds and signs release 1.4, and ``make signoff-base``
+  release 1.3 alone. CI runs the release 1.4 bench, mutants and coverage on
+  the patched copies and synthesizes them.
+
+The new text was read once against the requirements alone, and the
+findings are DR-52 to DR-71 in the review table. The trials of the change
+are in ``runs/metal-eco-1.rst``.
+
+The bench's change, by file, against release 1.3 (commit ``6c314f2``):
+
+=============================================  =========================================
+File                                           Change
+=============================================  =========================================
+``tb/ribwort_rmsc_tb.sv``                      unchanged in ``tb/``; release 1.4 applies
+                                               ``eco/commit_deferred_tb.patch`` (25 lines
+                                               added, none removed): the bit-3 check on
+                                               every status line and its summary
+``tb/README.md``                               section 9 added (139 lines)
+``tb/reset_x_tb.sv``, ``tb/scan_shift_tb.sv``  unchanged
+``tests/cases/release_1_4/``                   new: the 1.4 vectors of every run and the
+                                               ``deferred`` run (13 files)
+``tests/cases/*.hex``                          unchanged
+=============================================  =========================================
+
+1.2 The change in metal
+-----------------------
+
+The table gives the six spare cells that release 1.4 uses, by group, master
+and function (specification 9.1). The rest of each group stays as it was:
+16 cells of g29, among them a register, an inverter and the delay cell, and
+18 of g35.
+
+=====  =====================  ====================  =====================================
+Group  Cell                   Master                Function
+=====  =====================  ====================  =====================================
+g29    ``spare_g29_inv_0``    ``sg13g2_inv_2``      write enable from the NOR of
+                                                    ``commit_busy`` and ``good_now``
+g29    ``spare_g29_mux2_0``   ``sg13g2_mux2_1``     flag next state: write enable at a
+                                                    frame start, else the flag
+g29    ``spare_g29_reg_0``    ``sg13g2_sdfrbpq_1``  the flag, reset by the
+                                                    ``rmsc_config`` reset, on chain 0
+g29    ``spare_g29_buf_0``    ``sg13g2_buf_8``      drives the flag 1.2 mm east
+g35    ``spare_g35_aoi21_0``  ``sg13g2_a21oi_1``    NOR of (select 2 AND flag) with the
+                                                    old bit 3 of the status word
+g35    ``spare_g35_inv_0``    ``sg13g2_inv_2``      new bit 3, into the old bit's buffer
+=====  =====================  ====================  =====================================
+
+The change joins the spares' pins to 19 nets: 6 new nets, 6 existing nets
+that gain a load (the write enable's NOR, the frame start, select 2, the
+``rmsc_config`` reset, a scan enable net and the scan input ahead of the
+flag), the old bit 3, whose buffer moves to the new bit, and the 6 tie nets
+that the spares leave. The flag register goes into scan chain 0 between
+``noise_shadow[166]_reg`` and ``noise_shadow[118]_reg``, which grows the
+chain from 1,675 to 1,676 registers, and the scan shift simulation runs on
+the new length.
+
+The sign-off command's ``frozen`` check, with the final database of release
+1.3 as its start, gives the figures of the change.
+
+==================  =====
+Figure              Value
+==================  =====
+cells added         0
+cells removed       0
+cells resized       0
+cells moved         0
+nets rerouted       19
+==================  =====
+
+1.3 Masks
+---------
+
+``scripts/gds_layers.py`` compared the GDS of full run 22's change with
+that of its base, layer by layer (``ribwort_rmsc_masks.txt`` of the views).
+Every layer below Metal1 is equal, the front-end fill included. The table
+gives the layers that differ, with the shapes of their XOR.
+
+=================  ========  ======
+Layer              GDS       XOR
+=================  ========  ======
+Metal1             8/0       11
+Via1               19/0      88
+Metal2             10/0      813
+Metal2 fill        10/22     372
+Via2               29/0      138
+Metal3             30/0      295
+Metal3 fill        30/22     87
+Via3               49/0      18
+Metal4             50/0      31
+Metal4 fill        50/22     4
+Via4               66/0      2
+Metal5             67/0      5
+Metal5 fill        67/22     77
+=================  ========  ======
+
+The change therefore needs nine new masks: Metal1 to Metal5 and Via1 to
+Via4. TopVia1, TopMetal1, TopVia2 and TopMetal2 are unchanged, and so is
+every mask below Metal1.
+
+1.4 Verdict
+-----------
+
+Release 1.4 is the commit that adds these notes. Its recorded run, full run 22, was one
+command from a clean checkout of commit ``5cbea81``, whose build inputs the
+release commit keeps unchanged (it adds the run's record, these documents
+and a corrected bad case of the spare check)::
+
+   make signoff NUM_CORES=8 SIGNOFF_ARGS=--record
+
+The base came out equal to full run 21 in all 80 entries of
+``runs/base-1.3.sha256`` (``make base-check``): every checkpoint from
+``1_synth.v`` to ``8_final.odb``, the DEF, netlists, LEF, SPEF and scan
+chain report, and all 57 GDS layers. The sign-off command (version 1.6d) on
+``signoff/ribwort_rmsc_eco.toml`` gave SIGNOFF OPEN with 28 checks passed. ``frozen``, ``equiv`` and
+``rtl`` passed, and one item is open, ``routing:top_layer``, the ``tool:``
+row of release 1.0, which was tried again and still flags the 45 bond pads.
+Every own check (eight), the scan shift simulation (five chains, chain 0 at
+1,676 registers, no mismatch) and the four-state reset simulation passed.
+The chip is not signed off, and the ``--release`` run was not
+made, since it admits no open item. The run took 105 minutes at ``NUM_CORES=8`` on a machine of 15 cores, 49
+of them in the sign-off command (its DRC 48 minutes), beside the build of
+full run 23 for its first 55 minutes.
+
+Release 1.3 stays signable. From its release commit ``6c314f2``, ``make
+signoff NUM_CORES=8`` rebuilds and signs it (full run 21). From this
+repository, ``make signoff-base NUM_CORES=8`` builds the same base and runs
+release 1.3's configuration on it. That configuration was run once on the
+base of full run 23 with ``--only function,logic,timing,layout,record``: 25
+checks passed, ``record`` among them (15 of 15 items against full run 20),
+with ``routing:top_layer`` open. Its DRC and LVS were not run there, and
+rest on full run 21, whose GDS layers the base equals.
+
+1.5 Figures
+-----------
+
+The table compares full run 22 with release 1.3's full run 20, at the slow
+corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C) where two figures
+are given. Timing is with extracted parasitics and 5% on-chip variation.
+Every target of release 1.3 is kept, most of them to the last digit, since
+the layout is release 1.3's but for 19 nets.
+
+==========================================  ====================  ====================  ==============
+Figure                                      Release 1.3,          Release 1.4,          Limit or goal
+                                            full run 20           full run 22
+==========================================  ====================  ====================  ==============
+Die                                         2662.1 x 2160 um      2662.1 x 2160 um      6.147 mm2
+Logic cells at synthesis                    24,341                24,232 (patched RTL)
+Registers                                   6,882                 6,883
+Utilization, the design's own cells         52.8%                 52.8%                 52% +- 1
+Spare cells                                 960 free              954 free, 6 used
+Cells added, removed, resized, moved        --                    0, 0, 0, 0
+Nets routed again                           --                    19
+Masks that differ from release 1.3          --                    9 (Metal1 to 5,
+                                                                  Via1 to 4)
+Scan chains                                 1,675 / 1,676 /       1,676 / 1,676 /
+                                            1,675 / 1,676 / 180   1,675 / 1,676 / 180
+Power, workload, typical                    48.28 mW              48.28 mW
+Clock network power                         23.69 mW              23.69 mW              24.0 mW
+Setup or recovery slack, slow / typical /   +0.269 / +2.046 /     +0.269 / +2.047 /     >= 0
+fast                                        +2.357 ns             +2.357 ns
+Hold slack, slow / typical / fast           +0.214 / +0.126 /     +0.214 / +0.126 /     >= 0
+                                            +0.063 ns             +0.063 ns
+CORE_CLK skew, slow / fast                  0.502 / 0.219 ns      0.502 / 0.219 ns      0.6 ns
+CORE_CLK insertion, slow / fast             3.164 / 1.353 ns      3.164 / 1.353 ns      3.5 ns
+PCLK_IN capture skew, slow / fast           0.044 / 0.020 ns      0.044 / 0.020 ns      0.15 ns slow
+                                                                                        (goal), 0.5
+Sensor spread at 1.0 ns, slow / fast        0.351 / 0.560 ns      0.351 / 0.560 ns      0.6 ns (goal),
+                                                                                        0.8
+Switching spread, rising bank, slow / fast  0.876 / 0.639 ns      0.876 / 0.639 ns      1.0 ns
+Switching spread, falling bank              0.902 / 0.650 ns      0.902 / 0.650 ns      1.0 ns
+Sensor and serializer windows, 28 pins      met at both corners   met at both corners   datasheet
+OCLK duty at the pin, late edges, slow /    51.46 / 49.55%        51.46 / 49.55%        47.06 to
+fast                                                                                    52.94%
+Clock pin slew, typical                     103.4 ps              103.4 ps              140 ps (goal),
+                                                                                        150
+Static IR drop, VDD / VSS                   0.56 / 0.50%          0.56 / 0.50%          3%
+Grid current density, worst                 45.1%                 45.1%                 100%
+Routed wire                                 2,522,069 um          2,523,563 um
+Vias                                        274,842               274,896
+Bench runs, gate-level runs                 9, 18 of 18           10, 20 of 20
+Mutants, all / control                      86.7 / 100%           86.7 / 100%           85 / 70%
+Coverage, lines / branches                  100 / 99.3%           100 / 99.3%           90%
+DRC, LVS, antennas                          clean                 clean
+==========================================  ====================  ====================  ==============
+
+The change adds 1,494 um of routed wire and 54 vias. The flag register's
+paths have wide margins in both modes at both corners (specification 9.4):
+its data input +4.262 ns of setup at the slow corner and +0.275 ns of hold
+at the fast corner, the new scan hops +0.176 and +0.171 ns of hold at the
+fast corner, and the status word's bit 3 +4.291 ns of setup. The chip's
+worst paths are those of release 1.3.
+
+1.6 Open items
+--------------
+
+The items below are open in release 1.4, with full run 22's figures.
+
+* ``routing:top_layer``, the ``tool:`` row, for both sign-off
+  configurations: the sign-off command counts the 45 bond pads on TopMetal2
+  as signal wire. ``scripts/layer_check.tcl`` passes on 43,555 nets.
+* The margins of release 1.3 stand: the clock network at 23.69 mW against
+  24.0 mW, the falling bank's switching spread at 0.902 ns against 1.0 ns
+  at the slow corner, and the slow recovery slack of +0.269 ns.
+* The flag is checked only where the datasheet fixes it. A packet that ends
+  2 to 23 PCLK_IN cycles before the frame-start word, back-to-back packets
+  and a first frame after reset that reads 1 are not in the vectors, and
+  hand mutants of the flag's reset value and of ``good_now`` alone survive
+  (``tb/README.md``, section 9).
+* The model and the RTL differ on the registers in force when a frame start
+  defers a packet while an earlier good packet still waits in the shadows.
+  No vector places that case, and the logic is that of release 1.3.
+* No test patterns are generated for the new chain length.
+* Crosstalk, dynamic droop and the other effects of the integration notes,
+  section 8, are not analysed.
+* Four mutants survive the sign-off command's mutant run, as in release 1.3.
+* Only ``NUM_CORES=8`` has been shown to repeat a whole run.
+
+2 Release 1.3
+=============
+
+2.1 Changes
 -----------
 
 Release 1.3 makes the chip a tape-out base. The RTL, the function, the
@@ -55,7 +313,7 @@ interface datasheet 3.1, ``runs/tapeout-base-1.rst``):
 The new text was read once against the requirements alone, and the findings
 are DR-31 to DR-51 in the review table.
 
-1.2 Verdict
+2.2 Verdict
 -----------
 
 Release 1.3 is commit ``6c314f2``. Its recorded run, full run 20, was one
@@ -85,7 +343,7 @@ check and both simulations passed. Every checkpoint from ``1_synth.v`` to
 own check reports too. Of the sign-off command's 90 figures only the RTL
 simulation's wall time differs. It took 97 minutes.
 
-1.3 Figures
+2.3 Figures
 -----------
 
 The table compares full run 20 with release 1.2's full run 18, at the slow
@@ -107,7 +365,7 @@ Decap cells                                 none                  16,370, 186,02
 Clock tree buffers and trims                48,085 um2            51,273 um2
 Leaf trims                                  1,707                 2,053
 Power, workload, typical                    46.76 mW              48.28 mW
-Clock network power                         22.69 mW              23.69 mW             24.0 mW
+Clock network power                         22.69 mW              23.69 mW              24.0 mW
 Setup or recovery slack, slow / typical /   +0.533 / +2.003 /     +0.269 / +2.046 /     >= 0
 fast                                        +2.282 ns             +2.357 ns
 Hold slack, slow / typical / fast           +0.233 / +0.131 /     +0.214 / +0.126 /     >= 0
@@ -141,7 +399,7 @@ worst setup-type slack is now a recovery check on the core reset tree
 (+0.269 ns), and the worst register-to-register setup slack +0.478 ns. The
 falling bank's switching spread is 0.054 ns wider at the slow corner.
 
-1.4 Open items
+2.4 Open items
 --------------
 
 The items below are open in release 1.3, with full run 20's figures.
@@ -164,10 +422,10 @@ The items below are open in release 1.3, with full run 20's figures.
 * Four mutants survive the bench.
 * Only ``NUM_CORES=8`` has been shown to repeat a whole run.
 
-2 Release 1.2
+3 Release 1.2
 =============
 
-2.1 Changes
+3.1 Changes
 -----------
 
 Release 1.2 fixes the outline again at 52% utilization of the area free of
@@ -199,7 +457,7 @@ Sections 6, 7 and 8.2 of the specification describe the floorplan, the
 east branch and the outline. They were read once against the requirements
 alone, and the findings are DR-24 to DR-30 in the review table.
 
-2.2 Verdict
+3.2 Verdict
 -----------
 
 Release 1.2 is commit ``315cd59``. Its recorded run, full run 18, was one
@@ -231,7 +489,7 @@ check and both simulations passed. Every checkpoint from ``1_synth.v`` to
 own check reports too. Of the sign-off command's 90 figures only the
 bench's wall time differs. It took 71 minutes.
 
-2.3 Figures
+3.3 Figures
 -----------
 
 The table compares full run 18 with release 1.1's full run 15, at the slow
@@ -277,7 +535,7 @@ Routed wire                                 2,337,395 um          2,425,184 um
 DRC, LVS, antennas                          clean                 clean
 ==========================================  ====================  ====================  ==============
 
-2.4 Open items
+3.4 Open items
 --------------
 
 The items below are open in release 1.2, with full run 18's figures.
@@ -300,10 +558,10 @@ The items below are open in release 1.2, with full run 18's figures.
 * The tree keeps 1,707 trims.
 * Only ``NUM_CORES=8`` has been shown to repeat a whole run.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
-3.1 Changes
+4.1 Changes
 -----------
 
 Release 1.1 lowers the power of the clock network. In release 1.0.1 the
@@ -325,7 +583,7 @@ statement of the rules and no change to the structure. The RTL, the
 constraints, the floorplan, the trunk and taps and the gate copies are
 those of release 1.0.1.
 
-3.2 Verdict
+4.2 Verdict
 -----------
 
 Release 1.1 is commit ``1559ce6``. Its recorded run, full run 15, was one
@@ -352,7 +610,7 @@ own check reports too. Of the sign-off command's 90 figures only the
 bench's wall time differs. It took 103 minutes, beside the project's CI run
 for its first minutes.
 
-3.3 Figures
+4.3 Figures
 -----------
 
 The table gives the figures of full run 15 at the slow corner (1.08 V,
@@ -405,7 +663,7 @@ clock gate copy's enable and the trims in front of the copies are lighter.
 Skew at the slow corner rose by 0.035 ns and hold at the fast corner fell
 by 0.011 ns.
 
-3.4 Open items
+4.4 Open items
 --------------
 
 The items below are open in release 1.1, with full run 15's figures.
@@ -421,10 +679,10 @@ The items below are open in release 1.1, with full run 15's figures.
   was not tried.
 * Only ``NUM_CORES=8`` has been shown to repeat.
 
-4 Release 1.0.1
+5 Release 1.0.1
 ===============
 
-4.1 Changes
+5.1 Changes
 -----------
 
 Release 1.0.1 makes the flow repeat exactly. Release 1.0 did not rebuild to
@@ -438,7 +696,7 @@ name order, and make fixes the Python string hash for the layout scripts
 (``runs/repeat-1.rst``). The RTL, the constraints, the floorplan and the
 structure of the clock tree are those of release 1.0.
 
-4.2 Verdict
+5.2 Verdict
 -----------
 
 Release 1.0.1 is commit ``f5f7477``. Its recorded
@@ -469,7 +727,7 @@ equal to full run 11's as in section 5 of ``runs/repeat-1.rst``. It took 102
 minutes at ``NUM_CORES=8`` on a machine of 15 cores, beside a trial run of
 the clock tree.
 
-4.3 Figures
+5.3 Figures
 -----------
 
 The table gives the figures of full run 11 (and of full run 12, which are
@@ -519,7 +777,7 @@ range of release 1.0's rebuilds (setup +0.310 to +0.447 ns, hold +0.032 to
 drew. The worst setup path ends at a clock gate copy's enable, as in
 release 1.0.
 
-4.4 Open items
+5.4 Open items
 --------------
 
 The items below are open in release 1.0.1, with full run 11's figures.
@@ -545,10 +803,10 @@ Thread count                        the flow repeats at a fixed
                                     figures are those of 8
 ==================================  ==========================================
 
-5 Release 1.0
+6 Release 1.0
 =============
 
-5.1 The chip
+6.1 The chip
 ------------
 
 ribwort-rmsc is a Quad-Bayer HDR fusion and remosaic companion chip in IHP
@@ -566,7 +824,7 @@ The chip is one flat level, ``ribwort_rmsc``, on a die of 2845.8 x 2160 um
 with 67 pads, ten SRAM macros and 42,283 placed standard cells. Every
 register is on one of five scan chains.
 
-5.2 Verdict
+6.2 Verdict
 -----------
 
 Release 1.0 was built and judged by one command from a clean checkout of
@@ -586,7 +844,7 @@ not signed off. SIGNOFF PASS was not reached, and the sign-off command's
 Release 1.0 is commit ``9f2f8a3``, which adds these notes. The commits after
 ``62044e9`` change only documents and records, and no build input.
 
-5.3 Figures
+6.3 Figures
 -----------
 
 The table gives the figures of full run 7 at the slow corner (1.08 V,
@@ -630,7 +888,7 @@ Coverage, lines / branches                  100% / 99.3%
 Scan shift, five chains                     0 mismatches
 ==========================================  ==========================================
 
-5.4 Hand-off views
+6.4 Hand-off views
 ------------------
 
 ``make views`` builds the views from a clean checkout into
@@ -642,7 +900,7 @@ The README lists each view with the stage that makes it. The pinout
 (``doc/interface.rst``, with section 3.5 generated from full run 7's
 reports) and the integration notes (``doc/integration.rst``) go with them.
 
-5.5 Open items
+6.5 Open items
 --------------
 
 The items below are open in release 1.0.

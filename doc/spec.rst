@@ -857,7 +857,7 @@ Net in release 1.3 (pin)       Function                                    Where
                                the buffers into ``load_in_force``)
 ``_36925_/Y``                  status word select 2 (``pixel_index`` = 2)  (1849, 1342)  3, 4
 ``_36920_/Y``                  status word bit 3 of release 1.3            (1816, 1334)  1, 1
-``noise_in_force[310]_reg``    ``rmsc_config`` reset                       (625, 1353)   7, 8
+``noise_shadow[118]_reg``      ``rmsc_config`` reset                       (633, 1342)   7, 8
 ``/RESET_B``
 ``noise_in_force[358]_reg``    scan enable                                 (671, 1361)   6, 7
 ``/SCE``
@@ -898,15 +898,14 @@ since a diode would be a new cell.
 9.2 Scan
 --------
 
-The flag register joins scan chain 0 between ``noise_in_force[357]_reg``
-and ``noise_in_force[310]_reg``, 25 um and 7 um from it. Its ``SCD`` takes
+The flag register joins scan chain 0 between ``noise_shadow[166]_reg`` and
+``noise_shadow[118]_reg``, 15 um and 21 um from it. Its ``SCD`` takes
 the first register's output and its output drives the second register's
 ``SCD``. Its ``SCE`` joins the scan enable net of
 ``noise_in_force[358]_reg``, since the second register's own net already
 carries eight loads, Liberty's fanout limit. Chain 0 grows to 1,676
 registers. ``flow/metal_eco.tcl`` writes the chain report of the change,
-which the scan shift simulation reads. The registers' clocks come from
-neighbouring leaves of the same tap.
+which the scan shift simulation reads.
 
 A spare register used in the PCLK_IN domain (section 6.1) joins chain 4,
 which shifts on PCLK_IN, never a CORE_CLK chain, since the groups hold no
@@ -961,3 +960,29 @@ which ``scripts/gds_layers.py`` checks on the masks themselves, where the
 sign-off command's ``frozen`` compares the databases. The GDS stage draws
 the front-end fill from the cell outlines, which the change leaves in
 place, and draws the metal fill anew.
+
+9.4 Timing of the change
+------------------------
+
+The paths that the change touches were timed on the extracted database of
+full run 22, in sessions of one corner and one mode each, with the
+sign-off constraints and derates (trial E7 of ``runs/metal-eco-1.rst``
+gave the same database). The table gives the worst slack at each path's end
+in functional mode, in ns; the sign-off command times the whole chip.
+
+==========================================  =======  =======  =======  =======
+Path end                                    Setup    Hold     Setup    Hold
+                                            slow     slow     fast     fast
+==========================================  =======  =======  =======  =======
+``status_word_read[3]_reg/D``               4.291    1.124    6.706    0.393
+``spare_g29_reg_0/D``                       4.262    0.757    6.730    0.275
+``spare_g29_reg_0/SCD``                     7.399    0.537    7.921    0.176
+``noise_shadow[118]_reg/SCD``               7.439    0.494    7.920    0.171
+``noise_in_force[166]_reg/D``               7.475    0.450    7.946    0.145
+==========================================  =======  =======  =======  =======
+
+The last row is the functional load that shares its net with the new scan
+hop. The flag register's ``RESET_B`` has +1.595 ns of recovery and +5.396 ns
+of removal at the slow corner, +5.834 ns and +1.892 ns at the fast corner.
+In shift mode the setup slack of these ends is over 33 ns and the hold slack
+is as in functional mode.

@@ -54,6 +54,9 @@ spares S2, eco_1           (trial)  eco       +0.460      --      --      0     
 spares S3, cts             (trial)  cts       +0.035      0.000   --      --         --   --
 full-20, recorded, 1.3     8664e9e  sign-off  +0.269      --      +0.063  0          0    790,182
 full-21, rebuild of 1.3    6c314f2  sign-off  +0.269      --      +0.063  0          0    790,182
+metal-eco E2, all routed   (build)  logic     --          --      --      --         0    790,182
+metal-eco E7, nets held    (build)  timing    +0.269      --      +0.063  --         0    790,182
+full-22, recorded, 1.4     5cbea81  sign-off  +0.269      --      +0.063  0          0    790,182
 =========================  =======  ========  ==========  ======  ======  =========  ===  =========
 
 The records:
@@ -120,7 +123,7 @@ The records:
   builder's PCLK_IN clusters, and the capture repeaters that fix it.
 * ``full-18``, the recorded run of release 1.2 (SIGNOFF OPEN, only
   ``routing:top_layer`` open), is described in ``doc/release.rst``, section
-  2, with ``full-18-route.png``, ``full-18-clock.png``,
+  3, with ``full-18-route.png``, ``full-18-clock.png``,
   ``full-18-congestion.png``, ``full-18-interface.txt`` and
   ``full-18-clock-power.rst``. Full run 19, the rebuild of the release
   commit ``315cd59``, equals it file for file and passed ``record``.
@@ -131,7 +134,7 @@ The records:
   first plan on extracted parasitics, S3's that of the clock tree stage.
 * ``full-20``, the recorded run of release 1.3 (SIGNOFF OPEN, only
   ``routing:top_layer`` open), is described in ``doc/release.rst``, section
-  1, with ``full-20-route.png``, ``full-20-clock.png`` (spare groups and
+  2, with ``full-20-route.png``, ``full-20-clock.png`` (spare groups and
   capture tree marked), ``full-20-congestion.png``,
   ``full-20-interface.txt`` and ``full-20-clock-power.rst``. Its cell area
   is the design's own, without the 14,718 um2 of spare cells. Full run 21,
@@ -147,6 +150,18 @@ The records:
   ``full-15-interface.txt``.
 * ``area-breakdown.rst``: the cell area of full runs 3 and 6 by kind of cell,
   which explains the lower utilization on the outline fixed at freeze.
+
+* ``metal-eco-1.rst``: trials E1 to E7 of the release 1.4 change on the
+  database of full run 21, from the first routing that broke an antenna
+  rule and moved 108 untouched nets to the held nets and the mapping of the
+  release. E2 was judged with ``--only logic``, E7 with ``--only
+  logic,timing,layout`` of the change's sign-off configuration.
+* ``full-22``, the recorded run of release 1.4 (SIGNOFF OPEN, only
+  ``routing:top_layer`` open), is described in ``doc/release.rst``, section
+  1, with ``full-22-eco.png`` (the change's cells and nets on the routed
+  chip), ``full-22-route.png`` and ``full-22-interface.txt``. Its base equals
+  full run 21 in every entry of ``base-1.3.sha256``, which
+  ``scripts/base_manifest.py`` wrote from full run 21.
 
 In placement-1 the TNS and the worst slack of all clocks (-1.047 ns) come from
 the 14 serializer pins, which are checked against an ideal OCLK before the

@@ -10,30 +10,45 @@ forwarded clock. The core runs at 117.6 MHz (8.503 ns at the slow corner,
 `ribwort_rmsc`, with its pad ring, ten SRAM macros and 24,341 logic cells at
 synthesis, on a die of 2662.1 um by 2160 um.
 
-Release 1.3 (commit `6c314f2`, notes in `doc/release.rst`) is the tape-out
-base: 48 spare groups of gates and registers for fixes in metal alone, decap
-cells at the clock leaf level and in the densest logic, a designed PCLK_IN
-capture tree in place of the builder's tree and its repeaters, the divider's
-counter moved to the `oclk` pad, and a guaranteed OCLK duty range that the
-port check judges. The RTL, the function, the constraints, the testbench and
-the outline of release 1.2 are unchanged (`runs/tapeout-base-1.rst`). It
-was built and judged as one command from a clean checkout of commit
-`8664e9e` (`make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`, full run 20).
-The release commit adds only that run's record, documents and the clock
-picture's marks for the spares and the capture tree, and no build input.
-The verdict is SIGNOFF OPEN with 27 checks passed: every check of the
-`signoff` command passes but one item, `routing:top_layer`, which flags the
-45 chip ports because they are the kit's bond pads on TopMetal2. That item
+Release 1.4 (notes in `doc/release.rst`) adds a
+commit-deferred flag to the status line (interface datasheet 5.2, word 2
+bit 3), which tells software when a configuration packet missed its frame.
+It is a change in the metal and via layers alone on the base layers of
+release 1.3, made with six of the spare cells (specification 9). `rtl/` and
+`tb/` stay release 1.3's, so the flow rebuilds the release 1.3 database,
+and `make base-check` holds it to the checksums of full run 21
+(`runs/base-1.3.sha256`). The RTL and bench changes are patches in `eco/`
+that `make` applies to copies, the change file `eco/commit_deferred.tcl`
+names the spares and the pins they join, and `flow/metal_eco.tcl` applies it
+to the routed database of release 1.3 and routes only the 19 nets that it
+touches. The change's own sign-off configuration
+(`signoff/ribwort_rmsc_eco.toml`) judges it against the patched RTL, with
+the limits of release 1.3 and a `[frozen]` table that keeps the base
+layers, clock tree, ports, pins, pin order and outline of release 1.3.
+
+Release 1.4 was built and judged as one command from a clean checkout of
+commit `5cbea81` (`make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`, full run
+22). The release commit adds only that run's record, documents and a corrected
+bad case of the spare check, and no build input. The base came out equal to full run 21 in all 80 entries of
+the checksum manifest. The sign-off command gave SIGNOFF OPEN with 28 checks passed:
+every check passes but one item, `routing:top_layer`, which flags the 45
+chip ports because they are the kit's bond pads on TopMetal2. That item
 stands in `signoff/pending` as a `tool:` row, beside the own check
 `scripts/layer_check.tcl`, which finds no signal or clock wire above Metal5.
-Every own check passes, the scan shift and reset simulations too. Because
-of that one row the chip is not signed off: SIGNOFF PASS is not reached, and
-the `--release` run of the sign-off command was not made, since it admits no
-open item.
+`frozen` counts 0 cells added, removed, resized or moved and 19 nets
+rerouted, and the change needs nine masks, Metal1 to Metal5 and Via1 to
+Via4, with every layer below Metal1 equal. Every own check passes, the scan
+shift and reset simulations too. Because of the one open row the chip is not
+signed off: SIGNOFF PASS is not reached, and the `--release` run of the
+sign-off command was not made, since it admits no open item.
 
-Full run 21, `make signoff NUM_CORES=8` from a clean checkout of the
-release commit `6c314f2`, rebuilt full run 20 file for file and passed
-`record` against it (SIGNOFF OPEN, 28 checks passed).
+Release 1.3 stays buildable and signable from its release commit `6c314f2`
+by `make signoff NUM_CORES=8` (full run 21), and from this repository by
+`make signoff-base NUM_CORES=8`, which builds the same base and runs release
+1.3's sign-off configuration on it. That configuration was run once from
+commit `5cbea81` with `--only function,logic,timing,layout,record` on the
+base built for full run 23: 25 checks passed, `record` 15 of 15 against full
+run 20, with only `routing:top_layer` open; DRC and LVS were left out there.
 
 Each release is named by its commit; the repository holds no tags.
 
@@ -44,16 +59,18 @@ Each release is named by its commit; the repository holds no tags.
 | 1.1 | `1559ce6` | 2845.8 x 2160 um | full run 15 | clock network power |
 | 1.2 | `315cd59` | 2662.1 x 2160 um | full run 18 | outline fixed again at 52% |
 | 1.3 | `6c314f2` | 2662.1 x 2160 um | full run 20 | tape-out base: spares, decaps, capture tree |
+| 1.4 | this release commit | 2662.1 x 2160 um | full run 22 | commit-deferred flag, in metal on the 1.3 base |
 
-<img src="runs/full-20-route.png" width="480" alt="Routed chip: macro rows, two logic channels, weight macro column, pad ring">
+<img src="runs/full-22-eco.png" width="480" alt="Routed chip with the six spare cells and the 19 rerouted nets of release 1.4 highlighted">
 
-The picture is the routed chip of full run 20, Metal2 to Metal5: the macro
-rows with the two channels between them, the two turned weight macros in one
-column east of the rows, the capture stages in the west band and the output
-banks along the east pads, inside the pad ring. `runs/full-20-clock.png`
-shows the register clock arrivals with the spare groups (green) and the
-PCLK_IN capture tree (magenta), and `runs/full-20-congestion.png` the global
-route congestion.
+The picture is the routed chip of release 1.4 with the change highlighted:
+the six spare cells put to use (red) in groups g29 and g35 of channel A, and
+the 19 nets routed again, coloured by layer, among them the flag's 1.2 mm
+Metal5 run from g29 to g35. The two panels below zoom on the two groups.
+`runs/full-22-route.png` shows the whole routed chip of release 1.4,
+Metal2 to Metal5, `runs/full-20-clock.png` the register clock
+arrivals with the spare groups and the PCLK_IN capture tree, and
+`runs/full-20-congestion.png` the global route congestion.
 
 ## Targets and results
 
@@ -64,36 +81,40 @@ are the `signoff` command's, own figures those of `make checks`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Active video throughput | at least 62.2 Mpixel/s | 64.80 Mpixel/s | bench `test=workload` in sign-off, full-20, 8664e9e |
-| Row offset after the centre input row | at most 5 line periods + 250 CORE_CLK cycles | worst 12,715.5 ns against 15,596.4 ns at that row (-200 ppm), 12,711.6 ns against 15,591.1 ns (+200 ppm); least margin 2,879.4 ns | bench `test=latency` at +200 and -200 ppm, RTL and final netlist alike, sign-off of full-20, 8664e9e |
-| Offset spread, +-200 ppm, random phase | at most one OCLK period (25.51 ns) | 16.95 ns (+200 ppm), 16.35 ns (-200 ppm) | bench `test=latency`, RTL and final netlist alike, sign-off of full-20, 8664e9e |
-| Cells | about 32,000, at most 1.5 x 64,000 synthesized | 24,341 logic cells at synthesis, 42,954 placed, and 960 spare cells | sign-off and `make checks`, full-20, 8664e9e |
-| Die area (goal) | at most 6,147,000 um2 | 5,750,136 um2 (2662.1 x 2160 um) | sign-off, full-20, 8664e9e |
-| Setup, every corner and mode, extracted | slack >= 0 | +0.269 ns slow (a recovery check; register setup +0.478 ns), +2.046 ns typical, +2.357 ns fast | sign-off, full-20, 8664e9e |
-| Hold, every corner and mode | slack >= 0 | +0.214 / +0.126 / +0.063 ns slow / typical / fast (worst of both modes) | sign-off, full-20, 8664e9e |
-| Sensor window at the pins, both corners | valid 3.0 ns before to 3.0 ns after PCLK_IN | met on all 14 pins at both corners, at the driving cell's edge and at 1.0 ns | `make checks`, full-20, 8664e9e |
-| Serializer window at the pins, both corners | valid 3.5 ns before to 2.0 ns after each OCLK edge, 10 pF | met on all 14 pins at both corners | `make checks`, full-20, 8664e9e |
-| OCLK duty cycle at the pin, both corners | 47.06% to 52.94% (interface datasheet 3.1) | 51.46 / 51.36% slow, 49.55 / 49.61% fast (late / early edges) | `make checks`, full-20, 8664e9e |
-| CORE_CLK skew, same edge, 5% OCV | 0.6 ns | 0.502 ns slow, 0.219 ns fast | `make checks`, full-20, 8664e9e |
-| CORE_CLK insertion from the pad | 3.5 ns | 3.164 ns slow, 1.353 ns fast | `make checks`, full-20, 8664e9e |
-| PCLK_IN skew among capture registers | 0.5 ns; goal 0.15 ns slow | 0.044 ns slow, 0.020 ns fast | `make checks`, full-20, 8664e9e |
-| Sensor data-minus-clock spread, 1.0 ns edges | 0.8 ns; goal 0.6 ns at both corners | 0.351 ns slow, 0.560 ns fast | `make checks`, full-20, 8664e9e |
-| Serializer switching spread, per bank | 1.0 ns | 0.876 / 0.902 ns slow, 0.639 / 0.650 ns fast (rising / falling bank) | `make checks`, full-20, 8664e9e |
-| Utilization of the area free of macros and halos | 52%, within one point, which fixes the outline; decap and filler not counted | 52.8% for the design's own cells (790,182 um2 on 1,495,220 um2); 53.8% with the 960 spare cells (14,718 um2) | `make checks`, full-20, 8664e9e |
-| Spare cells | groups over the logic regions, each logic cell within a stated distance | 48 groups of 20 cells; every logic-region cell within 186.2 um of a group (200 um stated), every corridor and east-strip cell within 350.9 um (360 um stated) | `make checks` (`scripts/check_spares.tcl`), full-20, 8664e9e |
-| Decap cells | placed before detailed routing at the clock leaves and densest logic | 16,370 cells, 186,025 um2, 510 pF at the typical corner | `flow/decaps.tcl` log and `make decap-capacitance`, full-20, 8664e9e |
-| Static IR drop | 3% per rail | 0.56% VDD, 0.50% VSS at 48.3 mW | sign-off, full-20, 8664e9e |
-| Clock network power, sign-off workload, typical corner | at most 24.0 mW (release 1.1 goal) | 23.69 mW of 48.28 mW (22.69 mW in release 1.2); 6,434 clock cells: 750 builder buffers (10.49 mW), 2,053 leaf trims (4.52 mW), 1,359 gate copies (4.20 mW), 274 RTL gates (0.61 mW), 1,633 buffers behind the gates (1.63 mW), 287 leaf buffers (1.57 mW), 42 leaf buffers of spare registers (0.14 mW), 3 PCLK_IN capture tree buffers (0.05 mW), 33 trunk, tap and OCLK cells (0.48 mW) | sign-off and `make clock-power`, full-20, 8664e9e |
-| Clock pin slew | 0.15 ns at the typical corner; goal 0.14 ns | 0.103 ns at worst | sign-off, full-20, 8664e9e |
-| Grid current density | within the LEF DC limits | 45.1% of the limit at worst | `make checks`, full-20, 8664e9e |
-| Mutants | 85% of 30, 70% of 20 in control | 86.7%, 100% | sign-off, full-20, 8664e9e |
-| Coverage | 90% of lines and branches | 100% lines, 99.3% branches | sign-off, full-20, 8664e9e |
-| LVS | clean | pass | sign-off, full-20, 8664e9e |
-| Gate-level bench, synthesized and final netlists | every run passes | 18 of 18 runs | sign-off, full-20, 8664e9e |
-| DRC | clean, no waiver | pass | sign-off, full-20, 8664e9e |
-| Antennas | clean | pass | sign-off, full-20, 8664e9e |
-| Scan shift through every chain | every chain | 5 chains, 0 mismatches | `make scan-sim`, full-20, 8664e9e |
-| No control output unknown after reset | `oclk`, `ser_lv`, `ser_fv` | known from 0.2 ns after reset assertion | `make reset-sim`, full-20, 8664e9e |
+| Active video throughput | at least 62.2 Mpixel/s | 64.80 Mpixel/s | bench `test=workload` in sign-off, full-22, 5cbea81 |
+| Row offset after the centre input row | at most 5 line periods + 250 CORE_CLK cycles | worst 12,715.5 ns against 15,596.4 ns at that row (-200 ppm), 12,711.6 ns against 15,591.1 ns (+200 ppm); least margin 2,879.4 ns | bench `test=latency` at +200 and -200 ppm, RTL and final netlist alike, sign-off of full-22, 5cbea81 |
+| Offset spread, +-200 ppm, random phase | at most one OCLK period (25.51 ns) | 16.95 ns (+200 ppm), 16.35 ns (-200 ppm) | bench `test=latency`, RTL and final netlist alike, sign-off of full-22, 5cbea81 |
+| Cells | about 32,000, at most 1.5 x 64,000 synthesized | 24,232 logic cells at synthesis of the patched RTL (24,341 for release 1.3, whose layout release 1.4 keeps), 42,954 placed, and 960 spare cells, 6 of them used | sign-off and `make checks`, full-22, 5cbea81 |
+| Die area (goal) | at most 6,147,000 um2 | 5,750,136 um2 (2662.1 x 2160 um) | sign-off, full-22, 5cbea81 |
+| Setup, every corner and mode, extracted | slack >= 0 | +0.269 ns slow (a recovery check; register setup +0.478 ns), +2.046 ns typical, +2.357 ns fast | sign-off, full-22, 5cbea81 |
+| Hold, every corner and mode | slack >= 0 | +0.214 / +0.126 / +0.063 ns slow / typical / fast (worst of both modes) | sign-off, full-22, 5cbea81 |
+| Sensor window at the pins, both corners | valid 3.0 ns before to 3.0 ns after PCLK_IN | met on all 14 pins at both corners, at the driving cell's edge and at 1.0 ns | `make checks`, full-22, 5cbea81 |
+| Serializer window at the pins, both corners | valid 3.5 ns before to 2.0 ns after each OCLK edge, 10 pF | met on all 14 pins at both corners | `make checks`, full-22, 5cbea81 |
+| OCLK duty cycle at the pin, both corners | 47.06% to 52.94% (interface datasheet 3.1) | 51.46 / 51.36% slow, 49.55 / 49.61% fast (late / early edges) | `make checks`, full-22, 5cbea81 |
+| CORE_CLK skew, same edge, 5% OCV | 0.6 ns | 0.502 ns slow, 0.219 ns fast | `make checks`, full-22, 5cbea81 |
+| CORE_CLK insertion from the pad | 3.5 ns | 3.164 ns slow, 1.353 ns fast | `make checks`, full-22, 5cbea81 |
+| PCLK_IN skew among capture registers | 0.5 ns; goal 0.15 ns slow | 0.044 ns slow, 0.020 ns fast | `make checks`, full-22, 5cbea81 |
+| Sensor data-minus-clock spread, 1.0 ns edges | 0.8 ns; goal 0.6 ns at both corners | 0.351 ns slow, 0.560 ns fast | `make checks`, full-22, 5cbea81 |
+| Serializer switching spread, per bank | 1.0 ns | 0.876 / 0.902 ns slow, 0.639 / 0.650 ns fast (rising / falling bank) | `make checks`, full-22, 5cbea81 |
+| Utilization of the area free of macros and halos | 52%, within one point, which fixes the outline; decap and filler not counted | 52.8% for the design's own cells (790,182 um2 on 1,495,220 um2); 53.8% with the 960 spare cells (14,718 um2) | `make checks`, full-22, 5cbea81 |
+| Spare cells | groups over the logic regions, each logic cell within a stated distance | 48 groups of 20 cells; every logic-region cell within 186.2 um of a group (200 um stated), every corridor and east-strip cell within 350.9 um (360 um stated); 6 used in groups g29 and g35, which keep 16 and 18 of their 20 cells | `make checks` (`scripts/check_spares.tcl`), full-22, 5cbea81 |
+| Decap cells | placed before detailed routing at the clock leaves and densest logic | 16,370 cells, 186,025 um2, 510 pF at the typical corner | `flow/decaps.tcl` log and `make decap-capacitance`, full-22, 5cbea81 |
+| Static IR drop | 3% per rail | 0.56% VDD, 0.50% VSS at 48.3 mW | sign-off, full-22, 5cbea81 |
+| Clock network power, sign-off workload, typical corner | at most 24.0 mW (release 1.1 goal) | 23.69 mW of 48.28 mW (22.69 mW in release 1.2); 6,434 clock cells: 750 builder buffers (10.49 mW), 2,053 leaf trims (4.52 mW), 1,359 gate copies (4.20 mW), 274 RTL gates (0.61 mW), 1,633 buffers behind the gates (1.63 mW), 287 leaf buffers (1.57 mW), 42 leaf buffers of spare registers (0.14 mW), 3 PCLK_IN capture tree buffers (0.05 mW), 33 trunk, tap and OCLK cells (0.48 mW) | sign-off and `make clock-power`, full-22, 5cbea81 |
+| Clock pin slew | 0.15 ns at the typical corner; goal 0.14 ns | 0.103 ns at worst | sign-off, full-22, 5cbea81 |
+| Grid current density | within the LEF DC limits | 45.1% of the limit at worst | `make checks`, full-22, 5cbea81 |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7%, 100% | sign-off, full-22, 5cbea81 |
+| Coverage | 90% of lines and branches | 100% lines, 99.3% branches | sign-off, full-22, 5cbea81 |
+| LVS | clean | pass | sign-off, full-22, 5cbea81 |
+| Gate-level bench, synthesized and final netlists | every run passes | 20 of 20 runs, `test=deferred` among them | sign-off, full-22, 5cbea81 |
+| DRC | clean, no waiver | pass | sign-off, full-22, 5cbea81 |
+| Antennas | clean | pass | sign-off, full-22, 5cbea81 |
+| Scan shift through every chain | every chain | 5 chains, chain 0 at 1,676 registers with the flag register, 0 mismatches | `make scan-sim`, full-22, 5cbea81 |
+| No control output unknown after reset | `oclk`, `ser_lv`, `ser_fv` | known from 0.2 ns after reset assertion | `make reset-sim`, full-22, 5cbea81 |
+| Metal-only change | no cell added, removed, resized or moved; base layers, clock tree, ports, pins, pin order and outline of release 1.3 kept | 0 added, 0 removed, 0 resized, 0 moved, 19 nets routed again; `frozen` passes | sign-off, full-22, 5cbea81 |
+| Masks | every layer below Metal1 equal to release 1.3, fill included | equal; 9 masks differ, Metal1 to Metal5 and Via1 to Via4 | `make gds-compare`, full-22, 5cbea81 |
+| Base database | release 1.3's, file for file | all 80 entries of the checksum manifest equal to full run 21 | `make base-check`, full-22, 5cbea81 |
+| Equivalence with the patched RTL | proven | `equiv` and `rtl` pass | sign-off, full-22, 5cbea81 |
 
 The line period of the `latency` runs is 200 PCLK_IN cycles, so the limit
 of each row is five such periods at that run's PCLK_IN frequency plus 250
@@ -104,59 +125,79 @@ rows (`tb/README.md`, section 1).
 
 The specification, interface datasheet, pinout, integration notes and review
 table are in `doc/`, the reference model and vector generator in `model/`,
-the RTL in `rtl/` and the self-checking testbench in `tb/`. The flow in
-`flow/` takes the chip from synthesis to a sealed and filled GDS, one script
-per stage with a checkpoint each: synthesis, floorplan and pad ring, macros,
+the RTL in `rtl/` and the self-checking testbench in `tb/`, both as release
+1.3 has them, and the release 1.4 change in `eco/`. The flow in `flow/`
+takes the chip from synthesis to a sealed and filled GDS, one script per
+stage with a checkpoint each: synthesis, floorplan and pad ring, macros,
 power grid, placement with scan chains, the designed clock tree, hold repair
 by corner and mode, global routing with repair and antennas, detailed
 routing, two ECO rounds on the routed and extracted database, the final
-database with its netlist, parasitics and LEF, and the GDS.
+database with its netlist, parasitics and LEF, and the GDS. The metal-only
+change then runs on that final database in `build/eco/`: synthesis of the
+patched RTL for equivalence, the change (`flow/metal_eco.tcl`), the final
+database and the GDS of release 1.4.
 
-Every limit and goal of the table above is met in full run 20. Open:
+Every limit and goal of the table above is met in full run 22. Open:
 
-* `routing:top_layer` (a `tool:` row in `signoff/pending`): the sign-off
-  command counts the chip ports' bond pads on TopMetal2 as signal wire above
-  Metal5. It was tried again with version 1.6d on full runs 6, 7, 11, 15,
-  18 and 20 and still flags them. `scripts/layer_check.tcl` (`make checks`)
-  sums routed wire by layer for every signal and clock net and fails on any
-  wire above Metal5; on full run 20 it passes on 43,549 nets. This row
-  keeps the chip from SIGNOFF PASS and the release from the sign-off
-  command's `--release` run.
-* Margins. The clock network takes 23.69 mW against the goal of 24.0 mW,
-  with 2,053 leaf trims, 346 more than in release 1.2, since the leaf cells'
-  arrivals spread wider on this placement. The falling bank switches within
-  0.902 ns against 1.0 ns at the slow corner. The slow corner's worst
-  setup-type slack is +0.269 ns, a recovery check on the core reset tree.
-  Hold at the fast corner is +0.063 ns.
+* `routing:top_layer` (a `tool:` row in `signoff/pending`, for both sign-off
+  configurations): the sign-off command counts the chip ports' bond pads on
+  TopMetal2 as signal wire above Metal5. It was tried again with version
+  1.6d on full runs 6, 7, 11, 15, 18, 20 and 22 and still flags them.
+  `scripts/layer_check.tcl` (`make checks`) sums routed wire by layer for
+  every signal and clock net and fails on any wire above Metal5; on full run
+  22 it passes on 43,555 nets. This row keeps the chip from SIGNOFF PASS
+  and the release from the sign-off command's `--release` run.
+* Margins, unchanged from release 1.3. The clock network takes 23.69 mW
+  against the goal of 24.0 mW, with 2,053 leaf trims. The falling bank
+  switches within 0.902 ns against 1.0 ns at the slow corner. The slow
+  corner's worst setup-type slack is +0.269 ns, a recovery check on the
+  core reset tree. Hold at the fast corner is +0.063 ns.
 * Utilization of the design's own cells is 52.8%, within one point of 52%;
   with the spare cells it is 53.8%. Decap and filler are not counted.
 * The corridor and the east strip hold no spare group. Their cells have one
   within 360 um, the logic regions' cells within 200 um
-  (specification 6.1). A spare register put to use is not scanned.
+  (specification 6.1). The used spares' groups keep 16 and 18 of their 20
+  cells.
+* The new flag is checked only where the datasheet fixes it: a packet whose
+  last word is the word just before the frame-start word, or one that ends
+  24 or more PCLK_IN cycles before it. Between the two it depends on the
+  clocks' phase, and the model refuses such packets. Two hand mutants of the
+  flag's reset value and one that takes `good_now` alone survive for that
+  reason (`tb/README.md`, section 9.5).
+* The model and the RTL differ on the registers in force when a frame start
+  defers a packet while an earlier good packet still waits in the shadows,
+  which no vector of either release places (`tb/README.md`, section 9.6).
+  The logic is that of release 1.3.
 * The sign-off timing does not analyse crosstalk delay or noise, dynamic
   supply droop, signal electromigration, variation beyond the flat derate,
   ageing, simultaneous switching noise or synchronizer MTBF, since no tool
   on this machine computes them. The integration notes, section 8, give the
   margin left at each corner; no estimate of these effects was made.
-* Four mutants survive the bench (86.7% of 30); `tb/README.md` gives the
-  reason for each. No test with a legal input kills any of them.
+* Four mutants survive the bench (86.7% of 30, the same four as in release
+  1.3); `tb/README.md` gives the reason for each. No test with a legal input
+  kills any of them.
+* Test patterns for the new chain length are not generated, since no ATPG
+  runs here; the scan shift simulation covers the chains.
 * Only `NUM_CORES=8` has been shown to repeat a whole run.
 
 ## Hand-off views
 
-`make views` builds the hand-off package from a clean checkout (it runs the
-flow to the GDS first) and collects it in `build/flow/views/`. The table
-lists each view with the stage that makes it.
+`make eco-views` builds the hand-off package of release 1.4 from a clean
+checkout (it runs the flow and the change to the GDS first) and collects it
+in `build/eco/views/`. `make views` collects release 1.3's in
+`build/flow/views/`. The table lists each view with the stage that makes
+it, for release 1.4.
 
-| View | File in `build/flow/views/` | Made by |
+| View | File in `build/eco/views/` | Made by |
 |---|---|---|
-| GDS, sealed and filled | `ribwort_rmsc.gds` | `make gds` (`flow/8_gds.sh`) |
-| Abstract LEF | `ribwort_rmsc.lef` | `make final` (`flow/8_final.tcl`) |
-| Liberty, slow, typical and fast corners | `ribwort_rmsc_slow.lib`, `_typ.lib`, `_fast.lib` | `make views` (`flow/9_views.tcl`, one session for each corner, written without the constraints' driving cell) |
-| Final netlist | `ribwort_rmsc.v` | `make final` (`flow/8_final.tcl`) |
-| SPEF, slow, typical and fast corners | `ribwort_rmsc_slow.spef`, `_typ.spef`, `_fast.spef` | `make final` (`flow/extract.tcl`) |
+| GDS, sealed and filled | `ribwort_rmsc.gds` | `make eco-gds` (`flow/8_gds.sh`) |
+| Abstract LEF | `ribwort_rmsc.lef` | `make eco-final` (`flow/8_final.tcl`) |
+| Liberty, slow, typical and fast corners | `ribwort_rmsc_slow.lib`, `_typ.lib`, `_fast.lib` | `make eco-views` (`flow/9_views.tcl`, one session for each corner, written without the constraints' driving cell) |
+| Final netlist | `ribwort_rmsc.v` | `make eco-final` (`flow/8_final.tcl`) |
+| SPEF, slow, typical and fast corners | `ribwort_rmsc_slow.spef`, `_typ.spef`, `_fast.spef` | `make eco-final` (`flow/extract.tcl`) |
 | SDC, functional and scan shift modes | `ribwort_rmsc_func.sdc`, `ribwort_rmsc_shift.sdc` | copies of `constraints/func.sdc` and `constraints/shift.sdc` |
-| Spare cells: instance, master, place, orientation, group | `ribwort_rmsc_spares.csv` | `make views` (`scripts/spare_list.tcl`) |
+| Spare cells: instance, master, place, orientation, group, used or free | `ribwort_rmsc_spares.csv` | `make eco-views` (`scripts/spare_list.tcl`) |
+| Masks: each GDS layer against release 1.3, the layers and masks that differ | `ribwort_rmsc_masks.txt` | `make gds-compare` (`scripts/gds_layers.py`) |
 
 The pinout (`doc/pinout.rst`, `make pinout`), the interface timing data sheet
 (`doc/interface.rst` with its generated section 3.5, `make datasheet`) and the
@@ -165,19 +206,22 @@ integration notes (`doc/integration.rst`) go with them.
 ## Building and testing
 
 The tools needed are the `signoff` command (the project's sign-off), Yosys
-with `read_slang`, OpenROAD, Verilator, KLayout, Python 3 and make, with the
-IHP SG13G2 kit in `$PDK_ROOT`. `build/` holds every result and can be a link
-to a cache folder.
+with `read_slang`, OpenROAD, Verilator, KLayout, Python 3, patch and make,
+with the IHP SG13G2 kit in `$PDK_ROOT`. `build/` holds every result and can
+be a link to a cache folder.
 
 The test command is `bash .ci/run`, which CI runs on a clean checkout. It
-runs the model's self-test, checks that `tests/cases/` equals a fresh
-generation, runs `signoff run signoff/ribwort_rmsc.toml --only
-lock,design,bench,mutants,coverage`, builds the flow through placement (`make place`),
-runs `signoff run --early` on the placed database, the placement check
-(`make check-placement`) and the spare check on the placed design (`make
-check-spares`). It prints `N passed, N failed`. Its run at the release
-commit `6c314f2` took 5.8 minutes on 8 threads of a 15-core machine, beside
-full run 21.
+runs the model's self-test, checks that `tests/cases/` (both releases'
+vectors) equals a fresh generation, runs `signoff run
+signoff/ribwort_rmsc.toml --only lock,design,bench,mutants,coverage` for
+release 1.3 and the same with `signoff/ribwort_rmsc_eco.toml` on the patched
+copies for release 1.4, synthesizes the patched RTL (`make eco-synth`),
+builds the flow through placement (`make place`), runs `signoff run
+--early` on the placed database, the placement check (`make
+check-placement`) and the spare check on the placed design (`make
+check-spares`). It prints `N passed, N failed`. Its run at commit
+`5cbea81` took 9.3 minutes on 8 threads of a 15-core machine, beside two
+full runs.
 
 The bench's checks were seen to fail on purpose: the run `+test=packets
 +expect=packets_bad` compares against an expected file with one status word
@@ -185,10 +229,12 @@ and one pixel changed and fails naming both, and the mutant run of `signoff`
 plants faults in the RTL that the bench must catch. `tb/README.md` lists every
 check, the failure that each was seen to give, and the mutants that survive.
 
-The table lists the make targets, with the times that full run 20 took
-where they were taken. That run used `NUM_CORES=8` on a machine of 15 cores
-and 47 GB, beside a CI run for its first six minutes and alone after that. The sign-off command's DRC takes most
-of its time and depends most on the machine.
+The table lists the make targets, with the times that full run 22 took
+where they were taken, and full run 20's for the targets that it did not
+run. Full run 22 used `NUM_CORES=8` on a machine of 15 cores and 47 GB,
+beside the build of full run 23 for its first 55 minutes and a CI run. The
+sign-off command's DRC takes most of its time and depends most on the
+machine.
 
 | Target | What it does | Time |
 |---|---|---|
@@ -204,7 +250,16 @@ of its time and depends most on the machine.
 | `make views` | the hand-off views in `build/flow/views/`: GDS, LEF, Liberty and SPEF for each corner, netlist, SDC of both modes, spare-cell list | 1 min |
 | `make checks` | the own skew, spread, window, duty, utilization, spare, layer and current-density checks on the final database | 2 min |
 | `make scan-sim`, `make reset-sim` | the scan shift and four-state reset simulations on the final netlist | 2.5 min together |
-| `make signoff` | the flow to GDS and the views, the sign-off command and every own check; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` | 104 min: 41 to the views, 58 for the sign-off command (its DRC 58 min, beside the other checks), 6 for the own checks and the simulations |
+| `make eco-sources`, `eco-synth` | the patched copies of the RTL and the bench in `build/eco/`, and the synthesis of the patched RTL for equivalence | 20 s |
+| `make metal-eco`, `eco-final`, `eco-gds` | the metal-only change on `build/flow/8_final.odb`, its final database, netlist, parasitics and GDS in `build/eco/` | 10 min |
+| `make eco-views` | the hand-off views of release 1.4 in `build/eco/views/`, the masks report among them | 3 min |
+| `make gds-compare` | the GDS of the change against the base's, layer by layer (`scripts/gds_layers.py`) | 1.5 min |
+| `make gds-layers-cases` | the compare on a file against itself, and on a copy with one cell moved by a site, which must fail | not timed as a target; each compare took 1.5 min |
+| `make base-check` | the base build against `runs/base-1.3.sha256` (`scripts/base_manifest.py`) | 4 min |
+| `make eco-images` | the change's picture with its cells and nets, and the routing and clock pictures of release 1.4 | 1 min |
+| `make signoff-function-eco` | bench, mutants and coverage of release 1.4 on the patched copies | 4 min |
+| `make signoff` | release 1.4: the flow, the change and the views, the base check, the sign-off command on `signoff/ribwort_rmsc_eco.toml` and every own check on the change; `SIGNOFF_ARGS=--record` renews its rows of `runs/signoff.csv` | 105 min in full run 22: 50 to the views, 4 for the base check, 49 for the sign-off command (its DRC 48 min, beside the other checks), 3 for the own checks and the simulations |
+| `make signoff-base` | release 1.3 alone: its views, the sign-off command on `signoff/ribwort_rmsc.toml` and every own check on the base | 104 min in full run 20, as `make signoff` of release 1.3 |
 | `make pinout` | `doc/pinout.rst` and its pad-ring picture from the final database | 3 s |
 | `make datasheet` | section 3.5 of the interface datasheet from the own checks' reports | 1 s |
 | `make report-excerpt` | `runs/RUN-interface.txt`, the excerpt of the window and spread reports of both corners | 1 s |

@@ -18,7 +18,7 @@ Release    Commit       Die                     Recorded run     Main change
 1.1        ``1559ce6``  2845.8 x 2160 um        full run 15      clock network power
 1.2        ``315cd59``  2662.1 x 2160 um        full run 18      outline fixed again at 52%
 1.3        ``6c314f2``  2662.1 x 2160 um        full run 20      tape-out base
-1.4        (this one)   2662.1 x 2160 um        full run 22      flag in metal on 1.3
+1.4        ``4b66001``  2662.1 x 2160 um        full run 22      flag in metal on 1.3
 =========  ===========  ======================  ===============  ===========================
 
 1 Release 1.4
@@ -163,7 +163,7 @@ every mask below Metal1.
 1.4 Verdict
 -----------
 
-Release 1.4 is the commit that adds these notes. Its recorded run, full run 22, was one
+Release 1.4 is commit ``4b66001``. Its recorded run, full run 22, was one
 command from a clean checkout of commit ``5cbea81``, whose build inputs the
 release commit keeps unchanged (it adds the run's record, these documents
 and a corrected bad case of the spare check)::
@@ -183,6 +183,20 @@ The chip is not signed off, and the ``--release`` run was not
 made, since it admits no open item. The run took 105 minutes at ``NUM_CORES=8`` on a machine of 15 cores, 49
 of them in the sign-off command (its DRC 48 minutes), beside the build of
 full run 23 for its first 55 minutes.
+
+Full run 23 rebuilt the release commit ``4b66001`` and passed ``record``
+against full run 22: SIGNOFF OPEN with 29 checks passed, ``record`` among
+them (16 of 16 items), only ``routing:top_layer`` open, and every own check
+and both simulations passed. Its build was made by ``make eco-views
+NUM_CORES=8`` from a clean checkout of commit ``5cbea81``, beside full run
+22, because the release commit changes no build input. The checkout was
+then moved to the release commit, where ``make signoff NUM_CORES=8`` found
+every stage current and ran the views, the base check, the sign-off
+command, the own checks and the simulations in 58 minutes. All 49
+checkpoints, netlists, DEF, LEF and SPEF files of the base and the change
+equal full run 22's (SPEF apart from its date line), both GDS files equal
+it on every layer, the own check reports are identical, and of the sign-off
+command's 95 figures only the RTL simulation's wall time differs.
 
 Release 1.3 stays signable. From its release commit ``6c314f2``, ``make
 signoff NUM_CORES=8`` rebuilds and signs it (full run 21). From this

@@ -57,6 +57,7 @@ full-21, rebuild of 1.3    6c314f2  sign-off  +0.269      --      +0.063  0     
 metal-eco E2, all routed   (build)  logic     --          --      --      --         0    790,182
 metal-eco E7, nets held    (build)  timing    +0.269      --      +0.063  --         0    790,182
 full-22, recorded, 1.4     5cbea81  sign-off  +0.269      --      +0.063  0          0    790,182
+full-23, rebuild of 1.4    4b66001  sign-off  +0.269      --      +0.063  0          0    790,182
 =========================  =======  ========  ==========  ======  ======  =========  ===  =========
 
 The records:
@@ -161,7 +162,9 @@ The records:
   1, with ``full-22-eco.png`` (the change's cells and nets on the routed
   chip), ``full-22-route.png`` and ``full-22-interface.txt``. Its base equals
   full run 21 in every entry of ``base-1.3.sha256``, which
-  ``scripts/base_manifest.py`` wrote from full run 21.
+  ``scripts/base_manifest.py`` wrote from full run 21. Full run 23, the
+  rebuild of the release commit ``4b66001`` (built at ``5cbea81``, signed
+  at the release commit), equals it file for file and passed ``record``.
 
 In placement-1 the TNS and the worst slack of all clocks (-1.047 ns) come from
 the 14 serializer pins, which are checked against an ideal OCLK before the

@@ -10,7 +10,7 @@ forwarded clock. The core runs at 117.6 MHz (8.503 ns at the slow corner,
 `ribwort_rmsc`, with its pad ring, ten SRAM macros and 24,341 logic cells at
 synthesis, on a die of 2662.1 um by 2160 um.
 
-Release 1.4 (notes in `doc/release.rst`) adds a
+Release 1.4 (commit `4b66001`, notes in `doc/release.rst`) adds a
 commit-deferred flag to the status line (interface datasheet 5.2, word 2
 bit 3), which tells software when a configuration packet missed its frame.
 It is a change in the metal and via layers alone on the base layers of
@@ -42,6 +42,19 @@ shift and reset simulations too. Because of the one open row the chip is not
 signed off: SIGNOFF PASS is not reached, and the `--release` run of the
 sign-off command was not made, since it admits no open item.
 
+Full run 23 rebuilt the release commit `4b66001` and passed `record` against
+full run 22 (SIGNOFF OPEN, 29 checks passed, `record` 16 of 16, only
+`routing:top_layer` open; every own check and both simulations passed). Its
+build was made by `make eco-views NUM_CORES=8` from a clean checkout of
+commit `5cbea81`, beside full run 22, since the release commit changes no
+build input. The checkout was then moved to the release commit, where `make
+signoff NUM_CORES=8` found every stage current and ran the views, the base
+check, the sign-off command, the own checks and the simulations (58
+minutes). Every checkpoint, netlist, DEF, LEF and SPEF of the base and the
+change equals full run 22's (SPEF apart from its date line), both GDS files
+equal it layer by layer, the own check reports are identical, and of the
+sign-off command's 95 figures only the RTL simulation's wall time differs.
+
 Release 1.3 stays buildable and signable from its release commit `6c314f2`
 by `make signoff NUM_CORES=8` (full run 21), and from this repository by
 `make signoff-base NUM_CORES=8`, which builds the same base and runs release
@@ -59,7 +72,7 @@ Each release is named by its commit; the repository holds no tags.
 | 1.1 | `1559ce6` | 2845.8 x 2160 um | full run 15 | clock network power |
 | 1.2 | `315cd59` | 2662.1 x 2160 um | full run 18 | outline fixed again at 52% |
 | 1.3 | `6c314f2` | 2662.1 x 2160 um | full run 20 | tape-out base: spares, decaps, capture tree |
-| 1.4 | this release commit | 2662.1 x 2160 um | full run 22 | commit-deferred flag, in metal on the 1.3 base |
+| 1.4 | `4b66001` | 2662.1 x 2160 um | full run 22 | commit-deferred flag, in metal on the 1.3 base |
 
 <img src="runs/full-22-eco.png" width="480" alt="Routed chip with the six spare cells and the 19 rerouted nets of release 1.4 highlighted">
 
@@ -219,9 +232,9 @@ copies for release 1.4, synthesizes the patched RTL (`make eco-synth`),
 builds the flow through placement (`make place`), runs `signoff run
 --early` on the placed database, the placement check (`make
 check-placement`) and the spare check on the placed design (`make
-check-spares`). It prints `N passed, N failed`. Its run at commit
-`5cbea81` took 9.3 minutes on 8 threads of a 15-core machine, beside two
-full runs.
+check-spares`). It prints `N passed, N failed`. Its run at the release
+commit `4b66001` took 6.8 minutes on 8 threads of a 15-core machine, beside
+full run 23 (9.3 minutes at `5cbea81`, beside two full runs).
 
 The bench's checks were seen to fail on purpose: the run `+test=packets
 +expect=packets_bad` compares against an expected file with one status word

@@ -9,20 +9,22 @@ SHELL := /bin/bash
 # ============================================================================
 
 FLOW_DIR     := build/flow
+BASE_DIR     := build/base
+BASE_PATCH   := eco/commit_deferred_rtl.patch
 FLOW_LOGS    := $(FLOW_DIR)/logs
 NUM_CORES    ?= 8
 SCAN_REPLACE ?= 1
 SCAN_STITCH  ?= 1
 DESIGN_JSON  := design.json
+BASE_JSON    := design_base.json
 PYTHON       ?= python3
 OPENROAD     := openroad -no_init -exit -threads $(NUM_CORES)
 
-# The RTL list is design.json's, or RTL_FILES where that file is missing
-ifneq ($(wildcard $(DESIGN_JSON)),)
-RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
-else
-RTL_FILES ?= $(wildcard rtl/*.sv)
-endif
+# The main line's RTL is design.json's. The flow builds the release 1.3 base
+# from design_base.json's list, the copies that base-sources makes.
+json_files = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
+MAIN_RTL  := $(call json_files,$(DESIGN_JSON))
+RTL_FILES ?= $(call json_files,$(BASE_JSON))
 
 FLOW_COMMON := flow/config.tcl flow/open.tcl flow/layer_rc.tcl
 FLOW_SDC    := constraints/func.sdc
@@ -75,6 +77,8 @@ $(FLOW_DIR)/7_groute.inputs:    STAMP_FILES = flow/7_groute.tcl flow/decaps.tcl 
 $(FLOW_DIR)/7_route.inputs:     STAMP_FILES = flow/7_route.tcl $(FLOW_COMMON) $(FLOW_SDC)
 $(FLOW_DIR)/7_eco.inputs:       STAMP_FILES = flow/7_eco_plan.tcl flow/7_eco.tcl flow/extract.tcl $(FLOW_COMMON) $(FLOW_SDC) constraints/shift.sdc
 $(FLOW_DIR)/8_final.inputs:     STAMP_FILES = flow/8_final.tcl flow/8_final_report.tcl flow/extract.tcl flow/report_timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
+
+$(FLOW_DIR)/1_synth.inputs: $(BASE_DIR)/sources.done
 
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.inputs
 	@mkdir -p $(FLOW_LOGS)
@@ -170,23 +174,40 @@ views: $(FLOW_DIR)/8_final.gds
 	ls -l $(VIEWS_DIR)
 
 # ============================================================================
+# Release 1.3 base sources
+# ============================================================================
+
+# rtl/ holds the main line, release 1.4's function. The base of the masks is
+# release 1.3, whose RTL is rtl/ with the change's patch taken out again:
+# copies in build/base, patched in reverse.
+.PHONY: base-sources
+base-sources: $(BASE_DIR)/sources.done
+
+$(BASE_DIR)/sources.inputs: FORCE
+	@mkdir -p $(@D)
+	@{ echo "$(MAIN_RTL)"; cat $(MAIN_RTL) $(BASE_PATCH); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BASE_DIR)/sources.done: $(BASE_DIR)/sources.inputs
+	rm -rf $(BASE_DIR)/rtl && mkdir -p $(BASE_DIR)/rtl
+	cp $(MAIN_RTL) $(BASE_DIR)/rtl/
+	patch -s -R -p1 -d $(BASE_DIR) < $(BASE_PATCH)
+	touch $@
+
+# ============================================================================
 # Metal-only ECO: release 1.4 on the release 1.3 database
 # ============================================================================
 
-# The flow above builds release 1.3 from rtl/ and tb/ unchanged. Release 1.4
-# patches copies of them (eco/*.patch) and changes the routed database of 1.3
-# in metal by the change file. Its own sign-off configuration judges the
-# result against the patched RTL and the 1.3 database.
+# The flow above builds the release 1.3 database. The change file joins spare
+# cells on its routed database in metal, and the main line's RTL is
+# synthesized for equivalence. The change's own sign-off configuration judges
+# the result against the main line and the 1.3 database.
 ECO_DIR      := build/eco
 ECO_LOGS     := $(ECO_DIR)/logs
 ECO_CHANGE   := eco/commit_deferred.tcl
-ECO_PATCHES  := eco/commit_deferred_rtl.patch eco/commit_deferred_tb.patch
-ECO_RTL      := $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(RTL_FILES))
-ECO_BENCH    := tb/ribwort_rmsc_tb.sv
 
-.PHONY: eco-sources eco-synth metal-eco eco-final eco-gds eco-views eco-images gds-compare gds-layers-cases base-check
+.PHONY: eco-synth metal-eco eco-final eco-gds eco-views eco-images gds-compare gds-layers-cases base-check eco-check
 
-eco-sources: $(ECO_DIR)/sources.done
 eco-synth:   $(ECO_DIR)/1_synth.v
 metal-eco:   $(ECO_DIR)/7_eco.odb
 eco-final:   $(ECO_DIR)/8_final.odb
@@ -194,25 +215,16 @@ eco-gds:     $(ECO_DIR)/8_final.gds
 
 $(ECO_DIR)/%.inputs: FORCE
 	@mkdir -p $(@D)
-	@{ echo "$(RTL_FILES)"; printf '%s' "$(STAMP_VARS)"; cat $(STAMP_FILES); } | sha256sum > $@.new
+	@{ echo "$(MAIN_RTL)"; printf '%s' "$(STAMP_VARS)"; cat $(STAMP_FILES); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(ECO_DIR)/sources.inputs: STAMP_FILES = $(RTL_FILES) $(ECO_BENCH) $(ECO_PATCHES)
-$(ECO_DIR)/1_synth.inputs: STAMP_FILES = flow/1_synth.tcl flow/config.tcl
+$(ECO_DIR)/1_synth.inputs: STAMP_FILES = $(MAIN_RTL) flow/1_synth.tcl flow/config.tcl
 $(ECO_DIR)/7_eco.inputs:   STAMP_FILES = flow/metal_eco.tcl $(ECO_CHANGE) $(FLOW_COMMON) $(FLOW_SDC)
 $(ECO_DIR)/8_final.inputs: STAMP_FILES = flow/8_final.tcl flow/8_final_report.tcl flow/extract.tcl flow/report_timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
 
-# Patched copies of the RTL and the bench
-$(ECO_DIR)/sources.done: $(ECO_DIR)/sources.inputs
-	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb && mkdir -p $(ECO_DIR)/rtl $(ECO_DIR)/tb
-	cp $(RTL_FILES) $(ECO_DIR)/rtl/
-	cp $(ECO_BENCH) $(ECO_DIR)/tb/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_DIR) < $$patch || exit 1; done
-	touch $@
-
-$(ECO_DIR)/1_synth.v: $(ECO_DIR)/sources.done $(ECO_DIR)/1_synth.inputs
+$(ECO_DIR)/1_synth.v: $(ECO_DIR)/1_synth.inputs
 	@mkdir -p $(ECO_LOGS)
-	BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL)" yosys -c flow/1_synth.tcl > $(ECO_LOGS)/1_synth.log 2>&1 \
+	BUILD_DIR=$(ECO_DIR) RTL_FILES="$(MAIN_RTL)" yosys -c flow/1_synth.tcl > $(ECO_LOGS)/1_synth.log 2>&1 \
 	  || { tail -20 $(ECO_LOGS)/1_synth.log; exit 1; }
 	@cat $(ECO_DIR)/reports/1_synth_cells.txt
 
@@ -316,11 +328,11 @@ vectors-check:
 	diff -r $(CASE_EXCLUDES) tests/cases build/vectors | head -5; \
 	  diff -rq $(CASE_EXCLUDES) tests/cases build/vectors > /dev/null
 
-signoff-function:
+signoff-function: $(BASE_DIR)/sources.done
 	signoff run signoff/ribwort_rmsc.toml -j $(NUM_CORES) --only lock,design,bench,mutants,coverage \
 	  --out build/signoff/function
 
-signoff-function-eco: $(ECO_DIR)/sources.done
+signoff-function-eco:
 	signoff run signoff/ribwort_rmsc_eco.toml -j $(NUM_CORES) --only lock,design,bench,mutants,coverage \
 	  --out build/signoff/function_eco
 
@@ -330,11 +342,13 @@ signoff-function-eco: $(ECO_DIR)/sources.done
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run
 SIGNOFF_ARGS ?=
 
-# Release 1.4: the base build, held to the release 1.3 manifest, the
-# metal-only ECO on it and its own sign-off configuration
+# Release 1.5: the base build and the metal-only change on it, each held to
+# the checksums of its release, and the change's sign-off configuration,
+# which judges the main line
 signoff: eco-views
 	status=0; \
 	$(MAKE) base-check || status=1; \
+	$(MAKE) eco-check || status=1; \
 	signoff run signoff/ribwort_rmsc_eco.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) checks CHECK_ODB=$(ECO_DIR)/8_final.odb CHECK_SPEF=$(ECO_DIR)/8_final.spef \
 	  CHECK_IR=build/signoff/ribwort_rmsc_eco/ir CHECK_DIR=build/checks_eco CHECK_ECO=$(ECO_CHANGE) || status=1; \
@@ -352,14 +366,20 @@ signoff-base: views
 	$(MAKE) reset-sim || status=1; \
 	exit $$status
 
-# The base build against the checksums of full run 21, release 1.3's rebuild
+# The base build against the checksums of full run 21, release 1.3's
+# rebuild, and the change against those of full run 22, release 1.4's
 BASE_MANIFEST ?= runs/base-1.3.sha256
+ECO_MANIFEST  ?= runs/eco-1.4.sha256
 
-.PHONY: base-check
 base-check: $(FLOW_DIR)/8_final.gds
 	@mkdir -p build/checks_eco
-	$${PYTHON_EXE:-$(PYTHON)} scripts/base_manifest.py check --dir $(FLOW_DIR) --manifest $(BASE_MANIFEST) \
+	$${PYTHON_EXE:-$(PYTHON)} scripts/base_manifest.py check --set base --dir $(FLOW_DIR) --manifest $(BASE_MANIFEST) \
 	  --report build/checks_eco/base_manifest.txt
+
+eco-check: $(ECO_DIR)/8_final.gds $(ECO_DIR)/1_synth.v
+	@mkdir -p build/checks_eco
+	$${PYTHON_EXE:-$(PYTHON)} scripts/base_manifest.py check --set change --dir $(ECO_DIR) --manifest $(ECO_MANIFEST) \
+	  --report build/checks_eco/eco_manifest.txt
 
 # ============================================================================
 # Gate-level simulation

@@ -62,15 +62,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=latency +ppm=200 +seed=1",
-      "+test=latency +ppm=-200 +seed=2",
-      "+test=packets",
-      "+test=images",
-      "+test=resets +seed=1",
-      "+test=resets +seed=2",
-      "+test=resets +seed=3",
-      "+test=testmode"
+      "+test=workload +cases=tests/cases/release_1_4",
+      "+test=latency +ppm=200 +seed=1 +cases=tests/cases/release_1_4",
+      "+test=latency +ppm=-200 +seed=2 +cases=tests/cases/release_1_4",
+      "+test=packets +cases=tests/cases/release_1_4",
+      "+test=images +cases=tests/cases/release_1_4",
+      "+test=resets +seed=1 +cases=tests/cases/release_1_4",
+      "+test=resets +seed=2 +cases=tests/cases/release_1_4",
+      "+test=resets +seed=3 +cases=tests/cases/release_1_4",
+      "+test=testmode +cases=tests/cases/release_1_4",
+      "+test=deferred +cases=tests/cases/release_1_4"
     ]
   },
   "spec": "doc/spec.rst",

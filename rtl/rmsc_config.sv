@@ -28,7 +28,8 @@ module rmsc_config (
   output logic [33*12-1:0] noise_table,
   output logic [11:0]      status_frame,
   output logic [2:0]       status_errors,
-  output logic [11:0]      status_good
+  output logic [11:0]      status_good,
+  output logic             status_deferred
 );
 
   // ==========================================================================
@@ -426,6 +427,16 @@ module rmsc_config (
     end else begin
       error_collect <= error_sum;
       good_collect  <= good_sum;
+    end
+  end
+
+  // A frame start that finds a commit in progress, or one beginning on its
+  // own edge, leaves the packet to the next frame
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_deferred <= 1'b0;
+    end else if (frame_start_now) begin
+      status_deferred <= write_enable;
     end
   end
 

@@ -93,6 +93,7 @@ module rmsc_core #(
   logic [11:0]      status_frame;
   logic [2:0]       status_errors;
   logic [11:0]      status_good;
+  logic             status_deferred;
 
   rmsc_config u_config (
     .clk             (core_clk),
@@ -120,7 +121,8 @@ module rmsc_core #(
     .noise_table     (noise_table),
     .status_frame    (status_frame),
     .status_errors   (status_errors),
-    .status_good     (status_good)
+    .status_good     (status_good),
+    .status_deferred (status_deferred)
   );
 
   // Line buffers and windows
@@ -235,6 +237,7 @@ module rmsc_core #(
     .status_frame  (status_frame),
     .status_errors (status_errors),
     .status_good   (status_good),
+    .status_deferred (status_deferred),
     .remosaic_dirs (3'(REMOSAIC_DIRS)),
     .oclk          (oclk),
     .ser_data      (ser_data),

@@ -22,6 +22,7 @@ module rmsc_output (
   input  logic [11:0]     status_frame,
   input  logic [2:0]      status_errors,
   input  logic [11:0]     status_good,
+  input  logic            status_deferred,
   input  logic [2:0]      remosaic_dirs,
   output logic            oclk,
   output logic [11:0]     ser_data,
@@ -329,7 +330,7 @@ module rmsc_output (
     case (pixel_index)
       12'd0:   status_word = 12'h5A5;
       12'd1:   status_word = status_frame;
-      12'd2:   status_word = {9'd0, status_errors};
+      12'd2:   status_word = {8'd0, status_deferred, status_errors};
       12'd3:   status_word = status_good;
       12'd4:   status_word = win_width;
       12'd5:   status_word = win_height;

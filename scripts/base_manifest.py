@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# base_manifest.py : checksums of the release 1.3 base build
+# base_manifest.py : checksums of a release's build
 # ============================================================================
 
 import argparse
@@ -10,20 +10,7 @@ import subprocess
 import sys
 import tempfile
 
-FILES = [
-    "1_synth.v",
-    "2_floorplan.odb",
-    "3_macro.odb",
-    "4_pdn.odb",
-    "5_place.odb",
-    "6_cts.odb",
-    "6_hold_fast.odb",
-    "6_hold_slow.odb",
-    "6_hold.odb",
-    "7_groute.odb",
-    "7_route.odb",
-    "7_eco_1.odb",
-    "7_eco.odb",
+FINAL = [
     "8_final.odb",
     "8_final.def",
     "8_final.v",
@@ -35,6 +22,27 @@ FILES = [
     "8_final_fast.spef",
     "reports/5_scan_chains.txt",
 ]
+
+# The base is every stage of the flow, the change its synthesis of the main
+# line, the changed database and what is written from it
+SETS = {
+    "base": [
+        "1_synth.v",
+        "2_floorplan.odb",
+        "3_macro.odb",
+        "4_pdn.odb",
+        "5_place.odb",
+        "6_cts.odb",
+        "6_hold_fast.odb",
+        "6_hold_slow.odb",
+        "6_hold.odb",
+        "7_groute.odb",
+        "7_route.odb",
+        "7_eco_1.odb",
+        "7_eco.odb",
+    ] + FINAL,
+    "change": ["1_synth.v", "7_eco.odb"] + FINAL,
+}
 GDS = "8_final.gds"
 TOP = "ribwort_rmsc"
 
@@ -70,9 +78,9 @@ def layer_lines(gds, threads):
     return lines
 
 
-def entries(folder, threads):
+def entries(folder, files, threads):
     found = []
-    for name in FILES:
+    for name in files:
         path = os.path.join(folder, name)
         if not os.path.isfile(path):
             raise RuntimeError(f"{path} is missing")
@@ -86,8 +94,9 @@ def entries(folder, threads):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="checksums of the base build")
+    parser = argparse.ArgumentParser(description="checksums of a release's build")
     parser.add_argument("mode", choices=["write", "check"])
+    parser.add_argument("--set", choices=sorted(SETS), default="base")
     parser.add_argument("--dir", default="build/flow")
     parser.add_argument("--manifest", default="runs/base-1.3.sha256")
     parser.add_argument("--source", default="", help="the run named in the written header")
@@ -96,9 +105,9 @@ def main():
     args = parser.parse_args()
 
     try:
-        built = entries(args.dir, args.threads)
+        built = entries(args.dir, SETS[args.set], args.threads)
     except RuntimeError as error:
-        print(f"FAIL  base: {error}")
+        print(f"FAIL  {args.set}: {error}")
         return 1
 
     if args.mode == "write":
@@ -109,7 +118,7 @@ def main():
         return 0
 
     if not os.path.isfile(args.manifest):
-        print(f"FAIL  base: manifest {args.manifest} is missing")
+        print(f"FAIL  {args.set}: manifest {args.manifest} is missing")
         return 1
     with open(args.manifest) as handle:
         wanted = [line.rstrip("\n") for line in handle if line.strip() and not line.startswith("#")]
@@ -134,7 +143,7 @@ def main():
             verdict, text = "PASS", "equal"
         failed += verdict == "FAIL"
         lines.append(f"{verdict}  {item[0]:<5} {item[1]:<28} {text}")
-    lines.append(f"base_manifest: {len(lines) - failed} equal, {failed} failed, against {args.manifest}")
+    lines.append(f"{args.set}_manifest: {len(lines) - failed} equal, {failed} failed, against {args.manifest}")
     print("\n".join(lines))
     if args.report:
         with open(args.report, "w") as handle:

@@ -3,7 +3,7 @@
 # ============================================================================
 
 include = "signoff/ribwort_rmsc.limits.toml"
-design  = "design.json"
+design  = "design_base.json"
 patience = 4
 
 [files]

@@ -3,7 +3,7 @@
 # ============================================================================
 
 include = "signoff/ribwort_rmsc.limits.toml"
-design  = "eco/design.json"
+design  = "design.json"
 patience = 4
 
 [files]

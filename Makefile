@@ -11,6 +11,7 @@ SHELL := /bin/bash
 FLOW_DIR     := build/flow
 BASE_DIR     := build/base
 BASE_PATCH   := eco/commit_deferred_rtl.patch
+BASE_RTL_SUMS := runs/rtl-1.3.sha256
 FLOW_LOGS    := $(FLOW_DIR)/logs
 NUM_CORES    ?= 8
 SCAN_REPLACE ?= 1
@@ -179,19 +180,20 @@ views: $(FLOW_DIR)/8_final.gds
 
 # rtl/ holds the main line, release 1.4's function. The base of the masks is
 # release 1.3, whose RTL is rtl/ with the change's patch taken out again:
-# copies in build/base, patched in reverse.
+# copies in build/base, patched in reverse and held to release 1.3's sums.
 .PHONY: base-sources
 base-sources: $(BASE_DIR)/sources.done
 
 $(BASE_DIR)/sources.inputs: FORCE
 	@mkdir -p $(@D)
-	@{ echo "$(MAIN_RTL)"; cat $(MAIN_RTL) $(BASE_PATCH); } | sha256sum > $@.new
+	@{ echo "$(MAIN_RTL)"; cat $(MAIN_RTL) $(BASE_PATCH) $(BASE_RTL_SUMS); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BASE_DIR)/sources.done: $(BASE_DIR)/sources.inputs
 	rm -rf $(BASE_DIR)/rtl && mkdir -p $(BASE_DIR)/rtl
 	cp $(MAIN_RTL) $(BASE_DIR)/rtl/
 	patch -s -R -p1 -d $(BASE_DIR) < $(BASE_PATCH)
+	grep -v '^#' $(BASE_RTL_SUMS) | (cd $(BASE_DIR) && sha256sum -c --quiet)
 	touch $@
 
 # ============================================================================

@@ -815,3 +815,149 @@ E7 are in ``runs/metal-eco-1.rst``; full run 22 is the release run of 1.4.
      - low
      - Corrected; the trial history moved to ``runs/metal-eco-1.rst``.
      - text only
+
+8 Review of the release 1.5 commit rule
+=======================================
+
+The rule was read once by a reviewer who had only the requirements and the
+new text: interface datasheet 5.2 and 6, and specification 9.5 and 9.6. The
+table gives each finding with its fix and what covers it. Full run 24 is the
+release run of 1.5.
+
+.. list-table:: Findings on release 1.5
+   :header-rows: 1
+   :widths: 8 36 8 28 20
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-72
+     - Bit 3 reads 1 both when earlier packets are used and when they are
+       held back, and the status line reports four registers only, so the
+       host cannot tell what the frame used of the rest.
+     - high
+     - Datasheet 6.4 added: what the status line tells, that every waiting
+       packet is in force at the first later frame reading bit 3 as 0, and
+       that one packet ending 24 words before the frame start avoids the
+       case. The claim is limited to words 4 to 7.
+     - text; ``test=pairs`` checks words 2 to 7 and every pixel
+   * - DR-73
+     - The first reason ("a frame uses every packet whole before it")
+       is false in the part-way case, and the cause, one set of shadows,
+       was not given.
+     - high
+     - Limited to a commit beginning on the frame-start word, the part-way
+       case and its cause stated in 6.3 and 9.5.
+     - text only
+   * - DR-74
+     - "Serves the host no better" is not sound, and the deciding reason,
+       that parts already built behave this way, was not stated.
+     - medium
+     - The built parts are now the deciding reason, and the trade-off
+       (packets used a frame sooner against one meaning for bit 3) is
+       stated.
+     - text only
+   * - DR-75
+     - The 24-word figure does not follow from the 7 + N bound, which
+       gives about 10 words.
+     - medium
+     - 6.3 derives the distance from the bound (k = 10 for N = 8 at +200
+       ppm) and gives 24 as the guarantee with its margin.
+     - text; ``test=band`` places packets at every k from 2 to 23
+   * - DR-76
+     - "Word", "frame-start word" and "k words before" are not defined.
+     - medium
+     - Defined in 6.3 in PCLK_IN edges, and the table uses k.
+     - text only
+   * - DR-77
+     - A deferred packet does not always take effect at the next frame
+       start.
+     - medium
+     - "A later frame", the next one unless a commit is part-way at its
+       start as well, in 5.2, 6.3 and 8.2.
+     - text; the pairs with the second packet in the band
+   * - DR-78
+     - The argument that no frame uses part of a packet contradicts the
+       case of a commit beginning on the edge, and the last write on the
+       edge was not placed.
+     - medium
+     - 6.3 states the load as an edge rule, and a last write on the
+       frame-start edge is part-way.
+     - text; rule mutants R1 and R2 in ``tb/README.md`` section 9
+   * - DR-79
+     - That two commits never overlap is not shown.
+     - medium
+     - 6.3 gives the argument: a packet line takes at least 7 words, the
+       commit before it at most 8 CORE_CLK cycles.
+     - text only
+   * - DR-80
+     - Resets and dropped frames are missing from the rule.
+     - medium
+     - 6.3 states ``rst_n`` (reset values, waiting packets dropped) and
+       ``pclk_rst_n`` (shadows and waiting packets kept), citing 8.1.
+     - text; the after-reset case of ``test=pairs``
+   * - DR-81
+     - Words 2 and 3 wording: word 2 holds flags, and bit 3 is of this
+       frame start only.
+     - low
+     - Rewritten in 5.2.
+     - text only
+   * - DR-82
+     - Word 3 "good packets committed" reads as "in force".
+     - low
+     - 5.2 says that word 3 counts good packets received, those deferred
+       included.
+     - text only
+   * - DR-83
+     - Release statements: a 1 does identify a release 1.4 part, and
+       "always" and "from 1.3 on" leave earlier releases open.
+     - low
+     - 5.2 and 6.3 corrected: every release loads this way, the RTL being
+       unchanged from 1.0 to 1.4, and only a 1 tells the release.
+     - text only
+   * - DR-84
+     - Host guidance: "its last packet", a rule in lines, and a packet of
+       unmapped writes.
+     - low
+     - 6.3 and 6.4 corrected; a packet of unmapped writes is still good and
+       still commits.
+     - text only
+   * - DR-85
+     - Specification 9.6 reverses the arrangement of section 9, in which
+       the released RTL stays in ``rtl/``.
+     - high
+     - The departure is stated in 9.6 with its reason: the next build is
+       of every layer and must start from the function in the masks. The
+       released RTL stays recoverable by ``make`` and is held to checksums.
+     - ``make base-sources`` (``runs/rtl-1.3.sha256``), ``make
+       base-check`` in full run 24
+   * - DR-86
+     - The reverse patch is fragile once ``rtl/`` moves on, and "byte for
+       byte" was a single comparison.
+     - medium
+     - ``make base-sources`` checks every copy against the release 1.3 sums
+       and fails on a difference, seen once on a changed file. 9.6 says what
+       to do when ``rtl/`` moves on.
+     - ``make base-sources``; ``make eco-check`` for the change's netlist
+   * - DR-87
+     - The source of release 1.3's bench and vectors is not stated.
+     - medium
+     - 9.6 names them: ``tb/`` with ``tests/cases`` in release 1.3's
+       configuration, and says why the corrected model leaves them
+       unchanged.
+     - ``make vectors-check``; CI's release 1.3 function run
+   * - DR-88
+     - Rebuild commands: release 1.5, why ``NUM_CORES=8``, and what ``make
+       signoff`` runs.
+     - low
+     - 9.6 gives a table of one command per release, the chain of targets
+       and the reason for the thread count.
+     - text only
+   * - DR-89
+     - A frame start during a packet line is not covered in 6.
+     - low
+     - 6.3 cites 8.2: the packet is dropped with the bad length flag and
+       starts no commit.
+     - the cut packet of ``test=packets``

@@ -259,18 +259,21 @@ Word  Content
 8     REMOSAIC_DIRS, the number of remosaic directions built in
 ====  ============================================================
 
-Words 2 and 3 count the packets whose end was read since the previous
-status line's frame start and up to this frame's start, and are then cleared.
+Bits 0 to 2 of word 2 and the count in word 3 cover the packets whose end
+was read after the previous frame start and up to this one, and are then
+cleared. Word 3 counts good packets received, those that this frame defers
+included.
 
-Bit 3 of word 2, commit deferred, is 1 when a good packet missed this frame.
-Its commit was in progress at the frame start, or began on the frame-start
-word itself, so the frame runs without it and the packet takes effect at the
-next frame start (section 6.3). The bit is 0 otherwise. It is taken at each
-frame start like bits 0 to 2, but each frame start sets or clears it anew,
-and ``rst_n`` clears it. The packet that sets it is counted in word 3 of the
-same status line. A dropped packet starts no commit and never sets it.
-Releases up to 1.3 read the bit as 0, so a host cannot tell a release 1.3
-part from a release 1.4 part by it.
+Bit 3 of word 2, commit deferred, describes this frame start alone. It is 1
+when a good packet missed this frame because its commit was part-way through
+at the frame start or began on the frame-start word itself (section 6.3).
+The bit is 0 otherwise, and ``rst_n`` clears it. In the part-way case every
+packet waiting in the shadows misses the frame with it. In the other case
+the frame still uses every earlier packet whose commit had ended. The packet
+that sets the bit is counted in word 3 of the same status line. A dropped
+packet starts no commit and never sets it. Releases before 1.4 read the bit
+as 0, so a 1 marks a release 1.4 or later part and a 0 tells nothing of the
+release.
 
 6 Configuration packets
 =======================
@@ -314,18 +317,79 @@ signature is dropped with the bad signature flag.
 
 A good packet is staged whole and written to the shadow registers only after
 its CRC has been checked, one write a CORE_CLK cycle in packet order, so a
-later write to the same address wins. The commit of N writes ends at most
-7 + N CORE_CLK cycles after the PCLK_IN edge that samples the packet's last
-word, 15 cycles for the longest packet. At each frame start the
-registers in force are loaded from the shadows, unless a commit is in
-progress; in that case the whole set in force is kept and the packet takes
-effect at the next frame start. A packet that ends 24 or more PCLK_IN cycles
-before the frame-start word is therefore used by that frame, one that ends on
-the word just before it is used by the next frame, and no frame ever uses
-part of a packet. Between the two the outcome depends on the packet's length
-and the clocks' phase, and bit 3 of status word 2 tells which way it went
-(section 5.2), whatever addresses the packet writes. Writes to addresses
-not in the register map are ignored.
+later write to the same address wins. Writes to addresses not in the
+register map are ignored, but such a packet is still good and still commits.
+The commit begins on the CORE_CLK cycle that reads the word after the
+packet's last word, and the commit of N writes ends at most 7 + N CORE_CLK
+cycles after the PCLK_IN edge that samples the packet's last word, 15 cycles
+for the longest packet. Two commits never overlap: a packet line holds at
+least 7 words, about 11 CORE_CLK cycles, and the commit before it takes at
+most 8.
+
+Words are counted in PCLK_IN rising edges at the sensor port, blanking
+included. The frame-start word is the first word sampled with ``sen_fv``
+high. A packet that ends k words before it has its last word sampled k
+edges earlier, so k = 1 is the word just before the frame start.
+
+At each frame start the registers in force are loaded with the shadows as
+they stood before that CORE_CLK edge. The load is left out when a commit is
+part-way through, that is, it wrote a slot before the edge and still has a
+slot to write on or after it. There is one set of shadows, and at that
+moment it holds part of the newest packet, so nothing is loaded, the frame
+keeps the set in force of the frame before, and every packet waiting in the
+shadows takes effect together at the next frame start with no commit
+part-way. A commit that begins on the frame-start edge has written nothing
+before it, so the shadows loaded are whole and hold every earlier packet,
+and the new packet waits. A commit whose last write falls on the
+frame-start edge is part-way. In either case the load never takes part of a
+packet.
+
+The table gives what a frame uses, by where the last good packet before its
+start ends. Earlier packets are those whose commit has ended, from the same
+blanking or deferred at an earlier frame start.
+
+===========================  ====================================  ==============  =====
+Last good packet ends        Frame uses                            Packet used by  Bit 3
+===========================  ====================================  ==============  =====
+k = 24 or more               every good packet so far              this frame      0
+k = 2 to 23, commit ended    every good packet so far              this frame      0
+k = 2 to 23, commit          the set in force of the frame         a later frame   1
+part-way                     before, without earlier packets
+k = 1                        every earlier packet, without this    a later frame   1
+                             one
+===========================  ====================================  ==============  =====
+
+A later frame is the next one, unless a commit is part-way at its start as
+well. Between k = 2 and 23 the outcome depends on the packet's length and
+the clocks' phase. By the commit bound above the commit has ended once k
+PCLK_IN periods, at +200 ppm, exceed 7 + N CORE_CLK periods, which is from
+k = 10 for N = 8. The datasheet guarantees the outcome from k = 24, more
+than twice that distance.
+
+``rst_n`` returns the shadows and the set in force to their reset values
+and drops any packet waiting, so the first frame after it starts from the
+reset values and from the packets of its own blanking. ``pclk_rst_n``
+leaves the shadows, the set in force and any waiting packet as they are
+(section 8.1). A packet line cut by the frame start is dropped with the bad
+length flag and starts no commit (section 8.2).
+
+This is the behaviour of every release. Until release 1.5 this section said
+that a commit beginning on the frame-start word kept the whole set in force,
+and the text has been corrected to the parts (design specification, section
+9.5).
+
+6.4 Host software
+-----------------
+
+Bit 3 and status words 4 to 7 tell the host what a frame used only for
+``WIN_WIDTH``, ``WIN_HEIGHT``, ``HDR_RATIO`` and ``LINE_DELAY``. When bit 3
+is 1 and the blanking held more than one good packet, the frame's other
+registers are not known from the status line. Every waiting packet is in
+force in the first later frame whose status line shows bit 3 as 0. A host
+should therefore put the writes of one blanking into one packet of up to
+eight writes and end its last packet at least 24 words, which is well inside
+one line period, before ``sen_fv`` rises. The part-way case then never
+arises, and a packet sent in one blanking is in force for the next frame.
 
 7 Registers
 ===========
@@ -394,8 +458,8 @@ two writes to one address in one packet         the later write wins
 two good packets in one blanking                both committed, in order
 good and bad packet in one blanking             good one committed, bad one
                                                 dropped and flagged
-frame start during a commit                     whole packet applies at the
-                                                next frame start
+frame start during a commit                     whole packet applies at a
+                                                later frame start (section 6.3)
 frame start during a packet line                packet dropped, bad length
 ``pclk_rst_n`` during a commit                  the commit completes
 ``rst_n`` during a commit                       all registers return to reset

@@ -808,24 +808,26 @@ on 2845.8 um by 2160 um, and full runs from 17 on on this outline.
 
 A change after masks keeps the base layers of the released chip and changes
 only its metal and via layers, with the spare cells of section 6.1. The
-flow builds the released database from ``rtl/`` and ``tb/`` as they are,
-and the change stands beside it in ``eco/``: patches to the RTL and the
-bench, which ``make`` applies to copies in ``build/eco``, and a change file
-that names the spare cells and the pins they join. ``flow/metal_eco.tcl``
-applies the change file to the released final database. A sign-off
-configuration of its own (``signoff/ribwort_rmsc_eco.toml``) judges the
-result against the patched RTL, with the limits of the released chip and a
-``[frozen]`` table whose start is the released final database and which
-keeps its base layers, clock tree, ports, pins, pin order and outline.
+change stands in ``eco/`` as the patch of its RTL and a change file that
+names the spare cells and the pins they join. ``flow/metal_eco.tcl`` applies
+the change file to the released final database. A sign-off configuration of
+its own (``signoff/ribwort_rmsc_eco.toml``) judges the result against the
+main line's RTL, with the limits of the released chip and a ``[frozen]``
+table whose start is the released final database and which keeps its base
+layers, clock tree, ports, pins, pin order and outline. Section 9.6 gives how
+the flow gets the released RTL back once the change is in the main line.
 
 The released database must come out of every release run unchanged.
 ``runs/base-1.3.sha256`` holds the SHA-256 of each checkpoint of full run
 21, the rebuild of release 1.3 (``1_synth.v`` to ``8_final.odb``), of its
 DEF, netlists, LEF, SPEF and scan chain report, and a digest of every layer
 of its GDS, whose file differs from run to run only in its date records.
-``make base-check`` compares the base build with it. The flow repeats
-exactly at a fixed thread count (release 1.0.1), and every release run uses
-``NUM_CORES=8``.
+``make base-check`` compares the base build with it. ``runs/eco-1.4.sha256``
+holds the same for the change of release 1.4 as full run 22 built it: the
+synthesis of the main line, the changed checkpoint, the final database, DEF,
+netlists, LEF, SPEF, chain report and GDS layers. ``make eco-check``
+compares the change's build with it. The flow repeats exactly at a fixed
+thread count (release 1.0.1), and every release run uses ``NUM_CORES=8``.
 
 9.1 Release 1.4
 ---------------
@@ -916,14 +918,16 @@ lockup latch.
 
 The next metal-only change follows the same steps.
 
-1. The RTL change is a patch in ``eco/`` against ``rtl/``, which stays the
-   released RTL. The bench change is a patch against ``tb/`` that only
-   adds. The reference model takes the release as a setting, and
-   ``make vectors`` writes the new release's vectors into a folder of their
-   own under ``tests/cases`` (``release_1_4/``), so the released vectors
-   stay as they are. ``eco/design.json`` lists the patched copies and the
-   new vectors for the change's sign-off configuration.
-2. The synthesized netlist of the patched copy shows the new registers and
+1. The RTL change is made in ``rtl/`` and kept as a patch in ``eco/``
+   against the released RTL, so that the base build can take it out again
+   (section 9.6). The bench change is made in ``tb/``, and the released
+   vectors are run with it unchanged. The reference model takes the release
+   as a setting, and ``make vectors`` writes the new release's vectors into
+   a folder of their own under ``tests/cases`` (``release_1_4/``), so the
+   released vectors stay as they are. ``design.json`` lists the main line's
+   RTL and every run for the change's sign-off configuration, and
+   ``design_base.json`` the released RTL and runs.
+2. The synthesized netlist of the main line shows the new registers and
    cones. The released final netlist is searched from named registers
    outward for nets that carry the cones' inputs (the net table above came
    from the fan-in of ``status_word_read[3]_reg/D`` and of
@@ -986,3 +990,109 @@ hop. The flag register's ``RESET_B`` has +1.595 ns of recovery and +5.396 ns
 of removal at the slow corner, +5.834 ns and +1.892 ns at the fast corner.
 In shift mode the setup slack of these ends is over 33 ns and the hold slack
 is as in functional mode.
+
+9.5 Frame-start rule
+--------------------
+
+At each frame start ``rmsc_config`` loads the registers in force from the
+shadows when ``load_in_force = frame_start_now & ~commit_busy``, and the
+flag takes ``write_enable = commit_busy | good_now``. A commit that is
+part-way through (``commit_busy``, high from the cycle after its first write
+to the cycle of its last) keeps the set in force and defers every packet in
+the shadows, since the one set of shadows then holds part of the newest
+packet. A commit that begins on the frame-start tick (``good_now``) writes
+its first slot on that edge, while the load takes the shadows as they stood
+before it, so the frame gets every packet whose commit has ended and the new
+packet waits. Interface datasheet section 6.3 gives the rule by where the
+packet ends, and section 6.4 what host software should do.
+
+The two cases differ when an earlier good packet waits whole in the shadows,
+either from the same blanking or deferred at the previous frame start. Until
+release 1.5 the datasheet read as if the whole set in force were kept in
+both cases, and the reference model did so. Release 1.5 settles it the way
+the chip behaves, for these reasons.
+
+* Every part made so far behaves this way. The logic is the same in every
+  release from 1.0 to 1.4, and parts already built cannot be changed, so the
+  datasheet must describe them. This reason decides it.
+* When the commit begins on the frame-start word, a frame uses every packet
+  that was whole before it started. A packet that the host sent in time, or
+  one deferred at the previous frame start, is not held back by a later one
+  that arrives on the frame-start word. In the part-way case the earlier
+  packets are held back in either reading.
+* No frame uses part of a packet in either reading, since the load takes the
+  shadows as they stood before the frame-start edge and is left out while a
+  commit has written some but not all of its slots.
+* The model's reading would give bit 3 one meaning, that the frame kept the
+  set in force of the frame before, and the host could then know every
+  register of the frame from it. The chip's reading uses packets sent in
+  time one frame sooner, and bit 3 then means only that a packet missed the
+  frame. The datasheet states this in its section 6.4 and tells the host to
+  end its last packet 24 words before the frame start, where the two
+  readings agree.
+* The model's reading would need ``load_in_force`` to take ``write_enable``
+  in place of ``commit_busy``, a further change in metal for new parts
+  only, which would leave parts of two behaviours in the field.
+
+The datasheet therefore states the chip's rule and the model follows it. The
+change is to the documents, the model and the bench, and the masks stay
+those of release 1.4.
+
+9.6 Main line and base sources
+------------------------------
+
+From release 1.5 on, ``rtl/`` and ``tb/`` hold the newest function, release
+1.4's flag included, and CI runs that bench and synthesis. This departs from
+the arrangement of section 9, in which the released RTL stays in ``rtl/``
+and the change is a patch applied to a copy. The next build is one of every
+layer, and it must start from RTL and a bench that hold the function in the
+masks, so the change now lives in ``rtl/``. The released RTL stays exactly
+recoverable by ``make``, which is what the arrangement protects.
+
+The base of the masks stays release 1.3's database. ``make base-sources``
+copies ``rtl/`` to ``build/base/rtl``, applies
+``eco/commit_deferred_rtl.patch`` to the copies in reverse, and checks each
+copy against ``runs/rtl-1.3.sha256``, the SHA-256 of every RTL file at
+release commit ``6c314f2``, so it fails rather than build another RTL.
+``design_base.json`` names those copies as the design's files, with the bench
+of ``tb/`` and the nine runs of release 1.3, which read the vectors of
+``tests/cases`` (made by the model with its release setting at 1.3). The
+flow synthesizes the copies, and ``make base-check`` holds the result to
+full run 21's checksums, its synthesized netlist among them. The change is
+synthesized from ``rtl/`` itself, and ``make eco-check`` holds that netlist,
+with the changed database and its GDS layers, to full run 22's checksums.
+When ``rtl/`` moves on, the reverse patch no longer applies or the sums no
+longer match, and ``make base-sources`` fails. The base's RTL must then be
+taken from its release commit, or the patch remade against the new
+``rtl/``.
+
+``eco/`` keeps what the 1.4 change still needs: the change file
+``commit_deferred.tcl``, which ``flow/metal_eco.tcl`` applies, and the RTL
+patch, which the base build takes out. The bench patch is folded into
+``tb/`` and the change's design file into ``design.json``, and both are gone
+from ``eco/``. The bench in ``tb/`` also runs release 1.3's RTL with release
+1.3's vectors, which read bit 3 as 0, in release 1.3's sign-off
+configuration (``signoff/ribwort_rmsc.toml``, in CI). Those vectors place no
+packet in the band of datasheet section 6.3 and no earlier packet waiting
+when a later one ends on the word before the frame start, so the corrected
+model writes them unchanged.
+
+Each release is rebuilt by one command, with ``NUM_CORES=8``, since the
+flow repeats exactly only at a fixed thread count and the checksums were
+taken at eight.
+
+==========  ===================================================================
+Release     Command
+==========  ===================================================================
+1.3         ``make signoff-base NUM_CORES=8`` here: base sources, the flow to the
+            views, release 1.3's sign-off configuration and the own checks;
+            or ``make signoff NUM_CORES=8`` at ``6c314f2``
+1.4         ``make signoff NUM_CORES=8`` at ``4b66001``
+1.5         ``make signoff NUM_CORES=8`` here: base sources, the flow to the
+            release 1.3 database, the change on it (``make eco-views``), the
+            base and change checks, the change's sign-off configuration, the
+            own checks and the scan shift and reset simulations
+==========  ===================================================================
+
+Releases 1.4 and 1.5 share their masks, so the database that release 1.5's
+command builds is release 1.4's, which ``make eco-check`` shows.

@@ -71,7 +71,9 @@
       "+test=resets +seed=2 +cases=tests/cases/release_1_4",
       "+test=resets +seed=3 +cases=tests/cases/release_1_4",
       "+test=testmode +cases=tests/cases/release_1_4",
-      "+test=deferred +cases=tests/cases/release_1_4"
+      "+test=deferred +cases=tests/cases/release_1_4",
+      "+test=pairs +ppm=200 +seed=1 +cases=tests/cases/release_1_5",
+      "+test=band +ppm=-200 +seed=2 +cases=tests/cases/release_1_5"
     ]
   },
   "spec": "doc/spec.rst",

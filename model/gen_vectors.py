@@ -32,6 +32,7 @@ OP_END = 0xF0000
 EXP_FRAME = 0x10000    # status line of input frame bits 14:0
 EXP_ROW = 0x20000      # row bits 14:0
 EXP_RESET = 0x40000    # reset marker
+EXP_OUTCOME = 0x60000  # the next frame's lines for one outcome, bit 0: 0 A, 1 B
 EXP_OPTIONAL = 0x08000  # line may be cut or missing because a reset follows
 EXP_END = 0xF0000
 
@@ -69,6 +70,7 @@ class Run:
         self.lv = 0
         self.resets = 0
         self.last_packet_end = None
+        self.band = False         # packets may end 2 to 23 words before a frame
 
     # Raw stream building
     def _edges(self, fv, lv):
@@ -79,7 +81,8 @@ class Run:
             self.frames += 1
             if self.last_packet_end is not None:
                 gap = self.cycle - self.last_packet_end
-                assert gap == 1 or gap >= 24, "%s: packet ends %d words before a frame" % (self.name, gap)
+                assert gap == 1 or gap >= 24 or self.band, \
+                    "%s: packet ends %d words before a frame" % (self.name, gap)
         self.fv, self.lv = fv, lv
 
     def _word(self, fv, lv, data):
@@ -152,19 +155,38 @@ class Run:
         for kind, line in out:
             if kind == "status":
                 frames.append([list(line)])
+            elif kind == "alternatives":
+                frames.append(tuple([list(l) for l in lines] for lines in line))
             else:
-                assert frames, "%s: row before a status line" % self.name
+                assert frames and isinstance(frames[-1], list), "%s: row before a status line" % self.name
                 frames[-1].append(list(line))
         assert len(frames) == len(ordinals), \
             "%s: %d frames from the model, %d frame starts" % (self.name, len(frames), len(ordinals))
         for ordinal, lines in zip(ordinals, frames):
-            self.expect_frame(ordinal, lines, self.optional.get(ordinal, ()))
+            if isinstance(lines, tuple):
+                self.expect_outcomes(ordinal, lines)
+            else:
+                self.expect_frame(ordinal, lines, self.optional.get(ordinal, ()))
 
     def expect_frame(self, ordinal, lines, optional=()):
         for row, line in enumerate(lines):
             flag = EXP_OPTIONAL if (row - 1) in optional else 0
             self.expect.append((EXP_FRAME | ordinal if row == 0 else EXP_ROW | (row - 1)) | flag)
             self.expect += [int(v) & 0xFFF for v in line]
+
+    def expect_outcomes(self, ordinal, outcomes):
+        """A frame whose packet may have made it (A) or not (B), A first."""
+        first, second = outcomes
+        assert ordinal not in self.optional, "%s: frame %d has two outcomes and may be cut" % (self.name, ordinal)
+        status_a, status_b = first[0], second[0]
+        assert status_a[4:6] + status_a[7:8] == status_b[4:6] + status_b[7:8], \
+            "%s: frame %d outcomes differ in the window or LINE_DELAY" % (self.name, ordinal)
+        masked = [status_a[:2] + [status_a[2] & ~model.FLAG_DEFERRED] + status_a[3:]] + first[1:]
+        assert masked != [status_b[:2] + [status_b[2] & ~model.FLAG_DEFERRED] + status_b[3:]] + second[1:], \
+            "%s: frame %d outcomes differ only in word 2 bit 3" % (self.name, ordinal)
+        for outcome, lines in enumerate(outcomes):
+            self.expect.append(EXP_OUTCOME | outcome)
+            self.expect_frame(ordinal, lines)
 
     # Files
     def write(self, out_dir):
@@ -797,6 +819,146 @@ def run_deferred(release):
 
 
 # ----------------------------------------------------------------------------
+# Frame-start rule
+# ----------------------------------------------------------------------------
+
+def commit_frame(run, rng, width, height, period):
+    scene = natural_scene(width, height, rng, peak=30000, blobs=2)
+    return add_frame(run, scene_to_raw(scene, 0x80, rng), period, lead=3)
+
+
+def visible_writes(count, ratios, rng):
+    """Writes seen in word 6 and the pixels, never in the window or LINE_DELAY.
+
+    HDR_RATIO comes first and, from two writes on, last again with another
+    value, so a set loaded part-way through the commit differs from both
+    outcomes in word 6."""
+    writes = [(0x002, next(ratios))]
+    if count == 1:
+        return writes
+    pool = [(0x003, rng.randint(2400, 3800)), (0x005, rng.randint(1, 5))]
+    pool += [(0x010 + s, max(0, 512 * s + rng.randint(-300, 300))) for s in range(1, 8)]
+    return writes + rng.sample(pool, count - 2) + [(0x002, next(ratios))]
+
+
+def run_pairs(release):
+    rng = random.Random(88)
+    run = Run("pairs", release)
+    run.band = True
+    width, period = 32, 160
+    ratios = iter(rng.sample(range(0x20, 0x100), 120))
+
+    def frame(height=8):
+        return commit_frame(run, rng, width, height, period)
+
+    def ending(writes, last):
+        run.packet_ending(packet(writes), last)
+
+    run.idle(40)
+    run.packet(packet(window(width, 8)))
+    run.idle(30)
+    start = frame()
+
+    # Pair 1 with the window. P1 (32x12) ends 40 words before and P2 (32x8)
+    # on the word before, so the frame is 32x12 with P1 and the next 32x8.
+    ending(window(width, 12) + [(0x002, next(ratios)), (0x006, 190)], start - 40)
+    ending(window(width, 8) + [(0x002, next(ratios))], start - 1)
+    start = frame(12)
+    run.idle_until(start)
+    start = frame()
+
+    # Pairs 1 and 2 at each length. P1 ends 40 words before frame a, P2 on
+    # the word before it and P3 on the word before frame b. Frame a uses P1,
+    # b uses P1 and P2, and c all three.
+    for count, delay in ((1, 180), (2, 210), (4, 170), (8, 230)):
+        ending([(0x002, next(ratios)), (0x006, delay)], start - 40)
+        ending(visible_writes(count, ratios, rng), start - 1)
+        start = frame()
+        ending(visible_writes(count, ratios, rng), start - 1)
+        start = frame()
+        run.idle_until(start)
+        start = frame()
+
+    # Pair 1 with P2 inside the commit window: A uses both, B neither
+    for distance, count in ((3, 8), (2, 2), (10, 4)):
+        ending([(0x002, next(ratios)), (0x003, rng.randint(2400, 3800))], start - 40)
+        ending(visible_writes(count, ratios, rng), start - distance)
+        run.idle_until(start)
+        start = frame()
+        run.idle_until(start)
+        start = frame()
+
+    # Pair 2 with P2 inside the commit window. P1 is deferred at frame a,
+    # and at frame b A uses both while B keeps frame a's set without P1.
+    for distance, count in ((2, 4), (6, 8), (3, 1)):
+        ending([(0x002, next(ratios)), (0x013, rng.randint(1200, 1800))], start - 1)
+        start = frame()
+        ending(visible_writes(count, ratios, rng), start - distance)
+        run.idle_until(start)
+        start = frame()
+        run.idle_until(start)
+        start = frame()
+
+    # First frame after rst_n with bit 3 set. P1 (32x8) ends well before and
+    # P2 (32x12) on the word before, and without P1 the frame would be
+    # 1920x1080.
+    run.idle_until(start + 2 * period)
+    run.reset(RESET_CORE, [(0, 0, junk(i)) for i in range(RESET_SLACK)])
+    run.idle(40)
+    run.packet(packet(window(width, 8) + [(0x002, next(ratios)), (0x006, 200), (0x003, 3000)]))
+    run.idle(30)
+    last_writes = packet(window(width, 12) + [(0x002, next(ratios))])
+    start = run.cycle + len(last_writes)
+    run.packet_ending(last_writes, start - 1)
+    start = frame()
+    run.idle_until(start)
+    start = frame(12)
+    run.idle_until(start + period)
+    run.flush()
+    return run
+
+
+# (words from the packet's last word to the frame start, writes). In every
+# bench run tried the first four gave outcome B and the next two outcome A,
+# and the next three went either way by phase.
+BAND_CASES = [(2, 8), (3, 5), (4, 8), (5, 8),
+              (2, 1), (7, 8),
+              (2, 2), (4, 5), (6, 8)]
+BAND_CASES += list(zip(range(8, 24), (5, 1, 8, 2, 3) * 4))
+BAND_CASES += [(2, 2), (6, 8)]
+
+
+def run_band(release):
+    rng = random.Random(77)
+    run = Run("band", release)
+    run.band = True
+    width, height, period = 32, 8, 160
+    ratios = iter(rng.sample(range(0x20, 0x100), 120))
+
+    def frame():
+        return commit_frame(run, rng, width, height, period)
+
+    run.idle(40)
+    run.packet(packet(window(width, height)))
+    run.idle(30)
+    start = frame()
+
+    # A frame with two outcomes, then one that uses the packet either way.
+    # Every other one of those has a packet on the word before its start.
+    for number, (distance, count) in enumerate(BAND_CASES):
+        run.packet_ending(packet(visible_writes(count, ratios, rng)), start - distance)
+        run.idle_until(start)
+        start = frame()
+        if number % 2:
+            run.packet_ending(packet(visible_writes(1 + number % 4, ratios, rng)), start - 1)
+        run.idle_until(start)
+        start = frame()
+    run.idle_until(start + period)
+    run.flush()
+    return run
+
+
+# ----------------------------------------------------------------------------
 # Negative case
 # ----------------------------------------------------------------------------
 
@@ -810,13 +972,26 @@ def negative_packets(good):
     return expect
 
 
+def negative_band(good):
+    """The band run's expected output with word 2 bit 3 flipped in outcome B
+    of its first frame with two outcomes and in outcome A of its fifth."""
+    expect = list(good.expect)
+    outcomes = [i for i, v in enumerate(expect) if v & 0xF0000 == EXP_OUTCOME]
+    for block in (outcomes[1], outcomes[8]):
+        assert expect[block + 1] & 0xF0000 == EXP_FRAME
+        expect[block + 2 + 2] ^= model.FLAG_DEFERRED
+    return expect
+
+
 # Vector sets by release and their folders under --out. Release 1.3's set
-# stays where its bench reads it, and later sets hold every run again.
+# stays where its bench reads it, release 1.4's holds every run again, and
+# release 1.5's only the runs of the frame-start rule, with 1.4's model.
 BASE_RUNS = {"workload": run_workload, "latency": run_latency, "images": run_images,
              "packets": run_packets, "resets": run_resets}
 RELEASE_SETS = (
     ("1.3", "", BASE_RUNS),
     ("1.4", "release_1_4", dict(BASE_RUNS, deferred=run_deferred)),
+    ("1.4", "release_1_5", {"pairs": run_pairs, "band": run_band}),
 )
 
 
@@ -851,6 +1026,14 @@ def write_run(run, out):
             f.write("// +expect=packets_bad, the bench was seen to report both words and end\n")
             f.write("// on BENCH FAIL.\n")
             f.write(_pack(negative_packets(run)))
+    if run.name == "band":
+        with open(os.path.join(out, "band_bad.expect.hex"), "w") as f:
+            f.write(HEADER)
+            f.write("// negative case: band.expect.hex with word 2 bit 3 flipped in outcome B\n")
+            f.write("// of frame 1 and outcome A of frame 9. Run with +test=band\n")
+            f.write("// +expect=band_bad, the bench was seen to report both frames and end\n")
+            f.write("// on BENCH FAIL.\n")
+            f.write(_pack(negative_band(run)))
 
 
 if __name__ == "__main__":

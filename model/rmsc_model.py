@@ -385,9 +385,10 @@ def status_line(cfg, frame_number, errors, good, dirs, width, deferred=False):
 # ============================================================================
 
 class _Frame:
-    def __init__(self, cfg, status, start):
+    def __init__(self, cfg, status, start, other=None):
         self.cfg = cfg
         self.status = status
+        self.other = other
         self.width = cfg.win_width
         self.height = cfg.win_height
         self.start = start
@@ -412,6 +413,7 @@ class Chip:
         self.release = release
         self.deferred_flag = RELEASES.index(release) >= RELEASES.index(DEFERRED_FROM)
         self.cfg = cfg.copy() if cfg is not None else Config()
+        self.cfg_other = None
         self.shadow = self.cfg.copy()
         self.frame_number = 0
         self.errors = 0
@@ -485,9 +487,9 @@ class Chip:
             self.errors |= flag
             return
         self.good += 1
+        self._good_ends.append((self._packet_end, self.shadow.copy()))
         for address, data in writes:
             self.shadow.write(address, data)
-        self._good_ends.append(self._packet_end)
 
     # ------------------------------------------------------------------------
     # Frames and lines
@@ -504,30 +506,71 @@ class Chip:
                 raise ValueError("vertical blanking before %d is shorter than"
                                  " five line periods" % index)
 
-        # A commit still running at frame start keeps the whole set in force.
-        committing = False
-        for end in self._good_ends:
+        # Good packets near the frame start. A commit that begins on the
+        # frame-start tick has written nothing yet, so the frame loads the
+        # shadows as they stood before that packet.
+        last = None
+        band = []
+        for end, before in self._good_ends:
             distance = index - end
             if distance == 1:
-                committing = True
+                last = before
             elif distance < COMMIT_WINDOW:
-                raise ValueError("packet ends inside the commit window")
+                band.append(end)
         self._good_ends = []
-        if not committing:
-            self.cfg = self.shadow.copy()
+        if len(band) > 1:
+            raise ValueError("two packets end inside the commit window before"
+                             " frame start %d" % index)
+        if band and last is not None:
+            raise ValueError("packets end inside the commit window and on the"
+                             " word before frame start %d" % index)
 
-        cfg = self.cfg
-        if not (16 <= cfg.win_width <= 1920 and 8 <= cfg.win_height):
-            raise ValueError("window %dx%d out of range at frame start %d"
-                             % (cfg.win_width, cfg.win_height, index))
+        # After a frame start with two outcomes, this one must give the same
+        # result from either set in force, or later frames would have four.
+        outcomes = self._outcomes(self.cfg, last, band)
+        if self.cfg_other is not None and self._outcomes(self.cfg_other, last, band) != outcomes:
+            raise ValueError("frame start %d depends on the outcome of the"
+                             " frame start before it" % index)
 
-        status = status_line(cfg, self.frame_number, self.errors, self.good,
-                             self.dirs, cfg.win_width,
-                             deferred=committing and self.deferred_flag)
+        for cfg, _ in outcomes:
+            if not (16 <= cfg.win_width <= 1920 and 8 <= cfg.win_height):
+                raise ValueError("window %dx%d out of range at frame start %d"
+                                 % (cfg.win_width, cfg.win_height, index))
+        (cfg, deferred), other = outcomes[0], outcomes[1:]
+        if other:
+            cfg_other = other[0][0]
+            if ((cfg.win_width, cfg.win_height, cfg.line_delay)
+                    != (cfg_other.win_width, cfg_other.win_height, cfg_other.line_delay)):
+                raise ValueError("packet inside the commit window before frame"
+                                 " start %d changes the window or LINE_DELAY" % index)
+            other = (cfg_other.copy(), self._status(cfg_other, True))
+        else:
+            other = None
+        self.cfg = cfg
+        self.cfg_other = other[0].copy() if other else None
+
+        status = self._status(cfg, deferred)
         self.frame_number = (self.frame_number + 1) % 4096
         self.errors = 0
         self.good = 0
-        self._frame = _Frame(cfg.copy(), status, index)
+        self._frame = _Frame(cfg.copy(), status, index, other)
+
+    def _outcomes(self, in_force, last, band):
+        """[(set in force, deferred)] for each outcome of a frame start.
+
+        A packet ending inside the commit window gives two, one where its
+        commit has ended (A) and one where it is part-way and the frame keeps
+        the set in force (B)."""
+        if band:
+            return [(self.shadow.copy(), False), (in_force.copy(), True)]
+        if last is not None:
+            return [(last.copy(), True)]
+        return [(self.shadow.copy(), False)]
+
+    def _status(self, cfg, deferred):
+        return status_line(cfg, self.frame_number, self.errors, self.good,
+                           self.dirs, cfg.win_width,
+                           deferred=deferred and self.deferred_flag)
 
     def _start_line(self, frame, index):
         if self.strict and frame.last_start is not None:
@@ -568,7 +611,13 @@ class Chip:
     def _finish_frame(self, frame):
         frame.complete = True
         rows = process_frame(frame.rows, frame.cfg, self.dirs)
-        return [("status", frame.status)] + [("row", row) for row in rows]
+        if frame.other is None:
+            return [("status", frame.status)] + [("row", row) for row in rows]
+
+        # Both outcomes of a packet inside the commit window, A first
+        cfg_other, status_other = frame.other
+        rows_other = process_frame(frame.rows, cfg_other, self.dirs)
+        return [("alternatives", ([frame.status] + rows, [status_other] + rows_other))]
 
     # ------------------------------------------------------------------------
     # Reset of the PCLK_IN domain

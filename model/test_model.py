@@ -55,6 +55,28 @@ def frame_words(raw, period=PERIOD, lead=0, extra_lines=0, extra_words=0):
     return words + blank(4 * period)
 
 
+def frames_of(lines):
+    """Each frame as its lines, or as a pair of them for two outcomes."""
+    frames = []
+    for kind, words in lines:
+        if kind == "alternatives":
+            frames.append(tuple(words))
+        elif kind == "status":
+            frames.append([words])
+        else:
+            frames[-1].append(words)
+    return frames
+
+
+def blanking(placements, length=200):
+    """Blank words holding packet lines, each ending `gap` words before the end."""
+    words = blank(length)
+    for packet, gap in placements:
+        last = length - gap
+        words[last - len(packet) + 1:last + 1] = packet_line(packet)
+    return words
+
+
 def rows_of(lines):
     return [words for kind, words in lines if kind == "row"]
 
@@ -187,7 +209,8 @@ def check_round_trip(packet):
     assert chip.cfg == expected and chip.shadow == expected
 
 
-# (gap from the packet's last word to the frame start, first frame it applies to)
+# (gap from the packet's last word to the frame start, first frame it
+# applies to, None where frame 0 has both outcomes)
 COMMIT_CASES = [(100, 0), (24, 0), (23, None), (2, None), (1, 1)]
 
 
@@ -198,24 +221,22 @@ def check_commit(cases):
         chip = rm.Chip(cfg=small_config())
         words = (blank(5) + packet_line(packet) + blank(gap - 1)
                  + frame_words(raw, lead=1) + frame_words(raw))
+        frames = frames_of(chip.run(words))
         if first is None:
-            try:
-                chip.run(words)
-            except ValueError as error:
-                assert "commit window" in str(error)
-                continue
-            raise AssertionError("gap %d was accepted" % gap)
-
-        lines = chip.run(words)
-        statuses = statuses_of(lines)
-        for frame, status in enumerate(statuses):
+            assert isinstance(frames[0], tuple), gap
+            frames = [frames[0][0], frames[0][1], frames[1]]
+            uses, counts = [True, False, True], [1, 1, 0]
+        else:
+            assert not any(isinstance(frame, tuple) for frame in frames), gap
+            uses = [frame >= first for frame in range(len(frames))]
+            counts = [1, 0]
+        for lines, used, count in zip(frames, uses, counts):
             applied = small_config()
-            if frame >= first:
+            if used:
                 applied.hdr_ratio = 0x20
-            assert status[6] == applied.hdr_ratio, (gap, frame)
-            rows = rows_of(lines)[8 * frame:8 * frame + 8]
-            assert rows == rm.process_frame(raw, applied), (gap, frame)
-        assert [status[3] for status in statuses] == [1, 0], gap
+            assert lines[0][6] == applied.hdr_ratio, (gap, used)
+            assert lines[0][3] == count, (gap, used)
+            assert lines[1:] == rm.process_frame(raw, applied), (gap, used)
 
 
 def _good():
@@ -307,6 +328,85 @@ def check_deferred(release, cases):
             assert rows == rm.process_frame(raw, applied), (release, name)
 
 
+# Frame-start rule, by packets in the blanking before each frame. Each
+# packet is (writes, gap), and each expected frame is (packets used, word 2),
+# or a pair of those for the two outcomes of a packet in the commit window.
+RATIO_1 = [(0x002, 0x30), (0x003, 2000)]
+RATIO_2 = [(0x002, 0x50), (0x013, 900)]
+RULE_CASES = [
+    ("pair 1",
+     [[(RATIO_1, 40), (RATIO_2, 1)], []],
+     [((0,), 8), ((0, 1), 0)]),
+    ("pair 2",
+     [[(RATIO_1, 1)], [(RATIO_2, 1)], []],
+     [((), 8), ((0,), 8), ((0, 1), 0)]),
+    ("pair 1, P2 in the window",
+     [[(RATIO_1, 40), (RATIO_2, 5)], []],
+     [(((0, 1), 0), ((), 8)), ((0, 1), 0)]),
+    ("pair 2, P2 in the window",
+     [[(RATIO_1, 1)], [(RATIO_2, 23)], []],
+     [((), 8), (((0, 1), 0), ((), 8)), ((0, 1), 0)]),
+    ("window, then gap 1",
+     [[(RATIO_1, 2)], [(RATIO_2, 1)], []],
+     [(((0,), 0), ((), 8)), ((0,), 8), ((0, 1), 0)]),
+    ("gap 1 before the window",
+     [[(RATIO_1, 24), (RATIO_2, 1)], [(RATIO_1[:1], 12)], []],
+     [((0,), 8), (((0, 1, 2), 0), ((0,), 8)), ((0, 1, 2), 0)]),
+]
+
+# Placements the model refuses, with a word of its message
+RULE_REFUSED = [
+    ("two in the window",      [[(RATIO_1, 20), (RATIO_2, 2)]],               "two packets"),
+    ("window and gap 1",       [[(RATIO_1, 12), (RATIO_2, 1)]],               "word before"),
+    ("window twice in a row",  [[(RATIO_1, 3)], [(RATIO_2, 3)]],              "depends on the outcome"),
+    ("window changes height",  [[([(0x001, 12)], 3)]],                       "window or LINE_DELAY"),
+    ("window changes delay",   [[([(0x006, 200)], 3)]],                      "window or LINE_DELAY"),
+]
+
+
+def rule_words(blankings, raw):
+    words = []
+    for placements in blankings:
+        packets = [(rm.make_packet(writes), gap) for writes, gap in placements]
+        words += blanking(packets) + frame_words(raw, lead=1)
+    return words
+
+
+def check_rule(release, cases):
+    raw = random_image(8, 16, 6)
+    for name, blankings, frames in cases:
+        writes = [w for placements in blankings for w, _ in placements]
+        chip = rm.Chip(cfg=small_config(), release=release)
+        seen = frames_of(chip.run(rule_words(blankings, raw)))
+        assert len(seen) == len(frames), (release, name)
+        for lines, wanted in zip(seen, frames):
+            pairs = zip(lines, wanted) if isinstance(lines, tuple) else [(lines, wanted)]
+            assert isinstance(lines, tuple) == isinstance(wanted[1], tuple), (release, name)
+            for outcome, (used, flags) in pairs:
+                applied = small_config()
+                for index in used:
+                    for address, data in writes[index]:
+                        applied.write(address, data)
+                if release == "1.3":
+                    flags &= ~rm.FLAG_DEFERRED
+                status = outcome[0]
+                assert status[2] == flags, (release, name, used)
+                assert status[4:8] == [applied.win_width, applied.win_height,
+                                       applied.hdr_ratio, applied.line_delay], (release, name, used)
+                assert outcome[1:] == rm.process_frame(raw, applied), (release, name, used)
+
+
+def check_refused(cases):
+    raw = random_image(8, 16, 7)
+    for name, blankings, message in cases:
+        try:
+            rm.Chip(cfg=small_config()).run(rule_words(blankings + [[]], raw))
+        except ValueError as error:
+            assert message in str(error), (name, error)
+            continue
+        raise AssertionError("%s was accepted" % name)
+
+
 def release_1_3(cases):
     """The cases as release 1.3 reads them, with bit 3 of word 2 always 0."""
     return [(name, packet, gap, tuple(flag & ~rm.FLAG_DEFERRED for flag in flags), first)
@@ -375,6 +475,15 @@ def test_frames():
     check_frames([16, 16])
 
 
+def test_frame_start_rule():
+    check_rule("1.4", RULE_CASES)
+    check_rule("1.3", RULE_CASES)
+
+
+def test_refused_placements():
+    check_refused(RULE_REFUSED)
+
+
 def test_deferred_flag():
     check_deferred("1.4", DEFERRED_CASES)
     check_deferred("1.3", release_1_3(DEFERRED_CASES))
@@ -419,6 +528,12 @@ BAD_CASES = [
     ("round trip, data word",   lambda: check_round_trip(
         _with(rm.make_packet(ROUND_TRIP_WRITES), 4, 0x41))),
     ("commit, gap 23 as good",  lambda: check_commit([(23, 0)])),
+    ("rule, gap 1 keeps P1 out", lambda: check_rule("1.4", [
+        ("pair 1", RULE_CASES[0][1], [((), 8), ((0, 1), 0)])])),
+    ("rule, B takes P1",        lambda: check_rule("1.4", [
+        ("pair 2", RULE_CASES[3][1], [((), 8), (((0, 1), 0), ((0,), 8)), ((0, 1), 0)])])),
+    ("refused, gap 24 as band", lambda: check_refused([("gap 24", [[(RATIO_1, 24), (RATIO_2, 2)]],
+                                                        "two packets")])),
     ("flags, good as bad CRC",  lambda: check_flags([("good", _good(), False, 2)])),
     ("frames, 13 rows",         lambda: check_frames([16, 13])),
     ("deferred, 1.4 as 1.3",    lambda: check_deferred("1.4", release_1_3(DEFERRED_CASES))),

@@ -1,5 +1,5 @@
 # ============================================================================
-# ribwort_rmsc.toml : sign-off configuration of the chip
+# ribwort_rmsc.toml : sign-off of the release 1.3 base
 # ============================================================================
 
 include = "signoff/ribwort_rmsc.limits.toml"

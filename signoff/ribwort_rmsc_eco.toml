@@ -1,5 +1,5 @@
 # ============================================================================
-# ribwort_rmsc_eco.toml : sign-off of release 1.4, a metal-only change
+# ribwort_rmsc_eco.toml : sign-off of the main line, changed in metal
 # ============================================================================
 
 include = "signoff/ribwort_rmsc.limits.toml"

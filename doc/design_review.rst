@@ -885,7 +885,8 @@ release run of 1.5.
      - medium
      - 6.3 states the load as an edge rule, and a last write on the
        frame-start edge is part-way.
-     - text; rule mutants R1 and R2 in ``tb/README.md`` section 9
+     - text; rule mutants R1 to R3 in ``tb/README.md`` section 9.5 (R3
+       is the last write on the edge)
    * - DR-79
      - That two commits never overlap is not shown.
      - medium
@@ -960,4 +961,5 @@ release run of 1.5.
      - low
      - 6.3 cites 8.2: the packet is dropped with the bad length flag and
        starts no commit.
-     - the cut packet of ``test=packets``
+     - text; no vector cuts a packet by the frame start
+       (``tb/README.md`` section 9.6)

@@ -93,8 +93,9 @@ Dynamic supply droop was not analysed (section 8).
 3. Release the resets in either order. ``oclk`` starts toggling after
    ``rst_n`` is released.
 4. Send configuration packets in the vertical blanking before the first
-   frame. They take effect at the next frame start, as the interface
-   datasheet (section 6.3) sets out.
+   frame, the last of them ending at least 24 PCLK_IN words before
+   ``sen_fv`` rises. They then take effect at the next frame start, as the
+   interface datasheet (sections 6.3 and 6.4) sets out.
 
 The chip processes the first complete frame after both resets are released.
 Its output frame starts with a status line that reports the registers in
@@ -184,8 +185,8 @@ centre along x plus y, every cell of the logic regions has a group within
 200 um, and every cell of the corridor and the east strip within 360 um.
 The spare list of the views gives each cell's state, used or free.
 
-7.1 Release 1.4
----------------
+7.1 Releases 1.4 and 1.5
+------------------------
 
 Release 1.4 uses six spare cells of groups g29 and g35 for the
 commit-deferred flag of the status line (interface datasheet 5.2), in new
@@ -202,6 +203,10 @@ Spare cell             Master                Use
 ``spare_g35_aoi21_0``  ``sg13g2_a21oi_1``    flag into status word 2
 ``spare_g35_inv_0``    ``sg13g2_inv_2``      status word bit 3
 =====================  ====================  ==============================
+
+Release 1.5 has the same masks and database as release 1.4. It changes
+the datasheet's commit rule to what every part does (interface datasheet
+6.3), so a board built for release 1.4 needs no change.
 
 The ports, pins, timing views' arcs, clock tree and placement are those of
 release 1.3, and 19 nets are routed again. ``ribwort_rmsc_masks.txt`` in

@@ -21,10 +21,145 @@ Release    Commit       Die                     Recorded run     Main change
 1.4        ``4b66001``  2662.1 x 2160 um        full run 22      flag in metal on 1.3
 =========  ===========  ======================  ===============  ===========================
 
-1 Release 1.4
+1 Release 1.5
 =============
 
 1.1 Changes
+-----------
+
+Release 1.5 changes the documents, the reference model, the bench and the
+repository's layout, and keeps the masks of release 1.4. Its function is
+release 1.4's.
+
+* The main line holds the newest function. The RTL and bench changes of
+  release 1.4 are folded into ``rtl/`` and ``tb/``, ``design.json`` names
+  them with every run, and CI runs that bench, its mutants and coverage and
+  synthesizes it.
+* The base of the masks stays release 1.3's database. ``make base-sources``
+  copies ``rtl/`` to ``build/base``, applies ``eco/commit_deferred_rtl.patch``
+  in reverse and checks every file against ``runs/rtl-1.3.sha256``, the RTL
+  at release commit ``6c314f2`` (specification 9.6). ``design_base.json``
+  names those copies with release 1.3's runs, and ``make base-check`` holds
+  the base to full run 21's checksums as before.
+* ``runs/eco-1.4.sha256`` holds the checksums of release 1.4's change as full
+  run 22 built it (69 entries: the synthesis of the main line, the changed
+  checkpoint, the final database, DEF, netlists, LEF, SPEF, chain report and
+  every GDS layer). ``make eco-check`` compares the change's build with it,
+  and ``make signoff`` runs it.
+* ``eco/`` keeps the change file and the RTL patch. The bench patch and the
+  change's design file are gone, being folded into ``tb/`` and
+  ``design.json``.
+* Interface datasheet 6.3 states the frame-start commit rule as the chip
+  applies it, with a table by where the last packet ends, and a new section
+  6.4 tells host software how to use it. Sections 5.2 and 8.2 agree with it.
+  Specification 9.5 gives the decision and its reasons, 9.6 the main line
+  and the rebuild command of each release.
+* The model follows the rule, and for a packet that ends 2 to 23 words
+  before the frame start it gives both outcomes, which the bench tells
+  apart by the status words in force and the pixels and then checks bit 3
+  against. Two runs are new, ``pairs`` and ``band``, in
+  ``tests/cases/release_1_5``.
+
+The new text was read once against the requirements alone, and the
+findings are DR-72 to DR-89 in the review table.
+
+1.2 The commit rule
+-------------------
+
+A frame start loads the registers in force with the shadows as they stood
+before its edge, unless a commit is part-way through, in which case the
+frame keeps the set in force of the frame before and every waiting packet
+goes in at a later frame start. A commit that begins on the frame-start word
+has written nothing before the edge, so the frame uses every earlier packet
+and the new one waits. Until this release the datasheet and the model kept
+the whole set in force in that second case too, while the chip, in every
+release from 1.0, loaded the earlier packets.
+
+The rule was settled the way the chip behaves. Parts already built behave
+this way and cannot change, which decides it. A packet sent in time is then
+not held back by a later one that arrives on the frame-start word, and no
+frame uses part of a packet either way. The cost is that bit 3 means only
+that a packet missed the frame, so after several packets in one blanking the
+host knows the frame's other registers only from status words 4 to 7. The
+datasheet tells the host to end its last packet 24 words before the frame
+start, where the readings agree. Changing the chip to the old text would have
+needed another change in metal for new parts only and left parts of two
+behaviours in the field. No erratum is raised, since the parts behave as
+the corrected datasheet states.
+
+The table gives the bench's change by file against release 1.4 (commit
+``4b66001``, its bench being ``tb/`` with the patch of that release
+applied).
+
+=============================================  =========================================
+File                                           Change
+=============================================  =========================================
+``tb/ribwort_rmsc_tb.sv``                      158 lines added and 5 removed against
+                                               release 1.4's bench: the ``0x6`` entries of
+                                               a frame with two outcomes, their reading
+                                               and checks, the outcome choice and the
+                                               bit-3 check against it, and the summary
+``tb/README.md``                               sections 5, 9.4 to 9.6 and 10 (release
+                                               1.5) rewritten or added
+``model/rmsc_model.py``                        the rule at k = 1, both outcomes for k = 2
+                                               to 23, the refusals
+``model/gen_vectors.py``                       runs ``pairs`` and ``band``, the bad case
+                                               ``band_bad``, the release 1.5 set
+``model/test_model.py``                        tests of the rule, the two outcomes and the
+                                               refusals, three more bad cases
+``tests/cases/release_1_5/``                   new: ``pairs``, ``band`` and
+                                               ``band_bad`` (5 files)
+``tests/cases/*.hex``, ``release_1_4/*.hex``   unchanged, byte for byte
+``tb/reset_x_tb.sv``, ``tb/scan_shift_tb.sv``  unchanged
+=============================================  =========================================
+
+1.3 Vectors and mutants
+-----------------------
+
+``pairs`` places both pairs of the rule: an earlier packet 40 words before
+the frame start with a later one on the word before it, and a packet
+deferred at one frame start followed by another on the word before the next,
+at 1, 2, 4 and 8 writes, and both pairs again with the later packet 2 to 10
+words before the frame start. Its frame 30 is the first frame after ``rst_n``
+and reads bit 3 as 1 at 32x8, where the old rule would have kept the reset
+window. ``band`` places a packet at every distance from 2 to 23 words at 1
+to 8 writes. The bench checks status words 2 to 7 and every pixel of every
+frame, and for each frame with two outcomes which one it took. In the
+sign-off runs ``pairs`` (+200 ppm, seed 1) took outcome A 3 times and B 3
+times, and ``band`` (-200 ppm, seed 2) A 22 times and B 5 times. Both also
+passed at seeds 1 to 6, each at 0, +200 and -200 ppm, outside the sign-off
+list, which takes twelve runs at most.
+
+The hand mutants of the flag and the rule were run through the twelve
+sign-off runs and four more phases (``tb/README.md`` section 9.5).
+
+======  ==========================================================  ======================
+Mutant  Change                                                      Caught by
+======  ==========================================================  ======================
+1       flag from ``commit_busy`` alone                             packets, deferred,
+                                                                    pairs, band
+2a, 2b  flag in bit 2 or bit 4                                      the same
+3       flag taken every cycle                                      the same
+5       flag from ``good_now`` alone                                pairs, band (survived
+                                                                    in release 1.4)
+6       flag stuck at 0                                             packets, deferred,
+                                                                    pairs, band
+R1      load unless ``write_enable``, the old text's rule           pairs, band
+R2      load at every frame start                                   pairs, band
+R3      load when only the last write is left                       pairs, band (phase
+                                                                    dependent)
+4a, 4b  reset value 1, no reset                                     none: not visible at
+                                                                    the pins
+======  ==========================================================  ======================
+
+Mutants 4a and 4b change only the value the flag holds between a reset and
+the next frame start, which loads it before any status line leaves, so no
+run at the pins can see them.
+
+2 Release 1.4
+=============
+
+2.1 Changes
 -----------
 
 Release 1.4 is the first change after masks. The status line gains the
@@ -85,7 +220,7 @@ File                                           Change
 ``tests/cases/*.hex``                          unchanged
 =============================================  =========================================
 
-1.2 The change in metal
+2.2 The change in metal
 -----------------------
 
 The table gives the six spare cells that release 1.4 uses, by group, master
@@ -130,7 +265,7 @@ cells moved         0
 nets rerouted       19
 ==================  =====
 
-1.3 Masks
+2.3 Masks
 ---------
 
 ``scripts/gds_layers.py`` compared the GDS of full run 22's change with
@@ -160,7 +295,7 @@ The change therefore needs nine new masks: Metal1 to Metal5 and Via1 to
 Via4. TopVia1, TopMetal1, TopVia2 and TopMetal2 are unchanged, and so is
 every mask below Metal1.
 
-1.4 Verdict
+2.4 Verdict
 -----------
 
 Release 1.4 is commit ``4b66001``. Its recorded run, full run 22, was one
@@ -207,7 +342,7 @@ checks passed, ``record`` among them (15 of 15 items against full run 20),
 with ``routing:top_layer`` open. Its DRC and LVS were not run there, and
 rest on full run 21, whose GDS layers the base equals.
 
-1.5 Figures
+2.5 Figures
 -----------
 
 The table compares full run 22 with release 1.3's full run 20, at the slow
@@ -267,7 +402,7 @@ at the fast corner, the new scan hops +0.176 and +0.171 ns of hold at the
 fast corner, and the status word's bit 3 +4.291 ns of setup. The chip's
 worst paths are those of release 1.3.
 
-1.6 Open items
+2.6 Open items
 --------------
 
 The items below are open in release 1.4, with full run 22's figures.
@@ -292,10 +427,10 @@ The items below are open in release 1.4, with full run 22's figures.
 * Four mutants survive the sign-off command's mutant run, as in release 1.3.
 * Only ``NUM_CORES=8`` has been shown to repeat a whole run.
 
-2 Release 1.3
+3 Release 1.3
 =============
 
-2.1 Changes
+3.1 Changes
 -----------
 
 Release 1.3 makes the chip a tape-out base. The RTL, the function, the
@@ -327,7 +462,7 @@ interface datasheet 3.1, ``runs/tapeout-base-1.rst``):
 The new text was read once against the requirements alone, and the findings
 are DR-31 to DR-51 in the review table.
 
-2.2 Verdict
+3.2 Verdict
 -----------
 
 Release 1.3 is commit ``6c314f2``. Its recorded run, full run 20, was one
@@ -357,7 +492,7 @@ check and both simulations passed. Every checkpoint from ``1_synth.v`` to
 own check reports too. Of the sign-off command's 90 figures only the RTL
 simulation's wall time differs. It took 97 minutes.
 
-2.3 Figures
+3.3 Figures
 -----------
 
 The table compares full run 20 with release 1.2's full run 18, at the slow
@@ -413,7 +548,7 @@ worst setup-type slack is now a recovery check on the core reset tree
 (+0.269 ns), and the worst register-to-register setup slack +0.478 ns. The
 falling bank's switching spread is 0.054 ns wider at the slow corner.
 
-2.4 Open items
+3.4 Open items
 --------------
 
 The items below are open in release 1.3, with full run 20's figures.
@@ -436,10 +571,10 @@ The items below are open in release 1.3, with full run 20's figures.
 * Four mutants survive the bench.
 * Only ``NUM_CORES=8`` has been shown to repeat a whole run.
 
-3 Release 1.2
+4 Release 1.2
 =============
 
-3.1 Changes
+4.1 Changes
 -----------
 
 Release 1.2 fixes the outline again at 52% utilization of the area free of
@@ -471,7 +606,7 @@ Sections 6, 7 and 8.2 of the specification describe the floorplan, the
 east branch and the outline. They were read once against the requirements
 alone, and the findings are DR-24 to DR-30 in the review table.
 
-3.2 Verdict
+4.2 Verdict
 -----------
 
 Release 1.2 is commit ``315cd59``. Its recorded run, full run 18, was one
@@ -503,7 +638,7 @@ check and both simulations passed. Every checkpoint from ``1_synth.v`` to
 own check reports too. Of the sign-off command's 90 figures only the
 bench's wall time differs. It took 71 minutes.
 
-3.3 Figures
+4.3 Figures
 -----------
 
 The table compares full run 18 with release 1.1's full run 15, at the slow
@@ -549,7 +684,7 @@ Routed wire                                 2,337,395 um          2,425,184 um
 DRC, LVS, antennas                          clean                 clean
 ==========================================  ====================  ====================  ==============
 
-3.4 Open items
+4.4 Open items
 --------------
 
 The items below are open in release 1.2, with full run 18's figures.
@@ -572,10 +707,10 @@ The items below are open in release 1.2, with full run 18's figures.
 * The tree keeps 1,707 trims.
 * Only ``NUM_CORES=8`` has been shown to repeat a whole run.
 
-4 Release 1.1
+5 Release 1.1
 =============
 
-4.1 Changes
+5.1 Changes
 -----------
 
 Release 1.1 lowers the power of the clock network. In release 1.0.1 the
@@ -597,7 +732,7 @@ statement of the rules and no change to the structure. The RTL, the
 constraints, the floorplan, the trunk and taps and the gate copies are
 those of release 1.0.1.
 
-4.2 Verdict
+5.2 Verdict
 -----------
 
 Release 1.1 is commit ``1559ce6``. Its recorded run, full run 15, was one
@@ -624,7 +759,7 @@ own check reports too. Of the sign-off command's 90 figures only the
 bench's wall time differs. It took 103 minutes, beside the project's CI run
 for its first minutes.
 
-4.3 Figures
+5.3 Figures
 -----------
 
 The table gives the figures of full run 15 at the slow corner (1.08 V,
@@ -677,7 +812,7 @@ clock gate copy's enable and the trims in front of the copies are lighter.
 Skew at the slow corner rose by 0.035 ns and hold at the fast corner fell
 by 0.011 ns.
 
-4.4 Open items
+5.4 Open items
 --------------
 
 The items below are open in release 1.1, with full run 15's figures.
@@ -693,10 +828,10 @@ The items below are open in release 1.1, with full run 15's figures.
   was not tried.
 * Only ``NUM_CORES=8`` has been shown to repeat.
 
-5 Release 1.0.1
+6 Release 1.0.1
 ===============
 
-5.1 Changes
+6.1 Changes
 -----------
 
 Release 1.0.1 makes the flow repeat exactly. Release 1.0 did not rebuild to
@@ -710,7 +845,7 @@ name order, and make fixes the Python string hash for the layout scripts
 (``runs/repeat-1.rst``). The RTL, the constraints, the floorplan and the
 structure of the clock tree are those of release 1.0.
 
-5.2 Verdict
+6.2 Verdict
 -----------
 
 Release 1.0.1 is commit ``f5f7477``. Its recorded
@@ -741,7 +876,7 @@ equal to full run 11's as in section 5 of ``runs/repeat-1.rst``. It took 102
 minutes at ``NUM_CORES=8`` on a machine of 15 cores, beside a trial run of
 the clock tree.
 
-5.3 Figures
+6.3 Figures
 -----------
 
 The table gives the figures of full run 11 (and of full run 12, which are
@@ -791,7 +926,7 @@ range of release 1.0's rebuilds (setup +0.310 to +0.447 ns, hold +0.032 to
 drew. The worst setup path ends at a clock gate copy's enable, as in
 release 1.0.
 
-5.4 Open items
+6.4 Open items
 --------------
 
 The items below are open in release 1.0.1, with full run 11's figures.
@@ -817,10 +952,10 @@ Thread count                        the flow repeats at a fixed
                                     figures are those of 8
 ==================================  ==========================================
 
-6 Release 1.0
+7 Release 1.0
 =============
 
-6.1 The chip
+7.1 The chip
 ------------
 
 ribwort-rmsc is a Quad-Bayer HDR fusion and remosaic companion chip in IHP
@@ -838,7 +973,7 @@ The chip is one flat level, ``ribwort_rmsc``, on a die of 2845.8 x 2160 um
 with 67 pads, ten SRAM macros and 42,283 placed standard cells. Every
 register is on one of five scan chains.
 
-6.2 Verdict
+7.2 Verdict
 -----------
 
 Release 1.0 was built and judged by one command from a clean checkout of
@@ -858,7 +993,7 @@ not signed off. SIGNOFF PASS was not reached, and the sign-off command's
 Release 1.0 is commit ``9f2f8a3``, which adds these notes. The commits after
 ``62044e9`` change only documents and records, and no build input.
 
-6.3 Figures
+7.3 Figures
 -----------
 
 The table gives the figures of full run 7 at the slow corner (1.08 V,
@@ -902,7 +1037,7 @@ Coverage, lines / branches                  100% / 99.3%
 Scan shift, five chains                     0 mismatches
 ==========================================  ==========================================
 
-6.4 Hand-off views
+7.4 Hand-off views
 ------------------
 
 ``make views`` builds the views from a clean checkout into
@@ -914,7 +1049,7 @@ The README lists each view with the stage that makes it. The pinout
 (``doc/interface.rst``, with section 3.5 generated from full run 7's
 reports) and the integration notes (``doc/integration.rst``) go with them.
 
-6.5 Open items
+7.5 Open items
 --------------
 
 The items below are open in release 1.0.

@@ -159,7 +159,7 @@ The records:
   logic,timing,layout`` of the change's sign-off configuration.
 * ``full-22``, the recorded run of release 1.4 (SIGNOFF OPEN, only
   ``routing:top_layer`` open), is described in ``doc/release.rst``, section
-  1, with ``full-22-eco.png`` (the change's cells and nets on the routed
+  2, with ``full-22-eco.png`` (the change's cells and nets on the routed
   chip), ``full-22-route.png`` and ``full-22-interface.txt``. Its base equals
   full run 21 in every entry of ``base-1.3.sha256``, which
   ``scripts/base_manifest.py`` wrote from full run 21. Full run 23, the

@@ -10,58 +10,46 @@ forwarded clock. The core runs at 117.6 MHz (8.503 ns at the slow corner,
 `ribwort_rmsc`, with its pad ring, ten SRAM macros and 24,341 logic cells at
 synthesis, on a die of 2662.1 um by 2160 um.
 
-Release 1.4 (commit `4b66001`, notes in `doc/release.rst`) adds a
-commit-deferred flag to the status line (interface datasheet 5.2, word 2
-bit 3), which tells software when a configuration packet missed its frame.
-It is a change in the metal and via layers alone on the base layers of
-release 1.3, made with six of the spare cells (specification 9). `rtl/` and
-`tb/` stay release 1.3's, so the flow rebuilds the release 1.3 database,
-and `make base-check` holds it to the checksums of full run 21
-(`runs/base-1.3.sha256`). The RTL and bench changes are patches in `eco/`
-that `make` applies to copies, the change file `eco/commit_deferred.tcl`
-names the spares and the pins they join, and `flow/metal_eco.tcl` applies it
-to the routed database of release 1.3 and routes only the 19 nets that it
-touches. The change's own sign-off configuration
-(`signoff/ribwort_rmsc_eco.toml`) judges it against the patched RTL, with
-the limits of release 1.3 and a `[frozen]` table that keeps the base
-layers, clock tree, ports, pins, pin order and outline of release 1.3.
+Release 1.5 (notes in `doc/release.rst`, section 1) keeps the masks of
+release 1.4 and settles which configuration packets a frame uses when a
+packet ends near its frame start. Interface datasheet 6.3 now states the
+rule as the chip has always applied it: a frame start loads the shadows as
+they stood before its edge unless a commit is part-way through, so a packet
+whose commit begins on the frame-start word waits while every earlier packet
+is used. Section 6.4 tells host software how to use it, and specification
+9.5 gives the decision and its reasons. The reference model follows the rule
+and gives both outcomes for a packet that ends 2 to 23 words before the
+frame start, and the bench tells them apart by the status words in force and
+the pixels and checks the commit-deferred flag (status word 2 bit 3)
+against the outcome. Two runs are new, `pairs` and `band`.
 
-Release 1.4 was built and judged as one command from a clean checkout of
-commit `5cbea81` (`make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`, full run
-22). The release commit adds only that run's record, documents and a corrected
-bad case of the spare check, and no build input. The base came out equal to full run 21 in all 80 entries of
-the checksum manifest. The sign-off command gave SIGNOFF OPEN with 28 checks passed:
-every check passes but one item, `routing:top_layer`, which flags the 45
-chip ports because they are the kit's bond pads on TopMetal2. That item
-stands in `signoff/pending` as a `tool:` row, beside the own check
-`scripts/layer_check.tcl`, which finds no signal or clock wire above Metal5.
-`frozen` counts 0 cells added, removed, resized or moved and 19 nets
-rerouted, and the change needs nine masks, Metal1 to Metal5 and Via1 to
-Via4, with every layer below Metal1 equal. Every own check passes, the scan
-shift and reset simulations too. Because of the one open row the chip is not
-signed off: SIGNOFF PASS is not reached, and the `--release` run of the
-sign-off command was not made, since it admits no open item.
+`rtl/` and `tb/` now hold the main line, release 1.4's flag included. The
+base of the masks is still the database of release 1.3: `make base-sources`
+copies `rtl/` to `build/base`, takes the change's patch
+(`eco/commit_deferred_rtl.patch`) out again and checks every file against
+the release 1.3 RTL (`runs/rtl-1.3.sha256`). The flow builds that base, and
+`make base-check` holds it to the checksums of full run 21
+(`runs/base-1.3.sha256`). The change file `eco/commit_deferred.tcl` names
+six spare cells and the pins they join, `flow/metal_eco.tcl` applies it to
+the base's routed database in metal alone, and `make eco-check` holds the
+result to the checksums of release 1.4's full run 22
+(`runs/eco-1.4.sha256`). `eco/` keeps those two files only. The sign-off
+configuration `signoff/ribwort_rmsc_eco.toml` judges the changed database
+against the main line, with the limits of release 1.3 and a `[frozen]` table
+that keeps the base layers, clock tree, ports, pins, pin order and outline
+of release 1.3.
 
-Full run 23 rebuilt the release commit `4b66001` and passed `record` against
-full run 22 (SIGNOFF OPEN, 29 checks passed, `record` 16 of 16, only
-`routing:top_layer` open; every own check and both simulations passed). Its
-build was made by `make eco-views NUM_CORES=8` from a clean checkout of
-commit `5cbea81`, beside full run 22, since the release commit changes no
-build input. The checkout was then moved to the release commit, where `make
-signoff NUM_CORES=8` found every stage current and ran the views, the base
-check, the sign-off command, the own checks and the simulations (58
-minutes). Every checkpoint, netlist, DEF, LEF and SPEF of the base and the
-change equals full run 22's (SPEF apart from its date line), both GDS files
-equal it layer by layer, the own check reports are identical, and of the
-sign-off command's 95 figures only the RTL simulation's wall time differs.
+@VERDICT@
 
-Release 1.3 stays buildable and signable from its release commit `6c314f2`
-by `make signoff NUM_CORES=8` (full run 21), and from this repository by
-`make signoff-base NUM_CORES=8`, which builds the same base and runs release
-1.3's sign-off configuration on it. That configuration was run once from
-commit `5cbea81` with `--only function,logic,timing,layout,record` on the
-base built for full run 23: 25 checks passed, `record` 15 of 15 against full
-run 20, with only `routing:top_layer` open; DRC and LVS were left out there.
+Each release is rebuilt by one command from committed files, at
+`NUM_CORES=8` since the flow repeats exactly only at a fixed thread count.
+Release 1.5 is `make signoff NUM_CORES=8` here. Release 1.4 is `make
+signoff NUM_CORES=8` at its release commit `4b66001`, and its database is
+the one that release 1.5 builds. Release 1.3 is `make signoff-base
+NUM_CORES=8` here, which builds the same base and runs release 1.3's
+sign-off configuration (`signoff/ribwort_rmsc.toml` with
+`design_base.json`, its RTL and runs read with the bench of `tb/`), or
+`make signoff NUM_CORES=8` at `6c314f2` (full run 21).
 
 Each release is named by its commit; the repository holds no tags.
 
@@ -138,17 +126,18 @@ rows (`tb/README.md`, section 1).
 
 The specification, interface datasheet, pinout, integration notes and review
 table are in `doc/`, the reference model and vector generator in `model/`,
-the RTL in `rtl/` and the self-checking testbench in `tb/`, both as release
-1.3 has them, and the release 1.4 change in `eco/`. The flow in `flow/`
-takes the chip from synthesis to a sealed and filled GDS, one script per
-stage with a checkpoint each: synthesis, floorplan and pad ring, macros,
-power grid, placement with scan chains, the designed clock tree, hold repair
-by corner and mode, global routing with repair and antennas, detailed
-routing, two ECO rounds on the routed and extracted database, the final
-database with its netlist, parasitics and LEF, and the GDS. The metal-only
-change then runs on that final database in `build/eco/`: synthesis of the
-patched RTL for equivalence, the change (`flow/metal_eco.tcl`), the final
-database and the GDS of release 1.4.
+the RTL in `rtl/` and the self-checking testbench in `tb/`, both the main
+line, and what the release 1.4 change still needs in `eco/`. The flow in
+`flow/` takes the release 1.3 base from synthesis to a sealed and filled
+GDS, one script per stage with a checkpoint each: synthesis, floorplan and
+pad ring, macros, power grid, placement with scan chains, the designed clock
+tree, hold repair by corner and mode, global routing with repair and
+antennas, detailed routing, two ECO rounds on the routed and extracted
+database, the final database with its netlist, parasitics and LEF, and the
+GDS. The metal-only change then runs on that final database in
+`build/eco/`: synthesis of the main line for equivalence, the change
+(`flow/metal_eco.tcl`), the final database and the GDS of releases 1.4
+and 1.5.
 
 Every limit and goal of the table above is met in full run 22. Open:
 
@@ -171,16 +160,20 @@ Every limit and goal of the table above is met in full run 22. Open:
   within 360 um, the logic regions' cells within 200 um
   (specification 6.1). The used spares' groups keep 16 and 18 of their 20
   cells.
-* The new flag is checked only where the datasheet fixes it: a packet whose
-  last word is the word just before the frame-start word, or one that ends
-  24 or more PCLK_IN cycles before it. Between the two it depends on the
-  clocks' phase, and the model refuses such packets. Two hand mutants of the
-  flag's reset value and one that takes `good_now` alone survive for that
-  reason (`tb/README.md`, section 9.5).
-* The model and the RTL differ on the registers in force when a frame start
-  defers a packet while an earlier good packet still waits in the shadows,
-  which no vector of either release places (`tb/README.md`, section 9.6).
-  The logic is that of release 1.3.
+* Hand mutants 4a and 4b of the flag (reset value 1, no reset) survive,
+  since every frame start loads the flag before its status line leaves and
+  no run at the pins can see the reset value (`tb/README.md`, section 9.5).
+  Rule mutant R3 (loading when only the last write is left) is caught only
+  where the phase gives outcome B at that write; both sign-off runs catch
+  it.
+* Outcome B of the band is seen only from 2 to 6 words before the frame
+  start at the bench's clocks, and no other clock periods are run. The
+  placements the model refuses, a reset during a commit, `pclk_rst_n` while
+  a packet waits, and a packet line cut by the frame start are not in the
+  vectors (`tb/README.md`, section 9.6).
+* The sign-off command takes twelve bench runs at most, so each new run is
+  in the sign-off list at one phase. Their other 34 phases ran outside it,
+  on the RTL alone.
 * The sign-off timing does not analyse crosstalk delay or noise, dynamic
   supply droop, signal electromigration, variation beyond the flat derate,
   ageing, simultaneous switching noise or synchronizer MTBF, since no tool
@@ -195,11 +188,11 @@ Every limit and goal of the table above is met in full run 22. Open:
 
 ## Hand-off views
 
-`make eco-views` builds the hand-off package of release 1.4 from a clean
-checkout (it runs the flow and the change to the GDS first) and collects it
-in `build/eco/views/`. `make views` collects release 1.3's in
+`make eco-views` builds the hand-off package of releases 1.4 and 1.5, which
+share one database, from a clean checkout (it runs the flow and the change
+to the GDS first) and collects it in `build/eco/views/`. `make views` collects release 1.3's in
 `build/flow/views/`. The table lists each view with the stage that makes
-it, for release 1.4.
+it, for releases 1.4 and 1.5.
 
 | View | File in `build/eco/views/` | Made by |
 |---|---|---|
@@ -224,21 +217,22 @@ with the IHP SG13G2 kit in `$PDK_ROOT`. `build/` holds every result and can
 be a link to a cache folder.
 
 The test command is `bash .ci/run`, which CI runs on a clean checkout. It
-runs the model's self-test, checks that `tests/cases/` (both releases'
-vectors) equals a fresh generation, runs `signoff run
-signoff/ribwort_rmsc.toml --only lock,design,bench,mutants,coverage` for
-release 1.3 and the same with `signoff/ribwort_rmsc_eco.toml` on the patched
-copies for release 1.4, synthesizes the patched RTL (`make eco-synth`),
-builds the flow through placement (`make place`), runs `signoff run
---early` on the placed database, the placement check (`make
-check-placement`) and the spare check on the placed design (`make
-check-spares`). It prints `N passed, N failed`. Its run at the release
-commit `4b66001` took 6.8 minutes on 8 threads of a 15-core machine, beside
-full run 23 (9.3 minutes at `5cbea81`, beside two full runs).
+runs the model's self-test, checks that `tests/cases/` (the three releases'
+vectors) equals a fresh generation, makes the release 1.3 RTL
+(`make base-sources`) and runs `signoff run signoff/ribwort_rmsc.toml
+--only lock,design,bench,mutants,coverage` on it, runs the same with
+`signoff/ribwort_rmsc_eco.toml` on the main line, synthesizes the main line
+(`make eco-synth`), builds the base flow through placement (`make place`),
+runs `signoff run --early` on the placed database, the placement check
+(`make check-placement`) and the spare check on the placed design (`make
+check-spares`). It prints `N passed, N failed`. Its run at commit `b69f20f`
+took 6.2 minutes on 8 threads of a 15-core machine, beside full run 24.
 
 The bench's checks were seen to fail on purpose: the run `+test=packets
 +expect=packets_bad` compares against an expected file with one status word
-and one pixel changed and fails naming both, and the mutant run of `signoff`
+and one pixel changed and fails naming both, the run `+test=band
++expect=band_bad` against one with bit 3 flipped in two frames with two
+outcomes and fails naming both, and the mutant run of `signoff`
 plants faults in the RTL that the bench must catch. `tb/README.md` lists every
 check, the failure that each was seen to give, and the mutants that survive.
 
@@ -263,14 +257,16 @@ machine.
 | `make views` | the hand-off views in `build/flow/views/`: GDS, LEF, Liberty and SPEF for each corner, netlist, SDC of both modes, spare-cell list | 1 min |
 | `make checks` | the own skew, spread, window, duty, utilization, spare, layer and current-density checks on the final database | 2 min |
 | `make scan-sim`, `make reset-sim` | the scan shift and four-state reset simulations on the final netlist | 2.5 min together |
-| `make eco-sources`, `eco-synth` | the patched copies of the RTL and the bench in `build/eco/`, and the synthesis of the patched RTL for equivalence | 20 s |
+| `make base-sources` | the release 1.3 RTL in `build/base/rtl`: `rtl/` copied, the change's patch taken out and every file checked against `runs/rtl-1.3.sha256` | 1 s |
+| `make eco-synth` | the synthesis of the main line in `build/eco/`, for equivalence | 20 s |
 | `make metal-eco`, `eco-final`, `eco-gds` | the metal-only change on `build/flow/8_final.odb`, its final database, netlist, parasitics and GDS in `build/eco/` | 10 min |
-| `make eco-views` | the hand-off views of release 1.4 in `build/eco/views/`, the masks report among them | 3 min |
+| `make eco-views` | the hand-off views of releases 1.4 and 1.5 in `build/eco/views/`, the masks report among them | 3 min |
 | `make gds-compare` | the GDS of the change against the base's, layer by layer (`scripts/gds_layers.py`) | 1.5 min |
 | `make gds-layers-cases` | the compare on a file against itself, and on a copy with one cell moved by a site, which must fail | not timed as a target; each compare took 1.5 min |
 | `make base-check` | the base build against `runs/base-1.3.sha256` (`scripts/base_manifest.py`) | 4 min |
-| `make eco-images` | the change's picture with its cells and nets, and the routing and clock pictures of release 1.4 | 1 min |
-| `make signoff-function-eco` | bench, mutants and coverage of release 1.4 on the patched copies | 4 min |
+| `make eco-check` | the change's build against `runs/eco-1.4.sha256`, the checksums of release 1.4's full run 22 | 3 min |
+| `make eco-images` | the change's picture with its cells and nets, and the routing and clock pictures of the changed chip | 1 min |
+| `make signoff-function-eco` | bench, mutants and coverage of the main line | 4 min |
 | `make signoff` | release 1.4: the flow, the change and the views, the base check, the sign-off command on `signoff/ribwort_rmsc_eco.toml` and every own check on the change; `SIGNOFF_ARGS=--record` renews its rows of `runs/signoff.csv` | 105 min in full run 22: 50 to the views, 4 for the base check, 49 for the sign-off command (its DRC 48 min, beside the other checks), 3 for the own checks and the simulations |
 | `make signoff-base` | release 1.3 alone: its views, the sign-off command on `signoff/ribwort_rmsc.toml` and every own check on the base | 104 min in full run 20, as `make signoff` of release 1.3 |
 | `make pinout` | `doc/pinout.rst` and its pad-ring picture from the final database | 3 s |

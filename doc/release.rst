@@ -156,6 +156,100 @@ Mutants 4a and 4b change only the value the flag holds between a reset and
 the next frame start, which loads it before any status line leaves, so no
 run at the pins can see them.
 
+1.4 Verdict
+-----------
+
+Release 1.5's recorded run, full run 24, was one command from a clean
+checkout of commit ``b1110ab``, whose build inputs the release commit keeps
+unchanged (it adds only documents)::
+
+   make signoff NUM_CORES=8 SIGNOFF_ARGS=--record
+
+The base came out equal to full run 21 in all 80 entries of
+``runs/base-1.3.sha256`` and the change equal to full run 22 in all 69
+entries of ``runs/eco-1.4.sha256``, so the database, netlists, parasitics
+and every GDS layer are release 1.4's. The sign-off command (version 1.6d)
+on ``signoff/ribwort_rmsc_eco.toml`` gave SIGNOFF OPEN with 28 checks
+passed, ``frozen``, ``equiv`` and ``rtl`` among them, and one item open,
+``routing:top_layer``, the ``tool:`` row of release 1.0, which was tried
+again and still flags the 45 bond pads. The twelve bench runs passed on the
+RTL, and all 24 gate-level runs on the synthesized and final netlists,
+``pairs`` and ``band`` among them, each from four initial states. Every own
+check (eight), the scan shift simulation (five chains, chain 0 at 1,676
+registers, no mismatch) and the four-state reset simulation passed. The 14
+figures recorded equal full run 22's rows, and of the command's 95 figures
+only the RTL simulation's wall time differs (3.23 s against 2.75 s, for two
+more runs). The chip is not signed off, and the ``--release`` run was not
+made, since it admits no open item. The run took 91 minutes at
+``NUM_CORES=8`` on a machine of 15 cores, 42 of them in the sign-off
+command (its DRC 42 minutes), beside the build of full run 25 for its first
+40 minutes and a CI run.
+
+Release 1.3's configuration (``signoff/ribwort_rmsc.toml``, with
+``design_base.json`` and the bench of ``tb/``) was run from commit
+``c3461e5`` on the base built for full run 25 with ``--only
+function,logic,timing,layout,record``: 25 checks passed, ``record`` 15 of
+15 against full run 20, with ``routing:top_layer`` open. Its DRC and LVS
+were not run there.
+
+1.5 Figures
+-----------
+
+Every figure of the changed chip equals release 1.4's (section 2.5), since
+the database is the same file for file. The table gives the figures that
+the release changes, from full runs 22 and 24.
+
+==========================================  ====================  ====================  ==============
+Figure                                      Release 1.4,          Release 1.5,          Limit or goal
+                                            full run 22           full run 24
+==========================================  ====================  ====================  ==============
+Bench runs in the sign-off list             10                    12
+Gate-level runs                             20 of 20              24 of 24
+Outcomes A / B in ``pairs``                 --                    3 / 3
+Outcomes A / B in ``band``                  --                    22 / 5
+Hand mutants of flag and rule caught        5 of 8                9 of 11
+Sign-off mutants, all / control             86.7 / 100%           86.7 / 100%           85 / 70%
+Coverage, lines / branches                  100 / 99.3%           100 / 99.3%           90%
+Base manifest, equal entries                80 of 80              80 of 80
+Change manifest, equal entries              --                    69 of 69
+Setup slack, slow / typical / fast          +0.269 / +2.047 /     the same              >= 0
+                                            +2.357 ns
+Hold slack, slow / typical / fast           +0.214 / +0.126 /     the same              >= 0
+                                            +0.063 ns
+Clock network power                         23.69 mW              23.69 mW              24.0 mW
+DRC, LVS, antennas                          clean                 clean
+==========================================  ====================  ====================  ==============
+
+1.6 Open items
+--------------
+
+The items below are open in release 1.5, with full run 24's figures.
+
+* ``routing:top_layer``, the ``tool:`` row, for both sign-off
+  configurations: the sign-off command counts the 45 bond pads on TopMetal2
+  as signal wire. ``scripts/layer_check.tcl`` passes on 43,555 nets.
+* The margins of release 1.3 stand: the clock network at 23.69 mW against
+  24.0 mW, the falling bank's switching spread at 0.902 ns against 1.0 ns
+  at the slow corner, and the slow recovery slack of +0.269 ns.
+* Hand mutants 4a and 4b of the flag's reset value survive, since no run at
+  the pins can see it. Rule mutant R3 is caught only where the phase gives
+  outcome B at a commit's last write, in both sign-off runs and in two of
+  four further phases.
+* Outcome B of the band shows only from 2 to 6 words at the bench's
+  clocks. The placements that the model refuses, a reset during a commit,
+  ``pclk_rst_n`` while a packet waits, and a packet line cut by the frame
+  start are not in the vectors (``tb/README.md`` 9.6).
+* The sign-off command takes twelve bench runs, so ``pairs`` and ``band``
+  are in its list at one phase each. Their other phases ran on the RTL
+  only, outside it.
+* The base's RTL comes from ``rtl/`` by a reverse patch, which fails by
+  design once ``rtl/`` moves on (specification 9.6).
+* No test patterns are generated for the chain lengths.
+* Crosstalk, dynamic droop and the other effects of the integration notes,
+  section 8, are not analysed.
+* Four mutants survive the sign-off command's mutant run, as in release 1.3.
+* Only ``NUM_CORES=8`` has been shown to repeat a whole run.
+
 2 Release 1.4
 =============
 

@@ -58,6 +58,7 @@ metal-eco E2, all routed   (build)  logic     --          --      --      --    
 metal-eco E7, nets held    (build)  timing    +0.269      --      +0.063  --         0    790,182
 full-22, recorded, 1.4     5cbea81  sign-off  +0.269      --      +0.063  0          0    790,182
 full-23, rebuild of 1.4    4b66001  sign-off  +0.269      --      +0.063  0          0    790,182
+full-24, recorded, 1.5     b1110ab  sign-off  +0.269      --      +0.063  0          0    790,182
 =========================  =======  ========  ==========  ======  ======  =========  ===  =========
 
 The records:
@@ -165,6 +166,12 @@ The records:
   ``scripts/base_manifest.py`` wrote from full run 21. Full run 23, the
   rebuild of the release commit ``4b66001`` (built at ``5cbea81``, signed
   at the release commit), equals it file for file and passed ``record``.
+* ``full-24``, the recorded run of release 1.5 (SIGNOFF OPEN, only
+  ``routing:top_layer`` open), is described in ``doc/release.rst``, section
+  1. Its base equals full run 21 in every entry of ``base-1.3.sha256`` and
+  its change equals full run 22 in every entry of ``eco-1.4.sha256``, which
+  ``scripts/base_manifest.py`` wrote from full run 22, so the pictures and
+  the interface excerpt of full run 22 stand for it.
 
 In placement-1 the TNS and the worst slack of all clocks (-1.047 ns) come from
 the 14 serializer pins, which are checked against an ideal OCLK before the

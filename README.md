@@ -39,7 +39,26 @@ against the main line, with the limits of release 1.3 and a `[frozen]` table
 that keeps the base layers, clock tree, ports, pins, pin order and outline
 of release 1.3.
 
-@VERDICT@
+Release 1.5 was built and judged as one command from a clean checkout of
+commit `b1110ab` (`make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`, full run
+24, 91 minutes). The release commit adds only documents to it. The base came
+out equal to full run 21 in all 80 entries of its manifest and the change
+equal to full run 22 in all 69 entries of its own, so the masks, netlists
+and parasitics of release 1.5 are release 1.4's. The sign-off command gave
+SIGNOFF OPEN with 28 checks passed: every check passes but one item,
+`routing:top_layer`, which flags the 45 chip ports because they are the
+kit's bond pads on TopMetal2. That item stands in `signoff/pending` as a
+`tool:` row, beside the own check `scripts/layer_check.tcl`, which finds no
+signal or clock wire above Metal5. `frozen` counts 0 cells added, removed,
+resized or moved and 19 nets rerouted, as in release 1.4. The bench's
+twelve runs pass on the RTL and all 24 gate-level runs pass on the
+synthesized and final netlists, `pairs` and `band` among them. Every own
+check passes, the scan shift and reset simulations too. The 14 figures that
+the run recorded equal those of full run 22, and of the sign-off command's
+95 figures only the RTL simulation's wall time differs. Because of the one
+open row the chip is not signed off: SIGNOFF PASS is not reached, and the
+`--release` run of the sign-off command was not made, since it admits no
+open item.
 
 Each release is rebuilt by one command from committed files, at
 `NUM_CORES=8` since the flow repeats exactly only at a fixed thread count.
@@ -49,7 +68,13 @@ the one that release 1.5 builds. Release 1.3 is `make signoff-base
 NUM_CORES=8` here, which builds the same base and runs release 1.3's
 sign-off configuration (`signoff/ribwort_rmsc.toml` with
 `design_base.json`, its RTL and runs read with the bench of `tb/`), or
-`make signoff NUM_CORES=8` at `6c314f2` (full run 21).
+`make signoff NUM_CORES=8` at `6c314f2` (full run 21). Release 1.3's
+configuration, with the bench of `tb/`, was run from commit `c3461e5` on the
+base built for full run 25 with `--only
+function,logic,timing,layout,record`: 25 checks passed, `record` 15 of 15
+against full run 20, the nine runs on the RTL and 18 gate-level runs among
+them, with only `routing:top_layer` open. Its DRC and LVS were not run
+there, and rest on full run 21, whose GDS layers the base equals.
 
 Each release is named by its commit; the repository holds no tags.
 
@@ -64,7 +89,8 @@ Each release is named by its commit; the repository holds no tags.
 
 <img src="runs/full-22-eco.png" width="480" alt="Routed chip with the six spare cells and the 19 rerouted nets of release 1.4 highlighted">
 
-The picture is the routed chip of release 1.4 with the change highlighted:
+The picture is the routed chip of release 1.4, whose database release 1.5
+keeps file for file, with the change highlighted:
 the six spare cells put to use (red) in groups g29 and g35 of channel A, and
 the 19 nets routed again, coloured by layer, among them the flag's 1.2 mm
 Metal5 run from g29 to g35. The two panels below zoom on the two groups.
@@ -82,40 +108,41 @@ are the `signoff` command's, own figures those of `make checks`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Active video throughput | at least 62.2 Mpixel/s | 64.80 Mpixel/s | bench `test=workload` in sign-off, full-22, 5cbea81 |
-| Row offset after the centre input row | at most 5 line periods + 250 CORE_CLK cycles | worst 12,715.5 ns against 15,596.4 ns at that row (-200 ppm), 12,711.6 ns against 15,591.1 ns (+200 ppm); least margin 2,879.4 ns | bench `test=latency` at +200 and -200 ppm, RTL and final netlist alike, sign-off of full-22, 5cbea81 |
-| Offset spread, +-200 ppm, random phase | at most one OCLK period (25.51 ns) | 16.95 ns (+200 ppm), 16.35 ns (-200 ppm) | bench `test=latency`, RTL and final netlist alike, sign-off of full-22, 5cbea81 |
-| Cells | about 32,000, at most 1.5 x 64,000 synthesized | 24,232 logic cells at synthesis of the patched RTL (24,341 for release 1.3, whose layout release 1.4 keeps), 42,954 placed, and 960 spare cells, 6 of them used | sign-off and `make checks`, full-22, 5cbea81 |
-| Die area (goal) | at most 6,147,000 um2 | 5,750,136 um2 (2662.1 x 2160 um) | sign-off, full-22, 5cbea81 |
-| Setup, every corner and mode, extracted | slack >= 0 | +0.269 ns slow (a recovery check; register setup +0.478 ns), +2.046 ns typical, +2.357 ns fast | sign-off, full-22, 5cbea81 |
-| Hold, every corner and mode | slack >= 0 | +0.214 / +0.126 / +0.063 ns slow / typical / fast (worst of both modes) | sign-off, full-22, 5cbea81 |
-| Sensor window at the pins, both corners | valid 3.0 ns before to 3.0 ns after PCLK_IN | met on all 14 pins at both corners, at the driving cell's edge and at 1.0 ns | `make checks`, full-22, 5cbea81 |
-| Serializer window at the pins, both corners | valid 3.5 ns before to 2.0 ns after each OCLK edge, 10 pF | met on all 14 pins at both corners | `make checks`, full-22, 5cbea81 |
-| OCLK duty cycle at the pin, both corners | 47.06% to 52.94% (interface datasheet 3.1) | 51.46 / 51.36% slow, 49.55 / 49.61% fast (late / early edges) | `make checks`, full-22, 5cbea81 |
-| CORE_CLK skew, same edge, 5% OCV | 0.6 ns | 0.502 ns slow, 0.219 ns fast | `make checks`, full-22, 5cbea81 |
-| CORE_CLK insertion from the pad | 3.5 ns | 3.164 ns slow, 1.353 ns fast | `make checks`, full-22, 5cbea81 |
-| PCLK_IN skew among capture registers | 0.5 ns; goal 0.15 ns slow | 0.044 ns slow, 0.020 ns fast | `make checks`, full-22, 5cbea81 |
-| Sensor data-minus-clock spread, 1.0 ns edges | 0.8 ns; goal 0.6 ns at both corners | 0.351 ns slow, 0.560 ns fast | `make checks`, full-22, 5cbea81 |
-| Serializer switching spread, per bank | 1.0 ns | 0.876 / 0.902 ns slow, 0.639 / 0.650 ns fast (rising / falling bank) | `make checks`, full-22, 5cbea81 |
-| Utilization of the area free of macros and halos | 52%, within one point, which fixes the outline; decap and filler not counted | 52.8% for the design's own cells (790,182 um2 on 1,495,220 um2); 53.8% with the 960 spare cells (14,718 um2) | `make checks`, full-22, 5cbea81 |
-| Spare cells | groups over the logic regions, each logic cell within a stated distance | 48 groups of 20 cells; every logic-region cell within 186.2 um of a group (200 um stated), every corridor and east-strip cell within 350.9 um (360 um stated); 6 used in groups g29 and g35, which keep 16 and 18 of their 20 cells | `make checks` (`scripts/check_spares.tcl`), full-22, 5cbea81 |
-| Decap cells | placed before detailed routing at the clock leaves and densest logic | 16,370 cells, 186,025 um2, 510 pF at the typical corner | `flow/decaps.tcl` log and `make decap-capacitance`, full-22, 5cbea81 |
-| Static IR drop | 3% per rail | 0.56% VDD, 0.50% VSS at 48.3 mW | sign-off, full-22, 5cbea81 |
-| Clock network power, sign-off workload, typical corner | at most 24.0 mW (release 1.1 goal) | 23.69 mW of 48.28 mW (22.69 mW in release 1.2); 6,434 clock cells: 750 builder buffers (10.49 mW), 2,053 leaf trims (4.52 mW), 1,359 gate copies (4.20 mW), 274 RTL gates (0.61 mW), 1,633 buffers behind the gates (1.63 mW), 287 leaf buffers (1.57 mW), 42 leaf buffers of spare registers (0.14 mW), 3 PCLK_IN capture tree buffers (0.05 mW), 33 trunk, tap and OCLK cells (0.48 mW) | sign-off and `make clock-power`, full-22, 5cbea81 |
-| Clock pin slew | 0.15 ns at the typical corner; goal 0.14 ns | 0.103 ns at worst | sign-off, full-22, 5cbea81 |
-| Grid current density | within the LEF DC limits | 45.1% of the limit at worst | `make checks`, full-22, 5cbea81 |
-| Mutants | 85% of 30, 70% of 20 in control | 86.7%, 100% | sign-off, full-22, 5cbea81 |
-| Coverage | 90% of lines and branches | 100% lines, 99.3% branches | sign-off, full-22, 5cbea81 |
-| LVS | clean | pass | sign-off, full-22, 5cbea81 |
-| Gate-level bench, synthesized and final netlists | every run passes | 20 of 20 runs, `test=deferred` among them | sign-off, full-22, 5cbea81 |
-| DRC | clean, no waiver | pass | sign-off, full-22, 5cbea81 |
-| Antennas | clean | pass | sign-off, full-22, 5cbea81 |
-| Scan shift through every chain | every chain | 5 chains, chain 0 at 1,676 registers with the flag register, 0 mismatches | `make scan-sim`, full-22, 5cbea81 |
-| No control output unknown after reset | `oclk`, `ser_lv`, `ser_fv` | known from 0.2 ns after reset assertion | `make reset-sim`, full-22, 5cbea81 |
-| Metal-only change | no cell added, removed, resized or moved; base layers, clock tree, ports, pins, pin order and outline of release 1.3 kept | 0 added, 0 removed, 0 resized, 0 moved, 19 nets routed again; `frozen` passes | sign-off, full-22, 5cbea81 |
-| Masks | every layer below Metal1 equal to release 1.3, fill included | equal; 9 masks differ, Metal1 to Metal5 and Via1 to Via4 | `make gds-compare`, full-22, 5cbea81 |
-| Base database | release 1.3's, file for file | all 80 entries of the checksum manifest equal to full run 21 | `make base-check`, full-22, 5cbea81 |
-| Equivalence with the patched RTL | proven | `equiv` and `rtl` pass | sign-off, full-22, 5cbea81 |
+| Active video throughput | at least 62.2 Mpixel/s | 64.80 Mpixel/s | bench `test=workload` in sign-off, full-24, b1110ab |
+| Row offset after the centre input row | at most 5 line periods + 250 CORE_CLK cycles | worst 12,715.5 ns against 15,596.4 ns at that row (-200 ppm), 12,711.6 ns against 15,591.1 ns (+200 ppm); least margin 2,879.4 ns | bench `test=latency` at +200 and -200 ppm, RTL and final netlist alike, sign-off of full-24, b1110ab |
+| Offset spread, +-200 ppm, random phase | at most one OCLK period (25.51 ns) | 16.95 ns (+200 ppm), 16.35 ns (-200 ppm) | bench `test=latency`, RTL and final netlist alike, sign-off of full-24, b1110ab |
+| Cells | about 32,000, at most 1.5 x 64,000 synthesized | 24,232 logic cells at synthesis of the main line (24,341 for release 1.3, whose layout releases 1.4 and 1.5 keep), 42,954 placed, and 960 spare cells, 6 of them used | sign-off and `make checks`, full-24, b1110ab |
+| Die area (goal) | at most 6,147,000 um2 | 5,750,136 um2 (2662.1 x 2160 um) | sign-off, full-24, b1110ab |
+| Setup, every corner and mode, extracted | slack >= 0 | +0.269 ns slow (a recovery check; register setup +0.478 ns), +2.046 ns typical, +2.357 ns fast | sign-off, full-24, b1110ab |
+| Hold, every corner and mode | slack >= 0 | +0.214 / +0.126 / +0.063 ns slow / typical / fast (worst of both modes) | sign-off, full-24, b1110ab |
+| Sensor window at the pins, both corners | valid 3.0 ns before to 3.0 ns after PCLK_IN | met on all 14 pins at both corners, at the driving cell's edge and at 1.0 ns | `make checks`, full-24, b1110ab |
+| Serializer window at the pins, both corners | valid 3.5 ns before to 2.0 ns after each OCLK edge, 10 pF | met on all 14 pins at both corners | `make checks`, full-24, b1110ab |
+| OCLK duty cycle at the pin, both corners | 47.06% to 52.94% (interface datasheet 3.1) | 51.46 / 51.36% slow, 49.55 / 49.61% fast (late / early edges) | `make checks`, full-24, b1110ab |
+| CORE_CLK skew, same edge, 5% OCV | 0.6 ns | 0.502 ns slow, 0.219 ns fast | `make checks`, full-24, b1110ab |
+| CORE_CLK insertion from the pad | 3.5 ns | 3.164 ns slow, 1.353 ns fast | `make checks`, full-24, b1110ab |
+| PCLK_IN skew among capture registers | 0.5 ns; goal 0.15 ns slow | 0.044 ns slow, 0.020 ns fast | `make checks`, full-24, b1110ab |
+| Sensor data-minus-clock spread, 1.0 ns edges | 0.8 ns; goal 0.6 ns at both corners | 0.351 ns slow, 0.560 ns fast | `make checks`, full-24, b1110ab |
+| Serializer switching spread, per bank | 1.0 ns | 0.876 / 0.902 ns slow, 0.639 / 0.650 ns fast (rising / falling bank) | `make checks`, full-24, b1110ab |
+| Utilization of the area free of macros and halos | 52%, within one point, which fixes the outline; decap and filler not counted | 52.8% for the design's own cells (790,182 um2 on 1,495,220 um2); 53.8% with the 960 spare cells (14,718 um2) | `make checks`, full-24, b1110ab |
+| Spare cells | groups over the logic regions, each logic cell within a stated distance | 48 groups of 20 cells; every logic-region cell within 186.2 um of a group (200 um stated), every corridor and east-strip cell within 350.9 um (360 um stated); 6 used in groups g29 and g35, which keep 16 and 18 of their 20 cells | `make checks` (`scripts/check_spares.tcl`), full-24, b1110ab |
+| Decap cells | placed before detailed routing at the clock leaves and densest logic | 16,370 cells, 186,025 um2, 510 pF at the typical corner | `flow/decaps.tcl` log and `make decap-capacitance`, full-24, b1110ab |
+| Static IR drop | 3% per rail | 0.56% VDD, 0.50% VSS at 48.3 mW | sign-off, full-24, b1110ab |
+| Clock network power, sign-off workload, typical corner | at most 24.0 mW (release 1.1 goal) | 23.69 mW of 48.28 mW (22.69 mW in release 1.2); 6,434 clock cells: 750 builder buffers (10.49 mW), 2,053 leaf trims (4.52 mW), 1,359 gate copies (4.20 mW), 274 RTL gates (0.61 mW), 1,633 buffers behind the gates (1.63 mW), 287 leaf buffers (1.57 mW), 42 leaf buffers of spare registers (0.14 mW), 3 PCLK_IN capture tree buffers (0.05 mW), 33 trunk, tap and OCLK cells (0.48 mW) | sign-off and `make clock-power`, full-24, b1110ab |
+| Clock pin slew | 0.15 ns at the typical corner; goal 0.14 ns | 0.103 ns at worst | sign-off, full-24, b1110ab |
+| Grid current density | within the LEF DC limits | 45.1% of the limit at worst | `make checks`, full-24, b1110ab |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7%, 100% | sign-off, full-24, b1110ab |
+| Coverage | 90% of lines and branches | 100% lines, 99.3% branches | sign-off, full-24, b1110ab |
+| LVS | clean | pass | sign-off, full-24, b1110ab |
+| Gate-level bench, synthesized and final netlists | every run passes | 24 of 24 runs, `test=deferred`, `test=pairs` and `test=band` among them | sign-off, full-24, b1110ab |
+| DRC | clean, no waiver | pass | sign-off, full-24, b1110ab |
+| Antennas | clean | pass | sign-off, full-24, b1110ab |
+| Scan shift through every chain | every chain | 5 chains, chain 0 at 1,676 registers with the flag register, 0 mismatches | `make scan-sim`, full-24, b1110ab |
+| No control output unknown after reset | `oclk`, `ser_lv`, `ser_fv` | known from 0.2 ns after reset assertion | `make reset-sim`, full-24, b1110ab |
+| Metal-only change | no cell added, removed, resized or moved; base layers, clock tree, ports, pins, pin order and outline of release 1.3 kept | 0 added, 0 removed, 0 resized, 0 moved, 19 nets routed again; `frozen` passes | sign-off, full-24, b1110ab |
+| Masks | every layer below Metal1 equal to release 1.3, fill included | equal; 9 masks differ, Metal1 to Metal5 and Via1 to Via4 | `make gds-compare`, full-24, b1110ab |
+| Base database | release 1.3's, file for file | all 80 entries of the checksum manifest equal to full run 21 | `make base-check`, full-24, b1110ab |
+| Equivalence with the main line's RTL | proven | `equiv` and `rtl` pass | sign-off, full-24, b1110ab |
+| Release 1.4 database | release 1.4's, file for file | all 69 entries of its checksum manifest equal to full run 22 | `make eco-check`, full-24, b1110ab |
 
 The line period of the `latency` runs is 200 PCLK_IN cycles, so the limit
 of each row is five such periods at that run's PCLK_IN frequency plus 250
@@ -139,15 +166,15 @@ GDS. The metal-only change then runs on that final database in
 (`flow/metal_eco.tcl`), the final database and the GDS of releases 1.4
 and 1.5.
 
-Every limit and goal of the table above is met in full run 22. Open:
+Every limit and goal of the table above is met in full run 24. Open:
 
 * `routing:top_layer` (a `tool:` row in `signoff/pending`, for both sign-off
   configurations): the sign-off command counts the chip ports' bond pads on
   TopMetal2 as signal wire above Metal5. It was tried again with version
-  1.6d on full runs 6, 7, 11, 15, 18, 20 and 22 and still flags them.
+  1.6d on full runs 6, 7, 11, 15, 18, 20, 22 and 24 and still flags them.
   `scripts/layer_check.tcl` (`make checks`) sums routed wire by layer for
   every signal and clock net and fails on any wire above Metal5; on full run
-  22 it passes on 43,555 nets. This row keeps the chip from SIGNOFF PASS
+  24 it passes on 43,555 nets. This row keeps the chip from SIGNOFF PASS
   and the release from the sign-off command's `--release` run.
 * Margins, unchanged from release 1.3. The clock network takes 23.69 mW
   against the goal of 24.0 mW, with 2,053 leaf trims. The falling bank
@@ -236,12 +263,12 @@ outcomes and fails naming both, and the mutant run of `signoff`
 plants faults in the RTL that the bench must catch. `tb/README.md` lists every
 check, the failure that each was seen to give, and the mutants that survive.
 
-The table lists the make targets, with the times that full run 22 took
-where they were taken, and full run 20's for the targets that it did not
-run. Full run 22 used `NUM_CORES=8` on a machine of 15 cores and 47 GB,
-beside the build of full run 23 for its first 55 minutes and a CI run. The
-sign-off command's DRC takes most of its time and depends most on the
-machine.
+The table lists the make targets, with the times that full run 24 took
+where they were taken, and those of full runs 22 and 20 for the targets
+that it did not run. Full run 24 used `NUM_CORES=8` on a machine of 15
+cores and 47 GB, beside the build of full run 25 for its first 40 minutes,
+a CI run and a run of release 1.3's configuration. The sign-off command's
+DRC takes most of its time and depends most on the machine.
 
 | Target | What it does | Time |
 |---|---|---|
@@ -267,7 +294,7 @@ machine.
 | `make eco-check` | the change's build against `runs/eco-1.4.sha256`, the checksums of release 1.4's full run 22 | 3 min |
 | `make eco-images` | the change's picture with its cells and nets, and the routing and clock pictures of the changed chip | 1 min |
 | `make signoff-function-eco` | bench, mutants and coverage of the main line | 4 min |
-| `make signoff` | release 1.4: the flow, the change and the views, the base check, the sign-off command on `signoff/ribwort_rmsc_eco.toml` and every own check on the change; `SIGNOFF_ARGS=--record` renews its rows of `runs/signoff.csv` | 105 min in full run 22: 50 to the views, 4 for the base check, 49 for the sign-off command (its DRC 48 min, beside the other checks), 3 for the own checks and the simulations |
+| `make signoff` | release 1.5: the base sources, the flow, the change and the views, the base and change checks, the sign-off command on `signoff/ribwort_rmsc_eco.toml` and every own check on the change; `SIGNOFF_ARGS=--record` renews its rows of `runs/signoff.csv` | 91 min in full run 24: 40 to the views, 3 each for the base and change checks, 42 for the sign-off command (its DRC 42 min, beside the other checks), 3 for the own checks and the simulations |
 | `make signoff-base` | release 1.3 alone: its views, the sign-off command on `signoff/ribwort_rmsc.toml` and every own check on the base | 104 min in full run 20, as `make signoff` of release 1.3 |
 | `make pinout` | `doc/pinout.rst` and its pad-ring picture from the final database | 3 s |
 | `make datasheet` | section 3.5 of the interface datasheet from the own checks' reports | 1 s |

@@ -19,6 +19,7 @@ Release    Commit       Die                     Recorded run     Main change
 1.2        ``315cd59``  2662.1 x 2160 um        full run 18      outline fixed again at 52%
 1.3        ``6c314f2``  2662.1 x 2160 um        full run 20      tape-out base
 1.4        ``4b66001``  2662.1 x 2160 um        full run 22      flag in metal on 1.3
+1.5        ``7001495``  2662.1 x 2160 um        full run 24      commit rule, main line
 =========  ===========  ======================  ===============  ===========================
 
 1 Release 1.5
@@ -184,6 +185,20 @@ made, since it admits no open item. The run took 91 minutes at
 ``NUM_CORES=8`` on a machine of 15 cores, 42 of them in the sign-off
 command (its DRC 42 minutes), beside the build of full run 25 for its first
 40 minutes and a CI run.
+
+Release 1.5 is commit ``7001495``. Full run 25 rebuilt it and passed
+``record`` against full run 24: SIGNOFF OPEN with 29 checks passed,
+``record`` among them (16 of 16 items), only ``routing:top_layer`` open,
+and every own check and both simulations passed. Its build was made by
+``make eco-views NUM_CORES=8`` from a clean checkout of commit ``3ac3556``,
+the first commit of the main line, beside full run 24. Its build inputs
+differ from the release commit's only in the per-file check of the base RTL,
+which ``make base-sources`` ran again at the release commit. There ``make
+signoff NUM_CORES=8`` found every flow stage current and ran the views, both
+checksum checks (80 and 69 entries equal), the sign-off command, the own
+checks and the simulations in 58 minutes. The own check reports equal full
+run 24's, and of the sign-off command's 95 figures only the RTL
+simulation's wall time differs.
 
 Release 1.3's configuration (``signoff/ribwort_rmsc.toml``, with
 ``design_base.json`` and the bench of ``tb/``) was run from commit

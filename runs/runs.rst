@@ -59,6 +59,7 @@ metal-eco E7, nets held    (build)  timing    +0.269      --      +0.063  --    
 full-22, recorded, 1.4     5cbea81  sign-off  +0.269      --      +0.063  0          0    790,182
 full-23, rebuild of 1.4    4b66001  sign-off  +0.269      --      +0.063  0          0    790,182
 full-24, recorded, 1.5     b1110ab  sign-off  +0.269      --      +0.063  0          0    790,182
+full-25, rebuild of 1.5    7001495  sign-off  +0.269      --      +0.063  0          0    790,182
 =========================  =======  ========  ==========  ======  ======  =========  ===  =========
 
 The records:
@@ -171,7 +172,10 @@ The records:
   1. Its base equals full run 21 in every entry of ``base-1.3.sha256`` and
   its change equals full run 22 in every entry of ``eco-1.4.sha256``, which
   ``scripts/base_manifest.py`` wrote from full run 22, so the pictures and
-  the interface excerpt of full run 22 stand for it.
+  the interface excerpt of full run 22 stand for it. Full run 25, the
+  rebuild of the release commit ``7001495`` (built at ``3ac3556``, signed
+  at the release commit), equals it in both manifests and passed
+  ``record``.
 
 In placement-1 the TNS and the worst slack of all clocks (-1.047 ns) come from
 the 14 serializer pins, which are checked against an ideal OCLK before the

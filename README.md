@@ -10,9 +10,9 @@ forwarded clock. The core runs at 117.6 MHz (8.503 ns at the slow corner,
 `ribwort_rmsc`, with its pad ring, ten SRAM macros and 24,341 logic cells at
 synthesis, on a die of 2662.1 um by 2160 um.
 
-Release 1.5 (notes in `doc/release.rst`, section 1) keeps the masks of
-release 1.4 and settles which configuration packets a frame uses when a
-packet ends near its frame start. Interface datasheet 6.3 now states the
+Release 1.5 (commit `7001495`, notes in `doc/release.rst`, section 1)
+keeps the masks of release 1.4 and settles which configuration packets a
+frame uses when a packet ends near its frame start. Interface datasheet 6.3 now states the
 rule as the chip has always applied it: a frame start loads the shadows as
 they stood before its edge unless a commit is part-way through, so a packet
 whose commit begins on the frame-start word waits while every earlier packet
@@ -41,7 +41,7 @@ of release 1.3.
 
 Release 1.5 was built and judged as one command from a clean checkout of
 commit `b1110ab` (`make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`, full run
-24, 91 minutes). The release commit adds only documents to it. The base came
+24, 91 minutes). The release commit `7001495` adds only documents to it. The base came
 out equal to full run 21 in all 80 entries of its manifest and the change
 equal to full run 22 in all 69 entries of its own, so the masks, netlists
 and parasitics of release 1.5 are release 1.4's. The sign-off command gave
@@ -59,6 +59,20 @@ the run recorded equal those of full run 22, and of the sign-off command's
 open row the chip is not signed off: SIGNOFF PASS is not reached, and the
 `--release` run of the sign-off command was not made, since it admits no
 open item.
+
+Full run 25 rebuilt the release commit `7001495` and passed `record`
+against full run 24 (SIGNOFF OPEN, 29 checks passed, `record` 16 of 16, only
+`routing:top_layer` open; every own check and both simulations passed).
+Its build was made by `make eco-views NUM_CORES=8` from a clean checkout of
+commit `3ac3556`, the first commit of the main line, whose build inputs
+differ from the release commit's only in the per-file check of the base
+RTL. The checkout was then moved to the release commit, where `make signoff
+NUM_CORES=8` found every stage current and ran the base sources, the views,
+both checksum checks, the sign-off command, the own checks and the
+simulations (58 minutes). Both manifests pass in full (80 and 69 entries),
+the own check reports equal full run 24's, and of the sign-off command's 95
+figures only the RTL simulation's wall time differs. Local CI passed 10 of
+10 at the release commit in 6.3 minutes, beside full run 25.
 
 Each release is rebuilt by one command from committed files, at
 `NUM_CORES=8` since the flow repeats exactly only at a fixed thread count.
@@ -86,6 +100,7 @@ Each release is named by its commit; the repository holds no tags.
 | 1.2 | `315cd59` | 2662.1 x 2160 um | full run 18 | outline fixed again at 52% |
 | 1.3 | `6c314f2` | 2662.1 x 2160 um | full run 20 | tape-out base: spares, decaps, capture tree |
 | 1.4 | `4b66001` | 2662.1 x 2160 um | full run 22 | commit-deferred flag, in metal on the 1.3 base |
+| 1.5 | `7001495` | 2662.1 x 2160 um | full run 24 | frame-start commit rule settled, main line holds the flag; masks of 1.4 |
 
 <img src="runs/full-22-eco.png" width="480" alt="Routed chip with the six spare cells and the 19 rerouted nets of release 1.4 highlighted">
 
@@ -252,8 +267,9 @@ vectors) equals a fresh generation, makes the release 1.3 RTL
 (`make eco-synth`), builds the base flow through placement (`make place`),
 runs `signoff run --early` on the placed database, the placement check
 (`make check-placement`) and the spare check on the placed design (`make
-check-spares`). It prints `N passed, N failed`. Its run at commit `b69f20f`
-took 6.2 minutes on 8 threads of a 15-core machine, beside full run 24.
+check-spares`). It prints `N passed, N failed`. Its run at the release
+commit `7001495` took 6.3 minutes on 8 threads of a 15-core machine, beside
+full run 25 (6.2 minutes at `b69f20f`, beside full run 24).
 
 The bench's checks were seen to fail on purpose: the run `+test=packets
 +expect=packets_bad` compares against an expected file with one status word

@@ -12,8 +12,8 @@ synthesis, on a die of 2662.1 um by 2160 um.
 
 Release 1.5 (commit `7001495`, notes in `doc/release.rst`, section 1)
 keeps the masks of release 1.4 and settles which configuration packets a
-frame uses when a packet ends near its frame start. Interface datasheet 6.3 now states the
-rule as the chip has always applied it: a frame start loads the shadows as
+frame uses when a packet ends near its frame start. Interface datasheet 6.3
+now states the rule as the chip has always applied it: a frame start loads the shadows as
 they stood before its edge unless a commit is part-way through, so a packet
 whose commit begins on the frame-start word waits while every earlier packet
 is used. Section 6.4 tells host software how to use it, and specification
@@ -41,8 +41,8 @@ of release 1.3.
 
 Release 1.5 was built and judged as one command from a clean checkout of
 commit `b1110ab` (`make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`, full run
-24, 91 minutes). The release commit `7001495` adds only documents to it. The base came
-out equal to full run 21 in all 80 entries of its manifest and the change
+24, 91 minutes). The release commit `7001495` adds only documents to it.
+The base came out equal to full run 21 in all 80 entries of its manifest and the change
 equal to full run 22 in all 69 entries of its own, so the masks, netlists
 and parasitics of release 1.5 are release 1.4's. The sign-off command gave
 SIGNOFF OPEN with 28 checks passed: every check passes but one item,
@@ -232,9 +232,9 @@ Every limit and goal of the table above is met in full run 24. Open:
 
 `make eco-views` builds the hand-off package of releases 1.4 and 1.5, which
 share one database, from a clean checkout (it runs the flow and the change
-to the GDS first) and collects it in `build/eco/views/`. `make views` collects release 1.3's in
-`build/flow/views/`. The table lists each view with the stage that makes
-it, for releases 1.4 and 1.5.
+to the GDS first) and collects it in `build/eco/views/`. `make views`
+collects release 1.3's in `build/flow/views/`. The table lists each view
+with the stage that makes it, for releases 1.4 and 1.5.
 
 | View | File in `build/eco/views/` | Made by |
 |---|---|---|

@@ -9,23 +9,20 @@ SHELL := /bin/bash
 # ============================================================================
 
 FLOW_DIR     := build/flow
-BASE_DIR     := build/base
-BASE_PATCH   := eco/commit_deferred_rtl.patch
-BASE_RTL_SUMS := runs/rtl-1.3.sha256
 FLOW_LOGS    := $(FLOW_DIR)/logs
 NUM_CORES    ?= 8
 SCAN_REPLACE ?= 1
 SCAN_STITCH  ?= 1
-DESIGN_JSON  := design.json
-BASE_JSON    := design_base.json
+DESIGN_JSON  := design_133.json
 PYTHON       ?= python3
 OPENROAD     := openroad -no_init -exit -threads $(NUM_CORES)
 
-# The main line's RTL is design.json's. The flow builds the release 1.3 base
-# from design_base.json's list, the copies that base-sources makes.
+# Speed grade of the constraints that the flow closes: 133 (7.500 ns) or 117
+# (8.503 ns). The die is built at 133 and also judged at 117.
+SPEED_GRADE  ?= 133
+
 json_files = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
-MAIN_RTL  := $(call json_files,$(DESIGN_JSON))
-RTL_FILES ?= $(call json_files,$(BASE_JSON))
+RTL_FILES ?= $(call json_files,$(DESIGN_JSON))
 
 FLOW_COMMON := flow/config.tcl flow/open.tcl flow/layer_rc.tcl
 FLOW_SDC    := constraints/func.sdc
@@ -33,6 +30,7 @@ FLOW_SDC    := constraints/func.sdc
 export BUILD_DIR := $(FLOW_DIR)
 export NUM_CORES
 export RTL_FILES
+export SPEED_GRADE
 export SCAN_REPLACE
 export SCAN_STITCH
 
@@ -62,7 +60,8 @@ gds:             $(FLOW_DIR)/8_final.gds
 # rebuild.
 $(FLOW_DIR)/%.inputs: FORCE
 	@mkdir -p $(@D)
-	@{ echo "$(RTL_FILES)"; printf '%s' "$(STAMP_VARS)"; cat $(STAMP_FILES); } | sha256sum > $@.new
+	@{ echo "$(RTL_FILES)"; echo "SPEED_GRADE=$(SPEED_GRADE)"; printf '%s' "$(STAMP_VARS)"; cat $(STAMP_FILES); } \
+	  | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FLOW_DIR)/1_synth.inputs:     STAMP_FILES = $(RTL_FILES) flow/1_synth.tcl flow/config.tcl
@@ -78,8 +77,6 @@ $(FLOW_DIR)/7_groute.inputs:    STAMP_FILES = flow/7_groute.tcl flow/decaps.tcl 
 $(FLOW_DIR)/7_route.inputs:     STAMP_FILES = flow/7_route.tcl $(FLOW_COMMON) $(FLOW_SDC)
 $(FLOW_DIR)/7_eco.inputs:       STAMP_FILES = flow/7_eco_plan.tcl flow/7_eco.tcl flow/extract.tcl $(FLOW_COMMON) $(FLOW_SDC) constraints/shift.sdc
 $(FLOW_DIR)/8_final.inputs:     STAMP_FILES = flow/8_final.tcl flow/8_final_report.tcl flow/extract.tcl flow/report_timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
-
-$(FLOW_DIR)/1_synth.inputs: $(BASE_DIR)/sources.done
 
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.inputs
 	@mkdir -p $(FLOW_LOGS)
@@ -175,117 +172,10 @@ views: $(FLOW_DIR)/8_final.gds
 	ls -l $(VIEWS_DIR)
 
 # ============================================================================
-# Release 1.3 base sources
+# Layout pictures and placement check
 # ============================================================================
 
-# rtl/ holds the main line, release 1.4's function. The base of the masks is
-# release 1.3, whose RTL is rtl/ with the change's patch taken out again:
-# copies in build/base, patched in reverse and held to release 1.3's sums.
-.PHONY: base-sources
-base-sources: $(BASE_DIR)/sources.done
-
-$(BASE_DIR)/sources.inputs: FORCE
-	@mkdir -p $(@D)
-	@{ echo "$(MAIN_RTL)"; cat $(MAIN_RTL) $(BASE_PATCH) $(BASE_RTL_SUMS); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(BASE_DIR)/sources.done: $(BASE_DIR)/sources.inputs
-	rm -rf $(BASE_DIR)/rtl && mkdir -p $(BASE_DIR)/rtl
-	cp $(MAIN_RTL) $(BASE_DIR)/rtl/
-	patch -s -R -p1 -d $(BASE_DIR) < $(BASE_PATCH)
-	grep -v '^#' $(BASE_RTL_SUMS) | (cd $(BASE_DIR) && sha256sum -c --quiet)
-	touch $@
-
-# ============================================================================
-# Metal-only ECO: release 1.4 on the release 1.3 database
-# ============================================================================
-
-# The flow above builds the release 1.3 database. The change file joins spare
-# cells on its routed database in metal, and the main line's RTL is
-# synthesized for equivalence. The change's own sign-off configuration judges
-# the result against the main line and the 1.3 database.
-ECO_DIR      := build/eco
-ECO_LOGS     := $(ECO_DIR)/logs
-ECO_CHANGE   := eco/commit_deferred.tcl
-
-.PHONY: eco-synth metal-eco eco-final eco-gds eco-views eco-images gds-compare gds-layers-cases base-check eco-check
-
-eco-synth:   $(ECO_DIR)/1_synth.v
-metal-eco:   $(ECO_DIR)/7_eco.odb
-eco-final:   $(ECO_DIR)/8_final.odb
-eco-gds:     $(ECO_DIR)/8_final.gds
-
-$(ECO_DIR)/%.inputs: FORCE
-	@mkdir -p $(@D)
-	@{ echo "$(MAIN_RTL)"; printf '%s' "$(STAMP_VARS)"; cat $(STAMP_FILES); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(ECO_DIR)/1_synth.inputs: STAMP_FILES = $(MAIN_RTL) flow/1_synth.tcl flow/config.tcl
-$(ECO_DIR)/7_eco.inputs:   STAMP_FILES = flow/metal_eco.tcl $(ECO_CHANGE) $(FLOW_COMMON) $(FLOW_SDC)
-$(ECO_DIR)/8_final.inputs: STAMP_FILES = flow/8_final.tcl flow/8_final_report.tcl flow/extract.tcl flow/report_timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
-
-$(ECO_DIR)/1_synth.v: $(ECO_DIR)/1_synth.inputs
-	@mkdir -p $(ECO_LOGS)
-	BUILD_DIR=$(ECO_DIR) RTL_FILES="$(MAIN_RTL)" yosys -c flow/1_synth.tcl > $(ECO_LOGS)/1_synth.log 2>&1 \
-	  || { tail -20 $(ECO_LOGS)/1_synth.log; exit 1; }
-	@cat $(ECO_DIR)/reports/1_synth_cells.txt
-
-$(ECO_DIR)/7_eco.odb: $(FLOW_DIR)/8_final.odb $(ECO_DIR)/7_eco.inputs
-	@mkdir -p $(ECO_LOGS)
-	BUILD_DIR=$(ECO_DIR) CORNERS=slow ECO_BASE=$(FLOW_DIR)/8_final.odb ECO_CHANGE=$(ECO_CHANGE) \
-	  ECO_BASE_CHAINS=$(FLOW_DIR)/reports/5_scan_chains.txt \
-	  $(OPENROAD) -log $(ECO_LOGS)/7_eco.log flow/metal_eco.tcl > /dev/null || { tail -20 $(ECO_LOGS)/7_eco.log; exit 1; }
-	@grep -h "^ECO" $(ECO_LOGS)/7_eco.log
-
-$(ECO_DIR)/8_final.odb: $(ECO_DIR)/7_eco.odb $(ECO_DIR)/8_final.inputs
-	BUILD_DIR=$(ECO_DIR) CORNERS=slow $(OPENROAD) -log $(ECO_LOGS)/8_final.log flow/8_final.tcl > /dev/null \
-	  || { tail -20 $(ECO_LOGS)/8_final.log; exit 1; }
-	BUILD_DIR=$(ECO_DIR) CORNERS=fast $(OPENROAD) -log $(ECO_LOGS)/8_final_fast.log flow/8_final_report.tcl > /dev/null \
-	  || { tail -20 $(ECO_LOGS)/8_final_fast.log; exit 1; }
-	@grep -A4 "^Summary" $(ECO_DIR)/reports/8_final_timing_slow.txt $(ECO_DIR)/reports/8_final_timing_fast.txt
-
-$(ECO_DIR)/8_final.gds: $(ECO_DIR)/8_final.odb flow/8_gds.sh flow/gds_fill.py flow/gds_pins.py
-	bash flow/8_gds.sh $(ECO_DIR)/8_final.def $@ $(ECO_DIR)/gds > $(ECO_LOGS)/8_gds.log 2>&1 || { tail -20 $(ECO_LOGS)/8_gds.log; exit 1; }
-	@cat $(ECO_DIR)/gds/gds_report.txt
-
-# Masks: the ECO's GDS against the base's, layer by layer
-GDS_COMPARE_BASE    ?= $(FLOW_DIR)/8_final.gds
-GDS_COMPARE_CHANGED ?= $(ECO_DIR)/8_final.gds
-GDS_COMPARE_REPORT  ?= $(ECO_DIR)/views/ribwort_rmsc_masks.txt
-
-gds-compare:
-	@mkdir -p $(dir $(GDS_COMPARE_REPORT))
-	$${PYTHON_EXE:-$(PYTHON)} scripts/gds_layers.py compare --base $(GDS_COMPARE_BASE) --changed $(GDS_COMPARE_CHANGED) \
-	  --top ribwort_rmsc --report $(GDS_COMPARE_REPORT) --threads 4
-
-# A file against itself passes, and a standard cell moved one site fails on
-# base layers
-GDS_LAYERS_DIR := build/gds_layers
-
-gds-layers-cases: $(FLOW_DIR)/8_final.gds
-	@mkdir -p $(GDS_LAYERS_DIR)
-	$${PYTHON_EXE:-$(PYTHON)} tests/cases/gds_moved_cell.py $(FLOW_DIR)/8_final.gds $(GDS_LAYERS_DIR)/moved_cell.gds
-	$${PYTHON_EXE:-$(PYTHON)} scripts/gds_layers.py compare --base $(FLOW_DIR)/8_final.gds \
-	  --changed $(FLOW_DIR)/8_final.gds --top ribwort_rmsc --report $(GDS_LAYERS_DIR)/self.txt --threads 4
-	@out=$$($${PYTHON_EXE:-$(PYTHON)} scripts/gds_layers.py compare --base $(FLOW_DIR)/8_final.gds \
-	  --changed $(GDS_LAYERS_DIR)/moved_cell.gds --top ribwort_rmsc --report $(GDS_LAYERS_DIR)/moved_cell.txt \
-	  --threads 4 2>&1); status=$$?; echo "$$out" | tail -6; \
-	  test $$status -eq 1 && grep -q "^FAIL  base layer Activ.drawing 1/0" $(GDS_LAYERS_DIR)/moved_cell.txt
-
-eco-views: $(ECO_DIR)/8_final.gds $(FLOW_DIR)/8_final.gds $(ECO_DIR)/1_synth.v
-	$(call write_views,$(ECO_DIR),CHECK_ECO=$(ECO_CHANGE))
-	$(MAKE) gds-compare
-	ls -l $(ECO_DIR)/views
-
-eco-images: $(ECO_DIR)/8_final.odb
-	BUILD_DIR=$(ECO_DIR) IMAGE_STAGE=8_final $(OPENROAD) -log $(ECO_LOGS)/final_images.log flow/images.tcl > /dev/null
-	BUILD_DIR=$(ECO_DIR) IMAGE_STAGE=8_final $${PYTHON_EXE:-$(PYTHON)} flow/images.py
-	BUILD_DIR=$(ECO_DIR) CORNERS=slow $(OPENROAD) -log $(ECO_LOGS)/clock_image.log flow/clock_image.tcl > /dev/null
-	BUILD_DIR=$(ECO_DIR) IMAGE_STAGE=8_final $${PYTHON_EXE:-$(PYTHON)} flow/clock_image.py
-	$${PYTHON_EXE:-$(PYTHON)} flow/route_image.py $(ECO_DIR)/gds/1_stream.gds $(ECO_DIR)/images/8_final_route.png
-	BUILD_DIR=$(ECO_DIR) ECO_CHANGE=$(ECO_CHANGE) $(OPENROAD) -log $(ECO_LOGS)/eco_image.log flow/eco_image.tcl > /dev/null \
-	  || { tail -20 $(ECO_LOGS)/eco_image.log; exit 1; }
-	BUILD_DIR=$(ECO_DIR) $${PYTHON_EXE:-$(PYTHON)} flow/eco_image.py
+.PHONY: check-placement place-images final-images clean-flow
 
 check-placement: $(FLOW_DIR)/5_place.odb
 	$(OPENROAD) scripts/check_placement.tcl
@@ -311,7 +201,7 @@ clean-flow:
 # Reference model, vectors and sign-off
 # ============================================================================
 
-.PHONY: model-test vectors vectors-check signoff signoff-base signoff-function signoff-function-eco
+.PHONY: model-test vectors vectors-check signoff signoff-function signoff-function-117
 
 model-test:
 	$(PYTHON) model/test_model.py
@@ -322,7 +212,17 @@ vectors:
 
 # The committed vectors must equal a fresh generation. The other cases are
 # written by hand: bad inputs for the flow's checks.
-CASE_EXCLUDES := --exclude='*.tcl' --exclude='*.def' --exclude='*.json' --exclude='*.py'
+CASE_EXCLUDES := --exclude='*.tcl' --exclude='*.def' --exclude='*.json' --exclude='*.py' --exclude='*.patch'
+
+# The pipeline figures of the specification, measured at both grades
+.PHONY: pipeline-figures
+FIGURES_CASE ?=
+
+pipeline-figures:
+	bash scripts/pipeline_figures.sh $(FIGURES_CASE)
+
+# The figures' bad input is a LINE_DELAY outside the FIFO window
+CASE_EXCLUDES += --exclude='bad_figures_*'
 
 vectors-check:
 	rm -rf build/vectors && mkdir -p build/vectors
@@ -330,58 +230,30 @@ vectors-check:
 	diff -r $(CASE_EXCLUDES) tests/cases build/vectors | head -5; \
 	  diff -rq $(CASE_EXCLUDES) tests/cases build/vectors > /dev/null
 
-signoff-function: $(BASE_DIR)/sources.done
-	signoff run signoff/ribwort_rmsc.toml -j $(NUM_CORES) --only lock,design,bench,mutants,coverage \
+signoff-function:
+	signoff run signoff/ribwort_rmsc_133.toml -j $(NUM_CORES) --only lock,design,bench,mutants,coverage \
 	  --out build/signoff/function
 
-signoff-function-eco:
-	signoff run signoff/ribwort_rmsc_eco.toml -j $(NUM_CORES) --only lock,design,bench,mutants,coverage \
-	  --out build/signoff/function_eco
+# The bench at 8.503 ns, the 117.6 MHz grade's clocks
+signoff-function-117:
+	signoff run signoff/ribwort_rmsc.toml -j $(NUM_CORES) --only design,bench --out build/signoff/function_117
 
-# The whole sign-off: the flow to GDS and the views, the sign-off command, and
-# the project's own checks and simulations on the final database. Every part
-# runs, and the target fails if any of them does.
+# The whole sign-off: the flow to GDS and the views, the grade's sign-off,
+# the same die's timing at 117.6 MHz, and the project's own checks and
+# simulations on the final database. Every part runs, and the target fails
+# if any of them does.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run
 SIGNOFF_ARGS ?=
 
-# Release 1.5: the base build and the metal-only change on it, each held to
-# the checksums of its release, and the change's sign-off configuration,
-# which judges the main line
-signoff: eco-views
+signoff: views
 	status=0; \
-	$(MAKE) base-check || status=1; \
-	$(MAKE) eco-check || status=1; \
-	signoff run signoff/ribwort_rmsc_eco.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) checks CHECK_ODB=$(ECO_DIR)/8_final.odb CHECK_SPEF=$(ECO_DIR)/8_final.spef \
-	  CHECK_IR=build/signoff/ribwort_rmsc_eco/ir CHECK_DIR=build/checks_eco CHECK_ECO=$(ECO_CHANGE) || status=1; \
-	$(MAKE) scan-sim SIM_NETLIST=$(ECO_DIR)/8_final.v SIM_CHAINS=$(ECO_DIR)/reports/5_scan_chains.txt \
-	  SIM_DIR=build/sim_eco || status=1; \
-	$(MAKE) reset-sim SIM_NETLIST=$(ECO_DIR)/8_final.v SIM_DIR=build/sim_eco || status=1; \
-	exit $$status
-
-# Release 1.3 alone, as its release commit signs it
-signoff-base: views
-	status=0; \
-	signoff run signoff/ribwort_rmsc.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) checks CHECK_IR=build/signoff/ribwort_rmsc/ir || status=1; \
+	signoff run signoff/ribwort_rmsc_133.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/ribwort_rmsc.toml -j $(NUM_CORES) --only timing --out build/signoff/ribwort_rmsc_117 || status=1; \
+	$(MAKE) checks CHECK_IR=build/signoff/ribwort_rmsc_133/ir || status=1; \
+	$(MAKE) clock-power || status=1; \
 	$(MAKE) scan-sim || status=1; \
 	$(MAKE) reset-sim || status=1; \
 	exit $$status
-
-# The base build against the checksums of full run 21, release 1.3's
-# rebuild, and the change against those of full run 22, release 1.4's
-BASE_MANIFEST ?= runs/base-1.3.sha256
-ECO_MANIFEST  ?= runs/eco-1.4.sha256
-
-base-check: $(FLOW_DIR)/8_final.gds
-	@mkdir -p build/checks_eco
-	$${PYTHON_EXE:-$(PYTHON)} scripts/base_manifest.py check --set base --dir $(FLOW_DIR) --manifest $(BASE_MANIFEST) \
-	  --report build/checks_eco/base_manifest.txt
-
-eco-check: $(ECO_DIR)/8_final.gds $(ECO_DIR)/1_synth.v
-	@mkdir -p build/checks_eco
-	$${PYTHON_EXE:-$(PYTHON)} scripts/base_manifest.py check --set change --dir $(ECO_DIR) --manifest $(ECO_MANIFEST) \
-	  --report build/checks_eco/eco_manifest.txt
 
 # ============================================================================
 # Gate-level simulation
@@ -457,14 +329,18 @@ cell-area:
 # elsewhere (a bad case).
 .PHONY: clock-power
 
-CLOCK_POWER_SIGNOFF   ?= build/signoff/ribwort_rmsc
+# The grade's clock network may draw 27.2 mW at 133.33 MHz: 204 pJ per core
+# cycle, release 1.1's 24.0 mW at 117.6 MHz
+CLOCK_POWER_SIGNOFF   ?= build/signoff/ribwort_rmsc_133
 CLOCK_POWER_OUT       ?= $(FLOW_DIR)/reports/clock_power.rst
 CLOCK_POWER_INSTANCES ?=
 CLOCK_POWER_THREADS   ?= 2
+CLOCK_POWER_LIMIT     ?= 27.2
 
 clock-power:
 	$${PYTHON_EXE:-$(PYTHON)} scripts/clock_power.py --signoff $(CLOCK_POWER_SIGNOFF) --out $(CLOCK_POWER_OUT) \
-	  --threads $(CLOCK_POWER_THREADS) $(if $(CLOCK_POWER_INSTANCES),--instances $(CLOCK_POWER_INSTANCES))
+	  --threads $(CLOCK_POWER_THREADS) --limit-mw $(CLOCK_POWER_LIMIT) \
+	  $(if $(CLOCK_POWER_INSTANCES),--instances $(CLOCK_POWER_INSTANCES))
 
 # The clock power script's bad input is a cut power report
 CASE_EXCLUDES += --exclude='bad_clock_power_*'

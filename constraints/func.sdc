@@ -2,8 +2,14 @@
 # func.sdc : functional mode constraints
 # ============================================================================
 
-set core_period 8.503
-set pclk_period 13.468
+# Speed grade 133 (133.33 MHz) unless SPEED_GRADE names the 117.6 MHz grade.
+# Every functional clock scales together, so OCLK follows CORE_CLK.
+set speed_grade 133
+if {[info exists ::env(SPEED_GRADE)] && $::env(SPEED_GRADE) ne ""} {
+  set speed_grade $::env(SPEED_GRADE)
+}
+set core_period [dict get {133 7.500 117 8.503} $speed_grade]
+set pclk_period [dict get {133 11.880 117 13.468} $speed_grade]
 
 set divider     u_core/u_output
 

@@ -262,6 +262,7 @@ module rmsc_config (
   logic [2:0]  commit_last;
   logic        write_enable;
   logic [2:0]  write_slot;
+  logic [2:0]  next_slot;
   logic [6:0]  write_code;
   logic [11:0] write_value;
   logic        load_in_force;
@@ -270,8 +271,25 @@ module rmsc_config (
   // writes end eight cycles after the tick on which sen_lv fell.
   assign write_enable = commit_busy | good_now;
   assign write_slot   = commit_busy ? commit_slot : 3'd0;
-  assign write_code   = stage_code[write_slot];
-  assign write_value  = stage_value[write_slot];
+
+  // Each write's code and value are read from staging one cycle ahead, so
+  // that the shadows' clock gate enables decode a register. The slot read is
+  // the one after a write in progress, else slot 0. A packet ends at least
+  // eight words after the one before, and a commit is done by then, so a
+  // commit's first write always finds slot 0 read.
+  assign next_slot = commit_busy ? commit_slot + 3'd1 : (good_now ? 3'd1 : 3'd0);
+
+  always_ff @(posedge clk) begin
+    write_code  <= stage_code[next_slot];
+    write_value <= stage_value[next_slot];
+  end
+
+  // Read-ahead check
+  always_ff @(posedge clk) begin
+    if (rst_n && write_enable) begin
+      assert (write_code == stage_code[write_slot] && write_value == stage_value[write_slot]);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

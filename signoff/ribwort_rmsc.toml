@@ -1,9 +1,9 @@
 # ============================================================================
-# ribwort_rmsc.toml : sign-off of the release 1.3 base
+# ribwort_rmsc.toml : speed grade 133 die judged at 117.6 MHz
 # ============================================================================
 
 include = "signoff/ribwort_rmsc.limits.toml"
-design  = "design_base.json"
+design  = "design.json"
 patience = 4
 
 [files]
@@ -15,10 +15,12 @@ gds   = "build/flow/8_final.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc"]
+vars = { SPEED_GRADE = "117" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+vars = { SPEED_GRADE = "117" }
 
 # Corners, with the pads' Liberty
 [[corner]]

@@ -1,30 +1,26 @@
 # ============================================================================
-# ribwort_rmsc_eco.toml : sign-off of the main line, changed in metal
+# ribwort_rmsc_133.toml : sign-off of speed grade 133
 # ============================================================================
 
-include = "signoff/ribwort_rmsc.limits.toml"
-design  = "design.json"
+include = "signoff/ribwort_rmsc_133.limits.toml"
+design  = "design_133.json"
 patience = 4
 
 [files]
-synth = "build/eco/1_synth.v"
-odb   = "build/eco/8_final.odb"
-gds   = "build/eco/8_final.gds"
-
-# The change joins spare cells in metal on the routed database of release 1.3
-[frozen]
-start  = "build/flow/8_final.odb"
-keep   = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-reason = "release 1.4 adds the commit-deferred status flag in the metal and via layers of release 1.3 alone"
+synth = "build/flow/1_synth.v"
+odb   = "build/flow/8_final.odb"
+gds   = "build/flow/8_final.gds"
 
 # Modes
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc"]
+vars = { SPEED_GRADE = "133" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+vars = { SPEED_GRADE = "133" }
 
 # Corners, with the pads' Liberty
 [[corner]]

@@ -359,6 +359,16 @@ puts [format "Clock taps balanced to %.3f ns with %d buffers" $target $added]
 # on its registers' load and spread, and a gated leaf has the gate in front.
 # Leaves whose registers arrive early against the given quantile get buffers
 # in front, sized from the delay that the first buffer added.
+proc drives_sram {inst} {
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# SRAM leaves are left out here and placed against their read registers below
 proc leaf_cells {} {
   global block clock_gate_cell
   set leaves {}
@@ -366,7 +376,7 @@ proc leaf_cells {} {
     set master [[$inst getMaster] getName]
     if {$master eq $clock_gate_cell} {
       lappend leaves [list $inst CLK GCLK]
-    } elseif {[string match clock_leaf_* [$inst getName]]} {
+    } elseif {[string match clock_leaf_* [$inst getName]] && ![drives_sram $inst]} {
       lappend leaves [list $inst A X]
     }
   }
@@ -448,6 +458,53 @@ set sorted [lsort -real [dict values [leaf_arrivals $leaves]]]
 puts [format "Leaf trim: leaves now %.3f to %.3f ns" [lindex $sorted 0] [lindex $sorted end]]
 
 # ----------------------------------------------------------------------------
+# SRAM clocks
+# ----------------------------------------------------------------------------
+
+# The read path binds the clock: the macro's clock to A_DOUT takes most of
+# the period. Each SRAM clock pin is therefore set sram_clock_advance ahead
+# of the mean of its read registers, but never ahead of the earliest leaf,
+# so that it widens no CORE_CLK skew. Trims are added in front of its leaf
+# buffer only; without them it stands about 0.3 ns ahead.
+foreach inst [$block getInsts] {
+  if {![string match clock_leaf_* [$inst getName]] || ![drives_sram $inst]} {
+    continue
+  }
+  set macro ""
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set macro [$iterm getInst]
+      set clock_pin "[plain_name $macro]/[[$iterm getMTerm] getName]"
+    }
+  }
+  set read_pins {}
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]} {
+        lappend read_pins "[plain_name [$load getInst]]/CLK"
+      }
+    }
+  }
+  if {[llength $read_pins] == 0} {
+    error "SRAM clock: no read register on the outputs of [plain_name $macro]"
+  }
+  set read_mean [mean_arrival $read_pins]
+  set arrival [mean_arrival [list $clock_pin]]
+  set target [expr {max($read_mean - $sram_clock_advance, [lindex $sorted 0])}]
+  set count [expr {min(int(($target - $arrival) / $step + 0.5), $clock_trim_limit)}]
+  if {$count > 0} {
+    insert_trim [list $inst A X] $count
+    estimate_parasitics -placement
+  }
+  puts [format "SRAM clock %s: %d read registers at %.3f ns, clock pin %.3f ns, %d buffers, now %.3f ns" \
+    [plain_name $macro] [llength $read_pins] $read_mean $arrival [expr {max($count, 0)}] \
+    [mean_arrival [list $clock_pin]]]
+}
+
+# ----------------------------------------------------------------------------
 # Divider trim
 # ----------------------------------------------------------------------------
 
@@ -465,6 +522,33 @@ proc find_leaf_inst {pattern} {
 }
 
 set divider_rise [list [find_leaf_inst {*u_div_rise_mux*u_mux}] {A0 A1} X]
+
+# The builder can hang the mux's two inputs on different leaf nets. Both
+# carry CORE_CLK, so the test input joins the functional input's net.
+set rise_mux [lindex $divider_rise 0]
+set rise_net [[$rise_mux findITerm A0] getNet]
+set test_net [[$rise_mux findITerm A1] getNet]
+if {$test_net ne $rise_net} {
+  [$rise_mux findITerm A1] disconnect
+  [$rise_mux findITerm A1] connect $rise_net
+  puts "Divider trim: test input of the rising mux moved from [$test_net getName] to [$rise_net getName]"
+
+  # A builder buffer left without loads goes, with its net
+  while {$test_net ne "NULL" && [llength [lmap iterm [$test_net getITerms] {
+      expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] == 0} {
+    set driver [lindex [lmap iterm [$test_net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    if {$driver eq ""} {
+      break
+    }
+    set buffer [$driver getInst]
+    set upstream [[$buffer findITerm A] getNet]
+    puts "Divider trim: [$buffer getName] drives nothing now and is removed"
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $test_net
+    set test_net $upstream
+  }
+  estimate_parasitics -placement
+}
 set divider_fall [list [find_leaf_inst {*u_div_inv*u_inv}] {A} Y]
 set divider_pins [core_clock_pins [clock_pins_below [[[lindex $divider_rise 0] findITerm X] getNet]]]
 if {[llength $divider_pins] == 0} {
@@ -485,11 +569,13 @@ if {$divider_count > 0} {
 # splits some taps' sinks into two trees, and in trial C3 the inverter was
 # the only sink of the second, shallow tree of its tap, which made OCLK's
 # falling edge 0.41 ns early against its rising edge (runs/floorplan-5.rst).
-# The inverter's input is therefore trimmed to the rising mux's input.
+# The inverter's input is therefore trimmed up to the rising mux's input,
+# less divider_fall_lead, which takes back part of the core_clk pad's late
+# falling edge.
 set rise_input "[plain_name [lindex $divider_rise 0]]/A0"
 set fall_input "[plain_name [lindex $divider_fall 0]]/A"
 set fall_gap [expr {[mean_arrival [list $rise_input]] - [mean_arrival [list $fall_input]]}]
-set fall_count [expr {min(int($fall_gap / $step + 0.5), $clock_trim_limit)}]
+set fall_count [expr {min(int(($fall_gap - $divider_fall_lead) / $step + 0.5), $clock_trim_limit)}]
 puts [format "Divider trim: inverter input %.3f ns before the rising mux input, %d buffers" \
   $fall_gap [expr {max($fall_count, 0)}]]
 if {$fall_count > 0} {

@@ -100,6 +100,10 @@ set scan_equivalents {
   sg13g2_dfrbp_1   sg13g2_sdfrbp_1
 }
 
+# D setup at the slow corner, fast edges: 0.21 ns against 0.32 ns for
+# sg13g2_sdfrbpq_1, for 14 um2 more a register
+set sram_read_scan_master sg13g2_sdfbbp_1
+
 # ----------------------------------------------------------------------------
 # 3 Macro placement
 # ----------------------------------------------------------------------------
@@ -219,6 +223,16 @@ set clock_trim_buffer    sg13g2_buf_1
 set clock_trim_quantile  0.9
 set clock_trim_tolerance 0.08
 set clock_trim_limit     4
+
+# SRAM clock pins stand ahead of their read registers by this much, within
+# the spread of the leaves (specification 7)
+set sram_clock_advance   0.15
+
+# OCLK's falling edge comes late by the core_clk pad's slower falling edge:
+# 0.372 ns at the slow corner in full run 24, against 0.25 ns allowed at
+# 7.5 ns. The falling registers' clock is left this far ahead of the rising
+# registers' to take about 0.2 ns of it back (specification 7).
+set divider_fall_lead    0.30
 
 # ----------------------------------------------------------------------------
 # 7 Routing

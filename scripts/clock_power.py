@@ -520,11 +520,12 @@ def write_report(path, signoff, design, power, rows, clock_group, gates, differi
 
 def main():
     parser = argparse.ArgumentParser(description="Clock network power by kind and clock gate use")
-    parser.add_argument("--signoff", default="build/signoff/ribwort_rmsc", help="sign-off output folder")
+    parser.add_argument("--signoff", default="build/signoff/ribwort_rmsc_133", help="sign-off output folder")
     parser.add_argument("--instances", default="", help="power by instance, by default power/instances.tsv there")
     parser.add_argument("--odb", default="", help="database, by default layout/final.odb there")
     parser.add_argument("--out", default="build/flow/reports/clock_power.rst")
     parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--limit-mw", type=float, default=None, help="clock network power allowed, in mW")
     args = parser.parse_args()
 
     start = time.monotonic()
@@ -564,6 +565,11 @@ def main():
     print(f"clock_power: clock network {total * 1e3:.3f} mW, sign-off {figures['clock_power_mw']:.3f} mW; "
           f"chip {all_total * 1e3:.3f} mW, sign-off {figures['power_mw']:.3f} mW")
     print(f"clock_power: wrote {out} in {time.monotonic() - start:.1f} s")
+    if args.limit_mw is not None:
+        if total * 1e3 > args.limit_mw:
+            print(f"FAIL  clock_power: clock network {total * 1e3:.3f} mW, at most {args.limit_mw:.1f} mW")
+            return 1
+        print(f"PASS  clock_power: clock network {total * 1e3:.3f} mW, at most {args.limit_mw:.1f} mW")
     return 0
 
 

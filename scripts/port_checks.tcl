@@ -12,12 +12,22 @@ set report_dir [setting CHECK_DIR build/checks]
 set sensor_spread_limit 0.8
 set switch_spread_limit 1.0
 set oclk_high_share     0.5
-set oclk_high_tolerance 0.75
 
-# OCLK is high for half its period, within oclk_high_tolerance ns at the pin.
-# The outputs change half a core cycle after each OCLK edge, which leaves a
-# falling edge 0.75 ns of hold margin if it comes late and 3.5 ns of setup
-# margin if early; the datasheet states the tighter of the two on both sides.
+# OCLK is high for half its period within a tolerance at the pin. The outputs
+# change half a core cycle (a sixth of OCLK) after each OCLK edge, so a late
+# falling edge may take what that leaves after the serializer's 2.0 ns hold,
+# the 1.0 ns switching spread and 0.5 ns of uncertainty, and an early one
+# what the rest of the half period leaves after the 3.5 ns setup. The
+# interface datasheet states the tighter of the two on both sides.
+set serializer_hold        2.0
+set serializer_setup       3.5
+set oclk_uncertainty       0.5
+proc oclk_high_tolerance {period} {
+  global serializer_hold serializer_setup switch_spread_limit oclk_uncertainty
+  set late  [expr {$period / 6.0 - $serializer_hold - $switch_spread_limit - $oclk_uncertainty}]
+  set early [expr {$period / 3.0 - $serializer_setup - $switch_spread_limit - $oclk_uncertainty}]
+  return [expr {min($late, $early)}]
+}
 
 # Slowest sensor edge at the pins (10% to 90%) for which the interface
 # datasheet states the sensor spread, section 3.2
@@ -588,9 +598,10 @@ say ""
 say "OCLK duty cycle: delay of each edge from its ideal time, late and early arrivals (ns)"
 say [format "  %-30s %-10s %8s %8s %8s %8s %7s" point clock rise fall fall-rise high duty]
 figure oclk_duty {
-  set period   [expr {[[get_clocks OCLK] period] * 1e9}]
-  set shortest [expr {$oclk_high_share * $period - $oclk_high_tolerance}]
-  set longest  [expr {$oclk_high_share * $period + $oclk_high_tolerance}]
+  set period    [expr {[[get_clocks OCLK] period] * 1e9}]
+  set tolerance [oclk_high_tolerance $period]
+  set shortest  [expr {$oclk_high_share * $period - $tolerance}]
+  set longest   [expr {$oclk_high_share * $period + $tolerance}]
   foreach {label pin clock} [list \
       "core_clk pad output" [get_pins [plain_name [pad_for core_clk]]/p2c] CORE_CLK \
       "OCLK_DIV source" [get_pins u_core/u_output/u_div_or/u_or/X] OCLK_DIV \
@@ -620,7 +631,7 @@ figure oclk_duty {
     }
   }
   say [format "  OCLK at the oclk pin, period %.3f ns, high time %.4f to %.4f ns allowed (%.4f +- %.2f)" \
-    $period $shortest $longest [expr {$oclk_high_share * $period}] $oclk_high_tolerance]
+    $period $shortest $longest [expr {$oclk_high_share * $period}] $tolerance]
   check oclk_duty $within [format "%.2f%% (late edges) and %.2f%% (early edges), %.2f%% to %.2f%%" \
     $duty(max) $duty(min) [expr {100.0 * $shortest / $period}] [expr {100.0 * $longest / $period}]]
 }

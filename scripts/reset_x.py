@@ -11,8 +11,9 @@ from pathlib import Path
 
 from scan_shift import SimError, prepare_netlist, simulate
 
-CORE_PERIOD_NS = 8.503
-PCLK_PERIOD_NS = 13.468
+# Clocks of the speed grade that the flow builds (SPEED_GRADE, 133 by default)
+GRADE_PERIODS_NS = {"133": (7.500, 11.880), "117": (8.503, 13.468)}
+CORE_PERIOD_NS, PCLK_PERIOD_NS = GRADE_PERIODS_NS[os.environ.get("SPEED_GRADE") or "133"]
 ASSERT_NS = 50.0
 
 NAMES = [f"ser_data[{bit}]" for bit in range(12)] + ["oclk", "ser_lv", "ser_fv"] + \

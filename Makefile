@@ -251,6 +251,7 @@ signoff: views
 	signoff run signoff/ribwort_rmsc.toml -j $(NUM_CORES) --only timing --out build/signoff/ribwort_rmsc_117 || status=1; \
 	$(MAKE) checks CHECK_IR=build/signoff/ribwort_rmsc_133/ir || status=1; \
 	$(MAKE) clock-power || status=1; \
+	$(MAKE) pipeline-figures || status=1; \
 	$(MAKE) scan-sim || status=1; \
 	$(MAKE) reset-sim || status=1; \
 	exit $$status

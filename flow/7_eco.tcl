@@ -80,6 +80,10 @@ foreach inst [$block getInsts] {
     odb::dbInst_destroy $inst
   }
 }
+set existing [dict create]
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] 1
+}
 global_route -start_incremental
 
 set master [[ord::get_db] findMaster $eco_delay_cell]
@@ -236,11 +240,28 @@ foreach driver [electrical_drivers] {
 }
 puts "ECO $target: $number drivers over the slew or load limit get a buffer"
 
+# Only the new and resized cells move. Delay cells stand at macro pins,
+# among the SRAM read registers, and a read register pushed aside lost the
+# access to its D pin in the router (DRT-1231).
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $existing $name]
+      || $master_of($name) ne [[$inst getMaster] getName]} {
+    continue
+  }
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+
 # A cell that moves or flips moves its pins
 foreach inst [$block getInsts] {
   set placed([$inst getName]) [list {*}[$inst getLocation] [$inst getOrient]]
 }
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 foreach inst [$block getInsts] {
   if {$placed([$inst getName]) eq [list {*}[$inst getLocation] [$inst getOrient]]} {
     continue

@@ -84,6 +84,42 @@ foreach gate $gates {
 }
 puts "Clock gates: [llength $gates], copies added: $copies"
 
+# The copies of a gate share its enable net, which now spans their
+# registers. Driven by the enable logic's own small gate, such a net took
+# 1.95 ns at 7.5 ns (a sg13g2_nor2_1 into five copies over 400 um, trial G4),
+# and timing repair leaves clock gate enables alone. The copies' enable pins
+# therefore move behind a buffer beside the driver.
+set enable_master [[ord::get_db] findMaster $clock_enable_buffer]
+set enable_buffers 0
+foreach gate $gates {
+  set enable [[$gate findITerm GATE] getNet]
+  set pins {}
+  set driver ""
+  foreach iterm [$enable getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[[[$iterm getInst] getMaster] getName] eq $clock_gate_cell && [[$iterm getMTerm] getName] eq "GATE"} {
+      lappend pins $iterm
+    }
+  }
+  if {[llength $pins] < 2 || $driver eq ""} {
+    continue
+  }
+  set name "clock_enable_$enable_buffers"
+  set buffer [odb::dbInst_create $block $enable_master $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  [$buffer findITerm A] connect $enable
+  [$buffer findITerm X] connect $net
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $buffer setLocation {*}[[$driver getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  incr enable_buffers
+}
+puts "Clock gate enable buffers: $enable_buffers"
+
 # The gate's own output is weak: 0.17 ns of slew at the typical corner into
 # 39 fF, against the 0.15 ns that the clock pins may see. Each copy drives its
 # registers through a leaf buffer beside it.

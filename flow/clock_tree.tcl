@@ -462,10 +462,11 @@ puts [format "Leaf trim: leaves now %.3f to %.3f ns" [lindex $sorted 0] [lindex 
 # ----------------------------------------------------------------------------
 
 # The read path binds the clock: the macro's clock to A_DOUT takes most of
-# the period. Each SRAM clock pin is therefore set sram_clock_advance ahead
-# of the mean of its read registers, but never ahead of the earliest leaf,
-# so that it widens no CORE_CLK skew. Trims are added in front of its leaf
-# buffer only; without them it stands about 0.3 ns ahead.
+# the period. Each SRAM clock pin therefore stands sram_clock_advance ahead
+# of the mean of its read registers. Without trims it stands about 0.3 ns
+# ahead, so trims go in front of its leaf buffer one at a time, measured
+# each time, up to that advance. The pin then is the earliest CORE_CLK sink
+# by up to about 0.1 ns, which the skew check counts.
 foreach inst [$block getInsts] {
   if {![string match clock_leaf_* [$inst getName]] || ![drives_sram $inst]} {
     continue
@@ -492,16 +493,20 @@ foreach inst [$block getInsts] {
     error "SRAM clock: no read register on the outputs of [plain_name $macro]"
   }
   set read_mean [mean_arrival $read_pins]
-  set arrival [mean_arrival [list $clock_pin]]
-  set target [expr {max($read_mean - $sram_clock_advance, [lindex $sorted 0])}]
-  set count [expr {min(int(($target - $arrival) / $step + 0.5), $clock_trim_limit)}]
-  if {$count > 0} {
-    insert_trim [list $inst A X] $count
+  set target [expr {$read_mean - $sram_clock_advance}]
+  set count 0
+  while {$count < $clock_trim_limit} {
+    set arrival [mean_arrival [list $clock_pin]]
+    if {$arrival + $clock_trim_tolerance / 2 >= $target} {
+      break
+    }
+    insert_trim [list $inst A X] 1
     estimate_parasitics -placement
+    incr count
   }
-  puts [format "SRAM clock %s: %d read registers at %.3f ns, clock pin %.3f ns, %d buffers, now %.3f ns" \
-    [plain_name $macro] [llength $read_pins] $read_mean $arrival [expr {max($count, 0)}] \
-    [mean_arrival [list $clock_pin]]]
+  set arrival [mean_arrival [list $clock_pin]]
+  puts [format "SRAM clock %s: %d read registers at %.3f ns, %d buffers, clock pin at %.3f ns, %.3f ns ahead" \
+    [plain_name $macro] [llength $read_pins] $read_mean $count $arrival [expr {$read_mean - $arrival}]]
 }
 
 # ----------------------------------------------------------------------------

@@ -100,10 +100,6 @@ set scan_equivalents {
   sg13g2_dfrbp_1   sg13g2_sdfrbp_1
 }
 
-# D setup at the slow corner, fast edges: 0.21 ns against 0.32 ns for
-# sg13g2_sdfrbpq_1, for 14 um2 more a register
-set sram_read_scan_master sg13g2_sdfbbp_1
-
 # ----------------------------------------------------------------------------
 # 3 Macro placement
 # ----------------------------------------------------------------------------
@@ -200,6 +196,7 @@ set shift_sdc          [setting SHIFT_SDC constraints/shift.sdc]
 set gate_group_size    8
 set gate_group_span    100.0
 set clock_leaf_buffer  sg13g2_buf_2
+set clock_enable_buffer sg13g2_buf_4
 
 # PCLK_IN capture tree: a root and two arm taps beside the capture registers
 set capture_tree_buffer sg13g2_buf_8
@@ -228,10 +225,11 @@ set clock_trim_limit     4
 # the spread of the leaves (specification 7)
 set sram_clock_advance   0.15
 
-# OCLK's falling edge comes late by the core_clk pad's slower falling edge:
-# 0.372 ns at the slow corner in full run 24, against 0.25 ns allowed at
-# 7.5 ns. The falling registers' clock is left this far ahead of the rising
-# registers' to take about 0.2 ns of it back (specification 7).
+# OCLK's falling edge came 0.372 ns late at the slow corner and 0.115 ns
+# early at the fast corner in full run 24, with the falling registers' clock
+# 0.109 ns ahead of the rising registers'. At 7.5 ns either error may be
+# 0.25 ns. This lead moves the edge about 0.2 ns earlier at the slow corner
+# and half that at the fast corner (specification 10.6).
 set divider_fall_lead    0.30
 
 # ----------------------------------------------------------------------------

@@ -26,29 +26,8 @@ if {$scan_enable eq "NULL" || $scan_data eq ""} {
 # Each register is rebuilt under its own name, because odb swaps only masters
 # with the same pins. The kit has no falling-edge flop, so registers clocked
 # through an inverter keep their plain master.
-# The SRAM read registers take a scan flop with a shorter data setup, since
-# the macro's clock to A_DOUT leaves them little of the period. Its set input
-# is tied high with the reset input.
-set sram_read_registers [dict create]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    foreach load [[$iterm getNet] getITerms] {
-      if {[$load isInputSignal] && [[$load getMTerm] getName] eq "D"} {
-        dict set sram_read_registers [[$load getInst] getName] 1
-      }
-    }
-  }
-}
-
 set scan_count    0
 set falling_count 0
-set read_count    0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![dict exists $scan_equivalents $master]} {
@@ -75,34 +54,13 @@ foreach inst [$block getInsts] {
   }
   odb::dbInst_destroy $inst
 
-  set scan_name [dict get $scan_equivalents $master]
-  set read_register [dict exists $sram_read_registers $name]
-  if {$read_register} {
-    set scan_name $sram_read_scan_master
-  }
-  set scan_master [[ord::get_db] findMaster $scan_name]
+  set scan_master [[ord::get_db] findMaster [dict get $scan_equivalents $master]]
   set scan_inst   [odb::dbInst_create $block $scan_master $name]
   foreach {pin net} $connections {
     [$scan_inst findITerm $pin] connect $net
   }
   [$scan_inst findITerm SCE] connect $scan_enable
   [$scan_inst findITerm SCD] connect $scan_data
-  if {$read_register} {
-    set reset_net [[$scan_inst findITerm RESET_B] getNet]
-    set tied 0
-    if {$reset_net ne "NULL"} {
-      foreach iterm [$reset_net getITerms] {
-        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq [lindex $tie_high 0]} {
-          set tied 1
-        }
-      }
-    }
-    if {!$tied} {
-      error "SRAM read register $name: its reset input is not tied high"
-    }
-    [$scan_inst findITerm SET_B] connect $reset_net
-    incr read_count
-  }
   incr scan_count
 }
-puts "Scan registers: $scan_count, $read_count of them SRAM read registers, falling-edge registers kept: $falling_count"
+puts "Scan registers: $scan_count, falling-edge registers kept: $falling_count"

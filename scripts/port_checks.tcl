@@ -14,19 +14,18 @@ set switch_spread_limit 1.0
 set oclk_high_share     0.5
 
 # OCLK is high for half its period within a tolerance at the pin. The outputs
-# change half a core cycle (a sixth of OCLK) after each OCLK edge, so a late
-# falling edge may take what that leaves after the serializer's 2.0 ns hold,
-# the 1.0 ns switching spread and 0.5 ns of uncertainty, and an early one
-# what the rest of the half period leaves after the 3.5 ns setup. The
-# interface datasheet states the tighter of the two on both sides.
+# change half a core cycle (a sixth of OCLK) after each OCLK edge. A late
+# falling edge comes closer to the falling bank's change after it, and an
+# early one brings the rising bank's change closer to the rising edge,
+# because the rising bank and OCLK's falling edge come from the same
+# falling-edge register. Either may take what the half core cycle leaves
+# after the serializer's 2.0 ns hold, the 1.0 ns switching spread and 0.5 ns
+# of uncertainty.
 set serializer_hold        2.0
-set serializer_setup       3.5
 set oclk_uncertainty       0.5
 proc oclk_high_tolerance {period} {
-  global serializer_hold serializer_setup switch_spread_limit oclk_uncertainty
-  set late  [expr {$period / 6.0 - $serializer_hold - $switch_spread_limit - $oclk_uncertainty}]
-  set early [expr {$period / 3.0 - $serializer_setup - $switch_spread_limit - $oclk_uncertainty}]
-  return [expr {min($late, $early)}]
+  global serializer_hold switch_spread_limit oclk_uncertainty
+  return [expr {$period / 6.0 - $serializer_hold - $switch_spread_limit - $oclk_uncertainty}]
 }
 
 # Slowest sensor edge at the pins (10% to 90%) for which the interface

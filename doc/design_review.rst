@@ -10,7 +10,9 @@ ribwort-rmsc design review
 ==========
 
 The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and again in a second reading of the plan. Each
+requirements and the plan, and again in a second reading of the plan. The
+plan of speed grade 133 was reviewed the same way (DR-90 to DR-94), and its
+new text once more against the requirements alone (DR-95 to DR-104). Each
 finding below came with a failing case worked through the plan. The table
 gives the fix and the bench run, script or flow run that covers it. Bench runs
 are named by their plusargs (``test=latency,ppm=200``).
@@ -963,3 +965,157 @@ release run of 1.5.
        starts no commit.
      - text; no vector cuts a packet by the frame start
        (``tb/README.md`` section 9.6)
+   * - DR-90
+     - With the bench as it stood, PCLK_IN (13.468 ns) and the OCLK period
+       check (25.509 ns) were fixed in it, while the sign-off power run
+       takes the workload at the SDC's CORE_CLK period of 7.5 ns. With
+       PCLK_IN unscaled the output FIFO would need about 316 entries and
+       underrun some 600 pixels into each 1920-pixel row, and the OCLK check
+       would fail, so power, IR drop and clock power could not be judged.
+     - high
+     - PCLK_IN, OCLK and every constant that derives from a period follow
+       ``+period_ns`` at release 1.5's ratios, and nothing else in the bench
+       changes. ``design_133.json`` gives the grade's clocks (specification
+       10.1).
+     - every run at 8.503 ns printing what release 1.5's printed; the twelve
+       runs at 7.5 ns in ``signoff/ribwort_rmsc_133.toml``; its power and
+       IR checks
+   * - DR-91
+     - Release 1.5's worst setup-type slack at the slow corner is the
+       recovery from the core reset synchronizer to a fused-row register,
+       +0.269 ns at 8.503 ns, so about -0.73 ns at 7.5 ns, and it appears
+       only after the clock tree and hold repair.
+     - high
+     - Reset release was a named class of the timing read, and the freeze
+       gate was judged after the tree. The release met it through the
+       flow's repair after the tree (+0.466 ns in trial G1). A release
+       stage per unit was built and taken out, because two of its mutants
+       cannot be caught by any run (specification 10.4).
+     - trials G1 to G3 and R1 (``runs/grade-133-1.rst``); recovery slack in
+       the grade's sign-off; ``test=resets``
+   * - DR-92
+     - The plan budgeted the SRAM read from the 6.73 ns end of the macro's
+       clock to output and offered early macro clocks, but the read
+       measured at placement takes about 7.34 ns, about +0.16 ns at 7.5 ns,
+       and early macro clocks are limited by the skew script, which counts
+       the ``A_CLK`` pins.
+     - medium
+     - The read is budgeted from the measured path: -0.088 ns after the tree
+       in trial G1. Each SRAM clock pin stands up to 0.15 ns before its read
+       registers but never before the earliest leaf, so it stays inside the
+       sinks' spread. The read stays single-cycle (specification 10.5).
+     - trial G4 after the tree; the grade's sign-off setup;
+       ``scripts/clock_checks.tcl`` skew with the ``A_CLK`` pins
+   * - DR-93
+     - Datasheet 3.1 allowed a late OCLK falling edge of half a core cycle
+       - 2.0 - 1.0 - 0.5 ns, 0.75 ns at 8.503 ns but 0.25 ns at 7.5 ns, while
+       the measured lag of 0.372 ns comes from the ``core_clk`` pad and does
+       not scale. The kept 47.06% to 52.94% and the fixed 0.75 ns of the
+       duty check would pass a chip whose own budget no longer holds.
+     - medium
+     - The guarantee is derived again per grade (11.25 ns within 0.25 ns at
+       speed grade 133), the check takes its tolerance from the OCLK period,
+       and the divider's falling-edge clock leads by 0.30 ns to cut the lag
+       (specification 10.6, datasheet 3.1).
+     - ``scripts/port_checks.tcl`` duty at both corners; the serializer
+       window pin by pin
+   * - DR-94
+     - Five CI steps rebuilt release 1.3 from ``rtl/`` through ``make
+       base-sources``, whose reverse patch and sums fail on any RTL edit,
+       so CI would fail on the first grade change and would never place the
+       grade.
+     - medium
+     - CI moved to the grade in the commit of its first RTL change: lock,
+       design, bench, mutants and coverage of the grade's configuration,
+       the bench at 8.503 ns, and the grade's flow through placement with
+       its checks. Releases 1.3 to 1.5 are rebuilt at their release commits
+       (specification 9.6).
+     - CI on every landing; the README's rebuild commands
+   * - DR-95
+     - The divider's lead moves OCLK's falling edge earlier at every corner.
+       At the fast corner the edge was already 0.115 ns early, so the lead
+       adds to that error, and a lead sized for the slow corner (0.30 ns)
+       can push the fast corner past the 0.25 ns of speed grade 133.
+     - high
+     - The lead must meet both corners: 0.372 - L and 0.115 + L/2 under
+       0.25 ns. The trim reached 0.341 ns against release 1.5's 0.109 ns,
+       measured at both corners with OCV by the port check, which judges
+       the high time at both (specification 10.6).
+     - ``scripts/port_checks.tcl`` duty at both corners in the grade's
+       sign-off run
+   * - DR-96
+     - The early budget of the duty table (setup side, 2.5 ns) is derived
+       wrongly: OCLK_Q rises from the same falling-edge register that ends
+       OCLK's high phase, so an early falling edge brings the rising bank's
+       change closer after OCLK's rising edge, and the budget is the hold
+       side's T/2 - 3.5 ns in both directions.
+     - low
+     - Specification 10.6 and datasheet 3.1 give one budget for both
+       directions with the mechanism, and the port check takes it from the
+       period. The guarantees stand (0.25 ns and 0.75 ns).
+     - ``scripts/port_checks.tcl``; the serializer window pin by pin
+   * - DR-97
+     - Datasheet 3.1 allowed PCLK_IN slower than the table. A grade 133 die
+       on a release 1.5 board with a 74.25 MHz sensor clock needs 316 pixels
+       stored at a row's start against 128, and even 0.7% slow underruns at
+       the reset ``LINE_DELAY``.
+     - high
+     - Datasheet 3.1 pairs PCLK_IN and CORE_CLK as in its table, each within
+       200 ppm, and says that a 74.25 MHz sensor runs either die at
+       117.6 MHz and speed grade 133 needs 84.18 MHz.
+     - ``test=latency`` at +200 and -200 ppm at both grades
+   * - DR-98
+     - The read budget at 7.5 ns: section 5 still gave 1.2 ns, which holds
+       only at 8.503 ns; at 6.73 ns and 5% derate about 0.18 ns is left, and
+       a trim count rounded from one step left four SRAM pins only 0.05 ns
+       ahead.
+     - medium
+     - Sections 5 and 10.5 give the budget at both periods. The SRAM trim
+       goes in one buffer at a time, measured, and leaves each pin 0.09 to
+       0.19 ns ahead (0.099 to 0.187 ns in trial G5). The extracted read
+       slack stands in section 10.8.
+     - trial G5; the grade's sign-off setup
+   * - DR-99
+     - Rounding can put an SRAM clock pin ahead of the earliest leaf, which
+       takes from the skew headroom of 0.098 ns.
+     - low
+     - The SRAM pins are meant to be the earliest CORE_CLK sinks, by up to
+       about 0.1 ns, and the skew check counts them. The skew at sign-off
+       is in section 10.8.
+     - ``scripts/clock_checks.tcl`` at both corners
+   * - DR-100
+     - Sections 10.8 and 10.9, which other sections cite, did not exist:
+       no extracted slack by class, no measured OCLK edges, no release
+       commit.
+     - medium
+     - Both were written from the grade's recorded run.
+     - text; the grade's recorded run
+   * - DR-101
+     - The older releases' rebuilds need the grade's limits file where the
+       lock check compares locked files.
+     - low
+     - Section 9.6 says so and why it changes no build input.
+     - text
+   * - DR-102
+     - "The enables decode a register" is not true of a commit's first
+       write: ``good_now`` is combinational from the FIFO's word and reaches
+       every shadow clock gate.
+     - low
+     - Section 10.3 says so. The gating checks of that path are reported with
+       the other classes in section 10.8.
+     - the grade's sign-off setup (clock gating checks)
+   * - DR-103
+     - Datasheet 5.1's ``LINE_DELAY`` + 6 to + 9 cycles is a spread of three
+       cycles, a whole OCLK period, against the two it promises, and 201
+       underran once in 30 rows at 117.6 MHz.
+     - low
+     - 5.1 gives + 6 to + 8.1 cycles, as measured, and section 10.7 gives
+       the window as 202 to 240 at 117.6 MHz.
+     - ``make pipeline-figures``; ``test=latency``
+   * - DR-104
+     - The 27.2 mW clock power target stands in no limits file, so nothing
+       judges it.
+     - low
+     - ``make clock-power`` judges it (``--limit-mw 27.2``) and runs in
+       ``make signoff``; it fails on a lower limit.
+     - ``make clock-power`` in the grade's recorded run

@@ -27,10 +27,10 @@ signal pins.
 ==================  ====  =====  ==============================================
 Pin                 Dir   Edge   Function
 ==================  ====  =====  ==============================================
-``core_clk``        in    north  CORE_CLK, 117.6 MHz core clock
+``core_clk``        in    north  CORE_CLK, 133.33 MHz or 117.6 MHz core clock
 ``rst_n``           in    north  CORE_CLK domain reset, active low
 ``pclk_rst_n``      in    north  PCLK_IN domain reset, active low
-``pclk_in``         in    west   PCLK_IN, sensor pixel clock, 74.25 MHz
+``pclk_in``         in    west   PCLK_IN, sensor pixel clock, 84.18 MHz or 74.25 MHz
 ``sen_data[11:0]``  in    west   sensor pixel
 ``sen_lv``          in    west   sensor line valid
 ``sen_fv``          in    west   sensor frame valid
@@ -53,48 +53,60 @@ pads (IOVDD, IOVSS) on all four edges, with two pairs on the east edge.
 3.1 Clocks
 ----------
 
-The clocks below are used in functional operation.
+The chip is sold in two speed grades of one die. Every functional clock
+scales with the grade, and the table gives the clocks of each.
 
-=========  ==========  ===========  ==========================================
-Clock      Period      Uncertainty  Source
-=========  ==========  ===========  ==========================================
-CORE_CLK   8.503 ns    0.25 ns      pin ``core_clk``
-PCLK_IN    13.468 ns   0.40 ns      pin ``pclk_in``, asynchronous to CORE_CLK
-OCLK       25.510 ns   0.50 ns      pin ``oclk``, CORE_CLK divided by 3
-=========  ==========  ===========  ==========================================
+=========  ============  =============  ===========  =========================================
+Clock      Grade 133     117.6 MHz      Uncertainty  Source
+=========  ============  =============  ===========  =========================================
+CORE_CLK   7.500 ns      8.503 ns       0.25 ns      pin ``core_clk``
+PCLK_IN    11.880 ns     13.468 ns      0.40 ns      pin ``pclk_in``, asynchronous to CORE_CLK
+OCLK       22.500 ns     25.510 ns      0.50 ns      pin ``oclk``, CORE_CLK divided by 3
+=========  ============  =============  ===========  =========================================
 
-Hold uncertainty is 0.05 ns on every clock. OCLK rises on a CORE_CLK rising
-edge and falls 1.5 CORE_CLK periods later, on a CORE_CLK falling edge. The
-``core_clk`` pad passes the falling edge about 0.6 ns later than the rising
-edge at the slow corner (0.25 ns at the fast corner), which lengthens the high
-time of OCLK by that much, less what the ``oclk`` pad's own slower rising edge
-takes back. Both OCLK edges leave the divider through the same cells.
+Hold uncertainty is 0.05 ns on every clock. Speed grade 133 takes a sensor
+clock of 84.18 MHz, which covers the same 1920x1080 array at 30 frames/s
+with about 13% more line blanking, or a higher frame rate. PCLK_IN and
+CORE_CLK must be paired as in the table, each within 200 ppm of its period.
+Pixels leave at two thirds of the CORE_CLK rate, and the output FIFO holds
+enough for a 1920-pixel row only at that ratio: a PCLK_IN 1% slow needs
+about 18 more pixels at a row's start. A board built for release 1.5 with a
+74.25 MHz sensor clock therefore runs either grade's die at 117.6 MHz, and
+speed grade 133's clocks need an 84.18 MHz sensor.
 
-The high time of OCLK at the ``oclk`` pin is guaranteed to be 12.755 ns
-within 0.75 ns, a duty cycle of 47.06% to 52.94%, at every corner and for
-the early and the late arrival of both edges. The outputs change on the
-edges of OCLK_Q, half a CORE_CLK period (4.25 ns) after each OCLK edge at
-the earliest (section 3.5.2 gives the earliest change of each pin), and
-those changes follow CORE_CLK, while a duty error moves only the falling
-edge of OCLK against them. The table gives what each direction may take
-from the serializer window of section 3.3.
+OCLK rises on a CORE_CLK rising edge and falls 1.5 CORE_CLK periods later,
+on a CORE_CLK falling edge. The ``core_clk`` pad passes the falling edge
+about 0.6 ns later than the rising edge at the slow corner (0.25 ns at the
+fast corner), which lengthens the high time of OCLK by that much, less what
+the ``oclk`` pad's own slower rising edge takes back. The divider clocks its
+falling-edge register ahead of its rising-edge registers to take part of it
+back at the slow corner.
 
-===================================  =====================================  =========
-Falling edge of OCLK                 Budget                                 Allowed
-===================================  =====================================  =========
-late, against the hold of 2.0 ns     4.25 - 2.0 - 1.0 spread - 0.5          0.75 ns
-                                     uncertainty
-early, against the setup of 3.5 ns   12.755 - 4.25 - 1.0 spread - 3.5       3.505 ns
-                                     - 0.5 uncertainty
-===================================  =====================================  =========
+The outputs change on the edges of OCLK_Q, half a CORE_CLK period after each
+OCLK edge at the earliest (section 3.5.2 gives the earliest change of each
+pin). OCLK's falling edge and the rising bank's launch come from the same
+divider register, so a late falling edge brings the falling bank's change
+closer after that edge, and an early one brings the rising bank's change
+closer to the rising edge before it. The table gives what either direction may
+take from the serializer window of section 3.3, with T the CORE_CLK period.
 
-The guarantee takes the tighter of the two on both sides. The errors that
-the chip adds are the ``core_clk`` pad's later falling edge, the ``oclk``
-pad's slower rising edge, which takes part of it back, and the two divider
-registers and the clock inverter, the only cells that the two edges do not
-share. The chip's own port check measures the high time at the pin for the
-late and the early arrival of both edges, with the on-chip variation derate,
-and judges it at both corners. Section 3.5 gives the measured figures.
+====================================  ====================================  ===========  ===========
+Falling edge of OCLK                  Budget                                Grade 133    117.6 MHz
+====================================  ====================================  ===========  ===========
+late or early, against the hold of    T/2 - 2.0 - 1.0 spread - 0.5          0.25 ns      0.75 ns
+2.0 ns                                uncertainty
+====================================  ====================================  ===========  ===========
+
+The high time of OCLK at the ``oclk`` pin is 11.25 ns within 0.25 ns (a
+duty cycle of 48.89% to 51.11%) at speed grade 133, and 12.755 ns within
+0.75 ns (47.06% to 52.94%) at 117.6 MHz, at every corner and for the early
+and the late arrival of both edges. The errors that the chip adds are the ``core_clk`` pad's later
+falling edge, the ``oclk`` pad's slower rising edge, the divider's lead of
+its falling-edge clock, and the two divider registers and the clock
+inverter, the only cells that the two edges do not share. The chip's own port
+check measures the high time at the pin for the late and the early arrival
+of both edges, with the on-chip variation derate, and judges it at both
+corners. Section 3.5 gives the measured figures.
 
 3.2 Sensor port
 ---------------
@@ -109,9 +121,10 @@ most 0.8 ns, for input edges of 1 ns (10% to 90%) or faster.
 
 One pixel leaves on every OCLK edge, rising and falling. ``ser_data``,
 ``ser_lv`` and ``ser_fv`` are valid from 3.5 ns before to 2.0 ns after each
-OCLK edge at the pins, into 10 pF. They change 4.25 ns (half a CORE_CLK
-period) after the OCLK edge that ends their previous slot, and the 14 outputs
-switch within 1.0 ns of each other.
+OCLK edge at the pins, into 10 pF. They change half a CORE_CLK period
+(3.75 ns at speed grade 133, 4.25 ns at 117.6 MHz) after the OCLK edge that
+ends their previous slot, and the 14 outputs switch within 1.0 ns of each
+other.
 
 3.4 Scan
 --------
@@ -224,19 +237,21 @@ OCLK edge of either polarity.
 -----------------
 
 The first pixel of output row r is valid at an OCLK edge ``LINE_DELAY`` + 6
-to ``LINE_DELAY`` + 9 CORE_CLK cycles after the rising edge of ``pclk_in``
+to ``LINE_DELAY`` + 8.1 CORE_CLK cycles after the rising edge of ``pclk_in``
 that samples the start of input row r + 4, where rows past the last are
 flush rows. The status line starts likewise after input row 3. With
 ``LINE_DELAY`` at most 241, every output row starts at most five input line
 periods plus 250 CORE_CLK cycles after its centre input row r, and the
-offset varies by at most 2 CORE_CLK cycles (17 ns) over all rows and frames,
-within one OCLK period, at any phase between PCLK_IN and CORE_CLK.
+offset varies by at most 2 CORE_CLK cycles (15 ns at speed grade 133, 17 ns
+at 117.6 MHz) over all rows and frames, within one OCLK period, at any phase
+between PCLK_IN and CORE_CLK.
 
-The output FIFO holds 128 pixels. A row of ``WIN_WIDTH`` pixels leaves at
-78.4 Mpixel/s while it is produced at the sensor's rate, so the reset value of
-``LINE_DELAY`` is chosen so that neither overflow nor underrun can occur at
-74.25 MHz +-200 ppm for every width up to 1920 (section 4 of the design
-specification derives it).
+The output FIFO holds 128 pixels. A row of ``WIN_WIDTH`` pixels leaves at two
+thirds of the CORE_CLK rate (88.9 Mpixel/s at speed grade 133, 78.4 Mpixel/s
+at 117.6 MHz) while it is produced at the sensor's rate, so the reset value
+of ``LINE_DELAY`` is chosen so that neither overflow nor underrun can occur
+with PCLK_IN at the grade's rate +-200 ppm (84.18 or 74.25 MHz) for every
+width up to 1920 (section 4 of the design specification derives it).
 
 5.2 Status line
 ---------------

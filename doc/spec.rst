@@ -13,8 +13,11 @@ ribwort-rmsc is a companion chip in IHP SG13G2 between a 1920x1080 Quad-Bayer
 sensor running two-exposure HDR at 30 frames/s and a parallel-input
 serializer. It fuses the two exposures into a 16-bit linear image, suppresses
 motion ghosts, remosaics the result to standard Bayer and compands it to
-12 bits. The core runs at 117.6 MHz and accepts one pixel per core cycle,
-against 62.2 Mpixel/s of active video and 74.25 Mpixel/s including blanking.
+12 bits. The core accepts one pixel per core cycle. Speed grade 133 runs it
+at 133.33 MHz, against 70.5 Mpixel/s of active video and 84.18 Mpixel/s
+including blanking, and the same die is also sold at 117.6 MHz, against
+62.2 and 74.25 Mpixel/s. Every clock of the chip scales with the grade
+(section 10).
 
 The chip is implemented flat as one level, ``ribwort_rmsc``, which holds the
 pad ring, ten single-port SRAM macros and all logic. There is no hardened
@@ -71,7 +74,10 @@ leaves 2.25 ns of hold margin and 5.0 ns of setup margin for the mismatch
 between the data and OCLK paths. These registers are the only ones on CORE_CLK
 falling edges, so the ``core_clk`` pad's duty distortion (0.6 ns slow,
 0.25 ns fast) reaches only the divider's half-cycle paths, and skew is
-measured among sinks of the same edge.
+measured among sinks of the same edge. The figures in this paragraph are
+those of the 117.6 MHz grade. In speed grade 133 the half cycle is 3.75 ns,
+the window ends 7.75 ns after each edge, and the margins are 1.75 ns and
+4.0 ns (section 10.6).
 
 In test mode a clock mux, selected by ``test_mode``, replaces OCLK_DIV and
 OCLK_Q by CORE_CLK, so the output registers shift with the core chains.
@@ -325,10 +331,11 @@ words. A word is read ahead of its first use and written after its last
 pixel has been packed, so the single port never serves a read and a write in
 one cycle. The 512x64 macro's clock to ``A_DOUT`` is 6.42 to 6.73 ns at the
 slow corner, which with 5% derate and 0.25 ns uncertainty leaves about
-1.2 ns, of which the read register's setup takes about 0.35 ns. Each read
-register therefore stands within about 30 um of its pin with no other load,
-unpacking happens after it, and the macro's clock pin is balanced with, or
-earlier than, its read registers.
+1.2 ns at 8.503 ns and about 0.18 ns at speed grade 133's 7.5 ns, less the
+read register's setup. Each read register therefore stands within about
+30 um of its pin with no other load, unpacking happens after it, and at
+speed grade 133 the macro's clock pin stands ahead of its read registers
+(section 10.5).
 
 6 Floorplan
 ===========
@@ -618,8 +625,13 @@ the balance of a gated group is settled at the copy's clock input. The
 gate's own output would give 0.17 ns of slew at the typical corner into
 eight registers, more than the 0.15 ns that a clock pin may see, hence the
 buffer. A copy for sixteen registers with an ``sg13g2_buf_4`` behind it
-needs more trim buffers than it saves in copies. Each SRAM clock pin has a
-leaf buffer of its own, so that it stands level with its read registers.
+needs more trim buffers than it saves in copies. The copies share the
+gate's enable, whose net then spans their registers, so their enable pins
+sit behind an ``sg13g2_buf_4`` beside the enable's driver; timing repair
+leaves clock gate enables alone, and one such net driven by a small logic
+gate took 1.95 ns at 7.5 ns (``runs/grade-133-1.rst``, trial G4). Each SRAM
+clock pin has a leaf buffer of its own, so that its arrival can be set
+against its read registers.
 
 Balancing is done in two steps, by the mean arrival of registers and SRAM
 clock pins, measured at the slow corner with placement parasitics. First,
@@ -634,12 +646,22 @@ leaf cells gets ``sg13g2_buf_1`` in front of its clock input, as many as
 its lead divided by the delay of one such buffer, rounded to the nearest
 and at most four in a round. The delay of one buffer is measured on the
 earliest leaf cell, and the percentile is measured again for the second
-round. SRAM leaf buffers are leaf cells like the others. The trim
+round. The trim
 compensates the builder's imbalance between leaf inputs and the gate's
 delay in gated leaves. Leaf cells later than the percentile are left as
 they are, so the latest leaf cell sets the skew, which is measured on the
 finished chip at both corners. An ``sg13g2_buf_1`` adds about the delay of
 an ``sg13g2_buf_2`` there for 57% of its internal energy.
+
+The SRAM leaf buffers are left out of the two rounds. After them, each SRAM
+clock pin stands about ``sram_clock_advance`` (0.15 ns) before the mean
+arrival of its read registers. Without trim buffers it stands about 0.3 ns
+before them, so ``sg13g2_buf_1`` trims go in front of its leaf buffer one at
+a time, each measured, until it is less than 0.19 ns ahead, which leaves it
+0.09 to 0.19 ns ahead. The trim of the rounds used to pull it about 0.1 ns
+behind its registers (section 10.5). The SRAM clock pins are then the
+earliest CORE_CLK sinks, by up to about 0.1 ns, and the skew of section 8
+counts them.
 
 The output banks hang on two spines along the east strip
 (``flow/oclk_spine.tcl``), driven by OCLK_Q after its test-mode clock mux
@@ -697,9 +719,13 @@ inverter's delay, which the OCLK duty cycle reported at the pin includes.
 The divider's rising registers sit on a builder leaf with no leaf cell, so
 ``sg13g2_buf_1`` buffers go in front of both inputs of their mux, up to the
 earliest trimmed leaf cell. The builder can put the inverter on another net
-than the rising mux, so the inverter gets its own buffers, up to the
-arrival at the rising mux's inputs. The divider stays on the east tap,
-while the output banks hang on their spines.
+than the rising mux, so the inverter gets its own buffers, up to
+``divider_fall_lead`` (0.30 ns) before the
+arrival at the rising mux's inputs, which takes back part of the
+``core_clk`` pad's late falling edge (section 10.6). The builder can also
+hang the rising mux's two inputs on two leaf nets, and the test input then
+joins the functional input's net before the trim. The divider stays on the
+east tap, while the output banks hang on their spines.
 
 The divider's counter (``div_count``) is placed with the divider cells at
 the ``oclk`` pad. Placed by its loads, it stood in the register gap across
@@ -805,6 +831,13 @@ on 2845.8 um by 2160 um, and full runs from 17 on on this outline.
 
 9 Metal-only changes
 ====================
+
+This section describes release 1.4's change on the release 1.3 database.
+The files it names (``eco/``, ``flow/metal_eco.tcl``, the sign-off
+configuration of the change and the checksum files) stay at release commit
+``7001495``, where they build releases 1.3 to 1.5 (section 9.6). The spare
+groups of section 6.1 are on speed grade 133's die too, so a later change can
+take the same way.
 
 A change after masks keeps the base layers of the released chip and changes
 only its metal and via layers, with the spare cells of section 6.1. The
@@ -1038,61 +1071,249 @@ The datasheet therefore states the chip's rule and the model follows it. The
 change is to the documents, the model and the bench, and the masks stay
 those of release 1.4.
 
-9.6 Main line and base sources
-------------------------------
+9.6 Main line and older releases
+--------------------------------
 
-From release 1.5 on, ``rtl/`` and ``tb/`` hold the newest function, release
-1.4's flag included, and CI runs that bench and synthesis. This departs from
-the arrangement of section 9, in which the released RTL stays in ``rtl/``
-and the change is a patch applied to a copy. The next build is one of every
-layer, and it must start from RTL and a bench that hold the function in the
-masks, so the change now lives in ``rtl/``. The released RTL stays exactly
-recoverable by ``make``, which is what the arrangement protects.
-
-The base of the masks stays release 1.3's database. ``make base-sources``
-copies ``rtl/`` to ``build/base/rtl``, applies
-``eco/commit_deferred_rtl.patch`` to the copies in reverse, and checks each
-copy against ``runs/rtl-1.3.sha256``, the SHA-256 of every RTL file at
-release commit ``6c314f2``, so it fails rather than build another RTL.
-``design_base.json`` names those copies as the design's files, with the bench
-of ``tb/`` and the nine runs of release 1.3, which read the vectors of
-``tests/cases`` (made by the model with its release setting at 1.3). The
-flow synthesizes the copies, and ``make base-check`` holds the result to
-full run 21's checksums, its synthesized netlist among them. The change is
-synthesized from ``rtl/`` itself, and ``make eco-check`` holds that netlist,
-with the changed database and its GDS layers, to full run 22's checksums.
-When ``rtl/`` moves on, the reverse patch no longer applies or the sums no
-longer match, and ``make base-sources`` fails. The base's RTL must then be
-taken from its release commit, or the patch remade against the new
-``rtl/``.
-
-``eco/`` keeps what the 1.4 change still needs: the change file
-``commit_deferred.tcl``, which ``flow/metal_eco.tcl`` applies, and the RTL
-patch, which the base build takes out. The bench patch is folded into
-``tb/`` and the change's design file into ``design.json``, and both are gone
-from ``eco/``. The bench in ``tb/`` also runs release 1.3's RTL with release
-1.3's vectors, which read bit 3 as 0, in release 1.3's sign-off
-configuration (``signoff/ribwort_rmsc.toml``, in CI). Those vectors place no
-packet in the band of datasheet section 6.3 and no earlier packet waiting
-when a later one ends on the word before the frame start, so the corrected
-model writes them unchanged.
-
-Each release is rebuilt by one command, with ``NUM_CORES=8``, since the
-flow repeats exactly only at a fixed thread count and the checksums were
-taken at eight.
+From release 2.0 on, ``rtl/``, ``tb/`` and the flow build speed grade 133
+(section 10), every layer from the main line. The release 1.3 base sources,
+the metal-only change of release 1.4 and the checksum checks of releases 1.3
+to 1.5 (``make base-sources``, ``make eco-views``, ``make base-check`` and
+``make eco-check``) work only on release 1.3's RTL, so they stay at the
+release commits that hold them, and ``rtl/`` is no longer held to release
+1.3's sums. Each older release is rebuilt there by one command, with
+``NUM_CORES=8``, since the flow repeats exactly only at a fixed thread count
+and the checksums were taken at eight.
 
 ==========  ===================================================================
 Release     Command
 ==========  ===================================================================
-1.3         ``make signoff-base NUM_CORES=8`` here: base sources, the flow to the
-            views, release 1.3's sign-off configuration and the own checks;
-            or ``make signoff NUM_CORES=8`` at ``6c314f2``
+1.3         ``make signoff NUM_CORES=8`` at ``6c314f2``, or ``make
+            signoff-base NUM_CORES=8`` at ``7001495``
 1.4         ``make signoff NUM_CORES=8`` at ``4b66001``
-1.5         ``make signoff NUM_CORES=8`` here: base sources, the flow to the
-            release 1.3 database, the change on it (``make eco-views``), the
-            base and change checks, the change's sign-off configuration, the
-            own checks and the scan shift and reset simulations
+1.5         ``make signoff NUM_CORES=8`` at ``7001495``: the base and change
+            builds, ``make base-check``, ``make eco-check``, the change's
+            sign-off configuration and the own checks
+2.0         ``make signoff NUM_CORES=8`` at its release commit (section 10.9)
 ==========  ===================================================================
 
-Releases 1.4 and 1.5 share their masks, so the database that release 1.5's
-command builds is release 1.4's, which ``make eco-check`` shows.
+Each command runs in a clean checkout of its commit. Where the project's
+locked files are present beside the checkout, the sign-off command's lock
+check compares them too, and at a commit before release 2.0 it then finds
+speed grade 133's limits file missing. Copying that file in changes no build
+input, since no flow step reads it.
+
+10 Speed grade 133
+==================
+
+Speed grade 133 is a second die of the same design, every layer built from
+the main line, on release 1.5's pins, pad edges and pad order, so a board laid
+out for release 1.5 takes it. Every functional clock is the 117.6 MHz grade's
+scaled by 8.503 / 7.500, so every ratio between the clocks stays and each
+unit runs the same cycles. The output FIFO depends on that: it holds 102 to
+128 pixels at a row's start only because pixels leave at two thirds of
+CORE_CLK and arrive at PCLK_IN's rate (section 4.3). The scan-shift clocks
+stay at 25 MHz. The same die is also sold at 117.6 MHz.
+
+10.1 Clocks and configurations
+------------------------------
+
+The table gives the functional clocks and the limits that change with the
+grade. Every other limit is the same in both.
+
+===============================  ====================  =====================
+Item                             117.6 MHz grade       Speed grade 133
+===============================  ====================  =====================
+CORE_CLK                         8.503 ns              7.500 ns (133.33 MHz)
+PCLK_IN                          13.468 ns             11.880 ns (84.18 MHz)
+OCLK, OCLK_Q, OCLK_DIV           25.51 ns              22.50 ns (44.44 MHz)
+Sensor input delay, max          10.468 ns             8.880 ns
+Active video throughput, goal    62.2 Mpixel/s         70.5 Mpixel/s
+Clock network power, typical     24.0 mW               27.2 mW (204 pJ a
+                                                       core cycle)
+===============================  ====================  =====================
+
+``constraints/func.sdc`` takes the grade from ``SPEED_GRADE`` (133 by
+default, 117 for the 117.6 MHz grade), and the flow closes timing at 133.
+``signoff/ribwort_rmsc_133.toml`` judges the die at its grade, with
+``design_133.json``, whose clocks give the bench 7.500 and 11.880 ns.
+``signoff/ribwort_rmsc.toml`` judges the same database at 117.6 MHz, with
+``design.json`` (8.503 and 13.468 ns), in both modes at every corner. The
+bench takes PCLK_IN and OCLK from ``+period_ns`` at the ratios above
+(``tb/README.md``), and at 8.503 ns every run prints what release 1.5's
+bench printed.
+
+10.2 Timing read
+----------------
+
+Before any RTL change the main line was built at 7.5 ns through the clock
+tree and global route, with release 1.5's flow and floorplan (trial G1,
+``runs/grade-133-1.rst``). The table gives the worst slack at the slow
+corner of each class that the read showed.
+
+=================================================  ==============  ============
+Class                                              After the tree  Global route
+=================================================  ==============  ============
+SRAM read, ``A_DOUT`` to the read registers        -0.088 ns       -0.150 ns
+Configuration commit to the shadows' clock gates   +0.094 ns       -0.270 ns
+Reset release to ``RESET_B`` (recovery)            +0.466 ns       +0.180 ns
+Remosaic gradient                                  +0.268 ns       +0.074 ns
+=================================================  ==============  ============
+
+Sections 10.3 to 10.5 give the change made for each of the first three
+classes. The remosaic met the period as it stood.
+
+10.3 Configuration commit
+-------------------------
+
+A commit writes the staged slots one per cycle, the first on the edge that
+ends the packet (interface datasheet section 6.3).
+Each shadow register's clock gate was enabled by ``write_enable`` and the
+compare of ``stage_code[write_slot]`` with its own code, where
+``write_slot`` is ``commit_slot`` during a commit and 0 on its first edge.
+That path ran from ``commit_busy`` through the slot mux and the compare, and
+the gate's setup is taken against its own clock, which is 0.8 ns ahead of
+its registers.
+
+``rmsc_config`` now reads each write's code and value from staging one cycle
+ahead, into ``write_code`` and ``write_value``, so that the enables decode a
+register and ``write_enable``. The first write's enable still comes from
+``good_now``, which the FIFO's word register drives through the packet
+checks, and its clock gating checks are reported with the others in section
+10.8. The slot read is ``commit_slot + 1`` during a commit, 1 on the
+edge that ends a packet, and 0 otherwise. The one case that this could get
+wrong is a commit's first write on the cycle after another write, which
+would find the slot after that write read instead of slot 0. It cannot
+happen: the shortest packet is eight words from its signature to the word
+that ends it (signature, count, three words of one slot, two CRC words, end),
+a word leaves the input FIFO at most once a cycle, so packet ends are at least
+eight cycles apart, and a commit of eight slots writes its last slot seven
+cycles after its packet's end. If that last write falls on the seventh
+cycle, the slot read after it is 7 + 1, which wraps to 0. The write cycles,
+and with them every status word and the frame-start rule of interface
+datasheet section 6.3, are unchanged.
+
+An assertion in ``rmsc_config`` checks on every write that the code and value
+read ahead equal those of the slot being written. Every bench run that sends
+packets exercises it, and it fired at 664 ns of ``test=packets`` with the
+first slot read as slot 2 (``tests/cases/bad_config_read_ahead.patch``). The
+change adds 19 registers.
+
+10.4 Reset release
+------------------
+
+Release 1.5's worst setup-type check at the slow corner was the recovery
+from the core reset synchronizer to a fused-row register, +0.269 ns at
+8.503 ns. The release net then ran through the synchronizer's test-mode
+bypass (an ``o21ai`` of 1.40 ns) and a chain of twelve ``sg13g2_buf_1``,
+built by the design repair at placement, which no timing repair had reason
+to improve at that period. At 7.5 ns the repair after the clock tree
+buffers the net against the recovery check, which is timed like any setup
+check, and the release met the period by +0.466 ns after the tree and
++0.180 ns at global route in trial G1.
+
+A release stage per unit, one register after the synchronizer among the
+unit's loads, was built and taken out again (trial R1). All units released
+on the same edge and the bench passed, but two mutants of the new logic
+survive in every run, since neither the release cycle nor a line buffer left
+out of reset (whose state ``input_ok`` clears as well) shows at the pins, and
+the mutant check fell from 86.7% to 80%. The release therefore stays the
+synchronizer's, two CORE_CLK edges after ``rst_n`` rises, and adds no cycle.
+The recovery class is judged after the clock tree and at sign-off, where
+section 10.8 gives its slack.
+
+10.5 SRAM read
+--------------
+
+The read path is the macro's clock to ``A_DOUT`` and the read register's
+setup, with no logic between. At the slow corner the 512x64 macro's clock to
+``A_DOUT`` is 6.42 to 6.73 ns by load and clock slew, 6.77 ns in trial G1's
+worst path with the 5% derate. At 7.5 ns and 0.25 ns of uncertainty that
+leaves 0.18 to 0.48 ns for the register's setup, the derate on the uncommon
+parts of the two clock paths, and any clock lag of the macro behind its
+registers. Trial G1 measured -0.088 ns after the tree, with the macro's
+clock pin about 0.1 ns behind its registers. The read stays a single-cycle
+path without exception, and the flow makes up the difference at the clock:
+each SRAM clock pin stands 0.09 to 0.19 ns before the mean of its read
+registers (section 7). That makes the SRAM pins the earliest CORE_CLK sinks
+by up to about 0.1 ns. The skew check counts them, and the skew stays
+within its limit of 0.6 ns (section 10.8), which bounds the advance.
+
+Trials G2 and G3 also gave the read registers ``sg13g2_sdfbbp_1``, whose D
+setup at the slow corner is 0.21 ns against 0.32 ns for
+``sg13g2_sdfrbpq_1``. Its D pin is a Metal2 shape, and the ECO stage's
+detailed routing found no access to it (``runs/grade-133-1.rst``, section 5),
+so the read registers stay ``sg13g2_sdfrbpq_1``. Section 10.8 gives the read
+slack of the finished chip. A two-cycle read, which would need the macro
+idle in the cycle after each read because a next-cycle access changes
+``A_DOUT`` 6.1 to 6.4 ns after its edge, is not used. The macros stay where
+section 6 places them, and each read register stands at its ``A_DOUT`` pin,
+which the placement check holds.
+
+10.6 OCLK duty cycle
+--------------------
+
+OCLK_DIV falls when ``div_fall_a`` falls, and OCLK_Q rises when it rises, so
+the falling-edge register sets both OCLK's falling edge and the rising
+bank's launch, and its clock carries the ``core_clk`` pad's later falling
+edge. A falling edge late by t brings the falling bank's change, which
+follows a rising CORE_CLK edge, t closer after it. An early one brings the
+rising bank's change t closer after OCLK's rising edge, whose own timing
+follows rising edges. Either way t comes off the serializer's 2.0 ns hold,
+while setup keeps the whole OCLK half period. The table gives the budget at
+each grade, with T the CORE_CLK period.
+
+==========================  ============================  =============  =============
+Falling edge of OCLK        Budget                        117.6 MHz      Grade 133
+==========================  ============================  =============  =============
+late or early               T/2 - 2.0 - 1.0 - 0.5         0.75 ns        0.25 ns
+==========================  ============================  =============  =============
+
+``scripts/port_checks.tcl`` takes the tolerance from the OCLK period the same
+way. Release 1.5 measured OCLK's falling edge 0.372 ns late at the slow
+corner and 0.115 ns early at the fast corner (full run 24), with the
+falling-edge register's clock input 0.109 ns ahead of the rising
+registers' mux. The pad's distortion is larger at the slow corner (0.6 ns
+against 0.25 ns), while the buffers' delay shrinks by about half at the fast
+corner, so a lead of L at the slow corner meets both corners when 0.372 - L
+and 0.115 + L/2 are both under 0.25 ns, that is for L from 0.12 to 0.27 ns.
+The divider therefore clocks its falling-edge register from a point
+``divider_fall_lead`` ahead of the rising mux's input, counted from the
+same point as release 1.5's 0.109 ns. The measured edges are in section
+10.8.
+
+10.7 Pipeline figures
+---------------------
+
+The figures of section 4.4 were measured again at both grades by
+``tb/pipeline_figures_tb.sv`` (``make pipeline-figures``). It drives rows of
+1920 pixels at 2200 PCLK_IN cycles a line, traces each tick back to the pin
+edge that sampled its word, and forces the ``LINE_DELAY`` in force row by
+row from 198 to 244, six rows a value, while it watches the output FIFO's
+overflow and underrun conditions. It dates each event to the CORE_CLK edge
+that raises its signal, where section 4.4 counted two of them to the edge
+that takes the signal in, one edge later. The table gives the figures in
+CORE_CLK cycles.
+
+==============================================  ===========  ===========  ===========
+Figure                                          Section 4.4  117.6 MHz    Grade 133
+==============================================  ===========  ===========  ===========
+sensor word at its PCLK_IN edge to its tick     4.6 to 5.6   4.58 to 5.58 4.58 to 5.58
+line-start tick to schedule pulse               2            1            1
+line-start tick to first fused window           28 to 29     28 to 29     28 to 29
+fused window to remosaic output                 4            4            4
+remosaic output to output FIFO write            5            4            4
+t0, schedule pulse to first FIFO write          36           35 to 36     35 to 36
+``LINE_DELAY`` window at 1920 pixels            201 to 239   202 to 240   201 to 240
+pin to first output pixel, less ``LINE_DELAY``  6.1 to 8.1   6.09 to 8.08 6.09 to 8.07
+==============================================  ===========  ===========  ===========
+
+The two grades give the same cycles, as the equal clock ratios require, and
+the configuration change of section 10.3 moves none of them. The window's
+ends move by a cycle with the phase between the clocks: 240 passed 30 rows
+of 30 at both grades, and 201, clean in the six rows of the table's runs,
+underran once in 30 rows at 117.6 MHz, so the table gives 202 there.
+The reset value 220 stands in the middle at both grades. The vectors also
+set ``LINE_DELAY`` to 170, 180, 190, 200, 210 and 230, but only in frames of
+16 to 64 pixels a row, so the bench runs those values at 64 pixels, where
+all pass. Every bench run at either grade keeps the FIFO's overflow and
+underrun assertions armed.

@@ -70,8 +70,9 @@ sources.VSS = [["TopMetal2", 617.65, 1847.20], ["TopMetal2", 1577.65, 1847.20], 
 # Crossings between PCLK_IN and CORE_CLK
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core.u_capture.read_gray[*]_reg", "u_core.u_capture.write_gray[*]_reg"]
-reason = "input FIFO pointers in Gray code, each bit into a two-register synchronizer of the other domain"
+from   = ["u_core.u_capture.read_gray[*]_reg", "u_core.u_capture.write_gray[*]_reg",
+          "u_core.u_capture.read_binary[3]_reg", "u_core.u_capture.write_binary[3]_reg"]
+reason = "input FIFO pointers in Gray code, each bit into a two-register synchronizer of the other domain; a Gray pointer's top bit equals its binary count's, and synthesis keeps one register for both, under either name"
 
 [[crossing]]
 scheme = "qualified"

@@ -23,6 +23,14 @@ met into 10 pF a pin. The sensor's data and sync edges must be 1.0 ns (10% to
 90%) or faster at the pins, because the chip's data-minus-clock spread is
 stated for that edge (section 3.2).
 
+Speed grade 133 (release 2.0) has the pins, pad edges and pad order of
+release 1.5, so a board laid out for release 1.5 takes it. Its clocks must be
+paired as the interface datasheet's section 3.1 gives them: CORE_CLK at
+133.33 MHz with an 84.18 MHz sensor clock, or the same die at 117.6 MHz
+with a 74.25 MHz sensor clock, each within 200 ppm. A 74.25 MHz sensor
+clock with a 133.33 MHz oscillator underruns the output FIFO on every row
+wider than about 780 pixels.
+
 2 Supplies and power
 ====================
 
@@ -30,25 +38,26 @@ The core runs from VDD at 1.2 V (1.08 V to 1.32 V) on six VDD/VSS pad pairs,
 three on the north edge and three on the south edge, which feed a core ring
 and a TopMetal1/TopMetal2 mesh. The I/O ring runs from IOVDD at 3.3 V on
 five IOVDD/IOVSS pairs, one on each edge and a second on the east edge
-among the serializer pads. The table gives the figures of full run 20
-(release 1.3) on the workload run (1080p30 line timing, full 1920-pixel
-lines) at the typical corner.
+among the serializer pads. The table gives the figures of full run 27
+(release 2.0 at 133.33 MHz) and full run 20 (release 1.3 at 117.6 MHz) on the
+workload run (1080p30 line timing, full 1920-pixel lines, at each grade's
+clocks) at the typical corner.
 
-==========================================  ======================
-Figure                                      Full run 20
-==========================================  ======================
-Core and pad power                          48.3 mW
-of which the clock tree                     23.7 mW
-of which the pads                           8.3 mW
-Static IR drop, VDD / VSS                   0.56 / 0.50 %
-Grid current density, worst                 45.1% of the LEF limit
-==========================================  ======================
+==========================================  ========================  ======================
+Figure                                      Full run 27, 133.33 MHz   Full run 20, 117.6 MHz
+==========================================  ========================  ======================
+Core and pad power                          53.4 mW                   48.3 mW
+of which the clock tree                     25.5 mW                   23.7 mW
+of which the pads                           9.5 mW                    8.3 mW
+Static IR drop, VDD / VSS                   0.70 / 0.55 %             0.56 / 0.50 %
+Grid current density, worst                 62.8% of the LEF limit    45.1% of the LEF limit
+==========================================  ========================  ======================
 
 The pad power is that of the workload's output activity into the 10 pF
 loads of the constraints. With every serializer output toggling at each OCLK
-edge, the loads alone would take about 64 mW from IOVDD (10 pF, 3.3 V and
-39.2 million full cycles a second on 15 pins), and about 34 mW with random
-data.
+edge, the loads alone would take about 64 mW from IOVDD at 117.6 MHz
+(10 pF, 3.3 V and 39.2 million full cycles a second on 15 pins) and 73 mW at
+133.33 MHz, and about half that with random data.
 
 The core holds decoupling cells at the clock leaf level and in the densest
 logic (specification, section 6.2). Their capacitance between VDD and VSS
@@ -66,22 +75,22 @@ Cell                Slow fF  Typ fF   Fast fF  Area um2  Leakage, slow / typ / f
 The areas are those of the kit's LEF (``sg13g2_decap_8`` is seven sites
 wide and has two gate fingers, hence its higher capacitance per area). The
 kit's model gives the same capacitance from 1 MHz to 100 MHz, since it has
-no gate resistance. The table gives the decaps and filler of full run 20.
+no gate resistance. The table gives the decaps and filler of full run 27.
 
 ==================  =======  ============  =================================
 Cell                Count    Area um2      Capacitance, slow / typ / fast
 ==================  =======  ============  =================================
-``sg13g2_decap_8``   12,349       156,842  417.0 / 438.0 / 455.3 pF
-``sg13g2_decap_4``    4,021        29,183  68.6 / 72.1 / 74.9 pF
-all decaps           16,370       186,025  485.7 / 510.1 / 530.2 pF
-plain filler         61,900       499,321
+``sg13g2_decap_8``   12,557       159,484  424.0 / 445.4 / 463.0 pF
+``sg13g2_decap_4``    3,972        28,827  67.8 / 71.2 / 74.0 pF
+all decaps           16,529       188,311  491.8 / 516.6 / 537.0 pF
+plain filler         62,394       502,253
 ==================  =======  ============  =================================
 
-The logic switches about 236 pF a cycle, the core power of full run 20 (48.28
-less 8.33 mW of pads) over VDD squared times the CORE_CLK frequency at the
-typical corner, so the decaps hold about 2.2 times that. The capacitance of
-the idle logic's own gates and wells comes on top and was not counted.
-Dynamic supply droop was not analysed (section 8).
+The logic switches about 229 pF a cycle, the core power of full run 27
+(53.43 less 9.48 mW of pads) over VDD squared times the CORE_CLK frequency
+at the typical corner, so the decaps hold about 2.3 times that. The
+capacitance of the idle logic's own gates and wells comes on top and was not
+counted. Dynamic supply droop was not analysed (section 8).
 
 3 Start-up
 ==========
@@ -116,30 +125,30 @@ In scan shift ``test_mode`` and ``scan_en`` are held at 1 and both clock pins
 run at 25 MHz. ``test_mode`` bypasses the reset synchronizers and replaces
 the divided output clocks by CORE_CLK. ``test_mode`` must be 0 in functional
 operation. Every register of the design is on one of five chains, as the
-table lists for release 1.4. The spare register that release 1.4 uses is on
-chain 0, which holds 1,675 registers in release 1.3. The unused spare
-registers of section 7 are on none.
+table lists for release 2.0. The unused spare registers of section 7 are on
+none.
 
 =====  =========  =========  ======================  ======================
 Chain  Clock      Registers  ``scan_in`` pin         ``scan_out`` pin
 =====  =========  =========  ======================  ======================
-0      CORE_CLK   1,676      ``scan_in[0]``          ``scan_out[0]``
-1      CORE_CLK   1,676      ``scan_in[1]``          ``scan_out[1]``
-2      CORE_CLK   1,675      ``scan_in[2]``          ``scan_out[2]``
-3      CORE_CLK   1,676      ``scan_in[3]``          ``scan_out[3]``
+0      CORE_CLK   1,680      ``scan_in[0]``          ``scan_out[0]``
+1      CORE_CLK   1,681      ``scan_in[1]``          ``scan_out[1]``
+2      CORE_CLK   1,680      ``scan_in[2]``          ``scan_out[2]``
+3      CORE_CLK   1,681      ``scan_in[3]``          ``scan_out[3]``
 4      PCLK_IN    180        ``scan_in[4]``          ``scan_out[4]``
 =====  =========  =========  ======================  ======================
 
 The chains are stitched by location in each build, so their order is that of
-``build/flow/reports/5_scan_chains.txt`` of the build delivered, with the
-change of ``build/eco/reports/5_scan_chains.txt`` in release 1.4.
+``build/flow/reports/5_scan_chains.txt`` of the build delivered. Releases
+1.3 to 1.5 have their own chains (1,675 or 1,676 registers on chain 0).
 
 6 Hand-off views
 ================
 
-``make eco-views`` writes the views of release 1.4 into ``build/eco/views/``
-from the final database of the change, and ``make views`` those of release
-1.3 into ``build/flow/views/``. The table lists them.
+``make views`` writes the views of release 2.0 into ``build/flow/views/``
+from the final database. The views of releases 1.3 to 1.5 are built at
+their release commits (the README gives each command). The table lists
+them.
 
 ==============================  =============================================
 File                            Contents
@@ -157,15 +166,13 @@ File                            Contents
 ``ribwort_rmsc_shift.sdc``      scan-shift constraints
 ``ribwort_rmsc_spares.csv``     spare cells: instance, master, place,
                                 orientation, group and state (used or free)
-``ribwort_rmsc_masks.txt``      release 1.4 only: each GDS layer against
-                                release 1.3, and the masks that differ
 ==============================  =============================================
 
 Each timing model is written in a session with its corner alone, from the
 functional constraints without their driving cell, so that its arcs start at
-the pins and the board's drivers are the integrator's. The release 1.3
-views are those of full run 20. They are not signed off, because of the one
-open item below.
+the pins and the board's drivers are the integrator's. The views of release
+2.0 are those of full run 27, and the timing models hold speed grade 133's
+constraints. They are not signed off, because of the open items below.
 
 7 Spare cells
 =============
@@ -187,6 +194,9 @@ The spare list of the views gives each cell's state, used or free.
 
 7.1 Releases 1.4 and 1.5
 ------------------------
+
+This section concerns the dies of releases 1.3 to 1.5. Speed grade 133 is a
+new die whose 48 spare groups are all free.
 
 Release 1.4 uses six spare cells of groups g29 and g35 for the
 commit-deferred flag of the status line (interface datasheet 5.2), in new
@@ -247,24 +257,24 @@ machine used computes them:
 The SRAMs are timed on the kit's Liberty views of each corner, and reset
 recovery and removal with the other checks.
 
-The table gives the margin that full run 20 left at each corner, the
-worst slack of each check over both modes. It is what remains for the
-effects above. No estimate of those effects was made.
+The table gives the margin that full run 27 left at speed grade 133 at
+each corner, the worst slack of each check over both modes. It is what
+remains for the effects above. No estimate of those effects was made.
 
 ==========  =====================  ================  ==================  =====================
 Corner      Setup or recovery, ns  Hold, ns          Sensor spread, ns   Switching spread, ns
                                                      (limit 0.8)         (limit 1.0)
 ==========  =====================  ================  ==================  =====================
-slow        +0.269                 +0.214            0.351               0.902
-typical     +2.046                 +0.126            not judged          not judged
-fast        +2.357                 +0.063            0.560               0.650
+slow        +0.067                 +0.207            0.338               0.901
+typical     +1.639                 +0.121            not judged          not judged
+fast        +2.313                 +0.057            0.555               0.645
 ==========  =====================  ================  ==================  =====================
 
-The slow corner's worst setup-type slack is the recovery of a register in
-the fused row buffer from the core reset synchronizer; the worst
-register-to-register setup slack there is +0.478 ns, at a clock gate's
-enable. The worst hold slack at the fast corner is at an SRAM's data
-input.
+The slow corner's worst setup slack is the SRAM read of ``u_raw3``; the
+worst register-to-register slack there is +0.410 ns and the worst recovery
++0.530 ns. The worst hold slack at the fast corner is at an SRAM's data
+input. At 117.6 MHz the same die has +1.003 ns of setup at the slow corner
+and the same hold slack.
 
 9 Open items
 ============
@@ -280,8 +290,13 @@ Item                                Meaning for the module
                                     runs above Metal5
 sensor edge                         the data-minus-clock spread holds for
                                     sensor edges of 1.0 ns or faster only
-switching spread margin             0.902 ns against 1.0 ns for the falling
-                                    bank at the slow corner
+speed grade 133 margins             the SRAM read at +0.067 ns, hold at
+                                    +0.057 ns, the falling bank's spread at
+                                    0.901 ns and OCLK's late falling edge at
+                                    0.236 ns against 0.25 ns
+clock pairing                       PCLK_IN and CORE_CLK must be paired as
+                                    the interface datasheet's section 3.1
+                                    gives them
 timing not analysed                 crosstalk, dynamic droop and the other
                                     effects of section 8 rest on the margins
                                     given there

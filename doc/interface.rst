@@ -131,18 +131,18 @@ other.
 
 In scan shift ``test_mode`` and ``scan_en`` are 1 and both clock pins run at
 25 MHz. OCLK then follows ``core_clk``. Chains 0 to 3 shift on CORE_CLK and
-chain 4 on PCLK_IN. Every register of the design is on a chain, the
-spare register that release 1.4 uses included, and the unused spare
-registers are on none. The table gives the chains of release 1.4. In
-release 1.3 chain 0 holds 1,675 registers.
+chain 4 on PCLK_IN. Every register of the design is on a chain, and the
+unused spare registers are on none. The table gives the chains of release
+2.0. Releases 1.3 to 1.5 hold 1,675 or 1,676 registers on each CORE_CLK
+chain.
 
 =====  =========  =========
 Chain  Clock      Registers
 =====  =========  =========
-0      CORE_CLK   1,676
-1      CORE_CLK   1,676
-2      CORE_CLK   1,675
-3      CORE_CLK   1,676
+0      CORE_CLK   1,680
+1      CORE_CLK   1,681
+2      CORE_CLK   1,680
+3      CORE_CLK   1,681
 4      PCLK_IN    180
 =====  =========  =========
 
@@ -165,9 +165,10 @@ Pin                         Budget at the pin
 ``scan_out[4]``             the same against ``pclk_in``
 ==========================  ==============================================
 
-Full run 11 meets every shift-mode path at all three corners. The worst
-setup slack of the mode is +10.947 ns at the slow corner and the worst hold
-slack +0.068 ns at the fast corner (sign-off command, with extracted parasitics).
+Full run 27 meets every shift-mode path at all three corners. The worst
+setup slack of the mode is +10.619 ns at the slow corner and the worst
+hold slack +0.057 ns at the fast corner (sign-off command, with
+extracted parasitics).
 
 .. include:: interface_timing.rst
 

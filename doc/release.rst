@@ -20,12 +20,230 @@ Release    Commit       Die                     Recorded run     Main change
 1.3        ``6c314f2``  2662.1 x 2160 um        full run 20      tape-out base
 1.4        ``4b66001``  2662.1 x 2160 um        full run 22      flag in metal on 1.3
 1.5        ``7001495``  2662.1 x 2160 um        full run 24      commit rule, main line
+2.0        this commit  2662.1 x 2160 um        full run 27      speed grade 133
 =========  ===========  ======================  ===============  ===========================
 
-1 Release 1.5
+1 Release 2.0
 =============
 
 1.1 Changes
+-----------
+
+Release 2.0 is speed grade 133, a new die with every layer built from the
+main line, at 133.33 MHz (7.500 ns at the slow corner) with every other
+functional clock scaled by the same 8.503 / 7.500: PCLK_IN at 84.18 MHz and
+OCLK at 44.44 MHz. It keeps release 1.5's function, pins, pad edges, pad
+order, die and floorplan, and the same die is also judged at 117.6 MHz.
+
+* The grade has its own sign-off configuration,
+  ``signoff/ribwort_rmsc_133.toml``, which includes the locked limits of the
+  grade, and design file, ``design_133.json`` (7.500 and 11.880 ns).
+  ``signoff/ribwort_rmsc.toml`` judges the same database at 117.6 MHz with
+  the locked limits of that grade. ``constraints/func.sdc`` takes the grade
+  from ``SPEED_GRADE``.
+* The bench takes PCLK_IN and OCLK from ``+period_ns`` at release 1.5's
+  ratios, and nothing else in it changed (section 1.3).
+* One RTL change (specification 10.3): the configuration unit reads each
+  commit write's code and value one cycle ahead, so that the shadows' clock
+  gate enables decode a register. An assertion checks the read-ahead.
+* Flow changes (specification 7 and 10): each SRAM clock pin stands 0.1 to
+  0.19 ns ahead of its read registers, the copies of a split clock gate take
+  their enable through a buffer at its driver, the divider's falling-edge
+  clock leads its rising-edge clock to keep OCLK's duty within 0.25 ns, and
+  the ECO stage's legalization moves only new and resized cells.
+* The OCLK duty guarantee is derived again per grade, with one budget for
+  either direction (datasheet 3.1), and ``scripts/port_checks.tcl`` takes it
+  from the period. The datasheet pairs PCLK_IN with CORE_CLK.
+* The pipeline figures of specification 4.4 are measured again at both
+  grades by ``tb/pipeline_figures_tb.sv`` (``make pipeline-figures``), and
+  ``make clock-power`` judges the grade's 27.2 mW.
+* CI moved to the grade. The release 1.3 base sources, the release 1.4
+  metal-only change and the checksum checks of releases 1.3 to 1.5 left the
+  main line and are built at their release commits (specification 9.6).
+
+The plan of the grade was reviewed before the work (DR-90 to DR-94), and its
+new text once more against the requirements alone (DR-95 to DR-104).
+
+1.2 Timing and the RTL
+----------------------
+
+The main line as released was first built at 7.5 ns through the clock tree
+and global route (trial G1, ``runs/grade-133-1.rst``). The table gives the
+classes that the read named and what was done for each.
+
+=============================================  ===================  ================================
+Class                                          Trial G1, global     Change
+                                               route
+=============================================  ===================  ================================
+SRAM read, ``A_DOUT`` to the read registers    -0.150 ns            SRAM clock pins ahead of their
+                                                                    read registers (flow)
+Configuration commit to clock gate enables     -0.270 ns            read-ahead of the staged code
+                                                                    and value (RTL)
+Reset release, recovery                        +0.180 ns            none; judged after the tree and
+                                                                    at sign-off
+FIFO read valid to split gates' enables        +0.180 ns            enable buffer at the driver
+                                                                    (flow, after trial G4)
+=============================================  ===================  ================================
+
+The RTL changes since release 1.5, with their reasons:
+
+=========================================  ===========================================
+Change                                     Reason
+=========================================  ===========================================
+``rmsc_config``: ``write_code`` and        commit to the shadows' clock gate enables
+``write_value`` read one cycle ahead       at -0.270 ns at global route in trial G1
+(19 registers) and their assertion
+=========================================  ===========================================
+
+A release stage per unit for the reset was built and taken out again
+(trial R1), because two of its mutants can be caught by no run at the pins,
+which took the mutant check from 86.7% to 80%. The RTL freeze of the grade
+is commit ``644d4ad``.
+
+1.3 Bench
+---------
+
+The bench diff against release 1.5 (commit ``7001495``) by file:
+
+=============================================  =========================================
+File                                           Change
+=============================================  =========================================
+``tb/ribwort_rmsc_tb.sv``                      3 lines changed and 2 comment lines
+                                               added: PCLK_IN's period is 13.468 x
+                                               ``core_period`` / 8.503 (exactly 1.0 x at
+                                               8.503 ns), and the initial values of
+                                               ``pclk_period`` and ``oclk_period``, set
+                                               before any clock starts, are 0.0
+``tb/README.md``                               section 1 (PCLK_IN) and 9.4 (release 1.3's
+                                               runs) reworded, section 11 added
+``tb/pipeline_figures_tb.sv``                  new: the measurement bench of
+                                               specification 10.7, not a sign-off bench
+``tests/cases/*``, ``tb/reset_x_tb.sv``,       unchanged, byte for byte
+``tb/scan_shift_tb.sv``
+=============================================  =========================================
+
+At 8.503 ns every run of the bench prints what full run 24's printed, line
+for line apart from wall-clock times and the line number of ``$finish``. At
+7.5 ns the twelve runs pass on the RTL and on both netlists.
+
+1.4 Verdict
+-----------
+
+Full run 26 was the first whole run of the grade, one command on a clean
+checkout of commit ``6a3b3dc``::
+
+   make signoff NUM_CORES=8 SIGNOFF_ARGS=--record
+
+Its database is byte for byte that of trial G5, built stage by stage in
+another checkout. The sign-off command (version 1.6d) failed one check,
+``crossings``, on the two FIFO pointer registers whose name synthesis took
+from the binary count rather than the Gray pointer; every other check
+passed, with ``routing:top_layer`` open (``runs/full-26.rst``). The
+synchroniser entry of the sign-off configurations names them since commit
+``f323999``, which changes no build input.
+
+The recorded run is full run 27: ``make views NUM_CORES=8`` from a clean
+checkout of ``6a3b3dc`` built the flow, whose final database equals full run
+26's byte for byte, and the checkout was then moved to ``f323999``, where
+``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` found every stage current
+and ran the views, the sign-off commands, the own checks and the simulations.
+The sign-off command (version 1.6d) on ``signoff/ribwort_rmsc_133.toml``
+gave SIGNOFF OPEN with 27 checks passed and one item open,
+``routing:top_layer``, the ``tool:`` row of release 1.0, which was tried
+again and still flags the 45 bond pads. Its DRC took 45 minutes. The twelve
+bench runs passed on the RTL at 7.5 ns, and all 24 gate-level runs on the
+synthesized and final netlists. The same database judged at 117.6 MHz with
+``signoff/ribwort_rmsc.toml --only timing`` passed its eight checks in both
+modes at every corner. Every own check (eight), the clock power limit
+(25.48 mW against 27.2 mW), the pipeline figures at both grades, the scan
+shift simulation (five chains, no mismatch) and the four-state reset
+simulation passed. The 14 figures of ``runs/signoff.csv`` are this run's.
+The chip is not signed off, and the ``--release`` run was not made, since
+it admits no open item. The sign-off part took 50 minutes at
+``NUM_CORES=8`` on a machine of 15 cores; the flow to the views takes 32
+minutes, as in full run 26.
+
+Release 2.0 is the commit that adds these notes. Full run 28 rebuilds it:
+the build of full run 26, from a clean checkout of ``6a3b3dc``, is moved to
+the release commit, whose build inputs are the same, and ``make signoff
+NUM_CORES=8`` there holds the sign-off figures to ``runs/signoff.csv`` in
+the ``record`` check.
+
+
+1.5 Figures
+-----------
+
+The table gives the figures of release 2.0 against release 1.5, each from
+its recorded run.
+
+==========================================  ====================  ====================  ==============
+Figure                                      Release 1.5,          Release 2.0,          Limit or goal
+                                            full run 24           full run 27
+==========================================  ====================  ====================  ==============
+CORE_CLK, slow corner                       8.503 ns              7.500 ns
+Logic cells at synthesis                    24,232                24,266                64,000
+Cells placed                                43,914                43,284
+Registers                                   6,883                 6,902
+Cell area, sign-off                         804,900 um2           799,682 um2
+Die                                         2662.1 x 2160 um      2662.1 x 2160 um      6,147,000 um2
+Utilization, own cells                      52.8%                 52.5%                 52% +-1
+Setup slack, slow / typical / fast          +0.269 / +2.047 /     +0.067 / +1.639 /     >= 0
+                                            +2.357 ns             +2.313 ns
+Hold slack, slow / typical / fast           +0.214 / +0.126 /     +0.207 / +0.121 /     >= 0
+                                            +0.063 ns             +0.057 ns
+CORE_CLK skew, slow / fast                  0.502 / 0.219 ns      0.502 / 0.226 ns      0.6 ns
+CORE_CLK insertion, slow / fast             3.164 / 1.353 ns      3.030 / 1.302 ns      3.5 ns
+Power, workload, typical                    48.28 mW              53.43 mW
+Clock network power                         23.69 mW              25.48 mW              27.2 mW at 2.0
+Static IR drop, VDD / VSS                   0.56 / 0.50%          0.70 / 0.55%          3%
+Grid current density, worst                 45.1%                 62.8%                 100%
+OCLK duty, slow / fast, late edges          51.46 / 49.55%        51.05 / 49.24%        per grade
+Switching spread, falling bank, slow        0.902 ns              0.901 ns              1.0 ns
+Worst row offset, -200 ppm                  12,715.5 ns           11,215.6 ns
+                                            (1,495.4 cycles)      (1,495.4 cycles)
+Offset spread, +200 / -200 ppm              16.95 / 16.35 ns      14.95 / 14.41 ns      one OCLK
+Throughput, workload                        64.80 Mpixel/s        73.47 Mpixel/s        62.2 / 70.5
+Sign-off mutants, all / control             86.7 / 100%           86.7 / 100%           85 / 70%
+Coverage, lines / branches                  100 / 99.3%           100 / 99.3%           90%
+DRC, LVS, antennas                          clean                 clean
+==========================================  ====================  ====================  ==============
+
+The cycles of the row offset are the same, as the equal clock ratios
+require, so the latency in time falls with the period. The clock network
+draws 191 pJ a core cycle against 201 pJ in release 1.5.
+
+
+1.6 Open items
+--------------
+
+The items below are open in release 2.0, with full run 27's figures.
+
+* ``routing:top_layer``, the ``tool:`` row: the sign-off command counts the
+  45 bond pads on TopMetal2 as signal wire. ``scripts/layer_check.tcl``
+  passes on 42,994 nets.
+* The SRAM read of ``u_raw3`` has +0.067 ns at the slow corner and hold at
+  the fast corner +0.057 ns. The falling bank's switching spread is
+  0.901 ns against 1.0 ns.
+* OCLK's falling edge is 0.236 ns late at the slow corner against 0.25 ns.
+  One trim buffer fewer at the divider would balance both corners at about
+  0.11 and 0.03 ns of margin; it was not built (specification 10.8).
+* Reset release adds no stage: the stages of trial R1 left two mutants that
+  no run of the locked bench can catch.
+* The SRAM read registers stay ``sg13g2_sdfrbpq_1``, since the ECO router
+  could not reach the Metal2 D pin of ``sg13g2_sdfbbp_1``.
+* The die at 133.33 MHz takes only an 84.18 MHz sensor clock (datasheet
+  3.1).
+* No test patterns are generated for the chains.
+* Crosstalk, dynamic droop and the other effects of the integration notes,
+  section 8, are not analysed.
+* Four mutants survive the sign-off command's mutant run, as in release 1.5.
+* Only ``NUM_CORES=8`` has been shown to repeat a whole run.
+
+
+2 Release 1.5
+=============
+
+2.1 Changes
 -----------
 
 Release 1.5 changes the documents, the reference model, the bench and the
@@ -64,7 +282,7 @@ release 1.4's.
 The new text was read once against the requirements alone, and the
 findings are DR-72 to DR-89 in the review table.
 
-1.2 The commit rule
+2.2 The commit rule
 -------------------
 
 A frame start loads the registers in force with the shadows as they stood
@@ -114,7 +332,7 @@ File                                           Change
 ``tb/reset_x_tb.sv``, ``tb/scan_shift_tb.sv``  unchanged
 =============================================  =========================================
 
-1.3 Vectors and mutants
+2.3 Vectors and mutants
 -----------------------
 
 ``pairs`` places both pairs of the rule: an earlier packet 40 words before
@@ -157,7 +375,7 @@ Mutants 4a and 4b change only the value the flag holds between a reset and
 the next frame start, which loads it before any status line leaves, so no
 run at the pins can see them.
 
-1.4 Verdict
+2.4 Verdict
 -----------
 
 Release 1.5's recorded run, full run 24, was one command from a clean
@@ -207,10 +425,10 @@ function,logic,timing,layout,record``: 25 checks passed, ``record`` 15 of
 15 against full run 20, with ``routing:top_layer`` open. Its DRC and LVS
 were not run there.
 
-1.5 Figures
+2.5 Figures
 -----------
 
-Every figure of the changed chip equals release 1.4's (section 2.5), since
+Every figure of the changed chip equals release 1.4's (section 3.5), since
 the database is the same file for file. The table gives the figures that
 the release changes, from full runs 22 and 24.
 
@@ -235,7 +453,7 @@ Clock network power                         23.69 mW              23.69 mW      
 DRC, LVS, antennas                          clean                 clean
 ==========================================  ====================  ====================  ==============
 
-1.6 Open items
+2.6 Open items
 --------------
 
 The items below are open in release 1.5, with full run 24's figures.
@@ -265,10 +483,10 @@ The items below are open in release 1.5, with full run 24's figures.
 * Four mutants survive the sign-off command's mutant run, as in release 1.3.
 * Only ``NUM_CORES=8`` has been shown to repeat a whole run.
 
-2 Release 1.4
+3 Release 1.4
 =============
 
-2.1 Changes
+3.1 Changes
 -----------
 
 Release 1.4 is the first change after masks. The status line gains the
@@ -329,7 +547,7 @@ File                                           Change
 ``tests/cases/*.hex``                          unchanged
 =============================================  =========================================
 
-2.2 The change in metal
+3.2 The change in metal
 -----------------------
 
 The table gives the six spare cells that release 1.4 uses, by group, master
@@ -374,7 +592,7 @@ cells moved         0
 nets rerouted       19
 ==================  =====
 
-2.3 Masks
+3.3 Masks
 ---------
 
 ``scripts/gds_layers.py`` compared the GDS of full run 22's change with
@@ -404,7 +622,7 @@ The change therefore needs nine new masks: Metal1 to Metal5 and Via1 to
 Via4. TopVia1, TopMetal1, TopVia2 and TopMetal2 are unchanged, and so is
 every mask below Metal1.
 
-2.4 Verdict
+3.4 Verdict
 -----------
 
 Release 1.4 is commit ``4b66001``. Its recorded run, full run 22, was one
@@ -451,7 +669,7 @@ checks passed, ``record`` among them (15 of 15 items against full run 20),
 with ``routing:top_layer`` open. Its DRC and LVS were not run there, and
 rest on full run 21, whose GDS layers the base equals.
 
-2.5 Figures
+3.5 Figures
 -----------
 
 The table compares full run 22 with release 1.3's full run 20, at the slow
@@ -511,7 +729,7 @@ at the fast corner, the new scan hops +0.176 and +0.171 ns of hold at the
 fast corner, and the status word's bit 3 +4.291 ns of setup. The chip's
 worst paths are those of release 1.3.
 
-2.6 Open items
+3.6 Open items
 --------------
 
 The items below are open in release 1.4, with full run 22's figures.
@@ -536,10 +754,10 @@ The items below are open in release 1.4, with full run 22's figures.
 * Four mutants survive the sign-off command's mutant run, as in release 1.3.
 * Only ``NUM_CORES=8`` has been shown to repeat a whole run.
 
-3 Release 1.3
+4 Release 1.3
 =============
 
-3.1 Changes
+4.1 Changes
 -----------
 
 Release 1.3 makes the chip a tape-out base. The RTL, the function, the
@@ -571,7 +789,7 @@ interface datasheet 3.1, ``runs/tapeout-base-1.rst``):
 The new text was read once against the requirements alone, and the findings
 are DR-31 to DR-51 in the review table.
 
-3.2 Verdict
+4.2 Verdict
 -----------
 
 Release 1.3 is commit ``6c314f2``. Its recorded run, full run 20, was one
@@ -601,7 +819,7 @@ check and both simulations passed. Every checkpoint from ``1_synth.v`` to
 own check reports too. Of the sign-off command's 90 figures only the RTL
 simulation's wall time differs. It took 97 minutes.
 
-3.3 Figures
+4.3 Figures
 -----------
 
 The table compares full run 20 with release 1.2's full run 18, at the slow
@@ -657,7 +875,7 @@ worst setup-type slack is now a recovery check on the core reset tree
 (+0.269 ns), and the worst register-to-register setup slack +0.478 ns. The
 falling bank's switching spread is 0.054 ns wider at the slow corner.
 
-3.4 Open items
+4.4 Open items
 --------------
 
 The items below are open in release 1.3, with full run 20's figures.
@@ -680,10 +898,10 @@ The items below are open in release 1.3, with full run 20's figures.
 * Four mutants survive the bench.
 * Only ``NUM_CORES=8`` has been shown to repeat a whole run.
 
-4 Release 1.2
+5 Release 1.2
 =============
 
-4.1 Changes
+5.1 Changes
 -----------
 
 Release 1.2 fixes the outline again at 52% utilization of the area free of
@@ -715,7 +933,7 @@ Sections 6, 7 and 8.2 of the specification describe the floorplan, the
 east branch and the outline. They were read once against the requirements
 alone, and the findings are DR-24 to DR-30 in the review table.
 
-4.2 Verdict
+5.2 Verdict
 -----------
 
 Release 1.2 is commit ``315cd59``. Its recorded run, full run 18, was one
@@ -747,7 +965,7 @@ check and both simulations passed. Every checkpoint from ``1_synth.v`` to
 own check reports too. Of the sign-off command's 90 figures only the
 bench's wall time differs. It took 71 minutes.
 
-4.3 Figures
+5.3 Figures
 -----------
 
 The table compares full run 18 with release 1.1's full run 15, at the slow
@@ -793,7 +1011,7 @@ Routed wire                                 2,337,395 um          2,425,184 um
 DRC, LVS, antennas                          clean                 clean
 ==========================================  ====================  ====================  ==============
 
-4.4 Open items
+5.4 Open items
 --------------
 
 The items below are open in release 1.2, with full run 18's figures.
@@ -816,10 +1034,10 @@ The items below are open in release 1.2, with full run 18's figures.
 * The tree keeps 1,707 trims.
 * Only ``NUM_CORES=8`` has been shown to repeat a whole run.
 
-5 Release 1.1
+6 Release 1.1
 =============
 
-5.1 Changes
+6.1 Changes
 -----------
 
 Release 1.1 lowers the power of the clock network. In release 1.0.1 the
@@ -841,7 +1059,7 @@ statement of the rules and no change to the structure. The RTL, the
 constraints, the floorplan, the trunk and taps and the gate copies are
 those of release 1.0.1.
 
-5.2 Verdict
+6.2 Verdict
 -----------
 
 Release 1.1 is commit ``1559ce6``. Its recorded run, full run 15, was one
@@ -868,7 +1086,7 @@ own check reports too. Of the sign-off command's 90 figures only the
 bench's wall time differs. It took 103 minutes, beside the project's CI run
 for its first minutes.
 
-5.3 Figures
+6.3 Figures
 -----------
 
 The table gives the figures of full run 15 at the slow corner (1.08 V,
@@ -921,7 +1139,7 @@ clock gate copy's enable and the trims in front of the copies are lighter.
 Skew at the slow corner rose by 0.035 ns and hold at the fast corner fell
 by 0.011 ns.
 
-5.4 Open items
+6.4 Open items
 --------------
 
 The items below are open in release 1.1, with full run 15's figures.
@@ -937,10 +1155,10 @@ The items below are open in release 1.1, with full run 15's figures.
   was not tried.
 * Only ``NUM_CORES=8`` has been shown to repeat.
 
-6 Release 1.0.1
+7 Release 1.0.1
 ===============
 
-6.1 Changes
+7.1 Changes
 -----------
 
 Release 1.0.1 makes the flow repeat exactly. Release 1.0 did not rebuild to
@@ -954,7 +1172,7 @@ name order, and make fixes the Python string hash for the layout scripts
 (``runs/repeat-1.rst``). The RTL, the constraints, the floorplan and the
 structure of the clock tree are those of release 1.0.
 
-6.2 Verdict
+7.2 Verdict
 -----------
 
 Release 1.0.1 is commit ``f5f7477``. Its recorded
@@ -985,7 +1203,7 @@ equal to full run 11's as in section 5 of ``runs/repeat-1.rst``. It took 102
 minutes at ``NUM_CORES=8`` on a machine of 15 cores, beside a trial run of
 the clock tree.
 
-6.3 Figures
+7.3 Figures
 -----------
 
 The table gives the figures of full run 11 (and of full run 12, which are
@@ -1035,7 +1253,7 @@ range of release 1.0's rebuilds (setup +0.310 to +0.447 ns, hold +0.032 to
 drew. The worst setup path ends at a clock gate copy's enable, as in
 release 1.0.
 
-6.4 Open items
+7.4 Open items
 --------------
 
 The items below are open in release 1.0.1, with full run 11's figures.
@@ -1061,10 +1279,10 @@ Thread count                        the flow repeats at a fixed
                                     figures are those of 8
 ==================================  ==========================================
 
-7 Release 1.0
+8 Release 1.0
 =============
 
-7.1 The chip
+8.1 The chip
 ------------
 
 ribwort-rmsc is a Quad-Bayer HDR fusion and remosaic companion chip in IHP
@@ -1082,7 +1300,7 @@ The chip is one flat level, ``ribwort_rmsc``, on a die of 2845.8 x 2160 um
 with 67 pads, ten SRAM macros and 42,283 placed standard cells. Every
 register is on one of five scan chains.
 
-7.2 Verdict
+8.2 Verdict
 -----------
 
 Release 1.0 was built and judged by one command from a clean checkout of
@@ -1102,7 +1320,7 @@ not signed off. SIGNOFF PASS was not reached, and the sign-off command's
 Release 1.0 is commit ``9f2f8a3``, which adds these notes. The commits after
 ``62044e9`` change only documents and records, and no build input.
 
-7.3 Figures
+8.3 Figures
 -----------
 
 The table gives the figures of full run 7 at the slow corner (1.08 V,
@@ -1146,7 +1364,7 @@ Coverage, lines / branches                  100% / 99.3%
 Scan shift, five chains                     0 mismatches
 ==========================================  ==========================================
 
-7.4 Hand-off views
+8.4 Hand-off views
 ------------------
 
 ``make views`` builds the views from a clean checkout into
@@ -1158,7 +1376,7 @@ The README lists each view with the stage that makes it. The pinout
 (``doc/interface.rst``, with section 3.5 generated from full run 7's
 reports) and the integration notes (``doc/integration.rst``) go with them.
 
-7.5 Open items
+8.5 Open items
 --------------
 
 The items below are open in release 1.0.

@@ -775,7 +775,8 @@ rising-edge registers
 ==============================================  ==================================
 
 Neither changes the function in the functional mode, which the testbench
-shows on the RTL and on the netlists.
+shows on the RTL and on the netlists. Speed grade 133 has an RTL freeze of
+its own (section 10.9).
 
 8.2 Outline
 -----------
@@ -1294,18 +1295,18 @@ that raises its signal, where section 4.4 counted two of them to the edge
 that takes the signal in, one edge later. The table gives the figures in
 CORE_CLK cycles.
 
-==============================================  ===========  ===========  ===========
-Figure                                          Section 4.4  117.6 MHz    Grade 133
-==============================================  ===========  ===========  ===========
-sensor word at its PCLK_IN edge to its tick     4.6 to 5.6   4.58 to 5.58 4.58 to 5.58
-line-start tick to schedule pulse               2            1            1
-line-start tick to first fused window           28 to 29     28 to 29     28 to 29
-fused window to remosaic output                 4            4            4
-remosaic output to output FIFO write            5            4            4
-t0, schedule pulse to first FIFO write          36           35 to 36     35 to 36
-``LINE_DELAY`` window at 1920 pixels            201 to 239   202 to 240   201 to 240
-pin to first output pixel, less ``LINE_DELAY``  6.1 to 8.1   6.09 to 8.08 6.09 to 8.07
-==============================================  ===========  ===========  ===========
+==============================================  ============  =============  =============
+Figure                                          Section 4.4   117.6 MHz      Grade 133
+==============================================  ============  =============  =============
+sensor word at its PCLK_IN edge to its tick     4.6 to 5.6    4.58 to 5.58   4.58 to 5.58
+line-start tick to schedule pulse               2             1              1
+line-start tick to first fused window           28 to 29      28 to 29       28 to 29
+fused window to remosaic output                 4             4              4
+remosaic output to output FIFO write            5             4              4
+t0, schedule pulse to first FIFO write          36            35 to 36       35 to 36
+``LINE_DELAY`` window at 1920 pixels            201 to 239    202 to 240     201 to 240
+pin to first output pixel, less ``LINE_DELAY``  6.1 to 8.1    6.09 to 8.08   6.09 to 8.07
+==============================================  ============  =============  =============
 
 The two grades give the same cycles, as the equal clock ratios require, and
 the configuration change of section 10.3 moves none of them. The window's
@@ -1317,3 +1318,55 @@ set ``LINE_DELAY`` to 170, 180, 190, 200, 210 and 230, but only in frames of
 16 to 64 pixels a row, so the bench runs those values at 64 pixels, where
 all pass. Every bench run at either grade keeps the FIFO's overflow and
 underrun assertions armed.
+
+10.8 Results
+------------
+
+The grade's recorded run is full run 27 (``make signoff NUM_CORES=8
+SIGNOFF_ARGS=--record``, built from a clean checkout of ``6a3b3dc`` and
+signed at ``f323999``, whose only change is a sign-off configuration entry),
+and its database is byte for byte that of full run 26 and trial G5. The
+table gives the worst slack of each class at the slow corner with extracted
+parasitics, from the sign-off command's timing of the functional mode, and
+the figures that sections 10.3 to 10.7 refer to.
+
+===============================================  =====================  =========================
+Class or figure                                  Speed grade 133        Where
+===============================================  =====================  =========================
+SRAM read (``u_raw3``, 60 endpoints)             +0.067 ns              setup, slow
+SRAM read, the other nine macros                 +0.110 to +0.210 ns    setup, slow
+Register to register, worst (``rmsc_fusion``)    +0.410 ns              setup, slow
+Reset release (``compand_in_force``)             +0.530 ns              recovery, slow
+Clock gate enables (``good_now`` and the FIFO    +0.555 ns              gating, slow
+read valid among them)
+Hold, worst (``u_raw0`` ``A_DIN``)               +0.057 ns              hold, fast
+Reset removal, worst                             +0.138 ns              removal, fast
+CORE_CLK skew, SRAM clock pins included          0.502 / 0.226 ns       slow / fast, limit 0.6
+OCLK high time at the pin, late edges            11.486 / 11.079 ns     slow / fast, 11.25 +-0.25
+OCLK falling edge error                          +0.236 / -0.171 ns     slow / fast, limit 0.25
+===============================================  =====================  =========================
+
+The read is the grade's narrowest margin, and the SRAM clock pins are the
+earliest CORE_CLK sinks without taking the skew past release 1.5's 0.502 ns.
+OCLK's falling edge, led by 0.341 ns at the divider against release 1.5's
+0.109 ns, comes 0.236 ns late at the slow corner and 0.171 ns early at the
+fast corner, both within 0.25 ns, the slow corner with 0.014 ns to spare.
+A trim buffer moves the slow corner by about 0.1 ns and the fast corner by
+about 0.045 ns, so one buffer fewer in front of the inverter would leave
+about 0.11 ns at the slow corner and 0.03 ns at the fast corner, a better
+balance. That was measured only after the recorded run's flow had started,
+and it stays an open item of the release. The same database at 117.6 MHz has +1.003 ns of setup at the
+slow corner and the hold slack above, in both modes at every corner.
+
+10.9 RTL freeze, outline and release
+------------------------------------
+
+The grade's RTL is frozen from commit ``644d4ad``, whose one change is that
+of section 10.3, after trial G3 met every class after the clock tree within
+5% of the period (0.375 ns), reset release included. The outline follows
+the rule of section 8.2 at that freeze: the standard cells of full run 27
+fill 52.5% (784,964 um2) of the 1,495,220 um2 left free by the macros and
+halos, within
+one point of 52%, so release 1.5's die of 2662.1 um by 2160 um stays, with
+its pad ring, pins, edges and pad order. Decaps, fill and the 960 spare
+cells are not counted. Release 2.0 is the commit that adds section 10.8.

@@ -60,6 +60,14 @@ full-22, recorded, 1.4     5cbea81  sign-off  +0.269      --      +0.063  0     
 full-23, rebuild of 1.4    4b66001  sign-off  +0.269      --      +0.063  0          0    790,182
 full-24, recorded, 1.5     b1110ab  sign-off  +0.269      --      +0.063  0          0    790,182
 full-25, rebuild of 1.5    7001495  sign-off  +0.269      --      +0.063  0          0    790,182
+grade G1, main line 7.5    (trial)  groute    -0.270      -10.53  +0.074  0          --   --
+grade G2, four changes     (trial)  groute    +0.062      0.000   +0.119  0          --   --
+grade R1, release stages   (trial)  mutants   --          --      --      --         --   --
+grade G3, RTL freeze       (trial)  eco       +0.068      0.000   +0.057  0          --   --
+grade G4, sdfrbpq reads    (trial)  groute    -0.159      -1.177  +0.174  0          --   --
+grade G5, enable buffers   (trial)  final     +0.041      0.000   +0.043  0          0    784,964
+full-26, crossings         6a3b3dc  sign-off  +0.067      --      +0.057  0          0    784,964
+full-27, recorded, 2.0     f323999  sign-off  +0.067      --      +0.057  0          0    784,964
 =========================  =======  ========  ==========  ======  ======  =========  ===  =========
 
 The records:
@@ -176,6 +184,23 @@ The records:
   rebuild of the release commit ``7001495`` (built at ``3ac3556``, signed
   at the release commit), equals it in both manifests and passed
   ``record``.
+
+* ``grade-133-1.rst``: speed grade 133's timing read of the main line at
+  7.5 ns (trial G1, with ``grade-g1-place.png`` and
+  ``grade-g1-congestion.png``), the RTL and flow trials G2 to G5, and
+  trial R1, whose reset release stages took the mutant check to 80%. The
+  setup and hold columns of the trials are the flow's own reports at the
+  stage named (the slow corner; G5's hold is the fast corner's), not the
+  sign-off command's. G3 stopped in the ECO stage's routing on DRT-1231, so
+  its row gives the global route.
+* ``full-26.rst``: the first whole run of speed grade 133, which failed
+  ``crossings`` on two FIFO pointer registers that synthesis had named after
+  the binary count, and the configuration entry that followed.
+* ``full-27.rst``: the recorded run of release 2.0, on full run 26's
+  database, with ``full-27-route.png``, ``full-27-clock.png``,
+  ``full-27-congestion.png``, ``full-27-place.png`` and
+  ``full-27-interface.txt``, the worst paths by class, and full run 28, the
+  rebuild of the release commit.
 
 In placement-1 the TNS and the worst slack of all clocks (-1.047 ns) come from
 the 14 serializer pins, which are checked against an ideal OCLK before the

@@ -20,7 +20,7 @@ Release    Commit       Die                     Recorded run     Main change
 1.3        ``6c314f2``  2662.1 x 2160 um        full run 20      tape-out base
 1.4        ``4b66001``  2662.1 x 2160 um        full run 22      flag in metal on 1.3
 1.5        ``7001495``  2662.1 x 2160 um        full run 24      commit rule, main line
-2.0        this commit  2662.1 x 2160 um        full run 27      speed grade 133
+2.0        ``bea223a``  2662.1 x 2160 um        full run 27      speed grade 133
 =========  ===========  ======================  ===============  ===========================
 
 1 Release 2.0
@@ -163,11 +163,16 @@ it admits no open item. The sign-off part took 50 minutes at
 ``NUM_CORES=8`` on a machine of 15 cores; the flow to the views takes 32
 minutes, as in full run 26.
 
-Release 2.0 is the commit that adds these notes. Full run 28 rebuilds it:
-the build of full run 26, from a clean checkout of ``6a3b3dc``, is moved to
-the release commit, whose build inputs are the same, and ``make signoff
-NUM_CORES=8`` there holds the sign-off figures to ``runs/signoff.csv`` in
-the ``record`` check.
+Release 2.0 is commit ``bea223a``. Full run 28 rebuilt it and passed
+``record`` against full run 27: SIGNOFF OPEN with 28 checks passed,
+``record`` among them (16 of 16 items), only ``routing:top_layer`` open,
+and every own check and both simulations passed. Its build was full run
+26's, from a clean checkout of ``6a3b3dc``, whose build inputs the release
+commit keeps. There ``make signoff NUM_CORES=8`` found every flow stage
+current and ran the views, the sign-off commands, the own checks and the
+simulations in 51 minutes. The own check reports equal full run 27's, and
+of the sign-off command's 90 figures only the RTL simulation's wall time
+differs.
 
 
 1.5 Figures

@@ -1094,7 +1094,7 @@ Release     Command
 1.5         ``make signoff NUM_CORES=8`` at ``7001495``: the base and change
             builds, ``make base-check``, ``make eco-check``, the change's
             sign-off configuration and the own checks
-2.0         ``make signoff NUM_CORES=8`` at its release commit (section 10.9)
+2.0         ``make signoff NUM_CORES=8`` at ``bea223a`` (section 10.9)
 ==========  ===================================================================
 
 Each command runs in a clean checkout of its commit. Where the project's
@@ -1369,4 +1369,4 @@ fill 52.5% (784,964 um2) of the 1,495,220 um2 left free by the macros and
 halos, within
 one point of 52%, so release 1.5's die of 2662.1 um by 2160 um stays, with
 its pad ring, pins, edges and pad order. Decaps, fill and the 960 spare
-cells are not counted. Release 2.0 is the commit that adds section 10.8.
+cells are not counted. Release 2.0 is commit ``bea223a``.

@@ -26,9 +26,13 @@ eight checks. Every own check, the clock power limit (25.48 mW), the
 pipeline figures and both simulations passed. The sign-off part took 50
 minutes, 45 of them in the command's DRC, beside the end of full run 26.
 
-Full run 28 rebuilds the release commit from the build of full run 26, whose
-build inputs are the same, with ``make signoff NUM_CORES=8``, and holds its
-figures to ``runs/signoff.csv`` in the ``record`` check.
+Full run 28 rebuilt the release commit ``bea223a`` from the build of full
+run 26, whose build inputs the release commit keeps, with ``make signoff
+NUM_CORES=8``: SIGNOFF OPEN with 28 checks passed, ``record`` 16 of 16
+against ``runs/signoff.csv``, and every own check and both simulations
+passed, in 51 minutes. Its own check reports equal full run 27's, and of the
+sign-off command's 90 figures only the RTL simulation's wall time
+differs.
 
 2 Worst paths by class
 ======================
@@ -76,6 +80,12 @@ design repair, 5.8 ns in all, and meets the period by +0.530 ns::
         8  336.7209    1.0710    0.9242    4.3940 ^ place23632/X (sg13g2_buf_2)
         7   43.5435    0.2828    0.3927    8.9061 ^ place23564/X (sg13g2_buf_1)
                                            8.9078   data arrival time
+
+Two own checks of the grade were seen to fail on bad inputs on this run's
+outputs: ``make clock-power CLOCK_POWER_LIMIT=20.0`` fails with "clock
+network 25.480 mW, at most 20.0 mW", and the duty check with the period's
+tolerance fails on ``tests/cases/bad_check_oclk_duty.tcl`` (58.05% against
+48.89% to 51.11% at the slow corner, on trial G5's identical database).
 
 3 Pictures
 ==========

@@ -68,6 +68,7 @@ grade G4, sdfrbpq reads    (trial)  groute    -0.159      -1.177  +0.174  0     
 grade G5, enable buffers   (trial)  final     +0.041      0.000   +0.043  0          0    784,964
 full-26, crossings         6a3b3dc  sign-off  +0.067      --      +0.057  0          0    784,964
 full-27, recorded, 2.0     f323999  sign-off  +0.067      --      +0.057  0          0    784,964
+full-28, rebuild of 2.0    bea223a  sign-off  +0.067      --      +0.057  0          0    784,964
 =========================  =======  ========  ==========  ======  ======  =========  ===  =========
 
 The records:

@@ -18,17 +18,18 @@ Metal5. `runs/full-27-clock.png` shows the register clock arrivals with the
 spare groups and the PCLK_IN capture tree, `runs/full-27-congestion.png` the
 global route congestion, and `runs/full-27-place.png` the placement by unit.
 
-Release 2.0 (notes in `doc/release.rst`, section 1) is speed grade 133: a
-new die with every layer built from the main line, on the pins, pad edges
-and pad order of release 1.5, so a board laid out for release 1.5 takes it.
-Every functional clock is the 117.6 MHz grade's scaled by 8.503 / 7.500
-(specification 10). One RTL change came from the timing read: the
-configuration unit reads each commit write's code and value one cycle ahead,
-so that the shadows' clock gate enables decode a register; an assertion
-checks the read-ahead in every bench run. The flow places each SRAM clock
-pin 0.1 to 0.19 ns ahead of its read registers, buffers the enables of split
-clock gates, and leads the divider's falling-edge clock to keep OCLK's duty
-within the grade's 0.25 ns. Reset release stays the synchronizer's.
+Release 2.0 (commit `bea223a`, notes in `doc/release.rst`, section 1) is
+speed grade 133: a new die with every layer built from the main line, on the
+pins, pad edges and pad order of release 1.5, so a board laid out for
+release 1.5 takes it. Every functional clock is the 117.6 MHz grade's scaled
+by 8.503 / 7.500 (specification 10). One RTL change came from the timing
+read: the configuration unit reads each commit write's code and value one
+cycle ahead, so that the shadows' clock gate enables decode a register; an
+assertion checks the read-ahead in every bench run. The flow places each
+SRAM clock pin 0.1 to 0.19 ns ahead of its read registers, buffers the
+enables of split clock gates, and leads the divider's falling-edge clock to
+keep OCLK's duty within the grade's 0.25 ns. Reset release stays the
+synchronizer's.
 
 Release 2.0 was built and judged as one command, `make signoff NUM_CORES=8
 SIGNOFF_ARGS=--record`, in full run 27: its flow ran from a clean checkout of
@@ -50,6 +51,17 @@ of the one open row the chip is not signed off: SIGNOFF PASS is not reached,
 and the `--release` run of the sign-off command was not made, since it
 admits no open item.
 
+Full run 28 rebuilt the release commit `bea223a` and passed `record`
+against full run 27: SIGNOFF OPEN with 28 checks passed, `record` 16 of 16,
+only `routing:top_layer` open, and every own check and both simulations
+passed. Its build was full run 26's, from a clean checkout of `6a3b3dc`,
+whose build inputs the release commit keeps; there `make signoff
+NUM_CORES=8` found every flow stage current and ran the views, the sign-off
+commands, the own checks and the simulations in 51 minutes. The own check
+reports equal full run 27's, and of the sign-off command's 90 figures only
+the RTL simulation's wall time differs. Local CI passed 9 of 9 at the
+release commit in 8 minutes, beside full run 28.
+
 Each release is named by its commit; the repository holds no tags. Releases
 1.3 to 1.5 are rebuilt at their release commits, which hold the release 1.3
 base sources, the metal-only change of release 1.4 and their checksum checks
@@ -65,7 +77,7 @@ base sources, the metal-only change of release 1.4 and their checksum checks
 | 1.3 | `6c314f2` | 2662.1 x 2160 um | full run 20 | `make signoff` at `6c314f2`, or `make signoff-base` at `7001495` | tape-out base: spares, decaps, capture tree |
 | 1.4 | `4b66001` | 2662.1 x 2160 um | full run 22 | `make signoff` at `4b66001` | commit-deferred flag, in metal on the 1.3 base |
 | 1.5 | `7001495` | 2662.1 x 2160 um | full run 24 | `make signoff` at `7001495`, with `make base-check` and `make eco-check` | frame-start commit rule; masks of 1.4 |
-| 2.0 | this commit | 2662.1 x 2160 um | full run 27 | `make signoff` here | speed grade 133, every layer new |
+| 2.0 | `bea223a` | 2662.1 x 2160 um | full run 27 | `make signoff` here | speed grade 133, every layer new |
 
 ## Targets and results
 

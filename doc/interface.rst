@@ -273,6 +273,11 @@ Word  Content
 6     ``HDR_RATIO`` in force for this frame
 7     ``LINE_DELAY`` in force for this frame
 8     REMOSAIC_DIRS, the number of remosaic directions built in
+9     memory test: bits 9:0 fail bits of the last test that ended,
+      bit 10 a test has ended since ``rst_n``, bit 11 a test ended
+      since the previous status line (release 2.1 on)
+10    frames dropped for a memory test since the previous status line,
+      saturating at 4095 (release 2.1 on)
 ====  ============================================================
 
 Bits 0 to 2 of word 2 and the count in word 3 cover the packets whose end
@@ -423,6 +428,7 @@ Address        Name          Bits   Reset    Function
 0x004          SAT_SHIFT     2:0    4        saturation ramp shift
 0x005          MOTION_SHIFT  2:0    6        ghost weight shift
 0x006          LINE_DELAY    11:0   220      output row delay in CORE_CLK cycles
+0x008          MEM_TEST      7:0    --       memory test request, section 9
 0x010 + s      COMPAND_s     11:0   512 s    companding knee s, s = 0 to 7
 0x020 + i      NOISE_i       11:0   64+16 i  noise table entry i, i = 0 to 32
 =============  ============  =====  =======  =====================================
@@ -479,4 +485,79 @@ frame start during a commit                     whole packet applies at a
 frame start during a packet line                packet dropped, bad length
 ``pclk_rst_n`` during a commit                  the commit completes
 ``rst_n`` during a commit                       all registers return to reset
+``MEM_TEST`` request and frame start on one     the test follows the next
+edge                                            frame (section 9.2)
+``MEM_TEST`` request while a test waits or      ignored
+runs
+frame start while a memory test runs            frame dropped (section 9.2)
+``rst_n`` during a memory test                  test stopped, no result
+``pclk_rst_n`` during a memory test             the test runs on
 ==============================================  ===============================
+
+9 Memory self-test
+==================
+
+9.1 Request
+-----------
+
+Release 2.1 tests its ten line-buffer SRAM macros with March C- over two data
+backgrounds, solid and alternate bits, at production test and in the field.
+A host requests a test by writing ``MEM_TEST`` in a configuration packet. The
+table gives the register's bits.
+
+=====  ===========  ==========================================================
+Bits   Name         Function
+=====  ===========  ==========================================================
+0      REQUEST      1 requests one test at the packet's commit, 0 does nothing
+7:4    INJECT       macro whose compare sees one expected bit inverted during
+                    the requested test: 0 to 3 ``u_raw0`` to ``u_raw3``, 4 to
+                    7 ``u_fused0`` to ``u_fused3``, 8 ``u_weight0``, 9
+                    ``u_weight1``, 10 to 15 none
+=====  ===========  ==========================================================
+
+``MEM_TEST`` is not a shadow register. The request is taken when the packet
+commits, even if a frame start defers the packet's other writes. A request
+while a test waits or runs is ignored, its INJECT bits included. INJECT lets
+the host see each fail bit set, as a test of the checker: a test with INJECT
+naming macro m ends with exactly bit m of status word 9 set on a good part.
+
+9.2 Frames
+----------
+
+The test never starts at the request. It starts after the last line-buffer
+access of the first frame that starts after the request, which comes about
+4 line periods plus ``WIN_WIDTH`` words after the start of that frame's last
+line, and holds the macros for 10,245 CORE_CLK cycles (76.8 us at speed grade
+133, 87.1 us at 117.6 MHz). An input frame whose frame-start word reaches the
+core during the test is dropped whole: no output frame and no status line,
+and the registers in force, the frame number and the status collectors stay
+as they were, so the next status line reports the packets of both
+blankings. Packets sent while the test runs are committed as usual.
+
+No frame is dropped when the vertical blanking, counted from the word on
+which ``sen_lv`` rose for the last line to the next frame-start word, is at
+least 4 L + ``WIN_WIDTH`` + 6,498 words, where L is the line period in
+PCLK_IN cycles. At 1920x1080, 30 frames/s and 2200 cycles a line that is
+17,218 words, 7.83 line periods, against the 46 line periods of the
+standard timing. A frame whose start comes from 4 L + ``WIN_WIDTH`` + 32 up
+to 4 L + ``WIN_WIDTH`` + 6,454 words after the start of the last line is
+always dropped. A frame that starts earlier than that is processed, and the
+test waits for its end instead.
+
+9.3 Result
+----------
+
+Status word 9 of the first status line after a test ends has bit 11 set,
+bit 10 set, and in bits 9:0 one fail bit per macro, 0 for a pass. Bits 9:0
+and bit 10 keep their values in later status lines, with bit 11 at 0, until
+the next test ends or ``rst_n``. Status word 10 counts the frames dropped
+for a test since the previous status line. A host running the field test
+therefore sends ``MEM_TEST`` = 0x0F1 (INJECT 15, REQUEST 1) in the blanking before frame n, keeps
+the next blanking at the length above or accepts one dropped frame, and
+reads words 9 and 10 in the status line of the first frame after the test.
+A tester can run the test with INJECT = 0 to 9 in turn to see each fail
+path, and with 15 for the pass.
+
+``rst_n`` stops a test at once, clears the request and the result and
+leaves the macros' contents undefined, which no frame reads. ``pclk_rst_n``
+alone does not stop a test.

@@ -1370,3 +1370,256 @@ halos, within
 one point of 52%, so release 1.5's die of 2662.1 um by 2160 um stays, with
 its pad ring, pins, edges and pad order. Decaps, fill and the 960 spare
 cells are not counted. Release 2.0 is commit ``bea223a``.
+
+11 Memory self-test
+===================
+
+Release 2.1 adds a self-test of the ten SRAM macros, for production test and
+for a periodic test in the field. It runs on CORE_CLK in ``func``, is
+requested by a configuration packet and is reported in the status line, so
+no pin, clock, mode or sign-off configuration is added. The die is new in
+every layer, on release 2.0's pins, pad edges and pad order, and is judged at
+both grades as release 2.0 is.
+
+11.1 Structure
+--------------
+
+``rmsc_memtest`` sequences the test. Each SRAM wrapper holds a collar,
+``rmsc_memtest_collar``, beside its macro, with the test address counter,
+the write pattern and the compare, so only a few broadcast control bits
+cross the die. The collar drives the macro's own test port (``A_BIST_*``),
+and the functional address and data paths keep their timing. ``A_BIST_CLK``
+is tied to the net of ``A_CLK``, so the macro's internal clock select sees
+one clock and the SRAM clock advance of section 10.5 covers both pins.
+``A_BIST_BM`` is all ones. Read data return through the wrapper's read
+register, as on the functional port, and are compared in the cycle after it.
+
+The table lists the broadcast signals. Each is a register in
+``rmsc_memtest``.
+
+======================  ===================================================
+Signal                  Meaning
+======================  ===================================================
+``test_run``            the test window, the collars' clock enable
+``test_port``           the macros are to take their test port
+``op_valid``            an access this cycle
+``op_write``            write (1) or read (0)
+``op_value``            the word's expected or written value, 0 or 1
+``op_background``       solid (0) or alternate (1) data background
+``op_restart``          first access of a March element
+``op_down``             the element counts addresses down
+``op_step``             last access of the word: the address moves after it
+``test_inject[9:0]``    one bit per macro, the compare inverts bit 0 of
+                        its expected word
+======================  ===================================================
+
+A word of value v with background b holds v in its even bits and v XOR b in
+its odd bits. ``A_BIST_EN`` comes from the collar's register ``port`` at the
+pin, gated by ``test_mode``. It changes only with the macro idle for one
+cycle before and one after the edge (section 11.3), and its path from the
+register to the pin is bounded by ``set_max_delay`` because the macro's
+Liberty has no check on the pin while its model switches clock, enables,
+address and data on it directly. While ``test_mode`` is 1 every macro enable
+of both ports (``A_MEN``, ``A_WEN``, ``A_REN`` and their test twins) and
+``A_BIST_EN`` are 0, whatever the scan registers hold. The collars' and the
+sequencer's registers update only in the test window, so synthesis gives
+them clock gates that stop them while the test is idle.
+
+11.2 Algorithm
+--------------
+
+The test is March C- with two data backgrounds, solid and alternate. The
+table gives the elements, each run over every word of every macro in the
+order shown, with the background solid first and alternate second.
+
+=======  =========  =========================
+Element  Addresses  Accesses per word
+=======  =========  =========================
+M0       up         write 0
+M1       up         read 0, write 1
+M2       up         read 1, write 0
+M3       down       read 0, write 1
+M4       down       read 1, write 0
+M5       up         read 0
+=======  =========  =========================
+
+That is ten accesses a word. Every macro takes one access a cycle, all ten
+in parallel (section 11.6 gives the grid figures that allow it), and each
+element lasts 512 words for all macros. A 256x32 collar runs through its 256
+words and is then idle until the next element starts. A read that differs
+from the expected word in any bit sets the macro's sticky fail bit, which
+the collar clears when the test begins. The 512x64 macros are tested over
+all 64 bits, the four unused bits of the raw words included.
+
+When ``MEM_TEST`` bits 7:4 name a macro (0 to 3 ``u_raw0`` to ``u_raw3``, 4
+to 7 ``u_fused0`` to ``u_fused3``, 8 and 9 ``u_weight0`` and
+``u_weight1``), that macro's compare inverts bit 0 of every expected word,
+so its first read fails and exactly its fail bit is set. Values 10 to 15
+name no macro. This tests the checker from the host and lets the bench
+reach every fail path from the pins.
+
+11.3 Cycle count
+----------------
+
+A test makes T = 2 x 10 x 512 = 10,240 accesses per 512x64 macro, one a
+cycle. The table gives its cycles from the edge A at which the test starts.
+
+===============================  ======================  ===========
+Event                            Edge                    Cycles
+===============================  ======================  ===========
+test window opens, frames held   A                       
+``A_BIST_EN`` rises              A + 1                   
+first access at the macro pins   A + 2 to A + 3
+last access at the macro pins    A + T + 1 to A + T + 2
+``A_BIST_EN`` falls              A + T + 3               T + 2 high
+last compare in a fail bit       A + T + 4
+test window closes, result       A + T + 5               T + 5 open
+===============================  ======================  ===========
+
+At the full rate a test therefore holds the macros for 10,242 cycles on
+``A_BIST_EN`` and holds frames off for 10,245 cycles, 76.8 us at speed grade
+133 and 87.1 us at 117.6 MHz. The 512x64 macros see 10,240 accesses and the
+256x32 macros 5,120.
+
+11.4 Start and frames
+---------------------
+
+``MEM_TEST`` (interface datasheet, section 7) is an action. The commit
+write of a good packet that writes 1 to bit 0 requests one test, and takes
+bits 7:4 for it. A write of 0 to bit 0 does nothing. The request is taken at
+the commit write whether or not a frame start defers the packet's other
+writes. A request while a test waits or runs is ignored, with its bits 7:4.
+
+A request never starts the test at once, because a packet may end as close
+as 24 words before a frame start. The sequencer waits for the first frame
+start after the request's write edge, then for the end of that frame's last
+line-buffer access, and starts the test on the next edge. A frame start on
+the write's own edge does not count. The last access of a frame is that of
+its last flush row (pass H+3), whose only accesses are the fused reads. The
+line buffers signal the end once the frame is closed, no row start is
+pending in their delay line, and every row buffer has counted eight ticks
+past the end of its row with no access in flight.
+
+While the test waits for that end, a frame start makes the test wait for
+the end of the new frame instead, and a reset of the input (``input_ok``
+low, from either reset pin) returns it to waiting for a frame start, because
+the frame it waited for is dropped. A frame start in the cycle in which the
+test would start also makes it wait for the new frame.
+
+An input frame whose frame-start word reaches the core while the test
+window is open is dropped whole. The core treats that frame start as if it
+had not come: the line buffers take none of its lines, and there is no
+output frame, no status line, no load of the shadow registers and no frame
+number. The status collectors (error flags, good-packet count, commit
+deferred) are neither copied nor cleared, so the next status line still
+reports the packets of the blanking before the dropped frame, with those of
+its own. Packets in the blanking while a test runs are parsed and committed
+as at any other time. A frame-start word that reaches the core on the first
+cycle after the window closes starts a frame whose status line reports the
+test.
+
+11.5 Least vertical blanking
+----------------------------
+
+Let L be the line period and W the window width in PCLK_IN cycles and
+words, and r the ratio of the CORE_CLK period to the PCLK_IN period, 0.63131
+at speed grade 133 and 0.63135 at 117.6 MHz, taken here as 0.6314 at most
+and 0.6313 at least. Counted from the word on which ``sen_lv`` rose for the
+frame's last line:
+
+1. The last flush row starts 4L words later, and its line-start tick leaves
+   the input FIFO 4.6 to 5.6 core cycles after its edge (section 4.4).
+2. The fused row buffer starts the pass 14 cycles after the tick and counts
+   W + 3 + 8 ticks to the end of its row, one tick a word. The end is seen
+   one cycle later and the test starts on the next edge.
+3. The window stays open for T + 5 cycles.
+4. The next frame-start word reaches the frame-start logic 3.6 to 4.6 core
+   cycles after its edge.
+
+The next frame is therefore never dropped when its frame-start word comes at
+least
+
+    B = 4L + W + 12 + ceil((T + 32) r)
+
+words after the start of the last line, which includes 8 core cycles of
+margin for the FIFO's phase. At the full rate B = 4L + W + 6,498. At
+1920x1080, 30 frames/s and 2200 PCLK_IN cycles a line, B = 17,218 words
+(7.83 line periods) against the 46 line periods from the start of the last
+line to the next frame start, so a frame that keeps the sensor timing of
+interface datasheet section 4.1 loses nothing. A frame-start word that comes
+from 4L + W + 32 up to 4L + W + floor((T - 16) r) = 4L + W + 6,454 words
+after the start of the last line reaches the core inside the window and is
+dropped. One that comes earlier starts a frame before the test, which then
+waits for the end of that frame (section 11.4). Between 4L + W + 6,454 and
+B the outcome depends on the phase of the clocks.
+
+11.6 Result and status
+----------------------
+
+At the edge that closes the window the sequencer copies the ten fail bits
+into its result and sets two flags: ended, which stays set until ``rst_n``,
+and new, which the next frame start copies into the status line and clears.
+A count of frames dropped for a test rises on each dropped frame start. At
+every frame start that is not dropped, the status words are copied with the
+other status fields, and the count restarts from 0.
+
+=====  ===================================================================
+Word   Content
+=====  ===================================================================
+9      bits 9:0 the fail bits of the last test that ended (bit 0 ``u_raw0``
+       to bit 3 ``u_raw3``, bits 4 to 7 ``u_fused0`` to ``u_fused3``, bits 8
+       and 9 ``u_weight0`` and ``u_weight1``), bit 10 a test has ended since
+       ``rst_n``, bit 11 a test ended since the previous status line
+10     frames dropped for a test since the previous status line, saturating
+       at 4095
+=====  ===================================================================
+
+Both words read 0 until a test has run, and no vector of an earlier release
+writes ``MEM_TEST``, so every earlier vector passes byte for byte.
+
+11.7 Resets and events that meet
+--------------------------------
+
+``rst_n`` stops a test at once. It clears the request, the result, the
+flags and the dropped count, and returns every macro to its functional port
+through the collars' asynchronous reset. The macros' contents are then
+undefined, which no frame reads, because border fill reads only rows of the
+frame itself and the weight row above row 0 is masked. ``pclk_rst_n`` alone
+does not stop or hold a test. It empties the input FIFO, and a test that
+waits for the end of a frame goes back to waiting for a frame start. The
+minimum reset length of section 2.2 covers the sequencer and the collars,
+whose registers all reset asynchronously.
+
+The table gives the outcome where two events meet on one cycle or on the
+macros.
+
+=================================================  ===========================
+Events                                             Outcome
+=================================================  ===========================
+request write and frame start on one edge          the test waits for the
+                                                   next frame start
+request while a test waits or runs                 ignored, bits 7:4 included
+two requests in one packet                         the first is taken, the
+                                                   second ignored
+request and a write of 0 to ``MEM_TEST`` later     the request stands
+in the packet
+frame start while the test waits for a frame end   the test waits for the end
+                                                   of the new frame
+frame start on the cycle the test would start      the test waits for the end
+                                                   of the new frame
+frame start while the window is open               frame dropped, counted in
+                                                   word 10
+frame start on the first cycle after the window    frame processed, its status
+                                                   line reports the test
+packet commit while the window is open             committed as usual
+``input_ok`` low while the test waits for a        the test waits for the next
+frame end                                          frame start
+``rst_n`` at any time                              test stopped, request and
+                                                   result cleared
+``pclk_rst_n`` while the window is open            the test runs on
+request or frame start on the first cycle after    as at any other time,
+either reset ends                                  from the reset state
+functional access while the test port is           cannot occur, an RTL
+selected                                           assertion in each collar
+                                                   checks it
+=================================================  ===========================

@@ -8,6 +8,7 @@
     "rtl/rmsc_clock_inv.sv",
     "rtl/rmsc_clock_or.sv",
     "rtl/rmsc_rise_delay.sv",
+    "rtl/rmsc_memtest_collar.sv",
     "rtl/rmsc_sram_512x64.sv",
     "rtl/rmsc_sram_256x32.sv",
     "rtl/rmsc_capture.sv",
@@ -18,6 +19,7 @@
     "rtl/rmsc_weight_rows.sv",
     "rtl/rmsc_weight.sv",
     "rtl/rmsc_linebuf.sv",
+    "rtl/rmsc_memtest.sv",
     "rtl/rmsc_fusion.sv",
     "rtl/rmsc_remosaic.sv",
     "rtl/rmsc_compand.sv",

@@ -29,7 +29,12 @@ module rmsc_config (
   output logic [11:0]      status_frame,
   output logic [2:0]       status_errors,
   output logic [11:0]      status_good,
-  output logic             status_deferred
+  output logic             status_deferred,
+  input  logic             test_active,
+  output logic             frame_begin,
+  output logic             frame_drop,
+  output logic             test_request,
+  output logic [3:0]       test_request_inject
 );
 
   // ==========================================================================
@@ -45,6 +50,7 @@ module rmsc_config (
   localparam logic [6:0] CODE_SAT_SHIFT    = 7'h04;
   localparam logic [6:0] CODE_MOTION_SHIFT = 7'h05;
   localparam logic [6:0] CODE_LINE_DELAY   = 7'h06;
+  localparam logic [6:0] CODE_MEM_TEST     = 7'h08;
   localparam logic [6:0] CODE_COMPAND      = 7'h10;
   localparam logic [6:0] CODE_NOISE        = 7'h20;
   localparam logic [6:0] CODE_NONE         = 7'h7f;
@@ -74,7 +80,11 @@ module rmsc_config (
   logic fv_prev;
   logic frame_start_now;
 
-  assign frame_start_now = word_valid & word_fv & ~fv_prev;
+  // A frame whose start word arrives while the memory test holds the macros
+  // is dropped whole, as if its start had not come
+  assign frame_start_now = word_valid & word_fv & ~fv_prev & ~test_active;
+  assign frame_drop      = word_valid & word_fv & ~fv_prev & test_active;
+  assign frame_begin     = frame_start_now;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -358,6 +368,10 @@ module rmsc_config (
       end
     end
   end
+
+  // Memory test request, an action taken at the commit write
+  assign test_request        = write_enable & (write_code == CODE_MEM_TEST) & write_value[0];
+  assign test_request_inject = write_value[7:4];
 
   // ==========================================================================
   // Registers in force

@@ -94,6 +94,11 @@ module rmsc_core #(
   logic [2:0]       status_errors;
   logic [11:0]      status_good;
   logic             status_deferred;
+  logic             test_active;
+  logic             frame_begin;
+  logic             frame_drop;
+  logic             test_request;
+  logic [3:0]       test_request_inject;
 
   rmsc_config u_config (
     .clk             (core_clk),
@@ -122,7 +127,12 @@ module rmsc_core #(
     .status_frame    (status_frame),
     .status_errors   (status_errors),
     .status_good     (status_good),
-    .status_deferred (status_deferred)
+    .status_deferred (status_deferred),
+    .test_active     (test_active),
+    .frame_begin     (frame_begin),
+    .frame_drop      (frame_drop),
+    .test_request    (test_request),
+    .test_request_inject (test_request_inject)
   );
 
   // Line buffers and windows
@@ -144,6 +154,10 @@ module rmsc_core #(
   logic              sched_status;
   logic              sched_row;
   logic              sched_last;
+  logic [8:0]        test_control;
+  logic [9:0]        test_inject;
+  logic [9:0]        test_fail;
+  logic              access_done;
 
   rmsc_linebuf u_linebuf (
     .clk             (core_clk),
@@ -174,7 +188,33 @@ module rmsc_core #(
     .fwin_col_mod4   (fwin_col_mod4),
     .sched_status    (sched_status),
     .sched_row       (sched_row),
-    .sched_last      (sched_last)
+    .sched_last      (sched_last),
+    .test_mode       (test_mode),
+    .test_control    (test_control),
+    .test_inject     (test_inject),
+    .test_fail       (test_fail),
+    .access_done     (access_done)
+  );
+
+  // Memory self-test
+  logic [11:0] status_memtest;
+  logic [11:0] status_dropped;
+
+  rmsc_memtest u_memtest (
+    .clk             (core_clk),
+    .rst_n           (core_rst_n),
+    .input_ok        (fifo_rd_rst_n),
+    .request         (test_request),
+    .request_inject  (test_request_inject),
+    .frame_start_now (frame_begin),
+    .frame_drop_now  (frame_drop),
+    .access_done     (access_done),
+    .fail            (test_fail),
+    .active          (test_active),
+    .control         (test_control),
+    .inject          (test_inject),
+    .status_memtest  (status_memtest),
+    .status_dropped  (status_dropped)
   );
 
   // HDR fusion
@@ -238,6 +278,8 @@ module rmsc_core #(
     .status_errors (status_errors),
     .status_good   (status_good),
     .status_deferred (status_deferred),
+    .status_memtest  (status_memtest),
+    .status_dropped  (status_dropped),
     .remosaic_dirs (3'(REMOSAIC_DIRS)),
     .oclk          (oclk),
     .ser_data      (ser_data),

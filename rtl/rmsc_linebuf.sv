@@ -31,7 +31,12 @@ module rmsc_linebuf (
   output logic [1:0]       fwin_col_mod4,
   output logic             sched_status,
   output logic             sched_row,
-  output logic             sched_last
+  output logic             sched_last,
+  input  logic             test_mode,
+  input  logic [8:0]       test_control,
+  input  logic [9:0]       test_inject,
+  output logic [9:0]       test_fail,
+  output logic             access_done
 );
 
   // Each row buffer runs on its own copy of the tick stream. The raw rows
@@ -151,6 +156,18 @@ module rmsc_linebuf (
     end
   end
 
+  // ==========================================================================
+  // End of the frame's accesses
+  // ==========================================================================
+
+  // Once the frame is closed and no row start is left in the delay line,
+  // the last pass has issued its last access when every row buffer is idle
+  logic raw_idle;
+  logic weight_idle;
+  logic fused_idle;
+
+  assign access_done = ~frame_open & ~frame_start & ~|start_delay & raw_idle & weight_idle & fused_idle;
+
   // Raw pixels reach the packing register two cycles after their tick
   logic [11:0] pixel_1;
   logic [11:0] pixel_2;
@@ -206,7 +223,8 @@ module rmsc_linebuf (
     .window        (raw_window),
     .window_tag    (raw_tag),
     .window_column (raw_column),
-    .window_last   (raw_last)
+    .window_last   (raw_last),
+    .idle          (raw_idle)
   );
 
   assign raw_row_odd    = raw_tag[0];
@@ -214,39 +232,59 @@ module rmsc_linebuf (
   assign ghost_in_frame = raw_tag[1] & ~raw_last;
 
   rmsc_sram_512x64 u_raw0 (
-    .clk    (clk),
-    .enable (raw_enable[0]),
-    .write  (raw_write_enable),
-    .addr   (raw_addr),
-    .wdata  ({4'd0, raw_wdata}),
-    .rdata  (raw_rdata[0])
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .enable       (raw_enable[0]),
+    .write        (raw_write_enable),
+    .addr         (raw_addr),
+    .wdata        ({4'd0, raw_wdata}),
+    .rdata        (raw_rdata[0]),
+    .test_control (test_control),
+    .test_inject  (test_inject[0]),
+    .test_fail    (test_fail[0])
   );
 
   rmsc_sram_512x64 u_raw1 (
-    .clk    (clk),
-    .enable (raw_enable[1]),
-    .write  (raw_write_enable),
-    .addr   (raw_addr),
-    .wdata  ({4'd0, raw_wdata}),
-    .rdata  (raw_rdata[1])
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .enable       (raw_enable[1]),
+    .write        (raw_write_enable),
+    .addr         (raw_addr),
+    .wdata        ({4'd0, raw_wdata}),
+    .rdata        (raw_rdata[1]),
+    .test_control (test_control),
+    .test_inject  (test_inject[1]),
+    .test_fail    (test_fail[1])
   );
 
   rmsc_sram_512x64 u_raw2 (
-    .clk    (clk),
-    .enable (raw_enable[2]),
-    .write  (raw_write_enable),
-    .addr   (raw_addr),
-    .wdata  ({4'd0, raw_wdata}),
-    .rdata  (raw_rdata[2])
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .enable       (raw_enable[2]),
+    .write        (raw_write_enable),
+    .addr         (raw_addr),
+    .wdata        ({4'd0, raw_wdata}),
+    .rdata        (raw_rdata[2]),
+    .test_control (test_control),
+    .test_inject  (test_inject[2]),
+    .test_fail    (test_fail[2])
   );
 
   rmsc_sram_512x64 u_raw3 (
-    .clk    (clk),
-    .enable (raw_enable[3]),
-    .write  (raw_write_enable),
-    .addr   (raw_addr),
-    .wdata  ({4'd0, raw_wdata}),
-    .rdata  (raw_rdata[3])
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .enable       (raw_enable[3]),
+    .write        (raw_write_enable),
+    .addr         (raw_addr),
+    .wdata        ({4'd0, raw_wdata}),
+    .rdata        (raw_rdata[3]),
+    .test_control (test_control),
+    .test_inject  (test_inject[3]),
+    .test_fail    (test_fail[3])
   );
 
   // ==========================================================================
@@ -282,25 +320,36 @@ module rmsc_linebuf (
     .sram_addr      (weight_addr),
     .sram_wdata     (weight_wdata),
     .sram_rdata     ({weight_rdata[1], weight_rdata[0]}),
-    .filter_weights (filter_weights)
+    .filter_weights (filter_weights),
+    .idle           (weight_idle)
   );
 
   rmsc_sram_256x32 u_weight0 (
-    .clk    (clk),
-    .enable (weight_enable[0]),
-    .write  (weight_write_enable),
-    .addr   (weight_addr),
-    .wdata  (weight_wdata),
-    .rdata  (weight_rdata[0])
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .enable       (weight_enable[0]),
+    .write        (weight_write_enable),
+    .addr         (weight_addr),
+    .wdata        (weight_wdata),
+    .rdata        (weight_rdata[0]),
+    .test_control (test_control),
+    .test_inject  (test_inject[8]),
+    .test_fail    (test_fail[8])
   );
 
   rmsc_sram_256x32 u_weight1 (
-    .clk    (clk),
-    .enable (weight_enable[1]),
-    .write  (weight_write_enable),
-    .addr   (weight_addr),
-    .wdata  (weight_wdata),
-    .rdata  (weight_rdata[1])
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .enable       (weight_enable[1]),
+    .write        (weight_write_enable),
+    .addr         (weight_addr),
+    .wdata        (weight_wdata),
+    .rdata        (weight_rdata[1]),
+    .test_control (test_control),
+    .test_inject  (test_inject[9]),
+    .test_fail    (test_fail[9])
   );
 
   rmsc_weight u_weight_filter (
@@ -383,43 +432,64 @@ module rmsc_linebuf (
     .window        (fused_window),
     .window_tag    (fwin_row_mod4),
     .window_column (fwin_col_mod4),
-    .window_last   ()
+    .window_last   (),
+    .idle          (fused_idle)
   );
 
   rmsc_sram_512x64 u_fused0 (
-    .clk    (clk),
-    .enable (fused_enable[0]),
-    .write  (fused_write_enable),
-    .addr   (fused_addr),
-    .wdata  (fused_wdata),
-    .rdata  (fused_rdata[0])
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .enable       (fused_enable[0]),
+    .write        (fused_write_enable),
+    .addr         (fused_addr),
+    .wdata        (fused_wdata),
+    .rdata        (fused_rdata[0]),
+    .test_control (test_control),
+    .test_inject  (test_inject[4]),
+    .test_fail    (test_fail[4])
   );
 
   rmsc_sram_512x64 u_fused1 (
-    .clk    (clk),
-    .enable (fused_enable[1]),
-    .write  (fused_write_enable),
-    .addr   (fused_addr),
-    .wdata  (fused_wdata),
-    .rdata  (fused_rdata[1])
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .enable       (fused_enable[1]),
+    .write        (fused_write_enable),
+    .addr         (fused_addr),
+    .wdata        (fused_wdata),
+    .rdata        (fused_rdata[1]),
+    .test_control (test_control),
+    .test_inject  (test_inject[5]),
+    .test_fail    (test_fail[5])
   );
 
   rmsc_sram_512x64 u_fused2 (
-    .clk    (clk),
-    .enable (fused_enable[2]),
-    .write  (fused_write_enable),
-    .addr   (fused_addr),
-    .wdata  (fused_wdata),
-    .rdata  (fused_rdata[2])
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .enable       (fused_enable[2]),
+    .write        (fused_write_enable),
+    .addr         (fused_addr),
+    .wdata        (fused_wdata),
+    .rdata        (fused_rdata[2]),
+    .test_control (test_control),
+    .test_inject  (test_inject[6]),
+    .test_fail    (test_fail[6])
   );
 
   rmsc_sram_512x64 u_fused3 (
-    .clk    (clk),
-    .enable (fused_enable[3]),
-    .write  (fused_write_enable),
-    .addr   (fused_addr),
-    .wdata  (fused_wdata),
-    .rdata  (fused_rdata[3])
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .enable       (fused_enable[3]),
+    .write        (fused_write_enable),
+    .addr         (fused_addr),
+    .wdata        (fused_wdata),
+    .rdata        (fused_rdata[3]),
+    .test_control (test_control),
+    .test_inject  (test_inject[7]),
+    .test_fail    (test_fail[7])
   );
 
 endmodule

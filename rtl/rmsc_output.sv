@@ -23,6 +23,8 @@ module rmsc_output (
   input  logic [2:0]      status_errors,
   input  logic [11:0]     status_good,
   input  logic            status_deferred,
+  input  logic [11:0]     status_memtest,
+  input  logic [11:0]     status_dropped,
   input  logic [2:0]      remosaic_dirs,
   output logic            oclk,
   output logic [11:0]     ser_data,
@@ -337,6 +339,8 @@ module rmsc_output (
       12'd6:   status_word = {4'd0, hdr_ratio};
       12'd7:   status_word = line_delay;
       12'd8:   status_word = {9'd0, remosaic_dirs};
+      12'd9:   status_word = status_memtest;
+      12'd10:  status_word = status_dropped;
       default: status_word = 12'd0;
     endcase
   end

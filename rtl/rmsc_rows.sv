@@ -31,7 +31,8 @@ module rmsc_rows #(
   output logic [25*PIXEL_BITS-1:0]            window,
   output logic [1:0]                          window_tag,
   output logic [1:0]                          window_column,
-  output logic                                window_last
+  output logic                                window_last,
+  output logic                                idle
 );
 
   localparam int WORD_BITS   = WORD_PIXELS * PIXEL_BITS;
@@ -176,6 +177,9 @@ module rmsc_rows #(
       sram_addr <= word + 9'd1;
     end
   end
+
+  // Eight ticks past the row's end no access is left to issue
+  assign idle = (end_offset == 13'sd8) & ~|sram_enable;
 
   // ==========================================================================
   // Column pipeline

@@ -22,7 +22,8 @@ module rmsc_weight_rows #(
   output logic [7:0]  sram_addr,
   output logic [31:0] sram_wdata,
   input  logic [63:0] sram_rdata,
-  output logic [35:0] filter_weights
+  output logic [35:0] filter_weights,
+  output logic        idle
 );
 
   localparam int START_PHASE = (8 - (LAG % 8)) % 8;
@@ -165,6 +166,8 @@ module rmsc_weight_rows #(
       sram_write     <= write_3;
     end
   end
+
+  assign idle = (end_offset == 13'sd8) & ~write_2 & ~write_3 & ~|sram_enable;
 
   always_ff @(posedge clk) begin
     if (write_3) begin

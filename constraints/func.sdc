@@ -172,3 +172,15 @@ set_false_path -hold -from [get_clocks CORE_CLK] -to [get_clocks PCLK_IN]
 set reset_inputs [get_ports {rst_n pclk_rst_n}]
 set_max_delay $core_period -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
+
+# ----------------------------------------------------------------------------
+# Memory test port
+# ----------------------------------------------------------------------------
+
+# The macros' Liberty has no check on A_BIST_EN, while their model switches
+# clock, enables, address and data on it. The collar register at the pin
+# changes it only with the macro idle for one cycle before and after the
+# edge, so the pin must settle within that idle cycle. Half a CORE_CLK period
+# from the register's clock pin bounds it well inside the cycle.
+set_max_delay [expr {$core_period / 2}] -ignore_clock_latency \
+  -from [get_cells *u_collar/port_q_reg] -to [get_pins *u_mem/A_BIST_EN]

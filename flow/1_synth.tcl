@@ -31,6 +31,14 @@ setattr -set keep 1 t:sg13g2_IOPad*
 # ----------------------------------------------------------------------------
 
 scratchpad -set flatten.separator /
+
+# Every collar keeps its own registers at its macro. Their inputs are the
+# same broadcast, and merged they would leave one register driving the test
+# port of all ten macros across the die.
+yosys proc
+flatten
+setattr -set keep 1 c:*u_collar* t:\$aldff %i
+
 synth -top $design_top -flatten -run :fine
 synth -top $design_top -run fine:check
 

@@ -150,8 +150,9 @@ puts "Clock gate leaf buffers: $buffered"
 # ----------------------------------------------------------------------------
 
 # Every CORE_CLK register then sits below one leaf buffer, and gated ones
-# behind their gate as well. An SRAM clock pin gets a buffer of its own at the
-# pin, which keeps it level with its read registers.
+# behind their gate as well. An SRAM gets a buffer of its own at its pins,
+# which keeps it level with its read registers. A_CLK and A_BIST_CLK share
+# that leaf, so the macro's clock select always sees one clock.
 set core_clock_net [[[pad_for core_clk] findITerm p2c] getNet]
 
 proc add_leaf {block master name root group} {
@@ -169,14 +170,14 @@ proc add_leaf {block master name root group} {
 }
 
 set ungated {}
-set macros {}
+set macros [dict create]
 foreach iterm [$core_clock_net getITerms] {
   if {![$iterm isInputSignal]} {
     continue
   }
   set master [[$iterm getInst] getMaster]
   if {[$master isBlock]} {
-    lappend macros [list $iterm {*}[sink_location $iterm]]
+    dict lappend macros [[$iterm getInst] getName] [list $iterm {*}[sink_location $iterm]]
   } elseif {[$master isSequential] && [$master getName] ne $clock_gate_cell} {
     lappend ungated [list $iterm {*}[sink_location $iterm]]
   }
@@ -187,8 +188,8 @@ foreach group [split_groups $ungated $gate_group_size [um $gate_group_span]] {
   add_leaf $block $leaf_master "clock_leaf_$leaves" $core_clock_net $group
   incr leaves
 }
-foreach sink $macros {
-  add_leaf $block $leaf_master "clock_leaf_$leaves" $core_clock_net [list $sink]
+dict for {name pins} $macros {
+  add_leaf $block $leaf_master "clock_leaf_$leaves" $core_clock_net $pins
   incr leaves
 }
-puts "Clock leaf buffers: $leaves for [llength $ungated] registers and [llength $macros] SRAMs"
+puts "Clock leaf buffers: $leaves for [llength $ungated] registers and [dict size $macros] SRAMs"

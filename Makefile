@@ -71,7 +71,7 @@ $(FLOW_DIR)/3_macro.inputs:     STAMP_FILES = flow/3_macro.tcl $(FLOW_COMMON) $(
 $(FLOW_DIR)/4_pdn.inputs:       STAMP_FILES = flow/4_pdn.tcl $(FLOW_COMMON) $(FLOW_SDC)
 $(FLOW_DIR)/5_place.inputs:     STAMP_FILES = flow/5_place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/spare_plan.tcl flow/report_timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
 $(FLOW_DIR)/5_place.inputs:     STAMP_VARS  = SCAN_STITCH=$(SCAN_STITCH)
-$(FLOW_DIR)/6_cts.inputs:       STAMP_FILES = flow/6_cts.tcl flow/clock_gates.tcl flow/oclk_spine.tcl flow/clock_tree.tcl flow/report_timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
+$(FLOW_DIR)/6_cts.inputs:       STAMP_FILES = flow/6_cts.tcl flow/clock_gates.tcl flow/reset_net.tcl flow/reset_tree.tcl flow/oclk_spine.tcl flow/clock_tree.tcl flow/report_timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
 $(FLOW_DIR)/6_hold.inputs:      STAMP_FILES = flow/6_hold.tcl $(FLOW_COMMON) $(FLOW_SDC) constraints/shift.sdc
 $(FLOW_DIR)/7_groute.inputs:    STAMP_FILES = flow/7_groute.tcl flow/decaps.tcl flow/report_timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
 $(FLOW_DIR)/7_route.inputs:     STAMP_FILES = flow/7_route.tcl $(FLOW_COMMON) $(FLOW_SDC)
@@ -297,6 +297,20 @@ CHECK_THREADS ?= 4
 checks:
 	CHECK_ODB=$(CHECK_ODB) CHECK_SPEF=$(CHECK_SPEF) CHECK_IR=$(CHECK_IR) CHECK_DIR=$(CHECK_DIR) \
 	  CHECK_CASE=$(CHECK_CASE) CHECK_ECO=$(CHECK_ECO) CHECK_THREADS=$(CHECK_THREADS) bash scripts/run_checks.sh
+
+# Core reset release tree at each corner, on CHECK_ODB and CHECK_SPEF as
+# for checks: buffers, depth, arrival, recovery and removal. It reports and
+# judges nothing.
+.PHONY: reset-report
+
+reset-report:
+	for corner in slow fast; do \
+	  CORNERS=$$corner CHECK_ODB=$(CHECK_ODB) CHECK_DIR=$(CHECK_DIR) \
+	    CHECK_SPEF=$(if $(CHECK_SPEF),$(basename $(CHECK_SPEF))_$$corner.spef) \
+	    openroad -no_init -exit -threads $(CHECK_THREADS) scripts/reset_report.tcl > $(CHECK_DIR)/reset_report_$$corner.log \
+	    || { tail -5 $(CHECK_DIR)/reset_report_$$corner.log; exit 1; }; \
+	  grep -v "^reset_report\|^parasitics" $(CHECK_DIR)/reset_report_$$corner.txt | sed "s/^/$$corner: /"; \
+	done
 
 # Spare groups: sites, masters, ties, dont_touch and reach
 .PHONY: check-spares

@@ -19,6 +19,14 @@ source flow/clock_gates.tcl
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Core reset release tree
+# ----------------------------------------------------------------------------
+
+# Built before the clock trees, so that the builder sees its buffers placed
+source flow/reset_tree.tcl
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
 

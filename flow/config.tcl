@@ -190,6 +190,15 @@ set setup_margin       0.05
 set hold_margin        0.08
 set shift_sdc          [setting SHIFT_SDC constraints/shift.sdc]
 
+# Core reset release: the repair buffers behind the synchronizer's bypass mux
+# give way to a tree clustered by location, from the leaves up. Liberty's
+# fanout limit of 8 holds on this net too, since repair_design would split
+# anything larger again.
+set reset_sync_register u_core/u_core_rst_sync/sync_stage2_reg
+set reset_tree_buffers  {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set reset_root_buffer   sg13g2_buf_16
+set reset_tree_fanout   8
+
 # Clock gates are split so that each copy clocks at most this many registers
 # and drives them itself (0.26 ns slew into 39 fF at the slow corner).
 # Ungated registers get a leaf buffer of about the same delay per group.

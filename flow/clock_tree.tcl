@@ -574,18 +574,28 @@ if {$divider_count > 0} {
 # splits some taps' sinks into two trees, and in trial C3 the inverter was
 # the only sink of the second, shallow tree of its tap, which made OCLK's
 # falling edge 0.41 ns early against its rising edge (runs/floorplan-5.rst).
-# The inverter's input is therefore trimmed up to the rising mux's input,
-# less divider_fall_lead, which takes back part of the core_clk pad's late
-# falling edge.
+# The inverter's input is therefore trimmed towards the rising mux's input,
+# one measured buffer at a time, and stops at or above divider_fall_lead
+# ahead of it, which takes back part of the core_clk pad's late falling edge.
+# A buffer is the smallest step: one sized up moves the edge at the pin by
+# 0.01 ns at most.
 set rise_input "[plain_name [lindex $divider_rise 0]]/A0"
 set fall_input "[plain_name [lindex $divider_fall 0]]/A"
-set fall_gap [expr {[mean_arrival [list $rise_input]] - [mean_arrival [list $fall_input]]}]
-set fall_count [expr {min(int(($fall_gap - $divider_fall_lead) / $step + 0.5), $clock_trim_limit)}]
-puts [format "Divider trim: inverter input %.3f ns before the rising mux input, %d buffers" \
-  $fall_gap [expr {max($fall_count, 0)}]]
-if {$fall_count > 0} {
-  insert_trim $divider_fall $fall_count
-  estimate_parasitics -placement
-  puts [format "Divider trim: inverter input now %.3f ns before the rising mux input" \
-    [expr {[mean_arrival [list $rise_input]] - [mean_arrival [list $fall_input]]}]]
+proc fall_lead {} {
+  return [expr {[mean_arrival [list $::rise_input]] - [mean_arrival [list $::fall_input]]}]
 }
+set fall_gap [fall_lead]
+puts [format "Divider trim: inverter input %.3f ns before the rising mux input" $fall_gap]
+
+# Whole buffers, each measured, while the lead stays at or above the target
+set fall_count 0
+set fall_step $step
+while {$fall_count < $clock_trim_limit && $fall_gap - $fall_step >= $divider_fall_lead} {
+  insert_trim $divider_fall 1
+  estimate_parasitics -placement
+  set fall_step [expr {$fall_gap - [fall_lead]}]
+  set fall_gap [fall_lead]
+  incr fall_count
+}
+puts [format "Divider trim: %d buffers, inverter input now %.3f ns before the rising mux input" \
+  $fall_count $fall_gap]

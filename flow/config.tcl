@@ -234,12 +234,12 @@ set clock_trim_limit     4
 # the spread of the leaves (specification 7)
 set sram_clock_advance   0.15
 
-# OCLK's falling edge came 0.372 ns late at the slow corner and 0.115 ns
-# early at the fast corner in full run 24, with the falling registers' clock
-# 0.109 ns ahead of the rising registers'. At 7.5 ns either error may be
-# 0.25 ns. This lead moves the edge about 0.2 ns earlier at the slow corner
-# and half that at the fast corner (specification 10.6).
-set divider_fall_lead    0.30
+# OCLK's falling edge came 0.236 ns late at the slow corner and 0.171 ns
+# early at the fast corner in full run 27, led by 0.341 ns with three trim
+# buffers, against 0.25 ns allowed either way. A trim buffer moves the slow
+# corner by about 0.1 ns and the fast corner by 0.045 ns, so the trims stop
+# at or above this lead: two buffers, 0.44 ns (specification 10.6).
+set divider_fall_lead    0.38
 
 # ----------------------------------------------------------------------------
 # 7 Routing

@@ -719,9 +719,9 @@ inverter's delay, which the OCLK duty cycle reported at the pin includes.
 The divider's rising registers sit on a builder leaf with no leaf cell, so
 ``sg13g2_buf_1`` buffers go in front of both inputs of their mux, up to the
 earliest trimmed leaf cell. The builder can put the inverter on another net
-than the rising mux, so the inverter gets its own buffers, up to
-``divider_fall_lead`` (0.30 ns) before the
-arrival at the rising mux's inputs, which takes back part of the
+than the rising mux, so the inverter gets its own buffers, one at a time
+and each measured, while it stays at least ``divider_fall_lead`` (0.38 ns)
+before the arrival at the rising mux's inputs, which takes back part of the
 ``core_clk`` pad's late falling edge (section 10.6). The builder can also
 hang the rising mux's two inputs on two leaf nets, and the test input then
 joins the functional input's net before the trim. The divider stays on the
@@ -1222,6 +1222,37 @@ synchronizer's, two CORE_CLK edges after ``rst_n`` rises, and adds no cycle.
 The recovery class is judged after the clock tree and at sign-off, where
 section 10.8 gives its slack.
 
+In release 2.0 the release net still carried the design repair's buffers,
+245 ``sg13g2_buf_1`` and three ``sg13g2_buf_2`` up to eleven deep, and the
+latest of its 1,472 clear pins saw the release 5.46 ns after the bypass mux
+at the slow corner (full run 27, extracted). The flow after it builds a tree
+at the clock tree stage, before the clock trees (``flow/reset_tree.tcl``).
+The release net is found from the synchronizer's last register, as the net
+within three cells of logic that reaches the most clear and preset pins
+through buffers. Its buffers go, and the loads are clustered by location,
+the wider side split at each step, into groups of at most eight:
+``sg13g2_buf_4`` over the loads, ``sg13g2_buf_8`` over those and
+``sg13g2_buf_16`` above, each on the load nearest its group's centre. The
+bypass mux is an ``sg13g2_o21ai_1``, which has no larger size, so an
+``sg13g2_buf_16`` beside it drives the tree. Liberty's fanout limit of eight
+holds here as on the clocks, since the design repair would split a larger
+fanout again. A load whose required time is a quarter period or more before
+the median load's hangs on the root net itself: the divider's falling-edge
+register, whose recovery is checked at the falling edge, would otherwise
+keep only about 0.5 ns of its half cycle. The table gives the hold stage
+with parasitics estimated from placement (``make reset-report``); the
+bypass mux's figure includes the inverter in front of it.
+
+=====================================  ==================  ==========================
+Reset release, hold stage              Release 2.0         Tree
+=====================================  ==================  ==========================
+buffers, depth                         248, 11             211, 4
+latest clear pin after the mux, slow   5.683 ns            2.031 ns
+bypass mux, slow / fast                0.457 / 0.191 ns    0.387 / 0.173 ns
+recovery on the tree, slow             +0.143 ns           +1.797 ns (``div_fall_a``)
+removal on the tree, fast              +0.715 ns           +0.971 ns
+=====================================  ==================  ==========================
+
 10.5 SRAM read
 --------------
 
@@ -1279,8 +1310,28 @@ corner, so a lead of L at the slow corner meets both corners when 0.372 - L
 and 0.115 + L/2 are both under 0.25 ns, that is for L from 0.12 to 0.27 ns.
 The divider therefore clocks its falling-edge register from a point
 ``divider_fall_lead`` ahead of the rising mux's input, counted from the
-same point as release 1.5's 0.109 ns. The measured edges are in section
-10.8.
+same point as release 1.5's 0.109 ns. The measured edges of release 2.0
+are in section 10.8.
+
+Release 2.0 stopped at three trim buffers and a lead of 0.341 ns, which left
+the slow corner 0.014 ns and the fast corner 0.079 ns within the budget. The
+flow after it stops at two, 0.434 ns ahead (``runs/reset-tree-1.rst``). A
+trim buffer is the smallest step: at the hold stage one buffer moved the
+late edge 0.10 ns at the slow corner and 0.045 ns at the fast corner, and
+sizing the two trims up to ``sg13g2_buf_4`` moved it by 0.009 ns. The
+balance of both corners, about 0.06 ns each, lies half a buffer away, so two
+buffers give the slow corner the larger share, where the pad's distortion is
+largest. The table gives the edges at the hold stage, with parasitics
+estimated from placement, which gave full run 27's edges within 0.006 ns.
+
+==========================  ====================  ====================
+OCLK falling edge, hold     Three trims (2.0)     Two trims
+==========================  ====================  ====================
+slow, late / early edges    +0.235 / +0.225 ns    +0.126 / +0.129 ns
+fast, late / early edges    -0.177 / -0.155 ns    -0.222 / -0.195 ns
+duty, slow                  51.04 / 51.00%        50.56 / 50.57%
+duty, fast                  49.22 / 49.31%        49.01 / 49.13%
+==========================  ====================  ====================
 
 10.7 Pipeline figures
 ---------------------
@@ -1355,7 +1406,7 @@ A trim buffer moves the slow corner by about 0.1 ns and the fast corner by
 about 0.045 ns, so one buffer fewer in front of the inverter would leave
 about 0.11 ns at the slow corner and 0.03 ns at the fast corner, a better
 balance. That was measured only after the recorded run's flow had started,
-and it stays an open item of the release. The same database at 117.6 MHz has +1.003 ns of setup at the
+and it stays an open item of the release, which the flow after it takes (section 10.6). The same database at 117.6 MHz has +1.003 ns of setup at the
 slow corner and the hold slack above, in both modes at every corner.
 
 10.9 RTL freeze, outline and release

@@ -69,6 +69,7 @@ grade G5, enable buffers   (trial)  final     +0.041      0.000   +0.043  0     
 full-26, crossings         6a3b3dc  sign-off  +0.067      --      +0.057  0          0    784,964
 full-27, recorded, 2.0     f323999  sign-off  +0.067      --      +0.057  0          0    784,964
 full-28, rebuild of 2.0    bea223a  sign-off  +0.067      --      +0.057  0          0    784,964
+reset-tree T2              (trial)  hold      +0.075      0.000   +0.080  --         --   --
 =========================  =======  ========  ==========  ======  ======  =========  ===  =========
 
 The records:
@@ -202,6 +203,10 @@ The records:
   ``full-27-congestion.png``, ``full-27-place.png`` and
   ``full-27-interface.txt``, the worst paths by class, and full run 28, the
   rebuild of the release commit.
+* ``reset-tree-1.rst``: the core reset release tree and the divider trim of
+  two buffers, judged at the hold stage against full run 27's databases
+  (trials T1 and T2; setup is the clock tree stage's report, hold the fast
+  corner's after repair).
 
 In placement-1 the TNS and the worst slack of all clocks (-1.047 ns) come from
 the 14 serializer pins, which are checked against an ideal OCLK before the

@@ -12,7 +12,8 @@ ribwort-rmsc design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and again in a second reading of the plan. The
 plan of speed grade 133 was reviewed the same way (DR-90 to DR-94), and its
-new text once more against the requirements alone (DR-95 to DR-104). Each
+new text once more against the requirements alone (DR-95 to DR-104), and so
+was the plan of the memory self-test (DR-105 to DR-109). Each
 finding below came with a failing case worked through the plan. The table
 gives the fix and the bench run, script or flow run that covers it. Bench runs
 are named by their plusargs (``test=latency,ppm=200``).
@@ -1119,3 +1120,53 @@ release run of 1.5.
      - ``make clock-power`` judges it (``--limit-mw 27.2``) and runs in
        ``make signoff``; it fails on a lower limit.
      - ``make clock-power`` in the grade's recorded run
+   * - DR-105
+     - A test started at the request, when no frame is in flight, lasts
+       about 2.96 line periods, while a packet may end 24 words before the
+       frame start, so a request in the last packet drops the next frame.
+     - high
+     - The test starts after the last line-buffer access of the first frame
+       that starts after the request (specification 11.4), and section 11.5
+       derives the least vertical blanking that drops no frame.
+     - ``test=memtest``: the request in the last packet before a frame start
+       at a blanking that drops none and at one that drops one
+   * - DR-106
+     - The status collectors are copied and cleared at every frame start, so
+       a frame dropped for the test would lose the report of its blanking's
+       packets, and the frame number would skip.
+     - medium
+     - A dropped frame's start is treated as if it had not come: no shadow
+       load, no frame number, collectors neither copied nor cleared
+       (specification 11.4).
+     - ``test=memtest``: a bad packet and a request in the blanking before a
+       dropped frame, reported in the next status line
+   * - DR-107
+     - At the full rate the test draws about 87 mW in the macros at
+       133.33 MHz, and the grid's worst current density, 62.8% of the LEF
+       limit in the workload, scales to about 167%.
+     - medium
+     - IR drop and current density were computed with the test's activity on
+       release 2.0's database, the grid strengthened where needed, and the
+       rate chosen from the strengthened grid (specification 11.9).
+     - ``make memtest-grid`` on release 2.0's database; the test-activity
+       step of ``make checks`` in the release's recorded run
+   * - DR-108
+     - 1,500 to 2,500 new cells fill 54% to 58% of release 2.0's free area,
+       so a trial on release 2.0's outline reads congestion at the wrong
+       density.
+     - low
+     - The outline is fixed again at 52% from the start (specification
+       11.8), on the same pins, edges and pin order, and the first trial is
+       built on it.
+     - ``scripts/utilization.tcl``; trial T1 (``runs/memtest-1.rst``)
+   * - DR-109
+     - ``A_BIST_EN`` has no check in the macro's Liberty while the model
+       switches clock, enables, address and data on it, so a broadcast
+       enable, or a reset or ``test_mode`` edge in mid-test, changes it
+       inside the enables' setup window unseen.
+     - low
+     - ``A_BIST_EN`` comes from a register in each collar at the pin,
+       changes only with the macro idle a cycle on each side, and its path
+       is bounded by ``set_max_delay`` with its reason (specification 11.1).
+     - the bounded path in the sign-off timing; ``test=memtest`` resets in
+       mid-test with the next frame checked

@@ -231,8 +231,11 @@ set clock_trim_tolerance 0.08
 set clock_trim_limit     4
 
 # SRAM clock pins stand ahead of their read registers by this much, within
-# the spread of the leaves (specification 7)
-set sram_clock_advance   0.15
+# the spread of the leaves (specification 7). One trim buffer is about
+# 0.1 ns, so pins end 0.05 ns either side of it.
+# Raised from 0.15 ns when trial T1 of release 2.1 left u_raw0 at 0.098 ns
+# ahead and its read at +0.002 ns at global route.
+set sram_clock_advance   0.18
 
 # OCLK's falling edge came 0.236 ns late at the slow corner and 0.171 ns
 # early at the fast corner in full run 27, led by 0.341 ns with three trim

@@ -1674,3 +1674,56 @@ functional access while the test port is           cannot occur, an RTL
 selected                                           assertion in each collar
                                                    checks it
 =================================================  ===========================
+
+11.8 Floorplan and clocks
+-------------------------
+
+The collars stand beside the macros' pin edges, next to the read registers,
+where the placer puts them by their connections. Synthesis keeps each
+collar's registers apart (``flow/1_synth.tcl``): their inputs are the same
+broadcast, and Yosys had merged the ten copies of each into one register
+that would have driven the test port of every macro across the die.
+
+The new logic adds 2,275 logic cells and 337 registers at synthesis, and
+33,770 um2 of cell area (``flow/reports/1_synth_cells.txt`` of release 2.0
+against release 2.1), so the outline is fixed again at 52% from the start,
+by the rule of section 8.2. The core keeps its height, and its width grows by
+the free area that the estimated cell area needs. The table gives the
+figures.
+
+==============================================  ==================  =====================
+Figure                                          Value               Source
+==============================================  ==================  =====================
+Cell area, final, release 2.0                   784,964 um2         full run 27
+Cell area added, estimate                       about 45,000 um2    synthesis x 1.3
+Free area at 52%                                about 1,596,000 um2
+Core width                                      2040.5 um           from 1971.8 um
+Die                                             2730.9 x 2160.0 um  from 2662.1 um
+Cell area at global route                       832,035 um2         trial T2
+Utilization at global route                     52.1%               trial T2
+==============================================  ==================  =====================
+
+The pins, pad edges and pad order are release 2.0's. The north and south
+edges hold 26 pad sites instead of 25, so ``flow/2_floorplan.tcl`` places
+their pads again in the same order, ``core_clk`` still on the site over the
+corridor, and the supply sources of the sign-off configurations are those of
+the new ring (``scripts/supply_sources.tcl``).
+
+The first trial on this outline (T1, ``runs/memtest-1.rst``) read the
+congestion at the collars and the SRAM read path after the clock tree. Global
+routing had no overflow, with the busiest GCells along the macros' pin edges
+and in the corridor, as in release 2.0. The read path had +0.033 ns after
+the tree and +0.002 ns at global route, the macros' test pins cost it
+nothing, since they load neither ``A_DOUT`` nor the read registers' inputs,
+and the collar cells did not move the read registers from their pins. The
+shortfall against release 2.0 came from the clock. The tree had given
+``A_CLK`` and ``A_BIST_CLK`` a leaf buffer each, trimmed apart, and
+``u_raw0`` stood only 0.098 ns ahead of its read registers. Both pins now
+share one leaf (``flow/clock_gates.tcl``) and the advance target is
+0.18 ns, so the pins end 0.13 to 0.21 ns ahead (trial T2: +0.104 ns after
+the tree, +0.088 ns at global route). The test port therefore stays on the
+macros' own ``A_BIST_*`` pins, and the fallback of a select on the
+functional pins was not built.
+
+The core reset's release net is a designed tree (section 10.4), and the
+divider's trim keeps both OCLK edges inside their budget (section 10.6).

@@ -142,6 +142,35 @@ The chains are stitched by location in each build, so their order is that of
 ``build/flow/reports/5_scan_chains.txt`` of the build delivered. Releases
 1.3 to 1.5 have their own chains (1,675 or 1,676 registers on chain 0).
 
+Release 2.1 adds a self-test of the ten line-buffer SRAM macros (interface
+datasheet, section 9). It runs in functional mode at the grade's clocks, and
+a tester and a host run it the same way:
+
+1. Send a good configuration packet in a vertical blanking that writes
+   ``MEM_TEST`` (address 0x008) with bit 0 at 1 and bits 7:4 at 15, the
+   data word pair 0x000, 0x0F1. The request is taken at the packet's
+   commit.
+2. Send the next frame as usual. The test starts about four line periods
+   plus ``WIN_WIDTH`` words after that frame's last line starts, once the
+   last flush row is done, and holds the macros for 10,245 CORE_CLK cycles
+   (76.8 us at speed grade 133).
+3. Keep the following vertical blanking at least 4 L + ``WIN_WIDTH`` +
+   6,498 words long, counted from the start of the frame's last line, where
+   L is the line period in PCLK_IN cycles. At 1080p30 timing that is 7.83
+   line periods of the 46 available, so nothing is lost. A shorter blanking
+   loses the next frame: it leaves no output frame, and status word 10 of
+   the first frame after the test counts it.
+4. Read status word 9 in the status line of the first frame after the test.
+   Bits 11 and 10 are set, and bits 9:0 hold one fail bit per macro, all 0
+   on a good part.
+
+A production tester can also run the test ten more times with bits 7:4 at 0
+to 9, which inverts one expected bit in that macro's compare, and expect
+exactly that macro's fail bit each time, so every fail path of the checker
+is seen to work. ``rst_n`` stops a test and clears its result, and
+``pclk_rst_n`` does not. The test leaves patterns in the macros, which no
+frame reads, so the first frame after a test is correct.
+
 6 Hand-off views
 ================
 

@@ -5,7 +5,7 @@
 __all__ = [
     "REGISTERS", "REG_DEFAULTS", "REG_ADDRESS", "Config",
     "SIGNATURE", "STATUS_MARKER", "FLAG_SIGNATURE", "FLAG_CRC", "FLAG_LENGTH",
-    "FLAG_DEFERRED", "RELEASES",
+    "FLAG_DEFERRED", "RELEASES", "MEM_TEST", "TEST_ACCESSES", "memtest_bounds",
     "crc_update", "crc16", "make_packet", "check_packet",
     "border_column", "border_row", "border",
     "fuse", "remosaic_samples", "remosaic", "compand", "process_frame",
@@ -21,9 +21,33 @@ FLAG_DEFERRED  = 8
 COMMIT_WINDOW  = 24
 
 # Releases the model can stand for, oldest first. Status word 2 bit 3
-# (commit deferred) exists from release 1.4 on and reads 0 before.
-RELEASES = ("1.3", "1.4")
+# (commit deferred) exists from release 1.4 on and reads 0 before, and the
+# memory self-test from release 2.1 on.
+RELEASES = ("1.3", "1.4", "2.1")
 DEFERRED_FROM = "1.4"
+MEMTEST_FROM = "2.1"
+
+# Memory self-test
+MEM_TEST      = 0x008
+TEST_ACCESSES = 2 * 10 * 512
+TEST_MACROS   = 10
+INJECT_NONE   = 15
+RESET_WORDS   = 20
+
+# CORE_CLK over PCLK_IN period, bounds in ten-thousandths
+RATIO_LEAST   = 6313
+RATIO_MOST    = 6314
+
+
+def memtest_bounds(period, width):
+    """Words after the last line start of the frame a test waits for.
+
+    Returns (opens, open_until, closed): a frame-start word from opens to
+    open_until is always dropped, and one from closed on never is."""
+    base = 4 * period + width
+    open_until = base + (TEST_ACCESSES - 16) * RATIO_LEAST // 10000
+    closed = base + 12 - (-(TEST_ACCESSES + 32) * RATIO_MOST // 10000)
+    return base + 32, open_until, closed
 
 
 # ============================================================================
@@ -373,10 +397,12 @@ def process_frame(raw, cfg, dirs=4):
     return [[_compand(v, knee) for v in row] for row in remosaic(fused, dirs)]
 
 
-def status_line(cfg, frame_number, errors, good, dirs, width, deferred=False):
+def status_line(cfg, frame_number, errors, good, dirs, width, deferred=False,
+                memtest=(0, 0)):
     flags = (errors & 7) | (FLAG_DEFERRED if deferred else 0)
     words = [STATUS_MARKER, frame_number % 4096, flags, min(good, 4095),
-             cfg.win_width, cfg.win_height, cfg.hdr_ratio, cfg.line_delay, dirs]
+             cfg.win_width, cfg.win_height, cfg.hdr_ratio, cfg.line_delay, dirs,
+             memtest[0], min(memtest[1], 4095)]
     return (words + [0] * width)[:width]
 
 
@@ -385,7 +411,8 @@ def status_line(cfg, frame_number, errors, good, dirs, width, deferred=False):
 # ============================================================================
 
 class _Frame:
-    def __init__(self, cfg, status, start, other=None):
+    def __init__(self, cfg, status, start, other=None, dropped=False):
+        self.dropped = dropped
         self.cfg = cfg
         self.status = status
         self.other = other
@@ -429,6 +456,23 @@ class Chip:
         self._packet_end = None
         self._good_ends = []
 
+        # Memory self-test: state None, "start" (waits for a frame start) or
+        # "end" (waits for the end of test_frame, then runs)
+        self.memtest = RELEASES.index(release) >= RELEASES.index(MEMTEST_FROM)
+        self.test_state = None
+        self.test_inject = INJECT_NONE
+        self.test_request = None
+        self.test_frame = None
+        self.test_slop = 0
+        self.test_result = 0
+        self.test_ended = False
+        self.test_new = False
+        self.test_dropped = 0
+        self.tests_ended = 0
+        self.tests_stopped = 0
+        # Words that resets may have added to the stream since the chip began
+        self._slop = 0
+
     # ------------------------------------------------------------------------
     # Stream
     # ------------------------------------------------------------------------
@@ -451,7 +495,7 @@ class Chip:
                     self._end_packet(truncated=bool(lv))
 
             if fv and not self._fv:
-                self._start_frame(index)
+                lines += self._start_frame(index)
 
             frame = self._frame
             if frame is not None:
@@ -490,6 +534,84 @@ class Chip:
         self._good_ends.append((self._packet_end, self.shadow.copy()))
         for address, data in writes:
             self.shadow.write(address, data)
+        requests = [data for address, data in writes if address == MEM_TEST and data & 1]
+        if self.memtest and requests:
+            self._request(self._packet_end, (requests[0] >> 4) & 15)
+
+    # ------------------------------------------------------------------------
+    # Memory self-test
+    # ------------------------------------------------------------------------
+
+    def _request(self, end, inject):
+        # A request while a test waits or runs is ignored, with its INJECT
+        if self.test_state == "end" and self._test_phase(end, "request") == "closed":
+            self._close_test()
+        if self.test_state is not None:
+            return
+        self.test_state = "start"
+        self.test_inject = inject
+        self.test_request = end
+
+    def _test_phase(self, index, event):
+        """Where word `index` falls for the test waiting on test_frame's end.
+
+        Returns "before" (the frame's end has not come), "open" or "closed",
+        and refuses the words whose outcome depends on the clocks' phase."""
+        frame = self.test_frame
+        if not frame.complete:
+            return "before"
+        if frame.lines != frame.height or frame.period is None:
+            raise ValueError("frame at %d before a memory test has %d lines for"
+                             " WIN_HEIGHT %d" % (frame.start, frame.lines, frame.height))
+        opens, open_until, closed = memtest_bounds(frame.period, frame.width)
+        least = index - frame.last_row_start
+        most = least + self._slop - self.test_slop
+        if event == "request":
+            # Its commit writes up to 15 CORE_CLK cycles after its last word
+            most += 16
+        elif event == "reset":
+            most += RESET_WORDS
+        if least >= closed:
+            return "closed"
+        if event != "frame" and most < 4 * frame.period:
+            return "before"
+        if event == "request" and most <= open_until:
+            return "before" if most < opens else "open"
+        if least >= opens and most <= open_until:
+            return "open"
+        raise ValueError("%s at word %d, %d words after the last line start of"
+                         " the frame before a memory test, has no single outcome"
+                         " (always dropped from %d to %d, never from %d)"
+                         % (event, index, least, opens, open_until, closed))
+
+    def _close_test(self):
+        self.test_state = None
+        self.test_result = 1 << self.test_inject if self.test_inject < TEST_MACROS else 0
+        self.test_ended = True
+        self.test_new = True
+        self.tests_ended += 1
+
+    def _memtest_words(self):
+        word = self.test_result | (0x400 if self.test_ended else 0) | (0x800 if self.test_new else 0)
+        return word, self.test_dropped
+
+    def core_reset(self):
+        """Account for a test that rst_n at the current word stops or follows."""
+        if self.test_state == "end":
+            phase = self._test_phase(self._index, "reset")
+            if phase == "closed":
+                self._close_test()
+            elif phase == "open":
+                self.tests_stopped += 1
+        self.test_state = None
+
+    def finish(self):
+        """End of the stream: every requested test must have ended."""
+        if self.test_state == "end" and self._test_phase(self._index, "frame") == "closed":
+            self._close_test()
+        if self.test_state is not None:
+            raise ValueError("a memory test is still waiting or running at the"
+                             " end of the stream (word %d)" % self._index)
 
     # ------------------------------------------------------------------------
     # Frames and lines
@@ -498,13 +620,27 @@ class Chip:
     def _start_frame(self, index):
         old = self._frame
         if old is not None:
-            if not old.complete:
+            if not old.complete and not old.dropped:
                 raise ValueError("frame at %d has fewer than WIN_HEIGHT rows"
                                  % old.start)
             if (self.strict and old.period is not None
                     and index - old.last_start < 5 * old.period):
                 raise ValueError("vertical blanking before %d is shorter than"
                                  " five line periods" % index)
+
+        # A frame start while the test window is open drops the frame whole:
+        # no status, no load, no frame number, collectors kept
+        if self.test_state == "end":
+            phase = self._test_phase(index, "frame")
+            if phase == "closed":
+                self._close_test()
+            elif phase == "open":
+                self.test_dropped += 1
+                self._frame = _Frame(self.cfg.copy(), None, index, dropped=True)
+                return [("dropped", index)]
+            else:
+                raise ValueError("frame start %d while a memory test waits for"
+                                 " the end of the frame at %d" % (index, self.test_frame.start))
 
         # Good packets near the frame start. A commit that begins on the
         # frame-start tick has written nothing yet, so the frame loads the
@@ -553,7 +689,22 @@ class Chip:
         self.frame_number = (self.frame_number + 1) % 4096
         self.errors = 0
         self.good = 0
+        self.test_new = False
+        self.test_dropped = 0
         self._frame = _Frame(cfg.copy(), status, index, other)
+
+        # A request counts from the first frame start after its write. A
+        # commit that begins on the word after the packet writes on or after
+        # this edge when the packet ends on the word before.
+        if self.test_state == "start":
+            if self.test_request is None or index - self.test_request >= COMMIT_WINDOW:
+                self.test_state = "end"
+                self.test_frame = self._frame
+                self.test_slop = self._slop
+            elif index - self.test_request > 1:
+                raise ValueError("memory test request ends %d words before frame"
+                                 " start %d" % (index - self.test_request, index))
+        return []
 
     def _outcomes(self, in_force, last, band):
         """[(set in force, deferred)] for each outcome of a frame start.
@@ -570,7 +721,8 @@ class Chip:
     def _status(self, cfg, deferred):
         return status_line(cfg, self.frame_number, self.errors, self.good,
                            self.dirs, cfg.win_width,
-                           deferred=deferred and self.deferred_flag)
+                           deferred=deferred and self.deferred_flag,
+                           memtest=self._memtest_words())
 
     def _start_line(self, frame, index):
         if self.strict and frame.last_start is not None:
@@ -588,7 +740,7 @@ class Chip:
         frame.last_start = index
         frame.line_open = True
         frame.lines += 1
-        if frame.lines <= frame.height:
+        if frame.lines <= frame.height and not frame.dropped:
             frame.row = []
             frame.last_row_start = index
 
@@ -600,6 +752,8 @@ class Chip:
                              % frame.last_start)
 
     def _end_frame(self, frame, index):
+        if frame.dropped:
+            return
         if frame.lines < frame.height:
             raise ValueError("frame at %d has fewer than WIN_HEIGHT lines"
                              % frame.start)
@@ -641,6 +795,16 @@ class Chip:
             if index - frame.last_row_start < drain:
                 raise ValueError("reset before the output of the last frame ends")
 
+        # A test that waits for the end of a frame waits for a frame start again
+        if self.test_state == "end":
+            phase = self._test_phase(index, "reset")
+            if phase == "closed":
+                self._close_test()
+            elif phase == "before":
+                self.test_state = "start"
+                self.test_request = None
+
         self._frame = None
         self._fv = 0
         self._lv = 0
+        self._slop += RESET_WORDS

@@ -33,6 +33,7 @@ EXP_FRAME = 0x10000    # status line of input frame bits 14:0
 EXP_ROW = 0x20000      # row bits 14:0
 EXP_RESET = 0x40000    # reset marker
 EXP_OUTCOME = 0x60000  # the next frame's lines for one outcome, bit 0: 0 A, 1 B
+EXP_MEMTEST = 0x70000  # memory tests of the run: bits 7:0 that end, bits 15:8 that rst_n stops
 EXP_OPTIONAL = 0x08000  # line may be cut or missing because a reset follows
 EXP_END = 0xF0000
 
@@ -71,6 +72,8 @@ class Run:
         self.resets = 0
         self.last_packet_end = None
         self.band = False         # packets may end 2 to 23 words before a frame
+        self.tests_ended = 0      # memory tests of chips that rst_n replaced
+        self.tests_stopped = 0
 
     # Raw stream building
     def _edges(self, fv, lv):
@@ -128,6 +131,9 @@ class Run:
         if kind == RESET_PCLK:
             self.chip.pclk_reset()
         else:
+            self.chip.core_reset()
+            self.tests_ended += self.chip.tests_ended
+            self.tests_stopped += self.chip.tests_stopped
             self.chip = self.new_chip()
         self.stim.append(OP_RESET | (kind << 12) | RESET_NS)
         for fv, lv, data in slack_words[:RESET_SLACK]:
@@ -153,7 +159,9 @@ class Run:
     def _expect_frames(self, out, ordinals):
         frames = []
         for kind, line in out:
-            if kind == "status":
+            if kind == "dropped":
+                frames.append(None)
+            elif kind == "status":
                 frames.append([list(line)])
             elif kind == "alternatives":
                 frames.append(tuple([list(l) for l in lines] for lines in line))
@@ -163,6 +171,8 @@ class Run:
         assert len(frames) == len(ordinals), \
             "%s: %d frames from the model, %d frame starts" % (self.name, len(frames), len(ordinals))
         for ordinal, lines in zip(ordinals, frames):
+            if lines is None:
+                continue
             if isinstance(lines, tuple):
                 self.expect_outcomes(ordinal, lines)
             else:
@@ -190,6 +200,12 @@ class Run:
 
     # Files
     def write(self, out_dir):
+        if self.chip.memtest:
+            self.chip.finish()
+            ended = self.tests_ended + self.chip.tests_ended
+            stopped = self.tests_stopped + self.chip.tests_stopped
+            assert ended < 256 and stopped < 256
+            self.expect.insert(0, EXP_MEMTEST | (stopped << 8) | ended)
         self.stim.append(OP_END)
         self.expect.append(EXP_END)
         with open(os.path.join(out_dir, self.name + ".stim.hex"), "w") as f:
@@ -635,24 +651,47 @@ def run_packets(release):
 # Resets
 # ----------------------------------------------------------------------------
 
+# Frame at the reset window size: 1920-pixel lines, first rows only
+TALL_WIDTH, TALL_PERIOD, TALL_ROWS = 1920, 1936, 8
+
+# Words from an input line start to the end of the output line it
+# schedules (LINE_DELAY plus the line at 78.4 Mpixel/s), with margin
+SMALL_DRAIN, TALL_DRAIN = 200, 2000
+
+
+def optional_lines(starts, position, rows, drain):
+    """Lines not surely out before the reset: status after input row 3, row r after r + 4."""
+    return tuple(r for r in range(-1, rows) if r + 4 >= len(starts) or starts[r + 4] + drain > position)
+
+
+def tall_frame(run, rng, kind):
+    """Frame at the reset window size, first rows only, aborted by a reset in input row 7."""
+    config = run.chip.cfg
+    scene = natural_scene(TALL_WIDTH, TALL_ROWS, rng, peak=30000, blobs=6)
+    image = scene_to_raw(scene, config.hdr_ratio, rng, short_scene=shifted(scene, 2))
+    # Rows 0 to 3 do not depend on the frame height
+    trimmed = config.copy()
+    trimmed.write(0x001, TALL_ROWS)
+    rows = model.process_frame(image, trimmed, REMOSAIC_DIRS)
+    status = model.status_line(config, run.chip.frame_number, 0, 0, REMOSAIC_DIRS, TALL_WIDTH)
+    words, starts = frame_words(image, TALL_PERIOD)
+    position = starts[7] + 300
+    ordinal = run.frames
+    run.expect_frame(ordinal, [status] + [list(r) for r in rows[:4]],
+                     optional_lines(starts, position, 4, TALL_DRAIN))
+    _emit(run, words[:position])
+    run.reset(kind, words[position:position + RESET_SLACK], aborted=ordinal)
+
+
 def run_resets(release):
     rng = random.Random(55)
     run = Run("resets", release)
     width, height, period = 32, 8, 160
-    tall_width, tall_period, tall_rows = 1920, 1936, 8
     small = window(width, height) + [(0x002, 0x60), (0x003, 3000), (0x005, 3), (0x006, 230)]
-
-    # Words from an input line start to the end of the output line it
-    # schedules (LINE_DELAY plus the line at 78.4 Mpixel/s), with margin
-    small_drain, tall_drain = 200, 2000
 
     def small_image():
         scene = natural_scene(width, height, rng, peak=40000, blobs=2)
         return scene_to_raw(scene, 0x60, rng, short_scene=shifted(scene, 1))
-
-    def optional_lines(starts, position, rows, drain):
-        """Lines not surely out before the reset: status after input row 3, row r after r + 4."""
-        return tuple(r for r in range(-1, rows) if r + 4 >= len(starts) or starts[r + 4] + drain > position)
 
     def abort_frame(kind, image, row, word):
         """Small frame aborted in row `row` at word `word`."""
@@ -662,26 +701,8 @@ def run_resets(release):
         ordinal = run.frames
         # What the whole frame would give, for the lines that leave before the reset
         whole = copy.deepcopy(run.chip)
-        run.optional[ordinal] = optional_lines(starts, position, height, small_drain)
+        run.optional[ordinal] = optional_lines(starts, position, height, SMALL_DRAIN)
         run._expect_frames(whole.run(words + [(0, 0, 0)] * (6 * period)), [ordinal])
-        _emit(run, words[:position])
-        run.reset(kind, words[position:position + RESET_SLACK], aborted=ordinal)
-
-    def tall_frame(kind):
-        """Frame at the reset window size, first rows only, aborted by a reset in input row 7."""
-        config = run.chip.cfg
-        scene = natural_scene(tall_width, tall_rows, rng, peak=30000, blobs=6)
-        image = scene_to_raw(scene, config.hdr_ratio, rng, short_scene=shifted(scene, 2))
-        # Rows 0 to 3 do not depend on the frame height
-        trimmed = config.copy()
-        trimmed.write(0x001, tall_rows)
-        rows = model.process_frame(image, trimmed, REMOSAIC_DIRS)
-        status = model.status_line(config, run.chip.frame_number, 0, 0, REMOSAIC_DIRS, tall_width)
-        words, starts = frame_words(image, tall_period)
-        position = starts[7] + 300
-        ordinal = run.frames
-        run.expect_frame(ordinal, [status] + [list(r) for r in rows[:4]],
-                         optional_lines(starts, position, 4, tall_drain))
         _emit(run, words[:position])
         run.reset(kind, words[position:position + RESET_SLACK], aborted=ordinal)
 
@@ -709,13 +730,13 @@ def run_resets(release):
     abort_frame(RESET_BOTH, small_image(), 6, 20)
 
     # rst_n alone in the frame at the reset size: frame number 0 again
-    tall_frame(RESET_CORE)
+    tall_frame(run, rng, RESET_CORE)
 
     # pclk_rst_n alone: configuration kept, frame number goes on
-    tall_frame(RESET_PCLK)
+    tall_frame(run, rng, RESET_PCLK)
 
     # rst_n alone, then a configuration packet before the next frame
-    tall_frame(RESET_CORE)
+    tall_frame(run, rng, RESET_CORE)
     run.idle(40)
     run.packet(packet(small[:8]))
     run.idle(30)
@@ -959,6 +980,130 @@ def run_band(release):
 
 
 # ----------------------------------------------------------------------------
+# Memory self-test
+# ----------------------------------------------------------------------------
+
+def run_memtest(release):
+    rng = random.Random(99)
+    run = Run("memtest", release)
+    width, height, period = 32, 8, 160
+    small = window(width, height) + [(0x002, 0x70), (0x006, 210)]
+    opens, open_until, closed = model.memtest_bounds(period, width)
+    blank = 5 * period
+    quiet = [(0, 0, junk(i)) for i in range(RESET_SLACK)]
+
+    def frame(lead=0):
+        """A whole frame from this word on; returns the word of its last line start."""
+        scene = natural_scene(width, height, rng, peak=30000, blobs=2)
+        words, starts = frame_words(scene_to_raw(scene, 0x70, rng), period, lead=lead)
+        first = run.cycle
+        _emit(run, words)
+        run.idle(1)
+        return first + starts[-1]
+
+    def request(inject, last, more=()):
+        run.packet_ending(packet([(model.MEM_TEST, inject << 4 | 1)] + list(more)), last)
+
+    def crc_bad(writes):
+        words = packet(writes)
+        words[-1] ^= 0x01
+        return words
+
+    run.idle(40)
+    run.packet(packet(small))
+    run.idle(30)
+    last = frame()
+
+    # Frames 1 and 2: a passing test requested 40 words before frame 1, and
+    # frame 2 exactly B after its last line start, which drops nothing
+    request(15, last + blank - 40)
+    run.idle_until(last + blank)
+    last = frame()
+    run.idle_until(last + closed)
+    last = frame()
+
+    # Frames 3 to 5: raw macro 2 injected, requested 24 words before frame 3.
+    # Frame 4 is dropped. The blanking before it holds a request, ignored
+    # while the test runs, and a bad CRC, and frame 5's status line reports
+    # both with the packet of its own blanking.
+    request(2, last + blank - 24)
+    run.idle_until(last + blank)
+    last = frame()
+    request(8, last + opens + 36)
+    run.packet_ending(crc_bad([(0x002, 0x40)]), last + blank - 30)
+    run.idle_until(last + blank)
+    frame()
+    run.packet_ending(packet([(0x002, 0x74)]), last + closed - 100)
+    run.idle_until(last + closed)
+    last = frame()
+
+    # Frames 6 and 7: fused macro 1 injected by the first of two requests in
+    # one packet, a write of 0 after them, and requests while the test waits
+    # for a frame start and for the end of frame 6
+    run.packet_ending(packet([(model.MEM_TEST, 0x051), (model.MEM_TEST, 0x031),
+                              (model.MEM_TEST, 0x000)]), last + blank - 120)
+    request(9, last + blank - 40)
+    run.idle_until(last + blank)
+    last = frame()
+    request(8, last + 400)
+    run.idle_until(last + closed)
+    last = frame()
+
+    # Frames 8 to 10: weight macro 1 injected by a request whose commit
+    # begins on frame 8's start word, so the test follows frame 9
+    request(9, last + blank - 1, more=[(0x002, 0x68)])
+    last = frame(lead=3)
+    run.idle_until(last + blank)
+    last = frame()
+    run.idle_until(last + closed)
+    last = frame()
+
+    # Frames 11 to 13: raw macro 0 injected, pclk_rst_n twice while the test
+    # runs. Frame 12 starts on the first word accepted after the first and is
+    # dropped, and a request on the first word after the second is ignored.
+    request(0, last + blank - 60)
+    run.idle_until(last + blank)
+    last = frame()
+    run.idle_until(last + 1100)
+    run.reset(RESET_PCLK, quiet)
+    dropped = frame()
+    run.idle_until(dropped + 600)
+    run.reset(RESET_PCLK, quiet)
+    request(6, run.cycle + 6)
+    run.idle_until(last + closed)
+    last = frame()
+
+    # Frames 14 to 16: rst_n stops a test. A packet from the first word
+    # accepted sets the window and requests fused macro 3, reported at frame 16.
+    request(10, last + blank - 60)
+    run.idle_until(last + blank)
+    last = frame()
+    run.idle_until(last + 1500)
+    run.reset(RESET_CORE, quiet)
+    run.packet(packet(small + [(model.MEM_TEST, 0x071)]))
+    run.idle(30)
+    last = frame()
+    run.idle_until(last + closed)
+    last = frame()
+
+    # Frames 17 to 19: rst_n stops a test and frame 18 starts on the first
+    # word accepted, at the reset values with status words 9 and 10 clear
+    request(3, last + blank - 60)
+    run.idle_until(last + blank)
+    last = frame()
+    run.idle_until(last + 1500)
+    run.reset(RESET_CORE, quiet)
+    tall_frame(run, rng, RESET_CORE)
+    run.idle(40)
+    run.packet(packet(small))
+    run.idle(30)
+    last = frame()
+    run.idle_until(last + period)
+    run.flush()
+    return run
+
+
+# ----------------------------------------------------------------------------
 # Negative case
 # ----------------------------------------------------------------------------
 
@@ -969,6 +1114,17 @@ def negative_packets(good):
     expect[frames[3] + 1 + 3] ^= 0x001
     rows = [i for i, v in enumerate(expect[frames[5]:]) if v & 0xF0000 == EXP_ROW]
     expect[frames[5] + rows[2] + 1 + 5] ^= 0x400
+    return expect
+
+
+def negative_memtest(good):
+    """The memtest run's expected output with status word 9 of frame 5 naming
+    raw macro 3 for 2, and word 10 of frame 13 counting two dropped frames."""
+    expect = list(good.expect)
+    frames = {v & 0x7FFF: i for i, v in enumerate(expect) if v & 0xF0000 == EXP_FRAME}
+    assert expect[frames[5] + 1 + 9] == 0xC04 and expect[frames[13] + 1 + 10] == 1
+    expect[frames[5] + 1 + 9] ^= 0x00C
+    expect[frames[13] + 1 + 10] = 2
     return expect
 
 
@@ -986,12 +1142,14 @@ def negative_band(good):
 # Vector sets by release and their folders under --out. Release 1.3's set
 # stays where its bench reads it, release 1.4's holds every run again, and
 # release 1.5's only the runs of the frame-start rule, with 1.4's model.
+# Release 2.1's holds the memory self-test.
 BASE_RUNS = {"workload": run_workload, "latency": run_latency, "images": run_images,
              "packets": run_packets, "resets": run_resets}
 RELEASE_SETS = (
     ("1.3", "", BASE_RUNS),
     ("1.4", "release_1_4", dict(BASE_RUNS, deferred=run_deferred)),
     ("1.4", "release_1_5", {"pairs": run_pairs, "band": run_band}),
+    ("2.1", "release_2_1", {"memtest": run_memtest}),
 )
 
 
@@ -1026,6 +1184,14 @@ def write_run(run, out):
             f.write("// +expect=packets_bad, the bench was seen to report both words and end\n")
             f.write("// on BENCH FAIL.\n")
             f.write(_pack(negative_packets(run)))
+    if run.name == "memtest":
+        with open(os.path.join(out, "memtest_bad.expect.hex"), "w") as f:
+            f.write(HEADER)
+            f.write("// negative case: memtest.expect.hex with status word 9 of frame 5 naming\n")
+            f.write("// raw macro 3 for 2, and word 10 of frame 13 reading 2 for 1. Run with\n")
+            f.write("// +test=memtest +expect=memtest_bad, the bench was seen to report both\n")
+            f.write("// words and end on BENCH FAIL.\n")
+            f.write(_pack(negative_memtest(run)))
     if run.name == "band":
         with open(os.path.join(out, "band_bad.expect.hex"), "w") as f:
             f.write(HEADER)

@@ -434,6 +434,146 @@ def check_frames(heights):
     assert rows_of(lines) == expected
 
 
+# Memory self-test, in 16x8 frames at PERIOD words a line
+OPENS, OPEN_UNTIL, CLOSED = rm.memtest_bounds(PERIOD, 16)
+LAST_ROW = 7 * PERIOD
+DROP = 6 * PERIOD
+
+
+def memtest_packet(inject, more=()):
+    return rm.make_packet([(rm.MEM_TEST, inject << 4 | 1)] + list(more))
+
+
+def memtest_frames(raw, gaps, packets=(), lead=1):
+    """Frames whose starts lie `gaps` words after the last line start of the
+    frame before, with packet lines (frame, words, gap before that start)."""
+    words = blank(40)
+    for frame, gap in enumerate([None] + list(gaps)):
+        if gap is not None:
+            words += blank(gap - PERIOD)
+        for at, packet, before in packets:
+            if at == frame:
+                last = len(words) - before
+                words[last - len(packet) + 1:last + 1] = packet_line(packet)
+        words += [(1, 0, 0)] * lead
+        for y, row in enumerate(raw):
+            words += [(1, 1, v) for v in row]
+            words += [(1 if y < len(raw) - 1 else 0, 0, 0)] * (PERIOD - len(row))
+    return words + blank(4 * PERIOD)
+
+
+def memtest_statuses(chip, words):
+    lines = chip.run(words)
+    drops = [line for kind, line in lines if kind == "dropped"]
+    return [(status[1], status[2], status[3], status[9], status[10])
+            for status in statuses_of(lines)], len(drops)
+
+
+# (name, gaps between frames, packets, expected (frame number, word 2,
+# word 3, word 9, word 10) of each status line, frames dropped)
+MEMTEST_CASES = [
+    ("pass, nothing dropped",
+     [5 * PERIOD, CLOSED, 5 * PERIOD], [(1, memtest_packet(15), 40)],
+     [(0, 0, 0, 0, 0), (1, 0, 1, 0, 0), (2, 0, 0, 0xC00, 0), (3, 0, 0, 0x400, 0)], 0),
+    ("inject 2, one dropped, its blanking reported",
+     [5 * PERIOD, DROP, CLOSED - DROP - 1 - LAST_ROW],
+     [(1, memtest_packet(2), 24), (2, memtest_packet(8), 30),
+      (2, _with(_good(), -1, _good()[-1] ^ 1), 60)],
+     [(0, 0, 0, 0, 0), (1, 0, 1, 0, 0), (2, 2, 1, 0xC04, 1)], 1),
+    ("request on the word before a frame start",
+     [5 * PERIOD, 5 * PERIOD, CLOSED], [(1, memtest_packet(9, [(0x002, 0x44)]), 1)],
+     [(0, 0, 0, 0, 0), (1, 8, 1, 0, 0), (2, 0, 0, 0, 0), (3, 0, 0, 0xE00, 0)], 0),
+    ("two requests in one packet, then 0",
+     [5 * PERIOD, CLOSED],
+     [(1, rm.make_packet([(rm.MEM_TEST, 0x051), (rm.MEM_TEST, 0x031),
+                          (rm.MEM_TEST, 0)]), 80), (1, memtest_packet(7), 30)],
+     [(0, 0, 0, 0, 0), (1, 0, 2, 0, 0), (2, 0, 0, 0xC20, 0)], 0),
+    ("inject 12 names no macro, two frames dropped",
+     [5 * PERIOD, DROP, 5 * PERIOD, CLOSED - DROP - 5 * PERIOD - 2 * (1 + LAST_ROW)],
+     [(1, memtest_packet(12), 30)],
+     [(0, 0, 0, 0, 0), (1, 0, 1, 0, 0), (2, 0, 0, 0xC00, 2)], 2),
+]
+
+
+def check_memtest(cases):
+    raw = random_image(8, 16, 11)
+    for name, gaps, packets, statuses, drops in cases:
+        chip = rm.Chip(cfg=small_config())
+        seen = memtest_statuses(chip, memtest_frames(raw, gaps, packets))
+        assert seen == (statuses, drops), (name, seen)
+
+
+def check_inject():
+    raw = random_image(8, 16, 12)
+    for inject in range(16):
+        chip = rm.Chip(cfg=small_config())
+        seen, _ = memtest_statuses(chip, memtest_frames(raw, [5 * PERIOD, CLOSED],
+                                                         [(1, memtest_packet(inject), 40)]))
+        assert seen[-1][3] == 0xC00 | (1 << inject if inject < 10 else 0), (inject, seen)
+    chip = rm.Chip(cfg=small_config(), release="1.4")
+    seen, _ = memtest_statuses(chip, memtest_frames(raw, [5 * PERIOD, CLOSED],
+                                                     [(1, memtest_packet(3), 40)]))
+    assert [status[3:] for status in seen] == [(0, 0)] * 3, seen
+
+
+def check_memtest_resets():
+    raw = random_image(8, 16, 13)
+    words = memtest_frames(raw, [5 * PERIOD], [(1, memtest_packet(4), 40)])
+
+    # pclk_rst_n in row 5 of frame 1, the frame the test waits for: the test
+    # waits for frame 2's start, so frame 2 is processed and frame 3 dropped
+    chip = rm.Chip(cfg=small_config())
+    chip.run(words[:40 + 1 + 8 * PERIOD + 4 * PERIOD + 1 + 5 * PERIOD + 5])
+    chip.pclk_reset()
+    seen, drops = memtest_statuses(chip, memtest_frames(raw, [DROP, CLOSED - DROP - 1 - LAST_ROW]))
+    assert (seen, drops) == ([(2, 0, 0, 0, 0), (3, 0, 0, 0xC10, 1)], 1), seen
+
+    # pclk_rst_n while the window is open: the test runs on
+    chip = rm.Chip(cfg=small_config())
+    chip.run(words + blank(1000))
+    chip.pclk_reset()
+    seen, drops = memtest_statuses(chip, blank(CLOSED) + frame_words(raw))
+    assert (seen, drops) == ([(2, 0, 0, 0xC10, 0)], 0), seen
+
+    # rst_n while the window is open stops the test and clears everything
+    chip = rm.Chip(cfg=small_config())
+    chip.run(words + blank(1000))
+    chip.core_reset()
+    assert (chip.tests_ended, chip.tests_stopped, chip.test_state) == (0, 1, None)
+
+
+# Placements the model refuses, by gap from the last line start of the
+# frame the test waits for, with a word of its message
+MEMTEST_REFUSED = [
+    ("frame start between the bounds", [5 * PERIOD, OPEN_UNTIL + 1], [(1, memtest_packet(1), 40)], "no single outcome"),
+    ("frame start one word short of B", [5 * PERIOD, CLOSED - 1], [(1, memtest_packet(1), 40)], "no single outcome"),
+    ("request 10 words before a frame start", [5 * PERIOD], [(1, memtest_packet(1), 10)], "request ends 10"),
+]
+
+
+def check_memtest_refused(cases):
+    raw = random_image(8, 16, 14)
+    for name, gaps, packets, message in cases:
+        try:
+            rm.Chip(cfg=small_config()).run(memtest_frames(raw, gaps, packets))
+        except ValueError as error:
+            assert message in str(error), (name, error)
+            continue
+        raise AssertionError("%s was accepted" % name)
+
+    # A frame start near the test start, with a line of 32 words for 16 pixels
+    chip = rm.Chip(cfg=small_config())
+    words = blank(20) + packet_line(memtest_packet(1)) + blank(30)
+    frame = [(1, 1, 0)] * 16 + [(1, 0, 0)] * 16
+    words += frame * 7 + [(1, 1, 0)] * 16 + [(0, 0, 0)] * 16 + blank(4 * 32) + frame
+    try:
+        chip.run(words)
+    except ValueError as error:
+        assert "160 words after" in str(error) and "no single outcome" in str(error), error
+    else:
+        raise AssertionError("a frame start 32 words after the last line start was accepted")
+
+
 # ============================================================================
 # Tests
 # ============================================================================
@@ -484,6 +624,22 @@ def test_refused_placements():
     check_refused(RULE_REFUSED)
 
 
+def test_memtest():
+    check_memtest(MEMTEST_CASES)
+
+
+def test_memtest_inject():
+    check_inject()
+
+
+def test_memtest_resets():
+    check_memtest_resets()
+
+
+def test_memtest_refused():
+    check_memtest_refused(MEMTEST_REFUSED)
+
+
 def test_deferred_flag():
     check_deferred("1.4", DEFERRED_CASES)
     check_deferred("1.3", release_1_3(DEFERRED_CASES))
@@ -519,6 +675,19 @@ def _bad_table():
 # check failed, by AssertionError or, for the commit window and the short
 # frame, by the model's own ValueError.
 BAD_CASES = [
+    ("memtest, B - 1 as never dropped", lambda: check_memtest([
+        ("B - 1", [5 * PERIOD, CLOSED - 1, 5 * PERIOD], [(1, memtest_packet(15), 40)],
+         [(0, 0, 0, 0, 0), (1, 0, 1, 0, 0), (2, 0, 0, 0xC00, 0), (3, 0, 0, 0x400, 0)], 0)])),
+    ("memtest, dropped frame numbered", lambda: check_memtest([
+        (name, gaps, packets, [statuses[0], statuses[1], (3,) + statuses[2][1:]], drops)
+        for name, gaps, packets, statuses, drops in MEMTEST_CASES[1:2]])),
+    ("memtest, gap 1 counts its frame", lambda: check_memtest([
+        (name, gaps, packets, [(0, 0, 0, 0, 0), (1, 8, 1, 0, 0), (2, 0, 0, 0, 0), (3, 0, 0, 0xC00 | 0x200, 0)][:2]
+         + [(3, 0, 0, 0xE00, 0)], 1)
+        for name, gaps, packets, statuses, drops in MEMTEST_CASES[2:3]])),
+    ("memtest, collectors cleared", lambda: check_memtest([
+        (name, gaps, packets, statuses[:2] + [(2, 0, 0, 0xC04, 1)], drops)
+        for name, gaps, packets, statuses, drops in MEMTEST_CASES[1:2]])),
     ("crc, message 123456780",  lambda: check_crc(b"123456780")),
     ("border, whole mirror",    lambda: check_border(_mirror)),
     ("remosaic, (0, 2) H 1, 2", lambda: check_remosaic_table(_bad_table())),

@@ -78,17 +78,19 @@ module ribwort_rmsc_tb_probe (
   int      step = 0;
   int      functional_errors = 0;
 
-  // Named by the macro's instance, without the bench and the probe
+  // Named by the macro's wrapper, without the bench, the macro and the probe
   initial begin
     string name;
     int    first;
+    int    last;
     name = $sformatf("%m");
     first = 0;
+    last = name.len();
     for (int i = 0; i + 4 <= name.len(); i++)
-      if (name.substr(i, i + 3) == "dut.") first = i + 4;
-    if (name.len() > 11 && name.substr(name.len() - 11, name.len() - 1) == ".u_tb_probe")
-      name = name.substr(0, name.len() - 12);
-    macro = enrol(name.substr(first, name.len() - 1));
+      if (name.substr(i, i + 3) == "dut." && first == 0) first = i + 4;
+    for (int i = name.len() - 6; i >= first; i--)
+      if (name.substr(i, i + 5) == ".u_mem") last = i;
+    macro = enrol(name.substr(first, last - 1));
   end
 
   function automatic logic [63:0] pattern(bit value, int back);

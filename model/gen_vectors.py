@@ -1098,6 +1098,36 @@ def run_memtest(release):
     run.packet(packet(small))
     run.idle(30)
     last = frame()
+
+    # Frames 20 to 23: raw macro 1 injected, pclk_rst_n in row 5 of frame 20,
+    # whose end the test waits for, so the test follows frame 21 instead and
+    # frame 22 is dropped
+    request(1, last + blank - 60)
+    run.idle_until(last + blank)
+    run.flush()
+    scene = natural_scene(width, height, rng, peak=30000, blobs=2)
+    words, starts = frame_words(scene_to_raw(scene, 0x70, rng), period)
+    position = starts[5] + 10
+    whole = copy.deepcopy(run.chip)
+    run.optional[run.frames] = optional_lines(starts, position, height, SMALL_DRAIN)
+    run._expect_frames(whole.run(words + [(0, 0, 0)] * (6 * period)), [run.frames])
+    aborted = run.frames
+    _emit(run, words[:position])
+    run.reset(RESET_PCLK, words[position:position + RESET_SLACK], aborted=aborted)
+    last = frame()
+    run.idle_until(last + blank)
+    frame()
+    run.idle_until(last + closed)
+    last = frame()
+
+    # Frames 24 to 32: one test for each macro not injected yet, so that the
+    # compare of every macro sets its fail bit once
+    for inject in (3, 4, 6, 8):
+        request(inject, last + blank - 40)
+        run.idle_until(last + blank)
+        last = frame()
+        run.idle_until(last + closed)
+        last = frame()
     run.idle_until(last + period)
     run.flush()
     return run

@@ -77,6 +77,10 @@ module ribwort_rmsc_tb_probe (
   int      word = 0;
   int      step = 0;
   int      functional_errors = 0;
+  // Samples since the test port last settled, and the port's pins then
+  int      quiet = 0;
+  int      quiet_errors = 0;
+  logic [75:0] port_pins = '0;
 
   // Named by the macro's wrapper, without the bench, the macro and the probe
   initial begin
@@ -196,6 +200,22 @@ module ribwort_rmsc_tb_probe (
                                      names[macro], background, element, word));
       windows.push_back(window);
     end
+
+    // The collars' registers update only in the test window, which closes
+    // two cycles after A_BIST_EN falls (design specification, 11.1 and 11.3)
+    if (core_reset || test_port === 1'b1 || !armed) begin
+      quiet = 0;
+    end else begin
+      quiet++;
+      if (quiet > 3 && {test_enable, test_write, test_read, test_address, test_data} !== port_pins) begin
+        quiet_errors++;
+        if (quiet_errors <= 3)
+          messages.push_back($sformatf("%s: test port pins changed from 0x%0h to 0x%0h with no test running",
+                                       names[macro], port_pins, {test_enable, test_write, test_read, test_address,
+                                                                 test_data}));
+      end
+    end
+    port_pins = {test_enable, test_write, test_read, test_address, test_data};
 
     high = test_port === 1'b1;
     functional_before = enable !== 1'b0;

@@ -103,6 +103,13 @@ module ribwort_rmsc_tb_probe (
     return data;
   endfunction
 
+  function automatic string access_name(bit write, logic [8:0] address, logic [63:0] data);
+    string name;
+    if (write) name = $sformatf("write 0x%0h at 0x%03x", data, address);
+    else name = $sformatf("read at 0x%03x", address);
+    return name;
+  endfunction
+
   function automatic string where();
     return $sformatf("%s, A_BIST_EN cycle %0d", names[macro], window.cycles);
   endfunction
@@ -130,9 +137,9 @@ module ribwort_rmsc_tb_probe (
         || (write && ((test_data & mask) !== pattern(value, background) || (test_mask & mask) !== mask))) begin
       sequence_errors++;
       if (sequence_errors == 1)
-        messages.push_back($sformatf("%s: access %s 0x%0h data 0x%0h, expected %s 0x%0h data 0x%0h in cycle %0d (background %0d, M%0d)",
-                                     where(), test_write ? "write" : "read", test_address, test_data & mask,
-                                     write ? "write" : "read", address, pattern(value, background), cycle,
+        messages.push_back($sformatf("%s: %s, expected %s in cycle %0d (background %0d, M%0d)", where(),
+                                     access_name(test_write === 1'b1, test_address, test_data & mask),
+                                     access_name(write, address[8:0], pattern(value, background)), cycle,
                                      background, element));
     end
     step++;

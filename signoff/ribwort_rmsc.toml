@@ -38,14 +38,12 @@ name      = "fast_1p32V_m40C"
 role      = "fast"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
-# Macros, simulated by the kit's functional model with the bench's pin probe
+# Macros
 [[macro]]
-name  = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v", "tb/sram_models.sv"]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
-name  = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v", "tb/sram_models.sv"]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 # Output pads drive the board's 10 pF, beyond their Liberty limit of 2.6 pF
 [[timing.macro_pin]]

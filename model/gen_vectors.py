@@ -25,6 +25,7 @@ OP_WORD = 0x00000      # bit 13 fv, bit 12 lv, bits 11:0 data
 OP_IDLE = 0x10000      # bits 15:0 words with fv and lv low
 OP_BLANK = 0x20000     # bits 15:0 words with fv high and lv low
 OP_RESET = 0x30000     # bits 13:12 resets (1 rst_n, 2 pclk_rst_n), bits 11:0 length in ns
+OP_TAIL = 0x40000      # the bench's window measurement, bits 11:0 its status word 9
 OP_RESUME = 0x50000    # end of the words that the bench may drive before a reset
 OP_END = 0xF0000
 
@@ -74,6 +75,7 @@ class Run:
         self.band = False         # packets may end 2 to 23 words before a frame
         self.tests_ended = 0      # memory tests of chips that rst_n replaced
         self.tests_stopped = 0
+        self.tail = None          # status word 9 after the bench's window measurement
 
     # Raw stream building
     def _edges(self, fv, lv):
@@ -200,8 +202,14 @@ class Run:
 
     # Files
     def write(self, out_dir):
-        if self.chip.memtest:
+        if self.tail is not None:
+            # The bench's tail takes over while the test waits for the last frame's end
+            assert self.chip.test_state == "end" and self.chip.test_frame.complete, \
+                "%s: the tail needs a test that waits for the last frame's end" % self.name
+            self.stim.append(OP_TAIL | self.tail)
+        elif self.chip.memtest:
             self.chip.finish()
+        if self.chip.memtest:
             ended = self.tests_ended + self.chip.tests_ended
             stopped = self.tests_stopped + self.chip.tests_stopped
             assert ended < 256 and stopped < 256
@@ -1120,7 +1128,7 @@ def run_memtest(release):
     run.idle_until(last + closed)
     last = frame()
 
-    # Frames 24 to 32: one test for each macro not injected yet, so that the
+    # Frames 24 to 31: one test for each macro not injected yet, so that the
     # compare of every macro sets its fail bit once
     for inject in (3, 4, 6, 8):
         request(inject, last + blank - 40)
@@ -1128,8 +1136,14 @@ def run_memtest(release):
         last = frame()
         run.idle_until(last + closed)
         last = frame()
+
+    # Frame 32: a passing test that the bench's tail measures at the pins
+    request(15, last + blank - 40)
+    run.idle_until(last + blank)
+    last = frame()
     run.idle_until(last + period)
     run.flush()
+    run.tail = 0x400
     return run
 
 

@@ -264,7 +264,8 @@ companding. Words not listed are 0.
 Word  Content
 ====  ============================================================
 0     0x5A5, status line marker
-1     frame number modulo 4096, 0 for the first frame after reset
+1     frame number modulo 4096, 0 for the first frame after reset,
+      counting every frame start that a memory test does not drop
 2     flags: bit 0 bad signature, bit 1 bad CRC, bit 2 bad length, bit 3
       commit deferred (release 1.4 on)
 3     good packets committed, saturating at 4095

@@ -1565,9 +1565,15 @@ number. The status collectors (error flags, good-packet count, commit
 deferred) are neither copied nor cleared, so the next status line still
 reports the packets of the blanking before the dropped frame, with those of
 its own. Packets in the blanking while a test runs are parsed and committed
-as at any other time. A frame-start word that reaches the core on the first
-cycle after the window closes starts a frame whose status line reports the
-test.
+as at any other time. A frame-start word reaches the frame-start logic in
+the cycle before the edge at which the status and shadow registers load. It
+is dropped when the window is open in that cycle, that is when the edge is
+one of A + 1 to A + T + 5, and kept from edge A + T + 6 on. A frame-start
+word that reaches the core on the first cycle after the window closes
+therefore starts a frame whose status line reports the test. Every kept
+frame start counts in the frame number and copies and clears the status
+collectors, also for a frame that carries no line and so gives no status
+line of its own.
 
 11.5 Least vertical blanking
 ----------------------------
@@ -1579,10 +1585,14 @@ and 0.6313 at least. Counted from the word on which ``sen_lv`` rose for the
 frame's last line:
 
 1. The last flush row starts 4L words later, and its line-start tick leaves
-   the input FIFO 4.6 to 5.6 core cycles after its edge (section 4.4).
+   the input FIFO 4.6 to 5.6 core cycles after its edge (section 4.4). No
+   flush line start comes later than 4L words after the start of the last
+   line, so a frame without lines that starts after that issues none.
 2. The fused row buffer starts the pass 14 cycles after the tick and counts
-   W + 3 + 8 ticks to the end of its row, one tick a word. The end is seen
-   one cycle later and the test starts on the next edge.
+   W + 3 + 8 ticks to the end of its row, one tick a word, so W + 11 words
+   after the flush row's line-start word. The end is seen one cycle after
+   the last of those ticks reaches the row buffer, and the test starts on
+   the edge after that (edge A).
 3. The window stays open for T + 5 cycles.
 4. The next frame-start word reaches the frame-start logic 3.6 to 4.6 core
    cycles after its edge.

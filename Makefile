@@ -477,3 +477,27 @@ congestion-map:
 	@grep -A6 "^congestion_map:" $(CONGESTION_FILES).log
 	$${PYTHON_EXE:-$(PYTHON)} flow/congestion_map.py $(CONGESTION_FILES).csv $(CONGESTION_FILES).boxes \
 	  $(CONGESTION_FILES).png "$(notdir $(FLOW_DIR)) $(CONGESTION_STAGE)"
+
+# ============================================================================
+# Supply grid under the memory self-test
+# ============================================================================
+
+.PHONY: memtest-grid
+
+# Static IR drop and grid current density with the macros under the March C-
+# self-test, at MEMTEST_RATE accesses a cycle on the macros that match
+# MEMTEST_ACTIVE and the rest of the core at its workload power from the
+# sign-off folder. MEMTEST_CASE names a Tcl edit sourced on the database.
+MEMTEST_ODB     ?= $(FLOW_DIR)/8_final.odb
+MEMTEST_SIGNOFF ?= build/signoff/ribwort_rmsc_133
+MEMTEST_MHZ     ?= 133.33 117.6
+MEMTEST_RATE    ?= 1
+MEMTEST_ACTIVE  ?= *
+MEMTEST_CASE    ?=
+MEMTEST_DIR     ?= build/memtest_grid
+MEMTEST_THREADS ?= 4
+
+memtest-grid:
+	$(PYTHON) scripts/memtest_grid.py --odb $(MEMTEST_ODB) --signoff $(MEMTEST_SIGNOFF) --mhz $(MEMTEST_MHZ) \
+	  --rate $(MEMTEST_RATE) --active '$(MEMTEST_ACTIVE)' --workload --out $(MEMTEST_DIR) \
+	  --map $(MEMTEST_DIR)/memtest_grid_map.png --threads $(MEMTEST_THREADS) $(if $(MEMTEST_CASE),--case $(MEMTEST_CASE))

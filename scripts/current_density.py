@@ -218,6 +218,8 @@ def main():
     parser.add_argument("--out", default="build/checks")
     parser.add_argument("--case", default="", help="Tcl file sourced on the database before its grid is read")
     parser.add_argument("--worst", type=int, default=10)
+    parser.add_argument("--elements", default="",
+                        help="TSV of every wire and via at 1%% of its limit or more, for a map")
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
@@ -264,6 +266,7 @@ def main():
 
         verdicts = []
         worst = []
+        elements = []
         for path in files:
             net = nets[path]
             per_layer = collections.defaultdict(lambda: [0, 0.0, ""])
@@ -298,6 +301,8 @@ def main():
                         if ratio > entry[1]:
                             entry[1:] = [ratio, place]
                         worst.append((ratio, net, place, milliamps))
+                        if ratio >= 0.01:
+                            elements.append((net, layer0, (x0 + x1) / 2, (y0 + y1) / 2, ratio))
                         continue
                     try:
                         cut = layers[layers.index(layer0) + 1]
@@ -328,6 +333,9 @@ def main():
                 if ratio > entry[1]:
                     entry[1:] = [ratio, place]
                 worst.append((ratio, net, place, via["milliamps"]))
+                if ratio >= 0.01:
+                    box = via["box"]
+                    elements.append((net, cut, (box[0] + box[2]) / 2, (box[1] + box[3]) / 2, ratio))
 
             say()
             say(f"{net}: {os.path.basename(path)}, {narrowest} rows with no drawn shape, judged at the least width or one cut")
@@ -347,6 +355,11 @@ def main():
         for ratio, net, place, milliamps in worst[:args.worst]:
             say(f"  {ratio:7.1%}  {net:<4} {milliamps:8.3f} mA  {place}")
         say()
+        if args.elements:
+            with open(args.elements, "w") as handle:
+                handle.write("net\tlayer\tx\ty\tratio\n")
+                for net, layer, x, y, ratio in elements:
+                    handle.write(f"{net}\t{layer}\t{x:.3f}\t{y:.3f}\t{ratio:.4f}\n")
         top = worst[0][0]
         status = "PASS" if top <= 1.0 else "FAIL"
         say(f"{status}  current_density        worst {top:.1%} of DCCURRENTDENSITY")

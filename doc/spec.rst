@@ -464,7 +464,14 @@ XOR of the two banks and the two bank registers beside it. The ``oclk`` pad
 gets the same buffer behind its clock mux.
 
 Power enters from the north and south supply pads into a core ring and a
-TopMetal1/TopMetal2 mesh, with Metal1 rails under the cells. Metal5 stripes
+TopMetal1/TopMetal2 mesh, with Metal1 rails under the cells. The TopMetal1
+stripes are 2.2 um wide at a pitch of 75.6 um, and the TopMetal2 stripes
+6 um wide at 37.8 um, since TopMetal2 costs no signal tracks. The rails end
+at the core edge and take their current from the TopMetal1 stripes' via
+stacks alone. Joined to the ring, as up to release 2.0, the rails of the
+west and east bands carried the ring's current into the mesh, and with the
+memory self-test running all ten macros at one access a cycle they reached
+163% of Metal1's DC current limit. Metal5 stripes
 in a macro grid cross the VDD! pins of each 512x64 macro within the 38.8 um
 next to its pin edge and its VDDARRAY! pins beyond 45.5 um, and VDDARRAY!
 joins VDD. The turned macros have the TopMetal1 grid described above.

@@ -29,10 +29,20 @@ add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} \
   -widths $ring_width -spacings $ring_spacing -core_offsets $ring_offset \
   -connect_to_pads
 
-add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
+# The rails end at the core edge and take their current from the mesh
+# alone. Joined to the ring, the rails of the west and east bands carried
+# the ring's current into the mesh beside it and passed Metal1's current
+# limit once the memory self-test ran all ten macros.
+add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width $mesh_width -pitch $mesh_pitch \
   -offset $mesh_offset -extend_to_core_ring
-add_pdn_stripe -grid core_grid -layer TopMetal2 -width $mesh_width -pitch $mesh_pitch \
+
+# TopMetal2 carries no signals and has no via stack below TopMetal1, so
+# its stripes are wider than TopMetal1's and at half the pitch at no cost in
+# routing tracks
+set top_mesh_width 6.0
+set top_mesh_pitch [expr {$mesh_pitch / 2}]
+add_pdn_stripe -grid core_grid -layer TopMetal2 -width $top_mesh_width -pitch $top_mesh_pitch \
   -offset $mesh_offset -extend_to_core_ring
 
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}

@@ -285,7 +285,9 @@ reset-sim:
 .PHONY: checks
 
 # An empty CHECK_SPEF estimates parasitics from placement. CHECK_IR names a
-# sign-off ir folder, by default the newest under build/signoff.
+# sign-off ir folder, by default the newest under build/signoff, and the
+# memory self-test's grid check takes the workload power from the sign-off
+# folder that holds it.
 CHECK_ODB     ?= $(FLOW_DIR)/8_final.odb
 CHECK_SPEF    ?= $(FLOW_DIR)/8_final.spef
 CHECK_IR      ?=

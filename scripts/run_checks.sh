@@ -57,5 +57,10 @@ step layer_check openroad -no_init -exit -threads "$threads" scripts/layer_check
 step current_density "${PYTHON_EXE:-python3}" scripts/current_density.py \
   --odb "$CHECK_ODB" --out "$CHECK_DIR" ${ir:+"$ir"}
 
+# The same grid under the memory self-test, at both grades, with the
+# workload power of the sign-off folder that holds the ir folder
+step memtest_grid "${PYTHON_EXE:-python3}" scripts/memtest_grid.py \
+  --odb "$CHECK_ODB" --out "$CHECK_DIR/memtest_grid" --threads "$threads" ${ir:+--signoff "$(dirname "$ir")"}
+
 echo "checks: $passed passed, $failed failed"
 ((failed == 0))

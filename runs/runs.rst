@@ -69,6 +69,7 @@ grade G5, enable buffers   (trial)  final     +0.041      0.000   +0.043  0     
 full-26, crossings         6a3b3dc  sign-off  +0.067      --      +0.057  0          0    784,964
 full-27, recorded, 2.0     f323999  sign-off  +0.067      --      +0.057  0          0    784,964
 full-28, rebuild of 2.0    bea223a  sign-off  +0.067      --      +0.057  0          0    784,964
+memtest-grid-1, self-test  8bd2d6f  IR        --          --      --      --         --   --
 =========================  =======  ========  ==========  ======  ======  =========  ===  =========
 
 The records:
@@ -202,6 +203,13 @@ The records:
   ``full-27-congestion.png``, ``full-27-place.png`` and
   ``full-27-interface.txt``, the worst paths by class, and full run 28, the
   rebuild of the release commit.
+
+* ``memtest-grid-1.rst``: static IR drop and grid current density of
+  release 2.0's final database under the memory self-test, the Metal1
+  rails beside the core ring that passed the limit, the grid trials T0 to
+  T8 and the changed grid, the access rate with its figures at both grades,
+  and the check's bad input, with ``memtest-grid-1-map.png`` and
+  ``memtest-grid-1-after-map.png``.
 
 In placement-1 the TNS and the worst slack of all clocks (-1.047 ns) come from
 the 14 serializer pins, which are checked against an ideal OCLK before the

@@ -208,8 +208,13 @@ change replaces. The step took about two minutes.
 
 No flow was run with the changed grid, so placement, routing, the
 sign-off's grid, IR and DRC checks and the GDS fill of the denser
-TopMetal2 were not run on it. The routing tracks freed by the 663 ring
-stacks were not counted. The macro power is the typical Liberty's, and no
-other corner or dynamic droop was analysed. The test port's own activity,
-the controller's cells and the functional port held idle are assumed, not
+TopMetal2 were not run on it. The grid generator's own connection check
+passed on the new ``4_pdn.odb``, and each solve found every shape of both
+nets connected. The TopMetal2 stripes stay well below the kit's 30 um slit
+width, and they cover about a third of the core, against the kit's global
+density window of 25% to 70% that the GDS step's fill serves, but the
+kit's DRC was not run. The routing tracks freed by the 663 ring stacks
+were not counted. The macro power is the typical Liberty's, and no other
+corner or dynamic droop was analysed. The test port's own activity, the
+controller's cells and the functional port held idle are assumed, not
 simulated, since the self-test RTL is not in this release.

@@ -70,6 +70,9 @@ full-26, crossings         6a3b3dc  sign-off  +0.067      --      +0.057  0     
 full-27, recorded, 2.0     f323999  sign-off  +0.067      --      +0.057  0          0    784,964
 full-28, rebuild of 2.0    bea223a  sign-off  +0.067      --      +0.057  0          0    784,964
 reset-tree T2              (trial)  hold      +0.075      0.000   +0.080  --         --   --
+memtest-grid-1, self-test  8bd2d6f  IR        --          --      --      --         --   --
+memtest-1 T1, outline      bf9179d  groute    +0.002      0.000   +0.118  0          --   --
+memtest-1 T2               (trial)  groute    +0.027      0.000   +0.166  0          --   832,035
 =========================  =======  ========  ==========  ======  ======  =========  ===  =========
 
 The records:
@@ -207,6 +210,16 @@ The records:
   two buffers, judged at the hold stage against full run 27's databases
   (trials T1 and T2; setup is the clock tree stage's report, hold the fast
   corner's after repair).
+* ``memtest-grid-1.rst``: static IR drop and grid current density of
+  release 2.0's final database under the memory self-test, the Metal1
+  rails beside the core ring that passed the limit, the grid trials T0 to
+  T8 and the changed grid, the access rate with its figures at both grades,
+  and the check's bad input, with ``memtest-grid-1-map.png`` and
+  ``memtest-grid-1-after-map.png``.
+* ``memtest-1.rst``: the first trials of release 2.1 on the new outline,
+  through global route: congestion at the collars and the SRAM read path
+  (T1), then one clock leaf a macro and an advance of 0.18 ns (T2), with
+  ``memtest-t1-congestion.png`` and ``memtest-t2-congestion.png``.
 
 In placement-1 the TNS and the worst slack of all clocks (-1.047 ns) come from
 the 14 serializer pins, which are checked against an ideal OCLK before the

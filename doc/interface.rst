@@ -488,8 +488,16 @@ frame start during a packet line                packet dropped, bad length
 ``rst_n`` during a commit                       all registers return to reset
 ``MEM_TEST`` request and frame start on one     the test follows the next
 edge                                            frame (section 9.2)
-``MEM_TEST`` request while a test waits or      ignored
+``MEM_TEST`` request while a test waits or      ignored, its INJECT bits too
 runs
+two ``MEM_TEST`` writes in one packet           the first write of 1 to
+                                                REQUEST is taken and later
+                                                writes are ignored, the
+                                                exception to the later write
+                                                winning
+frame start dropped during a packet line        packet dropped, bad length
+frame start dropped during a commit             the packet applies at the next
+                                                frame start that is kept
 frame start while a memory test runs            frame dropped (section 9.2)
 ``rst_n`` during a memory test                  test stopped, no result
 ``pclk_rst_n`` during a memory test             the test runs on
@@ -540,10 +548,17 @@ which ``sen_lv`` rose for the last line to the next frame-start word, is at
 least 4 L + ``WIN_WIDTH`` + 6,498 words, where L is the line period in
 PCLK_IN cycles. At 1920x1080, 30 frames/s and 2200 cycles a line that is
 17,218 words, 7.83 line periods, against the 46 line periods of the
-standard timing. A frame whose start comes from 4 L + ``WIN_WIDTH`` + 32 up
-to 4 L + ``WIN_WIDTH`` + 6,454 words after the start of the last line is
-always dropped. A frame that starts earlier than that is processed, and the
-test waits for its end instead.
+standard timing. This holds with PCLK_IN 200 ppm either way. A frame whose
+start comes from 4 L + ``WIN_WIDTH`` + 23 up to 4 L + ``WIN_WIDTH`` +
+6,454 words after the start of the last line is always dropped, and so is
+every further frame whose start falls in the test's 10,245 cycles (6,468
+words): one at 1080p30 timing, several with short frames. A frame that
+starts up to 4 L + ``WIN_WIDTH`` + 21 words after the start of the last
+line is processed, and the test waits for its end instead. The test
+therefore needs one blanking of at least 4 L + ``WIN_WIDTH`` + 23 words,
+which with the least vertical blanking of five line periods needs a
+horizontal blanking of at least 23 words. Until such a blanking comes, the
+request waits and the status line does not show it.
 
 9.3 Result
 ----------
@@ -552,10 +567,15 @@ Status word 9 of the first status line after a test ends has bit 11 set,
 bit 10 set, and in bits 9:0 one fail bit per macro, 0 for a pass. Bits 9:0
 and bit 10 keep their values in later status lines, with bit 11 at 0, until
 the next test ends or ``rst_n``. Status word 10 counts the frames dropped
-for a test since the previous status line. A host running the field test
-therefore sends ``MEM_TEST`` = 0x0F1 (INJECT 15, REQUEST 1) in the blanking before frame n, keeps
-the next blanking at the length above or accepts one dropped frame, and
+for a test since the previous status line. A frame start without lines,
+which breaks the timing of section 4.1, takes bit 11 and word 10 with it
+when it is kept. A host running the field test therefore sends ``MEM_TEST`` = 0x0F1
+(INJECT 15, REQUEST 1) in a packet that ends at least 24 words before frame
+n starts, so that it commits before that frame start (section 6.4), keeps
+the next blanking at the length above or accepts the dropped frames, and
 reads words 9 and 10 in the status line of the first frame after the test.
+A packet that ends later may commit after the frame start, and the test
+then follows frame n + 1.
 A tester can run the test with INJECT = 0 to 9 in turn to see each fail
 path, and with 15 for the pass.
 

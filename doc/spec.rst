@@ -340,9 +340,10 @@ speed grade 133 the macro's clock pin stands ahead of its read registers
 6 Floorplan
 ===========
 
-The die is 2662.1 um by 2160 um, the outline that 52% utilization gives on
-the cell area of the released flow (section 8.2). The core is 1971.84 um
-wide (4108 sites of 0.48 um) and 1466.64 um high (388 rows of 3.78 um), with
+The die is 2730.9 um by 2160 um from release 2.1 on, the outline that 52%
+utilization gives on the estimated cell area of the memory self-test
+(sections 8.2 and 11.8). The core is 2040.48 um wide (4251 sites of 0.48 um)
+and 1466.64 um high (388 rows of 3.78 um), with
 its lower left corner at (345.12, 347.76) um. Data flows from west to east
 along channel A, down the east end and along channel B to the east pads. The
 macros block Metal1 to Metal4 and only Metal5 crosses them, so each pin edge
@@ -398,20 +399,22 @@ weight pin edges                                             registers (16.8 um)
                                                              pins, the weight filter
 turned 256x32 macro                      118.8 um  118.8 um  macro height
 halo east of the weight macros           12 um     12.0 um
-east strip beside the weight macros      40 um     50.1 um   bank pair, XOR and pad buffer at each pad
+east strip beside the weight macros      40 um     118.7 um  bank pair, XOR and pad buffer at each pad
 =======================================  ========  ========  ==============================================
 
-The minimums add up to a core of 1921.7 um. The 52% outline is 50.1 um
-wider, and 40 um of that goes to the register gap, because the east end of
+The minimums add up to a core of 1921.7 um. The 52% outline is 118.8 um
+wider. 40 um of that goes to the register gap, because the east end of
 channel A holds the fusion, the weight filter and the fused write path and
-is the most crowded part of the core (runs/floorplan-5.rst). The other
-regions follow from these.
+is the most crowded part of the core (runs/floorplan-5.rst), and the rest,
+68.6 um of it from release 2.1's wider outline, to the east strip and the
+east region, where the output stage and channel B's east end take it. The
+other regions follow from these.
 
 =======================================  ========  ========  ==============================================
 Region                                   Minimum   Built     Sized by
 =======================================  ========  ========  ==============================================
 gap between the two weight macros        24 um     24.0 um   two 12 um halos
-east region, A2/B1 halo to core edge     230 um    280.9 um  the weight column and east strip beside it
+east region, A2/B1 halo to core edge     230 um    349.5 um  the weight column and east strip beside it
 =======================================  ========  ========  ==============================================
 
 ``flow/3_macro.tcl`` computes every region from the core box and the macro
@@ -442,8 +445,8 @@ band would push the capture stages away from their pads, so the column stands
 east of the macro columns, next to the fusion that writes and reads it.
 
 The corridor carries the CORE_CLK trunk and the resets. The ``core_clk`` pad
-stands on the north pad site nearest the corridor, whose centre is 36.4 um
-east of the corridor's centre on this outline, and the pad's wire jogs to
+stands on the north pad site nearest the corridor, whose centre is 30.4 um
+from the corridor's centre on this outline, and the pad's wire jogs to
 the first trunk buffer at the corridor's centre outside the macro rows.
 
 A short edge holds 640 um of corners and pad-row offset plus 80 um a pad
@@ -1328,7 +1331,9 @@ late edge 0.10 ns at the slow corner and 0.045 ns at the fast corner, and
 sizing the two trims up to ``sg13g2_buf_4`` moved it by 0.009 ns. The
 balance of both corners, about 0.06 ns each, lies half a buffer away, so two
 buffers give the slow corner the larger share, where the pad's distortion is
-largest. The table gives the edges at the hold stage, with parasitics
+largest. The lead of 0.434 ns (L = 0.325 ns) lies past the 0.27 ns of the
+linear estimate above, which overstates the fast corner's shift, so the
+trim is judged by the measured edges, not by the estimate. The table gives the edges at the hold stage, with parasitics
 estimated from placement, which gave full run 27's edges within 0.006 ns.
 
 ==========================  ====================  ====================
@@ -1479,9 +1484,11 @@ register to the pin is bounded by ``set_max_delay`` because the macro's
 Liberty has no check on the pin while its model switches clock, enables,
 address and data on it directly. While ``test_mode`` is 1 every macro enable
 of both ports (``A_MEN``, ``A_WEN``, ``A_REN`` and their test twins) and
-``A_BIST_EN`` are 0, whatever the scan registers hold. The collars' and the
-sequencer's registers update only in the test window, so synthesis gives
-them clock gates that stop them while the test is idle.
+``A_BIST_EN`` are 0, whatever the scan registers hold. The collars'
+registers update only in the test window, on ``test_run``, so synthesis
+gives them clock gates that stop them while the test is idle, and so do the
+sequencer's March counters. The sequencer's state, request and status
+registers change at requests, frame starts and the test's end as well.
 
 11.2 Algorithm
 --------------
@@ -1502,7 +1509,7 @@ M5       up         read 0
 =======  =========  =========================
 
 That is ten accesses a word. Every macro takes one access a cycle, all ten
-in parallel (section 11.6 gives the grid figures that allow it), and each
+in parallel (section 11.9 gives the grid figures that allow it), and each
 element lasts 512 words for all macros. A 256x32 collar runs through its 256
 words and is then idle until the next element starts. A read that differs
 from the expected word in any bit sets the macro's sticky fail bit, which
@@ -1562,7 +1569,13 @@ While the test waits for that end, a frame start makes the test wait for
 the end of the new frame instead, and a reset of the input (``input_ok``
 low, from either reset pin) returns it to waiting for a frame start, because
 the frame it waited for is dropped. A frame start in the cycle in which the
-test would start also makes it wait for the new frame.
+test would start also makes it wait for the new frame. A test therefore
+starts only after a blanking whose frame-start word comes at least 4L + W +
+23 words after the start of the frame's last line (section 11.5). With the
+least vertical blanking of interface datasheet section 4.1, five line
+periods, that needs a horizontal blanking of at least 23 words. With
+shorter ones the request waits, unseen in the status line, until a longer
+blanking comes or ``rst_n`` clears it.
 
 An input frame whose frame-start word reaches the core while the test
 window is open is dropped whole. The core treats that frame start as if it
@@ -1614,12 +1627,21 @@ margin for the FIFO's phase. At the full rate B = 4L + W + 6,498. At
 1920x1080, 30 frames/s and 2200 PCLK_IN cycles a line, B = 17,218 words
 (7.83 line periods) against the 46 line periods from the start of the last
 line to the next frame start, so a frame that keeps the sensor timing of
-interface datasheet section 4.1 loses nothing. A frame-start word that comes
-from 4L + W + 32 up to 4L + W + floor((T - 16) r) = 4L + W + 6,454 words
-after the start of the last line reaches the core inside the window and is
-dropped. One that comes earlier starts a frame before the test, which then
-waits for the end of that frame (section 11.4). Between 4L + W + 6,454 and
-B the outcome depends on the phase of the clocks.
+interface datasheet section 4.1 loses nothing. By the same steps the test
+starts between 4L + W + 24.0 and 4L + W + 24.6 words after the start of the
+last line. A frame-start word that comes up to 4L + W + 21 words after it
+starts its frame before the test, which then waits for the end of that
+frame (section 11.4). One that comes from 4L + W + 23 up to 4L + W +
+floor((T - 16) r) = 4L + W + 6,454 words after it reaches the core inside
+the window and is dropped. Between 4L + W + 6,454 and B the outcome
+depends on the phase of the clocks. With PCLK_IN
+200 ppm either way, r lies between 0.6312 and 0.6316, and both bounds
+still hold through their margins: B needs 4L + W + 6,494 words at the
+largest r, and every word up to 4L + W + 6,487 is dropped at the smallest.
+
+The window spans 6,468 words, so every frame whose start word falls in it
+is dropped, one at 1080p30 timing and several with short frames (four or
+five for 64x16 frames of 80-word lines, 1,600 words a frame).
 
 11.6 Result and status
 ----------------------
@@ -1641,6 +1663,12 @@ Word   Content
 10     frames dropped for a test since the previous status line, saturating
        at 4095
 =====  ===================================================================
+
+Bit 11 and word 10 cover the time since the previous kept frame start. For
+frames that keep the sensor timing, each of which gives a status line, that
+is the time since the previous status line. A kept frame start without lines
+copies and clears them as well (section 11.4), so its frame takes them with
+it and the next status line reads 0 there.
 
 Both words read 0 until a test has run, and no vector of an earlier release
 writes ``MEM_TEST``, so every earlier vector passes byte for byte.
@@ -1669,8 +1697,22 @@ request write and frame start on one edge          the test waits for the
 request while a test waits or runs                 ignored, bits 7:4 included
 two requests in one packet                         the first is taken, the
                                                    second ignored
-request and a write of 0 to ``MEM_TEST`` later     the request stands
-in the packet
+request and a write of 0 to ``MEM_TEST`` later     the request stands, the
+in the packet                                      exception to the later
+                                                   write winning
+request written on an edge up to A + T + 5         ignored, the test still
+                                                   runs
+request written from edge A + T + 6 on             taken
+``input_ok`` low in the cycle the test would       no start, the test waits
+start                                              for a frame start
+dropped frame start while a packet line runs       packet dropped with bad
+                                                   length, as at any frame
+                                                   start
+dropped frame start during a commit                the commit ends, no load
+                                                   and no commit-deferred
+                                                   flag, the packet applies
+                                                   at the next kept frame
+                                                   start
 frame start while the test waits for a frame end   the test waits for the end
                                                    of the new frame
 frame start on the cycle the test would start      the test waits for the end

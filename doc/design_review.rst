@@ -13,7 +13,8 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and again in a second reading of the plan. The
 plan of speed grade 133 was reviewed the same way (DR-90 to DR-94), and its
 new text once more against the requirements alone (DR-95 to DR-104), and so
-was the plan of the memory self-test (DR-105 to DR-109). Each
+was the plan of the memory self-test (DR-105 to DR-109), and its new text
+once more against the requirements alone (DR-110 to DR-121). Each
 finding below came with a failing case worked through the plan. The table
 gives the fix and the bench run, script or flow run that covers it. Bench runs
 are named by their plusargs (``test=latency,ppm=200``).
@@ -1170,3 +1171,102 @@ release run of 1.5.
        is bounded by ``set_max_delay`` with its reason (specification 11.1).
      - the bounded path in the sign-off timing; ``test=memtest`` resets in
        mid-test with the next frame checked
+   * - DR-110
+     - While the test waits for a frame's end, each new frame start moves
+       it to that frame's end. With frame starts less than 4L + W + 23
+       words after the last line start (horizontal blanking under 23 words
+       at the least vertical blanking) the test never starts, and no status
+       bit shows the waiting request.
+     - high
+     - Specification 11.4 and datasheet 9.2 state the blanking that a test
+       needs and that the request waits, unseen, until one comes or
+       ``rst_n``.
+     - text; ``test=memtest`` (request while a test waits)
+   * - DR-111
+     - A kept frame start without lines copies and clears bit 11 of word 9
+       and word 10, so the next status line reads 0 there, against their
+       definition "since the previous status line".
+     - high
+     - Specification 11.6 and datasheet 9.3 define both since the previous
+       kept frame start, equal to the previous status line for frames that
+       keep the sensor timing, and warn of frames without lines.
+     - ``test=memtest`` (the pin-level window measurement relies on it)
+   * - DR-112
+     - "Accepts one dropped frame" is wrong for short frames: the window of
+       6,468 words drops four or five 64x16 frames of 1,600 words.
+     - medium
+     - Specification 11.5 and datasheet 9.2 and 9.3: every frame whose
+       start falls in the window is dropped, one at 1080p30 timing.
+     - text; ``test=memtest`` (a blanking that drops frames, counted in
+       word 10)
+   * - DR-113
+     - The stated ratio bounds 0.6313 to 0.6314 do not cover PCLK_IN at 200
+       ppm either way (0.6312 to 0.6316).
+     - medium
+     - Specification 11.5 shows both bounds hold at 200 ppm through their
+       margins (B needs 4L + W + 6,494, and every word up to 4L + W + 6,487
+       is dropped).
+     - text
+   * - DR-114
+     - Frame starts from 4L + W + 23 to 31 words after the last line start
+       reach the core inside the window and are dropped, while the text
+       said every frame before 4L + W + 32 starts before the test.
+     - medium
+     - Specification 11.5 gives the test's start (4L + W + 24.0 to 24.6
+       words) and the bounds: processed up to + 21, dropped from + 23.
+     - text
+   * - DR-115
+     - Two ``MEM_TEST`` writes in one packet: the datasheet's "later write
+       wins" gives the second INJECT, the specification the first.
+     - medium
+     - Datasheet 8.2 makes ``MEM_TEST`` the exception: the first write of 1
+       is taken and later writes are ignored.
+     - ``test=memtest`` (two requests in one packet)
+   * - DR-116
+     - A ``MEM_TEST`` write that commits after frame n's start, in a long
+       packet ending shortly before it, moves the test to frame n + 1, and
+       a host following the datasheet loses frame n + 2.
+     - medium
+     - Datasheet 9.3 asks for the packet to end at least 24 words before
+       the frame start (section 6.4) and says what happens otherwise.
+     - text; ``test=memtest`` (request 24 and 40 words before a frame
+       start)
+   * - DR-117
+     - No outcome was given for a request on the window's closing edges,
+       ``input_ok`` low in the start cycle, and a dropped frame start
+       during a packet line or a commit.
+     - medium
+     - Specification 11.7 and datasheet 8.2 give each, by edge.
+     - text; RTL (``rmsc_memtest``, ``rmsc_config``)
+   * - DR-118
+     - "The sequencer's registers update only in the test window" cannot
+       hold: its state, request and status registers change at requests,
+       frame starts and the test's end.
+     - medium
+     - Specification 11.1: only the collars and the March counters are
+       gated by the window.
+     - synthesis clock gates (``flow/reports/1_synth_cells.txt``)
+   * - DR-119
+     - Section 6 still gave release 2.0's die, core and region widths, and
+       the new width's rule was not written as computed.
+     - medium
+     - Section 6 gives the 2730.9 um die, the 2040.48 um core and the built
+       regions of this outline, and 11.8 the area rule and the utilization.
+     - ``make check-placement``; ``scripts/utilization.tcl`` in the
+       recorded run
+   * - DR-120
+     - Every grid figure under the test was computed on release 2.0's die,
+       and section 11.2 cited the wrong section for them.
+     - medium
+     - The ``memtest_grid`` step of ``make checks`` runs on the release's
+       own database at both grades, and specification 11.9 gives its
+       figures.
+     - ``make checks`` in the recorded run
+   * - DR-121
+     - Section 10.6's linear estimate puts the lead of 0.434 ns past its
+       own range (0.12 to 0.27 ns) and predicts a fast-corner edge over the
+       budget.
+     - low
+     - Section 10.6 says the measured edges, not the estimate, judge the
+       trim.
+     - ``scripts/port_checks.tcl`` duty at both corners

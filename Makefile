@@ -278,6 +278,24 @@ scan-sim:
 reset-sim:
 	$(PYTHON) scripts/reset_x.py $(SIM_ARGS) --out $(SIM_DIR)/reset_x
 
+# Memory self-test from the pins with a stuck-at 0, a stuck-at 1 and a
+# transition fault in one cell of a raw, a fused and a weight macro's model,
+# and once without a fault. MEMTEST_CASE names a file of runs in place of
+# the standard ten, and MEMTEST_RTL=1 runs the RTL in Verilator.
+.PHONY: memtest-faults
+
+MEMTEST_CASE ?=
+MEMTEST_RTL  ?=
+MEMTEST_JOBS ?= 4
+MEMTEST_DIR   = $(SIM_DIR)/memtest_faults$(if $(MEMTEST_RTL),_rtl)$(if $(MEMTEST_CASE),_$(basename $(notdir $(MEMTEST_CASE))))
+
+memtest-faults:
+	$(PYTHON) scripts/memtest_faults.py $(if $(MEMTEST_RTL),--rtl,$(SIM_ARGS)) --jobs $(MEMTEST_JOBS) \
+	  $(if $(MEMTEST_CASE),--case $(MEMTEST_CASE)) --out $(MEMTEST_DIR)
+
+# The memory test's bad input is a run list
+CASE_EXCLUDES += --exclude='bad_memtest_*'
+
 # ============================================================================
 # Timing, area and current density checks
 # ============================================================================

@@ -71,7 +71,7 @@ $(FLOW_DIR)/3_macro.inputs:     STAMP_FILES = flow/3_macro.tcl $(FLOW_COMMON) $(
 $(FLOW_DIR)/4_pdn.inputs:       STAMP_FILES = flow/4_pdn.tcl $(FLOW_COMMON) $(FLOW_SDC)
 $(FLOW_DIR)/5_place.inputs:     STAMP_FILES = flow/5_place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/spare_plan.tcl flow/report_timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
 $(FLOW_DIR)/5_place.inputs:     STAMP_VARS  = SCAN_STITCH=$(SCAN_STITCH)
-$(FLOW_DIR)/6_cts.inputs:       STAMP_FILES = flow/6_cts.tcl flow/clock_gates.tcl flow/oclk_spine.tcl flow/clock_tree.tcl flow/report_timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
+$(FLOW_DIR)/6_cts.inputs:       STAMP_FILES = flow/6_cts.tcl flow/clock_gates.tcl flow/reset_net.tcl flow/reset_tree.tcl flow/oclk_spine.tcl flow/clock_tree.tcl flow/report_timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
 $(FLOW_DIR)/6_hold.inputs:      STAMP_FILES = flow/6_hold.tcl $(FLOW_COMMON) $(FLOW_SDC) constraints/shift.sdc
 $(FLOW_DIR)/7_groute.inputs:    STAMP_FILES = flow/7_groute.tcl flow/decaps.tcl flow/report_timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
 $(FLOW_DIR)/7_route.inputs:     STAMP_FILES = flow/7_route.tcl $(FLOW_COMMON) $(FLOW_SDC)
@@ -280,21 +280,21 @@ reset-sim:
 
 # Memory self-test from the pins with a stuck-at 0, a stuck-at 1 and a
 # transition fault in one cell of a raw, a fused and a weight macro's model,
-# and once without a fault. MEMTEST_CASE names a file of runs in place of
-# the standard ten, and MEMTEST_RTL=1 runs the RTL in Verilator.
+# and once without a fault. FAULTS_CASE names a file of runs in place of the
+# standard ten, and FAULTS_RTL=1 runs the RTL in Verilator.
 .PHONY: memtest-faults
 
-MEMTEST_CASE ?=
-MEMTEST_RTL  ?=
-MEMTEST_JOBS ?= 4
-MEMTEST_DIR   = $(SIM_DIR)/memtest_faults$(if $(MEMTEST_RTL),_rtl)$(if $(MEMTEST_CASE),_$(basename $(notdir $(MEMTEST_CASE))))
+FAULTS_CASE ?=
+FAULTS_RTL  ?=
+FAULTS_JOBS ?= 4
+FAULTS_DIR   = $(SIM_DIR)/memtest_faults$(if $(FAULTS_RTL),_rtl)$(if $(FAULTS_CASE),_$(basename $(notdir $(FAULTS_CASE))))
 
 memtest-faults:
-	$(PYTHON) scripts/memtest_faults.py $(if $(MEMTEST_RTL),--rtl,$(SIM_ARGS)) --jobs $(MEMTEST_JOBS) \
-	  $(if $(MEMTEST_CASE),--case $(MEMTEST_CASE)) --out $(MEMTEST_DIR)
+	$(PYTHON) scripts/memtest_faults.py $(if $(FAULTS_RTL),--rtl,$(SIM_ARGS)) --jobs $(FAULTS_JOBS) \
+	  $(if $(FAULTS_CASE),--case $(FAULTS_CASE)) --out $(FAULTS_DIR)
 
-# The memory test's bad input is a run list
-CASE_EXCLUDES += --exclude='bad_memtest_*'
+# The fault simulation's bad input is a run list
+CASE_EXCLUDES += --exclude='bad_memtest_faults_*'
 
 # ============================================================================
 # Timing, area and current density checks
@@ -303,7 +303,9 @@ CASE_EXCLUDES += --exclude='bad_memtest_*'
 .PHONY: checks
 
 # An empty CHECK_SPEF estimates parasitics from placement. CHECK_IR names a
-# sign-off ir folder, by default the newest under build/signoff.
+# sign-off ir folder, by default the newest under build/signoff, and the
+# memory self-test's grid check takes the workload power from the sign-off
+# folder that holds it.
 CHECK_ODB     ?= $(FLOW_DIR)/8_final.odb
 CHECK_SPEF    ?= $(FLOW_DIR)/8_final.spef
 CHECK_IR      ?=
@@ -315,6 +317,20 @@ CHECK_THREADS ?= 4
 checks:
 	CHECK_ODB=$(CHECK_ODB) CHECK_SPEF=$(CHECK_SPEF) CHECK_IR=$(CHECK_IR) CHECK_DIR=$(CHECK_DIR) \
 	  CHECK_CASE=$(CHECK_CASE) CHECK_ECO=$(CHECK_ECO) CHECK_THREADS=$(CHECK_THREADS) bash scripts/run_checks.sh
+
+# Core reset release tree at each corner, on CHECK_ODB and CHECK_SPEF as
+# for checks: buffers, depth, arrival, recovery and removal. It reports and
+# judges nothing.
+.PHONY: reset-report
+
+reset-report:
+	for corner in slow fast; do \
+	  CORNERS=$$corner CHECK_ODB=$(CHECK_ODB) CHECK_DIR=$(CHECK_DIR) \
+	    CHECK_SPEF=$(if $(CHECK_SPEF),$(basename $(CHECK_SPEF))_$$corner.spef) \
+	    openroad -no_init -exit -threads $(CHECK_THREADS) scripts/reset_report.tcl > $(CHECK_DIR)/reset_report_$$corner.log \
+	    || { tail -5 $(CHECK_DIR)/reset_report_$$corner.log; exit 1; }; \
+	  grep -v "^reset_report\|^parasitics" $(CHECK_DIR)/reset_report_$$corner.txt | sed "s/^/$$corner: /"; \
+	done
 
 # Spare groups: sites, masters, ties, dont_touch and reach
 .PHONY: check-spares
@@ -495,3 +511,27 @@ congestion-map:
 	@grep -A6 "^congestion_map:" $(CONGESTION_FILES).log
 	$${PYTHON_EXE:-$(PYTHON)} flow/congestion_map.py $(CONGESTION_FILES).csv $(CONGESTION_FILES).boxes \
 	  $(CONGESTION_FILES).png "$(notdir $(FLOW_DIR)) $(CONGESTION_STAGE)"
+
+# ============================================================================
+# Supply grid under the memory self-test
+# ============================================================================
+
+.PHONY: memtest-grid
+
+# Static IR drop and grid current density with the macros under the March C-
+# self-test, at MEMTEST_RATE accesses a cycle on the macros that match
+# MEMTEST_ACTIVE and the rest of the core at its workload power from the
+# sign-off folder. MEMTEST_CASE names a Tcl edit sourced on the database.
+MEMTEST_ODB     ?= $(FLOW_DIR)/8_final.odb
+MEMTEST_SIGNOFF ?= build/signoff/ribwort_rmsc_133
+MEMTEST_MHZ     ?= 133.33 117.6
+MEMTEST_RATE    ?= 1
+MEMTEST_ACTIVE  ?= *
+MEMTEST_CASE    ?=
+MEMTEST_DIR     ?= build/memtest_grid
+MEMTEST_THREADS ?= 4
+
+memtest-grid:
+	$(PYTHON) scripts/memtest_grid.py --odb $(MEMTEST_ODB) --signoff $(MEMTEST_SIGNOFF) --mhz $(MEMTEST_MHZ) \
+	  --rate $(MEMTEST_RATE) --active '$(MEMTEST_ACTIVE)' --workload --out $(MEMTEST_DIR) \
+	  --map $(MEMTEST_DIR)/memtest_grid_map.png --threads $(MEMTEST_THREADS) $(if $(MEMTEST_CASE),--case $(MEMTEST_CASE))

@@ -464,7 +464,14 @@ XOR of the two banks and the two bank registers beside it. The ``oclk`` pad
 gets the same buffer behind its clock mux.
 
 Power enters from the north and south supply pads into a core ring and a
-TopMetal1/TopMetal2 mesh, with Metal1 rails under the cells. Metal5 stripes
+TopMetal1/TopMetal2 mesh, with Metal1 rails under the cells. The TopMetal1
+stripes are 2.2 um wide at a pitch of 75.6 um, and the TopMetal2 stripes
+6 um wide at 37.8 um, since TopMetal2 costs no signal tracks. The rails end
+at the core edge and take their current from the TopMetal1 stripes' via
+stacks alone. Joined to the ring, as up to release 2.0, the rails of the
+west and east bands carried the ring's current into the mesh, and with the
+memory self-test running all ten macros at one access a cycle they reached
+163% of Metal1's DC current limit. Metal5 stripes
 in a macro grid cross the VDD! pins of each 512x64 macro within the 38.8 um
 next to its pin edge and its VDDARRAY! pins beyond 45.5 um, and VDDARRAY!
 joins VDD. The turned macros have the TopMetal1 grid described above.
@@ -719,9 +726,9 @@ inverter's delay, which the OCLK duty cycle reported at the pin includes.
 The divider's rising registers sit on a builder leaf with no leaf cell, so
 ``sg13g2_buf_1`` buffers go in front of both inputs of their mux, up to the
 earliest trimmed leaf cell. The builder can put the inverter on another net
-than the rising mux, so the inverter gets its own buffers, up to
-``divider_fall_lead`` (0.30 ns) before the
-arrival at the rising mux's inputs, which takes back part of the
+than the rising mux, so the inverter gets its own buffers, one at a time
+and each measured, while it stays at least ``divider_fall_lead`` (0.38 ns)
+before the arrival at the rising mux's inputs, which takes back part of the
 ``core_clk`` pad's late falling edge (section 10.6). The builder can also
 hang the rising mux's two inputs on two leaf nets, and the test input then
 joins the functional input's net before the trim. The divider stays on the
@@ -1213,14 +1220,45 @@ check, and the release met the period by +0.466 ns after the tree and
 +0.180 ns at global route in trial G1.
 
 A release stage per unit, one register after the synchronizer among the
-unit's loads, was built and taken out again (trial R1). All units released
-on the same edge and the bench passed, but two mutants of the new logic
-survive in every run, since neither the release cycle nor a line buffer left
-out of reset (whose state ``input_ok`` clears as well) shows at the pins, and
-the mutant check fell from 86.7% to 80%. The release therefore stays the
-synchronizer's, two CORE_CLK edges after ``rst_n`` rises, and adds no cycle.
-The recovery class is judged after the clock tree and at sign-off, where
-section 10.8 gives its slack.
+unit's loads, was built in trial R1 and taken out again. Recovery meets the
+period without it, and the stage served no function: every unit already
+leaves reset on the same edge, and the line buffers' state is also cleared
+by ``input_ok``. The release therefore stays the synchronizer's, two
+CORE_CLK edges after ``rst_n`` rises, and adds no cycle. The recovery class
+is judged after the clock tree and at sign-off, where section 10.8 gives its
+slack. From release 2.1 the release net is a designed buffer tree
+(section 11.8).
+
+In release 2.0 the release net still carried the design repair's buffers,
+245 ``sg13g2_buf_1`` and three ``sg13g2_buf_2`` up to eleven deep, and the
+latest of its 1,472 clear pins saw the release 5.46 ns after the bypass mux
+at the slow corner (full run 27, extracted). The flow after it builds a tree
+at the clock tree stage, before the clock trees (``flow/reset_tree.tcl``).
+The release net is found from the synchronizer's last register, as the net
+within three cells of logic that reaches the most clear and preset pins
+through buffers. Its buffers go, and the loads are clustered by location,
+the wider side split at each step, into groups of at most eight:
+``sg13g2_buf_4`` over the loads, ``sg13g2_buf_8`` over those and
+``sg13g2_buf_16`` above, each on the load nearest its group's centre. The
+bypass mux is an ``sg13g2_o21ai_1``, which has no larger size, so an
+``sg13g2_buf_16`` beside it drives the tree. Liberty's fanout limit of eight
+holds here as on the clocks, since the design repair would split a larger
+fanout again. A load whose required time is a quarter period or more before
+the median load's hangs on the root net itself: the divider's falling-edge
+register, whose recovery is checked at the falling edge, would otherwise
+keep only about 0.5 ns of its half cycle. The table gives the hold stage
+with parasitics estimated from placement (``make reset-report``); the
+bypass mux's figure includes the inverter in front of it.
+
+=====================================  ==================  ==========================
+Reset release, hold stage              Release 2.0         Tree
+=====================================  ==================  ==========================
+buffers, depth                         248, 11             211, 4
+latest clear pin after the mux, slow   5.683 ns            2.031 ns
+bypass mux, slow / fast                0.457 / 0.191 ns    0.387 / 0.173 ns
+recovery on the tree, slow             +0.143 ns           +1.797 ns (``div_fall_a``)
+removal on the tree, fast              +0.715 ns           +0.971 ns
+=====================================  ==================  ==========================
 
 10.5 SRAM read
 --------------
@@ -1279,8 +1317,28 @@ corner, so a lead of L at the slow corner meets both corners when 0.372 - L
 and 0.115 + L/2 are both under 0.25 ns, that is for L from 0.12 to 0.27 ns.
 The divider therefore clocks its falling-edge register from a point
 ``divider_fall_lead`` ahead of the rising mux's input, counted from the
-same point as release 1.5's 0.109 ns. The measured edges are in section
-10.8.
+same point as release 1.5's 0.109 ns. The measured edges of release 2.0
+are in section 10.8.
+
+Release 2.0 stopped at three trim buffers and a lead of 0.341 ns, which left
+the slow corner 0.014 ns and the fast corner 0.079 ns within the budget. The
+flow after it stops at two, 0.434 ns ahead (``runs/reset-tree-1.rst``). A
+trim buffer is the smallest step: at the hold stage one buffer moved the
+late edge 0.10 ns at the slow corner and 0.045 ns at the fast corner, and
+sizing the two trims up to ``sg13g2_buf_4`` moved it by 0.009 ns. The
+balance of both corners, about 0.06 ns each, lies half a buffer away, so two
+buffers give the slow corner the larger share, where the pad's distortion is
+largest. The table gives the edges at the hold stage, with parasitics
+estimated from placement, which gave full run 27's edges within 0.006 ns.
+
+==========================  ====================  ====================
+OCLK falling edge, hold     Three trims (2.0)     Two trims
+==========================  ====================  ====================
+slow, late / early edges    +0.235 / +0.225 ns    +0.126 / +0.129 ns
+fast, late / early edges    -0.177 / -0.155 ns    -0.222 / -0.195 ns
+duty, slow                  51.04 / 51.00%        50.56 / 50.57%
+duty, fast                  49.22 / 49.31%        49.01 / 49.13%
+==========================  ====================  ====================
 
 10.7 Pipeline figures
 ---------------------
@@ -1355,7 +1413,7 @@ A trim buffer moves the slow corner by about 0.1 ns and the fast corner by
 about 0.045 ns, so one buffer fewer in front of the inverter would leave
 about 0.11 ns at the slow corner and 0.03 ns at the fast corner, a better
 balance. That was measured only after the recorded run's flow had started,
-and it stays an open item of the release. The same database at 117.6 MHz has +1.003 ns of setup at the
+and it stays an open item of the release, which the flow after it takes (section 10.6). The same database at 117.6 MHz has +1.003 ns of setup at the
 slow corner and the hold slack above, in both modes at every corner.
 
 10.9 RTL freeze, outline and release
@@ -1514,9 +1572,15 @@ number. The status collectors (error flags, good-packet count, commit
 deferred) are neither copied nor cleared, so the next status line still
 reports the packets of the blanking before the dropped frame, with those of
 its own. Packets in the blanking while a test runs are parsed and committed
-as at any other time. A frame-start word that reaches the core on the first
-cycle after the window closes starts a frame whose status line reports the
-test.
+as at any other time. A frame-start word reaches the frame-start logic in
+the cycle before the edge at which the status and shadow registers load. It
+is dropped when the window is open in that cycle, that is when the edge is
+one of A + 1 to A + T + 5, and kept from edge A + T + 6 on. A frame-start
+word that reaches the core on the first cycle after the window closes
+therefore starts a frame whose status line reports the test. Every kept
+frame start counts in the frame number and copies and clears the status
+collectors, also for a frame that carries no line and so gives no status
+line of its own.
 
 11.5 Least vertical blanking
 ----------------------------
@@ -1528,10 +1592,14 @@ and 0.6313 at least. Counted from the word on which ``sen_lv`` rose for the
 frame's last line:
 
 1. The last flush row starts 4L words later, and its line-start tick leaves
-   the input FIFO 4.6 to 5.6 core cycles after its edge (section 4.4).
+   the input FIFO 4.6 to 5.6 core cycles after its edge (section 4.4). No
+   flush line start comes later than 4L words after the start of the last
+   line, so a frame without lines that starts after that issues none.
 2. The fused row buffer starts the pass 14 cycles after the tick and counts
-   W + 3 + 8 ticks to the end of its row, one tick a word. The end is seen
-   one cycle later and the test starts on the next edge.
+   W + 3 + 8 ticks to the end of its row, one tick a word, so W + 11 words
+   after the flush row's line-start word. The end is seen one cycle after
+   the last of those ticks reaches the row buffer, and the test starts on
+   the edge after that (edge A).
 3. The window stays open for T + 5 cycles.
 4. The next frame-start word reaches the frame-start logic 3.6 to 4.6 core
    cycles after its edge.
@@ -1623,3 +1691,56 @@ functional access while the test port is           cannot occur, an RTL
 selected                                           assertion in each collar
                                                    checks it
 =================================================  ===========================
+
+11.8 Floorplan and clocks
+-------------------------
+
+The collars stand beside the macros' pin edges, next to the read registers,
+where the placer puts them by their connections. Synthesis keeps each
+collar's registers apart (``flow/1_synth.tcl``): their inputs are the same
+broadcast, and Yosys had merged the ten copies of each into one register
+that would have driven the test port of every macro across the die.
+
+The new logic adds 2,275 logic cells and 337 registers at synthesis, and
+33,770 um2 of cell area (``flow/reports/1_synth_cells.txt`` of release 2.0
+against release 2.1), so the outline is fixed again at 52% from the start,
+by the rule of section 8.2. The core keeps its height, and its width grows by
+the free area that the estimated cell area needs. The table gives the
+figures.
+
+==============================================  ==================  =====================
+Figure                                          Value               Source
+==============================================  ==================  =====================
+Cell area, final, release 2.0                   784,964 um2         full run 27
+Cell area added, estimate                       about 45,000 um2    synthesis x 1.3
+Free area at 52%                                about 1,596,000 um2
+Core width                                      2040.5 um           from 1971.8 um
+Die                                             2730.9 x 2160.0 um  from 2662.1 um
+Cell area at global route                       832,035 um2         trial T2
+Utilization at global route                     52.1%               trial T2
+==============================================  ==================  =====================
+
+The pins, pad edges and pad order are release 2.0's. The north and south
+edges hold 26 pad sites instead of 25, so ``flow/2_floorplan.tcl`` places
+their pads again in the same order, ``core_clk`` still on the site over the
+corridor, and the supply sources of the sign-off configurations are those of
+the new ring (``scripts/supply_sources.tcl``).
+
+The first trial on this outline (T1, ``runs/memtest-1.rst``) read the
+congestion at the collars and the SRAM read path after the clock tree. Global
+routing had no overflow, with the busiest GCells along the macros' pin edges
+and in the corridor, as in release 2.0. The read path had +0.033 ns after
+the tree and +0.002 ns at global route, the macros' test pins cost it
+nothing, since they load neither ``A_DOUT`` nor the read registers' inputs,
+and the collar cells did not move the read registers from their pins. The
+shortfall against release 2.0 came from the clock. The tree had given
+``A_CLK`` and ``A_BIST_CLK`` a leaf buffer each, trimmed apart, and
+``u_raw0`` stood only 0.098 ns ahead of its read registers. Both pins now
+share one leaf (``flow/clock_gates.tcl``) and the advance target is
+0.18 ns, so the pins end 0.13 to 0.21 ns ahead (trial T2: +0.104 ns after
+the tree, +0.088 ns at global route). The test port therefore stays on the
+macros' own ``A_BIST_*`` pins, and the fallback of a select on the
+functional pins was not built.
+
+The core reset's release net is a designed tree (section 10.4), and the
+divider's trim keeps both OCLK edges inside their budget (section 10.6).

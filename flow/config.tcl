@@ -76,7 +76,7 @@ set edge_sites     19
 set die_height     [expr {2 * ($pad_offset + $pad_depth) + $edge_sites * $pad_pitch}]
 # Width fixed again by 52% utilization of the free core area, on the cell
 # area of the released flow (specification 8.2)
-set die_width      [setting DIE_WIDTH 2662.1]
+set die_width      [setting DIE_WIDTH 2730.9]
 
 # Core ring stands between the pad row and the core edge
 set core_gap       25.0
@@ -190,6 +190,15 @@ set setup_margin       0.05
 set hold_margin        0.08
 set shift_sdc          [setting SHIFT_SDC constraints/shift.sdc]
 
+# Core reset release: the repair buffers behind the synchronizer's bypass mux
+# give way to a tree clustered by location, from the leaves up. Liberty's
+# fanout limit of 8 holds on this net too, since repair_design would split
+# anything larger again.
+set reset_sync_register u_core/u_core_rst_sync/sync_stage2_reg
+set reset_tree_buffers  {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set reset_root_buffer   sg13g2_buf_16
+set reset_tree_fanout   8
+
 # Clock gates are split so that each copy clocks at most this many registers
 # and drives them itself (0.26 ns slew into 39 fF at the slow corner).
 # Ungated registers get a leaf buffer of about the same delay per group.
@@ -222,15 +231,18 @@ set clock_trim_tolerance 0.08
 set clock_trim_limit     4
 
 # SRAM clock pins stand ahead of their read registers by this much, within
-# the spread of the leaves (specification 7)
-set sram_clock_advance   0.15
+# the spread of the leaves (specification 7). One trim buffer is about
+# 0.1 ns, so pins end 0.05 ns either side of it.
+# Raised from 0.15 ns when trial T1 of release 2.1 left u_raw0 at 0.098 ns
+# ahead and its read at +0.002 ns at global route.
+set sram_clock_advance   0.18
 
-# OCLK's falling edge came 0.372 ns late at the slow corner and 0.115 ns
-# early at the fast corner in full run 24, with the falling registers' clock
-# 0.109 ns ahead of the rising registers'. At 7.5 ns either error may be
-# 0.25 ns. This lead moves the edge about 0.2 ns earlier at the slow corner
-# and half that at the fast corner (specification 10.6).
-set divider_fall_lead    0.30
+# OCLK's falling edge came 0.236 ns late at the slow corner and 0.171 ns
+# early at the fast corner in full run 27, led by 0.341 ns with three trim
+# buffers, against 0.25 ns allowed either way. A trim buffer moves the slow
+# corner by about 0.1 ns and the fast corner by 0.045 ns, so the trims stop
+# at or above this lead: two buffers, 0.44 ns (specification 10.6).
+set divider_fall_lead    0.38
 
 # ----------------------------------------------------------------------------
 # 7 Routing

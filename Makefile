@@ -278,6 +278,24 @@ scan-sim:
 reset-sim:
 	$(PYTHON) scripts/reset_x.py $(SIM_ARGS) --out $(SIM_DIR)/reset_x
 
+# Memory self-test from the pins with a stuck-at 0, a stuck-at 1 and a
+# transition fault in one cell of a raw, a fused and a weight macro's model,
+# and once without a fault. FAULTS_CASE names a file of runs in place of the
+# standard ten, and FAULTS_RTL=1 runs the RTL in Verilator.
+.PHONY: memtest-faults
+
+FAULTS_CASE ?=
+FAULTS_RTL  ?=
+FAULTS_JOBS ?= 4
+FAULTS_DIR   = $(SIM_DIR)/memtest_faults$(if $(FAULTS_RTL),_rtl)$(if $(FAULTS_CASE),_$(basename $(notdir $(FAULTS_CASE))))
+
+memtest-faults:
+	$(PYTHON) scripts/memtest_faults.py $(if $(FAULTS_RTL),--rtl,$(SIM_ARGS)) --jobs $(FAULTS_JOBS) \
+	  $(if $(FAULTS_CASE),--case $(FAULTS_CASE)) --out $(FAULTS_DIR)
+
+# The fault simulation's bad input is a run list
+CASE_EXCLUDES += --exclude='bad_memtest_faults_*'
+
 # ============================================================================
 # Timing, area and current density checks
 # ============================================================================

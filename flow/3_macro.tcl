@@ -55,7 +55,7 @@ set column_1 [expr {$column_0 + $large_width + $clock_corridor}]
 # Turned weight macros stand one above the other east of the macro columns,
 # pin edges facing west across the register gap into channel A's east end.
 set stack_end     [expr {$column_1 + $large_width}]
-set weight_column [expr {$stack_end + $weight_gap}]
+set weight_column [expr {$core_x1 - $east_strip_width - $halo_other - $small_height}]
 set weight_0_top  $row_n_top
 set weight_1_top  [expr {$weight_0_top - $small_width - $weight_stack_gap}]
 

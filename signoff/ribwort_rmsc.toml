@@ -71,8 +71,8 @@ sources.VSS = [["TopMetal2", 611.65, 1847.20], ["TopMetal2", 1571.65, 1847.20], 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_core.u_capture.read_gray[*]_reg", "u_core.u_capture.write_gray[*]_reg",
-          "u_core.u_capture.read_binary[3]_reg", "u_core.u_capture.write_binary[3]_reg"]
-reason = "input FIFO pointers in Gray code, each bit into a two-register synchronizer of the other domain; a Gray pointer's top bit equals its binary count's, and synthesis keeps one register for both, under either name"
+          "u_core.u_capture.read_*[3]_reg", "u_core.u_capture.write_*[3]_reg"]
+reason = "input FIFO pointers in Gray code, each bit into a two-register synchronizer of the other domain; a Gray pointer's top bit equals its binary count's, and synthesis keeps one register for both, under either name, which the [3] entries match"
 
 [[crossing]]
 scheme = "qualified"

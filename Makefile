@@ -240,7 +240,8 @@ signoff-function-117:
 
 # The whole sign-off: the flow to GDS and the views, the grade's sign-off,
 # the same die's timing at 117.6 MHz, and the project's own checks and
-# simulations on the final database. Every part runs, and the target fails
+# simulations on the final database, the memory test's fault simulation
+# among them. Every part runs, and the target fails
 # if any of them does.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run
 SIGNOFF_ARGS ?=
@@ -254,6 +255,7 @@ signoff: views
 	$(MAKE) pipeline-figures || status=1; \
 	$(MAKE) scan-sim || status=1; \
 	$(MAKE) reset-sim || status=1; \
+	$(MAKE) memtest-faults || status=1; \
 	exit $$status
 
 # ============================================================================

@@ -55,7 +55,7 @@ set column_1 [expr {$column_0 + $large_width + $clock_corridor}]
 # Turned weight macros stand one above the other east of the macro columns,
 # pin edges facing west across the register gap into channel A's east end.
 set stack_end     [expr {$column_1 + $large_width}]
-set weight_column [expr {$core_x1 - $east_strip_width - $halo_other - $small_height}]
+set weight_column [expr {$stack_end + $weight_gap}]
 set weight_0_top  $row_n_top
 set weight_1_top  [expr {$weight_0_top - $small_width - $weight_stack_gap}]
 
@@ -169,9 +169,10 @@ foreach {bottom top} [list \
 }
 
 # The strip along the east pads beside the weight macros is kept for the
-# output banks, which are placed before global placement.
-set strip [odb::dbBlockage_create $block [um [expr {$weight_end + $halo_other}]] [um $weight_floor] \
-  [um $core_x1] [um $core_y1]]
+# output banks, which are placed before global placement. Any width between
+# it and the weight macros' halo is logic area.
+set strip_x0 [expr {max($weight_end + $halo_other, $core_x1 - $east_strip_width)}]
+set strip [odb::dbBlockage_create $block [um $strip_x0] [um $weight_floor] [um $core_x1] [um $core_y1]]
 $strip setSoft
 
 write_checkpoint 3_macro

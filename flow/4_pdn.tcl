@@ -38,9 +38,11 @@ add_pdn_stripe -grid core_grid -layer TopMetal1 -width $mesh_width -pitch $mesh_
   -offset $mesh_offset -extend_to_core_ring
 
 # TopMetal2 carries no signals and has no via stack below TopMetal1, so
-# its stripes are wider than TopMetal1's and at half the pitch at no cost in
-# routing tracks
-set top_mesh_width 6.0
+# its stripes stand at half TopMetal1's pitch at no cost in routing tracks.
+# They stay under 2.5 um wide: wider ones need 5 um from every other
+# TopMetal2 shape along a 50 um run (TM2.bR), which the weight macros' grid
+# in the gap between them did not leave (4.04 um, full run 29).
+set top_mesh_width $mesh_width
 set top_mesh_pitch [expr {$mesh_pitch / 2}]
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width $top_mesh_width -pitch $top_mesh_pitch \
   -offset $mesh_offset -extend_to_core_ring

@@ -105,14 +105,14 @@ set scan_equivalents {
 # ----------------------------------------------------------------------------
 
 # Region widths are the plan's minimums: the macro script stops on any
-# region that comes out narrower. The east strip beside the weight macros is
-# built at east_strip_width, and the register gap takes the rest of the
-# core's width, since channel A's east end is the most crowded part of the
-# core (runs/floorplan-5.rst). The strip is a soft blockage, so width left
-# there would hold no logic and move the output stage away from the spare
-# groups.
+# region that comes out narrower. The register gap is built 40 um wider than
+# its minimum, since channel A's east end is the most crowded part of the
+# core (runs/floorplan-5.rst). Only the east_strip_width next to the core
+# edge is kept for the output stage. Kept whole, the wider strip of release
+# 2.1 held no logic and left its pad drives 385 um from a spare group.
 set west_band        60.0
 set clock_corridor   50.0
+set weight_gap       112.0
 set east_strip_width 50.1
 set weight_gap_min   72.0
 set weight_stack_gap 24.0

@@ -36,23 +36,27 @@ u_fused1     511   1    stuck-at 0, stuck-at 1, fall
 u_weight1    255   31   stuck-at 0, stuck-at 1, rise
 ===========  ====  ===  =============================
 
-Three designs ran the same ten runs at commit 5af9fee, on a machine shared
-with other jobs.
+Three designs of the main line ran the same ten runs at commit 8e26a0d, on
+a machine shared with other jobs. The time is that of all ten runs, four at a
+time.
 
-==========================  ============================  =========  ========  ==========
+==========================  ============================  =========  ========  =======
 Design                      Built by                      Simulator  Passed    Time, s
-==========================  ============================  =========  ========  ==========
-Final netlist, 8_final.v    ``make final NUM_CORES=4``    Icarus     10 of 10  233.5
-Synthesized, 1_synth.v      ``make synth NUM_CORES=4``    Icarus     10 of 10  70.2
-RTL, design_133.json        --                            Verilator  10 of 10  7.2
-==========================  ============================  =========  ========  ==========
+==========================  ============================  =========  ========  =======
+Final netlist, 8_final.v    ``make final NUM_CORES=4``    Icarus     10 of 10  282.8
+Synthesized, 1_synth.v      the same, first stage         Icarus     10 of 10  77.2
+RTL, design_133.json        --                            Verilator  10 of 10  0.4
+==========================  ============================  =========  ========  =======
 
-Both netlists were built for this record from the RTL of a5f1b40, which is
-unchanged at 5af9fee. The time is that of all ten runs, four at a time.
-The netlists were prepared as for the scan shift simulation, with flop and
-latch outputs delayed by 0.1 ns. The final netlist ran as ``make
-memtest-faults``, the synthesized one with ``SIM_NETLIST=build/flow/1_synth.v``
-and the RTL with ``MEMTEST_RTL=1``.
+Both netlists were built for this record at 8e26a0d, whose synthesis keeps
+each collar's registers. The netlists were prepared as for the scan shift
+simulation, with flop and latch outputs delayed by 0.1 ns. The final netlist
+ran as ``make memtest-faults``, the synthesized one with
+``SIM_NETLIST=build/flow/1_synth.v`` and the RTL with ``FAULTS_RTL=1``, whose
+Verilator build of about 7 s was already made. An earlier final netlist,
+built at 5af9fee from the RTL of a5f1b40, which is the RTL of 8e26a0d but
+synthesized with the ten collars' equal registers merged, passed the same
+ten runs in 233.5 s with the same words.
 
 2 Results
 =========
@@ -65,51 +69,55 @@ the RTL gave the same word 9 and word 10 in every run.
 =============  ===========  =====  ====  ===  ======  ========  =======  =======  ======
 Run            Macro        Fault  Word  Bit  Word 9  Expected  Word 10  Time, s  Result
 =============  ===========  =====  ====  ===  ======  ========  =======  =======  ======
-fault_free     --           none   --    --   0xC00   0xC00     0        76.6     PASS
-raw2_sa0       u_raw2       sa0    300   62   0xC04   0xC04     0        108.1    PASS
-raw2_sa1       u_raw2       sa1    300   62   0xC04   0xC04     0        97.4     PASS
-raw2_rise      u_raw2       rise   300   62   0xC04   0xC04     0        70.6     PASS
-fused1_sa0     u_fused1     sa0    511   1    0xC20   0xC20     0        75.8     PASS
-fused1_sa1     u_fused1     sa1    511   1    0xC20   0xC20     0        72.5     PASS
-fused1_fall    u_fused1     fall   511   1    0xC20   0xC20     0        96.4     PASS
-weight1_sa0    u_weight1    sa0    255   31   0xE00   0xE00     0        86.2     PASS
-weight1_sa1    u_weight1    sa1    255   31   0xE00   0xE00     0        82.0     PASS
-weight1_rise   u_weight1    rise   255   31   0xE00   0xE00     0        61.2     PASS
+fault_free     --           none   --    --   0xC00   0xC00     0        60.9     PASS
+raw2_sa0       u_raw2       sa0    300   62   0xC04   0xC04     0        102.6    PASS
+raw2_sa1       u_raw2       sa1    300   62   0xC04   0xC04     0        111.4    PASS
+raw2_rise      u_raw2       rise   300   62   0xC04   0xC04     0        91.8     PASS
+fused1_sa0     u_fused1     sa0    511   1    0xC20   0xC20     0        79.4     PASS
+fused1_sa1     u_fused1     sa1    511   1    0xC20   0xC20     0        140.2    PASS
+fused1_fall    u_fused1     fall   511   1    0xC20   0xC20     0        82.2     PASS
+weight1_sa0    u_weight1    sa0    255   31   0xE00   0xE00     0        103.8    PASS
+weight1_sa1    u_weight1    sa1    255   31   0xE00   0xE00     0        81.0     PASS
+weight1_rise   u_weight1    rise   255   31   0xE00   0xE00     0        92.5     PASS
 =============  ===========  =====  ====  ===  ======  ========  =======  =======  ======
 
 Bits 11 and 10 are set in every run, as section 11.6 gives for the first
 status line after a test, and bits 9:0 hold exactly the faulty macro's bit,
-or none. Frame 1's status line left at 108,753.85 ns in every netlist run and at 108,753.75 ns
-in every RTL run.
-Each run simulates about 109 us, 14,500 CORE_CLK cycles, of which 10,245 are
-the test window.
+or none. Frame 1's status line left at 108,753.85 ns in every netlist run
+and at 108,753.75 ns in every RTL run. Each run simulates about 109 us,
+14,500 CORE_CLK cycles, of which 10,245 are the test window.
 
 3 Failure seen
 ==============
 
 ``tests/cases/bad_memtest_faults_none.txt`` holds one fault-free run that
 expects the fail bit of ``u_raw2``. The run
-``make memtest-faults MEMTEST_CASE=tests/cases/bad_memtest_faults_none.txt``
-failed on the final netlist with exit code 2 and these lines::
+``make memtest-faults FAULTS_CASE=tests/cases/bad_memtest_faults_none.txt``
+failed on the final netlist of 8e26a0d with exit code 2 and these lines::
 
    Run              Macro      Fault Word Bit  Word 9  Expected Word 10    Time  Result
-   none_raw2        -          none     -   -  0xc00   0xc04    0x000    72.0 s  FAIL
+   none_raw2        -          none     -   -  0xc00   0xc04    0x000   106.1 s  FAIL
    none_raw2: frame 1 status word 9 0xc00, expected 0xc04
 
-   build 3.8 s, all 75.9 s
+   build 3.6 s, all 109.8 s
    memtest_faults: FAIL
 
 It failed in the same way with ``SIM_ODB=build/flow/8_final.odb``, whose
-netlist OpenROAD wrote first, and with ``MEMTEST_RTL=1``. A missing netlist
+netlist OpenROAD wrote first, and with ``FAULTS_RTL=1``. A missing netlist
 fails the target with ``memtest_faults: FAIL: build/flow/none.v is missing``.
 
 4 Limits
 ========
 
-* The final netlist was built for this record and judged by no sign-off. ``make signoff`` does not run the target.
+* The final netlist was built for this record and judged by no sign-off.
+  ``make signoff`` does not run the target.
 * The netlists run at zero delay apart from the 0.1 ns flop outputs, without
   parasitics or the SRAM's own timing.
 * One cell in three of the ten macros is faulted, with ``INJECT`` at 15. The
   other seven macros carry no fault here.
+* Each fault is found in the solid background. A collar that ran the solid
+  background twice would still set its bit for all nine faults, and one that
+  wrote and expected 0 in every element for the stuck-at 1 faults alone. The
+  bench's surviving collar mutants were not run against faulty macros.
 * Frame 1 never meets the test window, so the dropped-frame count is seen
   only at 0.

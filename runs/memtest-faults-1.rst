@@ -110,7 +110,9 @@ fails the target with ``memtest_faults: FAIL: build/flow/none.v is missing``.
 ========
 
 * The final netlist was built for this record and judged by no sign-off.
-  ``make signoff`` does not run the target.
+  ``make signoff`` runs the target from a84c261 on, on its own final
+  netlist. The floorplan and grid changes of d8a53bc, which leave the RTL and
+  synthesis alone, came after this build and were not run here.
 * The netlists run at zero delay apart from the 0.1 ns flop outputs, without
   parasitics or the SRAM's own timing.
 * One cell in three of the ten macros is faulted, with ``INJECT`` at 15. The

@@ -169,10 +169,9 @@ foreach {bottom top} [list \
 }
 
 # The strip along the east pads beside the weight macros is kept for the
-# output banks, which are placed before global placement. Any width between
-# it and the weight macros' halo is logic area.
-set strip_x0 [expr {max($weight_end + $halo_other, $core_x1 - $east_strip_width)}]
-set strip [odb::dbBlockage_create $block [um $strip_x0] [um $weight_floor] [um $core_x1] [um $core_y1]]
+# output banks, which are placed before global placement.
+set strip [odb::dbBlockage_create $block [um [expr {$weight_end + $halo_other}]] [um $weight_floor] \
+  [um $core_x1] [um $core_y1]]
 $strip setSoft
 
 write_checkpoint 3_macro

@@ -107,9 +107,9 @@ set scan_equivalents {
 # Region widths are the plan's minimums: the macro script stops on any
 # region that comes out narrower. The register gap is built 40 um wider than
 # its minimum, since channel A's east end is the most crowded part of the
-# core (runs/floorplan-5.rst). Only the east_strip_width next to the core
-# edge is kept for the output stage. Kept whole, the wider strip of release
-# 2.1 held no logic and left its pad drives 385 um from a spare group.
+# core (runs/floorplan-5.rst). The output stage needs east_strip_width of
+# the strip beside the weight macros, and spare groups may stand in the rest
+# of it, which release 2.1's wider outline left 118.7 um wide.
 set west_band        60.0
 set clock_corridor   50.0
 set weight_gap       112.0

@@ -45,7 +45,12 @@ proc spare_far_zones {block} {
   return $boxes
 }
 
+# The east strip is an obstacle only within east_strip_width of the core
+# edge, where the output stage stands. The rest of a wider strip holds no
+# logic, and spare groups there keep the pad drives within reach.
 proc spare_obstacles {block} {
+  global east_strip_width
+  set core_x1 [dbu [[$block getCoreArea] xMax]]
   set boxes [spare_corridors $block]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -55,7 +60,11 @@ proc spare_obstacles {block} {
   }
   foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
-    lappend boxes [list [dbu [$box xMin]] [dbu [$box yMin]] [dbu [$box xMax]] [dbu [$box yMax]]]
+    set x0 [dbu [$box xMin]]
+    if {[$blockage isSoft] && abs([dbu [$box xMax]] - $core_x1) < 0.01} {
+      set x0 [expr {max($x0, $core_x1 - $east_strip_width)}]
+    }
+    lappend boxes [list $x0 [dbu [$box yMin]] [dbu [$box xMax]] [dbu [$box yMax]]]
   }
   return $boxes
 }

@@ -2,9 +2,9 @@
 .. full-29.rst : release 2.1, first full runs
 .. ============================================================================
 
-======================================
-Release 2.1: full runs 29 and 30
-======================================
+============================================
+Release 2.1: full runs 29, 30 and 31
+============================================
 
 1 Full run 29
 =============
@@ -71,12 +71,30 @@ estimate to +0.04 ns, but full run 29's DRC result arrived before the run
 ended and needed a new grid, so the run was stopped in its first ECO
 round.
 
-3 Fix
+3 Full run 31
+=============
+
+Full run 31 (``d8a53bc``, a clean checkout, ``SIGNOFF_ARGS=--record``) put
+the register gap back at 112 um and kept only the east 50.1 um of the strip
+as a soft blockage, so the other 68.6 um were logic area. The spares passed
+at placement (331 um worst in the strip), and the TopMetal2 strap between
+the weight macros stood 5.84 um from the nearest 2.2 um stripe. After the
+clock tree the memory test's start logic had -0.606 ns: the weight rows'
+enable register drove ``access_done`` through a ``sg13g2_nand4_1`` and a
+``sg13g2_nor4_2`` into 0.085 pF each, over the new logic band, before any
+repair buffer. Global routing then stopped:
+
+.. code-block:: text
+
+   Metal5          758717         96684           12.74%             1 /  0 /  7
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+4 Fix
 =====
 
-The register gap is back at 112 um and only the east 50.1 um of the strip
-is a soft blockage, so the rest of it is logic area and holds spare groups.
-On full run 31's placement the worst cell of the corridor and strip stands
-335.2 um from a group, and the worst logic cell 188.2 um. The TopMetal2
-mesh stripes are 2.2 um wide at 37.8 um, and the strap between the weight
-macros stands 5.84 um from the nearest one.
+The floorplan is full run 29's again, the whole strip a soft blockage.
+Only the spare plan changed: a spare group may stand in the strip beyond
+``east_strip_width`` (50.1 um) from the core edge, where no logic is placed.
+On full run 32's placement 52 groups stand, four of them in the strip, the
+worst cell of the corridor and strip is 331.4 um from a group and the worst
+logic cell 189.6 um. The TopMetal2 mesh stays 2.2 um wide at 37.8 um.

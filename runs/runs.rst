@@ -73,6 +73,9 @@ reset-tree T2              (trial)  hold      +0.075      0.000   +0.080  --    
 memtest-grid-1, self-test  8bd2d6f  IR        --          --      --      --         --   --
 memtest-1 T1, outline      bf9179d  groute    +0.002      0.000   +0.118  0          --   --
 memtest-1 T2               (trial)  groute    +0.027      0.000   +0.166  0          --   832,035
+full-29, 2.1 first         f25e860  sign-off  +0.110      --      +0.065  0          1    849,244
+full-30, wide reg. gap     a84c261  route     -0.184      -1.15   -0.06   0          --   --
+full-31, strip as logic    d8a53bc  groute    -0.606      -8.59   --      7          --   --
 =========================  =======  ========  ==========  ======  ======  =========  ===  =========
 
 The records:
@@ -216,6 +219,9 @@ The records:
   T8 and the changed grid, the access rate with its figures at both grades,
   and the check's bad input, with ``memtest-grid-1-map.png`` and
   ``memtest-grid-1-after-map.png``.
+* ``full-29.rst``: full runs 29 to 31 of release 2.1, the crossing names,
+  the TopMetal2 spacing next to the weight macros' grid, the spare reach in
+  the east strip, and the two floorplans tried for it.
 * ``memtest-1.rst``: the first trials of release 2.1 on the new outline,
   through global route: congestion at the collars and the SRAM read path
   (T1), then one clock leaf a macro and an advance of 0.18 ns (T2), with

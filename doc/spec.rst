@@ -1786,3 +1786,36 @@ functional pins was not built.
 
 The core reset's release net is a designed tree (section 10.4), and the
 divider's trim keeps both OCLK edges inside their budget (section 10.6).
+
+11.9 Power grid under the test
+------------------------------
+
+At the full rate every macro takes one access a cycle, five reads and five
+writes a word. By the kit's typical Liberty the test port's mean access
+energy is 74.46 pJ for a 512x64 macro and 29.73 pJ for a 256x32 macro, so
+the ten macros draw 655.1 pJ a cycle, 87.35 mW at 133.33 MHz and 77.04 mW
+at 117.6 MHz, against 0.86 mW in the workload. These macro figures rest on
+the typical Liberty alone and are estimates.
+
+``scripts/memtest_grid.py`` solves the static IR drop of both supplies with
+that macro power and the rest of the core at its workload power, and judges
+every grid shape against the LEF's DC current limits, as the workload check
+does (``runs/memtest-grid-1.rst``). On release 2.0's grid the test put the
+Metal1 rails of the west band, which ran out to the core ring with a via
+stack at each end and fed the ring's current into the mesh, at 163.0% of
+the limit at 133.33 MHz. Half the rate (112.4%) or two groups of macros
+(106.8% and 118.0%) still passed it. The grid was therefore strengthened
+and the test kept at the full rate:
+
+* The Metal1 rails end at the core edge and take their current from the
+  mesh alone.
+* The TopMetal2 stripes stand at half TopMetal1's pitch, 37.8 um, 2.2 um
+  wide. Wider TopMetal2 stripes (6.0 um, 23.0% under the test in full run
+  29) need 5 um from any TopMetal2 shape along a 50 um run, which the strap
+  between the weight macros does not leave.
+
+No signal layer loses a track, since the TopMetal layers carry no signals
+and the change removes via stacks rather than adding them. The
+``memtest_grid`` step of ``make checks`` repeats the computation on the
+release's final database at both grades and fails above the limit, and
+section 11.10 gives its figures.

@@ -407,8 +407,11 @@ wider. 40 um of that goes to the register gap, because the east end of
 channel A holds the fusion, the weight filter and the fused write path and
 is the most crowded part of the core (runs/floorplan-5.rst), and the rest,
 68.6 um of it from release 2.1's wider outline, to the east strip and the
-east region, where the output stage and channel B's east end take it. The
-other regions follow from these.
+east region. The strip beside the weight macros stays a soft blockage. The
+output stage takes its east 50.1 um, and spare groups stand in the rest
+(section 6.1). Given to logic instead, that part overflowed Metal5 at
+global route in full run 31 (runs/full-29.rst). The other regions follow
+from these.
 
 =======================================  ========  ========  ==============================================
 Region                                   Minimum   Built     Sized by
@@ -522,13 +525,17 @@ The groups stand on a lattice of 10 by 8 cells over the core (197.2 um by
 piece of it that lies in the logic regions (both channels, the west band,
 the register gap and the east region) and is at least 20 um wide and high,
 at the free point nearest the piece's centroid. The corridor, between the
-macro columns outside the channels, and the east strip get none. They hold
-the CORE_CLK trunk, the reset and repair buffers and the scripted output
-stage and divider. In trial S1 (``runs/tapeout-base-1.rst``), which put
-groups there, the spare registers stretched the leaf trees of the CORE_CLK
-taps, and the latest leaf arrived 0.26 ns later at the clock tree stage.
-The layout gives 48 groups of 960 cells and 14,718 um2, 1.0% of the free
-core. Distance is measured from a cell's centre to the centre of the
+macro columns outside the channels, and the east 50.1 um of the east strip
+get none. They hold the CORE_CLK trunk, the reset and repair buffers and
+the scripted output stage and divider. In trial S1
+(``runs/tapeout-base-1.rst``), which put groups there, the spare registers
+stretched the leaf trees of the CORE_CLK taps, and the latest leaf arrived
+0.26 ns later at the clock tree stage. Release 2.1's strip is 118.7 um
+wide, and the part of it beyond 50.1 um from the core edge, which holds no
+logic, takes groups, since without them its pad drives stood up to 385 um
+from a group (full run 29). The layout gives 52 groups of 1,040 cells, four
+of them in the strip (full run 32), against 48 groups of 960 cells and
+14,718 um2, 1.0% of the free core, on release 2.0's outline. Distance is measured from a cell's centre to the centre of the
 nearest group, along x plus y. Every cell of the logic regions has a group
 within 200 um, and every cell of the corridor and the east strip within
 360 um.

@@ -1826,3 +1826,36 @@ and the change removes via stacks rather than adding them. The
 ``memtest_grid`` step of ``make checks`` repeats the computation on the
 release's final database at both grades and fails above the limit, and
 section 11.10 gives its figures.
+
+11.10 Results
+-------------
+
+Full run 32, ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` from a clean
+checkout of ``5884237``, gives the figures below at speed grade 133. The
+sign-off command gave SIGNOFF OPEN with 26 checks passed and the two
+``tool:`` rows of ``signoff/pending`` open, and the same database passed
+its eight timing checks at 117.6 MHz.
+
+==============================================  ===============================
+Figure                                          Full run 32
+==============================================  ===============================
+Setup, slow / typical / fast                    +0.121 / +1.581 / +2.289 ns
+Hold, slow / typical / fast                     +0.220 / +0.130 / +0.063 ns
+Reset release tree                              258 buffers, 5 deep, latest
+                                                clear pin 2.198 ns after the
+                                                bypass mux (slow)
+Recovery / removal on the tree                  +1.683 ns slow / +0.844 ns
+                                                fast
+``A_BIST_EN``, bounded path                     met at every corner
+Window at the pins (bench)                      10,244 cycles, 10,245 within
+                                                the tolerance of 2.6 cycles
+Grid, workload / test at 133.33 / 117.6 MHz     20.0% / 50.8% / 44.8% of the
+                                                current limit
+IR drop under the test, 133.33 MHz              1.55% VDD, 1.31% VSS
+Clock network power, workload, 133.33 MHz       28.92 mW, over 27.2 mW
+==============================================  ===============================
+
+The clock network power passes its limit, because the spare groups of the
+east strip (section 6.1) stretched the east tap's leaf trees and the leaf
+trim followed them with 2,384 buffers. It stands open in
+``signoff/pending``, and release 2.1 is not made from this run.

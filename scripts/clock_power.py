@@ -149,10 +149,15 @@ def read_instances(path):
     return power
 
 
+# The timer's warnings on the SDC come before the data and are passed on
+STA_WARNING = re.compile(r"\[WARNING STA-\d+\] .+")
+
+
 def read_groups(path):
     """Sign-off groups by instance, and (source, period ns, registers) of each clock."""
     groups = {}
     clocks = []
+    warnings = []
     finished = False
     for number, line in enumerate(path.read_text().splitlines(), 1):
         if match := re.fullmatch(r"GROUP (\w+) (\S+)", line):
@@ -161,10 +166,14 @@ def read_groups(path):
             clocks.append((match[1], float(match[2]) * 1e9, int(match[3])))
         elif line == "SCRIPT FINISHED":
             finished = True
+        elif STA_WARNING.fullmatch(line) and not groups and not clocks:
+            warnings.append(line)
         elif line.strip():
             raise ClockPowerError(f"{path} line {number} not understood: {line[:80]}")
     if not finished:
         raise ClockPowerError(f"{path} has no SCRIPT FINISHED, the sign-off grouping did not end")
+    for line in warnings:
+        print(f"clock_power: note: {path.name}: {line}")
     return groups, clocks
 
 

@@ -18,6 +18,11 @@ Metal5. `runs/full-27-clock.png` shows the register clock arrivals with the
 spare groups and the PCLK_IN capture tree, `runs/full-27-congestion.png` the
 global route congestion, and `runs/full-27-place.png` the placement by unit.
 
+The main line holds the work of release 2.1, a self-test of the ten SRAM
+macros (section "Release 2.1 in progress" below). It is not released: its
+recorded run, full run 32, misses the clock network power limit, so
+release 2.0 stays the current part.
+
 Release 2.0 (commit `bea223a`, notes in `doc/release.rst`, section 1) is
 speed grade 133: a new die with every layer built from the main line, on the
 pins, pad edges and pad order of release 1.5, so a board laid out for
@@ -183,6 +188,65 @@ Every limit and goal of the table above is met in full run 27. Open:
 * Test patterns are not generated, since no ATPG runs here; the scan shift
   simulation covers the chains.
 * Only `NUM_CORES=8` has been shown to repeat a whole run.
+
+## Release 2.1 in progress
+
+Release 2.1 adds a March C- self-test of the ten SRAM macros, two data
+backgrounds at one access per macro and cycle, requested by a configuration
+packet (`MEM_TEST`, address 0x008) and reported in status words 9 and 10
+(specification 11, interface datasheet 9, integration notes 5). It is a new
+die, 2730.9 x 2160 um, on release 2.0's pins, pad edges and pad order. The
+test takes 10,245 CORE_CLK cycles (76.8 us at 133.33 MHz) and needs a
+vertical blanking of 4L + `WIN_WIDTH` + 6,498 words after the start of a
+frame's last line, 7.83 line periods at 1080p30, to drop no frame.
+
+Full run 32 (`make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` from a clean
+checkout of `5884237`) gave SIGNOFF OPEN on `signoff/ribwort_rmsc_133.toml`
+with 26 checks passed and two `tool:` rows open, `routing:top_layer` as in
+release 2.0 and the mutant bar of all modules (below). The same database
+passed all eight timing checks at 117.6 MHz. The table gives its figures.
+
+| Target | Required | Full run 32 |
+|---|---|---|
+| Setup, slow / typical / fast | >= 0 | +0.121 / +1.581 / +2.289 ns |
+| Hold, slow / typical / fast | >= 0 | +0.220 / +0.130 / +0.063 ns |
+| CORE_CLK skew, slow / fast | 0.6 ns | 0.596 / 0.240 ns |
+| CORE_CLK insertion, slow / fast | 3.5 ns | 3.166 / 1.358 ns |
+| OCLK duty, slow / fast (late edges) | 48.89% to 51.11% | 51.06% / 49.19% |
+| Serializer switching spread, slow | 1.0 ns | 0.876 / 0.864 ns |
+| Utilization | 52% within one point | 52.8% |
+| Spare reach, logic / corridor and strip | 200 / 360 um | 189.6 / 331.4 um |
+| Static IR drop, workload | 3% | 0.60% |
+| Grid current density, workload / test at 133.33 MHz / 117.6 MHz | 100% | 20.0% / 50.8% / 44.8% |
+| IR drop under the test, VDD / VSS, 133.33 MHz | 3% | 1.55% / 1.31% |
+| Clock network power, 133.33 MHz | 27.2 mW | 28.92 mW, missed |
+| Memory test window at the pins | 10,245 cycles | 10,244 (tolerance 2.6 cycles) |
+| Memory test fault simulation | 10 runs | 10 pass (`make memtest-faults`) |
+| Mutants, all / control | 85% / 70% | 83.3% / 70%, `tool:` row |
+| Coverage, lines / branches | 90% | 100% / 99.4% |
+| Scan shift, five chains | every chain | 1,764 / 1,765 / 1,765 / 1,765 / 180, no mismatch |
+
+Open in release 2.1:
+
+* Clock network power is 28.92 mW against 27.2 mW. Four spare groups stand
+  in the wide east strip, which the new outline left beyond the output
+  stage, so that the pad drives there keep their spare reach. Their
+  registers stretched the east tap's leaf trees: the latest leaf arrived at
+  3.202 ns against 2.949 ns in full run 29, the leaf trim added 2,384
+  buffers against 1,683, and the skew reached 0.596 ns. The fix to build is
+  a spare plan that serves the strip's pad drives without registers there.
+  It stands in `signoff/pending` as `clock_power`.
+* The mutant bar of all modules is a `tool:` row: a survivor only swaps the
+  order of the two data backgrounds that a collar writes and expects back,
+  which no output can show while the macros return what was written, and
+  the proof cuts the macros out. The other 29 mutants are caught 25 times.
+  `make memtest-faults` stands in, and it catches the control survivor that
+  holds the written value at 0 (runs `raw2_sa0`, `raw2_rise`, `fused1_fall`
+  fail on that mutant's RTL).
+* OCLK's late falling edge is 0.238 ns against 0.25 ns at the slow corner,
+  where the trial of the two-buffer trim gave 0.126 ns before the strip's
+  spare registers raised the leaf target.
+* The release commit and its rebuild are not made.
 
 ## Hand-off views
 

@@ -76,6 +76,7 @@ memtest-1 T2               (trial)  groute    +0.027      0.000   +0.166  0     
 full-29, 2.1 first         f25e860  sign-off  +0.110      --      +0.065  0          1    849,244
 full-30, wide reg. gap     a84c261  route     -0.184      -1.15   -0.06   0          --   --
 full-31, strip as logic    d8a53bc  groute    -0.606      -8.59   --      7          --   --
+full-32, recorded, 2.1     5884237  sign-off  +0.121      --      +0.063  0          0    858,171
 =========================  =======  ========  ==========  ======  ======  =========  ===  =========
 
 The records:
@@ -222,6 +223,11 @@ The records:
 * ``full-29.rst``: full runs 29 to 31 of release 2.1, the crossing names,
   the TopMetal2 spacing next to the weight macros' grid, the spare reach in
   the east strip, and the two floorplans tried for it.
+* ``full-32.rst``: the recorded run of the memory self-test, its verdict,
+  the clock network power over its limit and why, and the figures against
+  release 2.0, with ``full-32-route.png``, ``full-32-clock.png``,
+  ``full-32-congestion.png``, ``full-32-place.png`` and
+  ``full-32-interface.txt``.
 * ``memtest-1.rst``: the first trials of release 2.1 on the new outline,
   through global route: congestion at the collars and the SRAM read path
   (T1), then one clock leaf a macro and an advance of 0.18 ns (T2), with

@@ -13,7 +13,7 @@ Full run 32 built commit ``5884237`` from a clean checkout in one command::
 
    make signoff NUM_CORES=8 SIGNOFF_ARGS=--record
 
-The flow to the views took 46 minutes and the sign-off command 56, its DRC
+The flow to the views took 48 minutes and the sign-off command 56, its DRC
 55 of them. The sign-off command (version 1.6d) on
 ``signoff/ribwort_rmsc_133.toml`` gave:
 

@@ -543,7 +543,12 @@ within 200 um, and every cell of the corridor and the east strip within
 The spare registers run on CORE_CLK. They join the ``core_clk`` pad net at
 placement, so the tree stage assigns them to their region's tap and gives
 them a leaf buffer like any ungated register, and an ECO that uses one needs
-no change to the clock tree. An ECO joins ``RESET_B`` to the reset net of
+no change to the clock tree. The groups in the east strip are the exception
+in how the tree reaches them: their leaf buffers stand up to 205 um from the
+nearest leaf cell of the logic, so they stay off the builder's nets, and
+the tree stage hangs each afterwards on the builder net of the nearest leaf
+cell of the logic, where the leaf trim treats it as any other leaf (section
+11.8). An ECO joins ``RESET_B`` to the reset net of
 the logic that it fixes, in its own domain, and the reset and timing checks
 run again. The unused spare registers stay off the scan chains with ``SCE``
 and ``SCD`` tied low. A spare register put to use joins a chain in metal
@@ -658,7 +663,7 @@ target, so a tap ends within one buffer's delay of it (about 0.15 ns at the
 slow corner), on either side, and the leaf trim takes up what is early. A
 tap that ends late is kept, since the latest leaf sets the skew that the
 finished chip is judged on. Then, in two rounds, each leaf cell
-whose registers arrive more than 0.08 ns before the 90th percentile of all
+whose registers arrive more than 0.10 ns before the 80th percentile of all
 leaf cells gets ``sg13g2_buf_1`` in front of its clock input, as many as
 its lead divided by the delay of one such buffer, rounded to the nearest
 and at most four in a round. The delay of one buffer is measured on the
@@ -671,11 +676,12 @@ finished chip at both corners. An ``sg13g2_buf_1`` adds about the delay of
 an ``sg13g2_buf_2`` there for 57% of its internal energy.
 
 The SRAM leaf buffers are left out of the two rounds. After them, each SRAM
-clock pin stands about ``sram_clock_advance`` (0.15 ns) before the mean
-arrival of its read registers. Without trim buffers it stands about 0.3 ns
-before them, so ``sg13g2_buf_1`` trims go in front of its leaf buffer one at
-a time, each measured, until it is less than 0.19 ns ahead, which leaves it
-0.09 to 0.19 ns ahead. The trim of the rounds used to pull it about 0.1 ns
+clock pin stands about ``sram_clock_advance`` (0.18 ns, section 11.8) before
+the mean arrival of its read registers. Without trim buffers it stands about
+0.3 ns before them, so ``sg13g2_buf_1`` trims go in front of its leaf buffer
+one at a time, each measured, until it is at most 0.23 ns ahead (the advance
+and half of the leaf trim's 0.10 ns), which left it 0.15 to 0.23 ns ahead
+after the tree in clock trial C3 (``runs/clock-power-3.rst``). The trim of the rounds used to pull it about 0.1 ns
 behind its registers (section 10.5). The SRAM clock pins are then the
 earliest CORE_CLK sinks, by up to about 0.1 ns, and the skew of section 8
 counts them.
@@ -1793,6 +1799,22 @@ functional pins was not built.
 
 The core reset's release net is a designed tree (section 10.4), and the
 divider's trim keeps both OCLK edges inside their budget (section 10.6).
+
+The spare groups in the east strip cost clock power as first built. On the
+east tap's net, their five leaf buffers, north of the tap's region and up
+to 205 um from any leaf of the logic, made the builder stretch the whole
+east tree: the tap's registers arrived 0.22 ns later on average than without
+them, the other taps and most leaves were trimmed up to them, and the clock
+network drew 28.92 mW against the 27.2 mW of section 10.1 (full run 32,
+``runs/full-32.rst``). Those leaves now stay off the builder's nets and are
+hung on the nearest builder net afterwards (section 6.1). On full run 32's
+placement, the tree stage then balanced the taps to 2.782 ns with four
+buffers, against 3.006 ns with ten, and trimmed the leaves with 1,776
+buffers, against 2,384. The leaf trim takes the 80th percentile and a
+tolerance of 0.10 ns, about one trim buffer's delay, in place of the 90th
+and 0.08 ns, which leaves 1,206 trims and spreads the leaves over 0.165 ns
+at the slow corner, against 0.131 ns (clock trials C1 to C3,
+``runs/clock-power-3.rst``).
 
 11.9 Power grid under the test
 ------------------------------

@@ -121,8 +121,64 @@ proc tap_for {x y} {
   return [expr {$y > $stack_y ? "a_$side" : "b_$side"}]
 }
 
+# Spare registers in the east strip stand up to 205 um from the nearest
+# leaf cell of the logic, most of them far north of the east tap's region.
+# Left on the tap's net, their five leaves made the builder stretch the whole
+# east tree: the tap's pins arrived 0.22 ns later on average, every other tap
+# and leaf was then trimmed up to them, and the clock network drew 28.92 mW
+# against 26.65 mW without those groups (full runs 32 and 29). Their leaves
+# stay off the builder's nets, and off the pad net, where they would draw a
+# repair buffer, and are hung afterwards on the net of the nearest logic
+# leaf, whose arrival they share; the leaf trim below then sees them.
+proc in_soft_blockage {block x y} {
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$blockage isSoft] && $x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Leaf buffers of an SRAM's clock pins
+proc drives_sram {inst} {
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc strip_spare_leaf {iterm} {
+  global block
+  set inst [$iterm getInst]
+  if {![string match clock_leaf_* [$inst getName]]} {
+    return 0
+  }
+  set loads 0
+  foreach load [[[$inst findITerm X] getNet] getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set box [[$load getInst] getBBox]
+    if {![string match spare_* [[$load getInst] getName]]
+        || ![in_soft_blockage $block [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]} {
+      return 0
+    }
+    incr loads
+  }
+  return [expr {$loads > 0}]
+}
+
+set held_leaves {}
 set counts [dict create]
 foreach iterm $sinks {
+  if {[strip_spare_leaf $iterm]} {
+    $iterm disconnect
+    lappend held_leaves $iterm
+    continue
+  }
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
     set box [[$iterm getInst] getBBox]
@@ -254,6 +310,39 @@ clock_tree_synthesis \
 
 set_propagated_clock [all_clocks]
 
+# The held spare leaves join the net of the nearest logic leaf buffer or
+# clock gate on the taps' trees. SRAM leaves and the divider's clock muxes
+# are left out, since their nets are trimmed by measurement further down.
+set logic_leaves {}
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  set leaf [string match clock_leaf_* [$inst getName]]
+  if {$iterm in $held_leaves || ($leaf && [drives_sram $inst])
+      || (!$leaf && [[$inst getMaster] getName] ne $clock_gate_cell)} {
+    continue
+  }
+  lappend logic_leaves $iterm
+}
+foreach held $held_leaves {
+  lassign [[$held getInst] getLocation] x y
+  set nearest ""
+  foreach iterm $logic_leaves {
+    lassign [[$iterm getInst] getLocation] lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $iterm]
+    }
+  }
+  if {$nearest eq ""} {
+    error "no logic leaf for the spare leaf [[$held getInst] getName]"
+  }
+  lassign $nearest distance iterm
+  $held connect [$iterm getNet]
+  puts [format "Spare leaf %s on %s, %.1f um from %s" [[$held getInst] getName] [[$iterm getNet] getName] \
+    [dbu $distance] [[$iterm getInst] getName]]
+}
+estimate_parasitics -placement
+
 # ----------------------------------------------------------------------------
 # Tap balance
 # ----------------------------------------------------------------------------
@@ -359,14 +448,6 @@ puts [format "Clock taps balanced to %.3f ns with %d buffers" $target $added]
 # on its registers' load and spread, and a gated leaf has the gate in front.
 # Leaves whose registers arrive early against the given quantile get buffers
 # in front, sized from the delay that the first buffer added.
-proc drives_sram {inst} {
-  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      return 1
-    }
-  }
-  return 0
-}
 
 # SRAM leaves are left out here and placed against their read registers below
 proc leaf_cells {} {

@@ -227,10 +227,13 @@ set spine_inset        40.0
 
 # Leaf cells early against the bulk of the registers get buffers in front.
 # sg13g2_buf_1 adds about the delay of sg13g2_buf_2 there for 57% of its
-# internal energy.
+# internal energy. A leaf is trimmed only when it leads the 80th percentile
+# by more than about one such buffer's delay (0.094 ns at the slow corner);
+# against the 90th percentile and 0.08 ns, that takes 1,206 trims in place
+# of 1,776 (clock trials C1 and C3, runs/clock-power-3.rst).
 set clock_trim_buffer    sg13g2_buf_1
-set clock_trim_quantile  0.9
-set clock_trim_tolerance 0.08
+set clock_trim_quantile  0.8
+set clock_trim_tolerance 0.10
 set clock_trim_limit     4
 
 # SRAM clock pins stand ahead of their read registers by this much, within

@@ -142,8 +142,8 @@ The records:
   slacks are not listed because its reports were not kept. The cause, the
   builder's PCLK_IN clusters, and the capture repeaters that fix it.
 * ``full-18``, the recorded run of release 1.2 (SIGNOFF OPEN, only
-  ``routing:top_layer`` open), is described in ``doc/release.rst``, section
-  3, with ``full-18-route.png``, ``full-18-clock.png``,
+  ``routing:top_layer`` open), is described in ``doc/release.rst`` under
+  "Release 1.2", with ``full-18-route.png``, ``full-18-clock.png``,
   ``full-18-congestion.png``, ``full-18-interface.txt`` and
   ``full-18-clock-power.rst``. Full run 19, the rebuild of the release
   commit ``315cd59``, equals it file for file and passed ``record``.
@@ -153,8 +153,8 @@ The records:
   check stopped in S1 and S2. The S1 and S2 slacks are those of the ECO's
   first plan on extracted parasitics, S3's that of the clock tree stage.
 * ``full-20``, the recorded run of release 1.3 (SIGNOFF OPEN, only
-  ``routing:top_layer`` open), is described in ``doc/release.rst``, section
-  2, with ``full-20-route.png``, ``full-20-clock.png`` (spare groups and
+  ``routing:top_layer`` open), is described in ``doc/release.rst`` under
+  "Release 1.3", with ``full-20-route.png``, ``full-20-clock.png`` (spare groups and
   capture tree marked), ``full-20-congestion.png``,
   ``full-20-interface.txt`` and ``full-20-clock-power.rst``. Its cell area
   is the design's own, without the 14,718 um2 of spare cells. Full run 21,
@@ -177,16 +177,16 @@ The records:
   release. E2 was judged with ``--only logic``, E7 with ``--only
   logic,timing,layout`` of the change's sign-off configuration.
 * ``full-22``, the recorded run of release 1.4 (SIGNOFF OPEN, only
-  ``routing:top_layer`` open), is described in ``doc/release.rst``, section
-  2, with ``full-22-eco.png`` (the change's cells and nets on the routed
+  ``routing:top_layer`` open), is described in ``doc/release.rst`` under
+  "Release 1.4", with ``full-22-eco.png`` (the change's cells and nets on the routed
   chip), ``full-22-route.png`` and ``full-22-interface.txt``. Its base equals
   full run 21 in every entry of ``base-1.3.sha256``, which
   ``scripts/base_manifest.py`` wrote from full run 21. Full run 23, the
   rebuild of the release commit ``4b66001`` (built at ``5cbea81``, signed
   at the release commit), equals it file for file and passed ``record``.
 * ``full-24``, the recorded run of release 1.5 (SIGNOFF OPEN, only
-  ``routing:top_layer`` open), is described in ``doc/release.rst``, section
-  1. Its base equals full run 21 in every entry of ``base-1.3.sha256`` and
+  ``routing:top_layer`` open), is described in ``doc/release.rst`` under
+  "Release 1.5". Its base equals full run 21 in every entry of ``base-1.3.sha256`` and
   its change equals full run 22 in every entry of ``eco-1.4.sha256``, which
   ``scripts/base_manifest.py`` wrote from full run 22, so the pictures and
   the interface excerpt of full run 22 stand for it. Full run 25, the
@@ -232,6 +232,10 @@ The records:
   through global route: congestion at the collars and the SRAM read path
   (T1), then one clock leaf a macro and an advance of 0.18 ns (T2), with
   ``memtest-t1-congestion.png`` and ``memtest-t2-congestion.png``.
+* ``clock-power-3.rst``: the clock network power of full run 32 and its
+  cause, the east strip's spare leaves on the east tap's builder net, and
+  trials C1 to C4 at the clock tree stage on full run 32's placement, C1
+  carried to a finished chip (27.38 mW).
 
 In placement-1 the TNS and the worst slack of all clocks (-1.047 ns) come from
 the 14 serializer pins, which are checked against an ideal OCLK before the

@@ -98,4 +98,4 @@ corridor. At the clock tree stage S3 gave::
 
 No trial was taken to the final database or through the sign-off command.
 The release run, full run 20, is the first full build of this flow; its
-figures are in ``doc/release.rst``, section 2.
+figures are in ``doc/release.rst`` under "Release 1.3".

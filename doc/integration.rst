@@ -23,8 +23,9 @@ met into 10 pF a pin. The sensor's data and sync edges must be 1.0 ns (10% to
 90%) or faster at the pins, because the chip's data-minus-clock spread is
 stated for that edge (section 3.2).
 
-Speed grade 133 (release 2.0) has the pins, pad edges and pad order of
-release 1.5, so a board laid out for release 1.5 takes it. Its clocks must be
+Speed grade 133 (releases 2.0 and 2.1) has the pins, pad edges and pad
+order of release 1.5, so a board laid out for release 1.5 takes it; the die
+of release 2.1 is 68.8 um wider, with the same pad pitch and order. Its clocks must be
 paired as the interface datasheet's section 3.1 gives them: CORE_CLK at
 133.33 MHz with an 84.18 MHz sensor clock, or the same die at 117.6 MHz
 with a 74.25 MHz sensor clock, each within 200 ppm. A 74.25 MHz sensor
@@ -38,20 +39,27 @@ The core runs from VDD at 1.2 V (1.08 V to 1.32 V) on six VDD/VSS pad pairs,
 three on the north edge and three on the south edge, which feed a core ring
 and a TopMetal1/TopMetal2 mesh. The I/O ring runs from IOVDD at 3.3 V on
 five IOVDD/IOVSS pairs, one on each edge and a second on the east edge
-among the serializer pads. The table gives the figures of full run 27
-(release 2.0 at 133.33 MHz) and full run 20 (release 1.3 at 117.6 MHz) on the
+among the serializer pads. The table gives the figures of full run 33
+(release 2.1 at 133.33 MHz) and full run 20 (release 1.3 at 117.6 MHz) on the
 workload run (1080p30 line timing, full 1920-pixel lines, at each grade's
 clocks) at the typical corner.
 
 ==========================================  ========================  ======================
-Figure                                      Full run 27, 133.33 MHz   Full run 20, 117.6 MHz
+Figure                                      Full run 33, 133.33 MHz   Full run 20, 117.6 MHz
 ==========================================  ========================  ======================
-Core and pad power                          53.4 mW                   48.3 mW
-of which the clock tree                     25.5 mW                   23.7 mW
-of which the pads                           9.5 mW                    8.3 mW
-Static IR drop, VDD / VSS                   0.70 / 0.55 %             0.56 / 0.50 %
-Grid current density, worst                 62.8% of the LEF limit    45.1% of the LEF limit
+Core and pad power                          54.2 mW                   48.3 mW
+of which the clock tree                     26.1 mW                   23.7 mW
+of which the pads                           9.4 mW                    8.3 mW
+Static IR drop, VDD / VSS                   0.56 / 0.48 %             0.56 / 0.50 %
+Grid current density, worst                 17.5% of the LEF limit    45.1% of the LEF limit
 ==========================================  ========================  ======================
+
+While the memory test of section 5 runs, the core of release 2.1 draws about
+131 mW at 133.33 MHz, 87.35 mW of it in the macros at one access a cycle, by
+the kit's typical Liberty for the macros and the workload's activity for the
+rest; the grid then reaches 39.0% of the LEF limit and drops 1.53% on VDD
+and 1.29% on VSS (full run 33, ``make checks``, step ``memtest_grid``). The
+test lasts 76.8 us, and the module's core supply should hold that load.
 
 The pad power is that of the workload's output activity into the 10 pF
 loads of the constraints. With every serializer output toggling at each OCLK
@@ -75,20 +83,20 @@ Cell                Slow fF  Typ fF   Fast fF  Area um2  Leakage, slow / typ / f
 The areas are those of the kit's LEF (``sg13g2_decap_8`` is seven sites
 wide and has two gate fingers, hence its higher capacitance per area). The
 kit's model gives the same capacitance from 1 MHz to 100 MHz, since it has
-no gate resistance. The table gives the decaps and filler of full run 27.
+no gate resistance. The table gives the decaps and filler of full run 33.
 
 ==================  =======  ============  =================================
 Cell                Count    Area um2      Capacitance, slow / typ / fast
 ==================  =======  ============  =================================
-``sg13g2_decap_8``   12,557       159,484  424.0 / 445.4 / 463.0 pF
-``sg13g2_decap_4``    3,972        28,827  67.8 / 71.2 / 74.0 pF
-all decaps           16,529       188,311  491.8 / 516.6 / 537.0 pF
-plain filler         62,394       502,253
+``sg13g2_decap_8``   11,669       148,206  394.1 / 413.9 / 430.2 pF
+``sg13g2_decap_4``    3,933        28,544  67.1 / 70.5 / 73.2 pF
+all decaps           15,602       176,750  461.2 / 484.4 / 503.4 pF
+plain filler         67,753       565,512
 ==================  =======  ============  =================================
 
-The logic switches about 229 pF a cycle, the core power of full run 27
-(53.43 less 9.48 mW of pads) over VDD squared times the CORE_CLK frequency
-at the typical corner, so the decaps hold about 2.3 times that. The
+The logic switches about 233 pF a cycle, the core power of full run 33
+(54.20 less 9.45 mW of pads) over VDD squared times the CORE_CLK frequency
+at the typical corner, so the decaps hold about 2.1 times that. The
 capacitance of the idle logic's own gates and wells comes on top and was not
 counted. Dynamic supply droop was not analysed (section 8).
 
@@ -125,18 +133,19 @@ In scan shift ``test_mode`` and ``scan_en`` are held at 1 and both clock pins
 run at 25 MHz. ``test_mode`` bypasses the reset synchronizers and replaces
 the divided output clocks by CORE_CLK. ``test_mode`` must be 0 in functional
 operation. Every register of the design is on one of five chains, as the
-table lists for release 2.0. The unused spare registers of section 7 are on
-none.
+table lists for releases 2.0 and 2.1. The unused spare registers of section
+7 are on none.
 
-=====  =========  =========  ======================  ======================
-Chain  Clock      Registers  ``scan_in`` pin         ``scan_out`` pin
-=====  =========  =========  ======================  ======================
-0      CORE_CLK   1,680      ``scan_in[0]``          ``scan_out[0]``
-1      CORE_CLK   1,681      ``scan_in[1]``          ``scan_out[1]``
-2      CORE_CLK   1,680      ``scan_in[2]``          ``scan_out[2]``
-3      CORE_CLK   1,681      ``scan_in[3]``          ``scan_out[3]``
-4      PCLK_IN    180        ``scan_in[4]``          ``scan_out[4]``
-=====  =========  =========  ======================  ======================
+=====  =========  ==============  ======================  ======================
+Chain  Clock      Registers,      ``scan_in`` pin         ``scan_out`` pin
+                  2.0 / 2.1
+=====  =========  ==============  ======================  ======================
+0      CORE_CLK   1,680 / 1,764   ``scan_in[0]``          ``scan_out[0]``
+1      CORE_CLK   1,681 / 1,765   ``scan_in[1]``          ``scan_out[1]``
+2      CORE_CLK   1,680 / 1,765   ``scan_in[2]``          ``scan_out[2]``
+3      CORE_CLK   1,681 / 1,765   ``scan_in[3]``          ``scan_out[3]``
+4      PCLK_IN    180 / 180       ``scan_in[4]``          ``scan_out[4]``
+=====  =========  ==============  ======================  ======================
 
 The chains are stitched by location in each build, so their order is that of
 ``build/flow/reports/5_scan_chains.txt`` of the build delivered. Releases
@@ -174,7 +183,7 @@ frame reads, so the first frame after a test is correct.
 6 Hand-off views
 ================
 
-``make views`` writes the views of release 2.0 into ``build/flow/views/``
+``make views`` writes the views of release 2.1 into ``build/flow/views/``
 from the final database. The views of releases 1.3 to 1.5 are built at
 their release commits (the README gives each command). The table lists
 them.
@@ -200,13 +209,13 @@ File                            Contents
 Each timing model is written in a session with its corner alone, from the
 functional constraints without their driving cell, so that its arcs start at
 the pins and the board's drivers are the integrator's. The views of release
-2.0 are those of full run 27, and the timing models hold speed grade 133's
+2.1 are those of full run 33, and the timing models hold speed grade 133's
 constraints. They are not signed off, because of the open items below.
 
 7 Spare cells
 =============
 
-The die carries 48 groups of spare gates and registers for a fix
+The die of release 2.1 carries 52 groups of spare gates and registers for a fix
 in metal alone (specification, section 6.1), listed in
 ``ribwort_rmsc_spares.csv``. Every input of a spare cell is tied low through
 one of its group's four tie-low cells, except the registers' reset, which is
@@ -225,7 +234,8 @@ The spare list of the views gives each cell's state, used or free.
 ------------------------
 
 This section concerns the dies of releases 1.3 to 1.5. Speed grade 133 is a
-new die whose 48 spare groups are all free.
+new die whose 48 spare groups are all free, and release 2.1's die has 52,
+all free.
 
 Release 1.4 uses six spare cells of groups g29 and g35 for the
 commit-deferred flag of the status line (interface datasheet 5.2), in new
@@ -286,24 +296,25 @@ machine used computes them:
 The SRAMs are timed on the kit's Liberty views of each corner, and reset
 recovery and removal with the other checks.
 
-The table gives the margin that full run 27 left at speed grade 133 at
-each corner, the worst slack of each check over both modes. It is what
-remains for the effects above. No estimate of those effects was made.
+The table gives the margin that full run 33 (release 2.1) left at speed
+grade 133 at each corner, the worst slack of each check over both modes. It
+is what remains for the effects above. No estimate of those effects was
+made.
 
 ==========  =====================  ================  ==================  =====================
 Corner      Setup or recovery, ns  Hold, ns          Sensor spread, ns   Switching spread, ns
                                                      (limit 0.8)         (limit 1.0)
 ==========  =====================  ================  ==================  =====================
-slow        +0.067                 +0.207            0.338               0.901
-typical     +1.639                 +0.121            not judged          not judged
-fast        +2.313                 +0.057            0.555               0.645
+slow        +0.118                 +0.209            0.344               0.871
+typical     +1.637                 +0.122            not judged          not judged
+fast        +2.321                 +0.069            0.559               0.643
 ==========  =====================  ================  ==================  =====================
 
-The slow corner's worst setup slack is the SRAM read of ``u_raw3``; the
-worst register-to-register slack there is +0.410 ns and the worst recovery
-+0.530 ns. The worst hold slack at the fast corner is at an SRAM's data
-input. At 117.6 MHz the same die has +1.003 ns of setup at the slow corner
-and the same hold slack.
+The slow corner's worst setup slack is the SRAM read of ``u_raw1``; the
+serializer outputs have +0.881 ns there and the worst recovery +1.694 ns.
+The worst hold slack at the fast corner is at an SRAM's data input. At
+117.6 MHz the same die has +0.972 ns of setup at the slow corner and the
+same hold slack.
 
 9 Open items
 ============
@@ -319,10 +330,10 @@ Item                                Meaning for the module
                                     runs above Metal5
 sensor edge                         the data-minus-clock spread holds for
                                     sensor edges of 1.0 ns or faster only
-speed grade 133 margins             the SRAM read at +0.067 ns, hold at
-                                    +0.057 ns, the falling bank's spread at
-                                    0.901 ns and OCLK's late falling edge at
-                                    0.236 ns against 0.25 ns
+speed grade 133 margins             the SRAM read at +0.118 ns, hold at
+                                    +0.069 ns, and OCLK's falling edge
+                                    0.213 ns early at the fast corner
+                                    against 0.25 ns
 clock pairing                       PCLK_IN and CORE_CLK must be paired as
                                     the interface datasheet's section 3.1
                                     gives them

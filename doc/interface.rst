@@ -165,10 +165,10 @@ Pin                         Budget at the pin
 ``scan_out[4]``             the same against ``pclk_in``
 ==========================  ==============================================
 
-Full run 27 meets every shift-mode path at all three corners. The worst
-setup slack of the mode is +10.619 ns at the slow corner and the worst
-hold slack +0.057 ns at the fast corner (sign-off command, with
-extracted parasitics).
+Full run 33 (release 2.1) meets every shift-mode path at all three
+corners. The worst setup slack of the mode is +11.010 ns at the slow corner
+and the worst hold slack +0.090 ns at the fast corner (sign-off command,
+with extracted parasitics).
 
 .. include:: interface_timing.rst
 

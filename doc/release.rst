@@ -21,12 +21,255 @@ Release    Commit       Die                     Recorded run     Main change
 1.4        ``4b66001``  2662.1 x 2160 um        full run 22      flag in metal on 1.3
 1.5        ``7001495``  2662.1 x 2160 um        full run 24      commit rule, main line
 2.0        ``bea223a``  2662.1 x 2160 um        full run 27      speed grade 133
+2.1        this commit  2730.9 x 2160 um        full run 33      memory self-test
 =========  ===========  ======================  ===============  ===========================
 
-1 Release 2.0
+1 Release 2.1
 =============
 
 1.1 Changes
+-----------
+
+Release 2.1 adds a self-test of the ten SRAM macros, March C- over two data
+backgrounds at one access per macro and cycle, requested by a configuration
+packet (``MEM_TEST``, address 0x008) and reported in status words 9 and 10.
+It is a new die with every layer built from the main line, on release 2.0's
+pins, pad edges and pad order, judged at speed grade 133 and at 117.6 MHz as
+release 2.0 is. Specification 11 and interface datasheet 9 describe it, and
+the integration notes say how a tester and a host run it.
+
+* RTL: ``rmsc_memtest`` sequences the test, and ``rmsc_memtest_collar`` in
+  each SRAM wrapper drives the macro's test port from registers at its pins,
+  counts the address, makes the pattern and compares the read data from the
+  wrapper's read register. ``rmsc_config`` drops a frame whose start reaches
+  the core while a test holds the macros, and takes the request at the
+  commit. The row buffers report the end of the frame's last access. Every
+  enable of both ports is 0 while ``test_mode`` is 1, and an assertion in
+  each collar checks that no functional access reaches a macro whose test
+  port is selected; it fired in 11 of the 12 bench runs with
+  ``tests/cases/bad_memtest_port_selected.patch``.
+* Constraints: ``A_BIST_EN`` is bounded by ``set_max_delay`` of half a
+  CORE_CLK period from its collar register, with its reason.
+* Synthesis keeps every collar's registers, which Yosys had merged into one
+  register for all ten collars.
+* Grid: the Metal1 rails end at the core edge, and the TopMetal2 stripes
+  stand at half the pitch (specification 11.9), which lets the test run at
+  the full rate.
+* Floorplan: the outline is fixed again at 52% from the start, 2730.9 x
+  2160 um (specification 11.8), spare groups stand in the unused part of the
+  wider east strip, and both clock pins of a macro share one leaf buffer,
+  placed 0.18 ns ahead of its read registers.
+* Clock tree: the leaf buffers of the east strip's spare groups stay off the
+  tree builder's nets and hang afterwards on the net of the nearest leaf of
+  the logic, and the leaf trim takes the 80th percentile of the leaves with
+  a tolerance of 0.10 ns instead of the 90th and 0.08 ns (specification 7,
+  6.1 and 11.8, ``runs/clock-power-3.rst``). On the tap's net, those leaves
+  had stretched the east tree and the clock network drew 28.92 mW (full run
+  32).
+* The core reset's release net is a designed tree from an
+  ``sg13g2_buf_16`` (specification 10.4), and the divider's trim is two
+  buffers, which keeps both OCLK edges inside their budget (10.6).
+* Own checks: the ``memtest_grid`` step of ``make checks`` judges current
+  density and IR drop under the test at both grades, and ``make
+  memtest-faults`` runs the test on the final netlist with stuck-at and
+  transition faults in three macros. ``make signoff`` runs both.
+* Specification 10.4 gives the design reason for the release stage's
+  removal in release 2.0: recovery met without it and it served no function.
+
+The plan of the test was reviewed before the work (DR-105 to DR-109), and
+the new text once more against the requirements alone (DR-110 to DR-121),
+each with its fix in text or design.
+
+1.2 Order of the work
+---------------------
+
+The specification came first (commit ``4e03905``), then the RTL
+(``a5f1b40``), written from it. The reference model's cases of the test and
+the bench's were written from the specification by another author, but
+after the RTL had landed, so the model gave the status words of its cases
+before the bench first ran them on the RTL, not before the RTL was written.
+The grid was computed on release 2.0's database, with the test's activity,
+before the RTL freeze, and the rate chosen from it. Trials T1 and T2 on the
+new outline read congestion at the collars and the SRAM read path through
+global route (``runs/memtest-1.rst``). The RTL is frozen from ``a5f1b40``.
+
+1.3 Bench
+---------
+
+The sign-off bench keeps twelve runs. The two latency runs became one run of
+two passes, ``+test=latency +ppm=200 +seed=1 +second_ppm=-200
++second_seed=2``, in which the second pass restarts the sensor clock at the
+other offset and phase and replays the vectors from both resets, and keeps
+every check of both old runs (pixels, framing, row offset, spread,
+``LINE_DELAY``, OCLK, output window, end of stream and watchdog). The new
+run is ``+test=memtest +cases=tests/cases/release_2_1``: thirty-three frames
+with thirteen tests, two of them stopped by ``rst_n``, injection into every
+macro, the request before a frame start at a blanking that drops none and
+one that drops one, a bad packet and a request before a dropped frame,
+requests while a test waits and runs, both resets alone in mid-test with a
+request and a frame start on the first word after each, and the window's
+length measured at the pins (``tb/README.md``, section 12). The table gives
+the bench diff against release 2.0 (commit ``bea223a``) by file.
+
+=============================================  =========================================
+File                                           Change
+=============================================  =========================================
+``tb/ribwort_rmsc_tb.sv``                      408 lines added, 43 removed: the second
+                                               pass of the latency run, the memtest
+                                               run's checks of status words 9 and 10
+                                               and its pin-level window measurement,
+                                               ``FIGURE memtest_cycles``
+``design_133.json``, ``design.json``           the run list, the latency runs folded
+                                               and the memtest run added
+``tests/cases/release_2_1``                    new: the memtest run's vectors and its
+                                               bad expected file
+``model/``                                     the memory test in the model and four
+                                               model tests
+``tb/README.md``                               section 12 (the run, the window at the
+                                               pins, the failures seen) and 13 (the
+                                               fault simulation)
+``tb/memtest_faults_tb.sv``                    new: the fault simulation's bench, not
+                                               a sign-off bench
+=============================================  =========================================
+
+The vectors of earlier releases, ``tb/scan_shift_tb.sv`` and
+``tb/reset_x_tb.sv`` are unchanged. An earlier bench of this release counted
+the test's cycles at the macros' pins through a simulation model of the
+macros with a probe, after a ``bind`` into the macro models was refused by
+the sign-off design check for reaching inside the design. The probe was the
+same reach by another route and was removed, and the bench measures the
+window at the chip's pins alone.
+
+1.4 Verdict
+-----------
+
+Full run 32 was the first whole run of the release, one command on a clean
+checkout of commit ``5884237``::
+
+   make signoff NUM_CORES=8 SIGNOFF_ARGS=--record
+
+It gave SIGNOFF OPEN with the two ``tool:`` rows below open and every other
+check passed, but ``make clock-power`` failed: 28.92 mW against 27.2 mW
+(``runs/full-32.rst``). The five spare groups in the wider east strip had
+stretched the east tap's builder tree, and the leaf trim followed it with
+2,384 buffers. Clock trials C1 to C4 at the tree stage on that run's
+placement found the cause and the change (``runs/clock-power-3.rst``): the
+strip's spare leaves stay off the builder's nets and hang afterwards on the
+nearest leaf net of the logic, and the leaf trim takes the 80th percentile
+with a tolerance of 0.10 ns. C1 alone, carried to a finished chip, drew
+27.38 mW.
+
+The recorded run is full run 33, the same command on a clean checkout of
+``d321086``, in 106 minutes: 45 to the views, 48 for the sign-off command,
+whose DRC took 48 of them, and 13 for the 117.6 MHz timing, the own checks
+and the simulations. Its placement is full run 32's. The sign-off command
+(version 1.6d) on ``signoff/ribwort_rmsc_133.toml`` gave SIGNOFF OPEN with 26
+checks passed and two items open, both ``tool:`` rows of ``signoff/pending``
+tried again in this run: ``routing:top_layer``, which still flags the 45
+bond pads on TopMetal2, and ``mutants:all`` at 25 of 30 (83.3%), whose
+survivor 1 only swaps the order of the two data backgrounds that
+``u_weight0``'s collar writes and expects back. The twelve bench runs passed
+on the RTL at 7.5 ns, and all 24 gate-level runs on the synthesized and
+final netlists. The same database judged at 117.6 MHz with
+``signoff/ribwort_rmsc.toml --only timing`` passed its eight checks in both
+modes at every corner. Every own check (nine, the grid under the memory test
+among them), the clock power limit (26.08 mW against 27.2 mW), the pipeline
+figures, the scan shift simulation (five chains, no mismatch), the
+four-state reset simulation and the memory test's fault simulation (ten
+runs) passed. The 15 figures of ``runs/signoff.csv`` are this run's. The chip
+is not signed off, and the ``--release`` run was not made, since it admits
+no open item.
+
+1.5 Figures
+-----------
+
+The table gives the figures of release 2.1 against release 2.0, each from
+its recorded run. ``runs/full-33.rst`` gives the worst path of each class,
+the reset tree and the pictures.
+
+==========================================  ====================  ====================  ==============
+Figure                                      Release 2.0,          Release 2.1,          Limit or goal
+                                            full run 27           full run 33
+==========================================  ====================  ====================  ==============
+Logic cells at synthesis                    24,266                26,541                64,000
+Cells placed                                43,284                45,600
+Registers                                   6,902                 7,239
+Cell area, sign-off                         799,682 um2           848,655 um2
+Die                                         2662.1 x 2160 um      2730.9 x 2160 um      6,147,000 um2
+Utilization, own cells                      52.5%                 52.2%                 52% +-1
+Setup slack, slow / typical / fast          +0.067 / +1.639 /     +0.118 / +1.637 /     >= 0
+                                            +2.313 ns             +2.321 ns
+Hold slack, slow / typical / fast           +0.207 / +0.121 /     +0.209 / +0.122 /     >= 0
+                                            +0.057 ns             +0.069 ns
+Setup slack at 117.6 MHz, slow              +1.003 ns             +0.972 ns             >= 0
+CORE_CLK skew, slow / fast                  0.502 / 0.226 ns      0.494 / 0.217 ns      0.6 ns
+CORE_CLK insertion, slow / fast             3.030 / 1.302 ns      2.948 / 1.270 ns      3.5 ns
+Power, workload, typical                    53.43 mW              54.20 mW
+Clock network power                         25.48 mW              26.08 mW              27.2 mW
+Static IR drop, workload, VDD / VSS         0.70 / 0.55%          0.56 / 0.48%          3%
+Grid current density, workload              62.8%                 17.5%                 100%
+Grid current density, memory test           163.0% (computed on   39.0%                 100%
+                                            2.0's grid)
+IR drop, memory test, VDD / VSS             1.70 / 1.51%          1.53 / 1.29%          3%
+                                            (computed)
+Memory test power, 133.33 MHz               none                  87.35 mW in the
+                                                                  macros, 131.0 mW
+OCLK duty, slow / fast, late edges          51.05 / 49.24%        50.60 / 49.05%        48.89 to 51.11%
+Reset release, latest clear pin             1.40 ns bypass and    2.259 ns after the    recovery >= 0
+                                            a ``buf_1`` chain     mux, 258 buffers
+Recovery, slow                              +0.530 ns             +1.694 ns             >= 0
+Switching spread, falling bank, slow        0.901 ns              0.850 ns              1.0 ns
+Worst row offset, -200 ppm                  11,215.6 ns           11,215.6 ns
+                                            (1,495.4 cycles)      (1,495.4 cycles)
+Offset spread, +200 / -200 ppm              14.95 / 14.41 ns      14.95 / 14.41 ns      one OCLK
+Throughput, workload                        73.47 Mpixel/s        73.47 Mpixel/s        70.5
+Sign-off mutants, all / control             86.7 / 100%           83.3 / 70%            85 / 70%
+Coverage, lines / branches                  100 / 99.3%           100 / 99.4%           90%
+DRC, LVS, antennas                          clean                 clean
+==========================================  ====================  ====================  ==============
+
+Release 2.0's memory test figures are those computed on its database with
+the test's activity (``runs/memtest-grid-1.rst``), since that release has no
+test. The latency figures are equal, as the vectors and the pipeline are.
+The clock network draws 196 pJ a core cycle against 191 pJ in release 2.0,
+for 337 more registers and 2,275 more logic cells.
+
+1.6 Open items
+--------------
+
+The items below are open in release 2.1, with full run 33's figures.
+
+* ``routing:top_layer``, the ``tool:`` row: the sign-off command counts the
+  45 bond pads on TopMetal2 as signal wire. ``scripts/layer_check.tcl``
+  passes on 45,244 nets.
+* ``mutants:all``, the ``tool:`` row: 83.3% against 85%. Survivor 1 swaps the
+  order of the two data backgrounds of one collar, which no output shows
+  while the macro returns what was written, and the sign-off command's proof
+  cuts the macros out. ``make memtest-faults`` stands in for the collars'
+  data path. The control bar passes at exactly 70%; ``tb/README.md``,
+  section 12.7, reads its six survivors.
+* The reference model's memory-test cases were written after the RTL
+  (section 1.2).
+* The memory test's power and the grid under it rest on the kit's typical
+  Liberty for the macros at one access a cycle; the sign-off power run
+  measures only the workload.
+* The SRAM read of ``u_raw1`` has +0.118 ns at the slow corner and hold at
+  the fast corner +0.069 ns. OCLK's falling edge keeps 0.037 ns of its
+  budget at the fast corner.
+* The SRAM read registers stay ``sg13g2_sdfrbpq_1``, since the ECO router
+  could not reach the Metal2 D pin of ``sg13g2_sdfbbp_1``.
+* The die at 133.33 MHz takes only an 84.18 MHz sensor clock (datasheet
+  3.1).
+* No test patterns are generated for the chains.
+* Crosstalk, dynamic droop and the other effects of the integration notes,
+  section 8, are not analysed.
+* Only ``NUM_CORES=8`` has been shown to repeat a whole run.
+
+
+2 Release 2.0
+=============
+
+2.1 Changes
 -----------
 
 Release 2.0 is speed grade 133, a new die with every layer built from the
@@ -42,7 +285,7 @@ order, die and floorplan, and the same die is also judged at 117.6 MHz.
   the locked limits of that grade. ``constraints/func.sdc`` takes the grade
   from ``SPEED_GRADE``.
 * The bench takes PCLK_IN and OCLK from ``+period_ns`` at release 1.5's
-  ratios, and nothing else in it changed (section 1.3).
+  ratios, and nothing else in it changed (section 2.3).
 * One RTL change (specification 10.3): the configuration unit reads each
   commit write's code and value one cycle ahead, so that the shadows' clock
   gate enables decode a register. An assertion checks the read-ahead.
@@ -64,7 +307,7 @@ order, die and floorplan, and the same die is also judged at 117.6 MHz.
 The plan of the grade was reviewed before the work (DR-90 to DR-94), and its
 new text once more against the requirements alone (DR-95 to DR-104).
 
-1.2 Timing and the RTL
+2.2 Timing and the RTL
 ----------------------
 
 The main line as released was first built at 7.5 ns through the clock tree
@@ -100,7 +343,7 @@ A release stage per unit for the reset was built and taken out again
 which took the mutant check from 86.7% to 80%. The RTL freeze of the grade
 is commit ``644d4ad``.
 
-1.3 Bench
+2.3 Bench
 ---------
 
 The bench diff against release 1.5 (commit ``7001495``) by file:
@@ -126,7 +369,7 @@ At 8.503 ns every run of the bench prints what full run 24's printed, line
 for line apart from wall-clock times and the line number of ``$finish``. At
 7.5 ns the twelve runs pass on the RTL and on both netlists.
 
-1.4 Verdict
+2.4 Verdict
 -----------
 
 Full run 26 was the first whole run of the grade, one command on a clean
@@ -175,7 +418,7 @@ of the sign-off command's 90 figures only the RTL simulation's wall time
 differs.
 
 
-1.5 Figures
+2.5 Figures
 -----------
 
 The table gives the figures of release 2.0 against release 1.5, each from
@@ -218,7 +461,7 @@ require, so the latency in time falls with the period. The clock network
 draws 191 pJ a core cycle against 201 pJ in release 1.5.
 
 
-1.6 Open items
+2.6 Open items
 --------------
 
 The items below are open in release 2.0, with full run 27's figures.
@@ -245,10 +488,10 @@ The items below are open in release 2.0, with full run 27's figures.
 * Only ``NUM_CORES=8`` has been shown to repeat a whole run.
 
 
-2 Release 1.5
+3 Release 1.5
 =============
 
-2.1 Changes
+3.1 Changes
 -----------
 
 Release 1.5 changes the documents, the reference model, the bench and the
@@ -287,7 +530,7 @@ release 1.4's.
 The new text was read once against the requirements alone, and the
 findings are DR-72 to DR-89 in the review table.
 
-2.2 The commit rule
+3.2 The commit rule
 -------------------
 
 A frame start loads the registers in force with the shadows as they stood
@@ -337,7 +580,7 @@ File                                           Change
 ``tb/reset_x_tb.sv``, ``tb/scan_shift_tb.sv``  unchanged
 =============================================  =========================================
 
-2.3 Vectors and mutants
+3.3 Vectors and mutants
 -----------------------
 
 ``pairs`` places both pairs of the rule: an earlier packet 40 words before
@@ -380,7 +623,7 @@ Mutants 4a and 4b change only the value the flag holds between a reset and
 the next frame start, which loads it before any status line leaves, so no
 run at the pins can see them.
 
-2.4 Verdict
+3.4 Verdict
 -----------
 
 Release 1.5's recorded run, full run 24, was one command from a clean
@@ -430,10 +673,10 @@ function,logic,timing,layout,record``: 25 checks passed, ``record`` 15 of
 15 against full run 20, with ``routing:top_layer`` open. Its DRC and LVS
 were not run there.
 
-2.5 Figures
+3.5 Figures
 -----------
 
-Every figure of the changed chip equals release 1.4's (section 3.5), since
+Every figure of the changed chip equals release 1.4's (section 4.5), since
 the database is the same file for file. The table gives the figures that
 the release changes, from full runs 22 and 24.
 
@@ -458,7 +701,7 @@ Clock network power                         23.69 mW              23.69 mW      
 DRC, LVS, antennas                          clean                 clean
 ==========================================  ====================  ====================  ==============
 
-2.6 Open items
+3.6 Open items
 --------------
 
 The items below are open in release 1.5, with full run 24's figures.
@@ -488,10 +731,10 @@ The items below are open in release 1.5, with full run 24's figures.
 * Four mutants survive the sign-off command's mutant run, as in release 1.3.
 * Only ``NUM_CORES=8`` has been shown to repeat a whole run.
 
-3 Release 1.4
+4 Release 1.4
 =============
 
-3.1 Changes
+4.1 Changes
 -----------
 
 Release 1.4 is the first change after masks. The status line gains the
@@ -552,7 +795,7 @@ File                                           Change
 ``tests/cases/*.hex``                          unchanged
 =============================================  =========================================
 
-3.2 The change in metal
+4.2 The change in metal
 -----------------------
 
 The table gives the six spare cells that release 1.4 uses, by group, master
@@ -597,7 +840,7 @@ cells moved         0
 nets rerouted       19
 ==================  =====
 
-3.3 Masks
+4.3 Masks
 ---------
 
 ``scripts/gds_layers.py`` compared the GDS of full run 22's change with
@@ -627,7 +870,7 @@ The change therefore needs nine new masks: Metal1 to Metal5 and Via1 to
 Via4. TopVia1, TopMetal1, TopVia2 and TopMetal2 are unchanged, and so is
 every mask below Metal1.
 
-3.4 Verdict
+4.4 Verdict
 -----------
 
 Release 1.4 is commit ``4b66001``. Its recorded run, full run 22, was one
@@ -674,7 +917,7 @@ checks passed, ``record`` among them (15 of 15 items against full run 20),
 with ``routing:top_layer`` open. Its DRC and LVS were not run there, and
 rest on full run 21, whose GDS layers the base equals.
 
-3.5 Figures
+4.5 Figures
 -----------
 
 The table compares full run 22 with release 1.3's full run 20, at the slow
@@ -734,7 +977,7 @@ at the fast corner, the new scan hops +0.176 and +0.171 ns of hold at the
 fast corner, and the status word's bit 3 +4.291 ns of setup. The chip's
 worst paths are those of release 1.3.
 
-3.6 Open items
+4.6 Open items
 --------------
 
 The items below are open in release 1.4, with full run 22's figures.
@@ -759,10 +1002,10 @@ The items below are open in release 1.4, with full run 22's figures.
 * Four mutants survive the sign-off command's mutant run, as in release 1.3.
 * Only ``NUM_CORES=8`` has been shown to repeat a whole run.
 
-4 Release 1.3
+5 Release 1.3
 =============
 
-4.1 Changes
+5.1 Changes
 -----------
 
 Release 1.3 makes the chip a tape-out base. The RTL, the function, the
@@ -794,7 +1037,7 @@ interface datasheet 3.1, ``runs/tapeout-base-1.rst``):
 The new text was read once against the requirements alone, and the findings
 are DR-31 to DR-51 in the review table.
 
-4.2 Verdict
+5.2 Verdict
 -----------
 
 Release 1.3 is commit ``6c314f2``. Its recorded run, full run 20, was one
@@ -824,7 +1067,7 @@ check and both simulations passed. Every checkpoint from ``1_synth.v`` to
 own check reports too. Of the sign-off command's 90 figures only the RTL
 simulation's wall time differs. It took 97 minutes.
 
-4.3 Figures
+5.3 Figures
 -----------
 
 The table compares full run 20 with release 1.2's full run 18, at the slow
@@ -880,7 +1123,7 @@ worst setup-type slack is now a recovery check on the core reset tree
 (+0.269 ns), and the worst register-to-register setup slack +0.478 ns. The
 falling bank's switching spread is 0.054 ns wider at the slow corner.
 
-4.4 Open items
+5.4 Open items
 --------------
 
 The items below are open in release 1.3, with full run 20's figures.
@@ -903,10 +1146,10 @@ The items below are open in release 1.3, with full run 20's figures.
 * Four mutants survive the bench.
 * Only ``NUM_CORES=8`` has been shown to repeat a whole run.
 
-5 Release 1.2
+6 Release 1.2
 =============
 
-5.1 Changes
+6.1 Changes
 -----------
 
 Release 1.2 fixes the outline again at 52% utilization of the area free of
@@ -938,7 +1181,7 @@ Sections 6, 7 and 8.2 of the specification describe the floorplan, the
 east branch and the outline. They were read once against the requirements
 alone, and the findings are DR-24 to DR-30 in the review table.
 
-5.2 Verdict
+6.2 Verdict
 -----------
 
 Release 1.2 is commit ``315cd59``. Its recorded run, full run 18, was one
@@ -970,7 +1213,7 @@ check and both simulations passed. Every checkpoint from ``1_synth.v`` to
 own check reports too. Of the sign-off command's 90 figures only the
 bench's wall time differs. It took 71 minutes.
 
-5.3 Figures
+6.3 Figures
 -----------
 
 The table compares full run 18 with release 1.1's full run 15, at the slow
@@ -1016,7 +1259,7 @@ Routed wire                                 2,337,395 um          2,425,184 um
 DRC, LVS, antennas                          clean                 clean
 ==========================================  ====================  ====================  ==============
 
-5.4 Open items
+6.4 Open items
 --------------
 
 The items below are open in release 1.2, with full run 18's figures.
@@ -1039,10 +1282,10 @@ The items below are open in release 1.2, with full run 18's figures.
 * The tree keeps 1,707 trims.
 * Only ``NUM_CORES=8`` has been shown to repeat a whole run.
 
-6 Release 1.1
+7 Release 1.1
 =============
 
-6.1 Changes
+7.1 Changes
 -----------
 
 Release 1.1 lowers the power of the clock network. In release 1.0.1 the
@@ -1064,7 +1307,7 @@ statement of the rules and no change to the structure. The RTL, the
 constraints, the floorplan, the trunk and taps and the gate copies are
 those of release 1.0.1.
 
-6.2 Verdict
+7.2 Verdict
 -----------
 
 Release 1.1 is commit ``1559ce6``. Its recorded run, full run 15, was one
@@ -1091,7 +1334,7 @@ own check reports too. Of the sign-off command's 90 figures only the
 bench's wall time differs. It took 103 minutes, beside the project's CI run
 for its first minutes.
 
-6.3 Figures
+7.3 Figures
 -----------
 
 The table gives the figures of full run 15 at the slow corner (1.08 V,
@@ -1144,7 +1387,7 @@ clock gate copy's enable and the trims in front of the copies are lighter.
 Skew at the slow corner rose by 0.035 ns and hold at the fast corner fell
 by 0.011 ns.
 
-6.4 Open items
+7.4 Open items
 --------------
 
 The items below are open in release 1.1, with full run 15's figures.
@@ -1160,10 +1403,10 @@ The items below are open in release 1.1, with full run 15's figures.
   was not tried.
 * Only ``NUM_CORES=8`` has been shown to repeat.
 
-7 Release 1.0.1
+8 Release 1.0.1
 ===============
 
-7.1 Changes
+8.1 Changes
 -----------
 
 Release 1.0.1 makes the flow repeat exactly. Release 1.0 did not rebuild to
@@ -1177,7 +1420,7 @@ name order, and make fixes the Python string hash for the layout scripts
 (``runs/repeat-1.rst``). The RTL, the constraints, the floorplan and the
 structure of the clock tree are those of release 1.0.
 
-7.2 Verdict
+8.2 Verdict
 -----------
 
 Release 1.0.1 is commit ``f5f7477``. Its recorded
@@ -1208,7 +1451,7 @@ equal to full run 11's as in section 5 of ``runs/repeat-1.rst``. It took 102
 minutes at ``NUM_CORES=8`` on a machine of 15 cores, beside a trial run of
 the clock tree.
 
-7.3 Figures
+8.3 Figures
 -----------
 
 The table gives the figures of full run 11 (and of full run 12, which are
@@ -1258,7 +1501,7 @@ range of release 1.0's rebuilds (setup +0.310 to +0.447 ns, hold +0.032 to
 drew. The worst setup path ends at a clock gate copy's enable, as in
 release 1.0.
 
-7.4 Open items
+8.4 Open items
 --------------
 
 The items below are open in release 1.0.1, with full run 11's figures.
@@ -1284,10 +1527,10 @@ Thread count                        the flow repeats at a fixed
                                     figures are those of 8
 ==================================  ==========================================
 
-8 Release 1.0
+9 Release 1.0
 =============
 
-8.1 The chip
+9.1 The chip
 ------------
 
 ribwort-rmsc is a Quad-Bayer HDR fusion and remosaic companion chip in IHP
@@ -1305,7 +1548,7 @@ The chip is one flat level, ``ribwort_rmsc``, on a die of 2845.8 x 2160 um
 with 67 pads, ten SRAM macros and 42,283 placed standard cells. Every
 register is on one of five scan chains.
 
-8.2 Verdict
+9.2 Verdict
 -----------
 
 Release 1.0 was built and judged by one command from a clean checkout of
@@ -1325,7 +1568,7 @@ not signed off. SIGNOFF PASS was not reached, and the sign-off command's
 Release 1.0 is commit ``9f2f8a3``, which adds these notes. The commits after
 ``62044e9`` change only documents and records, and no build input.
 
-8.3 Figures
+9.3 Figures
 -----------
 
 The table gives the figures of full run 7 at the slow corner (1.08 V,
@@ -1369,7 +1612,7 @@ Coverage, lines / branches                  100% / 99.3%
 Scan shift, five chains                     0 mismatches
 ==========================================  ==========================================
 
-8.4 Hand-off views
+9.4 Hand-off views
 ------------------
 
 ``make views`` builds the views from a clean checkout into
@@ -1381,7 +1624,7 @@ The README lists each view with the stage that makes it. The pinout
 (``doc/interface.rst``, with section 3.5 generated from full run 7's
 reports) and the integration notes (``doc/integration.rst``) go with them.
 
-8.5 Open items
+9.5 Open items
 --------------
 
 The items below are open in release 1.0.

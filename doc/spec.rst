@@ -1358,6 +1358,11 @@ duty, slow                  51.04 / 51.00%        50.56 / 50.57%
 duty, fast                  49.22 / 49.31%        49.01 / 49.13%
 ==========================  ====================  ====================
 
+On the finished chip of release 2.1 (full run 33, extracted), the late
+falling edge stands +0.135 ns at the slow corner and -0.213 ns at the fast
+corner (duty 50.60% and 49.05%), so both edges keep margin, 0.115 and
+0.037 ns.
+
 10.7 Pipeline figures
 ---------------------
 
@@ -1763,17 +1768,17 @@ by the rule of section 8.2. The core keeps its height, and its width grows by
 the free area that the estimated cell area needs. The table gives the
 figures.
 
-==============================================  ==================  =====================
-Figure                                          Value               Source
-==============================================  ==================  =====================
-Cell area, final, release 2.0                   784,964 um2         full run 27
-Cell area added, estimate                       about 45,000 um2    synthesis x 1.3
+==============================================  ====================  =====================
+Figure                                          Value                 Source
+==============================================  ====================  =====================
+Cell area, final, release 2.0                   784,964 um2           full run 27
+Cell area added, estimate                       about 45,000 um2      synthesis x 1.3
 Free area at 52%                                about 1,596,000 um2
-Core width                                      2040.5 um           from 1971.8 um
-Die                                             2730.9 x 2160.0 um  from 2662.1 um
-Cell area at global route                       832,035 um2         trial T2
-Utilization at global route                     52.1%               trial T2
-==============================================  ==================  =====================
+Core width                                      2040.5 um             from 1971.8 um
+Die                                             2730.9 x 2160.0 um    from 2662.1 um
+Cell area at global route                       832,035 um2           trial T2
+Utilization at global route                     52.1%                 trial T2
+==============================================  ====================  =====================
 
 The pins, pad edges and pad order are release 2.0's. The north and south
 edges hold 26 pad sites instead of 25, so ``flow/2_floorplan.tcl`` places
@@ -1814,7 +1819,9 @@ buffers, against 2,384. The leaf trim takes the 80th percentile and a
 tolerance of 0.10 ns, about one trim buffer's delay, in place of the 90th
 and 0.08 ns, which leaves 1,206 trims and spreads the leaves over 0.165 ns
 at the slow corner, against 0.131 ns (clock trials C1 to C3,
-``runs/clock-power-3.rst``).
+``runs/clock-power-3.rst``). The finished chip of full run 33 draws
+26.08 mW in its clock network, with a CORE_CLK skew of 0.494 ns at the slow
+corner (``runs/full-33-clock-power.rst``).
 
 11.9 Power grid under the test
 ------------------------------
@@ -1852,32 +1859,31 @@ section 11.10 gives its figures.
 11.10 Results
 -------------
 
-Full run 32, ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` from a clean
-checkout of ``5884237``, gives the figures below at speed grade 133. The
-sign-off command gave SIGNOFF OPEN with 26 checks passed and the two
-``tool:`` rows of ``signoff/pending`` open, and the same database passed
-its eight timing checks at 117.6 MHz.
+Full run 33, ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` from a clean
+checkout of ``d321086``, is the recorded run of release 2.1 and gives the
+figures below at speed grade 133 (``runs/full-33.rst``). The sign-off
+command gave SIGNOFF OPEN with 26 checks passed and the two ``tool:`` rows
+of ``signoff/pending`` open, and the same database passed its eight timing
+checks at 117.6 MHz. Full run 32, the run before it, missed the clock
+network power with 28.92 mW (section 11.8).
 
 ==============================================  ===============================
-Figure                                          Full run 32
+Figure                                          Full run 33
 ==============================================  ===============================
-Setup, slow / typical / fast                    +0.121 / +1.581 / +2.289 ns
-Hold, slow / typical / fast                     +0.220 / +0.130 / +0.063 ns
+Setup, slow / typical / fast                    +0.118 / +1.637 / +2.321 ns
+Hold, slow / typical / fast                     +0.209 / +0.122 / +0.069 ns
 Reset release tree                              258 buffers, 5 deep, latest
-                                                clear pin 2.198 ns after the
+                                                clear pin 2.259 ns after the
                                                 bypass mux (slow)
-Recovery / removal on the tree                  +1.683 ns slow / +0.844 ns
+Recovery / removal on the tree                  +1.640 ns slow / +0.857 ns
                                                 fast
 ``A_BIST_EN``, bounded path                     met at every corner
 Window at the pins (bench)                      10,244 cycles, 10,245 within
                                                 the tolerance of 2.6 cycles
-Grid, workload / test at 133.33 / 117.6 MHz     20.0% / 50.8% / 44.8% of the
+Grid, workload / test at 133.33 / 117.6 MHz     17.5% / 39.0% / 34.4% of the
                                                 current limit
-IR drop under the test, 133.33 MHz              1.55% VDD, 1.31% VSS
-Clock network power, workload, 133.33 MHz       28.92 mW, over 27.2 mW
+IR drop under the test, 133.33 MHz              1.53% VDD, 1.29% VSS
+Test power, 133.33 MHz (estimate)               87.35 mW in the macros,
+                                                131.0 mW in all
+Clock network power, workload, 133.33 MHz       26.08 mW, at most 27.2 mW
 ==============================================  ===============================
-
-The clock network power passes its limit, because the spare groups of the
-east strip (section 6.1) stretched the east tap's leaf trees and the leaf
-trim followed them with 2,384 buffers. It stands open in
-``signoff/pending``, and release 2.1 is not made from this run.

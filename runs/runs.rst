@@ -77,6 +77,9 @@ full-29, 2.1 first         f25e860  sign-off  +0.110      --      +0.065  0     
 full-30, wide reg. gap     a84c261  route     -0.184      -1.15   -0.06   0          --   --
 full-31, strip as logic    d8a53bc  groute    -0.606      -8.59   --      7          --   --
 full-32, recorded, 2.1     5884237  sign-off  +0.121      --      +0.063  0          0    858,171
+clock-power-3 C1           (trial)  cts       +0.102      0.000   --      --         --   --
+clock-power-3 C3           (trial)  cts       +0.080      0.000   --      --         --   --
+full-33, recorded, 2.1     d321086  sign-off  +0.118      --      +0.069  0          0    848,655
 =========================  =======  ========  ==========  ======  ======  =========  ===  =========
 
 The records:
@@ -236,6 +239,14 @@ The records:
   cause, the east strip's spare leaves on the east tap's builder net, and
   trials C1 to C4 at the clock tree stage on full run 32's placement, C1
   carried to a finished chip (27.38 mW).
+* ``full-33.rst``: the recorded run of release 2.1 (SIGNOFF OPEN with the
+  two ``tool:`` rows open, every own check passed, clock network power
+  26.08 mW), its clock power against full run 32, the worst path of each
+  class, the reset tree and duty, and the figures against release 2.0, with
+  ``full-33-route.png``, ``full-33-clock.png``, ``full-33-congestion.png``,
+  ``full-33-place.png``, ``full-33-interface.txt`` and
+  ``full-33-clock-power.rst``. It is described in ``doc/release.rst`` under
+  "Release 2.1".
 
 In placement-1 the TNS and the worst slack of all clocks (-1.047 ns) come from
 the 14 serializer pins, which are checked against an ideal OCLK before the

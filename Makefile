@@ -145,8 +145,12 @@ $(FLOW_DIR)/8_final.odb: $(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/8_final.inputs
 	CORNERS=fast $(OPENROAD) -log $(FLOW_LOGS)/8_final_fast.log flow/8_final_report.tcl > /dev/null || { tail -20 $(FLOW_LOGS)/8_final_fast.log; exit 1; }
 	@grep -A4 "^Summary" $(FLOW_DIR)/reports/8_final_timing_slow.txt $(FLOW_DIR)/reports/8_final_timing_fast.txt
 
-# Seal ring, fill and the cells' layouts
-$(FLOW_DIR)/8_final.gds: $(FLOW_DIR)/8_final.odb flow/8_gds.sh flow/gds_fill.py flow/gds_pins.py
+# Seal ring, fill and the cells' layouts. Its scripts count by content, as
+# every stage's do: by their dates, a fresh checkout wrote the GDS again
+# (full run 34, the same records but for the GDS's dates).
+$(FLOW_DIR)/8_gds.inputs: STAMP_FILES = flow/8_gds.sh flow/gds_fill.py flow/gds_pins.py
+
+$(FLOW_DIR)/8_final.gds: $(FLOW_DIR)/8_final.odb $(FLOW_DIR)/8_gds.inputs
 	bash flow/8_gds.sh $(FLOW_DIR)/8_final.def $@ $(FLOW_DIR)/gds > $(FLOW_LOGS)/8_gds.log 2>&1 || { tail -20 $(FLOW_LOGS)/8_gds.log; exit 1; }
 	@cat $(FLOW_DIR)/gds/gds_report.txt
 

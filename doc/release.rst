@@ -21,7 +21,7 @@ Release    Commit       Die                     Recorded run     Main change
 1.4        ``4b66001``  2662.1 x 2160 um        full run 22      flag in metal on 1.3
 1.5        ``7001495``  2662.1 x 2160 um        full run 24      commit rule, main line
 2.0        ``bea223a``  2662.1 x 2160 um        full run 27      speed grade 133
-2.1        this commit  2730.9 x 2160 um        full run 33      memory self-test
+2.1        ``2b33f28``  2730.9 x 2160 um        full run 33      memory self-test
 =========  ===========  ======================  ===============  ===========================
 
 1 Release 2.1
@@ -179,6 +179,17 @@ four-state reset simulation and the memory test's fault simulation (ten
 runs) passed. The 15 figures of ``runs/signoff.csv`` are this run's. The chip
 is not signed off, and the ``--release`` run was not made, since it admits
 no open item.
+
+Release 2.1 is commit ``2b33f28``. Full run 34 rebuilt it and passed
+``record`` against full run 33: SIGNOFF OPEN with 27 checks passed,
+``record`` among them (17 of 17 items), the same two ``tool:`` rows open,
+and every own check and simulation passed. Its build was a copy of full run
+33's in a clean checkout of the release commit, whose build inputs equal
+``d321086``'s, where ``make signoff NUM_CORES=8`` found every stage up to the
+final database current. It wrote the GDS again, because the Makefile judged
+that stage by the dates of its scripts; with the GDS's date fields set
+aside, the new GDS equals full run 33's record for record. The GDS stage
+counts its scripts by content since then.
 
 1.5 Figures
 -----------

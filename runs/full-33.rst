@@ -2,9 +2,9 @@
 .. full-33.rst : recorded run of release 2.1 and its rebuild
 .. ============================================================================
 
-==================================================
-Full run 33: release 2.1, the memory self-test
-==================================================
+========================================================
+Full runs 33 and 34: release 2.1, the memory self-test
+========================================================
 
 1 Run
 =====
@@ -49,6 +49,18 @@ memory test's fault simulation (ten runs) passed:
    memtest_faults: PASS
 
 ``runs/signoff.csv`` holds the run's 15 recorded figures.
+
+Full run 34 rebuilt the release commit ``2b33f28`` from a copy of this
+run's build in a clean checkout of that commit, with ``make signoff
+NUM_CORES=8``, in 70 minutes. Every stage up to the final database was
+current; the GDS stage ran again, since the Makefile then judged it by its
+scripts' dates, and gave the same GDS records, only the date fields of the
+library and its cells differing. The sign-off command gave SIGNOFF OPEN
+with 27 checks passed, ``record`` among them (17 of 17 items against
+``runs/signoff.csv``), and the same two ``tool:`` rows open. Every own
+check report equals this run's, and of the sign-off command's 93 figures
+only the RTL simulation's wall time differs. The clock power, the pipeline
+figures and the three simulations passed again.
 
 2 Clock network power
 =====================
@@ -106,12 +118,31 @@ than the sign-off command. At the fast corner the macros' data and test
 inputs are its tightest holds: ``A_DIN`` +0.053 ns, ``A_BIST_DIN`` +0.058 ns and
 ``A_BIST_ADDR`` +0.068 ns, against the sign-off command's +0.069 ns.
 
-The SRAM read, slow corner::
+The SRAM read, slow corner, in excerpt (the clock paths' builder stages
+left out)::
 
    Startpoint: u_core/u_linebuf/u_raw1/u_mem
    Endpoint: u_core/u_linebuf/u_raw1/rdata[51]_reg
-   ...
+        1    2.8095    0.0347    0.1077    2.4055 ^ clock_trim_1211/X (sg13g2_buf_1)
+        1    3.0912    0.0356    0.0972    2.5027 ^ clock_trim_1212/X (sg13g2_buf_1)
+        2    9.5398    0.0476    0.1201    2.6228 ^ clock_leaf_371/X (sg13g2_buf_2)
+                       0.0635    0.0002    2.6230 ^ u_core/u_linebuf/u_raw1/u_mem/A_CLK (RM_IHPSG13_1P_512x64_c2_bm_bist)
+        1    5.5941    0.0697    6.7715    9.3945 ^ u_core/u_linebuf/u_raw1/u_mem/A_DOUT[51] (RM_IHPSG13_1P_512x64_c2_bm_bist)
+                       0.0523    0.0003    9.3948 ^ u_core/u_linebuf/u_raw1/rdata[51]_reg/D (sg13g2_sdfrbpq_1)
+        2   10.4926    0.0504    0.1129    9.8918 ^ clock_leaf_346/X (sg13g2_buf_2)
+                       0.0504    0.0006    9.8923 ^ u_core/u_linebuf/u_raw1/rdata[51]_reg/CLK (sg13g2_sdfrbpq_1)
+                                -0.2500    9.6423   clock uncertainty
+                                 0.1935    9.8358   clock reconvergence pessimism
+                                -0.3233    9.5125   library setup time
                                            0.1177   slack (MET)
+
+The macro's clock pin, behind the two trims that the SRAM step gave its
+leaf, arrives at 2.623 ns late-derated against the register's 2.392 ns
+early-derated, about 0.02 ns ahead of it before the 5% derate. The tree
+stage had set it 0.147 ns ahead with placement parasitics, the least
+advance of the ten, and the routed clock wire took most of that, as in
+release 2.0 (``full-27.rst``). The macro's clock to ``A_DOUT`` takes
+6.77 ns of the 7.5 ns period.
 
 4 Reset tree and duty
 =====================

@@ -80,6 +80,7 @@ full-32, recorded, 2.1     5884237  sign-off  +0.121      --      +0.063  0     
 clock-power-3 C1           (trial)  cts       +0.102      0.000   --      --         --   --
 clock-power-3 C3           (trial)  cts       +0.080      0.000   --      --         --   --
 full-33, recorded, 2.1     d321086  sign-off  +0.118      --      +0.069  0          0    848,655
+full-34, rebuild of 2.1    2b33f28  sign-off  +0.118      --      +0.069  0          0    848,655
 =========================  =======  ========  ==========  ======  ======  =========  ===  =========
 
 The records:
@@ -245,8 +246,8 @@ The records:
   class, the reset tree and duty, and the figures against release 2.0, with
   ``full-33-route.png``, ``full-33-clock.png``, ``full-33-congestion.png``,
   ``full-33-place.png``, ``full-33-interface.txt`` and
-  ``full-33-clock-power.rst``. It is described in ``doc/release.rst`` under
-  "Release 2.1".
+  ``full-33-clock-power.rst``, and full run 34, the rebuild of the release
+  commit. It is described in ``doc/release.rst`` under "Release 2.1".
 
 In placement-1 the TNS and the worst slack of all clocks (-1.047 ns) come from
 the 14 serializer pins, which are checked against an ideal OCLK before the

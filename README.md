@@ -19,7 +19,7 @@ Metal5. `runs/full-33-clock.png` shows the register clock arrivals with the
 spare groups and the PCLK_IN capture tree, `runs/full-33-congestion.png` the
 global route congestion, and `runs/full-33-place.png` the placement by unit.
 
-Release 2.1 (this commit, notes in `doc/release.rst` under "Release 2.1")
+Release 2.1 (commit `2b33f28`, notes in `doc/release.rst` under "Release 2.1")
 adds the memory self-test: a configuration packet requests it (`MEM_TEST`,
 address 0x008), it runs March C- over two data backgrounds on all ten macros
 at once, one access per macro and cycle, in the vertical blanking after the
@@ -52,6 +52,17 @@ item. Full run 32, the run before it, had missed the clock network power
 limit (28.92 mW), because the spare groups of the wider east strip stretched
 the east tap's tree; `runs/clock-power-3.rst` gives the cause and the change.
 
+Full run 34 rebuilt the release commit `2b33f28` and passed `record`
+against full run 33: SIGNOFF OPEN with 27 checks passed, `record` 17 of 17,
+and only the same two `tool:` rows open, and every own check and simulation
+passed. Its build was a copy of full run 33's, in a clean checkout of the
+release commit, whose build inputs equal `d321086`'s; there `make signoff
+NUM_CORES=8` found every stage up to the final database current, wrote the
+GDS again because the Makefile judged that stage by its scripts' dates (the
+same records, only the GDS's dates differ), and ran the views, the sign-off
+commands, the own checks and the simulations. The GDS stage now counts its
+scripts by content, as the others do.
+
 Release 2.0 (commit `bea223a`, full runs 27 and 28) is speed grade 133 on
 release 1.5's die; its notes are in `doc/release.rst` under "Release 2.0".
 
@@ -71,7 +82,7 @@ base sources, the metal-only change of release 1.4 and their checksum checks
 | 1.4 | `4b66001` | 2662.1 x 2160 um | full run 22 | `make signoff` at `4b66001` | commit-deferred flag, in metal on the 1.3 base |
 | 1.5 | `7001495` | 2662.1 x 2160 um | full run 24 | `make signoff` at `7001495`, with `make base-check` and `make eco-check` | frame-start commit rule; masks of 1.4 |
 | 2.0 | `bea223a` | 2662.1 x 2160 um | full run 27 | `make signoff` at `bea223a` | speed grade 133, every layer new |
-| 2.1 | this commit | 2730.9 x 2160 um | full run 33 | `make signoff` here | memory self-test, every layer new |
+| 2.1 | `2b33f28` | 2730.9 x 2160 um | full run 33 | `make signoff` here | memory self-test, every layer new |
 
 ## Targets and results
 
@@ -230,8 +241,8 @@ builds the grade's flow through placement (`make place`), runs `signoff run
 --early` on the placed database, the placement check (`make
 check-placement`) and the spare check on the placed design (`make
 check-spares`). It prints `N passed, N failed`. Its run on a clean clone of
-`6a3b3dc` with an empty HOME took 7 minutes on 8 threads of a 15-core
-machine, beside full run 26, and passed 9 of 9 steps.
+the release 2.1 commit `2b33f28` with an empty HOME took 8 minutes on 8
+threads of a 15-core machine, beside full run 34, and passed 9 of 9 steps.
 
 The bench's checks were seen to fail on purpose: the run `+test=packets
 +expect=packets_bad` compares against an expected file with one status word

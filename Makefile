@@ -72,10 +72,10 @@ $(FLOW_DIR)/4_pdn.inputs:       STAMP_FILES = flow/4_pdn.tcl $(FLOW_COMMON) $(FL
 $(FLOW_DIR)/5_place.inputs:     STAMP_FILES = flow/5_place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/spare_plan.tcl flow/report_timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
 $(FLOW_DIR)/5_place.inputs:     STAMP_VARS  = SCAN_STITCH=$(SCAN_STITCH)
 $(FLOW_DIR)/6_cts.inputs:       STAMP_FILES = flow/6_cts.tcl flow/clock_gates.tcl flow/reset_net.tcl flow/reset_tree.tcl flow/oclk_spine.tcl flow/clock_tree.tcl flow/report_timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
-$(FLOW_DIR)/6_hold.inputs:      STAMP_FILES = flow/6_hold.tcl $(FLOW_COMMON) $(FLOW_SDC) constraints/shift.sdc
+$(FLOW_DIR)/6_hold.inputs:      STAMP_FILES = flow/6_hold.tcl $(FLOW_COMMON) $(FLOW_SDC) constraints/shift.sdc constraints/capture.sdc
 $(FLOW_DIR)/7_groute.inputs:    STAMP_FILES = flow/7_groute.tcl flow/decaps.tcl flow/report_timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
 $(FLOW_DIR)/7_route.inputs:     STAMP_FILES = flow/7_route.tcl $(FLOW_COMMON) $(FLOW_SDC)
-$(FLOW_DIR)/7_eco.inputs:       STAMP_FILES = flow/7_eco_plan.tcl flow/7_eco.tcl flow/extract.tcl $(FLOW_COMMON) $(FLOW_SDC) constraints/shift.sdc
+$(FLOW_DIR)/7_eco.inputs:       STAMP_FILES = flow/7_eco_plan.tcl flow/7_eco.tcl flow/extract.tcl $(FLOW_COMMON) $(FLOW_SDC) constraints/shift.sdc constraints/capture.sdc
 $(FLOW_DIR)/8_final.inputs:     STAMP_FILES = flow/8_final.tcl flow/8_final_report.tcl flow/extract.tcl flow/report_timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
 
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.inputs
@@ -111,8 +111,12 @@ $(FLOW_DIR)/6_hold_slow.odb: $(FLOW_DIR)/6_hold_fast.odb
 	CORNERS=slow HOLD_MODE=func HOLD_FROM=6_hold_fast HOLD_TO=6_hold_slow $(OPENROAD) -log $(FLOW_LOGS)/6_hold_slow.log flow/6_hold.tcl > /dev/null || { tail -20 $(FLOW_LOGS)/6_hold_slow.log; exit 1; }
 	@head -3 $(FLOW_DIR)/reports/6_hold_slow.txt
 
-$(FLOW_DIR)/6_hold.odb: $(FLOW_DIR)/6_hold_slow.odb
-	CORNERS=fast HOLD_MODE=shift HOLD_FROM=6_hold_slow HOLD_TO=6_hold $(OPENROAD) -log $(FLOW_LOGS)/6_hold_shift.log flow/6_hold.tcl > /dev/null || { tail -20 $(FLOW_LOGS)/6_hold_shift.log; exit 1; }
+$(FLOW_DIR)/6_hold_shift.odb: $(FLOW_DIR)/6_hold_slow.odb
+	CORNERS=fast HOLD_MODE=shift HOLD_FROM=6_hold_slow HOLD_TO=6_hold_shift $(OPENROAD) -log $(FLOW_LOGS)/6_hold_shift.log flow/6_hold.tcl > /dev/null || { tail -20 $(FLOW_LOGS)/6_hold_shift.log; exit 1; }
+	@head -3 $(FLOW_DIR)/reports/6_hold_shift.txt
+
+$(FLOW_DIR)/6_hold.odb: $(FLOW_DIR)/6_hold_shift.odb
+	CORNERS=fast HOLD_MODE=capture HOLD_FROM=6_hold_shift HOLD_TO=6_hold $(OPENROAD) -log $(FLOW_LOGS)/6_hold_capture.log flow/6_hold.tcl > /dev/null || { tail -20 $(FLOW_LOGS)/6_hold_capture.log; exit 1; }
 	@head -3 $(FLOW_DIR)/reports/6_hold.txt
 
 $(FLOW_DIR)/7_groute.odb: $(FLOW_DIR)/6_hold.odb $(FLOW_DIR)/7_groute.inputs
@@ -127,7 +131,7 @@ $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/7_groute.odb $(FLOW_DIR)/7_route.inputs
 $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_route.odb $(FLOW_DIR)/7_eco.inputs
 	rm -f $(FLOW_DIR)/7_route*.spef $(FLOW_DIR)/7_eco_1*.spef $(FLOW_DIR)/7_eco*_plan_*.txt
 	for round in 7_route:7_eco_1 7_eco_1:7_eco; do \
-	  for plan in func:slow func:fast shift:slow shift:fast; do \
+	  for plan in func:slow func:fast shift:slow shift:fast capture:slow capture:fast; do \
 	    ECO_FROM=$${round%:*} ECO_TO=$${round#*:} ECO_MODE=$${plan%:*} CORNERS=$${plan#*:} \
 	      $(OPENROAD) -log $(FLOW_LOGS)/$${round#*:}_plan_$${plan/:/_}.log flow/7_eco_plan.tcl > /dev/null \
 	      || { tail -20 $(FLOW_LOGS)/$${round#*:}_plan_$${plan/:/_}.log; exit 1; }; \
@@ -167,6 +171,7 @@ define write_views
 	for corner in slow typ fast; do cp $(1)/8_final_$$corner.spef $(1)/views/ribwort_rmsc_$$corner.spef; done
 	cp constraints/func.sdc $(1)/views/ribwort_rmsc_func.sdc
 	cp constraints/shift.sdc $(1)/views/ribwort_rmsc_shift.sdc
+	cp constraints/capture.sdc $(1)/views/ribwort_rmsc_capture.sdc
 	BUILD_DIR=$(1) SPARE_LIST=$(1)/views/ribwort_rmsc_spares.csv $(2) \
 	  $(OPENROAD) -log $(1)/logs/9_views_spares.log scripts/spare_list.tcl > /dev/null
 endef

@@ -582,3 +582,62 @@ path, and with 15 for the pass.
 ``rst_n`` stops a test at once, clears the request and the result and
 leaves the macros' contents undefined, which no frame reads. ``pclk_rst_n``
 alone does not stop a test.
+
+10 Production test
+==================
+
+The logic is tested on a tester with stuck-at patterns through the five scan
+chains of section 3.4, and the ten macros with the memory self-test of
+section 9. ``make patterns`` writes the patterns as a hand-off view in STIL
+(IEEE 1450), ``ribwort_rmsc.stil``, from the final netlist.
+
+10.1 Pins
+---------
+
+The table gives the control pins in each mode.
+
+===========  =============  ===========  =====================================
+Mode         ``test_mode``  ``scan_en``  Clock pins
+===========  =============  ===========  =====================================
+Functional   0              0            at the grade's frequencies
+Shift        1              1            both at 25 MHz
+Capture      1              0            one pulse on one pin, the other low
+===========  =============  ===========  =====================================
+
+``rst_n`` and ``pclk_rst_n`` stay high through shift and capture, and are
+pulsed low only in the two reset patterns, with both clocks low. In test
+mode they clear the registers directly, past the synchronizers. ``scan_in``
+is held low in capture. The sensor pins are the patterns' inputs and the
+serializer pins and ``oclk`` their strobed outputs.
+
+10.2 Cycle
+----------
+
+Every vector lasts 40 ns, as the table gives.
+
+=====================================  =========================================
+Event                                  Time in the vector
+=====================================  =========================================
+Every input applied                    0 ns
+Every output strobed                   15 ns
+Clock pulse, when the vector has one   rising at 20 ns, falling at 30 ns
+=====================================  =========================================
+
+A sensor pin must settle 20 ns before and hold 5 ns after the ``pclk_in``
+pulse, and a serializer pin is valid 20 ns after a ``core_clk`` rising edge,
+into 10 pF. ``scan_en`` and ``test_mode`` change only in vectors in which no
+clock pulses. The scan pins keep the budgets of section 3.4.
+
+10.3 Patterns
+-------------
+
+Each pattern loads every chain with both clocks pulsing, in 1,765 vectors,
+drops ``scan_en`` and applies the sensor pins in one vector that strobes
+the serializer pins, pulses one clock pin once, and is unloaded while the
+next pattern loads. A chain shorter than 1,765 registers takes padding bits
+first and gives its content first. The file opens with the chain test
+(0011 repeated, unloaded without a capture), holds the CORE_CLK patterns and
+then the PCLK_IN patterns, and ends with the two reset patterns: ones
+loaded, one reset pin pulsed, and the unload. Bits that the generator marks
+unknown are X in the expected data, which is every register loaded from a
+macro output.

@@ -97,8 +97,10 @@ margin.
 2.3 Modes
 ---------
 
-The sign-off modes are ``func`` (``test_mode`` and ``scan_en`` at 0) and
-``shift`` (both at 1, both clock pins at 25 MHz). Every register is a scan
+The sign-off modes are ``func`` (``test_mode`` and ``scan_en`` at 0),
+``shift`` (both at 1, both clock pins at 25 MHz) and ``capture``
+(``test_mode`` at 1, ``scan_en`` at 0, one 25 MHz pulse on one clock pin,
+section 12.1). Every register is a scan
 register. The kit has no falling-edge scan flop, so the 15 registers that
 capture on a falling edge (``div_fall_a`` and ``fall_bank``) are rising-edge
 scan registers behind a clock inverter and a test-mode clock mux, which gives
@@ -1887,3 +1889,192 @@ Test power, 133.33 MHz (estimate)               87.35 mW in the macros,
                                                 131.0 mW in all
 Clock network power, workload, 133.33 MHz       26.08 mW, at most 27.2 mW
 ==============================================  ===============================
+
+12 Production test
+==================
+
+Release 2.2 makes the logic testable on a tester: stuck-at patterns through
+the five scan chains, the scan capture mode that they run in, its timing,
+and observe registers on the macros' functional inputs, which neither scan
+nor the memory self-test of section 11 reaches. No pin or function changes.
+The observe registers add cells, so the die is new in every layer, on
+release 2.1's pins, pad edges and pad order, with the outline fixed again at
+52%.
+
+12.1 Modes
+----------
+
+Every register is a scan register, and three modes are timed in sign-off at
+every corner in both grades' configurations. The table gives the control
+pins in each.
+
+===========  =============  ===========  ====================================
+Mode         ``test_mode``  ``scan_en``  Clock pins
+===========  =============  ===========  ====================================
+``func``     0              0            ``core_clk`` and ``pclk_in`` at the
+                                         grade's frequencies
+``shift``    1              1            both at 25 MHz
+``capture``  1              0            one 25 MHz pulse on one pin a
+                                         pattern, the other pin low
+===========  =============  ===========  ====================================
+
+In both test modes the clock muxes give the OCLK_Q registers, the divider
+and the falling-edge registers the true CORE_CLK, the ``oclk`` pad forwards
+``core_clk``, and the reset pins bypass the synchronizers and drive every
+register's clear directly. In ``capture`` the clock gates follow their
+functional enables, so ``capture`` times the functional paths under the
+test-mode clocks. Every macro enable of both ports is 0 while ``test_mode``
+is 1 (section 11.1).
+
+The table gives each pin's role in the two test modes.
+
+======================  ================================  ================================
+Pin                     ``shift``                         ``capture``
+======================  ================================  ================================
+``core_clk``            shift clock, chains 0 to 3        one pulse in a CORE_CLK pattern
+``pclk_in``             shift clock, chain 4              one pulse in a PCLK_IN pattern
+``rst_n``               held high                         held high, pulsed low only in
+                                                          the reset patterns
+``pclk_rst_n``          held high                         the same
+``scan_in[4:0]``        chain inputs                      held low
+``scan_out[4:0]``       chain outputs                     not strobed
+``sen_data[11:0]``,     not used                          pattern inputs
+``sen_lv``, ``sen_fv``
+``ser_data[11:0]``,     follow the output banks           strobed outputs
+``ser_lv``, ``ser_fv``
+``oclk``                follows ``core_clk``              strobed, low
+======================  ================================  ================================
+
+12.2 Tester cycle
+-----------------
+
+Every vector lasts 40 ns. The tester drives every input from 0 ns, strobes
+every output at 15 ns, and a clock pin that pulses rises at 20 ns and falls
+at 30 ns. A pattern runs in this order:
+
+1. Load: ``scan_en`` rises in a vector with both clocks low, then 1,765
+   vectors pulse both clocks, each applying one bit to every ``scan_in``
+   and strobing every ``scan_out`` before its pulse. The unload of the
+   previous pattern is compared in the same vectors.
+2. ``scan_en`` falls and the 14 sensor pins take the pattern's values, in
+   one vector with both clocks low, whose strobe compares the 15 serializer
+   pins.
+3. One capture pulse on the pattern's clock pin, in a vector of its own.
+4. The next load unloads the captured values.
+
+The tester times follow from ``constraints/capture.sdc``, which times them
+against the rising edge of the pulsing pin, as the table gives. The scan
+pins keep the budgets of interface datasheet 3.4.
+
+===============================  ==========================================
+Pin                              Budget in ``capture``
+===============================  ==========================================
+``sen_*``                        settled 20 ns before and held 5 ns after the
+                                 ``pclk_in`` pulse's rising edge
+``ser_*``                        valid 20 ns after the ``core_clk`` rising
+                                 edge before the strobe, into 10 pF
+``rst_n``, ``pclk_rst_n``        static through the pattern, bounded to 40 ns
+``test_mode``, ``scan_en``       static through each vector in which a clock
+                                 pulses
+===============================  ==========================================
+
+A chain shorter than 1,765 registers takes padding bits first and gives its
+content first, so every chain's data lines up with the vectors of the load.
+
+12.3 Patterns
+-------------
+
+Patterns are generated per capture domain. In a CORE_CLK pattern
+``pclk_in`` does not pulse, so the PCLK_IN registers hold their loaded
+values: their outputs are inputs of the pattern and their inputs are not
+observed, and the other way round in a PCLK_IN pattern. A crossing between
+the domains therefore never launches and captures in one pattern, and in
+``capture`` the crossings keep the bound of the other modes
+(``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``).
+The pattern simulation of section 12.7 runs every pattern on the final
+netlist with this protocol and is the proof of that exception.
+
+The file starts with the chain test, which loads 0011 repeated into every
+chain and unloads it without a capture. The CORE_CLK and PCLK_IN patterns
+follow. Two reset patterns always close the file. Each loads ones into
+every register, keeps both clocks low, pulses ``rst_n`` low for one vector
+(``pclk_rst_n`` in the second) and unloads, so the bypassed reset nets and
+every register's clear pin are tested. Registers without a reset keep
+their one.
+
+12.4 ATPG view
+--------------
+
+The generator sees the combinational logic of the final netlist. Every scan
+register is cut into an input (its output) and an output (the value it
+captures), and each SRAM macro is a black box whose outputs are unknown and
+whose inputs are not observed. A register behind a clock gate captures
+``(E | TE) ? D : Q``, because the gate's latch decides before the single
+pulse whether the register is clocked. Without this, a gate whose enable is
+a pixel valid would be closed in about half the patterns, the registers
+behind it would keep their loaded values, and about half their bits would
+mismatch on every good die. The view holds ``test_mode`` at 1, ``scan_en``
+at 0 and both resets high. A register's domain is found by tracing its
+clock pin back to ``core_clk`` or ``pclk_in`` with ``test_mode`` at 1.
+
+The view is written by ``scripts/atpg/`` from the final netlist and the
+kit's Liberty functions, and the generator is ``quaigh``, a SAT-based
+generator, which leaves every fault of its view detected or proven
+redundant. Expected values come from a three-valued simulation of the
+netlist, and a bit is masked (X) only where that simulation gives an
+unknown, which is every register loaded from a macro output.
+
+12.5 Faults and coverage
+------------------------
+
+The fault list is stuck-at 0 and stuck-at 1 on every pin of every logic
+cell of the final netlist, uncollapsed. Spare, fill, decap, tap, antenna
+and tie cells are a class of their own, outside both figures. The table
+gives the classes.
+
+=====  =====================  ================================================
+Class  Name                   Faults
+=====  =====================  ================================================
+DT     detected               detected by a capture or reset pattern in fault
+                              simulation
+DC     detected, chain test   on the serial path, the scan enable and the
+                              clock pins, detected by fault simulation of
+                              the shift
+UT     untestable             on a tied net, with no observable load, or
+                              proven redundant with every input free
+AU     ATPG-untestable        testable only with ``test_mode``, ``scan_en``,
+                              a reset or a macro free
+UD     undetected             testable in ``capture`` but not detected
+AB     aborted                left undecided by the solver's conflict limit
+NC     not counted            spare, fill, decap, tap, antenna and tie cells
+=====  =====================  ================================================
+
+Test coverage is (DT + DC) / (all - UT), so ATPG-untestable faults count
+against it. Fault coverage is (DT + DC) / all. The target is at least 98%
+test coverage of stuck-at faults.
+
+12.6 Observe registers
+----------------------
+
+No pattern reaches the functional inputs of the ten macros: the macros are
+black boxes to the generator, ``test_mode`` holds their enables at 0, and
+the memory self-test drives the test port. A stuck address bit there would
+make every address with that bit set alias onto another word in the field.
+Each SRAM wrapper therefore holds ``rmsc_observe``, observe-only scan
+registers fed by XOR trees of its macro's functional address, data and
+enable signals, clocked with the wrapper and never gated. They load those
+nets only and stay off the SRAM read path. Section 5 gives the groups.
+
+12.7 Own checks
+---------------
+
+Two own checks run in ``make signoff``. ``make pattern-sim`` simulates
+every pattern of the delivered file on the final netlist with the kit's
+models, the chains loaded and compared in parallel at the capture cycle,
+and a few patterns of each domain serially through every chain. A serial
+pass of every pattern at gate level would take hours. ``make
+pattern-faults`` injects a fixed random sample of at least 200 pin faults
+into the final netlist, each simulated with a pattern that the coverage
+accounting credits with detecting it, and each must fail. The bad inputs
+are the file with one expected bit flipped and a fault that the generator
+calls untestable.

@@ -11,7 +11,7 @@ source flow/report_timing.tcl
 set hold_mode [setting HOLD_MODE func]
 set hold_from [setting HOLD_FROM 6_cts]
 set hold_to   [setting HOLD_TO 6_hold]
-set hold_sdc  [dict get [list func $func_sdc shift $shift_sdc] $hold_mode]
+set hold_sdc  [dict get [list func $func_sdc shift $shift_sdc capture $capture_sdc] $hold_mode]
 
 set ::clock_tree_built 1
 open_checkpoint $hold_from $hold_sdc

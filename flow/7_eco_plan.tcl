@@ -14,7 +14,7 @@ set mode   [setting ECO_MODE func]
 set source [setting ECO_FROM 7_route]
 set target [setting ECO_TO 7_eco]
 set corner [lindex $corners 0]
-set sdc    [expr {$mode eq "func" ? $func_sdc : $shift_sdc}]
+set sdc    [dict get [list func $func_sdc shift $shift_sdc capture $capture_sdc] $mode]
 set ::clock_tree_built 1
 open_checkpoint $source $sdc
 file mkdir $build_dir/reports

@@ -192,6 +192,7 @@ set cts_buffer_spacing 100
 set setup_margin       0.05
 set hold_margin        0.08
 set shift_sdc          [setting SHIFT_SDC constraints/shift.sdc]
+set capture_sdc        [setting CAPTURE_SDC constraints/capture.sdc]
 
 # Core reset release: the repair buffers behind the synchronizer's bypass mux
 # give way to a tree clustered by location, from the leaves up. Liberty's

@@ -22,6 +22,11 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 vars = { SPEED_GRADE = "117" }
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
+vars = { SPEED_GRADE = "117" }
+
 # Corners, with the pads' Liberty
 [[corner]]
 name      = "slow_1p08V_125C"
@@ -95,3 +100,10 @@ from   = ["pclk_rst_n"]
 to     = ["u_core.u_fifo_rd_rst_sync.sync_stage*_reg", "u_core.u_fifo_wr_rst_sync.sync_stage*_reg"]
 modes  = ["func"]
 reason = "PCLK_IN reset pin, released through the FIFO write-side synchronizer and cross-clearing the read side through a CORE_CLK synchronizer"
+
+# Test mode: the reset pins bypass the synchronizers
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "pclk_rst_n"]
+modes  = ["capture"]
+reason = "in test mode both reset pins clear the registers directly, past the synchronizers; the tester holds them high through every capture pattern and pulses them only with both clocks stopped, in the reset patterns"

@@ -9,6 +9,7 @@
     "rtl/rmsc_clock_or.sv",
     "rtl/rmsc_rise_delay.sv",
     "rtl/rmsc_memtest_collar.sv",
+    "rtl/rmsc_observe.sv",
     "rtl/rmsc_sram_512x64.sv",
     "rtl/rmsc_sram_256x32.sv",
     "rtl/rmsc_capture.sv",

@@ -337,6 +337,39 @@ read register's setup. Each read register therefore stands within about
 speed grade 133 the macro's clock pin stands ahead of its read registers
 (section 10.5).
 
+5.1 Input observers
+-------------------
+
+Scan cannot reach the functional inputs of the macros, which are black boxes
+to test generation and are disabled in test mode, and the memory self-test
+drives the test port instead. Each wrapper therefore carries observe-only
+registers on the address, the write data and its own ``enable`` and
+``write`` inputs. The enables are taken ahead of the gating with
+``test_mode``, because ``A_MEN``, ``A_WEN`` and ``A_REN`` are held low in
+test mode. ``A_BM`` is tied high and is not observed. Each register takes
+the parity of one XOR tree of at most eight inputs, and bit i of a group goes
+to tree i mod n, where n is the group's number of trees. The table lists the
+groups of ``rmsc_observe`` in each wrapper.
+
+===========  =====================  =================  =================
+Group        Nets                   rmsc_sram_512x64   rmsc_sram_256x32
+===========  =====================  =================  =================
+address      ``addr``               2 trees (5, 4)     1 tree (8)
+data         ``wdata``              8 trees (8)        4 trees (8)
+enable       ``enable``, ``write``  2 trees (1, 1)     2 trees (1, 1)
+registers                           12                 7
+===========  =====================  =================  =================
+
+``enable`` and ``write`` come from the same row logic, so they sit in
+separate trees where an even number of flips cannot cancel. The registers
+run on the wrapper's clock with no reset and no clock gate, load nothing
+and are named ``u_observe_<group>/observe_q[k]_reg``. They load only the
+input nets and stay off the read path from ``A_DOUT``. Bits tied to a
+constant drop out in synthesis (the upper four data bits of the raw rows).
+Synthesis maps each observer as a module of its own, since wrappers on one
+broadcast would otherwise share a tree. The synthesis of this change
+(``make synth``) holds 110 observe registers and 558 XOR and XNOR cells.
+
 6 Floorplan
 ===========
 

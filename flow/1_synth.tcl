@@ -39,7 +39,30 @@ yosys proc
 flatten
 setattr -set keep 1 c:*u_collar* t:\$aldff %i
 
+# Wrappers on one broadcast have observers of the same parity, which the
+# fine pass and abc would merge into one tree for up to four macros. The
+# observers are kept through the coarse pass, which brings their constants
+# in, and each is then mapped as a module of its own.
+setattr -set keep 1 c:*u_observe_* t:\$scopeinfo %d
+
 synth -top $design_top -flatten -run :fine
+
+set observers {}
+yosys cd $design_top
+foreach cell [tee -q -s result.string select -list c:*u_observe_* t:\$dff %i] {
+  if {[regexp {u_([a-z]+[0-9]+)\W+u_observe_([a-z]+)} $cell -> wrapper group]} {
+    dict set observers observe_${wrapper}_$group "*u_${wrapper}*u_observe_${group}*"
+  }
+}
+dict for {name pattern} $observers {
+  setattr -set submod "\"$name\"" c:$pattern t:\$scopeinfo %d
+}
+yosys cd ..
+if {[dict size $observers] == 0} {
+  error "no observer registers found under u_observe_*"
+}
+submod
+
 synth -top $design_top -run fine:check
 
 # ----------------------------------------------------------------------------
@@ -93,7 +116,21 @@ set lib_args {}
 foreach lib $slow_libs {
   lappend lib_args -liberty $lib
 }
-abc -script $abc_script -liberty $stdcell_lib {*}$dont_use -constr $constraint_file
+abc -script $abc_script -liberty $stdcell_lib {*}$dont_use -constr $constraint_file $design_top
+
+# Observers by area, since their registers load nothing. Afterwards they go
+# back into the chip under their own names.
+abc -script "+strash;map -a" -liberty $stdcell_lib {*}$dont_use ${design_top}_observe_*
+flatten -noscopeinfo
+yosys cd $design_top
+foreach name [dict keys $observers] {
+  set prefix ${design_top}_$name/
+  foreach object [tee -q -s result.string select -list c:$prefix*] {
+    set object [string range $object [expr {[string first / $object] + 1}] end]
+    yosys rename $object [string range $object [string length $prefix] end]
+  }
+}
+yosys cd ..
 
 # ----------------------------------------------------------------------------
 # Clean up and write

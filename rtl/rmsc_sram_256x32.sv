@@ -69,6 +69,33 @@ module rmsc_sram_256x32 (
     .A_BIST_BM   ({32{1'b1}})
   );
 
+  // Neither scan nor the memory test reaches the macro's functional pins, so
+  // their nets are compacted into observe-only registers. The enables are
+  // taken at the wrapper's inputs, because test mode holds the pins low.
+  rmsc_observe #(
+    .WIDTH (8),
+    .GROUP (8)
+  ) u_observe_address (
+    .clk      (clk),
+    .observed (addr)
+  );
+
+  rmsc_observe #(
+    .WIDTH (32),
+    .GROUP (8)
+  ) u_observe_data (
+    .clk      (clk),
+    .observed (wdata)
+  );
+
+  rmsc_observe #(
+    .WIDTH (2),
+    .GROUP (1)
+  ) u_observe_enable (
+    .clk      (clk),
+    .observed ({write, enable})
+  );
+
   // Read register, placed at the A_DOUT pins
   always_ff @(posedge clk) begin
     rdata <= macro_dout;

@@ -1,0 +1,34 @@
+// ============================================================================
+// rmsc_observe.sv : XOR-compacted observe-only scan registers
+// ============================================================================
+
+module rmsc_observe #(
+  parameter int WIDTH = 8,
+  parameter int GROUP = 8
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] observed
+);
+
+  localparam int TREES = (WIDTH + GROUP - 1) / GROUP;
+
+  logic [TREES-1:0] parity;
+
+  // Bits are dealt out in turn, so no tree takes more than GROUP inputs
+  always_comb begin
+    parity = '0;
+    for (int i = 0; i < WIDTH; i++) begin
+      parity[i % TREES] = parity[i % TREES] ^ observed[i];
+    end
+  end
+
+  // The registers load nothing, and without keep synthesis would remove them
+  /* verilator lint_off UNUSEDSIGNAL */
+  (* keep *) logic [TREES-1:0] observe_q;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge clk) begin
+    observe_q <= parity;
+  end
+
+endmodule

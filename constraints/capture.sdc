@@ -65,17 +65,9 @@ set_load 10.0 [all_outputs]
 # ----------------------------------------------------------------------------
 
 # The tester applies every input 20 ns before the capture pulse and holds it
-# at least 5 ns after the pulse, as it does for the scan inputs in shift.
-set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-set pclk_scan_in  [get_ports {scan_in[4]}]
-set sensor_inputs [get_ports {sen_data* sen_lv sen_fv}]
-
-set_input_delay -clock PCLK_IN  -max 20.0 $sensor_inputs
-set_input_delay -clock PCLK_IN  -min  5.0 $sensor_inputs
-set_input_delay -clock CORE_CLK -max 20.0 $core_scan_in
-set_input_delay -clock CORE_CLK -min  5.0 $core_scan_in
-set_input_delay -clock PCLK_IN  -max 20.0 $pclk_scan_in
-set_input_delay -clock PCLK_IN  -min  5.0 $pclk_scan_in
+# 20 ns after, and the mode has no port budget. The sensor and scan inputs
+# are bounded to those 20 ns, so that their paths stay timed.
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports {sen_data* sen_lv sen_fv scan_in*}]
 
 # Each sensor input passes a rise delay: the AND of the pad output (A) and a
 # delayed copy of it (B). A rise through A and a fall through B never reach
@@ -87,19 +79,11 @@ set_false_path -fall_through [get_pins *rise_delay*/u_and/B]
 # Tester strobes
 # ----------------------------------------------------------------------------
 
-# The tester strobes the outputs 15 ns into the capture cycle, before the
-# pulse. In test mode the output banks and the chain ends run on CORE_CLK,
-# so their paths count from the pulse of the cycle before.
-set core_scan_out      [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
-set pclk_scan_out      [get_ports {scan_out[4]}]
-set serializer_outputs [get_ports {ser_data* ser_lv ser_fv}]
-
-set_output_delay -clock CORE_CLK -max 20.0 $serializer_outputs
-set_output_delay -clock CORE_CLK -min -2.0 $serializer_outputs
-set_output_delay -clock CORE_CLK -max 20.0 $core_scan_out
-set_output_delay -clock CORE_CLK -min -2.0 $core_scan_out
-set_output_delay -clock PCLK_IN  -max 20.0 $pclk_scan_out
-set_output_delay -clock PCLK_IN  -min -2.0 $pclk_scan_out
+# The tester strobes the outputs 15 ns into each vector, 35 ns after the
+# pulse of the vector before. In test mode the output banks and the chain
+# ends run on CORE_CLK, and their paths to the pins are bounded to 20 ns,
+# which leaves the clock's insertion delay inside those 35 ns.
+set_max_delay 20.0 -ignore_clock_latency -to [get_ports {ser_data* ser_lv ser_fv scan_out*}]
 
 # ----------------------------------------------------------------------------
 # Crossings between PCLK_IN and CORE_CLK

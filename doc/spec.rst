@@ -316,8 +316,8 @@ rows at this value with the FIFO's overflow and underrun assertions armed.
 ==========
 
 All ten macros are single-port IHP macros behind ``rmsc_sram_512x64`` and
-``rmsc_sram_256x32``. Each wrapper ties the BIST pins off, ties ``A_DLY`` to 1
-and registers ``A_DOUT`` in the cycle after the read, so read data is
+``rmsc_sram_256x32``. Each wrapper drives the test port from its collar
+(section 11.1), ties ``A_DLY`` to 1 and registers ``A_DOUT`` in the cycle after the read, so read data is
 available two cycles after the request.
 
 ============================  ================  =====================  ==========================
@@ -1995,20 +1995,23 @@ at 30 ns. A pattern runs in this order:
 3. One capture pulse on the pattern's clock pin, in a vector of its own.
 4. The next load unloads the captured values.
 
-The tester times follow from ``constraints/capture.sdc``, which times them
-against the rising edge of the pulsing pin, as the table gives. The scan
-pins keep the budgets of interface datasheet 3.4.
+The locked limits give ``capture`` no port budget, so
+``constraints/capture.sdc`` bounds the tester's pins instead, as the table
+gives. The scan pins keep the budgets of interface datasheet 3.4 in
+``shift``.
 
 ===============================  ==========================================
-Pin                              Budget in ``capture``
+Pins                             Bound in ``capture``
 ===============================  ==========================================
-``sen_*``                        settled 20 ns before and held 5 ns after the
-                                 ``pclk_in`` pulse's rising edge
-``ser_*``                        valid 20 ns after the ``core_clk`` rising
-                                 edge before the strobe, into 10 pF
-``rst_n``, ``pclk_rst_n``        static through the pattern, bounded to 40 ns
-``test_mode``, ``scan_en``       static through each vector in which a clock
-                                 pulses
+``sen_*``, ``scan_in[4:0]``      20 ns from the pin to the register, the
+                                 time from the inputs to the pulse
+``ser_*``, ``scan_out[4:0]``     20 ns from the register's clock pin to the
+                                 pin, inside the 35 ns from the pulse of
+                                 the vector before to the strobe
+``rst_n``, ``pclk_rst_n``        static through the pattern, bounded to
+                                 40 ns, no removal check
+``test_mode``, ``scan_en``       held by case analysis, changed only in
+                                 vectors in which no clock pulses
 ===============================  ==========================================
 
 A chain shorter than 1,765 registers takes padding bits first and gives its

@@ -19,11 +19,12 @@ source flow/clock_gates.tcl
 detailed_placement
 
 # ----------------------------------------------------------------------------
-# Core reset release tree
+# Core reset release and scan enable trees
 # ----------------------------------------------------------------------------
 
 # Built before the clock trees, so that the builder sees its buffers placed
 source flow/reset_tree.tcl
+source flow/scan_enable_tree.tcl
 detailed_placement
 
 # ----------------------------------------------------------------------------

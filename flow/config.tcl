@@ -203,6 +203,15 @@ set reset_tree_buffers  {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set reset_root_buffer   sg13g2_buf_16
 set reset_tree_fanout   8
 
+# scan_en is constant in every mode, so no check bounds its repair chain. It
+# gets a tree like the reset's, rooted beside the pad. test_mode keeps the
+# repeated chains of placement, which reach its 71 loads 0.6 ns sooner than
+# such a tree does.
+set scan_tree_ports       {scan_en}
+set scan_tree_buffers     {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set scan_tree_root_buffer sg13g2_buf_16
+set scan_tree_fanout      8
+
 # Clock gates are split so that each copy clocks at most this many registers
 # and drives them itself (0.26 ns slew into 39 fF at the slow corner).
 # Ungated registers get a leaf buffer of about the same delay per group.

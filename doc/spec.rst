@@ -1311,6 +1311,37 @@ recovery on the tree, slow             +0.143 ns           +1.797 ns (``div_fall
 removal on the tree, fast              +0.715 ns           +0.971 ns
 =====================================  ==================  ==========================
 
+The scan enable (``scan_en``) is held by case analysis in every mode, so no
+check bounds its net, and the design repair left it a chain of
+``sg13g2_buf_1`` from the pad to the SCE pins of the scan registers and
+clock gates. At the clock tree stage, after the reset tree, the flow
+replaces that chain with a tree of the same kind
+(``flow/scan_enable_tree.tcl``). The loads are clustered by location into
+groups of at most eight, with ``sg13g2_buf_2`` over the loads,
+``sg13g2_buf_4`` and ``sg13g2_buf_8`` above them and ``sg13g2_buf_16`` at
+the top, and an ``sg13g2_buf_16`` root at the core edge in front of the pad
+drives the tree. The pad faces the ``u_fused3`` macro, so the root is placed
+in the first free row above it, 234 um from the pad pin. The stage writes its
+figures to ``reports/6_scan_enable_tree.txt``. ``test_mode`` keeps the
+repeated ``sg13g2_buf_4`` chains built at placement, since a tree of the same
+kind reached its 71 loads 0.6 ns later at the slow corner in a trial of the
+same stage.
+
+The table compares the clock tree stage of this design as it was before the
+tree and with the tree (``make cts`` on the same placed database,
+parasitics estimated from placement). Release 2.1's
+database at the same stage (full run 33) had 1,511 buffers, 73 deep, with
+the latest SCE pin at 32.059 ns slow and 13.717 ns fast.
+
+=====================================  ==================  ==================
+Scan enable, clock tree stage          Repair chain        Tree
+=====================================  ==================  ==================
+loads                                  9,046               9,046
+buffers, depth                         1,552, 93           1,295, 5
+latest SCE pin, slow / fast            38.983 / 16.405 ns  3.596 / 1.898 ns
+earliest SCE pin, slow / fast          0.411 / 0.177 ns    1.673 / 0.793 ns
+=====================================  ==================  ==================
+
 10.5 SRAM read
 --------------
 

@@ -303,6 +303,57 @@ memtest-faults:
 CASE_EXCLUDES += --exclude='bad_memtest_faults_*'
 
 # ============================================================================
+# Scan patterns
+# ============================================================================
+
+.PHONY: test-tools patterns
+
+# Stuck-at patterns in STIL from the final netlist: the test view, the chain
+# trace, quaigh per capture domain, the good machine's expected values, the
+# pattern file and the coverage accounting. PATTERNS_EDIT names a Tcl edit
+# sourced on the linked netlist first (a bad input), and PATTERNS_RUN names
+# the run in the summary.
+PATTERNS_NETLIST ?= $(FLOW_DIR)/8_final.v
+PATTERNS_DIR     ?= build/patterns
+PATTERNS_EDIT    ?=
+PATTERNS_RUN     ?=
+PATTERNS_THREADS ?= 3
+PATTERNS_SEED    ?= 1
+PATTERNS_GATES   ?= 8000
+TOOLS_PYTHON     := build/tools/venv/bin/python
+QUAIGH           := build/tools/quaigh/bin/quaigh
+PATTERNS_SOURCE   = $(if $(PATTERNS_EDIT),$(PATTERNS_DIR)/edited.v,$(PATTERNS_NETLIST))
+PATTERNS_LOG      = $(PATTERNS_DIR)/run.log
+
+test-tools:
+	bash scripts/install_test_tools.sh
+
+patterns: test-tools
+	@test -f $(PATTERNS_NETLIST) || { echo "patterns: $(PATTERNS_NETLIST) is missing"; exit 1; }
+	@mkdir -p $(PATTERNS_DIR)
+	@{ echo "patterns: $(PATTERNS_SOURCE), $(PATTERNS_THREADS) threads, seed $(PATTERNS_SEED), parts of $(PATTERNS_GATES) gates"; \
+	  $(QUAIGH) --version; rustc --version; cargo --version; $(TOOLS_PYTHON) --version; \
+	  $(TOOLS_PYTHON) -m pip freeze --all; date -u; } > $(PATTERNS_LOG)
+	$(if $(PATTERNS_EDIT),openroad -no_init -exit -threads $(PATTERNS_THREADS) <(echo 'source flow/open.tcl; read_views; \
+	  read_verilog $(PATTERNS_NETLIST); link_design ribwort_rmsc; source $(PATTERNS_EDIT); \
+	  write_verilog $(PATTERNS_DIR)/edited.v') > $(PATTERNS_DIR)/edit.log 2>&1 || { tail -5 $(PATTERNS_DIR)/edit.log; exit 1; })
+	set -o pipefail; $(TOOLS_PYTHON) scripts/atpg/view.py --netlist $(PATTERNS_SOURCE) --out $(PATTERNS_DIR)/view \
+	  --part-gates $(PATTERNS_GATES) | tee -a $(PATTERNS_LOG)
+	set -o pipefail; $(TOOLS_PYTHON) scripts/atpg/chains.py --netlist $(PATTERNS_SOURCE) \
+	  --out $(PATTERNS_DIR)/chains.json | tee -a $(PATTERNS_LOG)
+	set -o pipefail; $(TOOLS_PYTHON) scripts/atpg/generate.py --view $(PATTERNS_DIR)/view --quaigh $(QUAIGH) \
+	  --out $(PATTERNS_DIR) --seed $(PATTERNS_SEED) --threads $(PATTERNS_THREADS) | tee -a $(PATTERNS_LOG)
+	set -o pipefail; $(TOOLS_PYTHON) scripts/atpg/simulate.py --netlist $(PATTERNS_SOURCE) --view $(PATTERNS_DIR)/view \
+	  --patterns $(PATTERNS_DIR) --chains $(PATTERNS_DIR)/chains.json --quaigh $(QUAIGH) --out $(PATTERNS_DIR) \
+	  | tee -a $(PATTERNS_LOG)
+	set -o pipefail; $(TOOLS_PYTHON) scripts/atpg/write_stil.py --netlist $(PATTERNS_SOURCE) --view $(PATTERNS_DIR)/view \
+	  --patterns $(PATTERNS_DIR) --run "$(PATTERNS_RUN)" | tee -a $(PATTERNS_LOG)
+	set -o pipefail; $(TOOLS_PYTHON) scripts/atpg/check_stil.py --stil $(PATTERNS_DIR)/ribwort_rmsc.stil \
+	  --view $(PATTERNS_DIR)/view --expected $(PATTERNS_DIR)/expected.txt | tee -a $(PATTERNS_LOG)
+	python3 scripts/atpg/coverage.py --netlist $(PATTERNS_SOURCE) --stil $(PATTERNS_DIR)/ribwort_rmsc.stil \
+	  --out $(PATTERNS_DIR)
+
+# ============================================================================
 # Timing, area and current density checks
 # ============================================================================
 

@@ -337,10 +337,10 @@ patterns: test-tools
 	$(if $(PATTERNS_EDIT),openroad -no_init -exit -threads $(PATTERNS_THREADS) <(echo 'source flow/open.tcl; read_views; \
 	  read_verilog $(PATTERNS_NETLIST); link_design ribwort_rmsc; source $(PATTERNS_EDIT); \
 	  write_verilog $(PATTERNS_DIR)/edited.v') > $(PATTERNS_DIR)/edit.log 2>&1 || { tail -5 $(PATTERNS_DIR)/edit.log; exit 1; })
-	set -o pipefail; $(TOOLS_PYTHON) scripts/atpg/view.py --netlist $(PATTERNS_SOURCE) --out $(PATTERNS_DIR)/view \
-	  --part-gates $(PATTERNS_GATES) | tee -a $(PATTERNS_LOG)
 	set -o pipefail; $(TOOLS_PYTHON) scripts/atpg/chains.py --netlist $(PATTERNS_SOURCE) \
 	  --out $(PATTERNS_DIR)/chains.json | tee -a $(PATTERNS_LOG)
+	set -o pipefail; $(TOOLS_PYTHON) scripts/atpg/view.py --netlist $(PATTERNS_SOURCE) --out $(PATTERNS_DIR)/view \
+	  --part-gates $(PATTERNS_GATES) | tee -a $(PATTERNS_LOG)
 	set -o pipefail; $(TOOLS_PYTHON) scripts/atpg/generate.py --view $(PATTERNS_DIR)/view --quaigh $(QUAIGH) \
 	  --out $(PATTERNS_DIR) --seed $(PATTERNS_SEED) --threads $(PATTERNS_THREADS) | tee -a $(PATTERNS_LOG)
 	set -o pipefail; $(TOOLS_PYTHON) scripts/atpg/simulate.py --netlist $(PATTERNS_SOURCE) --view $(PATTERNS_DIR)/view \

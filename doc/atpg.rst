@@ -66,8 +66,10 @@ Pin             Value
 With these values every register's ``SCE`` is 0 and ``RESET_B`` 1, and every
 clock gate's ``SCE`` is 0, so a register captures ``D`` and a gated register
 captures ``GATE ? D : Q``. The view stops with an error if a register's
-``SCE`` or ``RESET_B`` is not constant in capture, or if the capture logic
-reaches a net without a driver or a cell that is not combinational.
+``SCE`` or ``RESET_B`` is not constant in capture, if the capture logic
+reaches a net without a driver or a cell that is not combinational, and if a
+register would capture a clock net, whose low value holds only at the
+strobe.
 
 2.2 Capture domains
 -------------------

@@ -192,11 +192,13 @@ def observable(function, pins, fixed):
 # Combinational netlist
 # ----------------------------------------------------------------------------
 
-def cone(netlist, kinds, roots, stops):
+def cone(netlist, kinds, roots, stops, reached=None):
     """Logic instances in the fan-in of the root nets, up to the stop nets."""
     cells = set()
     pending = [net for net in roots if net not in stops]
     seen = set(pending)
+    if reached is not None:
+        reached.update(net for net in roots if net in stops)
     while pending:
         net = pending.pop()
         name, _ = netlist.driver.get(net, (None, None))
@@ -208,8 +210,12 @@ def cone(netlist, kinds, roots, stops):
             continue
         cells.add(name)
         for pin, source in netlist.instances[name].pins.items():
-            if pin in netlist.library.cells[netlist.instances[name].master].inputs \
-                    and source not in stops and source not in seen:
+            if pin not in netlist.library.cells[netlist.instances[name].master].inputs:
+                continue
+            if source in stops:
+                if reached is not None:
+                    reached.add(source)
+            elif source not in seen:
                 seen.add(source)
                 pending.append(source)
     return cells
@@ -414,7 +420,16 @@ def build(args):
     for index, pin in enumerate(SERIAL_PINS):
         outputs[f"po{index}"] = pads[pin]
 
-    cells = cone(netlist, kinds, list(outputs.values()), set(inputs) | set(constants))
+    stops = set(inputs) | set(constants)
+    cells = cone(netlist, kinds, list(outputs.values()), stops)
+
+    # The clocks are low only at the strobe, so no register may capture them
+    clockless = constant_nets(netlist, {pads[pin]: value for pin, value in CAPTURE.items()})
+    clocked = set(constants) - set(clockless)
+    reached = set()
+    cone(netlist, kinds, [net for role, net in outputs.items() if not role.startswith("po")], stops, reached)
+    if reached & clocked:
+        raise NetlistError(f"a register captures clock net {sorted(reached & clocked)[0]}")
     write_comb(out / "comb.v", netlist, [netlist.instances[name] for name in cells],
                inputs, outputs, constants)
     with open(out / "comb.bench", "w") as bench, open(out / "nl2bench.log", "w") as log:

@@ -131,7 +131,7 @@ the generation of the run.
 =========  =====  ========  ===============  =======================
 Domain     Parts  Patterns  Repeats dropped  Run time
 =========  =====  ========  ===============  =======================
-CORE_CLK   8      4,425     696              42.7 s (121.2 s of CPU)
+CORE_CLK   8      4,425     696              41.2 s (119.6 s of CPU)
 PCLK_IN    1      76        0                1.1 s
 =========  =====  ========  ===============  =======================
 
@@ -144,10 +144,12 @@ Parts of 20,000 gates (three for CORE_CLK) gave 4,115 CORE_CLK patterns in
 The expected values come from a three-valued simulation of the generator's
 own gate view, all patterns of a domain at once, with the SRAM outputs and
 scan inputs unknown. A captured register takes ``GATE ? D : Q`` with an
-unknown enable giving an unknown value unless ``D`` and ``Q`` agree. Where
-the simulation's value is known, it is compared with ``quaigh simulate`` on
-every part: 28,753,650 CORE_CLK and 14,820 PCLK_IN outputs agreed, none
-differed.
+unknown enable giving an unknown value unless ``D`` and ``Q`` agree. A
+captured register left out of the generator's outputs (section 2.2) unloads
+X in every pattern, although the simulation knows 1.7% of those values (an
+SRAM output blocked by the value of a select). Where the simulation's value
+is known, it is compared with ``quaigh simulate`` on every part, and
+28,753,650 CORE_CLK and 14,820 PCLK_IN outputs agreed, none differed.
 
 The reset patterns load ones with both clocks stopped and pulse one reset pin
 low for a cycle. A register unloads 0 when its ``RESET_B`` is low with that
@@ -185,8 +187,8 @@ Test time, CORE_CLK   312.8 ms (1,767 cycles a pattern)
 Test time, PCLK_IN    5.4 ms
 Whole file            7,964,836 cycles, 318.6 ms at 25 MHz
 File size             81.3 MB
-Expected values       83.7 s
-``make patterns``     2 min 47 s up to the coverage accounting
+Expected values       76.8 s
+``make patterns``     2 min 35 s up to the coverage accounting
 ====================  =========================================
 
 6 Limits

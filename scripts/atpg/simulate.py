@@ -93,12 +93,17 @@ def capture(design, statements, order, patterns, domain):
     evaluate_view(statements, order, values, full)
 
     gates = design["clock_gates"]
-    strobes = [values[f"po{index}"] for index in range(len(design["serial_outputs"]))]
+    strobes = [(0, 0) if output["x"] else values[f"po{index}"]
+               for index, output in enumerate(design["serial_outputs"])]
     after = []
     for index, register in enumerate(design["registers"]):
         hold = values[f"q{index}"]
         if register["domain"] != domain:
             after.append(hold)
+            continue
+        # Left out of the generator's outputs, so unknown whatever the simulation gives
+        if register["x"]:
+            after.append((0, 0))
             continue
         enable = (full, 0)
         for gate in register["gates"]:

@@ -411,12 +411,16 @@ def build(args):
     for gate in gate_names:
         pins = netlist.instances[gate].pins
         test = constants.get(pins["SCE"])
-        enable = pins["SCE"] if test is None else (pins["GATE"] if test == 0 else "1'b1")
         if test is None:
             raise NetlistError(f"{gate}: SCE is not constant in capture")
+        enable = "1'b1" if test else pins["GATE"]
         if enable != "1'b1":
             outputs[f"g{gate_index[gate]}"] = enable
         gate_records.append({"name": gate, "enable": enable, "x": enable in unknown})
+
+    # A register whose capture can depend on an unknown value is unknown after it
+    for record in register_records:
+        record["x"] = record["x"] or any(gate_records[gate_index[gate]]["x"] for gate in record["gates"])
     for index, pin in enumerate(SERIAL_PINS):
         outputs[f"po{index}"] = pads[pin]
 
@@ -455,8 +459,6 @@ def build(args):
                 continue
             enables = [f"g{gate_index[gate]}" for gate in record["gates"]
                        if gate_records[gate_index[gate]]["enable"] != "1'b1"]
-            if any(gate_records[gate_index[gate]]["x"] for gate in record["gates"]):
-                continue
             enable = None
             if len(enables) == 1:
                 enable = enables[0]

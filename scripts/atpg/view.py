@@ -390,7 +390,6 @@ def build(args):
 
     # Observed nets: outputs of the view
     outputs = {}
-    capture = {}
     register_records = []
     for index, name in enumerate(registers):
         pins = netlist.instances[name].pins

@@ -70,6 +70,7 @@ def header(design, generated, simulated, chains, netlist):
         f"  Ann {{* generator {versions}, seed {generated['seed']}, {generated['threads']} threads *}}",
         "  Ann {* expected values: three-valued good machine, SRAM macro outputs and scan_in unknown in capture *}",
         "  Ann {* scan_out X: register loaded from an SRAM output or padding beyond the chain *}",
+        "  Ann {* outputs are expected only in the vectors that assign them, the shift and capture vectors *}",
         "}",
         "",
         "Signals {",

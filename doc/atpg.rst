@@ -131,8 +131,8 @@ the generation of the run.
 =========  =====  ========  ===============  =======================
 Domain     Parts  Patterns  Repeats dropped  Run time
 =========  =====  ========  ===============  =======================
-CORE_CLK   8      4,425     696              41.2 s (119.6 s of CPU)
-PCLK_IN    1      76        0                1.1 s
+CORE_CLK   8      4,425     696              39.7 s (110.8 s of CPU)
+PCLK_IN    1      76        0                1.0 s
 =========  =====  ========  ===============  =======================
 
 Parts of 20,000 gates (three for CORE_CLK) gave 4,115 CORE_CLK patterns in
@@ -149,7 +149,10 @@ captured register left out of the generator's outputs (section 2.2) unloads
 X in every pattern, although the simulation knows 1.7% of those values (an
 SRAM output blocked by the value of a select). Where the simulation's value
 is known, it is compared with ``quaigh simulate`` on every part, and
-28,753,650 CORE_CLK and 14,820 PCLK_IN outputs agreed, none differed.
+28,753,650 CORE_CLK and 14,820 PCLK_IN outputs agreed, none differed. The
+first 8 patterns of each domain are also evaluated on the netlist's own cells
+with their Liberty functions read apart from ``nl2bench``, which checks the
+view itself, and all 111,456 known values agreed.
 
 The reset patterns load ones with both clocks stopped and pulse one reset pin
 low for a cycle. A register unloads 0 when its ``RESET_B`` is low with that
@@ -187,8 +190,8 @@ Test time, CORE_CLK   312.8 ms (1,767 cycles a pattern)
 Test time, PCLK_IN    5.4 ms
 Whole file            7,964,836 cycles, 318.6 ms at 25 MHz
 File size             81.3 MB
-Expected values       76.8 s
-``make patterns``     2 min 35 s up to the coverage accounting
+Expected values       81.9 s
+``make patterns``     2 min 40 s up to the coverage accounting
 ====================  =========================================
 
 6 Limits

@@ -5,12 +5,14 @@
 
 import argparse
 import json
+import re
 import subprocess
 import sys
 import time
 from pathlib import Path
 
-from netlist import (CLOCKS, SENSOR_PINS, Library, Netlist, NetlistError, constant_nets)
+from netlist import (CLOCKS, SENSOR_PINS, SERIAL_PINS, Library, Netlist, NetlistError, constant_nets,
+                     evaluate)
 from view import classify, pad_nets, read_bench
 
 VALUE = {(1, 0): "H", (0, 1): "L", (0, 0): "X"}
@@ -163,6 +165,155 @@ def reset_unload(netlist, pads, design, reset):
 
 
 # ----------------------------------------------------------------------------
+# Spot check on the netlist itself
+# ----------------------------------------------------------------------------
+
+def parse_function(text):
+    """Liberty function string to a tree of ("!", x), ("&", x, y), ("|", x, y), ("^", x, y)."""
+    tokens = re.findall(r"[A-Za-z_][\w\[\]]*|[01]|[!'*&+|^()]", text)
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def primary():
+        token = take()
+        if token == "!":
+            node = ("!", primary())
+        elif token == "(":
+            node = either()
+            if take() != ")":
+                raise NetlistError(f"unbalanced function '{text}'")
+        else:
+            node = token
+        while peek() == "'":
+            take()
+            node = ("!", node)
+        return node
+
+    def product():
+        node = primary()
+        while peek() not in (None, "+", "|", "^", ")"):
+            if peek() in ("*", "&"):
+                take()
+            node = ("&", node, primary())
+        return node
+
+    def exclusive():
+        node = product()
+        while peek() == "^":
+            take()
+            node = ("^", node, product())
+        return node
+
+    def either():
+        node = exclusive()
+        while peek() in ("+", "|"):
+            take()
+            node = ("|", node, exclusive())
+        return node
+
+    tree = either()
+    if position != len(tokens):
+        raise NetlistError(f"unparsed function '{text}'")
+    return tree
+
+
+def netlist_check(netlist, kinds, pads, design, lines, count):
+    """Capture of the first patterns of each domain by the netlist's own cells."""
+    library = netlist.library
+    functions = {}
+    for name, kind in kinds.items():
+        master = netlist.instances[name].master
+        if kind in ("logic", "tie") and master not in functions:
+            cell = library.cells[master]
+            functions[master] = {pin["args"][0]: parse_function(pin["function"])
+                                 for pin in cell.raw["pin"] if "function" in pin}
+        if kind == "register" and master not in functions:
+            ff = library.cells[master].register_info[1][0]
+            functions[master] = {"next": parse_function(ff["next_state"])}
+
+    # Cells in evaluation order
+    cells = [name for name, kind in kinds.items() if kind in ("logic", "tie")]
+    driver = {}
+    for name in cells:
+        for pin, net in netlist.instances[name].pins.items():
+            if pin in functions[netlist.instances[name].master]:
+                driver[net] = name
+    order, state = [], {}
+    for root in cells:
+        stack = [(root, False)]
+        while stack:
+            name, expanded = stack.pop()
+            if expanded:
+                state[name] = 2
+                order.append(name)
+                continue
+            if state.get(name):
+                continue
+            state[name] = 1
+            stack.append((name, True))
+            instance = netlist.instances[name]
+            for pin, net in instance.pins.items():
+                source = driver.get(net)
+                if pin not in functions[instance.master] and source and not state.get(source):
+                    stack.append((source, False))
+
+    registers = design["registers"]
+    gate_pins = {gate["name"]: netlist.instances[gate["name"]].pins for gate in design["clock_gates"]}
+    fixed = {pads[pin]: value for pin, value in {"test_mode": 1, "scan_en": 0, "rst_n": 1, "pclk_rst_n": 1,
+                                                 "core_clk": 0, "pclk_in": 0}.items()}
+    checked = compared = 0
+    for domain in design["views"]:
+        picked = [line for line in lines if line[0].startswith(domain + "_")][:count]
+        for label, load, applied, strobe, unload in picked:
+            values = dict(fixed)
+            values.update({pads[pin]: int(bit) for pin, bit in zip(SENSOR_PINS, applied)})
+            values.update({register["q"]: int(bit) for register, bit in zip(registers, load)})
+            for name in order:
+                instance = netlist.instances[name]
+                inputs = {pin: values.get(net) for pin, net in instance.pins.items()}
+                for pin, function in functions[instance.master].items():
+                    if pin in instance.pins and instance.pins[pin] not in values:
+                        values[instance.pins[pin]] = evaluate(function, inputs)
+            seen = "".join({1: "H", 0: "L", None: "X"}[values.get(pads[pin])] for pin in SERIAL_PINS)
+            after = []
+            for register, bit in zip(registers, load):
+                instance = netlist.instances[register["name"]]
+                if register["domain"] != domain:
+                    after.append(int(bit))
+                    continue
+                pins = {pin: values.get(net) for pin, net in instance.pins.items()}
+                data = evaluate(functions[instance.master]["next"], pins)
+                if pins["RESET_B"] != 1:
+                    data = None if pins["RESET_B"] is None else 0
+                enable = 1
+                for gate in register["gates"]:
+                    gate_values = {pin: values.get(net) for pin, net in gate_pins[gate].items()}
+                    enable = evaluate(("&", ("|", "GATE", "SCE"), "E"), dict(gate_values, E=enable))
+                if enable == 1:
+                    after.append(data)
+                elif enable == 0 or data == int(bit):
+                    after.append(int(bit))
+                else:
+                    after.append(None)
+            seen_unload = "".join({1: "H", 0: "L", None: "X"}[value] for value in after)
+            for ours, theirs in zip(strobe + unload, seen + seen_unload):
+                if ours == "X":
+                    continue
+                compared += 1
+                if ours != theirs:
+                    raise NetlistError(f"{label}: the netlist's cells give {theirs} where the view gives {ours}")
+            checked += 1
+    return checked, compared
+
+
+# ----------------------------------------------------------------------------
 # Cross-check against quaigh's own simulation
 # ----------------------------------------------------------------------------
 
@@ -208,6 +359,7 @@ def main():
     parser.add_argument("--view", required=True)
     parser.add_argument("--patterns", required=True)
     parser.add_argument("--chains", required=True)
+    parser.add_argument("--spot-checks", type=int, default=8)
     parser.add_argument("--quaigh", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -267,8 +419,11 @@ def main():
 
         netlist = Netlist(args.netlist)
         netlist.connect(Library({instance.master for instance in netlist.instances.values()}))
-        classify(netlist)
+        kinds = classify(netlist)
         pads = pad_nets(netlist)
+        checked, compared = netlist_check(netlist, kinds, pads, design, lines, args.spot_checks)
+        checks["netlist"] = {"patterns": checked, "compared": compared}
+        print(f"simulate: {checked} patterns evaluated on the netlist's own cells, {compared} known values agree")
         ones = "1" * count
         for reset in ("rst_n", "pclk_rst_n"):
             unload = reset_unload(netlist, pads, design, reset)

@@ -274,7 +274,7 @@ that name full run 33.
 | `make pipeline-figures` | the pipeline figures and the output FIFO window at 8.503 and 7.5 ns (`tb/pipeline_figures_tb.sv`) | 10 s |
 | `make scan-sim`, `make reset-sim` | the scan shift and four-state reset simulations on the final netlist | 2.5 min together |
 | `make memtest-faults` | the memory test from the pins on the final netlist with a stuck-at 0, a stuck-at 1 and a transition fault in one cell of a raw, a fused and a weight macro's model, and once without a fault | 4.3 min in full run 33 |
-| `make patterns` | stuck-at scan patterns in STIL from the final netlist into `build/patterns/` (`scripts/atpg/`, tools pinned by `scripts/install_test_tools.sh`, `doc/atpg.rst`), then the coverage accounting | 2 min 35 s up to the coverage accounting, on release 2.1's netlist with 3 threads |
+| `make patterns` | stuck-at scan patterns in STIL from the final netlist into `build/patterns/` (`scripts/atpg/`, tools pinned by `scripts/install_test_tools.sh`, `doc/atpg.rst`), then the coverage accounting | 2 min 40 s up to the coverage accounting, on release 2.1's netlist with 3 threads |
 | `make memtest-grid` | static IR drop and current density of a database under the memory test at both grades, and the map of where the limit is passed; `make checks` runs it as step `memtest_grid` | in `make checks` |
 | `make reset-report` | the core reset release tree: buffers, depth, arrivals, recovery and removal, at both corners | not timed |
 | `make signoff` | release 2.1: the flow and the views, the sign-off command on `signoff/ribwort_rmsc_133.toml`, the same database's timing at 117.6 MHz (`signoff/ribwort_rmsc.toml --only timing`) and every own check and simulation, the memory test's fault simulation among them; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` | 106 min in full run 33: 45 to the views, 48 for the sign-off command (its DRC 48 min, beside the other checks), 1.5 for the 117.6 MHz timing, 11 for the own checks and simulations |

@@ -70,7 +70,7 @@ def header(design, generated, simulated, chains, netlist):
         f"  Ann {{* generator {versions}, seed {generated['seed']}, {generated['threads']} threads *}}",
         "  Ann {* expected values: three-valued good machine, SRAM macro outputs and scan_in unknown in capture *}",
         "  Ann {* scan_out X: register loaded from an SRAM output or padding beyond the chain *}",
-        "  Ann {* outputs are expected only in the vectors that assign them, the shift and capture vectors *}",
+        "  Ann {* outputs are strobed only in the shift vectors and the first capture vector; every other vector sets them to X *}",
         "}",
         "",
         "Signals {",
@@ -131,7 +131,7 @@ def header(design, generated, simulated, chains, netlist):
         '  "load_unload" {',
         '    W "_wft_";',
         '    V { "test_mode"=1; "scan_en"=1; "rst_n"=1; "pclk_rst_n"=1; "_clk"=00; '
-        f'"_pi"={"0" * len(SENSOR_PINS)}; }}',
+        f'"_pi"={"0" * len(SENSOR_PINS)}; "_po"={"X" * len(SERIAL_PINS)}; "_so"={"X" * len(SCAN_OUT)}; }}',
         f'    Shift {{ V {{ "_si"={"#" * len(SCAN_IN)}; "_so"={"#" * len(SCAN_OUT)}; "_clk"=PP; }} }}',
         "  }",
     ]
@@ -140,8 +140,8 @@ def header(design, generated, simulated, chains, netlist):
             f'  "capture_{clock}" {{',
             '    W "_wft_";',
             '    V { "scan_en"=0; "test_mode"=1; "rst_n"=1; "pclk_rst_n"=1; '
-            f'"_pi"={"#" * len(SENSOR_PINS)}; "_po"={"#" * len(SERIAL_PINS)}; "_clk"=00; }}',
-            f'    V {{ "_clk"={pulse}; }}',
+            f'"_pi"={"#" * len(SENSOR_PINS)}; "_po"={"#" * len(SERIAL_PINS)}; "_so"={"X" * len(SCAN_OUT)}; "_clk"=00; }}',
+            f'    V {{ "_po"={"X" * len(SERIAL_PINS)}; "_clk"={pulse}; }}',
             "  }",
         ]
     for reset in ("rst_n", "pclk_rst_n"):
@@ -151,7 +151,7 @@ def header(design, generated, simulated, chains, netlist):
             f'  "reset_{reset}" {{',
             '    W "_wft_";',
             f'    V {{ "scan_en"=1; "test_mode"=1; "rst_n"={values["rst_n"]}; '
-            f'"pclk_rst_n"={values["pclk_rst_n"]}; "_clk"=00; }}',
+            f'"pclk_rst_n"={values["pclk_rst_n"]}; "_po"={"X" * len(SERIAL_PINS)}; "_so"={"X" * len(SCAN_OUT)}; "_clk"=00; }}',
             f'    V {{ "{reset}"=1; "_clk"=00; }}',
             "  }",
         ]

@@ -631,10 +631,10 @@ clock pulses. The scan pins keep the budgets of section 3.4.
 10.3 Patterns
 -------------
 
-Each pattern loads every chain with both clocks pulsing, in 1,765 vectors,
-drops ``scan_en`` and applies the sensor pins in one vector that strobes
+Each pattern loads every chain with both clocks pulsing, one vector for each
+register of the longest chain (1,793), drops ``scan_en`` and applies the sensor pins in one vector that strobes
 the serializer pins, pulses one clock pin once, and is unloaded while the
-next pattern loads. A chain shorter than 1,765 registers takes padding bits
+next pattern loads. A chain shorter than the longest takes padding bits
 first and gives its content first. The file opens with the chain test
 (0011 repeated, unloaded without a capture), holds the CORE_CLK patterns and
 then the PCLK_IN patterns, and ends with the two reset patterns: ones

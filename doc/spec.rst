@@ -2016,9 +2016,10 @@ Every vector lasts 40 ns. The tester drives every input from 0 ns, strobes
 every output at 15 ns, and a clock pin that pulses rises at 20 ns and falls
 at 30 ns. A pattern runs in this order:
 
-1. Load: ``scan_en`` rises in a vector with both clocks low, then 1,765
-   vectors pulse both clocks, each applying one bit to every ``scan_in``
-   and strobing every ``scan_out`` before its pulse. The unload of the
+1. Load: ``scan_en`` rises in a vector with both clocks low, then one
+   vector for each register of the longest chain (1,793) pulses both
+   clocks, applying one bit to every ``scan_in`` and strobing every
+   ``scan_out`` before its pulse. The unload of the
    previous pattern is compared in the same vectors.
 2. ``scan_en`` falls and the 14 sensor pins take the pattern's values, in
    one vector with both clocks low, whose strobe compares the 15 serializer
@@ -2045,7 +2046,7 @@ Pins                             Bound in ``capture``
                                  vectors in which no clock pulses
 ===============================  ==========================================
 
-A chain shorter than 1,765 registers takes padding bits first and gives its
+A chain shorter than the longest takes padding bits first and gives its
 content first, so every chain's data lines up with the vectors of the load.
 
 12.3 Patterns

@@ -302,6 +302,34 @@ memtest-faults:
 # The fault simulation's bad input is a run list
 CASE_EXCLUDES += --exclude='bad_memtest_faults_*'
 
+# Scan patterns on the final netlist: every pattern with the registers
+# loaded through their SCD nets, and a few through the pins. PATTERN_FLIP
+# names a case file of expected bits to flip in a copy of the pattern file.
+.PHONY: pattern-sim pattern-faults
+
+PATTERN_STIL    ?= build/patterns/ribwort_rmsc.stil
+PATTERN_FAULTS  ?= build/patterns/faults.csv
+PATTERN_THREADS ?= 3
+PATTERN_FLIP    ?=
+PATTERN_CASE    ?=
+PATTERN_SIM_DIR    = $(SIM_DIR)/pattern_sim$(if $(PATTERN_FLIP),_$(basename $(notdir $(PATTERN_FLIP))))
+PATTERN_FAULTS_DIR = $(SIM_DIR)/pattern_faults$(if $(PATTERN_CASE),_$(basename $(notdir $(PATTERN_CASE))))
+
+pattern-sim:
+	$(PYTHON) scripts/pattern_sim.py --stil $(PATTERN_STIL) --netlist $(SIM_NETLIST) \
+	  --threads $(PATTERN_THREADS) $(if $(PATTERN_FLIP),--flip $(PATTERN_FLIP)) --out $(PATTERN_SIM_DIR)
+
+# A fixed-seed sample of the detected faults of faults.csv, each injected
+# into the netlist and run with the pattern credited with it. PATTERN_CASE
+# names fault rows to run in place of the sample.
+pattern-faults:
+	$(PYTHON) scripts/pattern_faults.py --faults $(PATTERN_FAULTS) --stil $(PATTERN_STIL) \
+	  --netlist $(SIM_NETLIST) --threads $(PATTERN_THREADS) $(if $(PATTERN_CASE),--case $(PATTERN_CASE)) \
+	  --out $(PATTERN_FAULTS_DIR)
+
+# Case files of the pattern checks are no vectors
+CASE_EXCLUDES += --exclude='bad_pattern_*'
+
 # ============================================================================
 # Timing, area and current density checks
 # ============================================================================

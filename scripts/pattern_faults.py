@@ -275,9 +275,9 @@ def injected_netlist(netlist, sample, target):
                 value = verilog_name(raw)
                 for number, stuck in choices:
                     value = f"(fault_select == {number}) ? 1'b{stuck} : {value}"
-                assigns.append(f" assign {verilog_name(net)} = {value};")
+                assigns.append(f" assign {netlist.ref(net)} = {value};")
             else:
-                replacement = verilog_name(net) if not CONSTANT.fullmatch(net) else net
+                replacement = netlist.ref(net) if not CONSTANT.fullmatch(net) else net
                 for number, stuck in choices:
                     replacement = f"(fault_select == {number}) ? 1'b{stuck} : ({replacement})"
             statement, count = re.subn(rf"\.{pin}\s*\((?:[^()]|\([^()]*\))*\)",

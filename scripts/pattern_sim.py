@@ -5,7 +5,6 @@
 
 import argparse
 import os
-import random
 import re
 import subprocess
 import sys
@@ -33,11 +32,14 @@ IDENT = r"\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?"
 TOKEN = re.compile(rf"\s*({IDENT}|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|[{{}},()])")
 
 
-def verilog_name(name):
-    """Source text of a net or instance name (escaped when needed)."""
-    if re.fullmatch(r"[A-Za-z_][\w$]*(\[\d+\])?", name) and not name.startswith("\\"):
+def verilog_name(name, vectors=()):
+    """Source text of a name, escaped unless plain or a bit of a vector port."""
+    if re.fullmatch(r"[A-Za-z_][\w$]*", name):
         return name
-    return "\\" + name.lstrip("\\") + " "
+    bit = re.fullmatch(r"([A-Za-z_][\w$]*)\[\d+\]", name)
+    if bit and bit[1] in vectors:
+        return name
+    return "\\" + name + " "
 
 
 def split_expression(text):
@@ -69,7 +71,6 @@ class Netlist:
 
         statement = re.compile(
             rf"\s*({IDENT})\s+({IDENT})\s*\((.*?)\)\s*;", re.S)
-        position = self.body_start
         for match in re.finditer(r"[^;]*;", self.text[self.body_start:]):
             body = match[0]
             start = self.body_start + match.start()
@@ -95,7 +96,6 @@ class Netlist:
                 pins[pin[1]] = split_expression(pin[2])
             self.instances[name] = (cell, pins)
             self.spans[name] = (start, start + len(body))
-            position = start + len(body)
         if not self.instances:
             raise SimError(f"{path}: no instance found")
 
@@ -118,6 +118,10 @@ class Netlist:
 
     def cell(self, name):
         return self.instances[name][0]
+
+    def ref(self, net):
+        """Source text of a net of the top module."""
+        return verilog_name(net, [port for port, (_, msb, _) in self.ports.items() if msb is not None])
 
     def net(self, name, pin):
         """Net on one pin (or pin bit, A_DIN[3])."""
@@ -280,16 +284,27 @@ def parse_block(tokens, index, source, top=False):
     return statements, index
 
 
+def expand_range(name):
+    """Names of a bus written name[first..last]."""
+    match = re.fullmatch(r"(.*)\[(\d+)\.\.(\d+)\]", name)
+    if not match:
+        return [name]
+    first, last = int(match[2]), int(match[3])
+    step = 1 if last >= first else -1
+    return [f"{match[1]}[{index}]" for index in range(first, last + step, step)]
+
+
 def group_members(expression, groups, signals, source, line):
     members = []
     for part in expression.split("+"):
         name = part.strip().strip('"')
         if name in groups:
             members += groups[name]
-        elif name in signals:
-            members.append(name)
-        else:
-            raise SimError(f"{source}:{line}: unknown signal '{name}'")
+            continue
+        for member in expand_range(name):
+            if member not in signals:
+                raise SimError(f"{source}:{line}: unknown signal '{member}'")
+            members.append(member)
     return members
 
 
@@ -395,7 +410,8 @@ class Stil:
             words = signal.words()
             if len(words) != 2 or words[1] not in ("In", "Out", "InOut"):
                 raise SimError(f"{self.source}:{signal.line}: unparsed signal")
-            self.signals[words[0]] = words[1]
+            for name in expand_range(words[0]):
+                self.signals[name] = words[1]
 
     def read_groups(self, statement):
         for group in statement.block or []:
@@ -516,12 +532,12 @@ class Stil:
             words = [token.text for token in tokens]
             if words and words[0] == "W":
                 continue
-            if len(words) != 2 or words[0] != "Call" or item.block is None:
+            if len(words) != 2 or words[0] != "Call":
                 raise SimError(f"{self.source}:{item.line}: unsupported pattern statement {' '.join(words)[:60]}")
             if words[1] not in self.procedures:
                 raise SimError(f"{self.source}:{item.line}: call of unknown procedure {words[1]}")
             parameters = {}
-            for name, value, spans, line in assignments(item.block, self.source):
+            for name, value, spans, line in assignments(item.block or [], self.source):
                 parameters[name] = (value, spans)
             self.calls.append({"label": label, "procedure": words[1], "parameters": parameters,
                                "line": item.line})
@@ -846,7 +862,7 @@ def cells_include(netlist, patterns, path):
         if net in scd_nets:
             raise SimError(f"{cell} and {scd_nets[net]} share the SCD net {net}")
         scd_nets[net] = cell
-        target = "dut." + verilog_name(net)
+        target = "dut." + netlist.ref(net)
         forces.append(f"    force {target} = load_bits[{count - 1 - position}];")
         releases.append(f"    release {target};")
         samples.append(f"    dump_bits[{count - 1 - position}] = dut.{verilog_name(cell)}.Q;")
@@ -1089,10 +1105,16 @@ def main():
         check_chains(netlist, patterns)
         image, compile_time = compile_bench(args.netlist, models, include, out_dir)
 
-        # Jobs: parallel chunks and serial segments
+        # Jobs: the long serial segments first, then the parallel chunks
         jobs = []
-        chunks = args.chunks or args.threads
         every = patterns.patterns
+        if not args.no_serial:
+            for first, last in serial_segments(patterns):
+                vectors = Vectors(patterns)
+                vectors.serial(first, last)
+                labels = [pattern["label"] for pattern in every[first:last + 1]]
+                jobs.append((f"serial_{labels[0]}", "serial", labels, vectors))
+        chunks = args.chunks or args.threads
         for number in range(chunks):
             chosen = every[number::chunks]
             if not chosen:
@@ -1101,12 +1123,6 @@ def main():
             for pattern in chosen:
                 vectors.parallel(pattern)
             jobs.append((f"parallel_{number}", "parallel", [pattern["label"] for pattern in chosen], vectors))
-        if not args.no_serial:
-            for first, last in serial_segments(patterns):
-                vectors = Vectors(patterns)
-                vectors.serial(first, last)
-                labels = [pattern["label"] for pattern in every[first:last + 1]]
-                jobs.append((f"serial_{labels[0]}", "serial", labels, vectors))
 
         def run(job):
             name, _, _, vectors = job

@@ -5,6 +5,7 @@
 
 import argparse
 import csv
+import hashlib
 import os
 import random
 import re
@@ -402,8 +403,10 @@ def main():
 
     failed = False
     lines = [f"netlist   {args.netlist}",
-             f"patterns  {args.stil}, {len(patterns.patterns)} patterns",
-             f"faults    {args.faults}, {len(faults)} faults, "
+             f"patterns  {args.stil} (sha256 {hashlib.sha256(Path(args.stil).read_bytes()).hexdigest()[:16]}...), "
+             f"{len(patterns.patterns)} patterns",
+             f"faults    {args.faults} (sha256 {hashlib.sha256(Path(args.faults).read_bytes()).hexdigest()[:16]}...), "
+             f"{len(faults)} faults, "
              + ", ".join(f"{kind} {count}" for kind, count in sorted(Counter(f['class'] for f in faults).items())),
              f"sample    " + (f"{args.case}" if args.case else f"{len(sample)} detected faults, seed {args.seed}"),
              f"observe   {len(registers)} registers and {len(trees)} XOR cells found on the SRAM input nets",

@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import hashlib
 import os
 import re
 import subprocess
@@ -717,7 +718,7 @@ class Vectors:
         self.strobes = []
         self.dumps = []
 
-    def vector(self, assigned, parameters, line, compare, tag):
+    def vector(self, assigned, line, compare, tag):
         """One V: inputs persist, outputs are strobed in this vector only."""
         expect = {}
         outputs = [signal for signal in assigned if self.patterns.stil.signals[signal] != "In"]
@@ -765,13 +766,12 @@ class Vectors:
                 result[member] = code
         return result
 
-    def run_steps(self, steps, call, compare, tag, shift_compare=True):
-        parameters = call["parameters"] if call else {}
+    def run_steps(self, steps, call, compare, tag):
+        parameters = call["parameters"]
         cursor = {}
         for kind, content in steps:
             if kind == "V":
-                self.vector(self.expand(content, parameters, cursor, call["line"] if call else 0),
-                            parameters, call["line"] if call else 0, compare, tag)
+                self.vector(self.expand(content, parameters, cursor, call["line"]), call["line"], compare, tag)
             elif kind == "C":
                 for signal, code in self.expand(content, parameters, cursor, call["line"]).items():
                     if self.patterns.stil.signals[signal] == "In":
@@ -781,19 +781,18 @@ class Vectors:
             elif kind == "Shift":
                 shifts = self.patterns.shifts
                 for _ in range(shifts):
-                    self.run_steps_inner(content, parameters, cursor, call, compare and shift_compare, tag)
+                    self.run_shift(content, parameters, cursor, call, compare, tag)
                 unused = [key for key, value in parameters.items()
                           if cursor.get(key, 0) not in (0, len(value[0]))]
                 if unused:
                     raise SimError(f"{self.patterns.stil.source}:{call['line']}: {unused[0]} has "
                                    f"{len(parameters[unused[0]][0])} characters for {shifts} shifts")
 
-    def run_steps_inner(self, steps, parameters, cursor, call, compare, tag):
+    def run_shift(self, steps, parameters, cursor, call, compare, tag):
         for kind, content in steps:
             if kind != "V":
                 raise SimError(f"{self.patterns.stil.source}:{call['line']}: only V inside Shift")
-            self.vector(self.expand(content, parameters, cursor, call["line"]), parameters,
-                        call["line"], compare, tag)
+            self.vector(self.expand(content, parameters, cursor, call["line"]), call["line"], compare, tag)
 
     def parallel(self, pattern):
         """Load through the SCD nets, the pattern's procedure, then every register's Q."""
@@ -803,21 +802,14 @@ class Vectors:
             raise SimError(f"{self.patterns.stil.source}: load_unload must end in its one Shift")
         load = pattern["load"]
         self.run_steps(steps[:-1], load, False, None)
-        shift = steps[-1][1]
-        pulse = {}
-        for kind, content in shift:
-            for target, value, _, _ in content:
-                for member in self.patterns.stil.groups.get(target, [target]):
-                    if member in CLOCKS:
-                        pulse[member] = value[self.patterns.stil.groups.get(target, [target]).index(member)]
+
+        # The last shift vector alone, with the SCD nets forced, so the pins
+        # are left as the serial load leaves them
+        last = {key: self.patterns.shifts - 1 for key in load["parameters"]}
         self.lines.append("F " + self.patterns.loaded(load))
-        saved = dict(self.state)
-        for clock, code in pulse.items():
-            self.state[clock] = self.patterns.code(clock, code, load["line"])
-        self.lines.append("V " + "".join(self.state[name] for name in INPUTS) + " " + "." * len(OUTPUTS))
-        self.strobes.append((None, {}, []))
-        self.state = saved
+        self.run_shift(steps[-1][1], load["parameters"], last, load, False, None)
         self.lines.append("R")
+
         if pattern["procedure"]:
             procedure = pattern["procedure"]
             self.run_steps(self.patterns.stil.procedures[procedure["procedure"]], procedure, True,
@@ -1140,8 +1132,10 @@ def main():
         return 1
 
     serial_labels = [label for job in jobs if job[1] == "serial" for label in job[2]]
+    digest = hashlib.sha256(Path(args.stil).read_bytes()).hexdigest()[:16]
     lines += [f"netlist   {args.netlist}",
-              f"patterns  {args.stil}" + (f", flipped by {args.flip}: {', '.join(flipped)}" if flipped else ""),
+              f"patterns  {args.stil} (sha256 {digest}...)"
+              + (f", flipped by {args.flip}: {', '.join(flipped)}" if flipped else ""),
               f"chains    {len(patterns.chains)}, {len(patterns.cells)} registers, "
               f"{patterns.shifts} shifts, ScanCells equal to the netlist's chains",
               f"timing    period {patterns.timing['period']} ns, inputs {patterns.timing['input']} ns, "

@@ -302,10 +302,15 @@ memtest-faults:
 # The fault simulation's bad input is a run list
 CASE_EXCLUDES += --exclude='bad_memtest_faults_*'
 
-# Scan patterns on the final netlist: every pattern with the registers
-# loaded through their SCD nets, and a few through the pins. PATTERN_FLIP
-# names a case file of expected bits to flip in a copy of the pattern file.
+# ============================================================================
+# Scan pattern simulation
+# ============================================================================
+
 .PHONY: pattern-sim pattern-faults
+
+# Every pattern with the registers loaded through their SCD nets, and a few
+# through the pins. PATTERN_FLIP names a case file of expected bits to flip
+# in a copy of the pattern file.
 
 PATTERN_STIL    ?= build/patterns/ribwort_rmsc.stil
 PATTERN_FAULTS  ?= build/patterns/faults.csv
@@ -327,7 +332,7 @@ pattern-faults:
 	  --netlist $(SIM_NETLIST) --threads $(PATTERN_THREADS) $(if $(PATTERN_CASE),--case $(PATTERN_CASE)) \
 	  --out $(PATTERN_FAULTS_DIR)
 
-# Case files of the pattern checks are no vectors
+# The pattern checks' bad inputs are no vector files
 CASE_EXCLUDES += --exclude='bad_pattern_*'
 
 # ============================================================================

@@ -44,6 +44,7 @@ def read_faults(path, netlist, case=False):
     if case:
         lines = [line for line in lines if not line.startswith("#")]
     rows = list(csv.reader(lines))
+    seen = set()
     if not rows or [field.strip() for field in rows[0]] != HEADER:
         raise SimError(f"{path}: header is not {','.join(HEADER)}")
     for number, row in enumerate(rows[1:], 2):
@@ -63,6 +64,10 @@ def read_faults(path, netlist, case=False):
         base = re.sub(r"\[\d+\]$", "", pin)
         if base not in netlist.directions[cell]:
             raise SimError(f"{path}:{number}: {cell} has no pin {pin}")
+        key = (instance, pin, int(stuck))
+        if key in seen:
+            raise SimError(f"{path}:{number}: {instance}/{pin} stuck-at {stuck} is listed twice")
+        seen.add(key)
         faults.append({"instance": instance, "cell": cell, "pin": pin, "stuck": int(stuck),
                        "class": kind, "pattern": pattern, "line": number})
     if not faults:
@@ -378,9 +383,13 @@ def main():
                 control.parallel(by_label[label])
         if control.lines:
             jobs.append(("control_parallel", None, control))
-        if any(mode == "serial" for _, mode in used):
-            jobs.append(("control_serial", None, vectors_of("chain_test", "serial")))
-        for number, fault in enumerate(sample):
+        for label, mode in used:
+            if mode == "serial":
+                jobs.append((f"control_serial_{label}", None, vectors_of(label, "serial")))
+        # The long serial runs first, for an even load on the threads
+        order = sorted(range(len(sample)), key=lambda number: (sample[number]["mode"] != "serial", number))
+        for number in order:
+            fault = sample[number]
             jobs.append((f"fault_{number}", number, vectors_of(fault["pattern"], fault["mode"])))
 
         def run(job):
@@ -414,16 +423,17 @@ def main():
              f"{sum(1 for v in how.values() if v == 'net')}, by nearest named load "
              f"{sum(1 for v in how.values() if v == 'load')}, none {sum(1 for v in how.values() if v == 'none')}",
              ""]
-    lines.append(f"{'Run':<18} {'Compared':>9} {'Mismatch':>8}  {'Time':>7}  Result")
+    lines.append(f"{'Run':<28} {'Compared':>9} {'Mismatch':>8}  {'Time':>7}  Result")
     control_results = [(job, result) for job, result in zip(jobs, results) if job[1] is None]
     for (name, _, _), (seconds, (compared, mismatches, unknown, problems)) in control_results:
         ok = mismatches == 0 and compared > 0
         failed |= not ok
-        lines.append(f"{name:<18} {compared:>9} {mismatches:>8}  {seconds:>5.1f} s  {'PASS' if ok else 'FAIL'}")
+        lines.append(f"{name:<28} {compared:>9} {mismatches:>8}  {seconds:>5.1f} s  {'PASS' if ok else 'FAIL'}")
         lines += [f"  {problem}" for problem in problems]
 
     lines += ["", f"{'Unit':<34} {'Sampled':>7} {'Detected':>8} {'Missed':>6}"]
-    fault_results = [(sample[job[1]], result) for job, result in zip(jobs, results) if job[1] is not None]
+    fault_results = sorted(((sample[job[1]], result) for job, result in zip(jobs, results) if job[1] is not None),
+                           key=lambda pair: fault_key(pair[0]))
     per_unit = {}
     for fault, (_, (_, mismatches, _, _)) in fault_results:
         counts = per_unit.setdefault(fault["unit"], [0, 0])

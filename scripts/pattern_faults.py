@@ -23,7 +23,6 @@ HEADER = ["instance", "cell", "pin", "stuck", "class", "pattern"]
 CLASSES = {"DT", "DC", "UT", "AU", "UD", "AB", "NC"}
 DETECTED = {"DT", "DC"}
 CONSTANT = re.compile(r"\d+'[bB][01]")
-MACRO_CONTROL_PINS = {"A_CLK", "A_MEN", "A_WEN", "A_REN"}
 
 
 # ============================================================================
@@ -82,6 +81,9 @@ def read_faults(path, netlist, case=False):
 def name_unit(name):
     """Top two levels of a hierarchical name, generate indexes dropped."""
     parts = re.sub(r"\[\d+\]", "", name).split("/")
+    # Synthesis may put a module's own name in front of the path
+    if "u_core" in parts[1:-1]:
+        parts = parts[parts.index("u_core"):]
     if len(parts) < 2:
         return None
     return "/".join(parts[:min(2, len(parts) - 1)])
@@ -174,9 +176,12 @@ def observe_points(netlist):
     registers, trees = set(), set()
     for name in netlist.registers():
         cells, leaves = cone(netlist.net(name, "D"))
-        named = re.search(r"observe", name, re.I)
+        named = re.search(r"observ|(^|/)u_obs", name, re.I)
         xors = {cell for cell in cells if re.match(r"sg13g2_x(n)?or", netlist.cell(cell))}
-        if named or (xors and leaves <= watched) or netlist.net(name, "D") in watched:
+        # A tree may also take an enable that reaches the macro through logic,
+        # so most of its leaves, not all, must be macro input nets
+        mostly = xors and 2 * len(leaves & watched) > len(leaves)
+        if named or mostly:
             registers.add(name)
             trees |= xors
     return registers, trees

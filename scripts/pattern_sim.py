@@ -61,7 +61,6 @@ class Netlist:
         header = re.search(r"^module\s+(\w+)\s*\((.*?)\);", self.text, re.S | re.M)
         if not header:
             raise SimError(f"{path}: no module header")
-        self.top = header[1]
         self.body_start = header.end()
         self.ports = {}
         self.instances = {}
@@ -141,7 +140,7 @@ class Netlist:
         return found[0] if len(found) == 1 else None
 
     def registers(self):
-        return [name for name, (cell, _) in self.instances.items() if re.match(r"sg13g2_sdf", cell)]
+        return [name for name, (cell, _) in self.instances.items() if re.match(r"sg13g2_s?df", cell)]
 
 
 def kit_directions(netlist_text):
@@ -868,11 +867,10 @@ def cells_include(netlist, patterns, path):
         "task sample_cells;\n  begin\n" + "\n".join(samples) + "\n  end\nendtask\n")
 
 
-def compile_bench(netlist_path, models, include, out_dir, defines=()):
+def compile_bench(netlist_path, models, include, out_dir):
     image = out_dir / "pattern_sim_tb.vvp"
     command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "pattern_sim_tb", "-o", str(image),
                f"-I{include.parent}", f"-DCELLS_INCLUDE=\"{include.name}\""]
-    command += [f"-D{define}" for define in defines]
     command += [str(BENCH), str(netlist_path)] + [str(path) for path in models]
     start = time.monotonic()
     result = subprocess.run(command, capture_output=True, text=True)

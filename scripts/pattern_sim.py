@@ -1140,7 +1140,8 @@ def main():
               f"strobe {patterns.timing['strobe']} ns, pulse {patterns.timing['rise']} to "
               f"{patterns.timing['fall']} ns",
               f"parallel  {len(patterns.patterns)} patterns (every pattern of the file)",
-              f"serial    {len(serial_labels)} patterns through the pins: {', '.join(serial_labels)}",
+              f"serial    {len(serial_labels)} patterns through the pins: {', '.join(serial_labels)}"
+              if not args.no_serial else "serial    not run (--no-serial)",
               "",
               f"{'Run':<24} {'Mode':<9} {'Patterns':>8} {'Compared':>10} {'Mismatch':>8} {'Unknown':>8} "
               f"{'Time':>8}  Result"]

@@ -22,6 +22,7 @@ INPUTS = ["core_clk", "pclk_in", "rst_n", "pclk_rst_n", "test_mode", "scan_en"] 
 OUTPUTS = ["oclk"] + [f"ser_data[{bit}]" for bit in range(12)] + ["ser_lv", "ser_fv"] \
     + [f"scan_out[{chain}]" for chain in range(5)]
 CLOCKS = ["core_clk", "pclk_in"]
+CONTROLS = ["scan_en", "test_mode", "rst_n", "pclk_rst_n"]
 BENCH = Path("tb/pattern_sim_tb.sv")
 
 
@@ -720,6 +721,7 @@ class Vectors:
     def vector(self, assigned, line, compare, tag):
         """One V: inputs persist, outputs are strobed in this vector only."""
         expect = {}
+        before = dict(self.state)
         outputs = [signal for signal in assigned if self.patterns.stil.signals[signal] != "In"]
         for signal, value in assigned.items():
             if self.patterns.stil.signals[signal] == "In":
@@ -728,9 +730,32 @@ class Vectors:
                 level = self.patterns.code(signal, value, line)
                 if level != "X":
                     expect[signal] = level
+        self.check_protocol(before, line, tag)
         self.lines.append("V " + "".join(self.state[name] for name in INPUTS) + " "
                           + "".join(expect.get(name, ".") for name in OUTPUTS))
         self.strobes.append((tag, expect, outputs))
+
+    def check_protocol(self, before, line, tag):
+        """The capture protocol that the crossing and reset exceptions rest on.
+
+        The control pins change only in vectors without a pulse, a vector
+        with scan_en low pulses one clock pin at most, and no clock pulses
+        while a reset pin is low.
+        """
+        pulses = [clock for clock in CLOCKS if self.state[clock] == "P"]
+        if not pulses:
+            return
+        source = self.patterns.stil.source
+        changed = [pin for pin in CONTROLS if self.state[pin] != before[pin]]
+        if changed:
+            raise SimError(f"{source}:{line}: {tag}: {changed[0]} changes in a vector in which {pulses[0]} pulses")
+        if self.state["scan_en"] == "0" and len(pulses) > 1:
+            raise SimError(f"{source}:{line}: {tag}: both clock pins pulse with scan_en low")
+        if self.state["test_mode"] != "1":
+            raise SimError(f"{source}:{line}: {tag}: a clock pulses with test_mode low")
+        held = [pin for pin in ("rst_n", "pclk_rst_n") if self.state[pin] != "1"]
+        if held:
+            raise SimError(f"{source}:{line}: {tag}: a clock pulses with {held[0]} low")
 
     def expand(self, assigns, parameters, cursor, line):
         """Signal to WFC of one V or C, with '#' taken from the call's parameters."""

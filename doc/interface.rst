@@ -623,10 +623,14 @@ Every output strobed                   15 ns
 Clock pulse, when the vector has one   rising at 20 ns, falling at 30 ns
 =====================================  =========================================
 
-A sensor pin must settle 20 ns before and hold 5 ns after the ``pclk_in``
-pulse, and a serializer pin is valid 20 ns after a ``core_clk`` rising edge,
-into 10 pF. ``scan_en`` and ``test_mode`` change only in vectors in which no
-clock pulses. The scan pins keep the budgets of section 3.4.
+A sensor pin is applied 20 ns before the ``pclk_in`` pulse and held
+20 ns after it, and a serializer pin, into 10 pF, is valid at the strobe,
+35 ns after the ``core_clk`` pulse of the vector before. ``scan_en``,
+``test_mode``, ``rst_n`` and ``pclk_rst_n`` change only in vectors in which
+no clock pulses, so each has at least 60 ns before the next pulse, and at
+most one clock pin pulses while ``scan_en`` is low. A reset pin rises one
+vector and 20 ns before the unload's first pulse at the earliest. The scan
+pins keep the budgets of section 3.4.
 
 10.3 Patterns
 -------------
@@ -638,6 +642,6 @@ next pattern loads. A chain shorter than the longest takes padding bits
 first and gives its content first. The file opens with the chain test
 (0011 repeated, unloaded without a capture), holds the CORE_CLK patterns and
 then the PCLK_IN patterns, and ends with the two reset patterns: ones
-loaded, one reset pin pulsed, and the unload. Bits that the generator marks
-unknown are X in the expected data, which is every register loaded from a
-macro output.
+loaded, one reset pin pulsed, and the unload. Every register whose capture
+can see a macro output is X in the expected data of every pattern, and so
+is every bit that the simulation of the netlist leaves unknown.

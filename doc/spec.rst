@@ -2059,8 +2059,9 @@ observed, and the other way round in a PCLK_IN pattern. A crossing between
 the domains therefore never launches and captures in one pattern, and in
 ``capture`` the crossings keep the bound of the other modes
 (``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``).
-The pattern simulation of section 12.7 runs every pattern on the final
-netlist with this protocol and is the proof of that exception.
+The protocol check of the pattern simulation (section 12.7) holds every
+vector of the file to this rule, and the simulation runs every pattern on
+the final netlist.
 
 The file starts with the chain test, which loads 0011 repeated into every
 chain and unloads it without a capture. The CORE_CLK and PCLK_IN patterns
@@ -2068,7 +2069,16 @@ follow. Two reset patterns always close the file. Each loads ones into
 every register, keeps both clocks low, pulses ``rst_n`` low for one vector
 (``pclk_rst_n`` in the second) and unloads, so the bypassed reset nets and
 every register's clear pin are tested. Registers without a reset keep
-their one.
+their one. The reset pin rises at the start of the vector after the pulse,
+and the unload's first shift pulse comes 100 ns later, after that vector
+and the unload's own vector without a pulse, against the 40 ns to which
+``constraints/capture.sdc`` bounds the reset paths.
+
+``make pattern-sim`` holds every vector of the file to this protocol. The
+control pins (``scan_en``, ``test_mode`` and both resets) change only in
+vectors without a pulse, at most one clock pin pulses while ``scan_en`` is
+low, and no clock pulses while ``test_mode`` is low or a reset is held.
+The crossing and reset exceptions of ``capture`` rest on these rules.
 
 12.4 ATPG view
 --------------
@@ -2089,8 +2099,10 @@ The view is written by ``scripts/atpg/`` from the final netlist and the
 kit's Liberty functions, and the generator is ``quaigh``, a SAT-based
 generator, which leaves every fault of its view detected or proven
 redundant. Expected values come from a three-valued simulation of the
-netlist, and a bit is masked (X) only where that simulation gives an
-unknown, which is every register loaded from a macro output.
+netlist. A bit is masked (X) where that simulation gives an unknown, and
+every register whose capture can see a macro output is masked in every
+pattern, although the simulation knows about 2% of their values, because
+the generator does not observe them.
 
 12.5 Faults and coverage
 ------------------------

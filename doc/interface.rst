@@ -628,8 +628,8 @@ A sensor pin is applied 20 ns before the ``pclk_in`` pulse and held
 35 ns after the ``core_clk`` pulse of the vector before. ``scan_en``,
 ``test_mode``, ``rst_n`` and ``pclk_rst_n`` change only in vectors in which
 no clock pulses, so each has at least 60 ns before the next pulse, and at
-most one clock pin pulses while ``scan_en`` is low. A reset pin rises one
-vector and 20 ns before the unload's first pulse at the earliest. The scan
+most one clock pin pulses while ``scan_en`` is low. A reset pin rises 100 ns
+before the unload's first pulse. The scan
 pins keep the budgets of section 3.4.
 
 10.3 Patterns

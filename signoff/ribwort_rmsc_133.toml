@@ -107,3 +107,11 @@ scheme = "other"
 from   = ["rst_n", "pclk_rst_n"]
 modes  = ["capture"]
 reason = "in test mode both reset pins clear the registers directly, past the synchronizers; the tester holds them high through every capture pattern and pulses them only with both clocks stopped, in the reset patterns"
+
+# Test mode: the sensor pins reach their capture registers with no port budget
+[[crossing]]
+scheme = "other"
+from   = ["sen_data", "sen_lv", "sen_fv"]
+to     = ["u_core.u_capture.sen_data_q[*]_reg", "u_core.u_capture.sen_lv_q_reg", "u_core.u_capture.sen_fv_q_reg"]
+modes  = ["capture"]
+reason = "in capture the tester applies the sensor pins 20 ns before the PCLK_IN pulse and holds them 20 ns after it; the locked limits give the mode no port budget, so constraints/capture.sdc bounds these paths to 20 ns by set_max_delay instead of an input delay"

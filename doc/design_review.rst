@@ -14,7 +14,9 @@ requirements and the plan, and again in a second reading of the plan. The
 plan of speed grade 133 was reviewed the same way (DR-90 to DR-94), and its
 new text once more against the requirements alone (DR-95 to DR-104), and so
 was the plan of the memory self-test (DR-105 to DR-109), and its new text
-once more against the requirements alone (DR-110 to DR-121). Each
+once more against the requirements alone (DR-110 to DR-121), and so was
+the production test of release 2.2 (DR-122 to DR-125, and DR-126 to DR-137
+on its new text, section 9). Each
 finding below came with a failing case worked through the plan. The table
 gives the fix and the bench run, script or flow run that covers it. Bench runs
 are named by their plusargs (``test=latency,ppm=200``).
@@ -1270,3 +1272,159 @@ release run of 1.5.
      - Section 10.6 says the measured edges, not the estimate, judge the
        trim.
      - ``scripts/port_checks.tcl`` duty at both corners
+
+9 Review of the release 2.2 production test
+===========================================
+
+The plan of release 2.2 (stuck-at patterns, the ``capture`` mode and the
+observe registers) was reviewed before design work with the requirements,
+the plan, specification sections 2.1 to 2.3 and the shift constraints of
+release 2.1 (DR-122 to DR-125). Its new text, specification 2.3, 5.1 and
+12, interface datasheet 3.4 and 10, ``constraints/capture.sdc`` and the
+ATPG record ``doc/atpg.rst``, was then read once against the requirements
+alone (DR-126 to DR-137), by a reader who saw no code and recomputed the
+record's figures from the text. The table gives each finding with its fix
+and what covers it.
+
+.. list-table:: Findings on release 2.2
+   :header-rows: 1
+   :widths: 8 36 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-122
+     - A register group behind a clock gate whose enable is a pixel valid:
+       in about half the CORE_CLK patterns the gate is closed, and a view
+       that captures D would mismatch on every good die.
+     - high
+     - The view gives a register behind a gate ``(E | TE) ? D : Q``
+       (specification 12.4).
+     - ``make pattern-sim`` on every pattern; gate-enable faults in the
+       ``make pattern-faults`` sample
+   * - DR-123
+     - Test coverage that subtracts every fault the generator cannot test
+       would hide the faults blocked by ``test_mode``, ``scan_en``, the
+       resets and the macros, and a cut view leaves out the chain's own
+       pins and the clear pins.
+     - high
+     - Classes as in specification 12.5: ATPG-untestable faults count
+       against test coverage, the chain test is credited by fault
+       simulation, and two reset patterns close the file.
+     - coverage report by class (``make patterns``); reset patterns in
+       ``make pattern-sim``
+   * - DR-124
+     - ``A_ADDR[4]`` of ``u_fused2`` stuck at 0 is reached by neither scan
+       nor the memory self-test, and aliases half of each fused row.
+     - high
+     - Observe registers with XOR trees on every macro's address, data and
+       enables (specification 5.1 and 12.6).
+     - coverage of the observe trees; observe registers in the
+       ``make pattern-faults`` sample; macro input setup slack before and
+       after in the run record
+   * - DR-125
+     - A serial gate-level pass of every pattern would take hours, and the
+       fault sample would repeat it for every fault.
+     - medium
+     - Every pattern in parallel mode, a few serially, each sampled fault
+       only with its credited pattern.
+     - run times of ``make pattern-sim`` and ``make pattern-faults`` in the
+       recorded run
+   * - DR-126
+     - No vector expects ``oclk`` high: it follows ``core_clk`` in test mode
+       and is strobed only with the clocks low, so a stuck-at 0 on the test
+       clock mux or the ``oclk`` pad passes every pattern.
+     - high
+     - Not fixed in release 2.2. A strobe of ``oclk`` inside a pulse needs a
+       second strobe time in the file, the pattern simulation and the
+       coverage accounting. The faults stay in the fault list, and the
+       coverage report shows their class.
+     - open item in the README
+   * - DR-127
+     - The gates between the observe taps and the macro pins (``enable``
+       and ``write`` gated by ``test_mode`` into ``A_MEN``, ``A_WEN`` and
+       ``A_REN``, and any buffer after a tap) are observed by nothing, and
+       a fault on the macro pin's own branch is not a logic-cell pin.
+     - high
+     - Such faults are ATPG-untestable, not untestable: the view with
+       every input free observes the macro inputs, so they count against
+       test coverage. The pin branches of the macros are outside the fault
+       list (specification 12.5 and 12.6).
+     - coverage report by class
+   * - DR-128
+     - Faults whose only observable load is cut from the generator's view
+       (the SRAM-loaded registers' inputs, the deselected legs of the
+       test-mode muxes) could be filed as untestable and leave the
+       denominator.
+     - medium
+     - A fault is untestable only when the SAT proof fails with every
+       input free and the macros' inputs observed; otherwise it is
+       ATPG-untestable.
+     - coverage report by class; the untestable fault run by
+       ``make pattern-faults`` as its bad input
+   * - DR-129
+     - The generator targets faults of its two-input gates, not the cell
+       pins that the coverage counts, so a branch fault on a multi-fanout
+       net is caught only by chance.
+     - medium
+     - The coverage accounting simulates every cell-pin fault on the
+       patterns and reports the undetected ones as their own class.
+     - coverage report by class
+   * - DR-130
+     - ``scan_en`` is held by case analysis in every mode, so no check
+       bounds its net, a repair chain of about 70 buffers (33.2 ns at the
+       slow corner on release 2.1).
+     - low
+     - A designed tree (``flow/scan_enable_tree.tcl``), and the datasheet
+       gives ``scan_en`` at least 60 ns before a pulse.
+     - the tree's report at the clock tree stage; the protocol check of
+       ``make pattern-sim``
+   * - DR-131
+     - The record's test time counted 1,767 vectors a pattern where the
+       file has 1,768.
+     - low
+     - Test time is taken from the file's vector count of the recorded
+       run.
+     - ``build/patterns/summary.txt`` of the recorded run
+   * - DR-132
+     - Neither the reset patterns' release-to-pulse time nor a recovery
+       check in ``capture`` was given.
+     - low
+     - Specification 12.3: the release comes 100 ns before the unload's
+       first pulse, against the 40 ns bound of the reset paths.
+     - protocol check of ``make pattern-sim``
+   * - DR-133
+     - Every SRAM-loaded register is masked in every pattern, wider than
+       "only where the simulation gives an unknown".
+     - low
+     - Specification 12.4 and datasheet 10.3 state the masking as built.
+     - text
+   * - DR-134
+     - Generation in parts of 8,000 gates gave 310 more patterns than parts
+       of 20,000, about 22 ms more on every die.
+     - low
+     - Parts of 20,000 gates (``PATTERNS_GATES``).
+     - pattern count in the recorded run
+   * - DR-135
+     - The datasheet gave the serializer pins as valid 20 ns after the
+       clock edge, which the bound from the register's clock pin does not
+       show.
+     - low
+     - Datasheet 10.2 gives them as valid at the strobe, 35 ns after the
+       pulse.
+     - ``capture`` timing in sign-off
+   * - DR-136
+     - The datasheet's chain table was release 2.0's.
+     - low
+     - Datasheet 3.4 gives the chains of release 2.2.
+     - ``make scan-sim`` in the recorded run
+   * - DR-137
+     - The crossing exception of ``capture`` rests on the protocol (one
+       clock per capture, controls static through pulses), which the
+       parallel simulation did not check.
+     - low
+     - ``make pattern-sim`` holds every vector to the protocol and fails
+       on a file that breaks it.
+     - ``make pattern-sim``; ``tests/cases/bad_pattern_sim_protocol.sed``

@@ -176,8 +176,11 @@ define write_views
 	  $(OPENROAD) -log $(1)/logs/9_views_spares.log scripts/spare_list.tcl > /dev/null
 endef
 
+# The stuck-at patterns join the views, so make patterns runs here
 views: $(FLOW_DIR)/8_final.gds
 	$(call write_views,$(FLOW_DIR))
+	$(MAKE) patterns PATTERNS_NETLIST=$(FLOW_DIR)/8_final.v
+	cp build/patterns/ribwort_rmsc.stil $(VIEWS_DIR)/ribwort_rmsc.stil
 	ls -l $(VIEWS_DIR)
 
 # ============================================================================
@@ -265,6 +268,8 @@ signoff: views
 	$(MAKE) scan-sim || status=1; \
 	$(MAKE) reset-sim || status=1; \
 	$(MAKE) memtest-faults || status=1; \
+	$(MAKE) pattern-sim || status=1; \
+	$(MAKE) pattern-faults || status=1; \
 	exit $$status
 
 # ============================================================================

@@ -218,7 +218,8 @@ lists each view with the stage that makes it.
 | Liberty, slow, typical and fast corners | `ribwort_rmsc_slow.lib`, `_typ.lib`, `_fast.lib` | `make views` (`flow/9_views.tcl`, one session for each corner, written without the constraints' driving cell) |
 | Final netlist | `ribwort_rmsc.v` | `make final` (`flow/8_final.tcl`) |
 | SPEF, slow, typical and fast corners | `ribwort_rmsc_slow.spef`, `_typ.spef`, `_fast.spef` | `make final` (`flow/extract.tcl`) |
-| SDC, functional and scan shift modes | `ribwort_rmsc_func.sdc`, `ribwort_rmsc_shift.sdc` | copies of `constraints/func.sdc` (speed grade from `SPEED_GRADE`, 133 by default) and `constraints/shift.sdc` |
+| SDC, functional, scan shift and scan capture modes | `ribwort_rmsc_func.sdc`, `ribwort_rmsc_shift.sdc`, `ribwort_rmsc_capture.sdc` | copies of `constraints/func.sdc` (speed grade from `SPEED_GRADE`, 133 by default), `constraints/shift.sdc` and `constraints/capture.sdc` |
+| Stuck-at test patterns, STIL (IEEE 1450) | `ribwort_rmsc.stil` | `make patterns` (`scripts/atpg/`), run by `make views` |
 | Spare cells: instance, master, place, orientation, group, used or free | `ribwort_rmsc_spares.csv` | `make views` (`scripts/spare_list.tcl`) |
 
 The pinout (`doc/pinout.rst`, `make pinout`), the interface timing data sheet
@@ -229,7 +230,14 @@ integration notes (`doc/integration.rst`) go with them.
 
 The tools needed are the `signoff` command (the project's sign-off), Yosys
 with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 and
-make, with the IHP SG13G2 kit in `$PDK_ROOT`. `build/` holds every result and
+make, with the IHP SG13G2 kit in `$PDK_ROOT`, and for the test patterns the
+SAT-based generator `quaigh` 0.0.5 (crates.io, built with cargo) and the
+BENCH writer `nl2bench` 0.13.0 (PyPI), which `scripts/install_test_tools.sh`
+installs into `build/tools/` with every dependency pinned
+(`scripts/atpg/requirements.txt`), and `python-sat` for the coverage
+accounting. `quaigh` 0.0.6, the newest, does not build on this machine: its
+SAT solver crate fetches the solver's source from GitHub while it builds, so
+0.0.5, whose solver is bundled, is the version used. `build/` holds every result and
 can be a link to a cache folder.
 
 The test command is `bash .ci/run`, which CI runs on a clean checkout. It
@@ -275,6 +283,8 @@ that name full run 33.
 | `make scan-sim`, `make reset-sim` | the scan shift and four-state reset simulations on the final netlist | 2.5 min together |
 | `make memtest-faults` | the memory test from the pins on the final netlist with a stuck-at 0, a stuck-at 1 and a transition fault in one cell of a raw, a fused and a weight macro's model, and once without a fault | 4.3 min in full run 33 |
 | `make patterns` | stuck-at scan patterns in STIL from the final netlist into `build/patterns/` (`scripts/atpg/`, tools pinned by `scripts/install_test_tools.sh`, `doc/atpg.rst`), then the coverage accounting | 2 min 40 s up to the coverage accounting, on release 2.1's netlist with 3 threads |
+| `make pattern-sim` | every pattern of the STIL file on the final netlist with the kit's models, the registers loaded and compared in parallel at each capture, a few patterns serially through every chain, and the capture protocol held on every vector | 6.2 min on trial T2 of release 2.2, 3 threads |
+| `make pattern-faults` | a fixed sample of detected faults, each injected into the final netlist and run with the pattern credited with it; each must fail | see the recorded run |
 | `make memtest-grid` | static IR drop and current density of a database under the memory test at both grades, and the map of where the limit is passed; `make checks` runs it as step `memtest_grid` | in `make checks` |
 | `make reset-report` | the core reset release tree: buffers, depth, arrivals, recovery and removal, at both corners | not timed |
 | `make signoff` | release 2.1: the flow and the views, the sign-off command on `signoff/ribwort_rmsc_133.toml`, the same database's timing at 117.6 MHz (`signoff/ribwort_rmsc.toml --only timing`) and every own check and simulation, the memory test's fault simulation among them; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` | 106 min in full run 33: 45 to the views, 48 for the sign-off command (its DRC 48 min, beside the other checks), 1.5 for the 117.6 MHz timing, 11 for the own checks and simulations |

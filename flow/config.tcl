@@ -257,8 +257,11 @@ set sram_clock_advance   0.18
 # early at the fast corner in full run 27, led by 0.341 ns with three trim
 # buffers, against 0.25 ns allowed either way. A trim buffer moves the slow
 # corner by about 0.1 ns and the fast corner by 0.045 ns, so the trims stop
-# at or above this lead: two buffers, 0.44 ns (specification 10.6).
-set divider_fall_lead    0.38
+# at or above this lead (specification 10.6). Trial T2 of release 2.2 stopped
+# at two buffers, 0.450 ns, and left the fast corner's early edge 0.016 ns
+# inside the budget against 0.162 ns at the slow corner's late edge; a third
+# buffer splits the two about evenly.
+set divider_fall_lead    0.34
 
 # ----------------------------------------------------------------------------
 # 7 Routing

@@ -131,20 +131,21 @@ other.
 
 In scan shift ``test_mode`` and ``scan_en`` are 1 and both clock pins run at
 25 MHz. OCLK then follows ``core_clk``. Chains 0 to 3 shift on CORE_CLK and
-chain 4 on PCLK_IN. Every register of the design is on a chain, and the
-unused spare registers are on none. The table gives the chains of release
-2.0. Releases 1.3 to 1.5 hold 1,675 or 1,676 registers on each CORE_CLK
-chain.
+chain 4 on PCLK_IN. Every register of the design is on a chain, the 110
+observe registers of the macros' inputs included, and the unused spare
+registers are on none. The table gives the chains of release 2.2 as trial
+T2 built them. Release 2.1 held 1,764 or 1,765 registers on each CORE_CLK
+chain, release 2.0 1,680 or 1,681.
 
-=====  =========  =========
-Chain  Clock      Registers
-=====  =========  =========
-0      CORE_CLK   1,680
-1      CORE_CLK   1,681
-2      CORE_CLK   1,680
-3      CORE_CLK   1,681
-4      PCLK_IN    180
-=====  =========  =========
+=====  =========  =========  ==============  ===============
+Chain  Clock      Registers  ``scan_in``     ``scan_out``
+=====  =========  =========  ==============  ===============
+0      CORE_CLK   1,792      ``scan_in[0]``  ``scan_out[0]``
+1      CORE_CLK   1,792      ``scan_in[1]``  ``scan_out[1]``
+2      CORE_CLK   1,792      ``scan_in[2]``  ``scan_out[2]``
+3      CORE_CLK   1,793      ``scan_in[3]``  ``scan_out[3]``
+4      PCLK_IN    180        ``scan_in[4]``  ``scan_out[4]``
+=====  =========  =========  ==============  ===============
 
 ``scan_in`` is sampled on
 the rising edge of its chain's clock and ``scan_out`` changes after the rising

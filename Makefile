@@ -302,6 +302,21 @@ memtest-faults:
 # The fault simulation's bad input is a run list
 CASE_EXCLUDES += --exclude='bad_memtest_faults_*'
 
+# Stuck-at coverage of the scan patterns on the final netlist
+.PHONY: coverage coverage-test
+
+COVERAGE_THREADS ?= 3
+
+coverage:
+	$(PYTHON) scripts/atpg/coverage.py --netlist $(FLOW_DIR)/8_final.v --stil build/patterns/ribwort_rmsc.stil \
+	  --out build/patterns --threads $(COVERAGE_THREADS)
+
+coverage-test:
+	$(PYTHON) scripts/atpg/test_coverage.py
+
+# The coverage's small case and its bad inputs are written by hand
+CASE_EXCLUDES += --exclude='cov_small.*' --exclude='bad_coverage_*'
+
 # ============================================================================
 # Timing, area and current density checks
 # ============================================================================

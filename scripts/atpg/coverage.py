@@ -1253,8 +1253,19 @@ def write_model(design, structure, clocks, path):
             " ".join(map(str, element.inputs))
         if element.kind == "flop":
             cell = element.cell
-            line += f" {len(cell.function.inputs)} {int(cell.clock_inverted)} " \
-                    f"{int(cell.clear[1]) if cell.clear else 1} {int(cell.preset[1]) if cell.preset else 1}"
+            count = len(cell.function.inputs)
+            roles = [pin_role(design, element, position) for position in range(count)]
+            enable = roles.index("scan_enable") if "scan_enable" in roles else -1
+            functional = sum(1 << position for position, role in enumerate(roles) if role == "data")
+            line += f" {count} {int(cell.clock_inverted)} " \
+                    f"{int(cell.clear[1]) if cell.clear else 1} {int(cell.preset[1]) if cell.preset else 1}" \
+                    f" {enable} {functional}"
+        elif element.kind == "clock_gate":
+            functional = sum(1 << position for position in range(1, len(element.inputs))
+                             if pin_role(design, element, position) == "gate_enable")
+            tests = sum(1 << position for position in range(1, len(element.inputs))
+                        if pin_role(design, element, position) == "gate_test")
+            line += f" {functional} {tests}"
         lines.append(line)
     lines.append(f"xnets {len(design.x_nets)}")
     lines += [str(net) for net in sorted(design.x_nets)]

@@ -5,6 +5,7 @@
 #include <algorithm>
 #include <atomic>
 #include <chrono>
+#include <climits>
 #include <cstdint>
 #include <cstdio>
 #include <cstdlib>
@@ -62,6 +63,9 @@ struct Element {
   std::vector<int> in;  // comb: function inputs; gate: clk, enables; flop: data.., clk, clear, preset
   int data = 0;         // flop: number of data inputs
   int clock_inverted = 0, clear_low = 1, preset_low = 1;
+  int enable_pin = -1;       // flop: the scan enable among the data pins
+  unsigned functional = 0;   // pins read only when the scan or test enable is low
+  unsigned tests = 0;        // clock gate: test enable pins
   int level = 0;
 };
 
@@ -202,7 +206,8 @@ static Model read_model(const char *path) {
     in >> e.kind >> e.type >> e.out >> n;
     e.in.resize(n);
     for (int k = 0; k < n; k++) in >> e.in[k];
-    if (e.kind == FLOP) in >> e.data >> e.clock_inverted >> e.clear_low >> e.preset_low;
+    if (e.kind == FLOP) in >> e.data >> e.clock_inverted >> e.clear_low >> e.preset_low >> e.enable_pin >> e.functional;
+    if (e.kind == GATE) in >> e.functional >> e.tests;
     m.elements.push_back(e);
   }
   expect_word(in, "xnets");
@@ -463,13 +468,32 @@ struct Injection {
   int stuck;
 };
 
+// Good machine values per vector, two bits a net
+struct Trace {
+  size_t stride = 0;
+  std::vector<uint8_t> a, b;
+  void resize(size_t vectors, int nets) {
+    stride = ((size_t)nets + 3) / 4;
+    a.assign(vectors * stride, 0);
+    b.assign(vectors * stride, 0);
+  }
+  static void put(std::vector<uint8_t> &t, size_t base, int net, V v) {
+    uint8_t code = (v.one & 1) ? 1 : ((v.zero & 1) ? 2 : 0);
+    t[base + net / 4] |= (uint8_t)(code << (2 * (net % 4)));
+  }
+  static V get(const std::vector<uint8_t> &t, size_t base, int net) {
+    int code = (t[base + net / 4] >> (2 * (net % 4))) & 3;
+    return code == 1 ? V{ALL, 0} : (code == 2 ? V{0, ALL} : V{0, 0});
+  }
+};
+
 struct SequentialSim {
   const Model &m;
   std::vector<V> a, b, q, latch;
   std::vector<std::vector<Injection>> inject;  // per element
   std::vector<int> injected;
-  std::vector<int> gate_list;
-  std::vector<char> in_list;
+  std::vector<int> gates, cone_gates, flop_list, boundary_a, boundary_b;
+  const Trace *trace = nullptr;
 
   SequentialSim(const Model &model) : m(model) {
     a.assign(m.nets, {0, 0});
@@ -477,6 +501,18 @@ struct SequentialSim {
     q.assign(m.elements.size(), {0, 0});
     latch.assign(m.elements.size(), {0, 0});
     inject.assign(m.elements.size(), {});
+    gates = m.order;
+    cone_gates = m.cone_order;
+    flop_list = m.flops;
+  }
+
+  void boundary(size_t vector, bool phase_b) {
+    size_t base = vector * trace->stride;
+    if (!phase_b) {
+      for (int net : boundary_a) a[net] = Trace::get(trace->a, base, net);
+    } else {
+      for (int net : boundary_b) b[net] = Trace::get(trace->b, base, net);
+    }
   }
 
   void reset_state() {
@@ -547,19 +583,19 @@ struct SequentialSim {
   }
 
   void set_q_nets() {
-    for (int f : m.flops) {
+    for (int f : flop_list) {
       const Element &e = m.elements[f];
       if (e.out >= 0) a[e.out] = inject[f].empty() ? q[f] : output_value(f, q[f]);
     }
   }
 
   // Phase A with the asynchronous controls settled
-  void phase_a(const std::vector<int> &gates) {
+  void phase_a() {
     for (int round = 0; round < 8; round++) {
       set_q_nets();
       for (int i : gates) eval_element(i, a, false);
       bool changed = false;
-      for (int f : m.flops) {
+      for (int f : flop_list) {
         const Element &e = m.elements[f];
         bool has_clear = e.in[e.data + 1] != -2, has_preset = e.in[e.data + 2] != -2;
         if (!has_clear && !has_preset) continue;
@@ -574,19 +610,22 @@ struct SequentialSim {
       if (!changed) return;
     }
     // Unsettled controls leave the state unknown
-    for (int f : m.flops) q[f] = {0, 0};
+    for (int f : flop_list) q[f] = {0, 0};
     set_q_nets();
     for (int i : gates) eval_element(i, a, false);
   }
 
-  void phase_b_and_capture(const std::string &inputs) {
-    for (size_t k = 0; k < m.inputs.size(); k++) {
-      int net = m.inputs[k];
-      b[net] = inputs[k] == 'P' ? V{ALL, 0} : a[net];
+  void phase_b_and_capture(const std::string &inputs, size_t vector) {
+    if (trace) {
+      boundary(vector, true);
+    } else {
+      for (size_t k = 0; k < m.inputs.size(); k++) {
+        int net = m.inputs[k];
+        b[net] = inputs[k] == 'P' ? V{ALL, 0} : a[net];
+      }
     }
-    for (int i : m.cone_order)
-      if (in_list.empty() || in_list[i]) eval_element(i, b, true);
-    for (int f : m.flops) {
+    for (int i : cone_gates) eval_element(i, b, true);
+    for (int f : flop_list) {
       const Element &e = m.elements[f];
       V data[8];
       for (int k = 0; k < e.data; k++) data[k] = input_value(f, k, a);
@@ -606,9 +645,9 @@ struct SequentialSim {
       q[f] = async_controls(e, nq, clear, preset, has_clear, has_preset);
     }
     // The clock gates close on the pulse
-    for (int i : m.cone_order) {
+    for (int i : cone_gates) {
       const Element &e = m.elements[i];
-      if (e.kind != GATE || (!in_list.empty() && !in_list[i])) continue;
+      if (e.kind != GATE) continue;
       V clk = input_value(i, 0, b);
       if (!m.cone[e.in[0]]) clk = input_value(i, 0, a);
       V en{0, ALL};
@@ -1116,55 +1155,206 @@ static bool has_pulse(const std::string &inputs) { return inputs.find('P') != st
 
 // Good machine over vectors from an unknown state; returns the final flop states
 static std::vector<V> run_good(const Model &m, const std::vector<Vector> &vectors, Mismatches *check,
-                               const std::vector<std::string> &labels, std::vector<V> *latch = nullptr) {
+                               const std::vector<std::string> &labels, std::vector<V> *latch = nullptr,
+                               Trace *trace = nullptr, std::vector<char> *enabled = nullptr) {
   SequentialSim sim(m);
+  if (trace) trace->resize(vectors.size(), m.nets);
+  if (enabled) enabled->assign(m.elements.size(), 1);
   for (size_t n = 0; n < vectors.size(); n++) {
     const Vector &v = vectors[n];
     sim.apply_inputs(v.inputs);
-    sim.phase_a(m.order);
+    sim.phase_a();
     sim.strobe(v.strobes, (int)n, check, &labels, v.owner);
-    if (has_pulse(v.inputs)) sim.phase_b_and_capture(v.inputs);
+    if (trace)
+      for (int net = 0; net < m.nets; net++) Trace::put(trace->a, n * trace->stride, net, sim.a[net]);
+    if (!has_pulse(v.inputs)) continue;
+    // Every register and clock gate must see its scan or test enable high on a pulse
+    if (enabled)
+      for (size_t e = 0; e < m.elements.size(); e++) {
+        const Element &el = m.elements[e];
+        if (el.kind == FLOP) {
+          int net = el.enable_pin >= 0 ? el.in[el.enable_pin] : -1;
+          if (net < 0 || !(sim.a[net].one & 1)) (*enabled)[e] = 0;
+        } else if (el.kind == GATE) {
+          bool high = false;
+          for (size_t k = 1; k < el.in.size(); k++)
+            if (el.tests >> k & 1 && el.in[k] >= 0 && (sim.a[el.in[k]].one & 1)) high = true;
+          if (!high) (*enabled)[e] = 0;
+        }
+      }
+    sim.phase_b_and_capture(v.inputs, n);
+    if (trace)
+      for (int net = 0; net < m.nets; net++)
+        if (m.cone[net]) Trace::put(trace->b, n * trace->stride, net, sim.b[net]);
   }
   if (latch) *latch = sim.latch;
   return sim.q;
 }
 
+static std::mutex progress_lock;
+
 struct SegmentResult {
-  long groups = 0;
+  long groups = 0, faults = 0, simulated = 0;
   double seconds = 0;
 };
 
-// Faults 63 at a time beside the good machine in lane 0
-static void run_segment(const Model &m, const Segment &segment, std::vector<Fault> &faults,
-                        const std::vector<int> &shift_gates, int mode, int engine, int threads,
-                        SegmentResult &result) {
+// Elements a group of faults can disturb and that the shift reads
+struct Closure {
+  std::vector<int> gates, cone_gates, flops, boundary_a, boundary_b;
+};
+
+static Closure group_closure(const Model &m, const std::vector<Fault> &faults, const std::vector<int> &group,
+                             const std::vector<char> &in_shift, const std::vector<char> &enabled) {
+  size_t ne = m.elements.size();
+  std::vector<char> member(ne, 0), net_in(m.nets, 0), enable_fault(ne, 0);
+  std::vector<int> stack;
+  auto add = [&](int e) {
+    if (member[e]) return;
+    member[e] = 1;
+    int out = m.elements[e].out;
+    if (out >= 0 && !net_in[out]) {
+      net_in[out] = 1;
+      stack.push_back(out);
+    }
+  };
+  for (int f : group) {
+    const Fault &fault = faults[f];
+    add(fault.element);
+    const Element &e = m.elements[fault.element];
+    if (fault.site == SITE_FLOP_IN && fault.pin == e.enable_pin) enable_fault[fault.element] = 1;
+    if (fault.site == SITE_CG_IN && (e.tests >> fault.pin & 1)) enable_fault[fault.element] = 1;
+  }
+  // An enable that stays high in every lane makes the functional pins unread
+  auto enabled_elsewhere = [&](int e) {
+    if (!enabled[e] || enable_fault[e]) return false;
+    const Element &el = m.elements[e];
+    if (el.kind == FLOP) return el.enable_pin >= 0 && el.in[el.enable_pin] >= 0 && !net_in[el.in[el.enable_pin]];
+    for (size_t k = 1; k < el.in.size(); k++)
+      if ((el.tests >> k & 1) && el.in[k] >= 0 && net_in[el.in[k]]) return false;
+    return el.tests != 0;
+  };
+  auto reached = [&](int e, int net) {
+    const Element &el = m.elements[e];
+    bool other = false;
+    for (size_t k = 0; k < el.in.size(); k++)
+      if (el.in[k] == net && !(el.functional >> k & 1)) other = true;
+    return other || !enabled_elsewhere(e);
+  };
+  for (bool grew = true; grew;) {
+    grew = false;
+    while (!stack.empty()) {
+      int net = stack.back();
+      stack.pop_back();
+      for (int j : m.fanout[net])
+        if (!member[j] && (m.elements[j].kind == COMB || reached(j, net))) add(j);
+      for (int j : m.flop_fanout[net])
+        if (!member[j] && reached(j, net)) add(j);
+    }
+    // Late enables: a register or clock gate whose enable joined the closure
+    for (size_t e = 0; e < ne; e++) {
+      const Element &el = m.elements[e];
+      if (member[e] || el.kind == COMB) continue;
+      bool touched = false;
+      for (int net : el.in)
+        if (net >= 0 && net_in[net]) touched = true;
+      if (touched && !enabled_elsewhere((int)e)) {
+        add((int)e);
+        grew = true;
+      }
+    }
+  }
+
+  // What the shift reads: its cone, and the functional inputs of disturbed enables
+  std::vector<char> useful(in_shift);
+  std::vector<int> back;
+  for (size_t e = 0; e < ne; e++) {
+    if (!member[e] || m.elements[e].kind == COMB) continue;
+    if (!enabled_elsewhere((int)e))
+      for (size_t k = 0; k < m.elements[e].in.size(); k++)
+        if (m.elements[e].functional >> k & 1 && m.elements[e].in[k] >= 0) back.push_back(m.elements[e].in[k]);
+  }
+  std::vector<char> seen(m.nets, 0);
+  std::vector<int> driver(m.nets, -1);
+  for (size_t e = 0; e < ne; e++)
+    if (m.elements[e].out >= 0) driver[m.elements[e].out] = (int)e;
+  while (!back.empty()) {
+    int net = back.back();
+    back.pop_back();
+    if (seen[net]) continue;
+    seen[net] = 1;
+    int d = driver[net];
+    if (d < 0 || m.elements[d].kind == FLOP) continue;
+    useful[d] = 1;
+    for (int in : m.elements[d].in)
+      if (in >= 0 && !seen[in]) back.push_back(in);
+  }
+
+  Closure c;
+  std::vector<char> produced(m.nets, 0);
+  for (int i : m.order)
+    if (member[i] && useful[i]) {
+      c.gates.push_back(i);
+      produced[m.elements[i].out] = 1;
+    }
+  for (int i : m.cone_order)
+    if (member[i] && useful[i]) c.cone_gates.push_back(i);
+  for (int f : m.flops)
+    if (member[f]) {
+      c.flops.push_back(f);
+      if (m.elements[f].out >= 0) produced[m.elements[f].out] = 1;
+    }
+  std::vector<char> listed(m.nets, 0);
+  auto need = [&](int net) {
+    if (net >= 0 && !produced[net] && !listed[net]) {
+      listed[net] = 1;
+      c.boundary_a.push_back(net);
+      if (m.cone[net]) c.boundary_b.push_back(net);
+    }
+  };
+  for (int i : c.gates)
+    for (int net : m.elements[i].in) need(net);
+  for (int f : c.flops)
+    for (int net : m.elements[f].in) need(net);
+  for (int net : m.outputs) need(net);
+  return c;
+}
+
+// Faults 63 at a time beside the good machine in lane 0, each group over its own closure
+static void run_segment(const Model &m, const Segment &segment, const Trace &trace, const std::vector<char> &enabled,
+                        std::vector<Fault> &faults, const std::vector<char> &in_shift,
+                        const std::vector<int> &order_key, int engine, int threads, SegmentResult &result) {
   auto start = std::chrono::steady_clock::now();
   std::vector<int> chosen;
   for (size_t i = 0; i < faults.size(); i++)
-    if (!faults[i].result && faults[i].seq == mode) chosen.push_back((int)i);
+    if (!faults[i].result && faults[i].seq) chosen.push_back((int)i);
+  std::stable_sort(chosen.begin(), chosen.end(), [&](int x, int y) {
+    if (faults[x].seq != faults[y].seq) return faults[x].seq < faults[y].seq;
+    return order_key[x] < order_key[y];
+  });
   std::vector<std::vector<int>> groups;
   for (size_t i = 0; i < chosen.size(); i += 63)
     groups.push_back(std::vector<int>(chosen.begin() + i, chosen.begin() + std::min(chosen.size(), i + 63)));
   std::atomic<size_t> next(0);
-  std::vector<char> in_list;
-  if (mode == 1) {
-    in_list.assign(m.elements.size(), 0);
-    for (int i : shift_gates) in_list[i] = 1;
-  }
-  std::vector<int> gates;
-  if (mode == 1) {
-    for (int i : m.order)
-      if (in_list[i]) gates.push_back(i);
-  } else {
-    gates = m.order;
-  }
+  std::atomic<long> simulated(0);
   auto worker = [&]() {
     SequentialSim sim(m);
-    sim.in_list = in_list;
+    sim.trace = &trace;
     for (;;) {
       size_t g = next++;
       if (g >= groups.size()) break;
       const std::vector<int> &group = groups[g];
+      Closure c = group_closure(m, faults, group, in_shift, enabled);
+      sim.gates = c.gates;
+      sim.cone_gates = c.cone_gates;
+      sim.flop_list = c.flops;
+      sim.boundary_a = c.boundary_a;
+      sim.boundary_b = c.boundary_b;
+      simulated += (long)(c.gates.size() + c.flops.size());
+      if (g % 50 == 0) {
+        std::lock_guard<std::mutex> guard(progress_lock);
+        std::fprintf(stderr, "segment engine %d group %zu of %zu: %zu gates, %zu registers, %.1f s\n", engine, g,
+                     groups.size(), c.gates.size(), c.flops.size(), seconds_since(start));
+      }
       sim.reset_state();
       sim.clear_faults();
       for (size_t lane = 0; lane < group.size(); lane++) sim.add_fault(faults[group[lane]], (int)lane + 1);
@@ -1173,8 +1363,8 @@ static void run_segment(const Model &m, const Segment &segment, std::vector<Faul
       W done = 0;
       for (size_t n = 0; n < segment.vectors.size() && done != all; n++) {
         const Vector &v = segment.vectors[n];
-        sim.apply_inputs(v.inputs);
-        sim.phase_a(gates);
+        sim.boundary(n, false);
+        sim.phase_a();
         if (v.owner >= 0) {
           W hit = sim.strobe(v.strobes, (int)n, nullptr, nullptr, v.owner) & all & ~done;
           for (size_t lane = 0; lane < group.size(); lane++)
@@ -1185,7 +1375,7 @@ static void run_segment(const Model &m, const Segment &segment, std::vector<Faul
             }
           done |= hit;
         }
-        if (has_pulse(v.inputs)) sim.phase_b_and_capture(v.inputs);
+        if (has_pulse(v.inputs)) sim.phase_b_and_capture(v.inputs, n);
       }
     }
   };
@@ -1193,7 +1383,40 @@ static void run_segment(const Model &m, const Segment &segment, std::vector<Faul
   for (int t = 0; t < threads; t++) pool.emplace_back(worker);
   for (auto &t : pool) t.join();
   result.groups += (long)groups.size();
+  result.faults += (long)chosen.size();
+  result.simulated += simulated;
   result.seconds += seconds_since(start);
+}
+
+// First scan cell downstream of each fault, to group neighbours together
+static std::vector<int> locality(const Model &m, const Patterns &p, const std::vector<Fault> &faults) {
+  std::vector<int> cell(m.elements.size(), -1);
+  for (size_t c = 0; c < p.cells.size(); c++) cell[p.cells[c]] = (int)c;
+  std::vector<int> key(faults.size(), INT32_MAX);
+  std::vector<int> seen(m.nets, -1);
+  for (size_t i = 0; i < faults.size(); i++) {
+    if (!faults[i].seq) continue;
+    int e = faults[i].element;
+    if (cell[e] >= 0) {
+      key[i] = cell[e];
+      continue;
+    }
+    std::vector<int> queue;
+    if (m.elements[e].out >= 0) queue.push_back(m.elements[e].out);
+    for (size_t h = 0; h < queue.size() && h < 4000 && key[i] == INT32_MAX; h++) {
+      int net = queue[h];
+      for (int f : m.flop_fanout[net])
+        if (cell[f] >= 0) key[i] = std::min(key[i], cell[f]);
+      for (int j : m.fanout[net]) {
+        int out = m.elements[j].out;
+        if (out >= 0 && seen[out] != (int)i) {
+          seen[out] = (int)i;
+          queue.push_back(out);
+        }
+      }
+    }
+  }
+  return key;
 }
 
 int main(int argc, char **argv) {
@@ -1245,7 +1468,14 @@ int main(int argc, char **argv) {
 
   // Good machine against every expected value of the file
   auto check_start = std::chrono::steady_clock::now();
-  for (const Segment &s : p.segments) run_good(m, s.vectors, &mismatches, p.labels);
+  std::vector<Trace> traces(p.segments.size());
+  std::vector<std::vector<char>> enabled(p.segments.size());
+  for (size_t s = 0; s < p.segments.size(); s++) {
+    run_good(m, p.segments[s].vectors, &mismatches, p.labels, nullptr, &traces[s], &enabled[s]);
+    long count = 0;
+    for (char c : enabled[s]) count += c;
+    out << "segment " << s << " vectors " << p.segments[s].vectors.size() << " always_enabled " << count << "\n";
+  }
   CaptureSim capture(m, p, init, load_latch);
   std::vector<std::pair<int, int>> blocks;
   for (size_t i = 0; i < p.list.size();) {
@@ -1284,13 +1514,15 @@ int main(int argc, char **argv) {
     return 3;
   }
 
-  // Chain test, shift cone then the faults that reach a scan enable
+  // Chain test
+  std::vector<char> in_shift(m.elements.size(), 0);
+  for (int g : shift_gates) in_shift[g] = 1;
+  std::vector<int> order_key = locality(m, p, faults);
   SegmentResult chain;
-  if (!p.segments.empty()) {
-    run_segment(m, p.segments[0], faults, shift_gates, 1, 2, threads, chain);
-    run_segment(m, p.segments[0], faults, shift_gates, 2, 2, threads, chain);
-  }
-  out << "chain_groups " << chain.groups << " chain_seconds " << chain.seconds << "\n";
+  if (!p.segments.empty())
+    run_segment(m, p.segments[0], traces[0], enabled[0], faults, in_shift, order_key, 2, threads, chain);
+  out << "chain_faults " << chain.faults << " chain_groups " << chain.groups << " chain_elements_per_group "
+      << (chain.groups ? chain.simulated / chain.groups : 0) << " chain_seconds " << chain.seconds << "\n";
 
   // Capture and reset patterns
   auto capture_start = std::chrono::steady_clock::now();
@@ -1326,11 +1558,10 @@ int main(int argc, char **argv) {
 
   // Later segments for the shift faults still open
   SegmentResult later;
-  for (size_t s = 1; s < p.segments.size(); s++) {
-    run_segment(m, p.segments[s], faults, shift_gates, 1, 3, threads, later);
-    run_segment(m, p.segments[s], faults, shift_gates, 2, 3, threads, later);
-  }
-  out << "later_groups " << later.groups << " later_seconds " << later.seconds << "\n";
+  for (size_t s = 1; s < p.segments.size(); s++)
+    run_segment(m, p.segments[s], traces[s], enabled[s], faults, in_shift, order_key, 3, threads, later);
+  out << "later_faults " << later.faults << " later_groups " << later.groups << " later_seconds " << later.seconds
+      << "\n";
 
   for (size_t i = 0; i < faults.size(); i++)
     if (faults[i].result) out << "det " << i << " " << faults[i].result << " " << faults[i].pattern << "\n";

@@ -22,7 +22,7 @@ SRAM_LIB_DIR = KIT / "sg13g2_sram/lib"
 
 PYSAT_VERSION = "1.8.dev30"
 CONFLICT_LIMIT = 20000
-SHIFT_CYCLES_PER_LOAD = None
+FRAME_VARIABLE_LIMIT = 400000
 
 # Cells outside both coverage figures, by master name
 NC_MASTERS = re.compile(r"^sg13g2_(fill|decap|tap|antenna|tie)\w*$")
@@ -36,6 +36,10 @@ CONSTRAINED = ("test_mode", "scan_en", "rst_n", "pclk_rst_n")
 
 
 class CoverageError(Exception):
+    pass
+
+
+class FrameTooLarge(Exception):
     pass
 
 
@@ -1365,16 +1369,18 @@ def run_faultsim(design, structure, patterns, work, tools, threads):
     results = work / "results.txt"
     results.unlink(missing_ok=True)
     start = time.monotonic()
-    run = subprocess.run([str(binary), str(work / "model.txt"), str(work / "faults.txt"),
-                          str(work / "patterns.txt"), str(results), str(threads)],
-                         capture_output=True, text=True)
+    log = work / "faultsim.log"
+    with log.open("w") as handle:
+        run = subprocess.run([str(binary), str(work / "model.txt"), str(work / "faults.txt"),
+                              str(work / "patterns.txt"), str(results), str(threads)],
+                             stdout=handle, stderr=subprocess.STDOUT, text=True)
     elapsed = time.monotonic() - start
-    (work / "faultsim.log").write_text(run.stdout + run.stderr)
+    tail = log.read_text().strip()[-500:]
     if not results.exists():
-        raise CoverageError(f"faultsim wrote no results (exit {run.returncode}): {run.stderr.strip()[-500:]}")
+        raise CoverageError(f"faultsim wrote no results (exit {run.returncode}): {tail}")
     text = results.read_text().splitlines()
     if not text or text[-1] != "end":
-        raise CoverageError(f"faultsim results are incomplete (exit {run.returncode}): {run.stderr.strip()[-500:]}")
+        raise CoverageError(f"faultsim results are incomplete (exit {run.returncode}): {tail}")
     stats = {}
     detections = {}
     mismatches = []
@@ -1393,7 +1399,7 @@ def run_faultsim(design, structure, patterns, work, tools, threads):
         raise CoverageError("the good machine disagrees with the pattern file at "
                             f"{stats.get('good_mismatches', '?')} strobes:\n  " + "\n  ".join(mismatches[:20]))
     if run.returncode != 0:
-        raise CoverageError(f"faultsim failed (exit {run.returncode}): {run.stderr.strip()[-500:]}")
+        raise CoverageError(f"faultsim failed (exit {run.returncode}): {tail}")
     stats["wall_seconds"] = f"{elapsed:.1f}"
     stats.setdefault("latch", {})
     return detections, stats, segments
@@ -1503,6 +1509,8 @@ class Frame:
 
     def var(self):
         self.count += 1
+        if self.count > FRAME_VARIABLE_LIMIT:
+            raise FrameTooLarge()
         return self.count
 
     def AND(self, literals):
@@ -1879,6 +1887,14 @@ class Classifier:
         static = self.static_class(fault)
         if static:
             return static
+        try:
+            return self.classify_by_sat(fault)
+        except FrameTooLarge:
+            return "AB", f"frame over {FRAME_VARIABLE_LIMIT} variables"
+        except RecursionError:
+            return "AB", "frame too deep"
+
+    def classify_by_sat(self, fault):
         answer = self.solve(fault, "capture")
         if answer is None:
             return "AB", "capture frame"
@@ -1914,14 +1930,24 @@ def classify_all(classifier, numbers, threads):
     _CLASSIFIER = classifier
     chunks = [numbers[start:start + 16] for start in range(0, len(numbers), 16)]
     results = []
+    start = time.monotonic()
+    sys.setrecursionlimit(max(sys.getrecursionlimit(), 20000))
+
+    def progress(done):
+        if done % 200 == 0 or done == len(chunks):
+            print(f"coverage: classified {len(results)} of {len(numbers)} faults, "
+                  f"{time.monotonic() - start:.0f} s", file=sys.stderr, flush=True)
+
     if threads > 1 and len(chunks) > 1:
         import multiprocessing
         with multiprocessing.get_context("fork").Pool(threads) as pool:
-            for part in pool.imap_unordered(classify_chunk, chunks):
+            for done, part in enumerate(pool.imap_unordered(classify_chunk, chunks), 1):
                 results += part
+                progress(done)
     else:
-        for chunk in chunks:
+        for done, chunk in enumerate(chunks, 1):
             results += classify_chunk(chunk)
+            progress(done)
     return results
 
 
@@ -2120,6 +2146,8 @@ def main():
         timing["read seconds"] = f"{time.monotonic() - start:.1f}"
 
         mark = time.monotonic()
+        print(f"coverage: {len(design.faults)} faults, {len(patterns.patterns)} patterns, "
+              f"fault simulation log in {out_dir / 'coverage_work' / 'faultsim.log'}", file=sys.stderr, flush=True)
         detections, stats, segments = run_faultsim(design, structure, patterns, out_dir / "coverage_work",
                                                    tools, args.threads)
         timing["fault simulation seconds"] = f"{time.monotonic() - mark:.1f}"

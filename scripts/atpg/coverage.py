@@ -1433,9 +1433,9 @@ def ensure_pysat(tools):
     return python
 
 
-def constant_nets(design):
-    """Nets that hold one value whatever the inputs and the state."""
-    value = {}
+def constant_nets(design, held=None):
+    """Nets that hold one value whatever the other inputs and the state."""
+    value = dict(held or {})
     order = topological(design)
     for number in order:
         element = design.elements[number]
@@ -1707,6 +1707,10 @@ class Classifier:
                         for index, char in enumerate(frame[1]) if char in "LH"}
         self.cone = self.clock_cone()
         self.constants = constant_nets(design)
+        # Pins held by each capture constraint alone, and by all of them
+        self.held_by = {net: constant_nets(design, {net: value}) for net, value in self.constraint.items()}
+        self.held_all = constant_nets(design, dict(self.constraint))
+        self.constraint_reach = {net: set(held) for net, held in self.held_by.items()}
         self.users = collections.defaultdict(list)
         for number, element in enumerate(design.elements):
             for position, net in enumerate(element.inputs):
@@ -1743,8 +1747,8 @@ class Classifier:
         """Nets with a structural path to any pin that a test could see."""
         design = self.design
         seeds = set(design.outputs) | set(design.macro_inputs)
-        for element in design.elements:
-            if element.kind == "flop":
+        for number, element in enumerate(design.elements):
+            if element.kind == "flop" and (number in self.cells or design.loads.get(element.output)):
                 seeds.update(net for net in element.inputs if net >= 0)
         return backward_closure(design, seeds)
 
@@ -1798,7 +1802,9 @@ class Classifier:
             return "UT", "tied"
         element = self.design.elements[number]
         if element.kind == "flop" and kind == 4:
-            return None
+            if number in self.cells or self.design.loads.get(element.output):
+                return None
+            return "UT", "unused"
         output = element.output
         if output < 0 or output not in self.observable:
             return "UT", "unused"
@@ -1829,6 +1835,7 @@ class Classifier:
                 elif other.output >= 0 and other.output not in a_nets:
                     a_nets.add(other.output)
                     stack.append(other.output)
+        self.order_found = []
         b_nets = {net for net in a_nets if self.cone.get(net)}
         stack = list(b_nets)
         for net in list(a_nets):
@@ -1849,7 +1856,34 @@ class Classifier:
                     stack.append(other.output)
         return a_nets, b_nets, flops
 
-    def solve(self, fault, mode, freed=()):
+    def nearest(self, site, points):
+        """Observation points in breadth-first order from the fault site."""
+        design = self.design
+        kind, number, _ = site
+        element = design.elements[number]
+        ordered = []
+        if element.kind == "flop":
+            ordered.append(("flop", number))
+        start = element.output if element.output >= 0 else None
+        seen = {start}
+        frontier = [start] if start is not None else []
+        while frontier and len(ordered) < points:
+            following = []
+            for net in frontier:
+                if net in self.strobed or net in self.design.macro_inputs or net in self.design.outputs:
+                    ordered.append(("net", net))
+                for user, _ in self.users_of(net):
+                    other = design.elements[user]
+                    if other.kind == "flop":
+                        if user in self.cells:
+                            ordered.append(("flop", user))
+                    elif other.output >= 0 and other.output not in seen:
+                        seen.add(other.output)
+                        following.append(other.output)
+            frontier = following
+        return ordered[:points]
+
+    def solve(self, fault, mode, freed=(), points=None):
         """True if a frame exists that shows the fault, False if none, None when aborted."""
         from pysat.solvers import Solver
         self.freed = set(freed)
@@ -1868,10 +1902,14 @@ class Classifier:
             observed |= self.design.macro_inputs
         if mode == "free":
             observed |= set(self.design.outputs)
+        chosen = None
+        if points is not None:
+            chosen = set(self.nearest(site, points))
         for net in a_nets & observed:
-            differences.append(frame.differs(frame.rails(net, False), frame.rails(net, True)))
+            if chosen is None or ("net", net) in chosen:
+                differences.append(frame.differs(frame.rails(net, False), frame.rails(net, True)))
         for number in flops:
-            if number in self.cells:
+            if number in self.cells and (chosen is None or ("flop", number) in chosen):
                 differences.append(frame.differs(frame.captured(number, False), frame.captured(number, True)))
         differences = [literal for literal in differences if literal != -frame.true]
         if not differences:
@@ -1894,23 +1932,43 @@ class Classifier:
         except RecursionError:
             return "AB", "frame too deep"
 
-    def classify_by_sat(self, fault):
-        answer = self.solve(fault, "capture")
-        if answer is None:
-            return "AB", "capture frame"
+    def solve_near_first(self, fault, mode, freed=()):
+        """SAT on the nearest observation points first, the whole cone only when that fails."""
+        answer = self.solve(fault, mode, freed, points=32)
         if answer:
-            return "UD", "testable in capture"
-        answer = self.solve(fault, "free")
+            return True
+        return self.solve(fault, mode, freed)
+
+    def classify_by_sat(self, fault):
+        instance, pin, stuck, site = fault
+        net = self.site_net(site)
+        held = net is not None and net >= 0 and self.held_all.get(net) == stuck
+        if not held:
+            answer = self.solve_near_first(fault, "capture")
+            if answer is None:
+                return "AB", "capture frame"
+            if answer:
+                return "UD", "testable in capture"
+        answer = self.solve_near_first(fault, "free")
         if answer is None:
             return "AB", "free frame"
         if not answer:
             return "UT", "redundant"
+        if held:
+            for constraint, constants in self.held_by.items():
+                if constants.get(net) == stuck:
+                    return "AU", f"held by {self.design.net_names[constraint]}"
+            return "AU", "held by several constraints"
+        # Constraints whose tree reaches the cell are tried first
+        element = self.design.elements[site[1]]
+        near = set(element.inputs) | {element.output}
+        candidates = sorted(self.constraint, key=lambda c: not (near & self.constraint_reach[c]))
+        # The reason looks at the nearest observation points only, so it stays cheap on wide cones
         for name, freed in (("macro", ("macros",)),) + tuple(
-                (self.design.net_names[net], (net,)) for net in sorted(self.constraint)):
-            answer = self.solve(fault, "capture", freed)
-            if answer:
+                (self.design.net_names[c], (c,)) for c in candidates):
+            if self.solve(fault, "capture", freed, points=64):
                 return "AU", f"blocked by {name}"
-        return "AU", "blocked by several constraints"
+        return "AU", "blocked by several constraints or far from one"
 
 
 def classify_worker(payload):

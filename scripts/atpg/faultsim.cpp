@@ -1320,20 +1320,28 @@ static Closure group_closure(const Model &m, const std::vector<Fault> &faults, c
 }
 
 // Faults 63 at a time beside the good machine in lane 0, each group over its own closure
+// With split, a fault on a register's own pins takes two lanes that start the register at 0 and at 1,
+// and counts only when both lanes see it: the rest of the state stays unknown, so the credit holds
+// whatever the register powered up to.
 static void run_segment(const Model &m, const Segment &segment, const Trace &trace, const std::vector<char> &enabled,
                         std::vector<Fault> &faults, const std::vector<char> &in_shift,
-                        const std::vector<int> &order_key, int engine, int threads, SegmentResult &result) {
+                        const std::vector<int> &order_key, int engine, int threads, SegmentResult &result,
+                        bool split = false) {
   auto start = std::chrono::steady_clock::now();
   std::vector<int> chosen;
   for (size_t i = 0; i < faults.size(); i++)
-    if (!faults[i].result && faults[i].seq) chosen.push_back((int)i);
+    if (!faults[i].result && faults[i].seq &&
+        (!split || faults[i].site == SITE_FLOP_IN || faults[i].site == SITE_FLOP_Q))
+      chosen.push_back((int)i);
   std::stable_sort(chosen.begin(), chosen.end(), [&](int x, int y) {
     if (faults[x].seq != faults[y].seq) return faults[x].seq < faults[y].seq;
     return order_key[x] < order_key[y];
   });
+  size_t per_group = split ? 31 : 63;
   std::vector<std::vector<int>> groups;
-  for (size_t i = 0; i < chosen.size(); i += 63)
-    groups.push_back(std::vector<int>(chosen.begin() + i, chosen.begin() + std::min(chosen.size(), i + 63)));
+  for (size_t i = 0; i < chosen.size(); i += per_group)
+    groups.push_back(
+        std::vector<int>(chosen.begin() + i, chosen.begin() + std::min(chosen.size(), i + per_group)));
   std::atomic<size_t> next(0);
   std::atomic<long> simulated(0);
   auto worker = [&]() {
@@ -1357,25 +1365,46 @@ static void run_segment(const Model &m, const Segment &segment, const Trace &tra
       }
       sim.reset_state();
       sim.clear_faults();
-      for (size_t lane = 0; lane < group.size(); lane++) sim.add_fault(faults[group[lane]], (int)lane + 1);
+      int lanes = split ? 2 : 1;
       W all = 0;
-      for (size_t lane = 0; lane < group.size(); lane++) all |= (W)1 << (lane + 1);
+      for (size_t k = 0; k < group.size(); k++)
+        for (int copy = 0; copy < lanes; copy++) {
+          int lane = (int)k * lanes + copy + 1;
+          sim.add_fault(faults[group[k]], lane);
+          all |= (W)1 << lane;
+          if (split) {
+            V &q = sim.q[faults[group[k]].element];
+            if (copy) q.one |= (W)1 << lane;
+            else q.zero |= (W)1 << lane;
+          }
+        }
       W done = 0;
+      std::vector<int> first(group.size() * lanes, -1);
       for (size_t n = 0; n < segment.vectors.size() && done != all; n++) {
         const Vector &v = segment.vectors[n];
         sim.boundary(n, false);
         sim.phase_a();
         if (v.owner >= 0) {
           W hit = sim.strobe(v.strobes, (int)n, nullptr, nullptr, v.owner) & all & ~done;
-          for (size_t lane = 0; lane < group.size(); lane++)
-            if (hit >> (lane + 1) & 1) {
-              Fault &f = faults[group[lane]];
-              f.result = engine;
-              f.pattern = v.owner;
-            }
+          for (size_t lane = 0; lane < first.size(); lane++)
+            if (hit >> (lane + 1) & 1) first[lane] = v.owner;
           done |= hit;
         }
         if (has_pulse(v.inputs)) sim.phase_b_and_capture(v.inputs, n);
+      }
+      for (size_t k = 0; k < group.size(); k++) {
+        int pattern = -1;
+        bool seen = true;
+        for (int copy = 0; copy < lanes; copy++) {
+          int owner = first[k * lanes + copy];
+          if (owner < 0) seen = false;
+          pattern = std::max(pattern, owner);
+        }
+        if (seen) {
+          Fault &f = faults[group[k]];
+          f.result = engine;
+          f.pattern = pattern;
+        }
       }
     }
   };
@@ -1561,6 +1590,13 @@ int main(int argc, char **argv) {
   for (size_t s = 1; s < p.segments.size(); s++)
     run_segment(m, p.segments[s], traces[s], enabled[s], faults, in_shift, order_key, 3, threads, later);
   out << "later_faults " << later.faults << " later_groups " << later.groups << " later_seconds " << later.seconds
+      << "\n";
+
+  // Chain test again for the registers' own pins, split on the register's power-up value
+  SegmentResult split;
+  if (!p.segments.empty())
+    run_segment(m, p.segments[0], traces[0], enabled[0], faults, in_shift, order_key, 2, threads, split, true);
+  out << "split_faults " << split.faults << " split_groups " << split.groups << " split_seconds " << split.seconds
       << "\n";
 
   for (size_t i = 0; i < faults.size(); i++)

@@ -23,6 +23,7 @@ EXPECTED = {
     ("u_core/u_small/gate", "SCE", "1"): ("DT", "core_2"),
     ("u_core/u_small/gate", "GATE", "1"): ("DT", "core_2"),
     ("u_core/u_small/r1", "SCE", "1"): ("DT", "core_0"),
+    ("u_core/u_small/r2", "CLK", "0"): ("DC", "chain_test"),
     ("u_pad_test_mode", "p2c", "1"): ("AU", ""),
     ("spare_g00_nand2_0", "A", "0"): ("NC", ""),
     ("ANTENNA_1", "A", "1"): ("NC", ""),

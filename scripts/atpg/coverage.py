@@ -2151,7 +2151,7 @@ def write_outputs(design, patterns, classes, detail, stats, out_dir, args, timin
         lines.append(f"  {key:<28} {value}")
     lines.append(f"  {'threads':<28} {args.threads}")
     for key in ("chain_groups", "chain_seconds", "capture_blocks", "capture_seconds", "later_groups",
-                "later_seconds", "clock_cone_gates", "nonscan_known_after_load"):
+                "later_seconds", "split_faults", "split_seconds", "clock_cone_gates", "nonscan_known_after_load"):
         if key in stats:
             lines.append(f"  {'faultsim ' + key:<28} {stats[key]}")
     for key, value in versions.items():
@@ -2243,11 +2243,17 @@ def main():
         timing["total seconds"] = f"{time.monotonic() - start:.1f}"
 
         notes = [
-            "Capture patterns are simulated from the file's loads, so a fault is assumed not to disturb",
-            "its own load and unload. The chain test and the reset patterns are simulated cycle by",
-            "cycle from an unknown state, so only their sequences give DC credit.",
+            "Capture and reset patterns are simulated from the file's loads, so a fault is assumed not",
+            "to disturb its own load and unload. The chain test and the reset patterns' loads and",
+            "unloads are simulated cycle by cycle from an unknown state. The shifts of the capture",
+            "patterns are not simulated cycle by cycle, so they give no DC credit.",
+            "A register that never takes a known value keeps X in the chain test. For faults on a",
+            "register's own pins the chain test runs again with that register starting at 0 and at 1,",
+            "and credits DC only when both runs detect the fault.",
             "The SAT frame takes each register's loaded value in phase A, without the asynchronous",
             "clear. A clock gate's latch holds its value after the load until the capture.",
+            "AU reasons come from SAT on the 64 nearest observation points, or from constant",
+            "propagation of the capture constraints (held by).",
         ]
         if design.spares_in_use:
             notes.append(f"Spare cells driving logic, counted as logic: {', '.join(design.spares_in_use[:5])}")

@@ -237,10 +237,6 @@ class Function:
         self.one = prime_cover(self.table, len(self.inputs))
         self.zero = prime_cover(full & ~self.table, len(self.inputs))
 
-    def support(self):
-        return [name for index, name in enumerate(self.inputs)
-                if any(ones >> index & 1 or zeros >> index & 1 for ones, zeros in self.one + self.zero)]
-
 
 # ----------------------------------------------------------------------------
 # Cell models
@@ -1188,7 +1184,6 @@ class Structure:
             if position == 0:
                 expected = design.net_index.get(chain["in"])
                 expected_name = chain["in"]
-                source = self.through_input_pad(source)
             else:
                 expected = design.elements[elements[position - 1]].output
                 expected_name = design.netlist.instances[design.elements[elements[position - 1]].instance].name
@@ -1198,9 +1193,6 @@ class Structure:
         out_net = design.net_index.get(chain["out"])
         if out_net is None or trace_back(design, out_net) != design.elements[elements[-1]].output:
             raise CoverageError(f"chain {name}: {chain['out']} is not fed by its last cell")
-
-    def through_input_pad(self, net):
-        return net
 
     def seq_mode(self, site):
         """0: capture only, 1: shift cone, 2: shift cone reaching a scan enable."""
@@ -1835,7 +1827,6 @@ class Classifier:
                 elif other.output >= 0 and other.output not in a_nets:
                     a_nets.add(other.output)
                     stack.append(other.output)
-        self.order_found = []
         b_nets = {net for net in a_nets if self.cone.get(net)}
         stack = list(b_nets)
         for net in list(a_nets):
@@ -1969,11 +1960,6 @@ class Classifier:
             if self.solve(fault, "capture", freed, points=64):
                 return "AU", f"blocked by {name}"
         return "AU", "blocked by several constraints or far from one"
-
-
-def classify_worker(payload):
-    classifier, faults = payload
-    return [(number, *classifier.classify(fault)) for number, fault in faults]
 
 
 _CLASSIFIER = None

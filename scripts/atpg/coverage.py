@@ -1021,10 +1021,10 @@ class PatternSet:
                 previous_inputs, previous_strobe = frames[-1]
                 merged = []
                 for old, new in zip(previous_strobe, strobe):
-                    if old != "-" and new != "-" and old != new:
+                    if old not in "-X" and new not in "-X" and old != new:
                         raise CoverageError(f"{self.stil.path}: {label} strobes one output twice with "
                                             f"different values in one state")
-                    merged.append(new if old == "-" else old)
+                    merged.append(new if old == "-" or (old == "X" and new != "-") else old)
                 frames[-1] = (inputs, "".join(merged))
             else:
                 frames.append((inputs, strobe))

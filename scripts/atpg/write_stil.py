@@ -220,7 +220,7 @@ def main():
                   "",
                   "domain  patterns  parts  generation s  quaigh cpu s  test time at 25 MHz"]
         for domain, record in generated["domains"].items():
-            test_ms = counts[domain] * (shifts + CAPTURE_CYCLES) * PERIOD_NS * 1e-6
+            test_ms = counts[domain] * (1 + shifts + CAPTURE_CYCLES) * PERIOD_NS * 1e-6
             lines.append(f"{domain:<7} {counts[domain]:>8}  {len(record['parts']):>5}  {record['seconds']:>12}"
                          f"  {record['cpu_seconds']:>12}  {test_ms:>10.3f} ms")
         lines += ["",

@@ -1,5 +1,5 @@
 .. ============================================================================
-.. atpg.rst : stuck-at scan patterns, draft
+.. atpg.rst : stuck-at scan patterns and their coverage
 .. ============================================================================
 
 =====================================
@@ -20,8 +20,10 @@ machine's expected values (``simulate.py``) and the STIL file
 (``coverage.py``) runs last on the finished file. The outputs stay in
 ``build/patterns/``.
 
-The figures in this draft come from one run on the final netlist of full run
-33 (release 2.1), build of 2026-12-26, on 3 threads.
+The figures come from ``make patterns`` on the final netlist of trial T2 of
+release 2.2 (``runs/production-1.rst``), on 3 threads, where not said
+otherwise. The first runs were made on release 2.1's final netlist (full
+run 33), whose figures are named as such.
 
 2 Test view
 ===========
@@ -85,7 +87,7 @@ their test-mode clock mux. The table gives the domains of the run.
 Domain     Registers  Behind a     Generator outputs
                       clock gate
 =========  =========  ===========  =================
-CORE_CLK   7,059      5,999        6,498
+CORE_CLK   7,169      5,999        6,608
 PCLK_IN    180        151          195
 =========  =========  ===========  =================
 
@@ -106,10 +108,13 @@ observed, and the PCLK_IN view is the other way round. ``quaigh`` first
 applies random patterns, then finds a pattern by SAT for each fault left,
 adds random variations of it and keeps a greedy cover of the detections. It
 keeps one flag for every pair of fault and tried pattern. On the whole
-CORE_CLK view (117,436 faults) it held 9 GB after 74,000 tried patterns at
-97% of the faults and was stopped, so each domain's outputs are split by
-register name into parts of at most 8,000 view gates, run separately, and a
-pattern that repeats another one on the bits the chip applies is dropped. The tools are pinned, as the
+CORE_CLK view of release 2.1 (117,436 faults) it held 9 GB after 74,000 tried
+patterns at 97% of the faults and was stopped, so each domain's outputs are
+split by register name into parts of at most 20,000 view gates, run
+separately, and a pattern that repeats another one on the bits the chip
+applies is dropped. Parts of 8,000 gates, tried first, ran in 40 s instead of
+95 s but gave 4,425 CORE_CLK patterns on release 2.1's netlist against 4,115
+with parts of 20,000, which hold up to 4.0 GB each. The tools are pinned, as the
 table gives them, and ``scripts/install_test_tools.sh`` installs them into
 ``build/tools/``.
 
@@ -131,12 +136,9 @@ the generation of the run.
 =========  =====  ========  ===============  =======================
 Domain     Parts  Patterns  Repeats dropped  Run time
 =========  =====  ========  ===============  =======================
-CORE_CLK   8      4,425     696              39.7 s (110.8 s of CPU)
-PCLK_IN    1      76        0                1.0 s
+CORE_CLK   4      4,175     298              94.6 s (154.0 s of CPU)
+PCLK_IN    1      84        0                1.1 s
 =========  =====  ========  ===============  =======================
-
-Parts of 20,000 gates (three for CORE_CLK) gave 4,115 CORE_CLK patterns in
-135.4 s with up to 4.0 GB for a part, so the smaller parts are kept.
 
 4 Expected values
 =================
@@ -146,13 +148,13 @@ own gate view, all patterns of a domain at once, with the SRAM outputs and
 scan inputs unknown. A captured register takes ``GATE ? D : Q`` with an
 unknown enable giving an unknown value unless ``D`` and ``Q`` agree. A
 captured register left out of the generator's outputs (section 2.2) unloads
-X in every pattern, although the simulation knows 1.7% of those values (an
-SRAM output blocked by the value of a select). Where the simulation's value
+X in every pattern, although the simulation knows about 2% of those values
+(an SRAM output blocked by the value of a select). Where the simulation's value
 is known, it is compared with ``quaigh simulate`` on every part, and
-28,753,650 CORE_CLK and 14,820 PCLK_IN outputs agreed, none differed. The
+27,588,400 CORE_CLK and 16,380 PCLK_IN outputs agreed, none differed. The
 first 8 patterns of each domain are also evaluated on the netlist's own cells
 with their Liberty functions read apart from ``nl2bench``, which checks the
-view itself, and all 111,456 known values agreed.
+view itself, and all 113,216 known values agreed.
 
 The reset patterns load ones with both clocks stopped and pulse one reset pin
 low for a cycle. A register unloads 0 when its ``RESET_B`` is low with that
@@ -181,27 +183,70 @@ repeats.
 ====================  =========================================
 Item                  Value
 ====================  =========================================
-Chains                1,764, 1,765, 1,765, 1,765 (CORE_CLK) and
+Chains                1,792, 1,792, 1,792, 1,793 (CORE_CLK) and
                       180 (PCLK_IN) registers
-Shift cycles a load   1,765
-Patterns              4,504: chain test, 4,425 CORE_CLK, 76
+Shift cycles a load   1,793
+Vectors a pattern     1,796: one without a pulse, 1,793 shifts
+                      and the two capture vectors
+Patterns              4,262: chain test, 4,175 CORE_CLK, 84
                       PCLK_IN, 2 reset
-Test time, CORE_CLK   312.8 ms (1,767 cycles a pattern)
-Test time, PCLK_IN    5.4 ms
-Whole file            7,964,836 cycles, 318.6 ms at 25 MHz
-File size             81.3 MB
-Expected values       81.9 s
-``make patterns``     2 min 40 s up to the coverage accounting
+Whole file            7,656,344 vectors, 306.3 ms at 25 MHz
+File size             78.1 MB
+Expected values       65.1 s
+``make patterns``     3 min 14 s up to the coverage accounting
 ====================  =========================================
 
-6 Limits
+6 Coverage
+==========
+
+``scripts/atpg/coverage.py`` counts the faults of specification 12.5 on the
+final netlist from the delivered file alone. Its fault simulator
+(``scripts/atpg/faultsim.cpp``, built with ``g++ -O2``) simulates the capture
+and reset patterns 64 at a time from their loads, and the chain test and the
+reset patterns' shifts cycle by cycle from an unknown start, in groups of 63
+faults. A fault on a register's own pins is simulated in the chain test from
+both power-up values of that register and credited only when both detect it.
+Every fault left undetected is classed by SAT (``python-sat``) on its cone,
+with the capture constraints and then with every input free and the macros'
+inputs observed. The table gives the classes on trial T2's file.
+
+=====  =======  ======  ===================================================
+Class  Faults   Share   Largest reasons
+=====  =======  ======  ===================================================
+DT     204,176  70.31%  CORE_CLK 198,980, PCLK_IN 2,734, resets 2,462
+DC     48,587   16.73%  chain test 46,474, reset loads and unloads 2,113
+UD     527      0.18%   ``nand4``, ``nor4`` inputs, register ``SCE``
+                        stuck at 1
+AU     9,505    3.27%   blocked by a macro 6,656, held by ``scan_en`` 2,208
+AB     0        0%
+UT     7,859    2.71%   tied 5,462, redundant 1,829, unused 568
+NC     19,738   6.80%   spare, fill, decap, tap, antenna and tie cells
+=====  =======  ======  ===================================================
+
+Test coverage is 252,763 / 262,795 = 96.18% and fault coverage
+252,763 / 270,654 = 93.39%, against the 98% target, which is missed
+(``signoff/pending``). The run took 11 min on 3 threads, most of it the
+chain test. On release 2.1's netlist, without observe registers, the same
+accounting gave 95.71%.
+
+The ATPG-untestable faults blocked by a macro are the ``D`` and ``SCE``
+pins of the 576 registers loaded from SRAM outputs, whose captured value is
+unknown, the repair and hold buffers between the observe taps and the macro
+pins, and the buffers to the macros' test port. Those held by ``scan_en``
+are on the scan-enable tree and the clock gates' test enables: in shift they
+turn a register to its functional input, which the three-valued chain test,
+starting unknown, cannot show soundly for a cell that many registers share.
+
+7 Limits
 ========
 
 ``quaigh`` targets stuck-at faults on the two-input gates that ``nl2bench``
 makes of each cell, not on the cells' pins, and its own coverage figure is
 not reported. The coverage of the netlist's pins is what the coverage
 accounting gives. The SRAM macros are not tested through scan, and logic that
-reaches only an SRAM input is observed only where a register loads it. The
+reaches only an SRAM input is observed only where an observe register's tree
+taps it. No pattern expects ``oclk`` high, so a stuck-at 0 on its test-mode
+path passes every pattern (design review DR-126). The
 parts are generated apart and their patterns are not merged, and a part
 detects again what the others detect, so the file holds more patterns than
 one compacted run over the whole domain would.

@@ -63,6 +63,20 @@ same records, only the GDS's dates differ), and ran the views, the sign-off
 commands, the own checks and the simulations. The GDS stage now counts its
 scripts by content, as the others do.
 
+Release 2.2, production test, is built but not yet released: no recorded
+run exists for it. It adds stuck-at scan patterns in STIL with their
+coverage (`make patterns`, `doc/atpg.rst`), the scan capture mode
+`capture` timed in sign-off at every corner (`constraints/capture.sdc`),
+observe registers on the ten macros' functional inputs, and a designed
+`scan_en` tree, on a die 26.4 um wider (2757.3 x 2160 um), with release
+2.1's pins, pad edges and pad order (specification 12, interface datasheet
+10). Its trials are in `runs/capture-1.rst` and `runs/production-1.rst`.
+Trial T2 passed every sign-off check but `mutants`, whose control bar fell
+to 65% when a proof timed out beside other jobs, and `crossings`, whose
+capture entry has been added since, with the two `tool:` rows open; the
+own checks passed. Its patterns give 96.18% test coverage against the
+98% target (`signoff/pending`).
+
 Release 2.0 (commit `bea223a`, full runs 27 and 28) is speed grade 133 on
 release 1.5's die; its notes are in `doc/release.rst` under "Release 2.0".
 
@@ -201,8 +215,14 @@ bar of all modules, which stands as a `tool:` row. Open:
   ageing, simultaneous switching noise or synchronizer MTBF, since no tool
   on this machine computes them. The integration notes, section 8, give the
   margin left at each corner; no estimate of these effects was made.
-* Test patterns are not generated, since no ATPG runs here; the scan shift
-  simulation covers the chains.
+* Release 2.2's stuck-at patterns reach 96.18% test coverage on trial T2
+  against the 98% target (`signoff/pending`, `doc/atpg.rst` section 6).
+  The ATPG-untestable faults left are those blocked by the macros (the
+  SRAM-loaded registers, the buffers between the observe taps and the
+  macro pins, the test port's buffers) and those on the scan-enable tree
+  that the chain test's simulation cannot credit. No pattern expects
+  `oclk` high, so a stuck-at 0 on its test-mode path passes the patterns
+  (design review DR-126).
 * Only `NUM_CORES=8` has been shown to repeat a whole run.
 
 ## Hand-off views

@@ -126,3 +126,31 @@ equivalent and replaced, stayed undecided within the proof's time and
 counted as a survivor. The machine ran the pattern generation and
 simulation beside the sign-off command at the time. Every other check
 passed or stood only on its ``tool:`` row.
+
+7 Divider trim, trial T3
+========================
+
+T2's own checks (``make checks`` on its final database) passed, but OCLK's
+early edge at the fast corner kept only 0.016 ns of its 0.25 ns budget
+(48.96% against the lower bound of 48.89%), while the late edge at the slow corner
+kept 0.162 ns. The divider trim had stopped at two buffers, 0.450 ns ahead
+of the rising mux. Trial T3 lowers ``divider_fall_lead`` to 0.34 ns, so the
+trim takes a third buffer (0.357 ns ahead), and was built from synthesis
+with ``make final NUM_CORES=8`` in 40 min. The table gives the clock checks
+of both trials at the slow and fast corners (``scripts/clock_checks.tcl``
+and ``scripts/port_checks.tcl`` on the final databases).
+
+===================================  ====================  ====================
+Figure                               Trial T2              Trial T3
+===================================  ====================  ====================
+OCLK duty, late edges, slow / fast   50.39% / 48.96%       50.92% / 49.18%
+Budget left, slow late / fast early  0.162 / 0.016 ns      0.043 / 0.065 ns
+CORE_CLK skew, slow / fast           0.527 / 0.224 ns      0.570 / 0.252 ns
+Insertion, slow / fast               2.965 / 1.283 ns      3.058 / 1.313 ns
+Setup / hold, flow's final report    +0.097 / +0.051 ns    +0.103 / +0.050 ns
+===================================  ====================  ====================
+
+The third buffer moved the slow corner's edge by 0.119 ns and the fast
+corner's by 0.050 ns, and both edges now keep more than 0.04 ns. It also
+delays ``div_fall_a``, the latest CORE_CLK sink, so the skew at the slow
+corner rose by 0.043 ns and keeps 0.030 ns of its 0.6 ns target.

@@ -81,6 +81,10 @@ clock-power-3 C1           (trial)  cts       +0.102      0.000   --      --    
 clock-power-3 C3           (trial)  cts       +0.080      0.000   --      --         --   --
 full-33, recorded, 2.1     d321086  sign-off  +0.118      --      +0.069  0          0    848,655
 full-34, rebuild of 2.1    2b33f28  sign-off  +0.118      --      +0.069  0          0    848,655
+capture-1, on full run 33  f481383  timing    +0.118      --      +0.069  --         --   848,655
+production-1 T1            f481383  final     +0.090      0.000   +0.051  0          0    --
+production-1 T2            bf4acaf  sign-off  +0.097      --      +0.051  0          0    851,157
+production-1 T3            1bc62c3  final     +0.103      0.000   +0.050  0          0    --
 =========================  =======  ========  ==========  ======  ======  =========  ===  =========
 
 The records:
@@ -236,6 +240,15 @@ The records:
   through global route: congestion at the collars and the SRAM read path
   (T1), then one clock leaf a macro and an advance of 0.18 ns (T2), with
   ``memtest-t1-congestion.png`` and ``memtest-t2-congestion.png``.
+* ``capture-1.rst``: the scan capture mode timed on release 2.1's final
+  database at every corner before any RTL change, the port bounds that the
+  locked limits ask for, the functional paths under the test-mode clocks,
+  and the untimed ``scan_en`` net.
+* ``production-1.rst``: trials T1 to T3 of release 2.2 on the 2757.3 um
+  outline, with ``production-1-congestion.png`` and
+  ``production-1-place.png``: congestion, timing through the flow, the
+  scan enable tree, the macro input setup slack before and after, where the
+  observe registers stand, T2's sign-off, and the divider trim of T3.
 * ``clock-power-3.rst``: the clock network power of full run 32 and its
   cause, the east strip's spare leaves on the east tap's builder net, and
   trials C1 to C4 at the clock tree stage on full run 32's placement, C1

@@ -108,7 +108,11 @@ Pins            Full run 33 (release 2.1)  Trial T2
 6 Sign-off of T2
 ================
 
-The sign-off command failed two checks on T2. ``crossings`` found the 14
+The sign-off command's figures on T2 at speed grade 133 were setup
++0.121 ns at the slow corner (``func``), hold +0.061 ns at the fast corner
+(``func``; ``capture`` +0.079 ns, ``shift`` +0.079 ns), 55.55 mW in the
+workload with 26.51 mW in the clock network, and a static IR drop of 0.59%.
+It failed two checks. ``crossings`` found the 14
 sensor pins in ``capture`` without an entry, since the locked limits give
 that mode no port budget and ``constraints/capture.sdc`` bounds them by
 ``set_max_delay`` alone:

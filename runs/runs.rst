@@ -83,7 +83,7 @@ full-33, recorded, 2.1     d321086  sign-off  +0.118      --      +0.069  0     
 full-34, rebuild of 2.1    2b33f28  sign-off  +0.118      --      +0.069  0          0    848,655
 capture-1, on full run 33  f481383  timing    +0.118      --      +0.069  --         --   848,655
 production-1 T1            f481383  final     +0.090      0.000   +0.051  0          0    --
-production-1 T2            bf4acaf  sign-off  +0.097      --      +0.051  0          0    851,157
+production-1 T2            bf4acaf  sign-off  +0.121      --      +0.061  0          0    867,102
 production-1 T3            1bc62c3  final     +0.103      0.000   +0.050  0          0    --
 =========================  =======  ========  ==========  ======  ======  =========  ===  =========
 

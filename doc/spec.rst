@@ -2158,3 +2158,40 @@ into the final netlist, each simulated with a pattern that the coverage
 accounting credits with detecting it, and each must fail. The bad inputs
 are the file with one expected bit flipped and a fault that the generator
 calls untestable.
+
+12.8 Trial results
+------------------
+
+Release 2.2 has no recorded run yet. Its trials are in
+``runs/production-1.rst``, and the table gives the figures of trial T2, the
+last one that ran the sign-off command and the patterns, with T3's clock
+figures beside them. T3 differs from T2 only in the divider trim.
+
+==============================================  ===============================
+Figure                                          Trial T2 (T3)
+==============================================  ===============================
+Setup, ``func``, slow / typical / fast          +0.121 / +1.704 / +2.362 ns
+Hold, ``func``, slow / typical / fast           +0.183 / +0.113 / +0.061 ns
+Setup, ``capture``, slow / typical / fast       +13.743 / +16.173 / +17.351 ns
+Hold, ``capture``, slow / typical / fast        +0.184 / +0.109 / +0.079 ns
+Chains                                          1,792, 1,792, 1,792, 1,793
+                                                and 180 registers
+Patterns, CORE_CLK / PCLK_IN                    4,175 / 84, with the chain
+                                                test and 2 reset patterns
+Test time at 25 MHz                             306.3 ms, 7,656,344 vectors
+Test coverage / fault coverage                  96.18% / 93.39%, target 98%
+Pattern simulation                              every pattern, 0 mismatches
+``scan_en`` tree, latest ``SCE`` pin, slow      3.645 ns (placement
+                                                parasitics), from 40.933 ns
+Macro input setup, worst, slow                  +1.447 ns (``A_WEN``), from
+                                                +2.285 ns in release 2.1
+OCLK duty, slow / fast, late edges              50.39% / 48.96%
+                                                (T3: 50.92% / 49.18%)
+CORE_CLK skew, slow / fast                      0.527 / 0.224 ns
+                                                (T3: 0.570 / 0.252 ns)
+Clock network power, workload, 133.33 MHz       26.51 mW, at most 27.2 mW
+==============================================  ===============================
+
+The OCLK budget of section 10.6 left to the fast corner's early edge is
+0.016 ns in T2 and 0.065 ns in T3, against 0.037 ns in release 2.1, and to
+the slow corner's late edge 0.162 ns and 0.043 ns.

@@ -360,9 +360,12 @@ def main():
         for fault in sample:
             if fault["pattern"] not in by_label:
                 raise SimError(f"{fault['instance']}/{fault['pin']} credited to unknown pattern {fault['pattern']}")
-            # A fault on the shift path shows only in an unload through the pins
+            # A fault on the shift path shows only in an unload through the pins,
+            # and so does one credited by shifting (class DC), whichever pattern
+            # the credit names
             on_path = (fault["instance"], fault["pin"]) in path
-            fault["mode"] = "serial" if fault["pattern"] == "chain_test" or on_path else "parallel"
+            shifted = fault["pattern"] == "chain_test" or fault.get("class") == "DC"
+            fault["mode"] = "serial" if shifted or on_path else "parallel"
 
         edited = injected_netlist(netlist, sample, out_dir / "faults.v")
         models = cell_models(netlist.text, out_dir, args.q_delay)

@@ -133,23 +133,33 @@ In scan shift ``test_mode`` and ``scan_en`` are held at 1 and both clock pins
 run at 25 MHz. ``test_mode`` bypasses the reset synchronizers and replaces
 the divided output clocks by CORE_CLK. ``test_mode`` must be 0 in functional
 operation. Every register of the design is on one of five chains, as the
-table lists for releases 2.0 and 2.1. The unused spare registers of section
-7 are on none.
+table lists for releases 2.0 and 2.1 and for trial T2 of release 2.2. The
+unused spare registers of section 7 are on none.
 
-=====  =========  ==============  ======================  ======================
-Chain  Clock      Registers,      ``scan_in`` pin         ``scan_out`` pin
-                  2.0 / 2.1
-=====  =========  ==============  ======================  ======================
-0      CORE_CLK   1,680 / 1,764   ``scan_in[0]``          ``scan_out[0]``
-1      CORE_CLK   1,681 / 1,765   ``scan_in[1]``          ``scan_out[1]``
-2      CORE_CLK   1,680 / 1,765   ``scan_in[2]``          ``scan_out[2]``
-3      CORE_CLK   1,681 / 1,765   ``scan_in[3]``          ``scan_out[3]``
-4      PCLK_IN    180 / 180       ``scan_in[4]``          ``scan_out[4]``
-=====  =========  ==============  ======================  ======================
+=====  =========  ======================  ======================  ======================
+Chain  Clock      Registers,              ``scan_in`` pin         ``scan_out`` pin
+                  2.0 / 2.1 / 2.2 (T2)
+=====  =========  ======================  ======================  ======================
+0      CORE_CLK   1,680 / 1,764 / 1,792   ``scan_in[0]``          ``scan_out[0]``
+1      CORE_CLK   1,681 / 1,765 / 1,792   ``scan_in[1]``          ``scan_out[1]``
+2      CORE_CLK   1,680 / 1,765 / 1,792   ``scan_in[2]``          ``scan_out[2]``
+3      CORE_CLK   1,681 / 1,765 / 1,793   ``scan_in[3]``          ``scan_out[3]``
+4      PCLK_IN    180 / 180 / 180         ``scan_in[4]``          ``scan_out[4]``
+=====  =========  ======================  ======================  ======================
 
 The chains are stitched by location in each build, so their order is that of
 ``build/flow/reports/5_scan_chains.txt`` of the build delivered. Releases
 1.3 to 1.5 have their own chains (1,675 or 1,676 registers on chain 0).
+
+From release 2.2 on, ``make views`` delivers stuck-at patterns for the
+logic as ``ribwort_rmsc.stil`` (STIL, IEEE 1450), with the chains, the
+load, capture and unload procedures and the expected responses, for the
+tester cycle of interface datasheet 10.2. The file holds patterns for
+CORE_CLK and PCLK_IN captures, the chain test and two reset patterns, and
+takes about 306 ms a die at 25 MHz on trial T2 (``doc/atpg.rst``). Those
+patterns do not test the macros, which the self-test below does, and no
+pattern expects ``oclk`` high, so the tester checks the forwarded clock
+apart.
 
 Release 2.1 adds a self-test of the ten line-buffer SRAM macros (interface
 datasheet, section 9). It runs in functional mode at the grade's clocks, and

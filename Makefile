@@ -268,6 +268,7 @@ signoff: views
 	$(MAKE) scan-sim || status=1; \
 	$(MAKE) reset-sim || status=1; \
 	$(MAKE) memtest-faults || status=1; \
+	$(MAKE) mutant-proof || status=1; \
 	$(MAKE) pattern-sim || status=1; \
 	$(MAKE) pattern-faults || status=1; \
 	exit $$status
@@ -323,6 +324,19 @@ coverage:
 
 coverage-test:
 	$(PYTHON) scripts/atpg/test_coverage.py
+
+# Mutant 93 of the sign-off draw changes no output, but the command's own
+# proof of it runs out of its CPU time on the larger model that the observe
+# registers give (signoff/pending). This proof stands in: the original and
+# the mutated sequencer, each with both collar kinds, must agree on every
+# output from reset.
+.PHONY: mutant-proof
+MUTANT_PATCH ?= tests/cases/mutant_93_memtest_op_step.patch
+
+mutant-proof:
+	bash scripts/mutant_proof.sh $(MUTANT_PATCH) build/mutant_proof/$(basename $(notdir $(MUTANT_PATCH)))
+
+CASE_EXCLUDES += --exclude='mutant_proof_*'
 
 # The coverage's small case and its bad inputs are written by hand
 CASE_EXCLUDES += --exclude='cov_small.*' --exclude='bad_coverage_*'

@@ -215,6 +215,11 @@ bar of all modules, which stands as a `tool:` row. Open:
   ageing, simultaneous switching noise or synchronizer MTBF, since no tool
   on this machine computes them. The integration notes, section 8, give the
   margin left at each corner; no estimate of these effects was made.
+* `mutants:control` (a `tool:` row, release 2.2 only): with the observe
+  registers the command's proof of mutant 93, which release 2.1's run
+  proved equivalent and replaced, stops at its CPU limit, so the control
+  bar reads 13 of 20 (65%) on trial T2 and in CI. The mutant changes no
+  output, which `make mutant-proof` proves (`tb/README.md`, section 12.7).
 * Release 2.2's stuck-at patterns reach 96.18% test coverage on trial T2
   against the 98% target (`signoff/pending`, `doc/atpg.rst` section 6).
   The ATPG-untestable faults left are those blocked by the macros (the
@@ -305,6 +310,7 @@ that name full run 33.
 | `make patterns` | stuck-at scan patterns in STIL from the final netlist into `build/patterns/` (`scripts/atpg/`, tools pinned by `scripts/install_test_tools.sh`, `doc/atpg.rst`), then the coverage accounting | 2 min 40 s up to the coverage accounting, on release 2.1's netlist with 3 threads |
 | `make pattern-sim` | every pattern of the STIL file on the final netlist with the kit's models, the registers loaded and compared in parallel at each capture, a few patterns serially through every chain, and the capture protocol held on every vector | 6.2 min on trial T2 of release 2.2, 3 threads |
 | `make pattern-faults` | a fixed sample of detected faults, each injected into the final netlist and run with the pattern credited with it; each must fail | see the recorded run |
+| `make mutant-proof` | the proof that stands in for the sign-off command's on mutant 93: the original and the mutated memory test sequencer, each with both collar kinds, agree on every output from reset (`MUTANT_PATCH` names another mutant) | 1 s |
 | `make memtest-grid` | static IR drop and current density of a database under the memory test at both grades, and the map of where the limit is passed; `make checks` runs it as step `memtest_grid` | in `make checks` |
 | `make reset-report` | the core reset release tree: buffers, depth, arrivals, recovery and removal, at both corners | not timed |
 | `make signoff` | release 2.1: the flow and the views, the sign-off command on `signoff/ribwort_rmsc_133.toml`, the same database's timing at 117.6 MHz (`signoff/ribwort_rmsc.toml --only timing`) and every own check and simulation, the memory test's fault simulation among them; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` | 106 min in full run 33: 45 to the views, 48 for the sign-off command (its DRC 48 min, beside the other checks), 1.5 for the 117.6 MHz timing, 11 for the own checks and simulations |

@@ -349,14 +349,15 @@ registers on the address, the write data and its own ``enable`` and
 ``write`` inputs. The enables are taken ahead of the gating with
 ``test_mode``, because ``A_MEN``, ``A_WEN`` and ``A_REN`` are held low in
 test mode. ``A_BM`` is tied high and is not observed. Each register takes
-the parity of one XOR tree of at most eight inputs, and bit i of a group goes
-to tree i mod n, where n is the group's number of trees. The table lists the
-groups of ``rmsc_observe`` in each wrapper.
+the parity of one XOR tree of at most eight inputs. Bit i of a group goes to
+tree i / 8 (tree i for the enable group), so the bits of one tree come from
+neighbouring macro pins and a leaf XOR can stand beside the two pins it
+takes. The table lists the groups of ``rmsc_observe`` in each wrapper.
 
 ===========  =====================  =================  =================
 Group        Nets                   rmsc_sram_512x64   rmsc_sram_256x32
 ===========  =====================  =================  =================
-address      ``addr``               2 trees (5, 4)     1 tree (8)
+address      ``addr``               2 trees (8, 1)     1 tree (8)
 data         ``wdata``              8 trees (8)        4 trees (8)
 enable       ``enable``, ``write``  2 trees (1, 1)     2 trees (1, 1)
 registers                           12                 7

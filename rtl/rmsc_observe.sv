@@ -14,11 +14,11 @@ module rmsc_observe #(
 
   logic [TREES-1:0] parity;
 
-  // Bits are dealt out in turn, so no tree takes more than GROUP inputs
+  // Adjacent bits share a tree, as their macro pins stand side by side
   always_comb begin
     parity = '0;
     for (int i = 0; i < WIDTH; i++) begin
-      parity[i % TREES] = parity[i % TREES] ^ observed[i];
+      parity[i / GROUP] = parity[i / GROUP] ^ observed[i];
     end
   end
 

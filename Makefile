@@ -69,7 +69,7 @@ $(FLOW_DIR)/2_floorplan.inputs: STAMP_FILES = flow/2_floorplan.tcl flow/scan_rep
 $(FLOW_DIR)/2_floorplan.inputs: STAMP_VARS  = SCAN_REPLACE=$(SCAN_REPLACE)
 $(FLOW_DIR)/3_macro.inputs:     STAMP_FILES = flow/3_macro.tcl $(FLOW_COMMON) $(FLOW_SDC)
 $(FLOW_DIR)/4_pdn.inputs:       STAMP_FILES = flow/4_pdn.tcl $(FLOW_COMMON) $(FLOW_SDC)
-$(FLOW_DIR)/5_place.inputs:     STAMP_FILES = flow/5_place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/spare_plan.tcl flow/report_timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
+$(FLOW_DIR)/5_place.inputs:     STAMP_FILES = flow/5_place.tcl flow/observe_taps.tcl flow/scan_stitch.tcl flow/spares.tcl flow/spare_plan.tcl flow/report_timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
 $(FLOW_DIR)/5_place.inputs:     STAMP_VARS  = SCAN_STITCH=$(SCAN_STITCH)
 $(FLOW_DIR)/6_cts.inputs:       STAMP_FILES = flow/6_cts.tcl flow/clock_gates.tcl flow/reset_net.tcl flow/reset_tree.tcl flow/scan_enable_tree.tcl flow/oclk_spine.tcl flow/clock_tree.tcl flow/report_timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
 $(FLOW_DIR)/6_hold.inputs:      STAMP_FILES = flow/6_hold.tcl $(FLOW_COMMON) $(FLOW_SDC) constraints/shift.sdc constraints/capture.sdc

@@ -86,6 +86,15 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "ECO: net [$net getName] has no driver"
+}
+
 set master [[ord::get_db] findMaster $eco_delay_cell]
 set diode_master [[ord::get_db] findMaster $antenna_diode]
 set changed {}
@@ -99,8 +108,20 @@ set first $number
 foreach item $plan {
   lassign $item name count
   set iterm [sta::sta_to_db_pin [get_pins $name]]
-  set inst [$iterm getInst]
   set net [$iterm getNet]
+  # A dont_touch net runs from an observe tap buffer to its macro pin, and a
+  # cell on it would hide the cells upstream from the observer. The chain
+  # goes in front of the tap buffer instead.
+  if {[$net isDoNotTouch]} {
+    set tap [net_driver $net]
+    set inputs [lmap pin [$tap getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+    if {[llength $inputs] != 1} {
+      error "ECO: $name is on dont_touch net [$net getName], driven by [$tap getName] with [llength $inputs] inputs"
+    }
+    set iterm [lindex $inputs 0]
+    set net [$iterm getNet]
+  }
+  set inst [$iterm getInst]
   dict set changed [$net getName] $net
   # At the pin: a macro's origin can stand far from its pins
   lassign [$iterm getAvgXY] found pin_x pin_y
@@ -200,6 +221,10 @@ set strong [[ord::get_db] findMaster $eco_strong_buffer]
 set number 0
 foreach driver [electrical_drivers] {
   set net [$driver getNet]
+  if {[$net isDoNotTouch]} {
+    puts "ECO $target: [$net getName] is over the slew or load limit but dont_touch"
+    continue
+  }
   set inst [$driver getInst]
   set name "eco_drive_$number"
   while {[$block findInst $name] ne "NULL"} {

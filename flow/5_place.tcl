@@ -353,11 +353,21 @@ puts "SRAM read registers placed: $read_registers"
 source flow/spares.tcl
 
 # ----------------------------------------------------------------------------
+# Observe taps at the SRAM input pins
+# ----------------------------------------------------------------------------
+
+source flow/observe_taps.tcl
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 
 global_placement -density $place_density -timing_driven -routability_driven \
   -pad_left $cell_padding -pad_right $cell_padding
+
+foreach inst $observe_tap_cells {
+  $inst setPlacementStatus PLACED
+}
 
 # Tie cells of macro pins go to their pins. Global placement leaves some of
 # them across a turned macro from its pins, and a tie cell cannot drive the
@@ -388,12 +398,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Tie cells moved to their macro pins: $moved_ties"
-
-# ----------------------------------------------------------------------------
-# Observe taps at the SRAM input pins
-# ----------------------------------------------------------------------------
-
-source flow/observe_taps.tcl
 
 # ----------------------------------------------------------------------------
 # Scan chains

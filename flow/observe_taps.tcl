@@ -2,13 +2,14 @@
 # observe_taps.tcl : observe taps buffered at the SRAM input pins
 # ============================================================================
 
-# Sourced by 5_place.tcl after global placement and before scan stitching,
-# so that the chains see the observe registers where they end up. Each
-# A_ADDR or A_DIN net that also feeds an observer of the same wrapper gets a
-# buffer at the macro pin, which drives only that pin and the observer's
-# inputs. Its output net is dont_touch, so that no later repair puts a cell
-# between the tap and the pin, and hold or setup repair works on the
-# buffer's input instead.
+# Each A_ADDR or A_DIN net that also feeds an observer of the same wrapper
+# gets a buffer at the macro pin, which drives only that pin and the
+# observer's inputs. Its output net is dont_touch, so that no later repair
+# puts a cell between the tap and the pin, and hold or setup repair works on
+# the buffer's input instead. This runs ahead of global placement, because
+# timing-driven placement buffers the broadcast nets, and after it most pins
+# no longer share a net with their observer. The cells stand FIRM through
+# global placement and are released for legalization after it.
 
 set observe_tap_master [[ord::get_db] findMaster sg13g2_buf_2]
 
@@ -73,9 +74,12 @@ proc beside_pin {macro x y} {
   return [lrange [lindex [lsort -real -index 0 $edges] 0] 1 2]
 }
 
+set observe_tap_cells {}
 proc place_at {inst x y} {
+  global observe_tap_cells
   $inst setLocation [expr {round($x)}] [expr {round($y)}]
-  $inst setPlacementStatus PLACED
+  $inst setPlacementStatus FIRM
+  lappend observe_tap_cells $inst
 }
 
 proc centre_of {insts} {

@@ -52,6 +52,8 @@ step utilization openroad -no_init -exit -threads "$threads" scripts/utilization
 
 step spares openroad -no_init -exit -threads "$threads" scripts/check_spares.tcl
 
+step taps openroad -no_init -exit -threads "$threads" scripts/check_taps.tcl
+
 step layer_check openroad -no_init -exit -threads "$threads" scripts/layer_check.tcl
 
 step current_density "${PYTHON_EXE:-python3}" scripts/current_density.py \

@@ -373,6 +373,15 @@ Synthesis maps each observer as a module of its own, since wrappers on one
 broadcast would otherwise share a tree. The synthesis of this change
 (``make synth``) holds 110 observe registers and 558 XOR and XNOR cells.
 
+The taps stand at the macro pins. Placement gives every ``A_ADDR`` and
+``A_DIN`` pin whose net feeds the wrapper's observer a buffer of its own
+beside the pin (``observe_tap_<n>``), which drives only that pin and the
+observer's inputs on the net. That net is dont_touch, so no repair, hold or
+ECO cell can stand between the tap and the pin, and such cells go in front
+of the buffer instead, where the observer sees their faults. The leaf XOR
+cells stand at their buffers and the rest of each tree and its register
+beside them.
+
 6 Floorplan
 ===========
 

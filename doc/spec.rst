@@ -349,14 +349,15 @@ registers on the address, the write data and its own ``enable`` and
 ``write`` inputs. The enables are taken ahead of the gating with
 ``test_mode``, because ``A_MEN``, ``A_WEN`` and ``A_REN`` are held low in
 test mode. ``A_BM`` is tied high and is not observed. Each register takes
-the parity of one XOR tree of at most eight inputs, and bit i of a group goes
-to tree i mod n, where n is the group's number of trees. The table lists the
-groups of ``rmsc_observe`` in each wrapper.
+the parity of one XOR tree of at most eight inputs. Bit i of a group goes to
+tree i / 8 (tree i for the enable group), so the bits of one tree come from
+neighbouring macro pins and a leaf XOR can stand beside the two pins it
+takes. The table lists the groups of ``rmsc_observe`` in each wrapper.
 
 ===========  =====================  =================  =================
 Group        Nets                   rmsc_sram_512x64   rmsc_sram_256x32
 ===========  =====================  =================  =================
-address      ``addr``               2 trees (5, 4)     1 tree (8)
+address      ``addr``               2 trees (8, 1)     1 tree (8)
 data         ``wdata``              8 trees (8)        4 trees (8)
 enable       ``enable``, ``write``  2 trees (1, 1)     2 trees (1, 1)
 registers                           12                 7
@@ -371,6 +372,15 @@ constant drop out in synthesis (the upper four data bits of the raw rows).
 Synthesis maps each observer as a module of its own, since wrappers on one
 broadcast would otherwise share a tree. The synthesis of this change
 (``make synth``) holds 110 observe registers and 558 XOR and XNOR cells.
+
+The taps stand at the macro pins. Placement gives every ``A_ADDR`` and
+``A_DIN`` pin whose net feeds the wrapper's observer a buffer of its own
+beside the pin (``observe_tap_<n>``), which drives only that pin and the
+observer's inputs on the net. That net is dont_touch, so no repair, hold or
+ECO cell can stand between the tap and the pin, and such cells go in front
+of the buffer instead, where the observer sees their faults. The leaf XOR
+cells stand at their buffers and the rest of each tree and its register
+beside them.
 
 6 Floorplan
 ===========

@@ -1348,11 +1348,14 @@ and what covers it.
        ``A_REN``, and any buffer after a tap) are observed by nothing, and
        a fault on the macro pin's own branch is not a logic-cell pin.
      - high
-     - Such faults are ATPG-untestable, not untestable: the view with
-       every input free observes the macro inputs, so they count against
-       test coverage. The pin branches of the macros are outside the fault
-       list (specification 12.5 and 12.6).
-     - coverage report by class
+     - A tap buffer at every ``A_ADDR`` and ``A_DIN`` pin drives only the
+       pin and the observer on a net that no repair may touch
+       (``flow/observe_taps.tcl``), so no cell stands between a tap and its
+       pin. The enables gated by ``test_mode`` stay unobserved and count as
+       ATPG-untestable, against test coverage, and the pin branches of the
+       macros are outside the fault list (specification 5.1, 12.5, 12.6).
+     - ``scripts/check_taps.tcl`` in ``make checks``; coverage report by
+       class (``runs/observe-taps-1.rst``)
    * - DR-128
      - Faults whose only observable load is cut from the generator's view
        (the SRAM-loaded registers' inputs, the deselected legs of the

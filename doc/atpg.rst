@@ -227,7 +227,11 @@ Test coverage is 252,763 / 262,795 = 96.18% and fault coverage
 252,763 / 270,654 = 93.39%, against the 98% target, which is missed
 (``signoff/pending``). The run took 11 min on 3 threads, most of it the
 chain test. On release 2.1's netlist, without observe registers, the same
-accounting gave 95.71%.
+accounting gave 95.71%. With the taps at the macro pins
+(``runs/observe-taps-1.rst``), no cell stands between a tap and its pin,
+the faults blocked by a macro fall from 6,656 to 4,332, and test coverage
+rises to 96.99% (fault coverage 94.19%), with 4,154 CORE_CLK and 75 PCLK_IN
+patterns in 304.1 ms.
 
 The ATPG-untestable faults blocked by a macro are the ``D`` and ``SCE``
 pins of the 576 registers loaded from SRAM outputs, whose captured value is

@@ -85,6 +85,7 @@ capture-1, on full run 33  f481383  timing    +0.118      --      +0.069  --    
 production-1 T1            f481383  final     +0.090      0.000   +0.051  0          0    --
 production-1 T2            bf4acaf  sign-off  +0.121      --      +0.061  0          0    867,102
 production-1 T3            1bc62c3  final     +0.103      0.000   +0.050  0          0    --
+observe-taps-1             bda1093  final     +0.088      0.000   +0.023  0          0    --
 =========================  =======  ========  ==========  ======  ======  =========  ===  =========
 
 The records:
@@ -249,6 +250,9 @@ The records:
   ``production-1-place.png``: congestion, timing through the flow, the
   scan enable tree, the macro input setup slack before and after, where the
   observe registers stand, T2's sign-off, and the divider trim of T3.
+* ``observe-taps-1.rst``: the observe taps moved to the macro pins on
+  nets that no repair may touch, no cell between a tap and its pin, and
+  the coverage from 96.18% to 96.99%, with the fast-corner hold it left.
 * ``clock-power-3.rst``: the clock network power of full run 32 and its
   cause, the east strip's spare leaves on the east tap's builder net, and
   trials C1 to C4 at the clock tree stage on full run 32's placement, C1

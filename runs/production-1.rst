@@ -158,3 +158,32 @@ The third buffer moved the slow corner's edge by 0.119 ns and the fast
 corner's by 0.050 ns, and both edges now keep more than 0.04 ns. It also
 delays ``div_fall_a``, the latest CORE_CLK sink, so the skew at the slow
 corner rose by 0.043 ns and keeps 0.030 ns of its 0.6 ns target.
+
+8 Sign-off of T3
+================
+
+T3 ran ``make views`` (with ``make patterns``) and the sign-off command on
+``signoff/ribwort_rmsc_133.toml`` (``--out build/signoff/t3``). It gave 27
+checks passed, ``mutants`` and ``routing`` open on their ``tool:`` rows
+(``mutants:control`` added for mutant 93, whose proof stops at its CPU
+limit: ``tb/README.md`` 12.7), and ``record`` failed, as it must against
+release 2.1's ``runs/signoff.csv`` without ``--record``. ``crossings``
+passed 10 of 10 with the sensor pins' ``capture`` entry. The own checks
+(``make checks``) passed 9 of 9, and ``make clock-power`` passed.
+
+==============================================  ====================
+Figure                                          Trial T3
+==============================================  ====================
+Setup, ``func``, slow / typical / fast          +0.128 / +1.639 /
+                                                +2.320 ns
+Hold, ``func``, slow / typical / fast           +0.213 / +0.129 /
+                                                +0.065 ns
+Hold, ``capture`` / ``shift``, fast             +0.082 / +0.082 ns
+Setup, ``capture``, slow                        +13.618 ns
+Clock network power, workload                   26.49 mW of 55.52 mW
+Static IR drop                                  0.59%
+Grid current density, workload / test at        20.0% / 45.4% / 40.0%
+133.33 / 117.6 MHz
+Utilization                                     52.1%
+Test coverage (its own ``make patterns``)       96.19%
+==============================================  ====================

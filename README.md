@@ -71,10 +71,12 @@ observe registers on the ten macros' functional inputs, and a designed
 `scan_en` tree, on a die 26.4 um wider (2757.3 x 2160 um), with release
 2.1's pins, pad edges and pad order (specification 12, interface datasheet
 10). Its trials are in `runs/capture-1.rst` and `runs/production-1.rst`.
-Trial T2 passed every sign-off check but `mutants`, whose control bar fell
-to 65% when a proof timed out beside other jobs, and `crossings`, whose
-capture entry has been added since, with the two `tool:` rows open; the
-own checks passed. Its patterns give 96.18% test coverage against the
+Trial T3 passed every sign-off check on `signoff/ribwort_rmsc_133.toml`
+but `record` (against release 2.1's figures) with three `tool:` rows
+open, `routing:top_layer`, `mutants:all` and `mutants:control`, the last
+because the command's proof of an unobservable mutant now stops at its CPU
+limit (`make mutant-proof` stands in); its own checks and the clock power
+passed (setup +0.128 ns, hold +0.065 ns, 26.49 mW of clock power). Its patterns give 96.18% test coverage against the
 98% target; with the observe taps moved to the macro pins
 (`runs/observe-taps-1.rst`, now on the main line) they give 96.99%, the
 best of three attempts, which stands in `signoff/pending`.

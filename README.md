@@ -76,10 +76,12 @@ but `record` (against release 2.1's figures) with three `tool:` rows
 open, `routing:top_layer`, `mutants:all` and `mutants:control`, the last
 because the command's proof of an unobservable mutant now stops at its CPU
 limit (`make mutant-proof` stands in); its own checks and the clock power
-passed (setup +0.128 ns, hold +0.065 ns, 26.49 mW of clock power). Its patterns give 96.18% test coverage against the
-98% target; with the observe taps moved to the macro pins
-(`runs/observe-taps-1.rst`, now on the main line) they give 96.99%, the
-best of three attempts, which stands in `signoff/pending`.
+passed (setup +0.128 ns, hold +0.065 ns, 26.49 mW of clock power). Its
+patterns give 96.19% test coverage against the 98% target; with the
+observe taps moved to the macro pins (`runs/observe-taps-1.rst`, now on
+the main line) they give 96.99%, the best of three attempts, which stands
+in `signoff/pending`. The main line as it stands, with those taps, has not
+been through the sign-off command.
 
 Release 2.0 (commit `bea223a`, full runs 27 and 28) is speed grade 133 on
 release 1.5's die; its notes are in `doc/release.rst` under "Release 2.0".

@@ -385,9 +385,15 @@ beside them.
 6 Floorplan
 ===========
 
-The die is 2730.9 um by 2160 um from release 2.1 on, the outline that 52%
-utilization gives on the estimated cell area of the memory self-test
-(sections 8.2 and 11.8). The core is 2040.48 um wide (4251 sites of 0.48 um)
+The die is 2757.3 um by 2160 um from release 2.2 on. The observe registers
+of section 5.1 added 13,349 um2 at synthesis, about 17,350 um2 in the
+finished chip by the factor of 1.3 of section 11.8, so the outline is fixed
+again at 52% by the rule of section 8.2: the core grows by 26.4 um
+(55 sites), on release 2.1's pins, pad edges and pad order, and trials T2
+and T3 fill 52.1% of the free area (``runs/production-1.rst``). The
+figures below are release 2.1's, whose die was 2730.9 um by 2160 um, the
+outline that 52% utilization gave on the estimated cell area of the memory
+self-test (sections 8.2 and 11.8). Its core was 2040.48 um wide (4251 sites of 0.48 um)
 and 1466.64 um high (388 rows of 3.78 um), with
 its lower left corner at (345.12, 347.76) um. Data flows from west to east
 along channel A, down the east end and along channel B to the east pads. The
@@ -2153,7 +2159,10 @@ make every address with that bit set alias onto another word in the field.
 Each SRAM wrapper therefore holds ``rmsc_observe``, observe-only scan
 registers fed by XOR trees of its macro's functional address, data and
 enable signals, clocked with the wrapper and never gated. They load those
-nets only and stay off the SRAM read path. Section 5 gives the groups.
+nets only and stay off the SRAM read path. Section 5.1 gives the groups and
+the tap buffers at the pins, which leave no cell between a tap and its pin
+(``scripts/check_taps.tcl`` in ``make checks``). The enables gated by
+``test_mode`` into ``A_MEN``, ``A_WEN`` and ``A_REN`` stay unobserved.
 
 12.7 Own checks
 ---------------

@@ -2214,8 +2214,9 @@ Clock network power, workload, 133.33 MHz       26.51 mW, at most 27.2 mW
 The run with the observe taps at the macro pins (``runs/observe-taps-1.rst``),
 which the main line now builds, gave 96.99% test coverage and 94.19% fault
 coverage with 4,154 and 75 patterns, no cell between a tap and its pin,
-and by the flow's own final report +0.088 ns of setup at the slow corner
-and +0.023 ns of hold at the fast corner.
+and by the sign-off command's timing (``--only timing``, every check
+passed) +0.113 ns of setup at the slow corner and +0.050 ns of hold at the
+fast corner.
 
 The OCLK budget of section 10.6 left to the fast corner's early edge is
 0.016 ns in T2 and 0.065 ns in T3, against 0.037 ns in release 2.1, and to

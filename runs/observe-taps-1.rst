@@ -129,3 +129,11 @@ this run, since ``faults.csv`` carries no reason.
 
 The sign-off command was not run on this database, neither whole nor its
 timing check alone.
+
+Sign-off timing
+===============
+
+``signoff run signoff/ribwort_rmsc_133.toml --only timing`` on this run's
+final database passed all eight timing checks in the three modes at every
+corner: setup +0.113 ns and hold +0.050 ns at worst, against the flow's own
++0.088 and +0.023 ns. The rest of the sign-off command did not run on it.

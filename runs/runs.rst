@@ -85,7 +85,7 @@ capture-1, on full run 33  f481383  timing    +0.118      --      +0.069  --    
 production-1 T1            f481383  final     +0.090      0.000   +0.051  0          0    --
 production-1 T2            bf4acaf  sign-off  +0.121      --      +0.061  0          0    867,102
 production-1 T3            1bc62c3  sign-off  +0.128      --      +0.065  0          0    867,078
-observe-taps-1             bda1093  final     +0.088      0.000   +0.023  0          0    --
+observe-taps-1             bda1093  timing    +0.113      --      +0.050  0          0    --
 =========================  =======  ========  ==========  ======  ======  =========  ===  =========
 
 The records:

@@ -461,6 +461,18 @@ reset-report:
 	  grep -v "^reset_report\|^parasitics" $(CHECK_DIR)/reset_report_$$corner.txt | sed "s/^/$$corner: /"; \
 	done
 
+# Setup slack at the macros' functional input pins by kind, in func at the
+# slow corner on CHECK_ODB with CHECK_SPEF's parasitics. It reports and
+# judges nothing.
+.PHONY: macro-inputs
+
+macro-inputs:
+	@mkdir -p $(CHECK_DIR)
+	CORNERS=slow CHECK_ODB=$(CHECK_ODB) CHECK_SPEF=$(CHECK_SPEF) CHECK_DIR=$(CHECK_DIR) \
+	  openroad -no_init -exit -threads $(CHECK_THREADS) scripts/macro_inputs.tcl > $(CHECK_DIR)/macro_inputs.log 2>&1 \
+	  || { tail -5 $(CHECK_DIR)/macro_inputs.log; exit 1; }
+	@cat $(CHECK_DIR)/macro_inputs_slow.txt
+
 # Spare groups: sites, masters, ties, dont_touch and reach
 .PHONY: check-spares
 

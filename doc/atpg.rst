@@ -20,10 +20,11 @@ machine's expected values (``simulate.py``) and the STIL file
 (``coverage.py``) runs last on the finished file. The outputs stay in
 ``build/patterns/``.
 
-The figures come from ``make patterns`` on the final netlist of trial T2 of
-release 2.2 (``runs/production-1.rst``), on 3 threads, where not said
-otherwise. The first runs were made on release 2.1's final netlist (full
-run 33), whose figures are named as such.
+The figures come from ``make patterns`` on the final netlist of full run
+36, the recorded run of release 2.2 (``runs/full-36.rst``), on 3 threads,
+where not said otherwise. The first runs were made on release 2.1's final
+netlist (full run 33), and the coverage was first accounted on trial T2 of
+release 2.2 (``runs/production-1.rst``); their figures are named as such.
 
 2 Test view
 ===========
@@ -136,8 +137,8 @@ the generation of the run.
 =========  =====  ========  ===============  =======================
 Domain     Parts  Patterns  Repeats dropped  Run time
 =========  =====  ========  ===============  =======================
-CORE_CLK   4      4,175     298              94.6 s (154.0 s of CPU)
-PCLK_IN    1      84        0                1.1 s
+CORE_CLK   4      4,154     330              87.4 s (149.3 s of CPU)
+PCLK_IN    1      75        0                1.0 s
 =========  =====  ========  ===============  =======================
 
 4 Expected values
@@ -145,13 +146,14 @@ PCLK_IN    1      84        0                1.1 s
 
 The expected values come from a three-valued simulation of the generator's
 own gate view, all patterns of a domain at once, with the SRAM outputs and
-scan inputs unknown. A captured register takes ``GATE ? D : Q`` with an
-unknown enable giving an unknown value unless ``D`` and ``Q`` agree. A
+scan inputs unknown (63.9 s in full run 36). A captured register takes
+``GATE ? D : Q`` with an unknown enable giving an unknown value unless
+``D`` and ``Q`` agree. A
 captured register left out of the generator's outputs (section 2.2) unloads
 X in every pattern, although the simulation knows about 2% of those values
 (an SRAM output blocked by the value of a select). Where the simulation's value
 is known, it is compared with ``quaigh simulate`` on every part, and
-27,588,400 CORE_CLK and 16,380 PCLK_IN outputs agreed, none differed. The
+27,449,632 CORE_CLK and 14,625 PCLK_IN outputs agreed, none differed. The
 first 8 patterns of each domain are also evaluated on the netlist's own cells
 with their Liberty functions read apart from ``nl2bench``, which checks the
 view itself, and all 113,216 known values agreed.
@@ -188,12 +190,15 @@ Chains                1,792, 1,792, 1,792, 1,793 (CORE_CLK) and
 Shift cycles a load   1,793
 Vectors a pattern     1,796: one without a pulse, 1,793 shifts
                       and the two capture vectors
-Patterns              4,262: chain test, 4,175 CORE_CLK, 84
+Patterns              4,232: chain test, 4,154 CORE_CLK, 75
                       PCLK_IN, 2 reset
-Whole file            7,656,344 vectors, 306.3 ms at 25 MHz
-File size             78.1 MB
-Expected values       65.1 s
-``make patterns``     3 min 14 s up to the coverage accounting
+Test time, CORE_CLK   298.4 ms at 25 MHz
+Test time, PCLK_IN    5.4 ms at 25 MHz
+Whole file            7,602,464 vectors, 304.1 ms at 25 MHz
+File size             77.6 MB
+Expected values       63.9 s
+``make patterns``     3 min 2 s up to the coverage accounting,
+                      10 min 15 s for the accounting
 ====================  =========================================
 
 6 Coverage
@@ -208,35 +213,46 @@ faults. A fault on a register's own pins is simulated in the chain test from
 both power-up values of that register and credited only when both detect it.
 Every fault left undetected is classed by SAT (``python-sat``) on its cone,
 with the capture constraints and then with every input free and the macros'
-inputs observed. The table gives the classes on trial T2's file.
+inputs observed. The table gives the classes on full run 36's file, with
+the largest reasons from the report's lists.
 
 =====  =======  ======  ===================================================
 Class  Faults   Share   Largest reasons
 =====  =======  ======  ===================================================
-DT     204,176  70.31%  CORE_CLK 198,980, PCLK_IN 2,734, resets 2,462
-DC     48,587   16.73%  chain test 46,474, reset loads and unloads 2,113
-UD     527      0.18%   ``nand4``, ``nor4`` inputs, register ``SCE``
+DT     204,704  70.90%  CORE_CLK 199,525, PCLK_IN 2,719, resets 2,460
+DC     48,315   16.73%  chain test 46,237, reset loads and unloads 2,078
+UD     552      0.19%   ``nand4``, ``nor4`` inputs, register ``SCE``
                         stuck at 1
-AU     9,505    3.27%   blocked by a macro 6,656, held by ``scan_en`` 2,208
+AU     7,310    2.53%   blocked by a macro 4,332, held by ``scan_en`` 2,340,
+                        several constraints 340, ``test_mode`` 291
 AB     0        0%
-UT     7,859    2.71%   tied 5,462, redundant 1,829, unused 568
-NC     19,738   6.80%   spare, fill, decap, tap, antenna and tie cells
+UT     7,759    2.69%   tied 5,462, redundant 1,797, unused 500
+NC     20,096   6.96%   spare, fill, decap, tap, antenna and tie cells
 =====  =======  ======  ===================================================
 
-Test coverage is 252,763 / 262,795 = 96.18% and fault coverage
-252,763 / 270,654 = 93.39%, against the 98% target, which is missed
-(``signoff/pending``). The run took 11 min on 3 threads, most of it the
-chain test. On release 2.1's netlist, without observe registers, the same
-accounting gave 95.71%. With the taps at the macro pins
-(``runs/observe-taps-1.rst``), no cell stands between a tap and its pin,
-the faults blocked by a macro fall from 6,656 to 4,332, and test coverage
-rises to 96.99% (fault coverage 94.19%), with 4,154 CORE_CLK and 75 PCLK_IN
-patterns in 304.1 ms.
+Test coverage is 253,019 / 260,881 = 96.99% and fault coverage
+253,019 / 268,640 = 94.19%, against the 98% target, which is missed
+(``signoff/pending``). The accounting took 10 min 15 s on 3 threads, most of
+it the chain test. The table gives the coverage of the runs that led to it.
+
+===============================================  ========  ========  ========
+Netlist                                          Test      Fault     AU by a
+                                                 coverage  coverage  macro
+===============================================  ========  ========  ========
+Release 2.1 (full run 33), T2's accounting       95.71%    --        --
+Trial T2, observers tapping where placed         96.18%    93.39%    6,656
+Full run 36, taps at the macro pins              96.99%    94.19%    4,332
+===============================================  ========  ========  ========
+
+In T2, 940 repair and hold cells stood between the taps and the macro pins,
+observed by nothing; in full run 36 none does (``runs/observe-taps-1.rst``,
+whose final netlist is full run 36's byte for byte).
 
 The ATPG-untestable faults blocked by a macro are the ``D`` and ``SCE``
 pins of the 576 registers loaded from SRAM outputs, whose captured value is
-unknown, the repair and hold buffers between the observe taps and the macro
-pins, and the buffers to the macros' test port. Those held by ``scan_en``
+unknown, the buffers to the macros' test port, and the functional enables,
+which ``test_mode`` holds at 0 at the macro pins (in T2 also the repair and
+hold buffers between the observe taps and the macro pins). Those held by ``scan_en``
 are on the scan-enable tree and the clock gates' test enables: in shift they
 turn a register to its functional input, which the three-valued chain test,
 starting unknown, cannot show soundly for a cell that many registers share.

@@ -1323,7 +1323,7 @@ and what covers it.
        enables (specification 5.1 and 12.6).
      - coverage of the observe trees; observe registers in the
        ``make pattern-faults`` sample; macro input setup slack before and
-       after in the run record
+       after in ``runs/full-36.rst``
    * - DR-125
      - A serial gate-level pass of every pattern would take hours, and the
        fault sample would repeat it for every fault.
@@ -1331,7 +1331,7 @@ and what covers it.
      - Every pattern in parallel mode, a few serially, each sampled fault
        only with its credited pattern.
      - run times of ``make pattern-sim`` and ``make pattern-faults`` in the
-       recorded run
+       recorded run (full run 36)
    * - DR-126
      - No vector expects ``oclk`` high: it follows ``core_clk`` in test mode
        and is strobed only with the clocks low, so a stuck-at 0 on the test
@@ -1390,7 +1390,7 @@ and what covers it.
      - low
      - Test time is taken from the file's vector count of the recorded
        run.
-     - ``build/patterns/summary.txt`` of the recorded run
+     - ``build/patterns/summary.txt`` of the recorded run (full run 36)
    * - DR-132
      - Neither the reset patterns' release-to-pulse time nor a recovery
        check in ``capture`` was given.
@@ -1409,7 +1409,7 @@ and what covers it.
        of 20,000, about 22 ms more on every die.
      - low
      - Parts of 20,000 gates (``PATTERNS_GATES``).
-     - pattern count in the recorded run
+     - pattern count in the recorded run (full run 36)
    * - DR-135
      - The datasheet gave the serializer pins as valid 20 ns after the
        clock edge, which the bound from the register's clock pin does not
@@ -1422,7 +1422,7 @@ and what covers it.
      - The datasheet's chain table was release 2.0's.
      - low
      - Datasheet 3.4 gives the chains of release 2.2.
-     - ``make scan-sim`` in the recorded run
+     - ``make scan-sim`` in the recorded run (full run 36)
    * - DR-137
      - The crossing exception of ``capture`` rests on the protocol (one
        clock per capture, controls static through pulses), which the

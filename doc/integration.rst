@@ -23,9 +23,10 @@ met into 10 pF a pin. The sensor's data and sync edges must be 1.0 ns (10% to
 90%) or faster at the pins, because the chip's data-minus-clock spread is
 stated for that edge (section 3.2).
 
-Speed grade 133 (releases 2.0 and 2.1) has the pins, pad edges and pad
+Speed grade 133 (releases 2.0 to 2.2) has the pins, pad edges and pad
 order of release 1.5, so a board laid out for release 1.5 takes it; the die
-of release 2.1 is 68.8 um wider, with the same pad pitch and order. Its clocks must be
+of release 2.1 is 68.8 um wider and that of release 2.2 a further 26.4 um,
+with the same pad pitch and order. Its clocks must be
 paired as the interface datasheet's section 3.1 gives them: CORE_CLK at
 133.33 MHz with an 84.18 MHz sensor clock, or the same die at 117.6 MHz
 with a 74.25 MHz sensor clock, each within 200 ppm. A 74.25 MHz sensor
@@ -39,26 +40,30 @@ The core runs from VDD at 1.2 V (1.08 V to 1.32 V) on six VDD/VSS pad pairs,
 three on the north edge and three on the south edge, which feed a core ring
 and a TopMetal1/TopMetal2 mesh. The I/O ring runs from IOVDD at 3.3 V on
 five IOVDD/IOVSS pairs, one on each edge and a second on the east edge
-among the serializer pads. The table gives the figures of full run 33
-(release 2.1 at 133.33 MHz) and full run 20 (release 1.3 at 117.6 MHz) on the
-workload run (1080p30 line timing, full 1920-pixel lines, at each grade's
-clocks) at the typical corner.
+among the serializer pads. The table gives the figures of full run 36
+(release 2.2 at 133.33 MHz), full run 33 (release 2.1) and full run 20
+(release 1.3 at 117.6 MHz) on the workload run (1080p30 line timing, full
+1920-pixel lines, at each grade's clocks) at the typical corner.
 
-==========================================  ========================  ======================
-Figure                                      Full run 33, 133.33 MHz   Full run 20, 117.6 MHz
-==========================================  ========================  ======================
-Core and pad power                          54.2 mW                   48.3 mW
-of which the clock tree                     26.1 mW                   23.7 mW
-of which the pads                           9.4 mW                    8.3 mW
-Static IR drop, VDD / VSS                   0.56 / 0.48 %             0.56 / 0.50 %
-Grid current density, worst                 17.5% of the LEF limit    45.1% of the LEF limit
-==========================================  ========================  ======================
+===========================  =======================  =======================  ======================
+Figure                       Full run 36, 133.33 MHz  Full run 33, 133.33 MHz  Full run 20, 117.6 MHz
+===========================  =======================  =======================  ======================
+Core and pad power           58.0 mW                  54.2 mW                  48.3 mW
+of which the clock tree      24.2 mW                  26.1 mW                  23.7 mW
+of which the pads            14.7 mW                  9.4 mW                   8.3 mW
+Static IR drop, VDD / VSS    0.57 / 0.48 %            0.56 / 0.48 %            0.56 / 0.50 %
+Grid current density, worst  20.0% of the LEF limit   17.5% of the LEF limit   45.1% of the LEF limit
+===========================  =======================  =======================  ======================
 
-While the memory test of section 5 runs, the core of release 2.1 draws about
-131 mW at 133.33 MHz, 87.35 mW of it in the macros at one access a cycle, by
+Of release 2.2's pad power, 5.2 mW is ``scan_out[4]``, which follows a
+register that changes with every sensor word (section 5).
+
+While the memory test of section 5 runs, the core of release 2.2 draws about
+130 mW at 133.33 MHz, 87.35 mW of it in the macros at one access a cycle, by
 the kit's typical Liberty for the macros and the workload's activity for the
-rest; the grid then reaches 39.0% of the LEF limit and drops 1.53% on VDD
-and 1.29% on VSS (full run 33, ``make checks``, step ``memtest_grid``). The
+rest; the grid then reaches 52.0% of the LEF limit and drops 1.55% on VDD
+and 1.29% on VSS (full run 36, ``make checks``, step ``memtest_grid``;
+release 2.1: 39.0%, 1.53% and 1.29%). The
 test lasts 76.8 us, and the module's core supply should hold that load.
 
 The pad power is that of the workload's output activity into the 10 pF
@@ -83,20 +88,22 @@ Cell                Slow fF  Typ fF   Fast fF  Area um2  Leakage, slow / typ / f
 The areas are those of the kit's LEF (``sg13g2_decap_8`` is seven sites
 wide and has two gate fingers, hence its higher capacitance per area). The
 kit's model gives the same capacitance from 1 MHz to 100 MHz, since it has
-no gate resistance. The table gives the decaps and filler of full run 33.
+no gate resistance. The table gives the decaps and filler of full run 36,
+counted in its final DEF.
 
 ==================  =======  ============  =================================
 Cell                Count    Area um2      Capacitance, slow / typ / fast
 ==================  =======  ============  =================================
-``sg13g2_decap_8``   11,669       148,206  394.1 / 413.9 / 430.2 pF
-``sg13g2_decap_4``    3,933        28,544  67.1 / 70.5 / 73.2 pF
-all decaps           15,602       176,750  461.2 / 484.4 / 503.4 pF
-plain filler         67,753       565,512
+``sg13g2_decap_8``   11,805       149,933  398.7 / 418.7 / 435.3 pF
+``sg13g2_decap_4``    3,871        28,094  66.1 / 69.4 / 72.1 pF
+all decaps           15,676       178,027  464.7 / 488.1 / 507.3 pF
+plain filler         69,067       589,925
 ==================  =======  ============  =================================
 
-The logic switches about 233 pF a cycle, the core power of full run 33
-(54.20 less 9.45 mW of pads) over VDD squared times the CORE_CLK frequency
-at the typical corner, so the decaps hold about 2.1 times that. The
+The logic switches about 226 pF a cycle, the core power of full run 36
+(58.04 less 14.65 mW of pads) over VDD squared times the CORE_CLK frequency
+at the typical corner, so the decaps hold about 2.2 times that (release
+2.1: 233 pF and 2.1 times). The
 capacitance of the idle logic's own gates and wells comes on top and was not
 counted. Dynamic supply droop was not analysed (section 8).
 
@@ -133,12 +140,12 @@ In scan shift ``test_mode`` and ``scan_en`` are held at 1 and both clock pins
 run at 25 MHz. ``test_mode`` bypasses the reset synchronizers and replaces
 the divided output clocks by CORE_CLK. ``test_mode`` must be 0 in functional
 operation. Every register of the design is on one of five chains, as the
-table lists for releases 2.0 and 2.1 and for trial T2 of release 2.2. The
+table lists for releases 2.0, 2.1 and 2.2 (full run 36). The
 unused spare registers of section 7 are on none.
 
 =====  =========  ======================  ======================  ======================
 Chain  Clock      Registers,              ``scan_in`` pin         ``scan_out`` pin
-                  2.0 / 2.1 / 2.2 (T2)
+                  2.0 / 2.1 / 2.2
 =====  =========  ======================  ======================  ======================
 0      CORE_CLK   1,680 / 1,764 / 1,792   ``scan_in[0]``          ``scan_out[0]``
 1      CORE_CLK   1,681 / 1,765 / 1,792   ``scan_in[1]``          ``scan_out[1]``
@@ -156,10 +163,32 @@ logic as ``ribwort_rmsc.stil`` (STIL, IEEE 1450), with the chains, the
 load, capture and unload procedures and the expected responses, for the
 tester cycle of interface datasheet 10.2. The file holds patterns for
 CORE_CLK and PCLK_IN captures, the chain test and two reset patterns, and
-takes about 306 ms a die at 25 MHz on trial T2 (``doc/atpg.rst``). Those
-patterns do not test the macros, which the self-test below does, and no
-pattern expects ``oclk`` high, so the tester checks the forwarded clock
-apart.
+takes 304.1 ms a die at 25 MHz in release 2.2 (full run 36,
+``doc/atpg.rst``). Those patterns do not test the macros, which the
+self-test below does, and no pattern expects ``oclk`` high, so the tester
+checks the forwarded clock apart.
+
+A tester runs the file as follows:
+
+1. Power the die, hold ``rst_n`` and ``pclk_rst_n`` high, and take the
+   vectors in the file's order at 40 ns each with the timing of interface
+   datasheet 10.2: inputs at 0 ns, strobe at 15 ns, a clock pulse from 20 to
+   30 ns. Every procedure of the file holds ``test_mode`` at 1.
+2. Run the chain test first. A mismatch there is a broken chain, and the
+   die fails without the rest.
+3. Run the CORE_CLK patterns, the PCLK_IN patterns and the two reset
+   patterns. Each pattern's unload is compared in the next pattern's load,
+   and the file ends with a load that only unloads. Compare only the bits
+   that the file gives as 0 or 1: an X is not compared.
+4. Run the memory self-test below and check ``oclk`` apart, since the
+   patterns reach neither.
+
+In functional operation each ``scan_out`` pin follows the last register of
+its chain. In release 2.2 ``scan_out[4]`` follows a bit of the capture
+FIFO's write pointer and changes with every sensor word, which draws
+5.2 mW into a 10 pF board load (``runs/full-36.rst``, section 5): leave the
+scan outputs open or lightly loaded on the module's board, and give them a
+series resistor where they run to a test connector.
 
 Release 2.1 adds a self-test of the ten line-buffer SRAM macros (interface
 datasheet, section 9). It runs in functional mode at the grade's clocks, and
@@ -193,7 +222,7 @@ frame reads, so the first frame after a test is correct.
 6 Hand-off views
 ================
 
-``make views`` writes the views of release 2.1 into ``build/flow/views/``
+``make views`` writes the views of release 2.2 into ``build/flow/views/``
 from the final database. The views of releases 1.3 to 1.5 are built at
 their release commits (the README gives each command). The table lists
 them.
@@ -212,6 +241,8 @@ File                            Contents
 ``ribwort_rmsc_fast.spef``      extracted parasitics, capacitance x 0.88
 ``ribwort_rmsc_func.sdc``       functional-mode constraints
 ``ribwort_rmsc_shift.sdc``      scan-shift constraints
+``ribwort_rmsc_capture.sdc``    scan-capture constraints
+``ribwort_rmsc.stil``           stuck-at scan patterns (STIL, IEEE 1450)
 ``ribwort_rmsc_spares.csv``     spare cells: instance, master, place,
                                 orientation, group and state (used or free)
 ==============================  =============================================
@@ -219,7 +250,7 @@ File                            Contents
 Each timing model is written in a session with its corner alone, from the
 functional constraints without their driving cell, so that its arcs start at
 the pins and the board's drivers are the integrator's. The views of release
-2.1 are those of full run 33, and the timing models hold speed grade 133's
+2.2 are those of full run 36, and the timing models hold speed grade 133's
 constraints. They are not signed off, because of the open items below.
 
 7 Spare cells
@@ -306,8 +337,9 @@ machine used computes them:
 The SRAMs are timed on the kit's Liberty views of each corner, and reset
 recovery and removal with the other checks.
 
-The table gives the margin that full run 33 (release 2.1) left at speed
-grade 133 at each corner, the worst slack of each check over both modes. It
+The table gives the margin that full run 36 (release 2.2) left at speed
+grade 133 at each corner, the worst slack of each check over the three
+modes. It
 is what remains for the effects above. No estimate of those effects was
 made.
 
@@ -315,16 +347,16 @@ made.
 Corner      Setup or recovery, ns  Hold, ns          Sensor spread, ns   Switching spread, ns
                                                      (limit 0.8)         (limit 1.0)
 ==========  =====================  ================  ==================  =====================
-slow        +0.118                 +0.209            0.344               0.871
-typical     +1.637                 +0.122            not judged          not judged
-fast        +2.321                 +0.069            0.559               0.643
+slow        +0.113                 +0.263            0.338               0.879
+typical     +1.776                 +0.146            not judged          not judged
+fast        +2.349                 +0.051            0.554               0.638
 ==========  =====================  ================  ==================  =====================
 
-The slow corner's worst setup slack is the SRAM read of ``u_raw1``; the
-serializer outputs have +0.881 ns there and the worst recovery +1.694 ns.
-The worst hold slack at the fast corner is at an SRAM's data input. At
-117.6 MHz the same die has +0.972 ns of setup at the slow corner and the
-same hold slack.
+The slow corner's worst setup slack is the SRAM read of ``u_raw3``; the
+serializer outputs have +1.034 ns there and the worst recovery +1.799 ns.
+The worst hold slack at the fast corner is at an SRAM's data input beside a
+tap buffer. At 117.6 MHz the same die has +1.114 ns of setup at the slow
+corner and the same hold slack.
 
 9 Open items
 ============
@@ -340,10 +372,15 @@ Item                                Meaning for the module
                                     runs above Metal5
 sensor edge                         the data-minus-clock spread holds for
                                     sensor edges of 1.0 ns or faster only
-speed grade 133 margins             the SRAM read at +0.118 ns, hold at
-                                    +0.069 ns, and OCLK's falling edge
-                                    0.213 ns early at the fast corner
+speed grade 133 margins             the SRAM read at +0.113 ns, hold at
+                                    +0.051 ns, and OCLK's falling edge
+                                    0.199 ns early at the fast corner
                                     against 0.25 ns
+test coverage                       96.99% of stuck-at faults against the
+                                    98% target; ``oclk`` and the macros
+                                    are tested apart (section 5)
+``scan_out[4]``                     toggles in functional operation: keep
+                                    its board load light (section 5)
 clock pairing                       PCLK_IN and CORE_CLK must be paired as
                                     the interface datasheet's section 3.1
                                     gives them

@@ -133,8 +133,8 @@ In scan shift ``test_mode`` and ``scan_en`` are 1 and both clock pins run at
 25 MHz. OCLK then follows ``core_clk``. Chains 0 to 3 shift on CORE_CLK and
 chain 4 on PCLK_IN. Every register of the design is on a chain, the 110
 observe registers of the macros' inputs included, and the unused spare
-registers are on none. The table gives the chains of release 2.2 as trial
-T2 built them. Release 2.1 held 1,764 or 1,765 registers on each CORE_CLK
+registers are on none. The table gives the chains of release 2.2 (full run
+36). Release 2.1 held 1,764 or 1,765 registers on each CORE_CLK
 chain, release 2.0 1,680 or 1,681.
 
 =====  =========  =========  ==============  ===============

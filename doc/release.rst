@@ -22,12 +22,264 @@ Release    Commit       Die                     Recorded run     Main change
 1.5        ``7001495``  2662.1 x 2160 um        full run 24      commit rule, main line
 2.0        ``bea223a``  2662.1 x 2160 um        full run 27      speed grade 133
 2.1        ``2b33f28``  2730.9 x 2160 um        full run 33      memory self-test
+2.2        this commit  2757.3 x 2160 um        full run 36      production test
 =========  ===========  ======================  ===============  ===========================
 
-1 Release 2.1
+1 Release 2.2
 =============
 
 1.1 Changes
+-----------
+
+Release 2.2 makes the part testable on a tester: stuck-at scan patterns in
+STIL (IEEE 1450) with their coverage, the scan capture mode ``capture``
+timed in sign-off at every corner, and observe registers on the ten macros'
+functional inputs. It changes no function, so the bench and every vector of
+earlier releases pass as they are. It is a new die with every layer built
+from the main line, on release 2.1's pins, pad edges and pad order, 26.4 um
+wider, judged at speed grade 133 and at 117.6 MHz as release 2.1 is.
+Specification 12 and interface datasheet 10 describe the test, the ATPG
+record (``doc/atpg.rst``) gives how the patterns are made and counted, and
+the integration notes (section 5) say how a tester runs them.
+
+* Constraints: ``constraints/capture.sdc`` times the single capture pulse
+  with ``test_mode`` at 1 and ``scan_en`` at 0, arranged by clock and
+  interface, each exception with its written reason. The locked limits give
+  the mode no port budget, so the tester's pins are bounded to 20 ns by
+  ``set_max_delay`` (specification 12.2), and the sensor pins have a
+  ``capture`` crossing entry with the tester's reason in both sign-off
+  configurations. Both configurations gain the ``[[mode]]`` ``capture``.
+* RTL: each SRAM wrapper holds ``rmsc_observe``, observe-only scan
+  registers fed by XOR trees of at most eight of its macro's functional
+  address, data, enable and write signals, grouped by neighbouring pins:
+  12 registers on a 512x64 macro and 7 on a 256x32 one, 110 in all with 558
+  XOR cells (specification 5.1 and 12.6). They load the input nets only and
+  stay off the SRAM read path.
+* Flow: a buffer at every ``A_ADDR`` and ``A_DIN`` pin drives only that pin
+  and its observer, on a net that no repair may touch, placed ahead of
+  global placement (``flow/observe_taps.tcl``), so no cell stands between a
+  tap and its pin; hold and the ECO put their cells in front of the tap.
+  ``scan_en`` has a designed buffer tree at the clock tree stage in place
+  of the repair chain (``flow/scan_enable_tree.tcl``, specification 10.4).
+  Hold is repaired in ``capture`` beside ``func`` and ``shift``, and the ECO
+  plans in all three modes. The divider trim stops at a lead of 0.34 ns, a
+  third buffer, so both OCLK edges keep more than 0.04 ns of their budget.
+* Floorplan: the outline is fixed again at 52% from the start, 2757.3 x
+  2160 um (specification 6 and 12.6), on the same 26 north and south pad
+  sites.
+* Patterns: ``make patterns`` writes the ATPG view of the final netlist
+  (every scan register cut, each macro a black box, a register behind a
+  clock gate capturing ``(E | TE) ? D : Q``), traces the chains, generates
+  per capture domain with ``quaigh`` 0.0.5 in parts of 20,000 gates, adds
+  the chain test and the two reset patterns, simulates the expected values,
+  writes the STIL file and accounts the coverage by class. ``make views``
+  runs it and the STIL file joins the hand-off views.
+* Own checks: ``make pattern-sim`` runs every pattern of the delivered file
+  on the final netlist and holds every vector to the capture protocol, and
+  ``make pattern-faults`` injects a fixed sample of 200 faults, each run
+  with its credited pattern. ``scripts/check_taps.tcl`` joins ``make
+  checks``. ``make mutant-proof`` stands in for the sign-off command's
+  proof of mutant 93. ``make signoff`` runs all of them.
+
+The plan was reviewed before the work (DR-122 to DR-125), and the new text
+once more against the requirements alone (DR-126 to DR-137), each with its
+fix and cover in the review table. DR-126 (no pattern expects ``oclk``
+high) stays open.
+
+1.2 Order of the work
+---------------------
+
+The specification and the datasheet's test section came first (commit
+``534eff6``). The ``capture`` mode was then timed on release 2.1's final
+database at every corner, before any RTL change reached a database
+(``runs/capture-1.rst``): its setup and hold held with margin, so the flow
+had nothing to repair in that mode, and the untimed ``scan_en`` repair
+chain (33.2 ns at the slow corner) was found, which the designed tree
+replaced. The observe RTL was written beside it and merged at
+``4f35ada``. The pattern tools and checks were built and first run on
+release 2.1's netlist. Trials T1 to T3 on the new outline
+(``runs/production-1.rst``) read congestion at the macro pin edges, the
+macro input slack and the divider trim, and the run with the taps at the
+macro pins (``runs/observe-taps-1.rst``) gave the netlist of this release.
+
+1.3 Bench
+---------
+
+The sign-off bench and every vector are unchanged from release 2.1, and
+``tb/ribwort_rmsc_tb.sv`` and ``tests/cases/release_2_1`` are now locked
+beside the earlier vectors. The new benches are not sign-off benches:
+``tb/pattern_sim_tb.sv`` runs the pattern file on the final netlist for
+``make pattern-sim`` and ``make pattern-faults`` (``tb/README.md``, section
+14), with the bad inputs of both checks in ``tests/cases/``.
+
+1.4 Verdict
+-----------
+
+Full run 35 was the first whole run of the release, one command on a clean
+checkout of commit ``b9e379a``. It was cut off during the sign-off
+command's DRC, after its patterns, when its machine was replaced, and its
+build went with the machine. The recorded run is full run 36, the same
+command again from nothing on the new machine::
+
+   make signoff NUM_CORES=8 SIGNOFF_ARGS=--record
+
+It took 136 minutes (``runs/full-36.rst``): 37 to the final database, 22
+to the views and patterns, 46 for the sign-off command, 2 for the 117.6 MHz
+timing and 29 for the own checks and simulations. Its final netlist equals
+that of the observe taps run and of full run 35 byte for byte, and its
+patterns and coverage equal full run 35's. The sign-off command (version 1.6d) on
+``signoff/ribwort_rmsc_133.toml`` gave SIGNOFF OPEN with 26 checks passed
+and three items open, all ``tool:`` rows of ``signoff/pending`` tried again
+in this run: ``routing:top_layer``, which still flags the 45 bond pads on
+TopMetal2; ``mutants:all`` at 25 of 30 (83.3%), release 2.1's survivor 1;
+and ``mutants:control`` at 13 of 20 (65%), since the command's proof of
+mutant 93 stops at its CPU limit, while ``make mutant-proof`` proves that
+mutant equivalent. Setup and hold passed in ``func``, ``shift`` and
+``capture`` at every corner. The twelve bench runs passed on the RTL at
+7.5 ns, and all 24 gate-level runs on the synthesized and final netlists.
+The same database judged at 117.6 MHz with ``signoff/ribwort_rmsc.toml
+--only timing`` passed its eight checks in all three modes at every corner.
+Every own check (ten, the observe taps and the grid under the memory test
+among them), the clock power limit (24.16 mW against 27.2 mW), the pipeline
+figures, the scan shift simulation (five chains, no mismatch), the
+four-state reset simulation, the memory test's fault simulation (ten runs),
+the proof of mutant 93, the pattern simulation (every pattern, 0
+mismatches) and the pattern fault check (200 of 200 sampled faults
+detected) passed. The 15 figures of ``runs/signoff.csv`` are this run's. The
+chip is not signed off, and the ``--release`` run was not made, since it
+admits no open item.
+
+The test coverage is 96.99% and the fault coverage 94.19%, against the
+98% target, which stays in ``signoff/pending`` after three attempts
+(``doc/atpg.rst``, section 6).
+
+1.5 Figures
+-----------
+
+The table gives the figures of release 2.2 against release 2.1, each from
+its recorded run. ``runs/full-36.rst`` gives the capture mode, the worst
+path of each class, the macro inputs, the clock power, the reset tree and
+the pictures. Release 2.1 has no ``capture`` mode in its configuration;
+its ``capture`` figures were read on its final database in
+``runs/capture-1.rst``.
+
+==========================================  ====================  ====================  ==============
+Figure                                      Release 2.1,          Release 2.2,          Limit or goal
+                                            full run 33           full run 36
+==========================================  ====================  ====================  ==============
+Logic cells at synthesis                    26,541                26,876                64,000
+Cells placed                                45,600                45,797
+Registers                                   7,239                 7,349
+Cell area, sign-off                         848,655 um2           861,684 um2
+Die                                         2730.9 x 2160 um      2757.3 x 2160 um      6,147,000 um2
+Utilization, own cells                      52.2%                 51.7%                 52% +-1
+Setup, ``func``, slow / typical / fast      +0.118 / +1.637 /     +0.113 / +1.776 /     >= 0
+                                            +2.321 ns             +2.349 ns
+Hold, ``func``, slow / typical / fast       +0.209 / +0.122 /     +0.263 / +0.146 /     >= 0
+                                            +0.069 ns             +0.051 ns
+Setup, ``shift``, slow / typical / fast     +19.202 / +19.347 /   +11.017 / +14.392 /   >= 0
+                                            +19.439 ns            +16.111 ns
+Hold, ``shift``, slow / typical / fast      +0.284 / +0.157 /     +0.294 / +0.173 /     >= 0
+                                            +0.090 ns             +0.095 ns
+Setup, ``capture``, slow / typical / fast   +18.093 / +18.817 /   +13.781 / +16.204 /   >= 0
+                                            +19.221 ns (read on   +17.380 ns
+                                            its database)
+Hold, ``capture``, slow / typical / fast    +0.284 / +0.157 /     +0.294 / +0.173 /     >= 0
+                                            +0.090 ns (read on    +0.095 ns
+                                            its database)
+Setup slack at 117.6 MHz, slow              +0.972 ns             +1.114 ns             >= 0
+CORE_CLK skew, slow / fast                  0.494 / 0.217 ns      0.557 / 0.229 ns      0.6 ns
+CORE_CLK insertion, slow / fast             2.948 / 1.270 ns      2.858 / 1.229 ns      3.5 ns
+Power, workload, typical                    54.20 mW              58.04 mW
+Clock network power                         26.08 mW              24.16 mW              27.2 mW
+Static IR drop, workload, VDD / VSS         0.56 / 0.48%          0.57 / 0.48%          3%
+Grid current density, workload              17.5%                 20.0%                 100%
+Grid current density, memory test           39.0%                 52.0%                 100%
+IR drop, memory test, VDD / VSS             1.53 / 1.29%          1.55 / 1.29%          3%
+OCLK duty, slow / fast, late edges          50.60 / 49.05%        50.78 / 49.12%        48.89 to 51.11%
+OCLK fast falling edge, budget left         0.037 ns              0.051 ns              >= 0
+Recovery, slow                              +1.694 ns             +1.799 ns             >= 0
+Switching spread, falling bank, slow        0.850 ns              0.857 ns              1.0 ns
+Macro input setup, worst, slow              +2.250 ns,            +2.520 ns,
+                                            ``A_WEN``             ``A_WEN``
+Chains                                      1,764 / 1,765 /       1,792 / 1,792 /
+                                            1,765 / 1,765 / 180   1,792 / 1,793 / 180
+Patterns, CORE_CLK / PCLK_IN                none                  4,154 / 75, with the
+                                                                  chain test and 2
+                                                                  reset patterns
+Test time at 25 MHz                         none                  304.1 ms
+Test coverage / fault coverage, stuck-at    none                  96.99% / 94.19%       98% test
+Sign-off mutants, all / control             83.3 / 70%            83.3 / 65%            85 / 70%
+Coverage, lines / branches                  100 / 99.4%           100 / 99.4%           90%
+DRC, LVS, antennas                          clean                 clean
+==========================================  ====================  ====================  ==============
+
+Release 2.1's macro input figures were read on its database built again
+from ``2b33f28`` (``runs/full-36.rst``, section 4). The chip's workload power
+rose by 3.84 mW, of which 5.21 mW is the pad of ``scan_out[4]``, which now
+follows a bit of the capture FIFO's write pointer in functional operation
+(section 1.6). The clock network draws 181 pJ a core cycle against 196 pJ
+in release 2.1.
+
+1.6 Open items
+--------------
+
+The items below are open in release 2.2, with full run 36's figures.
+
+* ``routing:top_layer``, the ``tool:`` row: the sign-off command counts the
+  45 bond pads on TopMetal2 as signal wire. ``scripts/layer_check.tcl``
+  passes on 45,122 nets.
+* ``mutants:all``, the ``tool:`` row: 83.3% against 85%, release 2.1's
+  survivor 1 (the order of one collar's data backgrounds). ``make
+  memtest-faults`` stands in for the collars' data path.
+* ``mutants:control``, the ``tool:`` row: 13 of 20 (65%) against 70%,
+  because the command's proof of mutant 93 stops at its CPU limit with the
+  observe registers in its model. ``make mutant-proof`` proves the mutant
+  equivalent and stands in.
+* Test coverage 96.99% against the 98% target (``signoff/pending``, key
+  ``test_coverage``), after three attempts. It is limited by 4,332
+  ATPG-untestable faults blocked by the macros (the ``D`` and ``SCE`` pins
+  of the 576 registers loaded from SRAM outputs, the buffers to the macros'
+  test port, the enables that ``test_mode`` gates), 2,340 held by
+  ``scan_en`` (the scan enable tree and the clock gates' test enables,
+  which the chain test's three-valued simulation cannot credit soundly),
+  340 blocked by several constraints, 291 by ``test_mode``, and 552
+  undetected.
+* No pattern expects ``oclk`` high, so a stuck-at 0 on its test-mode path
+  passes the patterns (DR-126); the tester checks the forwarded clock
+  apart.
+* The macros' own pin branches are outside the fault list, and the enables
+  gated by ``test_mode`` into ``A_MEN``, ``A_WEN`` and ``A_REN`` are
+  observed by nothing.
+* ``scan_out[4]`` follows ``u_core/u_capture/write_binary[0]_reg``, the last
+  register of chain 4, in functional operation, and its pad draws 5.21 mW of
+  the workload's 58.04 mW into a 10 pF load (release 2.1: 0.00 mW). The
+  integration notes (section 5) advise a light board load on the scan
+  outputs. Gating the scan outputs with ``test_mode``, or ending the chain
+  on a register that is quiet in operation, would remove it; neither is in
+  this release.
+* Margins at speed grade 133: the SRAM read of ``u_raw3`` has +0.113 ns at
+  the slow corner, and hold at the fast corner +0.051 ns on a macro data
+  input beside a tap buffer (+0.023 ns by the flow's own report). OCLK's
+  fast falling edge keeps 0.051 ns of its 0.25 ns budget, and the CORE_CLK
+  skew at the slow corner 0.043 ns of its 0.6 ns.
+* The memory test's power and the grid under it rest on the kit's typical
+  Liberty for the macros at one access a cycle; the sign-off power run
+  measures only the workload.
+* The reference model's memory-test cases were written after the RTL
+  (section 2.2).
+* The SRAM read registers stay ``sg13g2_sdfrbpq_1``.
+* The die at 133.33 MHz takes only an 84.18 MHz sensor clock (datasheet
+  3.1).
+* Crosstalk, dynamic droop and the other effects of the integration notes,
+  section 8, are not analysed.
+* Only ``NUM_CORES=8`` has been shown to repeat a whole run.
+
+
+2 Release 2.1
+=============
+
+2.1 Changes
 -----------
 
 Release 2.1 adds a self-test of the ten SRAM macros, March C- over two data
@@ -80,7 +332,7 @@ The plan of the test was reviewed before the work (DR-105 to DR-109), and
 the new text once more against the requirements alone (DR-110 to DR-121),
 each with its fix in text or design.
 
-1.2 Order of the work
+2.2 Order of the work
 ---------------------
 
 The specification came first (commit ``4e03905``), then the RTL
@@ -93,7 +345,7 @@ before the RTL freeze, and the rate chosen from it. Trials T1 and T2 on the
 new outline read congestion at the collars and the SRAM read path through
 global route (``runs/memtest-1.rst``). The RTL is frozen from ``a5f1b40``.
 
-1.3 Bench
+2.3 Bench
 ---------
 
 The sign-off bench keeps twelve runs. The two latency runs became one run of
@@ -140,7 +392,7 @@ the sign-off design check for reaching inside the design. The probe was the
 same reach by another route and was removed, and the bench measures the
 window at the chip's pins alone.
 
-1.4 Verdict
+2.4 Verdict
 -----------
 
 Full run 32 was the first whole run of the release, one command on a clean
@@ -191,7 +443,7 @@ that stage by the dates of its scripts; with the GDS's date fields set
 aside, the new GDS equals full run 33's record for record. The GDS stage
 counts its scripts by content since then.
 
-1.5 Figures
+2.5 Figures
 -----------
 
 The table gives the figures of release 2.1 against release 2.0, each from
@@ -245,7 +497,7 @@ test. The latency figures are equal, as the vectors and the pipeline are.
 The clock network draws 196 pJ a core cycle against 191 pJ in release 2.0,
 for 337 more registers and 2,275 more logic cells.
 
-1.6 Open items
+2.6 Open items
 --------------
 
 The items below are open in release 2.1, with full run 33's figures.
@@ -260,7 +512,7 @@ The items below are open in release 2.1, with full run 33's figures.
   data path. The control bar passes at exactly 70%; ``tb/README.md``,
   section 12.7, reads its six survivors.
 * The reference model's memory-test cases were written after the RTL
-  (section 1.2).
+  (section 2.2).
 * The memory test's power and the grid under it rest on the kit's typical
   Liberty for the macros at one access a cycle; the sign-off power run
   measures only the workload.
@@ -277,10 +529,10 @@ The items below are open in release 2.1, with full run 33's figures.
 * Only ``NUM_CORES=8`` has been shown to repeat a whole run.
 
 
-2 Release 2.0
+3 Release 2.0
 =============
 
-2.1 Changes
+3.1 Changes
 -----------
 
 Release 2.0 is speed grade 133, a new die with every layer built from the
@@ -296,7 +548,7 @@ order, die and floorplan, and the same die is also judged at 117.6 MHz.
   the locked limits of that grade. ``constraints/func.sdc`` takes the grade
   from ``SPEED_GRADE``.
 * The bench takes PCLK_IN and OCLK from ``+period_ns`` at release 1.5's
-  ratios, and nothing else in it changed (section 2.3).
+  ratios, and nothing else in it changed (section 3.3).
 * One RTL change (specification 10.3): the configuration unit reads each
   commit write's code and value one cycle ahead, so that the shadows' clock
   gate enables decode a register. An assertion checks the read-ahead.
@@ -318,7 +570,7 @@ order, die and floorplan, and the same die is also judged at 117.6 MHz.
 The plan of the grade was reviewed before the work (DR-90 to DR-94), and its
 new text once more against the requirements alone (DR-95 to DR-104).
 
-2.2 Timing and the RTL
+3.2 Timing and the RTL
 ----------------------
 
 The main line as released was first built at 7.5 ns through the clock tree
@@ -354,7 +606,7 @@ A release stage per unit for the reset was built and taken out again
 which took the mutant check from 86.7% to 80%. The RTL freeze of the grade
 is commit ``644d4ad``.
 
-2.3 Bench
+3.3 Bench
 ---------
 
 The bench diff against release 1.5 (commit ``7001495``) by file:
@@ -380,7 +632,7 @@ At 8.503 ns every run of the bench prints what full run 24's printed, line
 for line apart from wall-clock times and the line number of ``$finish``. At
 7.5 ns the twelve runs pass on the RTL and on both netlists.
 
-2.4 Verdict
+3.4 Verdict
 -----------
 
 Full run 26 was the first whole run of the grade, one command on a clean
@@ -429,7 +681,7 @@ of the sign-off command's 90 figures only the RTL simulation's wall time
 differs.
 
 
-2.5 Figures
+3.5 Figures
 -----------
 
 The table gives the figures of release 2.0 against release 1.5, each from
@@ -472,7 +724,7 @@ require, so the latency in time falls with the period. The clock network
 draws 191 pJ a core cycle against 201 pJ in release 1.5.
 
 
-2.6 Open items
+3.6 Open items
 --------------
 
 The items below are open in release 2.0, with full run 27's figures.
@@ -499,10 +751,10 @@ The items below are open in release 2.0, with full run 27's figures.
 * Only ``NUM_CORES=8`` has been shown to repeat a whole run.
 
 
-3 Release 1.5
+4 Release 1.5
 =============
 
-3.1 Changes
+4.1 Changes
 -----------
 
 Release 1.5 changes the documents, the reference model, the bench and the
@@ -541,7 +793,7 @@ release 1.4's.
 The new text was read once against the requirements alone, and the
 findings are DR-72 to DR-89 in the review table.
 
-3.2 The commit rule
+4.2 The commit rule
 -------------------
 
 A frame start loads the registers in force with the shadows as they stood
@@ -591,7 +843,7 @@ File                                           Change
 ``tb/reset_x_tb.sv``, ``tb/scan_shift_tb.sv``  unchanged
 =============================================  =========================================
 
-3.3 Vectors and mutants
+4.3 Vectors and mutants
 -----------------------
 
 ``pairs`` places both pairs of the rule: an earlier packet 40 words before
@@ -634,7 +886,7 @@ Mutants 4a and 4b change only the value the flag holds between a reset and
 the next frame start, which loads it before any status line leaves, so no
 run at the pins can see them.
 
-3.4 Verdict
+4.4 Verdict
 -----------
 
 Release 1.5's recorded run, full run 24, was one command from a clean
@@ -684,10 +936,10 @@ function,logic,timing,layout,record``: 25 checks passed, ``record`` 15 of
 15 against full run 20, with ``routing:top_layer`` open. Its DRC and LVS
 were not run there.
 
-3.5 Figures
+4.5 Figures
 -----------
 
-Every figure of the changed chip equals release 1.4's (section 4.5), since
+Every figure of the changed chip equals release 1.4's (section 5.5), since
 the database is the same file for file. The table gives the figures that
 the release changes, from full runs 22 and 24.
 
@@ -712,7 +964,7 @@ Clock network power                         23.69 mW              23.69 mW      
 DRC, LVS, antennas                          clean                 clean
 ==========================================  ====================  ====================  ==============
 
-3.6 Open items
+4.6 Open items
 --------------
 
 The items below are open in release 1.5, with full run 24's figures.
@@ -742,10 +994,10 @@ The items below are open in release 1.5, with full run 24's figures.
 * Four mutants survive the sign-off command's mutant run, as in release 1.3.
 * Only ``NUM_CORES=8`` has been shown to repeat a whole run.
 
-4 Release 1.4
+5 Release 1.4
 =============
 
-4.1 Changes
+5.1 Changes
 -----------
 
 Release 1.4 is the first change after masks. The status line gains the
@@ -806,7 +1058,7 @@ File                                           Change
 ``tests/cases/*.hex``                          unchanged
 =============================================  =========================================
 
-4.2 The change in metal
+5.2 The change in metal
 -----------------------
 
 The table gives the six spare cells that release 1.4 uses, by group, master
@@ -851,7 +1103,7 @@ cells moved         0
 nets rerouted       19
 ==================  =====
 
-4.3 Masks
+5.3 Masks
 ---------
 
 ``scripts/gds_layers.py`` compared the GDS of full run 22's change with
@@ -881,7 +1133,7 @@ The change therefore needs nine new masks: Metal1 to Metal5 and Via1 to
 Via4. TopVia1, TopMetal1, TopVia2 and TopMetal2 are unchanged, and so is
 every mask below Metal1.
 
-4.4 Verdict
+5.4 Verdict
 -----------
 
 Release 1.4 is commit ``4b66001``. Its recorded run, full run 22, was one
@@ -928,7 +1180,7 @@ checks passed, ``record`` among them (15 of 15 items against full run 20),
 with ``routing:top_layer`` open. Its DRC and LVS were not run there, and
 rest on full run 21, whose GDS layers the base equals.
 
-4.5 Figures
+5.5 Figures
 -----------
 
 The table compares full run 22 with release 1.3's full run 20, at the slow
@@ -988,7 +1240,7 @@ at the fast corner, the new scan hops +0.176 and +0.171 ns of hold at the
 fast corner, and the status word's bit 3 +4.291 ns of setup. The chip's
 worst paths are those of release 1.3.
 
-4.6 Open items
+5.6 Open items
 --------------
 
 The items below are open in release 1.4, with full run 22's figures.
@@ -1013,10 +1265,10 @@ The items below are open in release 1.4, with full run 22's figures.
 * Four mutants survive the sign-off command's mutant run, as in release 1.3.
 * Only ``NUM_CORES=8`` has been shown to repeat a whole run.
 
-5 Release 1.3
+6 Release 1.3
 =============
 
-5.1 Changes
+6.1 Changes
 -----------
 
 Release 1.3 makes the chip a tape-out base. The RTL, the function, the
@@ -1048,7 +1300,7 @@ interface datasheet 3.1, ``runs/tapeout-base-1.rst``):
 The new text was read once against the requirements alone, and the findings
 are DR-31 to DR-51 in the review table.
 
-5.2 Verdict
+6.2 Verdict
 -----------
 
 Release 1.3 is commit ``6c314f2``. Its recorded run, full run 20, was one
@@ -1078,7 +1330,7 @@ check and both simulations passed. Every checkpoint from ``1_synth.v`` to
 own check reports too. Of the sign-off command's 90 figures only the RTL
 simulation's wall time differs. It took 97 minutes.
 
-5.3 Figures
+6.3 Figures
 -----------
 
 The table compares full run 20 with release 1.2's full run 18, at the slow
@@ -1134,7 +1386,7 @@ worst setup-type slack is now a recovery check on the core reset tree
 (+0.269 ns), and the worst register-to-register setup slack +0.478 ns. The
 falling bank's switching spread is 0.054 ns wider at the slow corner.
 
-5.4 Open items
+6.4 Open items
 --------------
 
 The items below are open in release 1.3, with full run 20's figures.
@@ -1157,10 +1409,10 @@ The items below are open in release 1.3, with full run 20's figures.
 * Four mutants survive the bench.
 * Only ``NUM_CORES=8`` has been shown to repeat a whole run.
 
-6 Release 1.2
+7 Release 1.2
 =============
 
-6.1 Changes
+7.1 Changes
 -----------
 
 Release 1.2 fixes the outline again at 52% utilization of the area free of
@@ -1192,7 +1444,7 @@ Sections 6, 7 and 8.2 of the specification describe the floorplan, the
 east branch and the outline. They were read once against the requirements
 alone, and the findings are DR-24 to DR-30 in the review table.
 
-6.2 Verdict
+7.2 Verdict
 -----------
 
 Release 1.2 is commit ``315cd59``. Its recorded run, full run 18, was one
@@ -1224,7 +1476,7 @@ check and both simulations passed. Every checkpoint from ``1_synth.v`` to
 own check reports too. Of the sign-off command's 90 figures only the
 bench's wall time differs. It took 71 minutes.
 
-6.3 Figures
+7.3 Figures
 -----------
 
 The table compares full run 18 with release 1.1's full run 15, at the slow
@@ -1270,7 +1522,7 @@ Routed wire                                 2,337,395 um          2,425,184 um
 DRC, LVS, antennas                          clean                 clean
 ==========================================  ====================  ====================  ==============
 
-6.4 Open items
+7.4 Open items
 --------------
 
 The items below are open in release 1.2, with full run 18's figures.
@@ -1293,10 +1545,10 @@ The items below are open in release 1.2, with full run 18's figures.
 * The tree keeps 1,707 trims.
 * Only ``NUM_CORES=8`` has been shown to repeat a whole run.
 
-7 Release 1.1
+8 Release 1.1
 =============
 
-7.1 Changes
+8.1 Changes
 -----------
 
 Release 1.1 lowers the power of the clock network. In release 1.0.1 the
@@ -1318,7 +1570,7 @@ statement of the rules and no change to the structure. The RTL, the
 constraints, the floorplan, the trunk and taps and the gate copies are
 those of release 1.0.1.
 
-7.2 Verdict
+8.2 Verdict
 -----------
 
 Release 1.1 is commit ``1559ce6``. Its recorded run, full run 15, was one
@@ -1345,7 +1597,7 @@ own check reports too. Of the sign-off command's 90 figures only the
 bench's wall time differs. It took 103 minutes, beside the project's CI run
 for its first minutes.
 
-7.3 Figures
+8.3 Figures
 -----------
 
 The table gives the figures of full run 15 at the slow corner (1.08 V,
@@ -1398,7 +1650,7 @@ clock gate copy's enable and the trims in front of the copies are lighter.
 Skew at the slow corner rose by 0.035 ns and hold at the fast corner fell
 by 0.011 ns.
 
-7.4 Open items
+8.4 Open items
 --------------
 
 The items below are open in release 1.1, with full run 15's figures.
@@ -1414,10 +1666,10 @@ The items below are open in release 1.1, with full run 15's figures.
   was not tried.
 * Only ``NUM_CORES=8`` has been shown to repeat.
 
-8 Release 1.0.1
+9 Release 1.0.1
 ===============
 
-8.1 Changes
+9.1 Changes
 -----------
 
 Release 1.0.1 makes the flow repeat exactly. Release 1.0 did not rebuild to
@@ -1431,7 +1683,7 @@ name order, and make fixes the Python string hash for the layout scripts
 (``runs/repeat-1.rst``). The RTL, the constraints, the floorplan and the
 structure of the clock tree are those of release 1.0.
 
-8.2 Verdict
+9.2 Verdict
 -----------
 
 Release 1.0.1 is commit ``f5f7477``. Its recorded
@@ -1462,7 +1714,7 @@ equal to full run 11's as in section 5 of ``runs/repeat-1.rst``. It took 102
 minutes at ``NUM_CORES=8`` on a machine of 15 cores, beside a trial run of
 the clock tree.
 
-8.3 Figures
+9.3 Figures
 -----------
 
 The table gives the figures of full run 11 (and of full run 12, which are
@@ -1512,7 +1764,7 @@ range of release 1.0's rebuilds (setup +0.310 to +0.447 ns, hold +0.032 to
 drew. The worst setup path ends at a clock gate copy's enable, as in
 release 1.0.
 
-8.4 Open items
+9.4 Open items
 --------------
 
 The items below are open in release 1.0.1, with full run 11's figures.
@@ -1538,11 +1790,11 @@ Thread count                        the flow repeats at a fixed
                                     figures are those of 8
 ==================================  ==========================================
 
-9 Release 1.0
-=============
+10 Release 1.0
+==============
 
-9.1 The chip
-------------
+10.1 The chip
+-------------
 
 ribwort-rmsc is a Quad-Bayer HDR fusion and remosaic companion chip in IHP
 SG13G2. It takes the two exposures of a 1920x1080 Quad-Bayer sensor at
@@ -1559,8 +1811,8 @@ The chip is one flat level, ``ribwort_rmsc``, on a die of 2845.8 x 2160 um
 with 67 pads, ten SRAM macros and 42,283 placed standard cells. Every
 register is on one of five scan chains.
 
-9.2 Verdict
------------
+10.2 Verdict
+------------
 
 Release 1.0 was built and judged by one command from a clean checkout of
 commit ``62044e9``, full run 7 (``runs/full-7.rst``)::
@@ -1579,8 +1831,8 @@ not signed off. SIGNOFF PASS was not reached, and the sign-off command's
 Release 1.0 is commit ``9f2f8a3``, which adds these notes. The commits after
 ``62044e9`` change only documents and records, and no build input.
 
-9.3 Figures
------------
+10.3 Figures
+------------
 
 The table gives the figures of full run 7 at the slow corner (1.08 V,
 125 C) and the fast corner (1.32 V, -40 C). Timing is with extracted
@@ -1623,8 +1875,8 @@ Coverage, lines / branches                  100% / 99.3%
 Scan shift, five chains                     0 mismatches
 ==========================================  ==========================================
 
-9.4 Hand-off views
-------------------
+10.4 Hand-off views
+-------------------
 
 ``make views`` builds the views from a clean checkout into
 ``build/flow/views/``: the sealed and filled GDS, the abstract LEF, Liberty
@@ -1635,8 +1887,8 @@ The README lists each view with the stage that makes it. The pinout
 (``doc/interface.rst``, with section 3.5 generated from full run 7's
 reports) and the integration notes (``doc/integration.rst``) go with them.
 
-9.5 Open items
---------------
+10.5 Open items
+---------------
 
 The items below are open in release 1.0.
 

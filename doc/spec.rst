@@ -2178,46 +2178,42 @@ accounting credits with detecting it, and each must fail. The bad inputs
 are the file with one expected bit flipped and a fault that the generator
 calls untestable.
 
-12.8 Trial results
-------------------
+12.8 Recorded run
+-----------------
 
-Release 2.2 has no recorded run yet. Its trials are in
-``runs/production-1.rst``, and the table gives the figures of trial T2, the
-last one that ran the sign-off command and the patterns, with T3's clock
-figures beside them. T3 differs from T2 only in the divider trim.
+Full run 36 is the recorded run of release 2.2 (``runs/full-36.rst``). The
+table gives its test figures against release 2.1 (full run 33, its
+``capture`` figures read on its final database in ``runs/capture-1.rst``).
+The trials that led to it are in ``runs/production-1.rst`` and
+``runs/observe-taps-1.rst``.
 
-==============================================  ===============================
-Figure                                          Trial T2 (T3)
-==============================================  ===============================
-Setup, ``func``, slow / typical / fast          +0.121 / +1.704 / +2.362 ns
-Hold, ``func``, slow / typical / fast           +0.183 / +0.113 / +0.061 ns
-Setup, ``capture``, slow / typical / fast       +13.743 / +16.173 / +17.351 ns
-Hold, ``capture``, slow / typical / fast        +0.184 / +0.109 / +0.079 ns
-Chains                                          1,792, 1,792, 1,792, 1,793
-                                                and 180 registers
-Patterns, CORE_CLK / PCLK_IN                    4,175 / 84, with the chain
-                                                test and 2 reset patterns
-Test time at 25 MHz                             306.3 ms, 7,656,344 vectors
-Test coverage / fault coverage                  96.18% / 93.39%, target 98%
-Pattern simulation                              every pattern, 0 mismatches
-``scan_en`` tree, latest ``SCE`` pin, slow      3.645 ns (placement
-                                                parasitics), from 40.933 ns
-Macro input setup, worst, slow                  +1.447 ns (``A_WEN``), from
-                                                +2.285 ns in release 2.1
-OCLK duty, slow / fast, late edges              50.39% / 48.96%
-                                                (T3: 50.92% / 49.18%)
-CORE_CLK skew, slow / fast                      0.527 / 0.224 ns
-                                                (T3: 0.570 / 0.252 ns)
-Clock network power, workload, 133.33 MHz       26.51 mW, at most 27.2 mW
-==============================================  ===============================
+==============================================  =====================  ======================
+Figure                                          Release 2.1            Release 2.2, run 36
+==============================================  =====================  ======================
+Setup, ``capture``, slow / typical / fast       +18.093 / +18.817 /    +13.781 / +16.204 /
+                                                +19.221 ns             +17.380 ns
+Hold, ``capture``, slow / typical / fast        +0.284 / +0.157 /      +0.294 / +0.173 /
+                                                +0.090 ns              +0.095 ns
+Chains                                          1,764, 1,765, 1,765,   1,792, 1,792, 1,792,
+                                                1,765 and 180          1,793 and 180
+Patterns, CORE_CLK / PCLK_IN                    none                   4,154 / 75, with the
+                                                                       chain test and 2 reset
+                                                                       patterns
+Test time at 25 MHz                             none                   304.1 ms, 7,602,464
+                                                                       vectors
+Test coverage / fault coverage                  none                   96.99% / 94.19%,
+                                                                       target 98%
+Pattern simulation                              none                   every pattern, 0
+                                                                       mismatches
+Observe registers, XOR cells, tap buffers       none                   110, 558, 648
+Macro input setup, worst, slow                  +2.250 ns (``A_WEN``)  +2.520 ns (``A_WEN``)
+``scan_en``, latest ``SCE`` pin, slow           33.2 ns (repair        3.740 ns (tree, 1,289
+                                                chain, extracted)      buffers, placement
+                                                                       parasitics)
+OCLK fast falling edge, budget left             0.037 ns               0.051 ns
+Clock network power, workload, 133.33 MHz       26.08 mW               24.16 mW, at most
+                                                                       27.2 mW
+==============================================  =====================  ======================
 
-The run with the observe taps at the macro pins (``runs/observe-taps-1.rst``),
-which the main line now builds, gave 96.99% test coverage and 94.19% fault
-coverage with 4,154 and 75 patterns, no cell between a tap and its pin,
-and by the sign-off command's timing (``--only timing``, every check
-passed) +0.113 ns of setup at the slow corner and +0.050 ns of hold at the
-fast corner.
-
-The OCLK budget of section 10.6 left to the fast corner's early edge is
-0.016 ns in T2 and 0.065 ns in T3, against 0.037 ns in release 2.1, and to
-the slow corner's late edge 0.162 ns and 0.043 ns.
+Release 2.1's macro input figure was read on its database built again from
+its release commit, with the same script (``make macro-inputs``).

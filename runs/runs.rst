@@ -86,6 +86,8 @@ production-1 T1            f481383  final     +0.090      0.000   +0.051  0     
 production-1 T2            bf4acaf  sign-off  +0.121      --      +0.061  0          0    867,102
 production-1 T3            1bc62c3  sign-off  +0.128      --      +0.065  0          0    867,078
 observe-taps-1             bda1093  timing    +0.113      --      +0.050  0          0    --
+full-35, cut off, 2.2      b9e379a  sign-off  --          --      --      0          0    --
+full-36, recorded, 2.2     b9e379a  sign-off  +0.113      --      +0.051  0          0    861,684
 =========================  =======  ========  ==========  ======  ======  =========  ===  =========
 
 The records:
@@ -265,6 +267,17 @@ The records:
   ``full-33-place.png``, ``full-33-interface.txt`` and
   ``full-33-clock-power.rst``, and full run 34, the rebuild of the release
   commit. It is described in ``doc/release.rst`` under "Release 2.1".
+* ``full-36.rst``: the recorded run of release 2.2 (SIGNOFF OPEN with the
+  three ``tool:`` rows open, every own check passed, clock network power
+  24.16 mW), the ``capture`` mode per corner against release 2.1, the worst
+  path of each class, the macro input slack before and after, the clock
+  power and the ``scan_out[4]`` pad's share of the workload power, the
+  reset tree and duty, with ``full-36-route.png``, ``full-36-clock.png``,
+  ``full-36-congestion.png``, ``full-36-place.png``,
+  ``full-36-interface.txt`` and ``full-36-clock-power.rst``. Full run 35,
+  the same command on the same commit, was cut off during the sign-off
+  command's DRC, when its machine was replaced. The release is described in
+  ``doc/release.rst`` under "Release 2.2".
 
 In placement-1 the TNS and the worst slack of all clocks (-1.047 ns) come from
 the 14 serializer pins, which are checked against an ideal OCLK before the

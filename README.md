@@ -9,79 +9,53 @@ forwarded clock. The core takes one pixel per cycle, and a March C- self-test
 checks its ten SRAM macros on request. Speed grade 133 runs it at 133.33 MHz
 (7.500 ns at the slow corner, 1.08 V, 125 C) with an 84.18 MHz sensor clock,
 and the same die is sold at 117.6 MHz with a 74.25 MHz one. The chip is one
-flat level, `ribwort_rmsc`, with its pad ring, ten SRAM macros and 26,541
-logic cells at synthesis, on a die of 2730.9 um by 2160 um.
+flat level, `ribwort_rmsc`, with its pad ring, ten SRAM macros and 26,876
+logic cells at synthesis, on a die of 2757.3 um by 2160 um. Five scan chains
+and stuck-at patterns in STIL test its logic on a tester.
 
-<img src="runs/full-33-route.png" width="480" alt="Routed chip of release 2.1, Metal2 to Metal5">
+<img src="runs/full-36-route.png" width="480" alt="Routed chip of release 2.2, Metal2 to Metal5">
 
-The picture is the routed chip of release 2.1 (full run 33), Metal2 to
-Metal5. `runs/full-33-clock.png` shows the register clock arrivals with the
-spare groups and the PCLK_IN capture tree, `runs/full-33-congestion.png` the
-global route congestion, and `runs/full-33-place.png` the placement by unit.
+The picture is the routed chip of release 2.2 (full run 36), Metal2 to
+Metal5. `runs/full-36-clock.png` shows the register clock arrivals,
+`runs/full-36-congestion.png` the global route congestion, and
+`runs/full-36-place.png` the placement by unit.
 
-Release 2.1 (commit `2b33f28`, notes in `doc/release.rst` under "Release 2.1")
-adds the memory self-test: a configuration packet requests it (`MEM_TEST`,
-address 0x008), it runs March C- over two data backgrounds on all ten macros
-at once, one access per macro and cycle, in the vertical blanking after the
-next frame, and status words 9 and 10 report it (specification 11, interface
-datasheet 9, integration notes 5). Each SRAM wrapper holds a collar that
-drives the macro's own test port from registers at its pins. It is a new die
-with every layer built from the main line, on release 2.0's pins, pad edges
-and pad order, 68.8 um wider, with the outline fixed again at 52%. The grid's
-Metal1 rails end at the core edge and its TopMetal2 stripes stand at half
-the pitch, so that the test runs at the full rate; the core reset's release
-net is a designed tree, and the divider's trim keeps both OCLK edges inside
-their budget. Every existing vector passes byte for byte, since status words
-9 and 10 read 0 until a test runs.
+Release 2.2 (notes in `doc/release.rst` under "Release 2.2") makes the part
+testable on a tester. `make patterns` writes stuck-at scan patterns in STIL
+(IEEE 1450) from the final netlist with their coverage by class
+(`doc/atpg.rst`), and the file joins the hand-off views; the scan capture
+mode `capture` is timed in sign-off at every corner
+(`constraints/capture.sdc`); and observe registers with XOR trees, tapped
+at the pins, watch the ten macros' functional inputs. `scan_en` has a
+designed buffer tree. It changes no function, so every vector of earlier
+releases passes as it is. It is a new die with every layer built from the
+main line, on release 2.1's pins, pad edges and pad order, 26.4 um wider,
+with the outline fixed again at 52% (specification 12, interface datasheet
+10, integration notes 5).
 
-Release 2.1 was built and judged as one command, `make signoff NUM_CORES=8
-SIGNOFF_ARGS=--record`, on a clean checkout of `d321086`, in full run 33. The
-sign-off command gave SIGNOFF OPEN with 26 checks passed on
-`signoff/ribwort_rmsc_133.toml` and two items open, both `tool:` rows of
-`signoff/pending`, tried again in this run: `routing:top_layer`, which flags
-the 45 chip ports because they are the kit's bond pads on TopMetal2, and the
-mutant bar of all modules, where one survivor only swaps the order of the two
-data backgrounds that a collar writes and expects back (section "Status").
-The same database judged at 117.6 MHz passed all eight timing checks of
-`signoff/ribwort_rmsc.toml` in both modes at every corner. Every own check,
-the clock power limit, the pipeline figures, the scan shift and reset
-simulations and the memory test's fault simulation passed. Because of the
-open rows the chip is not signed off: SIGNOFF PASS is not reached, and the
-`--release` run of the sign-off command was not made, since it admits no open
-item. Full run 32, the run before it, had missed the clock network power
-limit (28.92 mW), because the spare groups of the wider east strip stretched
-the east tap's tree; `runs/clock-power-3.rst` gives the cause and the change.
+Release 2.2 was built and judged as one command, `make signoff NUM_CORES=8
+SIGNOFF_ARGS=--record`, on a clean checkout of `b9e379a`, in full run 36
+(`runs/full-36.rst`). The sign-off command gave SIGNOFF OPEN with 26 checks
+passed on `signoff/ribwort_rmsc_133.toml` and three items open, all `tool:`
+rows of `signoff/pending` tried again in this run: `routing:top_layer`, the
+45 bond pads on TopMetal2; the mutant bar of all modules, release 2.1's
+survivor; and the control bar, whose proof of one equivalent mutant now
+stops at the command's CPU limit (section "Status"). Setup and hold passed
+in `func`, `shift` and `capture` at every corner, and the same database
+judged at 117.6 MHz passed all eight timing checks of
+`signoff/ribwort_rmsc.toml`. Every own check, the clock power limit, the
+pipeline figures, the scan shift and reset simulations, the memory test's
+fault simulation, the mutant proof, the pattern simulation (every pattern,
+no mismatch) and the pattern fault check (200 of 200 sampled faults
+detected) passed. The patterns reach 96.99% test coverage against the 98%
+target, which stays open after three attempts. Because of the open rows the
+chip is not signed off: SIGNOFF PASS is not reached, and the `--release`
+run of the sign-off command was not made, since it admits no open item.
+Full run 35, the same command before it, was cut off when its machine was
+replaced.
 
-Full run 34 rebuilt the release commit `2b33f28` and passed `record`
-against full run 33: SIGNOFF OPEN with 27 checks passed, `record` 17 of 17,
-and only the same two `tool:` rows open, and every own check and simulation
-passed. Its build was a copy of full run 33's, in a clean checkout of the
-release commit, whose build inputs equal `d321086`'s; there `make signoff
-NUM_CORES=8` found every stage up to the final database current, wrote the
-GDS again because the Makefile judged that stage by its scripts' dates (the
-same records, only the GDS's dates differ), and ran the views, the sign-off
-commands, the own checks and the simulations. The GDS stage now counts its
-scripts by content, as the others do.
-
-Release 2.2, production test, is built but not yet released: no recorded
-run exists for it. It adds stuck-at scan patterns in STIL with their
-coverage (`make patterns`, `doc/atpg.rst`), the scan capture mode
-`capture` timed in sign-off at every corner (`constraints/capture.sdc`),
-observe registers on the ten macros' functional inputs, and a designed
-`scan_en` tree, on a die 26.4 um wider (2757.3 x 2160 um), with release
-2.1's pins, pad edges and pad order (specification 12, interface datasheet
-10). Its trials are in `runs/capture-1.rst` and `runs/production-1.rst`.
-Trial T3 passed every sign-off check on `signoff/ribwort_rmsc_133.toml`
-but `record` (against release 2.1's figures) with three `tool:` rows
-open, `routing:top_layer`, `mutants:all` and `mutants:control`, the last
-because the command's proof of an unobservable mutant now stops at its CPU
-limit (`make mutant-proof` stands in); its own checks and the clock power
-passed (setup +0.128 ns, hold +0.065 ns, 26.49 mW of clock power). Its
-patterns give 96.19% test coverage against the 98% target; with the
-observe taps moved to the macro pins (`runs/observe-taps-1.rst`, now on
-the main line) they give 96.99%, the best of three attempts, which stands
-in `signoff/pending`. The main line as it stands, with those taps, has not
-been through the sign-off command.
+Release 2.1 (commit `2b33f28`, full runs 33 and 34) added the memory
+self-test; its notes are in `doc/release.rst` under "Release 2.1".
 
 Release 2.0 (commit `bea223a`, full runs 27 and 28) is speed grade 133 on
 release 1.5's die; its notes are in `doc/release.rst` under "Release 2.0".
@@ -102,13 +76,14 @@ base sources, the metal-only change of release 1.4 and their checksum checks
 | 1.4 | `4b66001` | 2662.1 x 2160 um | full run 22 | `make signoff` at `4b66001` | commit-deferred flag, in metal on the 1.3 base |
 | 1.5 | `7001495` | 2662.1 x 2160 um | full run 24 | `make signoff` at `7001495`, with `make base-check` and `make eco-check` | frame-start commit rule; masks of 1.4 |
 | 2.0 | `bea223a` | 2662.1 x 2160 um | full run 27 | `make signoff` at `bea223a` | speed grade 133, every layer new |
-| 2.1 | `2b33f28` | 2730.9 x 2160 um | full run 33 | `make signoff` here | memory self-test, every layer new |
+| 2.1 | `2b33f28` | 2730.9 x 2160 um | full run 33 | `make signoff` at `2b33f28` | memory self-test, every layer new |
+| 2.2 | this commit | 2757.3 x 2160 um | full run 36 | `make signoff` here | production test: stuck-at patterns, capture mode, macro observe registers |
 
 ## Targets and results
 
 The table gives each target of speed grade 133 against the figure measured in
-full run 33 (`make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` from a clean
-checkout of `d321086`). Slow and fast are the 1.08 V, 125 C and 1.32 V,
+full run 36 (`make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` from a clean
+checkout of `b9e379a`). Slow and fast are the 1.08 V, 125 C and 1.32 V,
 -40 C corners. Sign-off figures are the `signoff` command's on
 `signoff/ribwort_rmsc_133.toml`, own figures those of `make checks` and the
 other targets named.
@@ -120,34 +95,39 @@ other targets named.
 | Offset spread, +-200 ppm, random phase | at most one OCLK period (22.50 ns) | 14.95 ns (+200 ppm), 14.41 ns (-200 ppm) | bench `test=latency` in sign-off |
 | Memory test window | 10,245 CORE_CLK cycles (specification 11.4) | 10,244 cycles of the window measured at the pins, within the bench's 2.6 cycles | bench `test=memtest`, `FIGURE memtest_cycles`, in sign-off |
 | Memory test, each macro's fail bit | a stuck-at 0, a stuck-at 1 and a transition fault in a raw, a fused and a weight macro each set exactly their macro's bit | 10 of 10 runs pass on the final netlist | `make memtest-faults` |
-| Cells | about 32,000, at most 64,000 synthesized (the locked ceiling) | 26,541 logic cells at synthesis, 45,600 placed with 1,040 spare cells | sign-off and `make checks` |
-| Die area (goal) | at most 6,147,000 um2 | 5,898,744 um2 (2730.9 x 2160 um) | sign-off |
-| Setup, every corner and mode, extracted | slack >= 0 | +0.118 ns slow (SRAM read of `u_raw1`; serializer outputs +0.881 ns, recovery +1.694 ns), +1.637 ns typical, +2.321 ns fast | sign-off |
-| Hold, every corner and mode | slack >= 0 | +0.209 / +0.122 / +0.069 ns slow / typical / fast (worst of both modes, an SRAM data input; shift mode +0.090 ns) | sign-off |
+| Cells | about 32,000, at most 64,000 synthesized (the locked ceiling) | 26,876 logic cells at synthesis, 45,797 placed with 1,040 spare cells | sign-off and `make checks` |
+| Die area (goal) | at most 6,147,000 um2 | 5,955,768 um2 (2757.3 x 2160 um) | sign-off |
+| Setup, every corner and mode, extracted | slack >= 0 | +0.113 ns slow (SRAM read of `u_raw3`; serializer outputs +1.034 ns, recovery +1.799 ns), +1.776 ns typical, +2.349 ns fast, all in `func`; `shift` +11.017 ns and `capture` +13.781 ns at the slow corner | sign-off |
+| Hold, every corner and mode | slack >= 0 | +0.263 / +0.146 / +0.051 ns slow / typical / fast (worst of the three modes, an SRAM data input in `func`; `shift` and `capture` +0.095 ns at the fast corner) | sign-off |
 | Sensor window at the pins, both corners | valid 3.0 ns before to 3.0 ns after PCLK_IN | met on all 14 pins at both corners, at the driving cell's edge and at 1.0 ns | `make checks` |
 | Serializer window at the pins, both corners | valid 3.5 ns before to 2.0 ns after each OCLK edge, 10 pF | met on all 14 pins at both corners | `make checks` |
-| OCLK duty cycle at the pin, both corners | 48.89% to 51.11% (interface datasheet 3.1) | 50.60 / 50.61% slow, 49.05 / 49.17% fast (late / early edges) | `make checks` |
-| CORE_CLK skew, same edge, 5% OCV, SRAM clock pins included | 0.6 ns | 0.494 ns slow, 0.217 ns fast | `make checks` |
-| CORE_CLK insertion from the pad | 3.5 ns | 2.948 ns slow, 1.270 ns fast | `make checks` |
-| PCLK_IN skew among capture registers | 0.5 ns | 0.042 ns slow, 0.021 ns fast | `make checks` |
-| Sensor data-minus-clock spread, 1.0 ns edges | 0.8 ns | 0.344 ns slow, 0.559 ns fast | `make checks` |
-| Serializer switching spread, per bank | 1.0 ns | 0.871 / 0.850 ns slow, 0.643 / 0.632 ns fast (rising / falling bank) | `make checks` |
-| Utilization of the area free of macros and halos | 52%, within one point, which fixes the outline; decap and filler not counted | 52.2% for the design's own cells, 53.2% with the 1,040 spare cells (848,655 um2 in all) | `make checks` |
-| Spare cells | groups over the logic regions, each logic cell within a stated distance | 52 groups of 20 cells, none used; every logic-region cell within 189.6 um of a group (200 um stated), every corridor and east-strip cell within 331.4 um (360 um stated) | `make checks` (`scripts/check_spares.tcl`) |
-| Static IR drop, workload | 3% per rail | 0.56% VDD, 0.48% VSS at 54.2 mW | sign-off |
-| Grid current density, workload | within the LEF DC limits | 17.5% of the limit at worst | `make checks` |
-| Grid under the memory test, 133.33 / 117.6 MHz | within the LEF DC limits, 3% drop | 39.0% / 34.4% of the limit; drop 1.53% VDD, 1.29% VSS at 133.33 MHz; 131.0 mW in all, 87.35 mW of it in the macros (kit typical Liberty) | `make checks`, step `memtest_grid` |
-| Clock network power, workload at 133.33 MHz, typical corner | at most 27.2 mW | 26.08 mW of 54.20 mW | sign-off and `make clock-power` |
+| OCLK duty cycle at the pin, both corners | 48.89% to 51.11% (interface datasheet 3.1) | 50.78 / 50.76% slow, 49.12 / 49.22% fast (late / early edges) | `make checks` |
+| CORE_CLK skew, same edge, 5% OCV, SRAM clock pins included | 0.6 ns | 0.557 ns slow, 0.229 ns fast | `make checks` |
+| CORE_CLK insertion from the pad | 3.5 ns | 2.858 ns slow, 1.229 ns fast | `make checks` |
+| PCLK_IN skew among capture registers | 0.5 ns | 0.033 ns slow, 0.014 ns fast | `make checks` |
+| Sensor data-minus-clock spread, 1.0 ns edges | 0.8 ns | 0.338 ns slow, 0.554 ns fast | `make checks` |
+| Serializer switching spread, per bank | 1.0 ns | 0.879 / 0.857 ns slow, 0.638 / 0.630 ns fast (rising / falling bank) | `make checks` |
+| Utilization of the area free of macros and halos | 52%, within one point, which fixes the outline; decap and filler not counted | 51.7% for the design's own cells, 52.7% with the 1,040 spare cells (861,684 um2 in all) | `make checks` |
+| Spare cells | groups over the logic regions, each logic cell within a stated distance | 52 groups of 20 cells, none used; every logic-region cell within 192.5 um of a group (200 um stated), every corridor and east-strip cell within 343.4 um (360 um stated) | `make checks` (`scripts/check_spares.tcl`) |
+| Static IR drop, workload | 3% per rail | 0.57% VDD, 0.48% VSS at 58.0 mW | sign-off |
+| Grid current density, workload | within the LEF DC limits | 20.0% of the limit at worst | `make checks` |
+| Grid under the memory test, 133.33 / 117.6 MHz | within the LEF DC limits, 3% drop | 52.0% / 45.8% of the limit; drop 1.55% VDD, 1.29% VSS at 133.33 MHz; 130.0 mW in all, 87.35 mW of it in the macros (kit typical Liberty) | `make checks`, step `memtest_grid` |
+| Clock network power, workload at 133.33 MHz, typical corner | at most 27.2 mW | 24.16 mW of 58.04 mW | sign-off and `make clock-power` |
 | Clock pin slew | 0.15 ns at the typical corner | 0.106 ns at worst | sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | 83.3% (a `tool:` row, section "Status"), 70% | sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | 83.3% and 65% (both `tool:` rows, section "Status"; `make mutant-proof` proves the control survivor equivalent) | sign-off |
 | Coverage | 90% of lines and branches | 100% lines, 99.4% branches | sign-off |
 | Gate-level bench, synthesized and final netlists | every run passes | 24 of 24 runs | sign-off |
 | DRC, LVS, antennas | clean, no waiver | pass | sign-off |
-| Scan shift through every chain | every chain | 5 chains (1,764, 1,765, 1,765, 1,765 and 180 registers), 0 mismatches | `make scan-sim` |
-| No control output unknown after reset | `oclk`, `ser_lv`, `ser_fv` | known after reset assertion, OCLK at 22.500 ns after release | `make reset-sim` |
+| Scan shift through every chain | every chain | 5 chains (1,792, 1,792, 1,792, 1,793 and 180 registers), 0 mismatches | `make scan-sim` |
+| No control output unknown after reset | `oclk`, `ser_lv`, `ser_fv` | known from 50.2 ns, 0.2 ns after reset assertion; OCLK at 22.500 ns after release | `make reset-sim` |
 | Pipeline figures of specification 4.4 at both grades | the FIFO window holds `LINE_DELAY` 220 | equal in cycles at both grades; window 201 to 240 at 7.5 ns | `make pipeline-figures` |
+| Stuck-at test coverage (specification 12.5) | at least 98% | 96.99% test coverage, 94.19% fault coverage: missed after three attempts (`signoff/pending`, key `test_coverage`); left: 7,310 ATPG-untestable (4,332 blocked by the macros, 2,340 held by `scan_en`, 340 by several constraints, 291 by `test_mode`, 7 by the resets), 552 undetected, 0 aborted | `make patterns` (coverage report) |
+| Patterns per capture domain and test time | patterns per domain, the chain test and two reset patterns (specification 12.3) | 4,154 CORE_CLK and 75 PCLK_IN patterns, the chain test and 2 reset patterns; 7,602,464 vectors, 304.1 ms a die at 25 MHz (CORE_CLK 298.4 ms, PCLK_IN 5.4 ms) | `make patterns` |
+| Pattern simulation on the final netlist | every pattern, and each domain serially | all 4,232 patterns in parallel and 7 serially through the pins (chain test, 2 CORE_CLK, 2 PCLK_IN, 2 reset), 0 mismatches in 28,822,050 compared bits, the capture protocol held on every vector, 4.7 min | `make pattern-sim` |
+| Sampled faults fail their credited pattern | at least 200 pin faults, each fails | 200 of 200 detected (119 at random, 45 for the units, 12 each on observe registers, XOR trees and clock gate enables), 25 of them seen only as an X where the file expects L or H; 15.4 min | `make pattern-faults` |
+| Macro input setup, worst, slow | slack >= 0 | +2.520 ns (`A_WEN`); `A_ADDR` +5.192 ns, `A_DIN` +5.275 ns; release 2.1 +2.250 ns | `make macro-inputs` |
 
-Every figure of the table is full run 33's. The line period of the `latency`
+Every figure of the table is full run 36's. The line period of the `latency`
 runs is 200 PCLK_IN cycles, so the limit of each row is five such periods at
 that run's PCLK_IN frequency plus 250 CORE_CLK cycles.
 
@@ -159,10 +139,10 @@ where L is the line period in words: 17,218 words or 7.83 line periods at
 line-buffer access of the first frame that starts after the request.
 
 The same die at 117.6 MHz (`signoff/ribwort_rmsc.toml`, the locked limits
-of that grade, `--only timing` in both modes at every corner, full run 33):
-setup +0.972 ns slow, +2.139 ns typical, +2.351 ns fast, and hold
-+0.209 / +0.122 / +0.069 ns, with slack, clocks, corners, electrical, sdc,
-constrained, exceptions and parasitics passing. The bench at 8.503 ns
+of that grade, `--only timing` in all three modes at every corner, full run
+36): setup +1.114 ns slow, +2.268 ns typical, +2.349 ns fast in `func`, and
+hold +0.263 / +0.146 / +0.051 ns, with slack, clocks, corners, electrical,
+sdc, constrained, exceptions and parasitics passing. The bench at 8.503 ns
 passes its twelve runs in CI.
 
 ## Status
@@ -178,32 +158,49 @@ routing with repair and antennas, detailed routing, two ECO rounds on the
 routed and extracted database, the final database with its netlist,
 parasitics and LEF, and the GDS.
 
-Every limit and goal of the table above is met in full run 33 but the mutant
-bar of all modules, which stands as a `tool:` row. Open:
+Every limit and goal of the table above is met in full run 36 but the two
+mutant bars, which stand as `tool:` rows, and the test coverage target.
+Open:
 
 * `routing:top_layer` (a `tool:` row in `signoff/pending`): the sign-off
   command counts the chip ports' bond pads on TopMetal2 as signal wire above
-  Metal5. It was tried again with version 1.6d in full run 33 and still
+  Metal5. It was tried again with version 1.6d in full run 36 and still
   flags them. `scripts/layer_check.tcl` (`make checks`) sums routed wire by
   layer for every signal and clock net and fails on any wire above Metal5;
-  on full run 33 it passes on 45,244 nets. This row keeps the chip from
+  on full run 36 it passes on 45,122 nets. This row keeps the chip from
   SIGNOFF PASS and the release from the sign-off command's `--release` run.
 * `mutants:all` (a `tool:` row): 25 of 30 caught, 83.3% against 85%.
   Survivor 1 only swaps the order of the two data backgrounds that
   `u_weight0`'s collar writes and then expects back, which no output can
   show while a macro returns what was written, and the sign-off command's
   proof cuts the macros out; without it the draw is caught 25 times of 29
-  (86.2%). `make memtest-faults` stands in for the collars' data path, and
-  it catches the control survivor that holds the written value at 0. The
-  control bar passes at 70%, exactly its limit: six control survivors sit
-  in the collars and the test sequencer. `tb/README.md`, section 12.7,
-  reads each of them: they change what a collar writes and expects alike,
-  or its idle test port, so no pin shows them while the macros return what
-  was written, and the kit's macro models offer no faulty macro.
-* Margins at speed grade 133. The SRAM read of `u_raw1` has +0.118 ns at
-  the slow corner, and hold at the fast corner +0.069 ns on a macro's data
-  input. OCLK's falling edge keeps 0.037 ns of its 0.25 ns budget at the
-  fast corner (0.115 ns at the slow one).
+  (86.2%). `make memtest-faults` stands in for the collars' data path.
+  `tb/README.md`, section 12.7, reads each survivor.
+* `mutants:control` (a `tool:` row): 13 of 20 (65%) against 70%. With the
+  observe registers the command's proof of mutant 93, which release 2.1's
+  run proved equivalent and replaced, stops at its CPU limit, so the mutant
+  counts as a survivor. It changes no output, which `make mutant-proof`
+  proves in `make signoff` and CI (`tb/README.md`, section 12.7).
+* Test coverage: 96.99% against the 98% target, after three attempts
+  (`signoff/pending`, key `test_coverage`; `doc/atpg.rst`, section 6). The
+  ATPG-untestable faults left are those blocked by the macros (the
+  SRAM-loaded registers, the test port's buffers, the enables gated by
+  `test_mode`) and those on the scan-enable tree that the chain test's
+  simulation cannot credit. The macros' own pin branches are outside the
+  fault list. No pattern expects `oclk` high, so a stuck-at 0 on its
+  test-mode path passes the patterns (design review DR-126).
+* `scan_out[4]` follows the last register of chain 4, a bit of the capture
+  FIFO's write pointer, in functional operation, and its pad draws 5.21 mW
+  of the workload's 58.04 mW into the 10 pF board load (release 2.1: none;
+  `runs/full-36.rst`, section 5). The integration notes ask for a light
+  load on the scan outputs; gating them with `test_mode` is left to a
+  later release.
+* Margins at speed grade 133. The SRAM read of `u_raw3` has +0.113 ns at
+  the slow corner, and hold at the fast corner +0.051 ns on a macro data
+  input beside a tap buffer (+0.023 ns by the flow's own report). OCLK's
+  falling edge keeps 0.051 ns of its 0.25 ns budget at the fast corner
+  (0.074 ns at the slow one), and the CORE_CLK skew 0.043 ns of its
+  0.6 ns at the slow corner.
 * The reference model's memory-test cases were written from the
   specification after the RTL had landed, not before it (release notes,
   "Release 2.1").
@@ -221,22 +218,6 @@ bar of all modules, which stands as a `tool:` row. Open:
   ageing, simultaneous switching noise or synchronizer MTBF, since no tool
   on this machine computes them. The integration notes, section 8, give the
   margin left at each corner; no estimate of these effects was made.
-* `mutants:control` (a `tool:` row, release 2.2 only): with the observe
-  registers the command's proof of mutant 93, which release 2.1's run
-  proved equivalent and replaced, stops at its CPU limit, so the control
-  bar reads 13 of 20 (65%) on trial T2 and in CI. The mutant changes no
-  output, which `make mutant-proof` proves (`tb/README.md`, section 12.7).
-* Release 2.2's stuck-at patterns reach 96.99% test coverage against the
-  98% target after three attempts (`signoff/pending`, `doc/atpg.rst`
-  section 6). The ATPG-untestable faults left are those blocked by the
-  macros (the SRAM-loaded registers, the test port's buffers, the enables
-  gated by `test_mode`) and those on the scan-enable tree that the chain
-  test's simulation cannot credit. The taps run's final database held
-  +0.023 ns of hold at the fast corner by the flow's own report and
-  +0.050 ns by the sign-off command's timing (`--only timing`, 8 of 8
-  checks passed), on a macro data pin next to a tap. No pattern expects
-  `oclk` high, so a stuck-at 0 on its test-mode path passes the patterns
-  (design review DR-126).
 * Only `NUM_CORES=8` has been shown to repeat a whole run.
 
 ## Hand-off views
@@ -298,7 +279,7 @@ survive.
 
 The table lists the make targets, with the times that full run 26 took on 8
 threads of a machine of 15 cores and 47 GB, beside a CI run, except those
-that name full run 33.
+that name a later run.
 
 | Target | What it does | Time |
 |---|---|---|
@@ -308,21 +289,22 @@ that name full run 33.
 | `make check-spares` | the spare groups against their plan, ties, dont_touch and reach, on `CHECK_ODB` | 20 s |
 | `make cts`, `hold`, `groute`, `route`, `eco`, `final` | the later stages, to the final database | 22 min |
 | `make gds` | the sealed and filled GDS | 8 min |
-| `make views` | the hand-off views in `build/flow/views/`: GDS, LEF, Liberty and SPEF for each corner, netlist, SDC of both modes, spare-cell list | 1 min |
+| `make views` | the hand-off views in `build/flow/views/`: GDS, LEF, Liberty and SPEF for each corner, netlist, SDC of the three modes, spare-cell list, and the STIL patterns of `make patterns`, which it runs | 1 min before the patterns |
 | `make signoff-function` | lock, design, bench, mutants and coverage of speed grade 133 through `signoff` | 3 min |
 | `make signoff-function-117` | the bench at the 117.6 MHz grade's clocks | 20 s |
-| `make checks` | the own skew, spread, window, duty, utilization, spare, layer and current-density checks on the final database | 1.5 min |
+| `make checks` | the own skew, spread, window, duty, utilization, spare, observe tap, layer and current-density checks on the final database | 1.5 min |
 | `make clock-power` | clock network power by kind of clock cell and the clock gates' open time, judged against 27.2 mW, from a sign-off run's power and activity reports | 4 s |
 | `make pipeline-figures` | the pipeline figures and the output FIFO window at 8.503 and 7.5 ns (`tb/pipeline_figures_tb.sv`) | 10 s |
 | `make scan-sim`, `make reset-sim` | the scan shift and four-state reset simulations on the final netlist | 2.5 min together |
 | `make memtest-faults` | the memory test from the pins on the final netlist with a stuck-at 0, a stuck-at 1 and a transition fault in one cell of a raw, a fused and a weight macro's model, and once without a fault | 4.3 min in full run 33 |
-| `make patterns` | stuck-at scan patterns in STIL from the final netlist into `build/patterns/` (`scripts/atpg/`, tools pinned by `scripts/install_test_tools.sh`, `doc/atpg.rst`), then the coverage accounting | 2 min 40 s up to the coverage accounting, on release 2.1's netlist with 3 threads |
-| `make pattern-sim` | every pattern of the STIL file on the final netlist with the kit's models, the registers loaded and compared in parallel at each capture, a few patterns serially through every chain, and the capture protocol held on every vector | 6.2 min on trial T2 of release 2.2, 3 threads |
-| `make pattern-faults` | a fixed sample of detected faults, each injected into the final netlist and run with the pattern credited with it; each must fail | see the recorded run |
+| `make patterns` | stuck-at scan patterns in STIL from the final netlist into `build/patterns/` (`scripts/atpg/`, tools pinned by `scripts/install_test_tools.sh`, `doc/atpg.rst`), then the coverage accounting | 3 min 2 s up to the coverage accounting and 10 min 15 s for it, 3 threads, in full run 36; building the tools took 40 s |
+| `make pattern-sim` | every pattern of the STIL file on the final netlist with the kit's models, the registers loaded and compared in parallel at each capture, a few patterns serially through every chain, and the capture protocol held on every vector | 4.7 min in full run 36, 3 threads |
+| `make pattern-faults` | a fixed sample of detected faults, each injected into the final netlist and run with the pattern credited with it; each must fail | 15.4 min in full run 36, 3 threads |
 | `make mutant-proof` | the proof that stands in for the sign-off command's on mutant 93: the original and the mutated memory test sequencer, each with both collar kinds, agree on every output from reset (`MUTANT_PATCH` names another mutant) | 1 s |
 | `make memtest-grid` | static IR drop and current density of a database under the memory test at both grades, and the map of where the limit is passed; `make checks` runs it as step `memtest_grid` | in `make checks` |
 | `make reset-report` | the core reset release tree: buffers, depth, arrivals, recovery and removal, at both corners | not timed |
-| `make signoff` | release 2.1: the flow and the views, the sign-off command on `signoff/ribwort_rmsc_133.toml`, the same database's timing at 117.6 MHz (`signoff/ribwort_rmsc.toml --only timing`) and every own check and simulation, the memory test's fault simulation among them; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` | 106 min in full run 33: 45 to the views, 48 for the sign-off command (its DRC 48 min, beside the other checks), 1.5 for the 117.6 MHz timing, 11 for the own checks and simulations |
+| `make macro-inputs` | setup slack at the macros' functional input pins by kind, in `func` at the slow corner on `CHECK_ODB` with `CHECK_SPEF` | 1 min |
+| `make signoff` | release 2.2: the flow and the views with the patterns, the sign-off command on `signoff/ribwort_rmsc_133.toml`, the same database's timing at 117.6 MHz (`signoff/ribwort_rmsc.toml --only timing`) and every own check and simulation, the pattern simulation and fault check among them; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` | 136 min in full run 36: 37 to the final database, 22 to the views and patterns, 46 for the sign-off command (its DRC 46 min, beside the other checks), 2 for the 117.6 MHz timing, 29 for the own checks and simulations |
 | `make pinout` | `doc/pinout.rst` and its pad-ring picture from the final database | 3 s |
 | `make datasheet` | section 3.5 of the interface datasheet from the own checks' reports | 1 s |
 | `make report-excerpt` | `runs/RUN-interface.txt`, the excerpt of the window and spread reports of both corners | 1 s |

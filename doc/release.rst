@@ -22,7 +22,7 @@ Release    Commit       Die                     Recorded run     Main change
 1.5        ``7001495``  2662.1 x 2160 um        full run 24      commit rule, main line
 2.0        ``bea223a``  2662.1 x 2160 um        full run 27      speed grade 133
 2.1        ``2b33f28``  2730.9 x 2160 um        full run 33      memory self-test
-2.2        this commit  2757.3 x 2160 um        full run 36      production test
+2.2        ``6c92d21``  2757.3 x 2160 um        full run 36      production test
 =========  ===========  ======================  ===============  ===========================
 
 1 Release 2.2
@@ -148,6 +148,18 @@ mismatches) and the pattern fault check (200 of 200 sampled faults
 detected) passed. The 15 figures of ``runs/signoff.csv`` are this run's. The
 chip is not signed off, and the ``--release`` run was not made, since it
 admits no open item.
+
+Release 2.2 is commit ``6c92d21``. Full run 37 rebuilt it and passed
+``record`` against full run 36: SIGNOFF OPEN with 27 checks passed,
+``record`` among them (17 of 17 items), the same three ``tool:`` rows open,
+and every own check and simulation passed. Its build was a copy of full run
+36's in a clean checkout of the release commit, whose build inputs equal
+``b9e379a``'s, where ``make signoff NUM_CORES=8`` found every stage up to
+the GDS current and ran the views, the patterns, the sign-off commands and
+the own checks in 91 minutes. Of the sign-off command's 105 figures only the
+RTL simulation's wall time differs, every hand-off view equals full run
+36's but the STIL file's ``Date`` header, and the own check reports differ
+only in run times.
 
 The test coverage is 96.99% and the fault coverage 94.19%, against the
 98% target, which stays in ``signoff/pending`` after three attempts

@@ -2216,4 +2216,5 @@ Clock network power, workload, 133.33 MHz       26.08 mW               24.16 mW,
 ==============================================  =====================  ======================
 
 Release 2.1's macro input figure was read on its database built again from
-its release commit, with the same script (``make macro-inputs``).
+its release commit, with the same script (``scripts/macro_inputs.tcl``,
+which ``make macro-inputs`` runs).

@@ -1,10 +1,10 @@
 .. ============================================================================
-.. full-36.rst : recorded run of release 2.2
+.. full-36.rst : recorded run of release 2.2 and its rebuild
 .. ============================================================================
 
-=========================================
-Full run 36: release 2.2, production test
-=========================================
+==========================================================
+Full runs 36 and 37: release 2.2, production test
+==========================================================
 
 1 Run
 =====
@@ -74,6 +74,23 @@ seen only as an X where the file expects L or H (``tb/README.md``, section
 14.7).
 
 ``runs/signoff.csv`` holds the run's 15 recorded figures.
+
+Full run 37 rebuilt the release commit ``6c92d21`` from a copy of this
+run's build in a clean checkout of that commit, with ``make signoff
+NUM_CORES=8``, in 91 minutes. Every flow stage and the GDS were current,
+since the release commit changes no build input; the views, the patterns,
+the sign-off commands, the own checks and the simulations ran again. The
+sign-off command gave SIGNOFF OPEN with 27 checks passed, ``record`` among
+them (17 of 17 items against ``runs/signoff.csv``), and the same three
+``tool:`` rows open. Of its 105 figures only the RTL simulation's wall time
+differs from this run's. Every hand-off view but the STIL file equals this
+run's byte for byte, and the STIL file differs only in its ``Date``
+header. The coverage report, the clock power report and every own check
+report equal this run's apart from run times and the STIL file's digest,
+and every own check and simulation passed again, the pattern fault check
+with 200 of 200 detected. The 117.6 MHz timing passed 8 of 8. A CI run
+(``bash .ci/run``) on a clean clone of the release commit with an empty
+HOME passed 10 of 10 steps in 6.7 minutes beside it.
 
 2 Capture mode
 ==============
@@ -173,8 +190,11 @@ setup of the release at 117.6 MHz is +1.114 ns at the slow corner,
 at the macros' functional input pins in ``func`` at the slow corner with the
 final extraction. Release 2.1's database was built again for it from
 ``2b33f28`` with ``make final NUM_CORES=8``; its flow reports equal full run
-33's (SRAM read +0.095 ns, ``A_DIN`` hold +0.053 ns). The byte masks are
-tied and untimed.
+33's (SRAM read +0.095 ns, ``A_DIN`` hold +0.053 ns), and its sign-off
+power check gave full run 33's 54.20 mW. Its figures were read with the
+flow's slow extraction (``8_final_slow.spef``) and this run's with the
+sign-off command's; on this run's database both give the same figures. The
+byte masks are tied and untimed.
 
 ==============  =========================  =========================
 Pins            Release 2.1 (``2b33f28``)  Release 2.2, full run 36

@@ -88,6 +88,7 @@ production-1 T3            1bc62c3  sign-off  +0.128      --      +0.065  0     
 observe-taps-1             bda1093  timing    +0.113      --      +0.050  0          0    --
 full-35, cut off, 2.2      b9e379a  sign-off  --          --      --      0          0    --
 full-36, recorded, 2.2     b9e379a  sign-off  +0.113      --      +0.051  0          0    861,684
+full-37, rebuild of 2.2    6c92d21  sign-off  +0.113      --      +0.051  0          0    861,684
 =========================  =======  ========  ==========  ======  ======  =========  ===  =========
 
 The records:
@@ -274,7 +275,8 @@ The records:
   power and the ``scan_out[4]`` pad's share of the workload power, the
   reset tree and duty, with ``full-36-route.png``, ``full-36-clock.png``,
   ``full-36-congestion.png``, ``full-36-place.png``,
-  ``full-36-interface.txt`` and ``full-36-clock-power.rst``. Full run 35,
+  ``full-36-interface.txt`` and ``full-36-clock-power.rst``, and full run
+  37, the rebuild of the release commit. Full run 35,
   the same command on the same commit, was cut off during the sign-off
   command's DRC, when its machine was replaced. The release is described in
   ``doc/release.rst`` under "Release 2.2".

@@ -20,11 +20,11 @@ Metal5. `runs/full-36-clock.png` shows the register clock arrivals,
 `runs/full-36-congestion.png` the global route congestion, and
 `runs/full-36-place.png` the placement by unit.
 
-Release 2.2 (notes in `doc/release.rst` under "Release 2.2") makes the part
-testable on a tester. `make patterns` writes stuck-at scan patterns in STIL
-(IEEE 1450) from the final netlist with their coverage by class
-(`doc/atpg.rst`), and the file joins the hand-off views; the scan capture
-mode `capture` is timed in sign-off at every corner
+Release 2.2 (commit `6c92d21`, notes in `doc/release.rst` under "Release
+2.2") makes the part testable on a tester. `make patterns` writes stuck-at
+scan patterns in STIL (IEEE 1450) from the final netlist with their coverage
+by class (`doc/atpg.rst`), and the file joins the hand-off views; the scan
+capture mode `capture` is timed in sign-off at every corner
 (`constraints/capture.sdc`); and observe registers with XOR trees, tapped
 at the pins, watch the ten macros' functional inputs. `scan_en` has a
 designed buffer tree. It changes no function, so every vector of earlier
@@ -54,6 +54,16 @@ run of the sign-off command was not made, since it admits no open item.
 Full run 35, the same command before it, was cut off when its machine was
 replaced.
 
+Full run 37 rebuilt the release commit `6c92d21` and passed `record`
+against full run 36: SIGNOFF OPEN with 27 checks passed, `record` 17 of 17,
+and only the same three `tool:` rows open, and every own check and
+simulation passed. Its build was a copy of full run 36's, in a clean
+checkout of the release commit, whose build inputs equal `b9e379a`'s; there
+`make signoff NUM_CORES=8` found every stage up to the GDS current and ran
+the views, the patterns, the sign-off commands, the own checks and the
+simulations in 91 minutes. The views equal full run 36's but the STIL
+file's date line.
+
 Release 2.1 (commit `2b33f28`, full runs 33 and 34) added the memory
 self-test; its notes are in `doc/release.rst` under "Release 2.1".
 
@@ -77,7 +87,7 @@ base sources, the metal-only change of release 1.4 and their checksum checks
 | 1.5 | `7001495` | 2662.1 x 2160 um | full run 24 | `make signoff` at `7001495`, with `make base-check` and `make eco-check` | frame-start commit rule; masks of 1.4 |
 | 2.0 | `bea223a` | 2662.1 x 2160 um | full run 27 | `make signoff` at `bea223a` | speed grade 133, every layer new |
 | 2.1 | `2b33f28` | 2730.9 x 2160 um | full run 33 | `make signoff` at `2b33f28` | memory self-test, every layer new |
-| 2.2 | this commit | 2757.3 x 2160 um | full run 36 | `make signoff` here | production test: stuck-at patterns, capture mode, macro observe registers |
+| 2.2 | `6c92d21` | 2757.3 x 2160 um | full run 36 | `make signoff` at `6c92d21` | production test: stuck-at patterns, capture mode, macro observe registers |
 
 ## Targets and results
 
@@ -260,12 +270,14 @@ runs the model's self-test, checks that `tests/cases/` equals a fresh
 generation of the vectors, runs `signoff run signoff/ribwort_rmsc_133.toml
 --only lock,design,bench,mutants,coverage` (the bench at 7.5 ns), runs the
 bench at 8.503 ns through `signoff/ribwort_rmsc.toml --only design,bench`,
-builds the grade's flow through placement (`make place`), runs `signoff run
---early` on the placed database, the placement check (`make
-check-placement`) and the spare check on the placed design (`make
-check-spares`). It prints `N passed, N failed`. Its run on a clean clone of
-the release 2.1 commit `2b33f28` with an empty HOME took 8 minutes on 8
-threads of a 15-core machine, beside full run 34, and passed 9 of 9 steps.
+runs `make mutant-proof`, builds the grade's flow through placement (`make
+place`), runs `signoff run --early` on the placed database, the placement
+check (`make check-placement`) and the spare check on the placed design
+(`make check-spares`). It prints `N passed, N failed`. Its run on a clean
+clone of the release 2.2 commit `6c92d21` with an empty HOME took 6.7
+minutes on 8 threads of a 15-core machine, beside full run 37, and passed
+10 of 10 steps; the function sign-off reads the two mutant bars open on
+their `tool:` rows.
 
 The bench's checks were seen to fail on purpose: the run `+test=packets
 +expect=packets_bad` compares against an expected file with one status word

@@ -264,6 +264,10 @@ signoff: views
 	signoff run signoff/ribwort_rmsc.toml -j $(NUM_CORES) --only timing --out build/signoff/ribwort_rmsc_117 || status=1; \
 	$(MAKE) checks CHECK_IR=build/signoff/ribwort_rmsc_133/ir || status=1; \
 	$(MAKE) clock-power || status=1; \
+	$(MAKE) macro-access MACRO_ACCESS_SIGNOFF=build/signoff/ribwort_rmsc_133 || status=1; \
+	$(MAKE) power-windows || status=1; \
+	$(MAKE) power-account || status=1; \
+	$(MAKE) power-split || status=1; \
 	$(MAKE) pipeline-figures || status=1; \
 	$(MAKE) scan-sim || status=1; \
 	$(MAKE) reset-sim || status=1; \
@@ -520,6 +524,84 @@ clock-power:
 
 # The clock power script's bad input is a cut power report
 CASE_EXCLUDES += --exclude='bad_clock_power_*'
+
+# ============================================================================
+# Power account
+# ============================================================================
+
+.PHONY: macro-access power-split power-windows power-account
+
+# Reads and writes of the ten macros in the sign-off's workload at the kit's
+# typical energies, checked against the passes of specification 4.1.
+# MACRO_ACCESS_ROOT takes the RTL, bench and vectors from another checkout,
+# and MACRO_ACCESS_SIGNOFF sets a sign-off folder's power beside the counts
+# and runs tests/cases/macro_when. The bad input drops u_raw1's writes from
+# the run's own event file and must be caught.
+MACRO_ACCESS_DIR     ?= build/macro_access
+MACRO_ACCESS_ROOT    ?= .
+MACRO_ACCESS_SIGNOFF ?=
+MACRO_ACCESS_ARGS    ?=
+
+macro-access:
+	status=0; \
+	$(PYTHON) scripts/macro_access.py --root $(MACRO_ACCESS_ROOT) --work $(MACRO_ACCESS_DIR) \
+	  $(if $(MACRO_ACCESS_SIGNOFF),--signoff $(MACRO_ACCESS_SIGNOFF)) $(MACRO_ACCESS_ARGS) || status=1; \
+	sed -f tests/cases/bad_macro_access_events.sed $(MACRO_ACCESS_DIR)/events.txt \
+	  > $(MACRO_ACCESS_DIR)/bad_events.txt || status=1; \
+	$(PYTHON) scripts/macro_access.py --root $(MACRO_ACCESS_ROOT) --work $(MACRO_ACCESS_DIR)/bad \
+	  --events $(MACRO_ACCESS_DIR)/bad_events.txt > $(MACRO_ACCESS_DIR)/bad.log 2>&1; \
+	if [ $$? -eq 1 ] && grep -q '^MISMATCH u_raw1: 0 writes counted' $(MACRO_ACCESS_DIR)/bad.log; then \
+	  echo "bad input: exit 1 on u_raw1's missing writes"; \
+	else \
+	  echo "bad input not caught, see $(MACRO_ACCESS_DIR)/bad.log"; status=1; \
+	fi; \
+	exit $$status
+
+# The access count's bad input edits a run's event file, and the small case
+# is a hand-written netlist
+CASE_EXCLUDES += --exclude='bad_macro_access_*' --exclude='macro_when'
+
+# Sign-off power by group, RTL unit and clock gating, from a sign-off output
+# folder. POWER_SPLIT_ACCESS names the macros' counted access energy, and
+# POWER_SPLIT_INSTANCES takes the power by instance from elsewhere (a bad case).
+POWER_SPLIT_SIGNOFF   ?= build/signoff/ribwort_rmsc_133
+POWER_SPLIT_OUT       ?= $(FLOW_DIR)/reports/power_split.rst
+POWER_SPLIT_ACCESS    ?= $(MACRO_ACCESS_DIR)/macro_access.tsv
+POWER_SPLIT_INSTANCES ?=
+POWER_SPLIT_THREADS   ?= 2
+
+power-split:
+	$${PYTHON_EXE:-$(PYTHON)} scripts/power_split.py --signoff $(POWER_SPLIT_SIGNOFF) --out $(POWER_SPLIT_OUT) \
+	  --threads $(POWER_SPLIT_THREADS) \
+	  $(if $(POWER_SPLIT_ACCESS),--macro-access $(POWER_SPLIT_ACCESS)) \
+	  $(if $(POWER_SPLIT_INSTANCES),--instances $(POWER_SPLIT_INSTANCES))
+
+# The power split script's bad input is a cut power report
+CASE_EXCLUDES += --exclude='bad_power_split_*'
+
+# One sign-off power run for each row-class window of signoff/windows, three
+# at a time, each in a folder of its own
+POWER_WINDOWS     := interior border extra flush flush_border idle
+POWER_WINDOWS_DIR ?= build/signoff/windows
+
+power-windows:
+	@mkdir -p $(POWER_WINDOWS_DIR)
+	printf '%s\n' $(POWER_WINDOWS) | xargs -P 3 -I{} sh -c \
+	  'signoff run signoff/windows/ribwort_rmsc_133_{}.toml -j 2 --only power --out $(POWER_WINDOWS_DIR)/{} \
+	     > $(POWER_WINDOWS_DIR)/{}.log 2>&1 || { tail -5 $(POWER_WINDOWS_DIR)/{}.log; exit 255; }'
+
+# Core power by row class and per 1080p30 frame. POWER_ACCOUNT_AGAINST names
+# an earlier release's table for the comparison.
+POWER_ACCOUNT_SIGNOFF ?= build/signoff/ribwort_rmsc_133
+POWER_ACCOUNT_OUT     ?= $(FLOW_DIR)/reports/power_account.rst
+POWER_ACCOUNT_AGAINST ?= runs/power-account-2.2.tsv
+POWER_ACCOUNT_LABEL   ?= $(shell git rev-parse --short HEAD 2>/dev/null)
+
+power-account:
+	$(PYTHON) scripts/power_account.py --signoff $(POWER_ACCOUNT_SIGNOFF) --events $(MACRO_ACCESS_DIR)/events.txt \
+	  $(foreach window,$(POWER_WINDOWS),--window $(window)=$(POWER_WINDOWS_DIR)/$(window)) \
+	  $(if $(POWER_ACCOUNT_AGAINST),--against $(POWER_ACCOUNT_AGAINST)) --label "$(POWER_ACCOUNT_LABEL)" \
+	  --out $(POWER_ACCOUNT_OUT)
 
 # ============================================================================
 # GDS

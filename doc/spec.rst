@@ -329,7 +329,11 @@ Instances                     Contents          Packing                Accesses
 ============================  ================  =====================  ==========================
 
 A row of 1920 pixels takes 384 raw words, 480 fused words and 240 weight
-words. A word is read ahead of its first use and written after its last
+words. The raw rows read word 0 of all four raw macros at every row start,
+one cycle before the row's first tick, because the raw window has no lag.
+In the passes that run no raw window (the first row of a frame and the last
+two flush rows) that read is the only raw access, so each raw macro makes
+three reads a frame that no window uses. A word is read ahead of its first use and written after its last
 pixel has been packed, so the single port never serves a read and a write in
 one cycle. The 512x64 macro's clock to ``A_DOUT`` is 6.42 to 6.73 ns at the
 slow corner, which with 5% derate and 0.25 ns uncertainty leaves about

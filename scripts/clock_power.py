@@ -12,6 +12,7 @@ import subprocess
 import sys
 import textwrap
 import time
+import tomllib
 from collections import Counter, defaultdict
 from pathlib import Path
 
@@ -124,6 +125,14 @@ def parse_cells(path):
 # ----------------------------------------------------------------------------
 # Sign-off outputs
 # ----------------------------------------------------------------------------
+
+def macro_entries(path):
+    """[power] macro_mw entries of a sign-off configuration, by cell."""
+    if not path.is_file():
+        raise ClockPowerError(f"sign-off configuration {path} is missing")
+    data = tomllib.loads(path.read_text())
+    return {cell: float(value) for cell, value in data.get("power", {}).get("macro_mw", {}).items()}
+
 
 def read_instances(path):
     lines = path.read_text().splitlines()
@@ -531,6 +540,8 @@ def main():
     parser = argparse.ArgumentParser(description="Clock network power by kind and clock gate use")
     parser.add_argument("--signoff", default="build/signoff/ribwort_rmsc_133", help="sign-off output folder")
     parser.add_argument("--instances", default="", help="power by instance, by default power/instances.tsv there")
+    parser.add_argument("--config", default="signoff/ribwort_rmsc_133.toml",
+                        help="sign-off configuration, for its macro_mw entries")
     parser.add_argument("--odb", default="", help="database, by default layout/final.odb there")
     parser.add_argument("--out", default="build/flow/reports/clock_power.rst")
     parser.add_argument("--threads", type=int, default=2)
@@ -560,7 +571,11 @@ def main():
             for problem in problems:
                 print(f"FAIL  {problem}")
             raise ClockPowerError(f"{len(problems)} problems with the clock cells and pins")
-        chip = sum(values["total_w"] for values in power.values()) * 1e3
+        # The configuration's macro entries are in the command's total but
+        # in no instance's row
+        entries = macro_entries(Path(args.config))
+        entries_mw = sum(entries.get(values["cell"], 0.0) for values in power.values())
+        chip = sum(values["total_w"] for values in power.values()) * 1e3 + entries_mw
         if abs(chip - figures["power_mw"]) > 0.01:
             raise ClockPowerError(f"{instances} sums to {chip:.3f} mW, and {report} gives {figures['power_mw']:.3f} mW: "
                                   "they are not from one run")
@@ -572,7 +587,8 @@ def main():
         return 1
 
     print(f"clock_power: clock network {total * 1e3:.3f} mW, sign-off {figures['clock_power_mw']:.3f} mW; "
-          f"chip {all_total * 1e3:.3f} mW, sign-off {figures['power_mw']:.3f} mW")
+          f"chip {all_total * 1e3 + entries_mw:.3f} mW with {entries_mw:.3f} mW of macro entries, "
+          f"sign-off {figures['power_mw']:.3f} mW")
     print(f"clock_power: wrote {out} in {time.monotonic() - start:.1f} s")
     if args.limit_mw is not None:
         if total * 1e3 > args.limit_mw:

@@ -8,6 +8,7 @@
     "rtl/rmsc_clock_inv.sv",
     "rtl/rmsc_clock_or.sv",
     "rtl/rmsc_rise_delay.sv",
+    "rtl/rmsc_scan_gate.sv",
     "rtl/rmsc_memtest_collar.sv",
     "rtl/rmsc_observe.sv",
     "rtl/rmsc_sram_512x64.sv",

@@ -4,6 +4,14 @@
 
 set capture_period 40.0
 
+# The crossings keep the functional bound of the grade that SPEED_GRADE
+# names, 133 unless set, as in func.sdc.
+set speed_grade 133
+if {[info exists ::env(SPEED_GRADE)] && $::env(SPEED_GRADE) ne ""} {
+  set speed_grade $::env(SPEED_GRADE)
+}
+set core_period [dict get {133 7.500 117 8.503} $speed_grade]
+
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
@@ -91,14 +99,15 @@ set_max_delay 20.0 -ignore_clock_latency -to [get_ports {ser_data* ser_lv ser_fv
 
 # One capture clock per pattern: a CORE_CLK pattern never pulses PCLK_IN and
 # a PCLK_IN pattern never pulses CORE_CLK, so no crossing launches and
-# captures in one pattern. The crossings keep the functional bound of one
-# period, with no hold check because the clocks have no phase relation.
-set_max_delay $capture_period -ignore_clock_latency \
+# captures in one pattern. The wires are those of functional mode, so they
+# keep its bound of one core period, with no hold check because the clocks
+# have no phase relation.
+set_max_delay $core_period -ignore_clock_latency \
   -from [get_clocks PCLK_IN] -to [get_clocks CORE_CLK]
 set_false_path -hold -from [get_clocks PCLK_IN] -to [get_clocks CORE_CLK]
 
 # Read pointer and reset cross-clear into the PCLK_IN domain, as above.
-set_max_delay $capture_period -ignore_clock_latency \
+set_max_delay $core_period -ignore_clock_latency \
   -from [get_clocks CORE_CLK] -to [get_clocks PCLK_IN]
 set_false_path -hold -from [get_clocks CORE_CLK] -to [get_clocks PCLK_IN]
 

@@ -133,18 +133,9 @@ set_output_delay -clock OCLK -min -2.0 -clock_fall -add_delay $serializer_output
 # CORE_CLK period so that their paths stay timed without a port budget.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_in*]
 
-# The scan outputs are tied off until scan insertion, and have paths only once
-# the chains end on them.
-set scan_out_pads   [get_cells -quiet -filter "ref_name == sg13g2_IOPadOut16mA" *]
-set scan_out_inputs [get_pins -quiet -of_objects $scan_out_pads -filter "direction == input"]
-set scan_out_nets   [get_nets -quiet -of_objects $scan_out_inputs]
-set scan_out_driver [get_pins -quiet -of_objects $scan_out_nets -filter "direction == output"]
-set chain_ends      [get_cells -quiet -of_objects $scan_out_driver -filter "ref_name !~ sg13g2_tie*"]
-if {[llength $chain_ends]} {
-  # In functional mode the scan outputs follow the last register of each
-  # chain and nobody samples them. They are bounded like the scan inputs.
-  set_max_delay $core_period -ignore_clock_latency -to [get_ports scan_out*]
-}
+# test_mode holds each scan output at 0 through its gate in this mode, so no
+# path reaches them. They are bounded like the scan inputs all the same.
+set_max_delay $core_period -ignore_clock_latency -to [get_ports scan_out*]
 
 # ----------------------------------------------------------------------------
 # Crossings between PCLK_IN and CORE_CLK

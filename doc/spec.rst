@@ -318,7 +318,9 @@ rows at this value with the FIFO's overflow and underrun assertions armed.
 All ten macros are single-port IHP macros behind ``rmsc_sram_512x64`` and
 ``rmsc_sram_256x32``. Each wrapper drives the test port from its collar
 (section 11.1), ties ``A_DLY`` to 1 and registers ``A_DOUT`` in the cycle after the read, so read data is
-available two cycles after the request.
+available two cycles after the request. ``A_DOUT`` changes only on an edge
+that reads, through either port, so the read register loads only in the
+cycle after such an edge and holds otherwise, and its clock is gated.
 
 ============================  ================  =====================  ==========================
 Instances                     Contents          Packing                Accesses

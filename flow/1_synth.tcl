@@ -47,10 +47,14 @@ setattr -set keep 1 c:*u_observe_* t:\$scopeinfo %d
 
 synth -top $design_top -flatten -run :fine
 
-set observers {}
+# The observers' registers load only in test mode, and that enable leaves
+# them sliced under new names, so each observer is found by the wire that its
+# registers drive. Only its trees become a module. The registers stay in the
+# chip and get their clock gate there with the others.
 yosys cd $design_top
-foreach cell [tee -q -s result.string select -list c:*u_observe_* t:\$dff %i] {
-  if {[regexp {u_([a-z]+[0-9]+)\W+u_observe_([a-z]+)} $cell -> wrapper group]} {
+set observers {}
+foreach wire [tee -q -s result.string select -list w:*u_observe_*observe_q] {
+  if {[regexp {u_([a-z]+[0-9]+)\W+u_observe_([a-z]+)} $wire -> wrapper group]} {
     dict set observers observe_${wrapper}_$group "*u_${wrapper}*u_observe_${group}*"
   }
 }

@@ -417,7 +417,7 @@ if {$scan_replace && $scan_stitch} {
     set scan_loads {}
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal] && ([[$iterm getMTerm] getName] eq "SCD" ||
-          [string match scan_out* [[$iterm getInst] getName]])} {
+          [string match g_scan* [[$iterm getInst] getName]])} {
         lappend scan_loads $iterm
       }
     }

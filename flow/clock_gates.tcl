@@ -17,21 +17,57 @@ proc sink_location {iterm} {
   return [list $x $y]
 }
 
-# Splits a list of {iterm x y} in halves along its longer side until every
-# group holds at most size sinks within span (database units, half perimeter)
-proc split_groups {sinks size span} {
-  set xs [lmap sink $sinks {lindex $sink 1}]
-  set ys [lmap sink $sinks {lindex $sink 2}]
-  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $sinks] == 1 || ([llength $sinks] <= $size && $width + $height <= $span)} {
-    return [list $sinks]
+# Packs a list of {iterm x y} into groups of at most size sinks within span
+# (database units, half perimeter). Each group starts from the westmost sink
+# left, then the southmost, and takes the nearest sinks left that keep it
+# within span. Halving the list instead, as before, left groups of three or
+# four on average, each with its own gate copy and buffer.
+proc pack_groups {sinks size span} {
+  set left [lsort -integer -index 2 $sinks]
+  set left [lsort -integer -index 1 $left]
+  set groups {}
+  while {[llength $left]} {
+    set left [lassign $left seed]
+    lassign $seed iterm seed_x seed_y
+    set near {}
+    set index 0
+    foreach sink $left {
+      lassign $sink iterm x y
+      set distance [expr {abs($x - $seed_x) + abs($y - $seed_y)}]
+      if {$distance <= $span} {
+        lappend near [list $distance $index]
+      }
+      incr index
+    }
+    set group [list $seed]
+    set x0 $seed_x
+    set x1 $seed_x
+    set y0 $seed_y
+    set y1 $seed_y
+    set taken {}
+    foreach candidate [lsort -integer -index 0 [lsort -integer -index 1 $near]] {
+      if {[llength $group] >= $size} {
+        break
+      }
+      set index [lindex $candidate 1]
+      lassign [lindex $left $index] iterm x y
+      set nx0 [expr {min($x0, $x)}]
+      set nx1 [expr {max($x1, $x)}]
+      set ny0 [expr {min($y0, $y)}]
+      set ny1 [expr {max($y1, $y)}]
+      if {$nx1 - $nx0 + $ny1 - $ny0 > $span} {
+        continue
+      }
+      lassign [list $nx0 $nx1 $ny0 $ny1] x0 x1 y0 y1
+      lappend group [lindex $left $index]
+      lappend taken $index
+    }
+    foreach index [lsort -integer -decreasing $taken] {
+      set left [lreplace $left $index $index]
+    }
+    lappend groups $group
   }
-  set index [expr {$width >= $height ? 1 : 2}]
-  set sorted [lsort -integer -index $index $sinks]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
-    [split_groups [lrange $sorted $half end] $size $span]]
+  return $groups
 }
 
 proc place_at_centre {inst group} {
@@ -60,7 +96,7 @@ foreach gate $gates {
       lappend sinks [list $iterm {*}[sink_location $iterm]]
     }
   }
-  set groups [split_groups $sinks $gate_group_size [um $gate_group_span]]
+  set groups [pack_groups $sinks $gate_group_size [um $gate_group_span]]
   place_at_centre $gate [lindex $groups 0]
 
   set number 0
@@ -184,7 +220,7 @@ foreach iterm [$core_clock_net getITerms] {
 }
 
 set leaves 0
-foreach group [split_groups $ungated $gate_group_size [um $gate_group_span]] {
+foreach group [pack_groups $ungated $gate_group_size [um $gate_group_span]] {
   add_leaf $block $leaf_master "clock_leaf_$leaves" $core_clock_net $group
   incr leaves
 }

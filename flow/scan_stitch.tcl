@@ -192,6 +192,17 @@ proc pad_buffer {pad name} {
   return $inst
 }
 
+# The RTL's test-mode gate that drives a scan output pad
+proc scan_gate {pad} {
+  set net [[$pad findITerm c2p] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_and2_* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  error "no test-mode gate drives [$pad getName]"
+}
+
 file mkdir $build_dir/reports
 set chain_report [open $build_dir/reports/5_scan_chains.txt w]
 puts $chain_report [format "%-6s %9s %11s  %-44s %s" Chain Registers "Wire (um)" "First" "Last"]
@@ -218,11 +229,18 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set net [output_net [$inst findITerm Q] [plain_name $inst]_q]
   }
 
+  # The chain ends on its test-mode gate, which stands beside the pad buffer
+  set gate [scan_gate $out_pad]
   set out_buffer [pad_buffer $out_pad scan_out_buffer_$chain]
-  set sink [$out_buffer findITerm A]
+  set sink [$gate findITerm A]
+  release $sink
   $sink connect $net
-  release [$out_pad findITerm c2p]
+  set gated [[$gate findITerm X] getNet]
+  [$out_pad findITerm c2p] disconnect
+  [$out_buffer findITerm A] connect $gated
   [$out_pad findITerm c2p] connect [output_net [$out_buffer findITerm X] scan_out_c2p_$chain]
+  $gate setLocation {*}[$out_buffer getLocation]
+  $gate setPlacementStatus PLACED
   lassign [$sink getAvgXY] found sink_x sink_y
   set wire [expr {$wire + [dbu [expr {abs($sink_x - $x) + abs($sink_y - $y)}]]}]
 

@@ -39,6 +39,7 @@ module ribwort_rmsc #(
   logic [11:0] ser_data_c2p;
   logic        ser_lv_c2p;
   logic        ser_fv_c2p;
+  logic [4:0]  scan_out_core;
   logic [4:0]  scan_out_c2p;
 
   // North edge: clock and resets
@@ -76,8 +77,11 @@ module ribwort_rmsc #(
   sg13g2_IOPadIn u_pad_test_mode (.pad(test_mode), .p2c(test_mode_p2c));
   sg13g2_IOPadIn u_pad_scan_en   (.pad(scan_en),   .p2c(scan_en_p2c));
 
+  // Each scan output holds 0 while test_mode is 0, so its pad stays still in
+  // operation whatever register ends the chain
   for (genvar i = 0; i < 5; i++) begin : g_scan
     sg13g2_IOPadIn      u_pad_in  (.pad(scan_in[i]),  .p2c(scan_in_p2c[i]));
+    (* keep *) rmsc_scan_gate u_gate (.data(scan_out_core[i]), .test_mode(test_mode_p2c), .gated(scan_out_c2p[i]));
     sg13g2_IOPadOut16mA u_pad_out (.pad(scan_out[i]), .c2p(scan_out_c2p[i]));
   end
 
@@ -123,7 +127,7 @@ module ribwort_rmsc #(
     .ser_lv     (ser_lv_c2p),
     .ser_fv     (ser_fv_c2p),
     .scan_in    (scan_in_p2c),
-    .scan_out   (scan_out_c2p)
+    .scan_out   (scan_out_core)
   );
 
 endmodule

@@ -91,22 +91,29 @@ module rmsc_compand (
     end
   end
 
+  // Each stage loads only with a valid pixel, so its clock is gated between
+  // pixels and in blanking. out_pixel then holds its last value.
+
   // Stage 1
   always_ff @(posedge clk) begin
-    fraction_1  <= fraction;
-    knee_low_1  <= knee_low;
-    knee_high_1 <= knee_high;
+    if (in_valid) begin
+      fraction_1  <= fraction;
+      knee_low_1  <= knee_low;
+      knee_high_1 <= knee_high;
+    end
   end
 
   // Stage 2: segment slope, never negative
   always_ff @(posedge clk) begin
-    if (knee_high_1 > {1'b0, knee_low_1}) begin
-      delta <= knee_high_1 - {1'b0, knee_low_1};
-    end else begin
-      delta <= '0;
+    if (valid_pipe[0]) begin
+      if (knee_high_1 > {1'b0, knee_low_1}) begin
+        delta <= knee_high_1 - {1'b0, knee_low_1};
+      end else begin
+        delta <= '0;
+      end
+      fraction_2 <= fraction_1;
+      knee_low_2 <= knee_low_1;
     end
-    fraction_2 <= fraction_1;
-    knee_low_2 <= knee_low_1;
   end
 
   // Stage 3: partial products
@@ -116,9 +123,11 @@ module rmsc_compand (
   // The low eight bits of the lower product never reach bit 15 of the sum,
   // so only its upper bits are kept.
   always_ff @(posedge clk) begin
-    product_upper_3 <= product_upper;
-    product_lower_3 <= product_lower[20:8];
-    knee_low_3      <= knee_low_2;
+    if (valid_pipe[1]) begin
+      product_upper_3 <= product_upper;
+      product_lower_3 <= product_lower[20:8];
+      knee_low_3      <= knee_low_2;
+    end
   end
 
   // Stage 4: sum and offset
@@ -128,7 +137,9 @@ module rmsc_compand (
   assign total       = knee_low_3 + product_sum[18:7];
 
   always_ff @(posedge clk) begin
-    out_pixel <= total;
+    if (valid_pipe[2]) begin
+      out_pixel <= total;
+    end
   end
 
 endmodule

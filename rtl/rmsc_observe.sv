@@ -7,6 +7,7 @@ module rmsc_observe #(
   parameter int GROUP = 8
 ) (
   input  logic             clk,
+  input  logic             enable,
   input  logic [WIDTH-1:0] observed
 );
 
@@ -27,8 +28,12 @@ module rmsc_observe #(
   (* keep *) logic [TREES-1:0] observe_q;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // Loaded only in test mode, so the registers and their clock stay still
+  // in operation
   always_ff @(posedge clk) begin
-    observe_q <= parity;
+    if (enable) begin
+      observe_q <= parity;
+    end
   end
 
 endmodule

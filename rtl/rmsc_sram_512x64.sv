@@ -24,6 +24,7 @@ module rmsc_sram_512x64 (
   logic [8:0]  bist_addr;
   logic [63:0] bist_din;
   logic        men;
+  logic        read_taken;
 
   // Test collar at the macro's test port
   rmsc_memtest_collar #(
@@ -77,6 +78,7 @@ module rmsc_sram_512x64 (
     .GROUP (8)
   ) u_observe_address (
     .clk      (clk),
+    .enable   (test_mode),
     .observed (addr)
   );
 
@@ -85,6 +87,7 @@ module rmsc_sram_512x64 (
     .GROUP (8)
   ) u_observe_data (
     .clk      (clk),
+    .enable   (test_mode),
     .observed (wdata)
   );
 
@@ -93,12 +96,25 @@ module rmsc_sram_512x64 (
     .GROUP (1)
   ) u_observe_enable (
     .clk      (clk),
+    .enable   (test_mode),
     .observed ({write, enable})
   );
 
+  // A_DOUT changes only on an edge that reads, through either port, so the
+  // read register loads only in the cycle after one. Its clock is then gated.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_taken <= 1'b0;
+    end else begin
+      read_taken <= bist_en ? bist_men & bist_ren : men & ~write;
+    end
+  end
+
   // Read register, placed at the A_DOUT pins
   always_ff @(posedge clk) begin
-    rdata <= macro_dout;
+    if (read_taken) begin
+      rdata <= macro_dout;
+    end
   end
 
 endmodule

@@ -578,6 +578,36 @@ proc clock_root {iterm} {
   return [list "" $inversions]
 }
 
+# Data input of a scan output's test-mode gate, whose other input comes from
+# the test_mode pad through buffers only
+proc scan_gate_input {iterm} {
+  set inst [$iterm getInst]
+  if {![string match sg13g2_and2_* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "A"} {
+    return 0
+  }
+  set net [[$inst findITerm B] getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[$driver findITerm p2c] ne "NULL"} {
+      return [expr {[port_of_pad $driver] eq "test_mode"}]
+    }
+    if {![string match sg13g2_buf* $master]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 # Repair buffers on a register output also feed its functional loads, so
 # every buffered branch is searched for the next SCD or scan_out pad.
 proc next_in_chain {iterm} {
@@ -596,6 +626,9 @@ proc next_in_chain {iterm} {
       return $inst
     }
     if {[string match sg13g2_buf* [[$inst getMaster] getName]] && [$other isInputSignal]} {
+      lappend buffers $inst
+    }
+    if {[scan_gate_input $other]} {
       lappend buffers $inst
     }
   }
@@ -669,6 +702,41 @@ if {[llength $scan_flops] == 0} {
   }
   check chains_complete [expr {$chained == [llength $scan_flops]}] \
     "$chained of [llength $scan_flops] scan registers on a chain, $spare_flops spare registers off them"
+
+  # Each scan output pad is driven, through buffers only, by its test-mode gate
+  set gated 0
+  set ungated {}
+  for {set chain 0} {$chain < 5} {incr chain} {
+    set net [[[pad_for "scan_out\[$chain\]"] findITerm c2p] getNet]
+    set found 0
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} {
+        break
+      }
+      set input [$driver findITerm A]
+      if {$input ne "NULL" && [scan_gate_input $input]} {
+        set found 1
+        break
+      }
+      if {![string match sg13g2_buf* [[$driver getMaster] getName]]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    if {$found} {
+      incr gated
+    } else {
+      lappend ungated "scan_out\[$chain\]"
+    }
+  }
+  check scan_out_gates [expr {$gated == 5}] \
+    [expr {$gated == 5 ? "5 scan outputs behind their test-mode gates" : "no test-mode gate ahead of [join $ungated {, }]"}]
 }
 
 puts "check_placement: $passed passed, $failed failed, $skipped skipped"

@@ -64,13 +64,21 @@ reason = "scan flops replace the registers after synthesis and the chains are st
 
 # Core supply pads feed the core ring through the pad ring's own rails. Each
 # source is the middle of the ring stub nearest to one core supply pad of the
-# 2757.3 um die, as printed by scripts/supply_sources.tcl on 4_pdn.odb.
+# 2733.3 um die, as printed by scripts/supply_sources.tcl on 4_pdn.odb.
 [power]
 mode = "func"
-sources.VDD = [["TopMetal2", 599.00, 1857.20], ["TopMetal2", 1478.99, 1857.20], ["TopMetal2", 2198.99, 1857.20],
-               ["TopMetal2", 439.00, 303.88], ["TopMetal2", 1151.49, 303.88], ["TopMetal2", 2358.99, 303.88]]
-sources.VSS = [["TopMetal2", 625.65, 1847.20], ["TopMetal2", 1505.65, 1847.20], ["TopMetal2", 2225.66, 1847.20],
-               ["TopMetal2", 465.65, 313.88], ["TopMetal2", 1265.65, 313.88], ["TopMetal2", 2385.66, 313.88]]
+sources.VDD = [["TopMetal2", 587.00, 1857.20], ["TopMetal2", 1546.99, 1857.20], ["TopMetal2", 2186.99, 1857.20],
+               ["TopMetal2", 427.00, 303.88], ["TopMetal2", 1139.49, 303.88], ["TopMetal2", 2346.99, 303.88]]
+sources.VSS = [["TopMetal2", 613.65, 1847.20], ["TopMetal2", 1573.65, 1847.20], ["TopMetal2", 2213.66, 1847.20],
+               ["TopMetal2", 453.65, 313.88], ["TopMetal2", 1253.65, 313.88], ["TopMetal2", 2373.66, 313.88]]
+
+# The timer takes the macros' enables as independent, and their access energy
+# under A_MEN & A_REN (or A_WEN) comes out about twelve times too low. Each
+# entry is a kind's access power counted in the workload (make macro-access)
+# less the command's own figure for it, so that the IR solve carries the
+# macros' true current. make power-account derives them again on every run.
+macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 0.720
+macro_mw.RM_IHPSG13_1P_256x32_c2_bm_bist = 0.202
 
 # Crossings between PCLK_IN and CORE_CLK
 [[crossing]]

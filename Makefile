@@ -261,12 +261,13 @@ SIGNOFF_ARGS ?=
 signoff: views
 	status=0; \
 	signoff run signoff/ribwort_rmsc_133.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/ribwort_rmsc.toml -j $(NUM_CORES) --only timing --out build/signoff/ribwort_rmsc_117 || status=1; \
+	signoff run signoff/ribwort_rmsc.toml -j $(NUM_CORES) --only timing,power --out build/signoff/ribwort_rmsc_117 || status=1; \
 	$(MAKE) checks CHECK_IR=build/signoff/ribwort_rmsc_133/ir || status=1; \
 	$(MAKE) clock-power || status=1; \
 	$(MAKE) macro-access MACRO_ACCESS_SIGNOFF=build/signoff/ribwort_rmsc_133 || status=1; \
 	$(MAKE) power-windows || status=1; \
 	$(MAKE) power-account || status=1; \
+	$(MAKE) power-account-117 || status=1; \
 	$(MAKE) power-split || status=1; \
 	$(MAKE) pipeline-figures || status=1; \
 	$(MAKE) scan-sim || status=1; \
@@ -529,7 +530,7 @@ CASE_EXCLUDES += --exclude='bad_clock_power_*'
 # Power account
 # ============================================================================
 
-.PHONY: macro-access power-split power-windows power-account
+.PHONY: macro-access power-split power-windows power-account power-account-117
 
 # Reads and writes of the ten macros in the sign-off's workload at the kit's
 # typical energies, checked against the passes of specification 4.1.
@@ -602,6 +603,14 @@ power-account:
 	  $(foreach window,$(POWER_WINDOWS),--window $(window)=$(POWER_WINDOWS_DIR)/$(window)) \
 	  $(if $(POWER_ACCOUNT_AGAINST),--against $(POWER_ACCOUNT_AGAINST)) --label "$(POWER_ACCOUNT_LABEL)" \
 	  --out $(POWER_ACCOUNT_OUT)
+
+# The same die at 117.6 MHz: its workload's accesses and its core power over
+# the whole workload, from the grade's own sign-off folder
+power-account-117:
+	$(MAKE) macro-access MACRO_ACCESS_DIR=build/macro_access_117 MACRO_ACCESS_ARGS="--period-ns 8.503"
+	$(PYTHON) scripts/power_account.py --whole-only --config signoff/ribwort_rmsc.toml \
+	  --signoff build/signoff/ribwort_rmsc_117 --events build/macro_access_117/events.txt \
+	  --label "117.6 MHz" --out $(FLOW_DIR)/reports/power_account_117.rst
 
 # ============================================================================
 # GDS

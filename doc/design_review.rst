@@ -1431,3 +1431,154 @@ and what covers it.
      - ``make pattern-sim`` holds every vector to the protocol and fails
        on a file that breaks it.
      - ``make pattern-sim``; ``tests/cases/bad_pattern_sim_protocol.sed``
+
+10 Review of the release 2.3 power recovery
+===========================================
+
+The plan of release 2.3 (a power account of release 2.2, the macros' access
+energy counted, the scan outputs gated with ``test_mode`` and a core power
+target) was reviewed before design work with the requirements, the plan,
+release 2.2's records, its sign-off configuration, workload, clock power
+script and clock gate flow, and the kit's SRAM and clock gate Liberty
+(DR-138 to DR-142). Its new text, specification 5, 7 and 13, the account
+``runs/power-account-1.rst``, the changed RTL, constraints and flow and the
+power windows, was then read once against the requirements alone (DR-143 to
+DR-153), by a reader who ran no tool and recomputed the figures from the
+text. The table gives each finding with its fix and what covers it.
+
+.. list-table:: Findings on release 2.3
+   :header-rows: 1
+   :widths: 8 36 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-138
+     - A fixed ``[power] macro_mw`` value a macro kind, added on top of the
+       command's own figure and missing from ``power/instances.tsv``, would
+       hide a saved read, change the measure between releases and stop the
+       clock power script's cross-check.
+     - high
+     - Core power is the project's own figure with each instance's counted
+       access energy (specification 13.1). The entries are this release's
+       count less the command's share, derived again by ``make
+       power-account``, and the clock power and power split scripts add
+       them before their cross-checks.
+     - ``make macro-access`` on both releases, checked against the passes
+       of specification 4.1; ``make clock-power`` on a sign-off folder of
+       release 2.2 with entries (``runs/power-account-1.rst``)
+   * - DR-139
+     - Flush rows and blanking are 45% of the workload and 4% of a 1080p30
+       stream, so a saving outside the window rows would count ten times.
+     - high
+     - Core energy per 1080p30 frame from six fixed windows weighted by a
+       frame's line counts (specification 13.2).
+     - ``make power-windows power-account`` on both final databases
+   * - DR-140
+     - A gate copy without its buffer reaches its registers about 0.1 ns
+       early against 0.043 ns of skew headroom.
+     - high
+     - Every copy keeps its buffer and at most eight registers within
+       100 um; the copies are packed, the buffers stay.
+     - trials at the tree stage (``runs/power-levers-1.rst``): skew, trims,
+       clock power, hold at the ``A_DIN`` pins
+   * - DR-141
+     - Coverage held to a rounded 96.99% fails an unchanged netlist, and
+       every new gate copy adds an ATPG-untestable fault.
+     - medium
+     - The undetected and ATPG-untestable faults are held by class, each
+       new one listed by cause.
+     - coverage by class of ``make patterns`` against release 2.2's
+   * - DR-142
+     - Without its buffers behind the gates release 2.2 would fill 50.8%
+       of its outline, below the 52 +- 1% band.
+     - medium
+     - The factor to placed area was measured on a trial through the tree
+       stage and the outline fixed again at 52% (2733.3 um) with the
+       utilization script and the supply sources; the die stays within the
+       area ceiling of the locked limits.
+     - ``scripts/utilization.tcl`` and the CI floorplan check on the trial
+       and the recorded run
+   * - DR-143
+     - Each window lasts the workload's line period of 26.135 us, but was
+       priced over a 1080p30 line of 29.630 us, so one interior line's
+       327.75 nJ of accesses counted as 371.59 nJ.
+     - medium
+     - Each line is its window plus 3.495 us of blanking at the idle
+       window's power (specification 13.2); release 2.2's frame is
+       1.9067 mJ, not 1.9690 mJ.
+     - ``make power-account``; ``runs/power-account-2.2.rst``
+   * - DR-144
+     - The IR entries are whole-workload means, so an interior line's
+       macro current is under-carried in the IR solve, and one entry a
+       kind cannot tell raw from fused macros.
+     - medium
+     - Stated in specification 13.1. The IR limit is judged on the whole
+       workload, as the command does; an IR solve at the interior line's
+       currents was not run.
+     - open, listed in the README
+   * - DR-145
+     - Core power did not say whether the entries sit in the macro group,
+       and dropped the macros' other pins and leakage with it.
+     - medium
+     - Core power removes the command's own access energy (the product of
+       the duties, from each run's activity) and the entries, and keeps
+       the rest of the macro group (specification 13.1). The command
+       counts the entries in its macro group and total.
+     - sign-off power of release 2.2 with entries: 64.045 mW against
+       58.045 mW, the same core power (``runs/power-account-1.rst``)
+   * - DR-146
+     - Release 2.3 moves its east pads 24 um west after the RTL freeze.
+     - none
+     - No change: the plan fixes the outline again at 52% before the
+       freeze, with the pins, edges and pad order kept and the die within
+       its area ceiling.
+     - CI floorplan check
+   * - DR-147
+     - The south VDD source at 1139.49 um looked 87.5 um off its pad's
+       80 um grid.
+     - none
+     - No change: the pad ``u_pad_vdd_s1`` stands at 1087 um, and its
+       nearest ring stub is the source, as printed by
+       ``scripts/supply_sources.tcl``.
+     - text
+   * - DR-148
+     - The read register's functional enable came after the ``test_mode``
+       gate, so its stuck-at 0, which freezes the read data in operation,
+       could not be tested.
+     - low
+     - The functional read is taken from the wrapper's enable ahead of the
+       gate (specification 13.3).
+     - coverage by class of ``make patterns``; the bench
+   * - DR-149
+     - The greedy packing can leave more copies than halving for some
+       gates, for example four sinks in a 120 um spread.
+     - low
+     - Each gate keeps the packing with fewer groups of the two.
+     - copy count at the tree stage (``runs/power-levers-1.rst``)
+   * - DR-150
+     - The account called 696 wrapper registers read registers; only 576
+       are.
+     - low
+     - Corrected: 576 read, 110 observe and 10 other registers.
+     - text
+   * - DR-151
+     - The interior saving needed was given as the frame mean.
+     - low
+     - The account gives the interior window's saving (about 6.8 mW).
+     - text
+   * - DR-152
+     - About 5% of the timer's macro figure was not explained by the read
+       and write conditions.
+     - low
+     - It is the conditions with ``A_MEN`` low, which the duty product
+       gives a probability and the design never makes.
+     - ``tests/cases/macro_when``
+   * - DR-153
+     - The text said every unused read shows as a mismatch, counted both
+       clock pins, and placed the idle window at a line start.
+     - low
+     - Specification 13.1 and 13.2 corrected.
+     - text

@@ -2224,3 +2224,124 @@ Clock network power, workload, 133.33 MHz       26.08 mW               24.16 mW,
 Release 2.1's macro input figure was read on its database built again from
 its release commit, with the same script (``scripts/macro_inputs.tcl``,
 which ``make macro-inputs`` runs).
+
+13 Power
+========
+
+Release 2.3 lowers the chip's power at speed grade 133 with no change of
+function, pin, clock, mode or grade. Its measure is the core energy per
+1080p30 frame, and the scan outputs are quiet in operation.
+
+13.1 Core power
+---------------
+
+The sign-off power check runs the locked workload on the final netlist at
+the typical corner and gives the chip's power by group. Its macro group is
+too low by an order of magnitude. The kit's Liberty puts each macro's access
+energy on ``A_CLK`` under ``A_MEN & !A_WEN & A_REN`` (a read) and
+``A_MEN & A_WEN & !A_REN`` (a write), and the timer evaluates those
+conditions from each pin's static probability as if the pins were
+independent, which gives the product of two small duties in place of the
+access rate (``runs/power-account-1.rst``). The project therefore counts
+the accesses. ``make macro-access`` runs the workload on the RTL with a
+monitor bound to both macro kinds, counts each rising clock edge at which an
+access condition of the functional port (on ``A_CLK``) or of the test port
+(on ``A_BIST_CLK``) holds, and multiplies the counts by the energies that it
+reads from the kit's typical Liberty. Both clock pins share one net, and an
+edge counts for the port whose enables are high, so no access counts twice.
+The table gives those energies.
+
+==================================  =======  ========
+Macro                               Read pJ  Write pJ
+==================================  =======  ========
+``RM_IHPSG13_1P_512x64_c2_bm_bist``  68.897    80.016
+``RM_IHPSG13_1P_256x32_c2_bm_bist``  26.006    33.450
+==================================  =======  ========
+
+The counts are checked against the passes of section 4.1 and the word-0
+reads of section 5 for every macro and frame, so any other access shows as a
+mismatch. Core power is the command's chip power less its pad group, less its
+own access energy of the macros (each access condition at the product of the
+pins' duties, from the run's activity) and the entries below, plus the
+counted access energy over the same span. The macros' other pins and leakage
+stay in it. The pads' power follows the board load and the interface, and is
+given beside it.
+
+The configuration's ``[power] macro_mw`` entries add each kind's counted
+access power over the whole workload less the command's own figure for it,
+0.720 mW for each 512x64 and 0.202 mW for each 256x32 macro, so that the IR
+solve and the current density check carry the macros' mean current. The
+command counts the entries in its macro group and its total. One entry covers a kind, so
+the raw and fused macros share the mean of their counts. ``make
+power-account`` derives the entries again from each run and fails when the
+configuration's differ by more than 0.01 mW, and ``make clock-power`` and
+``make power-split`` add them to the instances' sum before comparing it
+with the command's total.
+
+13.2 Energy per frame
+---------------------
+
+The workload holds two frames of eight rows in about 31 line periods, so
+flush rows and blanking weigh far more in it than in a 1080p30 stream. Each
+class of line is therefore measured in a fixed window of one sensor line
+period of the workload (``signoff/windows``), which is the same for every
+release. A 1080p30 frame of 1,125 line periods of 29.630 us weights them by
+the counts in the table. A window lasts the workload's line period of
+26.135 us, so each line is priced as its window plus 3.495 us of blanking at
+the idle window's power. The core energy per frame is the sum over the
+classes, and the figure over the whole workload is given beside it.
+
+=====================  =====  ===============================================
+Class                  Lines  Window
+=====================  =====  ===============================================
+interior rows           1074  frame 1, pass 6 (input row 6, output row 2)
+border rows                2  frame 1, pass 4 (input row 4, output row 0)
+flush and extra lines      8  passes 1, 8 and 10 of frame 1, weighted 4, 2
+                              and 2
+idle blanking             41  one line period of blanking after frame 1,
+                              from 700,000 ns
+=====================  =====  ===============================================
+
+Release 2.2 uses 1.9067 mJ a frame (``runs/power-account-1.rst``). Release
+2.3 must use at most 90% of that, 1.7160 mJ, measured the same way.
+
+13.3 Measures
+-------------
+
+The table gives the changes of release 2.3 and the reason for each from the
+account of release 2.2.
+
+==========================================  =============================================
+Change                                      Reason
+==========================================  =============================================
+``scan_out`` gated by ``test_mode``         the pad of ``scan_out[4]`` followed a FIFO
+(``rmsc_scan_gate``)                        pointer bit and drew 5.21 mW
+read registers load after a read only       696 ungated registers that change in about 1%
+                                            of the cycles, and their leaf buffers
+observe registers load in test mode only    110 ungated registers that observe nothing in
+                                            operation
+compand stages load with a valid pixel      139 ungated registers, 99 of them quiet
+gate copies and leaf groups packed          1,656 gate cells for 6,150 registers and 337
+                                            leaf buffers for 1,244, fewer than four each
+                                            on average, and each a sink of the builder
+==========================================  =============================================
+
+Each scan output passes an ``sg13g2_and2_1`` whose other input is
+``test_mode``, placed beside the pad's buffer, so the pin holds 0 while
+``test_mode`` is 0 whatever register ends the chain. In both test modes the
+gate passes the chain, and its ``test_mode`` input stuck at 1 cannot be
+tested. The read register of each SRAM wrapper loads in the cycle after an
+edge that read through either port, the only edges on which ``A_DOUT``
+changes, so in operation its contents are those of the ungated register in
+every cycle. The functional read is taken from the wrapper's enable ahead of
+the ``test_mode`` gate, so that scan can test it.
+The observe registers hold in operation and load every capture in test
+mode. The compand stages hold their last pixel between valid pixels, and
+``out_pixel`` is read only with ``out_valid``. Each new enable becomes a
+clock gate in synthesis, modelled in the test view as the others are.
+
+The split of each clock gate into copies (section 7) now packs its registers
+from the westmost sink left: a copy takes the nearest registers that keep
+its group within 100 um, up to eight. Halving a group that spans more than
+100 um, as before, left 451 of release 2.2's 1,656 gate cells with one or
+two registers. The ungated registers' leaf groups are packed the same way.

@@ -17,12 +17,27 @@ proc sink_location {iterm} {
   return [list $x $y]
 }
 
-# Packs a list of {iterm x y} into groups of at most size sinks within span
-# (database units, half perimeter). Each group starts from the westmost sink
+# Splits a list of {iterm x y} in halves along its longer side until every
+# group holds at most size sinks within span (database units, half perimeter)
+proc halve_groups {sinks size span} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] == 1 || ([llength $sinks] <= $size && $width + $height <= $span)} {
+    return [list $sinks]
+  }
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $index $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [halve_groups [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+    [halve_groups [lrange $sorted $half end] $size $span]]
+}
+
+# Packs the same list greedily: each group starts from the westmost sink
 # left, then the southmost, and takes the nearest sinks left that keep it
-# within span. Halving the list instead, as before, left groups of three or
-# four on average, each with its own gate copy and buffer.
-proc pack_groups {sinks size span} {
+# within span
+proc nearest_groups {sinks size span} {
   set left [lsort -integer -index 2 $sinks]
   set left [lsort -integer -index 1 $left]
   set groups {}
@@ -68,6 +83,15 @@ proc pack_groups {sinks size span} {
     lappend groups $group
   }
   return $groups
+}
+
+# The fewer groups of the two. Halving alone left groups of three or four on
+# average, each with its own gate copy and buffer, and the greedy packing
+# alone can strand single sinks that halving would have paired.
+proc pack_groups {sinks size span} {
+  set packed [nearest_groups $sinks $size $span]
+  set halved [halve_groups $sinks $size $span]
+  return [expr {[llength $halved] < [llength $packed] ? $halved : $packed}]
 }
 
 proc place_at_centre {inst group} {

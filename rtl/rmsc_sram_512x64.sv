@@ -102,11 +102,13 @@ module rmsc_sram_512x64 (
 
   // A_DOUT changes only on an edge that reads, through either port, so the
   // read register loads only in the cycle after one. Its clock is then gated.
+  // The functional read is taken ahead of the test_mode gate, so that scan
+  // can test it; in test mode the port is idle and the load changes nothing.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_taken <= 1'b0;
     end else begin
-      read_taken <= bist_en ? bist_men & bist_ren : men & ~write;
+      read_taken <= bist_en ? bist_men & bist_ren : enable & ~write;
     end
   end
 

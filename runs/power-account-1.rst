@@ -44,8 +44,9 @@ builder buffers above the gates, CORE_CLK    11.834   690 ``sg13g2_buf_8``, cloc
 ``oclk`` pad                                  7.034   the forwarded clock into 10 pF
 ``scan_out[4]`` pad                           5.205   follows ``u_capture/write_binary[0]_reg``
 clock gate copies, CORE_CLK                   4.623   1,323 copies, each clock pin on every edge
-SRAM read registers and their leaves         ~7.6     696 ungated registers, 3.49 mW, and their
-                                                      leaf buffers and trims
+SRAM wrappers' ungated registers             ~6.8     696 registers, 3.49 mW: 576 read registers,
+                                                      110 observe registers and 10 more; and their
+                                                      leaf buffers and trims, ~3.3 mW
 ``u_output/u_fifo``                           5.181   1,746 gated registers, 4.50 mW of it clock
 ``u_config``                                  3.756   1,122 gated registers, 3.13 mW of it clock
 leaf trim buffers                             1.882   852 ``sg13g2_buf_1``
@@ -56,9 +57,9 @@ spare registers                               0.994   104 registers, clocked eve
 
 Of the 7,243 CORE_CLK registers, 5,999 sit behind a clock gate and draw
 1.32 uW each on average, and 1,244 sit behind a plain leaf buffer and draw
-5.52 uW each. Of the ungated ones, 696 are the SRAM wrappers' read registers,
-139 the compand stages, 110 the observe registers of release 2.2 and 104
-the spare registers. 925 of the 1,244 change their output in fewer than 1%
+5.52 uW each. Of the ungated ones, 696 are in the SRAM wrappers (576 read
+registers, 110 observe registers of release 2.2 and 10 more), 139 are the
+compand stages and 104 the spare registers. 925 of the 1,244 change their output in fewer than 1%
 of the cycles.
 
 2 Macros
@@ -93,7 +94,7 @@ over the workload, so they are no lever; specification 5 now states them, and
 the script's model counts them.
 
 The ten macros draw 6.747 mW over the workload and 12.541 mW in an interior
-line period, where the command gives 0.858 mW and 2.478 mW. The cause is the
+line period, where the command gives 0.858 mW and 2.477 mW. The cause is the
 evaluation of the Liberty's ``when`` conditions. The access energy sits on
 ``A_CLK`` under ``A_MEN & !A_WEN & A_REN`` and ``A_MEN & A_WEN & !A_REN``,
 and the timer takes each pin's static probability as independent, so a read
@@ -112,38 +113,48 @@ timer, every pin, as in the sign-off table        119.805
 =============================================  ==========
 
 The timer's figure equals the product of the duties to 5e-7 and is 12.1
-times below the counted accesses (1/P(``A_MEN``) is 12.8). ``u_fused0``
-gives 78.030 uW against 840.281 uW.
+times below the counted accesses (1/P(``A_MEN``) is 12.8). About 3.5 uW of
+it comes from the conditions with ``A_MEN`` low and ``A_REN`` or ``A_WEN``
+high (0.354 pJ and 0.554 pJ), which the product of the duties gives a
+probability although the design never makes them. ``u_fused0`` gives
+78.030 uW against 840.281 uW.
 
 3 Core power per frame
 ======================
 
-Core power is the command's chip power less its pad and macro groups, plus
-each macro's counted access energy over the same span. The workload is two
-frames of eight rows in about 31 line periods, so flush rows and blanking
-weigh far more than at 1080p30. Six fixed windows of one sensor line period
-each (``signoff/windows``, the same times for every release) give the core
-power of each kind of line, and a 1080p30 frame weights them by its line
-counts: 1,074 interior rows, 2 border rows, 4 extra lines before the first
-output row, 4 flush rows (2 interior, 2 border) and 41 lines of idle
-blanking, 1,125 lines of 29.630 us. The table gives release 2.2's figures
-in mW.
+Core power is the command's chip power less its pad group, less its own
+access energy of the macros (each ``A_CLK`` condition at the product of the
+pins' duties, from the run's activity) and any ``[power] macro_mw`` entries,
+plus each macro's counted access energy over the same span. The macros'
+other pins and leakage stay in it. The workload is two frames of eight rows
+in about 31 line periods, so flush rows and blanking weigh far more than at
+1080p30. Six fixed windows of one sensor line period each
+(``signoff/windows``, the same times for every release) give the core power
+of each kind of line. A 1080p30 frame has 1,125 lines of 29.630 us: 1,074
+interior rows, 2 border rows, 4 extra lines before the first output row, 4
+flush rows (2 interior, 2 border) and 41 lines of idle blanking. A window
+lasts the workload's line period of 26.135 us, so each line is priced as its
+window plus 3.495 us of blanking at the idle window's power. The table gives
+release 2.2's figures in mW.
 
-==============  ==========  ==========  ======  ======  ======  =======  ======  ======
-Span               From ns       To ns    Chip    Pads  Macros  Counted   Clock    Core
-==============  ==========  ==========  ======  ======  ======  =======  ======  ======
-whole workload       0.000  812534.895  58.045  14.652   0.858    6.747  24.160  49.282
-interior        471785.865  497920.405  67.614  17.850   2.477   12.541  25.489  59.828
-border          419516.783  445651.324  69.014  19.152   2.463   12.541  25.489  59.940
-extra           341113.161  367247.702  55.431  12.295   1.153    6.010  23.974  47.993
-flush           524054.946  550189.487  67.826  17.630   2.300   11.365  25.492  59.260
-flush_border    576324.028  602458.568  67.637  21.176   1.108    5.072  24.109  50.425
-idle            700000.000  726134.541  53.318  12.286   0.372    0.000  22.529  40.660
-==============  ==========  ==========  ======  ======  ======  =======  ======  ======
+==============  ==========  ==========  ======  ======  ======  ============  =======  ======  ======
+Span               From ns       To ns    Chip    Pads  Macros  Access, tool  Counted   Clock    Core
+==============  ==========  ==========  ======  ======  ======  ============  =======  ======  ======
+whole workload       0.000  812534.895  58.045  14.652   0.858         0.586    6.747  24.160  49.554
+interior        471785.865  497920.405  67.614  17.850   2.477         2.188   12.541  25.489  60.117
+border          419516.783  445651.324  69.014  19.152   2.463         2.188   12.541  25.489  60.214
+extra           341113.161  367247.702  55.431  12.295   1.153         0.921    6.010  23.974  48.225
+flush           524054.946  550189.487  67.826  17.630   2.300         1.831   11.365  25.492  59.730
+flush_border    576324.028  602458.568  67.637  21.176   1.108         0.720    5.072  24.109  50.813
+idle            700000.000  726134.541  53.318  12.286   0.372         0.000    0.000  22.529  41.032
+==============  ==========  ==========  ======  ======  ======  ============  =======  ======  ======
 
-Core energy per 1080p30 frame is 1.9690 mJ (59.07 mW on average), 96.7% of
-it in the interior rows. The target of release 2.3 is therefore at most
-1.7721 mJ, about 5.9 mW less core power in an interior row.
+Core energy per 1080p30 frame is 1.9067 mJ (57.20 mW on average), 96.6% of
+it in the interior rows. The interior line's counted macro energy,
+12.541 mW over 26.135 us, is 327.75 nJ, the accesses of one line at their
+energies. The target of release 2.3 is therefore at most 1.7160 mJ. If only
+the interior rows improved, they would need about 6.8 mW less in their
+window.
 
 4 Levers
 ========
@@ -163,7 +174,7 @@ SRAM read registers load only after a read      696 ungated registers, 3.49 mW, 
 observe registers load only in test mode        110 ungated registers, about 0.55 mW, which
                                                 observe nothing in operation
 compand stages load only with a valid pixel     139 ungated registers, 0.74 mW, 99 of them quiet
-gate copies packed to eight registers           1,604 gate cells for 6,150 gated registers, 3.8 on
+gate copies packed to eight registers           1,656 gate cells for 6,150 gated registers, 3.7 on
                                                 average: 451 copies hold one or two registers
                                                 because the split halves a group that spans more
                                                 than 100 um; each copy is a sink of the builder

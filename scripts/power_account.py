@@ -91,14 +91,25 @@ def counted_mw(events, energies, span):
     return sum(row["energy_nj"] for row in rows.values()) / (span[1] - span[0]) * 1000.0, rows
 
 
-def core_row(name, values, counted, entries_mw):
-    # The command's macro group holds its own figure and any macro_mw entries
+def access_share(folder, events, energies, names):
+    """The command's own A_CLK access power of all macros in a run: each
+    condition's energy at the product of the pins' duties."""
+    signoff = macro_access.SignOff(Path(folder).resolve(), list(names.values()))
+    return sum(energies[events.cells[where]].product_mw(signoff.activity[name]) for where, name in names.items())
+
+
+def core_row(name, values, counted, entries_mw, share_mw):
+    # The command's macro group holds its own figure, of which share_mw is
+    # the access energy at the product of the duties, and the macro_mw
+    # entries. Both are replaced by the counted access energy; the macros'
+    # other pins and leakage stay in core power.
     chip = values["power_mw"]
     pad = values["pad_power_mw"]
     macro = values["macro_power_mw"]
-    core = chip - pad - macro + counted
-    return {"name": name, "chip": chip, "pad": pad, "macro_tool": macro - entries_mw, "entries": entries_mw,
-            "counted": counted, "clock": values["clock_power_mw"], "core": core, "chip_counted": core + pad}
+    core = chip - pad - entries_mw - share_mw + counted
+    return {"name": name, "chip": chip, "pad": pad, "macro_tool": macro - entries_mw, "share": share_mw,
+            "entries": entries_mw, "counted": counted, "clock": values["clock_power_mw"], "core": core,
+            "chip_counted": core + pad}
 
 
 def table(header, rows, align):
@@ -147,12 +158,13 @@ def main():
             raise AccountError(f"the event file ends at {events.end_ns:.3f} ns and the sign-off workload at "
                                f"{whole['workload_ns']:.3f} ns: not the same run")
         counted, macro_rows = counted_mw(events, energies, span)
-        rows = [core_row("whole workload", whole, counted, entries_mw)]
+        names = {where: macro_access.chip_name(where, events.top) for where in events.cells}
+        rows = [core_row("whole workload", whole, counted, entries_mw,
+                         access_share(args.signoff, events, energies, names))]
 
         # Entries for the IR solve: each kind's counted power less the
         # command's own A_CLK figure, the product of the pins' duties
-        names = {where: macro_access.chip_name(where, events.top) for where in events.cells}
-        signoff = macro_access.SignOff(Path(args.signoff), list(names.values()))
+        signoff = macro_access.SignOff(Path(args.signoff).resolve(), list(names.values()))
         derived = {}
         for where, row in macro_rows.items():
             cell = events.cells[where]
@@ -183,7 +195,8 @@ def main():
             window = window_span(config)
             values = figures(folders[name])
             window_mw, _ = counted_mw(events, energies, window)
-            row = core_row(name, values, window_mw, entries_mw)
+            row = core_row(name, values, window_mw, entries_mw,
+                           access_share(folders[name], events, energies, names))
             row["span"] = window
             window_rows[name] = row
         total_lines = sum(LINE_COUNTS.values())
@@ -197,8 +210,8 @@ def main():
         out = Path(args.out)
         out.parent.mkdir(parents=True, exist_ok=True)
         with open(out.with_suffix(".tsv"), "w") as handle:
-            handle.write("item\tchip_mw\tpad_mw\tmacro_tool_mw\tmacro_entries_mw\tmacro_counted_mw\tclock_mw\tcore_mw\n")
-            handle.write(f"{row['name']}\t{row['chip']:.4f}\t{row['pad']:.4f}\t{row['macro_tool']:.4f}\t"
+            handle.write("item\tchip_mw\tpad_mw\tmacro_tool_mw\tmacro_access_tool_mw\tmacro_entries_mw\tmacro_counted_mw\tclock_mw\tcore_mw\n")
+            handle.write(f"{row['name']}\t{row['chip']:.4f}\t{row['pad']:.4f}\t{row['macro_tool']:.4f}\t{row['share']:.4f}\t"
                          f"{row['entries']:.4f}\t{row['counted']:.4f}\t{row['clock']:.4f}\t{row['core']:.4f}\n")
         text = (f"Whole workload of {args.signoff} ({args.label}): chip {row['chip']:.3f} mW, pads {row['pad']:.3f} mW, "
                 f"macros {row['macro_tool']:.3f} mW by the command and {row['counted']:.3f} mW counted, clock "
@@ -208,32 +221,49 @@ def main():
         print(text)
         return 0
 
-    # Energy per frame by class
+    # Energy per frame by class. A window is one line period of the workload,
+    # shorter than a 1080p30 line, and the rest of each line is blanking at
+    # the idle window's power.
     line_seconds = FRAME_SECONDS / FRAME_LINES
+    idle = window_rows["idle"]
+
+    def line_energy(name, key):
+        row = window_rows[name]
+        window_seconds = (row["span"][1] - row["span"][0]) * 1e-9
+        if window_seconds > line_seconds:
+            raise AccountError(f"the {name} window is longer than a 1080p30 line")
+        if name == "idle":
+            return row[key] * line_seconds
+        return row[key] * window_seconds + idle[key] * (line_seconds - window_seconds)
+
     class_rows = []
     frame_mj = 0.0
     frame_chip_mj = 0.0
-    for label, names in CLASSES:
-        lines = sum(LINE_COUNTS[name] for name in names)
-        energy = sum(LINE_COUNTS[name] * window_rows[name]["core"] for name in names) * line_seconds
-        chip = sum(LINE_COUNTS[name] * window_rows[name]["chip_counted"] for name in names) * line_seconds
-        frame_mj += energy
-        frame_chip_mj += chip
-        class_rows.append((label, lines, energy * 1000.0 / lines / line_seconds / 1000.0, energy))
+    try:
+        for label, names in CLASSES:
+            lines = sum(LINE_COUNTS[name] for name in names)
+            energy = sum(LINE_COUNTS[name] * line_energy(name, "core") for name in names)
+            chip = sum(LINE_COUNTS[name] * line_energy(name, "chip_counted") for name in names)
+            frame_mj += energy
+            frame_chip_mj += chip
+            class_rows.append((label, lines, energy / lines / line_seconds, energy))
+    except AccountError as error:
+        print(f"power_account: FAIL: {error}")
+        return 1
     whole_row = rows[0]
 
     out = Path(args.out)
     out.parent.mkdir(parents=True, exist_ok=True)
     tsv = out.with_suffix(".tsv")
     with open(tsv, "w") as handle:
-        handle.write("item\tchip_mw\tpad_mw\tmacro_tool_mw\tmacro_entries_mw\tmacro_counted_mw\tclock_mw\tcore_mw\n")
+        handle.write("item\tchip_mw\tpad_mw\tmacro_tool_mw\tmacro_access_tool_mw\tmacro_entries_mw\tmacro_counted_mw\tclock_mw\tcore_mw\n")
         for row in rows + [window_rows[name] for name in LINE_COUNTS]:
-            handle.write(f"{row['name']}\t{row['chip']:.4f}\t{row['pad']:.4f}\t{row['macro_tool']:.4f}\t"
+            handle.write(f"{row['name']}\t{row['chip']:.4f}\t{row['pad']:.4f}\t{row['macro_tool']:.4f}\t{row['share']:.4f}\t"
                          f"{row['entries']:.4f}\t{row['counted']:.4f}\t{row['clock']:.4f}\t{row['core']:.4f}\n")
         for label, lines, power, energy in class_rows:
-            handle.write(f"class {label}\t\t\t\t\t\t\t{power:.4f}\n")
-        handle.write(f"frame_core_mj\t\t\t\t\t\t\t{frame_mj:.6f}\n")
-        handle.write(f"frame_chip_mj\t\t\t\t\t\t\t{frame_chip_mj:.6f}\n")
+            handle.write(f"class {label}\t\t\t\t\t\t\t\t{power:.4f}\n")
+        handle.write(f"frame_core_mj\t\t\t\t\t\t\t\t{frame_mj:.6f}\n")
+        handle.write(f"frame_chip_mj\t\t\t\t\t\t\t\t{frame_chip_mj:.6f}\n")
 
     previous = {}
     if args.against:
@@ -252,10 +282,12 @@ def main():
     text.append("This report is generated by ``scripts/power_account.py`` and must not be edited by hand. "
                 f"Sign-off folder {args.signoff}, {args.label}.")
     text.append("")
-    text.append("Core power is the sign-off chip power less its pad and macro groups, plus each macro's "
-                "access energy counted in the workload (``make macro-access``) over the same span. "
-                "The macro group holds the command's own figure and the ``[power] macro_mw`` entries "
-                f"of the configuration, {entries_mw:.3f} mW in all. Powers are in mW at the typical corner.")
+    text.append("Core power is the sign-off chip power less its pad group, less the command's own access "
+                "energy of the macros (each ``A_CLK`` condition at the product of the pins' duties, from the "
+                "run's activity) and the ``[power] macro_mw`` entries of the configuration "
+                f"({entries_mw:.3f} mW in all), plus each macro's access energy counted in the workload "
+                "(``make macro-access``) over the same span. The macros' other pins and leakage stay in it. "
+                "Powers are in mW at the typical corner.")
     text.append("")
     text.append("The entries for the IR solve that this run's count gives, each kind's counted power less "
                 "the command's own figure for its accesses (the product of the pins' duties), are "
@@ -266,19 +298,22 @@ def main():
     text.append("")
     text.append("The table gives each span of the workload.")
     text.append("")
-    header = ["Span", "From ns", "To ns", "Chip", "Pads", "Macros, tool", "Entries", "Macros, counted",
+    header = ["Span", "From ns", "To ns", "Chip", "Pads", "Macros", "Access, tool", "Entries", "Counted",
               "Clock", "Core"]
     lines = []
     for row in rows + [window_rows[name] for name in LINE_COUNTS]:
         span = row.get("span", (0.0, whole["workload_ns"]))
         lines.append([row["name"], f"{span[0]:.3f}", f"{span[1]:.3f}", f"{row['chip']:.3f}", f"{row['pad']:.3f}",
-                      f"{row['macro_tool']:.3f}", f"{row['entries']:.3f}", f"{row['counted']:.3f}",
+                      f"{row['macro_tool']:.3f}", f"{row['share']:.3f}", f"{row['entries']:.3f}",
+                      f"{row['counted']:.3f}",
                       f"{row['clock']:.3f}", f"{row['core']:.3f}"])
-    text.append(table(header, lines, "lrrrrrrrrr"))
+    text.append(table(header, lines, "lrrrrrrrrrr"))
     text.append("")
-    text.append(f"A 1080p30 frame is {FRAME_LINES} line periods of {line_seconds * 1e6:.3f} us. Each class "
-                "takes the core power of its windows, weighted by its line counts, which the table gives "
-                "with the energy per frame.")
+    text.append(f"A 1080p30 frame is {FRAME_LINES} line periods of {line_seconds * 1e6:.3f} us. A window is "
+                "one line period of the workload, at the grade's sensor clock, and the rest of each 1080p30 "
+                "line is blanking at the idle window's power. Each class takes the energy of its lines so "
+                "made, weighted by its line counts, which the table gives with the mean core power of the "
+                "class and its energy per frame.")
     text.append("")
     header = ["Class", "Lines", "Core mW", "Energy mJ"]
     lines = [[label, str(count), f"{power:.3f}", f"{energy:.4f}"] for label, count, power, energy in class_rows]

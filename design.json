@@ -70,14 +70,14 @@
       "+test=latency +ppm=200 +seed=1 +second_ppm=-200 +second_seed=2 +cases=tests/cases/release_1_4",
       "+test=packets +cases=tests/cases/release_1_4",
       "+test=images +cases=tests/cases/release_1_4",
-      "+test=resets +seed=1 +cases=tests/cases/release_1_4",
-      "+test=resets +seed=2 +cases=tests/cases/release_1_4",
+      "+test=resets +seed=1 +second_seed=2 +cases=tests/cases/release_1_4",
       "+test=resets +seed=3 +cases=tests/cases/release_1_4",
       "+test=testmode +cases=tests/cases/release_1_4",
       "+test=deferred +cases=tests/cases/release_1_4",
       "+test=pairs +ppm=200 +seed=1 +cases=tests/cases/release_1_5",
       "+test=band +ppm=-200 +seed=2 +cases=tests/cases/release_1_5",
-      "+test=memtest +cases=tests/cases/release_2_1"
+      "+test=memtest +cases=tests/cases/release_2_1",
+      "+test=fill +cases=tests/cases/release_2_3"
     ]
   },
   "spec": "doc/spec.rst",

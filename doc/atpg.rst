@@ -44,6 +44,8 @@ Cell                                           In the view
 ``sg13g2_slgcp_1``                             enable of its registers' capture
 ``RM_IHPSG13_*``                               black box: outputs unknown, inputs not observed
 ``sg13g2_IOPadIn``, ``sg13g2_IOPadOut*``       buffer between pin and core
+test-mode gate ahead of each ``scan_out`` pad  outside the view, which observes no scan output
+                                               in capture (section 4 gives the chain trace)
 tie cells                                      constants
 fill, decap, tap, antenna, corner, bond pads   removed
 supply pads                                    removed
@@ -166,9 +168,19 @@ registers and ``pclk_rst_n`` 67, and none is unknown.
 
 The chains are traced from each ``scan_in`` pad through buffers and ``SCD``
 pins to the matching ``scan_out`` pad with ``test_mode`` and ``scan_en`` at 1.
-The trace stops with an error on a break, a fork, an inversion, a register
-whose ``SCE`` or ``RESET_B`` is not high in shift, a closed clock gate, a
-register of the other clock, and a register on no chain.
+Since release 2.3 a test-mode gate (``g_scan[i].u_gate``) stands between a
+chain's last register and its pad, an ``sg13g2_and2_1`` of the chain end and
+``test_mode`` that holds the pin at 0 in operation. The trace follows a cell
+only where the shift values leave it one input that passes, so it passes
+the gate with ``test_mode`` at 1 and stops at a gate whose other input is a
+functional net (``tests/cases/bad_atpg_scan_gate.tcl``). The trace stops
+with an error on a break, a fork, an inversion, a register whose ``SCE`` or
+``RESET_B`` is not high in shift, a closed clock gate, a register of the
+other clock, and a register on no chain. The pattern simulation and the
+coverage accounting trace the chains again by their own rules. They accept
+buffers and delay cells between the registers and, between the last
+register and the pad, only an AND whose other input comes from the
+``test_mode`` pad through buffers.
 
 5 Pattern file
 ==============
@@ -178,7 +190,10 @@ convention (STIL 1.0, 25 MHz, strobe at 15 ns, pulse from 20 to 30 ns). It
 holds the chain test, the CORE_CLK patterns ``core_N``, the PCLK_IN patterns
 ``pclk_N`` and the two reset patterns, each load overlapping the previous
 unload. ``check_stil.py`` reads the file back through its own ``ScanCells``
-and compares every load, unload and capture with the simulation.
+and compares every load, unload and capture with the simulation. It also
+checks that ``load_unload`` sets ``test_mode`` to 1 before its shift and
+keeps it there, since each scan output's test-mode gate passes the chain
+only then (``tests/cases/bad_pattern_stil_test_mode.sed``).
 ``build/patterns/summary.txt`` gives the run's figures, which the table
 repeats.
 
@@ -256,6 +271,13 @@ hold buffers between the observe taps and the macro pins). Those held by ``scan_
 are on the scan-enable tree and the clock gates' test enables: in shift they
 turn a register to its functional input, which the three-valued chain test,
 starting unknown, cannot show soundly for a cell that many registers share.
+
+The test-mode gates that release 2.3 puts ahead of the scan outputs add six
+faults each, which no capture reaches. Their chain input and output stuck at
+either value and their ``test_mode`` input stuck at 0 fail the chain test
+(DC). Their ``test_mode`` input stuck at 1, like the same fault on a buffer
+that feeds only the gates, changes nothing while ``test_mode`` is 1, so it
+is ATPG-untestable, held by ``test_mode``.
 
 7 Limits
 ========

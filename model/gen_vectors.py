@@ -1148,6 +1148,42 @@ def run_memtest(release):
 
 
 # ----------------------------------------------------------------------------
+# Output FIFO
+# ----------------------------------------------------------------------------
+
+# Top of the FIFO's LINE_DELAY window (design specification, section 4.4)
+FILL_DELAY = 239
+
+
+def run_fill(release):
+    """Rows at the top of the LINE_DELAY window, where the output FIFO holds
+    126 to 128 pixels as a row starts to leave."""
+    rng = random.Random(111)
+    run = Run("fill", release)
+
+    def frame(width, height, period):
+        scene = natural_scene(width, height, rng, peak=40000, blobs=4)
+        return add_frame(run, scene_to_raw(scene, 0x80, rng), period)
+
+    run.idle(40)
+    run.packet(packet(window(1920, 8) + [(0x006, FILL_DELAY)]))
+    run.idle(30)
+
+    # Full-width rows, each from write pointer 0
+    start = frame(1920, 8, 2200)
+    run.idle_until(start)
+
+    # Rows of 260 pixels start four entries apart (2 x 128 + 4), so over 32
+    # rows the fill of about 128 starts from every fourth entry of the FIFO
+    run.packet(packet(window(260, 32)))
+    run.idle(24)
+    start = frame(260, 32, 300)
+    run.idle_until(start + 300)
+    run.flush()
+    return run
+
+
+# ----------------------------------------------------------------------------
 # Negative case
 # ----------------------------------------------------------------------------
 
@@ -1186,7 +1222,8 @@ def negative_band(good):
 # Vector sets by release and their folders under --out. Release 1.3's set
 # stays where its bench reads it, release 1.4's holds every run again, and
 # release 1.5's only the runs of the frame-start rule, with 1.4's model.
-# Release 2.1's holds the memory self-test.
+# Release 2.1's holds the memory self-test, and release 2.3's the output
+# FIFO at the top of its LINE_DELAY window.
 BASE_RUNS = {"workload": run_workload, "latency": run_latency, "images": run_images,
              "packets": run_packets, "resets": run_resets}
 RELEASE_SETS = (
@@ -1194,6 +1231,7 @@ RELEASE_SETS = (
     ("1.4", "release_1_4", dict(BASE_RUNS, deferred=run_deferred)),
     ("1.4", "release_1_5", {"pairs": run_pairs, "band": run_band}),
     ("2.1", "release_2_1", {"memtest": run_memtest}),
+    ("2.1", "release_2_3", {"fill": run_fill}),
 )
 
 

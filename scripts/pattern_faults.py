@@ -16,8 +16,8 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 from scan_shift import SimError, cell_models
-from pattern_sim import (Netlist, Patterns, Stil, Vectors, cells_include, check_chains, compare,
-                         compile_bench, run_bench, verilog_name)
+from pattern_sim import (TEST_GATE, Netlist, Patterns, Stil, Vectors, cells_include, check_chains, compare,
+                         compile_bench, run_bench, test_gate_data, verilog_name)
 
 HEADER = ["instance", "cell", "pin", "stuck", "class", "pattern"]
 CLASSES = {"DT", "DC", "UT", "AU", "UD", "AB", "NC"}
@@ -188,7 +188,11 @@ def observe_points(netlist):
 
 
 def shift_path(netlist, patterns):
-    """Pins that every unload passes through: chain buffers, pads, Q and SCD."""
+    """Pins that every unload passes through: chain buffers, pads, Q and SCD.
+
+    A scan output's test-mode gate is on the path with both inputs, and the
+    walk goes on from its chain input.
+    """
     pins = set()
     for chain in patterns.chains:
         for cell in chain["cells"]:
@@ -204,7 +208,10 @@ def shift_path(netlist, patterns):
                 pins |= {(instance, pin) for pin in connections}
                 if cell.startswith("sg13g2_IOPadIn"):
                     break
-                net = netlist.net(instance, "A" if "A" in connections else "c2p")
+                if TEST_GATE.match(cell):
+                    net = test_gate_data(netlist, instance)
+                else:
+                    net = netlist.net(instance, "A" if "A" in connections else "c2p")
     return pins
 
 

@@ -24,6 +24,7 @@ OUTPUTS = ["oclk"] + [f"ser_data[{bit}]" for bit in range(12)] + ["ser_lv", "ser
 CLOCKS = ["core_clk", "pclk_in"]
 CONTROLS = ["scan_en", "test_mode", "rst_n", "pclk_rst_n"]
 BENCH = Path("tb/pattern_sim_tb.sv")
+TEST_GATE = re.compile(r"sg13g2_and2_\d+$")
 
 
 # ============================================================================
@@ -170,11 +171,49 @@ def kit_directions(netlist_text):
     return directions
 
 
+def buffered_source(netlist, net):
+    """Net ahead of the buffers and delay cells that drive a net."""
+    seen = set()
+    while True:
+        driver = netlist.driver(net)
+        if driver is None or driver[0] in seen or not re.match(r"sg13g2_(buf|dlygate)", netlist.cell(driver[0])):
+            return net
+        seen.add(driver[0])
+        net = netlist.net(driver[0], "A")
+
+
+def from_test_mode(netlist, net):
+    """Whether a net is the test_mode pad's output through buffers only."""
+    driver = netlist.driver(buffered_source(netlist, net))
+    return driver is not None and netlist.cell(driver[0]).startswith("sg13g2_IOPadIn") \
+        and netlist.net(driver[0], "pad") == "test_mode"
+
+
+def test_gate_data(netlist, name):
+    """Chain input of a scan output's test-mode gate, or None if the gate is not one.
+
+    The gate is a two-input AND with one input from the test_mode pad, which
+    is 1 in shift, so the other input passes.
+    """
+    if not TEST_GATE.match(netlist.cell(name)):
+        return None
+    inputs = [netlist.net(name, pin) for pin in ("A", "B")]
+    gated = [net for net in inputs if net is not None and from_test_mode(netlist, net)]
+    if None in inputs or len(gated) != 1:
+        return None
+    return inputs[1 - inputs.index(gated[0])]
+
+
 def trace_chain(netlist, scan_in, scan_out):
-    """Registers of one chain from scan-in to scan-out, traced through the netlist."""
+    """Registers of one chain from scan-in to scan-out, traced through the netlist.
+
+    Only buffers, delay cells and the pads stand between the registers, and
+    between the last register and the scan-out pad one test-mode gate may.
+    """
     cells = []
     net = scan_out
     seen = set()
+    gate = None
     while True:
         driver = netlist.driver(net)
         if driver is None:
@@ -193,6 +232,11 @@ def trace_chain(netlist, scan_in, scan_out):
             net = netlist.net(name, "SCD")
         elif re.match(r"sg13g2_(buf|dlygate)", cell) or cell.startswith("sg13g2_IOPadOut"):
             net = netlist.net(name, "A" if "A" in netlist.instances[name][1] else "c2p")
+        elif TEST_GATE.match(cell) and not cells and gate is None:
+            net = test_gate_data(netlist, name)
+            if net is None:
+                raise SimError(f"chain {scan_out}: shift path through {cell} {name}, not gated by test_mode")
+            gate = name
         else:
             raise SimError(f"chain {scan_out}: shift path through {cell} {name}")
     return cells[::-1]

@@ -19,6 +19,8 @@ ASSERT_NS = 50.0
 NAMES = [f"ser_data[{bit}]" for bit in range(12)] + ["oclk", "ser_lv", "ser_fv"] + \
         [f"scan_out[{chain}]" for chain in range(5)]
 CONTROL = ["oclk", "ser_lv", "ser_fv"]
+# Gated with test_mode ahead of their pads, so low from power-up in operation
+HELD_LOW = [f"scan_out[{chain}]" for chain in range(5)]
 
 
 def reset_length(interface):
@@ -99,6 +101,11 @@ def main():
             ok = signal["unknown_events"] == 0
             if name != "oclk":
                 ok = ok and signal["rises"] == 0
+            result = "PASS" if ok else "FAIL"
+            failed |= not ok
+        elif name in HELD_LOW:
+            ok = 0 <= signal["known_from"] < times["assert"] and signal["unknown_events"] == 0 \
+                and signal["rises"] == 0
             result = "PASS" if ok else "FAIL"
             failed |= not ok
         lines.append(f"{name:<12} {known_text(signal['known_from']):>10} {int(signal['unknown_events']):>10} "

@@ -35,6 +35,13 @@ def read_stil(path):
             raise CheckError(f"chain{match[1]} lists {len(cells)} cells for ScanLength {length}")
         chains.append({"length": length, "scan_in": scan_in, "scan_out": scan_out, "cells": cells})
 
+    # Each scan output passes its chain through a gate with test_mode, so a
+    # load that left test_mode low would unload zeros
+    procedures = text[text.index("\nProcedures {"):text.index('Pattern "_pattern_"')]
+    load = re.search(r'"load_unload" \{(.*?)Shift \{(.*?)\n  \}', procedures, re.S)
+    if not load or re.findall(r'"test_mode"=(\w+);', load[1]) != ["1"] or "test_mode" in load[2]:
+        raise CheckError("load_unload does not hold test_mode at 1 from before its shift")
+
     pattern = text[text.index('Pattern "_pattern_"'):]
     calls = []
     for match in re.finditer(r'(?:"(\w+)": )?Call "(\w+)"(?: \{(.*?)\})?;?\n', pattern, re.S):

@@ -1116,6 +1116,27 @@ def is_buffer(element):
     return element.kind == "comb" and len(element.inputs) == 1 and element.cell.function.table == 0b10
 
 
+def is_and2(element):
+    return element.kind == "comb" and len(element.inputs) == 2 and element.cell.function.table == 0b1000
+
+
+def past_test_gate(design, net):
+    """Chain input of a scan output's test-mode gate that drives a net, else the net.
+
+    The gate is a two-input AND with one input from the test_mode pin
+    through buffers, which is 1 in shift, so the other input passes.
+    """
+    driver = design.driver.get(net)
+    if not driver or driver[0] != "element" or not is_and2(design.elements[driver[1]]):
+        return net
+    test_mode = design.net_index.get("test_mode")
+    inputs = design.elements[driver[1]].inputs
+    gated = [position for position, source in enumerate(inputs) if trace_back(design, source) == test_mode]
+    if len(gated) != 1:
+        return net
+    return trace_back(design, inputs[1 - gated[0]])
+
+
 def trace_back(design, net):
     """Source net of a net through buffers."""
     for _ in range(10000):
@@ -1191,7 +1212,8 @@ class Structure:
                 raise CoverageError(f"chain {name}: cell {position} "
                                     f"({design.netlist.instances[cell.instance].name}) is not fed by {expected_name}")
         out_net = design.net_index.get(chain["out"])
-        if out_net is None or trace_back(design, out_net) != design.elements[elements[-1]].output:
+        if out_net is None or past_test_gate(design, trace_back(design, out_net)) != \
+                design.elements[elements[-1]].output:
             raise CoverageError(f"chain {name}: {chain['out']} is not fed by its last cell")
 
     def seq_mode(self, site):

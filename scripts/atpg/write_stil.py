@@ -70,6 +70,7 @@ def header(design, generated, simulated, chains, netlist):
         f"  Ann {{* generator {versions}, seed {generated['seed']}, {generated['threads']} threads *}}",
         "  Ann {* expected values: three-valued good machine, SRAM macro outputs and scan_in unknown in capture *}",
         "  Ann {* scan_out X: register loaded from an SRAM output or padding beyond the chain *}",
+        "  Ann {* each scan_out passes its chain through a gate with test_mode, which load_unload sets to 1 before its shift *}",
         "  Ann {* outputs are strobed only in the shift vectors and the first capture vector; every other vector sets them to X *}",
         "}",
         "",

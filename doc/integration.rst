@@ -183,12 +183,16 @@ A tester runs the file as follows:
 4. Run the memory self-test below and check ``oclk`` apart, since the
    patterns reach neither.
 
-In functional operation each ``scan_out`` pin follows the last register of
-its chain. In release 2.2 ``scan_out[4]`` follows a bit of the capture
-FIFO's write pointer and changes with every sensor word, which draws
-5.2 mW into a 10 pF board load (``runs/full-36.rst``, section 5): leave the
-scan outputs open or lightly loaded on the module's board, and give them a
-series resistor where they run to a test connector.
+From release 2.3 on, each ``scan_out`` pin passes a gate with ``test_mode``
+ahead of its pad and holds 0 while ``test_mode`` is 0, so the scan outputs
+draw no power in functional operation whatever their board load. They
+switch only in the two test modes, at the tester's 25 MHz, and a 10 pF load
+there is within the pad's delay tables. In release 2.2 each pin followed the
+last register of its chain, and ``scan_out[4]`` followed a bit of the
+capture FIFO's write pointer and drew 5.2 mW into a 10 pF board load
+(``runs/full-36.rst``, section 5); on boards that also take release 2.2,
+leave the scan outputs open or lightly loaded, with a series resistor where
+they run to a test connector.
 
 Release 2.1 adds a self-test of the ten line-buffer SRAM macros (interface
 datasheet, section 9). It runs in functional mode at the grade's clocks, and
@@ -379,8 +383,9 @@ speed grade 133 margins             the SRAM read at +0.113 ns, hold at
 test coverage                       96.99% of stuck-at faults against the
                                     98% target; ``oclk`` and the macros
                                     are tested apart (section 5)
-``scan_out[4]``                     toggles in functional operation: keep
-                                    its board load light (section 5)
+``scan_out[4]``                     toggles in functional operation in
+                                    release 2.2 only; held at 0 from
+                                    release 2.3 on (section 5)
 clock pairing                       PCLK_IN and CORE_CLK must be paired as
                                     the interface datasheet's section 3.1
                                     gives them

@@ -41,7 +41,7 @@ Pin                 Dir   Edge   Function
 ``test_mode``       in    south  test mode, 0 in functional operation
 ``scan_en``         in    south  scan shift enable, 0 in functional operation
 ``scan_in[4:0]``    in    south  scan chain inputs
-``scan_out[4:0]``   out   south  scan chain outputs
+``scan_out[4:0]``   out   south  scan chain outputs, 0 while ``test_mode`` is 0
 ==================  ====  =====  ==============================================
 
 Core supply pads (VDD, VSS) stand on the north and south edges, I/O supply

@@ -33,7 +33,7 @@ FUNCTIONS = {
     "test_mode":  "scan control, test mode",
     "scan_en":    "scan control, shift enable",
     "scan_in":    "scan data in",
-    "scan_out":   "scan data out",
+    "scan_out":   "scan data out, 0 while test_mode is 0",
     "VDD":        "core supply",
     "VSS":        "core ground",
     "IOVDD":      "I/O supply",

@@ -2010,7 +2010,8 @@ and the falling-edge registers the true CORE_CLK, the ``oclk`` pad forwards
 register's clear directly. In ``capture`` the clock gates follow their
 functional enables, so ``capture`` times the functional paths under the
 test-mode clocks. Every macro enable of both ports is 0 while ``test_mode``
-is 1 (section 11.1).
+is 1 (section 11.1). In ``func`` every ``scan_out`` pin holds 0, since its
+gate with ``test_mode`` stands ahead of its pad (section 13.3).
 
 The table gives each pin's role in the two test modes.
 
@@ -2023,7 +2024,8 @@ Pin                     ``shift``                         ``capture``
                                                           the reset patterns
 ``pclk_rst_n``          held high                         the same
 ``scan_in[4:0]``        chain inputs                      held low
-``scan_out[4:0]``       chain outputs                     not strobed
+``scan_out[4:0]``       chain outputs, each through its   not strobed
+                        gate with ``test_mode``
 ``sen_data[11:0]``,     not used                          pattern inputs
 ``sen_lv``, ``sen_fv``
 ``ser_data[11:0]``,     follow the output banks           strobed outputs
@@ -2182,7 +2184,12 @@ pattern-faults`` injects a fixed random sample of at least 200 pin faults
 into the final netlist, each simulated with a pattern that the coverage
 accounting credits with detecting it, and each must fail. The bad inputs
 are the file with one expected bit flipped and a fault that the generator
-calls untestable.
+calls untestable. Both checks, the chain trace of ``make patterns`` and the
+coverage accounting pass a chain's end through its scan output gate only
+when the gate's other input comes from ``test_mode`` through buffers, and
+refuse ``tests/cases/bad_atpg_scan_gate.tcl``, which moves that input to a
+functional net. The STIL read-back refuses a load that leaves ``test_mode``
+low (``tests/cases/bad_pattern_stil_test_mode.sed``).
 
 12.8 Recorded run
 -----------------

@@ -8,11 +8,11 @@ Release 2.3 levers, trials at the tree stage
 
 The power account of release 2.2 (``runs/power-account-1.rst``) named the
 levers. Four trials took them from synthesis through the clock tree stage at
-4 threads, each from a copy of the working tree of commit ``6bd95ca``'s
-parent sources as described, so that each lever's effect could be read
-before the outline was fixed again. The clock network figures are counts of
-the cells that CORE_CLK reaches above and at the gates, which toggle every
-cycle; the sign-off power of a finished trial follows in section 3.
+4 threads, each from a copy of the working tree, so that each lever's effect
+could be read before the outline was fixed again. T-D holds the sources of
+commit ``6bd95ca``. The clock network figures are counts of the cells that
+CORE_CLK reaches above and at the gates, which toggle every cycle; the
+sign-off power of T-D, carried to a finished chip, follows in section 3.
 
 1 Trials
 ========
@@ -78,3 +78,34 @@ therefore fixed again at 52% on T-B's cell area, 819,989 um2 at the tree
 stage and about 831,900 um2 finished: the core is 50 sites (24.0 um)
 narrower, 2733.3 um by 2160 um, on release 2.2's pins, pad edges and pad
 order, and T-D fills 50.8% at the tree stage.
+
+3 Finished trial
+================
+
+T-D was carried through routing and both ECO rounds to its final database
+(``make final``, 4 threads), where the flow's own report gives setup
++0.128 ns at the slow corner and hold +0.044 ns at the fast corner, and the
+sign-off command's power check ran on it for the whole workload and the six
+windows of ``signoff/windows`` (``--only power``). Its read and write counts
+equal release 2.2's, since the function is unchanged. The table gives the
+command's groups over the whole workload in mW.
+
+=============  ===========  =====
+Group          Release 2.2  T-D
+=============  ===========  =====
+clock          24.160       18.133
+sequential     15.231       11.601
+combinational   3.144        3.195
+macro           0.858        0.858
+pad            14.652        9.404
+chip           58.045       43.191
+=============  ===========  =====
+
+The pads fall by the 5.2 mW of ``scan_out[4]``, and the core by the clock
+network and the gated registers. By ``make power-account`` T-D's core
+energy per 1080p30 frame is 1.5840 mJ against release 2.2's 1.9067 mJ,
+16.9% less, with 48.22 mW in the interior rows against 57.87 mW, and its
+core power over the whole workload 39.949 mW against 49.554 mW. T-D holds
+neither the read register's enable ahead of the ``test_mode`` gate nor the
+choice between packing and halving (DR-148, DR-149), which the recorded run
+of release 2.3 adds.

@@ -89,6 +89,11 @@ observe-taps-1             bda1093  timing    +0.113      --      +0.050  0     
 full-35, cut off, 2.2      b9e379a  sign-off  --          --      --      0          0    --
 full-36, recorded, 2.2     b9e379a  sign-off  +0.113      --      +0.051  0          0    861,684
 full-37, rebuild of 2.2    6c92d21  sign-off  +0.113      --      +0.051  0          0    861,684
+power-account-1, 2.2       6c92d21  power     --          --      --      --         --   --
+power-levers-1 T-A         (tree)   cts       +0.136      0.000   --      --         --   --
+power-levers-1 T-B         (tree)   cts       +0.095      0.000   --      --         --   819,989
+power-levers-1 T-C         (tree)   cts       +0.083      0.000   --      --         --   --
+power-levers-1 T-D         6bd95ca  final     +0.128      0.000   +0.044  0          --   --
 =========================  =======  ========  ==========  ======  ======  =========  ===  =========
 
 The records:
@@ -280,6 +285,17 @@ The records:
   the same command on the same commit, was cut off during the sign-off
   command's DRC, when its machine was replaced. The release is described in
   ``doc/release.rst`` under "Release 2.2".
+* ``power-account-1.rst``: the power account of release 2.2 on full run
+  36's database before any change, by group, unit and clock gating, the
+  macros' counted accesses and the cause of the command's low macro figure,
+  the core energy per 1080p30 frame from six row-class windows (1.9067 mJ),
+  and the levers it named, with the generated ``power-split-2.2.rst``,
+  ``macro-access-2.2.rst`` and ``power-account-2.2.rst``.
+* ``power-levers-1.rst``: trials T-A to T-D of release 2.3 at the clock tree
+  stage, each lever's effect on the gate cells, leaves, builder buffers,
+  trims, skew and insertion, the builder offered ``sg13g2_buf_4`` alone and
+  not taken, the outline fixed again at 52%, and T-D carried to a finished
+  chip with its sign-off power.
 
 In placement-1 the TNS and the worst slack of all clocks (-1.047 ns) come from
 the 14 serializer pins, which are checked against an ideal OCLK before the

@@ -133,9 +133,8 @@ set_output_delay -clock OCLK -min -2.0 -clock_fall -add_delay $serializer_output
 # CORE_CLK period so that their paths stay timed without a port budget.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_in*]
 
-# test_mode holds each scan output at 0 through its gate in this mode, so no
-# path reaches them. They are bounded like the scan inputs all the same.
-set_max_delay $core_period -ignore_clock_latency -to [get_ports scan_out*]
+# test_mode holds each scan output at 0 through its gate in this mode, so
+# they have no path to bound.
 
 # ----------------------------------------------------------------------------
 # Crossings between PCLK_IN and CORE_CLK

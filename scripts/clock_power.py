@@ -88,9 +88,11 @@ def dump_cells(odb, work, threads):
 
 
 def parse_cells(path):
-    design = {"cells": {}, "gates": {}, "registers": defaultdict(list), "tied": [], "spares": []}
+    design = {"cells": {}, "gates": {}, "registers": defaultdict(list), "tied": [], "spares": [], "held": [],
+              "held_pins": []}
     problems = []
-    fields_of = {"cell": 10, "gate": 3, "register": 3, "spare": 3, "tied": 2, "unreached": 2, "odd": 2, "end": 1}
+    fields_of = {"cell": 10, "gate": 3, "register": 3, "spare": 3, "tied": 2, "unreached": 2, "odd": 2, "held": 3,
+                 "held_pin": 2, "end": 1}
     ended = False
     for number, line in enumerate(path.read_text().splitlines(), 1):
         fields = line.split("\t")
@@ -111,6 +113,10 @@ def parse_cells(path):
             design["spares"].append((fields[1], fields[2]))
         elif kind == "tied":
             design["tied"].append(fields[1])
+        elif kind == "held":
+            design["held"].append((fields[1], fields[2]))
+        elif kind == "held_pin":
+            design["held_pins"].append(fields[1])
         elif kind == "unreached":
             problems.append(f"clock pin {fields[1]} is reached from no clock source")
         elif kind == "odd":
@@ -276,6 +282,9 @@ def module_of(registers):
 def gate_use(design, activity, activity_path):
     cells = design["cells"]
     gates = design["gates"]
+    # Gates held off by test_mode carry no clock in the workload
+    held = {name for name, _ in design["held"]}
+    gates = {name: original for name, original in gates.items() if original not in held}
     originals = sorted(name for name, original in gates.items() if original == name)
     if missing := sorted(set(gates.values()) - set(originals)):
         raise ClockPowerError(f"clock gate copies of {missing[0]} stand without their RTL gate")
@@ -475,6 +484,13 @@ def write_report(path, signoff, design, power, rows, clock_group, gates, differi
     lines += simple_table(["Source", "Sign-off", "Walk"],
                           [[f"``{source}``", str(count), str(walked.get(source, "-"))]
                            for source, _, count in clocks], "<>>")
+    if design["held"]:
+        lines += paragraph(f"{len(design['held'])} clock gates take ``test_mode`` as their enable, which "
+                           "``func.sdc`` holds low, so they pass no clock in the workload, and neither they "
+                           f"nor the {len(design['held_pins'])} register clock pins below them count as clock "
+                           "here or in the sign-off command's clock group: "
+                           + ", ".join(f"``{name}``" for name, _ in design["held"][:3])
+                           + (" and more." if len(design["held"]) > 3 else "."))
     if design["tied"]:
         lines += paragraph(f"{len(design['tied'])} clock pins are held by tie cells and carry no clock: "
                            + ", ".join(f"``{pin}``" for pin in design["tied"][:3])

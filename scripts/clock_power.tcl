@@ -86,8 +86,53 @@ foreach {clock port} {CORE_CLK core_clk PCLK_IN pclk_in} {
 set reached [dict create]
 set seen_nets [dict create]
 set reached_pins [dict create]
+set held_pins [dict create]
 set registers_below [dict create]
 set srams_below [dict create]
+
+# A gate whose enable comes from the test_mode pad through buffers passes no
+# clock in functional mode, where func.sdc holds test_mode low, so the
+# sign-off command counts neither it nor the cells below it as clock
+proc held_by_test_mode {inst} {
+  set net [[$inst findITerm GATE] getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return 0
+    }
+    set cell [$driver getInst]
+    if {[[$cell getMaster] isPad]} {
+      return [expr {[plain_name $cell] eq [plain_name [pad_for test_mode]]}]
+    }
+    if {![string match sg13g2_buf* [[$cell getMaster] getName]]} {
+      return 0
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  return 0
+}
+
+# Clock pins below a held gate, through its buffer
+proc hold_below {inst} {
+  global held_pins
+  set nets [output_nets $inst]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set cell [$iterm getInst]
+      set master [$cell getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if {[is_clock_pin $master $pin]} {
+        dict set held_pins "[plain_name $cell]/$pin" 1
+      } elseif {[string match sg13g2_buf* [$master getName]]} {
+        lappend nets {*}[output_nets $cell]
+      }
+    }
+  }
+}
 
 proc reach {inst clock gate tap} {
   global reached
@@ -139,6 +184,11 @@ foreach {clock source} $sources {
       } elseif {[$master getName] eq $clock_gate_cell} {
         if {$pin ne "CLK"} {
           record odd "$clock reaches $name/$pin of a clock gate"
+          continue
+        }
+        if {[held_by_test_mode $inst]} {
+          record held $name $clock
+          hold_below $inst
           continue
         }
         if {[reach $inst $clock $name $tap]} {
@@ -286,6 +336,10 @@ foreach inst [$block getInsts] {
     }
     set key "[plain_name $inst]/$pin"
     if {[dict exists $reached_pins $key]} {
+      continue
+    }
+    if {[dict exists $held_pins $key]} {
+      record held_pin $key
       continue
     }
     set driver [driver_of [$iterm getNet]]

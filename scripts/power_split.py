@@ -71,6 +71,7 @@ CLASSES = {
     "antenna":    "antenna diodes",
     "pad_ring":   "pad ring",
     "idle_clock": "clock cells clocking no register",
+    "held_gate":  "clock gates held by test_mode and their buffers",
     "dangling":   "logic reaching no register",
 }
 
@@ -83,6 +84,7 @@ FLOW_NAMES = [
     ("hold",      r"hold\d+|eco_hold_\d+"),
     ("repair",    r"(place|fanout|wire|load_slew|max_cap|rebuffer|split)\d+|eco_drive_\d+"),
     ("pad_drive", r"\w+_pad_drive"),
+    ("held_gate", r"_\d+__split_\d+(_drive)?|_\d+__drive"),
 ]
 SERVING = {CLASSES[key] for key, _ in FLOW_NAMES}
 
@@ -361,7 +363,8 @@ class Split:
                 self.clock.append(number)
             elif master["sequential"] and not master["gate"]:
                 (self.numbered if ANONYMOUS.fullmatch(name) else self.registers).append(number)
-            elif kind.startswith("CORE") and not master["sequential"]:
+            elif kind.startswith("CORE") and (not master["sequential"] or master["gate"]):
+                # A clock gate off the clock nets is held by test_mode
                 self.logic.append(number)
             else:
                 raise PowerSplitError(f"{name} ({netlist.master_of[number]}, {kind}) fits no kind of cell")
@@ -490,7 +493,7 @@ def activity_of(activity, name, pin):
 
 def gating(netlist, split, design, power, activity, activity_path):
     cells = design["cells"]
-    tied = set(design["tied"])
+    tied = set(design["tied"]) | set(design["held_pins"])
     core_clock = activity.get("core_clk")
     if not core_clock or core_clock[0] <= 0:
         raise PowerSplitError(f"{activity_path} gives core_clk no activity")
@@ -847,10 +850,11 @@ class Report:
         self.core = self.chip - pad_total - macro_total
         self.add(heading("Core power", "-"))
         self.add(paragraph(
-            "The project's core power is the chip's power less the pad and macro groups, plus the access "
-            "energy that the macros were counted to draw on the workload, as an average power. The sign-off "
-            "power run gives a macro only what its Liberty makes of the pin activity, so the counted energy "
-            "stands in for it."))
+            "Core power here is the chip's power less the pad and macro groups, plus the access energy that "
+            "the macros were counted to draw on the workload, as an average power. The sign-off power run "
+            "gives a macro only what its Liberty makes of the pin activity, so the counted energy stands in "
+            "for it. This split takes the macros' other pins and leakage out with their group; the project's "
+            "core power figure (make power-account) keeps them."))
         table = [["chip", mw(self.chip)], ["less the pad group", mw(-pad_total)],
                  ["less the macro group", mw(-macro_total)]]
         if macro_access is None:

@@ -25,10 +25,191 @@ Release    Commit       Die                     Recorded run     Main change
 2.2        ``6c92d21``  2757.3 x 2160 um        full run 36      production test
 =========  ===========  ======================  ===============  ===========================
 
-1 Release 2.2
+1 Release 2.3
 =============
 
 1.1 Changes
+-----------
+
+Release 2.3 lowers the chip's power at speed grade 133 with no change of
+function, pin, clock, mode or grade, and counts the power truly first. It is
+a new die with every layer built from the main line, on release 2.2's pins,
+pad edges and pad order, 24.0 um narrower, judged at speed grade 133 and at
+117.6 MHz as release 2.2 is. Specification 13 gives the power account and
+the measures, and ``runs/power-account-1.rst`` the account of release 2.2
+that chose them.
+
+* Power account: ``make macro-access`` counts every macro's accesses in the
+  workload at the kit's Liberty energies and checks them against the row
+  geometry, since the sign-off command gives the macros about a twelfth of
+  their access energy (it takes the enables as independent, which
+  ``tests/cases/macro_when`` shows). ``make power-windows`` runs the power
+  check in six fixed row-class windows of the workload, and ``make
+  power-account`` gives the core power (the command's chip power less its
+  pads and its own access energy of the macros, plus the counted access
+  energy) and the core energy per 1080p30 frame. ``make power-split``
+  splits the command's power by group, kind, unit and clock gating. The
+  sign-off configuration's ``[power] macro_mw`` entries carry the counted
+  access power into the IR solve, and the clock power and power split
+  scripts add them before their cross-checks. ``make signoff`` runs all of
+  them, and the power and core power at 117.6 MHz.
+* Scan outputs: each ``scan_out`` passes an ``sg13g2_and2_1`` with
+  ``test_mode`` (``rmsc_scan_gate``) ahead of its pad buffer, so the pin
+  holds 0 in operation. The stitch ends each chain on its gate, the
+  placement check, the chain traces of the pattern flow and the simulations
+  pass the gate only with ``test_mode`` on its other input, and the STIL
+  read-back refuses a load that leaves ``test_mode`` low.
+* RTL: each SRAM wrapper's read register loads only in the cycle after a
+  read through either port, the observe registers only while
+  ``test_mode`` is 1, and the compand stages only with a valid pixel, so
+  their clocks are gated. The ungated CORE_CLK registers fall from 1,244 to
+  428, 104 of them the spare registers.
+* Clock tree: each clock gate's copies and the ungated registers' leaf
+  groups are packed to at most eight registers within 100 um from the
+  westmost register left, or halved as before where that gives fewer
+  groups. One buffer stays behind every copy.
+* Constraints: ``capture`` bounds the crossings to the grade's core period
+  as ``func`` does, and ``func`` no longer bounds the scan outputs, which
+  have no path there.
+* Floorplan: the outline is fixed again at 52%, 2733.3 x 2160 um, on the
+  cell area of a trial through the clock tree stage, with new supply
+  sources.
+* Bench: a new run, ``test=fill``, sets ``LINE_DELAY`` to 239 so that the
+  output FIFO runs near full, and the reset runs of seeds 1 and 2 are one
+  run of two passes, so the list keeps twelve runs. The locked bench and
+  every vector pass as they are.
+
+The plan was reviewed before the work (DR-138 to DR-142) and the new text
+once more against the requirements alone (DR-143 to DR-153), each with its
+fix and cover in the review table. DR-144 (the IR solve carries the
+macros' mean current, not an interior line's) stays open.
+
+1.2 Order of the work
+---------------------
+
+The account of release 2.2 came first, on full run 36's database with no
+change (commit ``7dfc924``, ``runs/power-account-1.rst``). It found the
+macros' access energy missing from the sign-off figure, the scan output pad
+at 5.2 mW, 696 ungated registers in the SRAM wrappers and gate copies of
+fewer than four registers on average, and it set release 2.2's core energy
+at 1.9067 mJ a frame. Trials T-A to T-D (``runs/power-levers-1.rst``) then
+read each lever at the clock tree stage: the RTL levers, the packing, the
+builder offered ``sg13g2_buf_4`` alone (not taken: the skew reached
+0.592 ns of 0.6 ns), and the packing on the outline fixed again at 52%. T-D
+carried to a finished chip used 16.9% less core energy a frame. The review
+of the new text then moved the read register's enable ahead of the
+``test_mode`` gate and added the choice between packing and halving, and
+the mutant draw of the new RTL led to the ``fill`` run.
+
+1.3 Bench
+---------
+
+The locked bench and every locked vector pass as they are. The sign-off
+list gains ``+test=fill +cases=tests/cases/release_2_3``, which
+``model/gen_vectors.py`` writes: ``LINE_DELAY`` 239, the top of the window of
+specification 4.4, so the output FIFO runs near full, which catches a write
+decode mutant that no earlier run could show. The reset runs of seeds 1 and
+2 are one run of two passes, as the latency runs are, so the list keeps its
+twelve runs (``tb/README.md``, section 15). A probe of the same work found
+that ``LINE_DELAY`` 201, the bottom of that window, underruns the FIFO in the
+last flush row at some clock phases; it stays open.
+
+1.4 Verdict
+-----------
+
+Full run 38 was stopped in its ECO stage, when CI on the new placement found
+a functional bound on the scan outputs that matched no path. The recorded
+run is full run 39, the same command on commit ``73dccb6`` from a clean
+checkout and an empty build::
+
+   make signoff NUM_CORES=8 SIGNOFF_ARGS=--record
+
+It took @@MIN@@ minutes (``runs/full-39.rst``). The sign-off command
+(version 1.6d) on ``signoff/ribwort_rmsc_133.toml`` gave SIGNOFF OPEN with
+26 checks passed and two items open, both ``tool:`` rows of
+``signoff/pending``: ``routing:top_layer``, the 45 bond pads on TopMetal2,
+and ``mutants:all`` at 25 of 30 (83.3%), whose five survivors no stimulus
+within the specification can show. The control bar passes at 14 of 20, so
+its row of release 2.2 is gone. Setup and hold passed in ``func``,
+``shift`` and ``capture`` at every corner, the bench passed its twelve runs
+at 7.5 ns and all 24 gate-level runs on the synthesized and final netlists,
+and power, IR, DRC, LVS and the rest passed. The same database judged at
+117.6 MHz with ``signoff/ribwort_rmsc.toml --only timing,power`` passed its
+nine checks in all three modes at every corner, setup +1.044 ns at the slow
+corner.
+
+Two own checks of ``make signoff`` failed on the scripts, not on the design:
+``make clock-power`` and ``make power-split`` counted the 54 gate cells whose
+enable is ``test_mode``, new in this release, as clock cells, while the
+sign-off command, for which ``func.sdc`` holds ``test_mode`` low, does not.
+Commit ``a42a8fa`` makes both scripts leave such gates out, and both were run
+again on the run's sign-off folder: the clock network draws 20.597 mW,
+within 27.2 mW. @@OWN@@
+
+Core energy per 1080p30 frame is 1.6685 mJ against release 2.2's 1.9067 mJ,
+12.5% less, by ``make power-account`` on the run's own windows; core power
+over the whole workload is 42.431 mW against 49.554 mW. The scan outputs
+hold 0 in operation (``make reset-sim`` holds them low from power-up, and
+their pads draw 0.000 mW in the workload).
+
+1.5 Against release 2.2
+-----------------------
+
+The table gives release 2.3's figures (full run 39) against release 2.2's
+(full run 36), slow / typical / fast where three are given.
+
+==============================================  ======================  ======================
+Figure                                          Release 2.2, run 36     Release 2.3, run 39
+==============================================  ======================  ======================
+Logic cells at synthesis, registers             26,876, 7,349           27,021, 7,359
+Clock gates in RTL, gate cells after the split  292, 1,656              307, 1,383
+Ungated CORE_CLK registers                      1,244                   428
+Cells placed, cell area with spares             45,797, 861,684 um2     45,124, 848,027 um2
+Die                                             2757.3 x 2160 um        2733.3 x 2160 um
+Utilization, own cells / with spares            51.7% / 52.7%           52.0% / 53.0%
+Setup, ``func``                                 +0.113 / +1.776 /       +0.088 / +1.731 /
+                                                +2.349 ns               +2.379 ns
+Hold, ``func``                                  +0.263 / +0.146 /       +0.257 / +0.139 /
+                                                +0.051 ns               +0.068 ns
+Setup / hold, ``shift``, slow / fast            +11.017 / +0.095 ns     +10.725 / +0.088 ns
+Setup, ``capture``                              +13.781 / +16.204 /     +5.846 / +6.526 /
+                                                +17.380 ns              +6.895 ns
+Hold, ``capture``                               +0.294 / +0.173 /       +0.291 / +0.161 /
+                                                +0.095 ns               +0.088 ns
+117.6 MHz setup, ``func``, slow                 +1.114 ns               +1.044 ns
+CORE_CLK skew, slow / fast                      0.557 / 0.229 ns        0.547 / 0.226 ns
+CORE_CLK insertion, slow / fast                 2.858 / 1.229 ns        3.012 / 1.284 ns
+Leaf trim buffers                               852                     1,256
+OCLK fast falling edge, budget left             0.051 ns                0.040 ns
+Chip power by the command, 133.33 MHz           58.045 mW               51.846 mW (45.682 mW
+                                                                        without the entries)
+Clock / sequential / combinational              24.160 / 15.231 /       20.597 / 11.630 /
+                                                3.144 mW                3.185 mW
+Macros by the command / counted                 0.858 / 6.747 mW        0.858 / 6.747 mW
+Pads                                            14.652 mW               9.412 mW
+Core power, whole workload                      49.554 mW               42.431 mW
+Core power, interior row window                 60.117 mW               53.138 mW
+Core energy per 1080p30 frame                   1.9067 mJ               1.6685 mJ (-12.5%)
+Chip / pads / clock, 117.6 MHz                  51.202 / 12.924 /       40.298 / 8.303 /
+                                                21.311 mW               18.168 mW
+Core power, 117.6 MHz, whole workload           43.713 mW               37.431 mW
+IR drop, VDD / VSS                              0.57 / 0.48%            0.56 / 0.46% (counted
+                                                                        macros included)
+Grid current density, workload                  20.0%                   19.7%
+Grid under the memory test, 133.33 MHz          52.0%, 1.55 / 1.29%     38.3%, 1.44 / 1.21%
+Test coverage / fault coverage                  96.99% / 94.19%         97.09% / 94.23%
+Undetected and ATPG-untestable faults           7,862                   7,499
+AU: macro / ``scan_en`` / ``test_mode`` /       4,332 / 2,340 / 291 /   3,994 / 2,239 / 497 /
+several / resets                                340 / 7                 284 / 7
+Patterns, test time at 25 MHz                   4,232, 304.1 ms         4,626, 332.8 ms
+Macro input setup, worst, slow                  +2.520 ns               +3.107 ns
+==============================================  ======================  ======================
+
+
+2 Release 2.2
+=============
+
+2.1 Changes
 -----------
 
 Release 2.2 makes the part testable on a tester: stuck-at scan patterns in
@@ -86,7 +267,7 @@ once more against the requirements alone (DR-126 to DR-137), each with its
 fix and cover in the review table. DR-126 (no pattern expects ``oclk``
 high) stays open.
 
-1.2 Order of the work
+2.2 Order of the work
 ---------------------
 
 The specification and the datasheet's test section came first (commit
@@ -102,7 +283,7 @@ release 2.1's netlist. Trials T1 to T3 on the new outline
 macro input slack and the divider trim, and the run with the taps at the
 macro pins (``runs/observe-taps-1.rst``) gave the netlist of this release.
 
-1.3 Bench
+2.3 Bench
 ---------
 
 The sign-off bench and every vector are unchanged from release 2.1, and
@@ -112,7 +293,7 @@ beside the earlier vectors. The new benches are not sign-off benches:
 ``make pattern-sim`` and ``make pattern-faults`` (``tb/README.md``, section
 14), with the bad inputs of both checks in ``tests/cases/``.
 
-1.4 Verdict
+2.4 Verdict
 -----------
 
 Full run 35 was the first whole run of the release, one command on a clean
@@ -165,7 +346,7 @@ The test coverage is 96.99% and the fault coverage 94.19%, against the
 98% target, which stays in ``signoff/pending`` after three attempts
 (``doc/atpg.rst``, section 6).
 
-1.5 Figures
+2.5 Figures
 -----------
 
 The table gives the figures of release 2.2 against release 2.1, each from
@@ -233,7 +414,7 @@ follows a bit of the capture FIFO's write pointer in functional operation
 (section 1.6). The clock network draws 181 pJ a core cycle against 196 pJ
 in release 2.1.
 
-1.6 Open items
+2.6 Open items
 --------------
 
 The items below are open in release 2.2, with full run 36's figures.
@@ -288,10 +469,10 @@ The items below are open in release 2.2, with full run 36's figures.
 * Only ``NUM_CORES=8`` has been shown to repeat a whole run.
 
 
-2 Release 2.1
+3 Release 2.1
 =============
 
-2.1 Changes
+3.1 Changes
 -----------
 
 Release 2.1 adds a self-test of the ten SRAM macros, March C- over two data
@@ -344,7 +525,7 @@ The plan of the test was reviewed before the work (DR-105 to DR-109), and
 the new text once more against the requirements alone (DR-110 to DR-121),
 each with its fix in text or design.
 
-2.2 Order of the work
+3.2 Order of the work
 ---------------------
 
 The specification came first (commit ``4e03905``), then the RTL
@@ -357,7 +538,7 @@ before the RTL freeze, and the rate chosen from it. Trials T1 and T2 on the
 new outline read congestion at the collars and the SRAM read path through
 global route (``runs/memtest-1.rst``). The RTL is frozen from ``a5f1b40``.
 
-2.3 Bench
+3.3 Bench
 ---------
 
 The sign-off bench keeps twelve runs. The two latency runs became one run of
@@ -404,7 +585,7 @@ the sign-off design check for reaching inside the design. The probe was the
 same reach by another route and was removed, and the bench measures the
 window at the chip's pins alone.
 
-2.4 Verdict
+3.4 Verdict
 -----------
 
 Full run 32 was the first whole run of the release, one command on a clean
@@ -455,7 +636,7 @@ that stage by the dates of its scripts; with the GDS's date fields set
 aside, the new GDS equals full run 33's record for record. The GDS stage
 counts its scripts by content since then.
 
-2.5 Figures
+3.5 Figures
 -----------
 
 The table gives the figures of release 2.1 against release 2.0, each from
@@ -509,7 +690,7 @@ test. The latency figures are equal, as the vectors and the pipeline are.
 The clock network draws 196 pJ a core cycle against 191 pJ in release 2.0,
 for 337 more registers and 2,275 more logic cells.
 
-2.6 Open items
+3.6 Open items
 --------------
 
 The items below are open in release 2.1, with full run 33's figures.
@@ -541,10 +722,10 @@ The items below are open in release 2.1, with full run 33's figures.
 * Only ``NUM_CORES=8`` has been shown to repeat a whole run.
 
 
-3 Release 2.0
+4 Release 2.0
 =============
 
-3.1 Changes
+4.1 Changes
 -----------
 
 Release 2.0 is speed grade 133, a new die with every layer built from the
@@ -582,7 +763,7 @@ order, die and floorplan, and the same die is also judged at 117.6 MHz.
 The plan of the grade was reviewed before the work (DR-90 to DR-94), and its
 new text once more against the requirements alone (DR-95 to DR-104).
 
-3.2 Timing and the RTL
+4.2 Timing and the RTL
 ----------------------
 
 The main line as released was first built at 7.5 ns through the clock tree
@@ -618,7 +799,7 @@ A release stage per unit for the reset was built and taken out again
 which took the mutant check from 86.7% to 80%. The RTL freeze of the grade
 is commit ``644d4ad``.
 
-3.3 Bench
+4.3 Bench
 ---------
 
 The bench diff against release 1.5 (commit ``7001495``) by file:
@@ -644,7 +825,7 @@ At 8.503 ns every run of the bench prints what full run 24's printed, line
 for line apart from wall-clock times and the line number of ``$finish``. At
 7.5 ns the twelve runs pass on the RTL and on both netlists.
 
-3.4 Verdict
+4.4 Verdict
 -----------
 
 Full run 26 was the first whole run of the grade, one command on a clean
@@ -693,7 +874,7 @@ of the sign-off command's 90 figures only the RTL simulation's wall time
 differs.
 
 
-3.5 Figures
+4.5 Figures
 -----------
 
 The table gives the figures of release 2.0 against release 1.5, each from
@@ -736,7 +917,7 @@ require, so the latency in time falls with the period. The clock network
 draws 191 pJ a core cycle against 201 pJ in release 1.5.
 
 
-3.6 Open items
+4.6 Open items
 --------------
 
 The items below are open in release 2.0, with full run 27's figures.
@@ -763,10 +944,10 @@ The items below are open in release 2.0, with full run 27's figures.
 * Only ``NUM_CORES=8`` has been shown to repeat a whole run.
 
 
-4 Release 1.5
+5 Release 1.5
 =============
 
-4.1 Changes
+5.1 Changes
 -----------
 
 Release 1.5 changes the documents, the reference model, the bench and the
@@ -805,7 +986,7 @@ release 1.4's.
 The new text was read once against the requirements alone, and the
 findings are DR-72 to DR-89 in the review table.
 
-4.2 The commit rule
+5.2 The commit rule
 -------------------
 
 A frame start loads the registers in force with the shadows as they stood
@@ -855,7 +1036,7 @@ File                                           Change
 ``tb/reset_x_tb.sv``, ``tb/scan_shift_tb.sv``  unchanged
 =============================================  =========================================
 
-4.3 Vectors and mutants
+5.3 Vectors and mutants
 -----------------------
 
 ``pairs`` places both pairs of the rule: an earlier packet 40 words before
@@ -898,7 +1079,7 @@ Mutants 4a and 4b change only the value the flag holds between a reset and
 the next frame start, which loads it before any status line leaves, so no
 run at the pins can see them.
 
-4.4 Verdict
+5.4 Verdict
 -----------
 
 Release 1.5's recorded run, full run 24, was one command from a clean
@@ -948,7 +1129,7 @@ function,logic,timing,layout,record``: 25 checks passed, ``record`` 15 of
 15 against full run 20, with ``routing:top_layer`` open. Its DRC and LVS
 were not run there.
 
-4.5 Figures
+5.5 Figures
 -----------
 
 Every figure of the changed chip equals release 1.4's (section 5.5), since
@@ -976,7 +1157,7 @@ Clock network power                         23.69 mW              23.69 mW      
 DRC, LVS, antennas                          clean                 clean
 ==========================================  ====================  ====================  ==============
 
-4.6 Open items
+5.6 Open items
 --------------
 
 The items below are open in release 1.5, with full run 24's figures.
@@ -1006,10 +1187,10 @@ The items below are open in release 1.5, with full run 24's figures.
 * Four mutants survive the sign-off command's mutant run, as in release 1.3.
 * Only ``NUM_CORES=8`` has been shown to repeat a whole run.
 
-5 Release 1.4
+6 Release 1.4
 =============
 
-5.1 Changes
+6.1 Changes
 -----------
 
 Release 1.4 is the first change after masks. The status line gains the
@@ -1070,7 +1251,7 @@ File                                           Change
 ``tests/cases/*.hex``                          unchanged
 =============================================  =========================================
 
-5.2 The change in metal
+6.2 The change in metal
 -----------------------
 
 The table gives the six spare cells that release 1.4 uses, by group, master
@@ -1115,7 +1296,7 @@ cells moved         0
 nets rerouted       19
 ==================  =====
 
-5.3 Masks
+6.3 Masks
 ---------
 
 ``scripts/gds_layers.py`` compared the GDS of full run 22's change with
@@ -1145,7 +1326,7 @@ The change therefore needs nine new masks: Metal1 to Metal5 and Via1 to
 Via4. TopVia1, TopMetal1, TopVia2 and TopMetal2 are unchanged, and so is
 every mask below Metal1.
 
-5.4 Verdict
+6.4 Verdict
 -----------
 
 Release 1.4 is commit ``4b66001``. Its recorded run, full run 22, was one
@@ -1192,7 +1373,7 @@ checks passed, ``record`` among them (15 of 15 items against full run 20),
 with ``routing:top_layer`` open. Its DRC and LVS were not run there, and
 rest on full run 21, whose GDS layers the base equals.
 
-5.5 Figures
+6.5 Figures
 -----------
 
 The table compares full run 22 with release 1.3's full run 20, at the slow
@@ -1252,7 +1433,7 @@ at the fast corner, the new scan hops +0.176 and +0.171 ns of hold at the
 fast corner, and the status word's bit 3 +4.291 ns of setup. The chip's
 worst paths are those of release 1.3.
 
-5.6 Open items
+6.6 Open items
 --------------
 
 The items below are open in release 1.4, with full run 22's figures.
@@ -1277,10 +1458,10 @@ The items below are open in release 1.4, with full run 22's figures.
 * Four mutants survive the sign-off command's mutant run, as in release 1.3.
 * Only ``NUM_CORES=8`` has been shown to repeat a whole run.
 
-6 Release 1.3
+7 Release 1.3
 =============
 
-6.1 Changes
+7.1 Changes
 -----------
 
 Release 1.3 makes the chip a tape-out base. The RTL, the function, the
@@ -1312,7 +1493,7 @@ interface datasheet 3.1, ``runs/tapeout-base-1.rst``):
 The new text was read once against the requirements alone, and the findings
 are DR-31 to DR-51 in the review table.
 
-6.2 Verdict
+7.2 Verdict
 -----------
 
 Release 1.3 is commit ``6c314f2``. Its recorded run, full run 20, was one
@@ -1342,7 +1523,7 @@ check and both simulations passed. Every checkpoint from ``1_synth.v`` to
 own check reports too. Of the sign-off command's 90 figures only the RTL
 simulation's wall time differs. It took 97 minutes.
 
-6.3 Figures
+7.3 Figures
 -----------
 
 The table compares full run 20 with release 1.2's full run 18, at the slow
@@ -1398,7 +1579,7 @@ worst setup-type slack is now a recovery check on the core reset tree
 (+0.269 ns), and the worst register-to-register setup slack +0.478 ns. The
 falling bank's switching spread is 0.054 ns wider at the slow corner.
 
-6.4 Open items
+7.4 Open items
 --------------
 
 The items below are open in release 1.3, with full run 20's figures.
@@ -1421,10 +1602,10 @@ The items below are open in release 1.3, with full run 20's figures.
 * Four mutants survive the bench.
 * Only ``NUM_CORES=8`` has been shown to repeat a whole run.
 
-7 Release 1.2
+8 Release 1.2
 =============
 
-7.1 Changes
+8.1 Changes
 -----------
 
 Release 1.2 fixes the outline again at 52% utilization of the area free of
@@ -1456,7 +1637,7 @@ Sections 6, 7 and 8.2 of the specification describe the floorplan, the
 east branch and the outline. They were read once against the requirements
 alone, and the findings are DR-24 to DR-30 in the review table.
 
-7.2 Verdict
+8.2 Verdict
 -----------
 
 Release 1.2 is commit ``315cd59``. Its recorded run, full run 18, was one
@@ -1488,7 +1669,7 @@ check and both simulations passed. Every checkpoint from ``1_synth.v`` to
 own check reports too. Of the sign-off command's 90 figures only the
 bench's wall time differs. It took 71 minutes.
 
-7.3 Figures
+8.3 Figures
 -----------
 
 The table compares full run 18 with release 1.1's full run 15, at the slow
@@ -1534,7 +1715,7 @@ Routed wire                                 2,337,395 um          2,425,184 um
 DRC, LVS, antennas                          clean                 clean
 ==========================================  ====================  ====================  ==============
 
-7.4 Open items
+8.4 Open items
 --------------
 
 The items below are open in release 1.2, with full run 18's figures.
@@ -1557,10 +1738,10 @@ The items below are open in release 1.2, with full run 18's figures.
 * The tree keeps 1,707 trims.
 * Only ``NUM_CORES=8`` has been shown to repeat a whole run.
 
-8 Release 1.1
+9 Release 1.1
 =============
 
-8.1 Changes
+9.1 Changes
 -----------
 
 Release 1.1 lowers the power of the clock network. In release 1.0.1 the
@@ -1582,7 +1763,7 @@ statement of the rules and no change to the structure. The RTL, the
 constraints, the floorplan, the trunk and taps and the gate copies are
 those of release 1.0.1.
 
-8.2 Verdict
+9.2 Verdict
 -----------
 
 Release 1.1 is commit ``1559ce6``. Its recorded run, full run 15, was one
@@ -1609,7 +1790,7 @@ own check reports too. Of the sign-off command's 90 figures only the
 bench's wall time differs. It took 103 minutes, beside the project's CI run
 for its first minutes.
 
-8.3 Figures
+9.3 Figures
 -----------
 
 The table gives the figures of full run 15 at the slow corner (1.08 V,
@@ -1662,7 +1843,7 @@ clock gate copy's enable and the trims in front of the copies are lighter.
 Skew at the slow corner rose by 0.035 ns and hold at the fast corner fell
 by 0.011 ns.
 
-8.4 Open items
+9.4 Open items
 --------------
 
 The items below are open in release 1.1, with full run 15's figures.
@@ -1678,11 +1859,11 @@ The items below are open in release 1.1, with full run 15's figures.
   was not tried.
 * Only ``NUM_CORES=8`` has been shown to repeat.
 
-9 Release 1.0.1
-===============
+10 Release 1.0.1
+================
 
-9.1 Changes
------------
+10.1 Changes
+------------
 
 Release 1.0.1 makes the flow repeat exactly. Release 1.0 did not rebuild to
 itself: its rebuilds differed from the placement database on, by up to
@@ -1695,8 +1876,8 @@ name order, and make fixes the Python string hash for the layout scripts
 (``runs/repeat-1.rst``). The RTL, the constraints, the floorplan and the
 structure of the clock tree are those of release 1.0.
 
-9.2 Verdict
------------
+10.2 Verdict
+------------
 
 Release 1.0.1 is commit ``f5f7477``. Its recorded
 run, full run 11, was one command from a clean checkout of commit
@@ -1726,8 +1907,8 @@ equal to full run 11's as in section 5 of ``runs/repeat-1.rst``. It took 102
 minutes at ``NUM_CORES=8`` on a machine of 15 cores, beside a trial run of
 the clock tree.
 
-9.3 Figures
------------
+10.3 Figures
+------------
 
 The table gives the figures of full run 11 (and of full run 12, which are
 equal) at the slow corner (1.08 V, 125 C) and the fast corner (1.32 V,
@@ -1776,8 +1957,8 @@ range of release 1.0's rebuilds (setup +0.310 to +0.447 ns, hold +0.032 to
 drew. The worst setup path ends at a clock gate copy's enable, as in
 release 1.0.
 
-9.4 Open items
---------------
+10.4 Open items
+---------------
 
 The items below are open in release 1.0.1, with full run 11's figures.
 
@@ -1802,10 +1983,10 @@ Thread count                        the flow repeats at a fixed
                                     figures are those of 8
 ==================================  ==========================================
 
-10 Release 1.0
+11 Release 1.0
 ==============
 
-10.1 The chip
+11.1 The chip
 -------------
 
 ribwort-rmsc is a Quad-Bayer HDR fusion and remosaic companion chip in IHP
@@ -1823,7 +2004,7 @@ The chip is one flat level, ``ribwort_rmsc``, on a die of 2845.8 x 2160 um
 with 67 pads, ten SRAM macros and 42,283 placed standard cells. Every
 register is on one of five scan chains.
 
-10.2 Verdict
+11.2 Verdict
 ------------
 
 Release 1.0 was built and judged by one command from a clean checkout of
@@ -1843,7 +2024,7 @@ not signed off. SIGNOFF PASS was not reached, and the sign-off command's
 Release 1.0 is commit ``9f2f8a3``, which adds these notes. The commits after
 ``62044e9`` change only documents and records, and no build input.
 
-10.3 Figures
+11.3 Figures
 ------------
 
 The table gives the figures of full run 7 at the slow corner (1.08 V,
@@ -1887,7 +2068,7 @@ Coverage, lines / branches                  100% / 99.3%
 Scan shift, five chains                     0 mismatches
 ==========================================  ==========================================
 
-10.4 Hand-off views
+11.4 Hand-off views
 -------------------
 
 ``make views`` builds the views from a clean checkout into
@@ -1899,7 +2080,7 @@ The README lists each view with the stage that makes it. The pinout
 (``doc/interface.rst``, with section 3.5 generated from full run 7's
 reports) and the integration notes (``doc/integration.rst``) go with them.
 
-10.5 Open items
+11.5 Open items
 ---------------
 
 The items below are open in release 1.0.

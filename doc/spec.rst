@@ -2258,12 +2258,12 @@ reads from the kit's typical Liberty. Both clock pins share one net, and an
 edge counts for the port whose enables are high, so no access counts twice.
 The table gives those energies.
 
-==================================  =======  ========
-Macro                               Read pJ  Write pJ
-==================================  =======  ========
-``RM_IHPSG13_1P_512x64_c2_bm_bist``  68.897    80.016
-``RM_IHPSG13_1P_256x32_c2_bm_bist``  26.006    33.450
-==================================  =======  ========
+===================================  =======  ========
+Macro                                Read pJ  Write pJ
+===================================  =======  ========
+``RM_IHPSG13_1P_512x64_c2_bm_bist``   68.897    80.016
+``RM_IHPSG13_1P_256x32_c2_bm_bist``   26.006    33.450
+===================================  =======  ========
 
 The counts are checked against the passes of section 4.1 and the word-0
 reads of section 5 for every macro and frame, so any other access shows as a
@@ -2352,3 +2352,23 @@ from the westmost sink left: a copy takes the nearest registers that keep
 its group within 100 um, up to eight. Halving a group that spans more than
 100 um, as before, left 451 of release 2.2's 1,656 gate cells with one or
 two registers. The ungated registers' leaf groups are packed the same way.
+
+13.4 Recorded run
+-----------------
+
+Full run 39 is the recorded run of release 2.3 (``runs/full-39.rst``). The
+table gives its power figures against release 2.2's (full run 36), at the
+typical corner on the locked workload.
+
+=====================================  ===========  ===========
+Figure                                 Release 2.2  Release 2.3
+=====================================  ===========  ===========
+Core energy per 1080p30 frame          1.9067 mJ    1.6685 mJ
+Core power, whole workload             49.554 mW    42.431 mW
+Clock network, 133.33 MHz              24.160 mW    20.597 mW
+Pads, 133.33 MHz                       14.652 mW    9.412 mW
+Core power, 117.6 MHz                  43.713 mW    37.431 mW
+Ungated CORE_CLK registers             1,244        428
+Gate cells after the split             1,656        1,383
+Leaf trim buffers                      852          1,256
+=====================================  ===========  ===========

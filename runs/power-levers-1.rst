@@ -41,15 +41,15 @@ each trial's trims, and the clock checks and utilization on its tree-stage
 database with placement parasitics (``scripts/clock_checks.tcl``,
 ``scripts/utilization.tcl``). Release 2.2's row is its tree-stage database.
 
-=====  ==========  ===========  ============  ========  =====  ===========  ===========  ==========  ===========
-Trial  Gate cells  Leaf bufs    Builder bufs  Trims     Setup  Skew slow    Insertion    SRAM read   Utilization
-=====  ==========  ===========  ============  ========  =====  ===========  ===========  ==========  ===========
-2.2    1,604       385          698 ``buf_8``   852     +0.101  --          --           +0.101      51.0%
-T-A    1,746       204          696 ``buf_8``   1,145   +0.136  --          --           --          --
-T-B    1,325       116          587 ``buf_8``   1,144   +0.095  0.554 ns    3.124 ns     --          50.2%
-T-C    1,325       116          583 ``buf_4``   877     +0.083  0.592 ns    3.457 ns     --          --
-T-D    1,305       114          578 ``buf_8``   397     +0.106  0.541 ns    3.125 ns     +0.138      50.8%
-=====  ==========  ===========  ============  ========  =====  ===========  ===========  ==========  ===========
+=====  ==========  =========  ==============  =====  ======  =========  =========  =========  ===========
+Trial  Gate cells  Leaf bufs  Builder bufs    Trims  Setup   Skew slow  Insertion  SRAM read  Utilization
+=====  ==========  =========  ==============  =====  ======  =========  =========  =========  ===========
+2.2    1,604       385        698 ``buf_8``   852    +0.101  --         --         +0.101     51.0%
+T-A    1,746       204        696 ``buf_8``   1,145  +0.136  --         --         --         --
+T-B    1,325       116        587 ``buf_8``   1,144  +0.095  0.554 ns   3.124 ns   --         50.2%
+T-C    1,325       116        583 ``buf_4``   877    +0.083  0.592 ns   3.457 ns   --         --
+T-D    1,305       114        578 ``buf_8``   397    +0.106  0.541 ns   3.125 ns   +0.138     50.8%
+=====  ==========  =========  ==============  =====  ======  =========  =========  =========  ===========
 
 The RTL levers alone (T-A) turn 576 read registers, 110 observe registers
 and 139 compand registers from leaf buffers to gate copies, so the gate

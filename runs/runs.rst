@@ -94,6 +94,8 @@ power-levers-1 T-A         (tree)   cts       +0.136      0.000   --      --    
 power-levers-1 T-B         (tree)   cts       +0.095      0.000   --      --         --   819,989
 power-levers-1 T-C         (tree)   cts       +0.083      0.000   --      --         --   --
 power-levers-1 T-D         6bd95ca  final     +0.128      0.000   +0.044  0          --   --
+full-38, stopped in ECO    6c87c05  eco       --          --      --      --         --   --
+full-39, recorded, 2.3     73dccb6  sign-off  +0.088      --      +0.068  0          0    848,027
 =========================  =======  ========  ==========  ======  ======  =========  ===  =========
 
 The records:
@@ -291,6 +293,18 @@ The records:
   the core energy per 1080p30 frame from six row-class windows (1.9067 mJ),
   and the levers it named, with the generated ``power-split-2.2.rst``,
   ``macro-access-2.2.rst`` and ``power-account-2.2.rst``.
+* ``full-39.rst``: the recorded run of release 2.3 (SIGNOFF OPEN with the
+  two ``tool:`` rows open, the 117.6 MHz timing and power passing), the two
+  own checks that failed on their scripts and their runs again, the worst
+  path of each mode and corner, the clock network by kind against release
+  2.2 and the trims, the core power by window and per 1080p30 frame
+  (1.6685 mJ, 12.5% less), the coverage by class, with
+  ``full-39-route.png``, ``full-39-clock.png``, ``full-39-congestion.png``,
+  ``full-39-place.png``, ``full-39-clock-power.rst``,
+  ``power-account-2.3.rst``, ``power-split-2.3.rst`` and
+  ``macro-access-2.3.rst``. Full run 38, the same command on ``6c87c05``,
+  was stopped in its ECO stage, when CI found a functional bound on the
+  scan outputs that matched no path.
 * ``power-levers-1.rst``: trials T-A to T-D of release 2.3 at the clock tree
   stage, each lever's effect on the gate cells, leaves, builder buffers,
   trims, skew and insertion, the builder offered ``sg13g2_buf_4`` alone and

@@ -9,60 +9,59 @@ forwarded clock. The core takes one pixel per cycle, and a March C- self-test
 checks its ten SRAM macros on request. Speed grade 133 runs it at 133.33 MHz
 (7.500 ns at the slow corner, 1.08 V, 125 C) with an 84.18 MHz sensor clock,
 and the same die is sold at 117.6 MHz with a 74.25 MHz one. The chip is one
-flat level, `ribwort_rmsc`, with its pad ring, ten SRAM macros and 26,876
-logic cells at synthesis, on a die of 2757.3 um by 2160 um. Five scan chains
+flat level, `ribwort_rmsc`, with its pad ring, ten SRAM macros and 27,021
+logic cells at synthesis, on a die of 2733.3 um by 2160 um. Five scan chains
 and stuck-at patterns in STIL test its logic on a tester.
 
-<img src="runs/full-36-route.png" width="480" alt="Routed chip of release 2.2, Metal2 to Metal5">
+<img src="runs/full-39-route.png" width="480" alt="Routed chip of the main line, full run 39, Metal2 to Metal5">
 
-The picture is the routed chip of release 2.2 (full run 36), Metal2 to
-Metal5. `runs/full-36-clock.png` shows the register clock arrivals,
-`runs/full-36-congestion.png` the global route congestion, and
-`runs/full-36-place.png` the placement by unit.
+The picture is the routed chip of the main line (full run 39, the recorded
+run of release 2.3), Metal2 to Metal5. `runs/full-39-clock.png` shows the
+register clock arrivals, `runs/full-39-congestion.png` the global route
+congestion, and `runs/full-39-place.png` the placement by unit.
 
-Release 2.2 (commit `6c92d21`, notes in `doc/release.rst` under "Release
-2.2") makes the part testable on a tester. `make patterns` writes stuck-at
-scan patterns in STIL (IEEE 1450) from the final netlist with their coverage
-by class (`doc/atpg.rst`), and the file joins the hand-off views; the scan
-capture mode `capture` is timed in sign-off at every corner
-(`constraints/capture.sdc`); and observe registers with XOR trees, tapped
-at the pins, watch the ten macros' functional inputs. `scan_en` has a
-designed buffer tree. It changes no function, so every vector of earlier
-releases passes as it is. It is a new die with every layer built from the
-main line, on release 2.1's pins, pad edges and pad order, 26.4 um wider,
-with the outline fixed again at 52% (specification 12, interface datasheet
-10, integration notes 5).
+Release 2.2 (commit `6c92d21`) is the current part. Release 2.3, on the main
+line, lowers the chip's power at speed grade 133 with no change of function,
+pin, clock, mode or grade, and counts it truly first (specification 13,
+release notes under "Release 2.3"). Its recorded run, full run 39 (`make
+signoff NUM_CORES=8 SIGNOFF_ARGS=--record` on a clean checkout of
+`73dccb6`), gave SIGNOFF OPEN with 26 checks passed and only two `tool:`
+rows open, and the same die passed its timing and power at 117.6 MHz. The
+rebuild of the release commit, which must pass `record`, has not been run,
+so release 2.3 is not yet made.
 
-Release 2.2 was built and judged as one command, `make signoff NUM_CORES=8
-SIGNOFF_ARGS=--record`, on a clean checkout of `b9e379a`, in full run 36
-(`runs/full-36.rst`). The sign-off command gave SIGNOFF OPEN with 26 checks
-passed on `signoff/ribwort_rmsc_133.toml` and three items open, all `tool:`
-rows of `signoff/pending` tried again in this run: `routing:top_layer`, the
-45 bond pads on TopMetal2; the mutant bar of all modules, release 2.1's
-survivor; and the control bar, whose proof of one equivalent mutant now
-stops at the command's CPU limit (section "Status"). Setup and hold passed
-in `func`, `shift` and `capture` at every corner, and the same database
-judged at 117.6 MHz passed all eight timing checks of
-`signoff/ribwort_rmsc.toml`. Every own check, the clock power limit, the
-pipeline figures, the scan shift and reset simulations, the memory test's
-fault simulation, the mutant proof, the pattern simulation (every pattern,
-no mismatch) and the pattern fault check (200 of 200 sampled faults
-detected) passed. The patterns reach 96.99% test coverage against the 98%
-target, which stays open after three attempts. Because of the open rows the
-chip is not signed off: SIGNOFF PASS is not reached, and the `--release`
-run of the sign-off command was not made, since it admits no open item.
-Full run 35, the same command before it, was cut off when its machine was
-replaced.
+Release 2.3's power against release 2.2's, both from the sign-off power
+check on the locked workload at the typical corner (full runs 39 and 36),
+is given in the table. The command gives the ten macros only about a
+twelfth of their access energy, since it takes their enables as
+independent (`tests/cases/macro_when`), so `make macro-access` counts each
+macro's reads and writes in the workload at the kit's Liberty energies.
+Core power is the command's chip power less its pads and its own access
+energy of the macros, plus the counted energy; per 1080p30 frame it weights
+six fixed row-class windows of the workload by a frame's 1,125 lines (`make
+power-windows power-account`, specification 13.2). The chip power of
+release 2.3 holds the `[power] macro_mw` entries (6.164 mW) that carry the
+counted access power into the IR solve.
 
-Full run 37 rebuilt the release commit `6c92d21` and passed `record`
-against full run 36: SIGNOFF OPEN with 27 checks passed, `record` 17 of 17,
-and only the same three `tool:` rows open, and every own check and
-simulation passed. Its build was a copy of full run 36's, in a clean
-checkout of the release commit, whose build inputs equal `b9e379a`'s; there
-`make signoff NUM_CORES=8` found every stage up to the GDS current and ran
-the views, the patterns, the sign-off commands, the own checks and the
-simulations in 91 minutes. The views equal full run 36's but the STIL
-file's date line.
+| Figure, 133.33 MHz unless noted | Release 2.2 | Release 2.3 |
+|---|---|---|
+| Core energy per 1080p30 frame | 1.9067 mJ | 1.6685 mJ (-12.5%; target at most 1.7160 mJ) |
+| Core power, whole workload | 49.554 mW | 42.431 mW |
+| Core power, interior row window | 60.117 mW | 53.138 mW |
+| Chip power by the command | 58.045 mW | 51.846 mW (45.682 mW without the entries) |
+| Pads | 14.652 mW (`scan_out[4]` 5.21 mW) | 9.412 mW (`scan_out` 0.000 mW) |
+| Clock network | 24.160 mW | 20.597 mW (limit 27.2 mW) |
+| Macros, counted accesses | 6.747 mW (command 0.858 mW) | 6.747 mW (command 0.858 mW before the entries) |
+| Chip, core and pads at 117.6 MHz | 51.202, 43.713, 12.924 mW | 40.298, 37.431 mW, 8.303 mW |
+| Clock network at 117.6 MHz | 21.311 mW | 18.168 mW |
+
+Release 2.2 (commit `6c92d21`, full runs 36 and 37, notes in
+`doc/release.rst` under "Release 2.2") made the part testable on a tester:
+stuck-at scan patterns in STIL with their coverage, the scan capture mode
+`capture` timed in sign-off, observe registers on the macros' functional
+inputs and a designed `scan_en` tree. Its recorded run gave SIGNOFF OPEN
+with 26 checks passed and three `tool:` rows open, and the rebuild of its
+release commit passed `record` 17 of 17.
 
 Release 2.1 (commit `2b33f28`, full runs 33 and 34) added the memory
 self-test; its notes are in `doc/release.rst` under "Release 2.1".
@@ -92,8 +91,8 @@ base sources, the metal-only change of release 1.4 and their checksum checks
 ## Targets and results
 
 The table gives each target of speed grade 133 against the figure measured in
-full run 36 (`make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` from a clean
-checkout of `b9e379a`). Slow and fast are the 1.08 V, 125 C and 1.32 V,
+full run 39 (`make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` from a clean
+checkout of `73dccb6`), the recorded run of release 2.3. Slow and fast are the 1.08 V, 125 C and 1.32 V,
 -40 C corners. Sign-off figures are the `signoff` command's on
 `signoff/ribwort_rmsc_133.toml`, own figures those of `make checks` and the
 other targets named.
@@ -105,39 +104,39 @@ other targets named.
 | Offset spread, +-200 ppm, random phase | at most one OCLK period (22.50 ns) | 14.95 ns (+200 ppm), 14.41 ns (-200 ppm) | bench `test=latency` in sign-off |
 | Memory test window | 10,245 CORE_CLK cycles (specification 11.4) | 10,244 cycles of the window measured at the pins, within the bench's 2.6 cycles | bench `test=memtest`, `FIGURE memtest_cycles`, in sign-off |
 | Memory test, each macro's fail bit | a stuck-at 0, a stuck-at 1 and a transition fault in a raw, a fused and a weight macro each set exactly their macro's bit | 10 of 10 runs pass on the final netlist | `make memtest-faults` |
-| Cells | about 32,000, at most 64,000 synthesized (the locked ceiling) | 26,876 logic cells at synthesis, 45,797 placed with 1,040 spare cells | sign-off and `make checks` |
-| Die area (goal) | at most 6,147,000 um2 | 5,955,768 um2 (2757.3 x 2160 um) | sign-off |
-| Setup, every corner and mode, extracted | slack >= 0 | +0.113 ns slow (SRAM read of `u_raw3`; serializer outputs +1.034 ns, recovery +1.799 ns), +1.776 ns typical, +2.349 ns fast, all in `func`; `shift` +11.017 ns and `capture` +13.781 ns at the slow corner | sign-off |
-| Hold, every corner and mode | slack >= 0 | +0.263 / +0.146 / +0.051 ns slow / typical / fast (worst of the three modes, an SRAM data input in `func`; `shift` and `capture` +0.095 ns at the fast corner) | sign-off |
+| Cells | about 32,000, at most 64,000 synthesized (the locked ceiling) | 27,021 logic cells at synthesis, 45,124 placed with 1,040 spare cells | sign-off and `make checks` |
+| Die area (goal) | at most 6,147,000 um2 | 5,903,928 um2 (2733.3 x 2160 um) | sign-off |
+| Setup, every corner and mode, extracted | slack >= 0 | +0.088 ns slow (SRAM read of `u_fused2`), +1.731 ns typical, +2.379 ns fast, all in `func`; `shift` +10.725 ns and `capture` +5.846 ns at the slow corner (a crossing, now bounded to the 7.5 ns core period) | sign-off |
+| Hold, every corner and mode | slack >= 0 | +0.257 / +0.139 / +0.068 ns slow / typical / fast (worst of the three modes, `func`, the fast one at an SRAM data input; `shift` and `capture` +0.088 ns at the fast corner) | sign-off |
 | Sensor window at the pins, both corners | valid 3.0 ns before to 3.0 ns after PCLK_IN | met on all 14 pins at both corners, at the driving cell's edge and at 1.0 ns | `make checks` |
 | Serializer window at the pins, both corners | valid 3.5 ns before to 2.0 ns after each OCLK edge, 10 pF | met on all 14 pins at both corners | `make checks` |
-| OCLK duty cycle at the pin, both corners | 48.89% to 51.11% (interface datasheet 3.1) | 50.78 / 50.76% slow, 49.12 / 49.22% fast (late / early edges) | `make checks` |
-| CORE_CLK skew, same edge, 5% OCV, SRAM clock pins included | 0.6 ns | 0.557 ns slow, 0.229 ns fast | `make checks` |
-| CORE_CLK insertion from the pad | 3.5 ns | 2.858 ns slow, 1.229 ns fast | `make checks` |
-| PCLK_IN skew among capture registers | 0.5 ns | 0.033 ns slow, 0.014 ns fast | `make checks` |
-| Sensor data-minus-clock spread, 1.0 ns edges | 0.8 ns | 0.338 ns slow, 0.554 ns fast | `make checks` |
-| Serializer switching spread, per bank | 1.0 ns | 0.879 / 0.857 ns slow, 0.638 / 0.630 ns fast (rising / falling bank) | `make checks` |
-| Utilization of the area free of macros and halos | 52%, within one point, which fixes the outline; decap and filler not counted | 51.7% for the design's own cells, 52.7% with the 1,040 spare cells (861,684 um2 in all) | `make checks` |
-| Spare cells | groups over the logic regions, each logic cell within a stated distance | 52 groups of 20 cells, none used; every logic-region cell within 192.5 um of a group (200 um stated), every corridor and east-strip cell within 343.4 um (360 um stated) | `make checks` (`scripts/check_spares.tcl`) |
-| Static IR drop, workload | 3% per rail | 0.57% VDD, 0.48% VSS at 58.0 mW | sign-off |
-| Grid current density, workload | within the LEF DC limits | 20.0% of the limit at worst | `make checks` |
+| OCLK duty cycle at the pin, both corners | 48.89% to 51.11% (interface datasheet 3.1) | 50.68 / 50.68% slow, 49.07 / 49.18% fast (late / early edges) | `make checks` |
+| CORE_CLK skew, same edge, 5% OCV, SRAM clock pins included | 0.6 ns | 0.547 ns slow, 0.226 ns fast | `make checks` |
+| CORE_CLK insertion from the pad | 3.5 ns | 3.012 ns slow, 1.284 ns fast | `make checks` |
+| PCLK_IN skew among capture registers | 0.5 ns | 0.040 ns slow, 0.021 ns fast | `make checks` |
+| Sensor data-minus-clock spread, 1.0 ns edges | 0.8 ns | 0.342 ns slow, 0.559 ns fast | `make checks` |
+| Serializer switching spread, per bank | 1.0 ns | 0.867 / 0.874 ns slow, 0.634 / 0.635 ns fast (rising / falling bank) | `make checks` |
+| Utilization of the area free of macros and halos | 52%, within one point, which fixes the outline; decap and filler not counted | 52.0% for the design's own cells, 53.0% with the 1,040 spare cells (848,027 um2 in all) | `make checks` |
+| Spare cells | groups over the logic regions, each logic cell within a stated distance | 52 groups of 20 cells, none used; every logic-region cell within 189.6 um of a group (200 um stated), every corridor and east-strip cell within 336.7 um (360 um stated) | `make checks` (`scripts/check_spares.tcl`) |
+| Static IR drop, workload | 3% per rail | 0.56% VDD, 0.46% VSS at 51.8 mW, the macros' counted access power included | sign-off |
+| Grid current density, workload | within the LEF DC limits | 19.7% of the limit at worst, the macros' counted access power included | `make checks` |
 | Grid under the memory test, 133.33 / 117.6 MHz | within the LEF DC limits, 3% drop | 52.0% / 45.8% of the limit; drop 1.55% VDD, 1.29% VSS at 133.33 MHz; 130.0 mW in all, 87.35 mW of it in the macros (kit typical Liberty) | `make checks`, step `memtest_grid` |
-| Clock network power, workload at 133.33 MHz, typical corner | at most 27.2 mW | 24.16 mW of 58.04 mW | sign-off and `make clock-power` |
-| Clock pin slew | 0.15 ns at the typical corner | 0.106 ns at worst | sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | 83.3% and 65% (both `tool:` rows, section "Status"; `make mutant-proof` proves the control survivor equivalent) | sign-off |
-| Coverage | 90% of lines and branches | 100% lines, 99.4% branches | sign-off |
+| Clock network power, workload at 133.33 MHz, typical corner | at most 27.2 mW | 20.60 mW of 51.85 mW (`make clock-power` run again with commit `a42a8fa`, section "Status") | sign-off and `make clock-power` |
+| Clock pin slew | 0.15 ns at the typical corner | 0.109 ns at worst | sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | 83.3% (a `tool:` row, section "Status") and 70% | sign-off |
+| Coverage | 90% of lines and branches | 100% lines, 99.5% branches | sign-off |
 | Gate-level bench, synthesized and final netlists | every run passes | 24 of 24 runs | sign-off |
 | DRC, LVS, antennas | clean, no waiver | pass | sign-off |
-| Scan shift through every chain | every chain | 5 chains (1,792, 1,792, 1,792, 1,793 and 180 registers), 0 mismatches | `make scan-sim` |
+| Scan shift through every chain | every chain | 5 chains (1,794, 1,795, 1,795, 1,795 and 180 registers), @@SCAN@@ | `make scan-sim` |
 | No control output unknown after reset | `oclk`, `ser_lv`, `ser_fv` | known from 50.2 ns, 0.2 ns after reset assertion; OCLK at 22.500 ns after release | `make reset-sim` |
 | Pipeline figures of specification 4.4 at both grades | the FIFO window holds `LINE_DELAY` 220 | equal in cycles at both grades; window 201 to 240 at 7.5 ns | `make pipeline-figures` |
-| Stuck-at test coverage (specification 12.5) | at least 98% | 96.99% test coverage, 94.19% fault coverage: missed after three attempts (`signoff/pending`, key `test_coverage`); left: 7,310 ATPG-untestable (4,332 blocked by the macros, 2,340 held by `scan_en`, 340 by several constraints, 291 by `test_mode`, 7 by the resets), 552 undetected, 0 aborted | `make patterns` (coverage report) |
-| Patterns per capture domain and test time | patterns per domain, the chain test and two reset patterns (specification 12.3) | 4,154 CORE_CLK and 75 PCLK_IN patterns, the chain test and 2 reset patterns; 7,602,464 vectors, 304.1 ms a die at 25 MHz (CORE_CLK 298.4 ms, PCLK_IN 5.4 ms) | `make patterns` |
+| Stuck-at test coverage (specification 12.5) | at least 98% | 97.09% test coverage, 94.23% fault coverage: missed (`signoff/pending`, key `test_coverage`); left: 7,021 ATPG-untestable (3,994 blocked by the macros, 2,239 held by `scan_en`, 284 by several constraints, 497 by `test_mode`, 7 by the resets), 478 undetected, 0 aborted; release 2.2 left 7,862 | `make patterns` (coverage report) |
+| Patterns per capture domain and test time | patterns per domain, the chain test and two reset patterns (specification 12.3) | 4,548 CORE_CLK and 75 PCLK_IN patterns, the chain test and 2 reset patterns; 8,319,342 cycles, 332.8 ms a die at 25 MHz (CORE_CLK 327.1 ms, PCLK_IN 5.4 ms) | `make patterns` |
 | Pattern simulation on the final netlist | every pattern, and each domain serially | all 4,232 patterns in parallel and 7 serially through the pins (chain test, 2 CORE_CLK, 2 PCLK_IN, 2 reset), 0 mismatches in 28,822,050 compared bits, the capture protocol held on every vector, 4.7 min | `make pattern-sim` |
 | Sampled faults fail their credited pattern | at least 200 pin faults, each fails | 200 of 200 detected (119 at random, 45 for the units, 12 each on observe registers, XOR trees and clock gate enables), 25 of them seen only as an X where the file expects L or H; 15.4 min | `make pattern-faults` |
-| Macro input setup, worst, slow | slack >= 0 | +2.520 ns (`A_WEN`); `A_ADDR` +5.192 ns, `A_DIN` +5.275 ns; release 2.1 +2.250 ns | `make macro-inputs` |
+| Macro input setup, worst, slow | slack >= 0 | +3.107 ns (`A_WEN`); `A_ADDR` +5.180 ns, `A_DIN` +5.275 ns; release 2.2 +2.520 ns | `make macro-inputs` |
 
-Every figure of the table is full run 36's. The line period of the `latency`
+Every figure of the table is full run 39's. The line period of the `latency`
 runs is 200 PCLK_IN cycles, so the limit of each row is five such periods at
 that run's PCLK_IN frequency plus 250 CORE_CLK cycles.
 
@@ -168,49 +167,53 @@ routing with repair and antennas, detailed routing, two ECO rounds on the
 routed and extracted database, the final database with its netlist,
 parasitics and LEF, and the GDS.
 
-Every limit and goal of the table above is met in full run 36 but the two
-mutant bars, which stand as `tool:` rows, and the test coverage target.
-Open:
+Every limit and goal of the table above is met in full run 39 but the
+mutant bar of all modules, which stands as a `tool:` row, and the test
+coverage target. Release 2.3 is not made until a rebuild of its release
+commit passes `record`. Open:
 
 * `routing:top_layer` (a `tool:` row in `signoff/pending`): the sign-off
   command counts the chip ports' bond pads on TopMetal2 as signal wire above
-  Metal5. It was tried again with version 1.6d in full run 36 and still
+  Metal5. It was tried again with version 1.6d in full run 39 and still
   flags them. `scripts/layer_check.tcl` (`make checks`) sums routed wire by
   layer for every signal and clock net and fails on any wire above Metal5;
-  on full run 36 it passes on 45,122 nets. This row keeps the chip from
+  on full run 39 it passes on 44,651 nets. This row keeps the chip from
   SIGNOFF PASS and the release from the sign-off command's `--release` run.
-* `mutants:all` (a `tool:` row): 25 of 30 caught, 83.3% against 85%.
-  Survivor 1 only swaps the order of the two data backgrounds that
-  `u_weight0`'s collar writes and then expects back, which no output can
-  show while a macro returns what was written, and the sign-off command's
-  proof cuts the macros out; without it the draw is caught 25 times of 29
-  (86.2%). `make memtest-faults` stands in for the collars' data path.
-  `tb/README.md`, section 12.7, reads each survivor.
-* `mutants:control` (a `tool:` row): 13 of 20 (65%) against 70%. With the
-  observe registers the command's proof of mutant 93, which release 2.1's
-  run proved equivalent and replaced, stops at its CPU limit, so the mutant
-  counts as a survivor. It changes no output, which `make mutant-proof`
-  proves in `make signoff` and CI (`tb/README.md`, section 12.7).
-* Test coverage: 96.99% against the 98% target, after three attempts
-  (`signoff/pending`, key `test_coverage`; `doc/atpg.rst`, section 6). The
-  ATPG-untestable faults left are those blocked by the macros (the
-  SRAM-loaded registers, the test port's buffers, the enables gated by
-  `test_mode`) and those on the scan-enable tree that the chain test's
-  simulation cannot credit. The macros' own pin branches are outside the
-  fault list. No pattern expects `oclk` high, so a stuck-at 0 on its
-  test-mode path passes the patterns (design review DR-126).
-* `scan_out[4]` follows the last register of chain 4, a bit of the capture
-  FIFO's write pointer, in functional operation, and its pad draws 5.21 mW
-  of the workload's 58.04 mW into the 10 pF board load (release 2.1: none;
-  `runs/full-36.rst`, section 5). The integration notes ask for a light
-  load on the scan outputs; gating them with `test_mode` is left to a
-  later release.
-* Margins at speed grade 133. The SRAM read of `u_raw3` has +0.113 ns at
-  the slow corner, and hold at the fast corner +0.051 ns on a macro data
-  input beside a tap buffer (+0.023 ns by the flow's own report). OCLK's
-  falling edge keeps 0.051 ns of its 0.25 ns budget at the fast corner
-  (0.074 ns at the slow one), and the CORE_CLK skew 0.043 ns of its
-  0.6 ns at the slow corner.
+* `mutants:all` (a `tool:` row): 25 of 30 caught, 83.3% against 85%, on
+  the draw that release 2.3's RTL gives. The five survivors change nothing
+  at the pins under any stimulus that the specification allows, and the
+  command's proof, which cuts the macros out, knows neither the chain that
+  layout inserts nor the specification's bounds (`tb/README.md`, section
+  15). The control bar passes at 14 of 20, so release 2.2's row for it is
+  gone.
+* Test coverage: 97.09% against the 98% target (`signoff/pending`, key
+  `test_coverage`; `doc/atpg.rst`, section 6). The undetected and
+  ATPG-untestable faults fall from 7,862 to 7,499. The ones left are those
+  blocked by the macros, those on the scan-enable tree that the chain
+  test's simulation cannot credit, and those held by `test_mode`, among
+  them each scan output gate's `test_mode` input stuck at 1 and the observe
+  registers' gate enables. No pattern expects `oclk` high, so a stuck-at 0
+  on its test-mode path passes the patterns (design review DR-126).
+* Two own checks of full run 39's `make signoff` failed on the scripts:
+  `make clock-power` and `make power-split` took the 54 gate cells whose
+  enable is `test_mode` for clock cells, which the sign-off command does
+  not. Commit `a42a8fa` leaves them out, and both checks were run again on
+  the run's sign-off folder and pass (clock network 20.597 mW).
+* Trims: the leaf trim of full run 39 put in 1,256 buffers, against 397 in
+  trial T-D, because the two east taps ended one tap buffer's step later
+  than the west ones (`runs/full-39.rst`, section 3). A finer tap balance
+  would save about 1.9 mW and is left to a later release.
+* The IR solve carries the macros' mean access current over the workload
+  through the `[power] macro_mw` entries; an interior row draws more, and
+  no IR solve at its currents was run (design review DR-144).
+* `LINE_DELAY` 201, the bottom of the window of specification 4.4,
+  underruns the output FIFO in the last flush row at some clock phases, as
+  a probe found; no run covers it (`tb/README.md`, section 15).
+* Margins at speed grade 133. The SRAM read of `u_fused2` has +0.088 ns at
+  the slow corner, and hold at the fast corner +0.068 ns on a macro data
+  input. OCLK's falling edge keeps 0.040 ns of its 0.25 ns budget at the
+  fast corner, and the CORE_CLK skew 0.053 ns of its 0.6 ns at the slow
+  corner.
 * The reference model's memory-test cases were written from the
   specification after the RTL had landed, not before it (release notes,
   "Release 2.1").
@@ -316,7 +319,11 @@ that name a later run.
 | `make memtest-grid` | static IR drop and current density of a database under the memory test at both grades, and the map of where the limit is passed; `make checks` runs it as step `memtest_grid` | in `make checks` |
 | `make reset-report` | the core reset release tree: buffers, depth, arrivals, recovery and removal, at both corners | not timed |
 | `make macro-inputs` | setup slack at the macros' functional input pins by kind, in `func` at the slow corner on `CHECK_ODB` with `CHECK_SPEF` | 1 min |
-| `make signoff` | release 2.2: the flow and the views with the patterns, the sign-off command on `signoff/ribwort_rmsc_133.toml`, the same database's timing at 117.6 MHz (`signoff/ribwort_rmsc.toml --only timing`) and every own check and simulation, the pattern simulation and fault check among them; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` | 136 min in full run 36: 37 to the final database, 22 to the views and patterns, 46 for the sign-off command (its DRC 46 min, beside the other checks), 2 for the 117.6 MHz timing, 29 for the own checks and simulations |
+| `make signoff` | the flow and the views with the patterns, the sign-off command on `signoff/ribwort_rmsc_133.toml`, the same database's timing and power at 117.6 MHz (`signoff/ribwort_rmsc.toml --only timing,power`) and every own check and simulation, the power account at both grades among them; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` | @@SIGNOFFTIME@@ |
+| `make macro-access` | each macro's reads and writes in the workload at the Liberty's energies, checked against the passes of specification 4.1, and its bad input | about 1 min |
+| `make power-windows` | the sign-off power check in the six row-class windows of `signoff/windows`, three at a time | 7.5 min in full run 39, 2 threads each |
+| `make power-account` | core power by window and class and the core energy per 1080p30 frame, against `runs/power-account-2.2.tsv`; `make power-account-117` the whole workload at 117.6 MHz | seconds |
+| `make power-split` | the command's power by group, kind, unit and clock gating | 15 s |
 | `make pinout` | `doc/pinout.rst` and its pad-ring picture from the final database | 3 s |
 | `make datasheet` | section 3.5 of the interface datasheet from the own checks' reports | 1 s |
 | `make report-excerpt` | `runs/RUN-interface.txt`, the excerpt of the window and spread reports of both corners | 1 s |

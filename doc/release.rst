@@ -124,7 +124,9 @@ checkout and an empty build::
 
    make signoff NUM_CORES=8 SIGNOFF_ARGS=--record
 
-It took @@MIN@@ minutes (``runs/full-39.rst``). The sign-off command
+The rebuild of the release commit has not run yet, so release 2.3 is not
+made. Full run 39 took 208 minutes (``runs/full-39.rst``), beside
+trials and CI runs on the same machine. The sign-off command
 (version 1.6d) on ``signoff/ribwort_rmsc_133.toml`` gave SIGNOFF OPEN with
 26 checks passed and two items open, both ``tool:`` rows of
 ``signoff/pending``: ``routing:top_layer``, the 45 bond pads on TopMetal2,
@@ -144,7 +146,11 @@ enable is ``test_mode``, new in this release, as clock cells, while the
 sign-off command, for which ``func.sdc`` holds ``test_mode`` low, does not.
 Commit ``a42a8fa`` makes both scripts leave such gates out, and both were run
 again on the run's sign-off folder: the clock network draws 20.597 mW,
-within 27.2 mW. @@OWN@@
+within 27.2 mW. Every other own check and simulation passed: ``make
+checks`` (ten steps), the macro access count, the power account, the
+pipeline figures, the scan shift of every chain, the reset simulation, the
+memory test's fault simulation, the mutant proof, the pattern simulation
+(all 4,626 patterns, no mismatch) and the pattern fault check (200 of 200 sampled faults detected).
 
 Core energy per 1080p30 frame is 1.6685 mJ against release 2.2's 1.9067 mJ,
 12.5% less, by ``make power-account`` on the run's own windows; core power

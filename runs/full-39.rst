@@ -66,7 +66,33 @@ with its scripts on this run's sign-off folder:
    PASS  clock_power: clock network 20.597 mW, at most 27.2 mW
    power_split: 7143 CORE_CLK registers, 6711 gated, 432 ungated
 
-@@OWNLIST@@
+The other own checks passed in the run:
+
+.. code-block:: text
+
+   checks: 10 passed, 0 failed
+   macro_access: PASS, bad input: exit 1 on u_raw1's missing writes
+   power_account: 1.6685 mJ a frame, -12.5% against runs/power-account-2.2.tsv
+   FIGURES PASS (8.503 ns and 7.5 ns)
+   scan_shift: PASS
+   reset_x: PASS
+   memtest_faults: PASS
+   mutant_proof: PASS
+   pattern_sim: PASS
+   pattern_faults: PASS (200 of 200 detected)
+
+``make checks`` ran its ten steps: skew 0.547 / 0.226 ns, insertion 3.012 /
+1.284 ns, OCLK duty 50.68 / 49.07% at the late edges, the windows and
+spreads, utilization 52.0%, spares, the observe taps, the layers, the
+current density (19.7%) and the grid under the memory test (38.3%).
+``make scan-sim`` shifted every chain with 0 mismatches (1,794, 1,795,
+1,795, 1,795 and 180 registers), and ``make reset-sim`` found every
+``scan_out`` at 0 from power-up with no rise. ``make pattern-sim`` ran all
+4,626 patterns in parallel and seven serially through the pins, with 0
+mismatches in 31,542,852 compared bits, in 9.3 min. ``make pattern-faults``
+drew 200 detected faults, 156 run in parallel and 44 serially, and every one
+failed its credited pattern in 26.6 min; 13 of them were seen only as an X
+where the file expects L or H.
 
 
 2 Timing

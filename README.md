@@ -22,7 +22,7 @@ congestion, and `runs/full-39-place.png` the placement by unit.
 
 Release 2.2 (commit `6c92d21`) is the current part. Release 2.3, on the main
 line, lowers the chip's power at speed grade 133 with no change of function,
-pin, clock, mode or grade, and counts it truly first (specification 13,
+pin, clock, mode or grade, and counts it first (specification 13,
 release notes under "Release 2.3"). Its recorded run, full run 39 (`make
 signoff NUM_CORES=8 SIGNOFF_ARGS=--record` on a clean checkout of
 `73dccb6`), gave SIGNOFF OPEN with 26 checks passed and only two `tool:`
@@ -52,7 +52,7 @@ counted access power into the IR solve.
 | Pads | 14.652 mW (`scan_out[4]` 5.21 mW) | 9.412 mW (`scan_out` 0.000 mW) |
 | Clock network | 24.160 mW | 20.597 mW (limit 27.2 mW) |
 | Macros, counted accesses | 6.747 mW (command 0.858 mW) | 6.747 mW (command 0.858 mW before the entries) |
-| Chip, core and pads at 117.6 MHz | 51.202, 43.713, 12.924 mW | 40.298, 37.431 mW, 8.303 mW |
+| Chip, core and pads at 117.6 MHz | 51.202, 43.713, 12.924 mW | 40.298, 37.431, 8.303 mW |
 | Clock network at 117.6 MHz | 21.311 mW | 18.168 mW |
 
 Release 2.2 (commit `6c92d21`, full runs 36 and 37, notes in
@@ -120,20 +120,22 @@ other targets named.
 | Spare cells | groups over the logic regions, each logic cell within a stated distance | 52 groups of 20 cells, none used; every logic-region cell within 189.6 um of a group (200 um stated), every corridor and east-strip cell within 336.7 um (360 um stated) | `make checks` (`scripts/check_spares.tcl`) |
 | Static IR drop, workload | 3% per rail | 0.56% VDD, 0.46% VSS at 51.8 mW, the macros' counted access power included | sign-off |
 | Grid current density, workload | within the LEF DC limits | 19.7% of the limit at worst, the macros' counted access power included | `make checks` |
-| Grid under the memory test, 133.33 / 117.6 MHz | within the LEF DC limits, 3% drop | 52.0% / 45.8% of the limit; drop 1.55% VDD, 1.29% VSS at 133.33 MHz; 130.0 mW in all, 87.35 mW of it in the macros (kit typical Liberty) | `make checks`, step `memtest_grid` |
+| Grid under the memory test, 133.33 / 117.6 MHz | within the LEF DC limits, 3% drop | 38.3% / 33.8% of the limit; drop 1.44% VDD, 1.21% VSS at 133.33 MHz; 123.0 mW in all, 87.35 mW of it in the macros (kit typical Liberty) | `make checks`, step `memtest_grid` |
 | Clock network power, workload at 133.33 MHz, typical corner | at most 27.2 mW | 20.60 mW of 51.85 mW (`make clock-power` run again with commit `a42a8fa`, section "Status") | sign-off and `make clock-power` |
+| Core energy per 1080p30 frame (specification 13.2) | at most 90% of release 2.2's 1.9067 mJ, so 1.7160 mJ | 1.6685 mJ (-12.5%) | `make power-windows power-account` |
+| Scan outputs in functional operation | no power drawn | held at 0 from power-up, pads 0.85 nW each (leakage) | `make reset-sim`, sign-off power |
 | Clock pin slew | 0.15 ns at the typical corner | 0.109 ns at worst | sign-off |
 | Mutants | 85% of 30, 70% of 20 in control | 83.3% (a `tool:` row, section "Status") and 70% | sign-off |
 | Coverage | 90% of lines and branches | 100% lines, 99.5% branches | sign-off |
 | Gate-level bench, synthesized and final netlists | every run passes | 24 of 24 runs | sign-off |
 | DRC, LVS, antennas | clean, no waiver | pass | sign-off |
-| Scan shift through every chain | every chain | 5 chains (1,794, 1,795, 1,795, 1,795 and 180 registers), @@SCAN@@ | `make scan-sim` |
-| No control output unknown after reset | `oclk`, `ser_lv`, `ser_fv` | known from 50.2 ns, 0.2 ns after reset assertion; OCLK at 22.500 ns after release | `make reset-sim` |
+| Scan shift through every chain | every chain | 5 chains (1,794, 1,795, 1,795, 1,795 and 180 registers), 0 mismatches | `make scan-sim` |
+| No control output unknown after reset | `oclk`, `ser_lv`, `ser_fv`; the scan outputs held low in operation | known from 50.2 ns, 0.2 ns after reset assertion; OCLK at 22.500 ns after release; every `scan_out` 0 from power-up with no rise | `make reset-sim` |
 | Pipeline figures of specification 4.4 at both grades | the FIFO window holds `LINE_DELAY` 220 | equal in cycles at both grades; window 201 to 240 at 7.5 ns | `make pipeline-figures` |
 | Stuck-at test coverage (specification 12.5) | at least 98% | 97.09% test coverage, 94.23% fault coverage: missed (`signoff/pending`, key `test_coverage`); left: 7,021 ATPG-untestable (3,994 blocked by the macros, 2,239 held by `scan_en`, 284 by several constraints, 497 by `test_mode`, 7 by the resets), 478 undetected, 0 aborted; release 2.2 left 7,862 | `make patterns` (coverage report) |
 | Patterns per capture domain and test time | patterns per domain, the chain test and two reset patterns (specification 12.3) | 4,548 CORE_CLK and 75 PCLK_IN patterns, the chain test and 2 reset patterns; 8,319,342 cycles, 332.8 ms a die at 25 MHz (CORE_CLK 327.1 ms, PCLK_IN 5.4 ms) | `make patterns` |
-| Pattern simulation on the final netlist | every pattern, and each domain serially | all 4,232 patterns in parallel and 7 serially through the pins (chain test, 2 CORE_CLK, 2 PCLK_IN, 2 reset), 0 mismatches in 28,822,050 compared bits, the capture protocol held on every vector, 4.7 min | `make pattern-sim` |
-| Sampled faults fail their credited pattern | at least 200 pin faults, each fails | 200 of 200 detected (119 at random, 45 for the units, 12 each on observe registers, XOR trees and clock gate enables), 25 of them seen only as an X where the file expects L or H; 15.4 min | `make pattern-faults` |
+| Pattern simulation on the final netlist | every pattern, and each domain serially | all 4,626 patterns in parallel and 7 serially through the pins (chain test, 2 CORE_CLK, 2 PCLK_IN, 2 reset), 0 mismatches in 31,542,852 compared bits, the capture protocol held on every vector, 9.3 min | `make pattern-sim` |
+| Sampled faults fail their credited pattern | at least 200 pin faults, each fails | 200 of 200 detected (156 in parallel, 44 serially), 13 of them seen only as an X where the file expects L or H; 26.6 min | `make pattern-faults` |
 | Macro input setup, worst, slow | slack >= 0 | +3.107 ns (`A_WEN`); `A_ADDR` +5.180 ns, `A_DIN` +5.275 ns; release 2.2 +2.520 ns | `make macro-inputs` |
 
 Every figure of the table is full run 39's. The line period of the `latency`
@@ -313,13 +315,13 @@ that name a later run.
 | `make scan-sim`, `make reset-sim` | the scan shift and four-state reset simulations on the final netlist | 2.5 min together |
 | `make memtest-faults` | the memory test from the pins on the final netlist with a stuck-at 0, a stuck-at 1 and a transition fault in one cell of a raw, a fused and a weight macro's model, and once without a fault | 4.3 min in full run 33 |
 | `make patterns` | stuck-at scan patterns in STIL from the final netlist into `build/patterns/` (`scripts/atpg/`, tools pinned by `scripts/install_test_tools.sh`, `doc/atpg.rst`), then the coverage accounting | 3 min 2 s up to the coverage accounting and 10 min 15 s for it, 3 threads, in full run 36; building the tools took 40 s |
-| `make pattern-sim` | every pattern of the STIL file on the final netlist with the kit's models, the registers loaded and compared in parallel at each capture, a few patterns serially through every chain, and the capture protocol held on every vector | 4.7 min in full run 36, 3 threads |
-| `make pattern-faults` | a fixed sample of detected faults, each injected into the final netlist and run with the pattern credited with it; each must fail | 15.4 min in full run 36, 3 threads |
+| `make pattern-sim` | every pattern of the STIL file on the final netlist with the kit's models, the registers loaded and compared in parallel at each capture, a few patterns serially through every chain, and the capture protocol held on every vector | 9.3 min in full run 39, 3 threads |
+| `make pattern-faults` | a fixed sample of detected faults, each injected into the final netlist and run with the pattern credited with it; each must fail | 26.6 min in full run 39, 3 threads |
 | `make mutant-proof` | the proof that stands in for the sign-off command's on mutant 93: the original and the mutated memory test sequencer, each with both collar kinds, agree on every output from reset (`MUTANT_PATCH` names another mutant) | 1 s |
 | `make memtest-grid` | static IR drop and current density of a database under the memory test at both grades, and the map of where the limit is passed; `make checks` runs it as step `memtest_grid` | in `make checks` |
 | `make reset-report` | the core reset release tree: buffers, depth, arrivals, recovery and removal, at both corners | not timed |
 | `make macro-inputs` | setup slack at the macros' functional input pins by kind, in `func` at the slow corner on `CHECK_ODB` with `CHECK_SPEF` | 1 min |
-| `make signoff` | the flow and the views with the patterns, the sign-off command on `signoff/ribwort_rmsc_133.toml`, the same database's timing and power at 117.6 MHz (`signoff/ribwort_rmsc.toml --only timing,power`) and every own check and simulation, the power account at both grades among them; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` | @@SIGNOFFTIME@@ |
+| `make signoff` | the flow and the views with the patterns, the sign-off command on `signoff/ribwort_rmsc_133.toml`, the same database's timing and power at 117.6 MHz (`signoff/ribwort_rmsc.toml --only timing,power`) and every own check and simulation, the power account at both grades among them; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` | 208 min in full run 39, beside trials and CI runs on the same machine: 57 to the final database, about 87 more to the end of the sign-off command with the views and patterns (its DRC 63 min), and 64 for the 117.6 MHz timing and power, the own checks, the power windows and the simulations |
 | `make macro-access` | each macro's reads and writes in the workload at the Liberty's energies, checked against the passes of specification 4.1, and its bad input | about 1 min |
 | `make power-windows` | the sign-off power check in the six row-class windows of `signoff/windows`, three at a time | 7.5 min in full run 39, 2 threads each |
 | `make power-account` | core power by window and class and the core energy per 1080p30 frame, against `runs/power-account-2.2.tsv`; `make power-account-117` the whole workload at 117.6 MHz | seconds |

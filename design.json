@@ -4,6 +4,7 @@
     "rtl/rmsc_pkg.sv",
     "rtl/rmsc_sync.sv",
     "rtl/rmsc_reset_sync.sv",
+    "rtl/rmsc_reset_sync_edge.sv",
     "rtl/rmsc_clock_mux.sv",
     "rtl/rmsc_clock_inv.sv",
     "rtl/rmsc_clock_or.sv",

@@ -13,26 +13,22 @@ module rmsc_compand (
   output logic [11:0]     out_pixel
 );
 
-  logic [3:0]  valid_pipe;
+  logic [2:0]  valid_pipe;
 
   logic [2:0]  segment;
   logic [14:0] fraction;
   logic [11:0] knee_low;
-  logic [12:0] knee_high;
+  logic [12:0] slope [8];
 
   logic [14:0] fraction_1;
   logic [11:0] knee_low_1;
-  logic [12:0] knee_high_1;
-
-  logic [12:0] delta;
-  logic [14:0] fraction_2;
-  logic [11:0] knee_low_2;
+  logic [12:0] delta_1;
 
   logic [19:0] product_upper;
   logic [20:0] product_lower;
-  logic [19:0] product_upper_3;
-  logic [12:0] product_lower_3;
-  logic [11:0] knee_low_3;
+  logic [19:0] product_upper_2;
+  logic [12:0] product_lower_2;
+  logic [11:0] knee_low_2;
 
   logic [20:0] product_sum;
   logic [11:0] total;
@@ -44,11 +40,11 @@ module rmsc_compand (
     end else if (clear) begin
       valid_pipe <= '0;
     end else begin
-      valid_pipe <= {valid_pipe[2:0], in_valid};
+      valid_pipe <= {valid_pipe[1:0], in_valid};
     end
   end
 
-  assign out_valid = valid_pipe[3];
+  assign out_valid = valid_pipe[2];
 
   // Segment and left-aligned fraction
   // The fraction below the leading one is aligned to 15 bits, so every
@@ -81,63 +77,56 @@ module rmsc_compand (
     end
   end
 
-  // Knee pair of the segment
+  // Knee and slope of the segment
+  // The knees change only between frames, so the slope of every segment is
+  // taken straight from them and the segment selects it with its knee.
   always_comb begin
-    knee_low = knees[segment*12 +: 12];
-    if (segment == 3'd7) begin
-      knee_high = 13'd4096;
-    end else begin
-      knee_high = {1'b0, knees[(segment+3'd1)*12 +: 12]};
+    for (int index = 0; index < 8; index++) begin
+      if (index == 7) begin
+        slope[index] = 13'd4096 - {1'b0, knees[index*12 +: 12]};
+      end else if (knees[(index+1)*12 +: 12] > knees[index*12 +: 12]) begin
+        slope[index] = {1'b0, knees[(index+1)*12 +: 12]} - {1'b0, knees[index*12 +: 12]};
+      end else begin
+        slope[index] = '0;
+      end
     end
+    knee_low = knees[segment*12 +: 12];
   end
 
   // Each stage loads only with a valid pixel, so its clock is gated between
   // pixels and in blanking. out_pixel then holds its last value.
 
-  // Stage 1
+  // Stage 1: segment, fraction and slope
   always_ff @(posedge clk) begin
     if (in_valid) begin
-      fraction_1  <= fraction;
-      knee_low_1  <= knee_low;
-      knee_high_1 <= knee_high;
+      fraction_1 <= fraction;
+      knee_low_1 <= knee_low;
+      delta_1    <= slope[segment];
     end
   end
 
-  // Stage 2: segment slope, never negative
-  always_ff @(posedge clk) begin
-    if (valid_pipe[0]) begin
-      if (knee_high_1 > {1'b0, knee_low_1}) begin
-        delta <= knee_high_1 - {1'b0, knee_low_1};
-      end else begin
-        delta <= '0;
-      end
-      fraction_2 <= fraction_1;
-      knee_low_2 <= knee_low_1;
-    end
-  end
-
-  // Stage 3: partial products
-  assign product_upper = delta * fraction_2[14:8];
-  assign product_lower = delta * fraction_2[7:0];
+  // Stage 2: partial products
+  assign product_upper = delta_1 * fraction_1[14:8];
+  assign product_lower = delta_1 * fraction_1[7:0];
 
   // The low eight bits of the lower product never reach bit 15 of the sum,
   // so only its upper bits are kept.
   always_ff @(posedge clk) begin
-    if (valid_pipe[1]) begin
-      product_upper_3 <= product_upper;
-      product_lower_3 <= product_lower[20:8];
-      knee_low_3      <= knee_low_2;
+    if (valid_pipe[0]) begin
+      product_upper_2 <= product_upper;
+      product_lower_2 <= product_lower[20:8];
+      knee_low_2      <= knee_low_1;
     end
   end
 
-  // Stage 4: sum and offset
+  // Stage 3: sum and offset
   // No clamp at 4095 is built. The scaled term is below delta, so the sum
   // stays below the upper knee, which is at most 4096.
-  assign product_sum = {1'b0, product_upper_3} + {8'd0, product_lower_3};
-  assign total       = knee_low_3 + product_sum[18:7];
+  assign product_sum = {1'b0, product_upper_2} + {8'd0, product_lower_2};
+  assign total       = knee_low_2 + product_sum[18:7];
 
   always_ff @(posedge clk) begin
-    if (valid_pipe[2]) begin
+    if (valid_pipe[1]) begin
       out_pixel <= total;
     end
   end

@@ -45,11 +45,16 @@ module rmsc_core #(
     .rst_n_sync (fifo_wr_rst_n)
   );
 
-  rmsc_reset_sync u_fifo_rd_rst_sync (
-    .clk        (core_clk),
-    .rst_n      (both_rst_n),
-    .test_mode  (test_mode),
-    .rst_n_sync (fifo_rd_rst_n)
+  // The read side and every CORE_CLK unit take this reset as input_ok,
+  // most of them as synchronous data, so it must fall on a CORE_CLK edge
+  // as well as rise on one
+  rmsc_reset_sync_edge u_fifo_rd_rst_sync (
+    .clk           (core_clk),
+    .rst_n         (rst_n),
+    .foreign_rst_n (pclk_rst_n),
+    .test_mode     (test_mode),
+    .test_rst_n    (both_rst_n),
+    .rst_n_sync    (fifo_rd_rst_n)
   );
 
   // Input capture and FIFO

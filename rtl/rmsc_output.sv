@@ -42,6 +42,12 @@ module rmsc_output (
   // least LINE_DELAY + 0.5 cycles after the schedule pulse.
   localparam logic [12:0] START_LEAD = 13'd5;
 
+  // A line still running this many cycles before the next start is due is
+  // cut, which leaves at least two idle OCLK slots before that start. In a
+  // frame that keeps the sensor rules every line ends at least 0.084
+  // WIN_WIDTH + 20 cycles before the next start is due.
+  localparam logic [12:0] CUT_LEAD = 13'd6;
+
   // ==========================================================================
   // OCLK divider
   // ==========================================================================
@@ -186,15 +192,21 @@ module rmsc_output (
 
   logic        fifo_read;
   logic [11:0] fifo_data;
+  logic        fifo_align;
+  logic [7:0]  fifo_position;
+  logic [7:0]  line_base;
 
   rmsc_out_fifo u_fifo (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .clear      (!input_ok),
-    .write      (compand_valid),
-    .write_data (compand_pixel),
-    .read       (fifo_read),
-    .read_data  (fifo_data)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .clear          (!input_ok),
+    .write          (compand_valid),
+    .write_data     (compand_pixel),
+    .read           (fifo_read),
+    .read_data      (fifo_data),
+    .align          (fifo_align),
+    .align_pointer  (line_base),
+    .write_position (fifo_position)
   );
 
   // ==========================================================================
@@ -205,14 +217,20 @@ module rmsc_output (
   logic [12:0] queue_due    [QUEUE_DEPTH];
   logic        queue_status [QUEUE_DEPTH];
   logic        queue_last   [QUEUE_DEPTH];
+  logic [7:0]  queue_base   [QUEUE_DEPTH];
   logic [2:0]  queue_head;
   logic [2:0]  queue_tail;
   logic [2:0]  queue_count;
 
   logic        push;
+  logic        queue_full;
+  logic        drop;
   logic        start_line;
+  logic        status_next;
   logic [12:0] head_slack;
+  logic [12:0] head_lead;
   logic        head_due;
+  logic        head_near;
 
   logic        line_active;
   logic        line_status;
@@ -232,20 +250,30 @@ module rmsc_output (
   // Due times are compared as 13-bit differences, which stay correct for any
   // LINE_DELAY because a start waits at most 4095 cycles.
   always_comb begin
-    push       = input_ok && (sched_status || (sched_row && armed)) && (queue_count != 3'(QUEUE_DEPTH));
-    head_slack = cycle_stamp + START_LEAD - queue_due[queue_head];
-    start_line = input_ok && head_due && !line_active;
+    push        = input_ok && (sched_status || (sched_row && armed));
+    queue_full  = queue_count == 3'(QUEUE_DEPTH);
+    head_slack  = cycle_stamp + START_LEAD - queue_due[queue_head];
+    head_lead   = cycle_stamp + START_LEAD + CUT_LEAD - queue_due[queue_head];
+    start_line  = input_ok && head_due && !line_active;
+    status_next = (queue_count != 3'd0) ? queue_status[queue_head] : (push && sched_status);
   end
 
-  // The due flag is registered to keep the compare off the start fanout. It
-  // lags a pop by one cycle, which the line that just started covers, and a
-  // push into an empty queue by one cycle, which only LINE_DELAY below 6
-  // can see.
+  // A full queue holds starts left over from a frame that broke the sensor
+  // rules, since five cover every frame that keeps them. The oldest is
+  // dropped, so that the starts of the next frame are always taken.
+  assign drop = push && queue_full && !start_line;
+
+  // The due flags are registered to keep the compare off the start fanout.
+  // They lag a pop by one cycle, which the line that just started covers
+  // (the cut flag is held low instead), and a push into an empty queue by
+  // one cycle, which only LINE_DELAY below 6 can see.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head_due <= 1'b0;
+      head_due  <= 1'b0;
+      head_near <= 1'b0;
     end else begin
-      head_due <= input_ok && (queue_count != 3'd0) && !head_slack[12];
+      head_due  <= input_ok && (queue_count != 3'd0) && !head_slack[12];
+      head_near <= input_ok && (queue_count != 3'd0) && !head_lead[12] && !start_line && !drop;
     end
   end
 
@@ -254,6 +282,7 @@ module rmsc_output (
       queue_due[queue_tail]    <= cycle_stamp + {1'b0, line_delay};
       queue_status[queue_tail] <= sched_status;
       queue_last[queue_tail]   <= sched_last && !sched_status;
+      queue_base[queue_tail]   <= fifo_position;
     end
   end
 
@@ -270,10 +299,10 @@ module rmsc_output (
       if (push) begin
         queue_tail <= (queue_tail == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : queue_tail + 3'd1;
       end
-      if (start_line) begin
+      if (start_line || drop) begin
         queue_head <= (queue_head == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : queue_head + 3'd1;
       end
-      if (push && !start_line) begin
+      if (push && !start_line && !queue_full) begin
         queue_count <= queue_count + 3'd1;
       end else if (start_line && !push) begin
         queue_count <= queue_count - 3'd1;
@@ -287,10 +316,25 @@ module rmsc_output (
 
   logic read_slot;
   logic line_end;
+  logic line_cut;
+  logic line_close;
 
-  assign read_slot = line_active && read_phase;
-  assign line_end  = read_slot && (pixel_index == {last_quad, 2'b11});
-  assign fifo_read = read_slot && !line_status;
+  // A status line is pushed at the frame's fourth line start, after the
+  // last pixel of the previous frame was written into the FIFO and before
+  // the first of its own, so the write position at its push is where its
+  // row 0 begins. The status line's start moves the FIFO's read pointer
+  // there, which brings the FIFO back in step after a frame whose rows were
+  // cut or short.
+  assign fifo_align = start_line && queue_status[queue_head];
+  assign line_base  = queue_base[queue_head];
+
+  // The frame's framing ends with a line marked last, or with whatever line
+  // comes before the next status line, so that ser_fv is low before every
+  // status line whatever the previous frame left
+  assign read_slot  = line_active && read_phase;
+  assign line_end   = read_slot && (pixel_index == {last_quad, 2'b11});
+  assign line_cut   = line_active && head_near && !line_end;
+  assign line_close = line_last || status_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -314,14 +358,21 @@ module rmsc_output (
         frame_active <= 1'b1;
         last_quad    <= win_width[11:2] - 10'd1;
       end
+    end else if (line_cut) begin
+      line_active <= 1'b0;
+      if (line_close) begin
+        frame_active <= 1'b0;
+      end
     end else if (read_slot) begin
       pixel_index <= pixel_index + 12'd1;
       if (line_end) begin
         line_active <= 1'b0;
-        if (line_last) begin
+        if (line_close) begin
           frame_active <= 1'b0;
         end
       end
+    end else if (!line_active && push && sched_status && queue_count == 3'd0) begin
+      frame_active <= 1'b0;
     end
   end
 
@@ -368,6 +419,10 @@ module rmsc_output (
       status_word_read <= status_word;
     end
   end
+
+  // A row's pixel leaves the FIFO in the cycle that loads it into the DDR
+  // stage, one cycle after its read slot
+  assign fifo_read = read_lv && !read_status;
 
   // ==========================================================================
   // DDR stage

@@ -103,11 +103,18 @@ modes  = ["func"]
 reason = "CORE_CLK reset pin, released through the core synchronizer and the output banks' OCLK_Q synchronizer, and cross-clearing the FIFO's write side through a PCLK_IN synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["pclk_rst_n"]
+to     = ["u_core.u_fifo_rd_rst_sync.sync_stage1_reg"]
+modes  = ["func"]
+reason = "PCLK_IN reset pin taken as data by a CORE_CLK synchronizer, whose output is the FIFO read side's reset and the input_ok of every CORE_CLK unit, so that it falls and rises on CORE_CLK edges; its stages clear on rst_n alone"
+
+[[crossing]]
 scheme = "reset"
 from   = ["pclk_rst_n"]
-to     = ["u_core.u_fifo_rd_rst_sync.sync_stage*_reg", "u_core.u_fifo_wr_rst_sync.sync_stage*_reg"]
+to     = ["u_core.u_fifo_wr_rst_sync.sync_stage*_reg"]
 modes  = ["func"]
-reason = "PCLK_IN reset pin, released through the FIFO write-side synchronizer and cross-clearing the read side through a CORE_CLK synchronizer"
+reason = "PCLK_IN reset pin, released through the FIFO write-side synchronizer"
 
 # Test mode: the reset pins bypass the synchronizers
 [[crossing]]

@@ -26,8 +26,8 @@ module pipeline_figures_tb;
   real core_period = 8.503;
   real pclk_period;
   real pclk_phase = 0.25;
-  int  sweep_low = 198;
-  int  sweep_high = 244;
+  int  sweep_low = 190;
+  int  sweep_high = 262;
   int  sweep_repeat = 6;
   int  narrow_repeat = 2;
   int  require_delay = -1;
@@ -196,6 +196,7 @@ module pipeline_figures_tb;
   wire        probe_write      = dut.u_core.u_output.u_fifo.write;
   wire        probe_read       = dut.u_core.u_output.u_fifo.read;
   wire [7:0]  probe_count      = dut.u_core.u_output.u_fifo.fifo_count;
+  wire        probe_empty      = dut.u_core.u_output.u_fifo.empty;
   wire [11:0] probe_delay      = dut.u_core.line_delay;
 
   // Line state
@@ -290,9 +291,9 @@ module pipeline_figures_tb;
       end
 
       // Overflow and underrun, the conditions of the FIFO's own assertions
-      if (probe_write && !probe_read && probe_count == 8'd128 && write_row < MAX_ROWS)
+      if (probe_write && !probe_read && probe_count == 8'd136 && write_row < MAX_ROWS)
         row_overflow[write_row] = 1'b1;
-      if (probe_read && probe_count == 8'd0 && read_row < MAX_ROWS)
+      if (probe_read && probe_empty && !probe_write && read_row < MAX_ROWS)
         row_underrun[read_row] = 1'b1;
 
       // Rows follow each other in the FIFO, one frame width each

@@ -236,6 +236,79 @@ pipeline-figures:
 # The figures' bad input is a LINE_DELAY outside the FIFO window
 CASE_EXCLUDES += --exclude='bad_figures_*'
 
+# Recovery bench: output recovery after a frame that breaks the sensor
+# rules, LINE_DELAY at the ends of its window and pclk_rst_n alone, at speed
+# grade 133 with the RTL's assertions armed. RECOVERY_RTL builds another copy
+# of the RTL, with the file list of the design file beside it, against the
+# same bench and vectors.
+.PHONY: recovery-sim recovery-build recovery-vectors-check
+
+RECOVERY_CASES := tests/cases/recovery
+RECOVERY_RTL   ?= rtl
+RECOVERY_JOBS  ?= 4
+RECOVERY_OUT   ?= build/recovery/$(notdir $(RECOVERY_RTL:/rtl=))
+RECOVERY_FILES  = $(patsubst rtl/%,$(RECOVERY_RTL)/%,$(call json_files,$(dir $(RECOVERY_RTL))$(DESIGN_JSON)))
+RECOVERY_KIT    = $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref
+RECOVERY_MODELS = $(RECOVERY_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(RECOVERY_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(RECOVERY_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(RECOVERY_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+  $(RECOVERY_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
+
+# The kit's pad models declare the pad inout, which Verilator refuses on a
+# chip input, so plain functional pads stand in for them
+define RECOVERY_PADS
+module sg13g2_IOPadIn (output wire p2c, input wire pad); assign p2c = pad; endmodule
+module sg13g2_IOPadOut16mA (output wire pad, input wire c2p); assign pad = c2p; endmodule
+module sg13g2_IOPadOut30mA (output wire pad, input wire c2p); assign pad = c2p; endmodule
+module sg13g2_IOPadVdd (); endmodule
+module sg13g2_IOPadVss (); endmodule
+module sg13g2_IOPadIOVdd (); endmodule
+module sg13g2_IOPadIOVss (); endmodule
+endef
+export RECOVERY_PADS
+
+# A run passes on exit 0 with BENCH PASS and no %Error line, which a
+# firing RTL assertion prints
+define RECOVERY_RUN
+label=$$1; shift; log=$(RECOVERY_OUT)/logs/$$label.log; start=$$EPOCHREALTIME; \
+$(RECOVERY_OUT)/obj/recovery_tb +cases=$(RECOVERY_CASES) +verilator+error+limit+1000 "$$@" > $$log 2>&1; code=$$?; \
+seconds=$$(awk -v a=$$start -v b=$$EPOCHREALTIME 'BEGIN { printf "%.1f", b - a }'); \
+if ((code == 0)) && grep -qx "BENCH PASS" $$log && ! grep -q "%Error" $$log; then result=PASS; else result=FAIL; fi; \
+first=$$(grep -m1 -E "^ERROR|%Error" $$log); \
+echo "$$result $$label $$seconds s$${first:+  $$first}" > $(RECOVERY_OUT)/logs/$$label.result
+endef
+export RECOVERY_RUN
+
+recovery-vectors-check:
+	rm -rf build/recovery/vectors && mkdir -p build/recovery/vectors
+	$(PYTHON) model/gen_recovery.py --out build/recovery/vectors > /dev/null
+	diff -r $(RECOVERY_CASES) build/recovery/vectors | head -5; \
+	  diff -rq $(RECOVERY_CASES) build/recovery/vectors > /dev/null
+
+recovery-build:
+	mkdir -p $(RECOVERY_OUT)
+	printf '%s\n' "$$RECOVERY_PADS" > $(RECOVERY_OUT)/pads.sv
+	verilator --binary --timing --assert --timescale 1ns/1ps -O3 --x-assign fast --x-initial unique \
+	  -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-ZERODLY -DFUNCTIONAL \
+	  --top-module recovery_tb --Mdir $(RECOVERY_OUT)/obj -o recovery_tb -j $(RECOVERY_JOBS) \
+	  $(RECOVERY_OUT)/pads.sv $(RECOVERY_MODELS) $(RECOVERY_FILES) \
+	  tb/recovery_tb.sv > $(RECOVERY_OUT)/build.log 2>&1 || { tail -20 $(RECOVERY_OUT)/build.log; exit 1; }
+
+recovery-sim: recovery-vectors-check recovery-build
+	rm -rf $(RECOVERY_OUT)/logs && mkdir -p $(RECOVERY_OUT)/logs
+	@grep -v '^#' $(RECOVERY_CASES)/runs.txt | xargs -P $(RECOVERY_JOBS) -L 1 bash -c "$$RECOVERY_RUN" run
+	@passed=0; failed=0; \
+	while read -r label rest; do \
+	  cat $(RECOVERY_OUT)/logs/$$label.result; \
+	  if grep -q '^PASS' $(RECOVERY_OUT)/logs/$$label.result; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done < <(grep -v '^#' $(RECOVERY_CASES)/runs.txt); \
+	echo "$$passed passed, $$failed failed"; \
+	((failed == 0))
+
+# The recovery vectors are checked by recovery-vectors-check
+CASE_EXCLUDES += --exclude='recovery'
+
 vectors-check:
 	rm -rf build/vectors && mkdir -p build/vectors
 	$(PYTHON) model/gen_vectors.py --out build/vectors > /dev/null
@@ -270,6 +343,7 @@ signoff: views
 	$(MAKE) power-account-117 || status=1; \
 	$(MAKE) power-split || status=1; \
 	$(MAKE) pipeline-figures || status=1; \
+	$(MAKE) recovery-sim || status=1; \
 	$(MAKE) scan-sim || status=1; \
 	$(MAKE) reset-sim || status=1; \
 	$(MAKE) memtest-faults || status=1; \

@@ -169,16 +169,23 @@ define write_views
 	cp $(1)/8_final.lef $(1)/views/ribwort_rmsc.lef
 	cp $(1)/8_final.v $(1)/views/ribwort_rmsc.v
 	for corner in slow typ fast; do cp $(1)/8_final_$$corner.spef $(1)/views/ribwort_rmsc_$$corner.spef; done
-	cp constraints/func.sdc $(1)/views/ribwort_rmsc_func.sdc
-	cp constraints/shift.sdc $(1)/views/ribwort_rmsc_shift.sdc
-	cp constraints/capture.sdc $(1)/views/ribwort_rmsc_capture.sdc
+	rm -f $(1)/views/ribwort_rmsc_func.sdc $(1)/views/ribwort_rmsc_capture.sdc
+	for view in func_133 func_117 capture_133 capture_117; do \
+	  VIEW_MODE=$${view%_*} SPEED_GRADE=$${view#*_} VIEW_SDC=$(1)/views/ribwort_rmsc_$$view.sdc CORNERS=slow BUILD_DIR=$(1) \
+	    $(OPENROAD) -log $(1)/logs/9_views_$$view.log scripts/sdc_view.tcl > /dev/null || exit 1; \
+	done
+	VIEW_MODE=shift CORNERS=slow BUILD_DIR=$(1) $(OPENROAD) -log $(1)/logs/9_views_shift.log scripts/sdc_view.tcl > /dev/null
+	$(PYTHON) scripts/check_sdc_views.py $(1)/views/ribwort_rmsc_{func_133,func_117,capture_133,capture_117,shift}.sdc
 	BUILD_DIR=$(1) SPARE_LIST=$(1)/views/ribwort_rmsc_spares.csv $(2) \
 	  $(OPENROAD) -log $(1)/logs/9_views_spares.log scripts/spare_list.tcl > /dev/null
 endef
 
-# The stuck-at patterns join the views, so make patterns runs here
+# The stuck-at patterns join the views, so make patterns runs here. The SDC
+# views' check must also fail on a plain copy of the functional constraints.
 views: $(FLOW_DIR)/8_final.gds
 	$(call write_views,$(FLOW_DIR))
+	@out=$$($(PYTHON) scripts/check_sdc_views.py tests/cases/bad_views_func_133.tcl); echo "$$out" | tail -3; \
+	  echo "$$out" | grep -q "clock CORE_CLK is not propagated"
 	$(MAKE) patterns PATTERNS_NETLIST=$(FLOW_DIR)/8_final.v
 	cp build/patterns/ribwort_rmsc.stil $(VIEWS_DIR)/ribwort_rmsc.stil
 	ls -l $(VIEWS_DIR)

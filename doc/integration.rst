@@ -231,31 +231,71 @@ from the final database. The views of releases 1.3 to 1.5 are built at
 their release commits (the README gives each command). The table lists
 them.
 
-==============================  =============================================
-File                            Contents
-==============================  =============================================
-``ribwort_rmsc.gds``            layout with seal ring and fill
-``ribwort_rmsc.lef``            abstract of the die
-``ribwort_rmsc_slow.lib``       timing model at 1.08 V, 125 C
-``ribwort_rmsc_typ.lib``        timing model at 1.20 V, 25 C
-``ribwort_rmsc_fast.lib``       timing model at 1.32 V, -40 C
-``ribwort_rmsc.v``              final netlist
-``ribwort_rmsc_slow.spef``      extracted parasitics, capacitance x 1.12
-``ribwort_rmsc_typ.spef``       extracted parasitics
-``ribwort_rmsc_fast.spef``      extracted parasitics, capacitance x 0.88
-``ribwort_rmsc_func.sdc``       functional-mode constraints
-``ribwort_rmsc_shift.sdc``      scan-shift constraints
-``ribwort_rmsc_capture.sdc``    scan-capture constraints
-``ribwort_rmsc.stil``           stuck-at scan patterns (STIL, IEEE 1450)
-``ribwort_rmsc_spares.csv``     spare cells: instance, master, place,
-                                orientation, group and state (used or free)
-==============================  =============================================
+==================================  =============================================
+File                                Contents
+==================================  =============================================
+``ribwort_rmsc.gds``                layout with seal ring and fill
+``ribwort_rmsc.lef``                abstract of the die
+``ribwort_rmsc_slow.lib``           timing model at 1.08 V, 125 C
+``ribwort_rmsc_typ.lib``            timing model at 1.20 V, 25 C
+``ribwort_rmsc_fast.lib``           timing model at 1.32 V, -40 C
+``ribwort_rmsc.v``                  final netlist
+``ribwort_rmsc_slow.spef``          extracted parasitics, capacitance x 1.12
+``ribwort_rmsc_typ.spef``           extracted parasitics
+``ribwort_rmsc_fast.spef``          extracted parasitics, capacitance x 0.88
+``ribwort_rmsc_func_133.sdc``       functional-mode constraints, speed grade 133
+``ribwort_rmsc_func_117.sdc``       functional-mode constraints, 117.6 MHz part
+``ribwort_rmsc_shift.sdc``          scan-shift constraints, both parts
+``ribwort_rmsc_capture_133.sdc``    scan-capture constraints, speed grade 133
+``ribwort_rmsc_capture_117.sdc``    scan-capture constraints, 117.6 MHz part
+``ribwort_rmsc.stil``               stuck-at scan patterns (STIL, IEEE 1450)
+``ribwort_rmsc_spares.csv``         spare cells: instance, master, place,
+                                    orientation, group and state (used or free)
+==================================  =============================================
 
 Each timing model is written in a session with its corner alone, from the
 functional constraints without their driving cell, so that its arcs start at
 the pins and the board's drivers are the integrator's. The views of release
 2.2 are those of full run 36, and the timing models hold speed grade 133's
 constraints. They are not signed off, because of the open items below.
+
+6.1 Timing constraints
+----------------------
+
+The SDC views are plain SDC, written by OpenSTA from the project's
+constraints on the final netlist. Each holds the values of its part, and
+every clock in it is propagated, as the sign-off times them. A timer that
+reads the netlist, a corner's SPEF and the view therefore needs no variable
+or setting of its own. The table gives the view of each mode for each part.
+
+=================  ===============================  ===========================  ==================================
+Part               Functional mode                  Scan shift                   Scan capture
+=================  ===============================  ===========================  ==================================
+Speed grade 133    ``ribwort_rmsc_func_133.sdc``    ``ribwort_rmsc_shift.sdc``   ``ribwort_rmsc_capture_133.sdc``
+117.6 MHz part     ``ribwort_rmsc_func_117.sdc``    ``ribwort_rmsc_shift.sdc``   ``ribwort_rmsc_capture_117.sdc``
+=================  ===============================  ===========================  ==================================
+
+The functional views clock CORE_CLK at 7.500 ns and PCLK_IN at 11.880 ns
+for speed grade 133, and at 8.503 ns and 13.468 ns for the 117.6 MHz part.
+OCLK follows CORE_CLK, and the sensor port's input delays and the bounds on
+the clock crossings, scan inputs, resets and memory test port follow the
+part's periods. Scan shift and scan capture run both clocks at 40 ns on
+either part, so one shift view serves both. The two capture views differ
+only in the bound on the crossings between PCLK_IN and CORE_CLK, which is
+one CORE_CLK period of the part, because those wires are the functional
+ones. ``make views`` checks that each SDC view is plain SDC, propagates
+every clock and holds its part's CORE_CLK period.
+
+The SDC views of earlier hand-offs, ``ribwort_rmsc_func.sdc``,
+``ribwort_rmsc_shift.sdc`` and ``ribwort_rmsc_capture.sdc``, are copies of
+the constraints. They propagate the clocks only in a session that sets the
+Tcl variable ``clock_tree_built``, and the functional and capture copies
+take speed grade 133's periods unless the environment sets
+``SPEED_GRADE``. Read alone, they time every clock as ideal, without the
+insertion delay of CORE_CLK, the PCLK_IN capture tree or the pad path of
+OCLK, and they time the 117.6 MHz part at 133.33 MHz. Their hold slack at
+the sensor port is then larger than the sign-off's, so they should be
+replaced by the views above.
 
 7 Spare cells
 =============

@@ -203,12 +203,12 @@ a tester and a host run it the same way:
    data word pair 0x000, 0x0F1. The request is taken at the packet's
    commit.
 2. Send the next frame as usual. The test starts about four line periods
-   plus ``WIN_WIDTH`` words after that frame's last line starts, once the
-   last flush row is done, and holds the macros for 10,245 CORE_CLK cycles
-   (76.8 us at speed grade 133).
+   plus ``WIN_WIDTH`` words after that frame's row ``WIN_HEIGHT``-1 starts,
+   once the last flush row is done, and holds the macros for 10,245
+   CORE_CLK cycles (76.8 us at speed grade 133).
 3. Keep the following vertical blanking at least 4 L + ``WIN_WIDTH`` +
-   6,498 words long, counted from the start of the frame's last line, where
-   L is the line period in PCLK_IN cycles. At 1080p30 timing that is 7.83
+   6,498 words long, counted from the start of the frame's row
+   ``WIN_HEIGHT``-1, where L is the line period in PCLK_IN cycles. At 1080p30 timing that is 7.83
    line periods of the 46 available, so nothing is lost. A shorter blanking
    loses the next frame: it leaves no output frame, and status word 10 of
    the first frame after the test counts it.

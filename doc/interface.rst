@@ -40,7 +40,8 @@ Pin                 Dir   Edge   Function
 ``ser_fv``          out   east   output frame valid
 ``test_mode``       in    south  test mode, 0 in functional operation
 ``scan_en``         in    south  scan shift enable, 0 in functional operation
-``scan_in[4:0]``    in    south  scan chain inputs
+``scan_in[4:0]``    in    south  scan chain inputs, ignored while ``scan_en``
+                                 is 0
 ``scan_out[4:0]``   out   south  scan chain outputs, 0 while ``test_mode`` is 0
 ==================  ====  =====  ==============================================
 
@@ -185,7 +186,9 @@ with it low (the frame-start word). Within a frame every rising edge of
 rows 0 to ``WIN_HEIGHT``-1, and the first ``WIN_WIDTH`` words of each line,
 counted from the word on which ``sen_lv`` rose, are its pixels 0 to
 ``WIN_WIDTH``-1. Further lines and words are ignored. ``sen_lv`` and
-``sen_fv`` may rise on the same edge.
+``sen_fv`` may rise on the same edge. ``sen_fv`` may fall while ``sen_lv`` is
+still high once the last line's ``WIN_WIDTH`` words are in, and the rest of
+that line is ignored.
 
 The pixel array is Quad-Bayer. The 2x2 cell with its top left pixel at row
 2i, column 2j has the colour R for (i, j) both even, B for both odd, and G
@@ -205,13 +208,16 @@ line period                             equal for all lines of a frame,
                                         at most 4095 PCLK_IN cycles
 ``sen_fv`` fall                         within one line period after the
                                         start of the last line
-vertical blanking                       at least 5 line periods from the start
-                                        of the last line to the next frame
-                                        start
+vertical blanking                       at least 5 line periods of the frame
+                                        that ends, from the start of its last
+                                        line to the next frame start
 ======================================  ======================================
 
 A frame that breaks these rules gives unspecified pixels but never stops the
-chip: the next frame that keeps them is processed correctly.
+chip: the next frame that keeps them is processed and framed correctly. Its
+status line starts on time and ``ser_fv`` is low before it, whatever output
+of the previous frame was still pending. A line of that output still running
+six CORE_CLK cycles before the next line is due is cut short.
 
 4.2 Flush rows
 --------------
@@ -230,10 +236,10 @@ real rows.
 Every output frame holds a status line followed by ``WIN_HEIGHT`` rows of
 ``WIN_WIDTH`` pixels. The rows are standard Bayer with R at (0, 0), G at
 (0, 1) and (1, 0), and B at (1, 1). ``ser_fv`` rises with the first pixel of
-the status line and falls after the last pixel of row ``WIN_HEIGHT``-1.
-``ser_lv`` is high during the ``WIN_WIDTH`` pixels of each line and low
-between lines. ``ser_data`` is 0 while ``ser_lv`` is low. A line starts on an
-OCLK edge of either polarity.
+the status line and falls with ``ser_lv`` in the slot after the last pixel of
+row ``WIN_HEIGHT``-1. ``ser_lv`` is high during the ``WIN_WIDTH`` pixels of
+each line and low between lines. ``ser_data`` is 0 while ``ser_lv`` is low. A
+line starts on an OCLK edge of either polarity.
 
 5.1 Fixed latency
 -----------------
@@ -248,12 +254,13 @@ offset varies by at most 2 CORE_CLK cycles (15 ns at speed grade 133, 17 ns
 at 117.6 MHz) over all rows and frames, within one OCLK period, at any phase
 between PCLK_IN and CORE_CLK.
 
-The output FIFO holds 128 pixels. A row of ``WIN_WIDTH`` pixels leaves at two
+The output FIFO holds 136 pixels. A row of ``WIN_WIDTH`` pixels leaves at two
 thirds of the CORE_CLK rate (88.9 Mpixel/s at speed grade 133, 78.4 Mpixel/s
 at 117.6 MHz) while it is produced at the sensor's rate, so the reset value
 of ``LINE_DELAY`` is chosen so that neither overflow nor underrun can occur
-with PCLK_IN at the grade's rate +-200 ppm (84.18 or 74.25 MHz) for every
-width up to 1920 (section 4 of the design specification derives it).
+at any width up to 1920 (section 4 of the design specification derives it).
+The figures of this section hold for any ratio of the two clocks within
+400 ppm of nominal, with each clock within 200 ppm of its period.
 
 5.2 Status line
 ---------------
@@ -265,8 +272,9 @@ companding. Words not listed are 0.
 Word  Content
 ====  ============================================================
 0     0x5A5, status line marker
-1     frame number modulo 4096, 0 for the first frame after reset,
-      counting every frame start that a memory test does not drop
+1     frame number modulo 4096, counting every frame start that a
+      memory test does not drop, 0 for the first frame after
+      ``rst_n`` (``pclk_rst_n`` alone does not restart it)
 2     flags: bit 0 bad signature, bit 1 bad CRC, bit 2 bad length, bit 3
       commit deferred (release 1.4 on)
 3     good packets committed, saturating at 4095
@@ -283,9 +291,10 @@ Word  Content
 ====  ============================================================
 
 Bits 0 to 2 of word 2 and the count in word 3 cover the packets whose end
-was read after the previous frame start and up to this one, and are then
-cleared. Word 3 counts good packets received, those that this frame defers
-included.
+was read after the previous frame start and up to this one, its frame-start
+word included, and are then cleared. A packet line cut by the frame start
+ends on that word. Word 3 counts good packets received, those that this
+frame defers included.
 
 Bit 3 of word 2, commit deferred, describes this frame start alone. It is 1
 when a good packet missed this frame because its commit was part-way through
@@ -304,9 +313,12 @@ release.
 6.1 Format
 ----------
 
-A packet is one line sent in vertical blanking: ``sen_lv`` high while
-``sen_fv`` is low. It ends when ``sen_lv`` falls. Its 12-bit words are given
-in the table, where N is the number of register writes.
+A packet is one line sent in vertical blanking, from a word on which
+``sen_lv`` rises while ``sen_fv`` is low. It ends when ``sen_lv`` falls.
+Packet lines of one blanking need at least one word with ``sen_lv`` low
+between them. The 16-cycle horizontal blanking of section 4.1 applies to
+image lines. The packet's 12-bit words are given in the table, where N is the
+number of register writes.
 
 ==============  ==========================================================
 Word            Content
@@ -331,9 +343,10 @@ A packet is good when word 0 is the signature, N is 1 to 8, the line holds
 exactly 4 + 3N words, and both CRC words match, their top four bits
 included. Otherwise it is dropped whole and one error flag is set, chosen in
 this order: bad signature (word 0), bad length (N out of range, the line
-ending early or running long, or a reset of either domain during the
-packet), bad CRC. A line in vertical blanking whose first word is not the
-signature is dropped with the bad signature flag.
+ending early or running long, or ``pclk_rst_n`` during the packet), bad CRC.
+A line in vertical blanking whose first word is not the signature is dropped
+with the bad signature flag. ``rst_n`` drops a packet in progress with no
+flag.
 
 6.3 Commit
 ----------
@@ -385,9 +398,9 @@ k = 1                        every earlier packet, without this    a later frame
 A later frame is the next one, unless a commit is part-way at its start as
 well. Between k = 2 and 23 the outcome depends on the packet's length and
 the clocks' phase. By the commit bound above the commit has ended once k
-PCLK_IN periods, at +200 ppm, exceed 7 + N CORE_CLK periods, which is from
-k = 10 for N = 8. The datasheet guarantees the outcome from k = 24, more
-than twice that distance.
+PCLK_IN periods exceed 7 + N CORE_CLK periods with the ratio of the clocks
+400 ppm off nominal, which is from k = 10 for N = 8. The datasheet
+guarantees the outcome from k = 24, more than twice that distance.
 
 ``rst_n`` returns the shadows and the set in force to their reset values
 and drops any packet waiting, so the first frame after it starts from the
@@ -423,13 +436,17 @@ and are ignored on write. The table gives the map with reset values.
 =============  ============  =====  =======  =====================================
 Address        Name          Bits   Reset    Function
 =============  ============  =====  =======  =====================================
-0x000          WIN_WIDTH     11:0   1920     pixels per row; bits 1:0 ignored
-0x001          WIN_HEIGHT    11:0   1080     rows per frame; bits 1:0 ignored
+0x000          WIN_WIDTH     11:0   1920     pixels per row, bits 1:0 ignored
+                                             and taken as 0
+0x001          WIN_HEIGHT    11:0   1080     rows per frame, bits 1:0 ignored
+                                             and taken as 0
 0x002          HDR_RATIO     7:0    0x80     exposure ratio, unsigned 4.4
 0x003          SAT_KNEE      11:0   3584     saturation knee
 0x004          SAT_SHIFT     2:0    4        saturation ramp shift
 0x005          MOTION_SHIFT  2:0    6        ghost weight shift
-0x006          LINE_DELAY    11:0   220      output row delay in CORE_CLK cycles
+0x006          LINE_DELAY    11:0   220      output row delay in CORE_CLK
+                                             cycles, 201 to 239 at every
+                                             ``WIN_WIDTH``
 0x008          MEM_TEST      7:0    --       memory test request, section 9
 0x010 + s      COMPAND_s     11:0   512 s    companding knee s, s = 0 to 7
 0x020 + i      NOISE_i       11:0   64+16 i  noise table entry i, i = 0 to 32
@@ -454,10 +471,15 @@ FIFO is emptied, and ``oclk`` and every ``ser_*`` output are held low. It also
 empties the input FIFO through a synchronizer in the PCLK_IN domain, and the
 sensor port ignores its inputs until both domains are out of reset.
 
-``pclk_rst_n`` low resets the PCLK_IN domain: capture registers, line period
-counter and flush timer. It also empties the input FIFO through a synchronizer
-in the CORE_CLK domain. The registers in force and the shadows keep their
-values. A packet in progress is dropped with the bad length flag.
+``pclk_rst_n`` low resets the PCLK_IN domain at once: capture registers, line
+period counter and flush timer. It reaches the CORE_CLK domain through a
+synchronizer there, 1 to 3 CORE_CLK cycles after the pin falls, and from
+that edge the core takes no word and the input FIFO is empty. Words that
+reached the core before that edge (4.6 to 5.6 CORE_CLK cycles after their
+PCLK_IN edge) are taken as usual, and the words still in the input FIFO are
+lost with no flag. A packet whose first word has reached the core and whose
+end has not is dropped with the bad length flag. The registers in force and
+the shadows keep their values.
 
 After either reset, alone or together, the chip drops the frame in progress.
 Output lines in progress stop within four OCLK periods with ``ser_lv`` and
@@ -468,7 +490,8 @@ The PCLK_IN domain leaves reset on the second rising edge of ``pclk_in``
 after the later of the two reset pins rises, so the sensor port accepts words
 from the third rising edge on. A frame whose start word is sampled on that
 edge or later is processed in full. A frame that started earlier is dropped,
-because its first rows were not received.
+because its first rows were not received. A packet line already running on
+that edge is ignored, with no flag.
 
 8.2 Requests that meet
 ----------------------
@@ -536,30 +559,32 @@ naming macro m ends with exactly bit m of status word 9 set on a good part.
 
 The test never starts at the request. It starts after the last line-buffer
 access of the first frame that starts after the request, which comes about
-4 line periods plus ``WIN_WIDTH`` words after the start of that frame's last
-line, and holds the macros for 10,245 CORE_CLK cycles (76.8 us at speed grade
-133, 87.1 us at 117.6 MHz). An input frame whose frame-start word reaches the
-core during the test is dropped whole: no output frame and no status line,
-and the registers in force, the frame number and the status collectors stay
-as they were, so the next status line reports the packets of both
-blankings. Packets sent while the test runs are committed as usual.
+4 line periods plus ``WIN_WIDTH`` words after the word on which ``sen_lv``
+rose for that frame's row ``WIN_HEIGHT``-1, and holds the macros for 10,245
+CORE_CLK cycles (76.8 us at speed grade 133, 87.1 us at 117.6 MHz). An
+input frame whose frame-start word reaches the core during the test is
+dropped whole: no output frame and no status line, and the registers in
+force, the frame number and the status collectors stay as they were, so the
+next status line reports the packets of both blankings. Packets sent while
+the test runs are committed as usual.
 
 No frame is dropped when the vertical blanking, counted from the word on
-which ``sen_lv`` rose for the last line to the next frame-start word, is at
-least 4 L + ``WIN_WIDTH`` + 6,498 words, where L is the line period in
+which ``sen_lv`` rose for row ``WIN_HEIGHT``-1 to the next frame-start word,
+is at least 4 L + ``WIN_WIDTH`` + 6,498 words, where L is the line period in
 PCLK_IN cycles. At 1920x1080, 30 frames/s and 2200 cycles a line that is
 17,218 words, 7.83 line periods, against the 46 line periods of the
-standard timing. This holds with PCLK_IN 200 ppm either way. A frame whose
-start comes from 4 L + ``WIN_WIDTH`` + 23 up to 4 L + ``WIN_WIDTH`` +
-6,454 words after the start of the last line is always dropped, and so is
-every further frame whose start falls in the test's 10,245 cycles (6,468
-words): one at 1080p30 timing, several with short frames. A frame that
-starts up to 4 L + ``WIN_WIDTH`` + 21 words after the start of the last
-line is processed, and the test waits for its end instead. The test
-therefore needs one blanking of at least 4 L + ``WIN_WIDTH`` + 23 words,
-which with the least vertical blanking of five line periods needs a
-horizontal blanking of at least 23 words. Until such a blanking comes, the
-request waits and the status line does not show it.
+standard timing. A frame whose start comes from 4 L + ``WIN_WIDTH`` + 23 up
+to 4 L + ``WIN_WIDTH`` + 6,454 words after that word is always dropped, and
+so is every further frame whose start falls in the test's 10,245 cycles
+(6,465 to 6,472 words): one at 1080p30 timing, several with short frames. A
+frame that starts up to 4 L + ``WIN_WIDTH`` + 21 words after that word is
+processed, and the test waits for its end instead. The test therefore needs
+one blanking of at least 4 L + ``WIN_WIDTH`` + 23 words, which with the least
+vertical blanking of five line periods needs a horizontal blanking of at
+least 23 words. Until such a blanking comes, the request waits and the
+status line does not show it. The word counts of this section hold for any
+ratio of the two clocks within 400 ppm of nominal, with each clock within
+200 ppm of its period.
 
 9.3 Result
 ----------

@@ -42,7 +42,7 @@ Module             Clock        Function
                                 saturation, motion, blend
 ``rmsc_weight``    CORE_CLK     3x3 maximum of ghost weights
 ``rmsc_remosaic``  CORE_CLK     directional interpolation to Bayer
-``rmsc_output``    CORE_CLK,    companding, status line, 128-entry output
+``rmsc_output``    CORE_CLK,    companding, status line, 136-entry output
                    OCLK_Q       FIFO, row scheduler, DDR stage, OCLK divider
 =================  ===========  ==============================================
 
@@ -86,9 +86,14 @@ OCLK_Q by CORE_CLK, so the output registers shift with the core chains.
 ----------
 
 ``rst_n`` and ``pclk_rst_n`` each pass through their own synchronizer
-(``rmsc_reset_sync``), bypassed by ``test_mode``. Each also reaches the other
-domain through a second synchronizer there, which clears that side of the
-input FIFO. The output banks on OCLK_Q release their reset through a third
+(``rmsc_reset_sync``), bypassed by ``test_mode``. ``rst_n`` also clears the
+input FIFO's write side through a second synchronizer in the PCLK_IN domain.
+``pclk_rst_n`` reaches the CORE_CLK domain as data, through a two-register
+synchronizer (``rmsc_reset_sync_edge``) that ``rst_n`` clears. Its output
+falls and rises on CORE_CLK edges. It clears the input FIFO's read side and
+is ``input_ok`` to every CORE_CLK unit, most of which take it as
+synchronous data, so a ``pclk_rst_n`` at any moment reaches them all on the
+same edge, 1 to 3 CORE_CLK cycles after the pin falls. The output banks on OCLK_Q release their reset through a third
 synchronizer of ``rst_n``, clocked by OCLK_Q, because a release from the core
 synchronizer would have only the half core cycle up to the next OCLK_Q edge. The minimum reset length of 110 ns covers three PCLK_IN periods
 of the foreign synchronizer and the FIFO pointers' own two stages, with
@@ -281,11 +286,32 @@ alignment up to one more. Pixels leave at 78.4 Mpixel/s and are produced at 74.2
 every 1.584 core cycles. Let t0 be the delay from the line start to the first
 pixel written into the output FIFO. For a row of 1920 pixels the FIFO must
 hold at least 1920 (1 - 74.25/78.4) = 102 pixels when output starts, which
-needs about ``LINE_DELAY`` >= t0 + 161, and may hold at most 128, which
-needs about ``LINE_DELAY`` <= t0 + 202. The output unit's own pipeline moves
+needs about ``LINE_DELAY`` >= t0 + 161, and may hold at most 136, which
+needs about ``LINE_DELAY`` <= t0 + 215. The output unit's own pipeline moves
 this window by a few cycles (section 4.4). The latency rule of the interface needs
-``LINE_DELAY`` <= 241 at any line period. The reset value is set to the
-middle of that window once t0 is measured in the RTL (section 4.4).
+``LINE_DELAY`` <= 241 at any line period. The range open to the host is 201
+to 239, with the reset value 220 in its middle, and the FIFO window must hold
+it at every phase between the clocks and every clock ratio within 400 ppm of
+nominal, which moves the lower end by up to 1.2 cycles at 1920 pixels.
+
+A row's pixel leaves the FIFO in the cycle that loads it into the DDR
+stage, and a pixel written into an empty FIFO in that cycle passes straight
+through, so the last pixel of a row may arrive one cycle before it leaves the
+pins' register.
+
+The output side comes back in step at every frame, whatever the frame before
+it left. A status line is queued at its frame's fourth line start, after the
+previous frame's last pixel was written into the FIFO and before the first
+of its own, so the FIFO's write position at that moment is where the frame's
+row 0 begins. The status line's start sets the FIFO's read pointer to that
+position and recounts the occupancy from it. A line still running six cycles
+before the next queued start is due is cut, ``ser_fv`` falls after whatever
+line comes before a status line, and a full start queue drops its oldest
+start rather than the new one. In a frame that keeps the sensor rules none
+of these acts: the read pointer is already at that position, every line ends
+at least 0.084 ``WIN_WIDTH`` + 20 cycles before the next start is due, the
+previous frame's last row is marked and ends its framing, and the queue
+never holds more than five starts.
 
 4.4 Measured pipeline figures
 -----------------------------
@@ -301,16 +327,18 @@ line-start tick to schedule pulse               2 (configuration stage and
                                                 line buffer)
 line-start tick to first fused window           28 to 29
 fused window to remosaic output                 4
-remosaic output to output FIFO write            5
-t0, schedule pulse to first FIFO write          36
-FIFO bounds at 1920 pixels (unit bench)         t0 + 165 <= ``LINE_DELAY``
-                                                <= t0 + 203
+remosaic output to output FIFO write            4
+t0, schedule pulse to first FIFO write          35
+FIFO bounds at 1920 pixels (unit bench)         t0 + 164 <= ``LINE_DELAY``
+                                                <= t0 + 215
 pin to first output pixel, less ``LINE_DELAY``  6.1 to 8.1 (chip testbench)
 ==============================================  ===========================
 
-With t0 = 36 the FIFO allows ``LINE_DELAY`` from 201 to 239, and the reset
-value of 220 is the middle of that window. The chip testbench runs 1920-pixel
-rows at this value with the FIFO's overflow and underrun assertions armed.
+With t0 = 35 the FIFO allows ``LINE_DELAY`` from 199 to 250 at every phase,
+so it holds the range of 201 to 239 with 2 cycles to spare below and 11
+above. The chip testbench runs 1920-pixel rows at 220 with the FIFO's
+overflow and underrun assertions armed, and the recovery bench runs 201 and
+239 at random phases and at 0, 200 and 400 ppm either way.
 
 5 Memories
 ==========
@@ -1191,7 +1219,7 @@ the main line, on release 1.5's pins, pad edges and pad order, so a board laid
 out for release 1.5 takes it. Every functional clock is the 117.6 MHz grade's
 scaled by 8.503 / 7.500, so every ratio between the clocks stays and each
 unit runs the same cycles. The output FIFO depends on that: it holds 102 to
-128 pixels at a row's start only because pixels leave at two thirds of
+136 pixels at a row's start only because pixels leave at two thirds of
 CORE_CLK and arrive at PCLK_IN's rate (section 4.3). The scan-shift clocks
 stay at 25 MHz. The same die is also sold at 117.6 MHz.
 
@@ -1458,7 +1486,7 @@ The figures of section 4.4 were measured again at both grades by
 ``tb/pipeline_figures_tb.sv`` (``make pipeline-figures``). It drives rows of
 1920 pixels at 2200 PCLK_IN cycles a line, traces each tick back to the pin
 edge that sampled its word, and forces the ``LINE_DELAY`` in force row by
-row from 198 to 244, six rows a value, while it watches the output FIFO's
+row from 190 to 262, six rows a value, while it watches the output FIFO's
 overflow and underrun conditions. It dates each event to the CORE_CLK edge
 that raises its signal, where section 4.4 counted two of them to the edge
 that takes the signal in, one edge later. The table gives the figures in
@@ -1471,21 +1499,23 @@ sensor word at its PCLK_IN edge to its tick     4.6 to 5.6    4.58 to 5.58   4.5
 line-start tick to schedule pulse               2             1              1
 line-start tick to first fused window           28 to 29      28 to 29       28 to 29
 fused window to remosaic output                 4             4              4
-remosaic output to output FIFO write            5             4              4
-t0, schedule pulse to first FIFO write          36            35 to 36       35 to 36
-``LINE_DELAY`` window at 1920 pixels            201 to 239    202 to 240     201 to 240
-pin to first output pixel, less ``LINE_DELAY``  6.1 to 8.1    6.09 to 8.08   6.09 to 8.07
+remosaic output to output FIFO write            4             3              3
+t0, schedule pulse to first FIFO write          35            34 to 35       34 to 35
+``LINE_DELAY`` window at 1920 pixels            199 to 250    198 to 251     198 to 251
+pin to first output pixel, less ``LINE_DELAY``  6.1 to 8.1    6.09 to 8.08   6.09 to 8.08
 ==============================================  ============  =============  =============
 
 The two grades give the same cycles, as the equal clock ratios require, and
 the configuration change of section 10.3 moves none of them. The window's
-ends move by a cycle with the phase between the clocks: 240 passed 30 rows
-of 30 at both grades, and 201, clean in the six rows of the table's runs,
-underran once in 30 rows at 117.6 MHz, so the table gives 202 there.
-The reset value 220 stands in the middle at both grades. The vectors also
-set ``LINE_DELAY`` to 170, 180, 190, 200, 210 and 230, but only in frames of
-16 to 64 pixels a row, so the bench runs those values at 64 pixels, where
-all pass. Every bench run at either grade keeps the FIFO's overflow and
+ends move by a cycle with the phase between the clocks: over ten phases of
+PCLK_IN (the bench's ``+phase``) they lie at 198 or 199 and at 250 or 251 at
+both grades, so section 4.4 gives 199 to 250. The range open to the host, 201 to 239 at both grades
+(interface datasheet, section 7), holds at every width, because a narrower
+row needs fewer pixels in the FIFO when its output starts and never holds
+more in it. The reset value 220 stands in its middle. The vectors also set
+``LINE_DELAY`` to 170, 180, 190, 200, 210 and 230, but only in frames of 16
+to 64 pixels a row, so the bench runs those values at 64 pixels, where all
+pass. Every bench run at either grade keeps the FIFO's overflow and
 underrun assertions armed.
 
 10.8 Results
@@ -1677,9 +1707,10 @@ low, from either reset pin) returns it to waiting for a frame start, because
 the frame it waited for is dropped. A frame start in the cycle in which the
 test would start also makes it wait for the new frame. A test therefore
 starts only after a blanking whose frame-start word comes at least 4L + W +
-23 words after the start of the frame's last line (section 11.5). With the
-least vertical blanking of interface datasheet section 4.1, five line
-periods, that needs a horizontal blanking of at least 23 words. With
+23 words after the word on which ``sen_lv`` rose for the frame's row
+``WIN_HEIGHT``-1 (section 11.5). With the least vertical blanking of
+interface datasheet section 4.1, five line periods, that needs a horizontal
+blanking of at least 23 words. With
 shorter ones the request waits, unseen in the status line, until a longer
 blanking comes or ``rst_n`` clears it.
 
@@ -1708,12 +1739,14 @@ Let L be the line period and W the window width in PCLK_IN cycles and
 words, and r the ratio of the CORE_CLK period to the PCLK_IN period, 0.63131
 at speed grade 133 and 0.63135 at 117.6 MHz, taken here as 0.6314 at most
 and 0.6313 at least. Counted from the word on which ``sen_lv`` rose for the
-frame's last line:
+frame's row ``WIN_HEIGHT``-1:
 
-1. The last flush row starts 4L words later, and its line-start tick leaves
-   the input FIFO 4.6 to 5.6 core cycles after its edge (section 4.4). No
-   flush line start comes later than 4L words after the start of the last
-   line, so a frame without lines that starts after that issues none.
+1. The last flush row starts 4L words later, whether the flush rows are the
+   sensor's next four line starts or the chip's own (interface datasheet,
+   section 4.2), and its line-start tick leaves the input FIFO 4.6 to 5.6
+   core cycles after its edge (section 4.4). No flush line start of the
+   chip comes later than 4L words after the start of the frame's last line,
+   so a frame without lines that starts after that issues none.
 2. The fused row buffer starts the pass 14 cycles after the tick and counts
    W + 3 + 8 ticks to the end of its row, one tick a word, so W + 11 words
    after the flush row's line-start word. The end is seen one cycle after
@@ -1728,26 +1761,29 @@ least
 
     B = 4L + W + 12 + ceil((T + 32) r)
 
-words after the start of the last line, which includes 8 core cycles of
-margin for the FIFO's phase. At the full rate B = 4L + W + 6,498. At
+words after the start of row ``WIN_HEIGHT``-1, which includes 8 core cycles
+of margin for the FIFO's phase. At the full rate B = 4L + W + 6,498. At
 1920x1080, 30 frames/s and 2200 PCLK_IN cycles a line, B = 17,218 words
-(7.83 line periods) against the 46 line periods from the start of the last
-line to the next frame start, so a frame that keeps the sensor timing of
+(7.83 line periods) against the 46 line periods from the start of row 1079
+to the next frame start, so a frame that keeps the sensor timing of
 interface datasheet section 4.1 loses nothing. By the same steps the test
-starts between 4L + W + 24.0 and 4L + W + 24.6 words after the start of the
-last line. A frame-start word that comes up to 4L + W + 21 words after it
-starts its frame before the test, which then waits for the end of that
-frame (section 11.4). One that comes from 4L + W + 23 up to 4L + W +
+starts between 4L + W + 24.0 and 4L + W + 24.6 words after the start of row
+``WIN_HEIGHT``-1. A frame-start word that comes up to 4L + W + 21 words
+after it starts its frame before the test, which then waits for the end of
+that frame (section 11.4). One that comes from 4L + W + 23 up to 4L + W +
 floor((T - 16) r) = 4L + W + 6,454 words after it reaches the core inside
 the window and is dropped. Between 4L + W + 6,454 and B the outcome
-depends on the phase of the clocks. With PCLK_IN
-200 ppm either way, r lies between 0.6312 and 0.6316, and both bounds
-still hold through their margins: B needs 4L + W + 6,494 words at the
-largest r, and every word up to 4L + W + 6,487 is dropped at the smallest.
+depends on the phase of the clocks.
 
-The window spans 6,468 words, so every frame whose start word falls in it
-is dropped, one at 1080p30 timing and several with short frames (four or
-five for 64x16 frames of 80-word lines, 1,600 words a frame).
+These counts hold for any ratio of the two clocks within 400 ppm of
+nominal, with each clock within 200 ppm of its period (interface datasheet,
+section 3.1). The ratio r then lies between 0.6310 and 0.6317, and both
+bounds still hold through their margins. B needs 4L + W + 6,495 words at the
+largest r, and every word up to 4L + W + 6,485 is dropped at the smallest.
+
+The window spans 6,465 to 6,472 words, so every frame whose start word falls
+in it is dropped, one at 1080p30 timing and several with short frames (four
+or five for 64x16 frames of 80-word lines, 1,600 words a frame).
 
 11.6 Result and status
 ----------------------

@@ -157,9 +157,9 @@ set_false_path -hold -from [get_clocks CORE_CLK] -to [get_clocks PCLK_IN]
 # Resets
 # ----------------------------------------------------------------------------
 
-# Both resets assert asynchronously and release through synchronizers in each
-# domain, and pclk_rst_n also enters a CORE_CLK synchronizer as data, so they
-# are bounded like a crossing and have no removal or hold check.
+# rst_n asserts asynchronously and releases through synchronizers in each
+# domain, and pclk_rst_n enters a synchronizer in each domain as data, so
+# both are bounded like a crossing and have no removal or hold check.
 set reset_inputs [get_ports {rst_n pclk_rst_n}]
 set_max_delay $core_period -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs

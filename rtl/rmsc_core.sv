@@ -37,11 +37,18 @@ module rmsc_core #(
     .rst_n_sync (core_rst_n)
   );
 
-  // Either reset empties both sides of the input FIFO
-  rmsc_reset_sync u_fifo_wr_rst_sync (
+  // Either reset empties both sides of the input FIFO. pclk_rst_n reaches
+  // the write side on the third PCLK_IN edge, after the read side has
+  // stopped on the second or third CORE_CLK edge, so the read side never
+  // sees the write pointer return to 0 or an entry rewritten.
+  rmsc_reset_sync_edge #(
+    .HOLD (1'b1)
+  ) u_fifo_wr_rst_sync (
     .clk        (pclk),
-    .rst_n      (both_rst_n),
+    .rst_n      (rst_n),
+    .sync_rst_n (pclk_rst_n),
     .test_mode  (test_mode),
+    .test_rst_n (both_rst_n),
     .rst_n_sync (fifo_wr_rst_n)
   );
 
@@ -49,12 +56,12 @@ module rmsc_core #(
   // most of them as synchronous data, so it must fall on a CORE_CLK edge
   // as well as rise on one
   rmsc_reset_sync_edge u_fifo_rd_rst_sync (
-    .clk           (core_clk),
-    .rst_n         (rst_n),
-    .foreign_rst_n (pclk_rst_n),
-    .test_mode     (test_mode),
-    .test_rst_n    (both_rst_n),
-    .rst_n_sync    (fifo_rd_rst_n)
+    .clk        (core_clk),
+    .rst_n      (rst_n),
+    .sync_rst_n (pclk_rst_n),
+    .test_mode  (test_mode),
+    .test_rst_n (both_rst_n),
+    .rst_n_sync (fifo_rd_rst_n)
   );
 
   // Input capture and FIFO

@@ -17,15 +17,16 @@ module rmsc_out_fifo (
 
   localparam int DEPTH = 136;
 
-  logic [11:0] entry [DEPTH];
-  logic [7:0]  write_pointer;
-  logic [7:0]  read_pointer;
-  logic [7:0]  fifo_count;
-  logic        empty;
+  logic [11:0]      entry [DEPTH];
+  logic [7:0]       write_pointer;
+  logic [DEPTH-1:0] read_select;
+  logic [7:0]       fifo_count;
+  logic             empty;
 
-  logic [7:0]  write_pointer_next;
-  logic [7:0]  read_pointer_next;
-  logic [7:0]  align_count;
+  logic [7:0]       write_pointer_next;
+  logic [DEPTH-1:0] align_select;
+  logic [7:0]       align_count;
+  logic [11:0]      entry_read;
 
   // Pointers wrap at DEPTH
   always_comb begin
@@ -33,7 +34,8 @@ module rmsc_out_fifo (
     if (write) begin
       write_pointer_next = (write_pointer == 8'(DEPTH - 1)) ? 8'd0 : write_pointer + 8'd1;
     end
-    read_pointer_next = (read_pointer == 8'(DEPTH - 1)) ? 8'd0 : read_pointer + 8'd1;
+    align_select = '0;
+    align_select[align_pointer] = 1'b1;
     if (write_pointer_next >= align_pointer) begin
       align_count = write_pointer_next - align_pointer;
     end else begin
@@ -42,29 +44,30 @@ module rmsc_out_fifo (
   end
 
   // Pointers and occupancy
-  // An alignment moves the read pointer to the first pixel of a frame and
-  // recounts the occupancy from it. In a frame that keeps the sensor rules
-  // the pointer is already there.
+  // The read pointer is one-hot, so the read needs no decoder and each of
+  // its bits loads only the twelve gates of its own entry. An alignment
+  // moves it to the first pixel of a frame and recounts the occupancy from
+  // there. In a frame that keeps the sensor rules it is already there.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
-      read_pointer  <= '0;
+      read_select   <= DEPTH'(1);
       fifo_count    <= '0;
       empty         <= 1'b1;
     end else if (clear) begin
       write_pointer <= '0;
-      read_pointer  <= '0;
+      read_select   <= DEPTH'(1);
       fifo_count    <= '0;
       empty         <= 1'b1;
     end else begin
       write_pointer <= write_pointer_next;
       if (align) begin
-        read_pointer <= align_pointer;
-        fifo_count   <= align_count;
-        empty        <= align_count == 8'd0;
+        read_select <= align_select;
+        fifo_count  <= align_count;
+        empty       <= align_count == 8'd0;
       end else begin
         if (read) begin
-          read_pointer <= read_pointer_next;
+          read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
         end
         if (write && !read) begin
           fifo_count <= fifo_count + 8'd1;
@@ -94,9 +97,17 @@ module rmsc_out_fifo (
     end
   end
 
+  // Read, one AND-OR tree a bit
+  always_comb begin
+    entry_read = '0;
+    for (int index = 0; index < DEPTH; index++) begin
+      entry_read = entry_read | (entry[index] & {12{read_select[index]}});
+    end
+  end
+
   // The read takes the pixel written in the same cycle when the FIFO is
   // empty, so a pixel can leave one cycle after it was companded
-  assign read_data      = empty ? write_data : entry[read_pointer];
+  assign read_data      = empty ? write_data : entry_read;
   assign write_position = write_pointer;
 
 endmodule

@@ -37,6 +37,12 @@ module rmsc_output (
   // apart after the synchronizer).
   localparam int QUEUE_DEPTH = 5;
 
+  // A start that comes less than this many cycles after the one before is
+  // not queued. Only a frame that breaks the line period rule gives one,
+  // and five starts this far apart cover every LINE_DELAY up to 239, so
+  // the queue never fills.
+  localparam logic [5:0] START_SPACING = 6'd48;
+
   // Cycles from the due flag to the first pixel at the pads, taken out of
   // LINE_DELAY so that the first pixel is sampled on the first OCLK edge at
   // least LINE_DELAY + 0.5 cycles after the schedule pulse.
@@ -223,8 +229,8 @@ module rmsc_output (
   logic [2:0]  queue_count;
 
   logic        push;
-  logic        queue_full;
-  logic        drop;
+  logic        push_spaced;
+  logic [5:0]  push_age;
   logic        start_line;
   logic        status_next;
   logic [12:0] head_slack;
@@ -247,21 +253,30 @@ module rmsc_output (
     end
   end
 
+  // Cycles since the last queued start, held at its top
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      push_age <= START_SPACING;
+    end else if (!input_ok) begin
+      push_age <= START_SPACING;
+    end else if (push) begin
+      push_age <= 6'd1;
+    end else if (push_age != START_SPACING) begin
+      push_age <= push_age + 6'd1;
+    end
+  end
+
   // Due times are compared as 13-bit differences, which stay correct for any
   // LINE_DELAY because a start waits at most 4095 cycles.
   always_comb begin
-    push        = input_ok && (sched_status || (sched_row && armed));
-    queue_full  = queue_count == 3'(QUEUE_DEPTH);
+    push_spaced = push_age == START_SPACING;
+    push        = input_ok && push_spaced && (sched_status || (sched_row && armed)) &&
+                  (queue_count != 3'(QUEUE_DEPTH));
     head_slack  = cycle_stamp + START_LEAD - queue_due[queue_head];
     head_lead   = cycle_stamp + START_LEAD + CUT_LEAD - queue_due[queue_head];
     start_line  = input_ok && head_due && !line_active;
     status_next = (queue_count != 3'd0) ? queue_status[queue_head] : (push && sched_status);
   end
-
-  // A full queue holds starts left over from a frame that broke the sensor
-  // rules, since five cover every frame that keeps them. The oldest is
-  // dropped, so that the starts of the next frame are always taken.
-  assign drop = push && queue_full && !start_line;
 
   // The due flags are registered to keep the compare off the start fanout.
   // They lag a pop by one cycle, which the line that just started covers
@@ -273,7 +288,7 @@ module rmsc_output (
       head_near <= 1'b0;
     end else begin
       head_due  <= input_ok && (queue_count != 3'd0) && !head_slack[12];
-      head_near <= input_ok && (queue_count != 3'd0) && !head_lead[12] && !start_line && !drop;
+      head_near <= input_ok && (queue_count != 3'd0) && !head_lead[12] && !start_line;
     end
   end
 
@@ -299,10 +314,10 @@ module rmsc_output (
       if (push) begin
         queue_tail <= (queue_tail == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : queue_tail + 3'd1;
       end
-      if (start_line || drop) begin
+      if (start_line) begin
         queue_head <= (queue_head == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : queue_head + 3'd1;
       end
-      if (push && !start_line && !queue_full) begin
+      if (push && !start_line) begin
         queue_count <= queue_count + 3'd1;
       end else if (start_line && !push) begin
         queue_count <= queue_count - 3'd1;

@@ -105,16 +105,9 @@ reason = "CORE_CLK reset pin, released through the core synchronizer and the out
 [[crossing]]
 scheme = "synchroniser"
 from   = ["pclk_rst_n"]
-to     = ["u_core.u_fifo_rd_rst_sync.sync_stage1_reg"]
+to     = ["u_core.u_fifo_rd_rst_sync.sync_stage1_reg", "u_core.u_fifo_wr_rst_sync.sync_stage1_reg"]
 modes  = ["func"]
-reason = "PCLK_IN reset pin taken as data by a CORE_CLK synchronizer, whose output is the FIFO read side's reset and the input_ok of every CORE_CLK unit, so that it falls and rises on CORE_CLK edges; its stages clear on rst_n alone"
-
-[[crossing]]
-scheme = "reset"
-from   = ["pclk_rst_n"]
-to     = ["u_core.u_fifo_wr_rst_sync.sync_stage*_reg"]
-modes  = ["func"]
-reason = "PCLK_IN reset pin, released through the FIFO write-side synchronizer"
+reason = "PCLK_IN reset pin taken as data by two synchronizers whose stages clear on rst_n alone: in CORE_CLK, whose output is the FIFO read side's reset and the input_ok of every CORE_CLK unit, and in PCLK_IN, whose output, held one edge longer, resets the PCLK_IN domain after the read side has stopped"
 
 # Test mode: the reset pins bypass the synchronizers
 [[crossing]]

@@ -461,9 +461,10 @@ design specification.
 8.1 Behaviour
 -------------
 
-Both resets assert asynchronously and release through a two-register
-synchronizer in their own domain. Each must stay low for at least 110 ns
-(eight PCLK_IN periods), which covers the other domain's synchronizer.
+``rst_n`` asserts asynchronously, and ``pclk_rst_n`` on clock edges. Both
+release through a two-register synchronizer in their own domain. Each must
+stay low for at least 110 ns (eight PCLK_IN periods), which covers the other
+domain's synchronizer.
 
 ``rst_n`` low resets the CORE_CLK domain: the registers in force and the
 shadows return to their reset values, staged packets are dropped, the output
@@ -471,10 +472,12 @@ FIFO is emptied, and ``oclk`` and every ``ser_*`` output are held low. It also
 empties the input FIFO through a synchronizer in the PCLK_IN domain, and the
 sensor port ignores its inputs until both domains are out of reset.
 
-``pclk_rst_n`` low resets the PCLK_IN domain at once: capture registers, line
-period counter and flush timer. It reaches the CORE_CLK domain through a
-synchronizer there, 1 to 3 CORE_CLK cycles after the pin falls, and from
-that edge the core takes no word and the input FIFO is empty. Words that
+``pclk_rst_n`` low reaches the CORE_CLK domain through a synchronizer there,
+1 to 3 CORE_CLK cycles after the pin falls, and from that edge the core
+takes no word and the input FIFO is empty. It resets the PCLK_IN domain
+(capture registers, line period counter and flush timer) on the third or
+fourth rising edge of ``pclk_in`` after the pin falls, once the core has
+stopped reading the input FIFO. Words that
 reached the core before that edge (4.6 to 5.6 CORE_CLK cycles after their
 PCLK_IN edge) are taken as usual, and the words still in the input FIFO are
 lost with no flag. A packet whose first word has reached the core and whose

@@ -85,19 +85,27 @@ OCLK_Q by CORE_CLK, so the output registers shift with the core chains.
 2.2 Resets
 ----------
 
-``rst_n`` and ``pclk_rst_n`` each pass through their own synchronizer
-(``rmsc_reset_sync``), bypassed by ``test_mode``. ``rst_n`` also clears the
-input FIFO's write side through a second synchronizer in the PCLK_IN domain.
-``pclk_rst_n`` reaches the CORE_CLK domain as data, through a two-register
-synchronizer (``rmsc_reset_sync_edge``) that ``rst_n`` clears. Its output
-falls and rises on CORE_CLK edges. It clears the input FIFO's read side and
-is ``input_ok`` to every CORE_CLK unit, most of which take it as
-synchronous data, so a ``pclk_rst_n`` at any moment reaches them all on the
-same edge, 1 to 3 CORE_CLK cycles after the pin falls. The output banks on OCLK_Q release their reset through a third
-synchronizer of ``rst_n``, clocked by OCLK_Q, because a release from the core
-synchronizer would have only the half core cycle up to the next OCLK_Q edge. The minimum reset length of 110 ns covers three PCLK_IN periods
-of the foreign synchronizer and the FIFO pointers' own two stages, with
-margin.
+``rst_n`` asserts at once in both domains and releases through the core
+synchronizer (``rmsc_reset_sync``), bypassed by ``test_mode``.
+``pclk_rst_n`` is taken as data by two synchronizers
+(``rmsc_reset_sync_edge``) that ``rst_n`` clears, so it asserts as well as
+releases on clock edges. The one in the CORE_CLK domain clears the input
+FIFO's read side and is ``input_ok`` to every CORE_CLK unit, most of which
+take it as synchronous data, so a ``pclk_rst_n`` at any moment reaches them
+all on the same edge, 1 to 3 CORE_CLK cycles after the pin falls. The one in
+the PCLK_IN domain resets the FIFO's write side and the capture state. It
+keeps a third register, whose output holds the reset off one edge longer, so
+the write side resets on the third or fourth PCLK_IN edge, at least 23.76 ns
+after the pin, after the read side has stopped at most 22.5 ns after it
+(26.94 and 25.5 ns at 117.6 MHz). The read side therefore never sees the
+write pointer return to 0 or an unread entry rewritten. Both release on the
+second edge of their own clock after the pin rises. The output banks on
+OCLK_Q release their reset through a synchronizer of ``rst_n`` of their own,
+clocked by OCLK_Q, because a release from the core synchronizer would have
+only the half core cycle up to the next OCLK_Q edge. The minimum reset
+length of 110 ns covers the four PCLK_IN periods in which ``pclk_rst_n``
+reaches the write side, three PCLK_IN periods of the other domain's
+synchronizer and the FIFO pointers' own two stages, with margin.
 
 2.3 Modes
 ---------
@@ -297,7 +305,8 @@ nominal, which moves the lower end by up to 1.2 cycles at 1920 pixels.
 A row's pixel leaves the FIFO in the cycle that loads it into the DDR
 stage, and a pixel written into an empty FIFO in that cycle passes straight
 through, so the last pixel of a row may arrive one cycle before it leaves the
-pins' register.
+pins' register. The read pointer is one-hot, so the read is an AND-OR tree
+with no decoder in front of it.
 
 The output side comes back in step at every frame, whatever the frame before
 it left. A status line is queued at its frame's fourth line start, after the
@@ -311,7 +320,11 @@ start rather than the new one. In a frame that keeps the sensor rules none
 of these acts: the read pointer is already at that position, every line ends
 at least 0.084 ``WIN_WIDTH`` + 20 cycles before the next start is due, the
 previous frame's last row is marked and ends its framing, and the queue
-never holds more than five starts.
+never holds more than five starts. A start that comes less than 48 cycles
+after the previous queued one is not queued at all. Starts of a frame that
+keeps the rules are at least 49 cycles apart, so only a frame that breaks
+the line period rule loses starts this way, and the queue never fills, so
+such a frame cannot push out the last rows of the frame before it.
 
 4.4 Measured pipeline figures
 -----------------------------

@@ -25,6 +25,7 @@ EXP_SKIP = 0x30000     # lines of input frame bits 14:0 are not checked
 WIDTH, HEIGHT, PERIOD = 32, 8, 64
 DELAY = 220
 BLANK_LINES = 5
+EXTRA_PULSES = 84
 
 
 class Run(gen.Run):
@@ -168,6 +169,30 @@ def small_in_tall(run, rng):
 
 
 # ----------------------------------------------------------------------------
+# Output start queue after a legal frame
+# ----------------------------------------------------------------------------
+
+def run_start_queue(name, seed, width, period, delay, legal_frames=4):
+    """A legal frame 0, then straight after its five line periods a frame 1
+    of twelve 2-pixel lines at 4 words a line. Frame 1 schedules starts
+    while frame 0's last rows still wait in the output start queue, and
+    frame 0 must still come out whole."""
+    rng = random.Random(seed)
+    run = Run(name)
+    writes = gen.window(width, HEIGHT) + [(0x006, delay)]
+    configure(run, writes)
+    legal_frame(run, scene(rng, width, HEIGHT), period)
+    last = broken_frame(run, gen.random_image(2, 12, rng), 4, 4)
+    run.idle_until(last + 6 * period)
+    run.packet(gen.packet(writes), gap=30)
+    rearmed_frame(run, scene(rng, width, HEIGHT), period)
+    for _ in range(legal_frames - 1):
+        legal_frame(run, scene(rng, width, HEIGHT), period)
+    run.flush()
+    return run
+
+
+# ----------------------------------------------------------------------------
 # Back-to-back legal frames
 # ----------------------------------------------------------------------------
 
@@ -248,10 +273,10 @@ def run_pclk_resets():
         last = frame()
 
     # Inside packet lines, 26 and 30 words in: dropped, bad length
+    line = gen.packet([(0x002, 0x60), (0x003, 100), (0x004, 1), (0x005, 7), (0x006, 100),
+                       (0x000, 16), (0x001, 16), (0x007, 0)]) + [0x000] * 16
     for cut in (26, 30):
         run.idle_until(last + 2 * blank)
-        line = gen.packet([(0x002, 0x60), (0x003, 100), (0x004, 1), (0x005, 7), (0x006, 100),
-                           (0x000, 16), (0x001, 16), (0x007, 0)]) + [0x000] * 16
         for data in line[:cut]:
             run._word(0, 1, data)
         run.reset(gen.RESET_PCLK, [(0, 1, d) for d in line[cut:cut + gen.RESET_SLACK]])
@@ -292,7 +317,29 @@ def run_pclk_resets():
     run.idle_until(last + closed)
     last = frame()
     run.idle_until(last + blank)
-    frame()
+    last = frame()
+
+    # Many more pulses at places drawn from the generator's seed, each
+    # followed by a whole frame. A packet cut lands from COMMIT_WINDOW words
+    # in to where the slack words still fall inside the packet line.
+    for _ in range(EXTRA_PULSES):
+        place = rng.random()
+        if place < 0.65:
+            run.idle_until(last + 2 * blank)
+            row = rng.randrange(HEIGHT)
+            aborted_frame(row, rng.randrange(30 if row == HEIGHT - 1 else PERIOD))
+        elif place < 0.85:
+            run.idle_until(last + 2 * blank)
+            cut = rng.randint(model.COMMIT_WINDOW, len(line) - gen.RESET_SLACK)
+            for data in line[:cut]:
+                run._word(0, 1, data)
+            run.reset(gen.RESET_PCLK, [(0, 1, d) for d in line[cut:cut + gen.RESET_SLACK]])
+            run.idle(40)
+        else:
+            run.idle_until(last + rng.randint(4 * PERIOD + 400, 4 * PERIOD + 700))
+            run.reset(gen.RESET_PCLK, quiet)
+            run.idle(60)
+        last = frame()
     run.flush()
     return run
 
@@ -316,6 +363,8 @@ def builders():
         lambda: run_delay(201, 32, 25),
         lambda: run_delay(239, 32, 26),
         run_pclk_resets,
+        lambda: run_start_queue("start_queue_16", 41, 16, 32, 239),
+        lambda: run_start_queue("start_queue_32", 42, 32, 48, 201),
     ]
 
 
@@ -336,6 +385,9 @@ RUNS = (
     + [("pclk_resets", s, 0) for s in (28, 29, 30, 31)]
     + [("delay_201_1920", s, -400) for s in (32, 33, 34)]
     + [("delay_239_1920", s, 400) for s in (35, 36, 37)]
+    + [("start_queue_16", s, 0) for s in (38, 39)]
+    + [("start_queue_32", s, 0) for s in (40, 41)]
+    + [("pclk_resets", s, 0) for s in (42, 43, 44, 45)]
 )
 
 

@@ -472,10 +472,10 @@ module recovery_tb;
   // Reset probe
   // ==========================================================================
 
-  // The bench's one look inside the design. The core's synchronous units
-  // take u_core.fifo_rd_rst_n as input_ok, so it may change only at a
-  // CORE_CLK rising edge, within that edge's delta cycles, also when
-  // pclk_rst_n alone changes between edges.
+  // First white-box probe. The core's synchronous units take
+  // u_core.fifo_rd_rst_n as input_ok, so it may change only at a CORE_CLK
+  // rising edge, within that edge's delta cycles, also when pclk_rst_n
+  // alone changes between edges.
   bit  probing = 1'b0;
   real core_rise_time = -1.0;
   int  probe_changes = 0;
@@ -496,6 +496,170 @@ module recovery_tb;
       end
     end
   end
+
+  // ==========================================================================
+  // Word-order probe
+  // ==========================================================================
+
+  // Second white-box probe. Every word the core takes from the input FIFO
+  // must be a word sampled at the pins, in the order sampled, with none
+  // skipped. After pclk_rst_n or rst_n falls the read side may go on for a
+  // few CORE_CLK edges, but only with words sampled before the fall. After
+  // the release any number of leading words may be missing, so the first
+  // words taken are looked up among those sampled since the release, and
+  // strict order holds from there.
+  localparam int WORD_RING = 1 << 16;
+  localparam int MAX_CANDIDATES = 16;
+  localparam int MATCH_RUN = 8;
+
+  logic [13:0] sampled_word [WORD_RING];
+  real         sampled_time [WORD_RING];
+  longint      sampled_count = 0;
+
+  bit     input_held = 1'b0;
+  longint held_from = 0;
+  real    held_time = 0.0;
+  longint search_from = 0;
+  real    release_time = 0.0;
+  bit     in_order = 1'b0;
+  longint next_word = 0;
+  longint candidates [$];
+  int     candidate_run = 0;
+
+  logic [13:0] taken_before;
+  bit     valid_before = 1'b0;
+  bit     ok_before = 1'b0;
+  real    negedge_time = 0.0;
+  real    stop_time = -1.0;
+
+  int     words_taken = 0;
+  int     order_starts = 0;
+  int     order_errors = 0;
+
+  function automatic string word_text(logic [13:0] word);
+    return $sformatf("0x%03x lv %b fv %b", word[13:2], word[1], word[0]);
+  endfunction
+
+  function automatic string sampled_text(longint index);
+    return $sformatf("%s sampled at %0.3f ns", word_text(sampled_word[index % WORD_RING]),
+                     sampled_time[index % WORD_RING]);
+  endfunction
+
+  // Where a newer word was sampled, for the report
+  function automatic string newer_place(logic [13:0] word, longint from);
+    for (longint index = sampled_count - 1; index >= from && index >= sampled_count - 64; index--)
+      if (sampled_word[index % WORD_RING] == word)
+        return $sformatf(", the word sampled at %0.3f ns", sampled_time[index % WORD_RING]);
+    return "";
+  endfunction
+
+  task automatic order_error(string message);
+    order_errors++;
+    report($sformatf("word-order probe: %s", message));
+  endtask
+
+  // Words as the chip samples them
+  always @(posedge pclk_in) begin
+    sampled_word[sampled_count % WORD_RING] = {sen_data, sen_lv, sen_fv};
+    sampled_time[sampled_count % WORD_RING] = $realtime;
+    sampled_count++;
+  end
+
+  always @(rst_n or pclk_rst_n) begin
+    if (!(rst_n && pclk_rst_n) && !input_held) begin
+      input_held = 1;
+      held_from = sampled_count;
+      held_time = $realtime;
+    end else if (rst_n && pclk_rst_n && input_held) begin
+      input_held = 0;
+      search_from = sampled_count;
+      release_time = $realtime;
+      in_order = 0;
+      candidates.delete();
+    end
+  end
+
+  // Read side values as the next CORE_CLK edge takes them
+  always @(negedge core_clk) begin
+    taken_before = {dut.u_core.u_capture.word_data, dut.u_core.u_capture.word_lv,
+                    dut.u_core.u_capture.word_fv};
+    valid_before = dut.u_core.u_capture.word_valid;
+    ok_before = dut.u_core.fifo_rd_rst_n;
+    negedge_time = $realtime;
+  end
+
+  always @(negedge dut.u_core.fifo_rd_rst_n or negedge rst_n) stop_time = $realtime;
+
+  // A fall between the negedge and this edge stops the take. A fall in this
+  // edge's own time step comes from this edge and does not.
+  always @(posedge core_clk) begin
+    if (judging && rst_n && ok_before && valid_before
+        && !(stop_time > negedge_time && stop_time < $realtime))
+      take_word(taken_before);
+  end
+
+  task automatic take_word(logic [13:0] word);
+    longint limit;
+    longint kept [$];
+    words_taken++;
+    limit = input_held ? held_from : sampled_count;
+
+    if (in_order) begin
+      if (next_word >= limit) begin
+        order_error($sformatf("took %s, and no word sampled before the reset fall at %0.3f ns is left%s",
+                              word_text(word), held_time, newer_place(word, held_from)));
+        in_order = 0;
+        search_from = next_word;
+      end else if (sampled_word[next_word % WORD_RING] != word) begin
+        order_error($sformatf("took %s, expected %s%s", word_text(word), sampled_text(next_word),
+                              newer_place(word, next_word)));
+        in_order = 0;
+        search_from = next_word;
+      end else begin
+        next_word++;
+      end
+      return;
+    end
+
+    // First words after a release: candidates are followed until one is left
+    if (candidates.size() == 0) begin
+      for (longint index = search_from; index < limit && candidates.size() < MAX_CANDIDATES; index++)
+        if (index >= sampled_count - WORD_RING && sampled_word[index % WORD_RING] == word)
+          candidates.push_back(index + 1);
+      candidate_run = 1;
+      if (candidates.size() == 0) begin
+        if (search_from < limit)
+          order_error($sformatf("took %s, none of the words from the %s on", word_text(word),
+                                sampled_text(search_from)));
+        else if (input_held)
+          order_error($sformatf("took %s, and no word sampled before the reset fall at %0.3f ns is left%s",
+                                word_text(word), held_time, newer_place(word, held_from)));
+        else
+          order_error($sformatf("took %s before any word was sampled after the release at %0.3f ns",
+                                word_text(word), release_time));
+        return;
+      end
+    end else begin
+      foreach (candidates[i])
+        if (candidates[i] < limit && sampled_word[candidates[i] % WORD_RING] == word)
+          kept.push_back(candidates[i] + 1);
+      if (kept.size() == 0) begin
+        order_error($sformatf("took %s, expected %s%s", word_text(word), sampled_text(candidates[0]),
+                              newer_place(word, candidates[0])));
+        search_from = candidates[0];
+        candidates.delete();
+        return;
+      end
+      candidates = kept;
+      candidate_run++;
+    end
+    if (candidates.size() == 1 || candidate_run >= MATCH_RUN) begin
+      in_order = 1;
+      next_word = candidates[0];
+      candidates.delete();
+      order_starts++;
+    end
+  endtask
 
   // ==========================================================================
   // Output checker
@@ -758,6 +922,9 @@ module recovery_tb;
              run_name, probe_changes, probe_falls, probe_errors);
     if (reset_count > 0 && probe_falls == 0)
       report($sformatf("%0d resets and no fall of u_core.fifo_rd_rst_n", reset_count));
+    $display("[%s] word-order probe: %0d words taken, in order from %0d starts, %0d out of order",
+             run_name, words_taken, order_starts, order_errors);
+    if (words_taken == 0) report("word-order probe: no word taken from the input FIFO");
 
     $display("[%s] %0.1f us simulated", run_name, $realtime / 1000.0);
     if (error_count == 0) $display("BENCH PASS");

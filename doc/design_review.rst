@@ -1582,3 +1582,54 @@ text. The table gives each finding with its fix and what covers it.
      - low
      - Specification 13.1 and 13.2 corrected.
      - text
+
+11 Review of the output recovery change
+=======================================
+
+The change that brings the output side back in step at every frame, holds
+the ``LINE_DELAY`` window at any phase and gives the CORE_CLK units an
+``input_ok`` that falls on a clock edge (commit ``8c4b052``) was reviewed
+after its RTL was written, by a reviewer who had no part in it, with the
+requirements, interface datasheet sections 4, 5, 7 and 8.1, specification
+sections 2.2, 4.3, 4.4 and 10.7 and the changed RTL. The reviewer worked
+cases in unit simulations of their own and found two faults, both mended in
+commit ``62d6fa5`` before the layout run that counts (full run 40 was
+stopped for them). The table gives each with its fix and what covers it.
+
+.. list-table:: Findings on the output recovery change
+   :header-rows: 1
+   :widths: 8 36 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-154
+     - After ``pclk_rst_n`` falls the input FIFO's read side reads on for 1
+       to 3 CORE_CLK cycles, while the write side, reset at once, rewrites
+       entry 0 on every PCLK_IN edge. In 36 to 52 of 400 resets a seed the
+       core took the newer word in place of an unread one, once sampling an
+       entry 0.03 ns after it changed.
+     - high
+     - The write side's synchronizer takes ``pclk_rst_n`` as data and holds
+       its output one edge longer, so the write side resets on the third or
+       fourth PCLK_IN edge, after the read side has stopped.
+     - recovery bench, word-order probe in ``pclk_resets`` (eight seeds,
+       100 resets each)
+   * - DR-155
+     - A legal 16x8 frame at ``LINE_DELAY`` 239 followed at the least
+       blanking by a frame with a 4-word line period: the new frame's
+       starts fill the queue, and dropping the oldest start removed the
+       legal frame's rows 4 to 7 and its last-row mark.
+     - medium
+     - A start less than 48 cycles after the last queued one is not queued.
+       Legal starts are at least 49 cycles apart, so the queue never fills.
+     - recovery bench, ``start_queue_16`` and ``start_queue_32``
+
+The reviewer also worked, without a failure, 168 legal sequences (widths 16
+to 480, ``LINE_DELAY`` 201, 220 and 239, 0 and 400 ppm either way, changing
+windows, frames with extra lines, back-to-back frames at the least
+blanking), 270 sequences of a broken frame followed by legal ones, the FIFO's
+pass-through, wrap and alignment counts, the release of both resets, and
+test mode.

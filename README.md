@@ -248,7 +248,7 @@ lists each view with the stage that makes it.
 | Liberty, slow, typical and fast corners | `ribwort_rmsc_slow.lib`, `_typ.lib`, `_fast.lib` | `make views` (`flow/9_views.tcl`, one session for each corner, written without the constraints' driving cell) |
 | Final netlist | `ribwort_rmsc.v` | `make final` (`flow/8_final.tcl`) |
 | SPEF, slow, typical and fast corners | `ribwort_rmsc_slow.spef`, `_typ.spef`, `_fast.spef` | `make final` (`flow/extract.tcl`) |
-| SDC, functional, scan shift and scan capture modes | `ribwort_rmsc_func.sdc`, `ribwort_rmsc_shift.sdc`, `ribwort_rmsc_capture.sdc` | copies of `constraints/func.sdc` (speed grade from `SPEED_GRADE`, 133 by default), `constraints/shift.sdc` and `constraints/capture.sdc` |
+| SDC, functional and scan capture modes for each part, and scan shift | `ribwort_rmsc_func_133.sdc`, `_func_117.sdc`, `_capture_133.sdc`, `_capture_117.sdc`, `ribwort_rmsc_shift.sdc` | `make views` (`scripts/sdc_view.tcl`): plain SDC written by the timer from `constraints/*.sdc` with every clock propagated and the part's grade fixed in the file, checked by `scripts/check_sdc_views.py` (integration notes, section 6.1) |
 | Stuck-at test patterns, STIL (IEEE 1450) | `ribwort_rmsc.stil` | `make patterns` (`scripts/atpg/`), run by `make views` |
 | Spare cells: instance, master, place, orientation, group, used or free | `ribwort_rmsc_spares.csv` | `make views` (`scripts/spare_list.tcl`) |
 
@@ -272,7 +272,8 @@ can be a link to a cache folder.
 
 The test command is `bash .ci/run`, which CI runs on a clean checkout. It
 runs the model's self-test, checks that `tests/cases/` equals a fresh
-generation of the vectors, runs `signoff run signoff/ribwort_rmsc_133.toml
+generation of the vectors, runs the recovery bench (`make recovery-sim`),
+runs `signoff run signoff/ribwort_rmsc_133.toml
 --only lock,design,bench,mutants,coverage` (the bench at 7.5 ns), runs the
 bench at 8.503 ns through `signoff/ribwort_rmsc.toml --only design,bench`,
 runs `make mutant-proof`, builds the grade's flow through placement (`make
@@ -306,12 +307,13 @@ that name a later run.
 | `make check-spares` | the spare groups against their plan, ties, dont_touch and reach, on `CHECK_ODB` | 20 s |
 | `make cts`, `hold`, `groute`, `route`, `eco`, `final` | the later stages, to the final database | 22 min |
 | `make gds` | the sealed and filled GDS | 8 min |
-| `make views` | the hand-off views in `build/flow/views/`: GDS, LEF, Liberty and SPEF for each corner, netlist, SDC of the three modes, spare-cell list, and the STIL patterns of `make patterns`, which it runs | 1 min before the patterns |
+| `make views` | the hand-off views in `build/flow/views/`: GDS, LEF, Liberty and SPEF for each corner, netlist, SDC of each mode and part, spare-cell list, and the STIL patterns of `make patterns`, which it runs | 1 min before the patterns |
 | `make signoff-function` | lock, design, bench, mutants and coverage of speed grade 133 through `signoff` | 3 min |
 | `make signoff-function-117` | the bench at the 117.6 MHz grade's clocks | 20 s |
 | `make checks` | the own skew, spread, window, duty, utilization, spare, observe tap, layer and current-density checks on the final database | 1.5 min |
 | `make clock-power` | clock network power by kind of clock cell and the clock gates' open time, judged against 27.2 mW, from a sign-off run's power and activity reports | 4 s |
-| `make pipeline-figures` | the pipeline figures and the output FIFO window at 8.503 and 7.5 ns (`tb/pipeline_figures_tb.sv`) | 10 s |
+| `make pipeline-figures` | the pipeline figures and the output FIFO window at 8.503 and 7.5 ns (`tb/pipeline_figures_tb.sv`) | 20 s |
+| `make recovery-sim` | the recovery bench (`tb/recovery_tb.sv`, `tb/README.md` section 16): frames after one that breaks the sensor rules, `LINE_DELAY` 201 and 239 at any phase and 400 ppm, `pclk_rst_n` alone with the `input_ok` and word-order probes, 45 runs with the RTL's assertions armed | 18 s |
 | `make scan-sim`, `make reset-sim` | the scan shift and four-state reset simulations on the final netlist | 2.5 min together |
 | `make memtest-faults` | the memory test from the pins on the final netlist with a stuck-at 0, a stuck-at 1 and a transition fault in one cell of a raw, a fused and a weight macro's model, and once without a fault | 4.3 min in full run 33 |
 | `make patterns` | stuck-at scan patterns in STIL from the final netlist into `build/patterns/` (`scripts/atpg/`, tools pinned by `scripts/install_test_tools.sh`, `doc/atpg.rst`), then the coverage accounting | 3 min 2 s up to the coverage accounting and 10 min 15 s for it, 3 threads, in full run 36; building the tools took 40 s |

@@ -305,8 +305,11 @@ nominal, which moves the lower end by up to 1.2 cycles at 1920 pixels.
 A row's pixel leaves the FIFO in the cycle that loads it into the DDR
 stage, and a pixel written into an empty FIFO in that cycle passes straight
 through, so the last pixel of a row may arrive one cycle before it leaves the
-pins' register. The read pointer is one-hot, so the read is an AND-OR tree
-with no decoder in front of it.
+pins' register. The read is split as in a two-stage read: the cycle before,
+every group of eight entries gives the entry at the next read position, and
+the read cycle selects one of the 17 groups. A pixel written in that cycle
+before is kept beside the groups, and one written in the read cycle passes
+straight through.
 
 The output side comes back in step at every frame, whatever the frame before
 it left. A status line is queued at its frame's fourth line start, after the

@@ -15,18 +15,27 @@ module rmsc_out_fifo (
   output logic [7:0]  write_position
 );
 
-  localparam int DEPTH = 136;
+  localparam int DEPTH  = 136;
+  localparam int GROUPS = DEPTH / 8;
 
-  logic [11:0]      entry [DEPTH];
-  logic [7:0]       write_pointer;
-  logic [DEPTH-1:0] read_select;
-  logic [7:0]       fifo_count;
-  logic             empty;
+  logic [11:0] entry [DEPTH];
+  logic [7:0]  write_pointer;
+  logic [7:0]  read_pointer;
+  logic [7:0]  read_pointer_plus;
+  logic [7:0]  fifo_count;
+  logic        empty;
 
-  logic [7:0]       write_pointer_next;
-  logic [DEPTH-1:0] align_select;
-  logic [7:0]       align_count;
-  logic [11:0]      entry_read;
+  logic [7:0]  write_pointer_next;
+  logic [7:0]  read_pointer_next;
+  logic [7:0]  align_plus;
+  logic [7:0]  align_count;
+
+  logic [11:0] group_data [GROUPS];
+  logic [4:0]  read_group;
+  logic        stage_bypass;
+  logic [11:0] stage_pixel;
+  logic        head_written;
+  logic        stage_load;
 
   // Pointers wrap at DEPTH
   always_comb begin
@@ -34,40 +43,49 @@ module rmsc_out_fifo (
     if (write) begin
       write_pointer_next = (write_pointer == 8'(DEPTH - 1)) ? 8'd0 : write_pointer + 8'd1;
     end
-    align_select = '0;
-    align_select[align_pointer] = 1'b1;
+    align_plus = (align_pointer == 8'(DEPTH - 1)) ? 8'd0 : align_pointer + 8'd1;
     if (write_pointer_next >= align_pointer) begin
       align_count = write_pointer_next - align_pointer;
     end else begin
       align_count = write_pointer_next + 8'(DEPTH) - align_pointer;
     end
+    if (align) begin
+      read_pointer_next = align_pointer;
+    end else if (read) begin
+      read_pointer_next = read_pointer_plus;
+    end else begin
+      read_pointer_next = read_pointer;
+    end
   end
 
   // Pointers and occupancy
-  // The read pointer is one-hot, so the read needs no decoder and each of
-  // its bits loads only the twelve gates of its own entry. An alignment
-  // moves it to the first pixel of a frame and recounts the occupancy from
-  // there. In a frame that keeps the sensor rules it is already there.
+  // An alignment moves the read pointer to the first pixel of a frame and
+  // recounts the occupancy from it. In a frame that keeps the sensor rules
+  // the pointer is already there.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_pointer <= '0;
-      read_select   <= DEPTH'(1);
-      fifo_count    <= '0;
-      empty         <= 1'b1;
+      write_pointer     <= '0;
+      read_pointer      <= '0;
+      read_pointer_plus <= 8'd1;
+      fifo_count        <= '0;
+      empty             <= 1'b1;
     end else if (clear) begin
-      write_pointer <= '0;
-      read_select   <= DEPTH'(1);
-      fifo_count    <= '0;
-      empty         <= 1'b1;
+      write_pointer     <= '0;
+      read_pointer      <= '0;
+      read_pointer_plus <= 8'd1;
+      fifo_count        <= '0;
+      empty             <= 1'b1;
     end else begin
       write_pointer <= write_pointer_next;
       if (align) begin
-        read_select <= align_select;
-        fifo_count  <= align_count;
-        empty       <= align_count == 8'd0;
+        read_pointer      <= align_pointer;
+        read_pointer_plus <= align_plus;
+        fifo_count        <= align_count;
+        empty             <= align_count == 8'd0;
       end else begin
         if (read) begin
-          read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+          read_pointer      <= read_pointer_plus;
+          read_pointer_plus <= (read_pointer_plus == 8'(DEPTH - 1)) ? 8'd0 : read_pointer_plus + 8'd1;
         end
         if (write && !read) begin
           fifo_count <= fifo_count + 8'd1;
@@ -97,17 +115,36 @@ module rmsc_out_fifo (
     end
   end
 
-  // Read, one AND-OR tree a bit
-  always_comb begin
-    entry_read = '0;
-    for (int index = 0; index < DEPTH; index++) begin
-      entry_read = entry_read | (entry[index] & {12{read_select[index]}});
+  // Read stage: the next read's entry, one of eight in every group, taken a
+  // cycle ahead. It loads when the read pointer moves, and when the entry
+  // under it is written, which happens only with the FIFO empty; the pixel
+  // written then is kept beside the groups.
+  assign head_written = write && (write_pointer == read_pointer_next);
+  assign stage_load   = read || align || head_written;
+
+  always_ff @(posedge clk) begin
+    if (stage_load) begin
+      for (int group = 0; group < GROUPS; group++) begin
+        group_data[group] <= entry[{5'(group), read_pointer_next[2:0]}];
+      end
+      read_group   <= read_pointer_next[7:3];
+      stage_bypass <= head_written;
+      stage_pixel  <= write_data;
     end
   end
 
   // The read takes the pixel written in the same cycle when the FIFO is
   // empty, so a pixel can leave one cycle after it was companded
-  assign read_data      = empty ? write_data : entry_read;
+  always_comb begin
+    if (empty) begin
+      read_data = write_data;
+    end else if (stage_bypass) begin
+      read_data = stage_pixel;
+    end else begin
+      read_data = group_data[read_group];
+    end
+  end
+
   assign write_position = write_pointer;
 
 endmodule

@@ -36,7 +36,8 @@ At placement the decoder's fanout was driven through a chain of six
 ``sg13g2_buf_1`` repair buffers, 3.6 ns of the path. A placement of the same
 RTL with a one-hot read pointer, which needs no decoder, gave the path
 +0.80 ns against +0.42 ns (placement parasitics, slow corner, ideal clocks),
-so commit ``62d6fa5`` takes the one-hot pointer as well. Global route had no
+so commit ``62d6fa5`` took the one-hot pointer as well, which full run 41
+found worse after routing (``runs/full-41.rst``). Global route had no
 overflow (Metal2 34.0%, Metal3 32.6% of resources), and detailed routing
 ended with no violation. The first ECO plan on extracted parasitics listed
 -0.183 ns of setup at the slow corner, from the memory test's

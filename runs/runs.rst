@@ -97,6 +97,7 @@ power-levers-1 T-D         6bd95ca  final     +0.128      0.000   +0.044  0     
 full-38, stopped in ECO    6c87c05  eco       --          --      --      --         --   --
 full-39, recorded, 2.3     73dccb6  sign-off  +0.088      --      +0.068  0          0    848,027
 full-40, stopped in ECO    8c1dab8  groute    +0.051      0.000   +0.003  0          --   --
+full-41, stopped in ECO    2c042a2  route     -0.639      -0.69   -0.08   0          0    --
 =========================  =======  ========  ==========  ======  ======  =========  ===  =========
 
 The records:
@@ -310,6 +311,9 @@ The records:
   in its first ECO plan when a review showed two faults; the path through
   the FIFO's read decoder at global route, and the one-hot read pointer
   that replaced it. Its slacks are those of global route.
+* ``full-41.rst``: the layout with the one-hot FIFO read, stopped in its
+  first ECO plan, where the read's AND-OR tree gave -0.639 ns on extracted
+  parasitics; its slacks are those of that plan.
 * ``power-levers-1.rst``: trials T-A to T-D of release 2.3 at the clock tree
   stage, each lever's effect on the gate cells, leaves, builder buffers,
   trims, skew and insertion, the builder offered ``sg13g2_buf_4`` alone and

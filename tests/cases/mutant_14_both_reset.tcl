@@ -2,7 +2,7 @@
 # mutant_14_both_reset.tcl : both_rst_n held low at every load
 # ============================================================================
 
-# The gate-level form of sign-off mutant 14 of the draw of commit 62d6fa5
+# The gate-level form of sign-off mutant 14 of the draw of commit 3e5f7d7
 # (rtl/rmsc_core.sv, both_rst_n stuck at 0), sourced on the linked design
 # before the netlist is written. both_rst_n reaches only the test-mode inputs
 # of the two FIFO reset synchronizers, so the mutant changes test mode alone,

@@ -60,12 +60,16 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# The repair runs on the first routes' parasitics and the design is routed
+# again from scratch after it. Incremental routing during the repair stopped
+# one placement on its first move with GRT-0228, an edge usage of 65535,
+# which is a count gone below zero, not congestion.
 estimate_parasitics -global_routing
-global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/7_congestion_repair.rpt
+global_route -congestion_iterations 100 -allow_congestion \
+  -congestion_report_file $build_dir/reports/7_congestion_repair.rpt
 
 estimate_parasitics -global_routing
 sta::redirect_file_begin $build_dir/reports/7_groute_timing.txt

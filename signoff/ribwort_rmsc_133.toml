@@ -98,9 +98,9 @@ reason = "FIFO words are written in the PCLK_IN domain and read only once the sy
 scheme = "reset"
 from   = ["rst_n"]
 to     = ["u_core.u_core_rst_sync.sync_stage*_reg", "u_core.u_fifo_rd_rst_sync.sync_stage*_reg", "u_core.u_fifo_wr_rst_sync.sync_stage*_reg",
-          "u_core.u_output.u_bank_rst_sync.sync_stage*_reg"]
+          "u_core.u_fifo_wr_rst_sync.hold_stage_reg", "u_core.u_output.u_bank_rst_sync.sync_stage*_reg"]
 modes  = ["func"]
-reason = "CORE_CLK reset pin, released through the core synchronizer and the output banks' OCLK_Q synchronizer, and cross-clearing the FIFO's write side through a PCLK_IN synchronizer"
+reason = "CORE_CLK reset pin, released through the core synchronizer and the output banks' OCLK_Q synchronizer, and clearing both FIFO synchronizers of pclk_rst_n, the PCLK_IN one with its hold register, at once"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -474,15 +474,14 @@ sensor port ignores its inputs until both domains are out of reset.
 
 ``pclk_rst_n`` low reaches the CORE_CLK domain through a synchronizer there,
 1 to 3 CORE_CLK cycles after the pin falls, and from that edge the core
-takes no word and the input FIFO is empty. It resets the PCLK_IN domain
-(capture registers, line period counter and flush timer) on the third or
-fourth rising edge of ``pclk_in`` after the pin falls, once the core has
-stopped reading the input FIFO. Words that
-reached the core before that edge (4.6 to 5.6 CORE_CLK cycles after their
-PCLK_IN edge) are taken as usual, and the words still in the input FIFO are
-lost with no flag. A packet whose first word has reached the core and whose
-end has not is dropped with the bad length flag. The registers in force and
-the shadows keep their values.
+takes no word and the input FIFO is empty. Words that reached the core
+before that edge (4.6 to 5.6 CORE_CLK cycles after their PCLK_IN edge) are
+taken as usual, and the words still in the input FIFO are lost with no flag.
+A packet whose first word has reached the core and whose end has not is
+dropped with the bad length flag. The pin resets the PCLK_IN domain (capture
+registers, line period counter and flush timer) on the third or fourth
+rising edge of ``pclk_in`` after it falls, once the core has stopped reading
+the input FIFO. The registers in force and the shadows keep their values.
 
 After either reset, alone or together, the chip drops the frame in progress.
 Output lines in progress stop within four OCLK periods with ``ser_lv`` and

@@ -98,6 +98,7 @@ full-38, stopped in ECO    6c87c05  eco       --          --      --      --    
 full-39, recorded, 2.3     73dccb6  sign-off  +0.088      --      +0.068  0          0    848,027
 full-40, stopped in ECO    8c1dab8  groute    +0.051      0.000   +0.003  0          --   --
 full-41, stopped in ECO    2c042a2  route     -0.639      -0.69   -0.08   0          0    --
+full-42, main line         2984f42  sign-off  +0.127      --      +0.057  0          0    869,738
 =========================  =======  ========  ==========  ======  ======  =========  ===  =========
 
 The records:
@@ -314,6 +315,13 @@ The records:
 * ``full-41.rst``: the layout with the one-hot FIFO read, stopped in its
   first ECO plan, where the read's AND-OR tree gave -0.639 ns on extracted
   parasitics; its slacks are those of that plan.
+* ``full-42.rst``: the layout of the output recovery change, started on
+  ``3e5f7d7`` and resumed on ``2984f42`` from global route after the
+  incremental router stopped (GRT-0228); the crossings entry it lacked, the
+  utilization of 53.4% that needs the outline fixed again, the pattern
+  fault credited to the wrong pattern, with ``full-42-route.png``,
+  ``full-42-clock.png``, ``full-42-congestion.png`` and
+  ``full-42-place.png``.
 * ``power-levers-1.rst``: trials T-A to T-D of release 2.3 at the clock tree
   stage, each lever's effect on the gate cells, leaves, builder buffers,
   trims, skew and insertion, the builder offered ``sg13g2_buf_4`` alone and

@@ -208,8 +208,9 @@ a tester and a host run it the same way:
    CORE_CLK cycles (76.8 us at speed grade 133).
 3. Keep the following vertical blanking at least 4 L + ``WIN_WIDTH`` +
    6,498 words long, counted from the start of the frame's row
-   ``WIN_HEIGHT``-1, where L is the line period in PCLK_IN cycles. At 1080p30 timing that is 7.83
-   line periods of the 46 available, so nothing is lost. A shorter blanking
+   ``WIN_HEIGHT``-1, where L is the line period in PCLK_IN cycles. At
+   1080p30 timing that is 7.83 line periods of the 46 available, so nothing
+   is lost. A shorter blanking
    loses the next frame: it leaves no output frame, and status word 10 of
    the first frame after the test counts it.
 4. Read status word 9 in the status line of the first frame after the test.

@@ -168,7 +168,25 @@ made ``make scan-sim`` fail on chains 0 and 4 of the final netlist, as
 that case file records. ``make macro-inputs`` on the final database gave
 +3.871 ns at the slowest macro input (``A_REN``).
 
-4 Pictures
+4 Hand-off views
+================
+
+``make views`` wrote the five SDC views, and their check passed on each and
+failed on the old plain copy:
+
+.. code-block:: text
+
+   check_sdc_views: build/flow/views/ribwort_rmsc_func_133.sdc: plain, every clock propagated, speed grade 133
+   check_sdc_views: build/flow/views/ribwort_rmsc_func_117.sdc: plain, every clock propagated, speed grade 117
+   check_sdc_views: tests/cases/bad_views_func_133.tcl: clock OCLK is not propagated
+
+Read by OpenSTA alone with the delivered netlist, the fast corner's SPEF
+and the cell and pad Liberty of that corner, ``ribwort_rmsc_func_133.sdc``
+gave a worst hold slack of +0.04 ns, against the sign-off command's
++0.057 ns, and the old plain copy -0.02 ns with every clock ideal (run by
+hand, outside ``make signoff``).
+
+5 Pictures
 ==========
 
 ``full-42-route.png`` is the routed chip, ``full-42-clock.png`` the register

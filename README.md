@@ -35,8 +35,9 @@ the chip as signed off, one file for each part (integration notes 6.1).
 `make recovery-sim` tests each of these. Full run 42 is the layout of the
 main line (`runs/full-42.rst`): the sign-off command passed its timing at
 every corner and mode, DRC, LVS, IR drop and power, and leaves the two
-`tool:` rows open; its crossings check failed on a configuration entry that
-the run then got and passed. The utilization of the free area rose to
+`tool:` rows open; its crossings check failed for an entry missing from the
+configuration, and passed on the run's database once commit `99e9640`
+added it. The utilization of the free area rose to
 53.4%, above the 52% band, so the outline has to be fixed again at 52% in a
 new layout run (section "Status").
 

@@ -146,8 +146,9 @@ the same results: ``make scan-sim`` shifted the five chains (1,831, 1,832,
 every control output known 0.2 ns after the reset and every ``scan_out`` at
 0 from power-up, ``make memtest-faults`` passed its ten runs, and ``make
 pattern-sim`` compared 35,277,683 bits of all 5,064 patterns with no
-mismatch in 8.1 min. ``make pattern-faults`` detected 199 of its 200
-sampled faults in 22.3 min and failed on the last:
+mismatch in 9.3 min (8.1 min beside the sign-off command). ``make
+pattern-faults`` detected 199 of its 200 sampled faults in 22.3 min and
+failed on the last:
 
 .. code-block:: text
 

@@ -35,7 +35,7 @@ database, ended with no overflow and a worst setup slack of -0.105 ns
 (``u_fusion/fused[13]``, TNS -0.182 ns), left to the ECO rounds. The
 checkout then moved to ``2984f42`` and the same command went on from the
 global route stage, since every earlier stage's inputs were unchanged. From
-there it took 137 minutes to its end.
+there it took 163 minutes to its end, and the first part 12 minutes.
 
 Figures below are the run's unless a line says otherwise. The 133.33 MHz
 sign-off command (version 1.6d) on ``signoff/ribwort_rmsc_133.toml`` gave:
@@ -147,7 +147,7 @@ every control output known 0.2 ns after the reset and every ``scan_out`` at
 0 from power-up, ``make memtest-faults`` passed its ten runs, and ``make
 pattern-sim`` compared 35,277,683 bits of all 5,064 patterns with no
 mismatch in 9.3 min (8.1 min beside the sign-off command). ``make
-pattern-faults`` detected 199 of its 200 sampled faults in 22.3 min and
+pattern-faults`` detected 199 of its 200 sampled faults in 23.2 min and
 failed on the last:
 
 .. code-block:: text

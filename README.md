@@ -148,7 +148,7 @@ other targets named.
 | Stuck-at test coverage (specification 12.5) | at least 98% | 97.20% test coverage, 94.56% fault coverage: missed (`signoff/pending`, key `test_coverage`); left: 7,008 ATPG-untestable (3,876 blocked by the macros, 2,299 held by `scan_en`, 494 by `test_mode`, 331 by several constraints, 8 by the resets), 502 undetected, 0 aborted; release 2.2 left 7,862 | `make patterns` (coverage report) |
 | Patterns per capture domain and test time | patterns per domain, the chain test and two reset patterns (specification 12.3) | 4,983 CORE_CLK and 78 PCLK_IN patterns, the chain test and 2 reset patterns; 9,294,271 cycles, 371.8 ms a die at 25 MHz (CORE_CLK 365.8 ms, PCLK_IN 5.7 ms) | `make patterns` |
 | Pattern simulation on the final netlist | every pattern, and each domain serially | all 5,064 patterns in parallel and 7 serially through the pins (chain test, 2 CORE_CLK, 2 PCLK_IN, 2 reset), 0 mismatches in 35,277,683 compared bits, the capture protocol held on every vector, 9.3 min | `make pattern-sim` |
-| Sampled faults fail their credited pattern | at least 200 pin faults, each fails | 199 of 200 detected: missed, `u_fifo_rd_rst_sync/sync_stage2_reg/CLK` stuck at 1 passes `core_0`, the pattern the coverage report credits, and fails the chain test when run serially; 22.3 min | `make pattern-faults` |
+| Sampled faults fail their credited pattern | at least 200 pin faults, each fails | 199 of 200 detected: missed, `u_fifo_rd_rst_sync/sync_stage2_reg/CLK` stuck at 1 passes `core_0`, the pattern the coverage report credits, and fails the chain test when run serially; 23.2 min | `make pattern-faults` |
 | Macro input setup, worst, slow | slack >= 0 | +3.871 ns (`A_REN`); `A_ADDR` +4.867 ns, `A_DIN` +4.980 ns; full run 39 +3.107 ns | `make macro-inputs` |
 
 Every figure of the table is full run 42's, the macro input setup from

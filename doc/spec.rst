@@ -435,16 +435,16 @@ beside them.
 6 Floorplan
 ===========
 
-The die is 2757.3 um by 2160 um from release 2.2 on. The observe registers
-of section 5.1 added 13,349 um2 at synthesis, about 17,350 um2 in the
-finished chip by the factor of 1.3 of section 11.8, so the outline is fixed
-again at 52% by the rule of section 8.2: the core grows by 26.4 um
-(55 sites), on release 2.1's pins, pad edges and pad order, and trials T2
-and T3 fill 52.1% of the free area (``runs/production-1.rst``). The
-figures below are release 2.1's, whose die was 2730.9 um by 2160 um, the
-outline that 52% utilization gave on the estimated cell area of the memory
-self-test (sections 8.2 and 11.8). Its core was 2040.48 um wide (4251 sites of 0.48 um)
-and 1466.64 um high (388 rows of 3.78 um), with
+The die is 2762.1 um by 2160 um on the main line. The output recovery of
+sections 4.3 and 4.4 added about 21,700 um2 of cells, and full run 42 filled
+53.4% of the free area of release 2.3's 2733.3 um die (853,793 um2 of
+standard cells), so the outline is fixed again at 52% by the rule of section
+8.2: the core grows by 28.8 um (60 sites), on release 2.1's pins, pad edges
+and pad order. Earlier outlines were fixed the same way, at 2730.9 um for
+the memory self-test (release 2.1), 2757.3 um for the observe registers of
+section 5.1 (release 2.2) and 2733.3 um for the power recovery (release
+2.3). The core is 2071.68 um wide (4316 sites of 0.48 um) and 1466.64 um
+high (388 rows of 3.78 um), with
 its lower left corner at (345.12, 347.76) um. Data flows from west to east
 along channel A, down the east end and along channel B to the east pads. The
 macros block Metal1 to Metal4 and only Metal5 crosses them, so each pin edge
@@ -500,15 +500,14 @@ weight pin edges                                             registers (16.8 um)
                                                              pins, the weight filter
 turned 256x32 macro                      118.8 um  118.8 um  macro height
 halo east of the weight macros           12 um     12.0 um
-east strip beside the weight macros      40 um     118.7 um  bank pair, XOR and pad buffer at each pad
+east strip beside the weight macros      40 um     149.9 um  bank pair, XOR and pad buffer at each pad
 =======================================  ========  ========  ==============================================
 
-The minimums add up to a core of 1921.7 um. The 52% outline is 118.8 um
+The minimums add up to a core of 1921.7 um. The 52% outline is 150.0 um
 wider. 40 um of that goes to the register gap, because the east end of
 channel A holds the fusion, the weight filter and the fused write path and
-is the most crowded part of the core (runs/floorplan-5.rst), and the rest,
-68.6 um of it from release 2.1's wider outline, to the east strip and the
-east region. The strip beside the weight macros stays a soft blockage. The
+is the most crowded part of the core (runs/floorplan-5.rst), and the rest
+to the east strip and the east region. The strip beside the weight macros stays a soft blockage. The
 output stage takes its east 50.1 um, and spare groups stand in the rest
 (section 6.1). Given to logic instead, that part overflowed Metal5 at
 global route in full run 31 (runs/full-29.rst). The other regions follow
@@ -518,7 +517,7 @@ from these.
 Region                                   Minimum   Built     Sized by
 =======================================  ========  ========  ==============================================
 gap between the two weight macros        24 um     24.0 um   two 12 um halos
-east region, A2/B1 halo to core edge     230 um    349.5 um  the weight column and east strip beside it
+east region, A2/B1 halo to core edge     230 um    380.7 um  the weight column and east strip beside it
 =======================================  ========  ========  ==============================================
 
 ``flow/3_macro.tcl`` computes every region from the core box and the macro
@@ -549,7 +548,7 @@ band would push the capture stages away from their pads, so the column stands
 east of the macro columns, next to the fusion that writes and reads it.
 
 The corridor carries the CORE_CLK trunk and the resets. The ``core_clk`` pad
-stands on the north pad site nearest the corridor, whose centre is 30.4 um
+stands on the north pad site nearest the corridor, whose centre is 33.6 um
 from the corridor's centre on this outline, and the pad's wire jogs to
 the first trunk buffer at the corridor's centre outside the macro rows.
 

@@ -75,8 +75,8 @@ set pad_pitch      80.0
 set edge_sites     19
 set die_height     [expr {2 * ($pad_offset + $pad_depth) + $edge_sites * $pad_pitch}]
 # Width fixed again by 52% utilization of the free core area, on the cell
-# area of the released flow (specification 8.2)
-set die_width      [setting DIE_WIDTH 2733.3]
+# area of full run 42 (specification 6 and 8.2)
+set die_width      [setting DIE_WIDTH 2762.1]
 
 # Core ring stands between the pad row and the core edge
 set core_gap       25.0

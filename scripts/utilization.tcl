@@ -12,7 +12,7 @@ set report_dir [setting CHECK_DIR build/checks]
 # the utilization on it are judged.
 set target_pct    $target_util_pct
 set tolerance_pct 1.0
-set outline_die   {2733.3 2160.0}
+set outline_die   {2762.1 2160.0}
 
 # ----------------------------------------------------------------------------
 # Report

@@ -64,13 +64,13 @@ reason = "scan flops replace the registers after synthesis and the chains are st
 
 # Core supply pads feed the core ring through the pad ring's own rails. Each
 # source is the middle of the ring stub nearest to one core supply pad of the
-# 2733.3 um die, as printed by scripts/supply_sources.tcl on 4_pdn.odb.
+# 2762.1 um die, as printed by scripts/supply_sources.tcl on 4_pdn.odb.
 [power]
 mode = "func"
-sources.VDD = [["TopMetal2", 587.00, 1857.20], ["TopMetal2", 1546.99, 1857.20], ["TopMetal2", 2186.99, 1857.20],
-               ["TopMetal2", 427.00, 303.88], ["TopMetal2", 1139.49, 303.88], ["TopMetal2", 2346.99, 303.88]]
-sources.VSS = [["TopMetal2", 613.65, 1847.20], ["TopMetal2", 1573.65, 1847.20], ["TopMetal2", 2213.66, 1847.20],
-               ["TopMetal2", 453.65, 313.88], ["TopMetal2", 1253.65, 313.88], ["TopMetal2", 2373.66, 313.88]]
+sources.VDD = [["TopMetal2", 601.00, 1857.20], ["TopMetal2", 1480.99, 1857.20], ["TopMetal2", 2200.99, 1857.20],
+               ["TopMetal2", 441.00, 303.88], ["TopMetal2", 1153.49, 303.88], ["TopMetal2", 2360.99, 303.88]]
+sources.VSS = [["TopMetal2", 627.65, 1847.20], ["TopMetal2", 1507.65, 1847.20], ["TopMetal2", 2227.66, 1847.20],
+               ["TopMetal2", 467.65, 313.88], ["TopMetal2", 1267.65, 313.88], ["TopMetal2", 2387.66, 313.88]]
 
 # Crossings between PCLK_IN and CORE_CLK
 [[crossing]]

@@ -1553,6 +1553,15 @@ int main(int argc, char **argv) {
   out << "chain_faults " << chain.faults << " chain_groups " << chain.groups << " chain_elements_per_group "
       << (chain.groups ? chain.simulated / chain.groups : 0) << " chain_seconds " << chain.seconds << "\n";
 
+  // Chain test again for the registers' own pins, split on the register's power-up value. It runs ahead
+  // of the capture patterns, which take each load from the file: a clock pin stuck at 1 stops its register
+  // shifting, so the tester fails it in the chain test, and a capture pattern must not take the credit.
+  SegmentResult split;
+  if (!p.segments.empty())
+    run_segment(m, p.segments[0], traces[0], enabled[0], faults, in_shift, order_key, 2, threads, split, true);
+  out << "split_faults " << split.faults << " split_groups " << split.groups << " split_seconds " << split.seconds
+      << "\n";
+
   // Capture and reset patterns
   auto capture_start = std::chrono::steady_clock::now();
   long fault_blocks = 0;
@@ -1590,13 +1599,6 @@ int main(int argc, char **argv) {
   for (size_t s = 1; s < p.segments.size(); s++)
     run_segment(m, p.segments[s], traces[s], enabled[s], faults, in_shift, order_key, 3, threads, later);
   out << "later_faults " << later.faults << " later_groups " << later.groups << " later_seconds " << later.seconds
-      << "\n";
-
-  // Chain test again for the registers' own pins, split on the register's power-up value
-  SegmentResult split;
-  if (!p.segments.empty())
-    run_segment(m, p.segments[0], traces[0], enabled[0], faults, in_shift, order_key, 2, threads, split, true);
-  out << "split_faults " << split.faults << " split_groups " << split.groups << " split_seconds " << split.seconds
       << "\n";
 
   for (size_t i = 0; i < faults.size(); i++)

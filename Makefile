@@ -347,6 +347,7 @@ signoff: views
 	$(MAKE) macro-access MACRO_ACCESS_SIGNOFF=build/signoff/ribwort_rmsc_133 || status=1; \
 	$(MAKE) power-windows || status=1; \
 	$(MAKE) power-account || status=1; \
+	$(MAKE) ir-interior || status=1; \
 	$(MAKE) power-account-117 || status=1; \
 	$(MAKE) power-split || status=1; \
 	$(MAKE) pipeline-figures || status=1; \
@@ -671,6 +672,25 @@ power-windows:
 	printf '%s\n' $(POWER_WINDOWS) | xargs -P 3 -I{} sh -c \
 	  'signoff run signoff/windows/ribwort_rmsc_133_{}.toml -j 2 --only power --out $(POWER_WINDOWS_DIR)/{} \
 	     > $(POWER_WINDOWS_DIR)/{}.log 2>&1 || { tail -5 $(POWER_WINDOWS_DIR)/{}.log; exit 255; }'
+
+# Static IR drop and current density at the interior line's currents: the
+# interior window's instance power with each macro's counted access power.
+# IR_INTERIOR_EVENTS_EDIT names a sed file applied to a copy of the event
+# file (a bad case).
+IR_INTERIOR_DIR         ?= build/ir_interior
+IR_INTERIOR_EVENTS_EDIT ?=
+IR_INTERIOR_CASE        ?=
+IR_INTERIOR_EVENTS       = $(if $(IR_INTERIOR_EVENTS_EDIT),$(IR_INTERIOR_DIR)/events.txt,$(MACRO_ACCESS_DIR)/events.txt)
+
+.PHONY: ir-interior
+
+ir-interior:
+	@mkdir -p $(IR_INTERIOR_DIR)
+	$(if $(IR_INTERIOR_EVENTS_EDIT),sed -f $(IR_INTERIOR_EVENTS_EDIT) $(MACRO_ACCESS_DIR)/events.txt > $(IR_INTERIOR_EVENTS))
+	$(PYTHON) scripts/ir_interior.py --odb $(FLOW_DIR)/8_final.odb --window $(POWER_WINDOWS_DIR)/interior \
+	  --events $(IR_INTERIOR_EVENTS) --out $(IR_INTERIOR_DIR) --threads 4 $(if $(IR_INTERIOR_CASE),--case $(IR_INTERIOR_CASE))
+
+CASE_EXCLUDES += --exclude='bad_ir_interior_*'
 
 # Core power by row class and per 1080p30 frame. POWER_ACCOUNT_AGAINST names
 # an earlier release's table for the comparison.

@@ -1515,10 +1515,14 @@ text. The table gives each finding with its fix and what covers it.
        macro current is under-carried in the IR solve, and one entry a
        kind cannot tell raw from fused macros.
      - medium
-     - Stated in specification 13.1. The IR limit is judged on the whole
-       workload, as the command does; an IR solve at the interior line's
-       currents was not run.
-     - open, listed in the README
+     - Stated in specification 13.1. The sign-off command judges the IR
+       limit on the whole workload. ``make ir-interior`` solves the drop
+       and the current density again at the interior line's currents, each
+       macro at its own count in that line. On full run 42's database it
+       gave 0.64% on VDD and 0.56% on VSS, against 0.52% and 0.47% for the
+       workload.
+     - ``make ir-interior`` (in ``make signoff``); it fails on
+       ``tests/cases/bad_ir_interior_events.sed``
    * - DR-145
      - Core power did not say whether the entries sit in the macro group,
        and dropped the macros' other pins and leakage with it.

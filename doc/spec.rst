@@ -2336,6 +2336,16 @@ configuration's differ by more than 0.01 mW, and ``make clock-power`` and
 ``make power-split`` add them to the instances' sum before comparing it
 with the command's total.
 
+An interior line draws more than the workload's mean, and its macros draw
+their own counts rather than their kind's mean. ``make ir-interior``
+(``scripts/ir_interior.py``) therefore solves the static IR drop of both
+supplies and the current density once more at the interior line's currents.
+Each instance takes its power from the interior window's sign-off run
+(section 13.2), and each macro its own access power counted in that window,
+in place of the command's figure for it. The supplies are fed at the
+configuration's supply pads, and the limits are 3% per rail and the LEF's DC
+current density, as for the workload.
+
 13.2 Energy per frame
 ---------------------
 

@@ -226,6 +226,16 @@ and reset patterns 64 at a time from their loads, and the chain test and the
 reset patterns' shifts cycle by cycle from an unknown start, in groups of 63
 faults. A fault on a register's own pins is simulated in the chain test from
 both power-up values of that register and credited only when both detect it.
+Both chain test runs come before the capture patterns, because a capture
+pattern is simulated from its load and would take the credit for a fault
+that stops its register shifting, such as a clock pin stuck at 1, which the
+tester sees in the chain test. In full run 42 that order credited
+``u_fifo_rd_rst_sync/sync_stage2_reg/CLK`` stuck at 1 to ``core_0``, which
+passes with it, and the pattern fault sample found the miss. Run again on
+that run's netlist and file with the chain test first, the accounting gives
+the same classes and coverage, and 13,864 faults move from capture patterns
+to the chain test. The pattern fault sample on that accounting (run by hand
+with ``scripts/pattern_faults.py``) detected all 200 of its faults.
 Every fault left undetected is classed by SAT (``python-sat``) on its cone,
 with the capture constraints and then with every input free and the macros'
 inputs observed. The table gives the classes on full run 36's file, with

@@ -99,6 +99,7 @@ full-39, recorded, 2.3     73dccb6  sign-off  +0.088      --      +0.068  0     
 full-40, stopped in ECO    8c1dab8  groute    +0.051      0.000   +0.003  0          --   --
 full-41, stopped in ECO    2c042a2  route     -0.639      -0.69   -0.08   0          0    --
 full-42, main line         2984f42  sign-off  +0.127      --      +0.057  0          0    869,738
+full-43, main line, 52%    dd1b94c  sign-off  +0.158      --      +0.064  0          0    869,032
 =========================  =======  ========  ==========  ======  ======  =========  ===  =========
 
 The records:
@@ -322,6 +323,13 @@ The records:
   fault credited to the wrong pattern, with ``full-42-route.png``,
   ``full-42-clock.png``, ``full-42-congestion.png`` and
   ``full-42-place.png``.
+* ``full-43.rst``: the main line on the outline fixed again at 52%
+  (2762.1 um), SIGNOFF OPEN on the two ``tool:`` rows with every own check
+  of ``make signoff`` passing, the stages against run 42, the worst path of
+  each mode and corner, the coverage accounting with the chain test first,
+  and the interior line's IR drop, with ``full-43-route.png``,
+  ``full-43-clock.png``, ``full-43-congestion.png`` and
+  ``full-43-place.png``.
 * ``power-levers-1.rst``: trials T-A to T-D of release 2.3 at the clock tree
   stage, each lever's effect on the gate cells, leaves, builder buffers,
   trims, skew and insertion, the builder offered ``sg13g2_buf_4`` alone and

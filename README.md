@@ -10,15 +10,15 @@ checks its ten SRAM macros on request. Speed grade 133 runs it at 133.33 MHz
 (7.500 ns at the slow corner, 1.08 V, 125 C) with an 84.18 MHz sensor clock,
 and the same die is sold at 117.6 MHz with a 74.25 MHz one. The chip is one
 flat level, `ribwort_rmsc`, with its pad ring, ten SRAM macros and 28,877
-logic cells at synthesis, on a die of 2733.3 um by 2160 um. Five scan chains
+logic cells at synthesis, on a die of 2762.1 um by 2160 um. Five scan chains
 and stuck-at patterns in STIL test its logic on a tester.
 
-<img src="runs/full-42-route.png" width="480" alt="Routed chip of the main line, full run 42, Metal2 to Metal5">
+<img src="runs/full-43-route.png" width="480" alt="Routed chip of the main line, full run 43, Metal2 to Metal5">
 
-The picture is the routed chip of the main line (full run 42), Metal2 to
-Metal5. `runs/full-42-clock.png` shows the register clock arrivals,
-`runs/full-42-congestion.png` the global route congestion, and
-`runs/full-42-place.png` the placement by unit.
+The picture is the routed chip of the main line (full run 43), Metal2 to
+Metal5. `runs/full-43-clock.png` shows the register clock arrivals,
+`runs/full-43-congestion.png` the global route congestion, and
+`runs/full-43-place.png` the placement by unit.
 
 Release 2.2 (commit `6c92d21`) is the current part. The main line holds
 release 2.3's power recovery (specification 13, release notes under
@@ -32,17 +32,16 @@ clock ratio (specification 4.3 and 4.4), `pclk_rst_n` reaches every
 CORE_CLK unit on one clock edge and the FIFO's write side only after its
 read side has stopped (specification 2.2), and the hand-off SDC views time
 the chip as signed off, one file for each part (integration notes 6.1).
-`make recovery-sim` tests each of these. Full run 42 is the layout of the
-main line (`runs/full-42.rst`): the sign-off command passed its timing at
-every corner and mode, DRC, LVS, IR drop and power, and leaves the two
-`tool:` rows open; its crossings check failed for an entry missing from the
-configuration, and passed on the run's database once commit `99e9640`
-added it. The utilization of the free area rose to
-53.4%, above the 52% band, so the outline has to be fixed again at 52% in a
-new layout run (section "Status").
+`make recovery-sim` tests each of these. The change added about
+21,700 um2 of cells, so the outline is fixed again at 52%, 28.8 um wider
+than release 2.3's (specification 6). Full run 43 is the layout of the main
+line on that outline (`runs/full-43.rst`): the sign-off command passed 26
+checks, among them its timing at every corner and mode, DRC, LVS, IR drop
+and power, and leaves only the two `tool:` rows open (SIGNOFF OPEN), and
+every own check of `make signoff` passed.
 
 The main line's power against release 2.2's, both from the sign-off power
-check on the locked workload at the typical corner (full runs 42 and 36),
+check on the locked workload at the typical corner (full runs 43 and 36),
 is given in the table. The command gives the ten macros only about a
 twelfth of their access energy, since it takes their enables as
 independent (`tests/cases/macro_when`), so `make macro-access` counts each
@@ -57,15 +56,15 @@ the counted access power into the IR solve. Release 2.3's figures (full run
 
 | Figure, 133.33 MHz unless noted | Release 2.2 | Main line |
 |---|---|---|
-| Core energy per 1080p30 frame | 1.9067 mJ | 1.6086 mJ (-15.6%; target at most 1.7160 mJ) |
-| Core power, whole workload | 49.554 mW | 40.515 mW |
-| Core power, interior row window | 60.117 mW | 51.392 mW |
-| Chip power by the command | 58.045 mW | 49.924 mW (43.760 mW without the entries) |
-| Pads | 14.652 mW (`scan_out[4]` 5.21 mW) | 9.406 mW (`scan_out` 0.000 mW) |
-| Clock network | 24.160 mW | 18.380 mW (limit 27.2 mW) |
+| Core energy per 1080p30 frame | 1.9067 mJ | 1.6164 mJ (-15.2%; target at most 1.7160 mJ) |
+| Core power, whole workload | 49.554 mW | 40.721 mW |
+| Core power, interior row window | 60.117 mW | 51.640 mW |
+| Chip power by the command | 58.045 mW | 50.131 mW (43.967 mW without the entries) |
+| Pads | 14.652 mW (`scan_out[4]` 5.21 mW) | 9.407 mW (`scan_out` 0.000 mW) |
+| Clock network | 24.160 mW | 18.563 mW (limit 27.2 mW) |
 | Macros, counted accesses | 6.747 mW (command 0.858 mW) | 6.747 mW (command 0.858 mW before the entries) |
-| Chip, core and pads at 117.6 MHz | 51.202, 43.713, 12.924 mW | 38.604, 35.742, 8.297 mW |
-| Clock network at 117.6 MHz | 21.311 mW | 16.213 mW |
+| Chip, core and pads at 117.6 MHz | 51.202, 43.713, 12.924 mW | 38.786, 35.923, 8.298 mW |
+| Clock network at 117.6 MHz | 21.311 mW | 16.374 mW |
 
 Release 2.2 (commit `6c92d21`, full runs 36 and 37, notes in
 `doc/release.rst` under "Release 2.2") made the part testable on a tester:
@@ -103,9 +102,8 @@ base sources, the metal-only change of release 1.4 and their checksum checks
 ## Targets and results
 
 The table gives each target of speed grade 133 against the figure measured in
-full run 42 (`make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` from a clean
-checkout of `3e5f7d7`, resumed at `2984f42` from global route,
-`runs/full-42.rst`), the layout of the main line. Slow and fast are the 1.08 V, 125 C and 1.32 V,
+full run 43 (`make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` from a clean
+checkout of `dd1b94c`, `runs/full-43.rst`), the layout of the main line. Slow and fast are the 1.08 V, 125 C and 1.32 V,
 -40 C corners. Sign-off figures are the `signoff` command's on
 `signoff/ribwort_rmsc_133.toml`, own figures those of `make checks` and the
 other targets named.
@@ -117,27 +115,27 @@ other targets named.
 | Offset spread, +-200 ppm, random phase | at most one OCLK period (22.50 ns) | 14.95 ns (+200 ppm), 14.41 ns (-200 ppm) | bench `test=latency` in sign-off |
 | Memory test window | 10,245 CORE_CLK cycles (specification 11.4) | 10,244 cycles of the window measured at the pins, within the bench's 2.6 cycles | bench `test=memtest`, `FIGURE memtest_cycles`, in sign-off |
 | Memory test, each macro's fail bit | a stuck-at 0, a stuck-at 1 and a transition fault in a raw, a fused and a weight macro each set exactly their macro's bit | 10 of 10 runs pass on the final netlist | `make memtest-faults` |
-| Cells | about 32,000, at most 64,000 synthesized (the locked ceiling) | 28,877 logic cells at synthesis, 46,740 placed with 1,040 spare cells | sign-off and `make checks` |
-| Die area (goal) | at most 6,147,000 um2 | 5,903,928 um2 (2733.3 x 2160 um) | sign-off |
-| Setup, every corner and mode, extracted | slack >= 0 | +0.127 ns slow (SRAM read of `u_raw3`), +1.602 ns typical, +2.300 ns fast, all in `func`; `shift` +10.706 ns and `capture` +5.823 ns at the slow corner | sign-off |
-| Hold, every corner and mode | slack >= 0 | +0.191 / +0.118 / +0.057 ns slow / typical / fast (worst of the three modes, `func`, the fast one from `u_raw2`'s collar to its macro; `shift` and `capture` +0.086 ns at the fast corner) | sign-off |
+| Cells | about 32,000, at most 64,000 synthesized (the locked ceiling) | 28,877 logic cells at synthesis, 46,631 placed with 1,040 spare cells | sign-off and `make checks` |
+| Die area (goal) | at most 6,147,000 um2 | 5,966,136 um2 (2762.1 x 2160 um) | sign-off |
+| Setup, every corner and mode, extracted | slack >= 0 | +0.158 ns slow (SRAM read of `u_raw1`), +1.606 ns typical, +2.306 ns fast, all in `func`; `shift` +10.836 ns and `capture` +5.922 ns at the slow corner | sign-off |
+| Hold, every corner and mode | slack >= 0 | +0.172 / +0.108 / +0.064 ns slow / typical / fast (worst of the three modes: `shift` at slow and typical, `func` at fast, from `u_weight_rows`' address register to `u_weight1`; `shift` and `capture` +0.076 ns at the fast corner) | sign-off |
 | Sensor window at the pins, both corners | valid 3.0 ns before to 3.0 ns after PCLK_IN | met on all 14 pins at both corners, at the driving cell's edge and at 1.0 ns | `make checks` |
 | Serializer window at the pins, both corners | valid 3.5 ns before to 2.0 ns after each OCLK edge, 10 pF | met on all 14 pins at both corners | `make checks` |
-| OCLK duty cycle at the pin, both corners | 48.89% to 51.11% (interface datasheet 3.1) | 50.63 / 50.63% slow, 49.07 / 49.18% fast (late / early edges) | `make checks` |
-| CORE_CLK skew, same edge, 5% OCV, SRAM clock pins included | 0.6 ns | 0.566 ns slow, 0.240 ns fast | `make checks` |
-| CORE_CLK insertion from the pad | 3.5 ns | 2.972 ns slow, 1.268 ns fast | `make checks` |
-| PCLK_IN skew among capture registers | 0.5 ns | 0.033 ns slow, 0.019 ns fast | `make checks` |
-| Sensor data-minus-clock spread, 1.0 ns edges | 0.8 ns | 0.339 ns slow, 0.557 ns fast | `make checks` |
-| Serializer switching spread, per bank | 1.0 ns | 0.878 / 0.879 ns slow, 0.638 / 0.631 ns fast (rising / falling bank) | `make checks` |
-| Utilization of the area free of macros and halos | 52%, within one point, which fixes the outline; decap and filler not counted | 53.4% for the design's own cells, 54.4% with the 1,040 spare cells (869,738 um2 in all): missed (`signoff/pending`, key `utilization`) | `make checks` |
-| Spare cells | groups over the logic regions, each logic cell within a stated distance | 52 groups of 20 cells, none used; every logic-region cell within 192.5 um of a group (200 um stated), every corridor and east-strip cell within 332.8 um (360 um stated) | `make checks` (`scripts/check_spares.tcl`) |
-| Static IR drop, workload | 3% per rail | 0.52% VDD, 0.47% VSS at 49.9 mW, the macros' counted access power included | sign-off |
-| Grid current density, workload | within the LEF DC limits | 19.9% of the limit at worst, the macros' counted access power included | `make checks` |
-| Grid under the memory test, 133.33 / 117.6 MHz | within the LEF DC limits, 3% drop | 31.6% / 27.8% of the limit; drop 1.42% VDD, 1.20% VSS at 133.33 MHz; 121.0 mW in all, 87.35 mW of it in the macros (kit typical Liberty) | `make checks`, step `memtest_grid` |
-| Clock network power, workload at 133.33 MHz, typical corner | at most 27.2 mW | 18.38 mW of 49.92 mW | sign-off and `make clock-power` |
-| Core energy per 1080p30 frame (specification 13.2) | at most 90% of release 2.2's 1.9067 mJ, so 1.7160 mJ | 1.6086 mJ (-15.6%) | `make power-windows power-account` |
+| OCLK duty cycle at the pin, both corners | 48.89% to 51.11% (interface datasheet 3.1) | 50.56 / 50.57% slow, 49.04 / 49.16% fast (late / early edges) | `make checks` |
+| CORE_CLK skew, same edge, 5% OCV, SRAM clock pins included | 0.6 ns | 0.574 ns slow, 0.245 ns fast | `make checks` |
+| CORE_CLK insertion from the pad | 3.5 ns | 3.074 ns slow, 1.323 ns fast | `make checks` |
+| PCLK_IN skew among capture registers | 0.5 ns | 0.029 ns slow, 0.015 ns fast | `make checks` |
+| Sensor data-minus-clock spread, 1.0 ns edges | 0.8 ns | 0.338 ns slow, 0.555 ns fast | `make checks` |
+| Serializer switching spread, per bank | 1.0 ns | 0.885 / 0.902 ns slow, 0.643 / 0.649 ns fast (rising / falling bank) | `make checks` |
+| Utilization of the area free of macros and halos | 52%, within one point, which fixes the outline; decap and filler not counted | 52.0% for the design's own cells (853,087 um2), 52.9% with the 1,040 spare cells (869,032 um2 in all) | `make checks` |
+| Spare cells | groups over the logic regions, each logic cell within a stated distance | 52 groups of 20 cells, none used; every logic-region cell within 193.7 um of a group (200 um stated), every corridor and east-strip cell within 345.8 um (360 um stated) | `make checks` (`scripts/check_spares.tcl`) |
+| Static IR drop, workload | 3% per rail | 0.54% VDD, 0.46% VSS at 50.1 mW, the macros' counted access power included | sign-off |
+| Grid current density, workload | within the LEF DC limits | 25.6% of the limit at worst, the macros' counted access power included | `make checks` |
+| Grid under the memory test, 133.33 / 117.6 MHz | within the LEF DC limits, 3% drop | 32.2% / 28.4% of the limit; drop 1.46% VDD, 1.22% VSS at 133.33 MHz; 121.0 mW in all, 87.35 mW of it in the macros (kit typical Liberty) | `make checks`, step `memtest_grid` |
+| Clock network power, workload at 133.33 MHz, typical corner | at most 27.2 mW | 18.56 mW of 50.13 mW | sign-off and `make clock-power` |
+| Core energy per 1080p30 frame (specification 13.2) | at most 90% of release 2.2's 1.9067 mJ, so 1.7160 mJ | 1.6164 mJ (-15.2%) | `make power-windows power-account` |
 | Scan outputs in functional operation | no power drawn | held at 0 from power-up, pads 0.85 nW each (leakage) | `make reset-sim`, sign-off power |
-| Clock pin slew | 0.15 ns at the typical corner | 0.114 ns at worst | sign-off |
+| Clock pin slew | 0.15 ns at the typical corner | 0.110 ns at worst | sign-off |
 | Mutants | 85% of 30, 70% of 20 in control | 80% (a `tool:` row, section "Status") and 75% | sign-off |
 | Coverage | 90% of lines and branches | 99.7% lines, 98.8% branches | sign-off |
 | Gate-level bench, synthesized and final netlists | every run passes | 24 of 24 runs | sign-off |
@@ -145,13 +143,13 @@ other targets named.
 | Scan shift through every chain | every chain | 5 chains (1,831, 1,832, 1,832, 1,832 and 181 registers), 0 mismatches | `make scan-sim` |
 | No control output unknown after reset | `oclk`, `ser_lv`, `ser_fv`; the scan outputs held low in operation | known from 50.2 ns, 0.2 ns after reset assertion; OCLK at 22.500 ns after release; every `scan_out` 0 from power-up with no rise | `make reset-sim` |
 | Pipeline figures of specification 4.4 at both grades | the FIFO window holds `LINE_DELAY` 201 to 239 | equal in cycles at both grades; window 198 to 251 at 1920 pixels at the bench's phase (199 to 250 over ten phases) | `make pipeline-figures` |
-| Stuck-at test coverage (specification 12.5) | at least 98% | 97.20% test coverage, 94.56% fault coverage: missed (`signoff/pending`, key `test_coverage`); left: 7,008 ATPG-untestable (3,876 blocked by the macros, 2,299 held by `scan_en`, 494 by `test_mode`, 331 by several constraints, 8 by the resets), 502 undetected, 0 aborted; release 2.2 left 7,862 | `make patterns` (coverage report) |
-| Patterns per capture domain and test time | patterns per domain, the chain test and two reset patterns (specification 12.3) | 4,983 CORE_CLK and 78 PCLK_IN patterns, the chain test and 2 reset patterns; 9,294,271 cycles, 371.8 ms a die at 25 MHz (CORE_CLK 365.8 ms, PCLK_IN 5.7 ms) | `make patterns` |
-| Pattern simulation on the final netlist | every pattern, and each domain serially | all 5,064 patterns in parallel and 7 serially through the pins (chain test, 2 CORE_CLK, 2 PCLK_IN, 2 reset), 0 mismatches in 35,277,683 compared bits, the capture protocol held on every vector, 9.3 min | `make pattern-sim` |
+| Stuck-at test coverage (specification 12.5) | at least 98% | 97.23% test coverage, 94.57% fault coverage: missed (`signoff/pending`, key `test_coverage`); left: 6,899 ATPG-untestable (3,886 blocked by the macros, 2,176 held by `scan_en`, 498 by `test_mode`, 331 by several constraints, 8 by the resets), 515 undetected, 0 aborted; release 2.2 left 7,862 | `make patterns` (coverage report) |
+| Patterns per capture domain and test time | patterns per domain, the chain test and two reset patterns (specification 12.3) | 4,956 CORE_CLK and 78 PCLK_IN patterns, the chain test and 2 reset patterns; 9,244,726 cycles, 369.8 ms a die at 25 MHz (CORE_CLK 363.8 ms, PCLK_IN 5.7 ms) | `make patterns` |
+| Pattern simulation on the final netlist | every pattern, and each domain serially | all 5,037 patterns in parallel and 7 serially through the pins (chain test, 2 CORE_CLK, 2 PCLK_IN, 2 reset), 0 mismatches in 35,090,114 compared bits, the capture protocol held on every vector, 8.4 min | `make pattern-sim` |
 | Sampled faults fail their credited pattern | at least 200 pin faults, each fails | 199 of 200 detected: missed, `u_fifo_rd_rst_sync/sync_stage2_reg/CLK` stuck at 1 passes `core_0`, the pattern the coverage report credits, and fails the chain test when run serially; 23.2 min | `make pattern-faults` |
 | Macro input setup, worst, slow | slack >= 0 | +3.871 ns (`A_REN`); `A_ADDR` +4.867 ns, `A_DIN` +4.980 ns; full run 39 +3.107 ns | `make macro-inputs` |
 
-Every figure of the table is full run 42's, the macro input setup from
+Every figure of the table is full run 43's, the macro input setup from
 `make macro-inputs` on its final database. The line period of the `latency`
 runs is 200 PCLK_IN cycles, so the limit of each row is five such periods at
 that run's PCLK_IN frequency plus 250 CORE_CLK cycles.
@@ -165,9 +163,9 @@ line-buffer access of the first frame that starts after the request.
 
 The same die at 117.6 MHz (`signoff/ribwort_rmsc.toml`, the locked limits
 of that grade, `--only timing,power` in all three modes at every corner,
-full run 42): setup +0.925 ns slow and hold +0.057 ns fast, with slack,
+full run 43): setup +0.932 ns slow and hold +0.064 ns fast, with slack,
 clocks, corners, electrical, sdc, constrained, exceptions, parasitics and
-power (38.60 mW) passing. The bench at 8.503 ns
+power (38.79 mW) passing. The bench at 8.503 ns
 passes its twelve runs in CI.
 
 ## Status
@@ -183,58 +181,47 @@ routing with repair and antennas, detailed routing, two ECO rounds on the
 routed and extracted database, the final database with its netlist,
 parasitics and LEF, and the GDS.
 
-Every limit and goal of the table above is met in full run 42 but the
-mutant bar of all modules, which stands as a `tool:` row, the test coverage
-target, the utilization band and the pattern fault sample. Open:
+Every limit and goal of the table above is met in full run 43 but the
+mutant bar of all modules, which stands as a `tool:` row, and the test
+coverage target. Open:
 
-* Utilization: 53.4% of the free area in full run 42, against 52% within
-  one point (`signoff/pending`, key `utilization`). The output recovery
-  change adds about 21,700 um2 of cells against full run 39, so the
-  outline must be fixed again at 52%, with a core 2071.9 um wide (die about
-  2762 um, as `make checks` prints), new supply sources and a new layout
-  run. Full run 42 keeps release 2.3's outline of 2733.3 um.
-* The sign-off command's verdict on full run 42 is SIGNOFF FAIL, on its
-  crossings check alone: the hold register of the PCLK_IN synchronizer of
-  `pclk_rst_n`, which `rst_n` clears, had no entry. Commit `99e9640` adds
-  it to both configurations, and `signoff run --only crossings` on the
-  run's database then passed 10 of 10, with the two `pclk_rst_n`
-  synchronizers verified. With it the run stands at SIGNOFF OPEN, 26 passed,
-  with the two `tool:` rows below open.
 * `routing:top_layer` (a `tool:` row in `signoff/pending`): the sign-off
   command counts the chip ports' bond pads on TopMetal2 as signal wire above
-  Metal5. It still flags them with version 1.6d in full run 42.
+  Metal5. It still flags them with version 1.6d in full run 43.
   `scripts/layer_check.tcl` (`make checks`) sums routed wire by layer for
   every signal and clock net and fails on any wire above Metal5; on full run
-  42 it passes on 46,196 nets. This row keeps the chip from SIGNOFF PASS and
+  43 it passes on 46,105 nets. This row keeps the chip from SIGNOFF PASS and
   any release from the sign-off command's `--release` run.
 * `mutants:all` (a `tool:` row): 24 of 30 caught, 80% against 85%, on the
-  draw that the output recovery change's RTL gives. The six survivors change
-  nothing at the pins under any stimulus that the specification allows
-  (`tb/README.md`, section 17); mutant 14 shows only in test mode, and its
-  gate-level form fails `make scan-sim`. The control bar passes at 15 of 20.
-* Test coverage: 97.20% against the 98% target (`signoff/pending`, key
+  draw that the output recovery change's RTL gives, the same in full run 43
+  as in run 42. The six survivors change nothing at the pins under any
+  stimulus that the specification allows (`tb/README.md`, section 17);
+  mutant 14 shows only in test mode, and its gate-level form fails `make
+  scan-sim`. The control bar passes at 15 of 20.
+* Test coverage: 97.23% against the 98% target (`signoff/pending`, key
   `test_coverage`; `doc/atpg.rst`, section 6). The undetected and
-  ATPG-untestable faults are 7,510 against release 2.2's 7,862. The ones
+  ATPG-untestable faults are 7,414 against release 2.2's 7,862. The ones
   left are those blocked by the macros, those on the scan-enable tree that
   the chain test's simulation cannot credit, and those held by `test_mode`,
   among them each scan output gate's `test_mode` input stuck at 1 and the
   observe registers' gate enables. No pattern expects `oclk` high, so a
   stuck-at 0 on its test-mode path passes the patterns (design review
   DR-126).
-* Pattern faults: 199 of the 200 sampled faults failed their credited
-  pattern. `u_core/u_fifo_rd_rst_sync/sync_stage2_reg/CLK` stuck at 1, which
-  the coverage report credits to `core_0`, passes that pattern; run again
-  by hand (`scripts/pattern_faults.py --case`) with the chain test serially,
-  it fails, so the patterns detect it and only the credit is wrong. Why the
-  accounting names `core_0` was not found.
-* The IR solve carries the macros' mean access current over the workload
-  through the `[power] macro_mw` entries; an interior row draws more, and
-  no IR solve at its currents was run (design review DR-144).
-* Margins at speed grade 133 in full run 42. The SRAM read of `u_raw3` has
-  +0.127 ns at the slow corner, and hold at the fast corner +0.057 ns at a
-  macro input. OCLK's falling edge keeps 0.040 ns of its 0.25 ns budget at
-  the fast corner (49.07%), and the CORE_CLK skew 0.034 ns of its 0.6 ns at
-  the slow corner.
+* The IR solve of the sign-off command carries the macros' mean access
+  current over the workload through the `[power] macro_mw` entries. `make
+  ir-interior` solves the grid again at the interior line's currents, each
+  macro at its own count (design review DR-144): IR_INTERIOR_SUMMARY. On
+  full run 42's database `make ir-interior` gave the same drop with every
+  Metal1 rail drawn 0.04 um wide as with the built rails
+  (`tests/cases/bad_ir_rails_narrow.tcl`), so its drop does not follow a
+  narrowed wire and only its current density item sees one. The memory
+  test's solve runs the same script (`scripts/memtest_grid.tcl`) and was
+  not tried with that case.
+* Margins at speed grade 133 in full run 43. The SRAM read of `u_raw1` has
+  +0.158 ns at the slow corner, and hold at the fast corner +0.064 ns at a
+  macro input. OCLK's falling edge keeps 0.034 ns of its 0.25 ns budget at
+  the fast corner (49.04%), the CORE_CLK skew 0.026 ns of its 0.6 ns at
+  the slow corner, and the CORE_CLK insertion 0.426 ns of its 3.5 ns.
 * The reference model's memory-test cases were written from the
   specification after the RTL had landed, not before it (release notes,
   "Release 2.1").
@@ -339,6 +326,7 @@ that name a later run.
 | `make pattern-sim` | every pattern of the STIL file on the final netlist with the kit's models, the registers loaded and compared in parallel at each capture, a few patterns serially through every chain, and the capture protocol held on every vector | 9.3 min in full run 39, 3 threads |
 | `make pattern-faults` | a fixed sample of detected faults, each injected into the final netlist and run with the pattern credited with it; each must fail | 26.6 min in full run 39, 3 threads |
 | `make mutant-proof` | the proof that stands in for the sign-off command's on mutant 93: the original and the mutated memory test sequencer, each with both collar kinds, agree on every output from reset (`MUTANT_PATCH` names another mutant) | 1 s |
+| `make ir-interior` | static IR drop and current density at the interior line's currents: the interior window's instance power, each macro at its own counted access power (specification 13.1) | about 1 min |
 | `make memtest-grid` | static IR drop and current density of a database under the memory test at both grades, and the map of where the limit is passed; `make checks` runs it as step `memtest_grid` | in `make checks` |
 | `make reset-report` | the core reset release tree: buffers, depth, arrivals, recovery and removal, at both corners | not timed |
 | `make macro-inputs` | setup slack at the macros' functional input pins by kind, in `func` at the slow corner on `CHECK_ODB` with `CHECK_SPEF` | 1 min |

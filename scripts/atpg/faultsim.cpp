@@ -1326,12 +1326,13 @@ static Closure group_closure(const Model &m, const std::vector<Fault> &faults, c
 static void run_segment(const Model &m, const Segment &segment, const Trace &trace, const std::vector<char> &enabled,
                         std::vector<Fault> &faults, const std::vector<char> &in_shift,
                         const std::vector<int> &order_key, int engine, int threads, SegmentResult &result,
-                        bool split = false) {
+                        bool split = false, const std::vector<std::vector<int>> *stopped = nullptr) {
+  auto stops_clocks = [&](size_t i) { return stopped && !(*stopped)[i].empty(); };
   auto start = std::chrono::steady_clock::now();
   std::vector<int> chosen;
   for (size_t i = 0; i < faults.size(); i++)
     if (!faults[i].result && faults[i].seq &&
-        (!split || faults[i].site == SITE_FLOP_IN || faults[i].site == SITE_FLOP_Q))
+        (!split || faults[i].site == SITE_FLOP_IN || faults[i].site == SITE_FLOP_Q || stops_clocks(i)))
       chosen.push_back((int)i);
   std::stable_sort(chosen.begin(), chosen.end(), [&](int x, int y) {
     if (faults[x].seq != faults[y].seq) return faults[x].seq < faults[y].seq;
@@ -1372,7 +1373,13 @@ static void run_segment(const Model &m, const Segment &segment, const Trace &tra
           int lane = (int)k * lanes + copy + 1;
           sim.add_fault(faults[group[k]], lane);
           all |= (W)1 << lane;
-          if (split) {
+          if (split && stops_clocks(group[k])) {
+            for (int flop : (*stopped)[group[k]]) {
+              V &q = sim.q[flop];
+              if (copy) q.one |= (W)1 << lane;
+              else q.zero |= (W)1 << lane;
+            }
+          } else if (split) {
             V &q = sim.q[faults[group[k]].element];
             if (copy) q.one |= (W)1 << lane;
             else q.zero |= (W)1 << lane;
@@ -1415,6 +1422,45 @@ static void run_segment(const Model &m, const Segment &segment, const Trace &tra
   result.faults += (long)chosen.size();
   result.simulated += simulated;
   result.seconds += seconds_since(start);
+}
+
+// Registers whose clock a fault holds constant: a stuck buffer or inverter of the clock cone, or a clock
+// gate's clock pin or output, and every buffer, inverter and clock gate clock pin after it. Such a register
+// keeps its power-up value through the chain test, so its chain's scan output then repeats the value of the
+// last stopped register, whatever the others hold. A clock mux or any other gate of several inputs ends the
+// walk, and the registers after it keep an unknown start.
+static std::vector<std::vector<int>> stopped_registers(const Model &m, const std::vector<Fault> &faults) {
+  std::vector<std::vector<int>> stopped(faults.size());
+  auto passes = [&](int e, int net) {
+    const Element &el = m.elements[e];
+    if (el.out < 0 || !m.cone[el.out]) return false;
+    if (el.kind == COMB) return el.in.size() == 1;
+    return el.kind == GATE && el.in[0] == net;
+  };
+  std::vector<int> mark(m.nets, -1);
+  for (size_t i = 0; i < faults.size(); i++) {
+    const Fault &f = faults[i];
+    const Element &el = m.elements[f.element];
+    bool site = (f.site == SITE_GATE_IN || f.site == SITE_GATE_OUT) ? (el.kind == COMB && el.in.size() == 1)
+              : (f.site == SITE_CG_OUT || (f.site == SITE_CG_IN && f.pin == 0));
+    if (!site || el.out < 0 || !m.cone[el.out]) continue;
+    std::vector<int> stack{el.out};
+    mark[el.out] = (int)i;
+    while (!stack.empty()) {
+      int net = stack.back();
+      stack.pop_back();
+      for (int j : m.fanout[net])
+        if (passes(j, net) && mark[m.elements[j].out] != (int)i) {
+          mark[m.elements[j].out] = (int)i;
+          stack.push_back(m.elements[j].out);
+        }
+      for (int j : m.flop_fanout[net])
+        if (m.elements[j].in[m.elements[j].data] == net) stopped[i].push_back(j);
+    }
+    std::sort(stopped[i].begin(), stopped[i].end());
+    stopped[i].erase(std::unique(stopped[i].begin(), stopped[i].end()), stopped[i].end());
+  }
+  return stopped;
 }
 
 // First scan cell downstream of each fault, to group neighbours together
@@ -1553,14 +1599,19 @@ int main(int argc, char **argv) {
   out << "chain_faults " << chain.faults << " chain_groups " << chain.groups << " chain_elements_per_group "
       << (chain.groups ? chain.simulated / chain.groups : 0) << " chain_seconds " << chain.seconds << "\n";
 
-  // Chain test again for the registers' own pins, split on the register's power-up value. It runs ahead
-  // of the capture patterns, which take each load from the file: a clock pin stuck at 1 stops its register
-  // shifting, so the tester fails it in the chain test, and a capture pattern must not take the credit.
+  // Chain test again for the registers' own pins and for faults that stop a clock, split on the power-up
+  // value of the registers concerned. It runs ahead of the capture patterns, which take each load from the
+  // file: a stopped clock keeps its registers from shifting, so the tester fails the fault in the chain
+  // test, and a capture pattern must not take the credit.
+  std::vector<std::vector<int>> stopped = stopped_registers(m, faults);
+  long clock_stops = 0;
+  for (const auto &list : stopped) clock_stops += !list.empty();
   SegmentResult split;
   if (!p.segments.empty())
-    run_segment(m, p.segments[0], traces[0], enabled[0], faults, in_shift, order_key, 2, threads, split, true);
+    run_segment(m, p.segments[0], traces[0], enabled[0], faults, in_shift, order_key, 2, threads, split, true,
+                &stopped);
   out << "split_faults " << split.faults << " split_groups " << split.groups << " split_seconds " << split.seconds
-      << "\n";
+      << " clock_stop_faults " << clock_stops << "\n";
 
   // Capture and reset patterns
   auto capture_start = std::chrono::steady_clock::now();

@@ -1319,6 +1319,11 @@ static Closure group_closure(const Model &m, const std::vector<Fault> &faults, c
   return c;
 }
 
+// Registers and clock gates after a fault that holds their clock constant
+struct ClockStop {
+  std::vector<int> flops, gates;
+};
+
 // Faults 63 at a time beside the good machine in lane 0, each group over its own closure
 // With split, a fault on a register's own pins takes two lanes that start the register at 0 and at 1,
 // and counts only when both lanes see it: the rest of the state stays unknown, so the credit holds
@@ -1326,8 +1331,8 @@ static Closure group_closure(const Model &m, const std::vector<Fault> &faults, c
 static void run_segment(const Model &m, const Segment &segment, const Trace &trace, const std::vector<char> &enabled,
                         std::vector<Fault> &faults, const std::vector<char> &in_shift,
                         const std::vector<int> &order_key, int engine, int threads, SegmentResult &result,
-                        bool split = false, const std::vector<std::vector<int>> *stopped = nullptr) {
-  auto stops_clocks = [&](size_t i) { return stopped && !(*stopped)[i].empty(); };
+                        bool split = false, const std::vector<ClockStop> *stopped = nullptr) {
+  auto stops_clocks = [&](size_t i) { return stopped && !(*stopped)[i].flops.empty(); };
   auto start = std::chrono::steady_clock::now();
   std::vector<int> chosen;
   for (size_t i = 0; i < faults.size(); i++)
@@ -1374,11 +1379,12 @@ static void run_segment(const Model &m, const Segment &segment, const Trace &tra
           sim.add_fault(faults[group[k]], lane);
           all |= (W)1 << lane;
           if (split && stops_clocks(group[k])) {
-            for (int flop : (*stopped)[group[k]]) {
+            for (int flop : (*stopped)[group[k]].flops) {
               V &q = sim.q[flop];
               if (copy) q.one |= (W)1 << lane;
               else q.zero |= (W)1 << lane;
             }
+            for (int gate : (*stopped)[group[k]].gates) sim.latch[gate].zero |= (W)1 << lane;
           } else if (split) {
             V &q = sim.q[faults[group[k]].element];
             if (copy) q.one |= (W)1 << lane;
@@ -1428,9 +1434,10 @@ static void run_segment(const Model &m, const Segment &segment, const Trace &tra
 // gate's clock pin or output, and every buffer, inverter and clock gate clock pin after it. Such a register
 // keeps its power-up value through the chain test, so its chain's scan output then repeats the value of the
 // last stopped register, whatever the others hold. A clock mux or any other gate of several inputs ends the
-// walk, and the registers after it keep an unknown start.
-static std::vector<std::vector<int>> stopped_registers(const Model &m, const std::vector<Fault> &faults) {
-  std::vector<std::vector<int>> stopped(faults.size());
+// walk, and the registers after it keep an unknown start. A clock gate on the walk holds its latch while
+// its clock stays high, so its output is constant at either latch value, and its latch starts at 0.
+static std::vector<ClockStop> stopped_registers(const Model &m, const std::vector<Fault> &faults) {
+  std::vector<ClockStop> stopped(faults.size());
   auto passes = [&](int e, int net) {
     const Element &el = m.elements[e];
     if (el.out < 0 || !m.cone[el.out]) return false;
@@ -1453,12 +1460,15 @@ static std::vector<std::vector<int>> stopped_registers(const Model &m, const std
         if (passes(j, net) && mark[m.elements[j].out] != (int)i) {
           mark[m.elements[j].out] = (int)i;
           stack.push_back(m.elements[j].out);
+          if (m.elements[j].kind == GATE) stopped[i].gates.push_back(j);
         }
       for (int j : m.flop_fanout[net])
-        if (m.elements[j].in[m.elements[j].data] == net) stopped[i].push_back(j);
+        if (m.elements[j].in[m.elements[j].data] == net) stopped[i].flops.push_back(j);
     }
-    std::sort(stopped[i].begin(), stopped[i].end());
-    stopped[i].erase(std::unique(stopped[i].begin(), stopped[i].end()), stopped[i].end());
+    if (el.kind == GATE) stopped[i].gates.push_back(f.element);
+    std::vector<int> &flops = stopped[i].flops;
+    std::sort(flops.begin(), flops.end());
+    flops.erase(std::unique(flops.begin(), flops.end()), flops.end());
   }
   return stopped;
 }
@@ -1603,9 +1613,9 @@ int main(int argc, char **argv) {
   // value of the registers concerned. It runs ahead of the capture patterns, which take each load from the
   // file: a stopped clock keeps its registers from shifting, so the tester fails the fault in the chain
   // test, and a capture pattern must not take the credit.
-  std::vector<std::vector<int>> stopped = stopped_registers(m, faults);
+  std::vector<ClockStop> stopped = stopped_registers(m, faults);
   long clock_stops = 0;
-  for (const auto &list : stopped) clock_stops += !list.empty();
+  for (const ClockStop &stop : stopped) clock_stops += !stop.flops.empty();
   SegmentResult split;
   if (!p.segments.empty())
     run_segment(m, p.segments[0], traces[0], enabled[0], faults, in_shift, order_key, 2, threads, split, true,

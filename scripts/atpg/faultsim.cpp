@@ -1430,19 +1430,71 @@ static void run_segment(const Model &m, const Segment &segment, const Trace &tra
   result.seconds += seconds_since(start);
 }
 
+// Pins through which a clock mux or another gate of several inputs in the clock cone passes that input
+// alone in the chain test: every input off the clock cone holds one known value over the whole segment,
+// and with those values the output follows or inverts the pin whatever the other clock inputs do.
+static std::vector<unsigned> passing_pins(const Model &m, const Segment &segment, const Trace &trace) {
+  std::vector<unsigned> pass(m.elements.size(), 0);
+  for (int e : m.cone_order) {
+    const Element &el = m.elements[e];
+    int n = (int)el.in.size();
+    if (el.kind != COMB || n < 2 || n > 6) continue;
+    int fixed_mask = 0, fixed_value = 0;
+    bool known = true;
+    for (int k = 0; k < n && known; k++) {
+      int net = el.in[k];
+      if (net >= 0 && m.cone[net]) continue;
+      int value = -1;
+      for (size_t v = 0; v < segment.vectors.size() && known; v++) {
+        V x = net < 0 ? V{0, 0} : Trace::get(trace.a, v * trace.stride, net);
+        int bit = (x.one & 1) ? 1 : ((x.zero & 1) ? 0 : -1);
+        if (bit < 0 || (value >= 0 && bit != value)) known = false;
+        value = bit;
+      }
+      fixed_mask |= 1 << k;
+      if (value == 1) fixed_value |= 1 << k;
+    }
+    if (!known) continue;
+    for (int k = 0; k < n; k++) {
+      if (fixed_mask >> k & 1) continue;
+      bool follows = true, inverts = true;
+      for (int combo = 0; combo < (1 << n); combo++) {
+        if ((combo & fixed_mask) != fixed_value) continue;
+        V in[8];
+        for (int j = 0; j < n; j++) in[j] = (combo >> j & 1) ? V{ALL, 0} : V{0, ALL};
+        int out = (eval_type(m.types[el.type], in).one & 1) ? 1 : 0;
+        int bit = combo >> k & 1;
+        if (out != bit) follows = false;
+        if (out == bit) inverts = false;
+      }
+      if (follows || inverts) pass[e] |= 1u << k;
+    }
+  }
+  return pass;
+}
+
 // Registers whose clock a fault holds constant: a stuck buffer or inverter of the clock cone, or a clock
 // gate's clock pin or output, and every buffer, inverter and clock gate clock pin after it. Such a register
 // keeps its power-up value through the chain test, so its chain's scan output then repeats the value of the
 // last stopped register, whatever the others hold. A clock mux or any other gate of several inputs ends the
-// walk, and the registers after it keep an unknown start. A clock gate on the walk holds its latch while
+// walk, unless it passes that input alone in the chain test (passing_pins), and the registers after it keep
+// an unknown start. A clock gate on the walk holds its latch while
 // its clock stays high, so its output is constant at either latch value, and its latch starts at 0.
-static std::vector<ClockStop> stopped_registers(const Model &m, const std::vector<Fault> &faults) {
+static std::vector<ClockStop> stopped_registers(const Model &m, const std::vector<Fault> &faults,
+                                               const std::vector<unsigned> &passing) {
   std::vector<ClockStop> stopped(faults.size());
   auto passes = [&](int e, int net) {
     const Element &el = m.elements[e];
     if (el.out < 0 || !m.cone[el.out]) return false;
-    if (el.kind == COMB) return el.in.size() == 1;
-    return el.kind == GATE && el.in[0] == net;
+    if (el.kind == GATE) return el.in[0] == net;
+    if (el.in.size() == 1) return true;
+    int pin = -1;
+    for (size_t k = 0; k < el.in.size(); k++)
+      if (el.in[k] == net) {
+        if (pin >= 0) return false;
+        pin = (int)k;
+      }
+    return pin >= 0 && (passing[e] >> pin & 1);
   };
   std::vector<int> mark(m.nets, -1);
   for (size_t i = 0; i < faults.size(); i++) {
@@ -1613,7 +1665,9 @@ int main(int argc, char **argv) {
   // value of the registers concerned. It runs ahead of the capture patterns, which take each load from the
   // file: a stopped clock keeps its registers from shifting, so the tester fails the fault in the chain
   // test, and a capture pattern must not take the credit.
-  std::vector<ClockStop> stopped = stopped_registers(m, faults);
+  std::vector<unsigned> passing(m.elements.size(), 0);
+  if (!p.segments.empty()) passing = passing_pins(m, p.segments[0], traces[0]);
+  std::vector<ClockStop> stopped = stopped_registers(m, faults, passing);
   long clock_stops = 0;
   for (const ClockStop &stop : stopped) clock_stops += !stop.flops.empty();
   SegmentResult split;

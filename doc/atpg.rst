@@ -226,16 +226,31 @@ and reset patterns 64 at a time from their loads, and the chain test and the
 reset patterns' shifts cycle by cycle from an unknown start, in groups of 63
 faults. A fault on a register's own pins is simulated in the chain test from
 both power-up values of that register and credited only when both detect it.
-Both chain test runs come before the capture patterns, because a capture
-pattern is simulated from its load and would take the credit for a fault
-that stops its register shifting, such as a clock pin stuck at 1, which the
-tester sees in the chain test. In full run 42 that order credited
+A fault that holds a clock constant (a stuck buffer or inverter of the clock
+cone, or a clock gate's clock pin or output) is run the same way, with every
+register after it starting at 0 and then at 1. The walk to those registers
+passes buffers, inverters and clock gates, and a clock mux only where its
+inputs off the clock cone hold one value through the chain test and select
+the stopped input. Such a register keeps its power-up value through the
+chain test, so its chain's scan output repeats the value of the last
+stopped register, and detection from both starts holds for any mix of
+power-up values. A clock gate on the walk holds its latch while its clock
+stays high, and its output is constant at either latch value, so its latch
+starts at 0. Both chain test runs come before the capture patterns, because
+a capture pattern is simulated from its load and would take the credit for
+a fault that stops a register shifting, which the tester sees in the chain
+test. In full run 42 the capture patterns came first and credited
 ``u_fifo_rd_rst_sync/sync_stage2_reg/CLK`` stuck at 1 to ``core_0``, which
-passes with it, and the pattern fault sample found the miss. Run again on
-that run's netlist and file with the chain test first, the accounting gives
-the same classes and coverage, and 13,864 faults move from capture patterns
-to the chain test. The pattern fault sample on that accounting (run by hand
-with ``scripts/pattern_faults.py``) detected all 200 of its faults.
+passes with it, and in full run 43, with only the registers' own pins run
+first, ``clock_leaf_83/A`` stuck at 1 to ``core_2``. The pattern fault
+sample found each miss. Run again on full run 43's netlist and
+pattern file (``runs/full-43.rst``), the accounting of ``d7df0b1`` credits
+76,776 faults to the chain test against 61,572, and detects 636 more, so
+test coverage rises from 97.23% to 97.47%. Of the faults on the clock
+tree's own cells, 28 are still credited to capture patterns, on six buffers
+of the east tap and one trim buffer, whose registers the walk does not
+reach. The pattern fault sample on that accounting detected all 200 of its
+faults.
 Every fault left undetected is classed by SAT (``python-sat``) on its cone,
 with the capture constraints and then with every input free and the macros'
 inputs observed. The table gives the classes on full run 36's file, with

@@ -1518,8 +1518,8 @@ text. The table gives each finding with its fix and what covers it.
      - Stated in specification 13.1. The sign-off command judges the IR
        limit on the whole workload. ``make ir-interior`` solves the drop
        and the current density again at the interior line's currents, each
-       macro at its own count in that line. On full run 42's database it
-       gave 0.64% on VDD and 0.56% on VSS, against 0.52% and 0.47% for the
+       macro at its own count in that line. On full run 43's database it
+       gave 0.67% on VDD and 0.56% on VSS, against 0.54% and 0.46% for the
        workload.
      - ``make ir-interior`` (in ``make signoff``); it fails on
        ``tests/cases/bad_ir_interior_events.sed``

@@ -2192,9 +2192,9 @@ Class  Name                   Faults
 =====  =====================  ================================================
 DT     detected               detected by a capture or reset pattern in fault
                               simulation
-DC     detected, chain test   on the serial path, the scan enable and the
-                              clock pins, detected by fault simulation of
-                              the shift
+DC     detected, chain test   on the serial path, the scan enable, the
+                              clock pins and the clock tree, detected by
+                              fault simulation of the shift
 UT     untestable             on a tied net, with no observable load, or
                               proven redundant with every input free
 AU     ATPG-untestable        testable only with ``test_mode``, ``scan_en``,

@@ -17,8 +17,8 @@ sites, from 2733.3 um to 2762.1 um, on the same pins, pad edges and pad
 order. The supply sources of both sign-off configurations come from ``make
 supply-sources`` on the new ``4_pdn.odb``, and ``scripts/utilization.tcl``
 judges the new outline. A trial to the clock tree stage on run 42's
-synthesized netlist (the same netlist, since synthesis does not read the
-die) gave -1.646 ns at placement and +0.019 ns after the tree, against
+synthesized netlist (the run's own synthesis gave the same netlist, byte
+for byte) gave -1.646 ns at placement and +0.019 ns after the tree, against
 -1.640 ns and +0.060 ns in run 42, so the floorplan's regions held. The same
 commit runs the chain test's split by power-up value ahead of the capture
 patterns in the coverage accounting (section 3).
@@ -28,8 +28,11 @@ build folder::
 
    make signoff NUM_CORES=8 SIGNOFF_ARGS=--record
 
-and ran to its end in 3 h 5 min, 48 min of it to the GDS and the views. It
-exited 0: every own step passed. The 133.33 MHz sign-off command (version
+and ran to its end in 3 h 0 min: 48 min to the GDS and the views, 20 min
+for the patterns and their accounting, 53 min for the sign-off command (its
+DRC 52 min) and 59 min for the rest. It
+exited 2 on one own step, the pattern fault sample (section 3), and every
+other own step passed. The 133.33 MHz sign-off command (version
 1.6d) on ``signoff/ribwort_rmsc_133.toml`` gave:
 
 .. code-block:: text
@@ -133,12 +136,71 @@ output known 0.2 ns after the reset and every ``scan_out`` at 0 from
 power-up, ``make memtest-faults`` passed its ten runs and ``make
 mutant-proof`` proved mutant 93 changes no output.
 
-PATTERN_FIGURES
+``make patterns`` gave 4,956 CORE_CLK and 78 PCLK_IN patterns with the chain
+test and the two reset patterns, 9,244,726 tester cycles (369.8 ms a die at
+25 MHz), and ``make pattern-sim`` compared 35,090,114 bits of all 5,037
+patterns with no mismatch in 8.4 min. The coverage report gave 97.23% test
+coverage and 94.57% fault coverage. ``make pattern-faults`` then detected
+199 of its 200 sampled faults in 25.3 min and failed on the last:
+
+.. code-block:: text
+
+   clock_leaf_83/A                                                   1 DT    core_2           parallel pin         0   3.3 s  MISSED    unit
+   sampled 200 (144 parallel, 56 serial), detected 199, missed 1
+
+This was the only failure of ``make signoff``, which exited 2 for it after
+3 h 0 min. A clock leaf buffer's input stuck at 1 stops the clock of the
+registers on that leaf. The accounting had run only the registers' own pins
+in the chain test ahead of the capture patterns (``dd1b94c``), so the
+capture engine, which takes every register's load from the file, credited
+the fault to ``core_2``, although a stopped register cannot be loaded. The
+tester sees the fault in the chain test, where a stopped register holds its
+power-up value and its chain's scan output repeats it. Three commits mend
+the accounting, each run again on the run's own netlist and pattern file:
+
+===========  ===============================================  =============  =======================  ==============================
+Commit       Chain test run ahead of the capture patterns     Test coverage  Clock faults on capture  Pattern fault sample
+===========  ===============================================  =============  =======================  ==============================
+``dd1b94c``  the registers' own pins                          97.23%         3,916                    199 of 200 (the run's own)
+``38caaf7``  and faults that stop a clock, buffers and gates  97.43%         1,302                    200 of 200
+``c9aafc8``  and a clock gate's latch held at 0 after them    97.47%         28                       not run
+``d7df0b1``  and clock muxes that select the stopped input    97.47%         28                       200 of 200
+===========  ===============================================  =============  =======================  ==============================
+
+The clock faults counted in the table are those on cells named for the
+clock tree (``clkbuf``, ``clock``) that a capture pattern was credited
+with, without the 1,134 on the clock gates' enable buffers, whose faults do
+not stop a shift. The accounting of ``d7df0b1`` gives the same file as that
+of ``c9aafc8``: its walk reaches registers from four more faults, whose
+credit does not change. The 28 left are on six buffers of the east tap and
+one trim buffer, whose registers the walk does not reach; they are listed
+as a weakness in the README. The last accounting, in ``build/patterns`` of the run, gives
+DT 182,937, DC 78,415, UD 515, AU 6,263 (3,250 blocked by the macros,
+2,176 held by ``scan_en``, 498 by ``test_mode``) and UT 7,554, so 97.47%
+test coverage and 94.80% fault coverage, against the 98% target. ``make
+pattern-faults`` on it detected all 200 of its sampled faults (132 in
+parallel, 68 serially) in 14.5 min on 6 threads; the sample of ``38caaf7``
+took 28.2 min on 3.
 
 4 Interior line IR drop
 =======================
 
-IR_INTERIOR_FIGURES
+``make ir-interior`` (``scripts/ir_interior.py`` of commit ``004201a``,
+added after the run started and run on its database after it ended) solved
+the grid
+at the interior row window's currents, each macro at its own counted access
+power (12.541 mW in all, against the command's 2.188 mW for the same
+accesses):
+
+.. code-block:: text
+
+   total 51.60 mW, current density 26.8% of the limit at VSS Metal1 (2086.61, 885.02) to (2086.64, 884.52), 0.185 um wide
+   PASS  ir_drop_VDD            8.06 mV, 0.67% (limit 3%)
+   PASS  ir_drop_VSS            6.72 mV, 0.56% (limit 3%)
+   PASS  current_density        worst 26.8% of DCCURRENTDENSITY
+
+The sign-off command's solve of the whole workload gave 0.54% and 0.46%,
+and ``make checks`` 25.6% of the density limit.
 
 5 Pictures
 ==========
@@ -149,3 +211,16 @@ and ``full-43-place.png`` the placement by unit (``make final-images
 place-images congestion-map``, run on the run's database after it ended).
 ``full-43-clock-power.rst`` and ``full-43-power-account.rst`` are the run's
 clock power and power account reports, as their generators wrote them.
+
+6 Hand-off documents and what was not run
+=========================================
+
+``doc/pinout.rst`` with ``runs/pinout-ring.png`` (``make pinout``), section
+3.5 of the interface datasheet (``make datasheet``) and
+``runs/full-43-interface.txt`` (``make report-excerpt``) were written from
+this run's database and check reports after it ended, as was ``make
+macro-inputs`` (+3.901 ns at ``A_WEN``, the slowest functional macro
+input). ``make views`` checked the five SDC views as in run 42; the timer
+reading the functional view alone against the sign-off hold was not run
+again. The sign-off command's ``lock`` check found no lock folder beside
+the clean checkout and compared nothing, as in run 42.

@@ -325,9 +325,11 @@ The records:
   ``full-42-place.png``.
 * ``full-43.rst``: the main line on the outline fixed again at 52%
   (2762.1 um), SIGNOFF OPEN on the two ``tool:`` rows with every own check
-  of ``make signoff`` passing, the stages against run 42, the worst path of
-  each mode and corner, the coverage accounting with the chain test first,
-  and the interior line's IR drop, with ``full-43-route.png``,
+  of ``make signoff`` passing but the pattern fault sample, the stages
+  against run 42, the worst path of each mode and corner, the coverage
+  accounting mended in three commits so that a fault that stops a clock is
+  credited to the chain test, after which the sample passed, and the
+  interior line's IR drop, with ``full-43-route.png``,
   ``full-43-clock.png``, ``full-43-congestion.png`` and
   ``full-43-place.png``.
 * ``power-levers-1.rst``: trials T-A to T-D of release 2.3 at the clock tree

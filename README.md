@@ -143,11 +143,11 @@ other targets named.
 | Scan shift through every chain | every chain | 5 chains (1,831, 1,832, 1,832, 1,832 and 181 registers), 0 mismatches | `make scan-sim` |
 | No control output unknown after reset | `oclk`, `ser_lv`, `ser_fv`; the scan outputs held low in operation | known from 50.2 ns, 0.2 ns after reset assertion; OCLK at 22.500 ns after release; every `scan_out` 0 from power-up with no rise | `make reset-sim` |
 | Pipeline figures of specification 4.4 at both grades | the FIFO window holds `LINE_DELAY` 201 to 239 | equal in cycles at both grades; window 198 to 251 at 1920 pixels at the bench's phase (199 to 250 over ten phases) | `make pipeline-figures` |
-| Stuck-at test coverage (specification 12.5) | at least 98% | 97.23% test coverage, 94.57% fault coverage: missed (`signoff/pending`, key `test_coverage`); left: 6,899 ATPG-untestable (3,886 blocked by the macros, 2,176 held by `scan_en`, 498 by `test_mode`, 331 by several constraints, 8 by the resets), 515 undetected, 0 aborted; release 2.2 left 7,862 | `make patterns` (coverage report) |
+| Stuck-at test coverage (specification 12.5) | at least 98% | 97.47% test coverage, 94.80% fault coverage: missed (`signoff/pending`, key `test_coverage`); left: 6,263 ATPG-untestable (3,250 blocked by the macros, 2,176 held by `scan_en`, 498 by `test_mode`, 331 by several constraints, 8 by the resets), 515 undetected, 0 aborted; release 2.2 left 7,862 (coverage accounting of `d7df0b1`, run again on the run's file, section "Status") | `make patterns` (coverage report) |
 | Patterns per capture domain and test time | patterns per domain, the chain test and two reset patterns (specification 12.3) | 4,956 CORE_CLK and 78 PCLK_IN patterns, the chain test and 2 reset patterns; 9,244,726 cycles, 369.8 ms a die at 25 MHz (CORE_CLK 363.8 ms, PCLK_IN 5.7 ms) | `make patterns` |
 | Pattern simulation on the final netlist | every pattern, and each domain serially | all 5,037 patterns in parallel and 7 serially through the pins (chain test, 2 CORE_CLK, 2 PCLK_IN, 2 reset), 0 mismatches in 35,090,114 compared bits, the capture protocol held on every vector, 8.4 min | `make pattern-sim` |
-| Sampled faults fail their credited pattern | at least 200 pin faults, each fails | 199 of 200 detected: missed, `u_fifo_rd_rst_sync/sync_stage2_reg/CLK` stuck at 1 passes `core_0`, the pattern the coverage report credits, and fails the chain test when run serially; 23.2 min | `make pattern-faults` |
-| Macro input setup, worst, slow | slack >= 0 | +3.871 ns (`A_REN`); `A_ADDR` +4.867 ns, `A_DIN` +4.980 ns; full run 39 +3.107 ns | `make macro-inputs` |
+| Sampled faults fail their credited pattern | at least 200 pin faults, each fails | 200 of 200 detected (132 in parallel, 68 serially) on the accounting of `d7df0b1`, 14.5 min on 6 threads; `make signoff`'s own run on the accounting of `dd1b94c` detected 199 (section "Status") | `make pattern-faults` |
+| Macro input setup, worst, slow | slack >= 0 | +3.901 ns (`A_WEN`); `A_ADDR` +5.023 ns, `A_DIN` +5.277 ns; full run 42 +3.871 ns | `make macro-inputs` |
 
 Every figure of the table is full run 43's, the macro input setup from
 `make macro-inputs` on its final database. The line period of the `latency`
@@ -183,7 +183,8 @@ parasitics and LEF, and the GDS.
 
 Every limit and goal of the table above is met in full run 43 but the
 mutant bar of all modules, which stands as a `tool:` row, and the test
-coverage target. Open:
+coverage target. `make signoff` itself exited 2 on the pattern fault
+sample, which passes on the mended coverage accounting (below). Open:
 
 * `routing:top_layer` (a `tool:` row in `signoff/pending`): the sign-off
   command counts the chip ports' bond pads on TopMetal2 as signal wire above
@@ -198,19 +199,34 @@ coverage target. Open:
   stimulus that the specification allows (`tb/README.md`, section 17);
   mutant 14 shows only in test mode, and its gate-level form fails `make
   scan-sim`. The control bar passes at 15 of 20.
-* Test coverage: 97.23% against the 98% target (`signoff/pending`, key
+* Test coverage: 97.47% against the 98% target (`signoff/pending`, key
   `test_coverage`; `doc/atpg.rst`, section 6). The undetected and
-  ATPG-untestable faults are 7,414 against release 2.2's 7,862. The ones
+  ATPG-untestable faults are 6,778 against release 2.2's 7,862. The ones
   left are those blocked by the macros, those on the scan-enable tree that
   the chain test's simulation cannot credit, and those held by `test_mode`,
   among them each scan output gate's `test_mode` input stuck at 1 and the
   observe registers' gate enables. No pattern expects `oclk` high, so a
   stuck-at 0 on its test-mode path passes the patterns (design review
   DR-126).
+* Coverage accounting: `make signoff`'s run of `make pattern-faults` on
+  full run 43 detected 199 of 200, and its own step failed.
+  `clock_leaf_83/A` stuck at 1 stops a clock leaf, and the accounting of
+  `dd1b94c` credited it to `core_2`, since its capture engine takes every
+  register's load from the file. The accounting of `d7df0b1` runs every
+  fault that holds a clock constant in the chain test first, with the
+  registers after it starting at 0 and at 1 (`doc/atpg.rst`, section 6).
+  Run again on the run's netlist and pattern file (`make coverage`, then
+  `make pattern-faults`), it gives 97.47% test coverage and the sample
+  passes 200 of 200; these are the figures of the table. 28 faults on six
+  buffers of the east tap and one trim buffer are still credited to capture
+  patterns, because the walk does not reach their registers, so a sample
+  that draws one of them can miss it (`runs/full-43.rst`, section 3).
 * The IR solve of the sign-off command carries the macros' mean access
   current over the workload through the `[power] macro_mw` entries. `make
   ir-interior` solves the grid again at the interior line's currents, each
-  macro at its own count (design review DR-144): IR_INTERIOR_SUMMARY. On
+  macro at its own count (design review DR-144): in full run 43 the drop is
+  0.67% on VDD and 0.56% on VSS at 51.6 mW, and the current density 26.8%
+  of the limit, against 0.54%, 0.46% and 25.6% for the workload. On
   full run 42's database `make ir-interior` gave the same drop with every
   Metal1 rail drawn 0.04 um wide as with the built rails
   (`tests/cases/bad_ir_rails_narrow.tcl`), so its drop does not follow a
@@ -330,7 +346,7 @@ that name a later run.
 | `make memtest-grid` | static IR drop and current density of a database under the memory test at both grades, and the map of where the limit is passed; `make checks` runs it as step `memtest_grid` | in `make checks` |
 | `make reset-report` | the core reset release tree: buffers, depth, arrivals, recovery and removal, at both corners | not timed |
 | `make macro-inputs` | setup slack at the macros' functional input pins by kind, in `func` at the slow corner on `CHECK_ODB` with `CHECK_SPEF` | 1 min |
-| `make signoff` | the flow and the views with the patterns, the sign-off command on `signoff/ribwort_rmsc_133.toml`, the same database's timing and power at 117.6 MHz (`signoff/ribwort_rmsc.toml --only timing,power`) and every own check and simulation, the power account at both grades among them; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` | 208 min in full run 39, beside trials and CI runs on the same machine: 57 to the final database, about 87 more to the end of the sign-off command with the views and patterns (its DRC 63 min), and 64 for the 117.6 MHz timing and power, the own checks, the power windows and the simulations |
+| `make signoff` | the flow and the views with the patterns, the sign-off command on `signoff/ribwort_rmsc_133.toml`, the same database's timing and power at 117.6 MHz (`signoff/ribwort_rmsc.toml --only timing,power`) and every own check and simulation, the power account at both grades among them; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` | 180 min in full run 43, beside a coverage and a pattern fault trial of 3 threads each in its first hour: 48 to the GDS and the views, 20 for the patterns and their accounting, 53 for the sign-off command (its DRC 52 min), and 59 for the 117.6 MHz timing and power, the own checks, the power windows and the simulations |
 | `make macro-access` | each macro's reads and writes in the workload at the Liberty's energies, checked against the passes of specification 4.1, and its bad input | about 1 min |
 | `make power-windows` | the sign-off power check in the six row-class windows of `signoff/windows`, three at a time | 7.5 min in full run 39, 2 threads each |
 | `make power-account` | core power by window and class and the core energy per 1080p30 frame, against `runs/power-account-2.2.tsv`; `make power-account-117` the whole workload at 117.6 MHz | seconds |

@@ -318,16 +318,16 @@ of its own, so the FIFO's write position at that moment is where the frame's
 row 0 begins. The status line's start sets the FIFO's read pointer to that
 position and recounts the occupancy from it. A line still running six cycles
 before the next queued start is due is cut, ``ser_fv`` falls after whatever
-line comes before a status line, and a full start queue drops its oldest
-start rather than the new one. In a frame that keeps the sensor rules none
-of these acts: the read pointer is already at that position, every line ends
-at least 0.084 ``WIN_WIDTH`` + 20 cycles before the next start is due, the
-previous frame's last row is marked and ends its framing, and the queue
-never holds more than five starts. A start that comes less than 48 cycles
-after the previous queued one is not queued at all. Starts of a frame that
-keeps the rules are at least 49 cycles apart, so only a frame that breaks
-the line period rule loses starts this way, and the queue never fills, so
-such a frame cannot push out the last rows of the frame before it.
+line comes before a status line, and a start that finds the queue full is
+not queued. In a frame that keeps the sensor rules none of these acts: the
+read pointer is already at that position, every line ends at least 0.084
+``WIN_WIDTH`` + 20 cycles before the next start is due, the previous frame's
+last row is marked and ends its framing, and the queue never holds more than
+five starts. A start that comes less than 48 cycles after the previous
+queued one is not queued at all. Starts of a frame that keeps the rules are
+at least 49 cycles apart, so only a frame that breaks the line period rule
+loses starts this way, and the queue never fills, so such a frame cannot
+push out the last rows of the frame before it.
 
 4.4 Measured pipeline figures
 -----------------------------

@@ -488,6 +488,10 @@ Output lines in progress stop within four OCLK periods with ``ser_lv`` and
 ``ser_fv`` low, and the output stays idle until the status line of the first
 frame that starts after both resets have been released.
 
+The registers power up at unknown values. ``rst_n`` must be applied once
+after power-up, alone or with ``pclk_rst_n``, and the chip then behaves as
+after any other reset.
+
 The PCLK_IN domain leaves reset on the second rising edge of ``pclk_in``
 after the later of the two reset pins rises, so the sensor port accepts words
 from the third rising edge on. A frame whose start word is sampled on that

@@ -391,12 +391,25 @@ RUNS = (
 )
 
 
+# Power-up runs: the simulator draws every register, memory word and bench
+# variable from the run's seed, and the first reset, rst_n alone or both, has
+# its least length
+POWER_UP_RUNS = (
+    [("short_frame", s, gen.RESET_BOTH) for s in range(46, 54)]
+    + [("back_to_back", s, gen.RESET_CORE) for s in range(54, 62)]
+)
+
+
 def write_runs(out_dir):
     with open(os.path.join(out_dir, "runs.txt"), "w") as f:
         f.write(HEADER.replace("//", "#"))
         for name, seed, ppm in RUNS:
             label = "%s_s%d" % (name, seed) + ("_p%d" % ppm if ppm else "")
             f.write("%s +test=%s +seed=%d +ppm=%d\n" % (label, name, seed, ppm))
+        for name, seed, reset in POWER_UP_RUNS:
+            f.write("%s_s%d_power_up +test=%s +seed=%d +ppm=0 +power_up=%d +power_up_ns=%d "
+                    "+verilator+rand+reset+2 +verilator+seed+%d\n"
+                    % (name, seed, name, seed, reset, gen.RESET_NS, seed))
 
 
 def main():

@@ -92,6 +92,10 @@ module recovery_tb;
   int    ppm = 0;
   // 1 keeps the RTL's assertions armed through a frame that breaks the rules
   int    broken_assertions = 0;
+  // Power-up from the simulator's random start: the first reset's pins (1
+  // rst_n alone, 3 both) and its length in ns
+  int    power_up = 0;
+  real   power_up_ns = 0.0;
   real   pclk_period = 0.0;
   real   pclk_phase = 0.0;
   real   oclk_period = 3.0 * CORE_PERIOD;
@@ -869,6 +873,10 @@ module recovery_tb;
     if (!$value$plusargs("ppm=%d", ppm)) ppm = 0;
     if (!$value$plusargs("broken_assertions=%d", broken_assertions)) broken_assertions = 0;
     if (!$value$plusargs("cases=%s", case_dir)) case_dir = "tests/cases/recovery";
+    if (!$value$plusargs("power_up=%d", power_up)) power_up = 0;
+    if (!$value$plusargs("power_up_ns=%f", power_up_ns)) power_up_ns = 0.0;
+    if (power_up != 0 && ((power_up != 1 && power_up != 3) || power_up_ns <= 0.0))
+      $fatal(1, "BENCH FAIL: +power_up=%0d +power_up_ns=%0.1f is not a power-up reset", power_up, power_up_ns);
     stim_file = $sformatf("%s/%s.stim.hex", case_dir, test_name);
     expect_file = $sformatf("%s/%s.expect.hex", case_dir, test_name);
     run_name = $sformatf("%s,seed=%0d,ppm=%0d", test_name, seed, ppm);
@@ -885,16 +893,29 @@ module recovery_tb;
              run_name, CORE_PERIOD, pclk_period, pclk_phase, line_count);
     started = 1;
 
-    // Both resets 1 ns in
+    // First reset 1 ns in, both or at power-up as the run says
     #1.0;
     rst_n = 1'b0;
-    pclk_rst_n = 1'b0;
+    pclk_rst_n = power_up == 1;
     rst_fall_time = $realtime;
-    judging = 1;
-    release_time = clear_of_edges(200.0 + pclk_phase, 0.0);
+    judging = power_up == 0;
+    if (power_up != 0) release_time = clear_of_edges(1.0 + power_up_ns, 0.0);
+    else release_time = clear_of_edges(200.0 + pclk_phase, 0.0);
     #(release_time - $realtime);
     rst_n = 1'b1;
     pclk_rst_n = 1'b1;
+
+    // From a random start the checks begin four OCLK periods after the
+    // release. A two-state simulator gives no falling edge on a reset net
+    // that starts at 0, so the registers behind it keep their drawn values
+    // until their own clock's next edge, and the output banks see no OCLK_Q
+    // edge until the release. Silicon clears them while the net is low.
+    if (power_up != 0) begin
+      #(4.0 * oclk_period);
+      judging = 1;
+      $display("[%s] power-up from a random start: %s low for %0.1f ns, checks from %0.3f ns", run_name,
+               reset_names[power_up], release_time - rst_fall_time, $realtime);
+    end
     #(4.0 * CORE_PERIOD);
     probing = 1;
 

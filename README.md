@@ -335,7 +335,7 @@ that name a later run.
 | `make checks` | the own skew, spread, window, duty, utilization, spare, observe tap, layer and current-density checks on the final database | 1.5 min |
 | `make clock-power` | clock network power by kind of clock cell and the clock gates' open time, judged against 27.2 mW, from a sign-off run's power and activity reports | 4 s |
 | `make pipeline-figures` | the pipeline figures and the output FIFO window at 8.503 and 7.5 ns (`tb/pipeline_figures_tb.sv`) | 20 s |
-| `make recovery-sim` | the recovery bench (`tb/recovery_tb.sv`, `tb/README.md` section 16): frames after one that breaks the sensor rules, `LINE_DELAY` 201 and 239 at any phase and 400 ppm, `pclk_rst_n` alone with the `input_ok` and word-order probes, 45 runs with the RTL's assertions armed | 18 s |
+| `make recovery-sim` | the recovery bench (`tb/recovery_tb.sv`, `tb/README.md` section 16): frames after one that breaks the sensor rules, `LINE_DELAY` 201 and 239 at any phase and 400 ppm, `pclk_rst_n` alone with the `input_ok` and word-order probes, power-up from 16 random register states with a reset of the least length, 61 runs with the RTL's assertions armed | 17 s on 4 cores |
 | `make scan-sim`, `make reset-sim` | the scan shift and four-state reset simulations on the final netlist | 2.5 min together |
 | `make memtest-faults` | the memory test from the pins on the final netlist with a stuck-at 0, a stuck-at 1 and a transition fault in one cell of a raw, a fused and a weight macro's model, and once without a fault | 4.3 min in full run 33 |
 | `make patterns` | stuck-at scan patterns in STIL from the final netlist into `build/patterns/` (`scripts/atpg/`, tools pinned by `scripts/install_test_tools.sh`, `doc/atpg.rst`), then the coverage accounting | 3 min 2 s up to the coverage accounting and 10 min 15 s for it, 3 threads, in full run 36; building the tools took 40 s |
